@@ -1,0 +1,528 @@
+L0 Trigger Processor Specification
+==================================
+
+The L0 trigger processor receives timestamped trigger primitives from five
+detector streams, matches them in time and sends a trigger to the TTC system
+and a record to the farm for every accepted event. Two variants are built
+from one SystemVerilog source. Variant A uses the RICH stream as its only
+reference. Variant B lets any stream be a reference and merges the triggers
+that several references find for one event. Both run their core at 80 MHz on
+an LFE5U-85F, speed grade 8, in the CABGA554 package.
+
+This document is the reference for the RTL, the bit-exact model and the
+testbench. Every number that verification needs is given here once.
+Register and port details are in the interface document, pins in the pin and
+bank plan, and clocks and resets in the clock and reset plan.
+
+Terms and units
+---------------
+
+============== ===============================================================
+Term           Meaning
+============== ===============================================================
+tick           25 ns, one period of the 40 MHz TTC clock
+fine unit      1/256 tick (97.66 ps)
+timestamp      32-bit tick count since the last start of burst (SOB)
+slot           one tick of one stream in the time-slot store
+cycle          one core_clk period, 12.5 ns. Every tick has two cycles,
+               phase 0 and phase 1.
+now            the core's own timestamp, described under Time base
+============== ===============================================================
+
+A full time in fine units is ``timestamp * 256 + fine``. All differences of
+timestamps are taken modulo 2^32 and read as signed 32-bit values.
+
+Streams
+-------
+
+===== =========== ======================= ======= =========================
+Index Detector    Rate at 100 % intensity Port    Readout boards (k), T_f
+===== =========== ======================= ======= =========================
+0     RICH        13.0 MHz                PHY0    2 boards, 8 µs
+1     CHOD        13.8 MHz                PHY1    2 boards, 8 µs
+2     NA48-CHOD   13.8 MHz                PHY2    2 boards, 8 µs
+3     MUV3        13.8 MHz                PHY3    2 boards, 8 µs
+4     LKr         3.3 MHz                 PHY4    1 board, 16 µs
+===== =========== ======================= ======= =========================
+
+The rates are those of Table 1 in "L0TP+: the Upgrade of the NA62 Level-0
+Trigger Processor" (section 1, The NA62 Experiment), for a burst of 4.3 s.
+PHY5 sends farm records. PHY6 carries register access. Stream 2 is the
+default control stream.
+
+Primitive and detector frame
+----------------------------
+
+A detector frame is an Ethernet II frame with an IPv4 header of 20 bytes
+(no options, no fragments) and a UDP header. It is sent to the IPv4 and MAC
+address of its port and to UDP port 19504 (0x4C30). All multi-byte fields
+are big-endian. The UDP payload is a stream header followed by N primitives.
+
+Stream header, 12 bytes:
+
+====== ====== ================================================================
+Byte   Width  Field
+====== ====== ================================================================
+0      8      stream index, must equal the port's stream
+1      8      board number, 0 to 15
+2-3    16     frame sequence number, counts per board, wraps
+4      8      primitive count N, 1 to 243
+5      8      header version, 0x01
+6-7    16     reserved, sent as zero, ignored
+8-11   32     base timestamp T_b in ticks
+====== ====== ================================================================
+
+Primitive, 6 bytes:
+
+====== ====== ================================================================
+Byte   Width  Field
+====== ====== ================================================================
+0-1    16     timestamp offset O, unsigned, from T_b
+2      8      fine time
+3-4    16     primitive ID, condition bits of the detector. ID 0 is reserved.
+5      8      reserved, sent as zero, ignored
+====== ====== ================================================================
+
+The primitive's timestamp is ``t = T_b + O + offset_j`` where ``offset_j`` is
+the signed 16-bit alignment offset of stream j (register STREAM_CFG). A
+primitive with ID 0 is counted as null and discarded.
+
+A frame is dropped whole, and counted, when any of the following holds: the
+FCS is wrong, the frame is shorter than 64 bytes or longer than 1518 bytes,
+the destination MAC is neither the port's own nor broadcast, the EtherType is
+not IPv4 or ARP, the IPv4 header has a bad checksum, options, a fragment, a
+destination other than the port's address or a protocol other than UDP, the
+UDP destination port is not 19504, the UDP length differs from
+``8 + 12 + 6 N``, N is 0 or above 243, the header version is not 0x01, or the
+stream index differs from the port's stream. A UDP checksum is not checked.
+
+The sequence number is checked per board. The first frame of a board after
+SOB or reset sets the expected number. Every later frame whose number
+differs from the expected one counts one sequence gap, and the expected
+number becomes the received number plus one. The frame is still used.
+
+Link budget
+~~~~~~~~~~~
+
+A frame costs 78 bytes besides its primitives: preamble and SFD (8),
+Ethernet header (14), IPv4 (20), UDP (8), stream header (12), FCS (4) and
+the inter-frame gap (12). A primitive therefore costs ``6 + 78/N`` bytes,
+which is within the 8 bytes allowed when N is at least 39. A frame of 243
+primitives has an IP length of 1486 bytes and fits the 1500-byte MTU.
+
+A readout board closes a frame when it holds 243 primitives or when its
+oldest primitive is T_f old, whichever comes first. With the boards and T_f
+of the stream table the mean frame sizes are:
+
+========== ============ ============= ============ ==========================
+Stream     Rate / board Mean N        Bytes/prim   Link load
+========== ============ ============= ============ ==========================
+RICH       6.5 MHz      52.0          7.50         780 Mbit/s
+CHOD       6.9 MHz      55.2          7.41         818 Mbit/s
+NA48-CHOD  6.9 MHz      55.2          7.41         818 Mbit/s
+MUV3       6.9 MHz      55.2          7.41         818 Mbit/s
+LKr        3.3 MHz      52.8          7.48         198 Mbit/s
+CHOD +0.8  7.3 MHz      58.4          7.34         857 Mbit/s
+========== ============ ============= ============ ==========================
+
+LKr has one board and a T_f of 16 µs because two boards at 8 µs would give
+13 primitives a frame and 12 bytes a primitive.
+
+Time base
+---------
+
+The TTC interface keeps the timestamp counter in the ttc_clk domain. It is
+set to zero by a sampled SOB and counts every ttc_clk cycle. The core keeps
+``now`` in core_clk. At the SOB event that reaches core_clk through a
+synchronizer, the core sets ``now`` to SOB_OFFSET = 4 and phase to 0, then
+advances ``now`` by one every second cycle. ``now`` therefore follows the
+TTC timestamp with a fixed offset, within one core cycle.
+
+An SOB that comes less than 4096 ticks after the last accepted SOB is
+ignored and counted, because the store relies on one epoch bit and a full
+lap of the sweep between two bursts. Every accepted SOB toggles the epoch,
+returns the mask and control counters to zero, restarts the record and farm
+frame sequence numbers and increments the burst number.
+
+Time-slot store
+---------------
+
+Each stream has a ring of 2048 slots, one per tick, so the ring spans
+51.2 µs. The slot of timestamp t is ``t[10:0]``. A slot holds two entries of
+36 bits, kept in fine-time order:
+
+====== ====== =============================================================
+Bits   Width  Field
+====== ====== =============================================================
+35     1      valid
+34-27  8      fine time
+26-11  16     ID
+10     1      epoch, toggled at every accepted SOB
+9-0    10     lap, ``t[20:11]``
+====== ====== =============================================================
+
+An entry is live for timestamp t only when it is valid and its epoch and lap
+equal those of t. Any other entry reads as empty. After every core reset the
+store writes zero to all 2048 slots of both copies before it accepts an SOB.
+
+Each stream's store has two copies of 2048 x 72 bits. Copy W serves the
+insert's read-modify-write and copy S serves the sweep's read. Both copies
+get every write. Phase 0 of each tick is the insert write cycle and phase 1
+is the clear cycle, so a stream accepts at most one primitive per tick
+(40 M/s).
+
+Insert
+~~~~~~
+
+A primitive reaches the insert stage at tick n, in phase 0. With
+``L = n - D + 1`` the last slot read by the sweep, it is classified in this
+order:
+
+1. future (out of range) when ``t - n > F``, counted and discarded,
+2. late when ``t - L <= G``, counted and discarded,
+3. otherwise accepted.
+
+An accepted primitive is written into the first free entry of its slot,
+keeping fine-time order. When the new fine time is smaller than that of the
+live entry 0, entry 0 moves to entry 1. An equal fine time goes behind the
+entry already there. When both entries are live, the new primitive is a
+collision, counted and discarded, and the slot is unchanged. Two inserts to
+one slot on consecutive ticks see each other through a bypass.
+
+======== ====== ===========================================================
+Constant Value  Meaning
+======== ====== ===========================================================
+D        1200   horizon in ticks (30 µs), register HORIZON, 64 to 1525
+G        4      guard in ticks that covers the insert pipeline
+F        512    future limit in ticks (12.8 µs)
+======== ====== ===========================================================
+
+The ring holds every slot that can be written or read when
+``D + F + G + 3 <= 2048``. The largest horizon is therefore 1525 ticks. A
+commit with HORIZON outside 64 to 1525 is refused.
+
+Sweep
+~~~~~
+
+The sweep position is ``S = now - D``. In phase 0 of every tick the sweep
+reads slot ``S + 1`` of all five streams from copy S, and the window becomes
+slots ``S - 1``, ``S`` and ``S + 1``. In phase 1 it clears slot ``S - 2`` in
+both copies. The lanes work on centre slot S. An entry of the centre slot
+that is live counts as swept. For every stream, accepted primitives equal
+swept primitives plus collisions, and the testbench asserts this at the end
+of every case.
+
+Horizon
+~~~~~~~
+
+D must exceed the age of a primitive when it reaches the insert stage. For
+streams 0 to 3 that age is at most T_f (8 µs) for the oldest primitive of a
+frame, plus the frame on the wire (3.3 µs for 55 primitives), plus one frame
+of the other board ahead of it (3.3 µs), plus the unpack drain (1.4 µs at
+one primitive per tick), 16 µs in all. For LKr it is 16 µs plus 3.2 µs on
+the wire and 1.3 µs of drain, 20.5 µs. The default D of 30 µs leaves 9.5 µs
+of margin for larger frames and reordering, and the latency stays far below
+the 1 ms allowed.
+
+Collisions
+~~~~~~~~~~
+
+With Poisson arrivals at rate r and two entries a slot, the fraction lost is
+``1 - (P0 + 2 P1 + 2(1 - P0 - P1)) / (rT)`` with ``P_k`` the Poisson
+probabilities for ``rT`` in one tick T. This gives 1.7 % at 13.8 MHz, 1.5 %
+at 13.0 MHz and 0.1 % at 3.3 MHz. The model reports the measured figures.
+
+Coincidence lanes
+-----------------
+
+Lane (r, j) pairs reference stream r with searched stream j. Variant A has
+the four lanes r = 0, j = 1 to 4. Variant B has the twenty lanes of every
+r and j with r different from j.
+
+In phase 0 a lane takes entry 0 of centre slot S of stream r, and in phase 1
+entry 1. For a live reference entry with fine time f_r, it examines the six
+entries of stream j in slots S - 1, S and S + 1. A live entry with slot
+offset s (-1, 0 or 1) and fine time f has the difference
+``d = 256 s + f - f_r`` in fine units. It is a candidate when
+``|d| <= w_j``, where w_j (0 to 255) is the half-window of stream j. The lane
+returns the candidate with the smallest ``|d|``. On a tie the negative d
+wins, and then the lower slot offset and the lower entry. Its result is
+found, fine time, ID and d (10 bits, signed).
+
+For the reference stream itself the result is found = 1, its own fine time
+and ID, and d = 0.
+
+Masks and downscaling
+---------------------
+
+There are 16 masks. Each mask has an enable, a reference stream (variant B
+only, variant A always uses stream 0), a downscale factor K from 1 to 65535
+and, for each stream j, a presence code and two 16-bit ID patterns:
+
+=========== ===============================================================
+Presence    Condition on the lane result of stream j
+=========== ===============================================================
+0 ignored   always true
+1 required  found, every bit of REQUIRE set in the ID, no bit of FORBID set
+2 vetoed    not found
+3 reserved  treated as ignored
+=========== ===============================================================
+
+For the reference stream, the result is its own primitive, so presence
+"vetoed" never fires and the ID patterns apply to the reference ID.
+
+In each cycle every enabled mask whose reference stream has a live entry in
+that cycle is evaluated on that entry. A mask fires when all five conditions
+hold. Every firing increments the mask's firing counter. The firing counter
+runs from 0 to K - 1, and the firing that finds it at K - 1 triggers and
+returns it to 0. A factor of 1 therefore triggers on every firing. The
+counters return to 0 at SOB.
+
+Control stream
+~~~~~~~~~~~~~~
+
+Every live entry of the control stream (register CONTROL, stream 0 to 4)
+in the centre slot increments the control counter, which downscales by the
+control factor in the same way. A control trigger takes the primitive's own
+time. In variant A the control stream gets no search unless it is stream 0,
+and its record shows the other streams as not searched. In variant B the
+record carries the lane results of reference stream c.
+
+Candidates
+~~~~~~~~~~
+
+A candidate is one live entry (r, e) of the centre slot for which at least
+one mask triggered or the control counter passed. It carries its time
+(tick S and fine time), the fired and triggered mask bits, the control flag
+and the five lane results of reference r. In one tick variant A has up to
+four candidates (two of stream 0 and two of the control stream) and
+variant B up to ten.
+
+The candidates of a tick are put in order by fine time, then stream, then
+entry. Variant A turns each candidate into a trigger in that order.
+
+Merge (variant B)
+~~~~~~~~~~~~~~~~~
+
+Variant B passes candidates in time order through a merger that holds one
+open trigger O. For each candidate c:
+
+- when O is open, c's time is at most M fine units after O's time and c's
+  stream is not yet a member of O, c joins O: fired bits, triggered bits,
+  control flag and member set are ORed, and O keeps its own time and lane
+  results;
+- otherwise O, when open, is closed and sent on, and c opens a new O.
+
+Because M is below one tick, a candidate can join O only when it lies in
+O's tick or the next one. O is therefore also closed as soon as the merger
+has taken every candidate up to tick ``O.tick + 1``. This rule sets only when
+a trigger leaves, never its content. M is register MERGE_WINDOW, 0 to 255
+fine units, default 64 (6.25 ns). A trigger with more than one member is
+flagged as merged, and every candidate that joins an open trigger is counted.
+
+Triggers leave the core in order of time.
+
+Trigger word
+~~~~~~~~~~~~
+
+==== ==============================================================
+Bit  Meaning
+==== ==============================================================
+7    control trigger
+6    physics trigger (at least one mask triggered)
+5-4  zero
+3-0  lowest-numbered triggered mask, zero when none
+==== ==============================================================
+
+Trigger queue, TTC sender and records
+-------------------------------------
+
+A trigger enters the trigger queue only when a record slot can be reserved
+in the record FIFO and neither CHOKE nor ERROR is asserted at the core.
+Otherwise it is dropped whole and counted by cause (no credit, CHOKE,
+ERROR). The check order is ERROR, CHOKE, credit.
+
+The TTC sender in ttc_clk takes the trigger at the head of its FIFO. While
+BUSY is asserted it waits. It discards the trigger, with a count by cause,
+when ERROR is asserted, when CHOKE is asserted, or when
+``timestamp_now - trigger.timestamp > TTC_MAX_AGE`` (default 39997 ticks,
+the 1 ms limit less the three-tick message). Otherwise it sends the message
+and the outcome is "sent". Every outcome returns to the core in order. A
+record leaves for the farm only when its outcome is "sent". Any other
+outcome frees its slot. The farm therefore holds exactly the triggers that
+the TTC system received.
+
+On TTC loss every trigger in the queue or the TTC FIFO that has no outcome
+gets the outcome "lost", is counted, and frees its record slot before the
+core accepts the next SOB.
+
+TTC message
+~~~~~~~~~~~
+
+A message is three consecutive ttc_clk beats with TRIG_VALID high:
+
+==== ==========================================================
+Beat TRIG_DATA[15:0]
+==== ==========================================================
+0    trigger word [15:8], fine time [7:0]
+1    timestamp [31:16]
+2    timestamp [15:0]
+==== ==========================================================
+
+Farm record
+~~~~~~~~~~~
+
+A record is 96 bytes. Trigger records:
+
+====== ====== ================================================================
+Byte   Width  Field
+====== ====== ================================================================
+0      8      record type, 0x01
+1      8      flags: [7] merged, [6] control, [5] TTC loss seen this burst,
+              [2:0] reference stream
+2      8      trigger word
+3      8      fine time
+4-7    32     timestamp
+8-11   32     record sequence number, from 0 at every SOB
+12-13  16     triggered masks
+14-15  16     fired masks
+16     8      member streams (bit r set for every merged reference)
+17     8      variant, 0x0A or 0x0B
+18-19  16     burst number, low 16 bits
+20-59         five stream fields of 8 bytes, stream 0 first
+60-95         zero
+====== ====== ================================================================
+
+Stream field, 8 bytes:
+
+====== ====== ================================================================
+Byte   Width  Field
+====== ====== ================================================================
+0      8      [7] found, [6] searched
+1      8      fine time, zero when not found
+2-3    16     ID, zero when not found
+4-5    16     d in fine units, sign-extended, zero when not found
+6-7    16     zero
+====== ====== ================================================================
+
+Farm frames are UDP datagrams from PHY5 to the farm address in registers
+FARM_*. The payload is an 8-byte header and up to 15 records:
+
+====== ====== ================================================================
+Byte   Width  Field
+====== ====== ================================================================
+0-1    16     0x4C30
+2      8      record count, 1 to 15
+3      8      [0] last frame of the burst
+4-5    16     frame sequence number, from 0 at every SOB
+6-7    16     burst number, low 16 bits
+====== ====== ================================================================
+
+A frame leaves when it has 15 records or when its oldest record has waited
+FARM_FLUSH ticks (default 800, 20 µs). A record costs
+``96 + 74/15 = 100.9`` bytes on the wire, so 1 MHz of records takes 81 % of
+the link.
+
+Scaler records
+~~~~~~~~~~~~~~
+
+After the end-of-burst copy, the record builder sends the scaler bank as a
+numbered series of scaler records behind the last trigger record. A scaler
+record has type 0x02, flags in byte 1 ([0] SOB without EOB, [1] TTC loss in
+this burst), the record index in bytes 2-3, the number of records in the
+series in bytes 4-5, the burst number in bytes 6-7, the index of its first
+scaler in bytes 8-9, zero in bytes 10-15, and twenty 32-bit scalers in bytes
+16-95. The scaler list is in the interface document.
+
+End of burst
+~~~~~~~~~~~~
+
+The end-of-burst copy is taken when the sweep has passed the EOB time, then
+EOB_GRACE ticks (default 4000, 100 µs) have passed and the trigger path and
+record FIFO hold no trigger of the burst. An SOB that arrives with no EOB
+before it takes the copy first, flagged. Primitives that arrive after the
+copy are counted in their own scaler.
+
+Configuration
+-------------
+
+Configuration registers are written to a shadow copy in local_clk. A commit
+(CONTROL.COMMIT) checks the shadow copy, refuses it with STATUS.CONFIG_ERROR
+when a field is out of range, and otherwise copies it to the committed copy,
+which also lives in local_clk. The core takes the committed copy at the next
+SOB that it accepts, and never between SOBs, because the horizon, offsets,
+windows and masks decide which primitives are swept. STATUS.CONFIG_PENDING
+is set from the commit to that SOB. After any core reset the core reloads
+the committed copy before it accepts an SOB. A read of a configuration
+register returns the shadow copy. The committed copy is read at the same
+offset in the committed block.
+
+Units and internal interfaces
+-----------------------------
+
+The shell is everything except the lanes, masks, ordering and merge, which
+form the variant core (module ``l0tp_variant_core``, parameter VARIANT 0 for
+A and 1 for B).
+
+=================== ============ ===========================================
+Module              Clock        Job
+=================== ============ ===========================================
+l0tp_top            all          pins, I/O cells, PLLs, shell and core
+l0tp_io_ecp5        pins         DDR input and output cells, delays, PLL
+                                 wrappers, with behavioural models for
+                                 simulation
+l0tp_rgmii_rx/tx    rx_clk/local RGMII to byte stream and back
+l0tp_mac_rx         rx_clk       preamble, FCS, address, ARP, IPv4 and UDP
+                                 checks, payload to the frame FIFO
+l0tp_frame_fifo     rx to core   48-bit frame FIFO, commit on good FCS,
+                                 gray frame counter that steps by one
+l0tp_mac_tx         local_clk    ARP reply, control responses, farm frames,
+                                 FCS
+l0tp_unpack         core_clk     stream header, sequence check, timestamp
+                                 alignment, one primitive per tick
+l0tp_slot_store     core_clk     late and future checks, insert, clear,
+                                 sweep window
+l0tp_timebase       core_clk     now, phase, SOB and EOB, epoch, taking the
+                                 configuration, TTC-loss hold
+l0tp_lane           core_clk     one coincidence search
+l0tp_variant_core   core_clk     lanes, masks, downscaling, control
+                                 counter, ordering, merge (B)
+l0tp_trigger_path   core, ttc,   trigger queue, record FIFO with
+                    local        reservations, outcomes, record builder,
+                                 farm packetizer
+l0tp_ttc            ttc_clk      TTC inputs, timestamp, sender
+l0tp_control        local_clk    register protocol, registers, commit,
+                                 scalers and snapshot banks, MDIO, PHY
+                                 resets, clock monitor
+=================== ============ ===========================================
+
+Between the store and the variant core, each stream delivers a ``window_t``
+(three slots of two ``hit_t``, live flags already resolved against epoch and
+lap) together with the centre tick S, once per tick. Between the variant
+core and the trigger path, a ``trigger_t`` with a valid strobe, at most one
+per cycle and without back-pressure, because the queue decides at once
+whether to take or drop it. Every signal between shell and core is
+registered on both sides. Types are in ``l0tp_pkg``.
+
+Simulation trace
+----------------
+
+With ``L0TP_TRACE`` defined, the RTL prints one line for every decision that
+depends on the timing of a clock crossing. The model checks each line
+against the band and adopts it. Fields are separated by one space, numbers
+are hexadecimal without prefix.
+
+=============================================== ==================================
+Line                                            Printed when
+=============================================== ==================================
+``PRIM <stream> <t> <fine> <id> <d> <now>``     a primitive is classified,
+                                                d is A, C, L or F
+                                                (accepted, collision, late, future)
+``FDROP <port> <board> <seq>``                  a good frame is dropped for lack
+                                                of buffer space or in reset
+``TQ <t> <fine> <word> <d>``                    a trigger meets the queue, d is
+                                                Q, N, K or E
+``TTC <t> <fine> <d> <ts>``                     an outcome is decided, d is S, K,
+                                                E, A or X
+``SOB <now>`` / ``EOB <now>``                   the core acts on SOB or EOB
+=============================================== ==================================
