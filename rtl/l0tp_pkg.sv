@@ -118,6 +118,7 @@ package l0tp_pkg;
   localparam logic [15:0] REG_MDIO_STATUS   = 16'h0021;
   localparam logic [15:0] REG_PHY_RESET     = 16'h0022;
   localparam logic [15:0] REG_PHY_INT       = 16'h0023;
+  localparam logic [15:0] REG_DOMAIN_RESET  = 16'h0024;
   localparam logic [15:0] REG_HORIZON       = 16'h0100;
   localparam logic [15:0] REG_CONTROL_CFG   = 16'h0101;
   localparam logic [15:0] REG_MERGE_WINDOW  = 16'h0102;
@@ -166,34 +167,34 @@ package l0tp_pkg;
   localparam int SC_PRIM_AFTER_COPY  = 12;
 
   // ports 5 and 6
-  localparam int SC_PORT5_BASE = 8'h50;
-  localparam int SC_PORT6_BASE = 8'h58;
+  localparam int SC_PORT5_BASE = 'h50;
+  localparam int SC_PORT6_BASE = 'h58;
 
   // masks: fired at 0x60 + 2m, triggered at 0x61 + 2m
-  localparam int SC_MASK_BASE = 8'h60;
+  localparam int SC_MASK_BASE = 'h60;
 
   // trigger path
-  localparam int SC_CONTROL_PRIMITIVES = 8'h80;
-  localparam int SC_CONTROL_TRIGGERS   = 8'h81;
-  localparam int SC_CANDIDATES         = 8'h82;
-  localparam int SC_MERGED             = 8'h83;
-  localparam int SC_TRIGGERS           = 8'h84;
-  localparam int SC_DROP_CREDIT        = 8'h85;
-  localparam int SC_DROP_CHOKE         = 8'h86;
-  localparam int SC_DROP_ERROR         = 8'h87;
-  localparam int SC_TTC_SENT           = 8'h88;
-  localparam int SC_TTC_CHOKE          = 8'h89;
-  localparam int SC_TTC_ERROR          = 8'h8A;
-  localparam int SC_TTC_AGE            = 8'h8B;
-  localparam int SC_TTC_LOST           = 8'h8C;
-  localparam int SC_FARM_RECORDS       = 8'h8D;
-  localparam int SC_FARM_FRAMES        = 8'h8E;
-  localparam int SC_CANDIDATE_OVERFLOW = 8'h8F;
-  localparam int SC_TTC_LOSS_EVENTS    = 8'h90;
-  localparam int SC_BURST_TICKS        = 8'h91;
-  localparam int SC_SOB_IGNORED        = 8'h92;
-  localparam int NUM_SCALERS           = 8'hA0;
-  localparam int SC_SNAPSHOT_NUMBER    = 8'hFF;
-  localparam int SC_SNAPSHOT_BURST     = 8'hFE;
+  localparam int SC_CONTROL_PRIMITIVES = 'h80;
+  localparam int SC_CONTROL_TRIGGERS   = 'h81;
+  localparam int SC_CANDIDATES         = 'h82;
+  localparam int SC_MERGED             = 'h83;
+  localparam int SC_TRIGGERS           = 'h84;
+  localparam int SC_DROP_CREDIT        = 'h85;
+  localparam int SC_DROP_CHOKE         = 'h86;
+  localparam int SC_DROP_ERROR         = 'h87;
+  localparam int SC_TTC_SENT           = 'h88;
+  localparam int SC_TTC_CHOKE          = 'h89;
+  localparam int SC_TTC_ERROR          = 'h8A;
+  localparam int SC_TTC_AGE            = 'h8B;
+  localparam int SC_TTC_LOST           = 'h8C;
+  localparam int SC_FARM_RECORDS       = 'h8D;
+  localparam int SC_FARM_FRAMES        = 'h8E;
+  localparam int SC_CANDIDATE_OVERFLOW = 'h8F;
+  localparam int SC_TTC_LOSS_EVENTS    = 'h90;
+  localparam int SC_BURST_TICKS        = 'h91;
+  localparam int SC_SOB_IGNORED        = 'h92;
+  localparam int NUM_SCALERS           = 'hA0;
+  localparam int SC_SNAPSHOT_NUMBER    = 'hFF;
+  localparam int SC_SNAPSHOT_BURST     = 'hFE;
 
 endpackage
