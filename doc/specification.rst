@@ -443,6 +443,43 @@ record FIFO hold no trigger of the burst. An SOB that arrives with no EOB
 before it takes the copy first, flagged. Primitives that arrive after the
 copy are counted in their own scaler.
 
+Network addresses
+-----------------
+
+Port p answers to MAC address 02:4C:30:00:00:0p and IPv4 address
+10.48.0.(10 + p). Each port answers ARP requests for its own address with
+an ARP reply to the requester and ignores every other ARP packet. Farm frames
+leave PHY5 from UDP port 19504 to the address in registers FARM_MAC,
+FARM_IP and FARM_PORT (defaults 02:4C:30:00:01:00, 10.48.1.1 and 19504),
+with IPv4 identification zero, TTL 64 and the don't-fragment flag set, and
+UDP checksum zero.
+
+Register access
+---------------
+
+Registers are read and written with UDP datagrams to PHY6, port 19505
+(0x4C31). A request has an 8-byte header and, for a write, the data words.
+All words are 32 bits, big-endian, and addresses count words.
+
+====== ====== ================================================================
+Byte   Width  Request field
+====== ====== ================================================================
+0-1    16     sequence number, echoed
+2      8      opcode: 0x01 read, 0x02 write
+3      8      word count n, 1 to 64
+4-5    16     first word address, incremented for each word
+6-7    16     zero
+8-     32 n   write data (writes only)
+====== ====== ================================================================
+
+The response goes to the source MAC, IPv4 address and UDP port of the
+request, from UDP port 19505. It repeats bytes 0 to 5 of the request with
+bit 7 of the opcode set, carries a status in byte 6 (0 done, 1 bad opcode,
+2 bad count or length, 3 unmapped or read-only address) and zero in byte 7,
+and is followed, for a read with status 0, by the n words read. A request
+with a non-zero status has no effect and returns no data. Requests are
+served one at a time in order of arrival.
+
 Configuration
 -------------
 
