@@ -1,0 +1,119 @@
+# L0TP build and test flow
+#
+# Every stage writes into a folder named after a hash of its inputs' content,
+# so a fresh checkout reuses results from build/ only when nothing they depend
+# on has changed, whatever the file dates say.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+BUILD   ?= build
+VARIANT ?= A
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+JOBS    ?= 4
+PNR_EXTRA ?= --timing-allow-fail
+
+PKG       := rtl/l0tp_pkg.sv
+CORE_RTL  := rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv rtl/l0tp_merge.sv rtl/l0tp_variant_core.sv
+ALL_RTL   := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*.sv)))
+SHELL_RTL := $(filter-out $(CORE_RTL),$(ALL_RTL))
+
+variant_param = $(if $(filter B,$(1)),1,0)
+hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-12)
+
+# synthesis settings
+SYNTH      := synth_ecp5 -abc9 -nowidelut
+SLANG_OPTS := -DL0TP_ECP5
+
+# shell, synthesized once with the variant core as a black box
+SHELL_HASH := $(call hash,$(SYNTH) $(SLANG_OPTS),$(SHELL_RTL))
+SHELL_DIR  := $(BUILD)/synth/shell-$(SHELL_HASH)
+SHELL_JSON := $(SHELL_DIR)/shell.json
+
+$(SHELL_JSON):
+	@echo "== synthesize shell ($(SHELL_HASH))"
+	mkdir -p $(SHELL_DIR)
+	yosys -q -l $(SHELL_DIR)/yosys.log -p "read_slang $(SLANG_OPTS) --top l0tp_top --blackboxed-module l0tp_variant_core $(SHELL_RTL) rtl/l0tp_variant_core.sv; \
+	  hierarchy -top l0tp_top; $(SYNTH) -top l0tp_top -no-rw-check; tee -o $(SHELL_DIR)/stat.txt stat; write_json $@.tmp"
+	mv $@.tmp $@
+
+# variant core
+core_hash = $(call hash,$(SYNTH) $(1),$(PKG) $(CORE_RTL))
+core_dir  = $(BUILD)/synth/core-$(1)-$(call core_hash,$(1))
+
+$(BUILD)/synth/core-%/core.json:
+	@echo "== synthesize variant core $*"
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang $(SLANG_OPTS) --top l0tp_variant_core -G VARIANT=$(call variant_param,$(firstword $(subst -, ,$*))) $(PKG) $(CORE_RTL); \
+	  hierarchy -top l0tp_variant_core; $(SYNTH) -top l0tp_variant_core; rename -top l0tp_variant_core; \
+	  tee -o $(@D)/stat.txt stat; write_json $@.tmp"
+	mv $@.tmp $@
+
+# join shell and core
+join_dir  = $(BUILD)/join/$(1)-$(SHELL_HASH)-$(call core_hash,$(1))
+
+$(BUILD)/join/%/joined.json: $(SHELL_JSON)
+	@echo "== join shell and core $(firstword $(subst -, ,$*))"
+	$(MAKE) --no-print-directory $(call core_dir,$(firstword $(subst -, ,$*)))/core.json
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_json $(call core_dir,$(firstword $(subst -, ,$*)))/core.json; read_json $(SHELL_JSON); \
+	  hierarchy -top l0tp_top; flatten; tee -o $(@D)/stat.txt stat; write_json $@.tmp"
+	mv $@.tmp $@
+
+# place, route and pack
+PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static
+PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
+pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
+
+.PHONY: synth pnr bit lint test model-test sim full clean-stale pins ci ci-parallel ci-bit-A ci-bit-B
+
+pins:
+	python3 flow/pinplan.py
+
+synth: $(call join_dir,$(VARIANT))/joined.json
+	@cat $(call join_dir,$(VARIANT))/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|Number of cells" || true
+
+pnr: $(call join_dir,$(VARIANT))/joined.json
+	@echo "== place and route $(VARIANT), seed $(SEED)"
+	mkdir -p $(call pnr_dir,$(VARIANT),$(SEED))
+	cd $(call pnr_dir,$(VARIANT),$(SEED)) && test -f routed.config || ( \
+	  nextpnr-ecp5 $(PNR_OPTS) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(call join_dir,$(VARIANT))/joined.json) \
+	    --lpf $(abspath flow/l0tp.lpf) --textcfg routed.config.tmp --report report.json --write routed.json \
+	    --log nextpnr.log >/dev/null 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then mv routed.config.tmp routed.config; fi; exit $$status )
+	python3 flow/timing_summary.py $(call pnr_dir,$(VARIANT),$(SEED))
+
+bit: pnr
+	ecppack --compress $(call pnr_dir,$(VARIANT),$(SEED))/routed.config $(call pnr_dir,$(VARIANT),$(SEED))/l0tp.bit
+	@ls -l $(call pnr_dir,$(VARIANT),$(SEED))/l0tp.bit
+
+lint:
+	bash flow/lint.sh
+
+model-test:
+	python3 -m pytest -q tests/model
+
+sim:
+	python3 tb/run_case.py --all
+
+test: lint model-test sim
+
+ci:
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parallel
+
+ci-parallel: model-test sim ci-bit-A ci-bit-B
+
+ci-bit-%:
+	$(MAKE) --no-print-directory bit VARIANT=$*
+
+full:
+	$(MAKE) -j$(JOBS) --no-print-directory $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))
+
+full-pnr-%:
+	$(MAKE) --no-print-directory bit VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) PNR_EXTRA=
+
+clean-stale:
+	find $(BUILD) -mindepth 2 -maxdepth 2 -type d -mtime +14 -exec rm -rf {} +
