@@ -67,7 +67,7 @@ PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 
-.PHONY: synth pnr bit lint test model-test sim full clean-stale pins ci ci-parallel ci-bit-A ci-bit-B
+.PHONY: synth pnr bit lint test model model-test sim full clean-stale pins ci ci-parallel ci-bit-A ci-bit-B
 
 pins:
 	python3 flow/pinplan.py
@@ -91,6 +91,9 @@ bit: pnr
 
 lint:
 	bash flow/lint.sh
+
+model:
+	bash model/murphi/run.sh
 
 model-test:
 	python3 -m pytest -q tests/model

@@ -228,7 +228,7 @@ Collisions
 ~~~~~~~~~~
 
 With Poisson arrivals at rate r and two entries a slot, the fraction lost is
-``1 - (P0 + 2 P1 + 2(1 - P0 - P1)) / (rT)`` with ``P_k`` the Poisson
+``1 - (P1 + 2 (1 - P0 - P1)) / (rT)`` with ``P_k`` the Poisson
 probabilities for ``rT`` in one tick T. This gives 1.7 % at 13.8 MHz, 1.5 %
 at 13.0 MHz and 0.1 % at 3.3 MHz. The model reports the measured figures.
 
@@ -352,9 +352,18 @@ record leaves for the farm only when its outcome is "sent". Any other
 outcome frees its slot. The farm therefore holds exactly the triggers that
 the TTC system received.
 
-On TTC loss every trigger in the queue or the TTC FIFO that has no outcome
-gets the outcome "lost", is counted, and frees its record slot before the
-core accepts the next SOB.
+Every trigger carries a tag (its record slot and a wrap bit) to the TTC
+sender, and its outcome returns with the same tag. The core applies an
+outcome only to the oldest waiting record with an equal tag. The sender
+writes the outcome "sent" only after the third beat of the message.
+
+On TTC loss the core first applies every outcome that has already crossed,
+then gives every trigger still without an outcome the outcome "lost",
+counts it and frees its record slot, and only then resets both crossings.
+This is done before the core accepts the next SOB. A message cut short by
+the clock stop has no "sent" outcome, so its trigger is lost and has no
+record. The rules were model-checked as described in the verification
+document.
 
 TTC message
 ~~~~~~~~~~~
@@ -493,6 +502,56 @@ is set from the commit to that SOB. After any core reset the core reloads
 the committed copy before it accepts an SOB. A read of a configuration
 register returns the shadow copy. The committed copy is read at the same
 offset in the committed block.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+A primitive waits in the store until the sweep reaches it, D after its own
+timestamp. The lanes, masks, ordering and merge add under 1 µs, the trigger
+queue and the crossing to ttc_clk a few ticks, and the message three ticks.
+With the default D of 30 µs a trigger reaches the TTC system about 31 µs
+after its timestamp. The limit is 1 ms ("L0TP+: the Upgrade of the NA62
+Level-0 Trigger Processor", section 1), and the largest horizon of 1525
+ticks (38 µs) keeps the normal latency below 4 % of it. BUSY can delay a
+message without bound, so the sender discards any trigger older than
+TTC_MAX_AGE, which leaves every message that is sent inside the limit.
+
+Block RAM
+~~~~~~~~~
+
+============================================ ====== ====== ===========
+Unit                                         A      B      EBR each
+============================================ ====== ====== ===========
+Frame FIFOs, 512 x 50 bits, ports 0 to 4, 6  12     12     2
+MAC transmit buffers, 7 ports                7      7      1
+Time-slot stores, 5 x 2 copies x 2048 x 72   80     80     8 a copy
+Control endpoint and two scaler banks        6      6
+Trigger queue, record FIFO, farm buffer      8      8
+Masks and downscaling                        1      2
+Event merge                                  0      2
+Total of 208                                 114    117
+============================================ ====== ====== ===========
+
+The requirements estimate 116 and 119, with 21 EBRs for the MACs. The two
+spare EBRs a variant stay as margin.
+
+Logic
+~~~~~
+
+The requirements' estimates are 37,500 LUTs for A and 54,400 for B, 45 %
+and 65 % of the device's 83,640. The measured figures of each unit out of
+context, and of both variants, are in the run records. No multipliers are
+used.
+
+Clocks and pins
+~~~~~~~~~~~~~~~
+
+The design has ten primary clocks: seven RGMII receive clocks, local_clk,
+core_clk and ttc_clk. It uses two PLLs and 130 of the package's 259 user
+I/O, listed in the pin and bank plan.
 
 Units and internal interfaces
 -----------------------------

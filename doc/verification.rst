@@ -76,3 +76,33 @@ with rising edges aligned, and keeps both running at the nominal frequency
 when TTC_CLK stops, as the PLL is assumed to do. It drops ``sim_ttc_lock``
 16 TTC periods after TTC_CLK stops and raises it 64 periods after it
 restarts. ``sim_local_clk`` is 125 MHz from the oscillator in the same way.
+
+Protocol model
+--------------
+
+The release of farm records against TTC outcomes is an ordering protocol
+across two asynchronous crossings, so it is model-checked with Rumur
+(``make model``, outside CI). ``model/murphi/trigger_outcome.m`` holds three
+record slots, crossings two entries deep and six tags. It models the core
+queue, the sender, in-order outcomes, record release, a TTC clock stop at
+any point, the core's later hold, the flush, the clock's return and the
+next SOB. A ghost queue of the tags that reached the TTC system checks that
+every record released belongs to the oldest sent trigger without one, and
+an invariant checks that no sent trigger is left without a record once
+everything has drained. An outcome that meets no waiting record, or one
+with another tag, is an error.
+
+The model leaves out the drop decisions at the queue (a dropped trigger
+changes no protocol state), the CHOKE, ERROR and age causes (they are all
+"discarded" here) and the farm packetizer.
+
+``make model`` also checks two planted faults, which must fail:
+
+===================== =====================================================
+Fault                 Result
+===================== =====================================================
+reset both crossings  a sent trigger loses its record (invariant fails)
+without draining
+reset the queue but   an outcome after the next SOB meets a dead trigger's
+keep waiting records  record (tag check fails)
+===================== =====================================================

@@ -1,0 +1,227 @@
+Design Review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Every fault that could be shown with a
+failing case is listed below with its fix and the test or run that covers
+it. A test marked *planned* is named but does not exist yet. Later changes of
+the architecture are reviewed the same way and add rows.
+
+Severity is high when the fault loses or invents triggers, records or counts
+without a trace, and medium when it costs a budget or an explanation.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A primitive for slot X passes the late check one cycle before the
+       sweep reads X, and is written after the read. The window never sees
+       it, the clear erases it, and no counter moves.
+     - high
+     - The late decision is made at the insert stage against the last slot
+       read plus a guard G of 4 ticks that covers the insert pipeline.
+       Accepted equals swept plus collisions for every stream.
+     - Store unit bench (late edge at every cycle offset, guard assertion),
+       case ``late_edge`` (planned), conservation check in every case.
+   * - R2
+     - One primitive at the late edge is accepted by the RTL and counted
+       late by the model, so a downscaled mask picks different events ever
+       after and every later record differs.
+     - high
+     - The RTL prints every timing-dependent decision. The model checks
+       each one against its band, lists it and adopts it. The same holds
+       for frame drops, queue drops and TTC outcomes.
+     - Compare step of every case, case ``full_rate`` (planned).
+   * - R3
+     - An 8-byte primitive with framing costs 8.40 bytes at 183 per frame,
+       over the 8 bytes allowed.
+     - high
+     - A 6-byte primitive with a 16-bit offset from a 32-bit base in a
+       12-byte stream header, so a primitive costs 6 + 78/N bytes.
+     - Link budget in the specification, the generator's bytes-per-primitive
+       check, model unit tests.
+   * - R4
+     - Two boards with full 183-primitive frames make primitives 53 µs old
+       on arrival, beyond the 51.2 µs ring.
+     - high
+     - Boards close a frame at 243 primitives or when the oldest is T_f old.
+       D is derived from T_f, the boards and the drain, with
+       D + F + G + 3 <= 2048.
+     - Specification (Horizon), the model's age distribution, late counts of
+       the full-rate case.
+   * - R5
+     - One insert a cycle and one clear a tick oversubscribe the write port,
+       and a second primitive for a slot read one cycle after the first
+       overwrites it.
+     - high
+     - One insert cycle and one clear cycle per tick, 40 M inserts/s, with a
+       bypass for consecutive inserts to one slot.
+     - Store unit bench (two and three consecutive inserts, 243 primitives
+       with one timestamp), case ``same_slot`` (planned).
+   * - R6
+     - In A a control primitive with a RICH partner 3 fine units away gives a
+       record that shows RICH missing.
+     - medium
+     - None in A, which keeps today's behaviour and marks the other streams
+       as not searched. In B the control stream's own lane results go into
+       its records.
+     - Variant unit bench, case ``control_partner`` (planned).
+   * - R7
+     - The end-of-burst copy taken at EOB misses everything the sweep has not
+       yet reached, and an SOB without EOB loses the burst's scalers.
+     - high
+     - The copy waits for the sweep to pass EOB plus a grace time and for
+       the trigger path to drain. An SOB without EOB takes a flagged copy
+       first. Later arrivals have their own scaler.
+     - Trigger path unit bench, case ``end_of_burst`` (planned).
+   * - R8
+     - A full core reset on TTC loss clears the burst's counts and drops
+       queued records of triggers already sent.
+     - high
+     - The TTC-loss hold covers time base, store, lanes, masks, merge and
+       queue only. Scalers and the record FIFO survive, and the loss is
+       flagged in the scaler records.
+     - Case ``ttc_loss`` (planned).
+   * - R9
+     - An rx domain reset alone clears a gray pointer while core_clk samples
+       it, and 111 uncommitted words become false primitives.
+     - high
+     - Both sides of every asynchronous FIFO are reset by the OR of both
+       domain resets, each released through its own synchronizer, and a
+       transfer is accepted only after both sides have left reset.
+     - Frame FIFO unit bench, case ``domain_resets`` (planned).
+   * - R10
+     - A trigger queued just before BUSY is held 1 ms is sent after the
+       latency limit, and triggers queued before CHOKE is seen are sent
+       during CHOKE.
+     - high
+     - The TTC sender checks CHOKE, ERROR and age again at the head of its
+       FIFO. Only a sent trigger releases its record.
+     - Trigger path unit bench, cases ``busy_hold`` and ``choke`` (planned).
+   * - R11
+     - Sixteen masks selecting one of five reference results and the merge
+       push the B core to 26,000 to 28,000 LUTs, above a region sized for
+       24,000.
+     - medium
+     - The central region is sized from a synthesized B core at no more than
+       80 % fill before the shell placement is frozen.
+     - B core synthesis figure in the run records (planned).
+   * - R12
+     - At least 49 burst scalers of 26 bits or more do not fit one 96-byte
+       record.
+     - medium
+     - A numbered series of scaler records at full width.
+     - Case ``end_of_burst`` (planned), model unit tests of the record
+       layout.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a TTC loss, triggers in the queue and the TTC FIFO never get an
+       outcome. The next "sent" outcome releases a dead trigger's record and
+       every later record is five behind.
+     - high
+     - Outcomes carry a tag. On loss the core applies the outcomes already
+       crossed, marks the rest lost, frees their slots and only then resets
+       both crossings, before it accepts the next SOB.
+     - Protocol model with two planted faults (``make model``), trigger
+       path unit bench, case ``ttc_loss`` (planned).
+   * - S2
+     - A horizon committed in mid-burst moves the sweep by 100 slots, which
+       are never read or cleared, and 34 accepted primitives a stream vanish.
+     - high
+     - Every configuration commit takes effect at the next accepted SOB and
+       never between SOBs. CONFIG_PENDING shows a waiting commit.
+     - Time base unit bench, case ``commit_in_burst`` (planned).
+   * - S3
+     - A frame commit moves a gray pointer by a whole frame, so a sample in
+       mid-change can decode to a pointer beyond the committed data.
+     - high
+     - The commit crosses as a gray frame counter that steps by one. Free
+       space returns as the read pointer, which steps by one word.
+     - Frame FIFO unit bench (commit across drifting clocks).
+   * - S4
+     - An asynchronous TTC-loss reset of the store and masks can corrupt the
+       scalers and record FIFO that they drive and that must survive.
+     - high
+     - The TTC-loss hold is a level synchronous to core_clk, never an
+       asynchronous reset of logic that feeds retained state.
+     - Case ``ttc_loss`` (planned).
+   * - S5
+     - After a core reset the core runs with default masks while the
+       registers still show the user's values.
+     - high
+     - The committed copy lives in local_clk, separate from the shadow copy,
+       and is reloaded into the core after every core reset before an SOB is
+       accepted.
+     - Control unit bench, case ``domain_resets`` (planned).
+   * - S6
+     - A requested scaler copy and the end-of-burst copy overwrite each other
+       in one bank, so software and the farm see mixed bursts.
+     - medium
+     - Two banks, each with a snapshot number. The end-of-burst bank is
+       held until its records are sent and a request never touches it.
+     - Control unit bench (request against end-of-burst copy).
+
+Findings during the design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - LKr at 3.3 MHz on two boards with an 8 µs flush gives 13 primitives a
+       frame and 12 bytes a primitive, over the 8 bytes allowed.
+     - medium
+     - LKr uses one board and a 16 µs flush, 52.8 primitives a frame and
+       7.48 bytes. Its age on arrival, 20.5 µs, stays inside D.
+     - Link budget table in the specification, the generator's check.
+   * - D2
+     - Stale slot entries from the previous burst look live after SOB resets
+       the timestamp, because their lap can match the new one.
+     - high
+     - Each entry carries an epoch bit that every accepted SOB toggles, the
+       store is cleared after every core reset, and an SOB within 4096
+       ticks of the last one is ignored and counted.
+     - Store unit bench (stale entries after SOB).
+   * - D3
+     - At a TTC loss, resetting both crossings at once drops outcomes of
+       triggers that the TTC system already received, so the farm misses
+       them.
+     - high
+     - The core drains every visible outcome before it marks the rest lost.
+       A message cut by the clock stop gets no "sent" outcome.
+     - Protocol model (``make model``), where the fault is planted and
+       fails the invariant.
+   * - D4
+     - A VERSION register or record byte fed by the VARIANT parameter makes
+       the shell netlist differ between the variants.
+     - medium
+     - The variant number comes from the core as a signal, so the shell is
+       synthesized once.
+     - Shell netlist hash, identical for both variants in the flow.
