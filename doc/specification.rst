@@ -108,7 +108,7 @@ A frame costs 78 bytes besides its primitives: preamble and SFD (8),
 Ethernet header (14), IPv4 (20), UDP (8), stream header (12), FCS (4) and
 the inter-frame gap (12). A primitive therefore costs ``6 + 78/N`` bytes,
 which is within the 8 bytes allowed when N is at least 39. A frame of 243
-primitives has an IP length of 1486 bytes and fits the 1500-byte MTU.
+primitives has an IP length of 1498 bytes and fits the 1500-byte MTU.
 
 A readout board closes a frame when it holds 243 primitives or when its
 oldest primitive is T_f old, whichever comes first. With the boards and T_f
@@ -121,7 +121,7 @@ RICH       6.5 MHz      52.0          7.50         780 Mbit/s
 CHOD       6.9 MHz      55.2          7.41         818 Mbit/s
 NA48-CHOD  6.9 MHz      55.2          7.41         818 Mbit/s
 MUV3       6.9 MHz      55.2          7.41         818 Mbit/s
-LKr        3.3 MHz      52.8          7.48         198 Mbit/s
+LKr        3.3 MHz      52.8          7.48         197 Mbit/s
 CHOD +0.8  7.3 MHz      58.4          7.34         857 Mbit/s
 ========== ============ ============= ============ ==========================
 
@@ -192,14 +192,14 @@ one slot on consecutive ticks see each other through a bypass.
 ======== ====== ===========================================================
 Constant Value  Meaning
 ======== ====== ===========================================================
-D        1200   horizon in ticks (30 µs), register HORIZON, 64 to 1525
+D        1200   horizon in ticks (30 µs), register HORIZON, 64 to 1529
 G        4      guard in ticks that covers the insert pipeline
 F        512    future limit in ticks (12.8 µs)
 ======== ====== ===========================================================
 
 The ring holds every slot that can be written or read when
-``D + F + G + 3 <= 2048``. The largest horizon is therefore 1525 ticks. A
-commit with HORIZON outside 64 to 1525 is refused.
+``D + F + G + 3 <= 2048``. The largest horizon is therefore 1529 ticks. A
+commit with HORIZON outside 64 to 1529 is refused.
 
 Sweep
 ~~~~~
@@ -246,7 +246,8 @@ offset s (-1, 0 or 1) and fine time f has the difference
 ``d = 256 s + f - f_r`` in fine units. It is a candidate when
 ``|d| <= w_j``, where w_j (0 to 255) is the half-window of stream j. The lane
 returns the candidate with the smallest ``|d|``. On a tie the negative d
-wins, and then the lower slot offset and the lower entry. Its result is
+wins. Two entries with the same d lie in the same slot with the same fine
+time, and the lower entry wins. Its result is
 found, fine time, ID and d (10 bits, signed).
 
 For the reference stream itself the result is found = 1, its own fine time
@@ -514,7 +515,7 @@ timestamp. The lanes, masks, ordering and merge add under 1 µs, the trigger
 queue and the crossing to ttc_clk a few ticks, and the message three ticks.
 With the default D of 30 µs a trigger reaches the TTC system about 31 µs
 after its timestamp. The limit is 1 ms ("L0TP+: the Upgrade of the NA62
-Level-0 Trigger Processor", section 1), and the largest horizon of 1525
+Level-0 Trigger Processor", section 1), and the largest horizon of 1529
 ticks (38 µs) keeps the normal latency below 4 % of it. BUSY can delay a
 message without bound, so the sender discards any trigger older than
 TTC_MAX_AGE, which leaves every message that is sent inside the limit.

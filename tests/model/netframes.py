@@ -2,9 +2,10 @@
 
 import struct
 import zlib
+from pathlib import Path
 
-MOD32 = 1 << 32
 RESIDUE = 0x2144DF1C
+ROOT_CASES = Path(__file__).resolve().parents[1] / "cases"
 DATA_PORT = 19504
 CONTROL_PORT = 19505
 BROADCAST = b"\xff" * 6

@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+# Planted model bugs
+
+import argparse
+import os
+import struct
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+import zlib
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+
+
+def refcs(body):
+    body = bytes(body)
+    return body + struct.pack("<I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+def wrap(module, name, make):
+    setattr(module, name, make(getattr(module, name)))
+
+
+# Wrong answer that equals nothing. Two truth values are planted in turn,
+# because a test of "never fires" passes on any false answer.
+class Garbage:
+    def __init__(self, truth):
+        self.truth = truth
+
+    def __bool__(self):
+        return self.truth
+
+    def __eq__(self, other):
+        return False
+
+    __hash__ = object.__hash__
+
+    def __iter__(self):
+        return iter(())
+
+    def __getitem__(self, key):
+        return self
+
+    def __lt__(self, other):
+        return False
+
+    __gt__ = __le__ = __ge__ = __lt__
+
+
+def plant_garbage(module, truth):
+    for name in dir(module):
+        item = getattr(module, name)
+        if name.startswith("_") or not callable(item):
+            continue
+        if getattr(item, "__module__", None) != module.__name__:
+            continue
+        setattr(module, name, lambda *a, **k: Garbage(truth))
+
+
+def plant(name):
+    from l0tp import formats, generator, rules
+
+    # replace a whole module
+    if name.startswith("garbage_"):
+        module, truth = name.split("_")[1:]
+        modules = {"rules": rules, "formats": formats, "generator": generator}
+        plant_garbage(modules[module], truth == "true")
+        return
+
+    # late and future edges
+    if name == "classify_guard":
+        wrap(rules, "classify", lambda f: lambda t, n, h, guard=4, future=512:
+             f(t, n, h, guard + 1, future))
+    elif name == "classify_future":
+        wrap(rules, "classify", lambda f: lambda t, n, h, guard=4, future=512:
+             f(t, n, h, guard, future - 1))
+    elif name == "classify_horizon":
+        wrap(rules, "classify", lambda f: lambda t, n, h, guard=4, future=512:
+             f(t, n, h - 1, guard, future))
+    elif name == "classify_unsigned":
+        wrap(rules, "classify", lambda f: lambda t, n, h, guard=4, future=512:
+             "A" if n - t > 2 ** 31 else f(t, n, h, guard, future))
+
+    # slot insert
+    elif name == "insert_equal_front":
+        def make(f):
+            def insert(entries, fine, ident):
+                if len(entries) == 1 and entries[0][0] == fine:
+                    return [(fine, ident), tuple(entries[0])], False
+                return f(entries, fine, ident)
+            return insert
+        wrap(rules, "slot_insert", make)
+    elif name == "insert_overwrite":
+        def make(f):
+            def insert(entries, fine, ident):
+                if len(entries) == 2:
+                    return [tuple(entries[0]), (fine, ident)], False
+                return f(entries, fine, ident)
+            return insert
+        wrap(rules, "slot_insert", make)
+
+    # lane search
+    elif name == "lane_tie_positive":
+        def make(f):
+            def search(ref_fine, hits, half_window):
+                found = f(ref_fine, hits, half_window)
+                if found is not None and found[2] < 0:
+                    for offset, _, fine, ident in hits:
+                        if 256 * offset + fine - ref_fine == -found[2]:
+                            return (fine, ident, -found[2])
+                return found
+            return search
+        wrap(rules, "lane_search", make)
+    elif name == "lane_window_open":
+        def make(f):
+            def search(ref_fine, hits, half_window):
+                found = f(ref_fine, hits, half_window)
+                return None if found is not None and abs(found[2]) == half_window else found
+            return search
+        wrap(rules, "lane_search", make)
+    elif name == "lane_last_entry":
+        def make(f):
+            def search(ref_fine, hits, half_window):
+                return f(ref_fine, list(reversed([(o, 1 - e, fn, i) for o, e, fn, i in hits])),
+                         half_window)
+            return search
+        wrap(rules, "lane_search", make)
+
+    # masks
+    elif name == "mask_reserved_required":
+        wrap(rules, "mask_fires", lambda f: lambda m, r, ref: f(
+            {**m, "presence": [1 if p == 3 else p for p in m["presence"]]}, r, ref))
+    elif name == "mask_reference_veto":
+        wrap(rules, "mask_fires", lambda f: lambda m, r, ref: f(
+            {**m, "presence": [0 if (j == ref and p == 2) else p
+                               for j, p in enumerate(m["presence"])]}, r, ref))
+    elif name == "mask_no_forbid":
+        wrap(rules, "mask_fires", lambda f: lambda m, r, ref: f(
+            {**m, "forbid": [0] * 5}, r, ref))
+    elif name == "mask_no_enable":
+        wrap(rules, "mask_fires", lambda f: lambda m, r, ref: f({**m, "enable": 1}, r, ref))
+    elif name == "mask_veto_patterns":
+        def make(f):
+            def fires(m, r, ref):
+                vetoed_bits = any(p == 2 and r[j][0] and (r[j][1] & m["require"][j]) !=
+                                  m["require"][j] for j, p in enumerate(m["presence"]))
+                return True if vetoed_bits else f(m, r, ref)
+            return fires
+        wrap(rules, "mask_fires", make)
+
+    # downscaling
+    elif name == "downscale_factor":
+        real = rules.Downscaler
+        rules.Downscaler = lambda factor: real(factor + 1)
+    elif name == "downscale_no_reset":
+        real = rules.Downscaler
+
+        class Kept(real):
+            def reset(self):
+                pass
+        rules.Downscaler = Kept
+
+    # order, merge and trigger word
+    elif name == "order_stream_first":
+        wrap(rules, "order_key", lambda f: lambda fine, stream, entry: (stream, fine, entry))
+    elif name == "merge_strict":
+        wrap(rules, "merge", lambda f: lambda c, w: f(c, w - 1) if w > 0 else f(c, w))
+    elif name == "merge_no_or":
+        def make(f):
+            def merge(candidates, window):
+                out = f(candidates, window)
+                for trigger in out:
+                    for c in candidates:
+                        if (c["tick"], c["fine"], c["stream"]) == \
+                                (trigger["tick"], trigger["fine"], trigger["reference"]):
+                            trigger["fired"] = c["fired"]
+                            break
+                return out
+            return merge
+        wrap(rules, "merge", make)
+    elif name == "merge_phantom":
+        wrap(rules, "merge", lambda f: lambda c, w: f(c, w) or [dict(tick=0, fine=0)])
+    elif name == "word_bit4":
+        wrap(rules, "trigger_word", lambda f: lambda t, c: f(t, c) | 0x10)
+    elif name == "word_highest":
+        wrap(rules, "trigger_word", lambda f: lambda t, c:
+             (f(t, c) & 0xF0) | (max(t.bit_length() - 1, 0)))
+    elif name == "link_74":
+        rules.link_cost = lambda n: 6 + 74 / n
+
+    # frames
+    elif name == "fcs_no_invert":
+        wrap(formats, "fcs", lambda f: lambda data: f(data) ^ 0xFFFFFFFF)
+    elif name == "fcs_constant":
+        formats.fcs = lambda data: 0x2144DF1C
+    elif name == "frame_ip_length":
+        def make(f):
+            def frame(*args, **kw):
+                body = bytearray(f(*args, **kw)[:-4])
+                body[17] = (body[17] + 12) & 0xFF
+                return refcs(body)
+            return frame
+        wrap(formats, "detector_frame", make)
+    elif name == "frame_fcs_order":
+        wrap(formats, "detector_frame", lambda f: lambda *a, **k: (
+            lambda x: x[:-4] + x[-4:][::-1])(f(*a, **k)))
+    elif name == "parse_accept_all":
+        def make(f):
+            def parse(frame, *args, **kw):
+                try:
+                    return f(frame, *args, **kw)
+                except ValueError:
+                    return {}
+            return parse
+        wrap(formats, "parse_detector_frame", make)
+    elif name == "arp_reply_opcode":
+        wrap(formats, "arp_request", lambda f: lambda *a: (
+            lambda x: refcs(x[:21] + b"\x02" + x[22:-4]))(f(*a)))
+    elif name == "register_count":
+        wrap(formats, "register_request", lambda f: lambda *a, **k: (
+            lambda x: refcs(x[:45] + bytes([(x[45] + 1) & 0xFF]) + x[46:-4]))(f(*a, **k)))
+    elif name == "response_status":
+        wrap(formats, "parse_register_response", lambda f: lambda frame: {
+            **f(frame), "status": 0})
+
+    # records
+    elif name == "record_flags":
+        wrap(formats, "trigger_record", lambda f: lambda *a: (
+            lambda x: x[:1] + bytes([x[1] ^ 0x20]) + x[2:])(f(*a)))
+    elif name == "record_burst":
+        wrap(formats, "trigger_record", lambda f: lambda *a: (
+            lambda x: x[:18] + x[18:20][::-1] + x[20:])(f(*a)))
+    elif name == "record_parse_swap":
+        wrap(formats, "parse_record", lambda f: lambda r: (
+            lambda d: {**d, "fired": d["triggered"], "triggered": d["fired"]})(f(r)))
+    elif name == "scaler_flags":
+        wrap(formats, "scaler_record", lambda f: lambda *a, **k: (
+            lambda x: x[:1] + bytes([x[1] & 0xFE]) + x[2:])(f(*a, **k)))
+    elif name == "farm_last_bit":
+        wrap(formats, "farm_header", lambda f: lambda c, last, s, b: f(c, False, s, b))
+    elif name == "farm_ttl":
+        wrap(formats, "farm_frame", lambda f: lambda *a, **k: (
+            lambda x: refcs(x[:22] + b"\x3f" + x[23:24] + struct.pack(
+                ">H", (struct.unpack(">H", x[24:26])[0] + 0x0100) % 0xFFFF) + x[26:-4]))(
+                f(*a, **k)))
+    elif name == "beats_swap":
+        wrap(formats, "ttc_beats", lambda f: lambda *a: (
+            lambda b: [b[0], b[2], b[1]])(list(f(*a))))
+
+    # generator output
+    elif name == "generator_thin":
+        def make(f):
+            def generate(case, out_dir):
+                result = f(case, out_dir)
+                path = Path(out_dir) / "frames.txt"
+                lines = path.read_text().splitlines()
+                kept = [line for i, line in enumerate(lines)
+                        if not (line.startswith("F 1 ") and i % 4 == 0)]
+                path.write_text("\n".join(kept) + "\n")
+                return result
+            return generate
+        wrap(generator, "generate", make)
+    elif name == "generator_bad_line":
+        def make(f):
+            def generate(case, out_dir):
+                result = f(case, out_dir)
+                with open(Path(out_dir) / "events.txt", "a") as events:
+                    events.write("12 SOB extra\n")
+                return result
+            return generate
+        wrap(generator, "generate", make)
+    else:
+        raise SystemExit(f"unknown mutant {name}")
+
+
+MUTANTS = [
+    "garbage_rules_true", "garbage_rules_false",
+    "garbage_formats_true", "garbage_formats_false",
+    "garbage_generator_true",
+    "classify_guard", "classify_future", "classify_horizon", "classify_unsigned",
+    "insert_equal_front", "insert_overwrite",
+    "lane_tie_positive", "lane_window_open", "lane_last_entry",
+    "mask_reserved_required", "mask_reference_veto", "mask_no_forbid",
+    "mask_no_enable", "mask_veto_patterns",
+    "downscale_factor", "downscale_no_reset",
+    "order_stream_first", "merge_strict", "merge_no_or", "merge_phantom",
+    "word_bit4", "word_highest", "link_74",
+    "fcs_no_invert", "fcs_constant", "frame_ip_length", "frame_fcs_order", "parse_accept_all",
+    "arp_reply_opcode", "register_count", "response_status",
+    "record_flags", "record_burst", "record_parse_swap", "scaler_flags",
+    "farm_last_bit", "farm_ttl", "beats_swap",
+    "generator_thin", "generator_bad_line",
+]
+
+
+def run(mutant, out_dir):
+    report = out_dir / f"{mutant or 'baseline'}.xml"
+    report.unlink(missing_ok=True)
+    env = dict(os.environ, PYTHONDONTWRITEBYTECODE="1", OMP_NUM_THREADS="1",
+               OPENBLAS_NUM_THREADS="1")
+    env.pop("L0TP_MUTANT", None)
+    if mutant:
+        env["L0TP_MUTANT"] = mutant
+    subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
+                    f"--junitxml={report}", str(HERE)],
+                   cwd=ROOT, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    if not report.exists():
+        raise SystemExit(f"{mutant}: pytest wrote no report")
+    failed, total = set(), 0
+    for case in ElementTree.parse(report).getroot().iter("testcase"):
+        total += 1
+        name = f"{case.get('classname')}::{case.get('name')}"
+        if case.find("failure") is not None or case.find("error") is not None:
+            failed.add(name)
+        if case.find("skipped") is not None:
+            raise SystemExit(f"{mutant}: {name} was skipped")
+    if total == 0:
+        raise SystemExit(f"{mutant}: no tests ran")
+    return failed, total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "build" / "modeltest" / "mutants"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    out_dir = Path(args.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+
+    # baseline
+    baseline, total = run(None, out_dir)
+    print(f"baseline: {len(baseline)} of {total} tests fail on the model itself", flush=True)
+    for name in sorted(baseline):
+        print(f"  {name}")
+    seen = set(baseline)
+
+    # one run per planted bug
+    escaped = []
+    for mutant in args.names or MUTANTS:
+        failed, _ = run(mutant, out_dir)
+        caught = failed - baseline
+        print(f"{mutant}: {len(caught)} tests fail", flush=True)
+        if not caught:
+            escaped.append(mutant)
+        seen |= failed
+
+    never = total - len(seen)
+    print(f"{len(seen)} of {total} tests seen failing, {never} never")
+    for case in ElementTree.parse(out_dir / "baseline.xml").getroot().iter("testcase"):
+        name = f"{case.get('classname')}::{case.get('name')}"
+        if name not in seen:
+            print(f"  never failed: {name}")
+    if escaped:
+        print("escaped: " + " ".join(escaped))
+    return 1 if escaped or (never and not args.names) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
