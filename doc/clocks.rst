@@ -1,0 +1,621 @@
+Clock and Reset Plan
+====================
+
+The design runs on ten primary clocks. Each of the seven PHYs brings its own
+receive clock, a PLL on the local oscillator makes local_clk, and a PLL on
+the TTC clock makes core_clk and ttc_clk. Every crossing between two of them
+is treated as asynchronous, including core_clk to ttc_clk, which come from
+one PLL, and goes through one of the cells in ``l0tp_cdc``,
+``l0tp_frame_fifo`` or ``l0tp_farm_crossing``. Each domain has its own
+reset, asserted asynchronously and released through a synchronizer in its
+own clock.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 46
+
+   * - Clock
+     - Source
+     - Frequency
+     - Logic
+   * - rx_clk[p], p = 0 to 6
+     - RXC of PHY p on the PCLKT pin of its bank
+     - 125 MHz, ±100 ppm, independent
+     - RGMII capture (``l0tp_rgmii_rx``), receive MAC with ARP and IPv4
+       and UDP checks (``l0tp_mac_rx``), write side of the frame FIFO,
+       source side of the frame-event and ARP crossings
+   * - local_clk
+     - local PLL on the 25 MHz oscillator
+     - 125 MHz
+     - Every transmit MAC and RGMII output (``l0tp_mac_tx``,
+       ``l0tp_rgmii_tx``), control endpoint, register file and
+       configuration, MDIO masters, domain resets, clock monitor, scaler
+       bank of local events and both snapshot banks, farm packetizer, read
+       side of the PHY6 frame FIFO and of the record crossing
+   * - core_clk
+     - TTC PLL, primary output
+     - 80 MHz, twice the TTC clock
+     - Unpack, time-slot stores, time base, lanes, masks, ordering and
+       merge, trigger queue and record builder, scaler bank of core events,
+       read side of the frame FIFOs of ports 0 to 4
+   * - ttc_clk
+     - TTC PLL, secondary output
+     - 40 MHz
+     - TTC inputs, timestamp counter and trigger sender (``l0tp_ttc``)
+
+A transmit port has no clock of its own. Its TXC is local_clk forwarded
+through an output DDR cell.
+
+PLL settings
+~~~~~~~~~~~~
+
+Both PLLs are EHXPLLL cells set in ``l0tp_io_ecp5``. Each feeds back from
+its primary output, so the VCO runs at the primary output frequency times
+its divider. Both VCO frequencies lie inside the device's 400 to 800 MHz
+range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 10 24 10 12
+
+   * - PLL
+     - Reference
+     - CLKI_DIV
+     - CLKFB_DIV
+     - Outputs
+     - VCO
+     - PFD
+   * - TTC
+     - ``ttc_clk_in``, 40 MHz, on ULC_GPLL1T_IN
+     - 1
+     - 2
+     - CLKOP / 7 = 80 MHz (core_clk), CLKOS / 14 = 40 MHz (ttc_clk)
+     - 560 MHz
+     - 40 MHz
+   * - local
+     - ``osc_clk``, 25 MHz, on URC_GPLL1T_IN
+     - 1
+     - 5
+     - CLKOP / 5 = 125 MHz (local_clk)
+     - 625 MHz
+     - 25 MHz
+
+CLKOP and CLKOS of the TTC PLL have the same coarse phase setting (3 VCO
+cycles). The design relies on no phase relation between core_clk and
+ttc_clk, because none is kept while the reference is missing.
+
+Clock crossings
+---------------
+
+The table lists every crossing in the RTL, found by reading each source
+file for the crossing cells. ``l0tp_reset_sync`` releases are listed under
+Resets. A pulse crossing (``l0tp_pulse_sync``) needs its events at least
+three destination cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 9 9 17 38
+
+   * - Signal (module, instance)
+     - From
+     - To
+     - Cell
+     - Why it is safe
+   * - Frame count ``frames_gray`` (``l0tp_frame_fifo``, ``u_frames``),
+       ports 0 to 4
+     - rx_clk[p]
+     - core_clk
+     - ``l0tp_frame_fifo``
+     - Gray counter that steps by one per committed frame. The words of a
+       frame are written before the count moves.
+   * - Frame count, port 6
+     - rx_clk[6]
+     - local_clk
+     - ``l0tp_frame_fifo``
+     - As above.
+   * - Free pointer ``freed_gray`` (``u_freed``), ports 0 to 4 and 6
+     - core_clk, local_clk
+     - rx_clk[p]
+     - ``l0tp_frame_fifo``
+     - Gray pointer that steps by one per word read.
+   * - Frame FIFO data (``mem``)
+     - rx_clk[p]
+     - core_clk, local_clk
+     - ``l0tp_frame_fifo``
+     - Read only at words of frames whose count has crossed.
+   * - Frame FIFO alive flags (``u_wr_alive``, ``u_rd_alive``)
+     - both ways
+     - both ways
+     - ``l0tp_sync``
+     - Level held for the whole time the other side is out of reset.
+   * - Frame events, 4 per port (``l0tp_scalers``, ``g_rx``, ``u_event``)
+     - rx_clk[p]
+     - local_clk
+     - ``l0tp_pulse_sync``
+     - At most one event of each kind per frame, and frames on a legal
+       link start more than ten rx_clk cycles apart.
+   * - ARP request, 80 bits (``l0tp_mac_rx``, ``u_arp``)
+     - rx_clk[p]
+     - local_clk
+     - ``l0tp_bus_sync``
+     - Quasi-static with handshake. A request that meets a busy crossing is
+       dropped and counted.
+   * - ARP alive flag (``u_arp_alive``)
+     - local_clk
+     - rx_clk[p]
+     - ``l0tp_sync``
+     - Level.
+   * - Clock activity toggles (``l0tp_clock_monitor``, ``u_sync``)
+     - rx_clk[p], ttc_clk
+     - local_clk
+     - ``l0tp_sync``
+     - One-bit toggle. Only its movement is used, not its value.
+   * - TTC PLL lock (``l0tp_clock_monitor``, ``u_lock``)
+     - PLL
+     - local_clk
+     - ``l0tp_sync``
+     - Level.
+   * - TTC lost (``l0tp_control``, ``u_lost_core``, ``u_lost_ttc``)
+     - local_clk
+     - core_clk, ttc_clk
+     - ``l0tp_sync``
+     - Level that stays for at least 4096 local_clk cycles.
+   * - PHY interrupts (``l0tp_control``, ``u_int``)
+     - pins
+     - local_clk
+     - ``l0tp_sync``
+     - Independent levels.
+   * - Core running and in burst (``l0tp_control``, ``u_core_state``)
+     - core_clk
+     - local_clk
+     - ``l0tp_sync``
+     - Independent status levels.
+   * - Configuration image and its sequence number
+       (``l0tp_control_config``, ``u_core_cfg``)
+     - local_clk
+     - core_clk
+     - ``l0tp_bus_sync``
+     - Quasi-static with handshake. The image is not loaded while a commit
+       copies it.
+   * - TTC_MAX_AGE (``l0tp_control_config``, ``u_ttc_cfg``)
+     - local_clk
+     - ttc_clk
+     - ``l0tp_bus_sync``
+     - Quasi-static with handshake.
+   * - Sequence number of the copy taken (``u_taken``)
+     - core_clk
+     - local_clk
+     - ``l0tp_bus_sync``
+     - Quasi-static with handshake.
+   * - Configuration reload request (``u_reload``)
+     - core_clk
+     - local_clk
+     - ``l0tp_pulse_sync``
+     - One event per core reset.
+   * - Scaler freeze request (``l0tp_scalers``, ``u_freeze_req``)
+     - local_clk
+     - core_clk
+     - ``l0tp_bus_sync``
+     - One request at a time, the next waits for the acknowledge.
+   * - Scaler copy words (``u_copy_fifo``)
+     - core_clk
+     - local_clk
+     - ``l0tp_async_fifo``
+     - Gray pointers, 32 entries. An overflow is flagged.
+   * - SOB news (``u_sob_news``)
+     - core_clk
+     - local_clk
+     - ``l0tp_bus_sync``
+     - One per accepted SOB, at least 4096 ticks apart.
+   * - Copy overflow flag (``u_overflow``)
+     - core_clk
+     - local_clk
+     - ``l0tp_sync``
+     - Sticky level.
+   * - TTC_MAX_AGE (``l0tp_trigger_path``, ``u_max_age``)
+     - local_clk
+     - ttc_clk
+     - ``l0tp_bus_sync``
+     - Quasi-static, sent again after every acknowledge.
+   * - Trigger FIFO (``u_ttc_fifo``)
+     - core_clk
+     - ttc_clk
+     - ``l0tp_async_fifo``
+     - Gray pointers, 4 entries.
+   * - Outcome FIFO (``u_outcome_fifo``)
+     - ttc_clk
+     - core_clk
+     - ``l0tp_async_fifo``
+     - Gray pointers, 4 entries.
+   * - SOB, SOB ignored, EOB (``u_sob``, ``u_sob_ignored``, ``u_eob``)
+     - ttc_clk
+     - core_clk
+     - ``l0tp_pulse_sync``
+     - Single-period TTC pulses with at least one low period between them
+       are at least four core_clk cycles apart.
+   * - CHOKE and ERROR (``l0tp_trigger_path``, ``u_levels``)
+     - ttc_clk
+     - core_clk
+     - ``l0tp_sync``
+     - Levels. Each bit decides alone, so a skew between them changes only
+       the cause of a drop near a change.
+   * - Farm drained (``u_drained``)
+     - local_clk
+     - core_clk
+     - ``l0tp_pulse_sync``
+     - One event per burst.
+   * - Record slots (``l0tp_farm_crossing``, ``u_wr_ptr``, ``u_rd_ptr``)
+     - both ways
+     - both ways
+     - ``l0tp_farm_crossing``
+     - Gray slot counters that step by one record.
+   * - Record words and marker flags (``mem``, ``rd_marker``)
+     - core_clk
+     - local_clk
+     - ``l0tp_farm_crossing``
+     - Read only in slots whose count has crossed, and rewritten only after
+       the slot is freed.
+   * - CHOKE, ERROR, BUSY pins (``l0tp_ttc``, ``u_levels``)
+     - pins
+     - ttc_clk
+     - ``l0tp_sync``
+     - Levels.
+   * - MDIO input (``l0tp_mdio``, ``u_in``)
+     - pins
+     - local_clk
+     - ``l0tp_sync``
+     - Sampled about 16 ns before the rising MDC edge, inside a 400 ns bit.
+
+The two ``l0tp_async_fifo`` instances of the trigger path and the frame FIFOs
+also read their RAM in the destination clock. That data is covered by the
+pointer that qualifies it, like the record words.
+
+Note that the clock monitor samples a toggle of each rx_clk, which changes
+every 8 ns, with local_clk, which also has an 8 ns period. While the two
+edges stay close, successive samples can repeat, and the monitor reports a
+missing clock after 64 equal samples. *Pending*: this run length has not
+been bounded yet.
+
+*Pending top level*: four signals cross between the trigger path, the
+scalers and the time base in ``l0tp_top`` and need cells there. They are
+the end-of-burst copy request (core_clk to local_clk), the SOB-without-EOB
+indication (local_clk or core_clk, to core_clk), the end-of-burst records
+sent (to local_clk) and the configuration taken (core_clk, inside the
+control block). ``l0tp_control`` delivers TTC_MAX_AGE in ttc_clk, while
+``l0tp_trigger_path`` expects it in local_clk and crosses it again.
+
+Crossing delay bounds
+~~~~~~~~~~~~~~~~~~~~~
+
+A gray pointer keeps its single-step property only while the skew between
+its bits stays below one period of the faster clock of the pair. Data that a
+pointer or a handshake qualifies must settle within one destination period,
+because the qualifier needs at least two destination edges. A level into a
+synchronizer has no correctness bound, but a route within one destination
+period leaves the first flop its full resolution time. The bounds are
+therefore one destination period for data and levels, and for gray
+pointers:
+
+============================ ===========
+Pair                         Bound
+============================ ===========
+rx_clk and core_clk          8.0 ns
+rx_clk and local_clk         8.0 ns
+core_clk and local_clk       8.0 ns
+core_clk and ttc_clk         12.5 ns
+local_clk and ttc_clk        8.0 ns
+============================ ===========
+
+Routed crossing delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+*Pending*: this table is filled from the place-and-route runs of both
+variants, with the run named in each row. No crossing has been routed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Crossing
+     - Routed delay
+     - Bound
+   * - Frame counts and free pointers, ports 0 to 4
+     - not yet routed
+     - 8.0 ns
+   * - Frame count and free pointer, port 6
+     - not yet routed
+     - 8.0 ns
+   * - Frame FIFO data, ports 0 to 4 and 6
+     - not yet routed
+     - 12.5 ns, 8.0 ns
+   * - Configuration image and TTC_MAX_AGE
+     - not yet routed
+     - 12.5 ns, 25.0 ns
+   * - Scaler copy FIFO pointers and data
+     - not yet routed
+     - 8.0 ns
+   * - Trigger and outcome FIFO pointers
+     - not yet routed
+     - 12.5 ns
+   * - Trigger and outcome FIFO data
+     - not yet routed
+     - 25.0 ns, 12.5 ns
+   * - Record slot counters
+     - not yet routed
+     - 8.0 ns
+   * - Record words and marker flags
+     - not yet routed
+     - 8.0 ns
+   * - ARP request
+     - not yet routed
+     - 8.0 ns
+   * - Level and pulse synchronizers
+     - not yet routed
+     - destination period
+
+Resets
+------
+
+The base reset is the loss of lock of the local PLL. It is released through
+``l0tp_reset_sync`` into local_clk (``local_rst``), core_clk
+(``core_side_rst``), ttc_clk (``ttc_side_rst``) and each clock that the
+monitor watches. It also asserts every domain reset below. The side resets
+clear only what must survive a domain reset: the configuration crossings,
+the scaler banks and the TTC-lost synchronizers. After the base reset the
+configuration walks its 192 words into the shadow and the committed copy
+(about 3 µs) and the PHYs are held in reset for 10 ms.
+
+A domain reset is requested by DOMAIN_RESET (interface document, section
+Register map). The request becomes a 16-cycle pulse in local_clk, is
+registered so that no gate output reaches an asynchronous reset, and is
+released through ``l0tp_reset_sync`` in the domain's own clock. A receive
+port is also held in reset while its RXC is not present.
+
+Every asynchronous FIFO (``l0tp_async_fifo``, ``l0tp_frame_fifo``,
+``l0tp_farm_crossing``) and every event crossing whose two sides sit in
+domains with separate resets takes the OR of both domain resets. Each side
+releases that OR through its own synchronizer, and a side accepts its first
+transfer only after the release of the other side has crossed to it
+(``wr_ready``, ``rd_ready``). A reset of either domain therefore resets both
+sides together, so no gray pointer is cleared on one side while the other
+still samples it, and the order of the two releases is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Domain
+     - Asserted by
+     - Clears
+     - Effect on other domains
+   * - rx port p
+     - DOMAIN_RESET bit p, RXC absent, base reset
+     - Receive MAC, frame FIFO of the port on both sides, its frame-event
+       and ARP crossings on both sides
+     - The core (or the endpoint, for port 6) sees an empty FIFO. Frames
+       waiting in the FIFO are lost uncounted. Frames on the wire during the
+       reset are not seen, the frame in progress at the release is ignored,
+       and frames that start before both FIFO sides have left reset are
+       dropped and counted. *Pending*: a reset that falls while the core
+       reads a frame leaves ``l0tp_unpack`` in the middle of that frame.
+   * - core
+     - DOMAIN_RESET bit 7, base reset
+     - Unpack, stores, time base, variant core, trigger queue, and through
+       the OR rule the frame FIFOs of ports 0 to 4, the trigger and outcome
+       FIFOs, the SOB and EOB crossings and the record crossing
+     - Frames waiting in the frame FIFOs are lost, and frames arriving
+       during the reset are dropped and counted. Records not yet sent are
+       lost, and a farm frame being sent is
+       finished with zero words. A TTC message on the pins is finished but
+       its outcome is not returned. Scalers and configuration are kept. After
+       the release the core asks for the committed copy, clears the stores
+       and waits for an SOB, which forces an end-of-burst copy of the
+       interrupted burst.
+   * - ttc
+     - DOMAIN_RESET bit 8, base reset
+     - TTC inputs, timestamp, SOB lockout, sender, and through the OR rule
+       the trigger and outcome FIFOs, the SOB and EOB crossings and the
+       TTC_MAX_AGE crossing
+     - The age limit returns to 39997 ticks until the next accepted SOB. See
+       the note below about the trigger queue.
+   * - local
+     - base reset only
+     - Everything in local_clk, and through the base reset every other
+       domain
+     - Register access stops until the configuration walk has finished.
+
+Note that the present RTL does not flush the trigger queue when ttc_clk is
+reset alone. Triggers already forwarded to the sender, up to three, never
+receive an outcome, every later outcome is discarded as stale, and the queue
+stops releasing records until the next TTC loss or core reset. *Pending*.
+
+TTC loss
+--------
+
+The TTC PLL makes core_clk as well as ttc_clk, so the core can only carry on
+through a TTC loss because of the following assumption.
+
+**Assumption.** While its reference is missing, the TTC PLL keeps toggling
+core_clk and ttc_clk at or below their locked frequencies. The loss
+sequence runs in core_clk. A PLL whose outputs stopped would freeze the
+sequence with them until the reference returned.
+
+The sequence in the RTL is:
+
+1. The clock monitor in local_clk finds the TTC clock lost when ttc_clk has
+   not toggled for 112 local_clk cycles (896 ns) or the TTC PLL reports no
+   lock. Under the assumption above ttc_clk keeps toggling, so in practice
+   the lock flag reveals the loss. TTC_LOST is raised and a TTC loss event
+   is counted (scaler 0x90).
+2. TTC_LOST reaches core_clk and ttc_clk through two-flop synchronizers. In
+   core_clk it is a synchronous hold, never an asynchronous reset, because
+   the held logic feeds the scalers and the record crossing, which must
+   survive. The time base stops ``now``, closes an EOB still waiting for the
+   sweep so that the end-of-burst copy is still taken, and lanes, masks and
+   merge receive no further ticks.
+3. The trigger queue refuses new triggers (counted as no credit), raises its
+   flush and starts a new tag generation. It then marks every trigger
+   without an outcome as lost, one per core_clk cycle, counts it (scaler
+   0x8C) and frees its record slot. The flush holds both sides of the
+   trigger FIFO and the outcome FIFO in reset for the rest of the loss. A
+   message on the TTC pins at that moment is finished, but its outcome is
+   not written, so its trigger is lost and has no record.
+4. Scalers and the record crossing are not touched. Records already built
+   drain to the farm. Trigger records of the burst carry the TTC-loss flag,
+   and so do its scaler records.
+5. The loss ends when ttc_clk has toggled and the PLL has reported lock
+   without a gap for 4096 local_clk cycles (32.8 µs). The flush falls once
+   every trigger has been marked, and both crossings leave reset side by
+   side.
+6. The time base clears every store and then accepts the next SOB that the
+   TTC block accepts. That SOB realigns the timestamps as described below.
+
+Note that the specification applies every outcome that has already crossed
+before it marks the rest lost, while the present RTL discards the outcomes
+still in the outcome FIFO when the flush rises. *Pending*: the two are to be
+brought together.
+
+SOB realignment
+---------------
+
+The TTC block samples SOB with one ttc_clk flop and sets its timestamp to
+zero when it accepts the pulse. It accepts an SOB when none was accepted
+since its reset or when its timestamp has reached 4095, and only accepted
+pulses are passed to the core. The pulse crosses to core_clk through
+``l0tp_pulse_sync``, and the time base sets ``now`` to SOB_OFFSET (4) and
+phase 0 in the cycle it sees it. The crossing takes two or three core_clk
+cycles depending on where the edges fall, so ``now`` follows the TTC
+timestamp with a fixed offset and an uncertainty of one core_clk cycle. The
+core writes an ``SOB`` trace line for every SOB it acts on, so that the
+model can adopt the decision.
+
+The core accepts an SOB only when it is not held, its stores are clear and
+it holds a configuration, and, inside a burst, when 4096 ticks have passed
+since its own last SOB. An SOB that the TTC block accepts and the core does
+not, for example one during the store clear after a TTC loss, still
+restarts the TTC timestamp. The two align again at the next SOB that both
+accept.
+
+External interface timing
+-------------------------
+
+nextpnr times the paths inside the device. The margins at the pins depend
+on PHY, board and TTC-system figures that the project does not control.
+Figures marked *assumed* are to be replaced by the data sheets of the parts
+on the board. Figures marked *routed* are to be read from the place-and-route
+report.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHYs are strapped for internal delay on both directions (RGMII-ID), so
+each PHY delays RXC to the middle of the data eye. RXC enters on a PCLKT pin
+and reaches the IDDRX1F cells of its port through the primary clock network.
+Data and RX_CTL pass a DELAYG cell in SCLK_ZEROHOLD mode, which offsets the
+clock insertion delay so that the device needs no hold time at the pin.
+
+====================================== ============ =========================
+Item                                   Figure       Source
+====================================== ============ =========================
+RXC period                             8.0 ns       125 MHz, ±100 ppm
+RXC high or low time                   ≥ 3.6 ns     RGMII 2.0, 45 % duty
+Setup at the device pin (TsetupR)      ≥ 1.0 ns     RGMII 2.0, *assumed*
+Hold at the device pin (TholdR)        ≥ 1.0 ns     RGMII 2.0, *assumed*
+Board skew, RXC against data           ≤ 0.2 ns     *assumed*, inside TsetupR
+Device hold at pin, SCLK_ZEROHOLD      ≤ 0 ns       data sheet, not checked
+Device setup at pin                    ≤ 1.0 ns     required
+====================================== ============ =========================
+
+The setup margin is 1.0 ns less the device setup at the pin, and the hold
+margin is 1.0 ns less the device hold at the pin. *Pending*: the device
+figures for grade 8 and the DELAYG setting chosen in ``l0tp_top`` have not
+been checked.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXC is made by an ODDRX1F cell with a one in the first half and a zero in
+the second, clocked by local_clk like the ODDRX1F cells of TXD and TX_CTL.
+Clock and data therefore leave edge aligned, and the PHY adds the delay
+that centres TXC in the data.
+
+====================================== ============== =========================
+Item                                   Figure         Source
+====================================== ============== =========================
+Skew allowed at the PHY pins (TskewT)  ±0.5 ns        RGMII 2.0, *assumed* for
+                                                      a PHY with TX delay
+PHY internal TX clock delay            1.5 to 2.5 ns  *assumed*
+Output skew among the pins of a port   ±0.3 ns        *assumed* until routed
+Board skew, TXC against data           ±0.1 ns        *assumed*
+====================================== ============== =========================
+
+The skew at the PHY pins is at most ±0.4 ns against ±0.5 ns allowed, a
+margin of 0.1 ns. Because all six pins of a port use the same cell and
+clock, the output skew comes only from pad and package differences inside
+one bank.
+
+TTC inputs
+~~~~~~~~~~
+
+SOB and EOB are sampled by one ttc_clk flop and need this budget. CHOKE,
+ERROR and BUSY pass a two-flop synchronizer and need none. The TTC PLL
+feeds back from CLKOP, and the rising edge of ttc_clk at the flop is assumed
+to lie within 3 ns of the rising edge of TTC_CLK at the pin.
+
+====================================== ============ =========================
+Item                                   Figure       Source
+====================================== ============ =========================
+TTC period                             25.0 ns      40 MHz
+Input change after TTC_CLK rises       12.5 ±2.0 ns *assumed*
+Board skew, TTC_CLK against inputs     ±1.0 ns      *assumed*
+ttc_clk at the flop against TTC_CLK    ±3.0 ns      *assumed* until routed
+Input route, pin to flop (t_in)        open         *routed*
+====================================== ============ =========================
+
+The input is stable at the pin from 15.5 ns to 34.5 ns after the launching
+edge, and the flop samples between 22 ns and 28 ns. The setup margin is
+``6.5 ns - t_in - t_SU`` and the hold margin ``6.5 ns + t_in - t_H``.
+
+TTC outputs
+~~~~~~~~~~~
+
+TRIG_VALID and TRIG_DATA are launched by ttc_clk flops. The TTC system is
+assumed to sample them on the next rising edge of TTC_CLK.
+
+====================================== ============ =========================
+Item                                   Figure       Source
+====================================== ============ =========================
+TTC period                             25.0 ns      40 MHz
+ttc_clk at the flop against TTC_CLK    ±3.0 ns      *assumed* until routed
+Board skew, outputs against TTC_CLK    ±1.0 ns      *assumed*
+Receiver setup                         5.0 ns       *assumed*
+Receiver hold                          2.0 ns       *assumed*
+Flop to pin (t_out)                    open         *routed*
+====================================== ============ =========================
+
+Setup needs ``25 - 3 - 1 - 5 >= t_out``, so t_out must stay at or below
+16 ns. Hold needs ``t_out - 3 - 1 >= 2``, so t_out must be at least 6 ns.
+*Pending*: the routed t_out has not been read, and the hold side is the one
+to watch.
+
+MDIO
+~~~~
+
+MDC is local_clk divided by 50, 2.5 MHz with 200 ns high and low. The
+master changes MDIO at the falling edge of MDC, so the PHY sees about
+200 ns of setup and hold against its 10 ns requirement. For a read the PHY
+drives MDIO up to 300 ns after a rising edge, and the master takes the value
+that its synchronizer holds at the next rising edge, which is the pin about
+16 ns before that edge. This leaves about 84 ns less the output and input
+routes and the board round trip.
+
+Note that the clause 22 limit on MDC is 2.5 MHz, which the design meets
+exactly at the nominal oscillator frequency. An oscillator that runs fast by
+any amount puts MDC above the limit by the same fraction (250 Hz at
+100 ppm). *Pending*: a divider of 52 would leave margin.
+
+PHY_RESET_N, INT_N and the LEDs are static or asynchronous and need no
+budget.
