@@ -1,0 +1,391 @@
+// L0TP time-slot store
+
+module l0tp_slot_store
+  import l0tp_pkg::*;
+#(
+  parameter int STREAM = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [31:0] now,
+  input  logic        phase,
+  input  logic        running,
+  input  logic        epoch,
+  input  logic [10:0] horizon,
+  input  logic        sob_accepted,
+  input  logic        clear_request,
+  output logic        ready,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  primitive_t  in_prim,
+
+  output logic        window_valid,
+  output window_t     window,
+  output logic [31:0] centre,
+
+  output logic        accepted,
+  output logic        late,
+  output logic        future,
+  output logic        collision,
+  output logic [1:0]  swept
+);
+
+  function automatic hit_t resolve(entry_t e, logic ep, logic [9:0] lap);
+    hit_t h;
+    h.live = e.valid && e.epoch == ep && e.lap == lap;
+    h.fine = h.live ? e.fine : '0;
+    h.id   = h.live ? e.id : '0;
+    return h;
+  endfunction
+
+  // RAM ports shared by both copies
+  logic        ram_we;
+  logic [10:0] ram_waddr;
+  logic [71:0] ram_wdata;
+  logic [10:0] insert_raddr, sweep_raddr;
+  logic [71:0] insert_rdata, sweep_rdata;
+
+  // The store never reads a slot in the cycle that writes it, so the
+  // collision result is left undefined and no bypass logic is built.
+  (* no_rw_check *) logic [71:0] copy_w [SLOTS];
+  (* no_rw_check *) logic [71:0] copy_s [SLOTS];
+
+  // write both copies alike
+  always_ff @(posedge clk)
+    if (ram_we) begin
+      copy_w[ram_waddr] <= ram_wdata;
+      copy_s[ram_waddr] <= ram_wdata;
+    end
+
+  always_ff @(posedge clk) begin
+    insert_rdata <= copy_w[insert_raddr];
+    sweep_rdata  <= copy_s[sweep_raddr];
+  end
+
+  // insert pipeline
+
+  logic        take;
+  logic        s1_valid, s1_bypass;
+  primitive_t  s1_prim;
+  logic        s2_valid, s2_epoch;
+  primitive_t  s2_prim;
+  logic [71:0] s2_old;
+  logic        wr_pending;
+  logic [10:0] wr_slot;
+  logic [71:0] wr_data;
+
+  assign in_ready     = running && phase;
+  assign take         = in_valid && in_ready;
+  assign insert_raddr = in_prim.t[10:0];
+
+  // take one primitive a tick and flag a slot still being merged
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s1_valid  <= 1'b0;
+      s1_bypass <= 1'b0;
+      s1_prim   <= '0;
+    end else begin
+      s1_valid  <= take;
+      s1_bypass <= (accepted && s2_prim.t[10:0] == in_prim.t[10:0]) ||
+                   (wr_pending && wr_slot == in_prim.t[10:0]);
+      if (take)
+        s1_prim <= in_prim;
+    end
+
+  // classify against now: future first, then late
+  logic [31:0]        delta;
+  logic signed [31:0] late_limit;
+  logic               is_future, is_late;
+
+  assign delta      = s1_prim.t - now;
+  assign late_limit = 32'(GUARD_TICKS + 1) - {21'd0, horizon};
+  assign is_future  = $signed(delta) > $signed(32'(FUTURE_TICKS));
+  assign is_late    = !is_future && $signed(delta) <= late_limit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      s2_valid    <= 1'b0;
+      s2_epoch    <= 1'b0;
+      s2_prim     <= '0;
+      s2_old      <= '0;
+      accepted    <= 1'b0;
+      late        <= 1'b0;
+      future      <= 1'b0;
+    end else begin
+      s2_valid    <= s1_valid;
+      accepted    <= s1_valid && !is_future && !is_late;
+      late        <= s1_valid && is_late;
+      future      <= s1_valid && is_future;
+      if (s1_valid) begin
+        s2_prim  <= s1_prim;
+        s2_epoch <= epoch;
+        s2_old   <= s1_bypass ? wr_data : insert_rdata;
+      end
+    end
+
+  // merge into the slot in fine-time order
+  entry_t      old0, fresh;
+  logic        live0, live1, stores;
+  logic [71:0] merged;
+
+  assign old0  = s2_old[35:0];
+  assign live0 = old0.valid && old0.epoch == s2_epoch && old0.lap == s2_prim.t[20:11];
+  assign live1 = s2_old[71] && s2_old[46] == s2_epoch && s2_old[45:36] == s2_prim.t[20:11];
+
+  assign fresh  = {1'b1, s2_prim.fine, s2_prim.id, s2_epoch, s2_prim.t[20:11]};
+  assign stores = !live0 || !live1;
+  assign merged = !live0 ? {36'd0, fresh} :
+                  !live1 ? (fresh.fine < old0.fine ? {old0, fresh} : {fresh, old0}) :
+                  s2_old;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wr_pending <= 1'b0;
+      wr_slot    <= '0;
+      wr_data    <= '0;
+      collision  <= 1'b0;
+    end else begin
+      collision <= accepted && !stores;
+      if (accepted) begin
+        wr_pending <= stores;
+        wr_slot    <= s2_prim.t[10:0];
+        wr_data    <= merged;
+      end else if (!phase)
+        wr_pending <= 1'b0;
+    end
+
+  // clear after reset or TTC loss
+
+  logic        clear_pending, clearing;
+  logic [10:0] clear_count;
+  logic        pipeline_empty;
+
+  assign pipeline_empty = !s1_valid && !s2_valid && !wr_pending;
+  assign ready          = !clear_pending && !clearing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      clear_pending <= 1'b1;
+      clearing      <= 1'b0;
+      clear_count   <= '0;
+    end else begin
+      if (clear_request)
+        clear_pending <= 1'b1;
+      if (clearing) begin
+        clear_count <= clear_count + 11'd1;
+        if (&clear_count)
+          clearing <= 1'b0;
+      end else if (clear_pending && !clear_request && !running && pipeline_empty) begin
+        clear_pending <= 1'b0;
+        clearing      <= 1'b1;
+        clear_count   <= '0;
+      end
+    end
+
+  logic [10:0] sweep_clear_slot;
+  assign sweep_clear_slot = now[10:0] - horizon - 11'd2;
+
+  // share the write port: insert in phase 0, clear in phase 1
+  always_comb begin
+    ram_we    = 1'b0;
+    ram_waddr = clear_count;
+    ram_wdata = '0;
+    if (wr_pending && !phase) begin
+      ram_we    = 1'b1;
+      ram_waddr = wr_slot;
+      ram_wdata = wr_data;
+    end else if (running && phase) begin
+      ram_we    = 1'b1;
+      ram_waddr = sweep_clear_slot;
+    end else if (clearing)
+      ram_we = 1'b1;
+  end
+
+  // sweep
+
+  logic        sweep_issue, sweep_read;
+  logic [31:0] sweep_t;
+  logic        raw_valid;
+  logic [71:0] raw_slot;
+  logic [31:0] raw_t;
+  hit_t [1:0]  raw_hits;
+
+  assign sweep_issue = running && !phase;
+  assign sweep_raddr = now[10:0] - horizon + 11'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweep_read <= 1'b0;
+      sweep_t    <= '0;
+      raw_valid  <= 1'b0;
+      raw_slot   <= '0;
+      raw_t      <= '0;
+    end else begin
+      sweep_read <= sweep_issue;
+      if (sweep_issue)
+        sweep_t <= now - {21'd0, horizon} + 32'd1;
+      raw_valid <= sweep_read && running && !sob_accepted;
+      if (sweep_read) begin
+        raw_slot <= sweep_rdata;
+        raw_t    <= sweep_t;
+      end
+    end
+
+  assign raw_hits[0] = resolve(raw_slot[35:0], epoch, raw_t[20:11]);
+  assign raw_hits[1] = resolve(raw_slot[71:36], epoch, raw_t[20:11]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window       <= '0;
+      centre       <= '0;
+      window_valid <= 1'b0;
+      swept        <= '0;
+    end else begin
+      window_valid <= 1'b0;
+      swept        <= '0;
+      if (sob_accepted || !running)
+        window <= '0;
+      else if (raw_valid) begin
+        window[0]    <= window[1];
+        window[1]    <= window[2];
+        window[2]    <= raw_hits;
+        centre       <= raw_t - 32'd1;
+        window_valid <= 1'b1;
+        swept        <= {1'b0, window[2][0].live} + {1'b0, window[2][1].live};
+      end
+    end
+
+`ifndef SYNTHESIS
+`ifdef L0TP_TRACE
+  localparam logic [2:0] STREAM_ID = 3'(STREAM);
+  logic [31:0] trace_now;
+
+  // report every classified primitive
+  always @(posedge clk) begin
+    if (s1_valid) begin
+      trace_now <= now;
+      if (is_future)
+        $display("PRIM %h %h %h %h F %h", STREAM_ID, s1_prim.t, s1_prim.fine, s1_prim.id, now);
+      if (is_late)
+        $display("PRIM %h %h %h %h L %h", STREAM_ID, s1_prim.t, s1_prim.fine, s1_prim.id, now);
+    end
+    if (accepted)
+      $display("PRIM %h %h %h %h %s %h", STREAM_ID, s2_prim.t, s2_prim.fine, s2_prim.id,
+               stores ? "A" : "C", trace_now);
+  end
+`endif
+
+  // conservation check
+  // A book covers one stretch of running. It closes at an SOB, or once the
+  // pipeline has drained after a TTC loss. Work still in flight at an SOB
+  // is counted as resident there and kept out of the next book.
+  int          book, s2_book, wr_book, collision_book;
+  longint      count_accepted, count_swept, count_collision;
+  int          conservation_errors;
+  logic        conservation_done;
+  logic        book_open;
+  logic        closing;
+  logic        scan_valid;
+  logic [31:0] first_unswept;
+
+  initial begin
+    book                = 0;
+    s2_book             = 0;
+    wr_book             = 0;
+    collision_book      = 0;
+    count_accepted      = 0;
+    count_swept         = 0;
+    count_collision     = 0;
+    conservation_errors = 0;
+    conservation_done   = 1'b0;
+    book_open           = 1'b0;
+    closing             = 1'b0;
+    scan_valid          = 1'b0;
+    first_unswept       = '0;
+  end
+
+  // count accepted entries that the sweep has not yet centred
+  function automatic int resident(logic ep);
+    int          n;
+    logic [20:0] t;
+    n = 0;
+    if (accepted && s2_book == book) n++;
+    if (wr_pending && wr_book == book) n++;
+    if (scan_valid)
+      for (int i = 0; i < SLOTS - 1; i++) begin
+        t = 21'(first_unswept + 32'(i));
+        n += int'(copy_s[t[10:0]][35] && copy_s[t[10:0]][10] == ep &&
+                  copy_s[t[10:0]][9:0] == t[20:11]);
+        n += int'(copy_s[t[10:0]][71] && copy_s[t[10:0]][46] == ep &&
+                  copy_s[t[10:0]][45:36] == t[20:11]);
+      end
+    return n;
+  endfunction
+
+  function automatic void check_book(string when, logic ep);
+    longint total_accepted, total_swept, total_collision;
+    int     left;
+    total_accepted  = count_accepted + longint'(accepted);
+    total_swept     = count_swept + longint'(swept);
+    total_collision = count_collision + longint'(collision && collision_book == book);
+    left            = resident(ep);
+    if (total_accepted != total_swept + total_collision + longint'(left)) begin
+      conservation_errors++;
+      $error("stream %0d %s: accepted %0d != swept %0d + collisions %0d + resident %0d",
+             STREAM, when, total_accepted, total_swept, total_collision, left);
+    end else if (total_accepted != 0)
+      $display("stream %0d %s: accepted %0d = swept %0d + collisions %0d + resident %0d",
+               STREAM, when, total_accepted, total_swept, total_collision, left);
+  endfunction
+
+  function automatic void check_conservation();
+    check_book("end", epoch);
+    conservation_done = 1'b1;
+  endfunction
+
+  // The bookkeeping relies on the order of its steps within one edge.
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk or posedge rst) begin
+    closing = !rst && (sob_accepted || (book_open && !running && pipeline_empty));
+    if (window_valid)
+      first_unswept = centre + 32'd1;
+
+    if (rst) begin
+      book++;
+      book_open  = 1'b0;
+      scan_valid = 1'b0;
+    end else if (closing) begin
+      check_book(sob_accepted ? "SOB" : "TTC loss", sob_accepted ? !epoch : epoch);
+      book++;
+      book_open  = sob_accepted;
+      scan_valid = sob_accepted;
+      if (sob_accepted)
+        first_unswept = now - {21'd0, horizon};
+    end
+
+    if (rst || closing) begin
+      count_accepted  = 0;
+      count_swept     = 0;
+      count_collision = 0;
+    end else begin
+      count_accepted  += longint'(accepted);
+      count_swept     += longint'(swept);
+      count_collision += longint'(collision && collision_book == book);
+    end
+
+    if (s1_valid) s2_book = book;
+    if (accepted) begin
+      wr_book        = s2_book;
+      collision_book = s2_book;
+    end
+  end
+
+  /* verilator lint_on BLKSEQ */
+
+  final
+    if (!conservation_done) check_conservation();
+`endif
+
+endmodule

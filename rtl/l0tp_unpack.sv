@@ -1,0 +1,139 @@
+// L0TP primitive unpack
+
+module l0tp_unpack
+  import l0tp_pkg::*;
+#(
+  parameter int STREAM = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        running,
+  input  logic        sob_accepted,
+  input  logic [15:0] offset,
+
+  input  logic        rd_valid,
+  input  logic [47:0] rd_data,
+  input  logic        rd_last,
+  output logic        rd_en,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output primitive_t  out_prim,
+
+  output logic        sequence_gap,
+  output logic        primitive_received,
+  output logic        primitive_null
+);
+
+  typedef enum logic [1:0] {
+    HEADER0 = 2'd0,
+    HEADER1 = 2'd1,
+    BODY    = 2'd2
+  } word_t;
+
+  word_t       word;
+  logic        frame_used;
+  logic [31:0] base;
+  logic [15:0] expected [16];
+  logic [15:0] known;
+
+  // header and primitive fields, big-endian from the high end
+  logic [7:0]  board;
+  logic [15:0] sequence_number;
+  logic [31:0] base_time;
+  logic [15:0] prim_offset;
+  logic [7:0]  prim_fine;
+  logic [15:0] prim_id;
+
+  assign board           = rd_data[39:32];
+  assign sequence_number = rd_data[31:16];
+  assign base_time       = rd_data[31:0];
+  assign prim_offset     = rd_data[47:32];
+  assign prim_fine       = rd_data[31:24];
+  assign prim_id         = rd_data[23:8];
+
+  logic alive, forward, read;
+
+  // hold a primitive word until the output register is free, and read
+  // nothing before the first cycle after reset
+  assign forward = frame_used && running;
+  always_comb begin
+    rd_en = 1'b0;
+    if (rd_valid && alive)
+      rd_en = word != BODY || !forward || !out_valid || out_ready;
+  end
+  assign read = rd_valid && rd_en;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      alive              <= 1'b0;
+      word               <= HEADER0;
+      frame_used         <= 1'b0;
+      base               <= '0;
+      known              <= '0;
+      out_valid          <= 1'b0;
+      out_prim           <= '0;
+      sequence_gap       <= 1'b0;
+      primitive_received <= 1'b0;
+      primitive_null     <= 1'b0;
+    end else begin
+      alive              <= 1'b1;
+      sequence_gap       <= 1'b0;
+      primitive_received <= 1'b0;
+      primitive_null     <= 1'b0;
+
+      if (out_ready || !running)
+        out_valid <= 1'b0;
+
+      // forget the expected numbers at SOB
+      if (sob_accepted)
+        known <= '0;
+
+      if (read) begin
+        case (word)
+          HEADER0: begin
+            word       <= HEADER1;
+            frame_used <= running;
+            // check the sequence of boards 0 to 15
+            if (running && board < 8'd16) begin
+              if (known[board[3:0]] && !sob_accepted &&
+                  sequence_number != expected[board[3:0]])
+                sequence_gap <= 1'b1;
+              known[board[3:0]] <= 1'b1;
+            end
+          end
+          HEADER1: begin
+            word <= BODY;
+            base <= base_time + {{16{offset[15]}}, offset};
+          end
+          default: begin
+            primitive_received <= 1'b1;
+            if (forward && prim_id == '0)
+              primitive_null <= 1'b1;
+            else if (forward) begin
+              out_valid     <= 1'b1;
+              out_prim.t    <= base + {16'd0, prim_offset};
+              out_prim.fine <= prim_fine;
+              out_prim.id   <= prim_id;
+            end
+          end
+        endcase
+        if (rd_last)
+          word <= HEADER0;
+      end
+    end
+
+  // keep the expected number of every board
+  always_ff @(posedge clk)
+    if (read && word == HEADER0 && running && board < 8'd16)
+      expected[board[3:0]] <= sequence_number + 16'd1;
+
+`ifndef SYNTHESIS
+  // flag a header of another stream, which the MAC should have dropped
+  always @(posedge clk)
+    if (read && word == HEADER0 && rd_data[47:40] != 8'(STREAM))
+      $error("unpack %0d: header of stream %0d", STREAM, rd_data[47:40]);
+`endif
+
+endmodule
