@@ -1,0 +1,168 @@
+// Frame FIFO with commit
+
+module l0tp_frame_fifo #(
+  parameter int DEPTH_WORDS = 512
+) (
+  // write side
+  input  logic        wr_clk,
+  input  logic        wr_domain_rst,
+  input  logic [47:0] wr_data,
+  input  logic        wr_en,
+  input  logic        wr_last,
+  input  logic        commit,
+  // the C++ model renames this symbol, so the interface name stays
+  /* verilator lint_off SYMRSVDWORD */
+  input  logic        abort,
+  /* verilator lint_on SYMRSVDWORD */
+  output logic        wr_ready,
+  output logic        wr_full,
+
+  // read side
+  input  logic        rd_clk,
+  input  logic        rd_domain_rst,
+  output logic        rd_valid,
+  output logic [47:0] rd_data,
+  output logic        rd_last,
+  input  logic        rd_en
+);
+  localparam int ADDR_BITS = $clog2(DEPTH_WORDS);
+
+  typedef logic [ADDR_BITS:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t result;
+    result[ADDR_BITS] = value[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--)
+      result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  // reset both sides together, each released in its own clock
+  logic any_rst, wr_rst, rd_rst;
+  assign any_rst = wr_domain_rst | rd_domain_rst;
+
+  l0tp_reset_sync u_wr_rst (.clk(wr_clk), .rst_in(any_rst), .rst_out(wr_rst));
+  l0tp_reset_sync u_rd_rst (.clk(rd_clk), .rst_in(any_rst), .rst_out(rd_rst));
+
+  // transfer only once the other side has left reset
+  logic rd_alive_at_wr, wr_alive_at_rd;
+  l0tp_sync u_wr_alive (.clk(wr_clk), .rst(wr_rst), .d(~rd_rst), .q(rd_alive_at_wr));
+  l0tp_sync u_rd_alive (.clk(rd_clk), .rst(rd_rst), .d(~wr_rst), .q(wr_alive_at_rd));
+  assign wr_ready = rd_alive_at_wr;
+
+  logic [48:0] mem [DEPTH_WORDS];
+
+  // write side state
+  pointer_t wr_ptr, wr_ptr_next, frame_start, freed_at_wr, freed_gray_at_wr;
+  pointer_t frames_written, frames_gray;
+  pointer_t freed_gray, used;
+  logic     write_word, frame_open;
+
+  // Full is registered and so one cycle late. It is raised at 511 words in
+  // use, which leaves room for the one write it can miss.
+  assign used       = wr_ptr - freed_at_wr;
+  assign write_word = wr_en && wr_ready && !wr_full;
+  assign frame_open = (wr_ptr != frame_start) || write_word;
+
+  always_ff @(posedge wr_clk)
+    if (write_word) mem[wr_ptr[ADDR_BITS-1:0]] <= {wr_last, wr_data};
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_ptr         <= '0;
+      wr_ptr_next    <= pointer_t'(1);
+      frame_start    <= '0;
+      frames_written <= '0;
+      frames_gray    <= '0;
+      wr_full        <= 1'b1;
+    end else begin
+      wr_full <= used >= pointer_t'(DEPTH_WORDS - 1);
+
+      if (wr_ready) begin
+        if (abort) begin
+          wr_ptr      <= frame_start;
+          wr_ptr_next <= frame_start + 1'b1;
+        end else begin
+          if (write_word) begin
+            wr_ptr      <= wr_ptr_next;
+            wr_ptr_next <= wr_ptr_next + 1'b1;
+          end
+
+          // publish the frame by one step of the frame counter
+          if (commit && frame_open) begin
+            frame_start    <= write_word ? wr_ptr_next : wr_ptr;
+            frames_written <= frames_written + 1'b1;
+            frames_gray    <= to_gray(frames_written + 1'b1);
+          end
+        end
+      end
+    end
+
+  // free space comes back as the read pointer
+  l0tp_sync #(.WIDTH(ADDR_BITS + 1)) u_freed (
+    .clk(wr_clk), .rst(wr_rst), .d(freed_gray), .q(freed_gray_at_wr));
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) freed_at_wr <= '0;
+    else        freed_at_wr <= from_gray(freed_gray_at_wr);
+
+  // read side state
+  pointer_t frames_gray_at_rd, frames_ready, frames_read, frames_read_next;
+  pointer_t rd_addr, freed;
+  logic     head_valid, take, fetch, refill, more_frames;
+  logic [48:0] head;
+
+  l0tp_sync #(.WIDTH(ADDR_BITS + 1)) u_frames (
+    .clk(rd_clk), .rst(rd_rst), .d(frames_gray), .q(frames_gray_at_rd));
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) frames_ready <= '0;
+    else        frames_ready <= from_gray(frames_gray_at_rd);
+
+  // The block RAM output register holds the head word. After the last word
+  // of a frame the next word is fetched only when a further frame has been
+  // committed, so no word of an open frame ever reaches the head. The RAM
+  // output is slow, so the refill term is kept out of its cone.
+  assign take        = rd_en && head_valid;
+  assign more_frames = frames_ready != frames_read_next;
+  assign refill      = !head_valid && wr_alive_at_rd && frames_ready != frames_read;
+  assign fetch       = refill || (take && (!head[48] || more_frames));
+
+  always_ff @(posedge rd_clk)
+    if (fetch) head <= mem[rd_addr[ADDR_BITS-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      head_valid       <= 1'b0;
+      rd_addr          <= '0;
+      freed            <= '0;
+      freed_gray       <= '0;
+      frames_read      <= '0;
+      frames_read_next <= pointer_t'(1);
+    end else begin
+      if (fetch) begin
+        head_valid <= 1'b1;
+        rd_addr    <= rd_addr + 1'b1;
+      end else if (take) begin
+        head_valid <= 1'b0;
+      end
+
+      if (take) begin
+        freed      <= freed + 1'b1;
+        freed_gray <= to_gray(freed + 1'b1);
+      end
+
+      if (take && head[48]) begin
+        frames_read      <= frames_read_next;
+        frames_read_next <= frames_read_next + 1'b1;
+      end
+    end
+
+  assign rd_valid = head_valid;
+  assign rd_data  = head[47:0];
+  assign rd_last  = head[48];
+endmodule
