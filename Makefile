@@ -27,15 +27,16 @@ hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-12)
 SYNTH      := synth_ecp5 -abc9 -nowidelut
 SLANG_OPTS := -DL0TP_ECP5
 
-# shell, synthesized once with the variant core as a black box
-SHELL_HASH := $(call hash,$(SYNTH) $(SLANG_OPTS),$(SHELL_RTL))
+# shell, synthesized once with the variant core as a black box; the core's
+# port list is part of the shell's inputs, its body is not
+SHELL_HASH := $(call hash,$(SYNTH) $(SLANG_OPTS),$(SHELL_RTL) rtl/l0tp_variant_core.sv)
 SHELL_DIR  := $(BUILD)/synth/shell-$(SHELL_HASH)
 SHELL_JSON := $(SHELL_DIR)/shell.json
 
 $(SHELL_JSON):
 	@echo "== synthesize shell ($(SHELL_HASH))"
 	mkdir -p $(SHELL_DIR)
-	yosys -q -l $(SHELL_DIR)/yosys.log -p "read_slang $(SLANG_OPTS) --top l0tp_top --blackboxed-module l0tp_variant_core $(SHELL_RTL) rtl/l0tp_variant_core.sv; \
+	yosys -q -l $(SHELL_DIR)/yosys.log -p "read_slang $(SLANG_OPTS) --top l0tp_top --blackboxed-module l0tp_variant_core $(SHELL_RTL) $(CORE_RTL); \
 	  hierarchy -top l0tp_top; $(SYNTH) -top l0tp_top -no-rw-check; tee -o $(SHELL_DIR)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
 

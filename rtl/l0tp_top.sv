@@ -43,4 +43,335 @@ module l0tp_top
 `endif
 );
 
+`ifndef L0TP_SIM
+  logic sim_core_clk, sim_ttc_clk, sim_ttc_lock, sim_local_clk, sim_local_lock;
+  assign {sim_core_clk, sim_ttc_clk, sim_ttc_lock, sim_local_clk, sim_local_lock} = '0;
+`endif
+
+  // clocks
+  logic core_clk, ttc_clk, local_clk;
+  logic ttc_pll_lock, local_pll_lock;
+
+  l0tp_pll_ttc u_pll_ttc (
+    .clk_in(ttc_clk_in), .core_clk(core_clk), .ttc_clk(ttc_clk), .lock(ttc_pll_lock),
+    .sim_core_clk(sim_core_clk), .sim_ttc_clk(sim_ttc_clk), .sim_lock(sim_ttc_lock));
+
+  l0tp_pll_local u_pll_local (
+    .clk_in(osc_clk), .local_clk(local_clk), .lock(local_pll_lock),
+    .sim_local_clk(sim_local_clk), .sim_lock(sim_local_lock));
+
+  // resets, from the control block
+  logic                 local_rst, core_rst, ttc_rst;
+  logic [NUM_PORTS-1:0] rx_rst;
+  logic                 ttc_lost_local, ttc_lost_core, ttc_lost_ttc;
+
+  // RGMII receive and MAC
+  logic [NUM_PORTS-1:0]       rx_clk;
+  logic [NUM_PORTS-1:0]       rx_dv, rx_er;
+  logic [NUM_PORTS-1:0][7:0]  rx_data;
+  logic [NUM_PORTS-1:0][47:0] fifo_wr_data;
+  logic [NUM_PORTS-1:0]       fifo_wr_en, fifo_wr_last, fifo_commit, fifo_abort;
+  logic [NUM_PORTS-1:0]       fifo_wr_ready, fifo_wr_full;
+  logic [NUM_PORTS-1:0]       arp_valid;
+  logic [NUM_PORTS-1:0][47:0] arp_mac;
+  logic [NUM_PORTS-1:0][31:0] arp_ip;
+  logic [NUM_PORTS-1:0][3:0]  rx_frame_event;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx
+    l0tp_rgmii_rx u_rgmii_rx (
+      .rxc(phy_rxc[p]), .rx_ctl(phy_rx_ctl[p]), .rxd(phy_rxd[4*p +: 4]),
+      .rx_clk(rx_clk[p]), .rx_dv(rx_dv[p]), .rx_er(rx_er[p]), .rx_data(rx_data[p]));
+
+    l0tp_mac_rx #(.PORT(p), .STREAM(p)) u_mac_rx (
+      .rx_clk(rx_clk[p]), .rx_rst(rx_rst[p]),
+      .rx_dv(rx_dv[p]), .rx_er(rx_er[p]), .rx_data(rx_data[p]),
+      .wr_data(fifo_wr_data[p]), .wr_en(fifo_wr_en[p]), .wr_last(fifo_wr_last[p]),
+      .commit(fifo_commit[p]), .abort(fifo_abort[p]),
+      .wr_ready(fifo_wr_ready[p]), .wr_full(fifo_wr_full[p]),
+      .local_clk(local_clk), .local_rst(local_rst),
+      .arp_valid(arp_valid[p]), .arp_mac(arp_mac[p]), .arp_ip(arp_ip[p]),
+      .frame_good(rx_frame_event[p][SC_FRAMES_GOOD]),
+      .frame_bad_fcs(rx_frame_event[p][SC_FRAMES_BAD_FCS]),
+      .frame_dropped(rx_frame_event[p][SC_FRAMES_DROPPED]),
+      .frame_rejected(rx_frame_event[p][SC_FRAMES_REJECTED]));
+  end
+
+  // frame FIFOs, detector ports to core_clk
+  logic [NUM_STREAMS-1:0]       frame_valid, frame_last, frame_read;
+  logic [NUM_STREAMS-1:0][47:0] frame_data;
+
+  for (genvar p = 0; p < NUM_STREAMS; p++) begin : g_frame_fifo
+    l0tp_frame_fifo u_fifo (
+      .wr_clk(rx_clk[p]), .wr_domain_rst(rx_rst[p]),
+      .wr_data(fifo_wr_data[p]), .wr_en(fifo_wr_en[p]), .wr_last(fifo_wr_last[p]),
+      .commit(fifo_commit[p]), .abort(fifo_abort[p]),
+      .wr_ready(fifo_wr_ready[p]), .wr_full(fifo_wr_full[p]),
+      .rd_clk(core_clk), .rd_domain_rst(core_rst),
+      .rd_valid(frame_valid[p]), .rd_data(frame_data[p]), .rd_last(frame_last[p]),
+      .rd_en(frame_read[p]));
+  end
+
+  // farm port receives ARP only
+  assign fifo_wr_ready[5] = 1'b1;
+  assign fifo_wr_full[5]  = 1'b0;
+
+  // control port to local_clk
+  logic        request_valid, request_last, request_read;
+  logic [47:0] request_data;
+
+  l0tp_frame_fifo u_request_fifo (
+    .wr_clk(rx_clk[6]), .wr_domain_rst(rx_rst[6]),
+    .wr_data(fifo_wr_data[6]), .wr_en(fifo_wr_en[6]), .wr_last(fifo_wr_last[6]),
+    .commit(fifo_commit[6]), .abort(fifo_abort[6]),
+    .wr_ready(fifo_wr_ready[6]), .wr_full(fifo_wr_full[6]),
+    .rd_clk(local_clk), .rd_domain_rst(local_rst),
+    .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last),
+    .rd_en(request_read));
+
+  // time base
+  core_cfg_t   cfg_data, cfg_active;
+  logic        cfg_strobe, cfg_loaded, cfg_reload_request;
+  logic        store_clear, store_ready;
+  logic [31:0] now, burst;
+  logic        phase, running, epoch;
+  logic        sob_pulse, eob_pulse, ready_for_sob;
+  logic        sob_accepted, sob_ignored, eob_accepted, eob_swept;
+  logic        in_burst;
+
+  // load the configuration once after every core reset
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      cfg_loaded         <= 1'b0;
+      cfg_reload_request <= 1'b1;
+    end else begin
+      cfg_reload_request <= 1'b0;
+      if (cfg_strobe) cfg_loaded <= 1'b1;
+    end
+
+  l0tp_timebase u_timebase (
+    .clk(core_clk), .rst(core_rst),
+    .sob(sob_pulse), .eob(eob_pulse), .ttc_hold(ttc_lost_core || !ready_for_sob),
+    .cfg_staged(cfg_data), .cfg_loaded(cfg_loaded),
+    .store_ready(store_ready), .store_clear(store_clear),
+    .now(now), .phase(phase), .running(running), .epoch(epoch), .cfg(cfg_active),
+    .burst(burst), .sob_accepted(sob_accepted), .sob_ignored(sob_ignored),
+    .eob_accepted(eob_accepted), .eob_swept(eob_swept));
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)          in_burst <= 1'b0;
+    else if (sob_accepted) in_burst <= 1'b1;
+    else if (eob_accepted) in_burst <= 1'b0;
+
+  // unpack and store
+  logic [NUM_STREAMS-1:0]       prim_valid, prim_ready, stream_ready, window_valid;
+  primitive_t                   prim [NUM_STREAMS];
+  window_t                      window [NUM_STREAMS];
+  logic [NUM_STREAMS-1:0][31:0] centre;
+  logic [NUM_STREAMS-1:0]       ev_gap, ev_received, ev_null;
+  logic [NUM_STREAMS-1:0]       ev_accepted, ev_late, ev_future, ev_collision;
+  logic [NUM_STREAMS-1:0][1:0]  ev_swept;
+
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
+    l0tp_unpack #(.STREAM(s)) u_unpack (
+      .clk(core_clk), .rst(core_rst), .running(running), .sob_accepted(sob_accepted),
+      .offset(cfg_active.offset[s]),
+      .rd_valid(frame_valid[s]), .rd_data(frame_data[s]), .rd_last(frame_last[s]),
+      .rd_en(frame_read[s]),
+      .out_valid(prim_valid[s]), .out_ready(prim_ready[s]), .out_prim(prim[s]),
+      .sequence_gap(ev_gap[s]), .primitive_received(ev_received[s]),
+      .primitive_null(ev_null[s]));
+
+    l0tp_slot_store #(.STREAM(s)) u_store (
+      .clk(core_clk), .rst(core_rst), .now(now), .phase(phase), .running(running),
+      .epoch(epoch), .horizon(cfg_active.horizon), .sob_accepted(sob_accepted),
+      .clear_request(store_clear), .ready(stream_ready[s]),
+      .in_valid(prim_valid[s]), .in_ready(prim_ready[s]), .in_prim(prim[s]),
+      .window_valid(window_valid[s]), .window(window[s]), .centre(centre[s]),
+      .accepted(ev_accepted[s]), .late(ev_late[s]), .future(ev_future[s]),
+      .collision(ev_collision[s]), .swept(ev_swept[s]));
+  end
+
+  assign store_ready = &stream_ready;
+
+  // variant core, registered on both sides of the boundary
+  trigger_t             core_trigger, trigger;
+  logic                 core_trigger_valid, trigger_valid;
+  logic [NUM_MASKS-1:0] core_mask_fired, core_mask_triggered, mask_fired, mask_triggered;
+  logic [1:0]           core_control_primitive, core_control_trigger;
+  logic [1:0]           control_primitive, control_trigger;
+  logic [3:0]           core_candidates, core_overflow, candidates, overflow;
+  logic                 core_merged, merged;
+
+  l0tp_variant_core #(.VARIANT(VARIANT)) u_core (
+    .clk(core_clk), .rst(core_rst), .running(running), .cfg(cfg_active), .sob(sob_accepted),
+    .window(window), .centre_tick(centre[0]), .strobe(window_valid[0]),
+    .trigger(core_trigger), .trigger_valid(core_trigger_valid),
+    .mask_fired(core_mask_fired), .mask_triggered(core_mask_triggered),
+    .control_primitive(core_control_primitive), .control_trigger(core_control_trigger),
+    .candidates(core_candidates), .merged(core_merged), .overflow(core_overflow));
+
+  always_ff @(posedge core_clk) begin
+    trigger           <= core_trigger;
+    mask_fired        <= core_mask_fired;
+    mask_triggered    <= core_mask_triggered;
+    control_primitive <= core_control_primitive;
+    control_trigger   <= core_control_trigger;
+    candidates        <= core_candidates;
+    overflow          <= core_overflow;
+    merged            <= core_merged;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) trigger_valid <= 1'b0;
+    else          trigger_valid <= core_trigger_valid;
+
+  // trigger path, TTC and farm
+  logic [31:0] ttc_max_age;
+  logic        ttc_max_age_strobe;
+  logic [47:0] farm_mac;
+  logic [31:0] farm_ip;
+  logic [15:0] farm_port, farm_flush;
+  logic        eob_copy_request, eob_copy_done, eob_copy_forced, eob_records_sent;
+  logic [7:0]  eob_bank_addr;
+  logic [31:0] eob_bank_data;
+  logic        ev_drop_credit, ev_drop_choke, ev_drop_error, ev_queued;
+  logic        ev_ttc_sent, ev_ttc_choke, ev_ttc_error, ev_ttc_age, ev_ttc_lost, ev_ttc_loss;
+  logic        ev_outcome_stale, ev_farm_record, ev_farm_frame;
+
+  logic [NUM_PORTS-1:0]       udp_start, udp_start_ready, udp_valid, udp_last, udp_ready;
+  logic [NUM_PORTS-1:0][47:0] udp_dst_mac;
+  logic [NUM_PORTS-1:0][31:0] udp_dst_ip;
+  logic [NUM_PORTS-1:0][15:0] udp_src_port, udp_dst_port, udp_length;
+  logic [NUM_PORTS-1:0][7:0]  udp_data;
+
+  l0tp_trigger_path #(.VARIANT(VARIANT)) u_trigger_path (
+    .core_clk(core_clk), .core_rst(core_rst), .ttc_clk(ttc_clk), .ttc_rst(ttc_rst),
+    .local_clk(local_clk), .local_rst(local_rst),
+    .trigger(trigger), .trigger_valid(trigger_valid),
+    .ttc_sob(ttc_sob), .ttc_eob(ttc_eob), .ttc_choke(ttc_choke), .ttc_error(ttc_error),
+    .ttc_busy(ttc_busy), .ttc_trig_valid(ttc_trig_valid), .ttc_trig_data(ttc_trig_data),
+    .sob_pulse(sob_pulse), .sob_ignored(), .eob_pulse(eob_pulse),
+    .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
+    .burst_start(sob_accepted), .burst_number(burst[15:0]), .eob_swept(eob_swept),
+    .sob_without_eob(1'b0), .eob_copy_request(eob_copy_request),
+    .ttc_max_age(ttc_max_age), .farm_flush(farm_flush), .farm_mac(farm_mac),
+    .farm_ip(farm_ip), .farm_port(farm_port),
+    .eob_copy_done(eob_copy_done), .eob_bank_addr(eob_bank_addr), .eob_bank_data(eob_bank_data),
+    .udp_start(udp_start[5]), .udp_start_ready(udp_start_ready[5]),
+    .udp_dst_mac(udp_dst_mac[5]), .udp_dst_ip(udp_dst_ip[5]),
+    .udp_src_port(udp_src_port[5]), .udp_dst_port(udp_dst_port[5]), .udp_length(udp_length[5]),
+    .udp_valid(udp_valid[5]), .udp_data(udp_data[5]), .udp_last(udp_last[5]),
+    .udp_ready(udp_ready[5]),
+    .ev_drop_credit(ev_drop_credit), .ev_drop_choke(ev_drop_choke), .ev_drop_error(ev_drop_error),
+    .ev_queued(ev_queued), .ev_ttc_sent(ev_ttc_sent), .ev_ttc_choke(ev_ttc_choke),
+    .ev_ttc_error(ev_ttc_error), .ev_ttc_age(ev_ttc_age), .ev_ttc_lost(ev_ttc_lost),
+    .ev_ttc_loss(ev_ttc_loss), .ev_outcome_stale(ev_outcome_stale),
+    .ev_farm_record(ev_farm_record), .ev_farm_frame(ev_farm_frame));
+
+  // scaler events counted in core_clk
+  logic [NUM_SCALERS-1:0][1:0] core_count;
+
+  always_comb begin
+    core_count = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      core_count[16*s + SC_SEQUENCE_GAPS]  = {1'b0, ev_gap[s]};
+      core_count[16*s + SC_PRIM_RECEIVED]  = {1'b0, ev_received[s]};
+      core_count[16*s + SC_PRIM_NULL]      = {1'b0, ev_null[s]};
+      core_count[16*s + SC_PRIM_ACCEPTED]  = {1'b0, ev_accepted[s]};
+      core_count[16*s + SC_PRIM_LATE]      = {1'b0, ev_late[s]};
+      core_count[16*s + SC_PRIM_FUTURE]    = {1'b0, ev_future[s]};
+      core_count[16*s + SC_PRIM_COLLISION] = {1'b0, ev_collision[s]};
+      core_count[16*s + SC_PRIM_SWEPT]     = ev_swept[s];
+    end
+    for (int m = 0; m < NUM_MASKS; m++) begin
+      core_count[SC_MASK_BASE + 2*m]     = {1'b0, mask_fired[m]};
+      core_count[SC_MASK_BASE + 2*m + 1] = {1'b0, mask_triggered[m]};
+    end
+    core_count[SC_CONTROL_PRIMITIVES] = control_primitive;
+    core_count[SC_CONTROL_TRIGGERS]   = control_trigger;
+    core_count[SC_CANDIDATES]         = candidates[1:0];
+    core_count[SC_MERGED]             = {1'b0, merged};
+    core_count[SC_TRIGGERS]           = {1'b0, trigger_valid};
+    core_count[SC_DROP_CREDIT]        = {1'b0, ev_drop_credit};
+    core_count[SC_DROP_CHOKE]         = {1'b0, ev_drop_choke};
+    core_count[SC_DROP_ERROR]         = {1'b0, ev_drop_error};
+    core_count[SC_TTC_SENT]           = {1'b0, ev_ttc_sent};
+    core_count[SC_TTC_CHOKE]          = {1'b0, ev_ttc_choke};
+    core_count[SC_TTC_ERROR]          = {1'b0, ev_ttc_error};
+    core_count[SC_TTC_AGE]            = {1'b0, ev_ttc_age};
+    core_count[SC_TTC_LOST]           = {1'b0, ev_ttc_lost};
+    core_count[SC_CANDIDATE_OVERFLOW] = overflow[1:0];
+    core_count[SC_BURST_TICKS]        = {1'b0, in_burst && running && !phase};
+    core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored};
+  end
+
+  // control endpoint, registers, scalers, resets
+  logic [1:0] mdio_out, mdio_oe, mdio_in;
+
+  l0tp_control #(.VARIANT(VARIANT)) u_control (
+    .local_clk(local_clk), .local_pll_unlocked(!local_pll_lock),
+    .core_clk(core_clk), .ttc_clk(ttc_clk), .ttc_pll_lock(ttc_pll_lock), .rx_clk(rx_clk),
+    .local_rst(local_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),
+    .ttc_lost_local(ttc_lost_local), .ttc_lost_core(ttc_lost_core), .ttc_lost_ttc(ttc_lost_ttc),
+    .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last), .rd_en(request_read),
+    .udp_start(udp_start[6]), .udp_start_ready(udp_start_ready[6]),
+    .udp_dst_mac(udp_dst_mac[6]), .udp_dst_ip(udp_dst_ip[6]),
+    .udp_src_port(udp_src_port[6]), .udp_dst_port(udp_dst_port[6]), .udp_length(udp_length[6]),
+    .udp_valid(udp_valid[6]), .udp_data(udp_data[6]), .udp_last(udp_last[6]),
+    .udp_ready(udp_ready[6]),
+    .cfg_data(cfg_data), .cfg_strobe(cfg_strobe), .cfg_reload_request(cfg_reload_request),
+    .cfg_taken(sob_accepted),
+    .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe),
+    .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
+    .core_running(running), .in_burst(in_burst), .sob_accepted(sob_accepted),
+    .burst_number(),
+    .core_count(core_count), .rx_frame_event(rx_frame_event),
+    .farm_record_sent(ev_farm_record), .farm_frame_sent(ev_farm_frame),
+    .eob_copy_request(eob_copy_request), .eob_copy_done(eob_copy_done),
+    .eob_copy_forced(eob_copy_forced), .eob_records_sent(eob_records_sent),
+    .eob_bank_addr(eob_bank_addr), .eob_bank_data(eob_bank_data),
+    .phy_reset_n(phy_reset_n), .phy_int_n(phy_int_n),
+    .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in));
+
+  for (genvar b = 0; b < 2; b++) begin : g_mdio
+    assign mdio[b]    = mdio_oe[b] ? mdio_out[b] : 1'bz;
+    assign mdio_in[b] = mdio[b];
+  end
+
+  // MAC transmit, ports 0 to 4 answer ARP only
+  for (genvar p = 0; p < NUM_STREAMS; p++) begin : g_no_udp
+    assign udp_start[p]    = 1'b0;
+    assign udp_valid[p]    = 1'b0;
+    assign udp_last[p]     = 1'b0;
+    assign udp_dst_mac[p]  = '0;
+    assign udp_dst_ip[p]   = '0;
+    assign udp_src_port[p] = '0;
+    assign udp_dst_port[p] = '0;
+    assign udp_length[p]   = '0;
+    assign udp_data[p]     = '0;
+  end
+
+  logic [NUM_PORTS-1:0]      tx_en, tx_er;
+  logic [NUM_PORTS-1:0][7:0] tx_data;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_tx
+    l0tp_mac_tx #(.PORT(p)) u_mac_tx (
+      .local_clk(local_clk), .local_rst(local_rst),
+      .arp_valid(arp_valid[p]), .arp_mac(arp_mac[p]), .arp_ip(arp_ip[p]),
+      .udp_start_valid(udp_start[p]), .udp_start_ready(udp_start_ready[p]),
+      .udp_dst_mac(udp_dst_mac[p]), .udp_dst_ip(udp_dst_ip[p]),
+      .udp_src_port(udp_src_port[p]), .udp_dst_port(udp_dst_port[p]),
+      .udp_length(udp_length[p]),
+      .udp_data_valid(udp_valid[p]), .udp_data_ready(udp_ready[p]), .udp_data(udp_data[p]),
+      .tx_en(tx_en[p]), .tx_er(tx_er[p]), .tx_data(tx_data[p]),
+      .frame_sent(), .arp_sent(), .underrun());
+
+    l0tp_rgmii_tx u_rgmii_tx (
+      .local_clk(local_clk), .tx_en(tx_en[p]), .tx_er(tx_er[p]), .tx_data(tx_data[p]),
+      .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]));
+  end
+
+  // status LEDs
+  assign led = {ttc_lost_local, in_burst, running, ttc_pll_lock};
+
 endmodule

@@ -1,0 +1,55 @@
+# Testbench model build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+VARIANT ?= A
+COVERAGE ?= 0
+WAVES ?= 0
+JOBS ?= 2
+
+ifeq ($(VARIANT),A)
+  VARIANT_NUMBER := 0
+else ifeq ($(VARIANT),B)
+  VARIANT_NUMBER := 1
+else
+  $(error VARIANT must be A or B)
+endif
+
+# package first, then every other RTL file
+RTL ?= $(ROOT)/rtl/l0tp_pkg.sv $(filter-out %/l0tp_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+TB_SOURCES := $(ROOT)/tb/tb_main.cpp
+TB_HEADERS := $(wildcard $(ROOT)/tb/*.h)
+
+SUFFIX :=
+VERILATOR_OPTIONS :=
+ifeq ($(COVERAGE),1)
+  SUFFIX := $(SUFFIX)_cov
+  VERILATOR_OPTIONS += --coverage-line
+endif
+ifeq ($(WAVES),1)
+  SUFFIX := $(SUFFIX)_waves
+  VERILATOR_OPTIONS += --trace-fst
+endif
+BUILD_DIR ?= $(ROOT)/build/tb/$(VARIANT)$(SUFFIX)
+MODEL := $(BUILD_DIR)/Vl0tp_top
+
+# The MDIO bus is resolved by the testbench, which needs the enable and
+# output of each inout pin as separate model ports. Warnings are left to the
+# lint step and do not stop the model build.
+$(MODEL): $(RTL) $(TB_SOURCES) $(TB_HEADERS) $(ROOT)/tb/Makefile
+	@echo "tb: building variant $(VARIANT) in $(BUILD_DIR)"
+	@mkdir -p $(BUILD_DIR)
+	verilator --cc --exe --build -O2 -j $(JOBS) \
+	  -DL0TP_SIM -DL0TP_TRACE -GVARIANT=$(VARIANT_NUMBER) --top-module l0tp_top \
+	  --pins-inout-enables -Wno-fatal $(VERILATOR_OPTIONS) \
+	  -CFLAGS "-std=c++17 -O2" \
+	  --Mdir $(BUILD_DIR) -o Vl0tp_top \
+	  $(RTL) $(TB_SOURCES) > $(BUILD_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BUILD_DIR)/build.log; exit 1; }
+	@echo "tb: built $(MODEL)"
+
+.PHONY: model clean
+model: $(MODEL)
+
+clean:
+	rm -rf $(BUILD_DIR)

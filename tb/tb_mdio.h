@@ -1,0 +1,146 @@
+// MDIO management bus with clause 22 PHYs
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <string>
+
+#include "tb_report.h"
+
+// Value that every PHY register reads until it is written. It carries the
+// PHY and register address, so a read from the wrong place shows.
+inline uint16_t mdio_reset_value(int phy, int reg) {
+    return static_cast<uint16_t>(0x5800 | phy << 5 | reg);
+}
+
+// One bus with a pull-up and a responder at every PHY address. The responder
+// samples MDIO at the rising edge of MDC and changes its own drive right
+// after that edge.
+class MdioBus {
+public:
+    explicit MdioBus(int side = 0) : side_(side) {}
+
+    uint64_t reads = 0;
+    uint64_t writes = 0;
+
+    // level on the wire for the given drive of the station
+    bool line(bool station_enable, bool station_value) const {
+        bool level = true;
+        if (station_enable) level = level && station_value;
+        if (phy_drive_) level = level && phy_value_;
+        return level;
+    }
+
+    bool contention(bool station_enable) const { return station_enable && phy_drive_; }
+
+    void mdc_rising(bool sampled, Report& report) {
+        switch (state_) {
+        case State::Preamble:
+            if (sampled) {
+                ++ones_;
+            } else {
+                if (ones_ >= 32) state_ = State::Start;
+                ones_ = 0;
+            }
+            break;
+        case State::Start:
+            if (sampled) {
+                start_field(State::Opcode, 2);
+            } else {
+                report.fail(name() + ": bad start of frame");
+                state_ = State::Preamble;
+            }
+            break;
+        case State::Opcode:
+            if (shift(sampled)) {
+                opcode_ = static_cast<int>(value_);
+                start_field(State::PhyAddress, 5);
+            }
+            break;
+        case State::PhyAddress:
+            if (shift(sampled)) {
+                phy_ = static_cast<int>(value_);
+                start_field(State::RegAddress, 5);
+            }
+            break;
+        case State::RegAddress:
+            if (shift(sampled)) {
+                reg_ = static_cast<int>(value_);
+                count_ = 0;
+                if (opcode_ == 2) {
+                    state_ = State::Read;
+                } else if (opcode_ == 1) {
+                    start_field(State::WriteTurnaround, 2);
+                } else {
+                    report.fail(name() + ": opcode " + std::to_string(opcode_));
+                    state_ = State::Preamble;
+                }
+            }
+            break;
+        case State::Read:
+            // turnaround, then sixteen data bits, most significant first
+            ++count_;
+            if (count_ == 1) {
+                phy_drive_ = true;
+                phy_value_ = false;
+            } else if (count_ <= 17) {
+                phy_value_ = (read_value() >> (17 - count_)) & 1;
+            } else {
+                phy_drive_ = false;
+                ++reads;
+                state_ = State::Preamble;
+                ones_ = sampled ? 1 : 0;
+            }
+            break;
+        case State::WriteTurnaround:
+            if (shift(sampled)) {
+                if (value_ != 2) report.fail(name() + ": write turnaround not 10");
+                start_field(State::WriteData, 16);
+            }
+            break;
+        case State::WriteData:
+            if (shift(sampled)) {
+                registers_[phy_ << 5 | reg_] = static_cast<uint16_t>(value_);
+                ++writes;
+                state_ = State::Preamble;
+                ones_ = 0;
+            }
+            break;
+        }
+    }
+
+private:
+    enum class State { Preamble, Start, Opcode, PhyAddress, RegAddress, Read, WriteTurnaround, WriteData };
+
+    std::string name() const { return "mdio" + std::to_string(side_); }
+
+    void start_field(State next, int bits) {
+        state_ = next;
+        bits_left_ = bits;
+        value_ = 0;
+    }
+
+    // shift one bit in, true when the field is complete
+    bool shift(bool bit) {
+        value_ = value_ << 1 | (bit ? 1u : 0u);
+        return --bits_left_ == 0;
+    }
+
+    uint16_t read_value() const {
+        auto found = registers_.find(phy_ << 5 | reg_);
+        return found != registers_.end() ? found->second : mdio_reset_value(phy_, reg_);
+    }
+
+    int side_;
+    State state_ = State::Preamble;
+    int ones_ = 0;
+    int bits_left_ = 0;
+    uint32_t value_ = 0;
+    int opcode_ = 0;
+    int phy_ = 0;
+    int reg_ = 0;
+    int count_ = 0;
+    bool phy_drive_ = false;
+    bool phy_value_ = true;
+    std::map<int, uint16_t> registers_;
+};
