@@ -1,0 +1,1458 @@
+# Bit-exact model of the trigger processor
+
+import bisect
+import struct
+
+import numpy as np
+
+from . import core, formats, registers
+from .files import load_outputs, load_stimulus, load_trace
+from .rules import MASK32, signed32
+from .registers import port_scaler
+
+SOB_OFFSET = 4
+SOB_SPACING = 4096
+STORE_CLEAR_TICKS = 2048
+TICK_PS = 25000
+BYTE_PS = 8000
+PREAMBLE = 8
+GAP = 12
+
+# Estimated latencies in ticks, to be calibrated against RTL traces
+SOB_LATENCY_TICKS = 4
+PRIM_PIPELINE_TICKS = 4
+FRAME_HEADER_TICKS = 1
+TRIGGER_LATENCY_TICKS = 6
+LEVEL_LATENCY_TICKS = 2
+TTC_LATENCY_TICKS = 4
+FARM_LATENCY_TICKS = 4
+REPLY_LATENCY_TICKS = 40
+COPY_LATENCY_TICKS = 16
+
+# Bands in ticks within which a logged decision is adopted
+SOB_BAND_TICKS = 4
+PRIM_BAND_TICKS = 8
+TRIGGER_BAND_TICKS = 8
+LEVEL_BAND_TICKS = 4
+TTC_BAND_TICKS = 8
+FARM_BAND_TICKS = 16
+COPY_BAND_TICKS = 64
+REPLY_TIMEOUT_TICKS = 4000
+
+# TTC loss, with the lock lost 16 periods after a clock stop and back 64 after a restart
+LOCK_LOSS_TICKS = 16
+LOCK_RETURN_TICKS = 64
+HOLD_LATENCY_TICKS = 4
+HOLD_BAND_TICKS = 16
+LOSS_END_PS = 4096 * 8000
+
+# Window around a receive-domain reset in which a frame may be lost
+RESET_HOLD_TICKS = 64
+RESET_BAND_TICKS = 40
+
+# Ticks of store and sweep handled at once
+CORE_BLOCK_TICKS = 1 << 20
+
+# Plausibility floors for resource-limited decisions
+FDROP_MIN_BACKLOG = 243
+CREDIT_MIN_OUTSTANDING = 16
+
+# Assumed depth of the record FIFO when no trace is given
+RECORD_FIFO_DEPTH = 64
+
+MESSAGE_TICKS = 3
+VERSION_WORD = 0x00010000
+UNMODELLED_EVENTS = ('OSC_STOP', 'OSC_START', 'RXC_STOP', 'RXC_START')
+LOOK_AHEAD = 64
+
+
+class Cursor:
+    def __init__(self, model, kind, lines, fields):
+        self.model = model
+        self.kind = kind
+        self.lines = lines
+        self.fields = fields
+        self.position = 0
+
+    def key(self, line):
+        return tuple(line[name] for name in self.fields)
+
+    def find(self, key, optional=False):
+        # Resynchronize within a short look-ahead. One missing or extra line then gives
+        # one difference rather than a cascade.
+        if self.lines is None:
+            return None
+        if optional:
+            found = self.position < len(self.lines) and \
+                self.key(self.lines[self.position]) == key
+            if not found:
+                self.model.adopt(self.kind, 'trigger %s lost in the TTC-loss hold'
+                                 % format_key(key))
+                return None
+        for ahead in range(LOOK_AHEAD):
+            index = self.position + ahead
+            if index >= len(self.lines):
+                break
+            if self.key(self.lines[index]) == key:
+                for skipped in self.lines[self.position:index]:
+                    self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
+                                      % (skipped['line'], format_key(self.key(skipped))))
+                self.position = index + 1
+                return self.lines[index]
+        self.model.differ(self.kind, 'trigger %s of the model has no line' % format_key(key))
+        return None
+
+    def finish(self):
+        if self.lines is None:
+            return
+        for skipped in self.lines[self.position:]:
+            self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
+                              % (skipped['line'], format_key(self.key(skipped))))
+
+
+def format_key(key):
+    return '/'.join('%x' % value for value in key)
+
+
+class Levels:
+    def __init__(self, events, name):
+        self.times = [0]
+        self.values = [0]
+        for time_ps, kind, level in events:
+            if kind == name:
+                self.times.append(time_ps)
+                self.values.append(level)
+
+    def at(self, time_ps):
+        return self.values[bisect.bisect_right(self.times, time_ps) - 1]
+
+    def seen(self, value, start_ps, stop_ps):
+        first = bisect.bisect_right(self.times, start_ps) - 1
+        last = bisect.bisect_right(self.times, stop_ps) - 1
+        return any(self.values[i] == value for i in range(max(first, 0), last + 1))
+
+    def next_change(self, time_ps, value):
+        index = bisect.bisect_right(self.times, time_ps)
+        while index < len(self.times):
+            if value is None or self.values[index] == value:
+                return self.times[index]
+            index += 1
+        return None
+
+
+PRIMITIVE_DTYPE = np.dtype([('offset', '>u2'), ('fine', 'u1'), ('id', '>u2'), ('spare', 'u1')])
+CODE = {letter: ord(letter) for letter in 'ACLF'}
+
+
+def signed_array(values):
+    return ((np.asarray(values, dtype=np.int64) + (1 << 31)) & MASK32) - (1 << 31)
+
+
+def classify_array(t, n, horizon, guard=4, future=512):
+    ahead = signed_array(t - n)
+    behind = signed_array(t - (n - horizon + 1))
+    return np.where(ahead > future, CODE['F'],
+                    np.where(behind <= guard, CODE['L'], CODE['A'])).astype(np.uint8)
+
+
+class Primitives:
+    def __init__(self, t, fine, id, n, line):
+        self.t = t
+        self.fine = fine
+        self.id = id
+        self.n = n
+        self.line = line
+        self.decision = np.zeros(len(t), dtype=np.uint8)
+        self.own = self.decision
+        self.logged = np.zeros(len(t), dtype=np.uint8)
+
+    @classmethod
+    def empty(cls):
+        zero = np.zeros(0, dtype=np.int64)
+        return cls(zero, zero, zero, zero, zero)
+
+    def select(self, keep):
+        chosen = Primitives(self.t[keep], self.fine[keep], self.id[keep], self.n[keep],
+                            self.line[keep])
+        chosen.decision = self.decision[keep]
+        chosen.own = self.own[keep]
+        chosen.logged = self.logged[keep]
+        return chosen
+
+    def __len__(self):
+        return len(self.t)
+
+
+LOWEST_MASK = np.array([(value & -value).bit_length() - 1 if value else 0
+                        for value in range(1 << 16)], dtype=np.int64)
+DECISION_CODES = {None: 0}
+DECISION_CODES.update({letter: ord(letter) for letter in 'QNKESAX'})
+DECISION_LETTERS = {code: letter for letter, code in DECISION_CODES.items()}
+
+
+class TriggerTable:
+    STATE = dict(queue_ps=np.nan, outcome_ps=np.nan, freed_ps=np.inf, release_ps=np.nan)
+
+    def __init__(self, triggers, burst, ps):
+        self.burst = burst
+        self.arrays = dict(
+            tick=triggers.tick, fine=triggers.fine, reference=triggers.reference,
+            members=triggers.members, merged=triggers.merged, fired=triggers.fired,
+            triggered=triggers.triggered, control=triggers.control,
+            searched=triggers.searched, ps=ps,
+            word=(LOWEST_MASK[triggers.triggered & 0xFFFF] | np.where(triggers.triggered != 0,
+                                                                      0x40, 0)
+                  | np.where(triggers.control, 0x80, 0)),
+            queue=np.zeros(len(triggers), dtype=np.uint8),
+            outcome=np.zeros(len(triggers), dtype=np.uint8),
+            seq=np.full(len(triggers), -1, dtype=np.int64),
+            ttc_loss=np.zeros(len(triggers), dtype=bool))
+        for name, value in self.STATE.items():
+            self.arrays[name] = np.full(len(triggers), value)
+        self.results = (triggers.found, triggers.rfine, triggers.rid, triggers.rdiff)
+
+    def __len__(self):
+        return len(self.arrays['tick'])
+
+    def view(self, index):
+        return TriggerView(self, index)
+
+
+class TriggerView:
+    __slots__ = ('table', 'index')
+
+    def __init__(self, table, index):
+        self.table = table
+        self.index = index
+
+    def __getitem__(self, key):
+        if key == 'burst':
+            return self.table.burst
+        if key == 'results':
+            found, fine, id, diff = self.table.results
+            k = self.index
+            return [(bool(found[j, k]), int(fine[j, k]), int(id[j, k]), int(diff[j, k]))
+                    for j in range(5)]
+        value = self.table.arrays[key][self.index]
+        if key in ('queue', 'outcome'):
+            return DECISION_LETTERS[int(value)]
+        if key in ('merged', 'control', 'ttc_loss'):
+            return bool(value)
+        if key in TriggerTable.STATE or key == 'ps':
+            return float(value)
+        return int(value)
+
+    def __setitem__(self, key, value):
+        if key in ('queue', 'outcome'):
+            value = DECISION_CODES[value]
+        self.table.arrays[key][self.index] = value
+
+    def get(self, key, default=None):
+        if key == 'burst' or key == 'results' or key in self.table.arrays:
+            return self[key]
+        return default
+
+
+RECORD_DTYPE = np.dtype([
+    ('type', 'u1'), ('flags', 'u1'), ('word', 'u1'), ('fine', 'u1'), ('timestamp', '>u4'),
+    ('seq', '>u4'), ('triggered', '>u2'), ('fired', '>u2'), ('members', 'u1'),
+    ('variant', 'u1'), ('burst', '>u2'),
+    ('streams', [('flags', 'u1'), ('fine', 'u1'), ('id', '>u2'), ('diff', '>i2'),
+                 ('spare', '>u2')], (5,)),
+    ('tail', 'u1', (36,))])
+
+
+def record_bytes(table, sent, burst_number, variant):
+    # pack every trigger record of a burst at once
+    arrays = table.arrays
+    records = np.zeros(len(sent), dtype=RECORD_DTYPE)
+    records['type'] = 1
+    records['flags'] = (np.where(arrays['merged'][sent], 0x80, 0)
+                        | np.where(arrays['control'][sent], 0x40, 0)
+                        | np.where(arrays['ttc_loss'][sent], 0x20, 0)
+                        | (arrays['reference'][sent] & 7))
+    records['word'] = arrays['word'][sent]
+    records['fine'] = arrays['fine'][sent]
+    records['timestamp'] = arrays['tick'][sent] & MASK32
+    records['seq'] = arrays['seq'][sent] & MASK32
+    records['triggered'] = arrays['triggered'][sent]
+    records['fired'] = arrays['fired'][sent]
+    records['members'] = arrays['members'][sent]
+    records['variant'] = formats.VARIANT_CODES[variant]
+    records['burst'] = burst_number & 0xFFFF
+    found, fine, id, diff = (part[:, sent] for part in table.results)
+    searched = arrays['searched'][sent]
+    for stream in range(5):
+        field = records['streams'][:, stream]
+        field['flags'] = (np.where(found[stream], 0x80, 0)
+                          | np.where(searched >> stream & 1, 0x40, 0))
+        field['fine'] = np.where(found[stream], fine[stream], 0)
+        field['id'] = np.where(found[stream], id[stream], 0)
+        field['diff'] = np.where(found[stream], diff[stream], 0)
+    data = records.tobytes()
+    size = RECORD_DTYPE.itemsize
+    return [data[size * k:size * (k + 1)] for k in range(len(sent))]
+
+
+class Burst:
+    def __init__(self, number, sob_ps, config):
+        self.number = number
+        self.sob_ps = sob_ps
+        self.config = config
+        self.eob_ps = None
+        self.eob_now = None
+        self.close_ps = None
+        self.copy_ps = None
+        self.flagged = False
+        self.loss_ps = None
+        self.hold_ps = None
+        self.counters = np.zeros(registers.BANK_WORDS, dtype=np.int64)
+        self.streams = [Primitives.empty() for _ in range(5)]
+        self.sequence = {}
+        self.triggers = None
+        self.records = []
+        self.bank = None
+
+
+class Prediction:
+    def __init__(self):
+        self.ttc = []
+        self.tx = {port: [] for port in range(7)}
+        self.trace = []
+        self.bursts = []
+        self.responses = []
+        self.arp_replies = []
+        self.differences = []
+        self.adopted = []
+        self.notes = []
+        self.agreed = {}
+
+    @property
+    def farm_records(self):
+        records = []
+        for item in self.tx[5]:
+            if not is_arp(item['data']):
+                records += formats.parse_farm_frame(item['data'])['records']
+        return records
+
+    @property
+    def scalers(self):
+        banks = []
+        for burst in self.bursts:
+            bank = burst.bank if burst.bank is not None else burst.counters
+            banks.append({registers.scaler_name(i): int(bank[i])
+                          for i in range(registers.NUM_SCALERS)})
+        return banks
+
+    def report(self):
+        lines = []
+        for burst in self.bursts:
+            bank = burst.bank if burst.bank is not None else burst.counters
+            lines.append('burst %d' % burst.number)
+            lines.append('  stream  received  accepted  late  future  collision  swept  '
+                         'collision %  late %  age p50/p99/max us')
+            for stream in range(5):
+                row = [int(bank[16 * stream + k]) for k in (5, 7, 8, 9, 10, 11)]
+                prims = burst.streams[stream]
+                ages = signed_array(prims.n - prims.t) * TICK_PS * 1e-6
+                spread = (' %5.2f %5.2f %5.2f' % (np.percentile(ages, 50),
+                                                   np.percentile(ages, 99), ages.max())
+                          if len(ages) else '')
+                lines.append('  %6d  %8d  %8d  %4d  %6d  %9d  %5d  %11.2f  %6.3f %s'
+                             % (stream, row[0], row[1], row[2], row[3], row[4], row[5],
+                                100.0 * row[4] / max(row[1], 1), 100.0 * row[2] / max(row[0], 1),
+                                spread))
+            engine = getattr(burst, 'engine', None)
+            for mask in range(16):
+                fired = int(bank[registers.SC_MASK_BASE + 2 * mask])
+                triggered = int(bank[registers.SC_MASK_BASE + 2 * mask + 1])
+                evaluated = int(engine.counters['evaluated'][mask]) if engine else 0
+                if evaluated:
+                    lines.append('  mask %2d  evaluated %d  fired %d (%.2f %%)  triggered %d'
+                                 % (mask, evaluated, fired, 100.0 * fired / evaluated,
+                                    triggered))
+            for index in (registers.SC_CONTROL_TRIGGERS, registers.SC_CANDIDATES,
+                          registers.SC_MERGED, registers.SC_TRIGGERS, registers.SC_TTC_SENT,
+                          registers.SC_FARM_RECORDS):
+                lines.append('  %s %d' % (registers.scaler_name(index), int(bank[index])))
+        return '\n'.join(lines)
+
+
+def rx_byte_ps(clocks, port, time_ps):
+    ppm, drift = clocks['RXC'].get(port, (0.0, 0.0))
+    ppm += drift * time_ps * 1e-9
+    return BYTE_PS / (1 + ppm * 1e-6)
+
+
+class Model:
+    def __init__(self, stim, variant, trace=None, outputs=None, trace_kinds=None):
+        self.trace_kinds = trace_kinds
+        self.emit_trace = outputs is None
+        self.stim = stim
+        self.variant = variant
+        self.trace = trace
+        self.outputs = outputs
+        self.tick_ps = TICK_PS / (1 + stim.clocks['TTC'] * 1e-6)
+        self.levels = {name: Levels(stim.events, name) for name in ('CHOKE', 'ERROR', 'BUSY')}
+        self.end_ps = stim.events[-1][0]
+        self.out = Prediction()
+        self.commits = []
+        self.reset_windows = {}
+        self.optional_lines = {}
+        self.holds = []
+
+    # record differences and adoptions
+    def differ(self, kind, text):
+        self.out.differences.append('%s: %s' % (kind, text))
+
+    def adopt(self, kind, text):
+        self.out.adopted.append('%s: %s' % (kind, text))
+
+    def agree(self, kind, count=1):
+        self.out.agreed[kind] = self.out.agreed.get(kind, 0) + count
+
+    def traced(self, kind):
+        return self.trace is not None and (self.trace_kinds is None or kind in self.trace_kinds)
+
+    def trace_lines(self, kind):
+        return self.trace.lines(kind) if self.traced(kind) else None
+
+    def ticks(self, count):
+        return count * self.tick_ps
+
+    def now_at(self, burst, time_ps):
+        return SOB_OFFSET + int(np.floor((time_ps - burst.sob_ps) / self.tick_ps))
+
+    def ps_at(self, burst, now):
+        return burst.sob_ps + (now - SOB_OFFSET) * self.tick_ps
+
+    def burst_at(self, time_ps):
+        found = None
+        for burst in self.out.bursts:
+            if burst.sob_ps <= time_ps:
+                found = burst
+        return found
+
+    def count(self, time_ps, index, amount=1):
+        burst = self.burst_at(time_ps)
+        if burst is not None and (burst.close_ps is None or time_ps < burst.close_ps):
+            burst.counters[index] += amount
+
+    # receive every frame on every port
+    def receive(self):
+        self.received = []
+        self.data_frames = {port: [] for port in range(5)}
+        self.payloads = {port: bytearray() for port in range(5)}
+        free_ps = {}
+        for port, time_ps, data, er, line in self.stim.frames():
+            byte_ps = rx_byte_ps(self.stim.clocks, port, time_ps)
+            start = max(time_ps, free_ps.get(port, 0))
+            end = start + (PREAMBLE + len(data)) * byte_ps
+            free_ps[port] = end + GAP * byte_ps
+            result = self.classify_frame(port, data, er)
+            if result['kind'] == 'data':
+                # keep data frames compact, because a full burst has millions of them
+                frame = result['frame']
+                payload = self.payloads[port]
+                self.data_frames[port].append((start, end, line, frame['board'], frame['seq'],
+                                               frame['count'], frame['base'],
+                                               len(payload) // 6))
+                payload += frame['body']
+                continue
+            item = dict(port=port, start_ps=start, end_ps=end, data=data, line=line)
+            item.update(result)
+            self.received.append(item)
+        self.received.sort(key=lambda item: item['end_ps'])
+
+    def classify_frame(self, port, data, er):
+        if er is not None:
+            return dict(kind='bad_fcs', reason='RX_ER on byte %d' % er)
+        if len(data) < 8 or formats.fcs(data[:-4]) != struct.unpack('<I', data[-4:])[0]:
+            return dict(kind='bad_fcs', reason='bad FCS')
+        if len(data) < formats.MIN_FRAME or len(data) > formats.MAX_FRAME:
+            return dict(kind='rejected', reason='length %d' % len(data))
+        if data[0:6] not in (formats.port_mac(port), formats.BROADCAST):
+            return dict(kind='rejected', reason='destination MAC')
+        ethertype = struct.unpack('>H', data[12:14])[0]
+        if ethertype == formats.ETHERTYPE_ARP:
+            try:
+                arp = formats.parse_arp(data)
+            except ValueError:
+                return dict(kind='ignored', reason='ARP for another protocol')
+            if arp['operation'] == 1 and arp['target_ip'] == formats.port_ip(port):
+                return dict(kind='arp', arp=arp)
+            return dict(kind='ignored', reason='ARP not for this port')
+        try:
+            src_mac, src_ip, src_port, dst_port, payload = formats.parse_udp(data, port)
+            if port < 5:
+                if dst_port != formats.UDP_PORT_DATA:
+                    raise ValueError('UDP destination port %d' % dst_port)
+                return dict(kind='data', frame=formats.detector_header(payload, port))
+            if port == 5:
+                raise ValueError('no UDP service on the farm port')
+            if dst_port != formats.UDP_PORT_CONTROL:
+                raise ValueError('UDP destination port %d' % dst_port)
+            return dict(kind='request', src_mac=src_mac, src_ip=src_ip, src_port=src_port,
+                        payload=payload)
+        except ValueError as error:
+            return dict(kind='rejected', reason=str(error))
+
+    # replay register writes to find every commit
+    def find_commits(self):
+        shadow = registers.default_words()
+        self.requests = [item for item in self.received if item['kind'] == 'request']
+        for item in self.requests:
+            item['done_ps'] = item['end_ps'] + self.ticks(REPLY_LATENCY_TICKS)
+            status, words = self.check_request(item['payload'])
+            item['status'] = status
+            if status or item['payload'][2] != formats.OPCODE_WRITE:
+                continue
+            address = struct.unpack('>H', item['payload'][4:6])[0]
+            for offset, word in enumerate(words):
+                target = address + offset
+                if target in registers.CONFIG_ADDRESSES:
+                    shadow[target] = word & registers.field_mask(target)
+                elif target == registers.REG_CONTROL and word >> registers.CONTROL_COMMIT & 1:
+                    refused = registers.first_refused(shadow)
+                    self.commits.append(dict(ps=item['done_ps'], words=dict(shadow),
+                                             errors=[] if refused is None else [refused]))
+                elif target == registers.REG_DOMAIN_RESET and word:
+                    self.reset_window(word, item['done_ps'])
+
+    def reset_window(self, word, time_ps):
+        start = time_ps - self.ticks(RESET_BAND_TICKS)
+        stop = time_ps + self.ticks(RESET_HOLD_TICKS + RESET_BAND_TICKS)
+        for port in range(5):
+            if word >> port & 1:
+                self.reset_windows.setdefault(port, []).append((start, stop, time_ps))
+        if word & ~0x1F:
+            self.differ('unmodelled', 'domain reset %x written at %d ps' % (word, time_ps))
+
+    def in_hold(self, time_ps):
+        band = self.ticks(HOLD_BAND_TICKS)
+        for hold in self.holds:
+            stop = hold[2] + self.ticks(STORE_CLEAR_TICKS) if len(hold) > 2 else float('inf')
+            if hold[1] - band <= time_ps <= stop + band:
+                return True
+        return False
+
+    def in_reset(self, port, start_ps, end_ps):
+        for start, stop, time_ps in self.reset_windows.get(port, []):
+            if start_ps <= stop and end_ps >= start:
+                return time_ps
+        return None
+
+    def committed_at(self, time_ps):
+        words = registers.default_words()
+        for commit in self.commits:
+            if commit['ps'] <= time_ps and not commit['errors']:
+                words = commit['words']
+            if abs(commit['ps'] - time_ps) < self.ticks(SOB_BAND_TICKS + 64):
+                self.differ('timing', 'commit at %d ps too close to SOB at %d ps'
+                            % (commit['ps'], time_ps))
+        return registers.decode(words)
+
+    def check_request(self, payload):
+        if len(payload) < 8:
+            return 2, []
+        opcode, count = payload[2], payload[3]
+        address = struct.unpack('>H', payload[4:6])[0]
+        if opcode not in (formats.OPCODE_READ, formats.OPCODE_WRITE):
+            return 1, []
+        if not 1 <= count <= 64:
+            return 2, []
+        expected = 8 + (4 * count if opcode == formats.OPCODE_WRITE else 0)
+        if len(payload) != expected:
+            return 2, []
+        allowed = registers.is_writable if opcode == formats.OPCODE_WRITE else registers.is_readable
+        if not all(allowed((address + k) & 0xFFFF) for k in range(count)):
+            return 3, []
+        if opcode == formats.OPCODE_WRITE:
+            return 0, [struct.unpack('>I', payload[8 + 4 * k:12 + 4 * k])[0]
+                       for k in range(count)]
+        return 0, []
+
+    # accept SOB and EOB and adopt their timing from the trace
+    def find_bursts(self):
+        for event in self.stim.events:
+            if event[1] in UNMODELLED_EVENTS:
+                self.differ('unmodelled', '%s at %d ps' % (event[1], event[0]))
+        sob_lines = self.trace_lines('SOB')
+        eob_lines = self.trace_lines('EOB')
+        reset_ps = 0
+        last = None
+        for time_ps, kind, _ in self.stim.events:
+            if kind == 'SOB':
+                estimate = time_ps + self.tick_ps / 2 + self.ticks(SOB_LATENCY_TICKS)
+                if estimate < reset_ps + self.ticks(STORE_CLEAR_TICKS + 200):
+                    self.differ('timing', 'SOB at %d ps while the store may still be cleared'
+                                % time_ps)
+                if last is not None:
+                    since = self.now_at(last, estimate) - SOB_OFFSET
+                    if abs(since - SOB_SPACING) <= SOB_BAND_TICKS:
+                        self.differ('timing', 'SOB at %d ps within the band of the spacing rule'
+                                    % time_ps)
+                    if since < SOB_SPACING:
+                        self.count(estimate, registers.SC_SOB_IGNORED)
+                        continue
+                sob_ps = self.adopt_edge(sob_lines, 'SOB', estimate)
+                if last is not None and last.close_ps is None:
+                    last.flagged = last.eob_ps is None
+                    last.close_ps = sob_ps
+                config = self.committed_at(sob_ps)
+                last = Burst(len(self.out.bursts) + 1, sob_ps, config)
+                self.out.bursts.append(last)
+            elif kind == 'TTC_STOP':
+                # hold the core once the lock drops and close the burst at the next SOB
+                hold_ps = time_ps + self.ticks(LOCK_LOSS_TICKS + HOLD_LATENCY_TICKS)
+                self.holds.append((time_ps, hold_ps))
+                reset_ps = float('inf')
+                if last is not None and last.hold_ps is None and (
+                        last.close_ps is None or last.close_ps > hold_ps):
+                    # a burst with its EOB taken is copied at the hold, any other at the next SOB
+                    last.loss_ps = time_ps
+                    last.hold_ps = hold_ps
+                    last.close_ps = hold_ps if last.eob_ps is not None else None
+                    last.counters[registers.SC_TTC_LOSS_EVENTS] += 1
+            elif kind == 'TTC_START':
+                reset_ps = (time_ps + self.ticks(LOCK_RETURN_TICKS + HOLD_LATENCY_TICKS)
+                            + LOSS_END_PS)
+                if self.holds:
+                    self.holds[-1] += (reset_ps,)
+            elif kind == 'EOB' and last is not None and last.eob_ps is None \
+                    and last.hold_ps is None:
+                estimate = time_ps + self.tick_ps / 2 + self.ticks(SOB_LATENCY_TICKS)
+                last.eob_ps = self.adopt_edge(eob_lines, 'EOB', estimate)
+                last.eob_now = self.now_at(last, last.eob_ps)
+                if eob_lines is not None:
+                    line = self.line_near(eob_lines, last.eob_ps)
+                    if line is not None:
+                        last.eob_now = line['now']
+                grace = last.config['eob_grace']
+                copy_now = last.eob_now + last.config['horizon'] + grace + 2
+                last.close_ps = self.ps_at(last, copy_now) + self.ticks(COPY_LATENCY_TICKS)
+        if sob_lines is not None and len(sob_lines) != len(self.out.bursts):
+            self.differ('SOB', '%d SOB lines for %d accepted SOB events'
+                        % (len(sob_lines), len(self.out.bursts)))
+
+    def line_near(self, lines, estimate):
+        best = None
+        for line in lines:
+            if abs(line['ps'] - estimate) <= self.ticks(SOB_BAND_TICKS + 2):
+                best = line
+        return best
+
+    def adopt_edge(self, lines, kind, estimate):
+        if lines is None:
+            return estimate
+        line = self.line_near(lines, estimate)
+        if line is None:
+            self.differ(kind, 'no trace line within %d ticks of %d ps'
+                        % (SOB_BAND_TICKS, estimate))
+            return estimate
+        self.agree(kind)
+        return line['ps']
+
+    # unpack frames into primitives with their estimated insert tick
+    def unpack(self):
+        fdrops = {}
+        for line in self.trace_lines('FDROP') or []:
+            fdrops.setdefault((line['port'], line['board'], line['seq']), []).append(line)
+        for item in self.received:
+            port = item['port']
+            if item['kind'] in ('bad_fcs', 'rejected', 'ignored', 'arp'):
+                index = dict(bad_fcs=registers.SC_FRAMES_BAD_FCS,
+                             arp=registers.SC_FRAMES_GOOD).get(item['kind'],
+                                                               registers.SC_FRAMES_REJECTED)
+                self.count(item['end_ps'], port_scaler(port, index))
+            elif item['kind'] == 'request':
+                key = (6, 0, struct.unpack('>H', item['payload'][0:2])[0])
+                if self.take_fdrop(fdrops, key, None):
+                    item['kind'] = 'dropped'
+                else:
+                    self.count(item['end_ps'], port_scaler(6, registers.SC_FRAMES_GOOD))
+        for port in range(5):
+            self.unpack_port(port, fdrops)
+            self.payloads[port] = None
+
+    def unpack_port(self, port, fdrops):
+        previous_n = {}
+        picked = {}
+        for start_ps, end_ps, line, board, seq, count, base, first_word in \
+                self.data_frames[port]:
+            ready_ps = end_ps + self.ticks(PRIM_PIPELINE_TICKS)
+            burst = self.burst_at(ready_ps)
+            backlog = None
+            held = self.in_hold(ready_ps)
+            reset = self.in_reset(port, start_ps, end_ps)
+            if reset is not None or held:
+                # a frame still in the FIFO at a receive reset keeps its good-frame count
+                self.optional_lines[line] = reset is not None and end_ps < reset
+            elif burst is not None:
+                last = previous_n.get(burst.number)
+                backlog = 0 if last is None else max(0, last - self.now_at(burst, ready_ps))
+            if self.take_fdrop(fdrops, (port, board, seq), backlog):
+                self.count(end_ps, port_scaler(port, registers.SC_FRAMES_DROPPED))
+                continue
+            self.count(end_ps, port_scaler(port, registers.SC_FRAMES_GOOD))
+            stopped = burst is not None and burst.hold_ps is not None and \
+                ready_ps >= burst.hold_ps
+            copied = burst is not None and burst.close_ps is not None and \
+                ready_ps >= burst.close_ps
+            if burst is None or stopped or copied:
+                # count what the core reads while it is not running or after the copy
+                self.count(ready_ps, 16 * port + registers.SC_PRIM_RECEIVED, count)
+                if copied and abs(ready_ps - burst.close_ps) < self.ticks(COPY_BAND_TICKS):
+                    self.differ('timing', 'frames.txt:%d ends within the band of the copy'
+                                % line)
+                if copied and not stopped:
+                    self.differ('unmodelled', 'frames.txt:%d reaches the core after the '
+                                'end-of-burst copy' % line)
+                if copied and burst.number < len(self.out.bursts):
+                    following = self.out.bursts[burst.number]
+                    following.counters[16 * port + registers.SC_PRIM_AFTER_COPY] += count
+                continue
+
+            # check the sequence number per board
+            expected = burst.sequence.get((port, board))
+            if expected is not None and expected != seq:
+                burst.counters[16 * port + registers.SC_SEQUENCE_GAPS] += 1
+            burst.sequence[(port, board)] = (seq + 1) & 0xFFFF
+
+            # step one primitive a tick behind the frame's end
+            ready = self.now_at(burst, ready_ps)
+            last = previous_n.get(burst.number)
+            first = ready if last is None else max(ready, last + 1 + FRAME_HEADER_TICKS)
+            previous_n[burst.number] = first + count - 1
+            picked.setdefault(burst.number, []).append((first_word, count, first, base, line))
+
+        # decode and align the primitives of each burst at once
+        words = np.frombuffer(self.payloads[port], dtype=PRIMITIVE_DTYPE)
+        for burst in self.out.bursts:
+            frames = picked.get(burst.number)
+            if not frames:
+                continue
+            first_word, count, first, base, line = (np.array(column, dtype=np.int64)
+                                                    for column in zip(*frames))
+            frame_of = np.repeat(np.arange(len(count)), count)
+            position = np.arange(len(frame_of)) - np.repeat(np.cumsum(count) - count, count)
+            chosen = words[first_word[frame_of] + position]
+            counters = burst.counters[16 * port:16 * port + 16]
+            counters[registers.SC_PRIM_RECEIVED] += len(chosen)
+            live = chosen['id'] != 0
+            counters[registers.SC_PRIM_NULL] += int((~live).sum())
+            offset = burst.config['offset'][port]
+            t = (base[frame_of] + chosen['offset'].astype(np.int64) + offset) & MASK32
+            burst.streams[port] = Primitives(
+                t[live].astype(np.uint32), chosen['fine'][live].astype(np.uint8),
+                chosen['id'][live].astype(np.uint16), (first[frame_of] + position)[live],
+                line[frame_of][live].astype(np.uint32))
+
+    def take_fdrop(self, fdrops, key, backlog):
+        lines = fdrops.get(key)
+        if not lines:
+            return False
+        line = lines.pop(0)
+        text = 'port %d board %d seq %04x dropped at %d ps' % (key + (line['ps'],))
+        if backlog is None or backlog >= FDROP_MIN_BACKLOG:
+            self.adopt('FDROP', text)
+        else:
+            self.differ('FDROP', '%s with a backlog of %d primitives and no reset'
+                        % (text, backlog))
+        return True
+
+    # classify every primitive, adopting the logged tick within the band
+    def decide(self):
+        for stream in range(5):
+            parts = [(burst, burst.streams[stream]) for burst in self.out.bursts]
+            for burst, prims in parts:
+                prims.decision = classify_array(prims.t, prims.n & MASK32,
+                                                burst.config['horizon'])
+                prims.own = prims.decision.copy()
+            if not self.traced('PRIM'):
+                continue
+            logged = self.trace.prim_arrays(stream)
+            self.trace.prim[stream] = None
+            start = 0
+            for burst, prims in parts:
+                start += self.adopt_primitives(stream, burst, prims, logged, start)
+            total = sum(len(burst.streams[stream]) for burst in self.out.bursts)
+            if start != len(logged['t']) or start != total:
+                self.differ('PRIM', 'stream %d has %d trace lines and %d primitives, and the '
+                            'first %d match' % (stream, len(logged['t']), total, start))
+
+    def skip_lost_frames(self, stream, burst, prims, logged):
+        # A frame that meets a receive reset may vanish whole. Drop such a frame where
+        # the trace skips it, and stop at the first other mismatch.
+        while True:
+            size = min(len(prims), len(logged['t']))
+            same = ((logged['t'][:size] == prims.t[:size])
+                    & (logged['fine'][:size] == prims.fine[:size])
+                    & (logged['id'][:size] == prims.id[:size]))
+            first = size if same.all() else int(np.argmin(same))
+            if first == len(prims):
+                return prims, first
+            if self.lost_frame_at(prims, first):
+                line = int(prims.line[first])
+                keep = prims.line != line
+                self.adopt('PRIM', 'stream %d frame of frames.txt line %d lost in a reset'
+                           % (stream, line))
+                burst.counters[16 * stream + registers.SC_PRIM_RECEIVED] -= int((~keep).sum())
+                if not self.optional_lines[line]:
+                    burst.counters[16 * stream + registers.SC_FRAMES_GOOD] -= 1
+                prims = prims.select(keep)
+                burst.streams[stream] = prims
+                continue
+            if first < size:
+                self.differ('PRIM', 'stream %d: trace line %d has %x/%x/%x, the stimulus gives '
+                            '%x/%x/%x' % (stream, logged['line'][first], logged['t'][first],
+                                          logged['fine'][first], logged['id'][first],
+                                          prims.t[first], prims.fine[first], prims.id[first]))
+            return prims, first
+
+    def lost_frame_at(self, prims, index):
+        if index >= len(prims) or int(prims.line[index]) not in self.optional_lines:
+            return False
+        return index == 0 or prims.line[index - 1] != prims.line[index]
+
+    def adopt_primitives(self, stream, burst, prims, logged, start):
+        logged = {k: v[start:start + len(prims)].astype(np.int64) for k, v in logged.items()}
+        prims, size = self.skip_lost_frames(stream, burst, prims, logged)
+        logged = {k: v[:size] for k, v in logged.items()}
+        decision = logged['decision'].astype(np.uint8)
+        kept = np.where(decision == CODE['C'], CODE['A'], decision).astype(np.uint8)
+        horizon = burst.config['horizon']
+
+        # check the rule at the logged tick and the distance from the estimate
+        rule = classify_array(prims.t[:size], logged['now'], horizon)
+        for k in np.nonzero(rule != kept)[0].tolist():
+            self.differ('PRIM', 'stream %d t %x at now %x logged %s, the rule gives %s'
+                        % (stream, prims.t[k], logged['now'][k], chr(decision[k]),
+                           chr(rule[k])))
+        distance = signed_array(logged['now'] - prims.n[:size])
+        for k in np.nonzero(np.abs(distance) > PRIM_BAND_TICKS)[0].tolist():
+            self.differ('PRIM', 'stream %d t %x decided at now %x, %d ticks from the estimate'
+                        % (stream, prims.t[k], logged['now'][k], distance[k]))
+        own = prims.own[:size]
+        for k in np.nonzero(kept != own)[0].tolist():
+            self.adopt('PRIM', 'stream %d t %x fine %x: %s at now %x, estimate %s at %x'
+                       % (stream, prims.t[k], prims.fine[k], chr(kept[k]), logged['now'][k],
+                          chr(own[k]), prims.n[k] & MASK32))
+        self.agree('PRIM', int((kept == own).sum()))
+        prims.decision[:size] = kept
+        prims.logged[:size] = decision
+        prims.n[:size] = SOB_OFFSET + signed_array(logged['now'] - SOB_OFFSET)
+        return size
+
+    # run store, sweep, lanes, masks and merge for each burst
+    def trigger_core(self):
+        for burst in self.out.bursts:
+            config = burst.config
+            low = SOB_OFFSET - config['horizon']
+            close_ps = burst.close_ps if burst.close_ps is not None else self.end_ps
+            if burst.hold_ps is not None:
+                close_ps = min(close_ps, burst.hold_ps)
+            high = self.now_at(burst, close_ps) - config['horizon']
+            engine = core.Core(config, self.variant)
+            burst.engine = engine
+            burst.sweep = (low, high)
+
+            # order accepted primitives by slot, keeping arrival order within a slot
+            ordered = []
+            for stream in range(5):
+                prims = burst.streams[stream]
+                counters = burst.counters[16 * stream:16 * stream + 16]
+                counters[registers.SC_PRIM_LATE] += int((prims.decision == CODE['L']).sum())
+                counters[registers.SC_PRIM_FUTURE] += int((prims.decision == CODE['F']).sum())
+                accepted = np.nonzero(prims.decision == CODE['A'])[0]
+                counters[registers.SC_PRIM_ACCEPTED] += len(accepted)
+                ticks = signed_array(prims.t[accepted])
+                order = np.argsort(ticks, kind='stable')
+                ordered.append((accepted[order], ticks[order]))
+
+            # insert and sweep block by block, so that memory stays bounded
+            stored = np.zeros(5, dtype=np.int64)
+            parts = []
+            spans = [(int(ticks[0]), int(ticks[-1])) for _, ticks in ordered if len(ticks)]
+            first = min(span[0] for span in spans) if spans else 0
+            last = max(span[1] for span in spans) if spans else -1
+            for block_low in range(first, last + 1, CORE_BLOCK_TICKS):
+                block_high = min(block_low + CORE_BLOCK_TICKS - 1, last)
+                slots = []
+                for stream in range(5):
+                    prims = burst.streams[stream]
+                    index, ticks = ordered[stream]
+                    start, stop = np.searchsorted(ticks, [block_low - 1, block_high + 2])
+                    picked = index[start:stop]
+                    block_slots, collided = core.build_slots(ticks[start:stop],
+                                                             prims.fine[picked], prims.id[picked])
+                    inside = (ticks[start:stop] >= block_low) & (ticks[start:stop] <= block_high)
+                    prims.decision[picked[collided & inside]] = CODE['C']
+                    burst.counters[16 * stream + registers.SC_PRIM_COLLISION] += int(
+                        (collided & inside).sum())
+                    stored[stream] += block_slots.between(block_low, block_high).entries()
+                    slots.append(block_slots)
+                sweep_low, sweep_high = max(block_low, low), min(block_high, high)
+                if sweep_low <= sweep_high:
+                    parts.append(engine.sweep(slots, sweep_low, sweep_high))
+            candidates = core.Candidates.concat(parts)
+
+            # compare collisions with the trace
+            for stream in range(5):
+                prims = burst.streams[stream]
+                taken = (prims.decision == CODE['A']) | (prims.decision == CODE['C'])
+                logged = prims.logged
+                wrong = np.nonzero(taken & (logged != 0) & (logged != prims.decision))[0]
+                for k in wrong.tolist():
+                    self.differ('PRIM', 'stream %d t %x fine %x: RTL %s, model %s'
+                                % (stream, prims.t[k], prims.fine[k], chr(prims.logged[k]),
+                                   chr(prims.decision[k])))
+                if self.emit_trace:
+                    for k in range(len(prims)):
+                        self.out.trace.append((int(self.ps_at(burst, int(prims.n[k]))),
+                                               'PRIM %x %x %x %x %s %x' % (
+                                                   stream, prims.t[k], prims.fine[k],
+                                                   prims.id[k], chr(prims.decision[k]),
+                                                   prims.n[k] & MASK32)))
+
+            # check that every stored entry was swept
+            for stream in range(5):
+                swept = engine.counters['swept'][stream]
+                burst.counters[16 * stream + registers.SC_PRIM_SWEPT] += swept
+                unswept = stored[stream] - swept
+                text = ('burst %d stream %d has %d accepted entries not swept before the '
+                        'burst closed' % (burst.number, stream, unswept))
+                if unswept and (burst.flagged or burst.hold_ps is not None):
+                    # an SOB without EOB ends the sweep of the burst, so these entries are lost
+                    self.out.notes.append(text)
+                elif unswept:
+                    self.differ('conservation', text)
+            if self.variant == 'B':
+                triggers, joined = core.merge_candidates(candidates, config['merge_window'])
+            else:
+                triggers, joined = core.pass_through(candidates)
+            counters = burst.counters
+            for mask in range(16):
+                counters[registers.SC_MASK_BASE + 2 * mask] += engine.counters['fired'][mask]
+                counters[registers.SC_MASK_BASE + 2 * mask + 1] += \
+                    engine.counters['triggered'][mask]
+            counters[registers.SC_CONTROL_PRIMITIVES] += engine.counters['control_primitives']
+            counters[registers.SC_CONTROL_TRIGGERS] += engine.counters['control_triggers']
+            counters[registers.SC_CANDIDATES] += engine.counters['candidates']
+            counters[registers.SC_MERGED] += joined
+            counters[registers.SC_TRIGGERS] += len(triggers)
+            if burst.eob_now is not None:
+                counters[registers.SC_BURST_TICKS] = burst.eob_now - SOB_OFFSET
+            ps = self.ps_at(burst, triggers.tick + config['horizon'] + TRIGGER_LATENCY_TICKS)
+            burst.triggers = TriggerTable(triggers, burst, np.asarray(ps, dtype=np.float64))
+
+    # pass triggers through the queue, the TTC sender and the farm
+    def trigger_path(self):
+        triggers = [burst.triggers.view(k) for burst in self.out.bursts
+                    for k in range(len(burst.triggers))]
+        tq_lines = Cursor(self, 'TQ', self.trace_lines('TQ'), ('t', 'fine', 'word'))
+        ttc_lines = Cursor(self, 'TTC', self.trace_lines('TTC'), ('t', 'fine'))
+        outstanding = []
+        self.sender_free = 0
+        self.open_frame = []
+        for trigger in triggers:
+            key = (trigger['tick'] & MASK32, trigger['fine'], trigger['word'])
+            burst = trigger['burst']
+            optional = burst.hold_ps is not None and trigger['ps'] >= burst.hold_ps - self.ticks(
+                HOLD_BAND_TICKS + TRIGGER_BAND_TICKS)
+            line = tq_lines.find(key, optional)
+            time_ps = trigger['ps'] if line is None else line['ps']
+            outstanding = [t for t in outstanding if t['freed_ps'] > time_ps]
+            self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None)
+            if trigger['queue'] != 'Q':
+                continue
+            outstanding.append(trigger)
+            line = ttc_lines.find(key[:2])
+            self.outcome(trigger, False if ttc_lines.lines is not None and line is None else line)
+        tq_lines.finish()
+        ttc_lines.finish()
+        for trigger in triggers:
+            burst = trigger['burst']
+            if trigger.get('outcome') == 'S':
+                trigger['seq'] = len(burst.records)
+                burst.records.append(trigger)
+                self.out.ttc.append((int(trigger['outcome_ps']), trigger['word'], trigger['fine'],
+                                     trigger['tick'] & MASK32))
+        self.farm()
+
+    def queue_decision(self, trigger, line, outstanding, traced):
+        burst = trigger['burst']
+        estimate = trigger['ps']
+        name = '%x/%x' % (trigger['tick'] & MASK32, trigger['fine'])
+        time_ps = estimate if line is None else line['ps']
+        if line is not None and abs(time_ps - estimate) > self.ticks(TRIGGER_BAND_TICKS):
+            self.differ('TQ', 'trigger %s met the queue %.0f ticks from the estimate'
+                        % (name, (time_ps - estimate) / self.tick_ps))
+        sampled = time_ps - self.ticks(LEVEL_LATENCY_TICKS)
+        if self.levels['ERROR'].at(sampled):
+            own = 'E'
+        elif self.levels['CHOKE'].at(sampled):
+            own = 'K'
+        elif len(outstanding) >= RECORD_FIFO_DEPTH:
+            own = 'N'
+        else:
+            own = 'Q'
+        decision = own
+        if traced and line is None:
+            decision = None
+        elif line is not None:
+            decision = line['decision']
+            start = time_ps - self.ticks(LEVEL_LATENCY_TICKS + LEVEL_BAND_TICKS)
+            error_high = self.levels['ERROR'].seen(1, start, time_ps)
+            error_low = self.levels['ERROR'].seen(0, start, time_ps)
+            choke_high = self.levels['CHOKE'].seen(1, start, time_ps)
+            choke_low = self.levels['CHOKE'].seen(0, start, time_ps)
+            plausible = {'E': error_high,
+                         'K': choke_high and error_low,
+                         'N': error_low and choke_low
+                         and len(outstanding) >= CREDIT_MIN_OUTSTANDING,
+                         'Q': error_low and choke_low}[decision]
+            if not plausible:
+                self.differ('TQ', 'trigger %s got %s at %d ps, which the inputs and the queue '
+                            'do not allow' % (name, decision, time_ps))
+            elif decision != own:
+                self.adopt('TQ', 'trigger %s %s at %d ps, estimate %s'
+                           % (name, decision, time_ps, own))
+            else:
+                self.agree('TQ')
+        trigger['queue'] = decision
+        trigger['queue_ps'] = time_ps
+        if decision is None:
+            return
+        self.out.trace.append((int(time_ps), 'TQ %x %x %x %s' % (
+            trigger['tick'] & MASK32, trigger['fine'], trigger['word'], decision)))
+        drop = dict(E=registers.SC_DROP_ERROR, K=registers.SC_DROP_CHOKE,
+                    N=registers.SC_DROP_CREDIT).get(decision)
+        if drop is not None:
+            burst.counters[drop] += 1
+
+    def next_level_change(self, time_ps):
+        changes = [levels.next_change(time_ps, None) for levels in self.levels.values()]
+        changes = [change for change in changes if change is not None]
+        return min(changes) if changes else float('inf')
+
+    def ttc_timestamp(self, burst, time_ps):
+        return self.now_at(burst, time_ps) - SOB_OFFSET + SOB_LATENCY_TICKS
+
+    def outcome(self, trigger, line):
+        burst = trigger['burst']
+        max_age = burst.config['ttc_max_age']
+
+        # predict the sender: discard on ERROR, CHOKE or age, else wait out BUSY
+        latency = self.ticks(LEVEL_LATENCY_TICKS)
+        ready = max(trigger['queue_ps'] + self.ticks(TTC_LATENCY_TICKS), self.sender_free)
+        own, ts = None, 0
+        while ready <= self.end_ps:
+            if burst.loss_ps is not None and ready + self.ticks(MESSAGE_TICKS) > burst.loss_ps:
+                # a message cut short by the clock stop is never sent, so its trigger is lost
+                own = 'X'
+                ready = max(burst.hold_ps, trigger['queue_ps'])
+                break
+            ts = self.ttc_timestamp(burst, ready) & MASK32
+            sample = ready - latency
+            if self.levels['ERROR'].at(sample):
+                own = 'E'
+            elif self.levels['CHOKE'].at(sample):
+                own = 'K'
+            elif (ts - trigger['tick']) & MASK32 > max_age:
+                own = 'A'
+            elif self.levels['BUSY'].at(sample):
+                ready = min(self.next_level_change(sample) + latency,
+                            ready + self.ticks(max_age + 1 - ((ts - trigger['tick']) & MASK32)))
+                continue
+            else:
+                own = 'S'
+            break
+        decision, time_ps = own, ready
+
+        # adopt the logged outcome after checking it
+        if line is False:
+            decision = None
+        elif line is not None:
+            decision, time_ps, ts = line['decision'], line['ps'], line['ts']
+            self.check_outcome(trigger, line, max_age, own)
+        trigger['outcome'] = decision
+        trigger['outcome_ps'] = time_ps
+        if decision is None:
+            trigger['freed_ps'] = float('inf')
+            return
+        self.sender_free = time_ps + self.ticks(MESSAGE_TICKS + 1 if decision == 'S' else 1)
+        self.out.trace.append((int(time_ps), 'TTC %x %x %s %x' % (
+            trigger['tick'] & MASK32, trigger['fine'], decision, ts)))
+        index = dict(S=registers.SC_TTC_SENT, K=registers.SC_TTC_CHOKE,
+                     E=registers.SC_TTC_ERROR, A=registers.SC_TTC_AGE,
+                     X=registers.SC_TTC_LOST)[decision]
+        burst.counters[index] += 1
+        trigger['freed_ps'] = time_ps
+        if decision == 'S':
+            self.pack(trigger, time_ps + self.ticks(FARM_LATENCY_TICKS))
+
+    def pack(self, trigger, release_ps):
+        # track the open farm frame, because a record frees its slot when its frame leaves
+        burst = trigger['burst']
+        frame = self.open_frame
+        if frame and (frame[0]['burst'] is not burst or release_ps > frame[0]['freed_ps']):
+            frame = []
+        if not frame:
+            trigger['freed_ps'] = release_ps + self.ticks(burst.config['farm_flush'])
+            frame = [trigger]
+        else:
+            trigger['freed_ps'] = frame[0]['freed_ps']
+            frame.append(trigger)
+        if len(frame) == formats.RECORDS_PER_FRAME:
+            for member in frame:
+                member['freed_ps'] = release_ps
+            frame = []
+        self.open_frame = frame
+
+    def check_outcome(self, trigger, line, max_age, own):
+        burst = trigger['burst']
+        time_ps = line['ps']
+        start = time_ps - self.ticks(LEVEL_LATENCY_TICKS + LEVEL_BAND_TICKS)
+        seen = {name: (self.levels[name].seen(1, start, time_ps),
+                       self.levels[name].seen(0, start, time_ps))
+                for name in ('ERROR', 'CHOKE', 'BUSY')}
+        age = (line['ts'] - trigger['tick']) & MASK32
+        estimate = self.ttc_timestamp(burst, time_ps) & MASK32
+        if line['decision'] != 'X' and abs(signed32(line['ts'] - estimate)) > TTC_BAND_TICKS:
+            self.differ('TTC', 'line %d timestamp %x is %d ticks from the estimate %x'
+                        % (line['line'], line['ts'], signed32(line['ts'] - estimate), estimate))
+        if time_ps < trigger['queue_ps']:
+            self.differ('TTC', 'line %d decides before the trigger was queued' % line['line'])
+        decision = line['decision']
+        plausible = {
+            'S': seen['ERROR'][1] and seen['CHOKE'][1] and seen['BUSY'][1] and age <= max_age,
+            'E': seen['ERROR'][0],
+            'K': seen['CHOKE'][0] and seen['ERROR'][1],
+            'A': seen['ERROR'][1] and seen['CHOKE'][1] and age > max_age,
+            'X': burst.loss_ps is not None
+            and time_ps >= burst.loss_ps - self.ticks(HOLD_BAND_TICKS)}[decision]
+        if not plausible:
+            self.differ('TTC', 'trigger %x/%x got %s at %d ps (ts %x), which the inputs and '
+                        'the age do not allow' % (trigger['tick'] & MASK32, trigger['fine'],
+                                                  decision, time_ps, line['ts']))
+        elif decision != own:
+            self.adopt('TTC', 'trigger %x/%x %s at %d ps, estimate %s'
+                       % (trigger['tick'] & MASK32, trigger['fine'], decision, time_ps, own))
+        else:
+            self.agree('TTC')
+
+    # pack records into farm frames and close each burst
+    def farm(self):
+        actual = None
+        if self.outputs is not None:
+            actual = []
+            for item in self.outputs.tx[5]:
+                if struct.unpack('>H', item['data'][12:14])[0] == formats.ETHERTYPE_ARP:
+                    continue
+                try:
+                    parsed = formats.parse_farm_frame(item['data'])
+                except ValueError as error:
+                    self.differ('farm', 'tx5.txt:%d: %s' % (item['line'], error))
+                    continue
+                parsed.update(ps=item['ps'], line=item['line'], data=item['data'])
+                actual.append(parsed)
+        self.actual_farm = actual
+        link_free = 0.0
+        for burst in self.out.bursts:
+            config = burst.config
+            table = burst.triggers
+            sent = np.array([trigger.index for trigger in burst.records], dtype=np.int64)
+            if table is not None and len(sent):
+                arrays = table.arrays
+                arrays['release_ps'][sent] = arrays['outcome_ps'][sent] + self.ticks(
+                    FARM_LATENCY_TICKS)
+                if burst.loss_ps is not None:
+                    arrays['ttc_loss'][sent] = arrays['release_ps'][sent] >= burst.loss_ps
+                records = record_bytes(table, sent, burst.number, self.variant)
+            else:
+                records = []
+            groups = self.group_records(burst, actual)
+            frame_seq = 0
+            last_ps = burst.sob_ps
+            for first, stop, close_ps in groups:
+                start = max(close_ps, link_free)
+                data = formats.farm_frame(records[first:stop], False, frame_seq, burst.number,
+                                          config['farm_mac'], config['farm_ip'],
+                                          config['farm_port'])
+                link_free = start + (PREAMBLE + len(data) + GAP) * BYTE_PS
+                self.out.tx[5].append(dict(ps=int(start), data=data, burst=burst.number))
+                frame_seq += 1
+                last_ps = max(last_ps, link_free)
+                for trigger in burst.records[first:stop]:
+                    trigger['freed_ps'] = start
+            burst.counters[registers.SC_FARM_RECORDS] += len(records)
+            burst.counters[registers.SC_FARM_FRAMES] += frame_seq
+
+            # take the end-of-burst copy once the path has drained
+            if burst.close_ps is None:
+                continue
+            decided = burst.triggers.arrays['outcome_ps']
+            decided = decided[np.isfinite(decided)]
+            drained = max([last_ps] + ([float(decided.max())] if len(decided) else []))
+            if not burst.flagged:
+                burst.copy_ps = max(burst.close_ps, drained + self.ticks(COPY_LATENCY_TICKS))
+            else:
+                burst.copy_ps = burst.close_ps
+            burst.close_ps = burst.copy_ps
+            burst.bank = burst.counters.copy()
+            burst.bank[registers.SC_SNAPSHOT_BURST] = burst.number
+            burst.bank[registers.SC_SNAPSHOT_NUMBER] = sum(
+                1 for b in self.out.bursts if b.bank is not None)
+            # send the whole bank, 0x00 to 0xFF, padded with zero to whole records
+            count = -(-registers.BANK_WORDS // formats.SCALERS_PER_RECORD)
+            scalers = [int(v) & MASK32 for v in burst.bank] + [0] * (
+                count * formats.SCALERS_PER_RECORD - registers.BANK_WORDS)
+            series = [formats.scaler_record(k, count, burst.number,
+                                            k * formats.SCALERS_PER_RECORD,
+                                            scalers[k * formats.SCALERS_PER_RECORD:
+                                                    (k + 1) * formats.SCALERS_PER_RECORD],
+                                            burst.flagged, burst.loss_ps is not None)
+                      for k in range(count)]
+            start = max(burst.copy_ps + self.ticks(FARM_LATENCY_TICKS), link_free)
+            for first in range(0, count, formats.RECORDS_PER_FRAME):
+                part = series[first:first + formats.RECORDS_PER_FRAME]
+                last = first + formats.RECORDS_PER_FRAME >= count
+                data = formats.farm_frame(part, last, frame_seq, burst.number,
+                                          config['farm_mac'], config['farm_ip'],
+                                          config['farm_port'])
+                self.out.tx[5].append(dict(ps=int(start), data=data, burst=burst.number))
+                self.count(start, registers.SC_FARM_FRAMES)
+                start += (PREAMBLE + len(data) + GAP) * BYTE_PS
+                frame_seq += 1
+            link_free = start
+
+    def group_records(self, burst, actual):
+        flush_ps = self.ticks(burst.config['farm_flush'])
+        records = burst.records
+        groups = []
+        if actual is None:
+            first = 0
+            while first < len(records):
+                close = records[first]['release_ps'] + flush_ps
+                stop = first + 1
+                while stop < len(records) and stop - first < formats.RECORDS_PER_FRAME \
+                        and records[stop]['release_ps'] <= close:
+                    stop += 1
+                if stop - first == formats.RECORDS_PER_FRAME:
+                    close = records[stop - 1]['release_ps']
+                groups.append((first, stop, close + self.ticks(FARM_LATENCY_TICKS)))
+                first = stop
+            return groups
+
+        # adopt the grouping seen on the wire after checking the flush rule
+        frames = [f for f in actual if f['burst'] == burst.number & 0xFFFF
+                  and f['records'] and f['records'][0][0] == 0x01]
+        first = 0
+        band = self.ticks(FARM_BAND_TICKS)
+        for frame in frames:
+            stop = first + frame['count']
+            if stop > len(records):
+                self.differ('farm', 'tx5.txt:%d: %d trigger records beyond the %d expected'
+                            % (frame['line'], stop - len(records), len(records)))
+                stop = len(records)
+            if first == stop:
+                break
+            oldest = records[first]['release_ps']
+            if stop - first == formats.RECORDS_PER_FRAME:
+                close = records[stop - 1]['release_ps']
+            else:
+                close = oldest + flush_ps
+                if stop < len(records) and records[stop]['release_ps'] < close - band:
+                    self.differ('farm', 'tx5.txt:%d: record %d was ready before the frame '
+                                'closed but left in a later frame' % (frame['line'], stop))
+            if frame['ps'] < close - band:
+                self.differ('farm', 'tx5.txt:%d: frame left %.0f ticks before its flush rule'
+                            ' allows' % (frame['line'], (close - frame['ps']) / self.tick_ps))
+            if any(r['release_ps'] > frame['ps'] + band for r in records[first:stop]):
+                self.differ('farm', 'tx5.txt:%d: frame holds a record released after it left'
+                            % frame['line'])
+            groups.append((first, stop, frame['ps']))
+            first = stop
+        if first < len(records):
+            groups.append((first, len(records), records[first]['release_ps'] + flush_ps))
+        return groups
+
+    # serve register requests in order of arrival
+    def serve_requests(self):
+        state = dict(shadow=registers.default_words(), committed=registers.default_words(),
+                     commit_count=0, error_address=0, phy_reset=0, mdio_command=0)
+        for item in self.requests:
+            if item['kind'] == 'dropped':
+                continue
+            payload = item['payload']
+            done_ps = item['done_ps']
+            if len(payload) < 6:
+                self.differ('register', 'frames.txt:%d: request shorter than its header'
+                            % item['line'])
+                continue
+            status, words = self.check_request(payload)
+            address = struct.unpack('>H', payload[4:6])[0]
+            data = []
+            if status == 0 and payload[2] == formats.OPCODE_WRITE:
+                for offset, word in enumerate(words):
+                    self.write_word(address + offset, word, done_ps, state)
+            elif status == 0:
+                data = [self.read_word(address + offset, done_ps, state)
+                        for offset in range(payload[3])]
+            response = formats.register_response(payload[:6], status, data, item['src_mac'],
+                                                 item['src_ip'], item['src_port'])
+            self.out.responses.append(dict(ps=int(done_ps), data=response, request=item['line']))
+            self.out.tx[6].append(dict(ps=int(done_ps), data=response))
+
+    def write_word(self, address, word, time_ps, state):
+        if address in registers.CONFIG_ADDRESSES:
+            state['shadow'][address] = word & registers.field_mask(address)
+        elif address == registers.REG_CONTROL:
+            if word >> registers.CONTROL_COMMIT & 1:
+                refused = registers.first_refused(state['shadow'])
+                if refused is None:
+                    state['committed'] = dict(state['shadow'])
+                    state['commit_count'] += 1
+                else:
+                    state['error_address'] = refused
+            if word >> registers.CONTROL_SNAPSHOT & 1:
+                self.differ('unmodelled', 'snapshot request at %d ps' % time_ps)
+        elif address == registers.REG_PHY_RESET:
+            state['phy_reset'] = word & 0x7F
+        elif address == registers.REG_MDIO_CMD:
+            state['mdio_command'] = word
+            self.differ('unmodelled', 'MDIO command at %d ps' % time_ps)
+
+    def read_word(self, address, time_ps, state):
+        if address in registers.CONFIG_ADDRESSES:
+            return state['shadow'][address]
+        if address - registers.REG_COMMITTED in registers.CONFIG_ADDRESSES:
+            return state['committed'][address - registers.REG_COMMITTED]
+        if registers.REG_SCALER_EOB <= address < registers.REG_SCALER_EOB + registers.BANK_WORDS:
+            bank = None
+            for burst in self.out.bursts:
+                if burst.copy_ps is None:
+                    continue
+                if abs(burst.copy_ps - time_ps) < self.ticks(COPY_BAND_TICKS):
+                    self.differ('timing', 'bank read at %d ps within the band of the copy'
+                                % time_ps)
+                if burst.copy_ps <= time_ps:
+                    bank = burst.bank
+            return 0 if bank is None else int(bank[address - registers.REG_SCALER_EOB]) & MASK32
+        fixed = {registers.REG_ID: registers.ID_WORD,
+                 registers.REG_VERSION: VERSION_WORD | (0x0B if self.variant == 'B' else 0x0A),
+                 registers.REG_COMMIT_COUNT: state['commit_count'],
+                 registers.REG_COMMIT_ERROR: state['error_address'],
+                 registers.REG_PHY_RESET: state['phy_reset'],
+                 registers.REG_MDIO_CMD: state['mdio_command'],
+                 registers.REG_CONTROL: 0, registers.REG_DOMAIN_RESET: 0}
+        if address in fixed:
+            return fixed[address]
+        if address == registers.REG_BURST:
+            burst = self.burst_at(time_ps)
+            return 0 if burst is None else burst.number
+        self.differ('unmodelled', 'read of %04x at %d ps' % (address, time_ps))
+        return 0
+
+    def answer_arp(self):
+        for item in self.received:
+            if item['kind'] != 'arp':
+                continue
+            arp = item['arp']
+            reply = formats.arp_reply(item['port'], arp['sender_mac'], arp['sender_ip'])
+            ps = int(item['end_ps'] + self.ticks(REPLY_LATENCY_TICKS))
+            self.out.arp_replies.append(dict(port=item['port'], ps=ps, data=reply))
+            self.out.tx[item['port']].append(dict(ps=ps, data=reply))
+
+    def run(self):
+        self.receive()
+        self.find_commits()
+        self.find_bursts()
+        self.unpack()
+        self.decide()
+        self.trigger_core()
+        self.trigger_path()
+        self.serve_requests()
+        self.answer_arp()
+        for burst in self.out.bursts:
+            self.out.trace.append((int(burst.sob_ps), 'SOB %x' % SOB_OFFSET))
+            if burst.eob_ps is not None:
+                self.out.trace.append((int(burst.eob_ps), 'EOB %x' % (burst.eob_now & MASK32)))
+        if self.outputs is not None:
+            self.compare()
+        return self.out
+
+    # compare every output with the prediction
+    def compare(self):
+        outputs = self.outputs
+        for line in outputs.errors:
+            self.differ('testbench', line)
+        if not outputs.result[0].startswith('PASS'):
+            self.differ('testbench', 'result.txt: ' + ' / '.join(outputs.result))
+
+        # compare TTC messages
+        expected = self.out.ttc
+        if len(outputs.ttc) != len(expected):
+            self.differ('ttc', '%d messages, model %d' % (len(outputs.ttc), len(expected)))
+        for got, want in zip(outputs.ttc, expected):
+            if got[1:4] != want[1:4]:
+                self.differ('ttc', 'ttc.txt:%d: %02x %02x %08x, model %02x %02x %08x'
+                            % ((got[4],) + got[1:4] + want[1:4]))
+            else:
+                self.agree('ttc')
+
+        # compare farm frames, register responses and ARP replies, each kind in order
+        for port in range(7):
+            self.compare_kind(port, 'udp', outputs.tx[port],
+                              [i for i in self.out.tx[port] if not is_arp(i['data'])])
+            self.compare_kind(port, 'arp', outputs.tx[port],
+                              [i for i in self.out.tx[port] if is_arp(i['data'])])
+
+    def compare_kind(self, port, kind, actual, expected):
+        actual = [i for i in actual if is_arp(i['data']) == (kind == 'arp')]
+        expected = sorted(expected, key=lambda i: i['ps'])
+        name = 'tx%d.txt' % port
+        if len(actual) != len(expected):
+            self.differ(name, '%d %s frames, model %d' % (len(actual), kind, len(expected)))
+        for got, want in zip(actual, expected):
+            if got['data'] != want['data']:
+                self.differ(name, 'line %d: %s' % (got['line'], describe(got['data'],
+                                                                           want['data'])))
+            else:
+                self.agree(name)
+            if kind == 'arp' or port == 6:
+                delay = (got['ps'] - want['ps']) / self.tick_ps
+                if delay < -REPLY_LATENCY_TICKS or delay > REPLY_TIMEOUT_TICKS:
+                    self.differ(name, 'line %d: sent %.0f ticks from the estimate'
+                                % (got['line'], delay))
+
+
+def is_arp(data):
+    return len(data) >= 14 and data[12:14] == b'\x08\x06'
+
+
+def describe(got, want):
+    if len(got) != len(want):
+        return '%d bytes, model %d' % (len(got), len(want))
+    first = next(i for i in range(len(got)) if got[i] != want[i])
+    if len(got) > 58 and got[42:44] == b'\x4c\x30' and first >= 50:
+        record = (first - 50) // formats.RECORD_BYTES
+        offset = 50 + record * formats.RECORD_BYTES
+        try:
+            a = formats.parse_record(got[offset:offset + formats.RECORD_BYTES])
+            b = formats.parse_record(want[offset:offset + formats.RECORD_BYTES])
+            fields = [k for k in a if a[k] != b.get(k)]
+            return 'record %d differs in %s: %s, model %s' % (
+                record, ', '.join(fields), [a[k] for k in fields], [b[k] for k in fields])
+        except ValueError:
+            pass
+    return 'first difference at byte %d: %s, model %s' % (
+        first, got[first:first + 8].hex(), want[first:first + 8].hex())
+
+
+def run(stim_dir, variant, trace_path=None, out_dir=None, trace_kinds=None):
+    stim = load_stimulus(stim_dir)
+    trace = load_trace(trace_path) if trace_path else None
+    outputs = load_outputs(out_dir) if out_dir else None
+    return Model(stim, variant, trace, outputs, trace_kinds).run()
