@@ -36,7 +36,10 @@ SHELL_JSON := $(SHELL_DIR)/shell.json
 $(SHELL_JSON):
 	@echo "== synthesize shell ($(SHELL_HASH))"
 	mkdir -p $(SHELL_DIR)
-	yosys -q -l $(SHELL_DIR)/yosys.log -p "read_slang $(SLANG_OPTS) --top l0tp_top --blackboxed-module l0tp_variant_core $(SHELL_RTL) $(CORE_RTL); \
+	yosys -q -l $(SHELL_DIR)/elaborate.log -p "read_slang $(SLANG_OPTS) -DL0TP_SHELL --top l0tp_top --blackboxed-module l0tp_variant_core $(SHELL_RTL) $(CORE_RTL); \
+	  hierarchy -top l0tp_top; write_json $(SHELL_DIR)/elaborated.json"
+	python3 flow/strip_box_params.py $(SHELL_DIR)/elaborated.json l0tp_variant_core
+	yosys -q -l $(SHELL_DIR)/yosys.log -p "read_json $(SHELL_DIR)/elaborated.json; \
 	  hierarchy -top l0tp_top; $(SYNTH) -top l0tp_top -no-rw-check; tee -o $(SHELL_DIR)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
 

@@ -20,6 +20,7 @@ FLUSH_US = [8.0, 8.0, 8.0, 8.0, 16.0]
 MAX_PRIMITIVES = formats.MAX_PRIMITIVES
 BUDGET_BYTES = 8.0
 QUIET_US = 25.0
+CONFIG_START_PS = 45e6
 
 CONTROL_MAC = bytes.fromhex('024c30000200')
 CONTROL_IP = bytes([10, 48, 2, 1])
@@ -33,7 +34,7 @@ variant          both             A, B or both, for the runner only
 intensity        1.0              scale of every table rate
 rates_mhz        table            stream: rate at 100 %, overrides the table
 streams          0 1 2 3 4        streams that carry traffic
-start_us         80               SOB, after the store has been cleared
+start_us         100              SOB, after the store has been cleared
 duration_us      200              traffic after SOB, EOB at its end
 quiet_us         25               no traffic in this time before a later SOB
 eob              true             send EOB, wait for the copy and read the bank
@@ -416,14 +417,15 @@ def generate(case, out_dir):
         raise ValueError('case config: ' + ', '.join(errors))
 
     # place SOB half a TTC period after an edge, traffic counts from the next edge
-    sob_ps = half_tick(float(case.get('start_us', 80)) * 1e6, tick_ps)
+    sob_ps = half_tick(float(case.get('start_us', 100)) * 1e6, tick_ps)
     origin_ps = sob_ps + tick_ps / 2
     duration_ps = float(case.get('duration_us', 200)) * 1e6
 
-    # write configuration and commit well before SOB
+    # write configuration and commit well before SOB, once the receive ports
+    # have seen 4096 local clock cycles of RXC and left reset
     control = Control()
     spacing_ps = 2e6
-    at_ps = control.write_block(2e6, registers.encode(config), spacing_ps)
+    at_ps = control.write_block(CONFIG_START_PS, registers.encode(config), spacing_ps)
     control.request(at_ps, formats.OPCODE_WRITE, registers.REG_CONTROL,
                     [1 << registers.CONTROL_COMMIT])
     if at_ps + 10e6 > sob_ps:

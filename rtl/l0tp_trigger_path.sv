@@ -1,0 +1,248 @@
+// Trigger path
+
+module l0tp_trigger_path
+  import l0tp_pkg::*;
+#(
+  parameter int VARIANT = 0,
+  parameter int TTC_IN_FLIGHT = 3
+) (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        ttc_clk,
+  input  logic        ttc_rst,
+  input  logic        local_clk,
+  input  logic        local_rst,
+
+  // triggers from the variant core, core_clk
+  input  trigger_t    trigger,
+  input  logic        trigger_valid,
+
+  // TTC pins, ttc_clk
+  input  logic        ttc_sob,
+  input  logic        ttc_eob,
+  input  logic        ttc_choke,
+  input  logic        ttc_error,
+  input  logic        ttc_busy,
+  output logic        ttc_trig_valid,
+  output logic [15:0] ttc_trig_data,
+
+  // time base, core_clk
+  output logic        sob_pulse,
+  output logic        sob_ignored,
+  output logic        eob_pulse,
+  input  logic        ttc_lost,
+  output logic        ready_for_sob,
+  input  logic        burst_start,
+  input  logic [15:0] burst_number,
+  input  logic        eob_swept,
+  input  logic        sob_without_eob,
+
+  // registers and end-of-burst copy, local_clk
+  input  logic [31:0] ttc_max_age,
+  input  logic [15:0] farm_flush,
+  input  logic [47:0] farm_mac,
+  input  logic [31:0] farm_ip,
+  input  logic [15:0] farm_port,
+  output logic        eob_copy_request,
+  input  logic        eob_copy_done,
+  input  logic        eob_copy_forced,
+  output logic        eob_records_sent,
+  output logic [7:0]  eob_bank_addr,
+  input  logic [31:0] eob_bank_data,
+
+  // UDP source of the farm port, local_clk
+  output logic        udp_start,
+  input  logic        udp_start_ready,
+  output logic [47:0] udp_dst_mac,
+  output logic [31:0] udp_dst_ip,
+  output logic [15:0] udp_src_port,
+  output logic [15:0] udp_dst_port,
+  output logic [15:0] udp_length,
+  output logic        udp_valid,
+  output logic [7:0]  udp_data,
+  output logic        udp_last,
+  input  logic        udp_ready,
+
+  // scaler events, core_clk
+  output logic        ev_drop_credit,
+  output logic        ev_drop_choke,
+  output logic        ev_drop_error,
+  output logic        ev_queued,
+  output logic        ev_ttc_sent,
+  output logic        ev_ttc_choke,
+  output logic        ev_ttc_error,
+  output logic        ev_ttc_age,
+  output logic        ev_ttc_lost,
+  output logic        ev_ttc_loss,
+  output logic        ev_outcome_stale,
+
+  // scaler events, local_clk
+  output logic        ev_farm_record,
+  output logic        ev_farm_frame
+);
+
+  localparam int TAG_BITS   = 12;
+  localparam int ENTRY_BITS = TAG_BITS + 48;
+  localparam int FARM_SLOT_BITS  = 5;
+
+  logic flush;
+
+  // reset both sides of each toggle crossing, so that neither sees a false edge
+  logic ttc_core_rst, ttc_core_rst_at_ttc, ttc_core_rst_at_core;
+  logic local_ttc_rst, local_ttc_rst_at_local, local_ttc_rst_at_ttc;
+
+  assign ttc_core_rst   = ttc_rst | core_rst;
+  assign local_ttc_rst  = local_rst | ttc_rst;
+
+  l0tp_reset_sync u_rst_tc_ttc   (.clk(ttc_clk),   .rst_in(ttc_core_rst),   .rst_out(ttc_core_rst_at_ttc));
+  l0tp_reset_sync u_rst_tc_core  (.clk(core_clk),  .rst_in(ttc_core_rst),   .rst_out(ttc_core_rst_at_core));
+  l0tp_reset_sync u_rst_lt_local (.clk(local_clk), .rst_in(local_ttc_rst),  .rst_out(local_ttc_rst_at_local));
+  l0tp_reset_sync u_rst_lt_ttc   (.clk(ttc_clk),   .rst_in(local_ttc_rst),  .rst_out(local_ttc_rst_at_ttc));
+
+  // carry TTC_MAX_AGE to ttc_clk
+  logic        max_age_strobe;
+  logic [31:0] max_age_data;
+
+  // The register is sent again as soon as the last transfer is acknowledged,
+  // so the busy flag has no use here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        max_age_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  l0tp_bus_sync #(.WIDTH(32)) u_max_age (
+    .src_clk(local_clk), .src_rst(local_ttc_rst_at_local),
+    .src_load(1'b1), .src_data(ttc_max_age), .src_busy(max_age_busy),
+    .dst_clk(ttc_clk), .dst_rst(local_ttc_rst_at_ttc),
+    .dst_strobe(max_age_strobe), .dst_data(max_age_data));
+
+  // carry triggers to ttc_clk
+  logic                  ttc_push, ttc_full, ttc_ready;
+  logic [ENTRY_BITS-1:0] ttc_entry, ttc_head;
+  logic                  ttc_pop, ttc_empty, ttc_head_ready;
+
+  l0tp_async_fifo #(.WIDTH(ENTRY_BITS), .DEPTH_BITS(2)) u_ttc_fifo (
+    .wr_clk(core_clk), .wr_domain_rst(core_rst | flush),
+    .wr_en(ttc_push), .wr_data(ttc_entry), .wr_full(ttc_full), .wr_ready(ttc_ready),
+    .rd_clk(ttc_clk), .rd_domain_rst(ttc_rst),
+    .rd_en(ttc_pop), .rd_data(ttc_head), .rd_empty(ttc_empty), .rd_ready(ttc_head_ready));
+
+  // return outcomes to core_clk
+  logic                  outcome_push, outcome_full;
+
+  // The sender already waits on wr_full, which covers the reset state.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  outcome_push_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TAG_BITS+2:0]   outcome_in, outcome_out;
+  logic                  outcome_pop, outcome_empty, outcome_ready;
+
+  l0tp_async_fifo #(.WIDTH(TAG_BITS + 3), .DEPTH_BITS(2)) u_outcome_fifo (
+    .wr_clk(ttc_clk), .wr_domain_rst(ttc_rst),
+    .wr_en(outcome_push), .wr_data(outcome_in), .wr_full(outcome_full), .wr_ready(outcome_push_ready),
+    .rd_clk(core_clk), .rd_domain_rst(core_rst | flush),
+    .rd_en(outcome_pop), .rd_data(outcome_out), .rd_empty(outcome_empty), .rd_ready(outcome_ready));
+
+  // send on the TTC side
+  logic        sob_at_ttc, sob_ignored_at_ttc, eob_at_ttc;
+  logic        choke_at_ttc, error_at_ttc;
+
+  l0tp_ttc #(.TAG_BITS(TAG_BITS)) u_ttc (
+    .clk(ttc_clk), .rst(ttc_rst),
+    .sob_in(ttc_sob), .eob_in(ttc_eob), .choke_in(ttc_choke), .error_in(ttc_error), .busy_in(ttc_busy),
+    .trig_valid(ttc_trig_valid), .trig_data(ttc_trig_data),
+    .max_age_strobe(max_age_strobe), .max_age_data(max_age_data),
+    .sob_accepted(sob_at_ttc), .sob_ignored(sob_ignored_at_ttc), .eob(eob_at_ttc),
+    .choke(choke_at_ttc), .error(error_at_ttc),
+    .queue_empty(ttc_empty), .queue_ready(ttc_head_ready),
+    .queue_tag(ttc_head[ENTRY_BITS-1:48]), .queue_t(ttc_head[47:16]),
+    .queue_fine(ttc_head[15:8]), .queue_word(ttc_head[7:0]),
+    .queue_pop(ttc_pop),
+    .outcome_full(outcome_full), .outcome_push(outcome_push), .outcome_data(outcome_in));
+
+  // carry SOB, EOB, CHOKE and ERROR to core_clk
+  logic choke_at_core, error_at_core;
+
+  l0tp_pulse_sync u_sob (
+    .src_clk(ttc_clk), .src_rst(ttc_core_rst_at_ttc), .src_pulse(sob_at_ttc),
+    .dst_clk(core_clk), .dst_rst(ttc_core_rst_at_core), .dst_pulse(sob_pulse));
+
+  l0tp_pulse_sync u_sob_ignored (
+    .src_clk(ttc_clk), .src_rst(ttc_core_rst_at_ttc), .src_pulse(sob_ignored_at_ttc),
+    .dst_clk(core_clk), .dst_rst(ttc_core_rst_at_core), .dst_pulse(sob_ignored));
+
+  l0tp_pulse_sync u_eob (
+    .src_clk(ttc_clk), .src_rst(ttc_core_rst_at_ttc), .src_pulse(eob_at_ttc),
+    .dst_clk(core_clk), .dst_rst(ttc_core_rst_at_core), .dst_pulse(eob_pulse));
+
+  l0tp_sync #(.WIDTH(2), .RESET_VALUE(2'b00)) u_levels (
+    .clk(core_clk), .rst(core_rst), .d({choke_at_ttc, error_at_ttc}), .q({choke_at_core, error_at_core}));
+
+  // register the triggers from the variant core
+  trigger_t trigger_q;
+  logic     trigger_valid_q;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      trigger_q       <= '0;
+      trigger_valid_q <= 1'b0;
+    end else begin
+      trigger_q       <= trigger;
+      trigger_valid_q <= trigger_valid;
+    end
+
+  // queue and build on the core side
+  logic        record_ready, record_full, record_write, record_commit, record_marker;
+  logic [3:0]  record_index;
+  logic [31:0] record_word;
+
+  l0tp_trigger_queue #(
+    .VARIANT(VARIANT), .TTC_IN_FLIGHT(TTC_IN_FLIGHT), .TAG_BITS(TAG_BITS)
+  ) u_queue (
+    .clk(core_clk), .rst(core_rst),
+    .trigger(trigger_q), .trigger_valid(trigger_valid_q),
+    .choke(choke_at_core), .error(error_at_core), .ttc_lost(ttc_lost),
+    .flush(flush), .ready_for_sob(ready_for_sob),
+    .burst_start(burst_start), .burst_number(burst_number), .eob_swept(eob_swept),
+    .sob_without_eob(sob_without_eob),
+    .ttc_ready(ttc_ready), .ttc_full(ttc_full), .ttc_push(ttc_push), .ttc_entry(ttc_entry),
+    .outcome_ready(outcome_ready), .outcome_empty(outcome_empty), .outcome_data(outcome_out),
+    .outcome_pop(outcome_pop),
+    .record_ready(record_ready), .record_full(record_full), .record_write(record_write),
+    .record_index(record_index), .record_word(record_word), .record_commit(record_commit),
+    .record_marker(record_marker),
+    .ev_drop_credit(ev_drop_credit), .ev_drop_choke(ev_drop_choke), .ev_drop_error(ev_drop_error),
+    .ev_queued(ev_queued), .ev_ttc_sent(ev_ttc_sent), .ev_ttc_choke(ev_ttc_choke),
+    .ev_ttc_error(ev_ttc_error), .ev_ttc_age(ev_ttc_age), .ev_ttc_lost(ev_ttc_lost),
+    .ev_ttc_loss(ev_ttc_loss), .ev_outcome_stale(ev_outcome_stale));
+
+  // carry records to local_clk
+  logic                     rd_ready, rd_free;
+  logic [FARM_SLOT_BITS:0]       rd_written, rd_pointer;
+  logic [FARM_SLOT_BITS+3:0]     read_address;
+  logic [31:0]              read_data;
+  logic [(1<<FARM_SLOT_BITS)-1:0] rd_marker;
+
+  l0tp_farm_crossing #(.FARM_SLOT_BITS(FARM_SLOT_BITS)) u_crossing (
+    .wr_clk(core_clk), .wr_domain_rst(core_rst),
+    .write(record_write), .write_index(record_index), .write_word(record_word),
+    .commit(record_commit), .marker(record_marker), .wr_full(record_full), .wr_ready(record_ready),
+    .rd_clk(local_clk), .rd_domain_rst(local_rst),
+    .rd_ready(rd_ready), .rd_written(rd_written), .rd_pointer(rd_pointer), .rd_free(rd_free),
+    .read_address(read_address), .read_data(read_data), .rd_marker(rd_marker));
+
+  // pack frames on the local side
+  l0tp_farm_packetizer #(.FARM_SLOT_BITS(FARM_SLOT_BITS)) u_packetizer (
+    .clk(local_clk), .rst(local_rst),
+    .rd_ready(rd_ready), .written(rd_written), .pointer(rd_pointer), .free(rd_free),
+    .read_address(read_address), .read_data(read_data), .marker(rd_marker),
+    .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
+    .eob_copy_request(eob_copy_request), .eob_copy_done(eob_copy_done),
+    .eob_copy_forced(eob_copy_forced), .eob_records_sent(eob_records_sent),
+    .eob_bank_addr(eob_bank_addr), .eob_bank_data(eob_bank_data),
+    .udp_start(udp_start), .udp_start_ready(udp_start_ready),
+    .udp_dst_mac(udp_dst_mac), .udp_dst_ip(udp_dst_ip), .udp_src_port(udp_src_port),
+    .udp_dst_port(udp_dst_port), .udp_length(udp_length),
+    .udp_valid(udp_valid), .udp_data(udp_data), .udp_last(udp_last), .udp_ready(udp_ready),
+    .ev_farm_record(ev_farm_record), .ev_farm_frame(ev_farm_frame));
+
+endmodule

@@ -1,0 +1,448 @@
+// Trigger queue, outcomes and record builder
+
+module l0tp_trigger_queue
+  import l0tp_pkg::*;
+#(
+  parameter int VARIANT = 0,
+  parameter int DEPTH_BITS = 9,
+  parameter int TTC_IN_FLIGHT = 3,
+  parameter int TAG_BITS = 12
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // triggers from the core
+  input  trigger_t             trigger,
+  input  logic                 trigger_valid,
+
+  // TTC state at the core
+  input  logic                 choke,
+  input  logic                 error,
+  input  logic                 ttc_lost,
+  output logic                 flush,
+  output logic                 ready_for_sob,
+
+  // time base
+  input  logic                 burst_start,
+  input  logic [15:0]          burst_number,
+  input  logic                 eob_swept,
+  input  logic                 sob_without_eob,
+
+  // trigger FIFO, write side
+  input  logic                 ttc_ready,
+  input  logic                 ttc_full,
+  output logic                 ttc_push,
+  output logic [TAG_BITS+47:0] ttc_entry,
+
+  // outcome FIFO, read side
+  input  logic                 outcome_ready,
+  input  logic                 outcome_empty,
+  input  logic [TAG_BITS+2:0]  outcome_data,
+  output logic                 outcome_pop,
+
+  // record crossing, write side
+  input  logic                 record_ready,
+  input  logic                 record_full,
+  output logic                 record_write,
+  output logic [3:0]           record_index,
+  output logic [31:0]          record_word,
+  output logic                 record_commit,
+  output logic                 record_marker,
+
+  // scaler events
+  output logic                 ev_drop_credit,
+  output logic                 ev_drop_choke,
+  output logic                 ev_drop_error,
+  output logic                 ev_queued,
+  output logic                 ev_ttc_sent,
+  output logic                 ev_ttc_choke,
+  output logic                 ev_ttc_error,
+  output logic                 ev_ttc_age,
+  output logic                 ev_ttc_lost,
+  output logic                 ev_ttc_loss,
+  output logic                 ev_outcome_stale
+);
+
+  localparam int DEPTH        = 1 << DEPTH_BITS;
+  localparam int PB           = DEPTH_BITS + 1;
+  localparam int TRIGGER_BITS = $bits(trigger_t);
+  localparam int RECORD_WORDS = 15;
+  localparam logic [7:0] MARKER_TYPE = 8'hE0;
+
+  // The record FIFO is one ring with four pointers, in this order:
+  // build <= head <= send <= wr. Slots from head to send are at the TTC
+  // side, from build to head they have their outcome.
+  logic [PB-1:0] wr_ptr, send_ptr, head_ptr, build_ptr;
+  logic [1:0]    generation;
+  logic          lost_seen, ready_seen, ttc_gone;
+
+  // decide at the queue
+  typedef enum logic [1:0] {TQ_QUEUED, TQ_CREDIT, TQ_CHOKE, TQ_ERROR} queue_verdict_t;
+  queue_verdict_t queue_verdict;
+  logic           has_credit, take;
+
+  assign has_credit = ((wr_ptr - build_ptr) != PB'(DEPTH)) && !flush && !ttc_lost;
+
+  always_comb
+    if (error)            queue_verdict = TQ_ERROR;
+    else if (choke)       queue_verdict = TQ_CHOKE;
+    else if (!has_credit) queue_verdict = TQ_CREDIT;
+    else                  queue_verdict = TQ_QUEUED;
+
+  assign take = trigger_valid && queue_verdict == TQ_QUEUED;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ev_queued      <= 1'b0;
+      ev_drop_credit <= 1'b0;
+      ev_drop_choke  <= 1'b0;
+      ev_drop_error  <= 1'b0;
+    end else begin
+      ev_queued      <= take;
+      ev_drop_credit <= trigger_valid && queue_verdict == TQ_CREDIT;
+      ev_drop_choke  <= trigger_valid && queue_verdict == TQ_CHOKE;
+      ev_drop_error  <= trigger_valid && queue_verdict == TQ_ERROR;
+    end
+
+  // store the trigger, read for the sender or the builder
+  logic                    forward, forward_q, build_read;
+  logic [TRIGGER_BITS-1:0] ram_q;
+  logic [TAG_BITS-1:0]     forward_tag;
+  logic [PB-1:0]           in_flight;
+
+  // Only the fields of the TTC message are taken from the read port here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  trigger_t                head_trigger;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign in_flight = send_ptr - head_ptr;
+  assign forward   = !flush && ttc_ready && !ttc_full && send_ptr != wr_ptr &&
+                     in_flight < PB'(TTC_IN_FLIGHT);
+
+  l0tp_trigger_ram #(.WIDTH(TRIGGER_BITS), .DEPTH_BITS(DEPTH_BITS)) u_ram (
+    .clk          (clk),
+    .write        (take),
+    .write_address(wr_ptr[DEPTH_BITS-1:0]),
+    .write_data   (trigger),
+    .read         (forward || build_read),
+    .read_address (forward ? send_ptr[DEPTH_BITS-1:0] : build_ptr[DEPTH_BITS-1:0]),
+    .read_data    (ram_q));
+
+  assign head_trigger = trigger_t'(ram_q);
+  assign ttc_push     = forward_q;
+  assign ttc_entry    = {forward_tag, head_trigger.t, head_trigger.fine, head_trigger.word};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wr_ptr      <= '0;
+      send_ptr    <= '0;
+      forward_q   <= 1'b0;
+      forward_tag <= '0;
+    end else begin
+      forward_q <= forward;
+      if (take) wr_ptr <= wr_ptr + 1'b1;
+      if (forward) begin
+        forward_tag <= {generation, send_ptr};
+        send_ptr    <= send_ptr + 1'b1;
+      end else if (flush && head_ptr == wr_ptr && !ttc_lost) begin
+        send_ptr <= wr_ptr;
+      end
+    end
+
+  // take outcomes in order, mark everything outstanding as lost on TTC loss
+  logic                outcome_match, flag_write, flag_value, flag_q;
+  logic [TAG_BITS-1:0] outcome_tag;
+  outcome_t            outcome_code;
+  logic                mark_lost, loss_current;
+
+  assign outcome_pop   = !outcome_empty && !flush;
+  assign outcome_tag   = outcome_data[TAG_BITS+2:3];
+  assign outcome_code  = outcome_t'(outcome_data[2:0]);
+  assign outcome_match = outcome_tag == {generation, head_ptr} && head_ptr != send_ptr;
+  assign mark_lost     = flush && head_ptr != wr_ptr;
+  assign flag_write    = (outcome_pop && outcome_match) || mark_lost;
+  assign flag_value    = !mark_lost && outcome_code == OUTCOME_SENT;
+
+  // A reset of ttc_clk alone empties both FIFOs as a loss does, so it is
+  // handled the same way to keep outcomes and slots in step.
+  assign ttc_gone = (ttc_lost && !lost_seen) || (ready_seen && !ttc_ready && !flush);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_ptr         <= '0;
+      flush            <= 1'b0;
+      lost_seen        <= 1'b0;
+      ready_seen       <= 1'b0;
+      generation       <= '0;
+      ev_ttc_sent      <= 1'b0;
+      ev_ttc_choke     <= 1'b0;
+      ev_ttc_error     <= 1'b0;
+      ev_ttc_age       <= 1'b0;
+      ev_ttc_lost      <= 1'b0;
+      ev_ttc_loss      <= 1'b0;
+      ev_outcome_stale <= 1'b0;
+    end else begin
+      lost_seen   <= ttc_lost;
+      ready_seen  <= ttc_ready;
+      ev_ttc_loss <= ttc_lost && !lost_seen;
+      if (ttc_gone) begin
+        flush      <= 1'b1;
+        generation <= generation + 1'b1;
+      end else if (flush && head_ptr == wr_ptr && !ttc_lost) begin
+        flush <= 1'b0;
+      end
+
+      if (flag_write) head_ptr <= head_ptr + 1'b1;
+
+      ev_ttc_sent      <= outcome_pop && outcome_match && outcome_code == OUTCOME_SENT;
+      ev_ttc_choke     <= outcome_pop && outcome_match && outcome_code == OUTCOME_CHOKE;
+      ev_ttc_error     <= outcome_pop && outcome_match && outcome_code == OUTCOME_ERROR;
+      ev_ttc_age       <= outcome_pop && outcome_match && outcome_code == OUTCOME_AGE;
+      ev_ttc_lost      <= mark_lost;
+      ev_outcome_stale <= outcome_pop && !outcome_match;
+    end
+
+  assign ready_for_sob = !flush && !ttc_lost && ttc_ready && outcome_ready;
+
+  // keep one sent flag per slot
+  (* ram_style = "distributed" *) logic sent_flag [DEPTH];
+
+  always_ff @(posedge clk)
+    if (flag_write) sent_flag[head_ptr[DEPTH_BITS-1:0]] <= flag_value;
+
+  always_ff @(posedge clk)
+    flag_q <= sent_flag[build_ptr[DEPTH_BITS-1:0]];
+
+  // queue burst boundaries by slot
+  typedef enum logic {BOUNDARY_SOB, BOUNDARY_EOB} boundary_kind_t;
+
+  typedef struct packed {
+    boundary_kind_t kind;
+    logic           without_eob;
+    logic           loss;
+    logic [15:0]    burst;
+    logic [PB-1:0]  ptr;
+  } boundary_t;
+
+  boundary_t     boundary [4];
+  boundary_t     boundary_in, boundary_head;
+  logic [1:0]    boundary_wr, boundary_rd;
+  logic [2:0]    boundary_count;
+  logic          boundary_push, boundary_pop;
+  logic [1:0]    sob_stage;
+  logic [PB-1:0] sob_ptr;
+  logic          sob_loss, without_eob_pending;
+
+  assign boundary_head = boundary[boundary_rd];
+
+  always_comb begin
+    boundary_push           = 1'b0;
+    boundary_in.kind        = BOUNDARY_SOB;
+    boundary_in.without_eob = 1'b0;
+    boundary_in.loss        = sob_loss;
+    boundary_in.burst       = burst_number;
+    boundary_in.ptr         = sob_ptr;
+    if (sob_stage == 2'd1 && (without_eob_pending || sob_without_eob)) begin
+      boundary_push           = 1'b1;
+      boundary_in.kind        = BOUNDARY_EOB;
+      boundary_in.without_eob = 1'b1;
+    end else if (sob_stage != 2'd0) begin
+      boundary_push = 1'b1;
+    end else if (eob_swept) begin
+      boundary_push    = 1'b1;
+      boundary_in.kind = BOUNDARY_EOB;
+      boundary_in.loss = loss_current;
+      boundary_in.ptr  = wr_ptr;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (boundary_push && boundary_count != 3'd4) boundary[boundary_wr] <= boundary_in;
+
+  // A burst_start and a sob_without_eob can come in either order within a
+  // cycle of each other, so the SOB boundary is queued one or two cycles
+  // late with the pointer taken at burst_start.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      boundary_wr         <= '0;
+      boundary_rd         <= '0;
+      boundary_count      <= '0;
+      sob_stage           <= '0;
+      sob_ptr             <= '0;
+      sob_loss            <= 1'b0;
+      loss_current        <= 1'b0;
+      without_eob_pending <= 1'b0;
+    end else begin
+      if (boundary_push && boundary_count != 3'd4) boundary_wr <= boundary_wr + 1'b1;
+      if (boundary_pop) boundary_rd <= boundary_rd + 1'b1;
+      boundary_count <= boundary_count + 3'(boundary_push && boundary_count != 3'd4) - 3'(boundary_pop);
+
+      if (burst_start) begin
+        sob_stage    <= 2'd1;
+        sob_ptr      <= wr_ptr;
+        sob_loss     <= loss_current || (ttc_lost && !lost_seen);
+        loss_current <= 1'b0;
+      end else begin
+        if (ttc_lost && !lost_seen) loss_current <= 1'b1;
+        case (sob_stage)
+          2'd1:    sob_stage <= (without_eob_pending || sob_without_eob) ? 2'd2 : 2'd0;
+          2'd2:    sob_stage <= 2'd0;
+          default: sob_stage <= 2'd0;
+        endcase
+      end
+
+      if (sob_stage == 2'd1) without_eob_pending <= 1'b0;
+      else if (sob_without_eob) without_eob_pending <= 1'b1;
+    end
+
+  // build records in slot order
+  typedef enum logic [2:0] {
+    BUILD_IDLE, BUILD_FLAG, BUILD_READ, BUILD_CAPTURE, BUILD_WAIT, BUILD_WRITE, BUILD_MARKER
+  } build_state_t;
+
+  build_state_t state;
+  trigger_t     built;
+  logic [31:0]  sequence_number;
+  logic [15:0]  build_burst;
+  logic         build_loss, at_boundary;
+  logic [3:0]   word_index;
+
+  assign at_boundary = boundary_count != 3'd0 && boundary_head.ptr == build_ptr;
+  assign build_loss  = boundary_count != 3'd0 ? boundary_head.loss : loss_current;
+  assign build_read  = state == BUILD_READ && !forward;
+  assign boundary_pop = (state == BUILD_IDLE && at_boundary && sob_stage == 2'd0 &&
+                         boundary_head.kind == BOUNDARY_SOB) ||
+                        (state == BUILD_MARKER && record_commit);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state            <= BUILD_IDLE;
+      built            <= '0;
+      build_ptr        <= '0;
+      sequence_number  <= '0;
+      build_burst      <= '0;
+      word_index       <= '0;
+    end else begin
+      case (state)
+        BUILD_IDLE:
+          if (sob_stage != 2'd0) begin
+            state <= BUILD_IDLE;
+          end else if (at_boundary) begin
+            if (boundary_head.kind == BOUNDARY_SOB) begin
+              sequence_number <= '0;
+              build_burst     <= boundary_head.burst;
+            end else if (record_ready && !record_full) begin
+              word_index <= '0;
+              state      <= BUILD_MARKER;
+            end
+          end else if (build_ptr != head_ptr) begin
+            state <= BUILD_FLAG;
+          end
+        BUILD_FLAG:
+          if (flag_q) begin
+            state <= BUILD_READ;
+          end else begin
+            build_ptr <= build_ptr + 1'b1;
+            state     <= BUILD_IDLE;
+          end
+        BUILD_READ:
+          if (!forward) state <= BUILD_CAPTURE;
+        BUILD_CAPTURE: begin
+          built <= trigger_t'(ram_q);
+          state <= BUILD_WAIT;
+        end
+        BUILD_WAIT:
+          if (record_ready && !record_full) begin
+            word_index <= '0;
+            state      <= BUILD_WRITE;
+          end
+        BUILD_WRITE:
+          if (!record_ready) begin
+            state <= BUILD_WAIT;
+          end else if (word_index == 4'(RECORD_WORDS - 1)) begin
+            sequence_number <= sequence_number + 1'b1;
+            build_ptr       <= build_ptr + 1'b1;
+            state           <= BUILD_IDLE;
+          end else begin
+            word_index <= word_index + 1'b1;
+          end
+        // retry the marker from its first word after a crossing reset
+        default:
+          if (!record_ready) begin
+            state <= BUILD_IDLE;
+          end else if (word_index == 4'd1) begin
+            state <= BUILD_IDLE;
+          end else begin
+            word_index <= word_index + 1'b1;
+          end
+      endcase
+    end
+
+  // format one record word
+  function automatic logic [31:0] stream_word(lane_result_t result, logic searched, logic second);
+    if (second)
+      return {result.found ? 16'(signed'(result.diff)) : 16'h0000, 16'h0000};
+    return {result.found, searched, 6'b000000,
+            result.found ? result.fine : 8'h00,
+            result.found ? result.id : 16'h0000};
+  endfunction
+
+  logic [7:0]                   record_flags;
+  logic [2:0]                   stream_index;
+  logic [NUM_STREAMS-1:0][63:0] stream_field;
+  logic [63:0]                  selected_field;
+
+  assign record_flags = {built.merged, built.control, build_loss, 2'b00, built.reference};
+  assign stream_index = 3'((word_index - 4'd5) >> 1);
+
+  assign selected_field = stream_field[stream_index];
+
+  for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_stream
+    assign stream_field[j] = {stream_word(built.result[j], built.searched[j], 1'b0),
+                              stream_word(built.result[j], built.searched[j], 1'b1)};
+  end
+
+  logic [7:0][31:0] head_word;
+  logic [31:0]      marker_word;
+
+  assign head_word[0] = {8'h01, record_flags, built.word, built.fine};
+  assign head_word[1] = built.t;
+  assign head_word[2] = sequence_number;
+  assign head_word[3] = {built.triggered, built.fired};
+  assign head_word[4] = {3'b000, built.members, VARIANT != 0 ? 8'h0B : 8'h0A, build_burst};
+  assign head_word[5] = '0;
+  assign head_word[6] = '0;
+  assign head_word[7] = '0;
+
+  assign marker_word = word_index == 4'd0 ?
+                       {MARKER_TYPE, 16'h0000, 6'b000000, boundary_head.loss, boundary_head.without_eob} :
+                       {build_burst, 16'h0000};
+
+  assign record_word = state == BUILD_MARKER ? marker_word :
+                       word_index < 4'd5    ? head_word[word_index[2:0]] :
+                       word_index[0]        ? selected_field[63:32] : selected_field[31:0];
+
+  assign record_write  = (state == BUILD_WRITE || state == BUILD_MARKER) && record_ready;
+  assign record_index  = word_index;
+  assign record_marker = state == BUILD_MARKER;
+  assign record_commit = record_write &&
+                         (state == BUILD_WRITE ? word_index == 4'(RECORD_WORDS - 1) : word_index == 4'd1);
+
+`ifdef L0TP_TRACE
+  // keep times of queued triggers for the lost lines
+  logic [39:0] trace_time [DEPTH];
+
+  always @(posedge clk) begin
+    if (take) trace_time[wr_ptr[DEPTH_BITS-1:0]] <= {trigger.t, trigger.fine};
+    if (trigger_valid)
+      $display("%0t TQ %0h %0h %0h %s", $time, trigger.t, trigger.fine, trigger.word,
+               queue_verdict == TQ_ERROR  ? "E" :
+               queue_verdict == TQ_CHOKE  ? "K" :
+               queue_verdict == TQ_CREDIT ? "N" : "Q");
+    if (mark_lost)
+      $display("%0t TTC %0h %0h X 0", $time, trace_time[head_ptr[DEPTH_BITS-1:0]][39:8],
+               trace_time[head_ptr[DEPTH_BITS-1:0]][7:0]);
+  end
+`endif
+
+endmodule
