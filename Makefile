@@ -62,7 +62,7 @@ $(BUILD)/join/%/joined.json: $(SHELL_JSON)
 	@echo "== join shell and core $(firstword $(subst -, ,$*))"
 	$(MAKE) --no-print-directory $(call core_dir,$(firstword $(subst -, ,$*)))/core.json
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_json $(call core_dir,$(firstword $(subst -, ,$*)))/core.json; read_json $(SHELL_JSON); \
+	yosys -q -l $(@D)/yosys.log -p "read_json $(SHELL_JSON); delete =l0tp_variant_core; read_json $(call core_dir,$(firstword $(subst -, ,$*)))/core.json; \
 	  hierarchy -top l0tp_top; flatten; tee -o $(@D)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
 

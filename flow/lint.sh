@@ -7,10 +7,12 @@ rtl=(rtl/l0tp_pkg.sv $(ls rtl/*.sv | grep -v l0tp_pkg.sv))
 out=build/lint
 mkdir -p "$out"
 
-# check each variant in Verilator
+# check each variant in Verilator. SYMRSVDWORD is waived because names such as
+# "reference" are legal SystemVerilog and Verilator renames them itself;
+# DECLFILENAME because several small cells share one file.
 for variant in 0 1; do
   echo "lint: verilator VARIANT=$variant"
-  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -DL0TP_SIM -DL0TP_TRACE \
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SYMRSVDWORD -DL0TP_SIM -DL0TP_TRACE \
     -GVARIANT=$variant --top-module l0tp_top "${rtl[@]}"
 done
 

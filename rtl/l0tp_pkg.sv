@@ -2,6 +2,9 @@
 
 package l0tp_pkg;
 
+  // Every unit imports the whole package and uses a few of its constants.
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizes
   localparam int NUM_STREAMS = 5;
   localparam int NUM_PORTS   = 7;
@@ -196,5 +199,7 @@ package l0tp_pkg;
   localparam int NUM_SCALERS           = 'hA0;
   localparam int SC_SNAPSHOT_NUMBER    = 'hFF;
   localparam int SC_SNAPSHOT_BURST     = 'hFE;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

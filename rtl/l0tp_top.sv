@@ -136,7 +136,7 @@ module l0tp_top
   logic        phase, running, epoch;
   logic        sob_pulse, eob_pulse, ready_for_sob;
   logic        sob_accepted, sob_ignored, eob_accepted, eob_swept;
-  logic        in_burst;
+  logic        in_burst, ttc_sob_ignored;
 
   // load the configuration once after every core reset
   always_ff @(posedge core_clk or posedge core_rst)
@@ -202,7 +202,13 @@ module l0tp_top
   logic [3:0]           core_candidates, core_overflow, candidates, overflow;
   logic                 core_merged, merged;
 
+  // the shell is synthesized once for both variants with the core as a black
+  // box, so the instance carries no parameter there
+`ifdef L0TP_SHELL
+  l0tp_variant_core u_core (
+`else
   l0tp_variant_core #(.VARIANT(VARIANT)) u_core (
+`endif
     .clk(core_clk), .rst(core_rst), .running(running), .cfg(cfg_active), .sob(sob_accepted),
     .window(window), .centre_tick(centre[0]), .strobe(window_valid[0]),
     .trigger(core_trigger), .trigger_valid(core_trigger_valid),
@@ -250,13 +256,15 @@ module l0tp_top
     .trigger(trigger), .trigger_valid(trigger_valid),
     .ttc_sob(ttc_sob), .ttc_eob(ttc_eob), .ttc_choke(ttc_choke), .ttc_error(ttc_error),
     .ttc_busy(ttc_busy), .ttc_trig_valid(ttc_trig_valid), .ttc_trig_data(ttc_trig_data),
-    .sob_pulse(sob_pulse), .sob_ignored(), .eob_pulse(eob_pulse),
+    .sob_pulse(sob_pulse), .sob_ignored(ttc_sob_ignored), .eob_pulse(eob_pulse),
     .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
     .burst_start(sob_accepted), .burst_number(burst[15:0]), .eob_swept(eob_swept),
-    .sob_without_eob(1'b0), .eob_copy_request(eob_copy_request),
+    .sob_without_eob(sob_accepted && in_burst), .eob_copy_request(eob_copy_request),
     .ttc_max_age(ttc_max_age), .farm_flush(farm_flush), .farm_mac(farm_mac),
     .farm_ip(farm_ip), .farm_port(farm_port),
-    .eob_copy_done(eob_copy_done), .eob_bank_addr(eob_bank_addr), .eob_bank_data(eob_bank_data),
+    .eob_copy_done(eob_copy_done), .eob_copy_forced(eob_copy_forced),
+    .eob_records_sent(eob_records_sent),
+    .eob_bank_addr(eob_bank_addr), .eob_bank_data(eob_bank_data),
     .udp_start(udp_start[5]), .udp_start_ready(udp_start_ready[5]),
     .udp_dst_mac(udp_dst_mac[5]), .udp_dst_ip(udp_dst_ip[5]),
     .udp_src_port(udp_src_port[5]), .udp_dst_port(udp_dst_port[5]), .udp_length(udp_length[5]),
@@ -302,13 +310,20 @@ module l0tp_top
     core_count[SC_TTC_LOST]           = {1'b0, ev_ttc_lost};
     core_count[SC_CANDIDATE_OVERFLOW] = overflow[1:0];
     core_count[SC_BURST_TICKS]        = {1'b0, in_burst && running && !phase};
-    core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored};
+    core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored || ttc_sob_ignored};
   end
 
   // control endpoint, registers, scalers, resets
   logic [1:0] mdio_out, mdio_oe, mdio_in;
 
-  l0tp_control #(.VARIANT(VARIANT)) u_control (
+  // shorten the PHY reset hold in simulation, which would otherwise spend 10 ms idle
+`ifdef L0TP_SIM
+  localparam int PHY_HOLD_CYCLES = 200;
+`else
+  localparam int PHY_HOLD_CYCLES = 1_250_000;
+`endif
+
+  l0tp_control #(.VARIANT(VARIANT), .PHY_HOLD_CYCLES(PHY_HOLD_CYCLES)) u_control (
     .local_clk(local_clk), .local_pll_unlocked(!local_pll_lock),
     .core_clk(core_clk), .ttc_clk(ttc_clk), .ttc_pll_lock(ttc_pll_lock), .rx_clk(rx_clk),
     .local_rst(local_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),

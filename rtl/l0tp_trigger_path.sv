@@ -146,6 +146,11 @@ module l0tp_trigger_path
   logic        sob_at_ttc, sob_ignored_at_ttc, eob_at_ttc;
   logic        choke_at_ttc, error_at_ttc;
 
+  // stop starting messages once the core has seen the loss, because the PLL
+  // keeps this clock running while the TTC system hears nothing
+  logic ttc_lost_at_ttc;
+  l0tp_sync u_lost_at_ttc (.clk(ttc_clk), .rst(ttc_rst), .d(ttc_lost), .q(ttc_lost_at_ttc));
+
   l0tp_ttc #(.TAG_BITS(TAG_BITS)) u_ttc (
     .clk(ttc_clk), .rst(ttc_rst),
     .sob_in(ttc_sob), .eob_in(ttc_eob), .choke_in(ttc_choke), .error_in(ttc_error), .busy_in(ttc_busy),
@@ -153,7 +158,7 @@ module l0tp_trigger_path
     .max_age_strobe(max_age_strobe), .max_age_data(max_age_data),
     .sob_accepted(sob_at_ttc), .sob_ignored(sob_ignored_at_ttc), .eob(eob_at_ttc),
     .choke(choke_at_ttc), .error(error_at_ttc),
-    .queue_empty(ttc_empty), .queue_ready(ttc_head_ready),
+    .queue_empty(ttc_empty || ttc_lost_at_ttc), .queue_ready(ttc_head_ready),
     .queue_tag(ttc_head[ENTRY_BITS-1:48]), .queue_t(ttc_head[47:16]),
     .queue_fine(ttc_head[15:8]), .queue_word(ttc_head[7:0]),
     .queue_pop(ttc_pop),

@@ -75,6 +75,8 @@ module l0tp_trigger_queue
   logic [PB-1:0] wr_ptr, send_ptr, head_ptr, build_ptr;
   logic [1:0]    generation;
   logic          lost_seen, ready_seen, ttc_gone;
+  logic          draining;
+  logic [5:0]    drain_left;
 
   // decide at the queue
   typedef enum logic [1:0] {TQ_QUEUED, TQ_CREDIT, TQ_CHOKE, TQ_ERROR} queue_verdict_t;
@@ -116,7 +118,7 @@ module l0tp_trigger_queue
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign in_flight = send_ptr - head_ptr;
-  assign forward   = !flush && ttc_ready && !ttc_full && send_ptr != wr_ptr &&
+  assign forward   = !flush && !draining && !ttc_lost && ttc_ready && !ttc_full && send_ptr != wr_ptr &&
                      in_flight < PB'(TTC_IN_FLIGHT);
 
   l0tp_trigger_ram #(.WIDTH(TRIGGER_BITS), .DEPTH_BITS(DEPTH_BITS)) u_ram (
@@ -171,6 +173,8 @@ module l0tp_trigger_queue
     if (rst) begin
       head_ptr         <= '0;
       flush            <= 1'b0;
+      draining         <= 1'b0;
+      drain_left       <= '0;
       lost_seen        <= 1'b0;
       ready_seen       <= 1'b0;
       generation       <= '0;
@@ -185,9 +189,24 @@ module l0tp_trigger_queue
       lost_seen   <= ttc_lost;
       ready_seen  <= ttc_ready;
       ev_ttc_loss <= ttc_lost && !lost_seen;
-      if (ttc_gone) begin
+      // On a loss, take the outcomes that have already crossed before the
+      // crossings are reset, because their messages reached the TTC system.
+      // A reset of ttc_clk has already emptied the outcome FIFO.
+      if (ttc_gone && ttc_lost && !lost_seen && !flush) begin
+        draining   <= 1'b1;
+        drain_left <= 6'd32;
+      end else if (ttc_gone) begin
+        draining   <= 1'b0;
         flush      <= 1'b1;
         generation <= generation + 1'b1;
+      end else if (draining) begin
+        if (drain_left != 0) begin
+          drain_left <= drain_left - 1'b1;
+        end else if (outcome_empty) begin
+          draining   <= 1'b0;
+          flush      <= 1'b1;
+          generation <= generation + 1'b1;
+        end
       end else if (flush && head_ptr == wr_ptr && !ttc_lost) begin
         flush <= 1'b0;
       end
@@ -202,7 +221,7 @@ module l0tp_trigger_queue
       ev_outcome_stale <= outcome_pop && !outcome_match;
     end
 
-  assign ready_for_sob = !flush && !ttc_lost && ttc_ready && outcome_ready;
+  assign ready_for_sob = !flush && !draining && !ttc_lost && ttc_ready && outcome_ready;
 
   // keep one sent flag per slot
   (* ram_style = "distributed" *) logic sent_flag [DEPTH];
@@ -435,12 +454,12 @@ module l0tp_trigger_queue
   always @(posedge clk) begin
     if (take) trace_time[wr_ptr[DEPTH_BITS-1:0]] <= {trigger.t, trigger.fine};
     if (trigger_valid)
-      $display("%0t TQ %0h %0h %0h %s", $time, trigger.t, trigger.fine, trigger.word,
+      $display("TQ %0h %0h %0h %s", trigger.t, trigger.fine, trigger.word,
                queue_verdict == TQ_ERROR  ? "E" :
                queue_verdict == TQ_CHOKE  ? "K" :
                queue_verdict == TQ_CREDIT ? "N" : "Q");
     if (mark_lost)
-      $display("%0t TTC %0h %0h X 0", $time, trace_time[head_ptr[DEPTH_BITS-1:0]][39:8],
+      $display("TTC %0h %0h X 0", trace_time[head_ptr[DEPTH_BITS-1:0]][39:8],
                trace_time[head_ptr[DEPTH_BITS-1:0]][7:0]);
   end
 `endif

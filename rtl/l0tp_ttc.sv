@@ -124,13 +124,14 @@ module l0tp_ttc
 
   assign queue_pop = decide && (verdict != OUTCOME_SENT || send_now);
 
-  // return discards at once and sends after the last beat
+  // return discards at once, and "sent" only once the TTC system has sampled
+  // the third beat, so a clock stop inside a message leaves it without one
   always_comb begin
     outcome_push = 1'b0;
     outcome_data = {queue_tag, verdict};
     if (decide && verdict != OUTCOME_SENT) begin
       outcome_push = 1'b1;
-    end else if (state == SEND_BEAT2 && !orphan) begin
+    end else if (state == SEND_GAP && !orphan) begin
       outcome_push = 1'b1;
       outcome_data = {message_tag, OUTCOME_SENT};
     end
@@ -184,7 +185,7 @@ module l0tp_ttc
   // print each outcome decided here
   always @(posedge clk)
     if (decide && (verdict != OUTCOME_SENT || send_now))
-      $display("%0t TTC %0h %0h %s %0h", $time, queue_t, queue_fine,
+      $display("TTC %0h %0h %s %0h", queue_t, queue_fine,
                verdict == OUTCOME_ERROR ? "E" :
                verdict == OUTCOME_CHOKE ? "K" :
                verdict == OUTCOME_AGE   ? "A" : "S",

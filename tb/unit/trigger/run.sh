@@ -61,11 +61,11 @@ build() {
 check_trace() {
   local log=$1
   local tq ttc bad offered outcomes lost
-  tq=$(grep -cE '^[0-9]+ TQ [0-9a-f]+ [0-9a-f]+ [0-9a-f]+ [QNKE]$' "$log")
-  ttc=$(grep -cE '^[0-9]+ TTC [0-9a-f]+ [0-9a-f]+ [SKEAX] [0-9a-f]+$' "$log")
-  bad=$(grep -E '^[0-9]+ (TQ|TTC) ' "$log" |
-        grep -vE '^[0-9]+ TQ [0-9a-f]+ [0-9a-f]+ [0-9a-f]+ [QNKE]$' |
-        grep -cvE '^[0-9]+ TTC [0-9a-f]+ [0-9a-f]+ [SKEAX] [0-9a-f]+$')
+  tq=$(grep -cE '^TQ [0-9a-f]+ [0-9a-f]+ [0-9a-f]+ [QNKE]$' "$log")
+  ttc=$(grep -cE '^TTC [0-9a-f]+ [0-9a-f]+ [SKEAX] [0-9a-f]+$' "$log")
+  bad=$(grep -E '^(TQ|TTC) ' "$log" |
+        grep -vE '^TQ [0-9a-f]+ [0-9a-f]+ [0-9a-f]+ [QNKE]$' |
+        grep -cvE '^TTC [0-9a-f]+ [0-9a-f]+ [SKEAX] [0-9a-f]+$')
   offered=$(sed -n 's/^COUNTS offered \([0-9]*\) .*/\1/p' "$log")
   outcomes=$(sed -n 's/^COUNTS .* outcomes \([0-9]*\)$/\1/p' "$log")
   if [ -z "$offered" ] || [ -z "$outcomes" ] || ! grep -q '^COUNTS .* lost [0-9]* ' "$log"; then
