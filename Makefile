@@ -62,7 +62,8 @@ $(BUILD)/join/%/joined.json: $(SHELL_JSON)
 	@echo "== join shell and core $(firstword $(subst -, ,$*))"
 	$(MAKE) --no-print-directory $(call core_dir,$(firstword $(subst -, ,$*)))/core.json
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_json $(SHELL_JSON); delete =l0tp_variant_core; read_json $(call core_dir,$(firstword $(subst -, ,$*)))/core.json; \
+	python3 flow/join_netlists.py $(SHELL_JSON) $(call core_dir,$(firstword $(subst -, ,$*)))/core.json l0tp_variant_core $(@D)/merged.json
+	yosys -q -l $(@D)/yosys.log -p "read_json $(@D)/merged.json; \
 	  hierarchy -top l0tp_top; flatten; tee -o $(@D)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
 

@@ -106,3 +106,156 @@ without draining
 reset the queue but   an outcome after the next SOB meets a dead trigger's
 keep waiting records  record (tag check fails)
 ===================== =====================================================
+
+Planted faults
+--------------
+
+CI plants faults in copies of the design and its constraints and fails
+unless the checks catch every one of them. The faults are listed in
+``tests/mutations.csv``, one row each, and ``flow/mutate.py`` both draws new
+rows and runs the table. A row is removed only when its fault does not build
+or its line is gone, and later draws only add rows. The first five rows were
+drawn and run once before the table was first committed. That run changed no
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Files
+     - Check
+     - Time on one core
+   * - ``l0tp_slot_store``, ``l0tp_unpack``, ``l0tp_timebase``
+     - ``python3 tb/unit/store/run.py``
+     - 45 s, two simulations at once
+   * - ``l0tp_trigger_queue``, ``l0tp_ttc``
+     - ``bash tb/unit/trigger/run.sh``
+     - about 220 s
+   * - ``flow/l0tp.lpf``
+     - ``python3 flow/check_pins.py``
+     - under 1 s
+
+Operators
+~~~~~~~~~
+
+Every row names one operator from this fixed list.
+
+============ ========= =====================================================
+Operator     File type Change
+============ ========= =====================================================
+relational   SV        ``<`` and ``<=``, ``>`` and ``>=``, ``==`` and ``!=``
+                       are swapped
+negate_if    SV        ``if (x)`` becomes ``if (!(x))``
+constant     SV        ``1'b1`` becomes ``1'b0`` and the reverse
+plus_one     SV        an increment by one (``+ 1``, ``+ 1'b1``, ``+ 11'd1``)
+                       becomes a decrement
+and_or       SV        ``&&`` and ``||`` are swapped
+io_type      LPF       LVCMOS25 and LVCMOS33 are swapped
+frequency    LPF       a FREQUENCY value is lowered to 0.8 of itself
+locate       LPF       a LOCATE moves to a free ball of the same bank
+============ ========= =====================================================
+
+Faults are drawn only from statement lines. Comments, declarations, the
+module header, ``for`` headers and every line inside a conditional
+compilation block (trace and simulation code) are skipped. The store bench
+plants its own faults by matching whole lines, so those lines are skipped as
+well, because a changed line would make the bench fail for the wrong reason.
+
+Drawing rows
+~~~~~~~~~~~~
+
+To add rows, you run for example::
+
+   python3 flow/mutate.py draw 2 --group store --seed 1
+
+Each row is drawn from a generator seeded with the seed and its row number,
+both of which go in the row, so the same draw on the same sources gives the
+same row. The group (store, trigger or lpf) can be given or left to the
+draw. A site that the table already holds is never drawn again.
+
+The row records the file, the line number, the original and mutated text of
+the line, the operator and the check command. When you show that a
+surviving fault is equivalent to the design, set ``equivalent`` to ``yes``,
+give the reason in ``note`` and draw another row. An equivalent row stays in
+the table and is not run.
+
+Running the table
+~~~~~~~~~~~~~~~~~
+
+To run every row, you use::
+
+   python3 flow/mutate.py run
+
+For each row the tracked and unignored files of the working tree are copied
+to ``build/mutation/<row>/``, the fault is planted in the copy, and the
+check is run from the copy's root. A fault in the RTL must first elaborate
+in Yosys (``read_slang`` with the check's own sources), otherwise it is
+reported as not built. The check must then fail. A row whose line cannot be
+found, neither at its number nor exactly once elsewhere in the file, is
+reported as gone and is not counted as caught.
+
+Every check is also run once on an unchanged copy and must pass there,
+because a check that fails anyway proves nothing. The rows run in parallel
+on three cores (``--cores``), the trigger bench first, and every check has a
+limit of 600 s. The run ends with a line such as
+``5 caught, 0 survived, 0 gone`` and exits with an error unless every row
+that is not equivalent was caught, at least three were caught and at least
+one of them is in the constraints.
+
+Pin check
+~~~~~~~~~
+
+``python3 flow/check_pins.py`` reads the port list of ``l0tp_top`` as it is
+built for the device, the LPF, the Banks and Pins tables of the pin and bank
+plan and the package data of the Trellis database. It fails on any of the
+following:
+
+* a port without exactly one LOCATE and one IOBUF with an IO_TYPE, or an
+  LPF line for a name that is not a port,
+* a site that is not a ball of the CABGA554 package, or a ball used twice,
+* a bank whose I/O standards differ in voltage or disagree with the bank's
+  VCCIO in the pin and bank plan,
+* an RXC that is not on a PCLKT pin,
+* a clock input without exactly one FREQUENCY line at its nominal value
+  (40 MHz for TTC_CLK, 25 MHz for the oscillator, 125 MHz for every RXC),
+* a port whose ball, bank, direction or I/O standard differs from the pin
+  and bank plan,
+* an LPF that differs from what ``flow/pinplan.py`` writes now, which is run
+  in a scratch folder.
+
+An LPF line or a port declaration that the check cannot parse is an error.
+
+Results
+~~~~~~~
+
+The first draw used seed 1 and was run with the table as drawn.
+
+=== ============================ ========== ======== ===========================
+Row Line                         Operator   Result   Failing tests
+=== ============================ ========== ======== ===========================
+1   ``l0tp_timebase`` 134        constant   caught   eob
+2   ``l0tp_slot_store`` 121      negate_if  caught   13 of 15 store tests
+3   ``l0tp_trigger_queue`` 211   constant   caught   loss and resets, variant A
+4   ``flow/l0tp.lpf`` 182        io_type    caught   bank voltage, pin plan,
+                                                     regeneration
+5   ``flow/l0tp.lpf`` 125        locate     caught   pin plan, regeneration
+=== ============================ ========== ======== ===========================
+
+The table was run twice with the same result, in 5 min 48 s and 4 min 38 s
+on three cores. The trigger bench took 179 to 222 s for each copy and the
+store bench 32 to 46 s. The store rows wait for the trigger bench, because
+the store bench keeps two cores busy and two of the three are taken by the
+unchanged and the planted trigger copies.
+
+Each check was also seen to fail on a bad input. The pin check failed on
+eleven planted LPF and port list faults (a ball used twice, an RXC off its
+PCLKT pin, an unknown ball, a mixed bank, a missing or lowered FREQUENCY, a
+missing IOBUF, a second LOCATE, an unknown port, an unparsable LPF line and
+an unparsable port) and on a missing Trellis database, and passed on an
+unchanged copy. ``flow/mutate.py run`` failed on a scratch table with a
+fault identical to its line (survived), a line that is gone, a fault that
+does not build and a check that fails on the unchanged copy.
+
+The LPF faults get no build step, since their lines are well formed by
+construction and nextpnr is not run on them. A fault that makes a check
+hang counts as an error after 600 s, not as caught.
