@@ -68,7 +68,7 @@ $(BUILD)/join/%/joined.json: $(SHELL_JSON)
 	mv $@.tmp $@
 
 # place, route and pack
-PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static
+PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static --router router2
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 

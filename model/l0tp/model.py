@@ -942,7 +942,7 @@ class Model:
             counters[registers.SC_MERGED] += joined
             counters[registers.SC_TRIGGERS] += len(triggers)
             if burst.eob_now is not None:
-                counters[registers.SC_BURST_TICKS] = burst.eob_now - SOB_OFFSET
+                counters[registers.SC_BURST_TICKS] = burst.eob_now - SOB_OFFSET + 1
             ps = self.ps_at(burst, triggers.tick + config['horizon'] + TRIGGER_LATENCY_TICKS)
             burst.triggers = TriggerTable(triggers, burst, np.asarray(ps, dtype=np.float64))
 
@@ -1266,7 +1266,8 @@ class Model:
                 if stop < len(records) and records[stop]['release_ps'] < close - band:
                     self.differ('farm', 'tx5.txt:%d: record %d was ready before the frame '
                                 'closed but left in a later frame' % (frame['line'], stop))
-            if frame['ps'] < close - band:
+            # the end of the burst closes the last trigger frame early
+            if frame['ps'] < close - band and stop < len(records):
                 self.differ('farm', 'tx5.txt:%d: frame left %.0f ticks before its flush rule'
                             ' allows' % (frame['line'], (close - frame['ps']) / self.tick_ps))
             if any(r['release_ps'] > frame['ps'] + band for r in records[first:stop]):
