@@ -72,7 +72,7 @@ PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static --router router2
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 
-.PHONY: synth pnr bit lint test model model-test sim full clean-stale pins ci ci-parallel ci-bit-A ci-bit-B
+.PHONY: synth pnr bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-sim ci-mutation ci-shell ci-bit-A ci-bit-B
 
 pins:
 	python3 flow/pinplan.py
@@ -109,10 +109,33 @@ sim:
 test: lint model-test sim
 
 ci:
-	$(MAKE) --no-print-directory lint
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parallel
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lint ci-pins ci-model-test ci-units ci-sim \
+	  ci-mutation ci-bit-A ci-bit-B
+	@echo "ci: every step passed"
 
-ci-parallel: model-test sim ci-bit-A ci-bit-B
+ci-lint:
+	bash flow/lint.sh
+
+ci-pins:
+	python3 flow/check_pins.py
+
+ci-model-test:
+	python3 -m pytest -q tests/model
+
+ci-units:
+	python3 tb/unit/store/run.py
+	bash tb/unit/trigger/run.sh
+	python3 tb/unit/net/run_net.py
+
+ci-sim:
+	python3 tb/run_case.py --all --jobs 4 --jobs-build 4
+
+ci-mutation:
+	python3 flow/mutate.py run --cores 3
+
+ci-shell: $(SHELL_JSON)
+
+ci-bit-A ci-bit-B: ci-shell
 
 ci-bit-%:
 	$(MAKE) --no-print-directory bit VARIANT=$*

@@ -1,5 +1,5 @@
 #!/bin/bash
-# RTL lint with the three front ends
+# RTL lint in Verilator and Icarus; synthesis elaborates the same sources in Yosys
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,17 +9,13 @@ mkdir -p "$out"
 
 # check each variant in Verilator. SYMRSVDWORD is waived because names such as
 # "reference" are legal SystemVerilog and Verilator renames them itself;
-# DECLFILENAME because several small cells share one file.
+# DECLFILENAME because several small cells share one file. SYNCASYNCNET is
+# waived because each domain reset drives asynchronous-reset flops and also
+# enters the reset synchronizers of the crossings as data.
 for variant in 0 1; do
   echo "lint: verilator VARIANT=$variant"
-  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SYMRSVDWORD -DL0TP_SIM -DL0TP_TRACE \
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SYMRSVDWORD -Wno-SYNCASYNCNET -DL0TP_SIM -DL0TP_TRACE \
     -GVARIANT=$variant --top-module l0tp_top "${rtl[@]}"
-done
-
-# elaborate in Yosys for the device
-for variant in 0 1; do
-  echo "lint: yosys read_slang VARIANT=$variant"
-  yosys -q -l "$out/slang_$variant.log" -p "read_slang -DL0TP_ECP5 --top l0tp_top -G VARIANT=$variant ${rtl[*]}; hierarchy -check -top l0tp_top"
 done
 
 # parse in Icarus

@@ -63,14 +63,20 @@ module l0tp_top
   // resets, from the control block
   logic                 local_rst, core_rst, ttc_rst;
   logic [NUM_PORTS-1:0] rx_rst;
-  logic                 ttc_lost_local, ttc_lost_core, ttc_lost_ttc;
+  logic                 ttc_lost_local, ttc_lost_core;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 ttc_lost_ttc;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // RGMII receive and MAC
   logic [NUM_PORTS-1:0]       rx_clk;
   logic [NUM_PORTS-1:0]       rx_dv, rx_er;
   logic [NUM_PORTS-1:0][7:0]  rx_data;
+  // port 5 has no frame FIFO, so its write side is left open
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_PORTS-1:0][47:0] fifo_wr_data;
   logic [NUM_PORTS-1:0]       fifo_wr_en, fifo_wr_last, fifo_commit, fifo_abort;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_PORTS-1:0]       fifo_wr_ready, fifo_wr_full;
   logic [NUM_PORTS-1:0]       arp_valid;
   logic [NUM_PORTS-1:0][47:0] arp_mac;
@@ -132,7 +138,10 @@ module l0tp_top
   core_cfg_t   cfg_data, cfg_active;
   logic        cfg_strobe, cfg_loaded, cfg_reload_request;
   logic        store_clear, store_ready;
-  logic [31:0] now, burst;
+  logic [31:0] now;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] burst;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        phase, running, epoch;
   logic        sob_pulse, eob_pulse, ready_for_sob;
   logic        sob_accepted, sob_ignored, eob_accepted, eob_swept;
@@ -163,10 +172,14 @@ module l0tp_top
     else if (eob_accepted) in_burst <= 1'b0;
 
   // unpack and store
-  logic [NUM_STREAMS-1:0]       prim_valid, prim_ready, stream_ready, window_valid;
+  logic [NUM_STREAMS-1:0]       prim_valid, prim_ready, stream_ready;
+  // every store sweeps in step, so stream 0 gives the strobe and centre tick
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_STREAMS-1:0]       window_valid;
+  logic [NUM_STREAMS-1:0][31:0] centre;
+  /* verilator lint_on UNUSEDSIGNAL */
   primitive_t                   prim [NUM_STREAMS];
   window_t                      window [NUM_STREAMS];
-  logic [NUM_STREAMS-1:0][31:0] centre;
   logic [NUM_STREAMS-1:0]       ev_gap, ev_received, ev_null;
   logic [NUM_STREAMS-1:0]       ev_accepted, ev_late, ev_future, ev_collision;
   logic [NUM_STREAMS-1:0][1:0]  ev_swept;
@@ -240,11 +253,19 @@ module l0tp_top
   logic        eob_copy_request, eob_copy_done, eob_copy_forced, eob_records_sent;
   logic [7:0]  eob_bank_addr;
   logic [31:0] eob_bank_data;
-  logic        ev_drop_credit, ev_drop_choke, ev_drop_error, ev_queued;
-  logic        ev_ttc_sent, ev_ttc_choke, ev_ttc_error, ev_ttc_age, ev_ttc_lost, ev_ttc_loss;
-  logic        ev_outcome_stale, ev_farm_record, ev_farm_frame;
+  logic        ev_drop_credit, ev_drop_choke, ev_drop_error;
+  logic        ev_ttc_sent, ev_ttc_choke, ev_ttc_error, ev_ttc_age, ev_ttc_lost;
+  logic        ev_farm_record, ev_farm_frame;
+  // events without a scaler of their own; the loss is counted by the clock monitor
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        ev_queued, ev_ttc_loss, ev_outcome_stale;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [NUM_PORTS-1:0]       udp_start, udp_start_ready, udp_valid, udp_last, udp_ready;
+  logic [NUM_PORTS-1:0]       udp_start, udp_valid;
+  // ports 0 to 4 send no datagrams, and the MAC frames by length
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0]       udp_start_ready, udp_ready, udp_last;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_PORTS-1:0][47:0] udp_dst_mac;
   logic [NUM_PORTS-1:0][31:0] udp_dst_ip;
   logic [NUM_PORTS-1:0][15:0] udp_src_port, udp_dst_port, udp_length;
@@ -260,7 +281,8 @@ module l0tp_top
     .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
     .burst_start(sob_accepted), .burst_number(burst[15:0]), .eob_swept(eob_swept),
     .sob_without_eob(sob_accepted && in_burst), .eob_copy_request(eob_copy_request),
-    .ttc_max_age(ttc_max_age), .farm_flush(farm_flush), .farm_mac(farm_mac),
+    .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe),
+    .farm_flush(farm_flush), .farm_mac(farm_mac),
     .farm_ip(farm_ip), .farm_port(farm_port),
     .eob_copy_done(eob_copy_done), .eob_copy_forced(eob_copy_forced),
     .eob_records_sent(eob_records_sent),
@@ -275,6 +297,22 @@ module l0tp_top
     .ev_ttc_error(ev_ttc_error), .ev_ttc_age(ev_ttc_age), .ev_ttc_lost(ev_ttc_lost),
     .ev_ttc_loss(ev_ttc_loss), .ev_outcome_stale(ev_outcome_stale),
     .ev_farm_record(ev_farm_record), .ev_farm_frame(ev_farm_frame));
+
+  // spread counts of up to ten a tick over cycles, at most three a cycle
+  logic [5:0] candidate_backlog, overflow_backlog;
+  logic [1:0] candidate_count, overflow_count;
+
+  assign candidate_count = candidate_backlog > 6'd3 ? 2'd3 : candidate_backlog[1:0];
+  assign overflow_count  = overflow_backlog > 6'd3 ? 2'd3 : overflow_backlog[1:0];
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      candidate_backlog <= '0;
+      overflow_backlog  <= '0;
+    end else begin
+      candidate_backlog <= candidate_backlog - 6'(candidate_count) + 6'(candidates);
+      overflow_backlog  <= overflow_backlog - 6'(overflow_count) + 6'(overflow);
+    end
 
   // scaler events counted in core_clk
   logic [NUM_SCALERS-1:0][1:0] core_count;
@@ -297,7 +335,7 @@ module l0tp_top
     end
     core_count[SC_CONTROL_PRIMITIVES] = control_primitive;
     core_count[SC_CONTROL_TRIGGERS]   = control_trigger;
-    core_count[SC_CANDIDATES]         = candidates[1:0];
+    core_count[SC_CANDIDATES]         = candidate_count;
     core_count[SC_MERGED]             = {1'b0, merged};
     core_count[SC_TRIGGERS]           = {1'b0, trigger_valid};
     core_count[SC_DROP_CREDIT]        = {1'b0, ev_drop_credit};
@@ -308,7 +346,7 @@ module l0tp_top
     core_count[SC_TTC_ERROR]          = {1'b0, ev_ttc_error};
     core_count[SC_TTC_AGE]            = {1'b0, ev_ttc_age};
     core_count[SC_TTC_LOST]           = {1'b0, ev_ttc_lost};
-    core_count[SC_CANDIDATE_OVERFLOW] = overflow[1:0];
+    core_count[SC_CANDIDATE_OVERFLOW] = overflow_count;
     core_count[SC_BURST_TICKS]        = {1'b0, in_burst && running && !phase};
     core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored || ttc_sob_ignored};
   end
@@ -339,7 +377,9 @@ module l0tp_top
     .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe),
     .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
     .core_running(running), .in_burst(in_burst), .sob_accepted(sob_accepted),
+    /* verilator lint_off PINCONNECTEMPTY */
     .burst_number(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .core_count(core_count), .rx_frame_event(rx_frame_event),
     .farm_record_sent(ev_farm_record), .farm_frame_sent(ev_farm_frame),
     .eob_copy_request(eob_copy_request), .eob_copy_done(eob_copy_done),
@@ -379,7 +419,9 @@ module l0tp_top
       .udp_length(udp_length[p]),
       .udp_data_valid(udp_valid[p]), .udp_data_ready(udp_ready[p]), .udp_data(udp_data[p]),
       .tx_en(tx_en[p]), .tx_er(tx_er[p]), .tx_data(tx_data[p]),
+      /* verilator lint_off PINCONNECTEMPTY */
       .frame_sent(), .arp_sent(), .underrun());
+      /* verilator lint_on PINCONNECTEMPTY */
 
     l0tp_rgmii_tx u_rgmii_tx (
       .local_clk(local_clk), .tx_en(tx_en[p]), .tx_er(tx_er[p]), .tx_data(tx_data[p]),

@@ -37,8 +37,10 @@ module l0tp_trigger_path
   input  logic        eob_swept,
   input  logic        sob_without_eob,
 
-  // registers and end-of-burst copy, local_clk
+  // TTC_MAX_AGE, ttc_clk
   input  logic [31:0] ttc_max_age,
+  input  logic        ttc_max_age_strobe,
+  // registers and end-of-burst copy, local_clk
   input  logic [15:0] farm_flush,
   input  logic [47:0] farm_mac,
   input  logic [31:0] farm_ip,
@@ -89,31 +91,17 @@ module l0tp_trigger_path
 
   // reset both sides of each toggle crossing, so that neither sees a false edge
   logic ttc_core_rst, ttc_core_rst_at_ttc, ttc_core_rst_at_core;
-  logic local_ttc_rst, local_ttc_rst_at_local, local_ttc_rst_at_ttc;
 
   assign ttc_core_rst   = ttc_rst | core_rst;
-  assign local_ttc_rst  = local_rst | ttc_rst;
 
   l0tp_reset_sync u_rst_tc_ttc   (.clk(ttc_clk),   .rst_in(ttc_core_rst),   .rst_out(ttc_core_rst_at_ttc));
   l0tp_reset_sync u_rst_tc_core  (.clk(core_clk),  .rst_in(ttc_core_rst),   .rst_out(ttc_core_rst_at_core));
-  l0tp_reset_sync u_rst_lt_local (.clk(local_clk), .rst_in(local_ttc_rst),  .rst_out(local_ttc_rst_at_local));
-  l0tp_reset_sync u_rst_lt_ttc   (.clk(ttc_clk),   .rst_in(local_ttc_rst),  .rst_out(local_ttc_rst_at_ttc));
 
-  // carry TTC_MAX_AGE to ttc_clk
+  // TTC_MAX_AGE arrives already crossed into ttc_clk
   logic        max_age_strobe;
   logic [31:0] max_age_data;
-
-  // The register is sent again as soon as the last transfer is acknowledged,
-  // so the busy flag has no use here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        max_age_busy;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  l0tp_bus_sync #(.WIDTH(32)) u_max_age (
-    .src_clk(local_clk), .src_rst(local_ttc_rst_at_local),
-    .src_load(1'b1), .src_data(ttc_max_age), .src_busy(max_age_busy),
-    .dst_clk(ttc_clk), .dst_rst(local_ttc_rst_at_ttc),
-    .dst_strobe(max_age_strobe), .dst_data(max_age_data));
+  assign max_age_strobe = ttc_max_age_strobe;
+  assign max_age_data   = ttc_max_age;
 
   // carry triggers to ttc_clk
   logic                  ttc_push, ttc_full, ttc_ready;

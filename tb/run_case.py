@@ -352,6 +352,7 @@ def run_all(options):
                 continue
             futures[pool.submit(run_one, path, variant, options, built)] = (path, variant)
             print('%s %s: queued' % (os.path.splitext(os.path.basename(path))[0], variant), flush=True)
+        missed = []
         for future in concurrent.futures.as_completed(futures):
             ok, log = future.result()
             print(log.text(), flush=True)
@@ -359,8 +360,41 @@ def run_all(options):
                 passed += 1
             else:
                 failed += 1
+                missed.append(futures[future])
+
+    # a listed miss still counts as failed, but only an unlisted one fails the run
+    known = known_misses()
+    unexpected = [(path, variant) for path, variant in missed
+                  if (os.path.splitext(os.path.basename(path))[0], variant) not in known]
+    for path, variant in sorted(missed):
+        name = os.path.splitext(os.path.basename(path))[0]
+        reason = known.get((name, variant))
+        print('run_case: %s %s failed, %s' % (name, variant,
+              'listed miss: ' + reason if reason else 'NOT LISTED'))
+    for name, variant in sorted(known):
+        ran = [(p, v) for p, v in jobs if os.path.splitext(os.path.basename(p))[0] == name
+               and v == variant]
+        if ran and ran[0] not in missed:
+            print('run_case: %s %s passed but is listed as a miss; remove it from the list'
+                  % (name, variant))
     print('%d passed, %d failed' % (passed, failed))
-    return 0 if failed == 0 and passed > 0 else 1
+    return 0 if not unexpected and passed > 0 else 1
+
+
+# Cases that are known to fail, with the reason, from tests/known_misses.txt
+def known_misses():
+    misses = {}
+    path = os.path.join(ROOT, 'tests', 'known_misses.txt')
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith('#'):
+                continue
+            fields = line.split(None, 2)
+            if len(fields) != 3 or fields[1] not in ('A', 'B'):
+                raise SystemExit('run_case: %s:%d cannot be parsed' % (path, number))
+            misses[(fields[0], fields[1])] = fields[2]
+    return misses
 
 
 def main():

@@ -57,6 +57,14 @@ module tb_trigger_path;
   logic [15:0] burst_number = 16'd0;
   logic        eob_copy_request, eob_copy_forced = 1'b0, eob_records_sent;
   logic [31:0] ttc_max_age = 32'd39997;
+  logic        ttc_max_age_strobe = 1'b0;
+  logic [2:0]  max_age_phase = '0;
+
+  // present TTC_MAX_AGE in ttc_clk with a strobe, as the control block does
+  always @(posedge ttc_clk) begin
+    max_age_phase      <= max_age_phase + 1'b1;
+    ttc_max_age_strobe <= max_age_phase == 3'd0;
+  end
   logic [15:0] farm_flush = 16'd800;
   logic [47:0] farm_mac = 48'h02_4C_30_00_01_00;
   logic [31:0] farm_ip = 32'h0A_30_01_01;

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Placement picture of a routed design, coloured by unit."""
+
+import json
+import re
+import struct
+import sys
+import zlib
+
+# unit colours, first match wins
+UNITS = [
+    ("variant core", r"^u_core\.", (220, 40, 40)),
+    ("store and unpack", r"^g_stream\[", (40, 90, 220)),
+    ("receive and FIFOs", r"^(g_rx\[|g_frame_fifo\[|u_request_fifo)", (230, 170, 20)),
+    ("transmit", r"^g_tx\[", (150, 110, 40)),
+    ("trigger path", r"^u_trigger_path\.", (180, 40, 200)),
+    ("control and scalers", r"^u_control\.", (30, 160, 70)),
+    ("time base", r"^u_timebase\.", (20, 180, 190)),
+]
+OTHER = (120, 120, 120)
+BACKGROUND = (250, 250, 250)
+SCALE = 4
+
+
+def bel_position(bel):
+    match = re.match(r"X(\d+)/Y(\d+)/", bel)
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+def main():
+    routed, out_path = sys.argv[1], sys.argv[2]
+    with open(routed) as handle:
+        design = json.load(handle)
+    top = design["modules"]["l0tp_top"]
+    tiles = {}
+    width = height = 0
+    for name, cell in top["cells"].items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not bel:
+            continue
+        position = bel_position(bel)
+        if position is None:
+            continue
+        colour = OTHER
+        for _, pattern, unit_colour in UNITS:
+            if re.search(pattern, name):
+                colour = unit_colour
+                break
+        tiles.setdefault(position, []).append(colour)
+        width = max(width, position[0] + 1)
+        height = max(height, position[1] + 1)
+    if not tiles:
+        sys.exit("placement_png: no placed cell found")
+
+    # colour each tile by its most common unit
+    pixels = [[BACKGROUND] * (width * SCALE) for _ in range(height * SCALE)]
+    for (x, y), colours in tiles.items():
+        colour = max(set(colours), key=colours.count)
+        for dy in range(SCALE - 1):
+            for dx in range(SCALE - 1):
+                pixels[y * SCALE + dy][x * SCALE + dx] = colour
+
+    # write an RGB PNG
+    raw = b"".join(b"\x00" + bytes(c for pixel in row for c in pixel) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width * SCALE, height * SCALE, 8, 2, 0, 0, 0)
+    with open(out_path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    print(f"placement_png: {len(tiles)} tiles, {width} x {height}, written to {out_path}")
+    for label, _, colour in UNITS:
+        print(f"  {label}: rgb{colour}")
+
+
+if __name__ == "__main__":
+    main()
