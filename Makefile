@@ -135,10 +135,11 @@ ci-mutation:
 
 ci-shell: $(SHELL_JSON)
 
-ci-bit-A ci-bit-B: ci-shell
+ci-bit-A: ci-shell
+	$(MAKE) --no-print-directory bit VARIANT=A
 
-ci-bit-%:
-	$(MAKE) --no-print-directory bit VARIANT=$*
+ci-bit-B: ci-shell
+	$(MAKE) --no-print-directory bit VARIANT=B
 
 full:
 	$(MAKE) -j$(JOBS) --no-print-directory $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))

@@ -31,7 +31,8 @@ Plan review
        read plus a guard G of 4 ticks that covers the insert pipeline.
        Accepted equals swept plus collisions for every stream.
      - Store unit bench (late edge at every cycle offset, guard assertion),
-       case ``late_edge`` (planned), conservation check in every case.
+       case ``late_edge`` (passes in both variants), conservation check in
+       every case.
    * - R2
      - One primitive at the late edge is accepted by the RTL and counted
        late by the model, so a downscaled mask picks different events ever
@@ -40,7 +41,8 @@ Plan review
      - The RTL prints every timing-dependent decision. The model checks
        each one against its band, lists it and adopts it. The same holds
        for frame drops, queue drops and TTC outcomes.
-     - Compare step of every case, case ``full_rate`` (planned).
+     - Compare step of every case, case ``full_rate`` (passes in both
+       variants with zero differences).
    * - R3
      - An 8-byte primitive with framing costs 8.40 bytes at 183 per frame,
        over the 8 bytes allowed.
@@ -66,7 +68,7 @@ Plan review
      - One insert cycle and one clear cycle per tick, 40 M inserts/s, with a
        bypass for consecutive inserts to one slot.
      - Store unit bench (two and three consecutive inserts, 243 primitives
-       with one timestamp), case ``same_slot`` (planned).
+       with one timestamp), case ``same_slot`` (passes in both variants).
    * - R6
      - In A a control primitive with a RICH partner 3 fine units away gives a
        record that shows RICH missing.
@@ -74,7 +76,8 @@ Plan review
      - None in A, which keeps today's behaviour and marks the other streams
        as not searched. In B the control stream's own lane results go into
        its records.
-     - Variant unit bench, case ``control_partner`` (planned).
+     - Variant unit bench (control primitive with a RICH partner), case
+       ``control_partner`` (passes in both variants).
    * - R7
      - The end-of-burst copy taken at EOB misses everything the sweep has not
        yet reached, and an SOB without EOB loses the burst's scalers.
@@ -82,7 +85,8 @@ Plan review
      - The copy waits for the sweep to pass EOB plus a grace time and for
        the trigger path to drain. An SOB without EOB takes a flagged copy
        first. Later arrivals have their own scaler.
-     - Trigger path unit bench, case ``end_of_burst`` (planned).
+     - Trigger path unit bench (eob), end-of-burst copy and bank read-back
+       in every case, case ``sob_without_eob`` (fails, listed miss).
    * - R8
      - A full core reset on TTC loss clears the burst's counts and drops
        queued records of triggers already sent.
@@ -90,7 +94,8 @@ Plan review
      - The TTC-loss hold covers time base, store, lanes, masks, merge and
        queue only. Scalers and the record FIFO survive, and the loss is
        flagged in the scaler records.
-     - Case ``ttc_loss`` (planned).
+     - Trigger path unit bench (loss), case ``ttc_stop`` (runs, but the
+       model does not yet model the loss, listed miss).
    * - R9
      - An rx domain reset alone clears a gray pointer while core_clk samples
        it, and 111 uncommitted words become false primitives.
@@ -98,7 +103,9 @@ Plan review
      - Both sides of every asynchronous FIFO are reset by the OR of both
        domain resets, each released through its own synchronizer, and a
        transfer is accepted only after both sides have left reset.
-     - Frame FIFO unit bench, case ``domain_resets`` (planned).
+     - Frame FIFO unit bench (resets in mid-traffic), cases ``rx_reset``,
+       ``core_reset``, ``ttc_reset`` and ``osc_stop`` (run, but the model
+       does not yet model these resets, listed misses).
    * - R10
      - A trigger queued just before BUSY is held 1 ms is sent after the
        latency limit, and triggers queued before CHOKE is seen are sent
@@ -106,7 +113,8 @@ Plan review
      - high
      - The TTC sender checks CHOKE, ERROR and age again at the head of its
        FIFO. Only a sent trigger releases its record.
-     - Trigger path unit bench, cases ``busy_hold`` and ``choke`` (planned).
+     - Trigger path unit bench (busy_age, choke), cases ``busy`` and
+       ``choke`` (pass in both variants).
    * - R11
      - Sixteen masks selecting one of five reference results and the merge
        push the B core to 26,000 to 28,000 LUTs, above a region sized for
@@ -114,14 +122,15 @@ Plan review
      - medium
      - The central region is sized from a synthesized B core at no more than
        80 % fill before the shell placement is frozen.
-     - B core synthesis figure in the run records (planned).
+     - B core synthesis in the variant core's out-of-context run record:
+       19,448 LUT sites, so the region needs about 24,300 at 80 % fill.
    * - R12
      - At least 49 burst scalers of 26 bits or more do not fit one 96-byte
        record.
      - medium
      - A numbered series of scaler records at full width.
-     - Case ``end_of_burst`` (planned), model unit tests of the record
-       layout.
+     - Scaler records checked against the model in every passing case,
+       model unit tests of the record layout.
 
 Second review of the plan
 -------------------------
@@ -144,14 +153,16 @@ Second review of the plan
        crossed, marks the rest lost, frees their slots and only then resets
        both crossings, before it accepts the next SOB.
      - Protocol model with two planted faults (``make model``), trigger
-       path unit bench, case ``ttc_loss`` (planned).
+       path unit bench (loss), case ``ttc_stop`` (listed miss until the
+       model covers the loss).
    * - S2
      - A horizon committed in mid-burst moves the sweep by 100 slots, which
        are never read or cleared, and 34 accepted primitives a stream vanish.
      - high
      - Every configuration commit takes effect at the next accepted SOB and
        never between SOBs. CONFIG_PENDING shows a waiting commit.
-     - Time base unit bench, case ``commit_in_burst`` (planned).
+     - Time base unit bench (configuration taken only at SOB). A top-level
+       case with a commit in mid-burst is planned.
    * - S3
      - A frame commit moves a gray pointer by a whole frame, so a sample in
        mid-change can decode to a pointer beyond the committed data.
@@ -165,7 +176,8 @@ Second review of the plan
      - high
      - The TTC-loss hold is a level synchronous to core_clk, never an
        asynchronous reset of logic that feeds retained state.
-     - Case ``ttc_loss`` (planned).
+     - Trigger path unit bench (loss, resets), case ``ttc_stop`` (listed
+       miss until the model covers the loss).
    * - S5
      - After a core reset the core runs with default masks while the
        registers still show the user's values.
@@ -173,7 +185,8 @@ Second review of the plan
      - The committed copy lives in local_clk, separate from the shadow copy,
        and is reloaded into the core after every core reset before an SOB is
        accepted.
-     - Control unit bench, case ``domain_resets`` (planned).
+     - Control unit bench (core reset keeps and reloads the committed
+       copy), case ``core_reset`` (listed miss until the model covers it).
    * - S6
      - A requested scaler copy and the end-of-burst copy overwrite each other
        in one bank, so software and the farm see mixed bursts.
@@ -222,6 +235,10 @@ Findings during the design
      - A VERSION register or record byte fed by the VARIANT parameter makes
        the shell netlist differ between the variants.
      - medium
-     - The variant number comes from the core as a signal, so the shell is
-       synthesized once.
-     - Shell netlist hash, identical for both variants in the flow.
+     - The variant number must come from the core as a signal. The flow
+       already synthesizes the shell once, with the core as a black box, but
+       the control block and the record builder still take the number from
+       a parameter, so an image of B built this way reports variant A. Open.
+     - Shell netlist folder named after a hash of the shell's sources, the
+       same for both variants. A check of the reported variant on a B image
+       is planned.
