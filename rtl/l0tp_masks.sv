@@ -1,0 +1,187 @@
+// Masks, downscaling and control counter
+
+module l0tp_masks
+  import l0tp_pkg::*;
+#(
+  parameter int VARIANT = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      in_fresh_early,
+  input  logic                      in_valid,
+  // [reference][stream], the reference's own entry on the diagonal
+  input  lane_result_t [NUM_STREAMS-1:0][NUM_STREAMS-1:0] results,
+  input  mask_cfg_t [NUM_MASKS-1:0] masks,
+  input  logic [2:0]                control_stream,
+  input  logic [15:0]               control_factor,
+  output logic [NUM_MASKS-1:0]      fired,
+  output logic [NUM_MASKS-1:0]      triggered,
+  output logic                      control_live,
+  output logic                      control_pass
+);
+
+  localparam bit ANY_REFERENCE = VARIANT != 0;
+
+  // Each stage loads its part of the configuration when the first entry of a
+  // window strobed after SOB reaches it, so that windows already in flight
+  // finish with the old masks and counters.
+  logic valid_a, valid_b, fresh_a, fresh_b, fresh_c;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+      fresh_a <= 1'b0;
+      fresh_b <= 1'b0;
+      fresh_c <= 1'b0;
+    end else begin
+      valid_a <= in_valid;
+      valid_b <= valid_a;
+      fresh_a <= in_fresh_early;
+      fresh_b <= fresh_a;
+      fresh_c <= fresh_b;
+    end
+
+  // pick the control stream's own entry
+  logic [NUM_STREAMS-1:0] control_selected;
+  logic                   control_a, control_b, control_c;
+  logic [15:0]            control_limit, control_count;
+
+  always_ff @(posedge clk)
+    if (rst || in_fresh_early)
+      for (int r = 0; r < NUM_STREAMS; r++)
+        control_selected[r] <= control_stream == 3'(r);
+
+  always_ff @(posedge clk)
+    if (rst || fresh_c)
+      control_limit <= control_factor - 16'd1;
+
+  logic [NUM_STREAMS-1:0] own_found;
+
+  for (genvar r = 0; r < NUM_STREAMS; r++) begin : own
+    assign own_found[r] = results[r][r].found;
+  end
+
+  always_ff @(posedge clk) begin
+    control_a <= |(control_selected & own_found);
+    control_b <= control_a;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) control_c <= 1'b0;
+    else     control_c <= valid_b & control_b;
+
+  for (genvar m = 0; m < NUM_MASKS; m++) begin : mask
+
+    // decode the reference
+    logic [NUM_STREAMS-1:0] selected;
+
+    always_ff @(posedge clk)
+      if (rst || in_fresh_early)
+        for (int r = 0; r < NUM_STREAMS; r++)
+          selected[r] <= ANY_REFERENCE ? masks[m].reference == 3'(r) : r == 0;
+
+    // pick the reference's results
+    logic [NUM_STREAMS-1:0]       pick_found;
+    logic [NUM_STREAMS-1:0][15:0] pick_id;
+    logic                         live_a, live_b;
+
+    always_ff @(posedge clk)
+      live_a <= |(selected & own_found);
+
+    for (genvar j = 0; j < NUM_STREAMS; j++) begin : stream
+      logic [NUM_STREAMS-1:0]     found_of;
+      logic [NUM_STREAMS:0][15:0] id_of;
+
+      assign id_of[0] = '0;
+      for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference
+        assign found_of[r] = selected[r] & results[r][j].found;
+        assign id_of[r + 1] = id_of[r] | (selected[r] ? results[r][j].id : 16'd0);
+      end
+
+      always_ff @(posedge clk) begin
+        pick_found[j] <= |found_of;
+        pick_id[j]    <= id_of[NUM_STREAMS];
+      end
+    end
+
+    // keep the conditions
+    logic                         enable;
+    logic [NUM_STREAMS-1:0][1:0]  presence;
+    logic [NUM_STREAMS-1:0][15:0] require, forbid;
+
+    always_ff @(posedge clk)
+      if (rst || fresh_a) begin
+        enable   <= masks[m].enable;
+        presence <= masks[m].presence;
+        require  <= masks[m].require;
+        forbid   <= masks[m].forbid;
+      end
+
+    // test every stream's presence condition
+    logic [NUM_STREAMS-1:0] holds_now, holds;
+
+    for (genvar j = 0; j < NUM_STREAMS; j++) begin : condition
+      logic match;
+
+      assign match = pick_found[j] && (pick_id[j] & require[j]) == require[j]
+                     && (pick_id[j] & forbid[j]) == 16'd0;
+      assign holds_now[j] = presence[j] == PRESENCE_REQUIRED ? match
+                          : presence[j] == PRESENCE_VETOED   ? !pick_found[j]
+                          : 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      holds  <= holds_now;
+      live_b <= live_a & enable;
+    end
+
+    // combine the conditions
+    logic fire_c;
+
+    always_ff @(posedge clk)
+      if (rst) fire_c <= 1'b0;
+      else     fire_c <= valid_b & live_b & (&holds);
+
+    // downscale every firing
+    logic [15:0] limit, count;
+
+    always_ff @(posedge clk)
+      if (rst || fresh_c)
+        limit <= masks[m].factor - 16'd1;
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        fired[m]     <= 1'b0;
+        triggered[m] <= 1'b0;
+      end else begin
+        fired[m]     <= fire_c;
+        triggered[m] <= fire_c && count == limit;
+      end
+
+    // Clear while the fresh entry waits one stage ahead. A firing in that
+    // cycle belongs to the old burst, so dropping its increment is correct.
+    always_ff @(posedge clk)
+      if (rst || fresh_c)
+        count <= '0;
+      else if (fire_c)
+        count <= count == limit ? 16'd0 : count + 16'd1;
+  end
+
+  // downscale the control stream
+  always_ff @(posedge clk)
+    if (rst) begin
+      control_live <= 1'b0;
+      control_pass <= 1'b0;
+    end else begin
+      control_live <= control_c;
+      control_pass <= control_c && control_count == control_limit;
+    end
+
+  always_ff @(posedge clk)
+    if (rst || fresh_c)
+      control_count <= '0;
+    else if (control_c)
+      control_count <= control_count == control_limit ? 16'd0 : control_count + 16'd1;
+
+endmodule

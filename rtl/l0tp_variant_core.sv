@@ -1,0 +1,370 @@
+// Variant core
+
+module l0tp_variant_core
+  import l0tp_pkg::*;
+#(
+  parameter int VARIANT = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 running,
+  // the horizon, offsets and grace time are the store's and the timebase's
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  core_cfg_t            cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 sob,
+  input  window_t              window [NUM_STREAMS],
+  input  logic [31:0]          centre_tick,
+  input  logic                 strobe,
+  output trigger_t             trigger,
+  output logic                 trigger_valid,
+  output logic [NUM_MASKS-1:0] mask_fired,
+  output logic [NUM_MASKS-1:0] mask_triggered,
+  output logic [1:0]           control_primitive,
+  output logic [1:0]           control_trigger,
+  output logic [3:0]           candidates,
+  output logic                 merged,
+  output logic [3:0]           overflow
+);
+
+  localparam bit ANY_REFERENCE = VARIANT != 0;
+  localparam int SOURCES       = ANY_REFERENCE ? NUM_STREAMS : 2;
+  localparam int LANE_LATENCY  = 3;
+  localparam int MASK_LATENCY  = 4;
+  localparam int STAGES        = 1 + LANE_LATENCY + MASK_LATENCY;
+  localparam int PAYLOAD_BITS  = 8 + NUM_STREAMS * $bits(lane_result_t);
+  localparam int META_BITS     = 8 + 3 + 1 + 2 * NUM_MASKS;
+
+  // register the shell's signals, the reset too
+  logic rst_q;
+
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  window_t [NUM_STREAMS-1:0] window_q, window_d1, window_d2;
+  logic [31:0]               centre_q;
+  logic                      strobe_q, running_q, sob_q;
+
+  for (genvar j = 0; j < NUM_STREAMS; j++) begin : capture
+    always_ff @(posedge clk)
+      if (strobe)
+        window_q[j] <= window[j];
+  end
+
+  always_ff @(posedge clk) begin
+    if (strobe)
+      centre_q <= centre_tick;
+    window_d1 <= window_q;
+    window_d2 <= window_d1;
+  end
+
+  // The input registers follow the shell's reset itself, so that a window
+  // strobed in the first cycle after reset is taken.
+  always_ff @(posedge clk)
+    if (rst) begin
+      strobe_q  <= 1'b0;
+      running_q <= 1'b0;
+      sob_q     <= 1'b0;
+    end else begin
+      strobe_q  <= strobe;
+      running_q <= running;
+      sob_q     <= sob;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && strobe && strobe_q)
+      $error("window strobes in consecutive cycles");
+`endif
+
+  // Split each tick into phase 0 and phase 1. The first tick strobed after the
+  // cycle of an SOB is marked fresh, and every stage takes its new
+  // configuration when the mark reaches it.
+  logic tick_start, second, sob_pending;
+  logic [STAGES:1]       stage_valid, stage_phase, stage_fresh;
+  logic [STAGES:1][31:0] stage_tick;
+
+  assign tick_start = strobe_q & running_q;
+
+  always_ff @(posedge clk)
+    if (rst_q) begin
+      second      <= 1'b0;
+      sob_pending <= 1'b0;
+    end else begin
+      second <= tick_start;
+      if (tick_start)
+        sob_pending <= sob_q;
+      else if (sob_q)
+        sob_pending <= 1'b1;
+    end
+
+  always_comb begin
+    stage_valid[1] = tick_start | second;
+    stage_phase[1] = second;
+    stage_fresh[1] = tick_start & sob_pending;
+    stage_tick[1]  = centre_q;
+  end
+
+  for (genvar k = 2; k <= STAGES; k++) begin : stage
+    always_ff @(posedge clk) begin
+      stage_valid[k] <= stage_valid[k-1] & ~rst_q;
+      stage_fresh[k] <= stage_fresh[k-1] & ~rst_q;
+      stage_phase[k] <= stage_phase[k-1];
+      stage_tick[k]  <= stage_tick[k-1];
+    end
+  end
+
+  // take the half-windows
+  logic [NUM_STREAMS-1:0][7:0] half_window;
+
+  always_ff @(posedge clk)
+    if (rst_q || stage_fresh[1])
+      half_window <= cfg.half_window;
+
+  // run the lanes, [reference][searched stream]
+  lane_result_t [NUM_STREAMS-1:0][NUM_STREAMS-1:0] results;
+  lane_result_t [NUM_STREAMS-1:0]                  own;
+  hit_t [NUM_STREAMS-1:0]                          centre_now, centre_late;
+
+  for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference_stream
+    assign centre_now[r]  = stage_phase[1] ? window_q[r][1][1] : window_q[r][1][0];
+    assign centre_late[r] = stage_phase[3] ? window_d2[r][1][1] : window_d2[r][1][0];
+
+    always_ff @(posedge clk)
+      own[r] <= {centre_late[r].live, centre_late[r].fine, centre_late[r].id, 10'd0};
+
+    for (genvar j = 0; j < NUM_STREAMS; j++) begin : searched_stream
+      if (r == j) begin : itself
+        assign results[r][j] = own[r];
+      end else if (ANY_REFERENCE || r == 0) begin : lane
+        l0tp_lane u_lane (
+          .clk            (clk),
+          .reference_live (centre_now[r].live),
+          .reference_fine (centre_now[r].fine),
+          .window         (window_q[j]),
+          .window_late    (window_d2[j]),
+          .half_window    (half_window[j]),
+          .result         (results[r][j])
+        );
+      end else begin : none
+        assign results[r][j] = '0;
+      end
+    end
+  end
+
+  // evaluate the masks and the control counter
+  logic [NUM_MASKS-1:0] fired, triggered;
+  logic                 control_live, control_pass;
+
+  l0tp_masks #(.VARIANT(VARIANT)) u_masks (
+    .clk            (clk),
+    .rst            (rst_q),
+    .in_fresh_early (stage_fresh[LANE_LATENCY]),
+    .in_valid       (stage_valid[1 + LANE_LATENCY]),
+    .results        (results),
+    .masks          (cfg.mask),
+    .control_stream (cfg.control_stream),
+    .control_factor (cfg.control_factor),
+    .fired          (fired),
+    .triggered      (triggered),
+    .control_live   (control_live),
+    .control_pass   (control_pass)
+  );
+
+  assign mask_fired     = fired;
+  assign mask_triggered = triggered;
+
+  // build the payload of every source, the lane results of its reference
+  logic [SOURCES-1:0][7:0]              load_fine;
+  logic [SOURCES-1:0][PAYLOAD_BITS-1:0] load_payload;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : payload
+    if (ANY_REFERENCE || s == 0) begin : searched
+      assign load_fine[s]    = own[s].fine;
+      assign load_payload[s] = {own[s].fine, results[s]};
+    end else begin : control_only
+      logic [2:0]                     payload_control;
+      lane_result_t [NUM_STREAMS-1:0] alone;
+      logic [NUM_STREAMS:0][7:0]      fine_of;
+
+      always_ff @(posedge clk)
+        if (rst_q || stage_fresh[LANE_LATENCY])
+          payload_control <= cfg.control_stream;
+
+      assign fine_of[0] = '0;
+      for (genvar j = 0; j < NUM_STREAMS; j++) begin : stream
+        assign alone[j]       = payload_control == 3'(j) ? own[j] : '0;
+        assign fine_of[j + 1] = fine_of[j] | alone[j].fine;
+      end
+
+      assign load_fine[s]    = fine_of[NUM_STREAMS];
+      assign load_payload[s] = {fine_of[NUM_STREAMS], alone};
+    end
+  end
+
+  // decide the candidates
+  logic [SOURCES-1:0][NUM_MASKS-1:0] source_masks;
+  logic [SOURCES-1:0]                source_control;
+  logic [SOURCES-1:0][2:0]           source_stream;
+  logic [7:0]                        merge_window;
+  logic [SOURCES-1:0]                cand;
+  logic [SOURCES-1:0][META_BITS-1:0] cand_meta;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : source_config
+    always_ff @(posedge clk)
+      if (rst_q || stage_fresh[STAGES-1]) begin
+        if (ANY_REFERENCE) begin
+          source_control[s] <= cfg.control_stream == 3'(s);
+          source_stream[s]  <= 3'(s);
+        end else begin
+          source_control[s] <= s == 0 ? cfg.control_stream == 3'd0 : cfg.control_stream != 3'd0;
+          source_stream[s]  <= s == 0 ? 3'd0 : cfg.control_stream;
+        end
+      end
+
+    for (genvar m = 0; m < NUM_MASKS; m++) begin : mask
+      always_ff @(posedge clk)
+        if (rst_q || stage_fresh[STAGES-1])
+          source_masks[s][m] <= ANY_REFERENCE ? cfg.mask[m].reference == 3'(s) : s == 0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst_q || stage_fresh[STAGES-1])
+      merge_window <= cfg.merge_window;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : source
+    assign cand[s]      = |(triggered & source_masks[s]) | (control_pass & source_control[s]);
+    assign cand_meta[s] = {merge_window, source_stream[s], control_pass & source_control[s],
+                           triggered & source_masks[s], fired & source_masks[s]};
+  end
+
+  // count control primitives and triggers per tick
+  logic control_live_first, control_pass_first;
+
+  always_ff @(posedge clk)
+    if (stage_valid[STAGES] && !stage_phase[STAGES]) begin
+      control_live_first <= control_live;
+      control_pass_first <= control_pass;
+    end
+
+  always_ff @(posedge clk)
+    if (rst_q) begin
+      control_primitive <= '0;
+      control_trigger   <= '0;
+    end else if (stage_valid[STAGES] && stage_phase[STAGES]) begin
+      control_primitive <= 2'(control_live_first) + 2'(control_live);
+      control_trigger   <= 2'(control_pass_first) + 2'(control_pass);
+    end else begin
+      control_primitive <= '0;
+      control_trigger   <= '0;
+    end
+
+  // order the candidates of each tick and buffer bursts
+  logic                    order_valid, holding;
+  logic [31:0]             order_tick;
+  logic [1:0]              order_step, order_next_step;
+  logic [PAYLOAD_BITS-1:0] order_payload;
+  logic [META_BITS-1:0]    order_meta;
+
+  l0tp_order #(
+    .SOURCES      (SOURCES),
+    .PAYLOAD_BITS (PAYLOAD_BITS),
+    .META_BITS    (META_BITS),
+    .SLOT_BITS    (3),
+    .CAND_DELAY   (MASK_LATENCY)
+  ) u_order (
+    .clk             (clk),
+    .rst             (rst_q),
+    .load_valid      (stage_valid[1 + LANE_LATENCY]),
+    .load_phase      (stage_phase[1 + LANE_LATENCY]),
+    .load_tick       (stage_tick[1 + LANE_LATENCY]),
+    .load_fine       (load_fine),
+    .load_payload    (load_payload),
+    .cand            (cand),
+    .cand_meta       (cand_meta),
+    .out_valid       (order_valid),
+    .out_tick        (order_tick),
+    .out_payload     (order_payload),
+    .out_meta        (order_meta),
+    .out_step        (order_step),
+    .out_next_step   (order_next_step),
+    .tick_candidates (candidates),
+    .tick_lost       (overflow),
+    .holding         (holding)
+  );
+
+  // unpack a candidate as a one-member trigger
+  trigger_t   single;
+  logic [7:0] single_window;
+  logic [2:0] single_stream;
+
+  assign single_window = order_meta[META_BITS-1 -: 8];
+  assign single_stream = order_meta[2 * NUM_MASKS + 1 +: 3];
+
+  logic [NUM_STREAMS-1:0] single_members, single_searched;
+
+  assign single_members  = NUM_STREAMS'(1) << single_stream;
+  assign single_searched = ANY_REFERENCE || single_stream == 3'd0 ? '1 : single_members;
+
+  assign single = {order_tick, order_payload[PAYLOAD_BITS-1 -: 8], 8'd0, single_stream,
+                   single_members, 1'b0, order_meta[2 * NUM_MASKS],
+                   order_meta[NUM_MASKS +: NUM_MASKS], order_meta[0 +: NUM_MASKS],
+                   single_searched, order_payload[PAYLOAD_BITS-9:0]};
+
+  // merge in B, pass straight on in A
+  logic     emit_valid;
+  trigger_t emit;
+
+  if (ANY_REFERENCE) begin : merging
+    logic quiet;
+
+    assign quiet = !(|stage_valid) && !holding;
+
+    l0tp_merge u_merge (
+      .clk          (clk),
+      .rst          (rst_q),
+      .flush        (!running_q && quiet),
+      .in_valid     (order_valid),
+      .in_candidate (single),
+      .in_window    (single_window),
+      .in_step      (order_step),
+      .in_next_step (order_next_step),
+      .out_valid    (emit_valid),
+      .out_trigger  (emit),
+      .joined       (merged)
+    );
+  end else begin : passing
+    always_ff @(posedge clk) begin
+      emit_valid <= order_valid & ~rst_q;
+      emit       <= single;
+    end
+
+    assign merged = 1'b0;
+
+    // A searches no stream 0 and never merges
+    logic unused_passing;
+    assign unused_passing = ^{half_window[0], centre_now[NUM_STREAMS-1:1], holding, order_step,
+                              order_next_step, single_window};
+  end
+
+  // form the trigger word
+  logic [3:0]           lowest;
+  logic [NUM_MASKS-1:0] emit_triggered;
+
+  assign emit_triggered = emit.triggered;
+
+  always_comb begin
+    lowest = '0;
+    for (int m = NUM_MASKS - 1; m >= 0; m--)
+      if (emit_triggered[m])
+        lowest = 4'(m);
+  end
+
+  always_ff @(posedge clk) begin
+    trigger_valid <= emit_valid & ~rst_q;
+    trigger       <= emit;
+    trigger.word  <= {emit.control, |emit.triggered, 2'b00, lowest};
+  end
+
+endmodule
