@@ -85,7 +85,10 @@ Byte   Width  Field
 
 The primitive's timestamp is ``t = T_b + O + offset_j`` where ``offset_j`` is
 the signed 16-bit alignment offset of stream j (register STREAM_CFG). A
-primitive with ID 0 is counted as null and discarded.
+primitive with ID 0 is counted as null and discarded. A frame is used only
+when the core is running as its first header word is read, and its
+primitives go on only while the core keeps running. Every primitive read
+counts as received, used or not.
 
 A frame is dropped whole, and counted, when any of the following holds: the
 FCS is wrong, the frame is shorter than 64 bytes or longer than 1518 bytes,
@@ -208,7 +211,8 @@ The sweep position is ``S = now - D``. In phase 0 of every tick the sweep
 reads slot ``S + 1`` of all five streams from copy S, and the window becomes
 slots ``S - 1``, ``S`` and ``S + 1``. In phase 1 it clears slot ``S - 2`` in
 both copies. The lanes work on centre slot S. An entry of the centre slot
-that is live counts as swept. For every stream, accepted primitives equal
+that is live counts as swept. BURST_TICKS counts the ticks from the accepted
+SOB to the accepted EOB, both included. For every stream, accepted primitives equal
 swept primitives plus collisions, and the testbench asserts this at the end
 of every case.
 
@@ -343,12 +347,17 @@ in the record FIFO and neither CHOKE nor ERROR is asserted at the core.
 Otherwise it is dropped whole and counted by cause (no credit, CHOKE,
 ERROR). The check order is ERROR, CHOKE, credit.
 
-The TTC sender in ttc_clk takes the trigger at the head of its FIFO. While
-BUSY is asserted it waits. It discards the trigger, with a count by cause,
-when ERROR is asserted, when CHOKE is asserted, or when
-``timestamp_now - trigger.timestamp > TTC_MAX_AGE`` (default 39997 ticks,
-the 1 ms limit less the three-tick message). Otherwise it sends the message
-and the outcome is "sent". Every outcome returns to the core in order. A
+The TTC sender in ttc_clk takes the trigger at the head of its FIFO. It
+discards the trigger, with a count by cause, when ERROR is asserted, when
+CHOKE is asserted, or when ``timestamp_now - trigger.timestamp >
+TTC_MAX_AGE`` (default 39997 ticks, the 1 ms limit less the three-tick
+message). It checks these every tick, also while BUSY is asserted, and waits
+only when it would send. Otherwise it sends the message and the outcome is
+"sent". TRIG_VALID stays low for at least one tick between two messages. A
+trigger whose timestamp lies ahead of the TTC timestamp is never discarded
+for age. TTC_MAX_AGE, like every other setting, takes effect at the next
+accepted SOB. A trigger that meets the queue during a TTC loss or its flush
+is dropped and counted as a no-credit drop. Every outcome returns to the core in order. A
 record leaves for the farm only when its outcome is "sent". Any other
 outcome frees its slot. The farm therefore holds exactly the triggers that
 the TTC system received.
@@ -429,7 +438,9 @@ Byte   Width  Field
 ====== ====== ================================================================
 
 A frame leaves when it has 15 records or when its oldest record has waited
-FARM_FLUSH ticks (default 800, 20 µs). A record costs
+FARM_FLUSH ticks (default 800, 20 µs). The end of a burst closes the last
+trigger frame at once, and no frame mixes two bursts or trigger and scaler
+records. The frame sequence number restarts at 0 when the burst changes. A record costs
 ``96 + 74/15 = 100.9`` bytes on the wire, so 1 MHz of records takes 81 % of
 the link.
 
@@ -442,7 +453,10 @@ record has type 0x02, flags in byte 1 ([0] SOB without EOB, [1] TTC loss in
 this burst), the record index in bytes 2-3, the number of records in the
 series in bytes 4-5, the burst number in bytes 6-7, the index of its first
 scaler in bytes 8-9, zero in bytes 10-15, and twenty 32-bit scalers in bytes
-16-95. The scaler list is in the interface document.
+16-95. The series covers all 256 words of the bank in 13 records, the last
+padded with zeros. Flag bit 2 is set when the copy was taken after a
+time-out of 65535 ticks instead of a drained trigger path. Only trigger
+records count as records sent. The scaler list is in the interface document.
 
 End of burst
 ~~~~~~~~~~~~
@@ -622,4 +636,7 @@ Line                                            Printed when
 ``TTC <t> <fine> <d> <ts>``                     an outcome is decided, d is S, K,
                                                 E, A or X
 ``SOB <now>`` / ``EOB <now>``                   the core acts on SOB or EOB
+``COVF <tick> <count>``                         the candidates of a tick are lost
+                                                because the ordering buffer of the
+                                                variant core is full
 =============================================== ==================================
