@@ -214,6 +214,7 @@ module l0tp_top
   logic [1:0]           control_primitive, control_trigger;
   logic [3:0]           core_candidates, core_overflow, candidates, overflow;
   logic                 core_merged, merged;
+  logic [7:0]           core_variant_id, variant_id;
 
   // the shell is synthesized once for both variants with the core as a black
   // box, so the instance carries no parameter there
@@ -227,7 +228,8 @@ module l0tp_top
     .trigger(core_trigger), .trigger_valid(core_trigger_valid),
     .mask_fired(core_mask_fired), .mask_triggered(core_mask_triggered),
     .control_primitive(core_control_primitive), .control_trigger(core_control_trigger),
-    .candidates(core_candidates), .merged(core_merged), .overflow(core_overflow));
+    .candidates(core_candidates), .merged(core_merged), .overflow(core_overflow),
+    .variant_id(core_variant_id));
 
   always_ff @(posedge core_clk) begin
     trigger           <= core_trigger;
@@ -238,6 +240,7 @@ module l0tp_top
     candidates        <= core_candidates;
     overflow          <= core_overflow;
     merged            <= core_merged;
+    variant_id        <= core_variant_id;
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -271,10 +274,10 @@ module l0tp_top
   logic [NUM_PORTS-1:0][15:0] udp_src_port, udp_dst_port, udp_length;
   logic [NUM_PORTS-1:0][7:0]  udp_data;
 
-  l0tp_trigger_path #(.VARIANT(VARIANT)) u_trigger_path (
+  l0tp_trigger_path u_trigger_path (
     .core_clk(core_clk), .core_rst(core_rst), .ttc_clk(ttc_clk), .ttc_rst(ttc_rst),
     .local_clk(local_clk), .local_rst(local_rst),
-    .trigger(trigger), .trigger_valid(trigger_valid),
+    .variant_id(variant_id), .trigger(trigger), .trigger_valid(trigger_valid),
     .ttc_sob(ttc_sob), .ttc_eob(ttc_eob), .ttc_choke(ttc_choke), .ttc_error(ttc_error),
     .ttc_busy(ttc_busy), .ttc_trig_valid(ttc_trig_valid), .ttc_trig_data(ttc_trig_data),
     .sob_pulse(sob_pulse), .sob_ignored(ttc_sob_ignored), .eob_pulse(eob_pulse),

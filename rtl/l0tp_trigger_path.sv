@@ -3,7 +3,6 @@
 module l0tp_trigger_path
   import l0tp_pkg::*;
 #(
-  parameter int VARIANT = 0,
   parameter int TTC_IN_FLIGHT = 3
 ) (
   input  logic        core_clk,
@@ -13,7 +12,8 @@ module l0tp_trigger_path
   input  logic        local_clk,
   input  logic        local_rst,
 
-  // triggers from the variant core, core_clk
+  // triggers and variant number from the variant core, core_clk
+  input  logic [7:0]  variant_id,
   input  trigger_t    trigger,
   input  logic        trigger_valid,
 
@@ -189,9 +189,9 @@ module l0tp_trigger_path
   logic [31:0] record_word;
 
   l0tp_trigger_queue #(
-    .VARIANT(VARIANT), .TTC_IN_FLIGHT(TTC_IN_FLIGHT), .TAG_BITS(TAG_BITS)
+    .TTC_IN_FLIGHT(TTC_IN_FLIGHT), .TAG_BITS(TAG_BITS)
   ) u_queue (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .variant_id(variant_id),
     .trigger(trigger_q), .trigger_valid(trigger_valid_q),
     .choke(choke_at_core), .error(error_at_core), .ttc_lost(ttc_lost),
     .flush(flush), .ready_for_sob(ready_for_sob),

@@ -3,7 +3,6 @@
 module l0tp_trigger_queue
   import l0tp_pkg::*;
 #(
-  parameter int VARIANT = 0,
   parameter int DEPTH_BITS = 9,
   parameter int TTC_IN_FLIGHT = 3,
   parameter int TAG_BITS = 12
@@ -11,7 +10,8 @@ module l0tp_trigger_queue
   input  logic                 clk,
   input  logic                 rst,
 
-  // triggers from the core
+  // triggers and variant number from the core
+  input  logic [7:0]           variant_id,
   input  trigger_t             trigger,
   input  logic                 trigger_valid,
 
@@ -428,7 +428,7 @@ module l0tp_trigger_queue
   assign head_word[1] = built.t;
   assign head_word[2] = sequence_number;
   assign head_word[3] = {built.triggered, built.fired};
-  assign head_word[4] = {3'b000, built.members, VARIANT != 0 ? 8'h0B : 8'h0A, build_burst};
+  assign head_word[4] = {3'b000, built.members, variant_id, build_burst};
   assign head_word[5] = '0;
   assign head_word[6] = '0;
   assign head_word[7] = '0;

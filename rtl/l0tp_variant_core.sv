@@ -24,7 +24,8 @@ module l0tp_variant_core
   output logic [1:0]           control_trigger,
   output logic [3:0]           candidates,
   output logic                 merged,
-  output logic [3:0]           overflow
+  output logic [3:0]           overflow,
+  output logic [7:0]           variant_id
 );
 
   localparam bit ANY_REFERENCE = VARIANT != 0;
@@ -366,5 +367,8 @@ module l0tp_variant_core
     trigger       <= emit;
     trigger.word  <= {emit.control, |emit.triggered, 2'b00, lowest};
   end
+
+  // report the variant to the shell, which is built once for both
+  always_ff @(posedge clk) variant_id <= VARIANT != 0 ? 8'h0B : 8'h0A;
 
 endmodule
