@@ -58,11 +58,13 @@ $(BUILD)/synth/core-%/core.json:
 # join shell and core
 join_dir  = $(BUILD)/join/$(1)-$(SHELL_HASH)-$(call core_hash,$(1))
 
-$(BUILD)/join/%/joined.json: $(SHELL_JSON)
-	@echo "== join shell and core $(firstword $(subst -, ,$*))"
-	$(MAKE) --no-print-directory $(call core_dir,$(firstword $(subst -, ,$*)))/core.json
+CORE_DIR := $(call core_dir,$(VARIANT))
+JOIN_DIR := $(call join_dir,$(VARIANT))
+
+$(JOIN_DIR)/joined.json: $(SHELL_JSON) $(CORE_DIR)/core.json
+	@echo "== join shell and core $(VARIANT)"
 	mkdir -p $(@D)
-	python3 flow/join_netlists.py $(SHELL_JSON) $(call core_dir,$(firstword $(subst -, ,$*)))/core.json l0tp_variant_core $(@D)/merged.json
+	python3 flow/join_netlists.py $(SHELL_JSON) $(CORE_DIR)/core.json l0tp_variant_core $(@D)/merged.json
 	yosys -q -l $(@D)/yosys.log -p "read_json $(@D)/merged.json; \
 	  hierarchy -top l0tp_top; flatten; tee -o $(@D)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
@@ -77,22 +79,26 @@ pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call 
 pins:
 	python3 flow/pinplan.py
 
-synth: $(call join_dir,$(VARIANT))/joined.json
-	@cat $(call join_dir,$(VARIANT))/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|Number of cells" || true
+# fix this invocation's folders once, so later edits of the sources cannot
+# move them while it runs
+PNR_DIR  := $(call pnr_dir,$(VARIANT),$(SEED))
 
-pnr: $(call join_dir,$(VARIANT))/joined.json
+synth: $(JOIN_DIR)/joined.json
+	@cat $(JOIN_DIR)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|Number of cells" || true
+
+pnr: $(JOIN_DIR)/joined.json
 	@echo "== place and route $(VARIANT), seed $(SEED)"
-	mkdir -p $(call pnr_dir,$(VARIANT),$(SEED))
-	cd $(call pnr_dir,$(VARIANT),$(SEED)) && test -f routed.config || ( \
-	  nextpnr-ecp5 $(PNR_OPTS) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(call join_dir,$(VARIANT))/joined.json) \
+	mkdir -p $(PNR_DIR)
+	cd $(PNR_DIR) && test -f routed.config || ( \
+	  nextpnr-ecp5 $(PNR_OPTS) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(JOIN_DIR)/joined.json) \
 	    --lpf $(abspath flow/l0tp.lpf) --textcfg routed.config.tmp --report report.json --write routed.json \
 	    --log nextpnr.log >/dev/null 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv routed.config.tmp routed.config; fi; exit $$status )
-	python3 flow/timing_summary.py $(call pnr_dir,$(VARIANT),$(SEED))
+	python3 flow/timing_summary.py $(PNR_DIR)
 
 bit: pnr
-	ecppack --compress $(call pnr_dir,$(VARIANT),$(SEED))/routed.config $(call pnr_dir,$(VARIANT),$(SEED))/l0tp.bit
-	@ls -l $(call pnr_dir,$(VARIANT),$(SEED))/l0tp.bit
+	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/l0tp.bit
+	@ls -l $(PNR_DIR)/l0tp.bit
 
 lint:
 	bash flow/lint.sh

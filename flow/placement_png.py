@@ -31,7 +31,7 @@ def main():
     routed, out_path = sys.argv[1], sys.argv[2]
     with open(routed) as handle:
         design = json.load(handle)
-    top = design["modules"]["l0tp_top"]
+    top = next(iter(design["modules"].values()))
     tiles = {}
     width = height = 0
     for name, cell in top["cells"].items():
