@@ -364,7 +364,8 @@ module l0tp_top
   localparam int PHY_HOLD_CYCLES = 1_250_000;
 `endif
 
-  l0tp_control #(.VARIANT(VARIANT), .PHY_HOLD_CYCLES(PHY_HOLD_CYCLES)) u_control (
+  l0tp_control #(.PHY_HOLD_CYCLES(PHY_HOLD_CYCLES)) u_control (
+    .variant_id(variant_id),
     .local_clk(local_clk), .local_pll_unlocked(!local_pll_lock),
     .core_clk(core_clk), .ttc_clk(ttc_clk), .ttc_pll_lock(ttc_pll_lock), .rx_clk(rx_clk),
     .local_rst(local_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),

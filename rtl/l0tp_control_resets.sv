@@ -1,0 +1,76 @@
+// Domain resets and PHY reset hold
+
+module l0tp_control_resets
+  import l0tp_pkg::*;
+#(
+  parameter int PHY_HOLD_CYCLES = 1_250_000,
+  parameter int PULSE_CYCLES    = 16
+) (
+  input  logic                 local_clk,
+  input  logic                 base_rst,
+  input  logic                 core_clk,
+  input  logic                 ttc_clk,
+  input  logic [NUM_PORTS-1:0] rx_clk,
+  input  logic [8:0]           pulse_request,
+  input  logic [NUM_PORTS-1:0] rx_present,
+  output logic                 local_rst,
+  output logic                 core_side_rst,
+  output logic                 ttc_side_rst,
+  output logic                 core_rst,
+  output logic                 ttc_rst,
+  output logic [NUM_PORTS-1:0] rx_rst,
+  output logic [NUM_PORTS-1:0] rx_rst_at_local,
+  output logic [8:0]           pulse_active,
+  output logic                 phy_hold
+);
+  localparam int PULSE_BITS = $clog2(PULSE_CYCLES + 1);
+  localparam int HOLD_BITS  = $clog2(PHY_HOLD_CYCLES + 1);
+
+  // synchronize the base reset into every domain for scalers and configuration
+  l0tp_reset_sync u_local (.clk(local_clk), .rst_in(base_rst), .rst_out(local_rst));
+  l0tp_reset_sync u_core_side (.clk(core_clk), .rst_in(base_rst), .rst_out(core_side_rst));
+  l0tp_reset_sync u_ttc_side (.clk(ttc_clk), .rst_in(base_rst), .rst_out(ttc_side_rst));
+
+  // stretch each DOMAIN_RESET bit over several ttc_clk periods
+  for (genvar d = 0; d < 9; d++) begin : g_pulse
+    logic [PULSE_BITS-1:0] left;
+    always_ff @(posedge local_clk or posedge local_rst)
+      if (local_rst)             left <= '0;
+      else if (pulse_request[d]) left <= PULSE_BITS'(PULSE_CYCLES);
+      else if (left != 0)        left <= left - 1'b1;
+    assign pulse_active[d] = left != 0;
+  end
+
+  // register the sources so that no gate output reaches an asynchronous reset
+  logic [NUM_PORTS-1:0] rx_source;
+  logic                 core_source, ttc_source;
+
+  always_ff @(posedge local_clk or posedge base_rst)
+    if (base_rst) begin
+      rx_source   <= '1;
+      core_source <= 1'b1;
+      ttc_source  <= 1'b1;
+    end else begin
+      rx_source   <= pulse_active[NUM_PORTS-1:0] | ~rx_present;
+      core_source <= pulse_active[7];
+      ttc_source  <= pulse_active[8];
+    end
+
+  l0tp_reset_sync u_core (.clk(core_clk), .rst_in(core_source), .rst_out(core_rst));
+  l0tp_reset_sync u_ttc (.clk(ttc_clk), .rst_in(ttc_source), .rst_out(ttc_rst));
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx
+    l0tp_reset_sync u_rx (.clk(rx_clk[p]), .rst_in(rx_source[p]), .rst_out(rx_rst[p]));
+    l0tp_reset_sync u_at_local (.clk(local_clk), .rst_in(rx_source[p]),
+                                .rst_out(rx_rst_at_local[p]));
+  end
+
+  // hold every PHY in reset after the local PLL locks
+  logic [HOLD_BITS-1:0] hold_count;
+
+  always_ff @(posedge local_clk or posedge local_rst)
+    if (local_rst)                                   hold_count <= '0;
+    else if (hold_count != HOLD_BITS'(PHY_HOLD_CYCLES)) hold_count <= hold_count + 1'b1;
+
+  assign phy_hold = hold_count != HOLD_BITS'(PHY_HOLD_CYCLES);
+endmodule

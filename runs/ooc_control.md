@@ -1,0 +1,136 @@
+# Out-of-context run of the control unit
+
+The control unit (`l0tp_control` with its endpoint, configuration, scalers,
+MDIO masters, resets and clock monitor) was synthesized with Yosys 0.69
+(`read_slang`, `synth_ecp5`) and placed and routed with
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 --router router2
+
+by `tb/unit/control/ooc.sh`, which takes the top module as its argument.
+local_clk and the seven rx clocks are constrained to 166.67 MHz (125 MHz plus
+a third), core_clk to 106.67 MHz and ttc_clk to 53.33 MHz. Every figure below
+is from seed 1.
+
+## Results
+
+| Run | LUT4 | FF | EBR | local_clk Fmax | core_clk Fmax |
+|---|---|---|---|---|---|
+| `l0tp_control`, whole unit | RESULT_LUT | RESULT_FF | 5 | RESULT_LOCAL | RESULT_CORE |
+| `l0tp_scalers` alone | 4,195 | 3,443 | 4 | 203.29 MHz | 155.57 MHz |
+
+LUT4 counts logic, carry and distributed-RAM LUTs as nextpnr reports them
+before packing. The unit uses 5 of its 6 EBRs: the shadow, committed copy and
+request buffer share one, the request bank (two halves) takes one, the
+end-of-burst bank takes two (one for the trigger path's read port, one for
+register reads) and the core scaler counts take one. The local scaler counts
+and the copy FIFO are in distributed RAM.
+
+## Scaler bank size
+
+The first synthesis of the whole unit gave 8,865 LUT4 (6,651 logic, 1,962
+carry, 252 RAM) against the 3,500 estimated for the unit. The core scaler bank
+alone was 3,599 LUT4 and 416 carry cells for its 93 counters:
+
+    416   CCU2C
+   3599   LUT4
+    506   PFUMX
+    321   L6MUX21
+
+Each live counter had a multiplexer in front of its flip-flops for the restart
+at its visit, and the sweep read every counter and every captured value
+through a 93-way multiplexer of eight bits, which Yosys maps at six LUT4 per
+bit and eight inputs. A count is now RAM units of 2^8 plus a free-running
+8-bit live counter with one wrap flag. The sweep reads only the wrap flag, the
+wide read is left to the captured values and split into a registered 8-way
+stage and a group select, and the live counters clear through the synchronous
+reset of their flip-flops. The local bank uses the same structure with 7-bit
+live counters, because its round now runs right after its freeze and its
+sweep never pauses.
+
+| | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| core bank, first version | 3,599 | 416 | 1,755 |
+| core bank, wrap flags and split read | 1,001 | 501 | 2,090 |
+
+## Timing
+
+The first placement of the whole unit estimated 87.65 MHz for local_clk and
+95.30 MHz for core_clk, and routing with `router1` had not converged after
+30 minutes. Three causes were found in turn, each from a routed report.
+
+The scalers alone routed at 143.39 MHz for local_clk. The copy engine decided
+its local freeze combinationally and sent it across the bank:
+
+    Info:    routing  1.70  4.17 Net eob_copy_request_LUT4_D_A_LUT4_A_Z_TRELLIS_FF_DI_Q[4] (69,13) -> (34,13)
+    Info:      logic  0.18  4.35 Source u_local_bank.freeze_LUT4_Z.F
+    Info:    routing  1.87  6.21 Net eob_copy_request_LUT4_D_A[3] (34,13) -> (68,15)
+
+The engine now decides from a registered FIFO head, registers its bank
+writes, and hands freeze and clear to each bank one cycle after its decision,
+in core_clk as well as in local_clk. The scalers then route at 203.29 MHz and
+155.57 MHz.
+
+The whole unit then routed at 78.57 MHz for local_clk and 83.95 MHz for
+core_clk. The configuration went to core_clk through one 3,234-bit
+`l0tp_bus_sync`, whose hold register is loaded by a single enable:
+
+    Info:      logic  0.18  3.58 Source u_config.u_core_cfg.req_LUT4_B_Z_TRELLIS_FF_CE_Q_LUT4_A.F
+    Info:    routing  9.14  12.73 Net u_config.u_core_cfg.req_LUT4_B_Z_TRELLIS_FF_CE_Q_LUT4_A_Z (71,25) -> (37,16)
+
+The same cell alone routes at 248.20 MHz and 271.59 MHz, so the enable is
+only slow once its 3,234 flip-flops spread over the unit. Only the commit
+sequence number now crosses in `l0tp_bus_sync`. core_clk takes the committed
+image, which changes only in a commit's copy walk, through 26 enable registers
+kept apart in synthesis, one per 128 bits, and the copy walk starts only
+after the transfer has been idle for 16 local cycles. This also removes the
+3,234 flip-flops of the hold register.
+
+The next run reached 121.33 MHz for core_clk and 106.94 MHz for local_clk.
+Its local path ended in the clock enables of the register writes, behind the
+write-ready flag that compares the address with MDIO_CMD and selects an MDIO
+busy flag. That flag is registered now. The endpoint's length compare and
+address decode moved into states of their own for the same reason.
+
+The remaining paths were nets of one register to thousands of flip-flops,
+each fixed in its own run:
+
+    Info:    routing  8.84  9.23 Net core_side_rst (37,38) -> (95,11)
+    Info:    routing  8.75  9.14 Net local_rst (19,38) -> (63,12)
+    Info:    routing  8.65  9.05 Net u_config.data_2[4] (71,15) -> (47,40)
+
+The 3,234 flip-flops that hold the configuration in core_clk lost their reset,
+because a transfer follows every reset and the copy then also survives a core
+reset by construction. The committed image in local_clk lost its reset too,
+and a copy walk after each reset loads it with the defaults. Each unit takes
+its own copy of local_rst, kept apart in synthesis and released in the same
+cycle, and the copy walk feeds the image through 12 copies of its data
+register, one for every 16 words.
+
+WHOLE_UNIT_PARAGRAPH
+
+| Whole unit, routed unless noted | LUT4 | FF | local_clk | core_clk |
+|---|---|---|---|---|
+| first version, placement estimate | 8,865 | 14,342 | 87.65 MHz | 95.30 MHz |
+| scaler banks reworked, copy engine registered | 5,795 | 15,050 | 78.57 MHz | 83.95 MHz |
+| image taken through sliced enables | 5,742 | 11,920 | 106.94 MHz | 121.33 MHz |
+| write-ready flag registered | 5,714 | 11,946 | 112.88 MHz | 105.06 MHz |
+| configuration copies without reset | 5,830 | 11,947 | 106.07 MHz | 134.19 MHz |
+| local_rst copied per unit | 5,832 | 11,985 | 110.55 MHz | 118.20 MHz |
+| data register copied per 16 words | RESULT_LUT | RESULT_FF | RESULT_LOCAL | RESULT_CORE |
+
+## What failed or was not checked
+
+- Out-of-context mode puts no clock on a global network (DCCA 0/56). A
+  wrapper with a DCCA on each clock was tried, and both routers stopped on it:
+  `router1` with `Assertion failure: it->second.pip != PipId()
+  (router1.cc:445)` and `router2` with `Failed to route arc 0.0 of net 'clk',
+  from X0/Y0/G_CLKO_LDCC5`. Every clock is therefore routed on general
+  fabric, so these figures do not show the full design's clock trees.
+- During `synth_ecp5`, yosys-abc stops in its `&mfs` step
+  (`Assertion 'Lit >= 0' failed`, return code 134) after it has written its
+  mapped netlist. Yosys takes that netlist and goes on, so the mapping is
+  complete but misses that optimization.
+- Only seed 1 was run, hold was not reported, and crossings between clocks
+  are shown by nextpnr as unconstrained maximum delays, not checked against
+  a bound.
+- The unit stays above its estimate of 3,500 LUTs.
