@@ -73,3 +73,28 @@ The receive clocks fail on the fan-out of each port's frame FIFO reset
   configuration only one tick later.
 - Replicate the receive-side reset per group of flip-flops.
 - Route variant B, then run seeds 1 to 4 of both.
+
+## Second run of A, first run of B
+
+Both variants were run again through `make ci-bit-A ci-bit-B` after the
+variant core and the trigger-path fixes were integrated (shell netlist
+folder `shell-3bfd4e920fb6`), seed 1, router2.
+
+| | A | B |
+|---|---|---|
+| TRELLIS_COMB | 29,499 (35 %) | 42,856 (51 %) |
+| TRELLIS_FF | 35,742 | 40,214 |
+| DP16KD | 106 | 106 |
+| Router2 | 465 s, routed | still overused after 16 iterations (5,338 wires), see below |
+| core_clk | 63.17 MHz | 53.4 MHz (placement estimate) |
+| local_clk | 64.32 MHz | 94.9 MHz (placement estimate) |
+| rx_clk, slowest | 105.3 MHz (port 0) | 96.7 MHz (port 1, placement estimate) |
+| ttc_clk | 95.11 MHz | 113.1 MHz (placement estimate) |
+
+The A run packed with ecppack (1.1 MB compressed bitstream, not kept). Its
+placement picture is `placement_A.png`: red is the variant core, blue the
+stores, yellow the receive side, brown the transmit side, purple the trigger
+path, green the control block and scalers, cyan the time base. With no
+floorplan yet the core is spread through the shell, and the control block's
+configuration and scaler registers cover most of the die, which is where
+the long load-enable nets of the first run come from.
