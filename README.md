@@ -69,45 +69,53 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Status
 
-Figures below come from the runs recorded in `runs/` on the commit that
-added this table; the README is updated with each landing.
+The figures below come from the runs recorded in `runs/`, made on the
+commits of this landing up to the one that added this section.
 
 Met:
 
-- Both variants synthesize from one source, with the shell synthesized once
-  with the core as a black box and joined with each variant's core.
-- Variant A places and routes at full size (router2, 333 s) and packs.
+- Both variants synthesize from one source. The shell is synthesized once
+  with the core as a black box and joined with each variant's core, and the
+  variant number reaches the shell as a signal from the core.
+- Variant A places and routes at full size on the real pins with router2
+  and packs (`runs/pnr_first.md`).
 - 18 of 30 top-level case runs match the model with zero unexplained
-  differences, full-rate traffic on all five streams in both variants among
-  them (`runs/sim_first.md`).
+  differences, among them full-rate traffic on all five streams, the late
+  edge, consecutive inserts to one slot, a control primitive with a RICH
+  partner, bad frames, CHOKE, BUSY, drifting clocks and ARP, in both
+  variants (`runs/sim_first.md`).
 - The model runs a full 4.3 s burst (248 million primitives) in 186 s for A
-  and 339 s for B, with collision losses within 0.01 % of the formula
-  (`runs/model_speed.md`).
-- Every unit meets its clock plus a third out of context
-  (`runs/ooc_*.md`).
-- The trigger and outcome protocol is model-checked with two planted faults
-  (`make model`).
-- Five planted faults (three in the RTL, two in the constraints) are caught
-  by CI.
+  and 339 s for B on one core, with collision losses within 0.01 % of the
+  formula (`runs/model_speed.md`).
+- Every unit meets its clock plus a third out of context, and the B core
+  needs 19,433 LUT sites (`runs/ooc_*.md`).
+- The trigger and outcome protocol is model-checked, with two planted
+  faults that fail (`make model`).
+- CI catches five planted faults, three in the RTL and two in the
+  constraints (`tests/mutations.csv`).
 
-Open (also in the known-issues list of `doc/design_review.rst` and
-`tests/known_misses.txt`):
+Open:
 
-- Timing is not closed in the full design: variant A reaches 66.7 MHz on
-  core_clk (80 MHz needed) and 62.7 MHz on local_clk (125 MHz needed). The
-  critical paths are the load enables of the configuration registers, which
-  fan out to over 3,000 flip-flops, and the receive resets (`runs/pnr_first.md`).
-- Variant B has not been placed and routed at full size yet.
-- The shell is not yet placed once and locked for both variants, and no
-  floorplan is fixed.
-- Twelve case runs fail: the model does not yet model a core, ttc_clk or
-  local-clock reset, a TTC clock stop, or the sequence gap left by a frame
-  lost in a receive reset, and an SOB without EOB shows differences whose
-  cause is not yet found.
-- The variant number in the VERSION register and in farm records comes from
-  a parameter of the shell, so the shell netlist is the same for both
-  variants only because it is synthesized once; the number must come from
-  the core as a signal.
-- Not yet done: hold analysis, routed crossing delays, line coverage, the
-  gate-level smoke test, the Icarus four-state run, the full-burst Verilator
-  run with save and restore, and the late-primitive spy.
+- Timing is not closed in the full design. Variant A reaches 63.2 MHz on
+  core_clk (80 MHz needed), 64.3 MHz on local_clk (125 MHz needed) and
+  105.3 MHz on the slowest receive clock (125 MHz needed). The cause is the
+  load enables of the 3,328-bit configuration copies and the receive-side
+  reset fan-out (`runs/pnr_first.md`). Hold is not reported by this
+  nextpnr and is unchecked.
+- Variant B did not finish routing in its first run (5,338 overused wires
+  after 16 router2 iterations), so no B bitstream exists yet and CI's B
+  place-and-route step may fail.
+- No floorplan is fixed, and the shell is not yet placed once and locked
+  for both variants.
+- Twelve case runs fail and are listed in `tests/known_misses.txt`: the
+  model does not yet model a core, ttc_clk or oscillator reset, a TTC clock
+  stop, or the sequence gap that a frame lost in a receive reset leaves, and
+  an SOB without EOB shows differences whose cause is not yet found.
+- The control unit bench's planted check of its full-rate scaler test does
+  not fail the way it expects, so that bench is not yet in CI.
+- Not yet done: routed crossing delays, line coverage, the gate-level smoke
+  test, the Icarus four-state run of the top level, the full-burst Verilator
+  run with save and restore, a top-level case that commits in mid-burst, and
+  the late-primitive spy.
+- CI takes longer than the 20 minutes aimed at, because it places and
+  routes both variants at full size.
