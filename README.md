@@ -50,8 +50,9 @@ The test command, which `.ci/run` calls, is
 It runs, with up to eight steps at once: Verilator and Icarus lint of both
 variants, the pin check, the model unit tests, the store, trigger-path and
 network unit benches, every top-level case of `tests/cases/` in both variants
-against the model, the planted-fault table, and synthesis, place and route
-and packing of both variants. Other targets:
+against the model, the planted-fault table, synthesis, place and route and
+packing of variant A, and synthesis of variant B (see Open below). Other
+targets:
 
 | Target | What it does |
 |---|---|
