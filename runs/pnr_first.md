@@ -85,7 +85,7 @@ folder `shell-3bfd4e920fb6`), seed 1, router2.
 | TRELLIS_COMB | 29,499 (35 %) | 42,856 (51 %) |
 | TRELLIS_FF | 35,742 | 40,214 |
 | DP16KD | 106 | 106 |
-| Router2 | 465 s, routed | still overused after 16 iterations (5,338 wires), see below |
+| Router2 | 465 s, routed | stopped after 21 iterations with 6,098 overused wires, rising since iteration 15 (5,260) |
 | core_clk | 63.17 MHz | 53.4 MHz (placement estimate) |
 | local_clk | 64.32 MHz | 94.9 MHz (placement estimate) |
 | rx_clk, slowest | 105.3 MHz (port 0) | 96.7 MHz (port 1, placement estimate) |
@@ -98,3 +98,9 @@ path, green the control block and scalers, cyan the time base. With no
 floorplan yet the core is spread through the shell, and the control block's
 configuration and scaler registers cover most of the die, which is where
 the long load-enable nets of the first run come from.
+
+B did not route. Its overuse fell to about 5,300 wires by iteration 15 and
+then grew again, so the run was stopped; B fills 51 % of the logic against
+A's 35 %, with the same spread-out shell around it. Fixing the configuration
+fan-out, which also takes routing resources across the die, and placing the
+B core in a region of its own are the next steps before it is run again.
