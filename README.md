@@ -70,8 +70,8 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, made on the
-commits of this landing up to the one that added this section.
+The figures below come from the runs recorded in `runs/` and from the CI
+run of commit 550fa05, which passed from a clean clone in 25.5 minutes.
 
 Met:
 
@@ -97,9 +97,11 @@ Met:
 
 Open:
 
-- Timing is not closed in the full design. Variant A reaches 63.2 MHz on
-  core_clk (80 MHz needed), 64.3 MHz on local_clk (125 MHz needed) and
-  105.3 MHz on the slowest receive clock (125 MHz needed). The cause is the
+- Timing is not closed in the full design. In the CI run of commit 550fa05
+  (clean clone, empty HOME, 1,529 s in all), variant A reaches 63.4 MHz on
+  core_clk (80 MHz needed), 95.7 MHz on local_clk (125 MHz needed) and
+  105.2 MHz on the slowest receive clock (125 MHz needed), with ttc_clk at
+  94.0 MHz against 40 MHz. The cause is the
   load enables of the 3,328-bit configuration copies and the receive-side
   reset fan-out (`runs/pnr_first.md`). Hold is not reported by this
   nextpnr and is unchecked.

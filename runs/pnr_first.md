@@ -104,3 +104,17 @@ then grew again, so the run was stopped; B fills 51 % of the logic against
 A's 35 %, with the same spread-out shell around it. Fixing the configuration
 fan-out, which also takes routing resources across the die, and placing the
 B core in a region of its own are the next steps before it is run again.
+
+## CI run of commit 550fa05
+
+`.ci/run` from a clean clone with an empty HOME passed in 1,529 s. Its
+variant A run (seed 1, `--timing-allow-fail`) placed in 630 s and routed in
+287 s:
+
+    $glbnet$core_clk       63.44 MHz  target   80.00  FAIL
+    $glbnet$local_clk      95.67 MHz  target  125.00  FAIL
+    $glbnet$phy_rxc[0]    105.22 MHz  target  125.00  FAIL
+    $glbnet$ttc_clk        93.99 MHz  target   40.00  PASS
+    TRELLIS_COMB 29951, TRELLIS_FF 36151, DP16KD 106
+
+Three receive clocks (ports 0, 2 and 6) miss 125 MHz in this run.
