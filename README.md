@@ -108,7 +108,8 @@ Open:
 - Variant B did not finish routing in its first run (5,338 overused wires
   after 16 router2 iterations), so no B bitstream exists yet. CI therefore
   synthesizes and joins B but does not place, route or pack it; this is the
-  one CI step skipped, and `make bit VARIANT=B` runs it by hand.
+  one CI step skipped, and `make bit VARIANT=B` runs it by hand. For the
+  same reason only variant A has a placement picture (`runs/placement_A.png`).
 - No floorplan is fixed, and the shell is not yet placed once and locked
   for both variants.
 - Twelve case runs fail and are listed in `tests/known_misses.txt`: the
