@@ -87,7 +87,8 @@ module l0tp_control
 );
   // bring the variant number into local_clk
   logic [7:0] variant_local;
-  l0tp_sync #(.WIDTH(8)) u_variant (.clk(local_clk), .rst(local_rst), .d(variant_id), .q(variant_local));
+  l0tp_sync #(.WIDTH(8)) u_variant (
+    .clk(local_clk), .rst(local_rst), .d(variant_id), .q(variant_local));
 
   // define registers beyond the common map
   localparam logic [15:0] REG_COMMIT_ERROR = 16'h0006;
@@ -321,9 +322,25 @@ module l0tp_control
 
   assign phy_reset_n = ~(phy_reset_register | {NUM_PORTS{phy_hold}});
 
-  // read in three cycles, registering RAM outputs first
-  logic [31:0] status, small_q, small_q2, config_q2, bank_q2, reg_rd_q;
-  logic [1:0]  region_q, region_q2;
+  // read in three cycles: decode the address while the RAMs read, select, then
+  // choose between register, configuration and bank
+  localparam int SMALL = 13;
+
+  logic [31:0]            status, small_q2, config_q2, bank_q2, reg_rd_q;
+  logic [1:0]             region_q, region_q2;
+  logic [SMALL-1:0]       select_q;
+  logic [SMALL-1:0][31:0] small_value;
+  logic [15:0]            small_address [SMALL];
+
+  assign small_address = '{REG_ID, REG_VERSION, REG_STATUS, REG_BURST, REG_COMMIT_COUNT,
+                           REG_COMMIT_ERROR, REG_MDIO_CMD, REG_MDIO_STATUS, REG_PHY_RESET,
+                           REG_PHY_INT, REG_DOMAIN_RESET, REG_CLOCK_STATUS, REG_CONTROL};
+
+  assign small_value = {32'h0, {21'h0, ttc_lost_local, ttc_locked, ttc_edges, 1'b0, rx_present},
+                        32'(domain_active), {25'h0, ~phy_int_local}, 32'(phy_reset_register),
+                        {15'h0, mdio_busy[mdio_command[27]], mdio_read_data[mdio_command[27]]},
+                        mdio_command, {16'h0, error_address}, commit_count, burst_local,
+                        status, {16'h0001, 8'h00, variant_local}, ID_WORD};
 
   always_comb begin
     status = '0;
@@ -341,7 +358,7 @@ module l0tp_control
 
   always_ff @(posedge local_clk or posedge register_rst)
     if (register_rst) begin
-      small_q   <= '0;
+      select_q  <= '0;
       small_q2  <= '0;
       config_q2 <= '0;
       bank_q2   <= '0;
@@ -351,24 +368,10 @@ module l0tp_control
     end else begin
       region_q <= is_config(reg_address) || in_range(reg_address, COMMITTED_BASE, COMMITTED_LAST)
                   ? 2'd1 : is_bank(reg_address) ? 2'd2 : 2'd0;
-      case (reg_address)
-        REG_ID:           small_q <= ID_WORD;
-        REG_VERSION:      small_q <= {16'h0001, 8'h00, variant_local};
-        REG_STATUS:       small_q <= status;
-        REG_BURST:        small_q <= burst_local;
-        REG_COMMIT_COUNT: small_q <= commit_count;
-        REG_COMMIT_ERROR: small_q <= {16'h0, error_address};
-        REG_MDIO_CMD:     small_q <= mdio_command;
-        REG_MDIO_STATUS:  small_q <= {15'h0, mdio_busy[mdio_command[27]],
-                                      mdio_read_data[mdio_command[27]]};
-        REG_PHY_RESET:    small_q <= 32'(phy_reset_register);
-        REG_PHY_INT:      small_q <= {25'h0, ~phy_int_local};
-        REG_DOMAIN_RESET: small_q <= 32'(domain_active);
-        REG_CLOCK_STATUS: small_q <= {21'h0, ttc_lost_local, ttc_locked, ttc_edges, 1'b0,
-                                      rx_present};
-        default:          small_q <= '0;
-      endcase
-      small_q2  <= small_q;
+      for (int i = 0; i < SMALL; i++) select_q[i] <= reg_address == small_address[i];
+      small_q2 <= '0;
+      for (int i = 0; i < SMALL; i++)
+        if (select_q[i]) small_q2 <= small_value[i];
       config_q2 <= config_q;
       bank_q2   <= bank_q;
       region_q2 <= region_q;

@@ -156,6 +156,29 @@ module l0tp_control_config
     if (rst) busy <= 1'b1;
     else     busy <= walk != IDLE || commit;
 
+  // Register the endpoint's writes before the write port, so that a write
+  // reaches the RAM two cycles late. Every read of a written word comes later.
+  logic        reg_wr_q, buffer_wr_q;
+  logic [7:0]  reg_wr_word_q;
+  logic [31:0] reg_wr_data_q, buffer_wr_data_q;
+  logic [5:0]  buffer_wr_addr_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reg_wr_q    <= 1'b0;
+      buffer_wr_q <= 1'b0;
+    end else begin
+      reg_wr_q    <= reg_wr;
+      buffer_wr_q <= buffer_wr;
+    end
+
+  always_ff @(posedge clk) begin
+    reg_wr_word_q    <= reg_wr_word;
+    reg_wr_data_q    <= reg_wr_data;
+    buffer_wr_addr_q <= buffer_wr_addr;
+    buffer_wr_data_q <= buffer_wr_data;
+  end
+
   // select the RAM ports
   always_comb begin
     rd_addr = {reg_rd_committed, reg_rd_word};
@@ -163,8 +186,8 @@ module l0tp_control_config
     else if (buffer_rd)                rd_addr = {3'b111, buffer_rd_addr};
 
     wr_en   = 1'b0;
-    wr_addr = {1'b0, reg_wr_word};
-    wr_data = reg_wr_data & field_mask(int'(reg_wr_word));
+    wr_addr = {1'b0, reg_wr_word_q};
+    wr_data = reg_wr_data_q & field_mask(int'(reg_wr_word_q));
     if (walk == INIT_SHADOW || walk == INIT_COMMITTED) begin
       wr_en   = 1'b1;
       wr_addr = {walk == INIT_COMMITTED, walk_word};
@@ -173,16 +196,16 @@ module l0tp_control_config
       wr_en   = 1'b1;
       wr_addr = {1'b1, word_2};
       wr_data = data_2;
-    end else if (buffer_wr) begin
+    end else if (buffer_wr_q) begin
       wr_en   = 1'b1;
-      wr_addr = {3'b111, buffer_wr_addr};
-      wr_data = buffer_wr_data;
-    end else if (reg_wr) begin
+      wr_addr = {3'b111, buffer_wr_addr_q};
+      wr_data = buffer_wr_data_q;
+    end else if (reg_wr_q) begin
       wr_en = 1'b1;
     end
   end
 
-  // land writes one cycle late, which no reader of the same word can see
+  // land writes one more cycle late
   always_ff @(posedge clk) begin
     wr_en_q   <= wr_en;
     wr_addr_q <= wr_addr;

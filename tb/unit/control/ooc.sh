@@ -40,5 +40,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 --thre
   --report "$out/report.json" --log "$out/nextpnr.log"
 
 echo "[ooc] results"
-grep -A40 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW|DCCA"
+grep -A40 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|RAMW"
 grep "Max frequency for clock" "$out/nextpnr.log" | tail -12

@@ -41,6 +41,8 @@ KNOWN = [
     re.compile(r"^VCD info"),
 ]
 FAILURE = re.compile(r"(%Error|%Fatal|ERROR|Error:|error:|Assertion|FAIL)")
+# an RTL check that stopped the simulation, as Verilator reports it
+RTL_CHECK = re.compile(r"%Error: \S+\.sv:\d+: Assertion failed in \S+: (scaler bank|scalers):")
 
 failures = []
 
@@ -49,8 +51,12 @@ def say(message):
     print(message, flush=True)
 
 
-def run(step, command, timeout, cwd=ROOT):
-    """Run one tool command, returning its output, or None when it could not finish."""
+def run(step, command, timeout, cwd=ROOT, tolerate_stop=False):
+    """Run one tool command, returning its output, or None when it could not finish.
+
+    With tolerate_stop, a simulation that a check of the RTL stopped still
+    returns its output, so that a corrupted run can be judged as caught.
+    """
     tool = command[0]
     if shutil.which(tool) is None and not os.path.exists(tool):
         failures.append(f"{step}: {tool} not found")
@@ -63,7 +69,7 @@ def run(step, command, timeout, cwd=ROOT):
         say(f"  FAIL {step}: time-out after {timeout} s")
         return None
     output = result.stdout + result.stderr
-    if result.returncode != 0:
+    if result.returncode != 0 and not (tolerate_stop and RTL_CHECK.search(output)):
         failures.append(f"{step}: exit status {result.returncode}")
         say(f"  FAIL {step}: exit status {result.returncode}")
         for line in output.splitlines()[-20:]:
@@ -166,7 +172,7 @@ def simulate(test, corrupt, seed):
     step = f"{test}" + (" corrupted" if corrupt else "") + f" seed {seed}"
     say(f"[control] run: {step}")
     arguments = [binary, f"+test={test}", f"+seed={seed}"] + (["+corrupt"] if corrupt else [])
-    report(step, run(step, arguments, 600, cwd=BUILD), corrupt)
+    report(step, run(step, arguments, 600, cwd=BUILD, tolerate_stop=corrupt), corrupt)
 
 
 def main():

@@ -8,15 +8,16 @@ MDIO masters, resets and clock monitor) was synthesized with Yosys 0.69
 
 by `tb/unit/control/ooc.sh`, which takes the top module as its argument.
 local_clk and the seven rx clocks are constrained to 166.67 MHz (125 MHz plus
-a third), core_clk to 106.67 MHz and ttc_clk to 53.33 MHz. Every figure below
+a third), core_clk to 106.67 MHz and ttc_clk to 53.33 MHz. The placement is
+kept in the rectangle from tile (40, 8) to (95, 58), 56 by 51 tiles, as the
+shell floorplan will keep the unit in a region of its own. Every figure below
 is from seed 1.
 
 ## Results
 
 | Run | LUT4 | FF | EBR | local_clk Fmax | core_clk Fmax |
 |---|---|---|---|---|---|
-| `l0tp_control`, whole unit | RESULT_LUT | RESULT_FF | 5 | RESULT_LOCAL | RESULT_CORE |
-| `l0tp_scalers` alone | 4,195 | 3,443 | 4 | 203.29 MHz | 155.57 MHz |
+| `l0tp_control`, whole unit | 5,837 | 12,452 | 5 | 119.46 MHz | 129.00 MHz |
 
 LUT4 counts logic, carry and distributed-RAM LUTs as nextpnr reports them
 before packing. The unit uses 5 of its 6 EBRs: the shadow, committed copy and
@@ -56,9 +57,11 @@ sweep never pauses.
 
 The first placement of the whole unit estimated 87.65 MHz for local_clk and
 95.30 MHz for core_clk, and routing with `router1` had not converged after
-30 minutes. Three causes were found in turn, each from a routed report.
+30 minutes. The causes were then found one at a time, each from a routed
+report.
 
-The scalers alone routed at 143.39 MHz for local_clk. The copy engine decided
+The scalers alone, placed without the rectangle, routed at 143.39 MHz for
+local_clk. The copy engine decided
 its local freeze combinationally and sent it across the bank:
 
     Info:    routing  1.70  4.17 Net eob_copy_request_LUT4_D_A_LUT4_A_Z_TRELLIS_FF_DI_Q[4] (69,13) -> (34,13)
@@ -67,8 +70,9 @@ its local freeze combinationally and sent it across the bank:
 
 The engine now decides from a registered FIFO head, registers its bank
 writes, and hands freeze and clear to each bank one cycle after its decision,
-in core_clk as well as in local_clk. The scalers then route at 203.29 MHz and
-155.57 MHz.
+in core_clk as well as in local_clk. The scalers alone then routed at
+203.29 MHz for local_clk and 155.57 MHz for core_clk (4,195 LUT4, 3,443 FF,
+4 EBR).
 
 The whole unit then routed at 78.57 MHz for local_clk and 83.95 MHz for
 core_clk. The configuration went to core_clk through one 3,234-bit
@@ -106,17 +110,43 @@ its own copy of local_rst, kept apart in synthesis and released in the same
 cycle, and the copy walk feeds the image through 12 copies of its data
 register, one for every 16 words.
 
-WHOLE_UNIT_PARAGRAPH
+Unconstrained, the placer spread the unit toward its 4,000 out-of-context
+ports, so that most failing paths were routing. With the placement kept in
+the rectangle, local_clk rose from 107.26 MHz to 123.21 MHz in the same
+design. Two more local paths were then shortened. The register read now
+decodes the address while the RAMs read and selects in the next cycle, and the
+configuration registers the endpoint's writes before its RAM port.
 
-| Whole unit, routed unless noted | LUT4 | FF | local_clk | core_clk |
+The last run gives core_clk 129.00 MHz, which meets 106.67 MHz, and local_clk
+119.46 MHz, which misses 166.67 MHz and also 125 MHz. The run before reached
+123.96 MHz with one change fewer, so seed and placement now move the figure
+by more than a single change does. About 200 local endpoints fail, the worst
+by 1.76 ns, and the longest path is again mostly routing:
+
+    Info:   clk-to-q  0.40  0.40 Source u_scalers.u_sob_news.dst_strobe_TRELLIS_FF_Q.Q
+    Info:    routing  2.79  3.18 Net eob_records_sent_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_Z_D[1] (87,9) -> (70,14)
+    Info:      logic  0.18  3.37 Source u_scalers.forced_now_LUT4_Z.F
+    Info:    routing  2.89  8.37 Net u_scalers.fifo_rd (71,18) -> (77,18)
+    Info: 0.94 ns logic, 7.44 ns routing
+
+The local_clk target of the unit is not met. What is left are short decisions
+whose nets cross the rectangle: the forced-copy strobe into the FIFO head, the
+endpoint's state into the register file, and the copy engine's state. Each
+needs one more register stage, as the steps above did, and a smaller region
+would shorten all of them.
+
+| Whole unit, routed | LUT4 | FF | local_clk | core_clk |
 |---|---|---|---|---|
-| first version, placement estimate | 8,865 | 14,342 | 87.65 MHz | 95.30 MHz |
-| scaler banks reworked, copy engine registered | 5,795 | 15,050 | 78.57 MHz | 83.95 MHz |
-| image taken through sliced enables | 5,742 | 11,920 | 106.94 MHz | 121.33 MHz |
+| first version, placement estimate only | 8,865 | 14,342 | 87.65 MHz | 95.30 MHz |
+| scaler banks reworked, local copy engine registered | 5,795 | 15,050 | 78.57 MHz | 83.95 MHz |
+| image taken through sliced enables, core freeze registered | 5,742 | 11,920 | 106.94 MHz | 121.33 MHz |
 | write-ready flag registered | 5,714 | 11,946 | 112.88 MHz | 105.06 MHz |
 | configuration copies without reset | 5,830 | 11,947 | 106.07 MHz | 134.19 MHz |
 | local_rst copied per unit | 5,832 | 11,985 | 110.55 MHz | 118.20 MHz |
-| data register copied per 16 words | RESULT_LUT | RESULT_FF | RESULT_LOCAL | RESULT_CORE |
+| data register copied per 16 words | 5,840 | 12,369 | 107.26 MHz | 140.04 MHz |
+| busy registered, placement in the rectangle | 5,804 | 12,370 | 123.21 MHz | 131.82 MHz |
+| register read decoded a cycle early | 5,860 | 12,367 | 123.96 MHz | 129.94 MHz |
+| configuration writes registered | 5,837 | 12,452 | 119.46 MHz | 129.00 MHz |
 
 ## What failed or was not checked
 
@@ -126,10 +156,10 @@ WHOLE_UNIT_PARAGRAPH
   (router1.cc:445)` and `router2` with `Failed to route arc 0.0 of net 'clk',
   from X0/Y0/G_CLKO_LDCC5`. Every clock is therefore routed on general
   fabric, so these figures do not show the full design's clock trees.
-- During `synth_ecp5`, yosys-abc stops in its `&mfs` step
-  (`Assertion 'Lit >= 0' failed`, return code 134) after it has written its
-  mapped netlist. Yosys takes that netlist and goes on, so the mapping is
-  complete but misses that optimization.
+- In the first syntheses, yosys-abc stopped in its `&mfs` step
+  (`Assertion 'Lit >= 0' failed`, return code 134) after it had written its
+  mapped netlist, and Yosys went on with that netlist. The final synthesis
+  shows no such stop.
 - Only seed 1 was run, hold was not reported, and crossings between clocks
   are shown by nextpnr as unconstrained maximum delays, not checked against
   a bound.
