@@ -445,14 +445,18 @@ module l0tp_control_config
     .dst_clk(ttc_clk), .dst_rst(ttc_side_rst),
     .dst_strobe(ttc_max_age_strobe), .dst_data(ttc_max_age));
 
-  // The core pulses cfg_taken in the cycle in which it samples cfg_data, so
-  // the sequence number seen then names the copy that it took.
+  // The core pulses cfg_taken one cycle after it samples cfg_data, so the
+  // sequence number of the cycle before names the copy that it took.
+  logic [15:0] cfg_seq_q;
+
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) begin
+      cfg_seq_q      <= '0;
       taken_seq_core <= '0;
       taken_seq_sent <= '0;
     end else begin
-      if (cfg_taken) taken_seq_core <= cfg_seq;
+      cfg_seq_q <= cfg_seq;
+      if (cfg_taken) taken_seq_core <= cfg_seq_q;
       if (!taken_busy) taken_seq_sent <= taken_seq_core;
     end
 

@@ -26,7 +26,6 @@ module l0tp_mac_rx
 
   // ARP reply requests, in local_clk
   input  logic        local_clk,
-  input  logic        local_rst,
   output logic        arp_valid,
   output logic [47:0] arp_mac,
   output logic [31:0] arp_ip,
@@ -486,11 +485,12 @@ module l0tp_mac_rx
 
   // pass ARP reply requests to local_clk
 
-  // reset both ends together, as for a FIFO, so no stale toggle survives
-  l0tp_reset_sync u_arp_src_rst (
-    .clk(rx_clk), .rst_in(rx_rst | local_rst), .rst_out(arp_src_rst));
-  l0tp_reset_sync u_arp_dst_rst (
-    .clk(local_clk), .rst_in(rx_rst | local_rst), .rst_out(arp_dst_rst));
+  // Reset both ends together, as for a FIFO, so no stale toggle survives. The
+  // receive reset is also asserted by the base reset, which is the only reset
+  // of local_clk, so it alone covers both domains and no local_clk flip-flop
+  // far away drives this reset synchronizer.
+  l0tp_reset_sync u_arp_src_rst (.clk(rx_clk), .rst_in(rx_rst), .rst_out(arp_src_rst));
+  l0tp_reset_sync u_arp_dst_rst (.clk(local_clk), .rst_in(rx_rst), .rst_out(arp_dst_rst));
   l0tp_sync u_arp_alive (
     .clk(rx_clk), .rst(arp_src_rst), .d(~arp_dst_rst), .q(arp_alive));
 

@@ -47,6 +47,15 @@ module l0tp_timebase
   logic        sob_take;
   logic        eob_take;
 
+  localparam int WIDE_BITS = $bits(core_cfg_t) - 11 - 20 - NUM_STREAMS * 16;
+  localparam int SLICE     = 128;
+  localparam int SLICES    = (WIDE_BITS + SLICE - 1) / SLICE;
+
+  logic [WIDE_BITS-1:0]         wide_staged, wide_delayed, wide_active;
+  logic [10:0]                  horizon;
+  logic [19:0]                  eob_grace;
+  logic [NUM_STREAMS-1:0][15:0] offset;
+
   // decide on SOB and EOB
   always_comb begin
     case (state)
@@ -69,7 +78,9 @@ module l0tp_timebase
       running      <= 1'b0;
       epoch        <= 1'b0;
       burst        <= '0;
-      cfg          <= '0;
+      horizon      <= '0;
+      eob_grace    <= '0;
+      offset       <= '0;
       lap_done     <= 1'b0;
       eob_pending  <= 1'b0;
       eob_done     <= 1'b0;
@@ -97,7 +108,7 @@ module l0tp_timebase
       // note EOB and wait for the sweep to pass it
       if (eob_take) begin
         eob_pending  <= 1'b1;
-        eob_target   <= now + {21'd0, cfg.horizon} + {12'd0, cfg.eob_grace} + 32'd2;
+        eob_target   <= now + {21'd0, horizon} + {12'd0, eob_grace} + 32'd2;
       end
       if (eob_pending && running && !phase && now == eob_target) begin
         eob_pending <= 1'b0;
@@ -129,13 +140,51 @@ module l0tp_timebase
         phase       <= 1'b0;
         epoch       <= !epoch;
         burst       <= burst + 32'd1;
-        cfg         <= cfg_staged;
+        horizon     <= cfg_staged.horizon;
+        eob_grace   <= cfg_staged.eob_grace;
+        offset      <= cfg_staged.offset;
         lap_done    <= 1'b0;
         eob_pending <= 1'b0;
         eob_done    <= 1'b0;
         eob_swept   <= eob_pending;
       end
     end
+
+  // Take the wide part of the configuration (masks, windows, control and
+  // merge settings) one cycle after the SOB, from a copy delayed by one cycle,
+  // through one kept enable per slice. One enable for all of it misses
+  // timing, and the sweep uses none of it before the first tick of the burst.
+  assign wide_staged = {cfg_staged.control_stream, cfg_staged.control_factor,
+                        cfg_staged.merge_window, cfg_staged.half_window, cfg_staged.mask};
+
+  always_ff @(posedge clk)
+    wide_delayed <= wide_staged;
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_wide
+    localparam int LOW   = k * SLICE;
+    localparam int WIDTH = (WIDE_BITS - LOW < SLICE) ? WIDE_BITS - LOW : SLICE;
+    logic             take;
+    logic [WIDTH-1:0] part;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) take <= 1'b0;
+      else     take <= sob_take;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)       part <= '0;
+      else if (take) part <= wide_delayed[LOW +: WIDTH];
+
+    assign wide_active[LOW +: WIDTH] = part;
+  end
+
+  always_comb begin
+    cfg.horizon   = horizon;
+    cfg.eob_grace = eob_grace;
+    cfg.offset    = offset;
+    {cfg.control_stream, cfg.control_factor, cfg.merge_window, cfg.half_window,
+     cfg.mask} = wide_active;
+  end
 
 `ifndef SYNTHESIS
 `ifdef L0TP_TRACE

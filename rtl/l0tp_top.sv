@@ -94,7 +94,7 @@ module l0tp_top
       .wr_data(fifo_wr_data[p]), .wr_en(fifo_wr_en[p]), .wr_last(fifo_wr_last[p]),
       .commit(fifo_commit[p]), .abort(fifo_abort[p]),
       .wr_ready(fifo_wr_ready[p]), .wr_full(fifo_wr_full[p]),
-      .local_clk(local_clk), .local_rst(local_rst),
+      .local_clk(local_clk),
       .arp_valid(arp_valid[p]), .arp_mac(arp_mac[p]), .arp_ip(arp_ip[p]),
       .frame_good(rx_frame_event[p][SC_FRAMES_GOOD]),
       .frame_bad_fcs(rx_frame_event[p][SC_FRAMES_BAD_FCS]),

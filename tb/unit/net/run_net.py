@@ -198,7 +198,9 @@ def detector_cases(port):
     case.commands.append("IDLE 100")
     frame = f.detector_frame(port, stream, 30, board=5, sequence=8)
     case.frame(f.fcs(frame), "GOOD", words=good(frame))
-    # local reset, then an ARP request is still answered
+    # local reset, which also resets the receive side as in the top level,
+    # after the last frame has been read; an ARP request is then answered
+    case.commands.append("IDLE 300")
     case.commands.append("RESET 2 0 100")
     case.commands.append("IDLE 50")
     case.frame(f.fcs(f.arp_request(port)), "GOOD", data_frame=False)

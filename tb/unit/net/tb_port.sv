@@ -47,7 +47,8 @@ module tb_port;
 
   assign rd_clk = DETECTOR ? core_clk : local_clk;
 
-  l0tp_reset_sync u_rx_rst (.clk(rx_clk), .rst_in(rx_reset_in), .rst_out(rx_rst));
+  // assert the receive reset with the local one, as the top level does
+  l0tp_reset_sync u_rx_rst (.clk(rx_clk), .rst_in(rx_reset_in | local_reset_in), .rst_out(rx_rst));
   l0tp_reset_sync u_rd_rst (.clk(rd_clk), .rst_in(rd_reset_in), .rst_out(rd_rst));
   l0tp_reset_sync u_local_rst (.clk(local_clk), .rst_in(local_reset_in), .rst_out(local_rst));
 
@@ -57,7 +58,7 @@ module tb_port;
   l0tp_mac_rx #(.PORT(PORT)) u_mac_rx (
     .rx_clk, .rx_rst, .rx_dv, .rx_er, .rx_data,
     .wr_data, .wr_en, .wr_last, .commit, .abort, .wr_ready, .wr_full,
-    .local_clk, .local_rst, .arp_valid, .arp_mac, .arp_ip,
+    .local_clk, .arp_valid, .arp_mac, .arp_ip,
     .frame_good, .frame_bad_fcs, .frame_rejected, .frame_dropped);
 
   l0tp_frame_fifo u_fifo (

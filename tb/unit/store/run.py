@@ -43,7 +43,7 @@ FAULTS = [
      "sob && !ttc_hold && lap_done;", "sob && !ttc_hold;",
      "sob_4096", r"SOB 4095 ticks after not ignored"),
     ("eob_late", "l0tp_timebase.sv",
-     "{12'd0, cfg.eob_grace} + 32'd2;", "{12'd0, cfg.eob_grace} + 32'd3;",
+     "{12'd0, eob_grace} + 32'd2;", "{12'd0, eob_grace} + 32'd3;",
      "eob", r"swept at"),
     ("no_sequence", "l0tp_unpack.sv",
      "sequence_gap <= 1'b1;", "sequence_gap <= 1'b0;",
