@@ -53,6 +53,7 @@ $(BUILD)/synth/core-%/core.json:
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(SLANG_OPTS) --top l0tp_variant_core -G VARIANT=$(call variant_param,$(firstword $(subst -, ,$*))) $(PKG) $(CORE_RTL); \
 	  hierarchy -top l0tp_variant_core; $(SYNTH) -top l0tp_variant_core; rename -top l0tp_variant_core; \
 	  tee -o $(@D)/stat.txt stat; write_json $@.tmp"
+	python3 flow/check_variant.py $@.tmp $(firstword $(subst -, ,$*))
 	mv $@.tmp $@
 
 # join shell and core
@@ -141,12 +142,12 @@ ci-mutation:
 
 ci-shell: $(SHELL_JSON)
 
-ci-bit-A: ci-shell
+# synthesize both cores beside the shell, then place, route and pack each
+ci-bit-A: ci-shell $(call core_dir,A)/core.json
 	$(MAKE) --no-print-directory bit VARIANT=A
 
-# B is synthesized and joined only, until its routing converges
-ci-bit-B: ci-shell
-	$(MAKE) --no-print-directory synth VARIANT=B
+ci-bit-B: ci-shell $(call core_dir,B)/core.json
+	$(MAKE) --no-print-directory bit VARIANT=B
 
 full:
 	$(MAKE) -j$(JOBS) --no-print-directory $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))

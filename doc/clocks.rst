@@ -174,12 +174,18 @@ three destination cycles apart.
      - ``l0tp_sync``
      - Independent status levels.
    * - Configuration image and its sequence number
-       (``l0tp_control_config``, ``u_core_cfg``)
+       (``l0tp_control_config``, ``u_core_seq`` and ``g_slice``)
      - local_clk
      - core_clk
-     - ``l0tp_bus_sync``
-     - Quasi-static with handshake. The image is not loaded while a commit
-       copies it.
+     - ``l0tp_bus_sync`` for the sequence number, kept enables for the image
+     - Quasi-static with handshake. Only the sequence number goes through
+       the synchronizer. One cycle after it arrives, core_clk captures the
+       committed image through one kept enable register per 128 bits. The
+       image is not loaded while a commit copies it, and a new copy walk
+       starts only 16 local_clk cycles after the transfer has finished, so
+       the image is stable for at least three core_clk cycles before the
+       capture and until well after it. The routed delay from an image
+       flip-flop to its capture flip-flop must stay under 25.0 ns.
    * - TTC_MAX_AGE (``l0tp_control_config``, ``u_ttc_cfg``)
      - local_clk
      - ttc_clk

@@ -235,10 +235,11 @@ Findings during the design
      - A VERSION register or record byte fed by the VARIANT parameter makes
        the shell netlist differ between the variants.
      - medium
-     - The variant number must come from the core as a signal. The flow
-       already synthesizes the shell once, with the core as a black box, but
-       the control block and the record builder still take the number from
-       a parameter, so an image of B built this way reports variant A. Open.
+     - The variant number comes from the core as a signal (``variant_id``,
+       0x0A or 0x0B), registered in the shell and used by the control block
+       for VERSION and by the record builder. The shell is synthesized once,
+       with the core as a black box.
      - Shell netlist folder named after a hash of the shell's sources, the
-       same for both variants. A check of the reported variant on a B image
-       is planned.
+       same for both variants. ``flow/check_variant.py`` runs on every
+       synthesized core and fails unless ``variant_id`` is tied to the
+       variant's number. It was seen to fail on the B core checked as A.
