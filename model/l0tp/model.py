@@ -7,7 +7,7 @@ import numpy as np
 
 from . import core, formats, registers
 from .files import load_outputs, load_stimulus, load_trace
-from .rules import MASK32, signed32
+from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
 
 SOB_OFFSET = 4
@@ -49,6 +49,9 @@ LOSS_END_PS = 4096 * 8000
 # Window around a receive-domain reset in which a frame may be lost
 RESET_HOLD_TICKS = 64
 RESET_BAND_TICKS = 40
+
+# Ticks after its centre slot in which the variant core can still count an entry
+CORE_DRAIN_TICKS = 16
 
 # Ticks of store and sweep handled at once
 CORE_BLOCK_TICKS = 1 << 20
@@ -309,6 +312,8 @@ class Burst:
         self.counters = np.zeros(registers.BANK_WORDS, dtype=np.int64)
         self.streams = [Primitives.empty() for _ in range(5)]
         self.sequence = {}
+        self.headers = {}
+        self.forced_now = None
         self.triggers = None
         self.records = []
         self.bank = None
@@ -599,6 +604,8 @@ class Model:
                 if last is not None and last.close_ps is None:
                     last.flagged = last.eob_ps is None
                     last.close_ps = sob_ps
+                    if last.flagged and last.hold_ps is None:
+                        last.forced_now = self.sob_now(sob_lines, last, sob_ps)
                 config = self.committed_at(sob_ps)
                 last = Burst(len(self.out.bursts) + 1, sob_ps, config)
                 self.out.bursts.append(last)
@@ -634,6 +641,18 @@ class Model:
         if sob_lines is not None and len(sob_lines) != len(self.out.bursts):
             self.differ('SOB', '%d SOB lines for %d accepted SOB events'
                         % (len(sob_lines), len(self.out.bursts)))
+
+    def sob_now(self, lines, burst, sob_ps):
+        # the SOB line prints now of the burst that the SOB ends
+        estimate = self.now_at(burst, sob_ps - self.tick_ps / 2)
+        line = None if lines is None else self.line_near(lines, sob_ps)
+        if line is None:
+            return estimate
+        if abs(signed32(line['now'] - estimate)) > SOB_BAND_TICKS:
+            self.differ('SOB', 'line %d ends burst %d at now %x, the estimate is %x'
+                        % (line['line'], burst.number, line['now'], estimate & MASK32))
+            return None
+        return line['now']
 
     def line_near(self, lines, estimate):
         best = None
@@ -718,12 +737,17 @@ class Model:
             if expected is not None and expected != seq:
                 burst.counters[16 * port + registers.SC_SEQUENCE_GAPS] += 1
             burst.sequence[(port, board)] = (seq + 1) & 0xFFFF
+            burst.headers.setdefault(port, []).append((board, seq, line))
 
             # step one primitive a tick behind the frame's end
             ready = self.now_at(burst, ready_ps)
             last = previous_n.get(burst.number)
             first = ready if last is None else max(ready, last + 1 + FRAME_HEADER_TICKS)
             previous_n[burst.number] = first + count - 1
+            if self.forced_between(ready_ps, self.ps_at(burst, first + count - 1),
+                                   PRIM_BAND_TICKS):
+                self.differ('unmodelled', 'frames.txt:%d is unpacked across an SOB without EOB'
+                            % line)
             picked.setdefault(burst.number, []).append((first_word, count, first, base, line))
 
         # decode and align the primitives of each burst at once
@@ -747,6 +771,15 @@ class Model:
                 t[live].astype(np.uint32), chosen['fine'][live].astype(np.uint8),
                 chosen['id'][live].astype(np.uint16), (first[frame_of] + position)[live],
                 line[frame_of][live].astype(np.uint32))
+
+    # An SOB without EOB leaves work of the old burst in the pipeline, and the
+    # cycle at which each piece is counted decides its burst. That is not
+    # modelled, so a case must let the old burst drain first.
+    def forced_between(self, start_ps, stop_ps, band_ticks):
+        band = self.ticks(band_ticks)
+        return any(burst.forced_now is not None
+                   and start_ps - band <= burst.close_ps <= stop_ps + band
+                   for burst in self.out.bursts)
 
     def take_fdrop(self, fdrops, key, backlog):
         lines = fdrops.get(key)
@@ -800,6 +833,8 @@ class Model:
                 burst.counters[16 * stream + registers.SC_PRIM_RECEIVED] -= int((~keep).sum())
                 if not self.optional_lines[line]:
                     burst.counters[16 * stream + registers.SC_FRAMES_GOOD] -= 1
+                burst.counters[16 * stream + registers.SC_SEQUENCE_GAPS] += \
+                    self.drop_header(burst, stream, line)
                 prims = prims.select(keep)
                 burst.streams[stream] = prims
                 continue
@@ -809,6 +844,18 @@ class Model:
                                           logged['fine'][first], logged['id'][first],
                                           prims.t[first], prims.fine[first], prims.id[first]))
             return prims, first
+
+    # A frame lost in a receive reset is never read, so the next frame of its
+    # board is checked against the number before it. Returns the change in gaps.
+    def drop_header(self, burst, stream, line):
+        headers = burst.headers.get(stream, [])
+        board = next((item[0] for item in headers if item[2] == line), None)
+        if board is None:
+            return 0
+        before = [seq for b, seq, _ in headers if b == board]
+        burst.headers[stream] = [item for item in headers if item[2] != line]
+        after = [seq for b, seq, _ in burst.headers[stream] if b == board]
+        return sequence_gaps(after) - sequence_gaps(before)
 
     def lost_frame_at(self, prims, index):
         if index >= len(prims) or int(prims.line[index]) not in self.optional_lines:
@@ -853,6 +900,8 @@ class Model:
             if burst.hold_ps is not None:
                 close_ps = min(close_ps, burst.hold_ps)
             high = self.now_at(burst, close_ps) - config['horizon']
+            if burst.forced_now is not None:
+                high = forced_end(burst.forced_now, config['horizon'], SOB_OFFSET)[0]
             engine = core.Core(config, self.variant)
             burst.engine = engine
             burst.sweep = (low, high)
@@ -869,6 +918,12 @@ class Model:
                 ticks = signed_array(prims.t[accepted])
                 order = np.argsort(ticks, kind='stable')
                 ordered.append((accepted[order], ticks[order]))
+                if burst.forced_now is not None:
+                    near = int(((ticks > high - CORE_DRAIN_TICKS) & (ticks <= high)).sum())
+                    if near:
+                        self.differ('unmodelled', 'burst %d stream %d has %d entries in the '
+                                    'last %d slots swept before an SOB without EOB'
+                                    % (burst.number, stream, near, CORE_DRAIN_TICKS))
 
             # insert and sweep block by block, so that memory stays bounded
             stored = np.zeros(5, dtype=np.int64)
@@ -943,6 +998,9 @@ class Model:
             counters[registers.SC_TRIGGERS] += len(triggers)
             if burst.eob_now is not None:
                 counters[registers.SC_BURST_TICKS] = burst.eob_now - SOB_OFFSET + 1
+            elif burst.forced_now is not None:
+                counters[registers.SC_BURST_TICKS] = forced_end(
+                    burst.forced_now, config['horizon'], SOB_OFFSET)[1]
             ps = self.ps_at(burst, triggers.tick + config['horizon'] + TRIGGER_LATENCY_TICKS)
             burst.triggers = TriggerTable(triggers, burst, np.asarray(ps, dtype=np.float64))
 
@@ -1059,11 +1117,11 @@ class Model:
                 own = 'E'
             elif self.levels['CHOKE'].at(sample):
                 own = 'K'
-            elif (ts - trigger['tick']) & MASK32 > max_age:
+            elif ttc_too_old(ts, trigger['tick'], max_age):
                 own = 'A'
             elif self.levels['BUSY'].at(sample):
                 ready = min(self.next_level_change(sample) + latency,
-                            ready + self.ticks(max_age + 1 - ((ts - trigger['tick']) & MASK32)))
+                            ready + self.ticks(max_age + 1 - signed32(ts - trigger['tick'])))
                 continue
             else:
                 own = 'S'
@@ -1117,7 +1175,7 @@ class Model:
         seen = {name: (self.levels[name].seen(1, start, time_ps),
                        self.levels[name].seen(0, start, time_ps))
                 for name in ('ERROR', 'CHOKE', 'BUSY')}
-        age = (line['ts'] - trigger['tick']) & MASK32
+        old = ttc_too_old(line['ts'], trigger['tick'], max_age)
         estimate = self.ttc_timestamp(burst, time_ps) & MASK32
         if line['decision'] != 'X' and abs(signed32(line['ts'] - estimate)) > TTC_BAND_TICKS:
             self.differ('TTC', 'line %d timestamp %x is %d ticks from the estimate %x'
@@ -1126,10 +1184,10 @@ class Model:
             self.differ('TTC', 'line %d decides before the trigger was queued' % line['line'])
         decision = line['decision']
         plausible = {
-            'S': seen['ERROR'][1] and seen['CHOKE'][1] and seen['BUSY'][1] and age <= max_age,
+            'S': seen['ERROR'][1] and seen['CHOKE'][1] and seen['BUSY'][1] and not old,
             'E': seen['ERROR'][0],
             'K': seen['CHOKE'][0] and seen['ERROR'][1],
-            'A': seen['ERROR'][1] and seen['CHOKE'][1] and age > max_age,
+            'A': seen['ERROR'][1] and seen['CHOKE'][1] and old,
             'X': burst.loss_ps is not None
             and time_ps >= burst.loss_ps - self.ticks(HOLD_BAND_TICKS)}[decision]
         if not plausible:
@@ -1199,6 +1257,13 @@ class Model:
                 burst.copy_ps = max(burst.close_ps, drained + self.ticks(COPY_LATENCY_TICKS))
             else:
                 burst.copy_ps = burst.close_ps
+            queued = burst.triggers.arrays['queue_ps']
+            queued = queued[np.isfinite(queued)]
+            busy = max([drained] + ([float(queued.max())] if len(queued) else []))
+            if burst.forced_now is not None and \
+                    busy > burst.close_ps - self.ticks(FARM_BAND_TICKS):
+                self.differ('unmodelled', 'burst %d has triggers or records in flight at its '
+                            'SOB without EOB' % burst.number)
             burst.close_ps = burst.copy_ps
             burst.bank = burst.counters.copy()
             burst.bank[registers.SC_SNAPSHOT_BURST] = burst.number

@@ -28,6 +28,25 @@ def classify(t, n, horizon, guard=4, future=512):
     return 'A'
 
 
+def sequence_gaps(numbers):
+    # count every frame number of one board that is not the one expected
+    gaps = 0
+    for previous, number in zip(numbers, numbers[1:]):
+        gaps += (previous + 1) & 0xFFFF != number
+    return gaps
+
+
+def forced_end(now, horizon, sob_offset=4):
+    # An SOB without EOB ends the sweep one slot short of S = now - D, because
+    # the read that would centre S is dropped when now jumps. The burst counts
+    # the ticks from its own SOB to that of the new SOB, both included.
+    return now - horizon - 1, now - sob_offset + 1
+
+
+def ttc_too_old(timestamp, trigger_tick, max_age):
+    return signed32(timestamp - trigger_tick) > max_age
+
+
 def slot_insert(entries, fine, id):
     entries = list(entries)
 

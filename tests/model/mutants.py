@@ -59,6 +59,12 @@ def plant_garbage(module, truth):
         setattr(module, name, lambda *a, **k: Garbage(truth))
 
 
+def wrap_both(name, make):
+    from l0tp import model, rules
+    wrap(rules, name, make)
+    setattr(model, name, getattr(rules, name))
+
+
 def plant(name):
     from l0tp import formats, generator, rules
 
@@ -249,6 +255,31 @@ def plant(name):
         wrap(formats, "ttc_beats", lambda f: lambda *a: (
             lambda b: [b[0], b[2], b[1]])(list(f(*a))))
 
+    # sequence gaps, TTC age and the end of a burst, in the rules and as the model holds them
+    elif name == "gaps_no_wrap":
+        def make(f):
+            def gaps(numbers):
+                return sum(b != a + 1 for a, b in zip(numbers, numbers[1:]))
+            return gaps
+        wrap_both("sequence_gaps", make)
+    elif name == "lost_frame_no_gap":
+        from l0tp import model
+        model.Model.drop_header = lambda self, burst, stream, line: 0
+    elif name == "age_unsigned":
+        wrap_both("ttc_too_old", lambda f: lambda ts, tick, age: (ts - tick) % 2 ** 32 > age)
+    elif name == "forced_end_at_s":
+        wrap_both("forced_end", lambda f: lambda now, horizon, sob_offset=4: (
+            now - horizon, now - sob_offset))
+    elif name == "sob_now_unchecked":
+        from l0tp import model
+        wrap(model.Model, "sob_now", lambda f: lambda self, lines, burst, sob_ps: (
+            f(self, None, burst, sob_ps) if lines is None
+            else self.line_near(lines, sob_ps)["now"]))
+    elif name == "in_flight_unchecked":
+        from l0tp import model
+        model.CORE_DRAIN_TICKS = 0
+        model.Model.forced_between = lambda self, start, stop, band: False
+
     # generator output
     elif name == "generator_thin":
         def make(f):
@@ -292,6 +323,8 @@ MUTANTS = [
     "record_flags", "record_burst", "record_parse_swap", "scaler_flags",
     "farm_last_bit", "farm_ttl", "beats_swap",
     "generator_thin", "generator_bad_line",
+    "gaps_no_wrap", "lost_frame_no_gap", "age_unsigned", "forced_end_at_s",
+    "sob_now_unchecked", "in_flight_unchecked",
 ]
 
 
