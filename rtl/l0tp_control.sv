@@ -62,6 +62,7 @@ module l0tp_control
   input  logic                              in_burst,
   input  logic                              sob_accepted,
   output logic [31:0]                       burst_number,
+  output logic                              sob_forced,
 
   // scaler events
   input  logic [NUM_SCALERS-1:0][1:0]       core_count,
@@ -237,7 +238,7 @@ module l0tp_control
     .core_count(core_count), .rx_frame_event(rx_frame_event),
     .farm_record_sent(farm_record_sent), .farm_frame_sent(farm_frame_sent),
     .ttc_loss_event(ttc_loss_event),
-    .sob_accepted(sob_accepted), .burst_number(burst_number),
+    .sob_accepted(sob_accepted), .burst_number(burst_number), .sob_forced(sob_forced),
     .snapshot_request(snapshot_request), .snapshot_busy(snapshot_busy),
     .sob_without_eob(sob_without_eob), .copy_error(copy_error), .burst_local(burst_local),
     .bank_rd(reg_rd), .bank_rd_eob(reg_address[13]), .bank_rd_index(reg_address[7:0]),

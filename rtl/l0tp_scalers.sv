@@ -23,6 +23,7 @@ module l0tp_scalers
   // burst, core_clk
   input  logic                              sob_accepted,
   output logic [31:0]                       burst_number,
+  output logic                              sob_forced,
 
   // register side, local_clk
   input  logic                              snapshot_request,
@@ -158,6 +159,7 @@ module l0tp_scalers
                          pending_burst != burst_number[7:0];
   assign start_request = pending_valid && !stale_request && core_ready && !core_busy &&
                          !start_forced;
+  assign sob_forced     = start_forced;
   assign core_freeze    = start_forced || start_request;
   assign core_clear_eob = start_forced || (start_request && pending_type == ROUND_EOB);
   assign after_gate     = after_copy;

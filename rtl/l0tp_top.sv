@@ -141,6 +141,11 @@ module l0tp_top
   logic [31:0] now;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] burst;
+
+  // Take the records' burst number and SOB-without-EOB mark from the scalers,
+  // which keep counting through a core reset.
+  logic [31:0] record_burst;
+  logic        sob_forced;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        phase, running, epoch;
   logic        sob_pulse, eob_pulse, ready_for_sob;
@@ -282,8 +287,8 @@ module l0tp_top
     .ttc_busy(ttc_busy), .ttc_trig_valid(ttc_trig_valid), .ttc_trig_data(ttc_trig_data),
     .sob_pulse(sob_pulse), .sob_ignored(ttc_sob_ignored), .eob_pulse(eob_pulse),
     .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
-    .burst_start(sob_accepted), .burst_number(burst[15:0]), .eob_swept(eob_swept),
-    .sob_without_eob(sob_accepted && in_burst), .eob_copy_request(eob_copy_request),
+    .burst_start(sob_accepted), .burst_number(record_burst[15:0]), .eob_swept(eob_swept),
+    .sob_without_eob(sob_forced), .eob_copy_request(eob_copy_request),
     .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe),
     .farm_flush(farm_flush), .farm_mac(farm_mac),
     .farm_ip(farm_ip), .farm_port(farm_port),
@@ -381,9 +386,7 @@ module l0tp_top
     .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe),
     .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
     .core_running(running), .in_burst(in_burst), .sob_accepted(sob_accepted),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .burst_number(),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .burst_number(record_burst), .sob_forced(sob_forced),
     .core_count(core_count), .rx_frame_event(rx_frame_event),
     .farm_record_sent(ev_farm_record), .farm_frame_sent(ev_farm_frame),
     .eob_copy_request(eob_copy_request), .eob_copy_done(eob_copy_done),
@@ -414,8 +417,14 @@ module l0tp_top
   logic [NUM_PORTS-1:0][7:0] tx_data;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_tx
+    // Release each transmit port from a synchronizer of its own next to it,
+    // because local_rst from the control block misses timing across the die.
+    logic tx_rst;
+
+    l0tp_reset_sync u_tx_rst (.clk(local_clk), .rst_in(!local_pll_lock), .rst_out(tx_rst));
+
     l0tp_mac_tx #(.PORT(p)) u_mac_tx (
-      .local_clk(local_clk), .local_rst(local_rst),
+      .local_clk(local_clk), .local_rst(tx_rst),
       .arp_valid(arp_valid[p]), .arp_mac(arp_mac[p]), .arp_ip(arp_ip[p]),
       .udp_start_valid(udp_start[p]), .udp_start_ready(udp_start_ready[p]),
       .udp_dst_mac(udp_dst_mac[p]), .udp_dst_ip(udp_dst_ip[p]),
