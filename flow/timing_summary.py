@@ -9,6 +9,7 @@ import sys
 
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'(?P<clock>[^']+)':\s+(?P<fmax>[\d.]+) MHz \((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
 HOLD_LINE = re.compile(r"(Hold|Hold/min) time violation", re.IGNORECASE)
+HOLD_SECTION = re.compile(r"hold (analysis|report|slack)", re.IGNORECASE)
 
 
 def summarize(run_dir):
@@ -32,7 +33,8 @@ def summarize(run_dir):
         raise SystemExit("timing_summary: no clock frequency found in the log")
     if "Routing complete" not in log and "Router2 time" not in log:
         raise SystemExit("timing_summary: routing did not complete")
-    holds = len(HOLD_LINE.findall(log))
+    # nextpnr 0.11 runs no hold analysis, so a missing section is not a zero
+    holds = len(HOLD_LINE.findall(log)) if HOLD_SECTION.search(log) else None
 
     rows = []
     for clock, match in sorted(final.items()):
@@ -50,13 +52,17 @@ def main():
     print(f"timing: {args.run_dir}")
     for clock, fmax, target, verdict in rows:
         print(f"  {clock:<48} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
-    print(f"  hold violations reported: {holds}")
+    if holds is None:
+        print("  hold: not analysed, the log has no hold section")
+    else:
+        print(f"  hold violations reported: {holds}")
     for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "EHXPLLL", "TRELLIS_IO"):
         if name in used:
             print(f"  {name:<14} {used[name]}")
     failed = [row for row in rows if row[3] != "PASS"]
-    if args.require_met and (failed or holds):
-        print(f"timing: NOT MET ({len(failed)} clocks fail, {holds} hold violations)")
+    if args.require_met and (failed or holds != 0):
+        hold_text = "hold not analysed" if holds is None else f"{holds} hold violations"
+        print(f"timing: NOT MET ({len(failed)} clocks fail, {hold_text})")
         sys.exit(1)
 
 
