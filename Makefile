@@ -71,7 +71,7 @@ $(JOIN_DIR)/joined.json: $(SHELL_JSON) $(CORE_DIR)/core.json
 	mv $@.tmp $@
 
 # place, route and pack
-PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static --router router2
+PNR_OPTS := --85k --package CABGA554 --speed 8 --placer static --router router2 --detailed-timing-report
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 
@@ -96,6 +96,7 @@ pnr: $(JOIN_DIR)/joined.json
 	    --log nextpnr.log >/dev/null 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv routed.config.tmp routed.config; fi; exit $$status )
 	python3 flow/timing_summary.py $(PNR_DIR)
+	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/l0tp.bit
@@ -133,6 +134,7 @@ ci-units:
 	python3 tb/unit/store/run.py
 	bash tb/unit/trigger/run.sh
 	python3 tb/unit/net/run_net.py
+	python3 tb/unit/control/run.py
 
 ci-sim:
 	python3 tb/run_case.py --all --jobs 4 --jobs-build 4

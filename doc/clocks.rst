@@ -173,6 +173,16 @@ three destination cycles apart.
      - local_clk
      - ``l0tp_sync``
      - Independent status levels.
+   * - Variant number (``l0tp_control``, ``u_variant``)
+     - core_clk
+     - local_clk
+     - ``l0tp_sync``
+     - Constant in each build.
+   * - TTC lost at the sender (``l0tp_trigger_path``, ``u_lost_at_ttc``)
+     - core_clk
+     - ttc_clk
+     - ``l0tp_sync``
+     - Level that stays for the whole loss.
    * - Configuration image and its sequence number
        (``l0tp_control_config``, ``u_core_seq`` and ``g_slice``)
      - local_clk
@@ -221,11 +231,6 @@ three destination cycles apart.
      - local_clk
      - ``l0tp_sync``
      - Sticky level.
-   * - TTC_MAX_AGE (``l0tp_trigger_path``, ``u_max_age``)
-     - local_clk
-     - ttc_clk
-     - ``l0tp_bus_sync``
-     - Quasi-static, sent again after every acknowledge.
    * - Trigger FIFO (``u_ttc_fifo``)
      - core_clk
      - ttc_clk
@@ -248,11 +253,6 @@ three destination cycles apart.
      - ``l0tp_sync``
      - Levels. Each bit decides alone, so a skew between them changes only
        the cause of a drop near a change.
-   * - Farm drained (``u_drained``)
-     - local_clk
-     - core_clk
-     - ``l0tp_pulse_sync``
-     - One event per burst.
    * - Record slots (``l0tp_farm_crossing``, ``u_wr_ptr``, ``u_rd_ptr``)
      - both ways
      - both ways
@@ -285,13 +285,12 @@ edges stay close, successive samples can repeat, and the monitor reports a
 missing clock after 64 equal samples. *Pending*: this run length has not
 been bounded yet.
 
-*Pending top level*: four signals cross between the trigger path, the
-scalers and the time base in ``l0tp_top`` and need cells there. They are
-the end-of-burst copy request (core_clk to local_clk), the SOB-without-EOB
-indication (local_clk or core_clk, to core_clk), the end-of-burst records
-sent (to local_clk) and the configuration taken (core_clk, inside the
-control block). ``l0tp_control`` delivers TTC_MAX_AGE in ttc_clk, while
-``l0tp_trigger_path`` expects it in local_clk and crosses it again.
+The end-of-burst copy request, the SOB-without-EOB indication, the
+end-of-burst records sent and the configuration taken pass between the
+trigger path, the scalers and the time base. They cross inside
+``l0tp_control`` and ``l0tp_trigger_path`` through the cells listed above,
+and ``flow/crossing_delays.py`` found no other path for them in the run named
+under Routed crossing delays.
 
 Crossing delay bounds
 ~~~~~~~~~~~~~~~~~~~~~
@@ -318,8 +317,13 @@ local_clk and ttc_clk        8.0 ns
 Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
-*Pending*: this table is filled from the place-and-route runs of both
-variants, with the run named in each row. No crossing has been routed yet.
+The table gives the worst routed delay of each row in one place-and-route
+run of variant A, seed 1, at commit c1d43fb (run folder
+``A-s1-d4adea6b850e-fccc75ee7ffd-fce087d0761b``). ``flow/crossing_delays.py``
+reads a run and fails on a delay above its bound, on a row without a path and
+on a crossing that no row lists. The delay is nextpnr's arrival time, clock
+to output plus logic and routing, without clock insertion, skew or setup.
+Where a row has several bounds, its delays are given in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -329,38 +333,42 @@ variants, with the run named in each row. No crossing has been routed yet.
      - Routed delay
      - Bound
    * - Frame counts and free pointers, ports 0 to 4
-     - not yet routed
+     - 1.85 ns
      - 8.0 ns
    * - Frame count and free pointer, port 6
-     - not yet routed
+     - 1.85 ns
      - 8.0 ns
    * - Frame FIFO data, ports 0 to 4 and 6
-     - not yet routed
+     - 9.28 ns, 6.94 ns
      - 12.5 ns, 8.0 ns
    * - Configuration image and TTC_MAX_AGE
-     - not yet routed
+     - 1.99 ns, 2.49 ns
      - 12.5 ns, 25.0 ns
    * - Scaler copy FIFO pointers and data
-     - not yet routed
+     - 6.12 ns
      - 8.0 ns
    * - Trigger and outcome FIFO pointers
-     - not yet routed
+     - 1.32 ns
      - 12.5 ns
    * - Trigger and outcome FIFO data
-     - not yet routed
+     - 9.97 ns, 8.42 ns
      - 25.0 ns, 12.5 ns
    * - Record slot counters
-     - not yet routed
+     - 1.32 ns
      - 8.0 ns
    * - Record words and marker flags
-     - not yet routed
+     - 7.78 ns
      - 8.0 ns
    * - ARP request
-     - not yet routed
+     - 1.81 ns
      - 8.0 ns
+   * - Scaler requests, SOB news and copy taken
+     - 1.32 ns, 1.62 ns
+     - 12.5 ns, 8.0 ns
    * - Level and pulse synchronizers
-     - not yet routed
+     - 3.40 ns, 3.08 ns, 2.92 ns
      - destination period
+
 
 Resets
 ------

@@ -102,7 +102,9 @@ stream index differs from the port's stream. A UDP checksum is not checked.
 The sequence number is checked per board. The first frame of a board after
 SOB or reset sets the expected number. Every later frame whose number
 differs from the expected one counts one sequence gap, and the expected
-number becomes the received number plus one. The frame is still used.
+number becomes the received number plus one. The frame is still used. A
+frame lost in a receive reset therefore leaves one gap at its board's next
+frame in the burst, and none when it was the board's first frame.
 
 Link budget
 ~~~~~~~~~~~
@@ -467,6 +469,15 @@ record FIFO hold no trigger of the burst. An SOB that arrives with no EOB
 before it takes the copy first, flagged. Primitives that arrive after the
 copy are counted in their own scaler.
 
+An SOB without EOB ends the sweep of the old burst at centre S - 1, where S
+is ``now - D`` at that SOB. Entries at S and later stay accepted but are
+never swept. BURST_TICKS of that burst counts the ticks from its SOB to the
+new SOB, both counted. Where work of the old burst that is still in the
+trigger path at the new SOB is counted, and which burst number its records
+carry, is not defined, so the run control must keep the beam off for the
+horizon plus the farm flush time before such an SOB if every trigger of the
+old burst is to be counted in it.
+
 Network addresses
 -----------------
 
@@ -639,4 +650,11 @@ Line                                            Printed when
 ``COVF <tick> <count>``                         the candidates of a tick are lost
                                                 because the ordering buffer of the
                                                 variant core is full
+``HOLD <now> <centre>``                         the time base stops for a TTC loss
+                                                or a ttc_clk reset, with the last
+                                                centre slot swept
+``CRST <now> <phase>``                          a core or base reset cuts the
+                                                running time base
+``RECV <stream> <count>``                       a core reset finds this many
+                                                primitives received since the SOB
 =============================================== ==================================

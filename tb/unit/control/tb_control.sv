@@ -66,6 +66,7 @@ module tb_control;
   logic [15:0] farm_port, farm_flush;
   logic        core_running = 1, in_burst = 0, sob_accepted = 0;
   logic [31:0] burst_number;
+  logic        sob_forced;
   logic [NUM_SCALERS-1:0][1:0] core_count = '0;
   logic [NUM_PORTS-1:0][3:0]   rx_frame_event = '0;
   logic        farm_record_sent = 0, farm_frame_sent = 0;
