@@ -275,6 +275,30 @@ module l0tp_slot_store
       $display("PRIM %h %h %h %h %s %h", STREAM_ID, s2_prim.t, s2_prim.fine, s2_prim.id,
                stores ? "A" : "C", trace_now);
   end
+
+  // report where the sweep stopped, once for all streams
+  logic trace_running, trace_in_reset;
+
+  initial begin
+    trace_running  = 1'b0;
+    trace_in_reset = 1'b0;
+  end
+
+  // Print a core reset on its own edge, because the next clock edge already
+  // sees the cycle it cut short cleared. The power-up reset of a four-state
+  // simulation meets an unknown time base and prints nothing.
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      if (STREAM == 0 && !trace_in_reset && !$isunknown({now, phase}))
+        $display("CRST %h %h", now, phase);
+      trace_in_reset <= 1'b1;
+      trace_running  <= 1'b0;
+    end else begin
+      if (STREAM == 0 && trace_running && !running)
+        $display("HOLD %h %h", now, centre);
+      trace_in_reset <= 1'b0;
+      trace_running  <= running;
+    end
 `endif
 
   // conservation check

@@ -134,6 +134,34 @@ module l0tp_unpack
   always @(posedge clk)
     if (read && word == HEADER0 && rd_data[47:40] != 8'(STREAM))
       $error("unpack %0d: header of stream %0d", STREAM, rd_data[47:40]);
+
+`ifdef L0TP_TRACE
+  // count primitives received since the last SOB, as the scaler does
+  localparam logic [2:0] STREAM_ID = 3'(STREAM);
+  logic [31:0] trace_received;
+
+  initial trace_received = '0;
+
+  always @(posedge clk)
+    if (sob_accepted)
+      trace_received <= '0;
+    else if (primitive_received)
+      trace_received <= trace_received + 32'd1;
+
+  // print the count on the reset's own edge, as the store prints the reset
+  logic trace_in_reset;
+
+  initial trace_in_reset = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      if (!trace_in_reset)
+        $display("RECV %h %h", STREAM_ID, trace_received);
+      trace_in_reset <= 1'b1;
+    end else begin
+      trace_in_reset <= 1'b0;
+    end
+`endif
 `endif
 
 endmodule

@@ -281,13 +281,18 @@ class Core:
             low = stop + 1
         return Candidates.concat(parts)
 
-    def sweep_block(self, slots_by_stream, low, high):
+    def sweep_block(self, slots_by_stream, low, high, entry_limit=1):
         control_stream = self.config['control_stream']
         dense = [Timeline(slots, low, high) for slots in slots_by_stream]
         parts = []
         for stream in range(NUM_STREAMS):
             entries = dense[stream].centre(low, high)
             self.counters['swept'][stream] += len(entries)
+            if entry_limit < 1:
+                # evaluate entry 0 alone, as a reset cuts the tick between its phases
+                keep = entries.entry <= entry_limit
+                entries = Entries(entries.tick[keep], entries.entry[keep], entries.fine[keep],
+                                  entries.id[keep])
             uses_masks = stream in self.references() and any(
                 m['enable'] and m['reference'] == stream for m in self.masks)
             is_control = stream == control_stream

@@ -23,6 +23,9 @@ TRACE_FIELDS = {
     'TTC': (4, 't fine decision ts', 'SKEAX'),
     'SOB': (1, 'now', None),
     'EOB': (1, 'now', None),
+    'HOLD': (2, 'now centre', None),
+    'CRST': (2, 'now phase', None),
+    'RECV': (2, 'stream count', None),
 }
 
 

@@ -5,7 +5,7 @@ import struct
 
 import numpy as np
 
-from . import core, formats, registers
+from . import core, formats, registers, stops
 from .files import load_outputs, load_stimulus, load_trace
 from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
@@ -28,6 +28,7 @@ TTC_LATENCY_TICKS = 4
 FARM_LATENCY_TICKS = 4
 REPLY_LATENCY_TICKS = 40
 COPY_LATENCY_TICKS = 16
+FARM_COMMIT_TICKS = 160
 
 # Bands in ticks within which a logged decision is adopted
 SOB_BAND_TICKS = 4
@@ -53,6 +54,13 @@ RESET_BAND_TICKS = 40
 # Ticks after its centre slot in which the variant core can still count an entry
 CORE_DRAIN_TICKS = 16
 
+# Core and ttc_clk resets, and the base reset of an oscillator stop
+TTC_RESET_TICKS = 7
+WRITE_BAND_TICKS = 8
+STOP_BAND_TICKS = 2
+BASE_BAND_TICKS = 8
+MAX_AGE_DEFAULT = 39997
+
 # Ticks of store and sweep handled at once
 CORE_BLOCK_TICKS = 1 << 20
 
@@ -64,8 +72,10 @@ CREDIT_MIN_OUTSTANDING = 16
 RECORD_FIFO_DEPTH = 64
 
 MESSAGE_TICKS = 3
+OUTCOME_RETURN_TICKS = 5
+RECORD_BUILD_TICKS = 8
 VERSION_WORD = 0x00010000
-UNMODELLED_EVENTS = ('OSC_STOP', 'OSC_START', 'RXC_STOP', 'RXC_START')
+UNMODELLED_EVENTS = ('RXC_STOP', 'RXC_START')
 LOOK_AHEAD = 64
 
 
@@ -76,6 +86,7 @@ class Cursor:
         self.lines = lines
         self.fields = fields
         self.position = 0
+        self.taken = set()
 
     def key(self, line):
         return tuple(line[name] for name in self.fields)
@@ -85,32 +96,52 @@ class Cursor:
         # one difference rather than a cascade.
         if self.lines is None:
             return None
+        while self.position in self.taken:
+            self.position += 1
         if optional:
             found = self.position < len(self.lines) and \
                 self.key(self.lines[self.position]) == key
             if not found:
-                self.model.adopt(self.kind, 'trigger %s lost in the TTC-loss hold'
+                self.model.adopt(self.kind, 'trigger %s lost in a hold or reset'
                                  % format_key(key))
                 return None
         for ahead in range(LOOK_AHEAD):
             index = self.position + ahead
             if index >= len(self.lines):
                 break
+            if index in self.taken:
+                continue
             if self.key(self.lines[index]) == key:
-                for skipped in self.lines[self.position:index]:
-                    self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
-                                      % (skipped['line'], format_key(self.key(skipped))))
+                for skipped in range(self.position, index):
+                    if skipped not in self.taken:
+                        line = self.lines[skipped]
+                        self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
+                                          % (line['line'], format_key(self.key(line))))
                 self.position = index + 1
                 return self.lines[index]
         self.model.differ(self.kind, 'trigger %s of the model has no line' % format_key(key))
         return None
 
+    def later(self, key, decision):
+        # take a later line of the same trigger, such as the loss of a sent outcome
+        if self.lines is None:
+            return None
+        for index in range(self.position, min(self.position + LOOK_AHEAD, len(self.lines))):
+            line = self.lines[index]
+            if index not in self.taken and self.key(line) == key and \
+                    line['decision'] == decision:
+                self.taken.add(index)
+                return line
+        return None
+
     def finish(self):
         if self.lines is None:
             return
-        for skipped in self.lines[self.position:]:
-            self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
-                              % (skipped['line'], format_key(self.key(skipped))))
+        for index in range(self.position, len(self.lines)):
+            if index not in self.taken:
+                skipped = self.lines[index]
+                self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
+                                  % (skipped['line'], format_key(self.key(skipped))))
 
 
 def format_key(key):
@@ -189,7 +220,7 @@ class Primitives:
 LOWEST_MASK = np.array([(value & -value).bit_length() - 1 if value else 0
                         for value in range(1 << 16)], dtype=np.int64)
 DECISION_CODES = {None: 0}
-DECISION_CODES.update({letter: ord(letter) for letter in 'QNKESAX'})
+DECISION_CODES.update({letter: ord(letter) for letter in 'QNKESAXR'})
 DECISION_LETTERS = {code: letter for letter, code in DECISION_CODES.items()}
 
 
@@ -209,7 +240,8 @@ class TriggerTable:
             queue=np.zeros(len(triggers), dtype=np.uint8),
             outcome=np.zeros(len(triggers), dtype=np.uint8),
             seq=np.full(len(triggers), -1, dtype=np.int64),
-            ttc_loss=np.zeros(len(triggers), dtype=bool))
+            ttc_loss=np.zeros(len(triggers), dtype=bool),
+            message=np.zeros(len(triggers), dtype=bool))
         for name, value in self.STATE.items():
             self.arrays[name] = np.full(len(triggers), value)
         self.results = (triggers.found, triggers.rfine, triggers.rid, triggers.rdiff)
@@ -239,7 +271,7 @@ class TriggerView:
         value = self.table.arrays[key][self.index]
         if key in ('queue', 'outcome'):
             return DECISION_LETTERS[int(value)]
-        if key in ('merged', 'control', 'ttc_loss'):
+        if key in ('merged', 'control', 'ttc_loss', 'message'):
             return bool(value)
         if key in TriggerTable.STATE or key == 'ps':
             return float(value)
@@ -309,6 +341,9 @@ class Burst:
         self.flagged = False
         self.loss_ps = None
         self.hold_ps = None
+        self.stop = None
+        self.lost = False
+        self.index = 0
         self.counters = np.zeros(registers.BANK_WORDS, dtype=np.int64)
         self.streams = [Primitives.empty() for _ in range(5)]
         self.sequence = {}
@@ -402,9 +437,15 @@ class Model:
         self.end_ps = stim.events[-1][0]
         self.out = Prediction()
         self.commits = []
+        self.farm_steps = {}
+        self.actual_farm = None
         self.reset_windows = {}
         self.optional_lines = {}
         self.holds = []
+        self.domain_resets = []
+        self.base_resets = []
+        self.ttc_restarts = []
+        self.stops = []
 
     # record differences and adoptions
     def differ(self, kind, text):
@@ -449,11 +490,17 @@ class Model:
         self.data_frames = {port: [] for port in range(5)}
         self.payloads = {port: bytearray() for port in range(5)}
         free_ps = {}
+        windows = self.base_windows()
         for port, time_ps, data, er, line in self.stim.frames():
             byte_ps = rx_byte_ps(self.stim.clocks, port, time_ps)
             start = max(time_ps, free_ps.get(port, 0))
             end = start + (PREAMBLE + len(data)) * byte_ps
+            gone = self.gone_in_base_reset(port, start, end, windows, line)
+            if gone == 'not sent':
+                continue
             free_ps[port] = end + GAP * byte_ps
+            if gone is not None:
+                continue
             result = self.classify_frame(port, data, er)
             if result['kind'] == 'data':
                 # keep data frames compact, because a full burst has millions of them
@@ -468,6 +515,41 @@ class Model:
             item.update(result)
             self.received.append(item)
         self.received.sort(key=lambda item: item['end_ps'])
+
+    def base_windows(self):
+        # PHY reset and receive reset of every oscillator stop, from the events
+        windows = []
+        for index, (time_ps, kind, _) in enumerate(self.stim.events):
+            if kind == 'OSC_STOP':
+                start = next((e[0] for e in self.stim.events[index + 1:] if e[1] == 'OSC_START'),
+                             None)
+                windows.append(stops.base_reset_times(time_ps, start))
+        return windows
+
+    def gone_in_base_reset(self, port, start_ps, end_ps, windows, line):
+        # The testbench sends nothing while PHY_RESET_N is low and cuts the frame
+        # on the wire when it falls. A port then stays in reset until its receive
+        # clock has settled, so it sees no frame either. Only a request can matter
+        # near these edges, because the reset clears every burst scaler.
+        band = stops.LOCAL_CYCLE_PS * stops.EDGE_BAND_CYCLES
+        if port != 6:
+            band = 0
+        for times in windows:
+            phy_ready = times.get('phy_ready', float('inf'))
+            rx_ready = times.get('rx_ready', float('inf'))
+            if any(abs(start_ps - edge) < band for edge in (times['lost'], phy_ready)):
+                self.differ('timing', 'frames.txt:%d starts within %d local cycles of a PHY reset '
+                            'edge' % (line, stops.EDGE_BAND_CYCLES))
+            if abs(start_ps - rx_ready) < band * stops.RX_READY_CYCLES:
+                self.differ('timing', 'frames.txt:%d starts near the end of the receive reset'
+                            % line)
+            if times['lost'] <= start_ps < phy_ready:
+                return 'not sent'
+            if start_ps < times['lost'] < end_ps:
+                return 'cut'
+            if phy_ready <= start_ps < rx_ready:
+                return 'unseen'
+        return None
 
     def classify_frame(self, port, data, er):
         if er is not None:
@@ -519,10 +601,13 @@ class Model:
                     shadow[target] = word & registers.field_mask(target)
                 elif target == registers.REG_CONTROL and word >> registers.CONTROL_COMMIT & 1:
                     refused = registers.first_refused(shadow)
-                    self.commits.append(dict(ps=item['done_ps'], words=dict(shadow),
+                    self.commits.append(dict(ps=item['done_ps'], end_ps=item['end_ps'],
+                                             seq=bytes(item['payload'][0:2]),
+                                             words=dict(shadow),
                                              errors=[] if refused is None else [refused]))
                 elif target == registers.REG_DOMAIN_RESET and word:
                     self.reset_window(word, item['done_ps'])
+                    self.note_domain_reset(word, item)
 
     def reset_window(self, word, time_ps):
         start = time_ps - self.ticks(RESET_BAND_TICKS)
@@ -530,14 +615,34 @@ class Model:
         for port in range(5):
             if word >> port & 1:
                 self.reset_windows.setdefault(port, []).append((start, stop, time_ps))
-        if word & ~0x1F:
+        if word & ~0x19F:
             self.differ('unmodelled', 'domain reset %x written at %d ps' % (word, time_ps))
+
+    def note_domain_reset(self, word, item):
+        # the write acts between the end of the request and its response
+        for bit, kind in ((7, 'CORE_RESET'), (8, 'TTC_RESET')):
+            if word >> bit & 1:
+                self.domain_resets.append((item['end_ps'], kind, item['done_ps']))
 
     def in_hold(self, time_ps):
         band = self.ticks(HOLD_BAND_TICKS)
         for hold in self.holds:
             stop = hold[2] + self.ticks(STORE_CLEAR_TICKS) if len(hold) > 2 else float('inf')
             if hold[1] - band <= time_ps <= stop + band:
+                return True
+        return False
+
+    def near_stop(self, start_ps, end_ps):
+        # a frame around a core reset may be dropped because its FIFO is in reset
+        band = self.ticks(HOLD_BAND_TICKS)
+        for stop in self.stops:
+            if not stop.resets_core:
+                continue
+            stop_ps = stop.ps + self.ticks(RESET_HOLD_TICKS)
+            for times in self.base_resets:
+                if times['stop'] is stop:
+                    stop_ps = times.get('rx_ready', float('inf'))
+            if start_ps - band <= stop_ps and end_ps + band >= stop.ps:
                 return True
         return False
 
@@ -550,12 +655,80 @@ class Model:
     def committed_at(self, time_ps):
         words = registers.default_words()
         for commit in self.commits:
-            if commit['ps'] <= time_ps and not commit['errors']:
+            if self.base_ps() < commit['ps'] <= time_ps and not commit['errors']:
                 words = commit['words']
             if abs(commit['ps'] - time_ps) < self.ticks(SOB_BAND_TICKS + 64):
                 self.differ('timing', 'commit at %d ps too close to SOB at %d ps'
                             % (commit['ps'], time_ps))
         return registers.decode(words)
+
+    # FARM_* are used in local_clk straight from the committed copy, so they
+    # change at the commit, not at the next SOB. The copy walks past them after
+    # the end of the commit request and before its response, and a frame takes
+    # its address a little before it reaches the wire.
+    def farm_config(self, time_ps, edge=None):
+        key = (edge, len(self.commits), len(self.base_resets))
+        if key not in self.farm_steps:
+            steps = [(-1.0, registers.default_words())]
+            steps += [(times['stop'].ps, registers.default_words())
+                      for times in self.base_resets]
+            for commit in self.commits:
+                if not commit['errors']:
+                    at = {None: commit['ps'], 'early': commit['end_ps'],
+                          'late': self.commit_response(commit)
+                          + self.ticks(FARM_BAND_TICKS)}[edge]
+                    steps.append((at, commit['words']))
+            steps.sort(key=lambda step: step[0])
+            self.farm_steps[key] = ([at for at, _ in steps],
+                                    [registers.decode(words) for _, words in steps])
+        times, configs = self.farm_steps[key]
+        return configs[bisect.bisect_right(times, time_ps) - 1]
+
+    def commit_response(self, commit):
+        # The endpoint answers a commit only once the copy is done, but it can
+        # wait behind earlier requests, so the response on the wire is used.
+        if self.outputs is not None:
+            for item in self.outputs.tx[6]:
+                data = item['data']
+                if item['ps'] >= commit['end_ps'] and len(data) >= 45 and \
+                        data[12:14] == b'\x08\x00' and data[42:44] == commit['seq'] and \
+                        data[44] == formats.OPCODE_WRITE | 0x80:
+                    return item['ps']
+        return commit['ps'] + self.ticks(FARM_COMMIT_TICKS)
+
+    def farm_address(self, start_ps):
+        # A frame that starts while a commit walks past the farm words can take
+        # the old or the new address, and the one on the wire is adopted.
+        names = ('farm_mac', 'farm_ip', 'farm_port')
+        early, late = self.farm_config(start_ps, 'early'), self.farm_config(start_ps, 'late')
+        chosen = [self.farm_config(start_ps)[name] for name in names]
+        if all(early[name] == late[name] for name in names):
+            return chosen
+        band = self.ticks(FARM_BAND_TICKS)
+        seen = [item for item in self.actual_farm or [] if abs(item['ps'] - start_ps) <= band]
+        if not seen:
+            self.differ('timing', 'farm frame at %d ps starts while a commit changes the farm '
+                        'address' % start_ps)
+            return chosen
+        data = seen[0]['data']
+        address = [data[0:6], data[30:34], int.from_bytes(data[36:38], 'big')]
+        if all(value in (early[name], late[name]) for name, value in zip(names, address)):
+            self.adopt('farm', 'frame at %d ps goes to port %d during a commit'
+                       % (seen[0]['ps'], address[2]))
+            return address
+        return chosen
+
+    def flush_close(self, release_ps, edge=None):
+        # The packetizer compares the wait of the oldest record with FARM_FLUSH as
+        # it stands in every cycle, so a commit also acts on the open frame.
+        close = release_ps + self.ticks(self.farm_config(release_ps, edge)['farm_flush'])
+        times = self.farm_steps[(edge, len(self.commits), len(self.base_resets))][0]
+        for change_ps in times[bisect.bisect_right(times, release_ps):]:
+            if close <= change_ps:
+                break
+            flush = self.farm_config(change_ps, edge)['farm_flush']
+            close = max(change_ps, release_ps + self.ticks(flush))
+        return close
 
     def check_request(self, payload):
         if len(payload) < 8:
@@ -584,15 +757,20 @@ class Model:
                 self.differ('unmodelled', '%s at %d ps' % (event[1], event[0]))
         sob_lines = self.trace_lines('SOB')
         eob_lines = self.trace_lines('EOB')
+        self.stop_lines = {kind: self.trace_lines(kind) for kind in ('HOLD', 'CRST', 'RECV')}
+        self.stop_taken = {kind: set() for kind in self.stop_lines}
+        events = sorted(list(self.stim.events) + self.domain_resets, key=lambda event: event[0])
         reset_ps = 0
         last = None
-        for time_ps, kind, _ in self.stim.events:
+        ttc_fresh = False
+        running = False
+        for index, (time_ps, kind, argument) in enumerate(events):
             if kind == 'SOB':
                 estimate = time_ps + self.tick_ps / 2 + self.ticks(SOB_LATENCY_TICKS)
                 if estimate < reset_ps + self.ticks(STORE_CLEAR_TICKS + 200):
                     self.differ('timing', 'SOB at %d ps while the store may still be cleared'
                                 % time_ps)
-                if last is not None:
+                if last is not None and not ttc_fresh:
                     since = self.now_at(last, estimate) - SOB_OFFSET
                     if abs(since - SOB_SPACING) <= SOB_BAND_TICKS:
                         self.differ('timing', 'SOB at %d ps within the band of the spacing rule'
@@ -602,23 +780,36 @@ class Model:
                         continue
                 sob_ps = self.adopt_edge(sob_lines, 'SOB', estimate)
                 if last is not None and last.close_ps is None:
-                    last.flagged = last.eob_ps is None
+                    # a core reset loses the copy request of an EOB, so the SOB forces it
+                    last.flagged = last.eob_ps is None or (last.stop is not None
+                                                           and last.stop.resets_core)
                     last.close_ps = sob_ps
-                    if last.flagged and last.hold_ps is None:
+                    if self.forced_by_sob(last):
                         last.forced_now = self.sob_now(sob_lines, last, sob_ps)
                 config = self.committed_at(sob_ps)
-                last = Burst(len(self.out.bursts) + 1, sob_ps, config)
+                number = 1 + sum(1 for burst in self.out.bursts if burst.sob_ps > self.base_ps())
+                last = Burst(number, sob_ps, config)
+                last.index = len(self.out.bursts)
                 self.out.bursts.append(last)
+                ttc_fresh = False
+                running = True
             elif kind == 'TTC_STOP':
                 # hold the core once the lock drops and close the burst at the next SOB
                 hold_ps = time_ps + self.ticks(LOCK_LOSS_TICKS + HOLD_LATENCY_TICKS)
+                stop = stops.Stop('loss', hold_ps)
+                if running:
+                    self.take_hold(stop, hold_ps - self.ticks(HOLD_BAND_TICKS),
+                                   hold_ps + self.ticks(HOLD_BAND_TICKS))
+                hold_ps = stop.ps
                 self.holds.append((time_ps, hold_ps))
                 reset_ps = float('inf')
+                running = False
                 if last is not None and last.hold_ps is None and (
                         last.close_ps is None or last.close_ps > hold_ps):
                     # a burst with its EOB taken is copied at the hold, any other at the next SOB
                     last.loss_ps = time_ps
                     last.hold_ps = hold_ps
+                    last.stop = stop
                     last.close_ps = hold_ps if last.eob_ps is not None else None
                     last.counters[registers.SC_TTC_LOSS_EVENTS] += 1
             elif kind == 'TTC_START':
@@ -626,6 +817,56 @@ class Model:
                             + LOSS_END_PS)
                 if self.holds:
                     self.holds[-1] += (reset_ps,)
+            elif kind == 'TTC_RESET':
+                # the reset empties both trigger crossings, which holds the core as a loss does
+                stop = stops.Stop('ttc_reset', argument)
+                if running and self.take_hold(stop, time_ps, argument
+                                              + self.ticks(WRITE_BAND_TICKS)):
+                    if last.close_ps is None or last.close_ps > stop.ps:
+                        last.hold_ps = stop.ps
+                        last.stop = stop
+                        last.close_ps = stop.ps if last.eob_ps is not None else None
+                running = False
+                restart = stop.ps + self.ticks(TTC_RESET_TICKS)
+                self.ttc_restarts.append(restart)
+                self.stops.append(stop)
+                reset_ps = max(reset_ps, restart)
+                ttc_fresh = True
+            elif kind == 'CORE_RESET':
+                stop = stops.Stop('core_reset', argument)
+                if not self.take_reset(stop, time_ps, argument + self.ticks(WRITE_BAND_TICKS)):
+                    continue
+                self.stops.append(stop)
+                if running and (last.close_ps is None or last.close_ps > stop.ps):
+                    last.hold_ps = stop.ps
+                    last.stop = stop
+                    last.close_ps = None
+                reset_ps = stop.ps
+                running = False
+            elif kind == 'OSC_STOP':
+                start = next((e[0] for e in events[index + 1:] if e[1] == 'OSC_START'), None)
+                times = stops.base_reset_times(time_ps, start)
+                stop = stops.Stop('base_reset', times['lost'])
+                band = self.ticks(BASE_BAND_TICKS)
+                self.take_reset(stop, times['lost'] - band, times['lost'] + band)
+                self.stops.append(stop)
+                self.base_resets.append(dict(times, stop=stop))
+                if last is not None and not last.lost and (last.close_ps is None
+                                                           or last.close_ps > stop.ps):
+                    # the base reset clears the scalers, so the burst is never copied
+                    last.hold_ps = stop.ps
+                    last.stop = stop
+                    last.lost = True
+                    last.close_ps = stop.ps
+                last = None
+                ttc_fresh = True
+                reset_ps = float('inf')
+                running = False
+            elif kind == 'OSC_START':
+                # the core waits for the TTC clock to settle again after the base reset
+                if self.base_resets and 'release' in self.base_resets[-1]:
+                    reset_ps = self.base_resets[-1]['release'] + \
+                        stops.RX_SETTLE_CYCLES * stops.LOCAL_CYCLE_PS
             elif kind == 'EOB' and last is not None and last.eob_ps is None \
                     and last.hold_ps is None:
                 estimate = time_ps + self.tick_ps / 2 + self.ticks(SOB_LATENCY_TICKS)
@@ -641,6 +882,73 @@ class Model:
         if sob_lines is not None and len(sob_lines) != len(self.out.bursts):
             self.differ('SOB', '%d SOB lines for %d accepted SOB events'
                         % (len(sob_lines), len(self.out.bursts)))
+        self.check_stop_lines()
+
+    def base_ps(self):
+        return self.base_resets[-1]['stop'].ps if self.base_resets else -1.0
+
+    def stop_line(self, kind, low_ps, high_ps):
+        lines = self.stop_lines[kind]
+        if lines is None:
+            return None
+        for index in range(len(lines)):
+            line = lines[index]
+            if index not in self.stop_taken[kind] and low_ps <= line['ps'] <= high_ps:
+                self.stop_taken[kind].add(index)
+                return line
+        return None
+
+    def take_hold(self, stop, low_ps, high_ps):
+        # adopt where the time base stopped
+        if self.stop_lines['HOLD'] is None:
+            return True
+        line = self.stop_line('HOLD', low_ps, high_ps)
+        if line is None:
+            self.differ('HOLD', 'no line between %d and %d ps for the %s'
+                        % (low_ps, high_ps, stop.kind.replace('_', ' ')))
+            return False
+        stop.ps, stop.now, stop.centre = line['ps'], line['now'], line['centre']
+        self.adopt('HOLD', '%s at %d ps, now %x, last centre %x'
+                   % (stop.kind.replace('_', ' '), stop.ps, stop.now, stop.centre))
+        return True
+
+    def take_reset(self, stop, low_ps, high_ps):
+        # adopt the cycle cut by a core reset and what each unpack had read
+        if self.stop_lines['CRST'] is None:
+            return True
+        line = self.stop_line('CRST', low_ps, high_ps)
+        if line is None:
+            self.differ('CRST', 'no line between %d and %d ps for the %s'
+                        % (low_ps, high_ps, stop.kind.replace('_', ' ')))
+            return False
+        stop.ps, stop.now, stop.phase = line['ps'], line['now'], line['phase']
+        for _ in range(5):
+            received = self.stop_line('RECV', stop.ps, stop.ps)
+            if received is None:
+                self.differ('RECV', 'no count of every stream at the reset at %d ps' % stop.ps)
+                break
+            stop.received[received['stream']] = received['count']
+        self.adopt('CRST', '%s at %d ps, now %x phase %d, received %s'
+                   % (stop.kind.replace('_', ' '), stop.ps, stop.now, stop.phase,
+                      '/'.join(str(stop.received.get(j, '-')) for j in range(5))))
+        return True
+
+    def check_stop_lines(self):
+        # every line must belong to a modelled stop, except the power-up reset
+        first_sob = next((e[0] for e in self.stim.events if e[1] == 'SOB'), float('inf'))
+        for kind, lines in self.stop_lines.items():
+            for index in range(len(lines) if lines is not None else 0):
+                line = lines[index]
+                if index in self.stop_taken[kind] or (kind != 'HOLD' and line['ps'] < first_sob):
+                    continue
+                self.differ(kind, 'line at %d ps belongs to no hold or reset of the model'
+                            % line['ps'])
+
+    # Only an SOB that meets a running burst cuts its sweep short. After a hold
+    # or a core reset the sweep has already stopped where its own line says,
+    # and the SOB line shows the cleared or frozen now.
+    def forced_by_sob(self, burst):
+        return burst.flagged and burst.hold_ps is None
 
     def sob_now(self, lines, burst, sob_ps):
         # the SOB line prints now of the burst that the SOB ends
@@ -697,27 +1005,45 @@ class Model:
     def unpack_port(self, port, fdrops):
         previous_n = {}
         picked = {}
+        budgets = {}
         for start_ps, end_ps, line, board, seq, count, base, first_word in \
                 self.data_frames[port]:
             ready_ps = end_ps + self.ticks(PRIM_PIPELINE_TICKS)
             burst = self.burst_at(ready_ps)
             backlog = None
-            held = self.in_hold(ready_ps)
+            held = self.in_hold(ready_ps) or self.near_stop(start_ps, end_ps)
             reset = self.in_reset(port, start_ps, end_ps)
             if reset is not None or held:
                 # a frame still in the FIFO at a receive reset keeps its good-frame count
                 self.optional_lines[line] = reset is not None and end_ps < reset
             elif burst is not None:
-                last = previous_n.get(burst.number)
+                last = previous_n.get(burst.index)
                 backlog = 0 if last is None else max(0, last - self.now_at(burst, ready_ps))
             if self.take_fdrop(fdrops, (port, board, seq), backlog):
                 self.count(end_ps, port_scaler(port, registers.SC_FRAMES_DROPPED))
                 continue
             self.count(end_ps, port_scaler(port, registers.SC_FRAMES_GOOD))
+            stop = burst.stop if burst is not None else None
+            if stop is not None and stop.resets_core and stop.received:
+                # the frames read before a core reset are those that its count covers
+                if end_ps <= stop.ps + self.ticks(STOP_BAND_TICKS):
+                    left = budgets.setdefault(burst.index, stop.received.get(port, 0))
+                    taken = min(count, left)
+                    budgets[burst.index] = left - taken
+                    if taken == 0:
+                        self.adopt('PRIM', 'stream %d frame of frames.txt line %d lost in the '
+                                   'frame FIFO at the core reset' % (port, line))
+                        continue
+                    count = taken
+                else:
+                    budgets.setdefault(burst.index, stop.received.get(port, 0))
             stopped = burst is not None and burst.hold_ps is not None and \
                 ready_ps >= burst.hold_ps
+            if stopped and stop is not None and not stop.resets_core:
+                # a frame that meets the hold may be cut, which the trace shows
+                stopped = ready_ps >= burst.hold_ps + self.ticks(HOLD_BAND_TICKS)
             copied = burst is not None and burst.close_ps is not None and \
-                ready_ps >= burst.close_ps
+                ready_ps >= burst.close_ps and not burst.lost
             if burst is None or stopped or copied:
                 # count what the core reads while it is not running or after the copy
                 self.count(ready_ps, 16 * port + registers.SC_PRIM_RECEIVED, count)
@@ -727,8 +1053,8 @@ class Model:
                 if copied and not stopped:
                     self.differ('unmodelled', 'frames.txt:%d reaches the core after the '
                                 'end-of-burst copy' % line)
-                if copied and burst.number < len(self.out.bursts):
-                    following = self.out.bursts[burst.number]
+                if copied and burst.index + 1 < len(self.out.bursts):
+                    following = self.out.bursts[burst.index + 1]
                     following.counters[16 * port + registers.SC_PRIM_AFTER_COPY] += count
                 continue
 
@@ -741,19 +1067,23 @@ class Model:
 
             # step one primitive a tick behind the frame's end
             ready = self.now_at(burst, ready_ps)
-            last = previous_n.get(burst.number)
+            last = previous_n.get(burst.index)
             first = ready if last is None else max(ready, last + 1 + FRAME_HEADER_TICKS)
-            previous_n[burst.number] = first + count - 1
+            previous_n[burst.index] = first + count - 1
             if self.forced_between(ready_ps, self.ps_at(burst, first + count - 1),
                                    PRIM_BAND_TICKS):
                 self.differ('unmodelled', 'frames.txt:%d is unpacked across an SOB without EOB'
                             % line)
-            picked.setdefault(burst.number, []).append((first_word, count, first, base, line))
+            picked.setdefault(burst.index, []).append((first_word, count, first, base, line))
 
         # decode and align the primitives of each burst at once
+        for index, left in budgets.items():
+            if left:
+                self.differ('RECV', 'stream %d read %d primitives more before the core reset than '
+                            'its frames hold' % (port, left))
         words = np.frombuffer(self.payloads[port], dtype=PRIMITIVE_DTYPE)
         for burst in self.out.bursts:
-            frames = picked.get(burst.number)
+            frames = picked.get(burst.index)
             if not frames:
                 continue
             first_word, count, first, base, line = (np.array(column, dtype=np.int64)
@@ -825,7 +1155,8 @@ class Model:
             first = size if same.all() else int(np.argmin(same))
             if first == len(prims):
                 return prims, first
-            if self.lost_frame_at(prims, first):
+            ended = burst.stop is not None and first >= len(logged['t'])
+            if self.lost_frame_at(prims, first) and not ended:
                 line = int(prims.line[first])
                 keep = prims.line != line
                 self.adopt('PRIM', 'stream %d frame of frames.txt line %d lost in a reset'
@@ -857,14 +1188,38 @@ class Model:
         after = [seq for b, seq, _ in burst.headers[stream] if b == board]
         return sequence_gaps(after) - sequence_gaps(before)
 
+    def cut_at_stop(self, stream, burst, prims, size):
+        # primitives after the last classified one were read but never classified
+        stop = burst.stop
+        if stop.now is not None:
+            early = signed_array(prims.n[size:] - stop.now) < -PRIM_BAND_TICKS
+            if early.any():
+                self.differ('PRIM', 'stream %d t %x is not classified although its estimate is '
+                            '%d ticks before the %s' % (stream, prims.t[size + int(np.argmax(
+                                early))], -int(signed_array(prims.n[size:] - stop.now).min()),
+                                stop.kind.replace('_', ' ')))
+        self.adopt('PRIM', 'stream %d: %d primitives read but not classified before the %s'
+                   % (stream, len(prims) - size, stop.kind.replace('_', ' ')))
+        prims = prims.select(slice(0, size))
+        burst.streams[stream] = prims
+        return prims
+
     def lost_frame_at(self, prims, index):
         if index >= len(prims) or int(prims.line[index]) not in self.optional_lines:
             return False
         return index == 0 or prims.line[index - 1] != prims.line[index]
 
     def adopt_primitives(self, stream, burst, prims, logged, start):
-        logged = {k: v[start:start + len(prims)].astype(np.int64) for k, v in logged.items()}
+        stop = start + len(prims)
+        if burst.stop is not None:
+            # only this burst's lines, because a hold or reset cuts its last frames short
+            following = [b.sob_ps for b in self.out.bursts if b.sob_ps > burst.sob_ps]
+            if following:
+                stop = min(stop, int(np.searchsorted(logged['ps'], min(following))))
+        logged = {k: v[start:stop].astype(np.int64) for k, v in logged.items()}
         prims, size = self.skip_lost_frames(stream, burst, prims, logged)
+        if burst.stop is not None and size == len(logged['t']) and size < len(prims):
+            prims = self.cut_at_stop(stream, burst, prims, size)
         logged = {k: v[:size] for k, v in logged.items()}
         decision = logged['decision'].astype(np.uint8)
         kept = np.where(decision == CODE['C'], CODE['A'], decision).astype(np.uint8)
@@ -900,7 +1255,11 @@ class Model:
             if burst.hold_ps is not None:
                 close_ps = min(close_ps, burst.hold_ps)
             high = self.now_at(burst, close_ps) - config['horizon']
-            if burst.forced_now is not None:
+            cut = None
+            if burst.stop is not None and burst.stop.now is not None:
+                cut = stops.stop_cut(burst.stop, config['horizon'])
+                high = cut['swept']
+            elif burst.forced_now is not None:
                 high = forced_end(burst.forced_now, config['horizon'], SOB_OFFSET)[0]
             engine = core.Core(config, self.variant)
             burst.engine = engine
@@ -948,7 +1307,9 @@ class Model:
                     stored[stream] += block_slots.between(block_low, block_high).entries()
                     slots.append(block_slots)
                 sweep_low, sweep_high = max(block_low, low), min(block_high, high)
-                if sweep_low <= sweep_high:
+                if sweep_low <= sweep_high and cut is not None:
+                    parts.append(self.sweep_cut(engine, slots, sweep_low, sweep_high, cut))
+                elif sweep_low <= sweep_high:
                     parts.append(engine.sweep(slots, sweep_low, sweep_high))
             candidates = core.Candidates.concat(parts)
 
@@ -998,11 +1359,36 @@ class Model:
             counters[registers.SC_TRIGGERS] += len(triggers)
             if burst.eob_now is not None:
                 counters[registers.SC_BURST_TICKS] = burst.eob_now - SOB_OFFSET + 1
+            elif cut is not None:
+                counters[registers.SC_BURST_TICKS] = cut['burst_ticks']
             elif burst.forced_now is not None:
                 counters[registers.SC_BURST_TICKS] = forced_end(
                     burst.forced_now, config['horizon'], SOB_OFFSET)[1]
             ps = self.ps_at(burst, triggers.tick + config['horizon'] + TRIGGER_LATENCY_TICKS)
             burst.triggers = TriggerTable(triggers, burst, np.asarray(ps, dtype=np.float64))
+
+    def sweep_cut(self, engine, slots, low, high, cut):
+        # Sweep whole ticks up to the last one whose candidates were counted. The
+        # ticks after it count swept entries and mask firings, each up to its own
+        # cut, and give no trigger.
+        whole = min(high, cut['candidates'])
+        part = engine.sweep(slots, low, whole) if low <= whole else None
+        for tick in range(max(low, whole + 1), min(high, cut['entry0']) + 1):
+            before = dict(swept=engine.counters['swept'].copy(),
+                          candidates=engine.counters['candidates'],
+                          control_primitives=engine.counters['control_primitives'],
+                          control_triggers=engine.counters['control_triggers'])
+            engine.sweep_block(slots, tick, tick, entry_limit=1 if tick <= cut['entry1'] else 0)
+            engine.counters['swept'] = before['swept']
+            engine.counters['candidates'] = before['candidates']
+            if tick > cut['control']:
+                engine.counters['control_primitives'] = before['control_primitives']
+                engine.counters['control_triggers'] = before['control_triggers']
+        for stream in range(5):
+            start = max(low, whole + 1)
+            if start <= high:
+                engine.counters['swept'][stream] += slots[stream].between(start, high).entries()
+        return part if part is not None else core.Candidates.concat([])
 
     # pass triggers through the queue, the TTC sender and the farm
     def trigger_path(self):
@@ -1019,14 +1405,24 @@ class Model:
             optional = burst.hold_ps is not None and trigger['ps'] >= burst.hold_ps - self.ticks(
                 HOLD_BAND_TICKS + TRIGGER_BAND_TICKS)
             line = tq_lines.find(key, optional)
+            stop = burst.stop
+            if line is None and optional and tq_lines.lines is not None and stop.resets_core:
+                # a trigger cut by a core reset before the queue never left the core
+                burst.counters[registers.SC_TRIGGERS] -= 1
             time_ps = trigger['ps'] if line is None else line['ps']
             outstanding = [t for t in outstanding if t['freed_ps'] > time_ps]
             self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None)
             if trigger['queue'] != 'Q':
                 continue
             outstanding.append(trigger)
-            line = ttc_lines.find(key[:2])
-            self.outcome(trigger, False if ttc_lines.lines is not None and line is None else line)
+            optional = stop is not None and stop.resets_core and \
+                trigger['queue_ps'] >= stop.ps - self.ticks(HOLD_BAND_TICKS)
+            line = ttc_lines.find(key[:2], optional)
+            if line is None and optional and ttc_lines.lines is not None:
+                self.reset_outcome(trigger, None)
+                continue
+            self.outcome(trigger, False if ttc_lines.lines is not None and line is None else line,
+                         ttc_lines)
         tq_lines.finish()
         ttc_lines.finish()
         for trigger in triggers:
@@ -1034,9 +1430,24 @@ class Model:
             if trigger.get('outcome') == 'S':
                 trigger['seq'] = len(burst.records)
                 burst.records.append(trigger)
+            if trigger['message']:
                 self.out.ttc.append((int(trigger['outcome_ps']), trigger['word'], trigger['fine'],
                                      trigger['tick'] & MASK32))
         self.farm()
+
+    def reset_outcome(self, trigger, line):
+        # A core reset empties the queue and both crossings. A trigger still in
+        # the trigger FIFO is never sent, and one whose "sent" outcome had not
+        # crossed keeps its message but loses its record, without a count.
+        burst = trigger['burst']
+        trigger['outcome'] = 'R'
+        trigger['outcome_ps'] = burst.stop.ps if line is None else line['ps']
+        trigger['freed_ps'] = float('inf')
+        trigger['message'] = line is not None
+        self.adopt('TTC', 'trigger %x/%x %s before the %s at %d ps'
+                   % (trigger['tick'] & MASK32, trigger['fine'],
+                      'never sent' if line is None else 'sent, but its outcome was lost',
+                      burst.stop.kind.replace('_', ' '), burst.stop.ps))
 
     def queue_decision(self, trigger, line, outstanding, traced):
         burst = trigger['burst']
@@ -1051,7 +1462,7 @@ class Model:
             own = 'E'
         elif self.levels['CHOKE'].at(sampled):
             own = 'K'
-        elif len(outstanding) >= RECORD_FIFO_DEPTH:
+        elif len(outstanding) >= RECORD_FIFO_DEPTH or self.refusing(burst, time_ps, 0):
             own = 'N'
         else:
             own = 'Q'
@@ -1068,7 +1479,8 @@ class Model:
             plausible = {'E': error_high,
                          'K': choke_high and error_low,
                          'N': error_low and choke_low
-                         and len(outstanding) >= CREDIT_MIN_OUTSTANDING,
+                         and (len(outstanding) >= CREDIT_MIN_OUTSTANDING
+                              or self.refusing(burst, time_ps, STOP_BAND_TICKS)),
                          'Q': error_low and choke_low}[decision]
             if not plausible:
                 self.differ('TQ', 'trigger %s got %s at %d ps, which the inputs and the queue '
@@ -1089,17 +1501,35 @@ class Model:
         if drop is not None:
             burst.counters[drop] += 1
 
+    def refusing(self, burst, time_ps, band):
+        # The queue refuses triggers while the core sees the TTC loss, and for the
+        # few cycles of the flush that a ttc_clk reset causes.
+        stop = burst.stop
+        if stop is None:
+            return False
+        if stop.kind == 'loss':
+            return time_ps >= stop.ps - self.ticks(band)
+        if stop.kind == 'ttc_reset' and band:
+            return abs(time_ps - stop.ps) <= self.ticks(band + HOLD_BAND_TICKS)
+        return False
+
     def next_level_change(self, time_ps):
         changes = [levels.next_change(time_ps, None) for levels in self.levels.values()]
         changes = [change for change in changes if change is not None]
         return min(changes) if changes else float('inf')
 
     def ttc_timestamp(self, burst, time_ps):
+        restart = self.ttc_restart(burst, time_ps)
+        if restart is not None:
+            return int(np.floor((time_ps - restart) / self.tick_ps))
         return self.now_at(burst, time_ps) - SOB_OFFSET + SOB_LATENCY_TICKS
 
-    def outcome(self, trigger, line):
+    def outcome(self, trigger, line, cursor=None):
         burst = trigger['burst']
         max_age = burst.config['ttc_max_age']
+        if self.ttc_restart(burst, trigger['queue_ps']) is not None:
+            # a ttc_clk reset returns the age limit to its default until the next SOB
+            max_age = MAX_AGE_DEFAULT
 
         # predict the sender: discard on ERROR, CHOKE or age, else wait out BUSY
         latency = self.ticks(LEVEL_LATENCY_TICKS)
@@ -1142,6 +1572,13 @@ class Model:
         self.sender_free = time_ps + self.ticks(MESSAGE_TICKS + 1 if decision == 'S' else 1)
         self.out.trace.append((int(time_ps), 'TTC %x %x %s %x' % (
             trigger['tick'] & MASK32, trigger['fine'], decision, ts)))
+        if decision == 'S':
+            # the TTC system hears no beat once its clock has stopped
+            trigger['message'] = burst.loss_ps is None or \
+                time_ps + self.ticks(MESSAGE_TICKS) <= burst.loss_ps
+            decision = self.sent_outcome(trigger, line, cursor)
+            if decision != 'S':
+                return
         index = dict(S=registers.SC_TTC_SENT, K=registers.SC_TTC_CHOKE,
                      E=registers.SC_TTC_ERROR, A=registers.SC_TTC_AGE,
                      X=registers.SC_TTC_LOST)[decision]
@@ -1150,6 +1587,46 @@ class Model:
         if decision == 'S':
             self.pack(trigger, time_ps + self.ticks(FARM_LATENCY_TICKS))
 
+    def sent_outcome(self, trigger, line, cursor):
+        # A "sent" outcome still has to cross back before a reset or flush empties
+        # the outcome FIFO. The queue marks it lost after a flush.
+        burst = trigger['burst']
+        stop = burst.stop
+        if line is None or stop is None:
+            return 'S'
+        key = (trigger['tick'] & MASK32, trigger['fine'])
+        if stop.resets_core:
+            arrival = line['ps'] + self.ticks(OUTCOME_RETURN_TICKS)
+            if abs(arrival - stop.ps) < self.ticks(STOP_BAND_TICKS) and not burst.lost:
+                self.differ('timing', 'trigger %x/%x: its outcome crosses within %d ticks of the '
+                            '%s' % (key + (STOP_BAND_TICKS, stop.kind.replace('_', ' '))))
+            if arrival >= stop.ps:
+                self.reset_outcome(trigger, line)
+                return 'R'
+            return 'S'
+        lost = cursor.later(key, 'X') if cursor is not None else None
+        if lost is None:
+            return 'S'
+        if stop.kind == 'ttc_reset':
+            # the reset of the sender cuts a message still on the pins
+            end_ps = line['ps'] + self.ticks(MESSAGE_TICKS)
+            if abs(end_ps - stop.ps) < self.tick_ps:
+                self.differ('timing', 'trigger %x/%x: its message ends within a tick of the '
+                            'ttc_clk reset' % key)
+            trigger['message'] = trigger['message'] and end_ps < stop.ps
+        self.adopt('TTC', 'trigger %x/%x sent at %d ps, but marked lost at %d ps'
+                   % (key + (line['ps'], lost['ps'])))
+        trigger['outcome'] = 'X'
+        trigger['freed_ps'] = lost['ps']
+        burst.counters[registers.SC_TTC_LOST] += 1
+        self.out.trace.append((int(lost['ps']), 'TTC %x %x X 0' % key))
+        return 'X'
+
+    def ttc_restart(self, burst, time_ps):
+        # last restart of the TTC timestamp by a ttc_clk reset in this burst
+        restarts = [r for r in self.ttc_restarts if burst.sob_ps < r <= time_ps]
+        return restarts[-1] if restarts else None
+
     def pack(self, trigger, release_ps):
         # track the open farm frame, because a record frees its slot when its frame leaves
         burst = trigger['burst']
@@ -1157,7 +1634,7 @@ class Model:
         if frame and (frame[0]['burst'] is not burst or release_ps > frame[0]['freed_ps']):
             frame = []
         if not frame:
-            trigger['freed_ps'] = release_ps + self.ticks(burst.config['farm_flush'])
+            trigger['freed_ps'] = self.flush_close(release_ps)
             frame = [trigger]
         else:
             trigger['freed_ps'] = frame[0]['freed_ps']
@@ -1188,9 +1665,19 @@ class Model:
             'E': seen['ERROR'][0],
             'K': seen['CHOKE'][0] and seen['ERROR'][1],
             'A': seen['ERROR'][1] and seen['CHOKE'][1] and old,
-            'X': burst.loss_ps is not None
-            and time_ps >= burst.loss_ps - self.ticks(HOLD_BAND_TICKS)}[decision]
-        if not plausible:
+            'X': (burst.loss_ps is not None
+                  and time_ps >= burst.loss_ps - self.ticks(HOLD_BAND_TICKS))
+            or (burst.stop is not None and burst.stop.kind == 'ttc_reset'
+                and time_ps >= burst.stop.ps - self.ticks(HOLD_BAND_TICKS))}[decision]
+        if decision == 'S' and burst.loss_ps is not None and \
+                time_ps + self.ticks(MESSAGE_TICKS) > burst.loss_ps:
+            # A message that the clock stop cuts, or that starts after it, never
+            # reaches the TTC system, so it must not release a record.
+            self.differ('TTC', 'trigger %x/%x got S at %d ps, but TTC_CLK stopped at %d ps, so '
+                        'the TTC system did not receive its message while its record goes to '
+                        'the farm' % (trigger['tick'] & MASK32, trigger['fine'], time_ps,
+                                      burst.loss_ps))
+        elif not plausible:
             self.differ('TTC', 'trigger %x/%x got %s at %d ps (ts %x), which the inputs and '
                         'the age do not allow' % (trigger['tick'] & MASK32, trigger['fine'],
                                                   decision, time_ps, line['ts']))
@@ -1218,7 +1705,6 @@ class Model:
         self.actual_farm = actual
         link_free = 0.0
         for burst in self.out.bursts:
-            config = burst.config
             table = burst.triggers
             sent = np.array([trigger.index for trigger in burst.records], dtype=np.int64)
             if table is not None and len(sent):
@@ -1226,29 +1712,45 @@ class Model:
                 arrays['release_ps'][sent] = arrays['outcome_ps'][sent] + self.ticks(
                     FARM_LATENCY_TICKS)
                 if burst.loss_ps is not None:
-                    arrays['ttc_loss'][sent] = arrays['release_ps'][sent] >= burst.loss_ps
+                    # The flag is set on records built after the core has seen the loss,
+                    # a cycle before its HOLD line.
+                    seen_ps = burst.stop.ps - self.tick_ps / 2 if burst.stop is not None \
+                        else burst.loss_ps
+                    built = arrays['outcome_ps'][sent] + self.ticks(RECORD_BUILD_TICKS)
+                    arrays['ttc_loss'][sent] = built >= seen_ps
+                    if (np.abs(built - seen_ps) < self.tick_ps).any():
+                        self.differ('timing', 'burst %d has a record built within a tick of '
+                                    'the TTC loss' % burst.number)
                 records = record_bytes(table, sent, burst.number, self.variant)
             else:
                 records = []
             groups = self.group_records(burst, actual)
+            if burst.stop is not None and burst.stop.resets_core:
+                # records still waiting for their frame are lost with the record crossing
+                kept = [group for group in groups if group[2] < burst.stop.ps]
+                lost = sum(group[1] - group[0] for group in groups[len(kept):])
+                if lost:
+                    self.adopt('farm', 'burst %d: %d records lost in the %s'
+                               % (burst.number, lost, burst.stop.kind.replace('_', ' ')))
+                groups = kept
             frame_seq = 0
             last_ps = burst.sob_ps
             for first, stop, close_ps in groups:
                 start = max(close_ps, link_free)
                 data = formats.farm_frame(records[first:stop], False, frame_seq, burst.number,
-                                          config['farm_mac'], config['farm_ip'],
-                                          config['farm_port'])
+                                          *self.farm_address(start))
                 link_free = start + (PREAMBLE + len(data) + GAP) * BYTE_PS
                 self.out.tx[5].append(dict(ps=int(start), data=data, burst=burst.number))
                 frame_seq += 1
                 last_ps = max(last_ps, link_free)
                 for trigger in burst.records[first:stop]:
                     trigger['freed_ps'] = start
-            burst.counters[registers.SC_FARM_RECORDS] += len(records)
+            burst.counters[registers.SC_FARM_RECORDS] += sum(stop - first
+                                                             for first, stop, _ in groups)
             burst.counters[registers.SC_FARM_FRAMES] += frame_seq
 
             # take the end-of-burst copy once the path has drained
-            if burst.close_ps is None:
+            if burst.close_ps is None or burst.lost:
                 continue
             decided = burst.triggers.arrays['outcome_ps']
             decided = decided[np.isfinite(decided)]
@@ -1284,8 +1786,7 @@ class Model:
                 part = series[first:first + formats.RECORDS_PER_FRAME]
                 last = first + formats.RECORDS_PER_FRAME >= count
                 data = formats.farm_frame(part, last, frame_seq, burst.number,
-                                          config['farm_mac'], config['farm_ip'],
-                                          config['farm_port'])
+                                          *self.farm_address(start))
                 self.out.tx[5].append(dict(ps=int(start), data=data, burst=burst.number))
                 self.count(start, registers.SC_FARM_FRAMES)
                 start += (PREAMBLE + len(data) + GAP) * BYTE_PS
@@ -1293,13 +1794,12 @@ class Model:
             link_free = start
 
     def group_records(self, burst, actual):
-        flush_ps = self.ticks(burst.config['farm_flush'])
         records = burst.records
         groups = []
         if actual is None:
             first = 0
             while first < len(records):
-                close = records[first]['release_ps'] + flush_ps
+                close = self.flush_close(records[first]['release_ps'])
                 stop = first + 1
                 while stop < len(records) and stop - first < formats.RECORDS_PER_FRAME \
                         and records[stop]['release_ps'] <= close:
@@ -1312,7 +1812,8 @@ class Model:
 
         # adopt the grouping seen on the wire after checking the flush rule
         frames = [f for f in actual if f['burst'] == burst.number & 0xFFFF
-                  and f['records'] and f['records'][0][0] == 0x01]
+                  and f['records'] and f['records'][0][0] == 0x01 and f['ps'] >= burst.sob_ps
+                  and not (burst.lost and f['ps'] >= burst.stop.ps)]
         first = 0
         band = self.ticks(FARM_BAND_TICKS)
         for frame in frames:
@@ -1327,7 +1828,8 @@ class Model:
             if stop - first == formats.RECORDS_PER_FRAME:
                 close = records[stop - 1]['release_ps']
             else:
-                close = oldest + flush_ps
+                # take the earlier close where a commit near it changes FARM_FLUSH
+                close = min(self.flush_close(oldest, edge) for edge in ('early', 'late'))
                 if stop < len(records) and records[stop]['release_ps'] < close - band:
                     self.differ('farm', 'tx5.txt:%d: record %d was ready before the frame '
                                 'closed but left in a later frame' % (frame['line'], stop))
@@ -1341,18 +1843,26 @@ class Model:
             groups.append((first, stop, frame['ps']))
             first = stop
         if first < len(records):
-            groups.append((first, len(records), records[first]['release_ps'] + flush_ps))
+            groups.append((first, len(records), self.flush_close(records[first]['release_ps'])))
         return groups
 
     # serve register requests in order of arrival
     def serve_requests(self):
-        state = dict(shadow=registers.default_words(), committed=registers.default_words(),
-                     commit_count=0, error_address=0, phy_reset=0, mdio_command=0)
+        state = self.register_state(0.0)
+        resets = [times['stop'].ps for times in self.base_resets]
         for item in self.requests:
             if item['kind'] == 'dropped':
                 continue
             payload = item['payload']
             done_ps = item['done_ps']
+
+            # a base reset returns every register to its reset value and drops a request in service
+            while resets and resets[0] <= item['end_ps']:
+                state = self.register_state(resets.pop(0))
+            if resets and resets[0] <= done_ps + self.ticks(REPLY_LATENCY_TICKS):
+                self.differ('timing', 'frames.txt:%d: request in service at the base reset'
+                            % item['line'])
+                continue
             if len(payload) < 6:
                 self.differ('register', 'frames.txt:%d: request shorter than its header'
                             % item['line'])
@@ -1380,8 +1890,13 @@ class Model:
                 if refused is None:
                     state['committed'] = dict(state['shadow'])
                     state['commit_count'] += 1
+                    state['config_error'] = False
                 else:
                     state['error_address'] = refused
+                    state['config_error'] = True
+            if word >> registers.CONTROL_CLEAR_STICKY & 1:
+                state['config_error'] = False
+                state['cleared'].append(time_ps)
             if word >> registers.CONTROL_SNAPSHOT & 1:
                 self.differ('unmodelled', 'snapshot request at %d ps' % time_ps)
         elif address == registers.REG_PHY_RESET:
@@ -1417,9 +1932,77 @@ class Model:
             return fixed[address]
         if address == registers.REG_BURST:
             burst = self.burst_at(time_ps)
-            return 0 if burst is None else burst.number
+            return 0 if burst is None or burst.sob_ps < state['since'] else burst.number
+        if address == registers.REG_STATUS:
+            return self.read_status(time_ps, state)
         self.differ('unmodelled', 'read of %04x at %d ps' % (address, time_ps))
         return 0
+
+    @staticmethod
+    def register_state(since_ps):
+        return dict(shadow=registers.default_words(), committed=registers.default_words(),
+                    commit_count=0, error_address=0, phy_reset=0, mdio_command=0,
+                    config_error=False, cleared=[], since=since_ps)
+
+    def ttc_lock_edges(self):
+        # lock changes of the TTC PLL model: lost 16 periods after a stop, back 64 after a start
+        edges = [(self.ticks(LOCK_RETURN_TICKS), True)]
+        for time_ps, kind, _ in self.stim.events:
+            if kind == 'TTC_STOP':
+                edges.append((time_ps + self.ticks(LOCK_LOSS_TICKS), False))
+            elif kind == 'TTC_START':
+                edges.append((time_ps + self.ticks(LOCK_RETURN_TICKS), True))
+        return edges
+
+    def read_status(self, time_ps, state):
+        # Each flag is taken with the times at which it can change, and a read
+        # too close to one of them is reported instead of guessed.
+        since = state['since']
+        bursts = [b for b in self.out.bursts if since < b.sob_ps <= time_ps]
+        last = bursts[-1] if bursts else None
+        stops_after = [stop for stop in self.stops if last is not None
+                       and last.sob_ps < stop.ps <= time_ps]
+        flags, changes = {}, []
+
+        edges = self.ttc_lock_edges()
+        locked = [value for edge, value in edges if edge <= time_ps]
+        flags['ttc_lock'] = bool(locked and locked[-1])
+        changes += [edge for edge, _ in edges]
+
+        # the loss flag is set from the (base) reset until the TTC clock has settled
+        lost_from = [since] + [t + self.ticks(LOCK_LOSS_TICKS) for t, k, _ in self.stim.events
+                               if k == 'TTC_STOP']
+        cleared = [t for t in state['cleared'] if t <= time_ps]
+        flags['ttc_lost'] = not cleared or any(cleared[-1] < t <= time_ps for t in lost_from)
+        changes += cleared
+
+        flags['core_running'] = last is not None and not stops_after
+        flags['in_burst'] = last is not None and (last.eob_ps is None or last.eob_ps > time_ps) \
+            and not any(stop.resets_core for stop in stops_after)
+        if last is not None:
+            changes += [last.sob_ps] + [stop.ps for stop in stops_after]
+            if last.eob_ps is not None:
+                changes.append(last.eob_ps)
+
+        taken = last.sob_ps if last is not None else since
+        pending = [c['ps'] for c in self.commits if not c['errors'] and since < c['ps'] <= time_ps]
+        flags['config_pending'] = bool(pending) and pending[-1] > taken
+        changes += pending
+        flags['config_error'] = state['config_error']
+
+        copies = [b for b in self.out.bursts if b.copy_ps is not None and since < b.copy_ps
+                  and not b.lost]
+        done = [b for b in copies if b.copy_ps <= time_ps]
+        flags['eob_bank_valid'] = bool(done)
+        flags['sob_without_eob'] = any(b.flagged and (not cleared or b.copy_ps > cleared[-1])
+                                       for b in done)
+        changes += [b.copy_ps for b in copies]
+
+        near = [edge for edge in changes if abs(edge - time_ps) < self.ticks(COPY_BAND_TICKS)]
+        if near:
+            self.differ('timing', 'STATUS read at %d ps within %d ticks of a change of its flags'
+                        % (time_ps, COPY_BAND_TICKS))
+        return stops.status_word(flags)
 
     def answer_arp(self):
         for item in self.received:

@@ -66,12 +66,12 @@ def wrap_both(name, make):
 
 
 def plant(name):
-    from l0tp import formats, generator, rules
+    from l0tp import files, formats, generator, model, registers, rules, stops
 
     # replace a whole module
     if name.startswith("garbage_"):
         module, truth = name.split("_")[1:]
-        modules = {"rules": rules, "formats": formats, "generator": generator}
+        modules = {"rules": rules, "formats": formats, "generator": generator, "stops": stops}
         plant_garbage(modules[module], truth == "true")
         return
 
@@ -263,7 +263,6 @@ def plant(name):
             return gaps
         wrap_both("sequence_gaps", make)
     elif name == "lost_frame_no_gap":
-        from l0tp import model
         model.Model.drop_header = lambda self, burst, stream, line: 0
     elif name == "age_unsigned":
         wrap_both("ttc_too_old", lambda f: lambda ts, tick, age: (ts - tick) % 2 ** 32 > age)
@@ -271,14 +270,16 @@ def plant(name):
         wrap_both("forced_end", lambda f: lambda now, horizon, sob_offset=4: (
             now - horizon, now - sob_offset))
     elif name == "sob_now_unchecked":
-        from l0tp import model
         wrap(model.Model, "sob_now", lambda f: lambda self, lines, burst, sob_ps: (
             f(self, None, burst, sob_ps) if lines is None
             else self.line_near(lines, sob_ps)["now"]))
     elif name == "in_flight_unchecked":
-        from l0tp import model
         model.CORE_DRAIN_TICKS = 0
         model.Model.forced_between = lambda self, start, stop, band: False
+    elif name == "forced_after_stop":
+        model.Model.forced_by_sob = lambda self, burst: burst.flagged
+    elif name == "forced_never":
+        model.Model.forced_by_sob = lambda self, burst: False
 
     # generator output
     elif name == "generator_thin":
@@ -302,6 +303,95 @@ def plant(name):
                 return result
             return generate
         wrap(generator, "generate", make)
+
+    # holds, domain resets and clock stops
+    elif name == "hold_no_phase":
+        wrap(stops, "hold_cut", lambda f: lambda now, centre, horizon: {
+            **f(now, centre, horizon),
+            **{key: centre for key in ("entry0", "entry1", "control", "candidates")}})
+    elif name == "hold_ticks":
+        wrap(stops, "hold_cut", lambda f: lambda now, centre, horizon: (
+            lambda cut: {**cut, "burst_ticks": cut["burst_ticks"] - 1})(f(now, centre, horizon)))
+    elif name == "reset_one_cut":
+        wrap(stops, "reset_cut", lambda f: lambda now, phase, horizon: (
+            lambda cut: {**cut, **{key: cut["swept"] for key in
+                                   ("entry0", "entry1", "control", "candidates")}})(
+            f(now, phase, horizon)))
+    elif name == "reset_no_phase":
+        wrap(stops, "reset_cut", lambda f: lambda now, phase, horizon: f(now, 0, horizon))
+    elif name == "window_late":
+        wrap(stops, "window_cycle", lambda f: lambda centre, horizon: f(centre, horizon) + 2)
+    elif name == "sweep_cut_whole":
+        model.Model.sweep_cut = lambda self, engine, slots, low, high, cut: engine.sweep(
+            slots, low, high)
+    elif name == "blind_send_silent":
+        def make(f):
+            def check(self, trigger, line, max_age, own):
+                burst = trigger["burst"]
+                loss, burst.loss_ps = burst.loss_ps, None
+                try:
+                    return f(self, trigger, line, max_age, own)
+                finally:
+                    burst.loss_ps = loss
+            return check
+        wrap(model.Model, "check_outcome", make)
+    elif name == "reset_outcome_kept":
+        wrap(model.Model, "sent_outcome", lambda f: lambda self, trigger, line, cursor: (
+            "S" if trigger["burst"].stop is not None and trigger["burst"].stop.resets_core
+            else f(self, trigger, line, cursor)))
+    elif name == "restart_ignored":
+        model.Model.ttc_restart = lambda self, burst, time_ps: None
+    elif name == "refuse_never":
+        model.Model.refusing = lambda self, burst, time_ps, band: False
+    elif name == "base_frames_sent":
+        model.Model.gone_in_base_reset = lambda self, *args: None
+    elif name == "base_phy_hold":
+        wrap(stops, "base_reset_times", lambda f: lambda stop_ps, start_ps: (
+            lambda times: {**times, "phy_ready": times["phy_ready"] + 8000}
+            if "phy_ready" in times else times)(f(stop_ps, start_ps)))
+    elif name == "status_not_sticky":
+        wrap(model.Model, "read_status", lambda f: lambda self, time_ps, state: f(
+            self, time_ps, {**state, "cleared": [state["since"]]}))
+    elif name == "status_bit_order":
+        wrap(stops, "status_word", lambda f: lambda flags: int(
+            format(f(flags), "010b")[::-1], 2))
+    elif name == "cut_keeps_all":
+        model.Model.cut_at_stop = lambda self, stream, burst, prims, size: prims
+    elif name == "stop_lines_dropped":
+        def make(f):
+            def load(path):
+                trace = f(path)
+                for kind in ("HOLD", "CRST", "RECV"):
+                    trace.other[kind] = files.Columns(kind)
+                return trace
+            return load
+        wrap(files, "load_trace", make)
+        model.load_trace = files.load_trace
+
+    # farm settings, taken from the committed copy at every frame
+    elif name == "farm_at_sob":
+        def make(f):
+            def config(self, time_ps, edge=None):
+                burst = self.burst_at(time_ps)
+                return f(self, time_ps if burst is None else min(time_ps, burst.sob_ps), edge)
+            return config
+        wrap(model.Model, "farm_config", make)
+    elif name == "farm_window_ignored":
+        model.Model.farm_address = lambda self, start_ps: [
+            self.farm_config(start_ps)[name] for name in ("farm_mac", "farm_ip", "farm_port")]
+    elif name == "farm_flush_frozen":
+        model.Model.flush_close = lambda self, release_ps, edge=None: (
+            release_ps + self.ticks(self.farm_config(release_ps, edge)["farm_flush"]))
+    elif name == "farm_flush_retroactive":
+        model.Model.flush_close = lambda self, release_ps, edge=None: (
+            release_ps + self.ticks(self.farm_config(float("inf"), edge)["farm_flush"]))
+    elif name == "farm_flush_at_sob":
+        def close(self, release_ps, edge=None):
+            burst = self.burst_at(release_ps)
+            config = registers.decode(registers.default_words()) if burst is None \
+                else burst.config
+            return release_ps + self.ticks(config["farm_flush"])
+        model.Model.flush_close = close
     else:
         raise SystemExit(f"unknown mutant {name}")
 
@@ -324,7 +414,14 @@ MUTANTS = [
     "farm_last_bit", "farm_ttl", "beats_swap",
     "generator_thin", "generator_bad_line",
     "gaps_no_wrap", "lost_frame_no_gap", "age_unsigned", "forced_end_at_s",
-    "sob_now_unchecked", "in_flight_unchecked",
+    "sob_now_unchecked", "in_flight_unchecked", "forced_after_stop", "forced_never",
+    "garbage_stops_true", "hold_no_phase", "hold_ticks", "reset_one_cut", "reset_no_phase",
+    "window_late", "sweep_cut_whole", "blind_send_silent",
+    "reset_outcome_kept", "restart_ignored", "refuse_never", "base_frames_sent",
+    "base_phy_hold", "status_not_sticky", "status_bit_order", "cut_keeps_all",
+    "stop_lines_dropped",
+    "farm_at_sob", "farm_window_ignored", "farm_flush_frozen", "farm_flush_retroactive",
+    "farm_flush_at_sob",
 ]
 
 

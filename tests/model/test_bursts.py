@@ -126,3 +126,26 @@ def test_sob_line_ends_the_burst(quiet, build_dir, now, used):
         assert first.bank[registers.SC_BURST_TICKS] == now - 3
     else:
         assert first.forced_now is None and len(complaints) == 1
+
+
+class Events:
+    def __init__(self, events):
+        self.events = sorted(events) + [(10 ** 12, "END", None)]
+        self.clocks = dict(TTC=0.0, OSC=0.0, RXC={})
+
+
+# A core reset or a TTC loss ends the sweep where its own line says, so the
+# SOB after it flags the copy but does not force the end of the sweep.
+@pytest.mark.parametrize("stop,forced", [(None, True), ("CORE_RESET", False),
+                                         ("TTC_STOP", False)])
+def test_forced_end_only_for_a_running_burst(stop, forced):
+    events = [(100e6, "SOB", None), (400e6, "SOB", None)]
+    base = model.Model(Events(events + ([(150e6, stop, None)] if stop == "TTC_STOP" else [])),
+                       "A")
+    if stop == "CORE_RESET":
+        base.domain_resets = [(150e6, stop, 150.5e6)]
+    base.find_bursts()
+    first = base.out.bursts[0]
+    print(f"{stop}: flagged {first.flagged}, forced now {first.forced_now}")
+    assert first.flagged
+    assert (first.forced_now is not None) == forced

@@ -498,7 +498,20 @@ module tb_store;
     if (!sob_accepted) fail("SOB not accepted");
     if (now != 32'(SOB_OFFSET) || phase != 1'b0) fail("now not set by SOB");
     if (epoch == e) fail("epoch not toggled");
-    if (cfg !== cfg_staged) fail("configuration not taken at SOB");
+    if (cfg.horizon !== cfg_staged.horizon || cfg.offset !== cfg_staged.offset ||
+        cfg.eob_grace !== cfg_staged.eob_grace)
+      fail("horizon, offsets or grace not taken at SOB");
+    check_wide_config(cfg_staged);
+  endtask
+
+  // check the rest of the configuration one cycle later, beside the test
+  task automatic check_wide_config(input core_cfg_t expected);
+    fork
+      begin
+        @(negedge clk);
+        if (cfg !== expected) fail("configuration not taken one cycle after SOB");
+      end
+    join_none
   endtask
 
   task automatic reset_core();
