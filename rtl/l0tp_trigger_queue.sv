@@ -262,9 +262,11 @@ module l0tp_trigger_queue
     boundary_in.burst       = burst_number;
     boundary_in.ptr         = sob_ptr;
     if (sob_stage == 2'd1 && (without_eob_pending || sob_without_eob)) begin
+      // the burst number has already stepped to the new burst here
       boundary_push           = 1'b1;
       boundary_in.kind        = BOUNDARY_EOB;
       boundary_in.without_eob = 1'b1;
+      boundary_in.burst       = burst_number - 16'd1;
     end else if (sob_stage != 2'd0) begin
       boundary_push = 1'b1;
     end else if (eob_swept) begin
@@ -435,7 +437,7 @@ module l0tp_trigger_queue
 
   assign marker_word = word_index == 4'd0 ?
                        {MARKER_TYPE, 16'h0000, 6'b000000, boundary_head.loss, boundary_head.without_eob} :
-                       {build_burst, 16'h0000};
+                       {boundary_head.burst, 16'h0000};
 
   assign record_word = state == BUILD_MARKER ? marker_word :
                        word_index < 4'd5    ? head_word[word_index[2:0]] :
