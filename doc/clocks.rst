@@ -433,13 +433,18 @@ still samples it, and the order of the two releases is free.
      - TTC inputs, timestamp, SOB lockout, sender, and through the OR rule
        the trigger and outcome FIFOs, the SOB and EOB crossings and the
        TTC_MAX_AGE crossing
-     - The age limit returns to 39997 ticks until the next accepted SOB. See
-       the note below about the trigger queue.
+     - The core holds as for a TTC loss, without the loss flag or its count.
+       The timestamp restarts, the age limit returns to 39997 ticks until
+       the next accepted SOB, and the next SOB needs no lock-out. See the
+       note below about the trigger queue.
    * - local
      - base reset only
      - Everything in local_clk, and through the base reset every other
        domain
      - Register access stops until the configuration walk has finished.
+       The running burst is never copied, the registers return to their
+       reset values, burst numbering restarts at 1, and the snapshot bank
+       keeps its last contents.
 
 Note that the present RTL does not flush the trigger queue when ttc_clk is
 reset alone. Triggers already forwarded to the sender, up to three, never
