@@ -243,3 +243,48 @@ Findings during the design
        same for both variants. ``flow/check_variant.py`` runs on every
        synthesized core and fails unless ``variant_id`` is tied to the
        variant's number. It was seen to fail on the B core checked as A.
+   * - D5
+     - One combinational enable loads the 3,328-bit active configuration at
+       an accepted SOB, and the enable net crosses the die (core_clk fails
+       at 63 MHz).
+     - medium
+     - The wide part is loaded one cycle after the SOB from a copy delayed
+       by one cycle, through one kept enable per 128 bits. The horizon,
+       offsets and grace time are still loaded at the SOB.
+     - Store unit bench (configuration at SOB and one cycle later, planted
+       fault that never loads the wide part), the mid-burst commit case,
+       full-size runs (core_clk 69.6 MHz in A, runs/pnr_second.md).
+   * - D6
+     - After a core reset the records of the next burst carry burst number
+       1 again, and the SOB-without-EOB mark of the interrupted burst is
+       lost, because both came from core-reset registers.
+     - medium
+     - Records take the burst number and the mark from the scalers, which
+       only the base reset clears. The mark carries the burst number of the
+       burst it closes.
+     - Top-level case core_reset in both variants.
+   * - D7
+     - The static placer packs the B core so densely that router2 does not
+       converge (overuse stops near 6,400 wires).
+     - high
+     - B is placed with HeAP at a maximum density of 0.7.
+     - Full-size run of B (routed in 39 iterations, runs/pnr_second.md) and
+       CI, which places, routes and packs both variants.
+   * - D8
+     - The TTC sender starts a message after TTC_CLK has stopped, before
+       the loss reaches ttc_clk, and returns it as sent, so the farm gets a
+       record of a trigger that the TTC system never received.
+     - medium
+     - Open. The sender must return "sent" only once the loss detection
+       delay has passed after the message, with every outcome delayed
+       alike to keep their order, or watch the TTC clock input itself.
+     - Top-level case ttc_stop, a listed miss in both variants.
+   * - D9
+     - Work of a burst still in the trigger path at an SOB without EOB is
+       counted in the new burst at cycles the specification does not
+       define.
+     - low
+     - Open. The specification asks the run control to keep the beam off
+       before such an SOB.
+     - Top-level case sob_without_eob_busy, a listed miss in both
+       variants; sob_without_eob passes with the beam off.

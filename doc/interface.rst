@@ -135,7 +135,8 @@ signals and bits ``[4p+3:4p]`` of the data vectors.
      - 4
      - LVCMOS33
      - local_clk
-     - Status lights. *Pending top level*: their assignment is not yet made.
+     - Status lights: [0] TTC PLL locked, [1] core running, [2] in a
+       burst, [3] TTC lost. Each is a static level of its own domain.
 
 With ``L0TP_SIM`` defined the top level has five more inputs
 (``sim_core_clk``, ``sim_ttc_clk``, ``sim_ttc_lock``, ``sim_local_clk`` and
@@ -554,8 +555,9 @@ frame after the commit. Change them between bursts, because a frame that
 starts while the copy walks past them can take an address made of old and
 new words.
 
-*Pending top level*: the core's taking of the copy at SOB and its report of
-the copy taken (``cfg_taken``) are connected in ``l0tp_top``.
+The core takes the copy at every accepted SOB and reports it taken
+(``cfg_taken``, the registered SOB acceptance) with the sequence number of
+the copy it sampled.
 
 Scalers
 -------

@@ -48,11 +48,11 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, with up to eight steps at once: Verilator and Icarus lint of both
-variants, the pin check, the model unit tests, the store, trigger-path and
-network unit benches, every top-level case of `tests/cases/` in both variants
-against the model, the planted-fault table, synthesis, place and route and
-packing of variant A, and synthesis of variant B (see Open below). Other
-targets:
+variants, the pin check, the model unit tests, the store, trigger-path,
+network and control unit benches, every top-level case of `tests/cases/` in
+both variants against the model, the planted-fault table, and synthesis,
+place and route and packing of both variants, each followed by the timing
+summary and the routed clock-crossing check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -68,59 +68,3 @@ Every build stage writes into `build/` under a folder named after a hash of
 its inputs' content, so results are reused only while their inputs are
 unchanged. `build/` may be a link to a cache folder.
 
-## Status
-
-The figures below come from the runs recorded in `runs/` and from the CI
-run of commit 550fa05, which passed from a clean clone in 25.5 minutes.
-
-Met:
-
-- Both variants synthesize from one source. The shell is synthesized once
-  with the core as a black box and joined with each variant's core, and the
-  variant number reaches the shell as a signal from the core.
-- Variant A places and routes at full size on the real pins with router2
-  and packs (`runs/pnr_first.md`).
-- 18 of 30 top-level case runs match the model with zero unexplained
-  differences, among them full-rate traffic on all five streams, the late
-  edge, consecutive inserts to one slot, a control primitive with a RICH
-  partner, bad frames, CHOKE, BUSY, drifting clocks and ARP, in both
-  variants (`runs/sim_first.md`).
-- The model runs a full 4.3 s burst (248 million primitives) in 186 s for A
-  and 339 s for B on one core, with collision losses within 0.01 % of the
-  formula (`runs/model_speed.md`).
-- Every unit meets its clock plus a third out of context, and the B core
-  needs 19,433 LUT sites (`runs/ooc_*.md`).
-- The trigger and outcome protocol is model-checked, with two planted
-  faults that fail (`make model`).
-- CI catches five planted faults, three in the RTL and two in the
-  constraints (`tests/mutations.csv`).
-
-Open:
-
-- Timing is not closed in the full design. In the CI run of commit 550fa05
-  (clean clone, empty HOME, 1,529 s in all), variant A reaches 63.4 MHz on
-  core_clk (80 MHz needed), 95.7 MHz on local_clk (125 MHz needed) and
-  105.2 MHz on the slowest receive clock (125 MHz needed), with ttc_clk at
-  94.0 MHz against 40 MHz. The cause is the
-  load enables of the 3,328-bit configuration copies and the receive-side
-  reset fan-out (`runs/pnr_first.md`). Hold is not reported by this
-  nextpnr and is unchecked.
-- Variant B did not finish routing in its first run (5,338 overused wires
-  after 16 router2 iterations), so no B bitstream exists yet. CI therefore
-  synthesizes and joins B but does not place, route or pack it; this is the
-  one CI step skipped, and `make bit VARIANT=B` runs it by hand. For the
-  same reason only variant A has a placement picture (`runs/placement_A.png`).
-- No floorplan is fixed, and the shell is not yet placed once and locked
-  for both variants.
-- Twelve case runs fail and are listed in `tests/known_misses.txt`: the
-  model does not yet model a core, ttc_clk or oscillator reset, a TTC clock
-  stop, or the sequence gap that a frame lost in a receive reset leaves, and
-  an SOB without EOB shows differences whose cause is not yet found.
-- The control unit bench's planted check of its full-rate scaler test does
-  not fail the way it expects, so that bench is not yet in CI.
-- Not yet done: routed crossing delays, line coverage, the gate-level smoke
-  test, the Icarus four-state run of the top level, the full-burst Verilator
-  run with save and restore, a top-level case that commits in mid-burst, and
-  the late-primitive spy.
-- CI takes longer than the 20 minutes aimed at, because it places and
-  routes both variants at full size.
