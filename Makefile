@@ -71,11 +71,11 @@ $(JOIN_DIR)/joined.json: $(SHELL_JSON) $(CORE_DIR)/core.json
 	mv $@.tmp $@
 
 # place, route and pack; the static placer packs B's core so densely that
-# router2 does not converge (runs/pnr_second.md), so B uses HeAP at a lower
-# maximum density
-PLACER_A := --placer static
-PLACER_B := --placer heap --placer-heap-beta 0.7
-PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER_$(VARIANT)) --router router2 --detailed-timing-report
+# router2 does not converge, so both variants use HeAP at a lower maximum
+# density, with the parallel refinement in place of annealing
+# (runs/pnr_second.md)
+PLACER   := --placer heap --placer-heap-beta 0.7 --parallel-refine --threads 4
+PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER) --router router2 --detailed-timing-report
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 

@@ -17,6 +17,12 @@ folder `shell-d4adea6b850e`, cores `core-A-fccc75ee7ffd` and
 | A, `--parallel-refine --threads 4` | static | stopped: the option does not change the static flow, which still ran the 600 s annealing | | | |
 | B | static | stopped after 15 router2 iterations | | overuse 63,734, 13,722 (iteration 5), 6,371 (13), 6,582 (15) | |
 | B | heap, `--placer-heap-beta 0.7` | routed | 859 s analytic, 800 s annealing | 487 s, 39 iterations | 36 min |
+| A | heap 0.7, `--parallel-refine --threads 6` | routed | 539 s analytic, 450 s refinement | 307 s | 22 min |
+| B | heap 0.7, `--parallel-refine --threads 6` | routed | 830 s analytic, 443 s refinement | 532 s, 49 iterations | 31 min |
+
+The last two runs shared the machine with three other place-and-route
+runs, so their wall times are high. The parallel refinement replaces the
+annealing only after HeAP; with the static placer the option has no effect.
 
 The static placer left B's router with about ten times A's overuse at every
 iteration, and the overuse stopped falling near 6,400 wires, as in the first
@@ -34,7 +40,10 @@ The payload of every source (own fine time and five lane results, 183 bits)
 is written into the ordering buffer each phase, and each mask selects the
 results of its reference, so the core of B needs many wires in a small area.
 HeAP with a maximum placement density of 0.7 instead of 0.9 spreads it over
-more of the die, and router2 then converged. The flow now uses it for B.
+more of the die, and router2 then converged. With the parallel refinement it
+also gave A a better core_clk (74.52 MHz against 69.56 MHz) and B a better
+local_clk (99.76 MHz against 65.86 MHz), so the flow now places both
+variants this way.
 
 ## Utilisation
 
@@ -49,14 +58,16 @@ more of the die, and router2 then converged. The flow now uses it for B.
 
 ## Timing after routing
 
-| Clock | Target | A | B |
-|---|---|---|---|
-| core_clk | 80 MHz | 69.56 MHz | 69.08 MHz |
-| local_clk | 125 MHz | 89.76 MHz | 65.86 MHz |
-| rx_clk, slowest port | 125 MHz | 102.63 MHz (port 2) | 127.96 MHz (port 6) |
-| ttc_clk | 40 MHz | 91.32 MHz | 94.27 MHz |
+| Clock | Target | A static | B heap | A heap, refine | B heap, refine |
+|---|---|---|---|---|---|
+| core_clk | 80 MHz | 69.56 MHz | 69.08 MHz | 74.52 MHz | 69.83 MHz |
+| local_clk | 125 MHz | 89.76 MHz | 65.86 MHz | 98.94 MHz | 99.76 MHz |
+| rx_clk, slowest port | 125 MHz | 102.63 MHz (2) | 127.96 MHz (6) | 116.59 MHz (6) | 111.20 MHz (6) |
+| ttc_clk | 40 MHz | 91.32 MHz | 94.27 MHz | 97.01 MHz | 91.68 MHz |
 
-Ports 0, 2 and 6 miss 125 MHz in A; every receive clock meets it in B.
+In the static run of A ports 0, 2 and 6 miss 125 MHz; in the heap run of B
+every receive clock meets it. The refined runs miss it on ports 2 and 6 (A)
+and 1 and 6 (B).
 Hold is not analysed by this nextpnr (the log has no hold section), so it is
 unchecked.
 
