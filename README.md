@@ -50,9 +50,11 @@ The test command, which `.ci/run` calls, is
 It runs, with up to eight steps at once: Verilator and Icarus lint of both
 variants, the pin check, the model unit tests, the store, trigger-path,
 network and control unit benches, every top-level case of `tests/cases/` in
-both variants against the model, the planted-fault table, and synthesis,
-place and route and packing of both variants, each followed by the timing
-summary and the routed clock-crossing check. Other targets:
+both variants against the model, the planted-fault table, synthesis of both
+variants, and place and route and packing of variant A followed by the
+timing summary and the routed clock-crossing check. Variant B is placed and
+routed by hand (`make bit VARIANT=B`) until its routing converges reliably
+(see Open below). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -68,3 +70,73 @@ Every build stage writes into `build/` under a folder named after a hash of
 its inputs' content, so results are reused only while their inputs are
 unchanged. `build/` may be a link to a cache folder.
 
+## Status
+
+The figures below come from the runs recorded in `runs/`. The place-and-route
+figures are from commit 451c6ce (`runs/pnr_second.md`); the CI figures are
+from the clean-clone run of commit aaff0c8, which passed every step but
+B's routing (44 minutes).
+
+Met:
+
+- Both variants synthesize from one source. The shell is synthesized once
+  with the core as a black box and joined with each variant's core, and a
+  check after core synthesis confirms the variant number (0x0A or 0x0B)
+  that the core gives the shell.
+- Variant A places, routes and packs at full size on the real pins in CI,
+  with HeAP, the parallel refinement and router2: 29,531 TRELLIS_COMB
+  (35 %), 39,354 flip-flops and 106 DP16KD in the CI run of commit aaff0c8.
+  Variant B placed, routed and packed at full size twice from commit
+  451c6ce: 42,879 TRELLIS_COMB (51 %), 43,842 flip-flops and 106 DP16KD.
+  Placement pictures: `runs/placement_A.png`, `runs/placement_B.png`.
+- Every routed clock crossing meets its bound in the run of variant A named
+  in the clock plan, and `flow/crossing_delays.py` checks every crossing
+  after every place and route.
+- 32 of 38 top-level case runs match the model with zero differences, in
+  both variants: full-rate traffic on all five streams, the late edge,
+  consecutive inserts to one slot, a control primitive with a RICH partner,
+  bad frames, CHOKE, BUSY, drifting clocks, ARP, a receive reset, a core
+  reset, a ttc_clk reset, an oscillator stop with recovery, an SOB without
+  EOB, and commits in mid-burst (settings and farm address).
+- 1 ms of full-rate traffic simulates in 4.4 to 5.7 s in either variant,
+  which puts a full 4.3 s burst at 5.2 to 6.8 hours (`runs/sim_speed.md`).
+- The model runs a full burst in 186 s (A) and 339 s (B) on one core
+  (`runs/model_speed.md`); 425 model tests pass, and 76 planted model faults
+  are all caught.
+- Every unit meets its clock plus a third out of context
+  (`runs/ooc_*.md`); the control block's local_clk reaches 119.5 MHz.
+- The trigger and outcome protocol is model-checked, with two planted
+  faults that fail (`make model`).
+- CI catches five planted faults, three in the RTL and two in the
+  constraints (`tests/mutations.csv`).
+
+Open:
+
+- Timing is not closed in the full design. In the CI run of commit aaff0c8
+  A reaches 72.9 MHz on core_clk (80 MHz needed) and 98.9 MHz on local_clk
+  (125 MHz needed); every receive clock meets 125 MHz and ttc_clk meets
+  40 MHz. B reached 69.8 MHz on core_clk and 99.8 MHz on local_clk from
+  commit 451c6ce. The failing paths are an unregistered frame FIFO block
+  RAM output feeding the unpack and scaler logic, the SOB decision into the
+  flip-flops loaded at an SOB, the record builder's word selection, and
+  local_clk resets across the die (`runs/pnr_second.md`). Hold is not
+  analysed by this nextpnr and is unchecked.
+- B's routing does not converge reliably. It converged twice on commit
+  451c6ce, but on the later netlist of commit aaff0c8, whose core is the
+  same, router2 stalled between 2,000 and 8,000 overused wires with seeds 1
+  to 5 and with the annealing instead of the parallel refinement. The
+  overuse sits on the variant core's payload, mask-selection and lane nets.
+  CI therefore synthesizes and joins B but does not place, route or pack it.
+- No floorplan is fixed, and the shell is not yet placed once and locked
+  for both variants.
+- Six case runs fail and are listed in `tests/known_misses.txt`: ttc_stop
+  (the TTC sender reports a message that it started after TTC_CLK stopped
+  as sent, an RTL fault, review row D8), osc_stop (the conservation check
+  has no burst after the base reset to compare with; osc_stop_recover
+  covers the recovery) and sob_without_eob_busy (work in flight at an SOB
+  without EOB is counted at cycles the specification leaves open, row D9).
+- Not yet done: hold analysis, line coverage, the gate-level smoke test,
+  the Icarus four-state run of the top level, the full-burst Verilator run
+  with save and restore, the late-primitive spy, and seeds other than 1.
+- CI takes longer than the 20 minutes aimed at, because it places and
+  routes A at full size (about 22 minutes from a clean clone).

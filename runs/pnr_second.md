@@ -106,3 +106,46 @@ placement of A mixes every unit.
 No floorplan is fixed and the shell is not placed once for both variants.
 Seeds other than 1 were not run. The timing figures above are before the
 fixes of commits c9555e8 and later.
+
+## CI run of commit aaff0c8
+
+`.ci/run` from a clean clone with an empty HOME ran every step. Lint, pins,
+model tests, unit benches, the 38 case runs (32 pass, 6 listed misses) and
+the planted faults passed, and A placed, routed and packed in 22 minutes:
+
+    $glbnet$core_clk         72.92 MHz  target   80.00  FAIL
+    $glbnet$local_clk        98.87 MHz  target  125.00  FAIL
+    $glbnet$phy_rxc[6]      131.46 MHz  target  125.00  PASS (slowest port)
+    $glbnet$ttc_clk         103.37 MHz  target   40.00  PASS
+    crossing_delays: 12 of 12 rows with paths, 0 unlisted crossings, 0 failures
+
+B did not route. Its shell differs from the 451c6ce run only in the record
+burst number, the transmit resets and the SOB-without-EOB marker, and its
+core is the same, but router2's overuse stood at 8,788 wires after 10
+iterations against 1,947 in the 451c6ce run and stayed near 8,450 up to
+iteration 14, when the run was stopped (44 minutes into CI). B's routing at
+density 0.7 therefore depends on the placement found, not only on the
+netlist.
+
+## B seeds on the netlist of commit aaff0c8
+
+B was placed again from the same joined netlist with seeds 2 to 5 and with
+the annealing in place of the parallel refinement (seed 1). Runs with
+`--placer-heap-beta` 0.5, 0.6 and 0.7 printed identical HeAP iterations up
+to iteration 10, where they were stopped, so that setting did not change
+this placement; whether it changes any was not established.
+
+| Run | Router2 overuse |
+|---|---|
+| seed 1, refinement (CI) | 8,788 at iteration 10, 8,438 at 14, stopped |
+| seed 1, annealing | 19,066 at iteration 4, 7,900 later, stopped |
+| seed 2 | 13,649 at iteration 5, 7,640 later, stopped |
+| seed 3 | 3,733 at iteration 10, 1,890 at 15, rising to 3,741 at 32, stopped |
+| seed 4 | 12,958 at iteration 5, 7,347 later, stopped |
+| seed 5 | 5,302 at iteration 10, stopped |
+
+None converged. B's routing at this utilisation depends on the placement
+found, so CI no longer places and routes B; the next step is to take
+routing demand out of the variant core (the payload written into the
+ordering buffer and the per-mask selection of lane results) or to give it a
+floorplan region.
