@@ -86,8 +86,9 @@ Met:
 - Variant A places, routes and packs at full size on the real pins in CI,
   with HeAP, the parallel refinement and router2: 29,531 TRELLIS_COMB
   (35 %), 39,354 flip-flops and 106 DP16KD in the CI run of commit aaff0c8.
-  Variant B placed, routed and packed at full size twice from commit
-  451c6ce: 42,879 TRELLIS_COMB (51 %), 43,842 flip-flops and 106 DP16KD.
+  Variant B placed and routed at full size twice from commit 451c6ce, and
+  the first of those runs packed with ecppack: 42,879 TRELLIS_COMB (51 %),
+  43,842 flip-flops and 106 DP16KD.
   Placement pictures: `runs/placement_A.png`, `runs/placement_B.png`.
 - Every routed clock crossing meets its bound in the run of variant A named
   in the clock plan, and `flow/crossing_delays.py` checks every crossing

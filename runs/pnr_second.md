@@ -20,7 +20,9 @@ folder `shell-d4adea6b850e`, cores `core-A-fccc75ee7ffd` and
 | A | heap 0.7, `--parallel-refine --threads 6` | routed | 539 s analytic, 450 s refinement | 307 s | 22 min |
 | B | heap 0.7, `--parallel-refine --threads 6` | routed | 830 s analytic, 443 s refinement | 532 s, 49 iterations | 31 min |
 
-The last two runs shared the machine with three other place-and-route
+The B heap run with annealing was packed afterwards by hand with
+`ecppack --compress` (1,378,666-byte bitstream, not kept). The last two
+runs shared the machine with three other place-and-route
 runs, so their wall times are high. The parallel refinement replaces the
 annealing only after HeAP; with the static placer the option has no effect.
 
