@@ -267,9 +267,11 @@ Findings during the design
      - The static placer packs the B core so densely that router2 does not
        converge (overuse stops near 6,400 wires).
      - high
-     - B is placed with HeAP at a maximum density of 0.7.
-     - Full-size run of B (routed in 39 iterations, runs/pnr_second.md) and
-       CI, which places, routes and packs both variants.
+     - Open. HeAP routed B twice on one netlist, but not a later one with
+       the same core and seeds 1 to 5. Routing demand must come out of the
+       variant core, or the core needs a floorplan region.
+     - Full-size runs of B (runs/pnr_second.md). CI synthesizes B but does
+       not place and route it.
    * - D8
      - The TTC sender starts a message after TTC_CLK has stopped, before
        the loss reaches ttc_clk, and returns it as sent, so the farm gets a

@@ -1,4 +1,4 @@
-# Full-size runs of commit 451c6ce: both variants routed
+# Full-size runs of commits 451c6ce and aaff0c8
 
 Commit 451c6ce loads the wide part of the configuration (masks, windows,
 control and merge settings) one cycle after an accepted SOB through one kept
@@ -41,8 +41,12 @@ were those of the variant core:
 The payload of every source (own fine time and five lane results, 183 bits)
 is written into the ordering buffer each phase, and each mask selects the
 results of its reference, so the core of B needs many wires in a small area.
-HeAP with a maximum placement density of 0.7 instead of 0.9 spreads it over
-more of the die, and router2 then converged. With the parallel refinement it
+HeAP placed the core as one block in the centre of the die, and router2
+then converged. The runs were made with `--placer-heap-beta 0.7` (maximum
+density 0.7 instead of 0.9), but later runs showed that this setting left
+the HeAP iterations unchanged (section on B seeds below), so the placer
+itself, not the density setting, made the difference here, and it did not
+hold for a later netlist. With the parallel refinement HeAP
 also gave A a better core_clk (74.52 MHz against 69.56 MHz) and B a better
 local_clk (99.76 MHz against 65.86 MHz), so the flow now places both
 variants this way.
