@@ -73,9 +73,9 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/`. The place-and-route
-figures are from commit 451c6ce (`runs/pnr_second.md`); the CI figures are
-from the clean-clone run of commit aaff0c8, which passed every step but
-B's routing (44 minutes).
+figures of B are from commit 451c6ce (`runs/pnr_second.md`); the CI figures
+are from the clean-clone run of commit 39b8526 (empty HOME, every step
+passed, 1,830 s).
 
 Met:
 
@@ -85,7 +85,7 @@ Met:
   that the core gives the shell.
 - Variant A places, routes and packs at full size on the real pins in CI,
   with HeAP, the parallel refinement and router2: 29,531 TRELLIS_COMB
-  (35 %), 39,354 flip-flops and 106 DP16KD in the CI run of commit aaff0c8.
+  (35 %), 39,354 flip-flops and 106 DP16KD.
   Variant B placed and routed at full size twice from commit 451c6ce, and
   the first of those runs packed with ecppack: 42,879 TRELLIS_COMB (51 %),
   43,842 flip-flops and 106 DP16KD.
@@ -113,10 +113,13 @@ Met:
 
 Open:
 
-- Timing is not closed in the full design. In the CI run of commit aaff0c8
-  A reaches 72.9 MHz on core_clk (80 MHz needed) and 98.9 MHz on local_clk
-  (125 MHz needed); every receive clock meets 125 MHz and ttc_clk meets
-  40 MHz. B reached 69.8 MHz on core_clk and 99.8 MHz on local_clk from
+- Timing is not closed in the full design. In the CI run of commit 39b8526
+  A reaches 74.2 MHz on core_clk (80 MHz needed), 100.9 MHz on local_clk
+  (125 MHz needed) and 122.4 MHz on its slowest receive clock (port 6,
+  125 MHz needed; port 5 reaches 124.9 MHz, the other five meet it), and
+  ttc_clk meets 40 MHz. The CI run of commit aaff0c8, with four placer
+  threads instead of three, gave 72.9 and 98.9 MHz with every receive clock
+  met. B reached 69.8 MHz on core_clk and 99.8 MHz on local_clk from
   commit 451c6ce. The failing paths are an unregistered frame FIFO block
   RAM output feeding the unpack and scaler logic, the SOB decision into the
   flip-flops loaded at an SOB, the record builder's word selection, and
@@ -140,4 +143,4 @@ Open:
   the Icarus four-state run of the top level, the full-burst Verilator run
   with save and restore, the late-primitive spy, and seeds other than 1.
 - CI takes longer than the 20 minutes aimed at, because it places and
-  routes A at full size (about 22 minutes from a clean clone).
+  routes A at full size (30.5 minutes in all from a clean clone).

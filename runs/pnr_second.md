@@ -155,3 +155,20 @@ found, so CI no longer places and routes B; the next step is to take
 routing demand out of the variant core (the payload written into the
 ordering buffer and the per-mask selection of lane results) or to give it a
 floorplan region.
+
+## CI run of commit 39b8526
+
+With B's place and route out of CI and three placer threads, `.ci/run` from
+a clean clone with an empty HOME passed every step in 1,830 s. A:
+
+    $glbnet$core_clk         74.19 MHz  target   80.00  FAIL
+    $glbnet$local_clk       100.86 MHz  target  125.00  FAIL
+    $glbnet$phy_rxc[5]      124.89 MHz  target  125.00  FAIL
+    $glbnet$phy_rxc[6]      122.43 MHz  target  125.00  FAIL
+    $glbnet$ttc_clk          93.57 MHz  target   40.00  PASS
+    crossing_delays: 12 of 12 rows with paths, 0 unlisted crossings, 0 failures
+
+The other five receive clocks meet 125 MHz. Two further B runs on the
+netlist of aaff0c8, one without timing-driven placement and one with
+router2's alternate weights, had 7,091 overused wires after 9 iterations
+and 17,574 after 6, and were stopped.
