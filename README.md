@@ -100,7 +100,8 @@ Met:
   reset, a ttc_clk reset, an oscillator stop with recovery, an SOB without
   EOB, and commits in mid-burst (settings and farm address).
 - 1 ms of full-rate traffic simulates in 4.4 to 5.7 s in either variant,
-  which puts a full 4.3 s burst at 5.2 to 6.8 hours (`runs/sim_speed.md`).
+  which puts a full 4.3 s burst at 5.2 to 6.8 hours (`runs/sim_speed.md`,
+  measured at commit 0eda93d).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); 425 model tests pass, and 76 planted model faults
   are all caught.
@@ -119,8 +120,8 @@ Open:
   125 MHz needed; port 5 reaches 124.9 MHz, the other five meet it), and
   ttc_clk meets 40 MHz. The CI run of commit aaff0c8, with four placer
   threads instead of three, gave 72.9 and 98.9 MHz with every receive clock
-  met. B reached 69.8 MHz on core_clk and 99.8 MHz on local_clk from
-  commit 451c6ce. The failing paths are an unregistered frame FIFO block
+  met. B reached 69.8 MHz on core_clk and 99.8 MHz on local_clk in its
+  refined run of commit 451c6ce. The failing paths are an unregistered frame FIFO block
   RAM output feeding the unpack and scaler logic, the SOB decision into the
   flip-flops loaded at an SOB, the record builder's word selection, and
   local_clk resets across the die (`runs/pnr_second.md`). Hold is not
