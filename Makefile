@@ -73,8 +73,11 @@ $(JOIN_DIR)/joined.json: $(SHELL_JSON) $(CORE_DIR)/core.json
 # place, route and pack; router2 does not converge on B after the static
 # placer, so both variants use HeAP with the parallel refinement in place of
 # annealing (runs/pnr_second.md). The thread count is part of the
-# placement's inputs.
-PLACER   := --placer heap --placer-heap-beta 0.7 --parallel-refine --threads 3
+# placement's inputs. At HeAP's default timing weight of 10 the B core is
+# pulled together until router2 stalls; at 3 it routes (runs/pnr_third.md).
+TIMING_WEIGHT := $(if $(filter B,$(VARIANT)),3,10)
+PLACER   := --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(TIMING_WEIGHT) \
+            --parallel-refine --threads 3
 PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER) --router router2 --detailed-timing-report
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
@@ -152,10 +155,8 @@ ci-shell: $(SHELL_JSON)
 ci-bit-A: ci-shell $(call core_dir,A)/core.json
 	$(MAKE) --no-print-directory bit VARIANT=A
 
-# B's routing does not converge reliably yet (runs/pnr_second.md), so CI
-# synthesizes and joins it but leaves place and route to make bit VARIANT=B
 ci-bit-B: ci-shell $(call core_dir,B)/core.json
-	$(MAKE) --no-print-directory synth VARIANT=B
+	$(MAKE) --no-print-directory bit VARIANT=B
 
 full:
 	$(MAKE) -j$(JOBS) --no-print-directory $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))

@@ -264,14 +264,17 @@ Findings during the design
        burst it closes.
      - Top-level case core_reset in both variants.
    * - D7
-     - The static placer packs the B core so densely that router2 does not
-       converge (overuse stops near 6,400 wires).
+     - The static placer, and HeAP at its default timing weight, pack the B
+       core so densely that router2 does not converge (overuse stalls
+       between 2,000 and 8,000 wires).
      - high
-     - Open. HeAP routed B twice on one netlist, but not a later one with
-       the same core and seeds 1 to 5. Routing demand must come out of the
-       variant core, or the core needs a floorplan region.
-     - Full-size runs of B (runs/pnr_second.md). CI synthesizes B but does
-       not place and route it.
+     - B is placed by HeAP with a timing weight of 3 instead of 10, which
+       keeps the near-critical core connections from pulling the core into
+       one block; it routed with seeds 1 and 2 on the netlist that stalled
+       at weight 10. Moving the ordering payload into block RAM made the
+       routing worse and was not kept.
+     - Full-size runs of B (runs/pnr_third.md); CI places, routes and packs
+       B with seed 1 after every change.
    * - D8
      - The TTC sender starts a message after TTC_CLK has stopped, before
        the loss reaches ttc_clk, and returns it as sent, so the farm gets a

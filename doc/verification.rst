@@ -116,7 +116,12 @@ unless the checks catch every one of them. The faults are listed in
 rows and runs the table. A row is removed only when its fault does not build
 or its line is gone, and later draws only add rows. The first five rows were
 drawn and run once before the table was first committed. That run changed no
-row.
+row. Row 6 was written by hand, with an operator from the list below, in the
+variant core's ordering buffer, which no drawing group covers: it frees the
+slot of every tick with candidates as soon as its bundle is queued (and
+keeps the slots of empty ticks), so later ticks overwrite payloads that are
+still to be sent. Its check is one top-level case of B and takes about
+60 s; it has no seed because it was not drawn.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +139,9 @@ row.
    * - ``flow/l0tp.lpf``
      - ``python3 flow/check_pins.py``
      - under 1 s
+   * - ``l0tp_order`` (row 6 only)
+     - ``python3 tb/run_case.py tests/cases/commit_mid_burst.yaml --variant B``
+     - about 60 s, most of it building the B model
 
 Operators
 ~~~~~~~~~

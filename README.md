@@ -51,10 +51,8 @@ It runs, with up to eight steps at once: Verilator and Icarus lint of both
 variants, the pin check, the model unit tests, the store, trigger-path,
 network and control unit benches, every top-level case of `tests/cases/` in
 both variants against the model, the planted-fault table, synthesis of both
-variants, and place and route and packing of variant A followed by the
-timing summary and the routed clock-crossing check. Variant B is placed and
-routed by hand (`make bit VARIANT=B`) until its routing converges reliably
-(see Open below). Other targets:
+variants, and place, route and packing of each variant followed by the
+timing summary and the routed clock-crossing check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -72,10 +70,11 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`. The place-and-route
-figures of B are from commit 451c6ce (`runs/pnr_second.md`); the CI figures
-are from the clean-clone run of commit 39b8526 (empty HOME, every step
-passed, 1,830 s).
+The figures below come from the runs recorded in `runs/`. The
+place-and-route figures of B are from run m1 on commit 68a009e
+(`runs/pnr_third.md`); the CI figures of A are from the clean-clone run of
+commit 39b8526 (empty HOME, every step passed, 1,830 s), whose netlist is
+the same as that of 68a009e.
 
 Met:
 
@@ -83,16 +82,17 @@ Met:
   with the core as a black box and joined with each variant's core, and a
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell.
-- Variant A places, routes and packs at full size on the real pins in CI,
-  with HeAP, the parallel refinement and router2: 29,531 TRELLIS_COMB
-  (35 %), 39,354 flip-flops and 106 DP16KD.
-  Variant B placed and routed at full size twice from commit 451c6ce, and
-  the first of those runs packed with ecppack: 42,879 TRELLIS_COMB (51 %),
-  43,842 flip-flops and 106 DP16KD.
+- Both variants place, route and pack at full size on the real pins in
+  CI, with HeAP, the parallel refinement and router2. A: 29,531
+  TRELLIS_COMB (35 %), 39,354 flip-flops and 106 DP16KD. B, placed with a
+  timing weight of 3 instead of HeAP's 10 so that router2 converges:
+  42,906 TRELLIS_COMB (51 %), 43,826 flip-flops and 106 DP16KD. On the
+  netlist where B stalled at weight 10 with seeds 1 to 5, weight 3 routed
+  it with seeds 1 and 2 and in the make flow.
   Placement pictures: `runs/placement_A.png`, `runs/placement_B.png`.
 - Every routed clock crossing meets its bound in the run of variant A named
-  in the clock plan, and `flow/crossing_delays.py` checks every crossing
-  after every place and route.
+  in the clock plan and in run m1 of B, and `flow/crossing_delays.py`
+  checks every crossing after every place and route.
 - 32 of 38 top-level case runs match the model with zero differences, in
   both variants: full-rate traffic on all five streams, the late edge,
   consecutive inserts to one slot, a control primitive with a RICH partner,
@@ -109,7 +109,7 @@ Met:
   (`runs/ooc_*.md`); the control block's local_clk reaches 119.5 MHz.
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
-- CI catches five planted faults, three in the RTL and two in the
+- CI catches six planted faults, four in the RTL and two in the
   constraints (`tests/mutations.csv`).
 
 Open:
@@ -118,20 +118,18 @@ Open:
   A reaches 74.2 MHz on core_clk (80 MHz needed), 100.9 MHz on local_clk
   (125 MHz needed) and 122.4 MHz on its slowest receive clock (port 6,
   125 MHz needed; port 5 reaches 124.9 MHz, the other five meet it), and
-  ttc_clk meets 40 MHz. The CI run of commit aaff0c8, with four placer
-  threads instead of three, gave 72.9 and 98.9 MHz with every receive clock
-  met. B reached 69.8 MHz on core_clk and 99.8 MHz on local_clk in its
-  refined run of commit 451c6ce. The failing paths are an unregistered frame FIFO block
-  RAM output feeding the unpack and scaler logic, the SOB decision into the
-  flip-flops loaded at an SOB, the record builder's word selection, and
-  local_clk resets across the die (`runs/pnr_second.md`). Hold is not
-  analysed by this nextpnr and is unchecked.
-- B's routing does not converge reliably. It converged twice on commit
-  451c6ce, but on the later netlist of commit aaff0c8, whose core is the
-  same, router2 stalled between 2,000 and 8,000 overused wires with seeds 1
-  to 5 and with the annealing instead of the parallel refinement. The
-  overuse sits on the variant core's payload, mask-selection and lane nets.
-  CI therefore synthesizes and joins B but does not place, route or pack it.
+  ttc_clk meets 40 MHz. B in run m1 reaches 66.4 MHz on core_clk, 80.9 MHz
+  on local_clk and 115.3 and 120.0 MHz on receive ports 6 and 1; its three
+  routed runs at weight 3 gave 56.7 to 70.0 MHz on core_clk. The failing
+  paths are an unregistered frame FIFO block RAM output feeding the unpack
+  logic, the SOB decision, which crosses the die from the trigger queue to
+  the time base and on to the burst state, the record builder's word
+  selection, and local_clk resets across the die (`runs/pnr_second.md`,
+  `runs/pnr_third.md`). Hold is not analysed by this nextpnr and is
+  unchecked.
+- B's routing has converged at weight 3 on one netlist only (three runs);
+  whether it converges on every later netlist is not known, and CI fails
+  when it does not.
 - No floorplan is fixed, and the shell is not yet placed once and locked
   for both variants.
 - Six case runs fail and are listed in `tests/known_misses.txt`: ttc_stop
@@ -142,6 +140,8 @@ Open:
   without EOB is counted at cycles the specification leaves open, row D9).
 - Not yet done: hold analysis, line coverage, the gate-level smoke test,
   the Icarus four-state run of the top level, the full-burst Verilator run
-  with save and restore, the late-primitive spy, and seeds other than 1.
+  with save and restore, the late-primitive spy, and a seed sweep (only B
+  seed 2 was run besides seed 1).
 - CI takes longer than the 20 minutes aimed at, because it places and
-  routes A at full size (30.5 minutes in all from a clean clone).
+  routes both variants at full size; B's place and route alone took 36
+  minutes in run m1, beside two other runs.

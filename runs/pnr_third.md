@@ -1,0 +1,93 @@
+# B routing: the placer's timing weight and a block RAM payload
+
+Runs of 2026-12-21 on the netlist of commit 68a009e (shell folder
+`shell-e2b7b6753e77`, core `core-B-cd5666187c92`, the same netlist as the
+CI run of commit 39b8526), nextpnr-ecp5 0.11, router2,
+`--timing-allow-fail`, HeAP with `--placer-heap-beta 0.7`,
+`--parallel-refine --threads 3`. Up to five runs shared the machine, so the
+wall times are high.
+
+## Cause
+
+The router2 heat maps of the earlier B runs (runs/pnr_second.md) put the
+overuse on the variant core's nets: the payload written into the ordering
+buffer, the per-mask selection of lane results and the lanes. In nextpnr's
+HeAP placer each connection's weight grows with the timing weight times a
+power of its criticality (the fourth power for this architecture, as read
+in the nextpnr source). With core_clk failing, many core connections are
+near-critical, and the reading here is that at the default weight of 10 the
+analytic placement pulls the core into a block denser than router2 can
+wire. Two ways out were tried: take the payload out of the fabric into
+block RAM, and lower the timing weight.
+
+## Runs
+
+Overused wires after router2 iterations 5, 10, 15 and 20. The runs r1 to
+r4 are of a change to the ordering buffer on top of 68a009e that was not
+committed (below).
+
+| Run | Netlist | Timing weight | Seed | Iter 5 | 10 | 15 | 20 | Result |
+|---|---|---|---|---|---|---|---|---|
+| e1 | 68a009e | 10, density 0.5 | 1 | 15,989 | 8,960 | | | stopped at iteration 10 |
+| e2 | 68a009e | 3 | 1 | 8,484 | 1,837 | 403 | 158 | routed at iteration 53, 559 s |
+| e3 | 68a009e | 3 | 2 | 9,958 | 1,918 | 500 | 189 | routed at iteration 69, 778 s |
+| r1 | payload in block RAM | 10 | 1 | 12,278 | 4,952 | 3,458 | 3,393 | rising to 4,469 at 25, stopped |
+| r2 | payload in block RAM | 10 | 2 | 13,872 | | | | 7,853 at 9, stopped |
+| r3 | payload in block RAM | 3 | 1 | 11,842 | 4,577 | 2,741 | | 2,599 at 28, stopped |
+| r4 | payload in block RAM | 3 | 2 | 19,395 | | | | 15,609 at 7, stopped |
+| m1 | 68a009e, `make bit VARIANT=B` | 3 | 1 | 8,690 | 1,797 | 475 | | routed at iteration 58, 708 s, packed |
+
+For comparison, the CI settings at weight 10 on this netlist gave 8,788
+overused wires at iteration 10 with seed 1 and did not converge with seeds
+2 to 5 (runs/pnr_second.md).
+
+Density 0.5 (e1) left the overuse where it was: its HeAP iterations and
+final legal wirelength (460,537) are identical to those of the CI settings
+at density 0.7, so the density setting does not act on this design.
+
+The block RAM payload (r1 to r4) writes each source's 183-bit payload into
+block RAM instead of 46 distributed RAMs per source: 220 TRELLIS_DPR16X4
+fewer (295 to 75) and 25 DP16KD more in the B core. It passed every
+top-level case, and a planted early slot release made its collision
+assertion fire. But HeAP's final legal wirelength rose from 428,000 to
+460,000 (this netlist) to 532,000 to 563,000, because the block RAM sites
+lie in fixed rows and pull the core towards them, and router2 did worse
+than with the distributed RAM at either weight. The change was not kept.
+
+Timing weight 3 routed B with both seeds tried, and also in the make-flow
+run m1, which is what CI runs. The cost in timing is not clear from three
+runs: core_clk reached 56.7 MHz (e2), 70.0 MHz (e3) and 66.4 MHz (m1),
+against 69.8 MHz in the one B run at weight 10 that routed (commit 451c6ce).
+A routes at weight 10 and keeps it.
+
+## Run m1 (the CI flow on commit 68a009e with weight 3)
+
+`make bit VARIANT=B` from a worktree: 1,045 s HeAP, 403 s parallel
+refinement (two threads), 708 s router2, 36 minutes in all beside two other
+place-and-route runs; bitstream 1,393,232 bytes (not kept).
+
+    $glbnet$core_clk        66.44 MHz  target  80.00  FAIL
+    $glbnet$local_clk       80.87 MHz  target 125.00  FAIL
+    $glbnet$phy_rxc[1]     119.95 MHz  target 125.00  FAIL
+    $glbnet$phy_rxc[6]     115.30 MHz  target 125.00  FAIL
+    $glbnet$ttc_clk         94.26 MHz  target  40.00  PASS
+    crossing_delays: 12 of 12 rows with paths, 0 unlisted crossings, 0 failures
+
+The other five receive clocks meet 125 MHz. Utilisation: 42,906
+TRELLIS_COMB, 43,826 TRELLIS_FF, 424 TRELLIS_RAMW, 106 DP16KD.
+`placement_B.png` is drawn from this run by `flow/placement_png.py`.
+
+The worst core_clk path in e3 is the SOB decision: the trigger queue's
+ready-for-SOB term crosses the die to the time base (3.8 ns of routing) and
+the decision then fans out to the burst state (3.5 ns). The worst local_clk
+path in e3 is a unit reset of the control block that crosses the die to the
+configuration copy (10.9 ns of routing).
+
+## Flow
+
+The Makefile places B with timing weight 3 and A with 10, and CI places,
+routes and packs both variants. The parallel refinement is not bit-for-bit
+repeatable: m1 and e2 had the same options and identical HeAP iterations,
+but their refinements differed by the fifth iteration. e2 was run without
+the detailed timing report and the routed netlist output, which should not
+change placement; this was not checked.
