@@ -82,7 +82,7 @@ PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER) --router router2 --deta
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 
-.PHONY: synth pnr bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-sim ci-mutation ci-shell ci-bit-A ci-bit-B
+.PHONY: synth pnr pnr-dir bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-sim ci-mutation ci-shell ci-bit-A ci-bit-B
 
 pins:
 	python3 flow/pinplan.py
@@ -135,7 +135,7 @@ ci-pins:
 	python3 flow/check_pins.py
 
 ci-model-test:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/flow
 
 ci-units:
 	python3 tb/unit/store/run.py
@@ -155,8 +155,17 @@ ci-shell: $(SHELL_JSON)
 ci-bit-A: ci-shell $(call core_dir,A)/core.json
 	$(MAKE) --no-print-directory bit VARIANT=A
 
+# B's routing depends on the placement found (runs/pnr_third.md), so CI
+# places it with several seeds side by side and packs the first that routes
+B_SEEDS ?= 1 2 3
+
 ci-bit-B: ci-shell $(call core_dir,B)/core.json
-	$(MAKE) --no-print-directory bit VARIANT=B
+	$(MAKE) --no-print-directory synth VARIANT=B
+	python3 flow/pnr_race.py --variant B --seeds $(B_SEEDS)
+
+# the place-and-route folder of one variant and seed
+pnr-dir:
+	@echo $(PNR_DIR)
 
 full:
 	$(MAKE) -j$(JOBS) --no-print-directory $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))

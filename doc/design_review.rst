@@ -273,8 +273,9 @@ Findings during the design
        one block; it routed with seeds 1 and 2 on the netlist that stalled
        at weight 10. Moving the ordering payload into block RAM made the
        routing worse and was not kept.
-     - Full-size runs of B (runs/pnr_third.md); CI places, routes and packs
-       B with seed 1 after every change.
+     - Full-size runs of B (runs/pnr_third.md). A later netlist stalled
+       at weight 3 with seed 1, so CI places B with three seeds side by
+       side and packs the first that routes; it fails when none does.
    * - D8
      - The TTC sender starts a message after TTC_CLK has stopped, before
        the loss reaches ttc_clk, and returns it as sent, so the farm gets a

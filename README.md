@@ -52,7 +52,10 @@ variants, the pin check, the model unit tests, the store, trigger-path,
 network and control unit benches, every top-level case of `tests/cases/` in
 both variants against the model, the planted-fault table, synthesis of both
 variants, and place, route and packing of each variant followed by the
-timing summary and the routed clock-crossing check. Other targets:
+timing summary and the routed clock-crossing check. B is placed with seeds
+1, 2 and 3 side by side (`flow/pnr_race.py`): a seed whose router2 overuse
+is still above 1,000 wires at iteration 20 is stopped, the first seed that
+routes is packed, and the step fails when none does. Other targets:
 
 | Target | What it does |
 |---|---|
