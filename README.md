@@ -74,10 +74,10 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/`. The
-place-and-route figures of B are from run m1 on commit 68a009e
-(`runs/pnr_third.md`); the CI figures of A are from the clean-clone run of
-commit 39b8526 (empty HOME, every step passed, 1,830 s), whose netlist is
-the same as that of 68a009e.
+place-and-route figures of both variants are from the clean-clone CI run of
+commit c71f80d (empty HOME, every step passed, 2,345 s on a shared
+machine, `runs/pnr_third.md`), which placed B with seed 1 only; the
+three-seed race of B that CI now runs was first used at commit 088e636.
 
 Met:
 
@@ -91,7 +91,7 @@ Met:
   timing weight of 3 instead of HeAP's 10 so that router2 converges:
   42,906 TRELLIS_COMB (51 %), 43,826 flip-flops and 106 DP16KD. On the
   netlist where B stalled at weight 10 with seeds 1 to 5, weight 3 routed
-  it with seeds 1 and 2 and in the make flow.
+  it with seeds 1 and 2, in the make flow and in CI.
   Placement pictures: `runs/placement_A.png`, `runs/placement_B.png`.
 - Every routed clock crossing meets its bound in the run of variant A named
   in the clock plan and in run m1 of B, and `flow/crossing_delays.py`
@@ -117,22 +117,23 @@ Met:
 
 Open:
 
-- Timing is not closed in the full design. In the CI run of commit 39b8526
-  A reaches 74.2 MHz on core_clk (80 MHz needed), 100.9 MHz on local_clk
-  (125 MHz needed) and 122.4 MHz on its slowest receive clock (port 6,
-  125 MHz needed; port 5 reaches 124.9 MHz, the other five meet it), and
-  ttc_clk meets 40 MHz. B in run m1 reaches 66.4 MHz on core_clk, 80.9 MHz
-  on local_clk and 115.3 and 120.0 MHz on receive ports 6 and 1; its three
-  routed runs at weight 3 gave 56.7 to 70.0 MHz on core_clk. The failing
-  paths are an unregistered frame FIFO block RAM output feeding the unpack
-  logic, the SOB decision, which crosses the die from the trigger queue to
-  the time base and on to the burst state, the record builder's word
-  selection, and local_clk resets across the die (`runs/pnr_second.md`,
-  `runs/pnr_third.md`). Hold is not analysed by this nextpnr and is
-  unchecked.
-- B's routing has converged at weight 3 on one netlist only (three runs);
-  whether it converges on every later netlist is not known, and CI fails
-  when it does not.
+- Timing is not closed in the full design. In the CI run of commit c71f80d
+  A reaches 75.2 MHz on core_clk (80 MHz needed), 90.7 MHz on local_clk
+  (125 MHz needed) and 124.95 MHz on receive port 5 (125 MHz needed, the
+  other six meet it); B reaches 72.8 MHz on core_clk, 79.6 MHz on local_clk
+  and 123.4 MHz on receive port 1 (the other six meet it); ttc_clk meets
+  40 MHz in both. B's routed runs at weight 3 gave 56.7 to 72.8 MHz on
+  core_clk. The failing paths are an unregistered frame FIFO block RAM
+  output feeding the unpack logic, the SOB decision, which crosses the die
+  from the trigger queue to the time base and on to the burst state, the
+  record builder's word selection, and local_clk resets across the die
+  (`runs/pnr_second.md`, `runs/pnr_third.md`). Hold is not analysed by this
+  nextpnr and is unchecked.
+- B's routing at weight 3 depends on the placement found: it converged in
+  four runs on one netlist and stalled with seed 1 on a netlist with two
+  small timing changes. CI therefore races three seeds; whether one of
+  them converges on every later netlist is not known, and CI fails when
+  none does.
 - No floorplan is fixed, and the shell is not yet placed once and locked
   for both variants.
 - Six case runs fail and are listed in `tests/known_misses.txt`: ttc_stop

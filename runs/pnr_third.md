@@ -91,3 +91,37 @@ repeatable: m1 and e2 had the same options and identical HeAP iterations,
 but their refinements differed by the fifth iteration. e2 was run without
 the detailed timing report and the routed netlist output, which should not
 change placement; this was not checked.
+
+## CI run of commit c71f80d
+
+`.ci/run` from a clean clone with an empty HOME passed every step in
+2,345 s, beside three other place-and-route runs on the same machine. The
+listed misses failed as listed and 32 of 38 case runs passed. A and B were
+placed, routed and packed, each with seed 1 (B at timing weight 3); the
+bitstreams are 1,174,297 bytes (A) and 1,379,846 bytes (B), not kept.
+
+    A  $glbnet$core_clk        75.22 MHz  target  80.00  FAIL
+    A  $glbnet$local_clk       90.71 MHz  target 125.00  FAIL
+    A  $glbnet$phy_rxc[5]     124.95 MHz  target 125.00  FAIL
+    A  $glbnet$ttc_clk         99.99 MHz  target  40.00  PASS
+    B  $glbnet$core_clk        72.82 MHz  target  80.00  FAIL
+    B  $glbnet$local_clk       79.62 MHz  target 125.00  FAIL
+    B  $glbnet$phy_rxc[1]     123.41 MHz  target 125.00  FAIL
+    B  $glbnet$ttc_clk         96.67 MHz  target  40.00  PASS
+    crossing_delays: 12 of 12 rows with paths, 0 unlisted crossings, 0 failures (A and B)
+
+The other receive clocks meet 125 MHz. B's router2 converged at iteration
+58 as in m1, but with other figures (m1: 66.4 MHz on core_clk), which is
+the non-repeatable refinement noted above.
+
+## A later netlist
+
+A worktree on top of commit 68a009e registered the frame FIFO's output and
+the trigger queue's ready-for-SOB flag (shell folder `shell-c49983e05e70`,
+same B core). B with weight 3 and seed 1 stalled there: router2 stood at
+7,768 overused wires at iteration 10 and 6,805 at 14, and was stopped. So
+weight 3 does not make B's routing independent of the placement found, and
+CI now runs `flow/pnr_race.py`: seeds 1, 2 and 3 side by side, a seed
+still above 1,000 overused wires at iteration 20 is stopped (the
+converging B runs here and in runs/pnr_second.md had 73 to 198 there, the stalled ones more than
+3,000), and the first seed that routes is packed.
