@@ -157,7 +157,7 @@ ci-bit-A: ci-shell $(call core_dir,A)/core.json
 
 # B's routing depends on the placement found (runs/pnr_third.md), so CI
 # places it with several seeds side by side and packs the first that routes
-B_SEEDS ?= 1 2 3
+B_SEEDS ?= 1 2 3 4
 
 ci-bit-B: ci-shell $(call core_dir,B)/core.json
 	$(MAKE) --no-print-directory synth VARIANT=B

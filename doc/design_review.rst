@@ -274,7 +274,7 @@ Findings during the design
        at weight 10. Moving the ordering payload into block RAM made the
        routing worse and was not kept.
      - Full-size runs of B (runs/pnr_third.md). A later netlist stalled
-       at weight 3 with seed 1, so CI places B with three seeds side by
+       at weight 3 with seed 1, so CI places B with four seeds side by
        side and packs the first that routes; it fails when none does.
    * - D8
      - The TTC sender starts a message after TTC_CLK has stopped, before

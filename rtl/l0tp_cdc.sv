@@ -30,6 +30,9 @@ module l0tp_reset_sync (
 );
   (* keep *) logic [1:0] stage;
 
+  // Kept, so that synthesis does not merge the synchronizers of one clock
+  // that share an input: each one is to sit next to the logic it resets.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) stage <= 2'b11;
     else        stage <= {stage[0], 1'b0};

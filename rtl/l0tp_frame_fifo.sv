@@ -127,7 +127,12 @@ module l0tp_frame_fifo #(
   // of a frame the next word is fetched only when a further frame has been
   // committed, so no word of an open frame ever reaches the head. The RAM
   // output is slow, so the refill term is kept out of its cone.
-  assign take        = rd_en && head_valid;
+  // The head word moves on into the output register whenever that is empty
+  // or being read.
+  logic        out_valid;
+  logic [48:0] out_word;
+
+  assign take        = head_valid && (!out_valid || rd_en);
   assign more_frames = frames_ready != frames_read_next;
   assign refill      = !head_valid && wr_alive_at_rd && frames_ready != frames_read;
   assign fetch       = refill || (take && (!head[48] || more_frames));
@@ -162,7 +167,16 @@ module l0tp_frame_fifo #(
       end
     end
 
-  assign rd_valid = head_valid;
-  assign rd_data  = head[47:0];
-  assign rd_last  = head[48];
+  // Output register: the reader sees flip-flops, not the block RAM output,
+  // whose clock-to-out and route to the reader took most of a core_clk cycle.
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst)                   out_valid <= 1'b0;
+    else if (!out_valid || rd_en) out_valid <= head_valid;
+
+  always_ff @(posedge rd_clk)
+    if (take) out_word <= head;
+
+  assign rd_valid = out_valid;
+  assign rd_data  = out_word[47:0];
+  assign rd_last  = out_word[48];
 endmodule

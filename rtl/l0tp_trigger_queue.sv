@@ -221,7 +221,11 @@ module l0tp_trigger_queue
       ev_outcome_stale <= outcome_pop && !outcome_match;
     end
 
-  assign ready_for_sob = !flush && !draining && !ttc_lost && ttc_ready && outcome_ready;
+  // Registered, because the time base's SOB decision sits at the far end of
+  // the die. A loss still holds the time base at once through its own input.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ready_for_sob <= 1'b0;
+    else     ready_for_sob <= !flush && !draining && !ttc_lost && ttc_ready && outcome_ready;
 
   // keep one sent flag per slot
   (* ram_style = "distributed" *) logic sent_flag [DEPTH];

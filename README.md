@@ -53,7 +53,7 @@ network and control unit benches, every top-level case of `tests/cases/` in
 both variants against the model, the planted-fault table, synthesis of both
 variants, and place, route and packing of each variant followed by the
 timing summary and the routed clock-crossing check. B is placed with seeds
-1, 2 and 3 side by side (`flow/pnr_race.py`): a seed whose router2 overuse
+1 to 4 side by side (`flow/pnr_race.py`): a seed whose router2 overuse
 is still above 1,000 wires at iteration 20 is stopped, the first seed that
 routes is packed, and the step fails when none does. Other targets:
 
@@ -76,8 +76,8 @@ unchanged. `build/` may be a link to a cache folder.
 The figures below come from the runs recorded in `runs/`. The
 place-and-route figures of both variants are from the clean-clone CI run of
 commit c71f80d (empty HOME, every step passed, 2,345 s on a shared
-machine, `runs/pnr_third.md`), which placed B with seed 1 only; the
-three-seed race of B that CI now runs was first used at commit 088e636.
+machine, `runs/pnr_third.md`), which placed B with seed 1 only; CI now
+races B's seeds (`flow/pnr_race.py`).
 
 Met:
 
@@ -131,7 +131,7 @@ Open:
   nextpnr and is unchecked.
 - B's routing at weight 3 depends on the placement found: it converged in
   four runs on one netlist and stalled with seed 1 on a netlist with two
-  small timing changes. CI therefore races three seeds; whether one of
+  small timing changes. CI therefore races four seeds; whether one of
   them converges on every later netlist is not known, and CI fails when
   none does.
 - No floorplan is fixed, and the shell is not yet placed once and locked

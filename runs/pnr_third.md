@@ -125,3 +125,48 @@ CI now runs `flow/pnr_race.py`: seeds 1, 2 and 3 side by side, a seed
 still above 1,000 overused wires at iteration 20 is stopped (the
 converging B runs here and in runs/pnr_second.md had 73 to 198 there, the stalled ones more than
 3,000), and the first seed that routes is packed.
+
+## Three timing changes and the first seed race
+
+The frame FIFO's output is now a register: the head word moves from the
+block RAM output into flip-flops whenever they are empty or being read, so
+the reader no longer sees the RAM's 4.3 ns clock-to-out (A's worst core_clk
+path in the CI run of commit 39b8526). The trigger queue's ready-for-SOB
+flag is registered; a TTC loss still holds the time base at once through
+its own input. The reset synchronizer's flip-flops are kept: synthesis had
+merged the synchronizers of one clock that share an input, so that one
+flip-flop reset every transmit MAC and the control block across the die
+(A's worst local_clk path in the CI run of commit c71f80d). Unit benches
+(network, trigger path), lint and every top-level case were run on the
+change: 32 of 38 case runs pass, the six listed misses fail as listed.
+
+Runs on this netlist (shell folder `shell-ae1320e2506a`), beside up to five
+other place-and-route runs:
+
+| Run | Result |
+|---|---|
+| A, seed 1 | routed, crossings 12 of 12 met |
+| B, seed 1 | HeAP stopped: no legal site found for one reset synchronizer flip-flop after 10,001 attempts |
+| B, seed 2 | stopped by the race at router2 iteration 20 with 1,003 overused wires (1,538 at 15) |
+| B, seed 3 | routed at iteration 50 and packed, 39 minutes after the race started; crossings 12 of 12 met |
+
+    A  $glbnet$core_clk        77.27 MHz  target  80.00  FAIL
+    A  $glbnet$local_clk      104.82 MHz  target 125.00  FAIL
+    A  $glbnet$phy_rxc[6]     124.16 MHz  target 125.00  FAIL
+    A  $glbnet$ttc_clk         90.62 MHz  target  40.00  PASS
+    B  $glbnet$core_clk        75.95 MHz  target  80.00  FAIL
+    B  $glbnet$local_clk       89.32 MHz  target 125.00  FAIL
+    B  $glbnet$ttc_clk         95.95 MHz  target  40.00  PASS
+
+Every receive clock of B and the other six of A meet 125 MHz. A's worst
+core_clk path is now the SOB decision into the store's window registers,
+and its worst local_clk path lies inside the transmit MAC (seven LUTs of
+its state machine). Against the CI run of c71f80d, A gained 2.1 MHz on
+core_clk and 14.1 MHz on local_clk and B 3.1 and 9.7 MHz; one run each, so
+part of that may be placement.
+
+Seed 2 was falling slowly when it was stopped, and an earlier B run at
+weight 10 with 1,517 overused wires at iteration 20 rose to 7,527 by
+iteration 39 (runs/pnr_second.md, seed 3), so the bound stays. Of the
+eight B runs at weight 3 with the distributed RAM payload five routed, one stalled, one was stopped near the bound
+and one failed in placement, so CI now races four seeds.
