@@ -30,8 +30,8 @@ The design is described in `doc/`:
 | `rtl/` | the design; `l0tp_top.sv` is the top level, `l0tp_variant_core.sv` the variant core |
 | `model/` | bit-exact Python model, stimulus generator and compare step (`model/l0tp`), Rumur protocol model (`model/murphi`) |
 | `tb/` | Verilator top-level testbench (`tb_main.cpp`, `run_case.py`) and unit benches (`tb/unit/`) |
-| `tests/` | model unit tests, top-level cases, planted-fault table, known misses |
-| `flow/` | pin plan, LPF, lint, netlist join, timing summary, pin check, fault runner |
+| `tests/` | model unit tests, flow script tests, top-level cases, planted-fault table, known misses |
+| `flow/` | pin plan, LPF, lint, netlist join, timing summary, crossing check, pin check, fault runner, seed race |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
 ## Tools
@@ -75,9 +75,8 @@ unchanged. `build/` may be a link to a cache folder.
 
 The figures below come from the runs recorded in `runs/`. The
 place-and-route figures of both variants are from the clean-clone CI run of
-commit c71f80d (empty HOME, every step passed, 2,345 s on a shared
-machine, `runs/pnr_third.md`), which placed B with seed 1 only; CI now
-races B's seeds (`flow/pnr_race.py`).
+commit 491f238 (empty HOME, every step passed, 2,127 s, `runs/pnr_third.md`),
+in which B's seed 3 won the seed race.
 
 Met:
 
@@ -86,16 +85,17 @@ Met:
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell.
 - Both variants place, route and pack at full size on the real pins in
-  CI, with HeAP, the parallel refinement and router2. A: 29,531
-  TRELLIS_COMB (35 %), 39,354 flip-flops and 106 DP16KD. B, placed with a
+  CI, with HeAP, the parallel refinement and router2. A: 29,525
+  TRELLIS_COMB (35 %), 39,704 flip-flops and 106 DP16KD. B, placed with a
   timing weight of 3 instead of HeAP's 10 so that router2 converges:
-  42,906 TRELLIS_COMB (51 %), 43,826 flip-flops and 106 DP16KD. On the
+  42,900 TRELLIS_COMB (51 %), 44,176 flip-flops and 106 DP16KD. On the
   netlist where B stalled at weight 10 with seeds 1 to 5, weight 3 routed
-  it with seeds 1 and 2, in the make flow and in CI.
+  it with seeds 1 and 2, in the make flow and in CI; on the current
+  netlist seed 3 routes and seed 1 fails in placement.
   Placement pictures: `runs/placement_A.png`, `runs/placement_B.png`.
-- Every routed clock crossing meets its bound in the run of variant A named
-  in the clock plan and in run m1 of B, and `flow/crossing_delays.py`
-  checks every crossing after every place and route.
+- Every routed clock crossing meets its bound in both variants in the CI
+  run of commit 491f238, and `flow/crossing_delays.py` checks every
+  crossing after every place and route.
 - 32 of 38 top-level case runs match the model with zero differences, in
   both variants: full-rate traffic on all five streams, the late edge,
   consecutive inserts to one slot, a control primitive with a RICH partner,
@@ -107,7 +107,7 @@ Met:
   measured at commit 0eda93d).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); 425 model tests pass, and 76 planted model faults
-  are all caught.
+  are all caught. Six tests check the seed race's stall decision.
 - Every unit meets its clock plus a third out of context
   (`runs/ooc_*.md`); the control block's local_clk reaches 119.5 MHz.
 - The trigger and outcome protocol is model-checked, with two planted
@@ -117,23 +117,22 @@ Met:
 
 Open:
 
-- Timing is not closed in the full design. In the CI run of commit c71f80d
-  A reaches 75.2 MHz on core_clk (80 MHz needed), 90.7 MHz on local_clk
-  (125 MHz needed) and 124.95 MHz on receive port 5 (125 MHz needed, the
-  other six meet it); B reaches 72.8 MHz on core_clk, 79.6 MHz on local_clk
-  and 123.4 MHz on receive port 1 (the other six meet it); ttc_clk meets
-  40 MHz in both. B's routed runs at weight 3 gave 56.7 to 72.8 MHz on
-  core_clk. The failing paths are an unregistered frame FIFO block RAM
-  output feeding the unpack logic, the SOB decision, which crosses the die
-  from the trigger queue to the time base and on to the burst state, the
-  record builder's word selection, and local_clk resets across the die
-  (`runs/pnr_second.md`, `runs/pnr_third.md`). Hold is not analysed by this
-  nextpnr and is unchecked.
-- B's routing at weight 3 depends on the placement found: it converged in
-  four runs on one netlist and stalled with seed 1 on a netlist with two
-  small timing changes. CI therefore races four seeds; whether one of
-  them converges on every later netlist is not known, and CI fails when
-  none does.
+- Timing is not closed in the full design. In the CI run of commit 491f238
+  A reaches 79.5 MHz on core_clk (80 MHz needed) and 99.9 MHz on local_clk
+  (125 MHz needed); B reaches 72.6 MHz on core_clk and 86.0 MHz on
+  local_clk. Every receive clock meets 125 MHz and ttc_clk meets 40 MHz in
+  both. B's routed runs at weight 3 gave 56.7 to 76.0 MHz on core_clk. The
+  failing paths include the store's write address into a distant block
+  RAM, the PHY6 request FIFO's fetch decision from its RAM output, the SOB
+  decision, which crosses the die from the time base to the stores, the
+  record builder's word selection, and a unit reset of the control block
+  that crosses the die (`runs/pnr_second.md`, `runs/pnr_third.md`). Hold is
+  not analysed by this nextpnr and is unchecked.
+- B's routing at weight 3 depends on the placement found: five of eight
+  runs routed, one stalled, one was stopped near the race's bound and one
+  failed in placement (`runs/pnr_third.md`). CI therefore races four
+  seeds; whether one of them converges on every later netlist is not
+  known, and CI fails when none does.
 - No floorplan is fixed, and the shell is not yet placed once and locked
   for both variants.
 - Six case runs fail and are listed in `tests/known_misses.txt`: ttc_stop
@@ -144,8 +143,8 @@ Open:
   without EOB is counted at cycles the specification leaves open, row D9).
 - Not yet done: hold analysis, line coverage, the gate-level smoke test,
   the Icarus four-state run of the top level, the full-burst Verilator run
-  with save and restore, the late-primitive spy, and a seed sweep (only B
-  seed 2 was run besides seed 1).
-- CI takes longer than the 20 minutes aimed at, because it places and
-  routes both variants at full size; B's place and route alone took 36
-  minutes in run m1, beside two other runs.
+  with save and restore, the late-primitive spy, and a seed sweep of A (B
+  runs seeds 1 to 4 in every CI race).
+- CI takes longer than the 20 minutes aimed at: 35.5 minutes from a clean
+  clone at commit 491f238, of which about 31 are B's seed race, which
+  starts after the shell is synthesized.

@@ -99,9 +99,10 @@ a floorplan would remove.
 
 ## Placement pictures
 
-`placement_A.png` and `placement_B.png` are written by
+`placement_A.png` and `placement_B.png` were written by
 `flow/placement_png.py` from the routed netlists of the A static run and the
-B heap run. Red is the variant core, blue the stores, yellow the receive
+B heap run; both files have since been redrawn from a later CI run
+(runs/pnr_third.md), so the description below is of the old pictures. Red is the variant core, blue the stores, yellow the receive
 side, brown the transmit side, purple the trigger path, green the control
 block and scalers, cyan the time base. The heap placement of B keeps the
 core together in the centre and the control block on the right; the static

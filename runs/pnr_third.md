@@ -75,7 +75,8 @@ place-and-route runs; bitstream 1,393,232 bytes (not kept).
 
 The other five receive clocks meet 125 MHz. Utilisation: 42,906
 TRELLIS_COMB, 43,826 TRELLIS_FF, 424 TRELLIS_RAMW, 106 DP16KD.
-`placement_B.png` is drawn from this run by `flow/placement_png.py`.
+`placement_B.png` was first drawn from this run by `flow/placement_png.py`
+(redrawn since, below).
 
 The worst core_clk path in e3 is the SOB decision: the trigger queue's
 ready-for-SOB term crosses the die to the time base (3.8 ns of routing) and
@@ -170,3 +171,35 @@ weight 10 with 1,517 overused wires at iteration 20 rose to 7,527 by
 iteration 39 (runs/pnr_second.md, seed 3), so the bound stays. Of the
 eight B runs at weight 3 with the distributed RAM payload five routed, one stalled, one was stopped near the bound
 and one failed in placement, so CI now races four seeds.
+
+## CI run of commit 491f238
+
+`.ci/run` from a clean clone with an empty HOME passed every step in
+2,127 s on an otherwise idle machine. 32 of 38 case runs passed and the six
+listed misses failed as listed; the six planted faults were caught. In
+B's race seed 1 failed in placement as before (HeAP is repeatable), and
+seed 3 routed at router2 iteration 55 and was packed 31 minutes after the
+race started, when seed 2 stood at 2,373 overused wires (iteration 11) and
+seed 4 at 666 (iteration 19).
+
+    A  $glbnet$core_clk        79.47 MHz  target  80.00  FAIL
+    A  $glbnet$local_clk       99.87 MHz  target 125.00  FAIL
+    A  $glbnet$ttc_clk        110.56 MHz  target  40.00  PASS
+    B  $glbnet$core_clk        72.57 MHz  target  80.00  FAIL
+    B  $glbnet$local_clk       85.95 MHz  target 125.00  FAIL
+    B  $glbnet$ttc_clk         93.67 MHz  target  40.00  PASS
+    crossing_delays: 12 of 12 rows with paths, 0 unlisted crossings, 0 failures (A and B)
+
+Every receive clock meets 125 MHz in both variants. Utilisation: A 29,525
+TRELLIS_COMB, 39,704 TRELLIS_FF, 241 TRELLIS_RAMW, 106 DP16KD; B 42,900,
+44,176, 424 and 106. Bitstreams 1,181,141 bytes (A) and 1,383,845 bytes
+(B), not kept. `placement_A.png` and `placement_B.png` are now drawn from
+this run's routed netlists (B seed 3). Red is the variant core, blue the
+stores, yellow the receive side, brown the transmit side, purple the
+trigger path, green the control block and scalers, cyan the time base.
+
+A's worst core_clk path is the store's write address into a block RAM 54
+columns away (5.0 ns of routing in one net, 10.3 ns of routing in all); its
+worst local_clk path is inside the PHY6 request FIFO, from the block RAM's
+output (4.1 ns clock-to-out) through the fetch decision back to the RAM's
+clock enable.
