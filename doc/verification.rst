@@ -123,6 +123,14 @@ keeps the slots of empty ticks), so later ticks overwrite payloads that are
 still to be sent. Its check is one top-level case of B and takes about
 60 s; it has no seed because it was not drawn.
 
+A weakness found while writing row 6: in a version of the ordering buffer
+with the payload in block RAM (tried and not kept, see the third
+place-and-route record), a fault that freed every slot at commit passed 14
+of the 19 top-level cases of B, full_rate among them; only the two
+mid-burst commit cases failed without being listed misses. The cases
+rarely keep a slot busy while later ticks are ordered, so a fault in slot
+reuse is caught by few of them.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24
