@@ -294,3 +294,16 @@ Findings during the design
        before such an SOB.
      - Top-level case sob_without_eob_busy, a listed miss in both
        variants; sob_without_eob passes with the beam off.
+   * - D10
+     - Synthesis merges the reset synchronizers of one clock that share an
+       input, so one flip-flop resets all seven transmit MACs and the
+       control block, and its net crosses the die (local_clk at 90.7 MHz
+       in A).
+     - medium
+     - The synchronizer's flip-flops are kept, so each instance stays next
+       to the logic it resets.
+     - Shell netlist of commit 491f238 (seven transmit synchronizers
+       instead of one). The worst local_clk path is no longer a reset net
+       in A's CI run of 491f238 nor in B's routed run of the first seed
+       race on that netlist (runs/pnr_third.md); other paths were not
+       examined.
