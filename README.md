@@ -48,7 +48,7 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, with up to eight steps at once: Verilator and Icarus lint of both
-variants, the pin check, the model unit tests, the store, trigger-path,
+variants, the pin check, the model and flow script tests, the store, trigger-path,
 network and control unit benches, every top-level case of `tests/cases/` in
 both variants against the model, the planted-fault table, synthesis of both
 variants, and place, route and packing of each variant followed by the
