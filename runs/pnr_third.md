@@ -122,10 +122,11 @@ the trigger queue's ready-for-SOB flag (shell folder `shell-c49983e05e70`,
 same B core). B with weight 3 and seed 1 stalled there: router2 stood at
 7,768 overused wires at iteration 10 and 6,805 at 14, and was stopped. So
 weight 3 does not make B's routing independent of the placement found, and
-CI now runs `flow/pnr_race.py`: seeds 1, 2 and 3 side by side, a seed
-still above 1,000 overused wires at iteration 20 is stopped (the
-converging B runs here and in runs/pnr_second.md had 73 to 198 there, the stalled ones more than
-3,000), and the first seed that routes is packed.
+CI now runs `flow/pnr_race.py`: seeds 1, 2 and 3 side by side (four seeds
+since commit 491f238, below), a seed still above 1,000 overused wires at
+iteration 20 is stopped (the converging B runs here and in
+runs/pnr_second.md had 73 to 198 there, the stalled ones more than 3,000),
+and the first seed that routes is packed.
 
 ## Three timing changes and the first seed race
 
