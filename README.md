@@ -121,7 +121,11 @@ Open:
   A reaches 79.5 MHz on core_clk (80 MHz needed) and 99.9 MHz on local_clk
   (125 MHz needed); B reaches 72.6 MHz on core_clk and 86.0 MHz on
   local_clk. Every receive clock meets 125 MHz and ttc_clk meets 40 MHz in
-  both. B's routed runs at weight 3 gave 56.7 to 76.0 MHz on core_clk. The
+  both. The next CI run of the same netlist (commit 0ac9b0f) gave A 85.2
+  MHz on core_clk and 110.1 MHz on local_clk, with receive port 0 at
+  116.0 MHz: the parallel refinement is not repeatable, and figures move by
+  several MHz between runs. B's routed runs at weight 3 gave 56.7 to 76.0
+  MHz on core_clk. The
   failing paths include the store's write address into a distant block
   RAM, the PHY6 request FIFO's fetch decision from its RAM output, the SOB
   decision, which crosses the die from the time base to the stores, the

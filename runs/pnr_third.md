@@ -204,3 +204,26 @@ columns away (5.0 ns of routing in one net, 10.3 ns of routing in all); its
 worst local_clk path is inside the PHY6 request FIFO, from the block RAM's
 output (4.1 ns clock-to-out) through the fetch decision back to the RAM's
 clock enable.
+
+## CI run of commit 0ac9b0f (same netlist as 491f238)
+
+Commit 0ac9b0f changes documents only, so its netlists are those of
+491f238. `.ci/run` from a clean clone with an empty HOME passed every step
+in 2,299 s. B's race went as before: seed 1 failed in placement and seed 3
+routed and was packed 34 minutes after the race started.
+
+    A  $glbnet$core_clk        85.23 MHz  target  80.00  PASS
+    A  $glbnet$local_clk      110.10 MHz  target 125.00  FAIL
+    A  $glbnet$phy_rxc[0]     116.00 MHz  target 125.00  FAIL
+    A  $glbnet$ttc_clk         87.31 MHz  target  40.00  PASS
+    B  $glbnet$core_clk        73.67 MHz  target  80.00  FAIL
+    B  $glbnet$local_clk       84.88 MHz  target 125.00  FAIL
+    B  $glbnet$ttc_clk         94.10 MHz  target  40.00  PASS
+    crossing_delays: 12 of 12 rows with paths, 0 unlisted crossings, 0 failures (A and B)
+
+The other receive clocks meet 125 MHz. On the same netlist and settings,
+A's core_clk moved from 79.47 to 85.23 MHz and its local_clk from 99.87 to
+110.10 MHz between two CI runs, and receive port 0 went from passing to
+116.0 MHz. The parallel refinement is not repeatable, so a single run's
+Fmax carries a spread of several MHz; a clock counts as met only when it
+meets its target in every run.
