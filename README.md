@@ -130,8 +130,15 @@ Open:
   RAM, the PHY6 request FIFO's fetch decision from its RAM output, the SOB
   decision, which crosses the die from the time base to the stores, the
   record builder's word selection, and a unit reset of the control block
-  that crosses the die (`runs/pnr_second.md`, `runs/pnr_third.md`). Hold is
-  not analysed by this nextpnr and is unchecked.
+  that crosses the die (`runs/pnr_second.md`, `runs/pnr_third.md`).
+- nextpnr checks hold after routing, and `flow/timing_summary.py` reports
+  it per clock. The routed runs of `runs/pnr_second.md` and run m1 of
+  `runs/pnr_third.md` have no hold violation (`runs/hold.md`), but the
+  logs of the CI runs of commits 491f238 and 0ac9b0f were not kept, and
+  the check leaves out crossings between unrelated clocks, I/O paths and
+  the skew of the global clock network. nextpnr 0.11 also applies the
+  delay between two clocks related through fabric logic with the wrong
+  sign, so the summary takes no such clock as met.
 - B's routing at weight 3 depends on the placement found: five of eight
   runs routed, one stalled, one was stopped near the race's bound and one
   failed in placement (`runs/pnr_third.md`). CI therefore races four
@@ -145,10 +152,10 @@ Open:
   has no burst after the base reset to compare with; osc_stop_recover
   covers the recovery) and sob_without_eob_busy (work in flight at an SOB
   without EOB is counted at cycles the specification leaves open, row D9).
-- Not yet done: hold analysis, line coverage, the gate-level smoke test,
-  the Icarus four-state run of the top level, the full-burst Verilator run
-  with save and restore, the late-primitive spy, and a seed sweep of A (B
-  runs seeds 1 to 4 in every CI race).
+- Not yet done: hold figures from a CI run, line coverage, the gate-level
+  smoke test, the Icarus four-state run of the top level, the full-burst
+  Verilator run with save and restore, the late-primitive spy, and a seed
+  sweep of A (B runs seeds 1 to 4 in every CI race).
 - CI takes longer than the 20 minutes aimed at: 35.5 minutes from a clean
   clone at commit 491f238, of which about 31 are B's seed race, which
   starts after the shell is synthesized.

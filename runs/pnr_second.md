@@ -76,6 +76,9 @@ every receive clock meets it. The refined runs miss it on ports 2 and 6 (A)
 and 1 and 6 (B).
 Hold is not analysed by this nextpnr (the log has no hold section), so it is
 unchecked.
+That reading was wrong, because nextpnr checks hold after routing and
+prints a count only when it finds a violation. None of the routed runs above
+has one (`runs/hold.md`).
 
 ## Causes of the remaining failures
 

@@ -75,6 +75,7 @@ place-and-route runs; bitstream 1,393,232 bytes (not kept).
 
 The other five receive clocks meet 125 MHz. Utilisation: 42,906
 TRELLIS_COMB, 43,826 TRELLIS_FF, 424 TRELLIS_RAMW, 106 DP16KD.
+The log of m1 lists no hold violation after routing (`runs/hold.md`).
 `placement_B.png` was first drawn from this run by `flow/placement_png.py`
 (redrawn since, below).
 
