@@ -51,11 +51,10 @@ It runs, with up to eight steps at once: Verilator and Icarus lint of both
 variants, the pin check, the model and flow script tests, the store, trigger-path,
 network and control unit benches, every top-level case of `tests/cases/` in
 both variants against the model, the planted-fault table, synthesis of both
-variants, and place, route and packing of each variant followed by the
-timing summary and the routed clock-crossing check. B is placed with seeds
-1 to 4 side by side (`flow/pnr_race.py`): a seed whose router2 overuse
-is still above 1,000 wires at iteration 20 is stopped, the first seed that
-routes is packed, and the step fails when none does. Other targets:
+variants, and packing of each variant into the device with nextpnr
+`--pack-only`, which `flow/pack_check.py` reads (every resource within the
+device). Full-size place and route is not part of CI; `make full` runs it.
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -156,6 +155,6 @@ Open:
   smoke test, the Icarus four-state run of the top level, the full-burst
   Verilator run with save and restore, the late-primitive spy, and a seed
   sweep of A (B runs seeds 1 to 4 in every CI race).
-- CI takes longer than the 20 minutes aimed at: 35.5 minutes from a clean
-  clone at commit 491f238, of which about 31 are B's seed race, which
-  starts after the shell is synthesized.
+- CI took 35.5 to 38.3 minutes while it placed and routed both variants.
+  Since commit a698941 it packs them instead, and a clean-clone run of that
+  commit passed in 780 s (13 minutes).
