@@ -481,7 +481,10 @@ The sequence in the RTL is:
    0x8C) and frees its record slot. The flush holds both sides of the
    trigger FIFO and the outcome FIFO in reset for the rest of the loss. A
    message on the TTC pins at that moment is finished, but its outcome is
-   not written, so its trigger is lost and has no record.
+   not written, so its trigger is lost and has no record. The sender drops
+   every outcome that it still holds when the loss reaches ttc_clk, which
+   keeps a message sent after the clock stop from returning "sent"
+   (specification, section TTC clock stop).
 4. Scalers and the record crossing are not touched. Records already built
    drain to the farm. Trigger records of the burst carry the TTC-loss flag,
    and so do its scaler records.

@@ -281,19 +281,33 @@ Findings during the design
        the loss reaches ttc_clk, and returns it as sent, so the farm gets a
        record of a trigger that the TTC system never received.
      - medium
-     - Open. The sender must return "sent" only once the loss detection
-       delay has passed after the message, with every outcome delayed
-       alike to keep their order, or watch the TTC clock input itself.
-     - Top-level case ttc_stop, a listed miss in both variants.
+     - The sender holds every outcome 24 ticks, "sent" from the sampling
+       edge of the third beat, and drops what it holds once it sees the
+       loss. The loss reaches it at most 21 ticks after the last TTC_CLK
+       edge when the PLL reports the loss within 16 ticks (assumed), so a
+       message not received whole never returns "sent". A message whose
+       third beat was sampled up to four ticks before the last edge can
+       lose its record, and the model adopts either outcome in a band of
+       three ticks.
+     - Top-level cases ttc_stop (a message started after the stop) and
+       ttc_stop_received (a message received two ticks before the stop,
+       marked lost), both passing in both variants, model tests of the hold
+       against the loss, trigger path unit bench (busy_age with the later
+       age discards).
    * - D9
      - Work of a burst still in the trigger path at an SOB without EOB is
        counted in the new burst at cycles the specification does not
        define.
      - low
-     - Open. The specification asks the run control to keep the beam off
-       before such an SOB.
-     - Top-level case sob_without_eob_busy, a listed miss in both
-       variants; sob_without_eob passes with the beam off.
+     - The rule the RTL implements is now specified exactly: the old
+       burst's core scalers freeze two cycles after the SOB cycle and its
+       local scalers when the news reaches local_clk, every later event goes
+       to the new burst, each counter class at a fixed cycle after its
+       window strobe, and a trigger that meets the queue after the SOB cycle
+       has its record in the new burst. The model follows it. A frame read
+       across the SOB is still reported as not modelled.
+     - Top-level case sob_without_eob_busy (passes in both variants), model
+       tests of the cut, the phase, the record burst and both freezes.
    * - D10
      - Synthesis merges the reset synchronizers of one clock that share an
        input, so one flip-flop resets all seven transmit MACs and the

@@ -636,6 +636,9 @@ onto their indices are *Pending top level*.
 
 A scaler returns to zero at the SOB that the core accepts, and counts from
 there to the next accepted SOB. The end-of-burst copy does not clear it.
+After an SOB without EOB, an event of the old burst that comes after the
+freeze is counted in the new burst (specification, section SOB without
+EOB).
 PRIM_AFTER_COPY is the exception: it starts from zero at every end-of-burst
 copy, forced ones included, counts until the next accepted SOB and then
 holds its value, so the end-of-burst copy of a burst carries the late
@@ -689,6 +692,14 @@ limit is discarded at once, also while BUSY is asserted. Otherwise it waits
 while BUSY is asserted. CHOKE, ERROR and BUSY act two to three ttc_clk
 cycles after they change at the pins.
 
+The record of a sent trigger can leave for the farm only after the sender
+has returned its "sent" outcome, 24 ticks after the TTC system sampled the
+third beat. When TTC_CLK stops, a trigger whose third beat was not sampled
+on a real TTC_CLK edge never gets a record. A trigger whose third beat was
+sampled up to four ticks before the last edge can lose its record as well
+(the specification, section TTC clock stop), and is then counted at index
+0x8C.
+
 Requests that meet
 ------------------
 
@@ -727,6 +738,11 @@ Requests that meet
        complete. Any number of requests during one copy give one more copy.
    * - A snapshot request and an end-of-burst copy due at once
      - The end-of-burst copy goes first, then the request.
+   * - An SOB without EOB while work of the old burst is in flight
+     - The flagged copy is taken at once. The core finishes the old burst's
+       centres up to S - 1 and counts what comes after the freeze in the new
+       burst. A trigger that meets the queue after the SOB cycle has its
+       record in the new burst (specification, section SOB without EOB).
    * - An SOB without EOB during a requested copy
      - The forced end-of-burst copy takes over at once and the requested
        copy is started again afterwards.

@@ -215,8 +215,9 @@ slots ``S - 1``, ``S`` and ``S + 1``. In phase 1 it clears slot ``S - 2`` in
 both copies. The lanes work on centre slot S. An entry of the centre slot
 that is live counts as swept. BURST_TICKS counts the ticks from the accepted
 SOB to the accepted EOB, both included. For every stream, accepted primitives equal
-swept primitives plus collisions, and the testbench asserts this at the end
-of every case.
+swept primitives plus collisions, and the testbench checks this in every
+end-of-burst copy that is not flagged. A case that takes no copy at all
+checks instead that the end-of-burst bank reads zero.
 
 Horizon
 ~~~~~~~
@@ -366,16 +367,64 @@ the TTC system received.
 
 Every trigger carries a tag (its record slot and a wrap bit) to the TTC
 sender, and its outcome returns with the same tag. The core applies an
-outcome only to the oldest waiting record with an equal tag. The sender
-writes the outcome "sent" only after the third beat of the message.
+outcome only to the oldest waiting record with an equal tag.
+
+The sender holds every outcome for CONFIRM_TICKS = 24 ticks before it
+returns it, a discard from the tick of its decision and "sent" from the
+tick at which the TTC system samples the third beat. Outcomes therefore
+return in the order of their decisions. A trigger is at the TTC side from
+its forwarding until its outcome has crossed back, about 33 ticks for a
+message, and the queue keeps at most three triggers there, so the sender
+keeps up with about 3.6 million triggers a second. During BUSY a trigger
+reaches the head only when one of the three ahead of it has returned, so
+an age discard can come up to 33 ticks after TTC_MAX_AGE has passed. A
+message is never sent past the limit, because the age is checked again at
+the head.
 
 On TTC loss the core first applies every outcome that has already crossed,
 then gives every trigger still without an outcome the outcome "lost",
 counts it and frees its record slot, and only then resets both crossings.
-This is done before the core accepts the next SOB. A message cut short by
-the clock stop has no "sent" outcome, so its trigger is lost and has no
-record. The rules were model-checked as described in the verification
-document.
+This is done before the core accepts the next SOB. The sender drops every
+outcome that it still holds when it sees the loss, so those triggers are
+lost too. The rules were model-checked as described in the verification
+document, without the hold.
+
+TTC clock stop
+~~~~~~~~~~~~~~
+
+The TTC PLL keeps ttc_clk running after TTC_CLK stops (clock and reset
+plan, section TTC loss), so the sender drives beats that the TTC system
+never samples, and it cannot see the missing edges itself. The hold makes
+sure that the loss reaches the sender before the "sent" outcome of any
+message that the TTC system did not receive whole. Counted from the last
+TTC_CLK rising edge E, the loss reaches the sender within these delays:
+
+============================================== ================== ==========
+Step                                           Delay at most      Source
+============================================== ================== ==========
+TTC PLL reports loss of lock                   16 ticks           *assumed*
+Lock synchronizer and two registers, local_clk 4 cycles, 32 ns    RTL
+Synchronizer into core_clk                     2 cycles, 25 ns    RTL
+Synchronizer into ttc_clk and the acting edge  3 cycles, 75 ns    RTL
+Total                                          532 ns, 21.3 ticks
+============================================== ================== ==========
+
+The sender therefore acts on the loss at edge E + 21 at the latest. A
+message whose third beat is sampled after E, at edge E + 1 or later, would
+return "sent" at edge E + 25 or later, so it is always dropped, with a
+margin of four ticks. The trigger is lost, counted at index 0x8C, and has
+no record.
+
+The loss cannot reach the sender earlier than the PLL reports it. The
+testbench drops the lock exactly 16 ticks after E, and the sender then acts at
+edge E + 20 or E + 21. A message whose third beat was sampled at E - 5 or
+earlier then returns "sent", one sampled at E - 3 to E is lost although
+the TTC system received it, and one sampled at E - 4 can end either way.
+A PLL that reports the loss sooner widens this window by the same number
+of ticks. Such a trigger is counted as lost and has no record, and the
+records and scaler records of the burst carry the TTC-loss flag. The model
+adopts the outcome that the RTL logs for a message in the window from E - 5
+to E - 3, and reports any other outcome as a difference.
 
 TTC message
 ~~~~~~~~~~~
@@ -469,14 +518,55 @@ record FIFO hold no trigger of the burst. An SOB that arrives with no EOB
 before it takes the copy first, flagged. Primitives that arrive after the
 copy are counted in their own scaler.
 
+SOB without EOB
+~~~~~~~~~~~~~~~
+
 An SOB without EOB ends the sweep of the old burst at centre S - 1, where S
-is ``now - D`` at that SOB. Entries at S and later stay accepted but are
-never swept. BURST_TICKS of that burst counts the ticks from its SOB to the
-new SOB, both counted. Where work of the old burst that is still in the
-trigger path at the new SOB is counted, and which burst number its records
-carry, is not defined, so the run control must keep the beam off for the
-horizon plus the farm flush time before such an SOB if every trigger of the
-old burst is to be counted in it.
+is ``now - D`` in the cycle that takes the SOB. Entries at S and later stay
+accepted but are never swept. BURST_TICKS of that burst counts the ticks
+from its SOB to the new SOB, both counted.
+
+The SOB takes the flagged end-of-burst copy at once. The core_clk scalers of
+the old burst are frozen with the events of the cycle that takes the SOB and
+of the two cycles after it. The local_clk scalers are frozen when the news
+of the SOB reaches local_clk, about two ticks later. Work of the old burst
+that is still in flight goes on and is counted in the new burst as follows:
+
+* The lanes, masks and merge finish every centre up to S - 1 with the old
+  configuration and downscaler counts. Each event reaches the scalers a
+  fixed number of cycles after the window strobe of its centre (table
+  below), and it is counted in the old burst only when that cycle is at most
+  two cycles after the cycle of the SOB.
+* A trigger that meets the trigger queue in the cycle of the SOB or earlier
+  has its record in the old burst. A later one has its record in the new
+  burst, with the new burst number and a sequence number from 0, ahead of
+  the new burst's own records, although it carries a timestamp of the old
+  burst. Because the TTC sender restarts its timestamp at the SOB, such a
+  trigger is never discarded for age.
+* A queue drop and an outcome are counted in the burst whose core_clk
+  scalers are open in the cycle after the event, and a trigger leaving the
+  core in the burst that is open in its own cycle. A record and a farm frame
+  sent are counted in the burst whose local_clk scalers are open when the
+  record's last byte or the frame's end leaves.
+* A primitive that the unpack reads after the SOB belongs to the new burst
+  and is classified against the new timestamp.
+
+==================================================== =======================
+Event                                                Cycles after the strobe
+==================================================== =======================
+Swept entry                                          0
+Mask firing and triggering of entry 0                9
+Mask firing and triggering of entry 1                10
+Control primitive and control trigger of the tick    11
+Candidate                                            14
+==================================================== =======================
+
+A tick with four candidates counts the fourth one cycle later, because at
+most three are counted in a cycle. The scaler records of the old burst leave
+behind its last trigger record. Its conservation does not hold, because its
+unswept entries are lost, and only the new burst is held to it. To have
+every trigger of the old burst counted in it, the run control must keep the
+beam off for the horizon plus the farm flush time before such an SOB.
 
 Network addresses
 -----------------

@@ -149,7 +149,7 @@ module l0tp_trigger_path
     .queue_empty(ttc_empty || ttc_lost_at_ttc), .queue_ready(ttc_head_ready),
     .queue_tag(ttc_head[ENTRY_BITS-1:48]), .queue_t(ttc_head[47:16]),
     .queue_fine(ttc_head[15:8]), .queue_word(ttc_head[7:0]),
-    .queue_pop(ttc_pop),
+    .queue_pop(ttc_pop), .lost(ttc_lost_at_ttc),
     .outcome_full(outcome_full), .outcome_push(outcome_push), .outcome_data(outcome_in));
 
   // carry SOB, EOB, CHOKE and ERROR to core_clk

@@ -5,7 +5,8 @@ module l0tp_ttc
 #(
   parameter int TAG_BITS = 12,
   parameter logic [31:0] MAX_AGE_DEFAULT = 32'd39997,
-  parameter int SOB_MIN_GAP = 4096
+  parameter int SOB_MIN_GAP = 4096,
+  parameter int CONFIRM_TICKS = 24
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -38,6 +39,9 @@ module l0tp_ttc
   input  logic [7:0]          queue_fine,
   input  logic [7:0]          queue_word,
   output logic                queue_pop,
+
+  // TTC loss seen in ttc_clk
+  input  logic                lost,
 
   // outcome FIFO, write side
   input  logic                outcome_full,
@@ -108,10 +112,10 @@ module l0tp_ttc
   logic [31:0] message_t;
   logic [TAG_BITS-1:0] message_tag;
   logic        orphan;
-  logic        decide, send_now;
+  logic        decide, send_now, held_full;
   outcome_t    verdict;
 
-  assign decide = (state == SEND_IDLE) && !queue_empty && !outcome_full;
+  assign decide = (state == SEND_IDLE) && !queue_empty && !held_full;
 
   always_comb begin
     verdict  = OUTCOME_SENT;
@@ -124,18 +128,60 @@ module l0tp_ttc
 
   assign queue_pop = decide && (verdict != OUTCOME_SENT || send_now);
 
-  // return discards at once, and "sent" only once the TTC system has sampled
-  // the third beat, so a clock stop inside a message leaves it without one
+  // hold each outcome before it is returned
+  localparam int HELD      = 4;
+  localparam int WAIT_BITS = $clog2(CONFIRM_TICKS);
+
+  logic [TAG_BITS+2:0]  held_data [HELD];
+  logic [WAIT_BITS-1:0] held_wait [HELD];
+  logic [2:0]           held_wr, held_rd;
+  logic [TAG_BITS+2:0]  held_in;
+  logic                 held_push, held_due;
+
+  // Discards are held from their decision, "sent" from the edge at which the
+  // TTC system samples the third beat. The PLL keeps this clock running after
+  // TTC_CLK stops, and the loss arrives here at most 21 ticks after the last
+  // real edge when the PLL drops lock within 16 ticks. A "sent" held for
+  // CONFIRM_TICKS is therefore dropped whenever its edge was not real, and the
+  // core marks the trigger lost.
   always_comb begin
-    outcome_push = 1'b0;
-    outcome_data = {queue_tag, verdict};
+    held_push = 1'b0;
+    held_in   = {queue_tag, verdict};
     if (decide && verdict != OUTCOME_SENT) begin
-      outcome_push = 1'b1;
+      held_push = 1'b1;
     end else if (state == SEND_GAP && !orphan) begin
-      outcome_push = 1'b1;
-      outcome_data = {message_tag, OUTCOME_SENT};
+      held_push = 1'b1;
+      held_in   = {message_tag, OUTCOME_SENT};
     end
   end
+
+  assign held_full    = held_wr - held_rd == 3'(HELD);
+  assign held_due     = held_wr != held_rd && held_wait[held_rd[1:0]] == '0;
+  assign outcome_push = held_due && !outcome_full && !lost;
+  assign outcome_data = held_data[held_rd[1:0]];
+
+  always_ff @(posedge clk)
+    if (held_push) held_data[held_wr[1:0]] <= held_in;
+
+  // drop held outcomes once the loss is seen or the FIFOs are flushed
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_wr <= '0;
+      held_rd <= '0;
+    end else if (lost || !queue_ready) begin
+      held_wr <= '0;
+      held_rd <= '0;
+    end else begin
+      if (held_push)    held_wr <= held_wr + 1'b1;
+      if (outcome_push) held_rd <= held_rd + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < HELD; k++)
+      if (held_push && held_wr[1:0] == 2'(k))
+        held_wait[k] <= WAIT_BITS'(CONFIRM_TICKS - 1);
+      else if (held_wait[k] != '0)
+        held_wait[k] <= held_wait[k] - 1'b1;
 
   // drive the three beats
   always_ff @(posedge clk or posedge rst)

@@ -24,6 +24,7 @@ UDP_PORT_DATA = 0x4C30
 OPCODE_READ_RESPONSE = 0x81
 REG_SCALER_EOB = 0x2000
 BANK_WORDS = 0x100
+SCALERS_READ = list(range(0xA0)) + [0xFE, 0xFF]
 SC_PRIM_ACCEPTED = 7
 SC_PRIM_COLLISION = 10
 SC_PRIM_SWEPT = 11
@@ -232,6 +233,38 @@ def check_conservation(out_dir):
     return not failed, lines
 
 
+# With no burst ever copied, every word of the end-of-burst bank read back
+# must be zero and no scaler record may reach the farm. At least one read-back
+# of the scalers and of the burst and snapshot numbers must be there.
+def check_empty_bank(out_dir):
+    lines = []
+    failed = False
+    readbacks = bank_readbacks(out_dir)
+    for item in readbacks:
+        scalers = item['scalers']
+        missing = len([index for index in SCALERS_READ if index not in scalers])
+        nonzero = sorted(index for index, value in scalers.items() if value)
+        if missing:
+            lines.append('%s: %d words missing' % (item['source'], missing))
+            failed = True
+        elif nonzero:
+            lines.append('%s: %d words not zero, the first at index %02x is %d'
+                         % (item['source'], len(nonzero), nonzero[0], scalers[nonzero[0]]))
+            failed = True
+        else:
+            lines.append('%s: all %d words zero' % (item['source'], len(scalers)))
+    for item in farm_scaler_sets(out_dir):
+        lines.append('%s: sent, but no burst was to be copied' % item['source'])
+        failed = True
+    if not readbacks:
+        lines.append('no read-back of the end-of-burst bank')
+        failed = True
+    return not failed, lines
+
+
+BANK_CHECKS = dict(conservation=check_conservation, empty=check_empty_bank)
+
+
 def run_one(case_path, variant, options, built, live=False):
     name = os.path.splitext(os.path.basename(case_path))[0]
     log = Log('%s %s:' % (name, variant), live)
@@ -288,12 +321,16 @@ def run_one(case_path, variant, options, built, live=False):
     if lost and not lost[-1].startswith('tb: 0 frames not sent and 0 cut'):
         log.step('  ' + lost[-1][4:])
 
-    # check conservation
+    # check the end-of-burst scalers
+    kind = str(load_case(case_path).get('bank_check', 'conservation'))
     try:
-        ok, lines = check_conservation(out)
+        ok, lines = BANK_CHECKS[kind](out)
+    except KeyError:
+        ok, lines = False, ['bank_check must be %s, not %s' % (' or '.join(BANK_CHECKS), kind)]
     except (OSError, ValueError) as error:
         ok, lines = False, ['cannot read the outputs: %s' % error]
-    log.step('conservation: %s' % ('PASS' if ok else 'FAIL'))
+    log.step('%s: %s' % ('conservation' if kind == 'conservation' else 'bank check ' + kind,
+                         'PASS' if ok else 'FAIL'))
     for line in lines:
         log.step('  ' + line)
     passed = passed and ok

@@ -91,6 +91,36 @@ def test_no_scalers(tmp_path):
     assert not ok
 
 
+def test_empty_bank_holds(tmp_path):
+    write_readback(tmp_path, [0] * 0x100)
+    ok, lines = run_case.check_empty_bank(str(tmp_path))
+    assert ok, lines
+
+
+def test_empty_bank_with_a_count(tmp_path):
+    scalers = [0] * 0x100
+    scalers[16 * 2 + run_case.SC_PRIM_ACCEPTED] = 3
+    write_readback(tmp_path, scalers)
+    ok, lines = run_case.check_empty_bank(str(tmp_path))
+    assert not ok
+    assert any('index 27 is 3' in line for line in lines)
+
+
+def test_empty_bank_needs_every_word(tmp_path):
+    write_readback(tmp_path, [0] * 0xA0)
+    ok, lines = run_case.check_empty_bank(str(tmp_path))
+    assert not ok
+    assert any('2 words missing' in line for line in lines)
+
+
+def test_empty_bank_without_a_readback(tmp_path):
+    write_farm(tmp_path, [0] * 0x100)
+    ok, lines = run_case.check_empty_bank(str(tmp_path))
+    assert not ok
+    assert 'no read-back of the end-of-burst bank' in lines
+    assert any('no burst was to be copied' in line for line in lines)
+
+
 def test_unknown_case_key(tmp_path):
     case = tmp_path / 'bad.yaml'
     case.write_text('seed: 1\nduration_us: 10\nregister_write: []\n')

@@ -38,6 +38,9 @@ start_us         100              SOB, after the store has been cleared
 duration_us      200              traffic after SOB, EOB at its end
 quiet_us         25               no traffic in this time before a later SOB
 eob              true             send EOB, wait for the copy and read the bank
+bank_check       conservation     conservation (accepted = swept + collisions in
+                                  every end-of-burst copy) or empty (no copy
+                                  taken: the bank reads zero, no scaler record)
 tail_us          40               time after the last bank read
 ids              uniform          uniform (1..FFFF) or sparse (one to three bits)
 config           defaults         register fields: horizon, control_stream,

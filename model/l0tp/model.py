@@ -1,6 +1,7 @@
 # Bit-exact model of the trigger processor
 
 import bisect
+import copy
 import struct
 
 import numpy as np
@@ -51,8 +52,17 @@ LOSS_END_PS = 4096 * 8000
 RESET_HOLD_TICKS = 64
 RESET_BAND_TICKS = 40
 
-# Ticks after its centre slot in which the variant core can still count an entry
-CORE_DRAIN_TICKS = 16
+# Cycles from an SOB without EOB to the freeze of the old burst's core scalers,
+# and the band of an outcome's return against it
+FREEZE_CYCLES = 2
+OUTCOME_BAND_TICKS = 2
+
+# News of an SOB without EOB reaches the local scalers about two ticks after
+# the SOB line. Farm events are timed from the start of their frame on the
+# wire, with the band covering the transmit pipeline.
+LOCAL_FREEZE_TICKS = 2
+LOCAL_BAND_TICKS = 4
+FARM_HEADER_BYTES = 50
 
 # Core and ttc_clk resets, and the base reset of an oscillator stop
 TTC_RESET_TICKS = 7
@@ -72,7 +82,13 @@ CREDIT_MIN_OUTSTANDING = 16
 RECORD_FIFO_DEPTH = 64
 
 MESSAGE_TICKS = 3
-OUTCOME_RETURN_TICKS = 5
+OUTCOME_RETURN_TICKS = 2
+
+# The sender holds every outcome for CONFIRM_TICKS. A TTC loss reaches it 20 or
+# 21 ticks after the last TTC_CLK edge in the testbench, where the lock drops
+# 16 periods after the stop.
+CONFIRM_TICKS = 24
+LOSS_AT_SENDER_TICKS = (20, 21)
 RECORD_BUILD_TICKS = 8
 VERSION_WORD = 0x00010000
 UNMODELLED_EVENTS = ('RXC_STOP', 'RXC_START')
@@ -142,6 +158,21 @@ class Cursor:
                 skipped = self.lines[index]
                 self.model.differ(self.kind, 'line %d (%s) has no trigger in the model'
                                   % (skipped['line'], format_key(self.key(skipped))))
+
+
+def record_runs(records):
+    # consecutive records of one trigger table, as (table, indices)
+    runs = []
+    for trigger in records:
+        if not runs or runs[-1][0] is not trigger.table:
+            runs.append((trigger.table, []))
+        runs[-1][1].append(trigger.index)
+    return [(table, np.array(indices, dtype=np.int64)) for table, indices in runs]
+
+
+def spill_counts(full, frozen):
+    # what the core counted after a freeze, per counter of the engine
+    return {name: full[name] - frozen[name] for name in full}
 
 
 def format_key(key):
@@ -349,6 +380,8 @@ class Burst:
         self.sequence = {}
         self.headers = {}
         self.forced_now = None
+        self.forced_phase = None
+        self.spill = None
         self.triggers = None
         self.records = []
         self.bank = None
@@ -786,6 +819,7 @@ class Model:
                     last.close_ps = sob_ps
                     if self.forced_by_sob(last):
                         last.forced_now = self.sob_now(sob_lines, last, sob_ps)
+                        last.forced_phase = self.sob_phase(last, sob_ps)
                 config = self.committed_at(sob_ps)
                 number = 1 + sum(1 for burst in self.out.bursts if burst.sob_ps > self.base_ps())
                 last = Burst(number, sob_ps, config)
@@ -962,6 +996,13 @@ class Model:
             return None
         return line['now']
 
+    def sob_phase(self, burst, sob_ps):
+        # The time base starts each burst in phase 0 and toggles the phase every
+        # cycle, so the cycles between two SOB lines give the phase of the second.
+        if burst.forced_now is None:
+            return None
+        return (int(round((sob_ps - burst.sob_ps) * 2 / self.tick_ps)) - 1) % 2
+
     def line_near(self, lines, estimate):
         best = None
         for line in lines:
@@ -1102,9 +1143,9 @@ class Model:
                 chosen['id'][live].astype(np.uint16), (first[frame_of] + position)[live],
                 line[frame_of][live].astype(np.uint32))
 
-    # An SOB without EOB leaves work of the old burst in the pipeline, and the
-    # cycle at which each piece is counted decides its burst. That is not
-    # modelled, so a case must let the old burst drain first.
+    # A frame that the unpack reads across an SOB without EOB has its
+    # primitives split between the two bursts at the SOB cycle, which the model
+    # does not follow, so such a frame is reported.
     def forced_between(self, start_ps, stop_ps, band_ticks):
         band = self.ticks(band_ticks)
         return any(burst.forced_now is not None
@@ -1255,12 +1296,15 @@ class Model:
             if burst.hold_ps is not None:
                 close_ps = min(close_ps, burst.hold_ps)
             high = self.now_at(burst, close_ps) - config['horizon']
-            cut = None
+            cut = forced = None
             if burst.stop is not None and burst.stop.now is not None:
                 cut = stops.stop_cut(burst.stop, config['horizon'])
                 high = cut['swept']
             elif burst.forced_now is not None:
                 high = forced_end(burst.forced_now, config['horizon'], SOB_OFFSET)[0]
+                if burst.forced_phase is not None:
+                    forced = stops.sob_cut(burst.forced_now, burst.forced_phase,
+                                           config['horizon'], high)
             engine = core.Core(config, self.variant)
             burst.engine = engine
             burst.sweep = (low, high)
@@ -1277,12 +1321,6 @@ class Model:
                 ticks = signed_array(prims.t[accepted])
                 order = np.argsort(ticks, kind='stable')
                 ordered.append((accepted[order], ticks[order]))
-                if burst.forced_now is not None:
-                    near = int(((ticks > high - CORE_DRAIN_TICKS) & (ticks <= high)).sum())
-                    if near:
-                        self.differ('unmodelled', 'burst %d stream %d has %d entries in the '
-                                    'last %d slots swept before an SOB without EOB'
-                                    % (burst.number, stream, near, CORE_DRAIN_TICKS))
 
             # insert and sweep block by block, so that memory stays bounded
             stored = np.zeros(5, dtype=np.int64)
@@ -1307,7 +1345,15 @@ class Model:
                     stored[stream] += block_slots.between(block_low, block_high).entries()
                     slots.append(block_slots)
                 sweep_low, sweep_high = max(block_low, low), min(block_high, high)
-                if sweep_low <= sweep_high and cut is not None:
+                if sweep_low <= sweep_high and forced is not None:
+                    # the old burst keeps what each counter class counted before
+                    # the freeze at the SOB, and the new burst gets the rest
+                    frozen = copy.deepcopy(engine)
+                    parts.append(engine.sweep(slots, sweep_low, sweep_high))
+                    self.sweep_cut(frozen, slots, sweep_low, sweep_high, forced)
+                    burst.spill = spill_counts(engine.counters, frozen.counters)
+                    burst.engine = engine = frozen
+                elif sweep_low <= sweep_high and cut is not None:
                     parts.append(self.sweep_cut(engine, slots, sweep_low, sweep_high, cut))
                 elif sweep_low <= sweep_high:
                     parts.append(engine.sweep(slots, sweep_low, sweep_high))
@@ -1357,6 +1403,8 @@ class Model:
             counters[registers.SC_CANDIDATES] += engine.counters['candidates']
             counters[registers.SC_MERGED] += joined
             counters[registers.SC_TRIGGERS] += len(triggers)
+            if burst.spill is not None and burst.index + 1 < len(self.out.bursts):
+                self.add_engine_counts(self.out.bursts[burst.index + 1].counters, burst.spill)
             if burst.eob_now is not None:
                 counters[registers.SC_BURST_TICKS] = burst.eob_now - SOB_OFFSET + 1
             elif cut is not None:
@@ -1366,6 +1414,17 @@ class Model:
                     burst.forced_now, config['horizon'], SOB_OFFSET)[1]
             ps = self.ps_at(burst, triggers.tick + config['horizon'] + TRIGGER_LATENCY_TICKS)
             burst.triggers = TriggerTable(triggers, burst, np.asarray(ps, dtype=np.float64))
+
+    @staticmethod
+    def add_engine_counts(counters, counts):
+        for mask in range(16):
+            counters[registers.SC_MASK_BASE + 2 * mask] += counts['fired'][mask]
+            counters[registers.SC_MASK_BASE + 2 * mask + 1] += counts['triggered'][mask]
+        for stream in range(5):
+            counters[16 * stream + registers.SC_PRIM_SWEPT] += counts['swept'][stream]
+        counters[registers.SC_CONTROL_PRIMITIVES] += counts['control_primitives']
+        counters[registers.SC_CONTROL_TRIGGERS] += counts['control_triggers']
+        counters[registers.SC_CANDIDATES] += counts['candidates']
 
     def sweep_cut(self, engine, slots, low, high, cut):
         # Sweep whole ticks up to the last one whose candidates were counted. The
@@ -1426,7 +1485,7 @@ class Model:
         tq_lines.finish()
         ttc_lines.finish()
         for trigger in triggers:
-            burst = trigger['burst']
+            burst = self.recorded_in(trigger)
             if trigger.get('outcome') == 'S':
                 trigger['seq'] = len(burst.records)
                 burst.records.append(trigger)
@@ -1434,6 +1493,54 @@ class Model:
                 self.out.ttc.append((int(trigger['outcome_ps']), trigger['word'], trigger['fine'],
                                      trigger['tick'] & MASK32))
         self.farm()
+
+    def following(self, burst):
+        # the burst that an SOB without EOB started after this one
+        if burst.forced_now is None or burst.index + 1 >= len(self.out.bursts):
+            return None
+        return self.out.bursts[burst.index + 1]
+
+    def recorded_in(self, trigger):
+        # The queue marks the burst boundary with its write pointer one cycle
+        # after the SOB, so a trigger that meets the queue later than the SOB
+        # cycle has its record in the new burst.
+        burst = trigger['burst']
+        following = self.following(burst)
+        queued = trigger['queue_ps']
+        if following is None or not np.isfinite(queued):
+            return burst
+        return following if queued > following.sob_ps + self.tick_ps / 4 else burst
+
+    def count_after_sob(self, burst, event_ps, index, band_ticks=0.0):
+        # An event of a burst that an SOB without EOB has ended is counted in the
+        # new burst when it comes after the freeze, FREEZE_CYCLES after the SOB.
+        following = self.following(burst)
+        target = burst
+        if following is not None:
+            freeze_ps = following.sob_ps + self.ticks(FREEZE_CYCLES / 2)
+            if band_ticks and abs(event_ps - freeze_ps) < self.ticks(band_ticks):
+                self.differ('timing', 'burst %d: scaler %02x counts an event %.1f ticks from '
+                            'the freeze at the SOB without EOB'
+                            % (burst.number, index, (event_ps - freeze_ps) / self.tick_ps))
+            if event_ps > freeze_ps + self.ticks(0.25):
+                target = following
+        target.counters[index] += 1
+
+    def count_local(self, burst, event_ps, index):
+        # The local scalers of a burst that an SOB without EOB has ended freeze
+        # when the news of the SOB reaches local_clk. A farm event after that is
+        # counted in the new burst.
+        following = self.following(burst)
+        target = burst
+        if following is not None:
+            freeze_ps = following.sob_ps + self.ticks(LOCAL_FREEZE_TICKS)
+            if abs(event_ps - freeze_ps) < self.ticks(LOCAL_BAND_TICKS):
+                self.differ('timing', 'burst %d: scaler %02x counts a farm event %.1f ticks from '
+                            'the local freeze at the SOB without EOB'
+                            % (burst.number, index, (event_ps - freeze_ps) / self.tick_ps))
+            if event_ps > freeze_ps:
+                target = following
+        target.counters[index] += 1
 
     def reset_outcome(self, trigger, line):
         # A core reset empties the queue and both crossings. A trigger still in
@@ -1443,10 +1550,12 @@ class Model:
         trigger['outcome'] = 'R'
         trigger['outcome_ps'] = burst.stop.ps if line is None else line['ps']
         trigger['freed_ps'] = float('inf')
-        trigger['message'] = line is not None
+        trigger['message'] = line is not None and line['decision'] == 'S'
         self.adopt('TTC', 'trigger %x/%x %s before the %s at %d ps'
                    % (trigger['tick'] & MASK32, trigger['fine'],
-                      'never sent' if line is None else 'sent, but its outcome was lost',
+                      'never sent' if line is None else
+                      'sent, but its outcome was lost' if trigger['message'] else
+                      'discarded, but its outcome was lost',
                       burst.stop.kind.replace('_', ' '), burst.stop.ps))
 
     def queue_decision(self, trigger, line, outstanding, traced):
@@ -1492,6 +1601,12 @@ class Model:
                 self.agree('TQ')
         trigger['queue'] = decision
         trigger['queue_ps'] = time_ps
+        following = self.following(burst)
+        if line is not None and following is not None and \
+                time_ps - self.ticks(0.5) > following.sob_ps + self.ticks(FREEZE_CYCLES / 2 + 0.25):
+            # the core counted the trigger a cycle before the queue saw it
+            burst.counters[registers.SC_TRIGGERS] -= 1
+            following.counters[registers.SC_TRIGGERS] += 1
         if decision is None:
             return
         self.out.trace.append((int(time_ps), 'TQ %x %x %x %s' % (
@@ -1499,7 +1614,7 @@ class Model:
         drop = dict(E=registers.SC_DROP_ERROR, K=registers.SC_DROP_CHOKE,
                     N=registers.SC_DROP_CREDIT).get(decision)
         if drop is not None:
-            burst.counters[drop] += 1
+            self.count_after_sob(burst, time_ps + self.ticks(0.5), drop)
 
     def refusing(self, burst, time_ps, band):
         # The queue refuses triggers while the core sees the TTC loss, and for the
@@ -1519,6 +1634,10 @@ class Model:
         return min(changes) if changes else float('inf')
 
     def ttc_timestamp(self, burst, time_ps):
+        # after an SOB without EOB the TTC block counts from the new SOB
+        following = self.following(burst)
+        if following is not None and time_ps >= following.sob_ps:
+            burst = following
         restart = self.ttc_restart(burst, time_ps)
         if restart is not None:
             return int(np.floor((time_ps - restart) / self.tick_ps))
@@ -1576,46 +1695,93 @@ class Model:
             # the TTC system hears no beat once its clock has stopped
             trigger['message'] = burst.loss_ps is None or \
                 time_ps + self.ticks(MESSAGE_TICKS) <= burst.loss_ps
-            decision = self.sent_outcome(trigger, line, cursor)
-            if decision != 'S':
-                return
+        decision = self.returned_outcome(trigger, line, cursor)
+        if decision not in ('S', 'K', 'E', 'A'):
+            return
         index = dict(S=registers.SC_TTC_SENT, K=registers.SC_TTC_CHOKE,
-                     E=registers.SC_TTC_ERROR, A=registers.SC_TTC_AGE,
-                     X=registers.SC_TTC_LOST)[decision]
-        burst.counters[index] += 1
-        trigger['freed_ps'] = time_ps
+                     E=registers.SC_TTC_ERROR, A=registers.SC_TTC_AGE)[decision]
+        arrival = time_ps + self.ticks(self.held_ticks(decision) + OUTCOME_RETURN_TICKS)
+        self.count_after_sob(burst, arrival, index, OUTCOME_BAND_TICKS)
+        trigger['freed_ps'] = time_ps + self.ticks(self.held_ticks(decision))
         if decision == 'S':
-            self.pack(trigger, time_ps + self.ticks(FARM_LATENCY_TICKS))
+            self.pack(trigger, time_ps + self.ticks(CONFIRM_TICKS + FARM_LATENCY_TICKS))
 
-    def sent_outcome(self, trigger, line, cursor):
-        # A "sent" outcome still has to cross back before a reset or flush empties
-        # the outcome FIFO. The queue marks it lost after a flush.
+    @staticmethod
+    def held_ticks(decision):
+        # the sender holds a discard from its decision and "sent" from the last beat
+        return CONFIRM_TICKS + (MESSAGE_TICKS if decision == 'S' else 0)
+
+    def loss_fate(self, burst, decided_ps, decision):
+        # Whether the held outcome leaves the sender before the loss reaches it:
+        # 'returned', 'dropped', or None inside the band.
+        leave_ps = decided_ps + self.ticks(self.held_ticks(decision))
+        edge_ps = burst.loss_ps - self.tick_ps / 2
+        if leave_ps < edge_ps + self.ticks(LOSS_AT_SENDER_TICKS[0] - 1):
+            return 'returned'
+        if leave_ps >= edge_ps + self.ticks(LOSS_AT_SENDER_TICKS[1] + 1):
+            return 'dropped'
+        return None
+
+    def returned_outcome(self, trigger, line, cursor):
+        # An outcome still has to leave the sender and cross back before a loss,
+        # a reset or a flush empties both crossings. The queue then marks the
+        # trigger lost.
         burst = trigger['burst']
         stop = burst.stop
-        if line is None or stop is None:
-            return 'S'
+        decision = trigger['outcome']
+        decided_ps = trigger['outcome_ps']
+        if decision == 'X':
+            # a trigger still at the TTC side when the flush marked it lost
+            burst.counters[registers.SC_TTC_LOST] += 1
+            trigger['freed_ps'] = decided_ps
+            return decision
+        if stop is None:
+            return decision
         key = (trigger['tick'] & MASK32, trigger['fine'])
         if stop.resets_core:
-            arrival = line['ps'] + self.ticks(OUTCOME_RETURN_TICKS)
+            if line is None:
+                return decision
+            arrival = decided_ps + self.ticks(self.held_ticks(decision) + OUTCOME_RETURN_TICKS)
             if abs(arrival - stop.ps) < self.ticks(STOP_BAND_TICKS) and not burst.lost:
                 self.differ('timing', 'trigger %x/%x: its outcome crosses within %d ticks of the '
                             '%s' % (key + (STOP_BAND_TICKS, stop.kind.replace('_', ' '))))
             if arrival >= stop.ps:
                 self.reset_outcome(trigger, line)
                 return 'R'
-            return 'S'
-        lost = cursor.later(key, 'X') if cursor is not None else None
+            return decision
+        lost = cursor.later(key, 'X') if cursor is not None and line is not None else None
+        if stop.kind == 'loss' and burst.loss_ps is not None:
+            fate = self.loss_fate(burst, decided_ps, decision)
+            if line is None:
+                leave_ps = decided_ps + self.ticks(self.held_ticks(decision))
+                edge_ps = burst.loss_ps - self.tick_ps / 2
+                fate = fate or ('dropped' if leave_ps >= edge_ps + self.ticks(
+                    sum(LOSS_AT_SENDER_TICKS) / 2) else 'returned')
+            elif lost is None and fate == 'dropped':
+                self.differ('TTC', 'trigger %x/%x got %s at %d ps and kept it, but the loss '
+                            'reached the sender before the outcome left, so %s'
+                            % (key + (decision, decided_ps,
+                                      'the TTC system did not receive its message while its '
+                                      'record goes to the farm' if decision == 'S'
+                                      else 'it must be marked lost')))
+            elif lost is not None and fate == 'returned':
+                self.differ('TTC', 'trigger %x/%x got %s at %d ps, but was marked lost at %d ps '
+                            'although its outcome left the sender before the loss'
+                            % (key + (decision, decided_ps, lost['ps'])))
+            if line is None and fate == 'dropped':
+                lost = dict(ps=max(burst.hold_ps, decided_ps))
         if lost is None:
-            return 'S'
-        if stop.kind == 'ttc_reset':
+            return decision
+        if stop.kind == 'ttc_reset' and decision == 'S':
             # the reset of the sender cuts a message still on the pins
-            end_ps = line['ps'] + self.ticks(MESSAGE_TICKS)
+            end_ps = decided_ps + self.ticks(MESSAGE_TICKS)
             if abs(end_ps - stop.ps) < self.tick_ps:
                 self.differ('timing', 'trigger %x/%x: its message ends within a tick of the '
                             'ttc_clk reset' % key)
             trigger['message'] = trigger['message'] and end_ps < stop.ps
-        self.adopt('TTC', 'trigger %x/%x sent at %d ps, but marked lost at %d ps'
-                   % (key + (line['ps'], lost['ps'])))
+        self.adopt('TTC', 'trigger %x/%x %s at %d ps, but marked lost at %d ps'
+                   % (key + ('sent' if decision == 'S' else 'discarded (%s)' % decision,
+                             decided_ps, lost['ps'])))
         trigger['outcome'] = 'X'
         trigger['freed_ps'] = lost['ps']
         burst.counters[registers.SC_TTC_LOST] += 1
@@ -1669,15 +1835,7 @@ class Model:
                   and time_ps >= burst.loss_ps - self.ticks(HOLD_BAND_TICKS))
             or (burst.stop is not None and burst.stop.kind == 'ttc_reset'
                 and time_ps >= burst.stop.ps - self.ticks(HOLD_BAND_TICKS))}[decision]
-        if decision == 'S' and burst.loss_ps is not None and \
-                time_ps + self.ticks(MESSAGE_TICKS) > burst.loss_ps:
-            # A message that the clock stop cuts, or that starts after it, never
-            # reaches the TTC system, so it must not release a record.
-            self.differ('TTC', 'trigger %x/%x got S at %d ps, but TTC_CLK stopped at %d ps, so '
-                        'the TTC system did not receive its message while its record goes to '
-                        'the farm' % (trigger['tick'] & MASK32, trigger['fine'], time_ps,
-                                      burst.loss_ps))
-        elif not plausible:
+        if not plausible:
             self.differ('TTC', 'trigger %x/%x got %s at %d ps (ts %x), which the inputs and '
                         'the age do not allow' % (trigger['tick'] & MASK32, trigger['fine'],
                                                   decision, time_ps, line['ts']))
@@ -1705,25 +1863,25 @@ class Model:
         self.actual_farm = actual
         link_free = 0.0
         for burst in self.out.bursts:
-            table = burst.triggers
-            sent = np.array([trigger.index for trigger in burst.records], dtype=np.int64)
-            if table is not None and len(sent):
+            # records of the burst, the first ones from the burst before when an
+            # SOB without EOB moved them here
+            records = []
+            for table, sent in record_runs(burst.records):
                 arrays = table.arrays
                 arrays['release_ps'][sent] = arrays['outcome_ps'][sent] + self.ticks(
-                    FARM_LATENCY_TICKS)
+                    CONFIRM_TICKS + FARM_LATENCY_TICKS)
                 if burst.loss_ps is not None:
                     # The flag is set on records built after the core has seen the loss,
                     # a cycle before its HOLD line.
                     seen_ps = burst.stop.ps - self.tick_ps / 2 if burst.stop is not None \
                         else burst.loss_ps
-                    built = arrays['outcome_ps'][sent] + self.ticks(RECORD_BUILD_TICKS)
+                    built = arrays['outcome_ps'][sent] + self.ticks(RECORD_BUILD_TICKS
+                                                                    + CONFIRM_TICKS)
                     arrays['ttc_loss'][sent] = built >= seen_ps
                     if (np.abs(built - seen_ps) < self.tick_ps).any():
                         self.differ('timing', 'burst %d has a record built within a tick of '
                                     'the TTC loss' % burst.number)
-                records = record_bytes(table, sent, burst.number, self.variant)
-            else:
-                records = []
+                records += record_bytes(table, sent, burst.number, self.variant)
             groups = self.group_records(burst, actual)
             if burst.stop is not None and burst.stop.resets_core:
                 # records still waiting for their frame are lost with the record crossing
@@ -1745,27 +1903,23 @@ class Model:
                 last_ps = max(last_ps, link_free)
                 for trigger in burst.records[first:stop]:
                     trigger['freed_ps'] = start
-            burst.counters[registers.SC_FARM_RECORDS] += sum(stop - first
-                                                             for first, stop, _ in groups)
-            burst.counters[registers.SC_FARM_FRAMES] += frame_seq
+                # count each record as its last byte leaves and the frame at its end
+                for k in range(stop - first):
+                    self.count_local(burst, start + (PREAMBLE + FARM_HEADER_BYTES + formats.RECORD_BYTES
+                                                     * (k + 1)) * BYTE_PS, registers.SC_FARM_RECORDS)
+                self.count_local(burst, start + (PREAMBLE + len(data)) * BYTE_PS,
+                                 registers.SC_FARM_FRAMES)
 
             # take the end-of-burst copy once the path has drained
             if burst.close_ps is None or burst.lost:
                 continue
             decided = burst.triggers.arrays['outcome_ps']
-            decided = decided[np.isfinite(decided)]
+            decided = decided[np.isfinite(decided)] + self.ticks(CONFIRM_TICKS + MESSAGE_TICKS)
             drained = max([last_ps] + ([float(decided.max())] if len(decided) else []))
             if not burst.flagged:
                 burst.copy_ps = max(burst.close_ps, drained + self.ticks(COPY_LATENCY_TICKS))
             else:
                 burst.copy_ps = burst.close_ps
-            queued = burst.triggers.arrays['queue_ps']
-            queued = queued[np.isfinite(queued)]
-            busy = max([drained] + ([float(queued.max())] if len(queued) else []))
-            if burst.forced_now is not None and \
-                    busy > burst.close_ps - self.ticks(FARM_BAND_TICKS):
-                self.differ('unmodelled', 'burst %d has triggers or records in flight at its '
-                            'SOB without EOB' % burst.number)
             burst.close_ps = burst.copy_ps
             burst.bank = burst.counters.copy()
             burst.bank[registers.SC_SNAPSHOT_BURST] = burst.number

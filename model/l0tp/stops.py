@@ -11,6 +11,12 @@ MASK_ENTRY1_CYCLES = 8
 CONTROL_CYCLES = 9
 CANDIDATE_CYCLES = 15
 
+# Cycles from the window strobe of a centre slot to the cycle in which each
+# of its events reaches the scalers, and from the cycle that takes an SOB
+# without EOB to the last cycle counted in the old burst
+SOB_EVENT_CYCLES = dict(swept=0, entry0=9, entry1=10, control=11, candidates=14)
+SOB_FREEZE_CYCLES = 2
+
 # Testbench PLL models and the simulation PHY hold, in their own periods
 OSC_PERIOD_PS = 40000
 LOCAL_CYCLE_PS = 8000
@@ -82,6 +88,16 @@ def reset_cut(now, phase, horizon):
                 control=last_centre(now, phase, horizon, CONTROL_CYCLES),
                 candidates=last_centre(now, phase, horizon, CANDIDATE_CYCLES),
                 burst_ticks=now - SOB_OFFSET - 1 + phase)
+
+
+def sob_cut(now, phase, horizon, high):
+    # An SOB without EOB taken in cycle (now, phase) freezes the old burst's
+    # counters with the events of the next two cycles. The core goes on with
+    # the centres up to high, and what it counts after the freeze belongs to
+    # the new burst.
+    freeze = phase + SOB_FREEZE_CYCLES
+    return {key: min(high, last_centre(now, freeze, horizon, cycles))
+            for key, cycles in SOB_EVENT_CYCLES.items()}
 
 
 def stop_cut(stop, horizon):

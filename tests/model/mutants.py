@@ -274,8 +274,22 @@ def plant(name):
             f(self, None, burst, sob_ps) if lines is None
             else self.line_near(lines, sob_ps)["now"]))
     elif name == "in_flight_unchecked":
-        model.CORE_DRAIN_TICKS = 0
         model.Model.forced_between = lambda self, start, stop, band: False
+    elif name == "sob_cut_reset_cycles":
+        stops.SOB_EVENT_CYCLES = dict(swept=1, entry0=7, entry1=8, control=9, candidates=15)
+    elif name == "record_by_burst":
+        model.Model.recorded_in = lambda self, trigger: trigger["burst"]
+    elif name == "freeze_at_sob":
+        model.FREEZE_CYCLES = 0
+    elif name == "freeze_late":
+        model.FREEZE_CYCLES = 4
+    elif name == "local_freeze_ignored":
+        model.LOCAL_FREEZE_TICKS = 40
+    elif name == "ttc_old_burst":
+        wrap(model.Model, "ttc_timestamp", lambda f: lambda self, burst, time_ps: (
+            self.now_at(burst, time_ps) - model.SOB_OFFSET + model.SOB_LATENCY_TICKS))
+    elif name == "sob_phase_fixed":
+        model.Model.sob_phase = lambda self, burst, sob_ps: 0
     elif name == "forced_after_stop":
         model.Model.forced_by_sob = lambda self, burst: burst.flagged
     elif name == "forced_never":
@@ -325,20 +339,17 @@ def plant(name):
         model.Model.sweep_cut = lambda self, engine, slots, low, high, cut: engine.sweep(
             slots, low, high)
     elif name == "blind_send_silent":
-        def make(f):
-            def check(self, trigger, line, max_age, own):
-                burst = trigger["burst"]
-                loss, burst.loss_ps = burst.loss_ps, None
-                try:
-                    return f(self, trigger, line, max_age, own)
-                finally:
-                    burst.loss_ps = loss
-            return check
-        wrap(model.Model, "check_outcome", make)
+        model.Model.loss_fate = lambda self, burst, decided_ps, decision: "returned"
     elif name == "reset_outcome_kept":
-        wrap(model.Model, "sent_outcome", lambda f: lambda self, trigger, line, cursor: (
-            "S" if trigger["burst"].stop is not None and trigger["burst"].stop.resets_core
-            else f(self, trigger, line, cursor)))
+        wrap(model.Model, "returned_outcome", lambda f: lambda self, trigger, line, cursor: (
+            trigger["outcome"] if trigger["burst"].stop is not None
+            and trigger["burst"].stop.resets_core else f(self, trigger, line, cursor)))
+    elif name == "lost_line_checked":
+        wrap(model.Model, "returned_outcome", lambda f: lambda self, trigger, line, cursor: (
+            f(self, trigger, line, cursor) if trigger["outcome"] != "X"
+            else (trigger.update(outcome="S") or f(self, trigger, line, cursor))))
+    elif name == "held_not_confirmed":
+        model.Model.held_ticks = staticmethod(lambda decision: 3 if decision == "S" else 0)
     elif name == "restart_ignored":
         model.Model.ttc_restart = lambda self, burst, time_ps: None
     elif name == "refuse_never":
@@ -415,8 +426,12 @@ MUTANTS = [
     "generator_thin", "generator_bad_line",
     "gaps_no_wrap", "lost_frame_no_gap", "age_unsigned", "forced_end_at_s",
     "sob_now_unchecked", "in_flight_unchecked", "forced_after_stop", "forced_never",
+    "sob_cut_reset_cycles", "record_by_burst", "freeze_at_sob", "freeze_late",
+    "local_freeze_ignored",
+    "ttc_old_burst", "sob_phase_fixed",
     "garbage_stops_true", "hold_no_phase", "hold_ticks", "reset_one_cut", "reset_no_phase",
-    "window_late", "sweep_cut_whole", "blind_send_silent",
+    "window_late", "sweep_cut_whole", "blind_send_silent", "held_not_confirmed",
+    "lost_line_checked",
     "reset_outcome_kept", "restart_ignored", "refuse_never", "base_frames_sent",
     "base_phy_hold", "status_not_sticky", "status_bit_order", "cut_keeps_all",
     "stop_lines_dropped",

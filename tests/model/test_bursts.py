@@ -5,7 +5,7 @@ import shutil
 import numpy as np
 import pytest
 
-from l0tp import generator, model, registers, rules
+from l0tp import generator, model, registers, rules, stops
 
 import netframes as nf
 
@@ -97,14 +97,84 @@ def test_sob_without_eob_after_quiet_beam(quiet):
     assert np.all(first.bank[[16 * s + registers.SC_PRIM_SWEPT for s in range(5)]] > 0)
 
 
-def test_sob_without_eob_in_flight_is_reported(build_dir):
+def test_sob_without_eob_in_flight_is_predicted(build_dir):
     prediction = model.run(str(generate(build_dir, "busy", quiet_us=25)), "A")
-    flagged = [d for d in prediction.differences
-               if d.startswith("unmodelled") and "SOB without EOB" in d]
+    first, second = prediction.bursts
+    flagged = [d for d in prediction.differences if "SOB without EOB" in d]
     for line in flagged:
         print(line)
-    assert any("entries in the last" in d for d in flagged)
-    assert any("in flight" in d for d in flagged)
+    assert not any("entries in the last" in d or "in flight" in d for d in flagged)
+    assert first.flagged and first.spill is not None
+    print("records %d + %d" % (len(first.records), len(second.records)))
+    assert sum(len(burst.records) for burst in prediction.bursts) == \
+        first.bank[registers.SC_TTC_SENT] + second.bank[registers.SC_TTC_SENT]
+
+
+# SOB without EOB taken at now 0x12C3 with D = 0x4B0, figures of the RTL run
+@pytest.mark.parametrize("phase,cut", [
+    (1, dict(swept=0xE12, entry0=0xE0E, entry1=0xE0E, control=0xE0D, candidates=0xE0C)),
+    (0, dict(swept=0xE12, entry0=0xE0E, entry1=0xE0D, control=0xE0D, candidates=0xE0B))])
+def test_sob_cut_hand_worked(phase, cut):
+    assert stops.sob_cut(0x12C3, phase, 0x4B0, 0xE12) == cut
+
+
+def forced_pair():
+    base = model.Model(Events([]), "A")
+    config = registers.decode(registers.default_words())
+    first = model.Burst(1, 100112500.0, config)
+    second = model.Burst(2, 220112500.0, config)
+    first.forced_now, first.index, second.index = 0x12C3, 0, 1
+    base.out.bursts = [first, second]
+    return base, first, second
+
+
+def test_sob_phase_from_the_cycles_between_lines():
+    base, first, _ = forced_pair()
+    assert base.sob_phase(first, 220112500.0) == 1
+    assert base.sob_phase(first, 220100000.0) == 0
+    assert base.sob_phase(first, 220125000.0) == 0
+
+
+def test_trigger_queued_after_the_sob_has_its_record_in_the_new_burst():
+    base, first, second = forced_pair()
+    assert base.recorded_in(dict(burst=first, queue_ps=220112500.0)) is first
+    assert base.recorded_in(dict(burst=first, queue_ps=220125000.0)) is second
+    assert base.recorded_in(dict(burst=second, queue_ps=300e6)) is second
+
+
+# the freeze takes the events of the two cycles after the SOB cycle
+@pytest.mark.parametrize("after_ps,new", [(12500, False), (25000, False), (37500, True)])
+def test_core_event_after_the_freeze_counts_in_the_new_burst(after_ps, new):
+    base, first, second = forced_pair()
+    base.count_after_sob(first, 220112500.0 + after_ps, registers.SC_TTC_SENT)
+    assert second.counters[registers.SC_TTC_SENT] == int(new)
+    assert first.counters[registers.SC_TTC_SENT] == int(not new)
+    assert not base.out.differences
+    base.count_after_sob(first, 220112500.0 + 35000, registers.SC_TTC_SENT, 2)
+    assert base.out.differences
+
+
+@pytest.mark.parametrize("after_ticks,new", [(-6, False), (8, True)])
+def test_farm_event_after_the_local_freeze_counts_in_the_new_burst(after_ticks, new):
+    base, first, second = forced_pair()
+    base.count_local(first, 220112500.0 + after_ticks * 25000, registers.SC_FARM_RECORDS)
+    assert second.counters[registers.SC_FARM_RECORDS] == int(new)
+    assert not base.out.differences
+    base.count_local(first, 220112500.0 + 3 * 25000, registers.SC_FARM_RECORDS)
+    assert base.out.differences
+
+
+def test_ttc_timestamp_restarts_at_the_sob_without_eob():
+    base, first, _ = forced_pair()
+    assert base.ttc_timestamp(first, 220112500.0 + 20 * 25000) == 20 + model.SOB_LATENCY_TICKS
+    assert base.ttc_timestamp(first, 200112500.0) == 4000 + model.SOB_LATENCY_TICKS
+
+
+def test_frame_across_the_sob_without_eob_is_reported():
+    base, first, _ = forced_pair()
+    first.close_ps = 220112500.0
+    assert base.forced_between(219e6, 221e6, 0)
+    assert not base.forced_between(200e6, 210e6, 8)
 
 
 # The second SOB line gives now of the first burst. A value far from the

@@ -91,20 +91,82 @@ def test_sweep_cut_counts_by_class():
 # outcomes around holds and resets
 
 
-def test_message_after_the_clock_stop_is_reported():
-    stop_ps = 1000 * TICK
+def lost_line(trigger, ps):
+    return dict(t=trigger['tick'], fine=trigger['fine'], decision='X', ps=ps, ts=0, line=9)
+
+
+def held_case(decided_ticks, decision='S', marked=False, traced=True):
+    # TTC_CLK stops at a falling edge, so its last real rising edge is half a tick before
+    stop_ps = 1000.5 * TICK
     base = make_model([(stop_ps, 'TTC_STOP', None)])
     burst = make_burst()
     burst.loss_ps = stop_ps
+    burst.hold_ps = stop_ps + 20 * TICK
+    burst.stop = stops.Stop('loss', burst.hold_ps)
     trigger = trigger_at(burst, 990)
-    line = dict(ps=stop_ps + TICK, ts=1001, decision='S', line=1)
-    base.check_outcome(trigger, line, 39997, 'X')
-    assert any('TTC_CLK stopped' in text for text in base.out.differences)
+    trigger.update(outcome=decision, outcome_ps=decided_ticks * TICK)
+    line = dict(ps=decided_ticks * TICK, ts=decided_ticks, decision=decision, line=1)
+    lines = [lost_line(trigger, 1040 * TICK)] if marked else []
+    cursor = model.Cursor(base, 'TTC', lines, ('t', 'fine'))
+    result = base.returned_outcome(trigger, line if traced else None, cursor)
+    return base, trigger, result
 
-    clean = make_model([(stop_ps, 'TTC_STOP', None)])
-    line = dict(ps=stop_ps - 4 * TICK, ts=996, decision='S', line=1)
-    clean.check_outcome(trigger_at(burst, 990), line, 39997, 'S')
-    assert not clean.out.differences
+
+def test_held_outcome_fate_against_the_loss():
+    base = make_model()
+    burst = make_burst()
+    burst.loss_ps = 1000.5 * TICK
+    # the last real edge is at tick 1000, the loss reaches the sender at 1020 or 1021
+    assert base.loss_fate(burst, 991 * TICK, 'S') == 'returned'
+    assert base.loss_fate(burst, 992 * TICK, 'S') is None
+    assert base.loss_fate(burst, 994 * TICK, 'S') is None
+    assert base.loss_fate(burst, 995 * TICK, 'S') == 'dropped'
+    assert base.loss_fate(burst, 994 * TICK, 'K') == 'returned'
+    assert base.loss_fate(burst, 999 * TICK, 'K') == 'dropped'
+
+
+def test_sent_outcome_after_the_clock_stop_must_be_lost():
+    base, trigger, result = held_case(1001)
+    assert result == 'S'
+    assert any('did not receive its message' in text for text in base.out.differences)
+
+    base, trigger, result = held_case(1001, marked=True)
+    assert result == 'X' and not base.out.differences
+    assert trigger['outcome'] == 'X' and trigger['freed_ps'] == 1040 * TICK
+
+
+def test_received_message_near_the_stop_is_lost_or_sent_in_the_band():
+    # the TTC system samples the third beat at tick 997, three ticks before the stop
+    base, trigger, result = held_case(994, marked=True)
+    assert result == 'X' and not base.out.differences
+    base, trigger, result = held_case(994)
+    assert result == 'S' and not base.out.differences
+
+
+def test_outcome_that_left_before_the_loss_is_never_marked_lost():
+    base, trigger, result = held_case(980, marked=True)
+    assert any('left the sender before the loss' in text for text in base.out.differences)
+    base, trigger, result = held_case(980)
+    assert result == 'S' and not base.out.differences
+
+
+def test_discard_held_past_the_loss_is_marked_lost():
+    base, trigger, result = held_case(999, decision='K', marked=True)
+    assert result == 'X' and not base.out.differences
+    base, trigger, result = held_case(999, decision='K')
+    assert any('must be marked lost' in text for text in base.out.differences)
+
+
+def test_trigger_marked_lost_without_a_decision_counts_once():
+    base, trigger, result = held_case(1040, decision='X')
+    assert result == 'X' and not base.out.differences
+    assert trigger['burst'].counters[registers.SC_TTC_LOST] == 1
+
+
+def test_prediction_without_a_trace_drops_late_outcomes():
+    assert held_case(990, traced=False)[2] == 'S'
+    assert held_case(998, traced=False)[2] == 'X'
+    assert held_case(998, decision='A', traced=False)[2] == 'X'
 
 
 def test_trigger_ahead_of_the_timestamp_is_never_too_old():
@@ -122,12 +184,19 @@ def test_sent_outcome_that_meets_a_core_reset_keeps_only_its_message():
     burst = make_burst()
     burst.stop = stops.Stop('core_reset', 2000 * TICK)
     late = trigger_at(burst, 1)
-    line = dict(ps=1998 * TICK, ts=0, decision='S', line=1)
-    assert base.sent_outcome(late, line, None) == 'R'
+    late.update(outcome='S', outcome_ps=1975 * TICK)
+    line = dict(ps=1975 * TICK, ts=0, decision='S', line=1)
+    assert base.returned_outcome(late, line, None) == 'R'
     assert late['message'] and late['outcome'] == 'R'
     early = trigger_at(burst, 1)
-    line = dict(ps=1990 * TICK, ts=0, decision='S', line=2)
-    assert base.sent_outcome(early, line, None) == 'S'
+    early.update(outcome='S', outcome_ps=1960 * TICK)
+    line = dict(ps=1960 * TICK, ts=0, decision='S', line=2)
+    assert base.returned_outcome(early, line, None) == 'S'
+    discard = trigger_at(burst, 1)
+    discard.update(outcome='E', outcome_ps=1980 * TICK)
+    line = dict(ps=1980 * TICK, ts=0, decision='E', line=3)
+    assert base.returned_outcome(discard, line, None) == 'R'
+    assert not discard['message']
 
 
 def test_ttc_reset_restarts_the_timestamp():

@@ -741,8 +741,12 @@ module tb_trigger_path;
     check(messages.size() == 0, "message sent while BUSY");
     check(farm_records.size() == 0, "record released for a discarded trigger");
     check(dut.u_queue.wr_ptr == dut.u_queue.build_ptr, "slots not freed after age discards");
+    // Only three triggers wait at the TTC side, and a discard returns its slot
+    // after the 24-tick hold, so the later ones reach the head past their limit.
     foreach (age_at_discard[i])
-      check(age_at_discard[i] == MAX_AGE + 1, $sformatf("discard at age %0d", age_at_discard[i]));
+      check(age_at_discard[i] == MAX_AGE + 1 ||
+            (i >= IN_FLIGHT && age_at_discard[i] > MAX_AGE + 1 && age_at_discard[i] <= MAX_AGE + 33),
+            $sformatf("discard at age %0d", age_at_discard[i]));
     pin("BUSY", 0);
     wait_us(0.5);
     offer(2, 10);

@@ -95,12 +95,14 @@ Met:
 - Every routed clock crossing meets its bound in both variants in the CI
   run of commit 491f238, and `flow/crossing_delays.py` checks every
   crossing after every place and route.
-- 32 of 38 top-level case runs match the model with zero differences, in
+- All 40 top-level case runs match the model with zero differences, in
   both variants: full-rate traffic on all five streams, the late edge,
   consecutive inserts to one slot, a control primitive with a RICH partner,
   bad frames, CHOKE, BUSY, drifting clocks, ARP, a receive reset, a core
-  reset, a ttc_clk reset, an oscillator stop with recovery, an SOB without
-  EOB, and commits in mid-burst (settings and farm address).
+  reset, a ttc_clk reset, a TTC clock stop during a message and just after
+  one, an oscillator stop with and without recovery, an SOB without EOB
+  with the beam off and with work in flight, and commits in mid-burst
+  (settings and farm address).
 - 1 ms of full-rate traffic simulates in 4.4 to 5.7 s in either variant,
   which puts a full 4.3 s burst at 5.2 to 6.8 hours (`runs/sim_speed.md`,
   measured at commit 0eda93d).
@@ -145,12 +147,13 @@ Open:
   known, and CI fails when none does.
 - No floorplan is fixed, and the shell is not yet placed once and locked
   for both variants.
-- Six case runs fail and are listed in `tests/known_misses.txt`: ttc_stop
-  (the TTC sender reports a message that it started after TTC_CLK stopped
-  as sent, an RTL fault, review row D8), osc_stop (the conservation check
-  has no burst after the base reset to compare with; osc_stop_recover
-  covers the recovery) and sob_without_eob_busy (work in flight at an SOB
-  without EOB is counted at cycles the specification leaves open, row D9).
+- `tests/known_misses.txt` lists no case. A trigger whose third beat was
+  sampled up to four ticks before a TTC clock stop can lose its record
+  although the TTC system received it (specification, section TTC clock
+  stop). A frame that the unpack reads across an SOB without EOB is
+  reported by the model as not modelled, and a merge join of B at such an
+  SOB is counted by the model in the old burst without a check against the
+  RTL.
 - Not yet done: hold figures from a CI run, line coverage, the gate-level
   smoke test, the Icarus four-state run of the top level, the full-burst
   Verilator run with save and restore, the late-primitive spy, and a seed
