@@ -86,7 +86,8 @@ Plan review
        the trigger path to drain. An SOB without EOB takes a flagged copy
        first. Later arrivals have their own scaler.
      - Trigger path unit bench (eob), end-of-burst copy and bank read-back
-       in every case, case ``sob_without_eob`` (fails, listed miss).
+       in every case, cases ``sob_without_eob`` and ``sob_without_eob_busy`` (pass in both
+       variants).
    * - R8
      - A full core reset on TTC loss clears the burst's counts and drops
        queued records of triggers already sent.
@@ -94,8 +95,8 @@ Plan review
      - The TTC-loss hold covers time base, store, lanes, masks, merge and
        queue only. Scalers and the record FIFO survive, and the loss is
        flagged in the scaler records.
-     - Trigger path unit bench (loss), case ``ttc_stop`` (runs, but the
-       model does not yet model the loss, listed miss).
+     - Trigger path unit bench (loss), cases ``ttc_stop`` and
+       ``ttc_stop_received`` (pass in both variants).
    * - R9
      - An rx domain reset alone clears a gray pointer while core_clk samples
        it, and 111 uncommitted words become false primitives.
@@ -104,8 +105,8 @@ Plan review
        domain resets, each released through its own synchronizer, and a
        transfer is accepted only after both sides have left reset.
      - Frame FIFO unit bench (resets in mid-traffic), cases ``rx_reset``,
-       ``core_reset``, ``ttc_reset`` and ``osc_stop`` (run, but the model
-       does not yet model these resets, listed misses).
+       ``core_reset``, ``ttc_reset``, ``osc_stop`` and ``osc_stop_recover``
+       (pass in both variants).
    * - R10
      - A trigger queued just before BUSY is held 1 ms is sent after the
        latency limit, and triggers queued before CHOKE is seen are sent
@@ -153,16 +154,16 @@ Second review of the plan
        crossed, marks the rest lost, frees their slots and only then resets
        both crossings, before it accepts the next SOB.
      - Protocol model with two planted faults (``make model``), trigger
-       path unit bench (loss), case ``ttc_stop`` (listed miss until the
-       model covers the loss).
+       path unit bench (loss), case ``ttc_stop`` (passes in both
+       variants).
    * - S2
      - A horizon committed in mid-burst moves the sweep by 100 slots, which
        are never read or cleared, and 34 accepted primitives a stream vanish.
      - high
      - Every configuration commit takes effect at the next accepted SOB and
        never between SOBs. CONFIG_PENDING shows a waiting commit.
-     - Time base unit bench (configuration taken only at SOB). A top-level
-       case with a commit in mid-burst is planned.
+     - Time base unit bench (configuration taken only at SOB). Case
+       ``commit_mid_burst`` (passes in both variants).
    * - S3
      - A frame commit moves a gray pointer by a whole frame, so a sample in
        mid-change can decode to a pointer beyond the committed data.
@@ -176,8 +177,8 @@ Second review of the plan
      - high
      - The TTC-loss hold is a level synchronous to core_clk, never an
        asynchronous reset of logic that feeds retained state.
-     - Trigger path unit bench (loss, resets), case ``ttc_stop`` (listed
-       miss until the model covers the loss).
+     - Trigger path unit bench (loss, resets), case ``ttc_stop`` (passes in
+       both variants).
    * - S5
      - After a core reset the core runs with default masks while the
        registers still show the user's values.
@@ -186,7 +187,7 @@ Second review of the plan
        and is reloaded into the core after every core reset before an SOB is
        accepted.
      - Control unit bench (core reset keeps and reloads the committed
-       copy), case ``core_reset`` (listed miss until the model covers it).
+       copy), case ``core_reset`` (passes in both variants).
    * - S6
      - A requested scaler copy and the end-of-burst copy overwrite each other
        in one bank, so software and the farm see mixed bursts.
