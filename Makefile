@@ -146,7 +146,7 @@ ci-pins:
 	python3 flow/check_pins.py
 
 ci-model-test:
-	python3 -m pytest -q tests/model tests/flow tb/test_run_case.py
+	python3 -m pytest -q tests/model tests/flow tb/test_run_case.py tb/test_reset_checks.py
 
 ci-units:
 	python3 tb/unit/store/run.py

@@ -77,6 +77,295 @@ when TTC_CLK stops, as the PLL is assumed to do. It drops ``sim_ttc_lock``
 16 TTC periods after TTC_CLK stops and raises it 64 periods after it
 restarts. ``sim_local_clk`` is 125 MHz from the oscillator in the same way.
 
+Reset checks
+------------
+
+Checks bound into the design watch every reset during every top-level run.
+They live in ``tb/l0tp_reset_checks.sv``, are attached to the RTL modules
+by ``tb/l0tp_reset_binds.sv`` and are compiled into the testbench model only.
+A failed check prints an ``%Error`` line, which fails the run, and the run
+goes on so that later checks still report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Check
+     - Bound to
+     - Fails when
+   * - Frame FIFO
+     - ``l0tp_frame_fifo``
+     - A word is written or committed, or taken by the reader, while either
+       side or either domain is in reset. A reset from the write side
+       arrives while the reader is in the middle of a frame.
+   * - Asynchronous FIFO
+     - ``l0tp_async_fifo``
+     - A write or a read is accepted while either side is in reset.
+   * - Record crossing
+     - ``l0tp_farm_crossing``
+     - A record word is written or a slot freed while either side is in
+       reset.
+   * - Event crossings
+     - ``l0tp_pulse_sync``, ``l0tp_bus_sync``
+     - The destination gives an event that no accepted source event
+       explains. The count is brought level when either side enters reset,
+       so a reset that makes an event is caught.
+   * - Units
+     - receive and transmit MACs, unpack, store, TTC block, control
+       endpoint, MDIO masters, register file
+     - The unit accepts or issues a transfer while its own reset is
+       asserted.
+   * - TTC block
+     - ``l0tp_top``
+     - The TTC block takes an SOB in reset, or passes an SOB, an ignored
+       SOB or an EOB into the crossing to core_clk while that crossing is
+       in reset.
+   * - PHY
+     - ``l0tp_top``
+     - A transmit port starts or continues a frame while PHY_RESET_N of its
+       PHY is low.
+
+Each check was seen to fail on a bad input. ``python3 -m pytest -q
+tb/test_reset_checks.py`` drives every check module with a good and a bad
+sequence in a small Verilator bench and requires exactly the bad ones to
+fail. On the design, two scratch copies with a reset made one-sided were run:
+a frame FIFO whose sides are reset by their own domain only fails
+``rx_reset``, and an SOB crossing whose core side is reset by the core alone
+fails ``ttc_reset``. The cases ``reset_rx0``, ``reset_core`` and
+``reset_phy5`` fail on the RTL as it stands (below).
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks also print every reset release, with the accesses present in the
+first cycle of the domain's clock after it, to ``messages.txt``::
+
+   191100000 reset: ttc released, first cycle 00000001
+
+============ ==========================================================
+Domain       Access bits, from bit 0
+============ ==========================================================
+``rxP``      ``frame``: RX_DV at the receive MAC
+``phyP``     ``frame``: RX_CTL on the pins
+``core``     ``sob_pin``, ``sob``, ``frame``, ``config``, ``trigger``
+``ttc``      ``sob``, ``eob``: SOB and EOB on the TTC pins
+``local``    ``request``, ``arp``
+``unitU``    as ``local``, for unit U of the control block
+``txP``      ``datagram``, ``arp``: a datagram or ARP reply offered
+============ ==========================================================
+
+``tests/cases/first_access.txt`` names, for a case, a domain and the access
+that must be present in the first cycle after a release of that domain
+other than the one at power-up. The runner fails the case when none shows
+it. The event times in these cases were set from the release times of a
+first run, so an RTL change that moves a release by a cycle fails the
+check, and you then move the event time in the case.
+
+No register request can reach the control block in the first cycle after
+the base reset, because every PHY is held in reset for 10 ms (200 cycles in
+simulation) after the local PLL locks. The base reset case therefore puts
+its access on the TTC pins.
+
+Resets and their cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+What each reset clears is set out in the clock and reset plan, section
+Resets. The results are from ``python3 tb/run_case.py --all --jobs 2
+--jobs-build 2`` on commit a698941 with the checks above added, in both
+variants, which agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 20 18 24
+
+   * - Reset
+     - Clears
+     - Survives
+     - Case, access
+     - Result
+   * - Receive port 0 to 4
+     - Receive MAC, the port's frame FIFO on both sides, its event and ARP
+       crossings
+     - Scalers, the core, other ports, frames already read
+     - ``reset_rx0``, ``rx_reset`` (port 1), ``reset_rx2``, ``reset_rx3``,
+       ``reset_rx4``; frame byte
+     - Ports 1 to 4 pass. ``reset_rx0`` fails: a torn frame in the unpack.
+   * - Receive port 5
+     - Receive MAC of the farm port, its ARP crossing
+     - Farm transmit path, records
+     - ``reset_rx5``; ARP request
+     - Checks pass. The compare fails because the model does not cover
+       this reset.
+   * - Receive port 6
+     - Receive MAC of the register port, the request FIFO on both sides
+     - Control endpoint, registers, the response being sent
+     - ``reset_rx6``; read request
+     - Checks pass. The compare fails because the model does not cover
+       this reset.
+   * - core_clk
+     - Unpack, stores, time base, variant core, trigger queue, and by the
+       OR rule the frame FIFOs of ports 0 to 4, the trigger, outcome, SOB,
+       EOB and record crossings
+     - Scalers, configuration, TTC timestamp
+     - ``core_reset``; ``reset_core``, SOB on the TTC pin
+     - ``core_reset`` passes. ``reset_core`` fails: an ignored SOB is lost.
+   * - ttc_clk
+     - TTC inputs, timestamp, lock-out, sender, and by the OR rule the
+       trigger, outcome, SOB, EOB and TTC_MAX_AGE crossings
+     - Scalers, configuration, records already built
+     - ``ttc_reset``; ``reset_ttc``, SOB
+     - ``ttc_reset`` passes. ``reset_ttc`` passes its checks, and the
+       compare fails on the model.
+   * - Base reset (local PLL lock)
+     - Everything in local_clk, every domain reset, every scaler, the
+       registers
+     - The snapshot bank's last contents
+     - ``osc_stop_recover``; ``reset_base``, SOB
+     - ``osc_stop_recover`` passes. ``reset_base`` passes its checks, and
+       the compare fails on the model.
+   * - Transmit port 0 to 6
+     - Transmit MAC, from its own synchronizer of the base reset
+     - Nothing else; there is no reset of a transmit port alone
+     - ``reset_base``, ``osc_stop_recover``
+     - Checks pass.
+   * - Control block units (endpoint, configuration, scalers, clock
+       monitor, MDIO, registers)
+     - The unit, from its own copy of local_rst one cycle after local_rst
+     - Nothing else; they are reset only by the base reset
+     - ``reset_base``, ``osc_stop_recover``
+     - Checks pass.
+   * - PHY_RESET bit p
+     - Nothing inside the device; the PHY itself is held in reset
+     - Everything
+     - ``reset_phy5``; ARP request
+     - Fails: farm frames are sent into the PHY while it is in reset.
+
+The failing cases are listed in ``tests/known_misses.txt``:
+
+* ``reset_rx0``: the receive reset falls while the core reads a frame of
+  port 0. The OR rule resets the read side of the FIFO but not
+  ``l0tp_unpack``, which takes the header of the next frame as the rest of
+  the cut frame and writes false primitives into the store. The frame FIFO
+  check reports it, and the compare shows the false primitives from
+  ``b88/a5/9535`` on. The clock and reset plan already marks this case as
+  pending.
+* ``reset_core``: the SOB on the pin at the release falls inside the TTC
+  lock-out. The TTC block passes its ignored SOB into the crossing to
+  core_clk while the core reset holds that crossing in reset, so the SOB is
+  counted nowhere (scaler 0x92 reads 0, the model expects 1).
+* ``reset_phy5``: PHY_RESET holds PHY5 in reset for 20 µs of a burst, and
+  three farm frames are sent into it. Their records are lost without a
+  count.
+* ``reset_ttc``, ``reset_base``, ``reset_rx5`` and ``reset_rx6`` fail only
+  the compare, on behaviour that the model does not cover.
+
+Rates, latency and scalers
+--------------------------
+
+After the simulation the runner checks the outputs of every case before it
+runs the compare:
+
+========================= ==============================================================
+Step                      Fails when
+========================= ==============================================================
+conservation              a rule below is broken in an end-of-burst scaler set, a set
+                          lacks one of its scalers, or no clean set with accepted
+                          primitives is found
+first access              a release listed in ``tests/cases/first_access.txt`` shows
+                          no such access
+latency                   a TTC message ends more than 1 ms after its trigger's
+                          timestamp, or before it, or ``ttc.txt`` does not parse
+farm                      a farm frame does not parse, holds 0 or more than 15 records,
+                          or a record sequence number skips within a burst; for a case
+                          in ``tests/cases/no_drop.txt``, also any drop or discard
+                          scaler above zero, a detector frame dropped, or a TTC message
+                          without its farm record
+========================= ==============================================================
+
+The latency of a message is taken from the core's SOB line in the trace
+plus the trigger's timestamp, less SOB_OFFSET, to the end of the third
+beat.
+
+Conservation
+~~~~~~~~~~~~
+
+The rules hold exactly in a clean burst. A burst flagged for a TTC loss or
+an SOB without EOB lost work to a reset, so there the left side need only be
+the larger. The ``>=`` rules are inequalities in every burst.
+
+============================================ =========================================
+Rule                                         Scalers
+============================================ =========================================
+accepted = swept + collisions                16j + 7, 16j + 11, 16j + 10, every stream
+received = null + accepted + late + future   16j + 5, 16j + 6, 16j + 7, 16j + 8, 16j + 9
+fired >= triggered                           0x60 + 2m, 0x61 + 2m, every mask
+control primitives >= control triggers       0x80, 0x81
+triggers = queue drops + outcomes            0x84, 0x85 to 0x87, 0x88 to 0x8C
+outcomes sent = records sent                 0x88, 0x8D
+============================================ =========================================
+
+Scaler coverage
+~~~~~~~~~~~~~~~
+
+The compare matches every byte of the end-of-burst scaler records and
+register read-backs with the model, so a scaler that is not zero in a
+passing case is compared. With ``--all`` in both variants the runner lists
+every burst scaler that counts in no passing case and fails unless it is
+one of the gaps below, which are also printed with their reasons. The case
+``scalers_all`` makes all 16 masks fire and trigger and every stream count
+late, future, null and rejected primitives, ``trigger_outcomes`` and
+``busy_credit`` make every queue drop and sender discard count, and
+``ttc_stop_busy`` and ``sob_lockout`` the TTC loss and ignored SOB counts.
+
+============ ==================================================================
+Scalers      Not covered because
+============ ==================================================================
+16j + 12     The model reports a frame that reaches the core after the
+             end-of-burst copy as not modelled.
+0x42         No case starts a stream 4 frame in the few cycles between the
+             release of port 4 and the crossing of the FIFO release.
+0x59, 0x5B   The case format has no fault for register requests.
+0x5A         Only ``reset_rx6`` drops a request, and its compare fails on the
+             model.
+============ ==================================================================
+
+The interface has no scaler of the time the sender waits on BUSY, so BUSY
+waits are seen only through the latency of the messages.
+
+Full-rate runs
+~~~~~~~~~~~~~~
+
+Long cases sit in ``tests/cases/long/`` and run outside CI with::
+
+   make -f tb/Makefile long
+
+``full_rate_1mhz`` runs full-rate traffic on all five streams with one mask
+that fires on every reference primitive and a factor of 12, and it is held
+to the no-drop rule. The figures below are from ``make -f tb/Makefile
+long`` on commit a698941 with the checks of this document, which ran A and
+B side by side on the shared machine.
+
+============================== ============ ============
+Figure                         A            B
+============================== ============ ============
+TTC messages                   1,173        1,173
+span of the messages           1,098.8 µs   1,098.8 µs
+trigger rate                   1.067 MHz    1.067 MHz
+farm records, frames           1,173, 80    1,173, 80
+drops and discards             0            0
+largest latency, limit 1 ms    30.49 µs     30.49 µs
+differences from the model     0            0
+simulation, whole case         11 s, 15 s   14 s, 17 s
+============================== ============ ============
+
+The same run gave a largest latency of 30.61 µs (A) and 30.59 µs (B) for
+``full_rate_1ms``, and the case list gave 30.56 µs (A) and 30.59 µs (B) for
+``full_rate``, all far inside the limit because the latency is the horizon
+plus about 0.5 µs. In ``sim_speed`` variant A sends 1.77 MHz of triggers,
+more than the farm link carries, so farm frames are still leaving at END,
+the testbench fails and the model stops on a frame group of more than 255
+records. The case is listed in ``tests/known_misses.txt``.
+
 Protocol model
 --------------
 

@@ -18,6 +18,8 @@ endif
 # package first, then every other RTL file
 RTL ?= $(ROOT)/rtl/l0tp_pkg.sv $(filter-out %/l0tp_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 TB_SOURCES := $(ROOT)/tb/tb_main.cpp
+# assertions bound into the design, kept out of rtl/
+TB_CHECKS := $(ROOT)/tb/l0tp_reset_checks.sv $(ROOT)/tb/l0tp_reset_binds.sv
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h)
 
 SUFFIX :=
@@ -36,7 +38,7 @@ MODEL := $(BUILD_DIR)/Vl0tp_top
 # The MDIO bus is resolved by the testbench, which needs the enable and
 # output of each inout pin as separate model ports. Warnings are left to the
 # lint step and do not stop the model build.
-$(MODEL): $(RTL) $(TB_SOURCES) $(TB_HEADERS) $(ROOT)/tb/Makefile
+$(MODEL): $(RTL) $(TB_CHECKS) $(TB_SOURCES) $(TB_HEADERS) $(ROOT)/tb/Makefile
 	@echo "tb: building variant $(VARIANT) in $(BUILD_DIR)"
 	@mkdir -p $(BUILD_DIR)
 	verilator --cc --exe --build -O2 -j $(JOBS) \
@@ -44,12 +46,24 @@ $(MODEL): $(RTL) $(TB_SOURCES) $(TB_HEADERS) $(ROOT)/tb/Makefile
 	  --pins-inout-enables -Wno-fatal $(VERILATOR_OPTIONS) \
 	  -CFLAGS "-std=c++17 -O2" \
 	  --Mdir $(BUILD_DIR) -o Vl0tp_top \
-	  $(RTL) $(TB_SOURCES) > $(BUILD_DIR)/build.log 2>&1 \
+	  $(RTL) $(TB_CHECKS) $(TB_SOURCES) > $(BUILD_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BUILD_DIR)/build.log; exit 1; }
 	@echo "tb: built $(MODEL)"
 
-.PHONY: model clean
+.PHONY: model lint long clean
 model: $(MODEL)
+
+# lint the bound checks with the design, in both variants
+lint:
+	for variant in 0 1; do \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SYMRSVDWORD \
+	    -Wno-SYNCASYNCNET -DL0TP_SIM -DL0TP_TRACE -GVARIANT=$$variant --top-module l0tp_top \
+	    $(RTL) $(TB_CHECKS) || exit 1; \
+	done
+
+# long cases of tests/cases/long in both variants, outside CI
+long:
+	cd $(ROOT) && python3 tb/run_case.py --all --long --jobs $(JOBS) --jobs-build $(JOBS)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -28,12 +28,29 @@ SCALERS_READ = list(range(0xA0)) + [0xFE, 0xFF]
 SC_PRIM_ACCEPTED = 7
 SC_PRIM_COLLISION = 10
 SC_PRIM_SWEPT = 11
+SC_FRAMES_DROPPED = 2
+SC_PRIM_RECEIVED = 5
+SC_PRIM_NULL = 6
+SC_PRIM_LATE = 8
+SC_PRIM_FUTURE = 9
+SC_MASK_BASE = 0x60
+SC_CONTROL_PRIMITIVES = 0x80
+SC_CONTROL_TRIGGERS = 0x81
+SC_TRIGGERS = 0x84
+SC_DROPS = (0x85, 0x86, 0x87)
+SC_TTC_SENT = 0x88
+SC_OUTCOMES = (0x88, 0x89, 0x8A, 0x8B, 0x8C)
+SC_FARM_RECORDS = 0x8D
 SC_TTC_LOSS_EVENTS = 0x90
 RECORD_BYTES = 96
 RECORD_SCALERS = 0x02
 SCALERS_PER_RECORD = 20
 FLAG_SOB_WITHOUT_EOB = 0x01
 FLAG_TTC_LOSS = 0x02
+
+TICK_PS = 25000
+LATENCY_LIMIT_PS = 1000 * 1000000
+TTC_MESSAGE_TICKS = 3
 
 STEP_TIMEOUT_S = 600
 SIM_TIMEOUT_S = 900
@@ -44,6 +61,7 @@ class Log:
         self.prefix = prefix
         self.live = live
         self.lines = []
+        self.scalers = set()
 
     def step(self, text):
         line = '%s %s' % (self.prefix, text)
@@ -191,42 +209,73 @@ def farm_scaler_sets(out_dir):
     return sets
 
 
-# Per stream, accepted primitives equal swept primitives plus collisions.
-# A burst flagged for TTC loss or for an SOB without EOB lost its store
-# contents to a reset, so it is listed but not held to the rule, and a set
-# without any accepted primitive proves nothing. At least one set must be
-# checked.
+# Conservation rules of one scaler set, each as (name, left, right). A clean
+# burst must meet every rule with equality. A burst flagged for TTC loss or
+# for an SOB without EOB lost work to a reset, so there the left side may
+# only be the larger.
+def conservation_rules(scalers):
+    rules = []
+    for stream in range(5):
+        base = 16 * stream
+        accepted = scalers[base + SC_PRIM_ACCEPTED]
+        rules.append(('stream %d accepted = swept + collisions' % stream, accepted,
+                      scalers[base + SC_PRIM_SWEPT] + scalers[base + SC_PRIM_COLLISION]))
+        rules.append(('stream %d received = null + accepted + late + future' % stream,
+                      scalers[base + SC_PRIM_RECEIVED],
+                      scalers[base + SC_PRIM_NULL] + accepted + scalers[base + SC_PRIM_LATE]
+                      + scalers[base + SC_PRIM_FUTURE]))
+    for mask in range(16):
+        rules.append(('mask %d fired >= triggered' % mask, scalers[SC_MASK_BASE + 2 * mask],
+                      scalers[SC_MASK_BASE + 2 * mask + 1]))
+    rules.append(('control primitives >= control triggers', scalers[SC_CONTROL_PRIMITIVES],
+                  scalers[SC_CONTROL_TRIGGERS]))
+    rules.append(('triggers = queue drops + outcomes', scalers[SC_TRIGGERS],
+                  sum(scalers[index] for index in SC_DROPS + SC_OUTCOMES)))
+    rules.append(('outcomes sent = records sent', scalers[SC_TTC_SENT], scalers[SC_FARM_RECORDS]))
+    return rules
+
+
+# Apply the rules to every end-of-burst set. Fired and triggered counts and
+# the control pair are inequalities in every burst. At least one clean set
+# with accepted primitives must be checked.
 def check_conservation(out_dir):
     lines = []
     checked = 0
     failed = False
+    needed = [16 * stream + k for stream in range(5) for k in (
+        SC_PRIM_RECEIVED, SC_PRIM_NULL, SC_PRIM_ACCEPTED, SC_PRIM_LATE, SC_PRIM_FUTURE,
+        SC_PRIM_COLLISION, SC_PRIM_SWEPT)]
+    needed += list(range(SC_MASK_BASE, SC_MASK_BASE + 32)) + [
+        SC_CONTROL_PRIMITIVES, SC_CONTROL_TRIGGERS, SC_TRIGGERS, SC_FARM_RECORDS]
+    needed += list(SC_DROPS + SC_OUTCOMES)
     for item in bank_readbacks(out_dir) + farm_scaler_sets(out_dir):
         scalers = item['scalers']
-        if item['flags'] & (FLAG_TTC_LOSS | FLAG_SOB_WITHOUT_EOB):
-            lines.append('%s: flagged %x, not checked' % (item['source'], item['flags']))
+        missing = [index for index in needed if index not in scalers]
+        if missing:
+            lines.append('%s: scalers %s missing' % (item['source'],
+                                                     ', '.join('%02x' % i for i in missing[:8])))
+            failed = True
             continue
-        figures = []
-        total = 0
-        for stream in range(5):
-            needed = [16 * stream + SC_PRIM_ACCEPTED, 16 * stream + SC_PRIM_SWEPT,
-                      16 * stream + SC_PRIM_COLLISION]
-            if any(index not in scalers for index in needed):
-                lines.append('%s: stream %d scalers missing' % (item['source'], stream))
-                failed = True
-                break
-            accepted, swept, collisions = (scalers[index] for index in needed)
-            total += accepted
-            figures.append('%d=%d+%d' % (accepted, swept, collisions))
-            if accepted != swept + collisions:
-                lines.append('%s: stream %d accepted %d, swept %d, collisions %d'
-                             % (item['source'], stream, accepted, swept, collisions))
-                failed = True
+        flagged = bool(item['flags'] & (FLAG_TTC_LOSS | FLAG_SOB_WITHOUT_EOB))
+        broken = []
+        for name, left, right in conservation_rules(scalers):
+            exact = not flagged and ('>=' not in name)
+            if left < right or (exact and left != right):
+                broken.append('%s: %s broken, %d and %d' % (item['source'], name, left, right))
+        figures = ' '.join('%d=%d+%d' % (scalers[16 * s + SC_PRIM_ACCEPTED],
+                                         scalers[16 * s + SC_PRIM_SWEPT],
+                                         scalers[16 * s + SC_PRIM_COLLISION]) for s in range(5))
+        total = sum(scalers[16 * s + SC_PRIM_ACCEPTED] for s in range(5))
+        lines.extend(broken)
+        failed = failed or bool(broken)
+        if flagged:
+            lines.append('%s: flagged %x, bounds only: %s' % (item['source'], item['flags'], figures))
+        elif total == 0:
+            lines.append('%s: no accepted primitive, proves nothing' % item['source'])
         else:
-            if total == 0:
-                lines.append('%s: no accepted primitive, proves nothing' % item['source'])
-                continue
             checked += 1
-            lines.append('%s: %s' % (item['source'], ' '.join(figures)))
+            lines.append('%s: %s, triggers %d, records %d' % (
+                item['source'], figures, scalers[SC_TRIGGERS], scalers[SC_FARM_RECORDS]))
     if checked == 0:
         lines.append('no end-of-burst scalers to check')
         failed = True
@@ -263,6 +312,201 @@ def check_empty_bank(out_dir):
 
 
 BANK_CHECKS = dict(conservation=check_conservation, empty=check_empty_bank)
+
+
+# Reset releases printed by the bound checks, with the accesses seen in the
+# first cycle after each. Bit k of the access field names ACCESS[kind][k].
+ACCESS = dict(rx=('frame',), phy=('frame',), tx=('datagram', 'arp'),
+              core=('sob_pin', 'sob', 'frame', 'config', 'trigger'), ttc=('sob', 'eob'),
+              local=('request', 'arp'), unit=('request', 'arp'))
+
+
+def domain_kind(domain):
+    return domain.rstrip('0123456789')
+
+
+def reset_releases(out_dir):
+    releases = {}
+    with open(os.path.join(out_dir, 'messages.txt')) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) < 3 or fields[1] != 'reset:' or fields[3:4] != ['released,']:
+                continue
+            if len(fields) != 7 or domain_kind(fields[2]) not in ACCESS:
+                raise ValueError('cannot parse reset line "%s"' % line.strip())
+            kind = ACCESS[domain_kind(fields[2])]
+            bits = fields[6]
+            seen = [name for k, name in enumerate(kind) if bits[len(bits) - 1 - k] == '1']
+            releases.setdefault(fields[2], []).append((int(fields[0]), seen))
+    return releases
+
+
+def first_access_wanted(name):
+    wanted = []
+    path = os.path.join(CASES, 'first_access.txt')
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith('#'):
+                continue
+            if len(fields) != 3 or domain_kind(fields[1]) not in ACCESS \
+                    or fields[2] not in ACCESS[domain_kind(fields[1])]:
+                raise ValueError('%s:%d cannot be parsed' % (path, number))
+            if fields[0] == name:
+                wanted.append((fields[1], fields[2]))
+    return wanted
+
+
+# Every listed domain must be released again after power-up with the listed
+# access in its first cycle.
+def check_first_access(out_dir, wanted):
+    releases = reset_releases(out_dir)
+    lines = []
+    failed = False
+    for domain, access in wanted:
+        later = releases.get(domain, [])[1:]
+        if not later:
+            lines.append('%s: no release after power-up' % domain)
+            failed = True
+            continue
+        for time_ps, seen in later:
+            lines.append('%s released at %.4f us, first cycle: %s'
+                         % (domain, time_ps * 1e-6, ', '.join(seen) or 'idle'))
+        if not any(access in seen for _, seen in later):
+            lines.append('%s: no release with %s in its first cycle' % (domain, access))
+            failed = True
+    return not failed, lines
+
+
+# Latency of each TTC message from its trigger's timestamp to the end of the
+# message. The timestamp counts ticks from the core's SOB line, which holds
+# SOB_OFFSET.
+SOB_OFFSET = 4
+
+
+def check_latency(out_dir):
+    sobs = []
+    with open(os.path.join(out_dir, 'trace.txt')) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3 and fields[1] == 'SOB':
+                sobs.append(int(fields[0]))
+    worst = None
+    count = 0
+    with open(os.path.join(out_dir, 'ttc.txt')) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError('ttc.txt:%d cannot be parsed' % number)
+            time_ps, timestamp = int(fields[0]), int(fields[3], 16)
+            before = [sob for sob in sobs if sob <= time_ps]
+            if not before:
+                return False, ['ttc.txt:%d: message before any SOB' % number]
+            event_ps = before[-1] + (timestamp - SOB_OFFSET) * TICK_PS
+            latency = time_ps + TTC_MESSAGE_TICKS * TICK_PS - event_ps
+            if latency < 0:
+                return False, ['ttc.txt:%d: message %.3f us before its timestamp'
+                               % (number, -latency * 1e-6)]
+            count += 1
+            if worst is None or latency > worst[0]:
+                worst = (latency, number, timestamp)
+    if worst is None:
+        return True, ['no TTC message']
+    line = 'largest of %d: %.2f us (ttc.txt:%d, timestamp %x), limit %.0f us' % (
+        count, worst[0] * 1e-6, worst[1], worst[2], LATENCY_LIMIT_PS * 1e-6)
+    return worst[0] <= LATENCY_LIMIT_PS, [line]
+
+
+# Farm frames in the format of the specification: 96-byte trigger records, 1
+# to 15 to a frame, record sequence numbers without a gap in each burst, and
+# one record for every TTC message.
+def check_farm(out_dir):
+    if MODEL_PATH not in sys.path:
+        sys.path.insert(0, MODEL_PATH)
+    from l0tp import formats
+    lines = []
+    records = 0
+    frames = 0
+    expected = {}
+    failed = False
+    for number, data in enumerate(tx_frames(os.path.join(out_dir, 'tx5.txt')), 1):
+        if data[12:14] == b'\x08\x06':
+            continue
+        try:
+            frame = formats.parse_farm_frame(data)
+        except ValueError as error:
+            lines.append('tx5.txt:%d: %s' % (number, error))
+            failed = True
+            continue
+        frames += 1
+        if not 1 <= frame['count'] <= formats.RECORDS_PER_FRAME:
+            lines.append('tx5.txt:%d: %d records' % (number, frame['count']))
+            failed = True
+        for record in frame['records']:
+            if record[0] != 0x01:
+                continue
+            records += 1
+            sequence = struct.unpack('>I', record[8:12])[0]
+            burst = frame['burst']
+            if sequence != expected.get(burst, 0):
+                lines.append('tx5.txt:%d: record %d of burst %d, %d expected'
+                             % (number, sequence, burst, expected.get(burst, 0)))
+                failed = True
+            expected[burst] = sequence + 1
+    with open(os.path.join(out_dir, 'ttc.txt')) as handle:
+        times = [int(line.split()[0]) for line in handle if line.strip()]
+    messages = len(times)
+    rate = ''
+    if messages > 1:
+        rate = ' over %.1f us, %.3f MHz' % ((times[-1] - times[0]) * 1e-6,
+                                           (messages - 1) / ((times[-1] - times[0]) * 1e-6))
+    lines.append('%d trigger records in %d frames, %d TTC messages%s'
+                 % (records, frames, messages, rate))
+    return not failed, lines, records, messages
+
+
+# Cases that must send every trigger to the farm, one name a line
+def no_drop_cases():
+    path = os.path.join(CASES, 'no_drop.txt')
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith('#')}
+
+
+def check_no_drop(out_dir, records, messages, lines):
+    ok = records == messages and records > 0
+    if not ok:
+        lines.insert(0, '%d records for %d TTC messages' % (records, messages))
+    sets = farm_scaler_sets(out_dir)
+    if not sets:
+        lines.insert(0, 'no scaler records')
+        return False
+    for item in sets:
+        scalers = item['scalers']
+        dropped = {index: scalers.get(index, 0) for index in SC_DROPS + SC_OUTCOMES[1:]}
+        dropped.update({16 * port + SC_FRAMES_DROPPED: scalers.get(16 * port + SC_FRAMES_DROPPED, 0)
+                        for port in range(5)})
+        lost = {index: count for index, count in dropped.items() if count}
+        if lost:
+            lines.insert(0, '%s: drops %s' % (item['source'], ', '.join(
+                '%02x=%d' % pair for pair in sorted(lost.items()))))
+            ok = False
+        if scalers.get(SC_FARM_RECORDS) != records:
+            lines.insert(0, '%s: %s records counted, %d sent' % (
+                item['source'], scalers.get(SC_FARM_RECORDS), records))
+            ok = False
+    return ok
+
+
+# Scalers of the end-of-burst sets that are not zero. The compare matches
+# every byte of these sets with the model, so a passing compare covers them.
+def compared_scalers(out_dir):
+    covered = set()
+    try:
+        for item in bank_readbacks(out_dir) + farm_scaler_sets(out_dir):
+            covered |= {index for index, value in item['scalers'].items() if value}
+    except (OSError, ValueError):
+        pass
+    return covered
 
 
 def run_one(case_path, variant, options, built, live=False):
@@ -335,6 +579,41 @@ def run_one(case_path, variant, options, built, live=False):
         log.step('  ' + line)
     passed = passed and ok
 
+    # check the first cycle after each listed reset
+    try:
+        wanted = first_access_wanted(name)
+        if wanted:
+            ok, lines = check_first_access(out, wanted)
+            log.step('first access: %s' % ('PASS' if ok else 'FAIL'))
+            for line in lines:
+                log.step('  ' + line)
+            passed = passed and ok
+    except (OSError, ValueError) as error:
+        log.step('first access: FAIL, %s' % error)
+        passed = False
+
+    # report the trigger latency against the limit
+    try:
+        ok, lines = check_latency(out)
+    except (OSError, ValueError) as error:
+        ok, lines = False, ['cannot read the outputs: %s' % error]
+    log.step('latency: %s, %s' % ('PASS' if ok else 'FAIL', lines[0]))
+    for line in lines[1:]:
+        log.step('  ' + line)
+    passed = passed and ok
+
+    # check farm framing, and every record sent where the case allows no drop
+    try:
+        ok, lines, records, messages = check_farm(out)
+        if name in no_drop_cases():
+            ok = check_no_drop(out, records, messages, lines) and ok
+    except (OSError, ValueError) as error:
+        ok, lines = False, ['cannot read the outputs: %s' % error]
+    log.step('farm: %s, %s' % ('PASS' if ok else 'FAIL', lines[-1]))
+    for line in lines[:-1][:10]:
+        log.step('  ' + line)
+    passed = passed and ok
+
     # compare with the model
     log_path = os.path.join(root, 'compare.log')
     status = run_logged([sys.executable, '-m', 'l0tp', 'compare', '--variant', variant, '--stim', stim,
@@ -342,6 +621,7 @@ def run_one(case_path, variant, options, built, live=False):
     summary = [line for line in tail(log_path, 40) if line.startswith('compare: ')]
     if status == 0:
         log.step('compare: PASS (%s)' % (summary[-1][9:] if summary else 'no summary'))
+        log.scalers = compared_scalers(out)
     else:
         log.step('compare: FAIL (%s), see %s' % (summary[-1][9:] if summary else
                                                  'time-out' if status is None else 'exit %d' % status,
@@ -355,8 +635,75 @@ def run_one(case_path, variant, options, built, live=False):
     return passed, log
 
 
+# Burst scalers that the case list must show counting and matching the model
+# in each variant: the per-stream counts, the frame counts of the control
+# port, both counts of every mask, and the trigger path.
+STREAM_SCALERS = ('frames good', 'frames bad FCS', 'frames dropped', 'frames rejected',
+                  'sequence gaps', 'received', 'null', 'accepted', 'late', 'future',
+                  'collision', 'swept', 'after copy')
+
+
+def scaler_names():
+    names = {}
+    for stream in range(5):
+        for k, text in enumerate(STREAM_SCALERS):
+            names[16 * stream + k] = 'stream %d %s' % (stream, text)
+    for k, text in enumerate(('good', 'bad FCS', 'dropped', 'rejected')):
+        names[0x58 + k] = 'PHY6 frames %s' % text
+    for mask in range(16):
+        names[SC_MASK_BASE + 2 * mask] = 'mask %d fired' % mask
+        names[SC_MASK_BASE + 2 * mask + 1] = 'mask %d triggered' % mask
+    for index, text in ((0x80, 'control primitives'), (0x81, 'control triggers'),
+                        (0x82, 'candidates'), (0x84, 'triggers'), (0x85, 'dropped, no credit'),
+                        (0x86, 'dropped, CHOKE'), (0x87, 'dropped, ERROR'), (0x88, 'sent'),
+                        (0x89, 'discarded, CHOKE'), (0x8A, 'discarded, ERROR'),
+                        (0x8B, 'discarded, age'), (0x8C, 'lost at a TTC loss'),
+                        (0x8D, 'records'), (0x8E, 'farm frames'), (0x90, 'TTC loss events'),
+                        (0x91, 'burst ticks'), (0x92, 'SOBs ignored'), (0xFE, 'burst number'),
+                        (0xFF, 'snapshot number')):
+        names[index] = text
+    return names
+
+
+# Scalers that no case of the list makes count, with the reason. Variant B
+# also counts candidates that joined an open trigger (0x83).
+AFTER_COPY = ('the model reports a frame that reaches the core after the end-of-burst copy as '
+              'not modelled, so no passing case can make it count')
+SCALER_GAPS = {
+    0x0C: AFTER_COPY, 0x1C: AFTER_COPY, 0x2C: AFTER_COPY, 0x3C: AFTER_COPY, 0x4C: AFTER_COPY,
+    0x42: 'a stream 4 frame must start in the few cycles between the release of port 4 and '
+          'the crossing of the FIFO release, and no case places a sparse LKr frame there',
+    0x59: 'the case format has no fault for register requests',
+    0x5A: 'only reset_rx6 drops a request, and its compare fails because the model does not '
+          'cover resets of port 6',
+    0x5B: 'the case format has no fault for register requests',
+}
+
+
+def check_scaler_coverage(covered, variants):
+    names = scaler_names()
+    failed = False
+    for variant in variants:
+        if variant == 'B':
+            names[0x83] = 'candidates that joined an open trigger'
+        missing = sorted(index for index in names if index not in covered.get(variant, set())
+                         and index not in SCALER_GAPS)
+        print('run_case: variant %s, %d of %d burst scalers counted and matched the model'
+              % (variant, len(names) - len(missing) - len(SCALER_GAPS), len(names)), flush=True)
+        for index in missing:
+            print('run_case: scaler %02x (%s) counts in no passing case' % (index, names[index]))
+            failed = True
+        for index, reason in sorted(SCALER_GAPS.items()):
+            if index in covered.get(variant, set()):
+                print('run_case: scaler %02x is listed as a gap but counted; remove it' % index)
+            else:
+                print('run_case: scaler %02x (%s) not covered: %s' % (index, names[index], reason))
+    return not failed
+
+
 def run_all(options):
-    paths = sorted(glob.glob(os.path.join(CASES, '*.yaml')))
+    folder = os.path.join(CASES, 'long') if options.long else CASES
+    paths = sorted(glob.glob(os.path.join(folder, '*.yaml')))
     jobs = []
     passed = failed = 0
     for path in paths:
@@ -390,9 +737,11 @@ def run_all(options):
             futures[pool.submit(run_one, path, variant, options, built)] = (path, variant)
             print('%s %s: queued' % (os.path.splitext(os.path.basename(path))[0], variant), flush=True)
         missed = []
+        covered = {}
         for future in concurrent.futures.as_completed(futures):
             ok, log = future.result()
             print(log.text(), flush=True)
+            covered.setdefault(futures[future][1], set()).update(log.scalers)
             if ok:
                 passed += 1
             else:
@@ -414,8 +763,12 @@ def run_all(options):
         if ran and ran[0] not in missed:
             print('run_case: %s %s passed but is listed as a miss; remove it from the list'
                   % (name, variant))
+    # every burst scaler must count in some case of the full list
+    coverage = True
+    if not options.long and not options.variant:
+        coverage = check_scaler_coverage(covered, options.variants)
     print('%d passed, %d failed' % (passed, failed))
-    return 0 if not unexpected and passed > 0 else 1
+    return 0 if not unexpected and passed > 0 and coverage else 1
 
 
 # Cases that are known to fail, with the reason, from tests/known_misses.txt
@@ -440,6 +793,8 @@ def main():
     parser.add_argument('case', nargs='?', help='case file (YAML)')
     parser.add_argument('--variant', choices=('A', 'B'), help='variant to run')
     parser.add_argument('--all', action='store_true', help='run every case in tests/cases')
+    parser.add_argument('--long', action='store_true',
+                        help='with --all, run the long cases of tests/cases/long instead')
     parser.add_argument('--jobs', type=int, default=4, help='runs at once with --all')
     parser.add_argument('--jobs-build', type=int, default=2, help='compile jobs for the model')
     parser.add_argument('--timeout', type=int, default=SIM_TIMEOUT_S,

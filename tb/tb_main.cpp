@@ -658,6 +658,8 @@ int main(int argc, char** argv) {
     context->randReset(options.seed != 0 ? 2 : 0);
     context->randSeed(options.seed);
     context->fatalOnError(false);
+    // Keep running after a failed check, so that every later one still reports.
+    context->errorLimit(1 << 30);
     Verilated::addExitCb([](void*) {
         if (g_bench) g_bench->abandon("model exited on a fatal error");
     }, nullptr);
