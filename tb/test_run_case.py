@@ -207,6 +207,14 @@ def test_latency_before_timestamp(tmp_path):
     assert not ok
 
 
+def test_latency_of_a_trigger_sent_after_the_next_sob(tmp_path):
+    (tmp_path / 'trace.txt').write_text('1000000 SOB 00000000\n120000000 SOB 00000000\n')
+    (tmp_path / 'ttc.txt').write_text('121000000 40 10 %x\n' % (run_case.SOB_OFFSET + 4000))
+    ok, lines = run_case.check_latency(str(tmp_path))
+    assert ok
+    assert lines[0].startswith('largest of 1: 20.07 us')
+
+
 def test_latency_bad_line(tmp_path):
     (tmp_path / 'trace.txt').write_text('1000 SOB 00000000\n')
     (tmp_path / 'ttc.txt').write_text('2000 40 10\n')
