@@ -247,6 +247,13 @@ three destination cycles apart.
      - ``l0tp_pulse_sync``
      - Single-period TTC pulses with at least one low period between them
        are at least four core_clk cycles apart.
+   * - BUSY wait count ``wait_gray`` (``l0tp_top``, ``u_busy_wait``)
+     - ttc_clk
+     - core_clk
+     - ``l0tp_sync``
+     - Gray count of four bits that steps at most once a ttc_clk cycle, so
+       at most once between two core_clk samples. Both ends are reset by
+       either domain, each through its own synchronizer.
    * - CHOKE and ERROR (``l0tp_trigger_path``, ``u_levels``)
      - ttc_clk
      - core_clk
@@ -353,6 +360,9 @@ Where a row has several bounds, its delays are given in the same order.
    * - Trigger and outcome FIFO data
      - 9.97 ns, 8.42 ns
      - 25.0 ns, 12.5 ns
+   * - BUSY wait count
+     - not routed yet
+     - 12.5 ns
    * - Record slot counters
      - 1.32 ns
      - 8.0 ns
@@ -413,8 +423,9 @@ still samples it, and the order of the two releases is free.
        waiting in the FIFO are lost uncounted. Frames on the wire during the
        reset are not seen, the frame in progress at the release is ignored,
        and frames that start before both FIFO sides have left reset are
-       dropped and counted. *Pending*: a reset that falls while the core
-       reads a frame leaves ``l0tp_unpack`` in the middle of that frame.
+       dropped and counted. A frame that the core is reading is cut: the
+       unpack follows the reset through its own synchronizer (``u_cut``)
+       and takes a stream header next.
    * - core
      - DOMAIN_RESET bit 7, base reset
      - Unpack, stores, time base, variant core, trigger queue, and through
@@ -424,7 +435,9 @@ still samples it, and the order of the two releases is free.
        during the reset are dropped and counted. Records not yet sent are
        lost, and a farm frame being sent is
        finished with zero words. A TTC message on the pins is finished but
-       its outcome is not returned. Scalers and configuration are kept. After
+       its outcome is not returned. The TTC block ignores and counts an SOB
+       and drops an EOB while the SOB crossing is in reset. Scalers and
+       configuration are kept. After
        the release the core asks for the committed copy, clears the stores
        and waits for an SOB, which forces an end-of-burst copy of the
        interrupted burst.
@@ -450,6 +463,13 @@ Note that the present RTL does not flush the trigger queue when ttc_clk is
 reset alone. Triggers already forwarded to the sender, up to three, never
 receive an outcome, every later outcome is discarded as stale, and the queue
 stops releasing records until the next TTC loss or core reset. *Pending*.
+
+PHY_RESET (interface document, section Register map) resets no domain of
+the device. Each transmit port holds its PHY in reset only between frames:
+once the bit is set, the MAC starts no frame, and PHY_RESET_N falls after
+three local_clk cycles without TX_EN, which covers a frame that the MAC
+started in the cycle before. PHY_RESET_N rises one cycle after the bit is
+cleared, and the MAC starts again in the cycle after that.
 
 TTC loss
 --------
@@ -506,7 +526,11 @@ SOB realignment
 The TTC block samples SOB with one ttc_clk flop and sets its timestamp to
 zero when it accepts the pulse. It accepts an SOB when none was accepted
 since its reset or when its timestamp has reached 4095, and only accepted
-pulses are passed to the core. The pulse crosses to core_clk through
+pulses are passed to the core. While the SOB crossing to core_clk is in
+reset (``ttc_core_rst_at_ttc``, the OR of both domain resets released in
+ttc_clk), the TTC block accepts no SOB and passes no EOB, because the core
+would not see them. It keeps one such SOB and passes it on as ignored once
+the crossing is out of reset. The pulse crosses to core_clk through
 ``l0tp_pulse_sync``, and the time base sets ``now`` to SOB_OFFSET (4) and
 phase 0 in the cycle it sees it. The crossing takes two or three core_clk
 cycles depending on where the edges fall, so ``now`` follows the TTC

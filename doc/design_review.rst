@@ -307,8 +307,11 @@ Findings during the design
        window strobe, and a trigger that meets the queue after the SOB cycle
        has its record in the new burst. The model follows it. A frame read
        across the SOB is still reported as not modelled.
-     - Top-level case sob_without_eob_busy (passes in both variants), model
-       tests of the cut, the phase, the record burst and both freezes.
+     - Top-level case sob_without_eob_busy (passes in both variants; its
+       conservation check leaves the outcomes-equal-records rule to the
+       compare in the burst after such an SOB, and its latency check times
+       an old burst's message from the SOB before it), model tests of the
+       cut, the phase, the record burst and both freezes.
    * - D10
      - Synthesis merges the reset synchronizers of one clock that share an
        input, so one flip-flop resets all seven transmit MACs and the
@@ -322,3 +325,52 @@ Findings during the design
        in A's CI run of 491f238 nor in B's routed run of the first seed
        race on that netlist (runs/pnr_third.md); other paths were not
        examined.
+   * - D11
+     - Receive port 0 is reset while the core reads one of its frames. The
+       reset empties the read side of the frame FIFO, but the unpack is not
+       reset and takes the header of the next frame as the rest of the cut
+       one, so it stores false primitives (case ``reset_rx0``, from
+       ``b88/a5/9535`` on).
+     - high
+     - The unpack follows the receive reset of its port through a
+       synchronizer in core_clk and goes back to the header state, so the
+       next word it takes from the port is a stream header. Primitives read
+       before the reset are kept and counted.
+     - Case ``reset_rx0`` passes in both variants, with the cut frame and
+       the frame lost behind it adopted by the compare. The frame FIFO
+       check holds only the request FIFO's reader, which has no cut input,
+       to uncut frames.
+   * - D12
+     - An SOB comes while the core reset holds the SOB crossing to core_clk
+       in reset. The TTC block ignores it for its lock-out and passes the
+       ignored event into the crossing in reset, so it is counted nowhere
+       (case ``reset_core``). Outside the lock-out the TTC block would
+       restart its timestamp on an SOB that the core never sees.
+     - medium
+     - While the crossing is in reset the TTC block takes no SOB or EOB. Such
+       an SOB restarts nothing and starts no lock-out, and it is passed on as
+       ignored once the crossing is out of reset. Every sampled SOB is traced
+       with its fate (TSOB line), which the model checks and adopts.
+     - Cases ``reset_core``, ``reset_ttc`` and ``reset_base``, passing in
+       both variants, model tests of the SOB fates.
+   * - D13
+     - PHY_RESET holds PHY5 in reset for 20 µs of a burst, and three farm
+       frames are sent into it, so their records are lost without a count
+       (case ``reset_phy5``).
+     - high
+     - A transmit port starts no frame while PHY_RESET holds its PHY, and
+       PHY_RESET_N falls only once the frame in progress has ended. Farm
+       frames wait in the record FIFO, and register responses and ARP
+       replies wait in their MAC.
+     - Case ``reset_phy5``, passing in both variants.
+   * - D14
+     - BUSY holds the TTC sender for 200 µs (case ``busy_credit``), and no
+       scaler shows how long the sender waited, so a run record cannot tell
+       BUSY from a slow trigger path.
+     - low
+     - Scaler 0x93 counts every tick in which the sender holds a trigger
+       that it would send while BUSY is asserted. The count crosses to
+       core_clk as a gray count and is traced run by run (WAIT line).
+     - Cases ``busy``, ``busy_credit``, ``scalers_all`` and
+       ``trigger_outcomes``, which compare it with the model in both
+       variants.

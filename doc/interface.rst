@@ -73,7 +73,8 @@ signals and bits ``[4p+3:4p]`` of the data vectors.
      - local_clk, static
      - Low holds PHY p in reset. It is low for 10 ms (1,250,000 local_clk
        cycles) after the local PLL locks, and while bit p of PHY_RESET is
-       set.
+       set, from the end of the frame that port p is sending when the bit
+       is set.
    * - ``phy_int_n``
      - in
      - 7
@@ -251,7 +252,9 @@ domain leaves every register unchanged.
      - PHY_RESET
      - RW
      - 0
-     - [6:0] a one holds PHY p in reset.
+     - [6:0] a one holds PHY p in reset. Transmit port p then starts no
+       frame, and what it has to send waits (specification, section Network
+       addresses).
    * - 0x0023
      - PHY_INT
      - RO
@@ -627,6 +630,8 @@ Index         Counted in  Event
 0x90          local_clk   TTC loss events
 0x91          core_clk    ticks of the burst
 0x92          core_clk    SOBs ignored
+0x93          core_clk    ticks in which the TTC sender held a trigger that it
+                          would send while BUSY was asserted
 0xFE          core_clk    burst number at the freeze
 0xFF          local_clk   snapshot number
 ============= =========== =====================================================
@@ -689,7 +694,9 @@ between two messages, so the sender sends at most one message every four
 ticks. The sender examines the trigger at the head of its FIFO in this
 order: ERROR, CHOKE, age, BUSY. A trigger that meets ERROR, CHOKE or the age
 limit is discarded at once, also while BUSY is asserted. Otherwise it waits
-while BUSY is asserted. CHOKE, ERROR and BUSY act two to three ttc_clk
+while BUSY is asserted, and each tick of the wait counts at index 0x93. A
+tick in which the sender cannot decide, because it already holds four
+outcomes, does not count. CHOKE, ERROR and BUSY act two to three ttc_clk
 cycles after they change at the pins.
 
 The record of a sent trigger can leave for the farm only after the sender
@@ -768,6 +775,22 @@ Requests that meet
    * - A read of a counter while it increments
      - Counters are read only from the snapshot banks. An increment in the
        freeze cycle falls into the next snapshot.
+   * - A receive reset of port p while the core reads a frame of port p
+     - The core discards the rest of the frame. Its primitives read before
+       the reset are used, and the next word taken from the port is a stream
+       header. Frames still waiting in the FIFO are lost uncounted.
+   * - An SOB on the TTC pins during or just after a core, ttc_clk or base
+       reset
+     - While ttc_clk is in reset the SOB is not seen. Until the SOB crossing
+       to core_clk has left reset, the SOB is ignored, restarts no timestamp
+       and starts no lock-out, and it is counted at index 0x92 once the
+       crossing is out of reset. An SOB that the TTC block takes while the
+       core is still held or clearing its stores restarts the TTC timestamp,
+       and the core ignores and counts it.
+   * - A farm frame, register response or ARP reply due while PHY_RESET
+       holds its PHY
+     - The frame waits until the bit is cleared. A frame already on the wire
+       when the bit is set is finished, and the PHY enters reset after it.
    * - A trigger reaching the TTC sender while CHOKE or ERROR changes
      - The sender decides on the level it sampled in the cycle it examines
        the head. Whether a trigger near the change is discarded or sent is

@@ -106,6 +106,12 @@ number becomes the received number plus one. The frame is still used. A
 frame lost in a receive reset therefore leaves one gap at its board's next
 frame in the burst, and none when it was the board's first frame.
 
+When a receive port is reset while the core reads one of its frames, the
+core discards the rest of that frame, and the next word it takes from that
+port is a stream header. The primitives read before the reset are used and
+counted as received, and the words after it are not. The cut frame's header
+was read, so it leaves no sequence gap.
+
 Link budget
 ~~~~~~~~~~~
 
@@ -145,7 +151,12 @@ TTC timestamp with a fixed offset, within one core cycle.
 
 An SOB that comes less than 4096 ticks after the last accepted SOB is
 ignored and counted, because the store relies on one epoch bit and a full
-lap of the sweep between two bursts. Every accepted SOB toggles the epoch,
+lap of the sweep between two bursts. An SOB that comes while the core is in
+reset, or after a core, ttc_clk or base reset before the SOB crossing from
+ttc_clk to core_clk has left reset, is ignored and counted too. It restarts
+no timestamp and starts no lock-out, and it is counted once the crossing is
+out of reset (at most one such SOB a reset). An EOB in that time is dropped.
+While ttc_clk itself is in reset, SOB and EOB are not sampled at all. Every accepted SOB toggles the epoch,
 returns the mask and control counters to zero, restarts the record and farm
 frame sequence numbers and increments the burst number.
 
@@ -355,8 +366,10 @@ discards the trigger, with a count by cause, when ERROR is asserted, when
 CHOKE is asserted, or when ``timestamp_now - trigger.timestamp >
 TTC_MAX_AGE`` (default 39997 ticks, the 1 ms limit less the three-tick
 message). It checks these every tick, also while BUSY is asserted, and waits
-only when it would send. Otherwise it sends the message and the outcome is
-"sent". TRIG_VALID stays low for at least one tick between two messages. A
+only when it would send. Each tick in which it waits with such a trigger at
+its head counts one BUSY wait. Otherwise it sends the message and the
+outcome is "sent". TRIG_VALID stays low for at least one tick between two
+messages. A
 trigger whose timestamp lies ahead of the TTC timestamp is never discarded
 for age. TTC_MAX_AGE, like every other setting, takes effect at the next
 accepted SOB. A trigger that meets the queue during a TTC loss or its flush
@@ -579,6 +592,13 @@ FARM_IP and FARM_PORT (defaults 02:4C:30:00:01:00, 10.48.1.1 and 19504),
 with IPv4 identification zero, TTL 64 and the don't-fragment flag set, and
 UDP checksum zero.
 
+While PHY_RESET holds PHY p in reset, transmit port p starts no frame. A
+frame in progress when the bit is set is finished first, and PHY_RESET_N
+falls only after it. Farm frames wait in the record FIFO until the bit is
+cleared, and register responses and ARP replies wait in their transmit MAC.
+A trigger that finds the record FIFO full meanwhile is dropped at the queue
+and counted as a no-credit drop.
+
 Register access
 ---------------
 
@@ -731,12 +751,21 @@ Line                                            Printed when
                                                 d is A, C, L or F
                                                 (accepted, collision, late, future)
 ``FDROP <port> <board> <seq>``                  a good frame is dropped for lack
-                                                of buffer space or in reset
+                                                of buffer space or in reset. An
+                                                ARP request that meets its
+                                                crossing busy or in reset has
+                                                board and seq 0.
 ``TQ <t> <fine> <word> <d>``                    a trigger meets the queue, d is
                                                 Q, N, K or E
 ``TTC <t> <fine> <d> <ts>``                     an outcome is decided, d is S, K,
                                                 E, A or X
 ``SOB <now>`` / ``EOB <now>``                   the core acts on SOB or EOB
+``TSOB <d> <ts>``                               the TTC block samples SOB at its
+                                                timestamp ts, d is A, L or R
+                                                (accepted, lock-out, crossing in
+                                                reset)
+``WAIT <t> <fine> <ticks>``                     a run of BUSY wait ticks of one
+                                                trigger ends
 ``COVF <tick> <count>``                         the candidates of a tick are lost
                                                 because the ordering buffer of the
                                                 variant core is full

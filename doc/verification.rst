@@ -131,8 +131,9 @@ sequence in a small Verilator bench and requires exactly the bad ones to
 fail. On the design, two scratch copies with a reset made one-sided were run:
 a frame FIFO whose sides are reset by their own domain only fails
 ``rx_reset``, and an SOB crossing whose core side is reset by the core alone
-fails ``ttc_reset``. The cases ``reset_rx0``, ``reset_core`` and
-``reset_phy5`` fail on the RTL as it stands (below).
+fails ``ttc_reset``. Before the fixes of rows D11 to D13 of the design
+review, the cases ``reset_rx0``, ``reset_core`` and ``reset_phy5`` failed on
+the RTL, each on its own check.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,8 +172,8 @@ Resets and their cases
 
 What each reset clears is set out in the clock and reset plan, section
 Resets. The results are from ``python3 tb/run_case.py --all --jobs 2
---jobs-build 2`` on commit a698941 with the checks above added, in both
-variants, which agree.
+--jobs-build 2`` on commit 524427a with the fixes of rows D11 to D14 of the
+design review, in both variants, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -189,40 +190,42 @@ variants, which agree.
      - Scalers, the core, other ports, frames already read
      - ``reset_rx0``, ``rx_reset`` (port 1), ``reset_rx2``, ``reset_rx3``,
        ``reset_rx4``; frame byte
-     - Ports 1 to 4 pass. ``reset_rx0`` fails: a torn frame in the unpack.
+     - Pass. ``reset_rx0`` cuts a frame in the unpack, which drops the
+       rest of it.
    * - Receive port 5
      - Receive MAC of the farm port, its ARP crossing
      - Farm transmit path, records
      - ``reset_rx5``; ARP request
-     - Checks pass. The compare fails because the model does not cover
-       this reset.
+     - Passes. The ARP request at the release gets no reply and no
+       count.
    * - Receive port 6
      - Receive MAC of the register port, the request FIFO on both sides
      - Control endpoint, registers, the response being sent
      - ``reset_rx6``; read request
-     - Checks pass. The compare fails because the model does not cover
-       this reset.
+     - Passes. The request at the release is lost without a response, and
+       the later one is answered.
    * - core_clk
      - Unpack, stores, time base, variant core, trigger queue, and by the
        OR rule the frame FIFOs of ports 0 to 4, the trigger, outcome, SOB,
        EOB and record crossings
      - Scalers, configuration, TTC timestamp
      - ``core_reset``; ``reset_core``, SOB on the TTC pin
-     - ``core_reset`` passes. ``reset_core`` fails: an ignored SOB is lost.
+     - Both pass. The SOB at the release meets the SOB crossing still in
+       reset (TSOB line R), and the TTC block ignores and counts it.
    * - ttc_clk
      - TTC inputs, timestamp, lock-out, sender, and by the OR rule the
        trigger, outcome, SOB, EOB and TTC_MAX_AGE crossings
      - Scalers, configuration, records already built
      - ``ttc_reset``; ``reset_ttc``, SOB
-     - ``ttc_reset`` passes. ``reset_ttc`` passes its checks, and the
-       compare fails on the model.
+     - Both pass. The SOB in the first ttc_clk cycle meets the SOB crossing
+       still in reset, so it restarts nothing and is counted as ignored.
    * - Base reset (local PLL lock)
      - Everything in local_clk, every domain reset, every scaler, the
        registers
      - The snapshot bank's last contents
      - ``osc_stop_recover``; ``reset_base``, SOB
-     - ``osc_stop_recover`` passes. ``reset_base`` passes its checks, and
-       the compare fails on the model.
+     - Both pass. The SOB in the first ttc_clk cycle meets the SOB crossing
+       still in reset, and the next SOB starts a burst.
    * - Transmit port 0 to 6
      - Transmit MAC, from its own synchronizer of the base reset
      - Nothing else; there is no reset of a transmit port alone
@@ -235,29 +238,24 @@ variants, which agree.
      - ``reset_base``, ``osc_stop_recover``
      - Checks pass.
    * - PHY_RESET bit p
-     - Nothing inside the device; the PHY itself is held in reset
+     - Nothing inside the device; the PHY itself is held in reset, and its
+       transmit port starts no frame
      - Everything
      - ``reset_phy5``; ARP request
-     - Fails: farm frames are sent into the PHY while it is in reset.
+     - Passes. Farm frames wait for the PHY, and PHY_RESET_N falls after
+       the frame in progress.
 
-The failing cases are listed in ``tests/known_misses.txt``:
+The receive reset of ``reset_rx0`` falls while the core reads a frame of
+port 0. The unpack discards the rest of that frame (design review, row
+D11), and the compare adopts the cut frame and the frame lost behind it.
+The frame FIFO check reports a write-side reset that meets the reader in a
+frame only for the request FIFO, whose reader has no cut input; for the
+detector FIFOs the compare with the model checks what the unpack does with
+the cut.
 
-* ``reset_rx0``: the receive reset falls while the core reads a frame of
-  port 0. The OR rule resets the read side of the FIFO but not
-  ``l0tp_unpack``, which takes the header of the next frame as the rest of
-  the cut frame and writes false primitives into the store. The frame FIFO
-  check reports it, and the compare shows the false primitives from
-  ``b88/a5/9535`` on. The clock and reset plan already marks this case as
-  pending.
-* ``reset_core``: the SOB on the pin at the release falls inside the TTC
-  lock-out. The TTC block passes its ignored SOB into the crossing to
-  core_clk while the core reset holds that crossing in reset, so the SOB is
-  counted nowhere (scaler 0x92 reads 0, the model expects 1).
-* ``reset_phy5``: PHY_RESET holds PHY5 in reset for 20 µs of a burst, and
-  three farm frames are sent into it. Their records are lost without a
-  count.
-* ``reset_ttc``, ``reset_base``, ``reset_rx5`` and ``reset_rx6`` fail only
-  the compare, on behaviour that the model does not cover.
+Moving PHY_RESET_N to the end of the frame in progress delays its release
+by one local_clk cycle, so the ARP request of ``reset_phy5`` was moved from
+110.865 µs to 110.873 µs to stay in the first cycle after the release.
 
 Rates, latency and scalers
 --------------------------
@@ -304,6 +302,15 @@ triggers = queue drops + outcomes            0x84, 0x85 to 0x87, 0x88 to 0x8C
 outcomes sent = records sent                 0x88, 0x8D
 ============================================ =========================================
 
+The burst after an SOB without EOB is clean, but work of the burst before it
+still counts there (specification, section SOB without EOB). In
+``sob_without_eob_busy`` eight records of the old burst leave after the local
+freeze and count in the new burst, whose outcomes sent are 72 against 80
+records. After an SOB without EOB the runner therefore leaves the
+outcomes-equal-records rule to the compare with the model and says so in
+its output, and the latency check times each message from the latest SOB
+that puts its event before the message.
+
 Scaler coverage
 ~~~~~~~~~~~~~~~
 
@@ -316,21 +323,29 @@ one of the gaps below, which are also printed with their reasons. The case
 late, future, null and rejected primitives, ``trigger_outcomes`` and
 ``busy_credit`` make every queue drop and sender discard count, and
 ``ttc_stop_busy`` and ``sob_lockout`` the TTC loss and ignored SOB counts.
+``farm_backlog`` holds the end-of-burst copy back behind about 520 µs of
+farm traffic, so the register requests after EOB count in the burst.
 
 ============ ==================================================================
 Scalers      Not covered because
 ============ ==================================================================
 16j + 12     The model reports a frame that reaches the core after the
-             end-of-burst copy as not modelled.
+             end-of-burst copy as not modelled, because the split of
+             PRIM_RECEIVED and PRIM_AFTER_COPY at the copy cycle is not in
+             the trace.
 0x42         No case starts a stream 4 frame in the few cycles between the
              release of port 4 and the crossing of the FIFO release.
 0x59, 0x5B   The case format has no fault for register requests.
-0x5A         Only ``reset_rx6`` drops a request, and its compare fails on the
-             model.
+0x5A         The request that ``reset_rx6`` puts at the release of port 6
+             vanishes in the reset rather than being dropped, so no passing
+             case counts a dropped request.
 ============ ==================================================================
 
-The interface has no scaler of the time the sender waits on BUSY, so BUSY
-waits are seen only through the latency of the messages.
+Scaler 0x93 counts the ticks that the sender waits on BUSY with a trigger
+that it would send. ``busy``, ``busy_credit``, ``scalers_all`` and
+``trigger_outcomes`` make it count, and their compare matches it against the
+WAIT lines of the trace. The runner's list of burst scalers does not name
+0x93, so the coverage step does not yet require it.
 
 Full-rate runs
 ~~~~~~~~~~~~~~
@@ -362,9 +377,13 @@ The same run gave a largest latency of 30.61 µs (A) and 30.59 µs (B) for
 ``full_rate_1ms``, and the case list gave 30.56 µs (A) and 30.59 µs (B) for
 ``full_rate``, all far inside the limit because the latency is the horizon
 plus about 0.5 µs. In ``sim_speed`` variant A sends 1.77 MHz of triggers,
-more than the farm link carries, so farm frames are still leaving at END,
-the testbench fails and the model stops on a frame group of more than 255
-records. The case is listed in ``tests/known_misses.txt``.
+more than the farm link carries, so farm frames are still leaving at END and
+the testbench fails. The model reports the 400 records that never left PHY5,
+and 81 no-credit drops at the queue that its estimate of the record FIFO
+does not allow, because it does not follow the FIFO under a farm backlog
+(``python3 tb/run_case.py tests/cases/long/sim_speed.yaml --variant A`` on
+commit 524427a with the fixes of rows D11 to D14 of the design review). The
+case is listed in ``tests/known_misses.txt``.
 
 Protocol model
 --------------

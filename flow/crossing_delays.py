@@ -60,6 +60,10 @@ ROWS = [
         dict(kind="ram", names=("u_ttc_fifo", "u_outcome_fifo"),
              source=r"^u_trigger_path\.u_(ttc|outcome)_fifo\.mem\b"),
     ]),
+    ("BUSY wait count", [
+        dict(kind="pointer", names=("u_busy_wait",), dest_cell="l0tp_sync",
+             dest=r"^u_busy_wait\.meta\b", source=r"^wait_gray\b"),
+    ]),
     ("Record slot counters", [
         dict(kind="pointer", names=("u_wr_ptr", "u_rd_ptr"), dest_cell="l0tp_sync",
              dest=r"^u_trigger_path\.u_crossing\.u_(rd|wr)_ptr\.meta\b",

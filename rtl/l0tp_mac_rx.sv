@@ -506,5 +506,11 @@ module l0tp_mac_rx
     if ((end_valid && end_fcs_ok && end_accept && !end_arp && (room_fail || !wr_ready)) ||
         (commit_wait && !wr_ready))
       $display("FDROP %0x %0x %0x", PORT, trace_board, trace_seq);
+
+  // report ARP requests that met their crossing busy or in reset, as board 0 and number 0
+  always @(posedge rx_clk)
+    if ((end_valid && end_fcs_ok && end_accept && end_arp && !(arp_alive && !arp_busy)) ||
+        (arp_wait && !arp_alive))
+      $display("FDROP %0x 0 0", PORT);
 `endif
 endmodule

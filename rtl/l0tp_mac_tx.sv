@@ -25,6 +25,9 @@ module l0tp_mac_tx
   output logic        udp_data_ready,
   input  logic [7:0]  udp_data,
 
+  // start no frame while the PHY is held in reset
+  input  logic        hold,
+
   // byte stream to the RGMII transmitter
   output logic        tx_en,
   output logic        tx_er,
@@ -87,9 +90,9 @@ module l0tp_mac_tx
   logic [15:0] checksum;
 
   logic start_arp, start_udp;
-  assign start_arp       = state == IDLE && arp_pending;
-  assign start_udp       = state == IDLE && !arp_pending && SENDS_UDP && udp_start_valid;
-  assign udp_start_ready = state == IDLE && !arp_pending && SENDS_UDP;
+  assign start_arp       = state == IDLE && !hold && arp_pending;
+  assign start_udp       = state == IDLE && !hold && !arp_pending && SENDS_UDP && udp_start_valid;
+  assign udp_start_ready = state == IDLE && !hold && !arp_pending && SENDS_UDP;
   assign udp_data_ready  = state == PAYLOAD;
 
   // pick the header byte at position index of the frame body

@@ -196,6 +196,7 @@ package l0tp_pkg;
   localparam int SC_TTC_LOSS_EVENTS    = 'h90;
   localparam int SC_BURST_TICKS        = 'h91;
   localparam int SC_SOB_IGNORED        = 'h92;
+  localparam int SC_BUSY_WAIT          = 'h93;
   localparam int NUM_SCALERS           = 'hA0;
   localparam int SC_SNAPSHOT_NUMBER    = 'hFF;
   localparam int SC_SNAPSHOT_BURST     = 'hFE;

@@ -190,11 +190,16 @@ module l0tp_top
   logic [NUM_STREAMS-1:0][1:0]  ev_swept;
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
+    // follow the FIFO's read side into a receive reset, which cuts its frame
+    logic frame_cut;
+
+    l0tp_reset_sync u_cut (.clk(core_clk), .rst_in(rx_rst[s]), .rst_out(frame_cut));
+
     l0tp_unpack #(.STREAM(s)) u_unpack (
       .clk(core_clk), .rst(core_rst), .running(running), .sob_accepted(sob_accepted),
       .offset(cfg_active.offset[s]),
       .rd_valid(frame_valid[s]), .rd_data(frame_data[s]), .rd_last(frame_last[s]),
-      .rd_en(frame_read[s]),
+      .rd_en(frame_read[s]), .rd_cut(frame_cut),
       .out_valid(prim_valid[s]), .out_ready(prim_ready[s]), .out_prim(prim[s]),
       .sequence_gap(ev_gap[s]), .primitive_received(ev_received[s]),
       .primitive_null(ev_null[s]));
@@ -263,7 +268,7 @@ module l0tp_top
   logic [31:0] eob_bank_data;
   logic        ev_drop_credit, ev_drop_choke, ev_drop_error;
   logic        ev_ttc_sent, ev_ttc_choke, ev_ttc_error, ev_ttc_age, ev_ttc_lost;
-  logic        ev_farm_record, ev_farm_frame;
+  logic        ev_farm_record, ev_farm_frame, ev_busy_wait;
   // events without a scaler of their own; the loss is counted by the clock monitor
   /* verilator lint_off UNUSEDSIGNAL */
   logic        ev_queued, ev_ttc_loss, ev_outcome_stale;
@@ -304,7 +309,39 @@ module l0tp_top
     .ev_queued(ev_queued), .ev_ttc_sent(ev_ttc_sent), .ev_ttc_choke(ev_ttc_choke),
     .ev_ttc_error(ev_ttc_error), .ev_ttc_age(ev_ttc_age), .ev_ttc_lost(ev_ttc_lost),
     .ev_ttc_loss(ev_ttc_loss), .ev_outcome_stale(ev_outcome_stale),
+    .ev_busy_wait(ev_busy_wait),
     .ev_farm_record(ev_farm_record), .ev_farm_frame(ev_farm_frame));
+
+  // Carry the BUSY wait ticks to core_clk as a gray count, which steps at
+  // most once a ttc_clk cycle and so at most once between two core_clk
+  // samples. Both sides are reset by either domain, as the other crossings.
+  logic       wait_rst_at_ttc, wait_rst_at_core;
+  logic [3:0] wait_count, wait_gray, wait_gray_at_core, wait_at_core, wait_seen;
+  logic [1:0] busy_wait_count;
+
+  l0tp_reset_sync u_wait_rst_ttc  (.clk(ttc_clk),  .rst_in(ttc_rst | core_rst), .rst_out(wait_rst_at_ttc));
+  l0tp_reset_sync u_wait_rst_core (.clk(core_clk), .rst_in(ttc_rst | core_rst), .rst_out(wait_rst_at_core));
+
+  always_ff @(posedge ttc_clk or posedge wait_rst_at_ttc)
+    if (wait_rst_at_ttc) begin
+      wait_count <= '0;
+      wait_gray  <= '0;
+    end else if (ev_busy_wait) begin
+      wait_count <= wait_count + 4'd1;
+      wait_gray  <= (wait_count + 4'd1) ^ ((wait_count + 4'd1) >> 1);
+    end
+
+  l0tp_sync #(.WIDTH(4)) u_busy_wait (
+    .clk(core_clk), .rst(wait_rst_at_core), .d(wait_gray), .q(wait_gray_at_core));
+
+  assign wait_at_core = {wait_gray_at_core[3], ^wait_gray_at_core[3:2], ^wait_gray_at_core[3:1],
+                         ^wait_gray_at_core};
+
+  always_ff @(posedge core_clk or posedge wait_rst_at_core)
+    if (wait_rst_at_core) wait_seen <= '0;
+    else                  wait_seen <= wait_at_core;
+
+  assign busy_wait_count = 2'(wait_at_core - wait_seen);
 
   // spread counts of up to ten a tick over cycles, at most three a cycle
   logic [5:0] candidate_backlog, overflow_backlog;
@@ -357,6 +394,7 @@ module l0tp_top
     core_count[SC_CANDIDATE_OVERFLOW] = overflow_count;
     core_count[SC_BURST_TICKS]        = {1'b0, in_burst && running && !phase};
     core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored || ttc_sob_ignored};
+    core_count[SC_BUSY_WAIT]          = busy_wait_count;
   end
 
   // control endpoint, registers, scalers, resets
@@ -368,6 +406,8 @@ module l0tp_top
 `else
   localparam int PHY_HOLD_CYCLES = 1_250_000;
 `endif
+
+  logic [NUM_PORTS-1:0] phy_reset_request_n, tx_hold;
 
   l0tp_control #(.PHY_HOLD_CYCLES(PHY_HOLD_CYCLES)) u_control (
     .variant_id(variant_id),
@@ -392,7 +432,7 @@ module l0tp_top
     .eob_copy_request(eob_copy_request), .eob_copy_done(eob_copy_done),
     .eob_copy_forced(eob_copy_forced), .eob_records_sent(eob_records_sent),
     .eob_bank_addr(eob_bank_addr), .eob_bank_data(eob_bank_data),
-    .phy_reset_n(phy_reset_n), .phy_int_n(phy_int_n),
+    .phy_reset_n(phy_reset_request_n), .phy_int_n(phy_int_n),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in));
 
   for (genvar b = 0; b < 2; b++) begin : g_mdio
@@ -423,8 +463,28 @@ module l0tp_top
 
     l0tp_reset_sync u_tx_rst (.clk(local_clk), .rst_in(!local_pll_lock), .rst_out(tx_rst));
 
+    // Put the PHY into reset only between frames. The MAC starts nothing
+    // once the request is seen, and a frame that it started just before
+    // shows on TX_EN within three cycles, so the pin falls only after three
+    // held cycles without TX_EN.
+    logic [2:0] held;
+    logic       phy_off;
+
+    always_ff @(posedge local_clk or posedge tx_rst)
+      if (tx_rst) begin
+        held    <= '1;
+        phy_off <= 1'b1;
+      end else begin
+        held <= {held[1:0], !phy_reset_request_n[p]};
+        if (phy_reset_request_n[p])   phy_off <= 1'b0;
+        else if (&held && !tx_en[p])  phy_off <= 1'b1;
+      end
+
+    assign tx_hold[p]     = !phy_reset_request_n[p] || phy_off;
+    assign phy_reset_n[p] = !phy_off;
+
     l0tp_mac_tx #(.PORT(p)) u_mac_tx (
-      .local_clk(local_clk), .local_rst(tx_rst),
+      .local_clk(local_clk), .local_rst(tx_rst), .hold(tx_hold[p]),
       .arp_valid(arp_valid[p]), .arp_mac(arp_mac[p]), .arp_ip(arp_ip[p]),
       .udp_start_valid(udp_start[p]), .udp_start_ready(udp_start_ready[p]),
       .udp_dst_mac(udp_dst_mac[p]), .udp_dst_ip(udp_dst_ip[p]),

@@ -78,6 +78,9 @@ module l0tp_trigger_path
   output logic        ev_ttc_loss,
   output logic        ev_outcome_stale,
 
+  // scaler events, ttc_clk
+  output logic        ev_busy_wait,
+
   // scaler events, local_clk
   output logic        ev_farm_record,
   output logic        ev_farm_frame
@@ -144,8 +147,9 @@ module l0tp_trigger_path
     .sob_in(ttc_sob), .eob_in(ttc_eob), .choke_in(ttc_choke), .error_in(ttc_error), .busy_in(ttc_busy),
     .trig_valid(ttc_trig_valid), .trig_data(ttc_trig_data),
     .max_age_strobe(max_age_strobe), .max_age_data(max_age_data),
+    .crossing_rst(ttc_core_rst_at_ttc),
     .sob_accepted(sob_at_ttc), .sob_ignored(sob_ignored_at_ttc), .eob(eob_at_ttc),
-    .choke(choke_at_ttc), .error(error_at_ttc),
+    .choke(choke_at_ttc), .error(error_at_ttc), .busy_wait(ev_busy_wait),
     .queue_empty(ttc_empty || ttc_lost_at_ttc), .queue_ready(ttc_head_ready),
     .queue_tag(ttc_head[ENTRY_BITS-1:48]), .queue_t(ttc_head[47:16]),
     .queue_fine(ttc_head[15:8]), .queue_word(ttc_head[7:0]),

@@ -24,12 +24,18 @@ module l0tp_ttc
   input  logic                max_age_strobe,
   input  logic [31:0]         max_age_data,
 
+  // SOB, EOB and ignored-SOB crossing to the core in reset
+  input  logic                crossing_rst,
+
   // state seen by the core
   output logic                sob_accepted,
   output logic                sob_ignored,
   output logic                eob,
   output logic                choke,
   output logic                error,
+
+  // a sendable trigger waited on BUSY this tick
+  output logic                busy_wait,
 
   // trigger FIFO, read side
   input  logic                queue_empty,
@@ -76,21 +82,29 @@ module l0tp_ttc
     else if (max_age_strobe) max_age_pending <= max_age_data;
 
   // count ticks from the last accepted SOB
-  logic burst_seen, sob_take;
-  assign sob_take = sob_q && (!burst_seen || timestamp >= 32'(SOB_MIN_GAP - 1));
+  logic burst_seen, sob_take, sob_blocked, ignored_pending;
+  assign sob_blocked = sob_q && crossing_rst;
+  assign sob_take    = sob_q && !crossing_rst &&
+                       (!burst_seen || timestamp >= 32'(SOB_MIN_GAP - 1));
 
+  // An SOB that meets the crossing in reset restarts nothing, because the
+  // core never sees it. It is passed on as ignored once the crossing is out
+  // of reset, so that the count of ignored SOBs still holds it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      timestamp    <= '0;
-      burst_seen   <= 1'b0;
-      max_age      <= MAX_AGE_DEFAULT;
-      sob_accepted <= 1'b0;
-      sob_ignored  <= 1'b0;
-      eob          <= 1'b0;
+      timestamp       <= '0;
+      burst_seen      <= 1'b0;
+      max_age         <= MAX_AGE_DEFAULT;
+      sob_accepted    <= 1'b0;
+      sob_ignored     <= 1'b0;
+      ignored_pending <= 1'b0;
+      eob             <= 1'b0;
     end else begin
       sob_accepted <= sob_take;
-      sob_ignored  <= sob_q && !sob_take;
-      eob          <= eob_q;
+      sob_ignored  <= !crossing_rst && ((sob_q && !sob_take) || ignored_pending);
+      eob          <= eob_q && !crossing_rst;
+      if (sob_blocked)        ignored_pending <= 1'b1;
+      else if (!crossing_rst) ignored_pending <= 1'b0;
       if (sob_take) begin
         timestamp  <= '0;
         burst_seen <= 1'b1;
@@ -127,6 +141,11 @@ module l0tp_ttc
   end
 
   assign queue_pop = decide && (verdict != OUTCOME_SENT || send_now);
+
+  // mark each tick that a sendable head waits on BUSY
+  always_ff @(posedge clk or posedge rst)
+    if (rst) busy_wait <= 1'b0;
+    else     busy_wait <= decide && verdict == OUTCOME_SENT && !send_now;
 
   // hold each outcome before it is returned
   localparam int HELD      = 4;
@@ -236,6 +255,29 @@ module l0tp_ttc
                verdict == OUTCOME_CHOKE ? "K" :
                verdict == OUTCOME_AGE   ? "A" : "S",
                timestamp);
+
+  // print each sampled SOB with its fate
+  always @(posedge clk)
+    if (sob_q && !rst)
+      $display("TSOB %s %0h", sob_take ? "A" : crossing_rst ? "R" : "L", timestamp);
+
+  // print each run of BUSY waits once it ends, with the trigger that waited
+  logic [31:0] wait_run, wait_t;
+  logic [7:0]  wait_fine;
+
+  initial wait_run = '0;
+
+  always @(posedge clk)
+    if (busy_wait) begin
+      wait_run <= wait_run + 32'd1;
+      if (wait_run == '0) begin
+        wait_t    <= queue_t;
+        wait_fine <= queue_fine;
+      end
+    end else if (wait_run != '0) begin
+      $display("WAIT %0h %0h %0h", wait_t, wait_fine, wait_run);
+      wait_run <= '0;
+    end
 `endif
 
 endmodule

@@ -16,6 +16,7 @@ module l0tp_unpack
   input  logic [47:0] rd_data,
   input  logic        rd_last,
   output logic        rd_en,
+  input  logic        rd_cut,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -61,7 +62,7 @@ module l0tp_unpack
   always_comb begin
     rd_en = 1'b0;
     if (rd_valid && alive)
-      rd_en = word != BODY || !forward || !out_valid || out_ready;
+      rd_en = !rd_cut && (word != BODY || !forward || !out_valid || out_ready);
   end
   assign read = rd_valid && rd_en;
 
@@ -122,6 +123,11 @@ module l0tp_unpack
         if (rd_last)
           word <= HEADER0;
       end
+
+      // A receive reset empties the FIFO under a frame being read, so the
+      // rest of that frame is gone and the next word is a stream header.
+      if (rd_cut)
+        word <= HEADER0;
     end
 
   // keep the expected number of every board

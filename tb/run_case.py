@@ -677,7 +677,8 @@ def scaler_names():
                         (0x89, 'discarded, CHOKE'), (0x8A, 'discarded, ERROR'),
                         (0x8B, 'discarded, age'), (0x8C, 'lost at a TTC loss'),
                         (0x8D, 'records'), (0x8E, 'farm frames'), (0x90, 'TTC loss events'),
-                        (0x91, 'burst ticks'), (0x92, 'SOBs ignored'), (0xFE, 'burst number'),
+                        (0x91, 'burst ticks'), (0x92, 'SOBs ignored'), (0x93, 'BUSY waits'),
+                        (0xFE, 'burst number'),
                         (0xFF, 'snapshot number')):
         names[index] = text
     return names
@@ -692,8 +693,8 @@ SCALER_GAPS = {
     0x42: 'a stream 4 frame must start in the few cycles between the release of port 4 and '
           'the crossing of the FIFO release, and no case places a sparse LKr frame there',
     0x59: 'the case format has no fault for register requests',
-    0x5A: 'only reset_rx6 drops a request, and its compare fails because the model does not '
-          'cover resets of port 6',
+    0x5A: 'no case drops a whole register request frame; the request of reset_rx6 at the '
+          'release is not taken by the port in reset and leaves no frame to drop',
     0x5B: 'the case format has no fault for register requests',
 }
 

@@ -77,7 +77,8 @@ struct Later {
     }
 };
 
-const char* const TRACE_WORDS[] = {"PRIM", "FDROP", "TQ", "TTC", "SOB", "EOB", "HOLD", "CRST", "RECV"};
+const char* const TRACE_WORDS[] = {"PRIM", "FDROP", "TQ", "TTC", "SOB", "EOB", "HOLD", "CRST", "RECV",
+                                    "TSOB", "WAIT"};
 
 bool is_trace_word(const std::string& word) {
     for (const char* trace_word : TRACE_WORDS)

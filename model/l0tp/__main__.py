@@ -17,7 +17,8 @@ def command_generate(args):
 def command_predict(args):
     from .model import run
     prediction = run(args.stim, args.variant, trace_path=args.trace,
-                     trace_kinds=('PRIM', 'FDROP', 'SOB', 'EOB', 'HOLD', 'CRST', 'RECV'))
+                     trace_kinds=('PRIM', 'FDROP', 'SOB', 'EOB', 'TSOB', 'HOLD', 'CRST',
+                                  'RECV'))
     write_outputs(prediction, args.out)
     for line in prediction.notes:
         print('note: %s' % line)

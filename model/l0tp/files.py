@@ -26,6 +26,8 @@ TRACE_FIELDS = {
     'HOLD': (2, 'now centre', None),
     'CRST': (2, 'now phase', None),
     'RECV': (2, 'stream count', None),
+    'TSOB': (2, 'decision ts', 'ALR'),
+    'WAIT': (3, 't fine ticks', None),
 }
 
 

@@ -14,6 +14,7 @@ from .registers import port_scaler
 SOB_OFFSET = 4
 SOB_SPACING = 4096
 STORE_CLEAR_TICKS = 2048
+STORE_CLEAR_MIN_TICKS = 1024
 TICK_PS = 25000
 BYTE_PS = 8000
 PREAMBLE = 8
@@ -66,6 +67,13 @@ FARM_HEADER_BYTES = 50
 
 # Core and ttc_clk resets, and the base reset of an oscillator stop
 TTC_RESET_TICKS = 7
+
+# The TTC block decides on SOB two edges after the pin, and the crossing to the
+# core leaves reset two ttc_clk cycles after both domains have. A DOMAIN_RESET
+# pulse lasts 16 local cycles, about six ticks.
+TSOB_LATENCY_TICKS = 1.5
+CROSSING_RELEASE_TICKS = 3
+CORE_RESET_TICKS = 6
 WRITE_BAND_TICKS = 8
 STOP_BAND_TICKS = 2
 BASE_BAND_TICKS = 8
@@ -221,12 +229,13 @@ def classify_array(t, n, horizon, guard=4, future=512):
 
 
 class Primitives:
-    def __init__(self, t, fine, id, n, line):
+    def __init__(self, t, fine, id, n, line, position=None):
         self.t = t
         self.fine = fine
         self.id = id
         self.n = n
         self.line = line
+        self.position = np.zeros(len(t), dtype=np.int64) if position is None else position
         self.decision = np.zeros(len(t), dtype=np.uint8)
         self.own = self.decision
         self.logged = np.zeros(len(t), dtype=np.uint8)
@@ -238,7 +247,7 @@ class Primitives:
 
     def select(self, keep):
         chosen = Primitives(self.t[keep], self.fine[keep], self.id[keep], self.n[keep],
-                            self.line[keep])
+                            self.line[keep], self.position[keep])
         chosen.decision = self.decision[keep]
         chosen.own = self.own[keep]
         chosen.logged = self.logged[keep]
@@ -473,7 +482,14 @@ class Model:
         self.farm_steps = {}
         self.actual_farm = None
         self.reset_windows = {}
+        self.phy_windows = {}
+        self.deferred = []
+        self.crossing_resets = []
+        self.ttc_resets = []
+        self.tsob_lines = None
+        self.tsob_taken = set()
         self.optional_lines = {}
+        self.frame_words = {}
         self.holds = []
         self.domain_resets = []
         self.base_resets = []
@@ -512,7 +528,18 @@ class Model:
                 found = burst
         return found
 
+    # A count after the estimated copy of its burst waits until the farm has
+    # fixed the copy time, which a farm backlog can delay past the estimate.
+    # The copy never comes before the estimate, so earlier counts go in now.
     def count(self, time_ps, index, amount=1):
+        burst = self.burst_at(time_ps)
+        if self.deferred is not None and burst is not None and burst.close_ps is not None \
+                and time_ps >= burst.close_ps:
+            self.deferred.append((time_ps, index, amount))
+            return
+        self.count_now(time_ps, index, amount)
+
+    def count_now(self, time_ps, index, amount=1):
         burst = self.burst_at(time_ps)
         if burst is not None and (burst.close_ps is None or time_ps < burst.close_ps):
             burst.counters[index] += amount
@@ -641,15 +668,76 @@ class Model:
                 elif target == registers.REG_DOMAIN_RESET and word:
                     self.reset_window(word, item['done_ps'])
                     self.note_domain_reset(word, item)
+                elif target == registers.REG_PHY_RESET:
+                    self.phy_reset_write(word, item)
+        self.apply_phy_resets()
+
+    # PHY_RESET holds a PHY in reset from the write on, once its transmit port
+    # has finished the frame in progress, until a write clears the bit. The
+    # write acts between the end of its request and the response.
+    def phy_reset_write(self, word, item):
+        for port in range(7):
+            windows = self.phy_windows.setdefault(port, [])
+            held = bool(windows) and windows[-1][1] is None
+            if word >> port & 1 and not held:
+                windows.append([item['end_ps'], None, item['done_ps']])
+            elif not word >> port & 1 and held:
+                windows[-1][1] = item['done_ps']
+                windows[-1].append(item['end_ps'])
+
+    def phy_window(self, port, time_ps):
+        # the window around time_ps as (first, last) times of the held PHY, or None
+        for window in self.phy_windows.get(port, []):
+            start, stop = window[0], window[1] if window[1] is not None else float('inf')
+            if start <= time_ps < stop:
+                return window
+        return None
+
+    def phy_free_at(self, port, time_ps):
+        # a transmit port starts no frame while its PHY is held
+        window = self.phy_window(port, time_ps)
+        return time_ps if window is None else window[1] if window[1] is not None else \
+            float('inf')
+
+    def apply_phy_resets(self):
+        # The testbench passes no frame to a port whose PHY is held, so a frame
+        # that starts in the window never arrives. Near the two edges the
+        # reply on the wire tells.
+        if not self.phy_windows:
+            return
+        band = self.ticks(RESET_BAND_TICKS)
+        kept = []
+        for item in self.received:
+            window = self.phy_window(item['port'], item['start_ps'] + band) or \
+                self.phy_window(item['port'], item['start_ps'] - band)
+            if window is None:
+                kept.append(item)
+                continue
+            inside = window[2] + band < item['start_ps'] and (
+                window[1] is None or item['start_ps'] < window[3] - band)
+            if not inside and item['kind'] in ('arp', 'request') and self.answered(item):
+                self.adopt('frames', 'port %d frame of frames.txt line %d passed at the edge '
+                           'of a PHY reset' % (item['port'], item['line']))
+                kept.append(item)
+            elif not inside and item['kind'] not in ('arp', 'request'):
+                self.differ('timing', 'frames.txt:%d starts within the band of a PHY reset'
+                            % item['line'])
+                kept.append(item)
+            else:
+                self.adopt('frames', 'port %d frame of frames.txt line %d not passed by its '
+                           'PHY in reset' % (item['port'], item['line']))
+        self.received = kept
+        self.requests = [item for item in self.received if item['kind'] == 'request']
+        for port in range(5):
+            if self.phy_windows.get(port):
+                self.differ('unmodelled', 'PHY_RESET of detector port %d' % port)
 
     def reset_window(self, word, time_ps):
         start = time_ps - self.ticks(RESET_BAND_TICKS)
         stop = time_ps + self.ticks(RESET_HOLD_TICKS + RESET_BAND_TICKS)
-        for port in range(5):
+        for port in range(7):
             if word >> port & 1:
                 self.reset_windows.setdefault(port, []).append((start, stop, time_ps))
-        if word & ~0x19F:
-            self.differ('unmodelled', 'domain reset %x written at %d ps' % (word, time_ps))
 
     def note_domain_reset(self, word, item):
         # the write acts between the end of the request and its response
@@ -676,6 +764,13 @@ class Model:
                 if times['stop'] is stop:
                     stop_ps = times.get('rx_ready', float('inf'))
             if start_ps - band <= stop_ps and end_ps + band >= stop.ps:
+                return True
+        return False
+
+    def in_fifo_at_reset(self, port, end_ps, read_ps):
+        band = self.ticks(PRIM_BAND_TICKS)
+        for start, stop, _ in self.reset_windows.get(port, []):
+            if end_ps <= stop and read_ps + band >= start:
                 return True
         return False
 
@@ -793,24 +888,29 @@ class Model:
         self.stop_lines = {kind: self.trace_lines(kind) for kind in ('HOLD', 'CRST', 'RECV')}
         self.stop_taken = {kind: set() for kind in self.stop_lines}
         events = sorted(list(self.stim.events) + self.domain_resets, key=lambda event: event[0])
+        self.tsob_lines = self.trace_lines('TSOB')
+        self.tsob_taken = set()
+        self.crossing_resets = []
+        self.ttc_resets = []
         reset_ps = 0
         last = None
-        ttc_fresh = False
+        ttc_last = None
         running = False
         for index, (time_ps, kind, argument) in enumerate(events):
             if kind == 'SOB':
                 estimate = time_ps + self.tick_ps / 2 + self.ticks(SOB_LATENCY_TICKS)
-                if estimate < reset_ps + self.ticks(STORE_CLEAR_TICKS + 200):
-                    self.differ('timing', 'SOB at %d ps while the store may still be cleared'
-                                % time_ps)
-                if last is not None and not ttc_fresh:
-                    since = self.now_at(last, estimate) - SOB_OFFSET
-                    if abs(since - SOB_SPACING) <= SOB_BAND_TICKS:
-                        self.differ('timing', 'SOB at %d ps within the band of the spacing rule'
-                                    % time_ps)
-                    if since < SOB_SPACING:
-                        self.count(estimate, registers.SC_SOB_IGNORED)
-                        continue
+                decided_ps = time_ps + self.ticks(TSOB_LATENCY_TICKS)
+                fate, decided_ps = self.ttc_sob(time_ps, decided_ps, ttc_last)
+                if fate in ('L', 'R'):
+                    self.count(estimate, registers.SC_SOB_IGNORED)
+                if fate != 'A':
+                    continue
+                ttc_last = decided_ps
+                if not self.core_takes_sob(time_ps, estimate, reset_ps, running, last, sob_lines):
+                    # the TTC block restarted its timestamp, and the core goes on waiting
+                    self.count(estimate, registers.SC_SOB_IGNORED)
+                    self.ttc_restarts.append(decided_ps + self.tick_ps / 2)
+                    continue
                 sob_ps = self.adopt_edge(sob_lines, 'SOB', estimate)
                 if last is not None and last.close_ps is None:
                     # a core reset loses the copy request of an EOB, so the SOB forces it
@@ -825,7 +925,6 @@ class Model:
                 last = Burst(number, sob_ps, config)
                 last.index = len(self.out.bursts)
                 self.out.bursts.append(last)
-                ttc_fresh = False
                 running = True
             elif kind == 'TTC_STOP':
                 # hold the core once the lock drops and close the burst at the next SOB
@@ -864,13 +963,18 @@ class Model:
                 restart = stop.ps + self.ticks(TTC_RESET_TICKS)
                 self.ttc_restarts.append(restart)
                 self.stops.append(stop)
+                self.crossing_resets.append((stop.ps - self.ticks(TTC_RESET_TICKS),
+                                             restart + self.ticks(CROSSING_RELEASE_TICKS)))
+                self.ttc_resets.append((stop.ps - self.ticks(1), restart))
                 reset_ps = max(reset_ps, restart)
-                ttc_fresh = True
+                ttc_last = None
             elif kind == 'CORE_RESET':
                 stop = stops.Stop('core_reset', argument)
                 if not self.take_reset(stop, time_ps, argument + self.ticks(WRITE_BAND_TICKS)):
                     continue
                 self.stops.append(stop)
+                self.crossing_resets.append((stop.ps, stop.ps + self.ticks(
+                    CORE_RESET_TICKS + CROSSING_RELEASE_TICKS)))
                 if running and (last.close_ps is None or last.close_ps > stop.ps):
                     last.hold_ps = stop.ps
                     last.stop = stop
@@ -893,9 +997,11 @@ class Model:
                     last.lost = True
                     last.close_ps = stop.ps
                 last = None
-                ttc_fresh = True
+                ttc_last = None
                 reset_ps = float('inf')
                 running = False
+                self.crossing_resets.append((stop.ps, times.get('release', float('inf'))
+                                             + self.ticks(CROSSING_RELEASE_TICKS)))
             elif kind == 'OSC_START':
                 # the core waits for the TTC clock to settle again after the base reset
                 if self.base_resets and 'release' in self.base_resets[-1]:
@@ -917,6 +1023,87 @@ class Model:
             self.differ('SOB', '%d SOB lines for %d accepted SOB events'
                         % (len(sob_lines), len(self.out.bursts)))
         self.check_stop_lines()
+
+    # The TTC block takes an SOB unless the crossing to the core is in reset,
+    # which ignores it and counts it once the crossing is out of reset, or its
+    # lock-out runs, which ignores and counts it. The TSOB line gives the fate.
+    # While ttc_clk itself is in reset the SOB is not seen (N) and has no line.
+    def ttc_sob(self, pin_ps, decided_ps, ttc_last):
+        band = self.ticks(SOB_BAND_TICKS)
+        unseen = [window for window in self.ttc_resets
+                  if window[0] - band <= decided_ps <= window[1] + band]
+        if self.tsob_lines is None and any(window[0] + band < decided_ps < window[1] - band
+                                           for window in unseen):
+            return 'N', decided_ps
+        since = None if ttc_last is None else (decided_ps - ttc_last) / self.tick_ps
+        blocked = [window for window in self.crossing_resets
+                   if window[0] - band <= decided_ps <= window[1] + band]
+        inside = any(window[0] + band < decided_ps < window[1] - band for window in blocked)
+        locked = since is not None and since < SOB_SPACING
+        own = 'R' if inside else 'L' if locked else 'A'
+        if self.tsob_lines is None:
+            if blocked and not inside:
+                self.differ('timing', 'SOB at %d ps within the band of a crossing reset'
+                            % pin_ps)
+            if since is not None and abs(since - SOB_SPACING) <= SOB_BAND_TICKS:
+                self.differ('timing', 'SOB at %d ps within the band of the spacing rule' % pin_ps)
+            return own, decided_ps
+        line = None
+        for number in range(len(self.tsob_lines)):
+            candidate = self.tsob_lines[number]
+            if number not in self.tsob_taken and abs(candidate['ps'] - decided_ps) <= band:
+                line = candidate
+                self.tsob_taken.add(number)
+                break
+        if line is None and unseen:
+            self.adopt('TSOB', 'SOB at %d ps not seen by the TTC block in reset' % pin_ps)
+            return 'N', decided_ps
+        if line is None:
+            self.differ('TSOB', 'no line within %d ticks of %d ps' % (SOB_BAND_TICKS, decided_ps))
+            return own, decided_ps
+        fate = line['decision']
+        since = None if ttc_last is None else (line['ps'] - ttc_last) / self.tick_ps
+        plausible = {'R': bool(blocked),
+                     'L': since is not None and since < SOB_SPACING + SOB_BAND_TICKS
+                     and line['ts'] < SOB_SPACING - 1 and not inside,
+                     'A': not inside and (since is None or since > SOB_SPACING - SOB_BAND_TICKS)}
+        if not plausible[fate]:
+            self.differ('TSOB', 'line %d gives %s at %d ps, which the resets and the lock-out '
+                        'do not allow' % (line['line'], fate, line['ps']))
+        elif fate != own:
+            self.adopt('TSOB', 'SOB at %d ps %s, estimate %s' % (line['ps'], fate, own))
+        else:
+            self.agree('TSOB')
+        return fate, line['ps']
+
+    # The core takes an SOB that the TTC block passes on only once it is no
+    # longer held, its stores are clear and it holds a configuration, and in a
+    # burst only after its own lock-out. Close to the end of the store clear the
+    # SOB line decides.
+    def core_takes_sob(self, pin_ps, estimate, reset_ps, running, last, sob_lines):
+        if running and last is not None:
+            since = self.now_at(last, estimate) - SOB_OFFSET
+            if abs(since - SOB_SPACING) <= SOB_BAND_TICKS:
+                self.differ('timing', 'SOB at %d ps within the band of the core lock-out'
+                            % pin_ps)
+            return since >= SOB_SPACING
+        ready_low = reset_ps + self.ticks(STORE_CLEAR_MIN_TICKS)
+        ready_high = reset_ps + self.ticks(STORE_CLEAR_TICKS + 200)
+        if estimate >= ready_high:
+            return True
+        if sob_lines is None:
+            if estimate >= ready_low:
+                self.differ('timing', 'SOB at %d ps while the store may still be cleared'
+                            % pin_ps)
+            return estimate >= ready_low
+        taken = self.line_near(sob_lines, estimate) is not None
+        if taken and estimate < ready_low:
+            self.differ('SOB', 'the core took the SOB at %d ps before its stores can be clear'
+                        % pin_ps)
+        elif not taken:
+            self.adopt('SOB', 'SOB at %d ps ignored by the core, which is held or clearing its '
+                       'stores' % pin_ps)
+        return taken
 
     def base_ps(self):
         return self.base_resets[-1]['stop'].ps if self.base_resets else -1.0
@@ -1028,20 +1215,59 @@ class Model:
             fdrops.setdefault((line['port'], line['board'], line['seq']), []).append(line)
         for item in self.received:
             port = item['port']
-            if item['kind'] in ('bad_fcs', 'rejected', 'ignored', 'arp'):
+            if item['kind'] in ('arp', 'request') and port >= 5:
+                self.control_frame(item, fdrops)
+            elif item['kind'] in ('bad_fcs', 'rejected', 'ignored', 'arp'):
                 index = dict(bad_fcs=registers.SC_FRAMES_BAD_FCS,
                              arp=registers.SC_FRAMES_GOOD).get(item['kind'],
                                                                registers.SC_FRAMES_REJECTED)
                 self.count(item['end_ps'], port_scaler(port, index))
-            elif item['kind'] == 'request':
-                key = (6, 0, struct.unpack('>H', item['payload'][0:2])[0])
-                if self.take_fdrop(fdrops, key, None):
-                    item['kind'] = 'dropped'
-                else:
-                    self.count(item['end_ps'], port_scaler(6, registers.SC_FRAMES_GOOD))
         for port in range(5):
             self.unpack_port(port, fdrops)
             self.payloads[port] = None
+
+    # An ARP request or register request is dropped and counted when its
+    # crossing or FIFO cannot take it, which the trace shows. Around a reset of
+    # its receive port it may also vanish, and the reply on the wire tells.
+    def control_frame(self, item, fdrops):
+        port = item['port']
+        key = (port, 0, 0) if item['kind'] == 'arp' else \
+            (port, 0, struct.unpack('>H', item['payload'][0:2])[0])
+        if self.take_fdrop(fdrops, key, None):
+            item['kind'] = 'dropped'
+            self.count(item['end_ps'], port_scaler(port, registers.SC_FRAMES_DROPPED))
+            return
+        reset = self.in_reset(port, item['start_ps'], item['end_ps'])
+        if reset is not None and not self.answered(item):
+            self.adopt('frames', 'port %d %s of frames.txt line %d lost in a receive reset'
+                       % (port, 'ARP request' if item['kind'] == 'arp' else 'request',
+                          item['line']))
+            # A request lost from the FIFO was counted when it ended. An ARP request
+            # is answered within a few cycles of its end, so one without a reply was
+            # never taken.
+            if item['kind'] == 'request' and item['end_ps'] < reset:
+                self.count(item['end_ps'], port_scaler(port, registers.SC_FRAMES_GOOD))
+            item['kind'] = 'dropped'
+            return
+        self.count(item['end_ps'], port_scaler(port, registers.SC_FRAMES_GOOD))
+
+    def answered(self, item):
+        # the reply or response to this request, when the outputs are given
+        if self.outputs is None:
+            return False
+        for reply in self.outputs.tx[item['port']]:
+            data = reply['data']
+            if reply['ps'] < item['end_ps']:
+                continue
+            if item['kind'] == 'arp' and is_arp(data) and \
+                    data[32:38] == item['arp']['sender_mac'] and \
+                    data[38:42] == item['arp']['sender_ip']:
+                return True
+            if item['kind'] == 'request' and not is_arp(data) and len(data) >= 45 and \
+                    data[42:44] == item['payload'][0:2] and \
+                    data[44] == item['payload'][2] | 0x80:
+                return True
+        return False
 
     def unpack_port(self, port, fdrops):
         previous_n = {}
@@ -1111,6 +1337,10 @@ class Model:
             last = previous_n.get(burst.index)
             first = ready if last is None else max(ready, last + 1 + FRAME_HEADER_TICKS)
             previous_n[burst.index] = first + count - 1
+            if reset is None and self.in_fifo_at_reset(port, end_ps,
+                                                       self.ps_at(burst, first + count - 1)):
+                # a frame waiting in the FIFO, or being read, when the port is reset
+                self.optional_lines[line] = True
             if self.forced_between(ready_ps, self.ps_at(burst, first + count - 1),
                                    PRIM_BAND_TICKS):
                 self.differ('unmodelled', 'frames.txt:%d is unpacked across an SOB without EOB'
@@ -1136,12 +1366,16 @@ class Model:
             counters[registers.SC_PRIM_RECEIVED] += len(chosen)
             live = chosen['id'] != 0
             counters[registers.SC_PRIM_NULL] += int((~live).sum())
+            for k in np.nonzero(np.isin(line, list(self.optional_lines)))[0].tolist():
+                # keep the null words of a frame that a receive reset may cut
+                self.frame_words[int(line[k])] = (int(count[k]), np.nonzero(
+                    chosen['id'][frame_of == k] == 0)[0])
             offset = burst.config['offset'][port]
             t = (base[frame_of] + chosen['offset'].astype(np.int64) + offset) & MASK32
             burst.streams[port] = Primitives(
                 t[live].astype(np.uint32), chosen['fine'][live].astype(np.uint8),
                 chosen['id'][live].astype(np.uint16), (first[frame_of] + position)[live],
-                line[frame_of][live].astype(np.uint32))
+                line[frame_of][live].astype(np.uint32), position[live])
 
     # A frame that the unpack reads across an SOB without EOB has its
     # primitives split between the two bursts at the SOB cycle, which the model
@@ -1197,6 +1431,9 @@ class Model:
             if first == len(prims):
                 return prims, first
             ended = burst.stop is not None and first >= len(logged['t'])
+            if self.cut_frame_at(prims, first) and not ended:
+                prims = self.cut_frame(stream, burst, prims, first)
+                continue
             if self.lost_frame_at(prims, first) and not ended:
                 line = int(prims.line[first])
                 keep = prims.line != line
@@ -1242,6 +1479,33 @@ class Model:
         self.adopt('PRIM', 'stream %d: %d primitives read but not classified before the %s'
                    % (stream, len(prims) - size, stop.kind.replace('_', ' ')))
         prims = prims.select(slice(0, size))
+        burst.streams[stream] = prims
+        return prims
+
+    def cut_frame_at(self, prims, index):
+        if index == 0 or index >= len(prims) or int(prims.line[index]) not in self.optional_lines:
+            return False
+        return prims.line[index - 1] == prims.line[index]
+
+    # A receive reset that falls while the core reads a frame empties the FIFO
+    # under it, so the words after the last one read are never received.
+    def cut_frame(self, stream, burst, prims, index):
+        line = int(prims.line[index])
+        kept = int(prims.position[index - 1])
+        count, nulls = self.frame_words[line]
+        unsure = ((nulls > kept) & (nulls < int(prims.position[index]))).sum()
+        if unsure:
+            self.differ('timing', 'stream %d frame of frames.txt line %d is cut between '
+                        'primitives with %d null words between them' % (stream, line, unsure))
+        lost_nulls = int((nulls > kept).sum())
+        keep = (prims.line != line) | (np.arange(len(prims)) < index)
+        lost = int((~keep).sum())
+        self.adopt('PRIM', 'stream %d frame of frames.txt line %d cut after word %d of %d by a '
+                   'receive reset' % (stream, line, kept + 1, count))
+        counters = burst.counters[16 * stream:16 * stream + 16]
+        counters[registers.SC_PRIM_RECEIVED] -= lost + lost_nulls
+        counters[registers.SC_PRIM_NULL] -= lost_nulls
+        prims = prims.select(keep)
         burst.streams[stream] = prims
         return prims
 
@@ -1458,6 +1722,7 @@ class Model:
         outstanding = []
         self.sender_free = 0
         self.open_frame = []
+        self.own_waits = {}
         for trigger in triggers:
             key = (trigger['tick'] & MASK32, trigger['fine'], trigger['word'])
             burst = trigger['burst']
@@ -1484,6 +1749,7 @@ class Model:
                          ttc_lines)
         tq_lines.finish()
         ttc_lines.finish()
+        self.busy_waits(triggers)
         for trigger in triggers:
             burst = self.recorded_in(trigger)
             if trigger.get('outcome') == 'S':
@@ -1493,6 +1759,62 @@ class Model:
                 self.out.ttc.append((int(trigger['outcome_ps']), trigger['word'], trigger['fine'],
                                      trigger['tick'] & MASK32))
         self.farm()
+
+    # The sender counts every tick in which a trigger that it would send waits
+    # at its head on BUSY, and the WAIT lines give each run of such ticks.
+    def busy_waits(self, triggers):
+        lines = self.trace_lines('WAIT')
+        if lines is None:
+            for trigger, ticks, end_ps in self.own_waits.values():
+                self.count_wait(trigger, end_ps, ticks)
+                self.out.trace.append((int(end_ps), 'WAIT %x %x %x' % (
+                    trigger['tick'] & MASK32, trigger['fine'], ticks)))
+            return
+        sent = {}
+        for trigger in triggers:
+            if trigger['queue'] == 'Q':
+                sent[(trigger['tick'] & MASK32, trigger['fine'])] = trigger
+        band = self.ticks(LEVEL_LATENCY_TICKS + LEVEL_BAND_TICKS)
+        adopted = {}
+        for number in range(len(lines)):
+            line = lines[number]
+            key = (line['t'], line['fine'])
+            trigger = sent.get(key)
+            if trigger is None:
+                self.differ('WAIT', 'line %d names trigger %s, which met no queue in the model'
+                            % (line['line'], format_key(key)))
+                continue
+            start_ps = line['ps'] - self.ticks(line['ticks'])
+            if not self.levels['BUSY'].seen(1, start_ps - band, line['ps']):
+                self.differ('WAIT', 'line %d: trigger %s waited %d ticks on BUSY, which was low '
+                            'throughout' % (line['line'], format_key(key), line['ticks']))
+            self.count_wait(trigger, line['ps'], line['ticks'])
+            adopted[key] = adopted.get(key, 0) + line['ticks']
+        for key in set(adopted) | set(self.own_waits):
+            own = self.own_waits.get(key, (None, 0, None))[1]
+            got = adopted.get(key, 0)
+            if abs(got - own) > TTC_BAND_TICKS:
+                self.adopt('WAIT', 'trigger %s waited %d ticks on BUSY, estimate %d'
+                           % (format_key(key), got, own))
+            else:
+                self.agree('WAIT')
+
+    def count_wait(self, trigger, end_ps, ticks):
+        # the ticks count as they pass, so a wait across the freeze of an SOB
+        # without EOB splits between the bursts
+        burst = trigger['burst']
+        following = self.following(burst)
+        start_ps = end_ps - self.ticks(ticks)
+        target = burst
+        if following is not None:
+            freeze_ps = following.sob_ps + self.ticks(FREEZE_CYCLES / 2)
+            if start_ps - self.ticks(OUTCOME_BAND_TICKS) < freeze_ps < end_ps + self.ticks(
+                    OUTCOME_BAND_TICKS):
+                self.differ('timing', 'trigger %x/%x waits on BUSY across the freeze at the '
+                            'SOB without EOB' % (trigger['tick'] & MASK32, trigger['fine']))
+            if start_ps > freeze_ps:
+                target = following
+        target.counters[registers.SC_BUSY_WAIT] += ticks
 
     def following(self, burst):
         # the burst that an SOB without EOB started after this one
@@ -1654,6 +1976,7 @@ class Model:
         latency = self.ticks(LEVEL_LATENCY_TICKS)
         ready = max(trigger['queue_ps'] + self.ticks(TTC_LATENCY_TICKS), self.sender_free)
         own, ts = None, 0
+        wait_from = None
         while ready <= self.end_ps:
             if burst.loss_ps is not None and ready + self.ticks(MESSAGE_TICKS) > burst.loss_ps:
                 # a message cut short by the clock stop is never sent, so its trigger is lost
@@ -1669,6 +1992,8 @@ class Model:
             elif ttc_too_old(ts, trigger['tick'], max_age):
                 own = 'A'
             elif self.levels['BUSY'].at(sample):
+                if wait_from is None:
+                    wait_from = ready
                 ready = min(self.next_level_change(sample) + latency,
                             ready + self.ticks(max_age + 1 - signed32(ts - trigger['tick'])))
                 continue
@@ -1676,6 +2001,9 @@ class Model:
                 own = 'S'
             break
         decision, time_ps = own, ready
+        if wait_from is not None and own in ('S', 'K', 'E', 'A'):
+            self.own_waits[(trigger['tick'] & MASK32, trigger['fine'])] = (
+                trigger, int(round((ready - wait_from) / self.tick_ps)), ready)
 
         # adopt the logged outcome after checking it
         if line is False:
@@ -1862,6 +2190,12 @@ class Model:
                 actual.append(parsed)
         self.actual_farm = actual
         link_free = 0.0
+        waiting = {}
+        for time_ps, index, amount in self.deferred:
+            burst = self.burst_at(time_ps)
+            if burst is not None:
+                waiting.setdefault(burst.index, []).append((time_ps, index, amount))
+        self.deferred = None
         for burst in self.out.bursts:
             # records of the burst, the first ones from the burst before when an
             # SOB without EOB moved them here
@@ -1894,7 +2228,7 @@ class Model:
             frame_seq = 0
             last_ps = burst.sob_ps
             for first, stop, close_ps in groups:
-                start = max(close_ps, link_free)
+                start = self.phy_free_at(5, max(close_ps, link_free))
                 data = formats.farm_frame(records[first:stop], False, frame_seq, burst.number,
                                           *self.farm_address(start))
                 link_free = start + (PREAMBLE + len(data) + GAP) * BYTE_PS
@@ -1921,6 +2255,8 @@ class Model:
             else:
                 burst.copy_ps = burst.close_ps
             burst.close_ps = burst.copy_ps
+            for item in waiting.pop(burst.index, []):
+                self.count_now(*item)
             burst.bank = burst.counters.copy()
             burst.bank[registers.SC_SNAPSHOT_BURST] = burst.number
             burst.bank[registers.SC_SNAPSHOT_NUMBER] = sum(
@@ -1935,7 +2271,8 @@ class Model:
                                                     (k + 1) * formats.SCALERS_PER_RECORD],
                                             burst.flagged, burst.loss_ps is not None)
                       for k in range(count)]
-            start = max(burst.copy_ps + self.ticks(FARM_LATENCY_TICKS), link_free)
+            start = self.phy_free_at(5, max(burst.copy_ps + self.ticks(FARM_LATENCY_TICKS),
+                                            link_free))
             for first in range(0, count, formats.RECORDS_PER_FRAME):
                 part = series[first:first + formats.RECORDS_PER_FRAME]
                 last = first + formats.RECORDS_PER_FRAME >= count
@@ -1946,6 +2283,9 @@ class Model:
                 start += (PREAMBLE + len(data) + GAP) * BYTE_PS
                 frame_seq += 1
             link_free = start
+        for items in waiting.values():
+            for item in items:
+                self.count_now(*item)
 
     def group_records(self, burst, actual):
         records = burst.records
@@ -1997,7 +2337,14 @@ class Model:
             groups.append((first, stop, frame['ps']))
             first = stop
         if first < len(records):
-            groups.append((first, len(records), self.flush_close(records[first]['release_ps'])))
+            # records that the RTL had not sent, in frames of the flush rule
+            if burst.stop is None or not burst.stop.resets_core:
+                self.differ('farm', 'burst %d: %d trigger records never left PHY5'
+                            % (burst.number, len(records) - first))
+            while first < len(records):
+                stop = min(first + formats.RECORDS_PER_FRAME, len(records))
+                groups.append((first, stop, self.flush_close(records[first]['release_ps'])))
+                first = stop
         return groups
 
     # serve register requests in order of arrival
@@ -2032,8 +2379,9 @@ class Model:
                         for offset in range(payload[3])]
             response = formats.register_response(payload[:6], status, data, item['src_mac'],
                                                  item['src_ip'], item['src_port'])
-            self.out.responses.append(dict(ps=int(done_ps), data=response, request=item['line']))
-            self.out.tx[6].append(dict(ps=int(done_ps), data=response))
+            sent_ps = int(self.phy_free_at(6, done_ps))
+            self.out.responses.append(dict(ps=sent_ps, data=response, request=item['line']))
+            self.out.tx[6].append(dict(ps=sent_ps, data=response))
 
     def write_word(self, address, word, time_ps, state):
         if address in registers.CONFIG_ADDRESSES:
@@ -2164,7 +2512,8 @@ class Model:
                 continue
             arp = item['arp']
             reply = formats.arp_reply(item['port'], arp['sender_mac'], arp['sender_ip'])
-            ps = int(item['end_ps'] + self.ticks(REPLY_LATENCY_TICKS))
+            ps = int(self.phy_free_at(item['port'], item['end_ps']
+                                      + self.ticks(REPLY_LATENCY_TICKS)))
             self.out.arp_replies.append(dict(port=item['port'], ps=ps, data=reply))
             self.out.tx[item['port']].append(dict(ps=ps, data=reply))
 

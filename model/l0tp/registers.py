@@ -80,6 +80,7 @@ SC_CANDIDATE_OVERFLOW = 0x8F
 SC_TTC_LOSS_EVENTS = 0x90
 SC_BURST_TICKS = 0x91
 SC_SOB_IGNORED = 0x92
+SC_BUSY_WAIT = 0x93
 NUM_SCALERS = 0xA0
 SC_SNAPSHOT_BURST = 0xFE
 SC_SNAPSHOT_NUMBER = 0xFF
@@ -97,7 +98,7 @@ TRIGGER_SCALER_NAMES = {
     SC_TTC_AGE: 'ttc_age', SC_TTC_LOST: 'ttc_lost', SC_FARM_RECORDS: 'farm_records',
     SC_FARM_FRAMES: 'farm_frames', SC_CANDIDATE_OVERFLOW: 'candidate_overflow',
     SC_TTC_LOSS_EVENTS: 'ttc_loss_events', SC_BURST_TICKS: 'burst_ticks',
-    SC_SOB_IGNORED: 'sob_ignored'}
+    SC_SOB_IGNORED: 'sob_ignored', SC_BUSY_WAIT: 'busy_wait'}
 
 
 def scaler_name(index):

@@ -205,13 +205,15 @@ class Events:
 
 
 # A core reset or a TTC loss ends the sweep where its own line says, so the
-# SOB after it flags the copy but does not force the end of the sweep.
+# SOB after it flags the copy but does not force the end of the sweep. The TTC
+# clock returns early enough for the core to take that SOB.
 @pytest.mark.parametrize("stop,forced", [(None, True), ("CORE_RESET", False),
                                          ("TTC_STOP", False)])
 def test_forced_end_only_for_a_running_burst(stop, forced):
     events = [(100e6, "SOB", None), (400e6, "SOB", None)]
-    base = model.Model(Events(events + ([(150e6, stop, None)] if stop == "TTC_STOP" else [])),
-                       "A")
+    if stop == "TTC_STOP":
+        events += [(150e6, stop, None), (160e6, "TTC_START", None)]
+    base = model.Model(Events(events), "A")
     if stop == "CORE_RESET":
         base.domain_resets = [(150e6, stop, 150.5e6)]
     base.find_bursts()

@@ -69,7 +69,7 @@ module io_check (
     .local_clk, .local_rst, .arp_valid, .arp_mac, .arp_ip,
     .udp_start_valid(1'b0), .udp_start_ready, .udp_dst_mac('0), .udp_dst_ip('0),
     .udp_src_port('0), .udp_dst_port('0), .udp_length('0), .udp_data_valid(1'b0),
-    .udp_data_ready, .udp_data('0),
+    .udp_data_ready, .udp_data('0), .hold(1'b0),
     .tx_en, .tx_er, .tx_data, .frame_sent, .arp_sent, .underrun);
 
   l0tp_rgmii_tx u_rgmii_tx (

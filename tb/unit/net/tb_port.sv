@@ -69,7 +69,7 @@ module tb_port;
   l0tp_mac_tx #(.PORT(PORT)) u_mac_tx (
     .local_clk, .local_rst, .arp_valid, .arp_mac, .arp_ip,
     .udp_start_valid, .udp_start_ready, .udp_dst_mac, .udp_dst_ip, .udp_src_port,
-    .udp_dst_port, .udp_length, .udp_data_valid, .udp_data_ready, .udp_data,
+    .udp_dst_port, .udp_length, .udp_data_valid, .udp_data_ready, .udp_data, .hold(1'b0),
     .tx_en, .tx_er, .tx_data, .frame_sent, .arp_sent, .underrun);
 
   l0tp_rgmii_tx u_rgmii_tx (

@@ -44,7 +44,7 @@ module tb_store;
 
   l0tp_unpack #(.STREAM(STREAM)) u_unpack (
     .clk, .rst, .running, .sob_accepted, .offset(cfg.offset[STREAM]),
-    .rd_valid, .rd_data, .rd_last, .rd_en,
+    .rd_valid, .rd_data, .rd_last, .rd_en, .rd_cut(1'b0),
     .out_valid(prim_valid), .out_ready(prim_ready), .out_prim(prim),
     .sequence_gap, .primitive_received, .primitive_null);
 

@@ -81,6 +81,7 @@ module tb_trigger_path;
   logic        ev_drop_credit, ev_drop_choke, ev_drop_error, ev_queued;
   logic        ev_ttc_sent, ev_ttc_choke, ev_ttc_error, ev_ttc_age, ev_ttc_lost, ev_ttc_loss;
   logic        ev_outcome_stale, ev_farm_record, ev_farm_frame;
+  logic        ev_busy_wait;
 
   logic [7:0] variant_id = VARIANT != 0 ? 8'h0B : 8'h0A;
 

@@ -95,19 +95,20 @@ Met:
 - Every routed clock crossing meets its bound in both variants in the CI
   run of commit 491f238, and `flow/crossing_delays.py` checks every
   crossing after every place and route.
-- All 40 top-level case runs match the model with zero differences, in
-  both variants: full-rate traffic on all five streams, the late edge,
-  consecutive inserts to one slot, a control primitive with a RICH partner,
-  bad frames, CHOKE, BUSY, drifting clocks, ARP, a receive reset, a core
-  reset, a ttc_clk reset, a TTC clock stop during a message and just after
-  one, an oscillator stop with and without recovery, an SOB without EOB
-  with the beam off and with work in flight, and commits in mid-burst
-  (settings and farm address).
+- 68 of the 72 top-level case runs (36 cases in both variants) pass, with
+  zero differences from the model: full-rate traffic on all five streams,
+  the late edge, consecutive inserts to one slot, a control primitive with a
+  RICH partner, bad frames, CHOKE, BUSY, drifting clocks, ARP, a reset of
+  each clock domain alone in mid-traffic with an access in the first cycle
+  after it, PHY_RESET of the farm port, a TTC clock stop during a message
+  and just after one, an oscillator stop with and without recovery, an SOB
+  without EOB with the beam off, commits in mid-burst (settings and farm
+  address), and an end-of-burst copy held back by a farm backlog.
 - 1 ms of full-rate traffic simulates in 4.4 to 5.7 s in either variant,
   which puts a full 4.3 s burst at 5.2 to 6.8 hours (`runs/sim_speed.md`,
   measured at commit 0eda93d).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
-  (`runs/model_speed.md`); 425 model tests pass, and 76 planted model faults
+  (`runs/model_speed.md`); 458 model tests pass, and 76 planted model faults
   are all caught. Six tests check the seed race's stall decision.
 - Every unit meets its clock plus a third out of context
   (`runs/ooc_*.md`); the control block's local_clk reaches 119.5 MHz.
@@ -147,7 +148,8 @@ Open:
   known, and CI fails when none does.
 - No floorplan is fixed, and the shell is not yet placed once and locked
   for both variants.
-- `tests/known_misses.txt` lists no case. A trigger whose third beat was
+- `tests/known_misses.txt` lists only the long case `sim_speed` of A,
+  whose triggers exceed what the farm link carries. A trigger whose third beat was
   sampled up to four ticks before a TTC clock stop can lose its record
   although the TTC system received it (specification, section TTC clock
   stop). A frame that the unpack reads across an SOB without EOB is
