@@ -82,7 +82,7 @@ PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER) --router router2 --deta
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 
-.PHONY: synth pack pnr pnr-dir bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B
+.PHONY: synth pack pnr pnr-dir bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
 
 pins:
 	python3 flow/pinplan.py
@@ -136,7 +136,7 @@ test: lint model-test sim
 
 ci:
 	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lint ci-pins ci-model-test ci-units ci-sim \
-	  ci-mutation ci-pack-A ci-pack-B
+	  ci-mutation ci-pack-A ci-pack-B ci-four-state
 	@echo "ci: every step passed"
 
 ci-lint:
@@ -160,6 +160,8 @@ ci-sim:
 ci-mutation:
 	python3 flow/mutate.py run --cores 3
 
+ci-four-state: four-state
+
 ci-shell: $(SHELL_JSON)
 
 # synthesize both cores beside the shell, then pack each variant
@@ -181,3 +183,22 @@ full-pnr-%:
 
 clean-stale:
 	find $(BUILD) -mindepth 2 -maxdepth 2 -type d -mtime +14 -exec rm -rf {} +
+
+# release checks: line coverage of the RTL by the top-level cases and the
+# smoke case on the synthesized netlist run outside CI, the four-state run
+# in Icarus runs in CI too
+.PHONY: coverage netlist-smoke four-state
+
+coverage:
+	python3 flow/coverage.py --jobs 2 --jobs-build 2
+
+netlist-smoke: netlist-smoke-A netlist-smoke-B
+
+netlist-smoke-%:
+	$(MAKE) --no-print-directory synth VARIANT=$*
+	python3 tb/netlist/run.py --variant $* --netlist $(call join_dir,$*)/joined.json --jobs 2
+
+four-state: four-state-A four-state-B
+
+four-state-%:
+	python3 tb/fourstate/run.py --variant $*

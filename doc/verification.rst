@@ -583,3 +583,248 @@ does not build and a check that fails on the unchanged copy.
 The LPF faults get no build step, since their lines are well formed by
 construction and nextpnr is not run on them. A fault that makes a check
 hang counts as an error after 600 s, not as caught.
+
+Line coverage
+-------------
+
+``make coverage`` runs every case of ``tests/cases/`` in both variants on
+testbench models built with Verilator's ``--coverage-line``. These models
+and their case folders live in ``build/tb/A_cov`` and ``build/tb/B_cov``
+(``build/tb/cases/A_cov``, ``build/tb/cases/B_cov``), apart from the models
+of ``make sim``. ``flow/coverage.py`` then merges the coverage files of each
+variant and of both variants with ``verilator_coverage`` and writes
+``build/coverage/report.txt``. The report gives the covered share of the
+lines of every RTL file in A, in B and merged, and lists every line that
+the merged run leaves uncovered, grouped by reason. A line counts as
+covered when any coverage point that spans it was hit, which is how
+``verilator_coverage --write-info`` counts it.
+
+The target is 90 % of the lines. The check fails when A, B or the merged
+figure is below it, when a case leaves no coverage file, when
+``verilator_coverage`` fails, or when a line of an lcov file or of the
+reasons list cannot be parsed. It also fails when a case fails that is not a
+listed miss, as ``make sim`` does, after writing the report. A listed miss
+still counts towards coverage.
+
+Reasons come from ``flow/coverage_reasons.txt``, one line each::
+
+   l0tp_mac_tx.sv | unreachable | default: ... state <= GAP; | every state of the transmitter has its own branch
+
+The third field is the stripped source line, ``A ... B`` for the lines from
+A to the next B within eight lines, ``function NAME`` for a whole function
+or ``*`` for the whole file. Text rather than line numbers is matched, so
+that an entry survives edits elsewhere in the file. Note that an entry
+applies to every uncovered line with that text in the file. Two rules need
+no entry. A line inside an ``ifdef`` of ``L0TP_SIM`` or ``L0TP_TRACE``, or a
+``$display``, ``$error`` or ``$fatal`` call, is simulation-only. A line that
+holds a ``return`` in a function whose first line was hit is counted as
+executed but not counted, because Verilator 5.046 places the counter of a
+branch that ends in ``return`` after the return. A function with
+``if (x) return 8'h11;`` called 20 times with x true 5 times shows the
+branch at 0 and the rest of the function at 20, so such lines are not
+measured at all. An uncovered line that no entry and no rule names is
+listed under "No reason recorded". It does not fail the check, and it
+should get an entry.
+
+The figures below come from the run of ``python3 flow/coverage.py --jobs 1
+--jobs-build 1`` on the sources of commit a698941, which took 3 min 7 s with
+both coverage models already built. Building them and running the cases
+two at a time took 6 min 37 s, of which 4 min went into the builds.
+
+======== ================ =======
+Build    Lines covered    Share
+======== ================ =======
+A        2,689 of 2,863   93.9 %
+B        2,726 of 2,901   94.0 %
+Merged   2,737 of 2,909   94.1 %
+======== ================ =======
+
+The 172 uncovered lines of the merged run fall into these groups.
+
+=========================== ===== ==============================================
+Reason                      Lines Where
+=========================== ===== ==============================================
+Unreachable by design       47    state machine defaults, and the scaler index
+                                  functions that run only during elaboration
+Simulation-only             3     trace lines of a candidate overflow and of a
+                                  TTC message lost at a TTC loss
+Executed but not counted    55    branches that return in the receive filter
+                                  rules, the configuration field tables and
+                                  the record word format
+Test gaps                   67    listed below
+=========================== ===== ==============================================
+
+Each test gap would be closed by a case of this kind:
+
+* MDIO_CMD writes on both buses, a write and a read, cover all of
+  ``l0tp_mdio`` and the MDIO lines of ``l0tp_control`` and ``l0tp_top`` (seen
+  with the four-state stimulus run through the Verilator testbench). The
+  model reports an MDIO command as unmodelled today, so such a case also
+  needs the model to accept it.
+* A PHY_RESET write that holds one PHY in reset during traffic.
+* RXC_STOP and RXC_START on one port, for the clock monitor.
+* A commit of an out-of-range word (``allow_bad_config``).
+* Malformed control requests: cut inside the header, with a bad opcode,
+  count or length, and to an unmapped or read-only address.
+* Frames to another MAC address, with an unknown EtherType, a bad IPv4
+  header checksum or disagreeing IP and UDP lengths, a preamble without SFD,
+  and a second ARP request to a port before its reply has left.
+* A scaler snapshot request (CONTROL.SNAPSHOT) with a read of the request
+  bank.
+* A local_clk domain reset while records are written.
+* A primitive beyond the future limit (the generator's ``future`` fault).
+  The future count itself is a continuous assignment, so only its trace
+  line shows the gap.
+
+Two scaler lines need a copy round that times out, which takes core_clk
+stopping during a copy. The testbench never stops core_clk, since the PLL
+model keeps it running.
+
+The check was seen to fail twice on the coverage files of that run: with
+the minimum raised to 95 % in a scratch copy of the script (all three
+figures below it), and with the coverage file of ``busy`` in B removed (no
+coverage file for busy B).
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` synthesizes each variant (``make synth``) and runs one
+case on the joined netlist, ``build/join/<variant>-.../joined.json``, with
+``tb/netlist/run.py``. To run one variant, you use ``make netlist-smoke-A``
+or ``make netlist-smoke-B``. The script removes the two PLLs from the netlist and
+makes their output nets top-level inputs named as the simulation ports of
+``l0tp_top`` (``sim_core_clk``, ``sim_ttc_clk``, ``sim_ttc_lock``,
+``sim_local_clk``, ``sim_local_lock``), so the Verilator testbench of the
+RTL drives the netlist unchanged. Yosys writes the netlist as Verilog, and
+Verilator builds it with the ECP5 simulation models of the installed Yosys
+(``cells_sim.v`` in ``yosys-config --datdir``, read where it lies) and the
+stand-ins of ``tb/netlist/standins.v``.
+
+================ ====================== =========================================
+Cell             Model                  Behaviour
+================ ====================== =========================================
+LUT4, CCU2C,     Yosys ``cells_sim.v``  as delivered
+TRELLIS_FF,
+TRELLIS_DPR16X4
+EHXPLLL          removed                outputs driven by the testbench, as for
+                                        the RTL
+IDDRX1F          stand-in               samples both edges and hands the pair
+                                        on at the next rising edge, as the
+                                        simulation branch of ``l0tp_ddr_in``
+ODDRX1F          stand-in               as the simulation branch of
+                                        ``l0tp_ddr_out``
+DELAYG           stand-in               a wire, the pad delay is left out
+DP16KD           stand-in               9, 18 and 36-bit words, no output
+                                        register, NORMAL, READBEFOREWRITE and
+                                        WRITETHROUGH, INITVAL, synchronous or
+                                        asynchronous output reset; any other
+                                        mode stops the simulation
+$_TBUF_          stand-in               tristate driver of the MDIO pins
+================ ====================== =========================================
+
+The DP16KD stand-in follows the port use of Yosys's ECP5 memory mapping: the
+low address bits carry the byte enables in 18 and 36-bit mode, and a 36-bit
+word is written through port A and read through port B across both data
+buses. A read at the edge where the other port writes the same word returns
+the old word. The stand-in was not checked against a vendor model. The
+``cells_bb.v`` black boxes are not needed, because every cell of both
+netlists has a model. The run has no delays, so it checks the logic of the
+netlist and not its timing, and the I/O stand-ins repeat the RTL's own
+simulation branch, so a difference between that branch and the device cell
+cannot show here.
+
+The smoke case is ``full_rate``. It is the short case that loads the
+trigger path most: all five streams at the table rates for 200 µs, four
+masks on three reference streams with downscaling, control triggers, farm
+records and the end-of-burst scaler records and read-back. The netlist
+holds the PHYs in reset for 1,250,000 local_clk cycles (10 ms) after the
+PLL locks, where the simulation build holds them for 200, so the script
+moves every time of the stimulus 10.2 ms later, a whole number of periods
+of every clock. The same moved stimulus then runs on the RTL model, built in
+the script's own folder, and on the netlist. The check passes when:
+
+* both runs pass the testbench's own checks,
+* every PHY of the netlist leaves reset before the first frame,
+* the RTL run matches the model,
+* the netlist run matches the model, through the RTL's trace, because the
+  netlist writes none,
+* the TTC file and the seven transmit files of the two runs are identical.
+
+It fails as well when a tool, the Yosys cell library or the netlist is
+missing, when either model does not build, when Verilator finds a net of
+the netlist with two drivers, or when a simulation passes its time-out
+(3,600 s each). Verilator resolves two drivers without stopping, so that
+warning is checked in the build log.
+
+Both variants passed on the netlists of commit a698941. Most of the time
+goes into the 10.2 ms before the traffic, which the netlist simulates at 6
+to 9 µs a second.
+
+======= ============= ================ ============= ==========================
+Variant Netlist build Netlist run      Whole check   Result
+======= ============= ================ ============= ==========================
+A       15 min        18 min 48 s      35 min        96 TTC messages, 22 frames,
+                                                     118 identical lines
+B       37 min        30 min 34 s      71 min        81 TTC messages, 21 frames,
+                                                     102 identical lines
+======= ============= ================ ============= ==========================
+
+A was built with two compile jobs and B with one, both on a loaded machine.
+Neither run differed from the model, and neither used an adopted decision.
+
+The check was seen to fail on two planted faults in copies of A's joined
+netlist. With the D input of the flip-flop that drives TTC_TRIG_DATA[0]
+tied to 0, the netlist compare found 79 differences (the first message
+gave fine time 16 where the model has 17). With the port bit tied to 0
+beside its own driver, the outputs stayed identical, because Verilator
+resolved the two drivers. That run passed, and the check for two drivers
+was added after it. Run again, it failed at the build log.
+
+Four-state run
+--------------
+
+``make four-state`` runs the top level of each variant in Icarus with
+four-state values (``tb/fourstate/run.py``). Icarus 13 compiles the RTL
+with ``-g2012 -DL0TP_SIM`` as it is, so no netlist of the elaborated RTL is
+needed. The bench ``tb/fourstate/tb_fourstate.sv`` drives the clocks with
+the phases of the Verilator testbench, locks both PLLs after 64 reference
+periods and plays the frames and TTC events of
+``tests/cases/fourstate/activity.yaml``. That case writes the
+configuration, starts an MDIO write on the left bus and a read on the
+right one, sends ARP requests to ports 0, 5 and 6, reads two registers and
+sends 30 µs of traffic at 20 % of the table rates with a mask that fires
+on every RICH primitive. The board's pull-up on each MDIO line is modelled,
+so a released line reads 1 and only an unknown drive shows as X.
+
+The outputs are sampled on both edges of local_clk and core_clk and 1 ns
+after each edge, from the release of the last domain reset (local, core,
+TTC, every receive port and every transmit port) for 105 µs. The run
+passes when no sample of any output holds X or Z.
+
+=================== ================================
+Group               Outputs
+=================== ================================
+TTC                 TTC_TRIG_VALID, TTC_TRIG_DATA
+PHY transmit        TX_CTL and TXC of every port
+Management          MDC and MDIO of both sides
+PHY resets          PHY_RESET_N of every port
+Other               TXD of every port, LEDs
+=================== ================================
+
+The window must also see at least one TTC message, a frame sent on ports 0,
+5 and 6 and a transaction on both MDIO buses, so a run without traffic
+fails. The check fails as well when iverilog or vvp is missing, the
+generator or the compile fails, the bench gives no result line, the
+resets are still asserted 200 µs into the run, or the run exceeds
+1,200 s.
+
+In the run of ``make four-state`` on commit a698941, variant A released the
+last reset at 35.3 µs and kept every output known in all 86,100 samples up
+to 140.3 µs, with 22 TTC messages, frames on ports 0, 5 and 6 and 64 MDC
+pulses on each bus. It took 95 s. Variant B gave the same figures in
+114 s.
+
+The check was seen to fail on a scratch copy of ``rtl/`` in which the
+reset of ``mdc`` was removed from ``l0tp_mdio``
+(``python3 tb/fourstate/run.py --variant A --rtl COPY``). MDC was unknown
+in all 86,100 samples, and the MDIO transactions gave no MDC pulse.
