@@ -181,6 +181,26 @@ full:
 full-pnr-%:
 	$(MAKE) --no-print-directory bit VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) PNR_EXTRA=
 
+# full burst in Verilator, started or resumed from its last save; the run's
+# folder under build/burst/ is named after the hash of the RTL, testbench,
+# model and case
+BURST_CASE ?= tests/cases/burst/burst.yaml
+BURST_OPTIONS ?=
+
+.PHONY: burst bursts burst-A burst-B burst-test
+
+burst:
+	python3 tb/burst.py --variant $(VARIANT) --case $(BURST_CASE) $(BURST_OPTIONS)
+
+bursts:
+	$(MAKE) --no-print-directory -j2 burst-A burst-B
+
+burst-A burst-B:
+	$(MAKE) --no-print-directory burst VARIANT=$(subst burst-,,$@)
+
+burst-test:
+	python3 -m pytest -q tb/test_burst.py
+
 clean-stale:
 	find $(BUILD) -mindepth 2 -maxdepth 2 -type d -mtime +14 -exec rm -rf {} +
 

@@ -385,6 +385,98 @@ does not allow, because it does not follow the FIFO under a farm backlog
 commit 524427a with the fixes of rows D11 to D14 of the design review). The
 case is listed in ``tests/known_misses.txt``.
 
+Full-burst run
+--------------
+
+The full-burst run plays one burst of 4.3 s at the table's rates
+(``tests/cases/burst/burst.yaml``, outside both case lists) through the
+Verilator testbench of one variant and compares it with the model. It takes
+several hours, longer than a working session, so the testbench saves its
+whole state at fixed points of simulated time and a later session resumes
+from the last save. You start a run, or resume it, with::
+
+   make burst VARIANT=A
+   nohup make bursts > /dev/null 2>&1 &
+
+``make bursts`` runs both variants side by side. Each run lives in
+``build/burst/<case>-<variant>-<hash>/``, where the hash covers the RTL, the
+testbench, the model and the case. A change to any of them starts a new run
+instead of resuming the old one. To resume after a stop, you give the same
+command again. The run writes its steps to ``burst.log`` in that folder, the
+testbench's progress and saves to ``simulate.log``, the model's report to
+``compare.log`` and, once every check has passed, the summary to
+``summary.txt``.
+
+Stimulus and saves
+~~~~~~~~~~~~~~~~~~
+
+The generator writes the frames once for both variants, as
+``frames/NNNNN.txt``, one file for each 100 ms of traffic time. The
+testbench reads the pieces in name order as one file and hands each frame
+to its port 1 ms of simulated time ahead of its start, so it never holds
+more than about 1 ms of stimulus. A frame that is read after its own start
+time fails the run.
+
+Every 10 ms of simulated time the testbench flushes its outputs and writes
+the Verilated model (built with ``--savable``), its event queue, clocks,
+drivers, monitors, stimulus position and verdict to ``save/state.tmp``.
+It then appends a seal with the file's length and CRC-32 and renames the
+file over ``save/state``. A stop at any point therefore leaves one complete
+save. On resume the seal and the run's hash are checked, every output file
+is cut back to the length it had at the save, and the run continues, so
+its outputs are the same, byte for byte, as those of a run without a stop.
+
+The receive clocks of neighbouring ports are 4,000 ps apart in this run,
+half a period, instead of the 1,130 ps of the other cases. Every receive
+edge of every port then falls on one of the same instants, which cuts the
+evaluations of the model by a factor of 3.3 (``runs/burst.md``). The ports
+still see two different phases against the local clock.
+
+Checks
+~~~~~~
+
+The run passes only when every check below passes, in this order. A check
+that cannot run fails the run.
+
+============== ============================================================
+Check          Fails on
+============== ============================================================
+save           a seal that does not match, a save of another run, or a save
+               missing after the log shows that one was made
+testbench      ``result.txt`` not ``PASS``, a crash, or a signal other than
+               a planted stop
+conservation   a rule of the Conservation table above
+latency        a TTC message that ends more than 1 ms after its trigger's
+               timestamp
+farm           the farm rules of the table above, and the no-drop rule of
+               the cases in ``tests/cases/no_drop.txt``: any drop or
+               discard, or a TTC message without its farm record
+model compare  any difference, or no verdict
+summary        no model report in the compare log
+============== ============================================================
+
+The summary lists the end-of-burst scalers of each stream with the
+triggers and records, the largest latency, the farm records and frames,
+and the model's report of the burst: received, late, collided and swept
+primitives and the collision rate of each stream, and the evaluated, fired
+and triggered counts of each mask.
+
+The model compare keeps every primitive of the burst in memory, about
+128 bytes each, so a full burst needs about 32 GB (``runs/model_speed.md``).
+The run checks the available memory first and fails with the figure when
+it is short. The simulation outputs are kept, and the next ``make burst``
+only retries the compare. Only one compare runs at a time. The trace of a
+full burst takes about 12 GB of disk for each variant and the stimulus
+3.4 GB. A run whose inputs have changed since is left in ``build/burst/``
+until you remove it or ``make clean-stale`` does.
+
+``make burst-test`` (``tb/test_burst.py``) runs a 3 ms case through the same
+target with saves every 0.5 ms: once straight through, once with a planted
+stop between two saves, once with a planted stop half-way through a save,
+and once killed with its whole process group after the second save. The
+three resumed runs must give outputs identical to the straight one. A
+corrupted save and a missing save must fail.
+
 Protocol model
 --------------
 

@@ -6,6 +6,10 @@ VARIANT ?= A
 COVERAGE ?= 0
 WAVES ?= 0
 JOBS ?= 2
+THREADS ?= 1
+SAVABLE ?= 0
+OPT ?= -O2
+EXTRA ?=
 
 ifeq ($(VARIANT),A)
   VARIANT_NUMBER := 0
@@ -32,6 +36,15 @@ ifeq ($(WAVES),1)
   SUFFIX := $(SUFFIX)_waves
   VERILATOR_OPTIONS += --trace-fst
 endif
+ifneq ($(THREADS),1)
+  SUFFIX := $(SUFFIX)_t$(THREADS)
+  VERILATOR_OPTIONS += --threads $(THREADS)
+endif
+ifeq ($(SAVABLE),1)
+  SUFFIX := $(SUFFIX)_save
+  VERILATOR_OPTIONS += --savable
+  TB_DEFINES := -DTB_SAVABLE=1
+endif
 BUILD_DIR ?= $(ROOT)/build/tb/$(VARIANT)$(SUFFIX)
 MODEL := $(BUILD_DIR)/Vl0tp_top
 
@@ -41,10 +54,10 @@ MODEL := $(BUILD_DIR)/Vl0tp_top
 $(MODEL): $(RTL) $(TB_CHECKS) $(TB_SOURCES) $(TB_HEADERS) $(ROOT)/tb/Makefile
 	@echo "tb: building variant $(VARIANT) in $(BUILD_DIR)"
 	@mkdir -p $(BUILD_DIR)
-	verilator --cc --exe --build -O2 -j $(JOBS) \
+	verilator --cc --exe --build $(OPT) -j $(JOBS) \
 	  -DL0TP_SIM -DL0TP_TRACE -GVARIANT=$(VARIANT_NUMBER) --top-module l0tp_top \
-	  --pins-inout-enables -Wno-fatal $(VERILATOR_OPTIONS) \
-	  -CFLAGS "-std=c++17 -O2" \
+	  --pins-inout-enables -Wno-fatal $(VERILATOR_OPTIONS) $(EXTRA) \
+	  -CFLAGS "-std=c++17 $(OPT) $(TB_DEFINES)" \
 	  --Mdir $(BUILD_DIR) -o Vl0tp_top \
 	  $(RTL) $(TB_CHECKS) $(TB_SOURCES) > $(BUILD_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BUILD_DIR)/build.log; exit 1; }

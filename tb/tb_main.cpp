@@ -1,6 +1,9 @@
 // L0TP top-level testbench
 
+#include <fcntl.h>
+#include <sys/stat.h>
 #include <sys/types.h>
+#include <unistd.h>
 
 #include <algorithm>
 #include <chrono>
@@ -23,11 +26,15 @@
 #if VM_TRACE
 #include "verilated_fst_c.h"
 #endif
+#if TB_SAVABLE
+#include "verilated_save.h"
+#endif
 
 #include "tb_clock.h"
 #include "tb_mdio.h"
 #include "tb_report.h"
 #include "tb_rgmii.h"
+#include "tb_state.h"
 #include "tb_stimulus.h"
 #include "tb_ttc.h"
 
@@ -45,6 +52,16 @@ constexpr double CORE_FIRST_PS = 0.0;
 constexpr double LOCAL_FIRST_PS = 3300.0;
 constexpr double RXC_FIRST_PS = 1000.0;
 constexpr double RXC_PORT_SPACING_PS = 1130.0;
+
+// Frames are handed to the ports this far ahead of their start time, in
+// steps of the feed period, so that only a few are held at once.
+constexpr int64_t READ_AHEAD_PS = 1000000000;
+constexpr int64_t FEED_PERIOD_PS = 100000000;
+
+// exit status of a planted stop, which mimics a killed run
+constexpr int PLANTED_STOP_STATUS = 86;
+constexpr char SAVE_MAGIC[] = "L0TP testbench save 1";
+constexpr char SEAL_MAGIC[] = "L0TPSEAL";
 
 // PLL lock model, in reference periods
 constexpr int LOCK_LOSE_PERIODS = 16;
@@ -92,7 +109,21 @@ struct Options {
     double timeout_s = 0.0;
     int seed = 0;
     std::string waves;
+    double rxc_spacing_ps = RXC_PORT_SPACING_PS;
+    std::string save_path;
+    double save_every_us = 0.0;
+    bool restore = false;
+    std::string run_id;
+    double stop_at_us = -1.0;
+    int stop_in_save = 0;
 };
+
+// stdout is replaced by this stream, so every $display line arrives here
+// with the time of the evaluation that printed it
+struct LineCapture {
+    std::string partial;
+};
+LineCapture g_capture;
 
 class Bench;
 Bench* g_bench = nullptr;
@@ -118,7 +149,18 @@ private:
         queue_.push(Event{time, phase, kind, static_cast<uint8_t>(index), static_cast<uint8_t>(level), sequence_++});
     }
 
-    bool open_outputs();
+    bool open_outputs(const char* mode);
+    std::vector<std::FILE*> output_files();
+    std::vector<std::string> output_names() const;
+    bool start_fresh();
+    bool feed_frames(int64_t floor_ps);
+    void check_planted_stop(int64_t next_ps);
+#if TB_SAVABLE
+    template <class Archive>
+    void transfer(Archive& archive);
+    bool save();
+    bool restore();
+#endif
     void setup_clocks();
     void evaluate();
     void watch_outputs();
@@ -139,6 +181,19 @@ private:
 #endif
     Report report_;
     Stimulus stim_;
+    FrameReader frames_;
+    FrameLine next_frame_;
+    bool have_next_frame_ = false;
+    bool frames_done_ = false;
+    int64_t next_feed_ps_ = 0;
+    std::vector<const EventLine*> controls_;
+    uint64_t next_control_ = 0;
+
+    // save points
+    int64_t next_save_ps_ = 0;
+    int64_t save_step_ps_ = 0;
+    uint64_t saves_ = 0;
+    std::vector<int64_t> output_sizes_;
 
     std::priority_queue<Event, std::vector<Event>, Later> queue_;
     uint64_t sequence_ = 0;
@@ -188,19 +243,71 @@ private:
     std::set<std::string> misplaced_;
 };
 
-bool Bench::open_outputs() {
+bool Bench::open_outputs(const char* mode) {
     const std::string& out = options_.out_dir;
-    trace_ = std::fopen((out + "/trace.txt").c_str(), "w");
-    messages_ = std::fopen((out + "/messages.txt").c_str(), "w");
+    trace_ = std::fopen((out + "/trace.txt").c_str(), mode);
+    messages_ = std::fopen((out + "/messages.txt").c_str(), mode);
     if (!trace_ || !messages_) {
         report_.fail("cannot write to " + out);
         return false;
     }
     report_.set_note_file(messages_);
-    ttc_receiver_.open(out + "/ttc.txt", report_);
+    ttc_receiver_.open(out + "/ttc.txt", report_, mode);
     for (int port = 0; port < NUM_PORTS; ++port)
-        tx_monitor_[port].open(port, out + "/tx" + std::to_string(port) + ".txt", report_);
+        tx_monitor_[port].open(port, out + "/tx" + std::to_string(port) + ".txt", report_, mode);
     return !report_.failed();
+}
+
+// every output file, in the order of output_names()
+std::vector<std::FILE*> Bench::output_files() {
+    std::vector<std::FILE*> files{trace_, messages_, ttc_receiver_.file()};
+    for (auto& monitor : tx_monitor_) files.push_back(monitor.file());
+    return files;
+}
+
+std::vector<std::string> Bench::output_names() const {
+    std::vector<std::string> names{"trace.txt", "messages.txt", "ttc.txt"};
+    for (int port = 0; port < NUM_PORTS; ++port) names.push_back("tx" + std::to_string(port) + ".txt");
+    return names;
+}
+
+// Hand every frame that starts before the read-ahead limit to its port. A
+// frame must reach its port before its start time, or the port may already
+// have gone idle past it.
+bool Bench::feed_frames(int64_t floor_ps) {
+    int64_t limit = now_ + READ_AHEAD_PS;
+    while (!frames_done_) {
+        if (!have_next_frame_) {
+            std::string error;
+            have_next_frame_ = frames_.next(next_frame_, error);
+            if (!have_next_frame_) {
+                frames_done_ = true;
+                if (!error.empty()) {
+                    report_.fail(error);
+                    return false;
+                }
+                break;
+            }
+            if (next_frame_.time_ps < floor_ps) {
+                report_.fail(frames_.where() + ": frame starts at " + std::to_string(next_frame_.time_ps) +
+                             " ps, read at " + std::to_string(now_) + " ps");
+                return false;
+            }
+        }
+        if (next_frame_.time_ps >= limit) break;
+        rx_driver_[next_frame_.port].queue(std::move(next_frame_));
+        have_next_frame_ = false;
+    }
+    next_feed_ps_ = now_ + FEED_PERIOD_PS;
+    return true;
+}
+
+// Leave at once, with no output flushed, as a killed run does.
+void Bench::check_planted_stop(int64_t next_ps) {
+    if (options_.stop_at_us >= 0 && next_ps >= static_cast<int64_t>(options_.stop_at_us * 1e6)) {
+        std::fprintf(stderr, "tb: planted stop at %.1f us\n", now_ * 1e-6);
+        std::_Exit(PLANTED_STOP_STATUS);
+    }
 }
 
 void Bench::setup_clocks() {
@@ -210,7 +317,7 @@ void Bench::setup_clocks() {
     push(core_clock_.time(), PHASE_EDGE, Kind::CoreStep);
     push(local_clock_.time(), PHASE_EDGE, Kind::LocalStep);
     for (int port = 0; port < NUM_PORTS; ++port) {
-        rx_clock_[port] = EdgeClock(RXC_HALF_PS, RXC_FIRST_PS + RXC_PORT_SPACING_PS * port,
+        rx_clock_[port] = EdgeClock(RXC_HALF_PS, RXC_FIRST_PS + options_.rxc_spacing_ps * port,
                                     clocks.rxc_ppm[port], clocks.rxc_drift[port]);
         rx_running_[port] = true;
         rx_driver_[port].set_port(port);
@@ -435,13 +542,20 @@ void Bench::progress(bool last) {
 }
 
 void Bench::finish() {
+    // count the frames that were never handed to a port
+    uint64_t unread[NUM_PORTS] = {};
+    std::string error;
+    if (have_next_frame_) ++unread[next_frame_.port];
+    while (!frames_done_ && frames_.next(next_frame_, error)) ++unread[next_frame_.port];
+    if (!error.empty()) report_.fail(error);
+
     // close every interface and flag what was left unsent
     for (int port = 0; port < NUM_PORTS; ++port) {
         tx_monitor_[port].finish(report_);
         RgmiiReceiveDriver& driver = rx_driver_[port];
-        if (driver.pending() != 0 || driver.in_frame())
-            report_.fail("port " + std::to_string(port) + ": " + std::to_string(driver.pending() + driver.in_frame()) +
-                         " frames not sent by END");
+        uint64_t left = driver.pending() + driver.in_frame() + unread[port];
+        if (left != 0)
+            report_.fail("port " + std::to_string(port) + ": " + std::to_string(left) + " frames not sent by END");
     }
     ttc_receiver_.finish(report_);
     if (ttc_inputs_.pending() != 0)
@@ -460,19 +574,9 @@ void Bench::finish() {
     std::fflush(messages_);
 }
 
-int Bench::run() {
-    // read stimulus, refuse to run on any error
-    std::vector<std::string> errors;
-    stim_ = read_stimulus(options_.stim_dir, errors);
-    for (const auto& error : errors) report_.fail(error);
-    if (!open_outputs() || report_.failed()) {
-        report_.write(options_.out_dir + "/result.txt");
-        return 1;
-    }
-
-    // hand frames to their ports and TTC levels to the TTC inputs
-    for (const auto& frame : stim_.frames) rx_driver_[frame.port].queue(&frame);
-    std::vector<const EventLine*> controls;
+// Idle pins, clocks, first evaluation and the stimulus queues of a new run
+bool Bench::start_fresh() {
+    for (const EventLine* event : controls_) push(event->time_ps, PHASE_SAMPLE, Kind::Control, 0, 0);
     for (const auto& event : stim_.events) {
         switch (event.type) {
         case EventType::Sob: case EventType::Eob: case EventType::Choke:
@@ -480,13 +584,67 @@ int Bench::run() {
             ttc_inputs_.queue(&event);
             break;
         default:
-            push(event.time_ps, PHASE_SAMPLE, Kind::Control, 0, 0);
-            controls.push_back(&event);
             break;
         }
     }
-    std::fprintf(stderr, "tb: %zu frames, %zu events, END at %.1f us\n", stim_.frames.size(), stim_.events.size(),
-                 stim_.end_ps * 1e-6);
+
+    top_->phy_int_n = 0x7F;
+    top_->phy_rx_ctl = 0;
+    top_->phy_rxd = 0;
+    top_->mdio = 3;
+    top_->sim_ttc_lock = 0;
+    top_->sim_local_lock = 0;
+    setup_clocks();
+    evaluate();
+
+    progress_step_ps_ = std::max<int64_t>(stim_.end_ps / 20, 10000000);
+    next_progress_ps_ = progress_step_ps_;
+    save_step_ps_ = static_cast<int64_t>(options_.save_every_us * 1e6);
+    next_save_ps_ = save_step_ps_;
+    return feed_frames(0);
+}
+
+int Bench::run() {
+    // read events and clocks, and check every frame line unless the run resumes
+    std::vector<std::string> errors;
+    stim_ = read_stimulus(options_.stim_dir, errors, !options_.restore);
+    std::string error;
+    if (!frames_.open(options_.stim_dir, error)) errors.push_back(error);
+    for (const auto& event : stim_.events) {
+        switch (event.type) {
+        case EventType::Sob: case EventType::Eob: case EventType::Choke:
+        case EventType::Error: case EventType::Busy:
+            break;
+        default:
+            controls_.push_back(&event);
+            break;
+        }
+    }
+
+    // resume from the save or start anew, and refuse to run on any error
+    bool ready;
+    if (options_.restore) {
+#if TB_SAVABLE
+        ready = restore();
+#else
+        report_.fail("--restore needs a model built with SAVABLE=1");
+        ready = false;
+#endif
+    } else {
+        ready = open_outputs("w");
+    }
+    for (const auto& line : errors) report_.fail(line);
+    if (!ready || report_.failed()) {
+        report_.write(options_.out_dir + "/result.txt");
+        return 1;
+    }
+    if (options_.restore) {
+        std::fprintf(stderr, "tb: resumed at %.1f us from save %llu, END at %.1f us\n", now_ * 1e-6,
+                     static_cast<unsigned long long>(saves_), stim_.end_ps * 1e-6);
+    } else {
+        std::fprintf(stderr, "tb: %llu frames, %zu events, END at %.1f us\n",
+                     static_cast<unsigned long long>(stim_.frame_count), stim_.events.size(), stim_.end_ps * 1e-6);
+    }
 
 #if VM_TRACE
     if (!options_.waves.empty()) {
@@ -497,25 +655,13 @@ int Bench::run() {
     }
 #endif
 
-    // idle pins, then settle the model at time zero
-    top_->phy_int_n = 0x7F;
-    top_->phy_rx_ctl = 0;
-    top_->phy_rxd = 0;
-    top_->mdio = 3;
-    top_->sim_ttc_lock = 0;
-    top_->sim_local_lock = 0;
-    setup_clocks();
-    evaluate();
-
+    bool running = options_.restore || start_fresh();
     wall_start_ = std::chrono::steady_clock::now();
-    progress_step_ps_ = std::max<int64_t>(stim_.end_ps / 20, 10000000);
-    next_progress_ps_ = progress_step_ps_;
-    size_t next_control = 0;
     bool pending_eval = false;
     bool timed_out = false;
 
     // run events in time and phase order, one evaluation for all edges of an instant
-    while (!queue_.empty()) {
+    while (running && !queue_.empty()) {
         Event event = queue_.top();
         if (pending_eval && (event.time != now_ || event.phase != PHASE_EDGE)) {
             evaluate();
@@ -532,6 +678,19 @@ int Bench::run() {
             }
             continue;
         }
+
+        // between two instants: feed the ports, save, or take a planted stop
+        if (event.time > now_) {
+            if (event.time >= next_feed_ps_ && !feed_frames(now_ + 1)) break;
+#if TB_SAVABLE
+            if (save_step_ps_ > 0 && event.time >= next_save_ps_) {
+                next_save_ps_ += save_step_ps_;
+                if (!save()) break;
+            }
+#endif
+            check_planted_stop(event.time);
+        }
+
         queue_.pop();
         now_ = event.time;
         if (now_ >= next_progress_ps_) {
@@ -540,7 +699,7 @@ int Bench::run() {
         }
 
         if (event.kind == Kind::Control) {
-            const EventLine& line = *controls[next_control++];
+            const EventLine& line = *controls_[next_control_++];
             if (line.type == EventType::End) break;
             control(line);
             continue;
@@ -588,11 +747,172 @@ int Bench::run() {
     return report_.failed() ? 1 : 0;
 }
 
-// stdout is replaced by this stream, so every $display line arrives here
-// with the time of the evaluation that printed it
-struct LineCapture {
-    std::string partial;
-};
+#if TB_SAVABLE
+// Everything the testbench holds besides the Verilated model. The event
+// queue travels as a list, because its order is fully set by time, phase
+// and sequence number.
+template <class Archive>
+void Bench::transfer(Archive& archive) {
+    std::vector<Event> events;
+    if (!Archive::loading) {
+        auto copy = queue_;
+        for (; !copy.empty(); copy.pop()) events.push_back(copy.top());
+    }
+    archive(events, sequence_, now_, evaluations_, next_progress_ps_, progress_step_ps_);
+    if (Archive::loading) {
+        queue_ = decltype(queue_)();
+        for (const auto& event : events) queue_.push(event);
+    }
+
+    archive(core_clock_, ttc_running_, ttc_stop_request_, ttc_start_request_, ttc_lock_);
+    archive(local_clock_, osc_running_, osc_stop_request_, osc_start_request_, local_lock_);
+    archive(rx_clock_, rx_running_, rx_stop_request_, rx_start_request_, rx_cycle_);
+    for (auto& driver : rx_driver_) archive(driver);
+    for (auto& monitor : tx_monitor_) archive(monitor);
+    archive(ttc_inputs_, ttc_receiver_, mdio_[0], mdio_[1], mdio_line_, mdio_contention_);
+    archive(last_txc_, last_mdc_, last_phy_reset_n_, trace_lines_, message_lines_, misplaced_);
+    archive(frames_, next_frame_, have_next_frame_, frames_done_, next_feed_ps_, next_control_);
+    archive(next_save_ps_, save_step_ps_, saves_, output_sizes_, report_, g_capture.partial);
+}
+
+// Write the whole state to a temporary file, seal it with its length and
+// CRC, and rename it over the last save. A run stopped at any point
+// therefore leaves either the old save or the new one, each complete, and
+// output files at least as long as that save records.
+bool Bench::save() {
+    auto save_start = std::chrono::steady_clock::now();
+    ++saves_;
+    std::fflush(stdout);
+    output_sizes_.clear();
+    for (std::FILE* file : output_files()) {
+        struct stat status;
+        if (std::fflush(file) != 0 || fsync(fileno(file)) != 0 || fstat(fileno(file), &status) != 0) {
+            report_.fail("cannot flush the outputs for save " + std::to_string(saves_));
+            return false;
+        }
+        output_sizes_.push_back(status.st_size);
+    }
+
+    // write the model and the testbench
+    std::string temporary = options_.save_path + ".tmp";
+    {
+        VerilatedSave stream;
+        stream.open(temporary);
+        if (!stream.isOpen()) {
+            report_.fail("cannot write " + temporary);
+            return false;
+        }
+        std::string magic = SAVE_MAGIC;
+        std::string run_id = options_.run_id;
+        stream << magic << run_id;
+        stream << context_ << *top_;
+        StateArchive<VerilatedSerialize, false> archive(stream);
+        transfer(archive);
+        stream.close();
+    }
+
+    // a planted stop in the middle of a save leaves half a temporary file
+    int descriptor = ::open(temporary.c_str(), O_RDWR);
+    struct stat status;
+    if (descriptor < 0 || fstat(descriptor, &status) != 0) {
+        report_.fail("cannot read back " + temporary);
+        return false;
+    }
+    uint64_t length = static_cast<uint64_t>(status.st_size);
+    if (options_.stop_in_save > 0 && saves_ == static_cast<uint64_t>(options_.stop_in_save)) {
+        if (ftruncate(descriptor, static_cast<off_t>(length / 2)) != 0) std::perror("tb: ftruncate");
+        std::fprintf(stderr, "tb: planted stop in save %llu at %.1f us\n", static_cast<unsigned long long>(saves_),
+                     now_ * 1e-6);
+        std::_Exit(PLANTED_STOP_STATUS);
+    }
+
+    // seal and rename
+    std::vector<uint8_t> data(length);
+    bool ok = pread(descriptor, data.data(), length, 0) == static_cast<ssize_t>(length);
+    uint32_t crc = state_crc32(0, data.data(), data.size());
+    std::vector<uint8_t> seal(SEAL_MAGIC, SEAL_MAGIC + 8);
+    for (int k = 0; k < 8; ++k) seal.push_back(static_cast<uint8_t>(length >> 8 * k));
+    for (int k = 0; k < 4; ++k) seal.push_back(static_cast<uint8_t>(crc >> 8 * k));
+    ok = ok && pwrite(descriptor, seal.data(), seal.size(), static_cast<off_t>(length)) ==
+                   static_cast<ssize_t>(seal.size());
+    ok = fsync(descriptor) == 0 && ok;
+    ok = ::close(descriptor) == 0 && ok;
+    ok = ok && std::rename(temporary.c_str(), options_.save_path.c_str()) == 0;
+    std::string folder = options_.save_path.substr(0, options_.save_path.find_last_of('/') + 1);
+    int directory = ::open(folder.empty() ? "." : folder.c_str(), O_RDONLY);
+    if (directory >= 0) {
+        fsync(directory);
+        ::close(directory);
+    }
+    if (!ok) {
+        report_.fail("cannot seal " + temporary);
+        return false;
+    }
+    auto save_end = std::chrono::steady_clock::now();
+    std::fprintf(stderr, "tb: save %llu at %.1f us, %llu bytes in %.3f s, %.1f s into the session\n",
+                 static_cast<unsigned long long>(saves_), now_ * 1e-6, static_cast<unsigned long long>(length),
+                 std::chrono::duration<double>(save_end - save_start).count(),
+                 std::chrono::duration<double>(save_end - wall_start_).count());
+    return true;
+}
+
+// Check the seal, load the state, then cut every output back to the length
+// it had at the save and append from there.
+bool Bench::restore() {
+    const std::string& path = options_.save_path;
+    std::FILE* file = std::fopen(path.c_str(), "rb");
+    std::vector<uint8_t> data;
+    if (file) {
+        uint8_t buffer[1 << 16];
+        for (size_t got; (got = std::fread(buffer, 1, sizeof buffer, file)) > 0;)
+            data.insert(data.end(), buffer, buffer + got);
+        std::fclose(file);
+    }
+    if (data.size() < 20) {
+        report_.fail("save " + path + ": missing or shorter than its seal");
+        return false;
+    }
+    size_t length = data.size() - 20;
+    uint64_t sealed_length = 0;
+    uint32_t sealed_crc = 0;
+    for (int k = 0; k < 8; ++k) sealed_length |= static_cast<uint64_t>(data[length + 8 + k]) << 8 * k;
+    for (int k = 0; k < 4; ++k) sealed_crc |= static_cast<uint32_t>(data[length + 16 + k]) << 8 * k;
+    if (std::memcmp(&data[length], SEAL_MAGIC, 8) != 0 || sealed_length != length ||
+        state_crc32(0, data.data(), length) != sealed_crc) {
+        report_.fail("save " + path + ": seal does not match its contents");
+        return false;
+    }
+
+    VerilatedRestore stream;
+    stream.open(path);
+    std::string magic, run_id;
+    stream >> magic >> run_id;
+    if (magic != SAVE_MAGIC || run_id != options_.run_id) {
+        report_.fail("save " + path + " belongs to run '" + run_id + "', not to '" + options_.run_id + "'");
+        return false;
+    }
+    stream >> context_ >> *top_;
+    StateArchive<VerilatedDeserialize, true> archive(stream);
+    transfer(archive);
+    stream.close();
+
+    std::vector<std::string> names = output_names();
+    if (output_sizes_.size() != names.size()) {
+        report_.fail("save " + path + ": output lengths missing");
+        return false;
+    }
+    for (size_t k = 0; k < names.size(); ++k) {
+        std::string output = options_.out_dir + "/" + names[k];
+        struct stat status;
+        if (stat(output.c_str(), &status) != 0 || status.st_size < output_sizes_[k] ||
+            truncate(output.c_str(), output_sizes_[k]) != 0) {
+            report_.fail(output + ": shorter than at the save, or cannot be cut back");
+            return false;
+        }
+    }
+    return open_outputs("a");
+}
+#endif
 
 ssize_t capture_write(void* cookie, const char* data, size_t size) {
     auto* capture = static_cast<LineCapture*>(cookie);
@@ -608,7 +928,14 @@ ssize_t capture_write(void* cookie, const char* data, size_t size) {
 void usage() {
     std::fprintf(stderr,
                  "usage: Vl0tp_top --stim DIR --out DIR [--timeout SECONDS] [--seed N] [--waves FILE]\n"
-                 "  --seed N  start flops and RAMs at random values from seed N, not at zero\n");
+                 "                 [--rxc-spacing PS] [--save FILE --save-every-us US [--restore] --run-id TEXT]\n"
+                 "                 [--stop-at-us US] [--stop-in-save N]\n"
+                 "  --seed N            start flops and RAMs at random values from seed N, not at zero\n"
+                 "  --rxc-spacing PS    phase step between the receive clocks of neighbouring ports\n"
+                 "  --save FILE         save the whole state to FILE every --save-every-us of simulated time\n"
+                 "  --restore           resume from FILE, which must carry the same --run-id\n"
+                 "  --stop-at-us US     planted stop: leave at once at that simulated time\n"
+                 "  --stop-in-save N    planted stop: leave half-way through writing save N\n");
 }
 
 }  // namespace
@@ -623,6 +950,13 @@ int main(int argc, char** argv) {
         else if (arg == "--timeout" && has_value) options.timeout_s = std::atof(argv[++i]);
         else if (arg == "--seed" && has_value) options.seed = std::atoi(argv[++i]);
         else if (arg == "--waves" && has_value) options.waves = argv[++i];
+        else if (arg == "--rxc-spacing" && has_value) options.rxc_spacing_ps = std::atof(argv[++i]);
+        else if (arg == "--save" && has_value) options.save_path = argv[++i];
+        else if (arg == "--save-every-us" && has_value) options.save_every_us = std::atof(argv[++i]);
+        else if (arg == "--restore") options.restore = true;
+        else if (arg == "--run-id" && has_value) options.run_id = argv[++i];
+        else if (arg == "--stop-at-us" && has_value) options.stop_at_us = std::atof(argv[++i]);
+        else if (arg == "--stop-in-save" && has_value) options.stop_in_save = std::atoi(argv[++i]);
         else if (arg.rfind("+", 0) == 0) continue;
         else {
             usage();
@@ -639,12 +973,21 @@ int main(int argc, char** argv) {
         return 2;
     }
 #endif
+#if !TB_SAVABLE
+    if (!options.save_path.empty()) {
+        std::fprintf(stderr, "tb: --save needs a model built with SAVABLE=1\n");
+        return 2;
+    }
+#endif
+    if ((options.restore || options.save_every_us > 0) && (options.save_path.empty() || options.run_id.empty())) {
+        usage();
+        return 2;
+    }
 
     // route RTL output through the line capture
-    static LineCapture capture;
     cookie_io_functions_t functions{};
     functions.write = capture_write;
-    std::FILE* stream = fopencookie(&capture, "w", functions);
+    std::FILE* stream = fopencookie(&g_capture, "w", functions);
     if (!stream) {
         std::perror("tb: fopencookie");
         return 2;

@@ -109,6 +109,12 @@ public:
         }
     }
 
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(reads, writes, side_, state_, ones_, bits_left_, value_, opcode_, phy_, reg_, count_, phy_drive_,
+                phy_value_, registers_);
+    }
+
 private:
     enum class State { Preamble, Start, Opcode, PhyAddress, RegAddress, Read, WriteTurnaround, WriteData };
 

@@ -26,6 +26,11 @@ public:
     // keep every note in the run's message file as well
     void set_note_file(std::FILE* file) { note_file_ = file; }
 
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(reasons_, failures_, notes_);
+    }
+
     bool failed() const { return failures_ != 0; }
     size_t failures() const { return failures_; }
 

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <deque>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "tb_report.h"
@@ -62,9 +63,9 @@ public:
     };
 
     void set_port(int port) { port_ = port; }
-    void queue(const FrameLine* frame) { pending_.push_back(frame); }
+    void queue(FrameLine frame) { pending_.push_back(std::move(frame)); }
     size_t pending() const { return pending_.size(); }
-    bool in_frame() const { return current_ != nullptr; }
+    bool in_frame() const { return in_frame_; }
 
     uint64_t frames_played = 0;
     uint64_t frames_dropped_in_reset = 0;
@@ -73,25 +74,26 @@ public:
     // Next byte cycle, called once per RXC period at the launch of the low
     // nibble.
     Cycle next_cycle(int64_t time_ps, bool phy_in_reset, Report& report) {
-        if (current_ && phy_in_reset) {
+        if (in_frame_ && phy_in_reset) {
             ++frames_truncated;
             report.note("port " + std::to_string(port_) + ": frame of frames.txt line " +
-                        std::to_string(current_->line) + " cut by PHY reset");
+                        std::to_string(current_.line) + " cut by PHY reset");
             end_frame();
         }
-        if (!current_) {
+        if (!in_frame_) {
             if (idle_cycles_ < MIN_GAP_BYTES) ++idle_cycles_;
-            if (pending_.empty() || pending_.front()->time_ps > time_ps || idle_cycles_ < MIN_GAP_BYTES)
+            if (pending_.empty() || pending_.front().time_ps > time_ps || idle_cycles_ < MIN_GAP_BYTES)
                 return {IDLE_RXD_BYTE, false, false};
-            const FrameLine* frame = pending_.front();
-            pending_.pop_front();
             if (phy_in_reset) {
                 ++frames_dropped_in_reset;
                 report.note("port " + std::to_string(port_) + ": frame of frames.txt line " +
-                            std::to_string(frame->line) + " not sent, PHY_RESET_N low");
+                            std::to_string(pending_.front().line) + " not sent, PHY_RESET_N low");
+                pending_.pop_front();
                 return {IDLE_RXD_BYTE, false, false};
             }
-            current_ = frame;
+            current_ = std::move(pending_.front());
+            pending_.pop_front();
+            in_frame_ = true;
             position_ = 0;
             ++frames_played;
         }
@@ -103,34 +105,41 @@ public:
             cycle.byte = SFD_BYTE;
         } else {
             int index = position_ - PREAMBLE_BYTES - 1;
-            cycle.byte = current_->bytes[index];
-            cycle.er = index == current_->error_byte;
+            cycle.byte = current_.bytes[index];
+            cycle.er = index == current_.error_byte;
         }
         ++position_;
-        if (position_ == PREAMBLE_BYTES + 1 + static_cast<int>(current_->bytes.size())) end_frame();
+        if (position_ == PREAMBLE_BYTES + 1 + static_cast<int>(current_.bytes.size())) end_frame();
         return cycle;
     }
 
     // Cut the frame in flight, as a PHY does when it loses its clock.
     void truncate(Report& report) {
-        if (!current_) return;
+        if (!in_frame_) return;
         ++frames_truncated;
         report.note("port " + std::to_string(port_) + ": frame of frames.txt line " +
-                    std::to_string(current_->line) + " cut by RXC_STOP");
+                    std::to_string(current_.line) + " cut by RXC_STOP");
         end_frame();
+    }
+
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(frames_played, frames_dropped_in_reset, frames_truncated, port_, pending_, in_frame_, current_,
+                position_, idle_cycles_);
     }
 
 private:
     static constexpr uint8_t IDLE_RXD_BYTE = IDLE_RXD << 4 | IDLE_RXD;
 
     void end_frame() {
-        current_ = nullptr;
+        in_frame_ = false;
         idle_cycles_ = 0;
     }
 
     int port_ = 0;
-    std::deque<const FrameLine*> pending_;
-    const FrameLine* current_ = nullptr;
+    std::deque<FrameLine> pending_;
+    bool in_frame_ = false;
+    FrameLine current_;
     int position_ = 0;
     int idle_cycles_ = MIN_GAP_BYTES;
 };
@@ -139,10 +148,18 @@ private:
 // TX delay samples them, and checks the framing.
 class RgmiiTransmitMonitor {
 public:
-    void open(int port, const std::string& path, Report& report) {
+    void open(int port, const std::string& path, Report& report, const char* mode = "w") {
         port_ = port;
-        file_ = std::fopen(path.c_str(), "w");
+        file_ = std::fopen(path.c_str(), mode);
         if (!file_) report.fail("cannot write " + path);
+    }
+
+    std::FILE* file() const { return file_; }
+
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(frames, port_, low_, enable_, have_low_, cycle_ps_, in_frame_, error_in_frame_, seen_frame_,
+                idle_cycles_, start_ps_, bytes_);
     }
 
     ~RgmiiTransmitMonitor() {

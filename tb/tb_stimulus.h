@@ -1,7 +1,11 @@
 // Stimulus file readers
 #pragma once
 
+#include <dirent.h>
+
+#include <algorithm>
 #include <cerrno>
+#include <cmath>
 #include <cstdint>
 #include <cstdlib>
 #include <fstream>
@@ -16,7 +20,12 @@ struct FrameLine {
     int64_t time_ps = 0;
     std::vector<uint8_t> bytes;  // destination MAC through FCS
     int error_byte = -1;         // byte with RX_ER asserted, -1 for none
-    int line = 0;
+    int64_t line = 0;
+
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(port, time_ps, bytes, error_byte, line);
+    }
 };
 
 enum class EventType {
@@ -39,7 +48,7 @@ struct ClockSettings {
 };
 
 struct Stimulus {
-    std::vector<FrameLine> frames;
+    uint64_t frame_count = 0;
     std::vector<EventLine> events;
     ClockSettings clocks;
     int64_t end_ps = -1;
@@ -97,11 +106,118 @@ inline bool is_blank(const std::vector<std::string>& fields) {
     return fields.empty() || fields[0][0] == '#';
 }
 
+// Parse one line of frames.txt, false when it is malformed.
+inline bool parse_frame(const std::vector<std::string>& fields, FrameLine& frame) {
+    int64_t port = -1;
+    bool ok = (fields.size() == 4 || fields.size() == 6) && fields[0] == "F" &&
+              parse_int(fields[1], port) && port >= 0 && port < NUM_PORTS &&
+              parse_int(fields[2], frame.time_ps) && frame.time_ps >= 0 &&
+              parse_hex(fields[3], frame.bytes);
+    frame.error_byte = -1;
+    if (ok && fields.size() == 6) {
+        int64_t byte = -1;
+        ok = fields[4] == "ER" && parse_int(fields[5], byte) && byte >= 0 &&
+             byte < static_cast<int64_t>(frame.bytes.size());
+        frame.error_byte = static_cast<int>(byte);
+    }
+    frame.port = static_cast<int>(port);
+    return ok;
+}
+
 }  // namespace stimulus_detail
 
-// Read the three stimulus files. Every problem is appended to errors, so a
+// Reads frames one at a time from frames.txt, or from the pieces in
+// frames/ in name order as if they were one file, so that a long run never
+// holds its whole stimulus. The position can be saved and found again.
+class FrameReader {
+public:
+    bool open(const std::string& dir, std::string& error) {
+        files_.clear();
+        std::string single = dir + "/frames.txt";
+        if (std::ifstream(single)) {
+            files_.push_back(single);
+        } else if (DIR* folder = opendir((dir + "/frames").c_str())) {
+            while (dirent* entry = readdir(folder)) {
+                std::string name = entry->d_name;
+                if (name.size() > 4 && name.compare(name.size() - 4, 4, ".txt") == 0)
+                    files_.push_back(dir + "/frames/" + name);
+            }
+            closedir(folder);
+            std::sort(files_.begin(), files_.end());
+        }
+        if (files_.empty()) {
+            error = "missing input file frames.txt";
+            return false;
+        }
+        file_index_ = 0;
+        offset_ = 0;
+        line_ = 0;
+        std::fill(last_time_, last_time_ + NUM_PORTS, -1);
+        return true;
+    }
+
+    // Next frame, false at the end or on an error, which is then not empty.
+    bool next(FrameLine& frame, std::string& error) {
+        using namespace stimulus_detail;
+        std::string text;
+        while (file_index_ < files_.size()) {
+            if (!in_.is_open()) {
+                in_.open(files_[file_index_]);
+                if (!in_) {
+                    error = "cannot read " + files_[file_index_];
+                    return false;
+                }
+                in_.seekg(offset_);
+            }
+            if (!std::getline(in_, text)) {
+                in_.close();
+                ++file_index_;
+                offset_ = 0;
+                continue;
+            }
+            // a last line without a newline leaves no position to tell
+            std::streamoff position = in_.tellg();
+            offset_ = position >= 0 ? static_cast<int64_t>(position) : offset_ + static_cast<int64_t>(text.size());
+            ++line_;
+            auto fields = split(text);
+            if (is_blank(fields)) continue;
+            frame.line = line_;
+            if (!parse_frame(fields, frame)) {
+                error = where() + ": unparsed line";
+                return false;
+            }
+            if (frame.time_ps < last_time_[frame.port]) {
+                error = where() + ": start time out of order for port";
+                return false;
+            }
+            last_time_[frame.port] = frame.time_ps;
+            return true;
+        }
+        return false;
+    }
+
+    std::string where() const {
+        return "frames.txt:" + std::to_string(line_);
+    }
+
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(file_index_, offset_, line_, last_time_);
+        if (Archive::loading) in_.close();
+    }
+
+private:
+    std::vector<std::string> files_;
+    std::ifstream in_;
+    uint64_t file_index_ = 0;
+    int64_t offset_ = 0;
+    int64_t line_ = 0;
+    int64_t last_time_[NUM_PORTS];
+};
+
+// Read the events and clocks and check the frames. Every problem is appended to errors, so a
 // missing file or an unparsed line always fails the run.
-inline Stimulus read_stimulus(const std::string& dir, std::vector<std::string>& errors) {
+inline Stimulus read_stimulus(const std::string& dir, std::vector<std::string>& errors, bool check_frames = true) {
     using namespace stimulus_detail;
     Stimulus stim;
 
@@ -109,40 +225,24 @@ inline Stimulus read_stimulus(const std::string& dir, std::vector<std::string>& 
         errors.push_back(file + ":" + std::to_string(line) + ": " + what);
     };
 
-    // read frames
-    {
-        const std::string name = "frames.txt";
-        std::ifstream in(dir + "/" + name);
-        if (!in) errors.push_back("missing input file " + name);
-        std::string text;
-        int line = 0;
-        int64_t last_time[NUM_PORTS];
-        for (auto& t : last_time) t = -1;
-        while (std::getline(in, text)) {
-            ++line;
-            auto fields = split(text);
-            if (is_blank(fields)) continue;
+    // check every frame line, or leave the frames to the reader of the run
+    if (check_frames) {
+        FrameReader reader;
+        std::string error;
+        if (!reader.open(dir, error)) {
+            errors.push_back(error);
+        } else {
             FrameLine frame;
-            frame.line = line;
-            int64_t port = -1;
-            bool ok = (fields.size() == 4 || fields.size() == 6) && fields[0] == "F" &&
-                      parse_int(fields[1], port) && port >= 0 && port < NUM_PORTS &&
-                      parse_int(fields[2], frame.time_ps) && frame.time_ps >= 0 &&
-                      parse_hex(fields[3], frame.bytes);
-            if (ok && fields.size() == 6) {
-                int64_t byte = -1;
-                ok = fields[4] == "ER" && parse_int(fields[5], byte) && byte >= 0 &&
-                     byte < static_cast<int64_t>(frame.bytes.size());
-                frame.error_byte = static_cast<int>(byte);
+            while (true) {
+                if (reader.next(frame, error)) {
+                    ++stim.frame_count;
+                    continue;
+                }
+                if (error.empty()) break;
+                errors.push_back(error);
+                if (error.rfind("cannot read", 0) == 0) break;
+                error.clear();
             }
-            if (!ok) {
-                report(name, line, "unparsed line");
-                continue;
-            }
-            frame.port = static_cast<int>(port);
-            if (frame.time_ps < last_time[port]) report(name, line, "start time out of order for port");
-            last_time[port] = frame.time_ps;
-            stim.frames.push_back(std::move(frame));
         }
     }
 

@@ -19,7 +19,7 @@ public:
 
     bool sob = false, eob = false, choke = false, error = false, busy = false;
 
-    void queue(const EventLine* event) { pending_.push_back(event); }
+    void queue(const EventLine* event) { pending_.push_back(*event); }
 
     // apply every event due at or before this falling edge
     void falling_edge(int64_t time_ps) {
@@ -27,19 +27,19 @@ public:
         bool eob_was_high = eob;
         sob = false;
         eob = false;
-        while (!pending_.empty() && pending_.front()->time_ps - EARLY_PS <= time_ps) {
-            const EventLine* event = pending_.front();
+        while (!pending_.empty() && pending_.front().time_ps - EARLY_PS <= time_ps) {
+            const EventLine event = pending_.front();
             // keep one low period between two pulses of the same kind
-            if ((event->type == EventType::Sob && (sob || sob_was_high)) ||
-                (event->type == EventType::Eob && (eob || eob_was_high)))
+            if ((event.type == EventType::Sob && (sob || sob_was_high)) ||
+                (event.type == EventType::Eob && (eob || eob_was_high)))
                 break;
             pending_.pop_front();
-            switch (event->type) {
+            switch (event.type) {
             case EventType::Sob: sob = true; break;
             case EventType::Eob: eob = true; break;
-            case EventType::Choke: choke = event->value; break;
-            case EventType::Error: error = event->value; break;
-            case EventType::Busy: busy = event->value; break;
+            case EventType::Choke: choke = event.value; break;
+            case EventType::Error: error = event.value; break;
+            case EventType::Busy: busy = event.value; break;
             default: break;
             }
         }
@@ -47,16 +47,28 @@ public:
 
     size_t pending() const { return pending_.size(); }
 
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(sob, eob, choke, error, busy, pending_);
+    }
+
 private:
-    std::deque<const EventLine*> pending_;
+    std::deque<EventLine> pending_;
 };
 
 // Receiver of trigger messages: TRIG_VALID beats in groups of three.
 class TtcReceiver {
 public:
-    void open(const std::string& path, Report& report) {
-        file_ = std::fopen(path.c_str(), "w");
+    void open(const std::string& path, Report& report, const char* mode = "w") {
+        file_ = std::fopen(path.c_str(), mode);
         if (!file_) report.fail("cannot write " + path);
+    }
+
+    std::FILE* file() const { return file_; }
+
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(messages, beats_, valid_while_stopped_, start_ps_, data_);
     }
 
     ~TtcReceiver() {

@@ -10,7 +10,7 @@ from .files import FileError, write_outputs
 
 def command_generate(args):
     from .generator import generate, load_case
-    generate(load_case(args.case), args.out_dir)
+    generate(load_case(args.case), args.out_dir, args.piece_us)
     return 0
 
 
@@ -60,6 +60,8 @@ def main(argv=None):
     generate = commands.add_parser('generate')
     generate.add_argument('case')
     generate.add_argument('out_dir')
+    generate.add_argument('--piece-us', type=float, default=None,
+                          help='write frames/NNNNN.txt, one file for each piece of traffic time')
     generate.set_defaults(handler=command_generate)
 
     for name, handler in (('compare', command_compare), ('predict', command_predict)):

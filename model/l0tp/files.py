@@ -53,7 +53,7 @@ class Stimulus:
 
     def frames(self):
         last_start = {}
-        for number, line in read_lines(os.path.join(self.stim_dir, 'frames.txt')):
+        for number, line in frame_lines(self.stim_dir):
             match = FRAME_LINE.match(line)
             if not match:
                 raise FileError('frames.txt:%d: cannot parse "%s"' % (number, line[:80]))
@@ -65,9 +65,34 @@ class Stimulus:
             yield port, time_ps, bytes.fromhex(match.group(3)), er, number
 
 
+def frame_files(stim_dir):
+    # frames.txt, or its pieces in frames/ in name order
+    single = os.path.join(stim_dir, 'frames.txt')
+    if os.path.isfile(single):
+        return [single]
+    folder = os.path.join(stim_dir, 'frames')
+    pieces = sorted(name for name in os.listdir(folder) if name.endswith('.txt')) \
+        if os.path.isdir(folder) else []
+    if not pieces:
+        raise FileError('%s: missing' % single)
+    return [os.path.join(folder, name) for name in pieces]
+
+
+def frame_lines(stim_dir):
+    # number the lines of the pieces as if they were one file
+    offset = 0
+    for path in frame_files(stim_dir):
+        number = 0
+        with open(path) as handle:
+            for number, line in enumerate(handle, offset + 1):
+                line = line.rstrip('\n').rstrip('\r')
+                if line.strip():
+                    yield number, line
+        offset = max(offset, number)
+
+
 def load_stimulus(stim_dir):
-    if not os.path.isfile(os.path.join(stim_dir, 'frames.txt')):
-        raise FileError('%s: missing' % os.path.join(stim_dir, 'frames.txt'))
+    frame_files(stim_dir)
     events = []
     last = 0
     for number, line in read_lines(os.path.join(stim_dir, 'events.txt')):

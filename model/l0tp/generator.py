@@ -403,11 +403,46 @@ class Control:
         return time_ps
 
 
+class FrameFile:
+    # frames.txt, or with piece_us one file in frames/ for each piece of traffic time
+    def __init__(self, out_dir, piece_us, chunk_us):
+        self.out_dir = out_dir
+        self.piece_ps = None if piece_us is None else float(piece_us) * 1e6
+        if self.piece_ps is not None and (piece_us <= 0 or piece_us % chunk_us):
+            raise ValueError('piece length %g us is not a multiple of %g us' % (piece_us, chunk_us))
+        self.piece = None
+        self.handle = None
+        if self.piece_ps is None:
+            self.handle = open(os.path.join(out_dir, 'frames.txt'), 'w')
+        else:
+            os.makedirs(os.path.join(out_dir, 'frames'), exist_ok=True)
+
+    def begin(self, start_ps):
+        if self.piece_ps is None:
+            return
+        piece = int(start_ps // self.piece_ps)
+        if piece != self.piece:
+            if self.handle:
+                self.handle.close()
+            self.piece = piece
+            self.handle = open(os.path.join(self.out_dir, 'frames', '%05d.txt' % piece), 'w')
+
+    def write(self, text):
+        self.handle.write(text)
+
+    def __enter__(self):
+        return self
+
+    def __exit__(self, *exc):
+        if self.handle:
+            self.handle.close()
+
+
 def half_tick(time_ps, tick_ps):
     return (np.floor(time_ps / tick_ps) + 0.5) * tick_ps
 
 
-def generate(case, out_dir):
+def generate(case, out_dir, piece_us=None):
     if isinstance(case, str):
         case = load_case(case)
     check_case(case, case.get('name', 'case'))
@@ -470,13 +505,16 @@ def generate(case, out_dir):
     free_ps = {}
     last_ps = 0.0
     written = 0
-    chunk_ps = CHUNK_US * 1e6
+    # a piece shorter than a chunk makes the chunks shorter, which draws other traffic
+    chunk_us = min(CHUNK_US, piece_us) if piece_us else CHUNK_US
+    chunk_ps = chunk_us * 1e6
     drain_ps = duration_ps + 2 * max(FLUSH_US) * 1e6 + max(
         [f['delay_ps'] for plan in plans.values() for _, f in plan] + [0.0])
     pending = sorted(control.lines, key=lambda line: line[0])
-    with open(os.path.join(out_dir, 'frames.txt'), 'w') as handle:
+    with FrameFile(out_dir, piece_us, chunk_us) as handle:
         start_ps = 0.0
         while True:
+            handle.begin(start_ps)
             stop_ps = start_ps + chunk_ps
             final = stop_ps >= drain_ps
             items = []

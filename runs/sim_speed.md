@@ -61,11 +61,73 @@ microsecond, because seven receive clocks are driven on both edges, so the
 wall time per evaluation (2.0 to 2.6 µs) sets the rate more than the
 traffic does.
 
+## Settings for the full burst
+
+The same 1 ms case was run again on 2026-12-21 to choose the settings of
+the full-burst run (`runs/burst.md`). The tree was commit 90b7ee1 with the
+streamed stimulus, the save and restore and the receive-clock option of
+that record added to the testbench, and `tb/Makefile` taking `THREADS`,
+`OPT`, `EXTRA` and `SAVABLE`. The machine was shared at a load average of
+21 to 29 on 15 cores, about four times the load of the figures above, so
+single timings scatter by up to 50 %. Each model was built with
+
+```
+make -f tb/Makefile VARIANT=A JOBS=3 BUILD_DIR=build/speed/m_NAME [THREADS=2|4] [OPT=-O3] \
+  [EXTRA="--x-assign fast --x-initial fast"] [SAVABLE=1]
+build/speed/m_NAME/Vl0tp_top --stim build/speed/stim --out build/speed/out_NAME_REP [--rxc-spacing 4000]
+```
+
+where `build/speed/stim` was written by
+`PYTHONPATH=model python3 -m l0tp generate tests/cases/long/full_rate_1ms.yaml build/speed/stim`.
+The Verilator options were measured on the testbench of commit 90b7ee1 and
+the receive-clock spacing on the new one. Every output was compared with
+the first `-O2` run with `cmp`.
+
+| Model, variant A | Runs | Wall time for 1254 µs | Outputs |
+|---|---|---|---|
+| `-O2`, as in CI | 9 | 5.1 to 9.2 s | reference |
+| `--threads 2` | 2 | 23.4, 26.2 s | same lines, order within an instant differs |
+| `--threads 4` | 2 | 357, 373 s | same lines, order within an instant differs |
+| `-O3` | 5 | 5.2 to 7.1 s | identical |
+| `--x-assign fast --x-initial fast` | 5 | 5.1 to 7.8 s | identical |
+| `--savable` | 5 | 5.5 to 6.3 s | identical |
+| `--savable --threads 2` | 2 | 8.7, 30.3 s | order within an instant differs |
+| new testbench, receive clocks 1130 ps apart | 1 | 7.9 s | identical |
+| new testbench, receive clocks 0 ps apart | 2 | 4.4, 5.2 s | compare: 0 differences |
+| new testbench, `--savable`, 4000 ps apart | 4 | 3.1 to 5.0 s | compare: 0 differences |
+| the same with `-O3` | 4 | 3.6 to 5.4 s | identical to `-O2` |
+
+The threaded models spin their worker threads, which on a machine with
+every core taken makes them far slower, and their trace lines of one
+instant come out in another order. `-O3`, the X options and `--savable`
+change nothing beyond the scatter, so the full-burst model keeps `-O2` and
+adds `--savable`.
+
+The clock spacing is what helps. Seven receive clocks at 1130 ps apart give
+14 edges in every 8 ns that each need their own evaluation, about 2,150
+evaluations per simulated microsecond. At 4000 ps apart, half a receive
+period, every receive edge of every port falls on one of two instants in
+each 8 ns, and the model is evaluated 815,109 times instead of 2,696,120
+(650 per microsecond). Each evaluation costs more, because it runs seven
+receive domains at once, so the gain in wall time is about 1.6 times.
+Four interleaved pairs of runs gave:
+
+| Variant | 1130 ps apart, `-O2` | 4000 ps apart, `--savable` |
+|---|---|---|
+| A (testbench of 90b7ee1) | 5.1, 5.2, 5.4, 7.3 s | 3.2, 3.4, 3.5, 5.3 s |
+| B (new testbench) | 5.9, 6.5, 7.0, 9.2 s | 3.6, 3.7, 3.9, 5.9 s |
+
+Driving RGMII a byte at a time is not possible without an RTL change,
+because the simulation model of the DDR input samples on both edges of RXC.
+Stopping the receive clocks of the idle ports 5 and 6 was not tried: a
+stopped RXC is a fault condition that the model does not cover, and with
+the clocks aligned it would save only part of one evaluation.
+
 ## Not checked
 
-No full burst was run. It needs Verilator save and restore to span
-sessions, which the testbench does not provide yet. At this rate a burst
-writes about 254 million trace lines (11 GB). The compare took 0.2 to 0.6 s
+No full burst was run for this record, and `runs/burst.md` keeps the short
+runs of the resumable testbench. At this rate a burst writes about
+254 million trace lines (11 GB). The compare took 0.2 to 0.6 s
 more for the 1 ms case than for the 200 µs full-rate case, which would give
 roughly 1,000 to 3,000 s for a burst if it grew linearly, but a trace of
 that size has not been read by the model. Only seed 61 was run, on a shared

@@ -1,0 +1,142 @@
+# Full-burst run: speed and stop and resume
+
+Runs of 2026-12-21 on the tree of commit 90b7ee1 with the resumable
+testbench added (`tb/burst.py`, `make burst`). The stop and resume tests
+and the short case were run again once the testbench had been carried over
+to commit bb80666, which adds the bound reset checks and the runner's
+latency and farm checks. The machine was shared at a load average of 15 to
+29 on 15 cores. The 4.3 s bursts themselves were not
+started, because the RTL was about to change; this record holds the short
+runs that decided the settings and showed that a stopped run resumes
+exactly.
+
+## Cause and fix
+
+At 5.2 to 6.8 hours a burst outlasts a working session, and a session can
+end without warning. The testbench also read the whole of `frames.txt`
+before it started, which for a burst would be 3.4 GB of text and about
+2 GB of frames in memory (estimated from the 4,486,128 frames of the burst
+at about 440 bytes each with their containers, not measured).
+
+The testbench now reads its frames one at a time, from `frames.txt` or from
+the pieces in `frames/`, and hands each frame to its port 1 ms ahead of its
+start. Built with `SAVABLE=1`, it saves the Verilated model and all of its
+own state at fixed points of simulated time and resumes from the last save
+(the Full-burst run section of the verification guide). `make burst` builds
+the model, writes the stimulus once for both variants in pieces of 100 ms,
+runs or resumes the simulation with a save every 10 ms, and ends with the
+conservation check, the model compare and a summary.
+
+The receive clocks of neighbouring ports are placed 4000 ps apart in this
+run, so that every receive edge of every port falls on one of the same
+instants (`runs/sim_speed.md`, section Settings for the full burst):
+
+| Figure, 1 ms case, 1254 µs simulated | Before | After |
+|---|---|---|
+| Evaluations | 2,696,120 | 815,109 |
+| Wall time, A, four interleaved runs | 5.1 to 7.3 s | 3.2 to 5.3 s |
+| Wall time, B, four interleaved runs | 5.9 to 9.2 s | 3.6 to 5.9 s |
+| Full burst of 4.3 s, A, extrapolated | 17,500 to 25,000 s | 11,000 to 18,200 s (3.0 to 5.0 h) |
+| Full burst of 4.3 s, B, extrapolated | 20,200 to 31,500 s | 12,300 to 20,200 s (3.4 to 5.6 h) |
+| Save of the whole state | none | 0.76 MB in 0.02 to 0.21 s |
+
+The first version of the save wrote a second save right after a resume,
+at the time of the save it had resumed from, because the time of the next
+save was advanced only after a save was written. The outputs were still
+identical. The time is now advanced first, and the test checks that the
+save after a resume is the next one in time.
+
+Threads, `-O3` and the Verilator X options did not help
+(`runs/sim_speed.md`). A save every 10 ms of simulated time adds about
+430 saves to a burst, under 1 % of its run time.
+
+## Stop and resume
+
+`make burst-test` (`python3 -m pytest -q tb/test_burst.py`) runs
+`tests/cases/burst/burst_short.yaml`, 3 ms of traffic at the table's rates,
+through `make burst VARIANT=A` with pieces of 1 ms and a save every
+500 µs:
+
+| Run | Result |
+|---|---|
+| straight through | PASS, compare 0 differences, 1,396 TTC messages |
+| planted stop at 1700 µs, between saves 3 and 4, then resumed | every output identical to the straight run |
+| planted stop half-way through save 3, then resumed from save 2 | every output identical |
+| whole process group killed after save 2, then resumed | every output identical |
+| one byte of the save flipped | FAIL, "seal does not match its contents" |
+| save removed after the stop | FAIL, "the run saved before, but ... is missing" |
+
+The outputs compared byte for byte are `ttc.txt`, `trace.txt`,
+`messages.txt`, `result.txt` and `tx0.txt` to `tx6.txt`. On commit
+bb80666 the ten tests passed in 137 s, with the build of the model. From
+the run with the planted stop between two saves (on 90b7ee1):
+
+```
+tb: save 3 at 1500.0 us, 761940 bytes in 0.025 s, 3.9 s into the session
+tb: planted stop at 1700.0 us
+tb: resumed at 1500.0 us from save 3, END at 3254.0 us
+tb: save 4 at 2000.0 us, 760752 bytes in 0.024 s, 1.5 s into the session
+```
+
+The short case passed in both variants through the same target on commit
+bb80666:
+
+```
+burst A: simulate: PASS (3254.0 us in 11.7 s, 3146 frames in, 151 frames out, 1396 TTC messages, 12 s in this session)
+burst A: latency: largest of 1396: 30.64 us (ttc.txt:1216, timestamp 1974e), limit 1000 us
+burst A: farm: 1396 trigger records in 140 frames, 1396 TTC messages over 2994.9 us, 0.466 MHz
+burst A: compare: PASS (0 differences, 0 adopted decisions, 2 s)
+burst B: simulate: PASS (3254.0 us in 19.3 s, 3146 frames in, 149 frames out, 1173 TTC messages, 19 s in this session)
+burst B: latency: largest of 1173: 30.59 us (ttc.txt:242, timestamp 60f4), limit 1000 us
+burst B: farm: 1173 trigger records in 138 frames, 1173 TTC messages over 2994.9 us, 0.391 MHz
+burst B: compare: PASS (0 differences, 0 adopted decisions, 2 s)
+```
+
+## The first 20 ms of the real burst
+
+To check the target on the real case without running the burst, variant A
+was started on commit 90b7ee1 with two planted stops:
+
+```
+make burst VARIANT=A BURST_OPTIONS="--root build/burst-full --stop-at-us 10500"
+make burst VARIANT=A BURST_OPTIONS="--root build/burst-full --stop-at-us 20500"
+```
+
+The generator wrote 4,486,128 frames with 248,091,092 primitives, 3.4 GB
+in pieces of 100 ms, in 336 s at low priority. The testbench checked every frame
+line in about 35 s before it started. At a load average of 15 to 20:
+
+```
+tb: 4486128 frames, 3 events, END at 4300254.0 us
+tb: save 1 at 10000.0 us, 763577 bytes in 0.153 s, 24.5 s into the session
+tb: planted stop at 10500.0 us
+tb: resumed at 10000.0 us from save 1, END at 4300254.0 us
+tb: save 2 at 20000.0 us, 764263 bytes in 0.183 s, 26.2 s into the session
+tb: planted stop at 20500.0 us
+```
+
+At 24.5 to 26.2 s for each 10 ms, a burst of A takes 10,500 to 11,300 s
+(2.9 to 3.1 hours) at this load, under the extrapolation from the 1 ms
+case above, which ran at a higher load. The trace grew by 55 MB in 20.5 ms, about 11.6 GB for a burst.
+The folder was then removed.
+
+## Checks seen to fail
+
+Each check was also seen to fail on a bad input. A copy of the testbench
+that did not cut the outputs back on resume failed the resume tests (the
+compare could not parse the trace, which held a line cut by the stop and
+11,283 primitives twice). A finished run with one trigger word changed in
+`ttc.txt` failed the compare ("ttc.txt:100: ff ce 0000217a, model 80 ce
+0000217a"), and one with `trace.txt` removed failed before the compare.
+A copy of the finished short run with its last TTC message moved 1 ms
+later fails the latency check of the run (a test of `tb/test_burst.py`).
+
+## Not checked
+
+The two 4.3 s runs have not been started. The model compare of a full
+burst needs about 32 GB (`runs/model_speed.md`); the run checks the free
+memory before it starts the compare and fails when it is short, so the
+compare of a burst may have to wait for a quiet machine. Only variant A
+went through the stop and resume tests; B ran the short case straight
+through. The extrapolations assume that a burst runs at the rate of its
+first milliseconds, on a machine as loaded as this one.
