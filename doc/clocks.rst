@@ -398,6 +398,15 @@ registered so that no gate output reaches an asynchronous reset, and is
 released through ``l0tp_reset_sync`` in the domain's own clock. A receive
 port is also held in reset while its RXC is not present.
 
+In core_clk the time base, each unpack and store unit and the variant core
+release core_rst through a synchronizer of their own, placed beside the
+unit, so that their reset does not fan out across the die from one
+flip-flop.
+These units leave reset two cycles after the rest of the core domain. The
+input is already synchronous to core_clk, so all of them leave reset in the
+same cycle. The trigger path takes core_rst directly, because a trigger in
+the first cycle after a core reset must be taken.
+
 Every asynchronous FIFO (``l0tp_async_fifo``, ``l0tp_frame_fifo``,
 ``l0tp_farm_crossing``) and every event crossing whose two sides sit in
 domains with separate resets takes the OR of both domain resets. Each side

@@ -149,6 +149,16 @@ synchronizer, the core sets ``now`` to SOB_OFFSET = 4 and phase to 0, then
 advances ``now`` by one every second cycle. ``now`` therefore follows the
 TTC timestamp with a fixed offset, within one core cycle.
 
+Every store and unpack unit keeps its own copy of ``now``, phase, running,
+epoch and the horizon. The time base registers the slow part of the SOB
+decision a cycle ahead: whether an SOB may be taken in a burst, whether it
+may be taken outside one, and whether the trigger queue is ready. Each unit
+takes the decision itself from these flags, its own running flag, the SOB
+pulse from its synchronizer, the TTC-loss flag and the configuration flag,
+on the same edge as the time base. The copies therefore equal the time base's registers
+in every cycle, and simulation checks this in every cycle. The window and
+RAM registers of a store take the decision from the unit's own copy.
+
 An SOB that comes less than 4096 ticks after the last accepted SOB is
 ignored and counted, because the store relies on one epoch bit and a full
 lap of the sweep between two bursts. An SOB that comes while the core is in
@@ -223,7 +233,10 @@ Sweep
 The sweep position is ``S = now - D``. In phase 0 of every tick the sweep
 reads slot ``S + 1`` of all five streams from copy S, and the window becomes
 slots ``S - 1``, ``S`` and ``S + 1``. In phase 1 it clears slot ``S - 2`` in
-both copies. The lanes work on centre slot S. An entry of the centre slot
+both copies. The clear is written two cycles later, in phase 1 of the next
+tick, because each group of block RAMs registers its own write port. The
+slot lies behind the sweep, so no insert or read meets it in between. The
+lanes work on centre slot S. An entry of the centre slot
 that is live counts as swept. BURST_TICKS counts the ticks from the accepted
 SOB to the accepted EOB, both included. For every stream, accepted primitives equal
 swept primitives plus collisions, and the testbench checks this in every

@@ -37,8 +37,8 @@ GROUPS = {
 
 # sources that a mutated module is elaborated with to see that it builds
 SOURCES = {
-    "store": ["rtl/l0tp_pkg.sv", "rtl/l0tp_timebase.sv", "rtl/l0tp_unpack.sv",
-              "rtl/l0tp_slot_store.sv"],
+    "store": ["rtl/l0tp_pkg.sv", "rtl/l0tp_cdc.sv", "rtl/l0tp_timebase.sv",
+              "rtl/l0tp_unpack.sv", "rtl/l0tp_slot_store.sv"],
     "trigger": ["rtl/l0tp_pkg.sv", "rtl/l0tp_cdc.sv", "rtl/l0tp_trigger_ram.sv",
                 "rtl/l0tp_trigger_queue.sv", "rtl/l0tp_ttc.sv"],
 }

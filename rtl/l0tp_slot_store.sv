@@ -8,14 +8,25 @@ module l0tp_slot_store
   input  logic        clk,
   input  logic        rst,
 
+  // SOB decision terms, each from a register
+  input  logic        sob,
+  input  logic        ttc_lost,
+  input  logic        cfg_loaded,
+  input  logic        sob_ready_run,
+  input  logic        sob_ready_idle,
+  input  logic        queue_ready,
+  input  logic [10:0] horizon_staged,
+
+  input  logic        clear_request,
+  output logic        ready_ahead,
+
+  // time base registers, compared with the local copy in simulation
   input  logic [31:0] now,
   input  logic        phase,
   input  logic        running,
   input  logic        epoch,
   input  logic [10:0] horizon,
   input  logic        sob_accepted,
-  input  logic        clear_request,
-  output logic        ready,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -40,29 +51,46 @@ module l0tp_slot_store
     return h;
   endfunction
 
-  // RAM ports shared by both copies
-  logic        ram_we;
-  logic [10:0] ram_waddr;
-  logic [71:0] ram_wdata;
-  logic [10:0] insert_raddr, sweep_raddr;
-  logic [71:0] insert_rdata, sweep_rdata;
+  // release the reset beside the store
+  logic unit_rst;
 
-  // The store never reads a slot in the cycle that writes it, so the
-  // collision result is left undefined and no bypass logic is built.
-  (* no_rw_check *) logic [71:0] copy_w [SLOTS];
-  (* no_rw_check *) logic [71:0] copy_s [SLOTS];
+  l0tp_reset_sync u_rst (.clk(clk), .rst_in(rst), .rst_out(unit_rst));
 
-  // write both copies alike
-  always_ff @(posedge clk)
-    if (ram_we) begin
-      copy_w[ram_waddr] <= ram_wdata;
-      copy_s[ram_waddr] <= ram_wdata;
+  // keep a copy of the time base
+  logic        sob_take, sob_local, running_local, phase_local, epoch_local;
+  logic [31:0] now_count, now_local;
+  logic [10:0] horizon_count, horizon_burst, horizon_local;
+
+  l0tp_sob_copy u_sob (
+    .clk(clk), .rst(unit_rst), .sob(sob), .ttc_lost(ttc_lost), .cfg_loaded(cfg_loaded),
+    .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle), .queue_ready(queue_ready),
+    .sob_take(sob_take), .sob_accepted(sob_local), .running(running_local));
+
+  // Kept, so that synthesis does not merge the copies of the five stores.
+  (* keep *)
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      phase_local   <= 1'b0;
+      epoch_local   <= 1'b0;
+      now_count     <= '0;
+      horizon_count <= '0;
+      horizon_burst <= '0;
+    end else begin
+      phase_local   <= !phase_local && !sob_take;
+      epoch_local   <= epoch_local ^ sob_take;
+      now_count     <= now_local + 32'(running_local && phase_local);
+      horizon_count <= horizon_local;
+      horizon_burst <= horizon_staged;
     end
 
-  always_ff @(posedge clk) begin
-    insert_rdata <= copy_w[insert_raddr];
-    sweep_rdata  <= copy_s[sweep_raddr];
-  end
+  // Apply an accepted SOB to now and the horizon after the flag, so that the
+  // decision drives only a few flip-flops.
+  assign now_local     = sob_local ? 32'(SOB_OFFSET) : now_count;
+  assign horizon_local = sob_local ? horizon_burst : horizon_count;
+
+  // RAM ports shared by both copies
+  logic [10:0] insert_raddr;
+  logic [71:0] insert_rdata, sweep_rdata;
 
   // insert pipeline
 
@@ -76,13 +104,13 @@ module l0tp_slot_store
   logic [10:0] wr_slot;
   logic [71:0] wr_data;
 
-  assign in_ready     = running && phase;
+  assign in_ready     = running_local && phase_local;
   assign take         = in_valid && in_ready;
   assign insert_raddr = in_prim.t[10:0];
 
   // take one primitive a tick and flag a slot still being merged
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       s1_valid  <= 1'b0;
       s1_bypass <= 1'b0;
       s1_prim   <= '0;
@@ -99,13 +127,13 @@ module l0tp_slot_store
   logic signed [31:0] late_limit;
   logic               is_future, is_late;
 
-  assign delta      = s1_prim.t - now;
-  assign late_limit = 32'(GUARD_TICKS + 1) - {21'd0, horizon};
+  assign delta      = s1_prim.t - now_local;
+  assign late_limit = 32'(GUARD_TICKS + 1) - {21'd0, horizon_local};
   assign is_future  = $signed(delta) > $signed(32'(FUTURE_TICKS));
   assign is_late    = !is_future && $signed(delta) <= late_limit;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       s2_valid    <= 1'b0;
       s2_epoch    <= 1'b0;
       s2_prim     <= '0;
@@ -120,7 +148,7 @@ module l0tp_slot_store
       future      <= s1_valid && is_future;
       if (s1_valid) begin
         s2_prim  <= s1_prim;
-        s2_epoch <= epoch;
+        s2_epoch <= epoch_local;
         s2_old   <= s1_bypass ? wr_data : insert_rdata;
       end
     end
@@ -140,8 +168,8 @@ module l0tp_slot_store
                   !live1 ? (fresh.fine < old0.fine ? {old0, fresh} : {fresh, old0}) :
                   s2_old;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       wr_pending <= 1'b0;
       wr_slot    <= '0;
       wr_data    <= '0;
@@ -152,21 +180,26 @@ module l0tp_slot_store
         wr_pending <= stores;
         wr_slot    <= s2_prim.t[10:0];
         wr_data    <= merged;
-      end else if (!phase)
+      end else if (!phase_local)
         wr_pending <= 1'b0;
     end
 
   // clear after reset or TTC loss
 
-  logic        clear_pending, clearing;
+  logic        clear_pending, clearing, clear_start;
   logic [10:0] clear_count;
   logic        pipeline_empty;
 
   assign pipeline_empty = !s1_valid && !s2_valid && !wr_pending;
-  assign ready          = !clear_pending && !clearing;
+  assign clear_start    = !clearing && clear_pending && !clear_request && !running_local &&
+                          pipeline_empty;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // Report readiness for the next cycle, assuming no new clear request. The
+  // time base registers it and masks the request itself.
+  assign ready_ahead = !clear_pending && (!clearing || &clear_count);
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       clear_pending <= 1'b1;
       clearing      <= 1'b0;
       clear_count   <= '0;
@@ -177,46 +210,119 @@ module l0tp_slot_store
         clear_count <= clear_count + 11'd1;
         if (&clear_count)
           clearing <= 1'b0;
-      end else if (clear_pending && !clear_request && !running && pipeline_empty) begin
+      end else if (clear_start) begin
         clear_pending <= 1'b0;
         clearing      <= 1'b1;
         clear_count   <= '0;
       end
     end
 
-  logic [10:0] sweep_clear_slot;
-  assign sweep_clear_slot = now[10:0] - horizon - 11'd2;
+  // Share the write port, inserts in phase 0 and sweep clears in phase 1.
+  // The port is registered beside each RAM group, so its next state is
+  // formed a cycle ahead, which is possible for an insert and for the clear
+  // after reset. A sweep clear is written two cycles after its slot time
+  // instead, still in phase 1. Its slot lies behind the sweep, where no
+  // primitive is accepted or read.
+  logic        insert_next, clearing_next, clear_due, port_write;
+  logic [10:0] insert_slot, clear_slot, port_slot;
+  logic [71:0] insert_data, port_data;
 
-  // share the write port: insert in phase 0, clear in phase 1
+  assign insert_next   = phase_local && (accepted ? stores : wr_pending);
+  assign insert_slot   = accepted ? s2_prim.t[10:0] : wr_slot;
+  assign insert_data   = accepted ? merged : wr_data;
+  assign clearing_next = clearing ? !(&clear_count) : clear_start;
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      clear_due  <= 1'b0;
+      clear_slot <= '0;
+    end else begin
+      clear_due  <= running_local && phase_local;
+      clear_slot <= now_local[10:0] - horizon_local - 11'd2;
+    end
+
   always_comb begin
-    ram_we    = 1'b0;
-    ram_waddr = clear_count;
-    ram_wdata = '0;
-    if (wr_pending && !phase) begin
-      ram_we    = 1'b1;
-      ram_waddr = wr_slot;
-      ram_wdata = wr_data;
-    end else if (running && phase) begin
-      ram_we    = 1'b1;
-      ram_waddr = sweep_clear_slot;
-    end else if (clearing)
-      ram_we = 1'b1;
+    port_write = 1'b1;
+    port_slot  = clearing ? clear_count + 11'd1 : 11'd0;
+    port_data  = '0;
+    if (insert_next) begin
+      port_slot = insert_slot;
+      port_data = insert_data;
+    end else if (clear_due)
+      port_slot = clear_slot;
+    else if (!clearing_next)
+      port_write = 1'b0;
   end
 
   // sweep
 
   logic        sweep_issue, sweep_read;
   logic [31:0] sweep_t;
+  logic [10:0] sweep_slot_next, sweep_slot_sob;
   logic        raw_valid;
   logic [71:0] raw_slot;
   logic [31:0] raw_t;
   hit_t [1:0]  raw_hits;
 
-  assign sweep_issue = running && !phase;
-  assign sweep_raddr = now[10:0] - horizon + 11'd1;
+  assign sweep_issue     = running_local && !phase_local;
+  assign sweep_slot_next = now_local[10:0] + 11'(running_local && phase_local) - horizon_local +
+                           11'd1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // The read after an accepted SOB uses the new horizon, which is known here
+  // from the staged configuration a cycle before.
+  (* keep *)
+  always_ff @(posedge clk)
+    sweep_slot_sob <= 11'(SOB_OFFSET + 1) - horizon_staged;
+
+  // both copies of one RAM group, with their own port registers
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = 72 / GROUPS;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = g * GROUP_BITS;
+
+    (* keep *) logic        write;
+    (* keep *) logic [10:0] write_slot, sweep_slot;
+    logic [GROUP_BITS-1:0]  write_data, insert_part, sweep_part;
+    logic [10:0]            sweep_address;
+
+    (* no_rw_check *) logic [GROUP_BITS-1:0] copy_w [SLOTS];
+    (* no_rw_check *) logic [GROUP_BITS-1:0] copy_s [SLOTS];
+
+    (* keep *)
+    always_ff @(posedge clk or posedge unit_rst)
+      if (unit_rst) write <= 1'b0;
+      else          write <= port_write;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_slot <= port_slot;
+      sweep_slot <= sweep_slot_next;
+    end
+
+    always_ff @(posedge clk)
+      write_data <= port_data[LOW +: GROUP_BITS];
+
+    assign sweep_address = sob_local ? sweep_slot_sob : sweep_slot;
+
+    // write both copies alike
+    always_ff @(posedge clk)
+      if (write) begin
+        copy_w[write_slot] <= write_data;
+        copy_s[write_slot] <= write_data;
+      end
+
+    always_ff @(posedge clk) begin
+      insert_part <= copy_w[insert_raddr];
+      sweep_part  <= copy_s[sweep_address];
+    end
+
+    assign insert_rdata[LOW +: GROUP_BITS] = insert_part;
+    assign sweep_rdata[LOW +: GROUP_BITS]  = sweep_part;
+  end
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       sweep_read <= 1'b0;
       sweep_t    <= '0;
       raw_valid  <= 1'b0;
@@ -225,19 +331,19 @@ module l0tp_slot_store
     end else begin
       sweep_read <= sweep_issue;
       if (sweep_issue)
-        sweep_t <= now - {21'd0, horizon} + 32'd1;
-      raw_valid <= sweep_read && running && !sob_accepted;
+        sweep_t <= now_local - {21'd0, horizon_local} + 32'd1;
+      raw_valid <= sweep_read && running_local && !sob_local;
       if (sweep_read) begin
         raw_slot <= sweep_rdata;
         raw_t    <= sweep_t;
       end
     end
 
-  assign raw_hits[0] = resolve(raw_slot[35:0], epoch, raw_t[20:11]);
-  assign raw_hits[1] = resolve(raw_slot[71:36], epoch, raw_t[20:11]);
+  assign raw_hits[0] = resolve(raw_slot[35:0], epoch_local, raw_t[20:11]);
+  assign raw_hits[1] = resolve(raw_slot[71:36], epoch_local, raw_t[20:11]);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       window       <= '0;
       centre       <= '0;
       window_valid <= 1'b0;
@@ -245,7 +351,7 @@ module l0tp_slot_store
     end else begin
       window_valid <= 1'b0;
       swept        <= '0;
-      if (sob_accepted || !running)
+      if (sob_local || !running_local)
         window <= '0;
       else if (raw_valid) begin
         window[0]    <= window[1];
@@ -258,19 +364,67 @@ module l0tp_slot_store
     end
 
 `ifndef SYNTHESIS
+  // read a whole slot of either copy
+  function automatic logic [71:0] slot_w(logic [10:0] index);
+    return {g_group[3].copy_w[index], g_group[2].copy_w[index],
+            g_group[1].copy_w[index], g_group[0].copy_w[index]};
+  endfunction
+
+  function automatic logic [71:0] slot_s(logic [10:0] index);
+    return {g_group[3].copy_s[index], g_group[2].copy_s[index],
+            g_group[1].copy_s[index], g_group[0].copy_s[index]};
+  endfunction
+
+  // write a whole slot of both copies, for testbenches
+  task automatic fill_slot(logic [10:0] index, logic [71:0] value);
+    {g_group[3].copy_w[index], g_group[2].copy_w[index],
+     g_group[1].copy_w[index], g_group[0].copy_w[index]} = value;
+    {g_group[3].copy_s[index], g_group[2].copy_s[index],
+     g_group[1].copy_s[index], g_group[0].copy_s[index]} = value;
+  endtask
+
+  // the write port as the RAMs see it
+  logic        ram_we;
+  logic [10:0] ram_waddr;
+  logic [71:0] ram_wdata;
+
+  assign ram_we    = g_group[0].write;
+  assign ram_waddr = g_group[0].write_slot;
+  assign ram_wdata = {g_group[3].write_data, g_group[2].write_data,
+                      g_group[1].write_data, g_group[0].write_data};
+
+  // check the local time base and the write schedule
+  logic clear_written;
+
+  always @(posedge clk or posedge unit_rst)
+    if (unit_rst) clear_written <= 1'b0;
+    else          clear_written <= clear_due;
+
+  always @(posedge clk or posedge unit_rst)
+    if (!unit_rst) begin
+      if ({sob_local, running_local, phase_local, epoch_local, now_local, horizon_local} !==
+          {sob_accepted, running, phase, epoch, now, horizon})
+        $error("store %0d: local time base differs from the time base", STREAM);
+      if (int'(insert_next) + int'(clear_due) + int'(clearing_next) > 1)
+        $error("store %0d: two writes meet on the port", STREAM);
+      if (ram_we != ((wr_pending && !phase_local) || clearing || clear_written))
+        $error("store %0d: write port out of step", STREAM);
+      if (wr_pending && !phase_local && {ram_waddr, ram_wdata} != {wr_slot, wr_data})
+        $error("store %0d: insert written with the wrong slot or data", STREAM);
+    end
+
 `ifdef L0TP_TRACE
   localparam logic [2:0] STREAM_ID = 3'(STREAM);
   logic [31:0] trace_now;
 
   // report every classified primitive
   always @(posedge clk) begin
-    if (s1_valid) begin
+    if (s1_valid)
       trace_now <= now;
-      if (is_future)
-        $display("PRIM %h %h %h %h F %h", STREAM_ID, s1_prim.t, s1_prim.fine, s1_prim.id, now);
-      if (is_late)
-        $display("PRIM %h %h %h %h L %h", STREAM_ID, s1_prim.t, s1_prim.fine, s1_prim.id, now);
-    end
+    if (s1_valid && is_future)
+      $display("PRIM %h %h %h %h F %h", STREAM_ID, s1_prim.t, s1_prim.fine, s1_prim.id, now);
+    if (s1_valid && is_late)
+      $display("PRIM %h %h %h %h L %h", STREAM_ID, s1_prim.t, s1_prim.fine, s1_prim.id, now);
     if (accepted)
       $display("PRIM %h %h %h %h %s %h", STREAM_ID, s2_prim.t, s2_prim.fine, s2_prim.id,
                stores ? "A" : "C", trace_now);
@@ -334,16 +488,18 @@ module l0tp_slot_store
   function automatic int resident(logic ep);
     int          n;
     logic [20:0] t;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [71:0] slot;
+    /* verilator lint_on UNUSEDSIGNAL */
     n = 0;
     if (accepted && s2_book == book) n++;
     if (wr_pending && wr_book == book) n++;
     if (scan_valid)
       for (int i = 0; i < SLOTS - 1; i++) begin
         t = 21'(first_unswept + 32'(i));
-        n += int'(copy_s[t[10:0]][35] && copy_s[t[10:0]][10] == ep &&
-                  copy_s[t[10:0]][9:0] == t[20:11]);
-        n += int'(copy_s[t[10:0]][71] && copy_s[t[10:0]][46] == ep &&
-                  copy_s[t[10:0]][45:36] == t[20:11]);
+        slot = slot_s(t[10:0]);
+        n += int'(slot[35] && slot[10] == ep && slot[9:0] == t[20:11]);
+        n += int'(slot[71] && slot[46] == ep && slot[45:36] == t[20:11]);
       end
     return n;
   endfunction

@@ -8,14 +8,18 @@ module l0tp_timebase
 
   input  logic        sob,
   input  logic        eob,
-  input  logic        ttc_hold,
+  input  logic        ttc_lost,
+  input  logic        ready_for_sob,
 
   input  core_cfg_t   cfg_staged,
   input  logic        cfg_loaded,
 
-  input  logic        store_ready,
+  input  logic        store_ready_ahead,
   output logic        store_clear,
 
+  output logic        sob_ready_run,
+  output logic        sob_ready_idle,
+  output logic        queue_ready,
   output logic [31:0] now,
   output logic        phase,
   output logic        running,
@@ -40,12 +44,9 @@ module l0tp_timebase
   } state_t;
 
   state_t      state;
-  logic        lap_done;
-  logic        eob_pending;
-  logic        eob_done;
+  logic        lap_done, lap_reached, eob_pending, eob_done, sob_take, eob_take;
   logic [31:0] eob_target;
-  logic        sob_take;
-  logic        eob_take;
+  logic        ttc_hold, store_ready, unit_rst;
 
   localparam int WIDE_BITS = $bits(core_cfg_t) - 11 - 20 - NUM_STREAMS * 16;
   localparam int SLICE     = 128;
@@ -70,8 +71,8 @@ module l0tp_timebase
 
   assign store_clear = state == HOLD;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       state        <= CLEARING;
       now          <= '0;
       phase        <= 1'b0;
@@ -100,9 +101,8 @@ module l0tp_timebase
       if (running && phase)
         now <= now + 32'd1;
 
-      // Set the lock-out flag as now steps to its end, so the wide
-      // configuration load never waits on a 32-bit compare.
-      if (running && phase && now >= LOCKOUT_END - 32'd1)
+      // set the lock-out flag
+      if (lap_reached)
         lap_done <= 1'b1;
 
       // note EOB and wait for the sweep to pass it
@@ -150,6 +150,43 @@ module l0tp_timebase
       end
     end
 
+  // release the reset beside the time base
+  l0tp_reset_sync u_rst (.clk(clk), .rst_in(rst), .rst_out(unit_rst));
+
+  // Set the lock-out flag as now steps to its end, so the wide
+  // configuration load never waits on a 32-bit compare.
+  assign lap_reached = running && phase && now >= LOCKOUT_END - 32'd1;
+
+  // Register both ready terms here, next to the decision, so that neither
+  // crosses the die inside it. The stores report their readiness a cycle
+  // ahead and a TTC loss still holds the time base at once, so every
+  // decision falls in the same cycle as with the terms taken directly.
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      queue_ready <= 1'b0;
+      store_ready <= 1'b0;
+    end else begin
+      queue_ready <= ready_for_sob && !ttc_lost;
+      store_ready <= store_ready_ahead && !store_clear;
+    end
+
+  assign ttc_hold = ttc_lost || !queue_ready;
+
+  // Register the rest of the SOB decision a cycle ahead for the units. Each
+  // unit then takes the decision itself from these flags, its own running
+  // flag, the SOB pulse, the loss and the configuration flag, so that the
+  // decision crosses the die only on its way into the unit.
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      sob_ready_run  <= 1'b0;
+      sob_ready_idle <= 1'b0;
+    end else begin
+      sob_ready_run  <= !sob_take && !ttc_hold && state == RUN && (lap_done || lap_reached) &&
+                        ready_for_sob && !ttc_lost;
+      sob_ready_idle <= !sob_take && !ttc_hold && state != RUN &&
+                        store_ready_ahead && !store_clear && ready_for_sob && !ttc_lost;
+    end
+
   // Take the wide part of the configuration (masks, windows, control and
   // merge settings) one cycle after the SOB, from a copy delayed by one cycle,
   // through one kept enable per slice. One enable for all of it misses
@@ -167,12 +204,12 @@ module l0tp_timebase
     logic [WIDTH-1:0] part;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst) take <= 1'b0;
+    always_ff @(posedge clk or posedge unit_rst)
+      if (unit_rst) take <= 1'b0;
       else     take <= sob_take;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)       part <= '0;
+    always_ff @(posedge clk or posedge unit_rst)
+      if (unit_rst)  part <= '0;
       else if (take) part <= wide_delayed[LOW +: WIDTH];
 
     assign wide_active[LOW +: WIDTH] = part;
@@ -187,6 +224,12 @@ module l0tp_timebase
   end
 
 `ifndef SYNTHESIS
+  // the flags for the units must give the same decision
+  always @(posedge clk or posedge unit_rst)
+    if (!unit_rst &&
+        sob_take != (sob && !ttc_lost && (running ? sob_ready_run : sob_ready_idle && cfg_loaded)))
+      $error("time base: SOB flags for the units disagree with the decision");
+
 `ifdef L0TP_TRACE
   always @(posedge clk) begin
     if (sob_take) $display("SOB %h", now);
@@ -196,3 +239,40 @@ module l0tp_timebase
 `endif
 
 endmodule
+
+// Local copy of the SOB decision and the running flag
+
+/* verilator lint_off DECLFILENAME */
+module l0tp_sob_copy (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic sob,
+  input  logic ttc_lost,
+  input  logic cfg_loaded,
+  input  logic sob_ready_run,
+  input  logic sob_ready_idle,
+  input  logic queue_ready,
+
+  output logic sob_take,
+  output logic sob_accepted,
+  output logic running
+);
+
+  // The unit's own running flag chooses between the two flags, because it
+  // equals the time base's running state. Synthesis then cannot share one
+  // decision between the units and route it across the die again.
+  assign sob_take = sob && !ttc_lost && (running ? sob_ready_run : sob_ready_idle && cfg_loaded);
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sob_accepted <= 1'b0;
+      running      <= 1'b0;
+    end else begin
+      sob_accepted <= sob_take;
+      running      <= sob_take || (running && !ttc_lost && queue_ready);
+    end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

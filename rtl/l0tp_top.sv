@@ -137,7 +137,8 @@ module l0tp_top
   // time base
   core_cfg_t   cfg_data, cfg_active;
   logic        cfg_strobe, cfg_loaded, cfg_reload_request;
-  logic        store_clear, store_ready;
+  logic        store_clear, store_ready_ahead;
+  logic        sob_ready_run, sob_ready_idle, queue_ready;
   logic [31:0] now;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] burst;
@@ -164,9 +165,10 @@ module l0tp_top
 
   l0tp_timebase u_timebase (
     .clk(core_clk), .rst(core_rst),
-    .sob(sob_pulse), .eob(eob_pulse), .ttc_hold(ttc_lost_core || !ready_for_sob),
+    .sob(sob_pulse), .eob(eob_pulse), .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
     .cfg_staged(cfg_data), .cfg_loaded(cfg_loaded),
-    .store_ready(store_ready), .store_clear(store_clear),
+    .store_ready_ahead(store_ready_ahead), .store_clear(store_clear),
+    .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle), .queue_ready(queue_ready),
     .now(now), .phase(phase), .running(running), .epoch(epoch), .cfg(cfg_active),
     .burst(burst), .sob_accepted(sob_accepted), .sob_ignored(sob_ignored),
     .eob_accepted(eob_accepted), .eob_swept(eob_swept));
@@ -177,7 +179,7 @@ module l0tp_top
     else if (eob_accepted) in_burst <= 1'b0;
 
   // unpack and store
-  logic [NUM_STREAMS-1:0]       prim_valid, prim_ready, stream_ready;
+  logic [NUM_STREAMS-1:0]       prim_valid, prim_ready, stream_ready_ahead;
   // every store sweeps in step, so stream 0 gives the strobe and centre tick
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_STREAMS-1:0]       window_valid;
@@ -196,8 +198,10 @@ module l0tp_top
     l0tp_reset_sync u_cut (.clk(core_clk), .rst_in(rx_rst[s]), .rst_out(frame_cut));
 
     l0tp_unpack #(.STREAM(s)) u_unpack (
-      .clk(core_clk), .rst(core_rst), .running(running), .sob_accepted(sob_accepted),
-      .offset(cfg_active.offset[s]),
+      .clk(core_clk), .rst(core_rst), .sob(sob_pulse), .ttc_lost(ttc_lost_core),
+      .cfg_loaded(cfg_loaded), .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle),
+      .queue_ready(queue_ready), .offset(cfg_active.offset[s]),
+      .running(running), .sob_accepted(sob_accepted),
       .rd_valid(frame_valid[s]), .rd_data(frame_data[s]), .rd_last(frame_last[s]),
       .rd_en(frame_read[s]), .rd_cut(frame_cut),
       .out_valid(prim_valid[s]), .out_ready(prim_ready[s]), .out_prim(prim[s]),
@@ -205,18 +209,22 @@ module l0tp_top
       .primitive_null(ev_null[s]));
 
     l0tp_slot_store #(.STREAM(s)) u_store (
-      .clk(core_clk), .rst(core_rst), .now(now), .phase(phase), .running(running),
-      .epoch(epoch), .horizon(cfg_active.horizon), .sob_accepted(sob_accepted),
-      .clear_request(store_clear), .ready(stream_ready[s]),
+      .clk(core_clk), .rst(core_rst), .sob(sob_pulse), .ttc_lost(ttc_lost_core),
+      .cfg_loaded(cfg_loaded), .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle),
+      .queue_ready(queue_ready), .horizon_staged(cfg_data.horizon), .clear_request(store_clear),
+      .ready_ahead(stream_ready_ahead[s]),
+      .now(now), .phase(phase), .running(running), .epoch(epoch),
+      .horizon(cfg_active.horizon), .sob_accepted(sob_accepted),
       .in_valid(prim_valid[s]), .in_ready(prim_ready[s]), .in_prim(prim[s]),
       .window_valid(window_valid[s]), .window(window[s]), .centre(centre[s]),
       .accepted(ev_accepted[s]), .late(ev_late[s]), .future(ev_future[s]),
       .collision(ev_collision[s]), .swept(ev_swept[s]));
   end
 
-  assign store_ready = &stream_ready;
+  assign store_ready_ahead = &stream_ready_ahead;
 
   // variant core, registered on both sides of the boundary
+  logic                 core_unit_rst;
   trigger_t             core_trigger, trigger;
   logic                 core_trigger_valid, trigger_valid;
   logic [NUM_MASKS-1:0] core_mask_fired, core_mask_triggered, mask_fired, mask_triggered;
@@ -226,6 +234,9 @@ module l0tp_top
   logic                 core_merged, merged;
   logic [7:0]           core_variant_id, variant_id;
 
+  // release the core reset beside the variant core
+  l0tp_reset_sync u_core_rst (.clk(core_clk), .rst_in(core_rst), .rst_out(core_unit_rst));
+
   // the shell is synthesized once for both variants with the core as a black
   // box, so the instance carries no parameter there
 `ifdef L0TP_SHELL
@@ -233,7 +244,7 @@ module l0tp_top
 `else
   l0tp_variant_core #(.VARIANT(VARIANT)) u_core (
 `endif
-    .clk(core_clk), .rst(core_rst), .running(running), .cfg(cfg_active), .sob(sob_accepted),
+    .clk(core_clk), .rst(core_unit_rst), .running(running), .cfg(cfg_active), .sob(sob_accepted),
     .window(window), .centre_tick(centre[0]), .strobe(window_valid[0]),
     .trigger(core_trigger), .trigger_valid(core_trigger_valid),
     .mask_fired(core_mask_fired), .mask_triggered(core_mask_triggered),

@@ -221,11 +221,9 @@ module l0tp_trigger_queue
       ev_outcome_stale <= outcome_pop && !outcome_match;
     end
 
-  // Registered, because the time base's SOB decision sits at the far end of
-  // the die. A loss still holds the time base at once through its own input.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) ready_for_sob <= 1'b0;
-    else     ready_for_sob <= !flush && !draining && !ttc_lost && ttc_ready && outcome_ready;
+  // The time base registers this beside its SOB decision and adds the loss
+  // from its own input, so the term crosses the die with nothing after it.
+  assign ready_for_sob = !flush && !draining && ttc_ready && outcome_ready;
 
   // keep one sent flag per slot
   (* ram_style = "distributed" *) logic sent_flag [DEPTH];

@@ -8,9 +8,18 @@ module l0tp_unpack
   input  logic        clk,
   input  logic        rst,
 
+  // SOB decision terms, each from a register
+  input  logic        sob,
+  input  logic        ttc_lost,
+  input  logic        cfg_loaded,
+  input  logic        sob_ready_run,
+  input  logic        sob_ready_idle,
+  input  logic        queue_ready,
+  input  logic [15:0] offset,
+
+  // time base registers, compared with the local copy in simulation
   input  logic        running,
   input  logic        sob_accepted,
-  input  logic [15:0] offset,
 
   input  logic        rd_valid,
   input  logic [47:0] rd_data,
@@ -54,11 +63,23 @@ module l0tp_unpack
   assign prim_fine       = rd_data[31:24];
   assign prim_id         = rd_data[23:8];
 
+  // release the reset beside the unpack and keep a copy of the time base
+  logic unit_rst, running_local, sob_local;
+
+  l0tp_reset_sync u_rst (.clk(clk), .rst_in(rst), .rst_out(unit_rst));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  l0tp_sob_copy u_sob (
+    .clk(clk), .rst(unit_rst), .sob(sob), .ttc_lost(ttc_lost), .cfg_loaded(cfg_loaded),
+    .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle), .queue_ready(queue_ready),
+    .sob_take(), .sob_accepted(sob_local), .running(running_local));
+  /* verilator lint_on PINCONNECTEMPTY */
+
   logic alive, forward, read;
 
   // hold a primitive word until the output register is free, and read
   // nothing before the first cycle after reset
-  assign forward = frame_used && running;
+  assign forward = frame_used && running_local;
   always_comb begin
     rd_en = 1'b0;
     if (rd_valid && alive)
@@ -66,8 +87,8 @@ module l0tp_unpack
   end
   assign read = rd_valid && rd_en;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
       alive              <= 1'b0;
       word               <= HEADER0;
       frame_used         <= 1'b0;
@@ -84,21 +105,21 @@ module l0tp_unpack
       primitive_received <= 1'b0;
       primitive_null     <= 1'b0;
 
-      if (out_ready || !running)
+      if (out_ready || !running_local)
         out_valid <= 1'b0;
 
       // forget the expected numbers at SOB
-      if (sob_accepted)
+      if (sob_local)
         known <= '0;
 
       if (read) begin
         case (word)
           HEADER0: begin
             word       <= HEADER1;
-            frame_used <= running;
+            frame_used <= running_local;
             // check the sequence of boards 0 to 15
-            if (running && board < 8'd16) begin
-              if (known[board[3:0]] && !sob_accepted &&
+            if (running_local && board < 8'd16) begin
+              if (known[board[3:0]] && !sob_local &&
                   sequence_number != expected[board[3:0]])
                 sequence_gap <= 1'b1;
               known[board[3:0]] <= 1'b1;
@@ -132,10 +153,15 @@ module l0tp_unpack
 
   // keep the expected number of every board
   always_ff @(posedge clk)
-    if (read && word == HEADER0 && running && board < 8'd16)
+    if (read && word == HEADER0 && running_local && board < 8'd16)
       expected[board[3:0]] <= sequence_number + 16'd1;
 
 `ifndef SYNTHESIS
+  // the local copy must follow the time base
+  always @(posedge clk or posedge unit_rst)
+    if (!unit_rst && {running_local, sob_local} !== {running, sob_accepted})
+      $error("unpack %0d: local time base differs from the time base", STREAM);
+
   // flag a header of another stream, which the MAC should have dropped
   always @(posedge clk)
     if (read && word == HEADER0 && rd_data[47:40] != 8'(STREAM))

@@ -11,7 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "store" / "unit"
 RTL = [ROOT / "rtl" / name for name in
-       ("l0tp_pkg.sv", "l0tp_timebase.sv", "l0tp_unpack.sv", "l0tp_slot_store.sv")]
+       ("l0tp_pkg.sv", "l0tp_cdc.sv", "l0tp_timebase.sv", "l0tp_unpack.sv",
+        "l0tp_slot_store.sv")]
 BENCH = ROOT / "tb" / "unit" / "store" / "tb_store.sv"
 OWN_FILES = ("l0tp_timebase.sv", "l0tp_unpack.sv", "l0tp_slot_store.sv")
 WORKERS = 2

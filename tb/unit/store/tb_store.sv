@@ -19,7 +19,8 @@ module tb_store;
   logic      sob = 1'b0, eob = 1'b0, ttc_hold = 1'b0, cfg_loaded = 1'b0;
   core_cfg_t cfg_staged;
 
-  logic        store_ready, store_clear;
+  logic        store_ready, store_ready_ahead, store_clear;
+  logic        sob_ready_run, sob_ready_idle, queue_ready;
   logic [31:0] now, burst;
   logic        phase, running, epoch;
   core_cfg_t   cfg;
@@ -38,19 +39,26 @@ module tb_store;
   logic [1:0]  swept;
 
   l0tp_timebase u_timebase (
-    .clk, .rst, .sob, .eob, .ttc_hold, .cfg_staged, .cfg_loaded,
-    .store_ready, .store_clear, .now, .phase, .running, .epoch, .cfg, .burst,
+    .clk, .rst, .sob, .eob, .ttc_lost(ttc_hold), .ready_for_sob(1'b1), .cfg_staged, .cfg_loaded,
+    .store_ready_ahead, .store_clear, .sob_ready_run, .sob_ready_idle, .queue_ready,
+    .now, .phase, .running, .epoch, .cfg, .burst,
     .sob_accepted, .sob_ignored, .eob_accepted, .eob_swept);
 
+  // the registered readiness inside the time base
+  assign store_ready = u_timebase.store_ready;
+
   l0tp_unpack #(.STREAM(STREAM)) u_unpack (
-    .clk, .rst, .running, .sob_accepted, .offset(cfg.offset[STREAM]),
+    .clk, .rst, .sob, .ttc_lost(ttc_hold), .cfg_loaded, .sob_ready_run, .sob_ready_idle,
+    .queue_ready, .offset(cfg.offset[STREAM]), .running, .sob_accepted,
     .rd_valid, .rd_data, .rd_last, .rd_en, .rd_cut(1'b0),
     .out_valid(prim_valid), .out_ready(prim_ready), .out_prim(prim),
     .sequence_gap, .primitive_received, .primitive_null);
 
   l0tp_slot_store #(.STREAM(STREAM)) u_store (
-    .clk, .rst, .now, .phase, .running, .epoch, .horizon(cfg.horizon),
-    .sob_accepted, .clear_request(store_clear), .ready(store_ready),
+    .clk, .rst, .sob, .ttc_lost(ttc_hold), .cfg_loaded, .sob_ready_run, .sob_ready_idle,
+    .queue_ready, .horizon_staged(cfg_staged.horizon),
+    .clear_request(store_clear), .ready_ahead(store_ready_ahead),
+    .now, .phase, .running, .epoch, .horizon(cfg.horizon), .sob_accepted,
     .in_valid(prim_valid), .in_ready(prim_ready), .in_prim(prim),
     .window_valid, .window, .centre,
     .accepted, .late, .future, .collision, .swept);
@@ -283,6 +291,10 @@ module tb_store;
       take_last        = 1'b0;
       first_window     = 1'b1;
     end else begin
+      // the time base's registered readiness must equal the store's own
+      if (store_ready !== (!u_store.clear_pending && !u_store.clearing))
+        fail("readiness at the time base differs from the store");
+
       // check the window against the reference
       if (window_valid) begin
         expected_bits = '0;
@@ -363,7 +375,7 @@ module tb_store;
         s      = int'(t_read[10:0]);
         for (int k = 0; k < TRACK; k++)
           if (g_valid[s][k] && g_t[s][k] == t_read) begin
-            if (!slot_holds(u_store.copy_s[s], t_read, g_fine[s][k], g_id[s][k], epoch))
+            if (!slot_holds(u_store.slot_s(11'(s)), t_read, g_fine[s][k], g_id[s][k], epoch))
               fail($sformatf("GUARD: stored primitive t=%h fine=%h not in copy S when the sweep reads it",
                              t_read, g_fine[s][k]));
             else if (g_wcycle[s][k] < 0)
@@ -685,8 +697,7 @@ module tb_store;
   endfunction
 
   task automatic plant(input logic [31:0] t, input logic [35:0] e);
-    u_store.copy_w[t[10:0]] = {36'd0, e};
-    u_store.copy_s[t[10:0]] = {36'd0, e};
+    u_store.fill_slot(t[10:0], {36'd0, e});
   endtask
 
   // leave entries in the ring at SOB, plant stale ones, then reuse the slots
@@ -768,8 +779,7 @@ module tb_store;
     #3 rst = 1'b1;
     popped_body = d_received;
     for (int s = 0; s < SLOTS; s += 3) begin
-      u_store.copy_w[s] = {1'b1, 8'h77, 16'h7777, 1'b1, 10'd0, 1'b1, 8'h78, 16'h7878, 1'b1, 10'd0};
-      u_store.copy_s[s] = u_store.copy_w[s];
+      u_store.fill_slot(11'(s), {1'b1, 8'h77, 16'h7777, 1'b1, 10'd0, 1'b1, 8'h78, 16'h7878, 1'b1, 10'd0});
     end
     fifo_force_valid = 1'b1;
     cycles(5);
@@ -793,12 +803,14 @@ module tb_store;
         waited++;
       end
     end
-    if (waited < SLOTS || waited > SLOTS + 16)
+    // The time base holds in its first cycle after reset, because its copy
+    // of the queue's ready term starts low, so the store clears twice.
+    if (waited < 2 * SLOTS || waited > 2 * SLOTS + 16)
       fail($sformatf("clear took %0d cycles", waited));
     if (running) fail("running after reset");
     if (fifo_words() != 0) fail("frame after reset not read");
     for (int s = 0; s < SLOTS; s++)
-      if (u_store.copy_w[s] != '0 || u_store.copy_s[s] != '0)
+      if (u_store.slot_w(11'(s)) != '0 || u_store.slot_s(11'(s)) != '0)
         fail($sformatf("slot %0d not cleared", s));
 
     check_order = 1'b1;

@@ -73,6 +73,23 @@ local_clk scan, like the memory of a gray-pointer FIFO. Their worst routed
 path is 4.84, 4.67, 4.42 and 4.45 ns on seeds 1 to 4, well inside the two
 local_clk cycles (16 ns) that the write pointer takes to cross.
 
+## Ready-for-SOB term unregistered
+
+The trigger queue's ready-for-SOB term is now registered in the time base,
+beside the SOB decision, and the loss is added there from the time base's
+own input. The queue gives the term without a register. One run of
+`tb/unit/trigger/ooc.sh 1` before the change (a copy of commit a698941)
+and one after:
+
+| Clock | Before | After |
+|---|---|---|
+| core_clk (107) | 127.06 MHz | 126.86 MHz |
+| local_clk (167) | 180.44 MHz | 186.92 MHz |
+| ttc_clk (54) | 113.25 MHz | 119.92 MHz |
+
+The change takes one flip-flop out of the trigger path, so the differences
+are those of a new placement.
+
 ## Not checked
 
 nextpnr 0.11 reports setup only, so hold was not checked here. The run has no
