@@ -104,14 +104,15 @@ three destination cycles apart.
      - To
      - Cell
      - Why it is safe
-   * - Frame count ``frames_gray`` (``l0tp_frame_fifo``, ``u_frames``),
-       ports 0 to 4
+   * - Committed pointer ``published_gray`` (``l0tp_frame_fifo``,
+       ``u_published``), ports 0 to 4
      - rx_clk[p]
      - core_clk
      - ``l0tp_frame_fifo``
-     - Gray counter that steps by one per committed frame. The words of a
-       frame are written before the count moves.
-   * - Frame count, port 6
+     - Gray pointer that steps by at most one word per rx_clk cycle and
+       never passes the start of the open frame, so every word behind it is
+       written and committed.
+   * - Committed pointer, port 6
      - rx_clk[6]
      - local_clk
      - ``l0tp_frame_fifo``
@@ -125,7 +126,7 @@ three destination cycles apart.
      - rx_clk[p]
      - core_clk, local_clk
      - ``l0tp_frame_fifo``
-     - Read only at words of frames whose count has crossed.
+     - Read only at words that the committed pointer has passed.
    * - Frame FIFO alive flags (``u_wr_alive``, ``u_rd_alive``)
      - both ways
      - both ways
@@ -189,8 +190,9 @@ three destination cycles apart.
      - core_clk
      - ``l0tp_bus_sync`` for the sequence number, kept enables for the image
      - Quasi-static with handshake. Only the sequence number goes through
-       the synchronizer. One cycle after it arrives, core_clk captures the
-       committed image through one kept enable register per 128 bits. The
+       the synchronizer. Two cycles after it arrives, core_clk captures the
+       committed image through one kept enable register per 128 bits, fed
+       by one of four kept branch registers, all at the same edge. The
        image is not loaded while a commit copies it, and a new copy walk
        starts only 16 local_clk cycles after the transfer has finished, so
        the image is stable for at least three core_clk cycles before the
@@ -331,6 +333,10 @@ reads a run and fails on a delay above its bound, on a row without a path and
 on a crossing that no row lists. The delay is nextpnr's arrival time, clock
 to output plus logic and routing, without clock insertion, skew or setup.
 Where a row has several bounds, its delays are given in the same order.
+The committed pointers of the frame FIFOs replaced their frame counts after
+that run. Their two rows give the figures of a later run of variant A, seed
+1 (run folder ``A-s1-0a088a689485-fccc75ee7ffd-109fa47060bf``), on a shell
+that differs from the present one only in the MDIO command decode.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +345,11 @@ Where a row has several bounds, its delays are given in the same order.
    * - Crossing
      - Routed delay
      - Bound
-   * - Frame counts and free pointers, ports 0 to 4
-     - 1.85 ns
+   * - Committed and free pointers, ports 0 to 4
+     - 2.16 ns
      - 8.0 ns
-   * - Frame count and free pointer, port 6
-     - 1.85 ns
+   * - Committed and free pointers, port 6
+     - 1.30 ns
      - 8.0 ns
    * - Frame FIFO data, ports 0 to 4 and 6
      - 9.28 ns, 6.94 ns
@@ -391,6 +397,13 @@ clear only what must survive a domain reset: the configuration crossings,
 the scaler banks and the TTC-lost synchronizers. After the base reset the
 configuration walks its 192 words into the shadow and the committed copy
 (about 3 µs) and the PHYs are held in reset for 10 ms.
+
+Every transmit port, the farm side of the trigger path and each unit of the
+control block (endpoint, configuration, scalers, clock monitor, MDIO masters
+and register file) release the base reset through a synchronizer of their
+own, kept apart in synthesis so that it is placed next to the logic it
+resets. Two of these synchronizers can release a cycle apart, which no unit
+can observe, because the PHYs are still held in reset.
 
 A domain reset is requested by DOMAIN_RESET (interface document, section
 Register map). The request becomes a 16-cycle pulse in local_clk, is

@@ -168,8 +168,9 @@ Second review of the plan
      - A frame commit moves a gray pointer by a whole frame, so a sample in
        mid-change can decode to a pointer beyond the committed data.
      - high
-     - The commit crosses as a gray frame counter that steps by one. Free
-       space returns as the read pointer, which steps by one word.
+     - The commit crosses as a gray word pointer that follows the committed
+       frame start by one word per cycle. Free space returns as the read
+       pointer, which steps by one word.
      - Frame FIFO unit bench (commit across drifting clocks).
    * - S4
      - An asynchronous TTC-loss reset of the store and masks can corrupt the
@@ -319,12 +320,16 @@ Findings during the design
        in A).
      - medium
      - The synchronizer's flip-flops are kept, so each instance stays next
-       to the logic it resets.
+       to the logic it resets. Each unit of the control block and the farm
+       side of the trigger path take the base reset through a synchronizer
+       of their own, and the data registers of the endpoint, the
+       configuration walk and the register read have no reset.
      - Shell netlist of commit 491f238 (seven transmit synchronizers
        instead of one). The worst local_clk path is no longer a reset net
        in A's CI run of 491f238 nor in B's routed run of the first seed
        race on that netlist (runs/pnr_third.md); other paths were not
-       examined.
+       examined. Control unit out of context (runs/ooc_control.md), whose
+       worst local_clk path was a unit reset before the change.
    * - D11
      - Receive port 0 is reset while the core reads one of its frames. The
        reset empties the read side of the frame FIFO, but the unpack is not

@@ -720,7 +720,7 @@ l0tp_rgmii_rx/tx    rx_clk/local RGMII to byte stream and back
 l0tp_mac_rx         rx_clk       preamble, FCS, address, ARP, IPv4 and UDP
                                  checks, payload to the frame FIFO
 l0tp_frame_fifo     rx to core   48-bit frame FIFO, commit on good FCS,
-                                 gray frame counter that steps by one
+                                 gray committed pointer that steps by one
 l0tp_mac_tx         local_clk    ARP reply, control responses, farm frames,
                                  FCS
 l0tp_unpack         core_clk     stream header, sequence check, timestamp

@@ -253,9 +253,13 @@ frame only for the request FIFO, whose reader has no cut input; for the
 detector FIFOs the compare with the model checks what the unpack does with
 the cut.
 
-Moving PHY_RESET_N to the end of the frame in progress delays its release
-by one local_clk cycle, so the ARP request of ``reset_phy5`` was moved from
-110.865 µs to 110.873 µs to stay in the first cycle after the release.
+The first-access cases depend on the cycle in which each reset is
+released. When a change moves a release, the case's access is moved with
+it and the case says so in its output (``first access: FAIL``, with the
+release time). The per-unit reset synchronizers of the control block moved
+the PHY5 release to 210.9126 µs and the core release to 191.075 µs, so the
+ARP request of ``reset_phy5`` is given at 110.885 µs (the generator adds
+100.025 µs) and the SOB of ``reset_core`` at 91.050 µs.
 
 Rates, latency and scalers
 --------------------------

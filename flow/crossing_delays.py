@@ -22,15 +22,15 @@ CDC_FILE = "l0tp_cdc.sv"
 #   any      every path out of one always_ff block, destination clock
 #   level    synchronizer in a cell that Clock crossings lists, destination clock
 ROWS = [
-    ("Frame counts and free pointers, ports 0 to 4", [
-        dict(kind="pointer", names=("u_frames", "u_freed"), dest_cell="l0tp_sync",
-             dest=r"^g_frame_fifo\[[0-4]\]\.u_fifo\.u_(frames|freed)\.meta\b",
-             source=r"^g_frame_fifo\[[0-4]\]\.u_fifo\.(frames|freed)_gray\b"),
+    ("Committed and free pointers, ports 0 to 4", [
+        dict(kind="pointer", names=("u_published", "u_freed"), dest_cell="l0tp_sync",
+             dest=r"^g_frame_fifo\[[0-4]\]\.u_fifo\.u_(published|freed)\.meta\b",
+             source=r"^g_frame_fifo\[[0-4]\]\.u_fifo\.(published|freed)_gray\b"),
     ]),
-    ("Frame count and free pointer, port 6", [
-        dict(kind="pointer", names=("u_frames", "u_freed"), dest_cell="l0tp_sync",
-             dest=r"^u_request_fifo\.u_(frames|freed)\.meta\b",
-             source=r"^u_request_fifo\.(frames|freed)_gray\b"),
+    ("Committed and free pointers, port 6", [
+        dict(kind="pointer", names=("u_published", "u_freed"), dest_cell="l0tp_sync",
+             dest=r"^u_request_fifo\.u_(published|freed)\.meta\b",
+             source=r"^u_request_fifo\.(published|freed)_gray\b"),
     ]),
     ("Frame FIFO data, ports 0 to 4 and 6", [
         dict(kind="ram", names=("mem",),

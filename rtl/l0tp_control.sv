@@ -114,23 +114,17 @@ module l0tp_control
     .ttc_side_rst(ttc_side_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),
     .rx_rst_at_local(rx_rst_at_local), .pulse_active(domain_active), .phy_hold(phy_hold));
 
-  // Give each unit its own copy of local_rst, kept apart in synthesis and
-  // released in the same cycle, because one reset net for the whole unit is
-  // too slow to reach every flip-flop at 167 MHz.
+  // Synchronize the base reset once for every unit, next to the unit. A
+  // central copy of local_rst missed timing on its way across the die. The
+  // copies may be released a cycle apart, which no unit can see, because the
+  // PHYs are held in reset for PHY_HOLD_CYCLES after the release.
   localparam int UNITS = 6;
   localparam int ENDPOINT = 0, CONFIG = 1, SCALERS = 2, MONITOR = 3, MDIO = 4, REGISTERS = 5;
 
   logic [UNITS-1:0] unit_rst;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit_rst
-    logic held;
-
-    (* keep *)
-    always_ff @(posedge local_clk or posedge local_rst)
-      if (local_rst) held <= 1'b1;
-      else           held <= 1'b0;
-
-    assign unit_rst[u] = held;
+    l0tp_reset_sync u_sync (.clk(local_clk), .rst_in(local_pll_unlocked), .rst_out(unit_rst[u]));
   end
 
   logic register_rst;
@@ -290,6 +284,19 @@ module l0tp_control
     else           reg_wr_ready <= !config_busy && !reg_wr &&
                                    !(reg_address == REG_MDIO_CMD && mdio_busy[reg_wr_data[27]]);
 
+  // Decode an MDIO command write a cycle before the MDIO registers take it,
+  // because both masters sit beside their pins at the edges of the die. Busy
+  // then rises one cycle later, still before the endpoint issues its next word.
+  logic        mdio_write;
+  logic [31:0] mdio_write_data;
+
+  always_ff @(posedge local_clk or posedge register_rst)
+    if (register_rst) mdio_write <= 1'b0;
+    else              mdio_write <= reg_wr && reg_address == REG_MDIO_CMD;
+
+  always_ff @(posedge local_clk)
+    mdio_write_data <= reg_wr_data;
+
   always_ff @(posedge local_clk or posedge register_rst)
     if (register_rst) begin
       snapshot_request   <= 1'b0;
@@ -305,12 +312,13 @@ module l0tp_control
       mdio_start       <= '0;
       domain_request   <= '0;
 
+      if (mdio_write) begin
+        mdio_command <= mdio_write_data;
+        mdio_start[mdio_write_data[27]] <= 1'b1;
+      end
+
       if (reg_wr)
         case (reg_address)
-          REG_MDIO_CMD: begin
-            mdio_command <= reg_wr_data;
-            mdio_start[reg_wr_data[27]] <= 1'b1;
-          end
           REG_PHY_RESET:    phy_reset_register <= reg_wr_data[NUM_PORTS-1:0];
           REG_DOMAIN_RESET: domain_request     <= reg_wr_data[8:0];
           default: ;
@@ -357,31 +365,23 @@ module l0tp_control
     status[STATUS_SNAPSHOT_ERROR]  = copy_sticky;
   end
 
-  always_ff @(posedge local_clk or posedge register_rst)
-    if (register_rst) begin
-      select_q  <= '0;
-      small_q2  <= '0;
-      config_q2 <= '0;
-      bank_q2   <= '0;
-      region_q  <= '0;
-      region_q2 <= '0;
-      reg_rd_q  <= '0;
-    end else begin
-      region_q <= is_config(reg_address) || in_range(reg_address, COMMITTED_BASE, COMMITTED_LAST)
-                  ? 2'd1 : is_bank(reg_address) ? 2'd2 : 2'd0;
-      for (int i = 0; i < SMALL; i++) select_q[i] <= reg_address == small_address[i];
-      small_q2 <= '0;
-      for (int i = 0; i < SMALL; i++)
-        if (select_q[i]) small_q2 <= small_value[i];
-      config_q2 <= config_q;
-      bank_q2   <= bank_q;
-      region_q2 <= region_q;
-      case (region_q2)
-        2'd1:    reg_rd_q <= config_q2;
-        2'd2:    reg_rd_q <= bank_q2;
-        default: reg_rd_q <= small_q2;
-      endcase
-    end
+  // The read pipeline loads in every cycle and needs no reset.
+  always_ff @(posedge local_clk) begin
+    region_q <= is_config(reg_address) || in_range(reg_address, COMMITTED_BASE, COMMITTED_LAST)
+                ? 2'd1 : is_bank(reg_address) ? 2'd2 : 2'd0;
+    for (int i = 0; i < SMALL; i++) select_q[i] <= reg_address == small_address[i];
+    small_q2 <= '0;
+    for (int i = 0; i < SMALL; i++)
+      if (select_q[i]) small_q2 <= small_value[i];
+    config_q2 <= config_q;
+    bank_q2   <= bank_q;
+    region_q2 <= region_q;
+    case (region_q2)
+      2'd1:    reg_rd_q <= config_q2;
+      2'd2:    reg_rd_q <= bank_q2;
+      default: reg_rd_q <= small_q2;
+    endcase
+  end
 
   assign reg_rd_data = reg_rd_q;
 endmodule

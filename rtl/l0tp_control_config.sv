@@ -225,32 +225,22 @@ module l0tp_control_config
       read_2        <= 1'b0;
       copy_1        <= 1'b0;
       copy_2        <= 1'b0;
-      word_1        <= '0;
-      word_2        <= '0;
-      data_2        <= '0;
       refused       <= 1'b0;
       refused_word  <= '0;
-      copy_slot     <= '0;
       config_error  <= 1'b0;
       error_address <= '0;
       commit_count  <= '0;
     end else begin
       read_1 <= (walk == CHECK || walk == COPY) && walk_word < 8'(WORDS);
       copy_1 <= walk == COPY;
-      word_1 <= walk_word;
       read_2 <= read_1;
       copy_2 <= copy_1;
-      word_2 <= word_1;
-      data_2 <= mem_q;
       if (clear_error) config_error <= 1'b0;
 
       if (read_2 && !copy_2 && !refused && !word_ok(int'(word_2), data_2)) begin
         refused      <= 1'b1;
         refused_word <= word_2;
       end
-
-      // name the word in the data copies by a one-hot slot
-      copy_slot <= {copy_slot[WORDS-2:0], read_2 && copy_2 && word_2 == 8'd0};
 
       case (walk)
         INIT_SHADOW, INIT_COMMITTED: begin
@@ -310,6 +300,16 @@ module l0tp_control_config
     end
 
   assign commit_seq = commit_count[15:0];
+
+  // Keep the walk's data path and its one-hot slot out of reset, to spare
+  // the reset net some 220 loads. Zeros fill the slot from the reset of
+  // read_2 on, long before the copy walk after the reset begins.
+  always_ff @(posedge clk) begin
+    word_1    <= walk_word;
+    word_2    <= word_1;
+    data_2    <= mem_q;
+    copy_slot <= {copy_slot[WORDS-2:0], read_2 && copy_2 && word_2 == 8'd0};
+  end
 
   // The committed image has no reset. The copy walk that follows the reset
   // loads it with the defaults, so that local_rst need not reach its 3,400
@@ -414,6 +414,21 @@ module l0tp_control_config
 
   assign offered = {seq_arrived, image_core};
 
+  // Fan the strobe out through one kept register per group of slices, so
+  // that no single core_clk net reaches every slice. Every slice still takes
+  // its part at the same edge, so the core never samples a torn image.
+  localparam int GROUP_SLICES = 7;
+  localparam int BRANCHES     = (SLICES + GROUP_SLICES - 1) / GROUP_SLICES;
+
+  logic [BRANCHES-1:0] branch_strobe;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_side_rst)
+      if (core_side_rst) branch_strobe[b] <= 1'b0;
+      else               branch_strobe[b] <= seq_strobe;
+  end
+
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     localparam int LOW   = k * SLICE;
     localparam int WIDTH = (CAPTURE_BITS - LOW < SLICE) ? CAPTURE_BITS - LOW : SLICE;
@@ -423,7 +438,7 @@ module l0tp_control_config
     (* keep *)
     always_ff @(posedge core_clk or posedge core_side_rst)
       if (core_side_rst) take <= 1'b0;
-      else               take <= seq_strobe;
+      else               take <= branch_strobe[k / GROUP_SLICES];
 
     // no reset, because every reset is followed by a transfer
     always_ff @(posedge core_clk)

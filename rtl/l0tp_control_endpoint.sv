@@ -66,6 +66,7 @@ module l0tp_control_endpoint
   logic [15:0] source_port;
   logic [15:0] length, remaining;
   logic [15:0] received;
+  logic        pending, in_header, in_buffer;
   logic        short_frame;
   logic        header_ok, opcode_ok, count_ok, length_ok;
 
@@ -94,7 +95,8 @@ module l0tp_control_endpoint
 
   // track the response
   logic [8:0]  response_bytes, response_count;
-  logic [31:0] current_word, next_word;
+  logic [23:0] current_word;
+  logic [31:0] next_word;
   logic        fetch_q;
   logic [5:0]  fetch_index;
 
@@ -120,281 +122,272 @@ module l0tp_control_endpoint
       endcase
   end
 
-  // select the response byte
+  // Select the byte after the one being sent and register it, so that the
+  // transmit MAC beside its bank sees a flip-flop and no count decode.
+  logic [7:0] header_after, data_after;
+
   always_comb begin
-    if (response_count < 9'd8)
-      case (response_count[2:0])
-        3'd0:    udp_data = sequence_number[15:8];
-        3'd1:    udp_data = sequence_number[7:0];
-        3'd2:    udp_data = opcode | 8'h80;
-        3'd3:    udp_data = count;
-        3'd4:    udp_data = first_address[15:8];
-        3'd5:    udp_data = first_address[7:0];
-        3'd6:    udp_data = status;
-        default: udp_data = 8'h00;
-      endcase
-    else
-      udp_data = current_word[31:24];
+    case (response_count[2:0])
+      3'd0:    header_after = sequence_number[7:0];
+      3'd1:    header_after = opcode | 8'h80;
+      3'd2:    header_after = count;
+      3'd3:    header_after = first_address[15:8];
+      3'd4:    header_after = first_address[7:0];
+      3'd5:    header_after = status;
+      default: header_after = 8'h00;
+    endcase
+
+    if (response_count < 9'd7)            data_after = header_after;
+    else if (response_count[1:0] == 2'd3) data_after = next_word[31:24];
+    else                                  data_after = current_word[23:16];
   end
 
   assign udp_valid = state == SEND;
   assign udp_last  = response_count == response_bytes - 1'b1;
   assign udp_start = state == RESPOND;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state        <= IDLE;
-      meta_index   <= '0;
-      source_mac   <= '0;
-      source_ip    <= '0;
-      source_port  <= '0;
-      length       <= '0;
-      remaining    <= '0;
-      received     <= '0;
-      header_ok    <= 1'b0;
-      opcode_ok    <= 1'b0;
-      count_ok     <= 1'b0;
-      length_ok    <= 1'b0;
-      short_frame  <= 1'b0;
-      for (int i = 0; i < 8; i++) header[i] <= '0;
-      status       <= '0;
-      word         <= '0;
-      have_word    <= 1'b0;
-      word_last    <= 1'b0;
-      byte_slot    <= '0;
-      data_bytes   <= '0;
-      index        <= '0;
-      address      <= '0;
-      reg_rd       <= 1'b0;
-      reg_address  <= '0;
-      reg_wr_data  <= '0;
-      buffer_wr       <= 1'b0;
-      buffer_wr_addr  <= '0;
-      buffer_wr_data  <= '0;
-      buffer_rd       <= 1'b0;
-      buffer_rd_addr  <= '0;
-      read_index_1 <= '0;
-      read_index_2 <= '0;
-      read_index_3 <= '0;
-      read_index_4 <= '0;
-      read_valid_1 <= 1'b0;
-      read_valid_2 <= 1'b0;
-      read_valid_3 <= 1'b0;
-      read_valid_4 <= 1'b0;
-      response_count   <= '0;
-      current_word <= '0;
-      next_word    <= '0;
-      fetch_q      <= 1'b0;
-      fetch_index  <= '0;
-    end else begin
-      buffer_wr <= 1'b0;
-      buffer_rd <= 1'b0;
-      reg_rd <= 1'b0;
+  // Reset the state and the strobes alone, and synchronously, because a
+  // reset net to every data register of the endpoint was its slowest path.
+  // Every data register is loaded before the state that reads it.
+  always_ff @(posedge clk) begin
+    buffer_wr <= 1'b0;
+    buffer_rd <= 1'b0;
+    reg_rd <= 1'b0;
 
-      // collect read data three cycles after reg_rd
-      read_valid_1 <= state == READ_ISSUE;
-      read_index_1 <= index[5:0];
-      read_valid_2 <= read_valid_1;
-      read_index_2 <= read_index_1;
-      read_valid_3 <= read_valid_2;
-      read_index_3 <= read_index_2;
-      read_valid_4 <= read_valid_3;
-      read_index_4 <= read_index_3;
-      if (read_valid_4) begin
-        buffer_wr      <= 1'b1;
-        buffer_wr_addr <= read_index_4;
-        buffer_wr_data <= reg_rd_data;
+    // collect read data three cycles after reg_rd
+    read_valid_1 <= state == READ_ISSUE;
+    read_index_1 <= index[5:0];
+    read_valid_2 <= read_valid_1;
+    read_index_2 <= read_index_1;
+    read_valid_3 <= read_valid_2;
+    read_index_3 <= read_index_2;
+    read_valid_4 <= read_valid_3;
+    read_index_4 <= read_index_3;
+    if (read_valid_4) begin
+      buffer_wr      <= 1'b1;
+      buffer_wr_addr <= read_index_4;
+      buffer_wr_data <= reg_rd_data;
+    end
+
+    // take buffer words one cycle after their read
+    fetch_q <= buffer_rd;
+    if (fetch_q) next_word <= buffer_rd_data;
+
+    case (state)
+      IDLE:
+        if (rd_valid && !reg_busy) begin
+          state       <= META;
+          meta_index  <= '0;
+          received    <= '0;
+          in_header   <= 1'b1;
+          in_buffer   <= 1'b1;
+          short_frame <= 1'b0;
+          have_word   <= 1'b0;
+          for (int i = 0; i < 8; i++) header[i] <= '0;
+        end
+
+      // take source MAC, source IP and port, and payload length
+      META:
+        if (rd_valid) begin
+          case (meta_index)
+            2'd0:    source_mac <= rd_data;
+            2'd1:    {source_ip, source_port} <= rd_data;
+            default: begin
+              length    <= rd_data[15:0];
+              remaining <= rd_data[15:0];
+              pending   <= rd_data[15:0] != 16'd0;
+            end
+          endcase
+          meta_index <= meta_index + 1'b1;
+          if (rd_last) begin
+            short_frame <= 1'b1;
+            state       <= MEASURE;
+          end else if (meta_index == 2'd2) begin
+            state <= PAYLOAD;
+          end
+        end
+
+      // split six bytes a word from the high end, one byte a cycle
+      PAYLOAD:
+        if (!have_word) begin
+          if (rd_valid) begin
+            word      <= rd_data;
+            word_last <= rd_last;
+            have_word <= 1'b1;
+            byte_slot <= '0;
+          end
+        end else begin
+          // keep the count compares in flags a byte ahead
+          if (pending) begin
+            remaining <= remaining - 1'b1;
+            pending   <= remaining != 16'd1;
+            received  <= received + 1'b1;
+            in_header <= received < 16'd7;
+            in_buffer <= received < 16'd263;
+            if (in_header) begin
+              header[received[2:0]] <= word[47:40];
+            end else begin
+              data_bytes <= {data_bytes[15:0], word[47:40]};
+              if (received[1:0] == 2'd3 && in_buffer) begin
+                buffer_wr      <= 1'b1;
+                buffer_wr_addr <= 6'((received - 16'd8) >> 2);
+                buffer_wr_data <= {data_bytes, word[47:40]};
+              end
+            end
+          end
+          word      <= {word[39:0], 8'h00};
+          byte_slot <= byte_slot + 1'b1;
+          if (byte_slot == 3'd5) begin
+            have_word <= 1'b0;
+            if (word_last) state <= MEASURE;
+          end
+        end
+
+      // measure the request, then judge it from the registered results
+      MEASURE: begin
+        header_ok <= !short_frame && received >= 16'd8;
+        opcode_ok <= opcode == OP_READ || opcode == OP_WRITE;
+        count_ok  <= count != 8'd0 && count <= 8'd64;
+        length_ok <= remaining == 16'd0 &&
+                     length == (opcode == OP_WRITE ? 16'd8 + {6'h0, count, 2'b00} : 16'd8);
+        state     <= CHECK;
       end
 
-      // take buffer words one cycle after their read
-      fetch_q <= buffer_rd;
-      if (fetch_q) next_word <= buffer_rd_data;
-
-      case (state)
-        IDLE:
-          if (rd_valid && !reg_busy) begin
-            state       <= META;
-            meta_index  <= '0;
-            received    <= '0;
-            short_frame <= 1'b0;
-            have_word   <= 1'b0;
-            for (int i = 0; i < 8; i++) header[i] <= '0;
-          end
-
-        // take source MAC, source IP and port, and payload length
-        META:
-          if (rd_valid) begin
-            case (meta_index)
-              2'd0:    source_mac <= rd_data;
-              2'd1:    {source_ip, source_port} <= rd_data;
-              default: begin
-                length    <= rd_data[15:0];
-                remaining <= rd_data[15:0];
-              end
-            endcase
-            meta_index <= meta_index + 1'b1;
-            if (rd_last) begin
-              short_frame <= 1'b1;
-              state       <= MEASURE;
-            end else if (meta_index == 2'd2) begin
-              state <= PAYLOAD;
-            end
-          end
-
-        // split six bytes a word from the high end, one byte a cycle
-        PAYLOAD:
-          if (!have_word) begin
-            if (rd_valid) begin
-              word      <= rd_data;
-              word_last <= rd_last;
-              have_word <= 1'b1;
-              byte_slot <= '0;
-            end
-          end else begin
-            if (remaining != 16'd0) begin
-              remaining <= remaining - 1'b1;
-              received  <= received + 1'b1;
-              if (received < 16'd8) begin
-                header[received[2:0]] <= word[47:40];
-              end else begin
-                data_bytes <= {data_bytes[15:0], word[47:40]};
-                if (received[1:0] == 2'd3 && received < 16'd264) begin
-                  buffer_wr      <= 1'b1;
-                  buffer_wr_addr <= 6'((received - 16'd8) >> 2);
-                  buffer_wr_data <= {data_bytes, word[47:40]};
-                end
-              end
-            end
-            word      <= {word[39:0], 8'h00};
-            byte_slot <= byte_slot + 1'b1;
-            if (byte_slot == 3'd5) begin
-              have_word <= 1'b0;
-              if (word_last) state <= MEASURE;
-            end
-          end
-
-        // measure the request, then judge it from the registered results
-        MEASURE: begin
-          header_ok <= !short_frame && received >= 16'd8;
-          opcode_ok <= opcode == OP_READ || opcode == OP_WRITE;
-          count_ok  <= count != 8'd0 && count <= 8'd64;
-          length_ok <= remaining == 16'd0 &&
-                       length == (opcode == OP_WRITE ? 16'd8 + {6'h0, count, 2'b00} : 16'd8);
-          state     <= CHECK;
+      CHECK: begin
+        index   <= '0;
+        address <= {1'b0, first_address};
+        state   <= RESPOND;
+        if (!header_ok)
+          status <= ST_BAD_COUNT;
+        else if (!opcode_ok)
+          status <= ST_BAD_OPCODE;
+        else if (!count_ok || !length_ok)
+          status <= ST_BAD_COUNT;
+        else begin
+          status <= ST_DONE;
+          state  <= ADDRESS;
         end
+      end
 
-        CHECK: begin
+      // give the registered address decode a cycle
+      ADDRESS:
+        state <= ADDRESS_TEST;
+
+      // check that every word of the request is mapped for its access
+      ADDRESS_TEST:
+        if (address[16] || !(opcode == OP_WRITE ? check_writable : check_readable)) begin
+          status <= ST_BAD_ADDR;
+          state  <= RESPOND;
+        end else if (index == 7'(count - 1'b1)) begin
           index   <= '0;
           address <= {1'b0, first_address};
-          state   <= RESPOND;
-          if (!header_ok)
-            status <= ST_BAD_COUNT;
-          else if (!opcode_ok)
-            status <= ST_BAD_OPCODE;
-          else if (!count_ok || !length_ok)
-            status <= ST_BAD_COUNT;
-          else begin
-            status <= ST_DONE;
-            state  <= ADDRESS;
-          end
+          if (opcode == OP_WRITE) state <= WRITE_FETCH;
+          else                    state <= READ_ISSUE;
+        end else begin
+          index   <= index + 1'b1;
+          address <= address + 1'b1;
+          state   <= ADDRESS;
         end
 
-        // give the registered address decode a cycle
-        ADDRESS:
-          state <= ADDRESS_TEST;
+      WRITE_FETCH: begin
+        buffer_rd      <= 1'b1;
+        buffer_rd_addr <= index[5:0];
+        state       <= WRITE_DATA;
+      end
 
-        // check that every word of the request is mapped for its access
-        ADDRESS_TEST:
-          if (address[16] || !(opcode == OP_WRITE ? check_writable : check_readable)) begin
-            status <= ST_BAD_ADDR;
-            state  <= RESPOND;
-          end else if (index == 7'(count - 1'b1)) begin
-            index   <= '0;
-            address <= {1'b0, first_address};
-            if (opcode == OP_WRITE) state <= WRITE_FETCH;
-            else                    state <= READ_ISSUE;
+      WRITE_DATA:
+        state <= WRITE_LOAD;
+
+      WRITE_LOAD: begin
+        reg_address <= address[15:0];
+        reg_wr_data <= buffer_rd_data;
+        state       <= WRITE_CHECK;
+      end
+
+      // let the registered ready flag see the new address and data
+      WRITE_CHECK:
+        state <= WRITE_ISSUE;
+
+      // hold address and data until the register file can take them
+      WRITE_ISSUE:
+        if (reg_wr_ready) state <= WRITE_SETTLE;
+
+      WRITE_SETTLE:
+        state <= WRITE_WAIT;
+
+      WRITE_WAIT:
+        if (!reg_busy) begin
+          if (index == 7'(count - 1'b1)) begin
+            state <= RESPOND;
           end else begin
             index   <= index + 1'b1;
             address <= address + 1'b1;
-            state   <= ADDRESS;
+            state   <= WRITE_FETCH;
           end
-
-        WRITE_FETCH: begin
-          buffer_rd      <= 1'b1;
-          buffer_rd_addr <= index[5:0];
-          state       <= WRITE_DATA;
         end
 
-        WRITE_DATA:
-          state <= WRITE_LOAD;
+      READ_ISSUE: begin
+        reg_rd      <= 1'b1;
+        reg_address <= address[15:0];
+        address     <= address + 1'b1;
+        if (index == 7'(count - 1'b1)) state <= READ_DRAIN;
+        else                            index <= index + 1'b1;
+      end
 
-        WRITE_LOAD: begin
-          reg_address <= address[15:0];
-          reg_wr_data <= buffer_rd_data;
-          state       <= WRITE_CHECK;
-        end
+      READ_DRAIN:
+        if (!read_valid_1 && !read_valid_2 && !read_valid_3 && !read_valid_4 && !buffer_wr)
+          state <= RESPOND;
 
-        // let the registered ready flag see the new address and data
-        WRITE_CHECK:
-          state <= WRITE_ISSUE;
+      RESPOND: begin
+        response_count  <= '0;
+        udp_data        <= sequence_number[15:8];
+        fetch_index <= '0;
+        if (udp_start_ready) state <= SEND;
+      end
 
-        // hold address and data until the register file can take them
-        WRITE_ISSUE:
-          if (reg_wr_ready) state <= WRITE_SETTLE;
-
-        WRITE_SETTLE:
-          state <= WRITE_WAIT;
-
-        WRITE_WAIT:
-          if (!reg_busy) begin
-            if (index == 7'(count - 1'b1)) begin
-              state <= RESPOND;
-            end else begin
-              index   <= index + 1'b1;
-              address <= address + 1'b1;
-              state   <= WRITE_FETCH;
-            end
+      // The first data word is fetched with the first header byte, and each
+      // later one as the word before it is loaded, so no byte waits.
+      SEND:
+        if (udp_ready) begin
+          response_count <= response_count + 1'b1;
+          udp_data       <= data_after;
+          if (response_count >= 9'd8) current_word <= {current_word[15:0], 8'h00};
+          if (response_count == 9'd0) begin
+            buffer_rd      <= 1'b1;
+            buffer_rd_addr <= 6'd0;
+            fetch_index <= 6'd1;
           end
-
-        READ_ISSUE: begin
-          reg_rd      <= 1'b1;
-          reg_address <= address[15:0];
-          address     <= address + 1'b1;
-          if (index == 7'(count - 1'b1)) state <= READ_DRAIN;
-          else                            index <= index + 1'b1;
-        end
-
-        READ_DRAIN:
-          if (!read_valid_1 && !read_valid_2 && !read_valid_3 && !read_valid_4 && !buffer_wr)
-            state <= RESPOND;
-
-        RESPOND: begin
-          response_count  <= '0;
-          fetch_index <= '0;
-          if (udp_start_ready) state <= SEND;
-        end
-
-        // The first data word is fetched with the first header byte, and each
-        // later one as the word before it is loaded, so no byte waits.
-        SEND:
-          if (udp_ready) begin
-            response_count <= response_count + 1'b1;
-            if (response_count >= 9'd8) current_word <= {current_word[23:0], 8'h00};
-            if (response_count == 9'd0) begin
-              buffer_rd      <= 1'b1;
-              buffer_rd_addr <= 6'd0;
-              fetch_index <= 6'd1;
-            end
-            if (response_count >= 9'd7 && response_count[1:0] == 2'd3) begin
-              current_word <= next_word;
-              buffer_rd       <= 1'b1;
-              buffer_rd_addr  <= fetch_index;
-              fetch_index  <= fetch_index + 1'b1;
-            end
-            if (udp_last) state <= IDLE;
+          if (response_count >= 9'd7 && response_count[1:0] == 2'd3) begin
+            current_word <= next_word[23:0];
+            buffer_rd       <= 1'b1;
+            buffer_rd_addr  <= fetch_index;
+            fetch_index  <= fetch_index + 1'b1;
           end
+          if (udp_last) state <= IDLE;
+        end
 
-        default: state <= IDLE;
-      endcase
+      default: state <= IDLE;
+    endcase
+
+    if (rst) begin
+      state          <= IDLE;
+      meta_index     <= '0;
+      short_frame    <= 1'b0;
+      status         <= '0;
+      have_word      <= 1'b0;
+      byte_slot      <= '0;
+      index          <= '0;
+      address        <= '0;
+      reg_rd         <= 1'b0;
+      reg_address    <= '0;
+      buffer_wr      <= 1'b0;
+      buffer_rd      <= 1'b0;
+      read_valid_1   <= 1'b0;
+      read_valid_2   <= 1'b0;
+      read_valid_3   <= 1'b0;
+      read_valid_4   <= 1'b0;
+      response_count <= '0;
+      fetch_q        <= 1'b0;
     end
+  end
 endmodule

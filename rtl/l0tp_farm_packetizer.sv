@@ -155,11 +155,12 @@ module l0tp_farm_packetizer
   logic [10:0] bytes_left;
   logic        out_header;
   logic [4:0]  out_word;
-  logic        word_done;
+  logic        word_done, streaming, last_byte;
 
   // track the fetch position
   logic [4:0]  fetch_word;
   logic [3:0]  fetch_record;
+  logic [FARM_SLOT_BITS-1:0] fetch_slot;
   logic [8:0]  fetch_first;
   logic [1:0]  fetch_stage;
   logic [1:0]  fetch_source;
@@ -167,7 +168,9 @@ module l0tp_farm_packetizer
 
   localparam logic [1:0] FROM_RAM = 2'd0, FROM_BANK = 2'd1, FROM_LOGIC = 2'd2;
 
-  assign word_done    = state == PACK_STREAM && udp_ready && byte_index == 2'd3;
+  // Decide a word from two flip-flops and the ready input, which comes from
+  // the transmit MAC beside its bank and so arrives late.
+  assign word_done    = streaming && udp_ready && last_byte;
   assign scaler_index = fetch_first + 9'(fetch_word) - 9'd4;
   assign copy_used    = state == PACK_COPY && copies_done != 2'd0;
 
@@ -303,9 +306,7 @@ module l0tp_farm_packetizer
       endcase
 
       // set the fetch address while streaming
-      if (state == PACK_STREAM && word_done) begin
-        read_address <= {frame_slot + FARM_SLOT_BITS'(fetch_record), fetch_word[3:0]};
-      end
+      if (word_done) read_address <= {fetch_slot, fetch_word[3:0]};
     end
 
   // free a record slot after its last byte, and the marker after the series
@@ -342,8 +343,12 @@ module l0tp_farm_packetizer
       out_word      <= '0;
       fetch_word    <= '0;
       fetch_record  <= '0;
+      fetch_slot    <= '0;
       fetch_first   <= '0;
       fetch_stage   <= '0;
+      streaming     <= 1'b0;
+      last_byte     <= 1'b0;
+      udp_data      <= '0;
       source_q      <= FROM_LOGIC;
       generated_q   <= '0;
       eob_bank_addr <= '0;
@@ -356,12 +361,20 @@ module l0tp_farm_packetizer
       out_word     <= '0;
       fetch_word   <= '0;
       fetch_record <= '0;
+      fetch_slot   <= frame_slot;
       fetch_first  <= '0;
       fetch_stage  <= '0;
+      streaming    <= udp_start && udp_start_ready;
+      last_byte    <= 1'b0;
+      udp_data     <= UDP_PORT_DATA[15:8];
     end else if (state == PACK_STREAM) begin
+      // register the byte that follows, so that the MAC sees a flip-flop
       if (udp_ready) begin
         byte_index <= byte_index + 1'b1;
         bytes_left <= bytes_left - 1'b1;
+        last_byte  <= byte_index == 2'd2;
+        udp_data   <= last_byte ? next_word[31:24] : current_word[23 - 8 * byte_index -: 8];
+        if (bytes_left == 11'd1) streaming <= 1'b0;
       end
 
       if (word_done) begin
@@ -389,6 +402,7 @@ module l0tp_farm_packetizer
         if (fetch_word == 5'(LAST_WORD)) begin
           fetch_word   <= '0;
           fetch_record <= fetch_record + 1'b1;
+          fetch_slot   <= fetch_slot + 1'b1;
           fetch_first  <= fetch_first + 9'd20;
         end else begin
           fetch_word <= fetch_word + 1'b1;
@@ -406,7 +420,6 @@ module l0tp_farm_packetizer
     end
 
   assign udp_valid = state == PACK_STREAM;
-  assign udp_data  = current_word[31 - 8 * byte_index -: 8];
   assign udp_last  = state == PACK_STREAM && bytes_left == 11'd1;
 
 endmodule

@@ -58,7 +58,7 @@ module l0tp_frame_fifo #(
 
   // write side state
   pointer_t wr_ptr, wr_ptr_next, frame_start, freed_at_wr, freed_gray_at_wr;
-  pointer_t frames_written, frames_gray;
+  pointer_t published, published_gray;
   pointer_t freed_gray, used;
   logic     write_word, frame_open;
 
@@ -73,12 +73,10 @@ module l0tp_frame_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
-      wr_ptr         <= '0;
-      wr_ptr_next    <= pointer_t'(1);
-      frame_start    <= '0;
-      frames_written <= '0;
-      frames_gray    <= '0;
-      wr_full        <= 1'b1;
+      wr_ptr      <= '0;
+      wr_ptr_next <= pointer_t'(1);
+      frame_start <= '0;
+      wr_full     <= 1'b1;
     end else begin
       wr_full <= used >= pointer_t'(DEPTH_WORDS - 1);
 
@@ -92,14 +90,22 @@ module l0tp_frame_fifo #(
             wr_ptr_next <= wr_ptr_next + 1'b1;
           end
 
-          // publish the frame by one step of the frame counter
-          if (commit && frame_open) begin
-            frame_start    <= write_word ? wr_ptr_next : wr_ptr;
-            frames_written <= frames_written + 1'b1;
-            frames_gray    <= to_gray(frames_written + 1'b1);
-          end
+          if (commit && frame_open) frame_start <= write_word ? wr_ptr_next : wr_ptr;
         end
       end
+    end
+
+  // Publish committed words one per cycle, so that the Gray-coded pointer
+  // never moves by more than one step between two samples of the reader.
+  // The reader then decides a fetch from this pointer alone, not from the
+  // last flag at the block RAM output.
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      published      <= '0;
+      published_gray <= '0;
+    end else if (published != frame_start) begin
+      published      <= published + 1'b1;
+      published_gray <= to_gray(published + 1'b1);
     end
 
   // free space comes back as the read pointer
@@ -111,43 +117,34 @@ module l0tp_frame_fifo #(
     else        freed_at_wr <= from_gray(freed_gray_at_wr);
 
   // read side state
-  pointer_t frames_gray_at_rd, frames_ready, frames_read, frames_read_next;
-  pointer_t rd_addr, freed;
-  logic     head_valid, take, fetch, refill, more_frames;
+  pointer_t published_gray_at_rd, committed, rd_addr, freed;
+  logic     head_valid, take, fetch;
   logic [48:0] head;
 
-  l0tp_sync #(.WIDTH(ADDR_BITS + 1)) u_frames (
-    .clk(rd_clk), .rst(rd_rst), .d(frames_gray), .q(frames_gray_at_rd));
+  l0tp_sync #(.WIDTH(ADDR_BITS + 1)) u_published (
+    .clk(rd_clk), .rst(rd_rst), .d(published_gray), .q(published_gray_at_rd));
 
   always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) frames_ready <= '0;
-    else        frames_ready <= from_gray(frames_gray_at_rd);
+    if (rd_rst) committed <= '0;
+    else        committed <= from_gray(published_gray_at_rd);
 
-  // The block RAM output register holds the head word. After the last word
-  // of a frame the next word is fetched only when a further frame has been
-  // committed, so no word of an open frame ever reaches the head. The RAM
-  // output is slow, so the refill term is kept out of its cone.
-  // The head word moves on into the output register whenever that is empty
-  // or being read.
+  // The block RAM output register holds the head word, which moves on into
+  // the output register whenever that is empty or being read.
   logic        out_valid;
   logic [48:0] out_word;
 
-  assign take        = head_valid && (!out_valid || rd_en);
-  assign more_frames = frames_ready != frames_read_next;
-  assign refill      = !head_valid && wr_alive_at_rd && frames_ready != frames_read;
-  assign fetch       = refill || (take && (!head[48] || more_frames));
+  assign take  = head_valid && (!out_valid || rd_en);
+  assign fetch = wr_alive_at_rd && rd_addr != committed && (!head_valid || take);
 
   always_ff @(posedge rd_clk)
     if (fetch) head <= mem[rd_addr[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      head_valid       <= 1'b0;
-      rd_addr          <= '0;
-      freed            <= '0;
-      freed_gray       <= '0;
-      frames_read      <= '0;
-      frames_read_next <= pointer_t'(1);
+      head_valid <= 1'b0;
+      rd_addr    <= '0;
+      freed      <= '0;
+      freed_gray <= '0;
     end else begin
       if (fetch) begin
         head_valid <= 1'b1;
@@ -159,11 +156,6 @@ module l0tp_frame_fifo #(
       if (take) begin
         freed      <= freed + 1'b1;
         freed_gray <= to_gray(freed + 1'b1);
-      end
-
-      if (take && head[48]) begin
-        frames_read      <= frames_read_next;
-        frames_read_next <= frames_read_next + 1'b1;
       end
     end
 

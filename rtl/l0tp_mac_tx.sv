@@ -73,6 +73,7 @@ module l0tp_mac_tx
   state_t      state;
   logic [10:0] count;
   logic [15:0] payload_left;
+  logic        payload_ending, padding, in_payload;
   logic        sending_arp;
 
   // ARP request waiting, the newest wins
@@ -93,7 +94,8 @@ module l0tp_mac_tx
   assign start_arp       = state == IDLE && !hold && arp_pending;
   assign start_udp       = state == IDLE && !hold && !arp_pending && SENDS_UDP && udp_start_valid;
   assign udp_start_ready = state == IDLE && !hold && !arp_pending && SENDS_UDP;
-  assign udp_data_ready  = state == PAYLOAD;
+  // drive data ready from a flip-flop of its own
+  assign udp_data_ready  = in_payload;
 
   // pick the header byte at position index of the frame body
   function automatic logic [7:0] header_byte(logic [5:0] index);
@@ -174,6 +176,23 @@ module l0tp_mac_tx
     return value;
   endfunction
 
+  // Look up each header byte one cycle ahead, because the index decode and
+  // byte multiplexer took seven LUT levels in front of emit_byte.
+  logic [5:0] header_index;
+  logic [7:0] header_next;
+
+  always_ff @(posedge local_clk or posedge local_rst)
+    if (local_rst) begin
+      header_index <= '0;
+      header_next  <= '0;
+    end else begin
+      header_next <= header_byte(header_index);
+      if (state == HEADER || (state == PREAMBLE && count[2:0] == 3'd7))
+        header_index <= header_index + 1'b1;
+      else
+        header_index <= '0;
+    end
+
   // sequence the frame, one byte a cycle
   emit_t      emit;
   logic [7:0] emit_byte;
@@ -184,6 +203,9 @@ module l0tp_mac_tx
       state          <= GAP;
       count          <= '0;
       payload_left   <= '0;
+      payload_ending <= 1'b0;
+      padding        <= 1'b0;
+      in_payload     <= 1'b0;
       sending_arp    <= 1'b0;
       arp_pending    <= 1'b0;
       arp_wait_mac   <= '0;
@@ -213,37 +235,38 @@ module l0tp_mac_tx
       end
       arp_pending <= arp_valid || (arp_pending && !start_arp);
 
+      // Flag the last payload byte and the need for padding a cycle ahead.
+      // The count steps by one in every state that leads to PAD, so padding
+      // is still needed while the count is below 59 before the step.
+      payload_ending <= state == HEADER ? payload_length == 16'd1 : payload_left == 16'd2;
+      padding        <= count < 11'd59;
+
       case (state)
         // keep 12 idle bytes after every frame and after reset
         GAP: begin
           count <= count + 1'b1;
-          if (count == 11'd10) state <= IDLE;
+          if (count[3:0] == 4'd10) state <= IDLE;
         end
 
+        // Load the addresses in every idle cycle, chosen by the pending ARP
+        // flag alone, so that the request of the UDP source only moves the
+        // state and enables none of these registers.
         IDLE: begin
-          count <= '0;
-          if (start_arp) begin
-            state          <= PREAMBLE;
-            sending_arp    <= 1'b1;
-            dst_mac        <= arp_wait_mac;
-            dst_ip         <= arp_wait_ip;
-            payload_length <= '0;
-          end else if (start_udp) begin
-            state          <= PREAMBLE;
-            sending_arp    <= 1'b0;
-            dst_mac        <= udp_dst_mac;
-            dst_ip         <= udp_dst_ip;
-            src_port       <= udp_src_port;
-            dst_port       <= udp_dst_port;
-            payload_length <= udp_length;
-          end
+          count          <= '0;
+          sending_arp    <= arp_pending;
+          dst_mac        <= arp_pending ? arp_wait_mac : udp_dst_mac;
+          dst_ip         <= arp_pending ? arp_wait_ip : udp_dst_ip;
+          src_port       <= udp_src_port;
+          dst_port       <= udp_dst_port;
+          payload_length <= arp_pending ? 16'd0 : udp_length;
+          if (start_arp || start_udp) state <= PREAMBLE;
         end
 
         PREAMBLE: begin
           emit      <= EMIT_PREAMBLE;
-          emit_byte <= count == 11'd7 ? 8'hD5 : 8'h55;
+          emit_byte <= count[2:0] == 3'd7 ? 8'hD5 : 8'h55;
           count     <= count + 1'b1;
-          if (count == 11'd7) begin
+          if (count[2:0] == 3'd7) begin
             state <= HEADER;
             count <= '0;
           end
@@ -251,10 +274,11 @@ module l0tp_mac_tx
 
         HEADER: begin
           emit         <= EMIT_BODY;
-          emit_byte    <= header_byte(count[5:0]);
+          emit_byte    <= header_next;
           count        <= count + 1'b1;
           payload_left <= payload_length;
-          if (count == 11'd41) begin
+          if (count[5:0] == 6'd41) begin
+            in_payload <= payload_length != 16'd0;
             if (payload_length != 16'd0) state <= PAYLOAD;
             else                         state <= PAD;
           end
@@ -267,12 +291,15 @@ module l0tp_mac_tx
           underrun     <= !udp_data_valid;
           count        <= count + 1'b1;
           payload_left <= payload_left - 1'b1;
-          if (payload_left == 16'd1) state <= PAD;
+          if (payload_ending) begin
+            state      <= PAD;
+            in_payload <= 1'b0;
+          end
         end
 
         // pad with zeros to 60 bytes, then send the FCS
         PAD: begin
-          if (count < 11'd60) begin
+          if (padding) begin
             emit      <= EMIT_BODY;
             emit_byte <= 8'h00;
             count     <= count + 1'b1;
@@ -286,7 +313,7 @@ module l0tp_mac_tx
         FCS: begin
           emit  <= EMIT_FCS;
           count <= count + 1'b1;
-          if (count == 11'd3) begin
+          if (count[1:0] == 2'd3) begin
             state      <= GAP;
             count      <= '0;
             frame_sent <= !sending_arp;

@@ -23,7 +23,7 @@ module l0tp_mdio #(
   logic [62:0]           frame;
   logic [5:0]            bit_index;
   logic [COUNT_BITS-1:0] phase_count;
-  logic                  reading;
+  logic                  reading, phase_done;
   logic                  mdio_sync;
 
   // build preamble, start, opcode, addresses, turnaround and data
@@ -38,6 +38,7 @@ module l0tp_mdio #(
       frame       <= '0;
       bit_index   <= '0;
       phase_count <= '0;
+      phase_done  <= 1'b0;
       reading     <= 1'b0;
       read_data   <= '0;
       mdc         <= 1'b0;
@@ -50,13 +51,17 @@ module l0tp_mdio #(
         frame       <= command[62:0];
         bit_index   <= '0;
         phase_count <= '0;
+        phase_done  <= 1'b0;
         mdio_out    <= command[63];
         mdio_oe     <= 1'b1;
       end
-    end else if (phase_count != COUNT_BITS'(HALF_PERIOD - 1)) begin
+    // flag the last cycle of a half period one cycle ahead
+    end else if (!phase_done) begin
       phase_count <= phase_count + 1'b1;
+      phase_done  <= phase_count == COUNT_BITS'(HALF_PERIOD - 2);
     end else begin
       phase_count <= '0;
+      phase_done  <= 1'b0;
       mdc         <= ~mdc;
       if (!mdc) begin
         // take read data at the rising edge, as driven after the previous one

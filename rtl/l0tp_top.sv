@@ -295,9 +295,15 @@ module l0tp_top
   logic [NUM_PORTS-1:0][15:0] udp_src_port, udp_dst_port, udp_length;
   logic [NUM_PORTS-1:0][7:0]  udp_data;
 
+  // Release the farm side of the trigger path from a synchronizer of its own
+  // next to it, because local_rst from the control block crosses the die.
+  logic farm_rst;
+
+  l0tp_reset_sync u_farm_rst (.clk(local_clk), .rst_in(!local_pll_lock), .rst_out(farm_rst));
+
   l0tp_trigger_path u_trigger_path (
     .core_clk(core_clk), .core_rst(core_rst), .ttc_clk(ttc_clk), .ttc_rst(ttc_rst),
-    .local_clk(local_clk), .local_rst(local_rst),
+    .local_clk(local_clk), .local_rst(farm_rst),
     .variant_id(variant_id), .trigger(trigger), .trigger_valid(trigger_valid),
     .ttc_sob(ttc_sob), .ttc_eob(ttc_eob), .ttc_choke(ttc_choke), .ttc_error(ttc_error),
     .ttc_busy(ttc_busy), .ttc_trig_valid(ttc_trig_valid), .ttc_trig_data(ttc_trig_data),

@@ -5,7 +5,7 @@ bind l0tp_frame_fifo l0tp_check_frame_fifo u_reset_check (
   .rd_domain_rst(rd_domain_rst), .wr_rst(wr_rst), .rd_rst(rd_rst),
   .write_word(write_word), .commit(commit), .wr_ready(wr_ready), .take(take),
   .rd_en(rd_en), .rd_valid(rd_valid), .rd_last(rd_last),
-  .frames_written(16'(frames_written)));
+  .frame_start(16'(frame_start)));
 
 bind l0tp_async_fifo l0tp_check_async_fifo u_reset_check (
   .wr_clk(wr_clk), .rd_clk(rd_clk), .wr_domain_rst(wr_domain_rst),

@@ -15,7 +15,7 @@ module l0tp_check_frame_fifo (
   input logic rd_en,
   input logic rd_valid,
   input logic rd_last,
-  input logic [15:0] frames_written
+  input logic [15:0] frame_start
 );
   logic any_rst;
   assign any_rst = wr_domain_rst | rd_domain_rst | wr_rst | rd_rst;
@@ -36,19 +36,20 @@ module l0tp_check_frame_fifo (
   // Count frames committed and frames read out. The reader may never finish
   // more frames than were committed since either side last entered reset.
   longint unsigned committed, finished;
-  logic [15:0]     written_q;
+  logic [15:0]     start_q;
   logic            any_rst_q;
 
   initial begin
     committed = 0;
     finished  = 0;
-    written_q = '0;
+    start_q   = '0;
     any_rst_q = 1'b0;
   end
 
+  // the start of the open frame moves once for every frame committed
   always @(posedge wr_clk) begin
-    if (!wr_rst && frames_written == written_q + 16'd1) committed <= committed + 1;
-    written_q <= frames_written;
+    if (!wr_rst && frame_start != start_q) committed <= committed + 1;
+    start_q <= frame_start;
   end
 
   always @(posedge rd_clk) begin

@@ -30,27 +30,27 @@ module l0tp_reset_checks_test;
     .wr_clk(clk), .rd_clk(clk), .wr_domain_rst(1'b0), .rd_domain_rst(1'b0),
     .wr_rst(1'b0), .rd_rst(1'b0), .write_word(frame_transfer[0]), .commit(frame_transfer[0]),
     .wr_ready(1'b1), .take(frame_transfer[0]), .rd_en(frame_transfer[0]),
-    .rd_valid(frame_transfer[0]), .rd_last(1'b1), .frames_written(written));
+    .rd_valid(frame_transfer[0]), .rd_last(1'b1), .frame_start(written));
   l0tp_check_frame_fifo bad_frame_write (
     .wr_clk(clk), .rd_clk(clk), .wr_domain_rst(1'b0), .rd_domain_rst(1'b0),
     .wr_rst(1'b0), .rd_rst(frame_rst[1]), .write_word(frame_transfer[1]), .commit(1'b0),
     .wr_ready(1'b1), .take(1'b0), .rd_en(1'b0), .rd_valid(1'b0), .rd_last(1'b0),
-    .frames_written('0));
+    .frame_start('0));
   l0tp_check_frame_fifo bad_frame_read (
     .wr_clk(clk), .rd_clk(clk), .wr_domain_rst(frame_rst[2]), .rd_domain_rst(1'b0),
     .wr_rst(1'b0), .rd_rst(1'b0), .write_word(1'b0), .commit(1'b0),
     .wr_ready(1'b0), .take(frame_transfer[2]), .rd_en(1'b0), .rd_valid(1'b0), .rd_last(1'b0),
-    .frames_written('0));
+    .frame_start('0));
   l0tp_check_frame_fifo bad_frame_torn (
     .wr_clk(clk), .rd_clk(clk), .wr_domain_rst(1'b0), .rd_domain_rst(1'b0),
     .wr_rst(1'b0), .rd_rst(frame_rst[3]), .write_word(1'b0), .commit(1'b0),
     .wr_ready(1'b0), .take(1'b0), .rd_en(frame_transfer[3]), .rd_valid(frame_transfer[3]),
-    .rd_last(1'b0), .frames_written('0));
+    .rd_last(1'b0), .frame_start('0));
   l0tp_check_frame_fifo bad_frame_phantom (
     .wr_clk(clk), .rd_clk(clk), .wr_domain_rst(1'b0), .rd_domain_rst(1'b0),
     .wr_rst(1'b0), .rd_rst(1'b0), .write_word(1'b0), .commit(1'b0),
     .wr_ready(1'b1), .take(1'b0), .rd_en(frame_transfer[4]), .rd_valid(frame_transfer[4]),
-    .rd_last(1'b1), .frames_written('0));
+    .rd_last(1'b1), .frame_start('0));
 
   // asynchronous FIFO: write and read while the other side is in reset
   l0tp_check_async_fifo bad_async_write (

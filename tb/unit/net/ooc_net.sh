@@ -79,7 +79,13 @@ place() {
 place mac_rx_0 rx_clk:166.7 local_clk:125
 place mac_rx_6 rx_clk:166.7 local_clk:125
 place frame_fifo wr_clk:166.7 rd_clk:107
-place mac_tx_5 local_clk:125
+
+# the PHY6 request FIFO is read in local_clk, so time its read side at 125 MHz plus a third
+cp "$out/frame_fifo.json" "$out/request_fifo.json"
+place request_fifo wr_clk:166.7 rd_clk:166.7
+
+place mac_tx_5 local_clk:166.7
+place mac_tx_6 local_clk:166.7
 
 # place one port with its PLLs and I/O cells on the device pins
 echo "ooc: place and route one port on its pins, seed $seed"

@@ -110,8 +110,8 @@ Met:
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); 458 model tests pass, and 76 planted model faults
   are all caught. Six tests check the seed race's stall decision.
-- Every unit meets its clock plus a third out of context
-  (`runs/ooc_*.md`); the control block's local_clk reaches 119.5 MHz.
+- Every unit except the control block meets its clock plus a third out of
+  context (`runs/ooc_*.md`).
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
 - CI catches six planted faults, four in the RTL and two in the
@@ -141,6 +141,16 @@ Open:
   the skew of the global clock network. nextpnr 0.11 also applies the
   delay between two clocks related through fabric logic with the wrong
   sign, so the summary takes no such clock as met.
+- The request FIFO's fetch
+  decision, the transmit MAC's header byte, the record builder's byte
+  output and the local_clk resets of the control block and the farm side
+  have been reworked since (`runs/ooc_net.md`, `runs/ooc_control.md`,
+  `runs/ooc_trigger.md`). One full-size run of A on that tree gave 97.4 MHz
+  on local_clk, with an MDIO command decode as its worst path, which was
+  then registered and has not been placed since.
+- The control block's local_clk reaches 124.4 MHz out of context, short of
+  the 166.7 MHz that keeps a third of margin and of 125 MHz
+  (`runs/ooc_control.md`).
 - B's routing at weight 3 depends on the placement found: five of eight
   runs routed, one stalled, one was stopped near the race's bound and one
   failed in placement (`runs/pnr_third.md`). CI therefore races four

@@ -18,6 +18,7 @@ is from seed 1.
 | Run | LUT4 | FF | EBR | local_clk Fmax | core_clk Fmax |
 |---|---|---|---|---|---|
 | `l0tp_control`, whole unit | 5,837 | 12,452 | 5 | 119.46 MHz | 129.00 MHz |
+| `l0tp_control`, after the second pass below | 5,830 | 12,453 | 5 | 124.38 MHz | 111.57 MHz |
 
 LUT4 counts logic, carry and distributed-RAM LUTs as nextpnr reports them
 before packing. The unit uses 5 of its 6 EBRs: the shadow, committed copy and
@@ -148,6 +149,99 @@ would shorten all of them.
 | register read decoded a cycle early | 5,860 | 12,367 | 123.96 MHz | 129.94 MHz |
 | configuration writes registered | 5,837 | 12,452 | 119.46 MHz | 129.00 MHz |
 
+## Second pass on local_clk
+
+The pass began with a new run of the committed unit, because the reset
+synchronizers had become kept cells since the last row above. It gave
+122.93 MHz for local_clk and 122.04 MHz for core_clk. Its worst local_clk
+path was the endpoint's copy of local_rst, one kept register that the
+central synchronizer reset and that in turn reset every register of the
+endpoint:
+
+    Info:   clk-to-q  0.40  0.40 Source g_unit_rst[0].held_TRELLIS_FF_Q.Q
+    Info:    routing  7.45  7.85 Net unit_rst[0] (66,39) -> (82,38)
+    Info:      setup  0.29  8.14 Source udp_ready_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_C_Z_LUT4_Z_9_C_TRELLIS_FF_Q.LSR
+
+Each unit of the block now takes the base reset (the local PLL's loss of
+lock) through an `l0tp_reset_sync` of its own, which is placed next to the
+unit. The same step registered the endpoint's response byte one byte ahead,
+so that the transmit MAC of port 6 sees a flip-flop, and fanned the core_clk
+strobe of the configuration capture out through four kept branch registers,
+so that no single core_clk net reaches all 26 slices. The capture now takes
+place one core_clk cycle later, which the interface document allows. The
+next run reached 133.44 MHz, with an MDIO master's half-period compare as
+its worst path.
+
+The reset nets were then made smaller. The endpoint resets only its state
+and strobes, synchronously, and loads every data register before the state
+that reads it. The configuration walk's data path and one-hot copy slot and
+the register read pipeline have no reset. The MDIO master flags the last
+cycle of each half period a cycle ahead. That run gave 126.60 MHz, with the
+endpoint's remaining-byte compare in front of the request buffer address as
+its worst path, so the endpoint now keeps that compare and the two
+received-byte compares in flags a byte ahead:
+
+    Info:   clk-to-q  0.40  0.40 Source u_endpoint.remaining_TRELLIS_FF_Q_10.Q
+    ...
+    Info:      setup  0.00  7.90 Source u_endpoint.buffer_wr_addr_TRELLIS_FF_Q_5.M
+    Info: 1.50 ns logic, 6.40 ns routing
+
+The last run gave 124.38 MHz. Its worst path runs from the scaler copy
+FIFO's head word through the head match and the forced-copy decision across
+the rectangle and back, 6.57 ns of its 8.04 ns in routing:
+
+    Info:   clk-to-q  0.40  0.40 Source u_scalers.head_word_TRELLIS_FF_Q_25.Q
+    ...
+    Info:    routing  1.53  4.42 Net u_scalers.forced_now_LUT4_Z_B_LUT4_A_D_LUT4_Z_C[3] (47,12) -> (72,12)
+    ...
+    Info: 1.48 ns logic, 6.57 ns routing
+
+| Second pass, `tb/unit/control/ooc.sh`, seed 1 | LUT4 | FF | local_clk | core_clk |
+|---|---|---|---|---|
+| committed unit, synchronizers kept | 5,884 | 12,470 | 122.93 MHz | 122.04 MHz |
+| unit resets synchronized per unit, response byte and capture strobe registered | 5,820 | 12,480 | 133.44 MHz | 116.08 MHz |
+| data registers out of reset, MDIO phase flag | 5,793 | 12,450 | 126.60 MHz | 133.30 MHz |
+| endpoint byte counts flagged a byte ahead | 5,830 | 12,453 | 124.38 MHz | 111.57 MHz |
+
+Each step removed the path that it aimed at, but the figure moved by up to
+9 MHz between runs of one seed, so the table does not rank the later two
+steps. core_clk stays above its 106.67 MHz in every run. local_clk misses
+166.67 MHz and also 125 MHz. The remaining paths are decisions of one or two
+LUT levels whose nets cross the 56 by 51 tile rectangle, as before, so a
+smaller region for the unit or further registers in the scaler copy engine
+are the next steps.
+
+## Full-size run of variant A
+
+Variant A was then placed and routed at full size from this tree with
+`make pnr VARIANT=A SEED=1` and two placer threads instead of three (run
+folder `A-s1-0a088a689485-fccc75ee7ffd-109fa47060bf`, 31 minutes beside other
+runs). Every crossing met its bound (12 of 12 rows, 0 failures).
+
+    $glbnet$core_clk        79.43 MHz  target  80.00  FAIL
+    $glbnet$local_clk       97.41 MHz  target 125.00  FAIL
+    $glbnet$phy_rxc[6]     111.81 MHz  target 125.00  FAIL
+    $glbnet$ttc_clk         94.99 MHz  target  40.00  PASS
+
+The other six receive clocks met 125 MHz. The two CI runs of the committed
+netlist gave 99.87 and 110.10 MHz for local_clk (runs/pnr_third.md), so this
+single run shows no gain at full size. Its worst local_clk path was none of
+the paths addressed above. It ran from the endpoint's register address
+through the MDIO_CMD decode into the command register of MDIO bus 0, which
+the placer had put beside that bus's pins on the far side of the die:
+
+    Info:   clk-to-q  0.40  0.40 Source u_control.u_endpoint.reg_address_TRELLIS_FF_Q_11.Q
+    ...
+    Info:    routing  5.20  9.97 Net u_control.select_q_TRELLIS_FF_Q_6_DI_LUT4_D_1_Z[1] (109,30) -> (55,80)
+    ...
+    Info: 2.03 ns logic, 8.23 ns routing
+
+The register file now decodes a write of MDIO_CMD into a registered strobe
+next to itself, and the command register takes it one cycle later. Busy rises
+one cycle later as well, still several cycles before the endpoint can issue
+its next word. The control unit bench and the top-level cases were run on
+this change; neither the out-of-context nor the full-size run was repeated.
+
 ## What failed or was not checked
 
 - Out-of-context mode puts no clock on a global network (DCCA 0/56). A
@@ -158,8 +252,9 @@ would shorten all of them.
   fabric, so these figures do not show the full design's clock trees.
 - In the first syntheses, yosys-abc stopped in its `&mfs` step
   (`Assertion 'Lit >= 0' failed`, return code 134) after it had written its
-  mapped netlist, and Yosys went on with that netlist. The final synthesis
-  shows no such stop.
+  mapped netlist, and Yosys went on with that netlist. The new run of the
+  committed unit that starts the second pass stopped the same way, and the
+  three later runs of that pass did not.
 - Only seed 1 was run, hold was not reported, and crossings between clocks
   are shown by nextpnr as unconstrained maximum delays, not checked against
   a bound.

@@ -63,6 +63,30 @@ any slot, so the registered values are never stale when they are used.
 | oldest arrival registered | 122.35 MHz | 166.11 MHz, FAIL | 114.34 MHz |
 | waiting count registered | 123.05 MHz | 197.90 MHz | 116.24 MHz |
 
+## Byte output to the transmit MAC
+
+At full size the farm packetizer sits in the trigger path's region and the
+transmit MAC of port 5 beside its bank, so the byte interface between them
+crosses the die. The packetizer selected its output byte from the current
+word by the byte index, decoded word_done from its state and the MAC's ready
+flag, and added the record number to the frame's first slot for every fetch
+address. It now registers the byte that follows the one being sent, takes
+word_done from two flip-flops and the ready flag, and keeps the fetch slot in
+a counter of its own. The bytes on the wire are unchanged to the cycle. Runs
+of `tb/unit/trigger/ooc.sh 1` and `tb/unit/trigger/ooc.sh 2`, the "before"
+columns on a copy of the earlier RTL:
+
+| Seed | core_clk before | local_clk before | core_clk after | local_clk after |
+|---|---|---|---|---|
+| 1 | 127.06 MHz | 180.44 MHz | 132.12 MHz | 189.21 MHz |
+| 2 | 128.07 MHz | 181.42 MHz | 117.01 MHz | 186.74 MHz |
+
+The worst local_clk path on seed 1 is now the record crossing RAM's output
+into the packetizer's read register (5.28 ns, 4.26 ns of it clock-to-out).
+The unit takes 2,783 logic cells and 2,095 flip-flops on seed 1, against
+2,802 and 2,080 before. The out-of-context run does not include the MAC, so
+the gain on the interface itself shows only at full size, which was not run.
+
 ## Crossings in the routed design
 
 nextpnr reports the worst path of every pair of clocks. All of them end on a
