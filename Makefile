@@ -82,7 +82,7 @@ PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER) --router router2 --deta
 PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
 
-.PHONY: synth pack pnr pnr-dir bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
+.PHONY: synth pack pnr pnr-dir bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-variant ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
 
 pins:
 	python3 flow/pinplan.py
@@ -136,7 +136,7 @@ test: lint model-test sim
 
 ci:
 	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lint ci-pins ci-model-test ci-units ci-sim \
-	  ci-mutation ci-pack-A ci-pack-B ci-four-state
+	  ci-variant ci-mutation ci-pack-A ci-pack-B ci-four-state
 	@echo "ci: every step passed"
 
 ci-lint:
@@ -153,6 +153,11 @@ ci-units:
 	bash tb/unit/trigger/run.sh
 	python3 tb/unit/net/run_net.py
 	python3 tb/unit/control/run.py
+	python3 tb/unit/net/run_gray.py
+	python3 tb/unit/trigger/check_loss_resets.py
+
+ci-variant:
+	L0TP_JOBS=2 bash tb/unit/variant/run.sh
 
 ci-sim:
 	python3 tb/run_case.py --all --jobs 4 --jobs-build 4

@@ -30,9 +30,10 @@ Plan review
      - The late decision is made at the insert stage against the last slot
        read plus a guard G of 4 ticks that covers the insert pipeline.
        Accepted equals swept plus collisions for every stream.
-     - Store unit bench (late edge at every cycle offset, guard assertion),
-       case ``late_edge`` (passes in both variants), conservation check in
-       every case.
+     - Store unit bench (``late_edge``, 40 primitives one cycle apart across
+       the edge, and the guard check in every test), case ``late_edge`` (82
+       primitives one core cycle apart across the edge, 52 counted late and 30
+       accepted, passing in both variants), conservation check in every case.
    * - R2
      - One primitive at the late edge is accepted by the RTL and counted
        late by the model, so a downscaled mask picks different events ever
@@ -41,16 +42,19 @@ Plan review
      - The RTL prints every timing-dependent decision. The model checks
        each one against its band, lists it and adopts it. The same holds
        for frame drops, queue drops and TTC outcomes.
-     - Compare step of every case, case ``full_rate`` (passes in both
-       variants with zero differences).
+     - Compare step of every case. Case ``late_edge`` makes the model adopt
+       five decisions of the RTL at the late edge and passes with zero
+       differences in both variants. Case ``full_rate`` passes with zero
+       differences but has no decision to adopt.
    * - R3
      - An 8-byte primitive with framing costs 8.40 bytes at 183 per frame,
        over the 8 bytes allowed.
      - high
      - A 6-byte primitive with a 16-bit offset from a 32-bit base in a
        12-byte stream header, so a primitive costs 6 + 78/N bytes.
-     - Link budget in the specification, the generator's bytes-per-primitive
-       check, model unit tests.
+     - Link budget in the specification, model tests of the cost 6 + 78/N and
+       the stream table (``test_budget.py``), the generator's
+       bytes-per-primitive check (``test_generator.py``).
    * - R4
      - Two boards with full 183-primitive frames make primitives 53 µs old
        on arrival, beyond the 51.2 µs ring.
@@ -58,8 +62,9 @@ Plan review
      - Boards close a frame at 243 primitives or when the oldest is T_f old.
        D is derived from T_f, the boards and the drain, with
        D + F + G + 3 <= 2048.
-     - Specification (Horizon), the model's age distribution, late counts of
-       the full-rate case.
+     - Specification (Horizon), model tests of the age on arrival and the frame
+       close time (``test_generator.py``), case ``full_rate`` with no late
+       primitive on any stream (both variants).
    * - R5
      - One insert a cycle and one clear a tick oversubscribe the write port,
        and a second primitive for a slot read one cycle after the first
@@ -67,8 +72,9 @@ Plan review
      - high
      - One insert cycle and one clear cycle per tick, 40 M inserts/s, with a
        bypass for consecutive inserts to one slot.
-     - Store unit bench (two and three consecutive inserts, 243 primitives
-       with one timestamp), case ``same_slot`` (passes in both variants).
+     - Store unit bench (``same_slot``, ``frame_243``, and a planted fault
+       without the bypass that ``same_slot`` catches), case ``same_slot``
+       (passes in both variants).
    * - R6
      - In A a control primitive with a RICH partner 3 fine units away gives a
        record that shows RICH missing.
@@ -76,8 +82,10 @@ Plan review
      - None in A, which keeps today's behaviour and marks the other streams
        as not searched. In B the control stream's own lane results go into
        its records.
-     - Variant unit bench (control primitive with a RICH partner), case
-       ``control_partner`` (passes in both variants).
+     - Variant unit bench (``control_rich``, both variants in Icarus and
+       Verilator), case ``control_partner`` (passes in both variants). The
+       variant bench runs with ``tb/unit/variant/run.sh`` and is not part of
+       ``make ci``.
    * - R7
      - The end-of-burst copy taken at EOB misses everything the sweep has not
        yet reached, and an SOB without EOB loses the burst's scalers.
@@ -85,9 +93,12 @@ Plan review
      - The copy waits for the sweep to pass EOB plus a grace time and for
        the trigger path to drain. An SOB without EOB takes a flagged copy
        first. Later arrivals have their own scaler.
-     - Trigger path unit bench (eob), end-of-burst copy and bank read-back
-       in every case, cases ``sob_without_eob`` and ``sob_without_eob_busy`` (pass in both
-       variants).
+     - Store unit bench (``eob``), trigger path unit bench (``eob``), control
+       unit bench (``banks``, arrivals after the copy), end-of-burst copy and
+       bank read-back in every case, cases ``sob_without_eob`` and
+       ``sob_without_eob_busy`` (pass in both variants). Arrivals after the
+       copy are not covered at the top level, because the model reports such a
+       frame as not modelled.
    * - R8
      - A full core reset on TTC loss clears the burst's counts and drops
        queued records of triggers already sent.
@@ -95,8 +106,8 @@ Plan review
      - The TTC-loss hold covers time base, store, lanes, masks, merge and
        queue only. Scalers and the record FIFO survive, and the loss is
        flagged in the scaler records.
-     - Trigger path unit bench (loss), cases ``ttc_stop`` and
-       ``ttc_stop_received`` (pass in both variants).
+     - Trigger path unit bench (``loss``), cases ``ttc_stop``,
+       ``ttc_stop_received`` and ``ttc_stop_busy`` (pass in both variants).
    * - R9
      - An rx domain reset alone clears a gray pointer while core_clk samples
        it, and 111 uncommitted words become false primitives.
@@ -104,9 +115,10 @@ Plan review
      - Both sides of every asynchronous FIFO are reset by the OR of both
        domain resets, each released through its own synchronizer, and a
        transfer is accepted only after both sides have left reset.
-     - Frame FIFO unit bench (resets in mid-traffic), cases ``rx_reset``,
-       ``core_reset``, ``ttc_reset``, ``osc_stop`` and ``osc_stop_recover``
-       (pass in both variants).
+     - Frame FIFO stress bench of the network unit tests (resets of either side
+       at random times), reset checks in every case, cases ``rx_reset``,
+       ``reset_rx0``, ``core_reset``, ``ttc_reset``, ``osc_stop`` and
+       ``osc_stop_recover`` (pass in both variants).
    * - R10
      - A trigger queued just before BUSY is held 1 ms is sent after the
        latency limit, and triggers queued before CHOKE is seen are sent
@@ -114,8 +126,11 @@ Plan review
      - high
      - The TTC sender checks CHOKE, ERROR and age again at the head of its
        FIFO. Only a sent trigger releases its record.
-     - Trigger path unit bench (busy_age, choke), cases ``busy`` and
-       ``choke`` (pass in both variants).
+     - Trigger path unit bench (``busy_age`` with BUSY held 1.2 ms, ``choke``),
+       cases ``busy``, ``choke``, ``trigger_outcomes`` and ``review_busy_1ms``
+       (pass in both variants). In ``review_busy_1ms`` BUSY is held 1.05 ms at
+       the default TTC_MAX_AGE, three triggers are discarded for age, and the
+       first one sent after BUSY ends 984.4 µs after its timestamp.
    * - R11
      - Sixteen masks selecting one of five reference results and the merge
        push the B core to 26,000 to 28,000 LUTs, above a region sized for
@@ -123,15 +138,17 @@ Plan review
      - medium
      - The central region is sized from a synthesized B core at no more than
        80 % fill before the shell placement is frozen.
-     - B core synthesis in the variant core's out-of-context run record:
-       19,448 LUT sites, so the region needs about 24,300 at 80 % fill.
+     - B core synthesis in the variant core's out-of-context run record: 19,433
+       LUT sites in its last run, so the region needs about 24,300 at 80 %
+       fill. Not covered: no floorplan region has been drawn.
    * - R12
      - At least 49 burst scalers of 26 bits or more do not fit one 96-byte
        record.
      - medium
      - A numbered series of scaler records at full width.
-     - Scaler records checked against the model in every passing case,
-       model unit tests of the record layout.
+     - Scaler records compared with the model in every case, model test of the
+       scaler record layout (``test_records.py``), trigger path unit bench
+       (``eob``, the whole series).
 
 Second review of the plan
 -------------------------
@@ -153,8 +170,8 @@ Second review of the plan
      - Outcomes carry a tag. On loss the core applies the outcomes already
        crossed, marks the rest lost, frees their slots and only then resets
        both crossings, before it accepts the next SOB.
-     - Protocol model with two planted faults (``make model``), trigger
-       path unit bench (loss), case ``ttc_stop`` (passes in both
+     - Protocol model with two planted faults (``make model``, both fail),
+       trigger path unit bench (``loss``), case ``ttc_stop`` (passes in both
        variants).
    * - S2
      - A horizon committed in mid-burst moves the sweep by 100 slots, which
@@ -162,8 +179,9 @@ Second review of the plan
      - high
      - Every configuration commit takes effect at the next accepted SOB and
        never between SOBs. CONFIG_PENDING shows a waiting commit.
-     - Time base unit bench (configuration taken only at SOB). Case
-       ``commit_mid_burst`` (passes in both variants).
+     - Store unit bench, which contains the time base (``config_at_sob``, and a
+       planted fault that it catches). Case ``commit_mid_burst``, which commits
+       a horizon of 800 in mid-burst (passes in both variants).
    * - S3
      - A frame commit moves a gray pointer by a whole frame, so a sample in
        mid-change can decode to a pointer beyond the committed data.
@@ -171,15 +189,25 @@ Second review of the plan
      - The commit crosses as a gray word pointer that follows the committed
        frame start by one word per cycle. Free space returns as the read
        pointer, which steps by one word.
-     - Frame FIFO unit bench (commit across drifting clocks).
+     - Frame FIFO gray counter bench (``tb/unit/net/run_gray.py``). Under
+       drifting clocks and through wrap, every step of the gray register that
+       carries commits to the reader, and of the read pointer, changes one bit,
+       and every mix of old and new bits decodes to the old or the new value. A
+       commit that publishes a whole frame at once and a binary read pointer
+       are planted and caught. The bench is not part of ``make ci``.
    * - S4
      - An asynchronous TTC-loss reset of the store and masks can corrupt the
        scalers and record FIFO that they drive and that must survive.
      - high
      - The TTC-loss hold is a level synchronous to core_clk, never an
        asynchronous reset of logic that feeds retained state.
-     - Trigger path unit bench (loss, resets), case ``ttc_stop`` (passes in
-       both variants).
+     - Loss reset check (``tb/unit/trigger/check_loss_resets.py``): in the
+       elaborated shell the loss reaches an asynchronous reset only at the
+       reset synchronizers of the trigger and outcome crossings, and never the
+       core's reset port, and a planted reset of the stores by the loss is
+       caught. Trigger path unit bench (``loss``, ``resets``), store unit bench
+       (``ttc_hold``), case ``ttc_stop`` with every scaler and record compared
+       (passes in both variants). The check is not part of ``make ci``.
    * - S5
      - After a core reset the core runs with default masks while the
        registers still show the user's values.
@@ -187,15 +215,16 @@ Second review of the plan
      - The committed copy lives in local_clk, separate from the shadow copy,
        and is reloaded into the core after every core reset before an SOB is
        accepted.
-     - Control unit bench (core reset keeps and reloads the committed
-       copy), case ``core_reset`` (passes in both variants).
+     - Control unit bench (``reload``), case ``core_reset`` (passes in both
+       variants).
    * - S6
      - A requested scaler copy and the end-of-burst copy overwrite each other
        in one bank, so software and the farm see mixed bursts.
      - medium
      - Two banks, each with a snapshot number. The end-of-burst bank is
        held until its records are sent and a request never touches it.
-     - Control unit bench (request against end-of-burst copy).
+     - Control unit bench (``banks``). Not covered at the top level, because
+       the model reports a snapshot request as not modelled.
 
 Findings during the design
 --------------------------
@@ -215,7 +244,8 @@ Findings during the design
      - medium
      - LKr uses one board and a 16 µs flush, 52.8 primitives a frame and
        7.48 bytes. Its age on arrival, 20.5 µs, stays inside D.
-     - Link budget table in the specification, the generator's check.
+     - Link budget table in the specification, model test of the LKr row
+       (``test_budget.py``), the generator's bytes-per-primitive check.
    * - D2
      - Stale slot entries from the previous burst look live after SOB resets
        the timestamp, because their lap can match the new one.
@@ -223,7 +253,9 @@ Findings during the design
      - Each entry carries an epoch bit that every accepted SOB toggles, the
        store is cleared after every core reset, and an SOB within 4096
        ticks of the last one is ignored and counted.
-     - Store unit bench (stale entries after SOB).
+     - Store unit bench (``epoch_stale``, ``reset_clear`` and ``sob_4096``,
+       each with a planted fault that it catches), case ``sob_lockout`` (passes
+       in both variants).
    * - D3
      - At a TTC loss, resetting both crossings at once drops outcomes of
        triggers that the TTC system already received, so the farm misses
@@ -231,8 +263,8 @@ Findings during the design
      - high
      - The core drains every visible outcome before it marks the rest lost.
        A message cut by the clock stop gets no "sent" outcome.
-     - Protocol model (``make model``), where the fault is planted and
-       fails the invariant.
+     - Protocol model (``make model``), where the fault is planted and fails
+       the invariant that every sent trigger keeps a record.
    * - D4
      - A VERSION register or record byte fed by the VARIANT parameter makes
        the shell netlist differ between the variants.
@@ -241,10 +273,11 @@ Findings during the design
        0x0A or 0x0B), registered in the shell and used by the control block
        for VERSION and by the record builder. The shell is synthesized once,
        with the core as a black box.
-     - Shell netlist folder named after a hash of the shell's sources, the
-       same for both variants. ``flow/check_variant.py`` runs on every
-       synthesized core and fails unless ``variant_id`` is tied to the
-       variant's number. It was seen to fail on the B core checked as A.
+     - Shell netlist folder named after a hash of the shell's sources, the same
+       for both variants. ``flow/check_variant.py`` runs on every synthesized
+       core and fails unless ``variant_id`` is tied to the variant's number. It
+       passes on the A and B cores of the current sources and fails on each of
+       them checked as the other variant.
    * - D5
      - One combinational enable loads the 3,328-bit active configuration at
        an accepted SOB, and the enable net crosses the die (core_clk fails
@@ -253,9 +286,10 @@ Findings during the design
      - The wide part is loaded one cycle after the SOB from a copy delayed
        by one cycle, through one kept enable per 128 bits. The horizon,
        offsets and grace time are still loaded at the SOB.
-     - Store unit bench (configuration at SOB and one cycle later, planted
-       fault that never loads the wide part), the mid-burst commit case,
-       full-size runs (core_clk 69.6 MHz in A, runs/pnr_second.md).
+     - Store unit bench (``config_at_sob``, planted fault
+       ``wide_config_kept``), case ``commit_mid_burst`` (passes in both
+       variants), full-size runs (core_clk 69.6 MHz in A's static run,
+       runs/pnr_second.md).
    * - D6
      - After a core reset the records of the next burst carry burst number
        1 again, and the SOB-without-EOB mark of the interrupted burst is
@@ -264,7 +298,9 @@ Findings during the design
      - Records take the burst number and the mark from the scalers, which
        only the base reset clears. The mark carries the burst number of the
        burst it closes.
-     - Top-level case core_reset in both variants.
+     - Case ``core_reset``, whose flagged series of the interrupted burst and
+       records of the next burst are compared with the model (passes in both
+       variants).
    * - D7
      - The static placer, and HeAP at its default timing weight, pack the B
        core so densely that router2 does not converge (overuse stalls
@@ -275,9 +311,11 @@ Findings during the design
        one block; it routed with seeds 1 and 2 on the netlist that stalled
        at weight 10. Moving the ordering payload into block RAM made the
        routing worse and was not kept.
-     - Full-size runs of B (runs/pnr_third.md). A later netlist stalled
-       at weight 3 with seed 1, so CI places B with four seeds side by
-       side and packs the first that routes; it fails when none does.
+     - Full-size runs of B (runs/pnr_third.md), where five of eight runs at
+       weight 3 routed and a later netlist stalled at weight 3 with seed 1. CI
+       packs B without placing it, so only ``make full`` (seeds 1 to 4) shows
+       whether B routes. The seed race of ``flow/pnr_race.py`` is not called by
+       CI or the Makefile, and six tests of its stall decision run in CI.
    * - D8
      - The TTC sender starts a message after TTC_CLK has stopped, before
        the loss reaches ttc_clk, and returns it as sent, so the farm gets a
@@ -291,11 +329,11 @@ Findings during the design
        third beat was sampled up to four ticks before the last edge can
        lose its record, and the model adopts either outcome in a band of
        three ticks.
-     - Top-level cases ttc_stop (a message started after the stop) and
-       ttc_stop_received (a message received two ticks before the stop,
+     - Cases ``ttc_stop`` (a message started after the stop, marked lost) and
+       ``ttc_stop_received`` (a message received two ticks before the stop,
        marked lost), both passing in both variants, model tests of the hold
-       against the loss, trigger path unit bench (busy_age with the later
-       age discards).
+       against the loss (``test_stops.py``), trigger path unit bench
+       (``busy_age`` with the later age discards).
    * - D9
      - Work of a burst still in the trigger path at an SOB without EOB is
        counted in the new burst at cycles the specification does not
@@ -309,10 +347,10 @@ Findings during the design
        has its record in the new burst. The model follows it. A frame read
        across the SOB is still reported as not modelled.
      - Top-level case sob_without_eob_busy (passes in both variants; its
-       conservation check leaves the outcomes-equal-records rule to the
-       compare in the burst after such an SOB, and its latency check times
-       an old burst's message from the SOB before it), model tests of the
-       cut, the phase, the record burst and both freezes.
+       conservation check leaves the outcomes-equal-records rule to the compare
+       in the burst after such an SOB, and its latency check times an old
+       burst's message from the SOB before it), model tests of the cut, the
+       phase, the record burst and both freezes (``test_bursts.py``).
    * - D10
      - Synthesis merges the reset synchronizers of one clock that share an
        input, so one flip-flop resets all seven transmit MACs and the
@@ -324,12 +362,13 @@ Findings during the design
        side of the trigger path take the base reset through a synchronizer
        of their own, and the data registers of the endpoint, the
        configuration walk and the register read have no reset.
-     - Shell netlist of commit 491f238 (seven transmit synchronizers
-       instead of one). The worst local_clk path is no longer a reset net
-       in A's CI run of 491f238 nor in B's routed run of the first seed
-       race on that netlist (runs/pnr_third.md); other paths were not
-       examined. Control unit out of context (runs/ooc_control.md), whose
-       worst local_clk path was a unit reset before the change.
+     - Shell netlist of the current sources, with seven transmit synchronizers
+       of two kept flip-flops each. The worst local_clk path is no longer a
+       reset net in A's run of the first seed race nor in A's CI run of 491f238
+       (runs/pnr_third.md). B's worst local_clk path in those runs is not
+       recorded, and other paths were not examined. Control unit out of
+       context (runs/ooc_control.md), whose worst local_clk path was a unit
+       reset before the change.
    * - D11
      - Receive port 0 is reset while the core reads one of its frames. The
        reset empties the read side of the frame FIFO, but the unpack is not
@@ -356,8 +395,8 @@ Findings during the design
        an SOB restarts nothing and starts no lock-out, and it is passed on as
        ignored once the crossing is out of reset. Every sampled SOB is traced
        with its fate (TSOB line), which the model checks and adopts.
-     - Cases ``reset_core``, ``reset_ttc`` and ``reset_base``, passing in
-       both variants, model tests of the SOB fates.
+     - Cases ``reset_core``, ``reset_ttc`` and ``reset_base``, passing in both
+       variants, model tests of the SOB fates (``test_resets.py``).
    * - D13
      - PHY_RESET holds PHY5 in reset for 20 µs of a burst, and three farm
        frames are sent into it, so their records are lost without a count
