@@ -105,13 +105,21 @@ module l0tp_masks
       end
     end
 
+    // Give every mask its own copy of the fresh mark. One shared enable for
+    // the condition registers of all masks took 7.5 ns of routing (router2).
+    logic fresh_conditions;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      fresh_conditions <= !rst && in_fresh_early;
+
     // keep the conditions
     logic                         enable;
     logic [NUM_STREAMS-1:0][1:0]  presence;
     logic [NUM_STREAMS-1:0][15:0] require, forbid;
 
     always_ff @(posedge clk)
-      if (rst || fresh_a) begin
+      if (rst || fresh_conditions) begin
         enable   <= masks[m].enable;
         presence <= masks[m].presence;
         require  <= masks[m].require;

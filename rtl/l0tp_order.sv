@@ -1,11 +1,12 @@
 // Candidate ordering and burst buffer
 
 module l0tp_order #(
-  parameter int SOURCES      = 5,
-  parameter int PAYLOAD_BITS = 183,
-  parameter int META_BITS    = 36,
-  parameter int SLOT_BITS    = 3,
-  parameter int CAND_DELAY   = 4
+  parameter int SOURCES        = 5,
+  parameter int PAYLOAD_BITS   = 138,
+  parameter int META_BITS      = 33,
+  parameter int TICK_META_BITS = 59,
+  parameter int SLOT_BITS      = 3,
+  parameter int CAND_DELAY     = 4
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -17,14 +18,18 @@ module l0tp_order #(
   input  logic [SOURCES-1:0][7:0]              load_fine,
   input  logic [SOURCES-1:0][PAYLOAD_BITS-1:0] load_payload,
 
-  // candidate flags of the same entries, CAND_DELAY cycles later
+  // candidate flags of the same entries, CAND_DELAY cycles later, with the
+  // flags of the phase and the settings of the tick that all sources share
   input  logic [SOURCES-1:0]                   cand,
-  input  logic [SOURCES-1:0][META_BITS-1:0]    cand_meta,
+  input  logic [META_BITS-1:0]                 cand_meta,
+  input  logic [TICK_META_BITS-1:0]            tick_meta,
 
   output logic                                 out_valid,
   output logic [31:0]                          out_tick,
+  output logic [2:0]                           out_source,
   output logic [PAYLOAD_BITS-1:0]              out_payload,
   output logic [META_BITS-1:0]                 out_meta,
+  output logic [TICK_META_BITS-1:0]            out_tick_meta,
   // ticks from the previous candidate to this one, and from the latest
   // candidate to the first tick that may still send one: [0] same, [1] next
   output logic [1:0]                           out_step,
@@ -143,26 +148,29 @@ module l0tp_order #(
   assign tap_has   = line_has[CAND_DELAY-1];
   assign tap_slot  = line_slot[CAND_DELAY-1];
 
-  // store payload and flags per source
+  // store the payload per source, the flags per phase and the settings per tick
   logic [SOURCES-1:0][PAYLOAD_BITS-1:0] payload_read;
-  logic [SOURCES-1:0][META_BITS-1:0]    meta_read;
+  logic [META_BITS-1:0]                 meta_mem [2 * SLOTS];
+  logic [TICK_META_BITS-1:0]            tick_meta_mem [SLOTS];
   logic [SLOT_BITS:0]                   read_address;
 
   for (genvar s = 0; s < SOURCES; s++) begin : bank
     logic [PAYLOAD_BITS-1:0] payload_mem [2 * SLOTS];
-    logic [META_BITS-1:0]    meta_mem [2 * SLOTS];
 
     always_ff @(posedge clk)
       if (load_valid && use_has)
         payload_mem[{use_slot, load_phase}] <= load_payload[s];
 
-    always_ff @(posedge clk)
-      if (tap_valid && tap_has)
-        meta_mem[{tap_slot, tap_phase}] <= cand_meta[s];
-
     assign payload_read[s] = payload_mem[read_address];
-    assign meta_read[s]    = meta_mem[read_address];
   end
+
+  always_ff @(posedge clk)
+    if (tap_valid && tap_has)
+      meta_mem[{tap_slot, tap_phase}] <= cand_meta;
+
+  always_ff @(posedge clk)
+    if (tap_valid && tap_phase && tap_has)
+      tick_meta_mem[tap_slot] <= tick_meta;
 
   // gather the tick's candidate flags
   logic [SOURCES-1:0]   cand_first;
@@ -374,10 +382,12 @@ module l0tp_order #(
   always_ff @(posedge clk) begin
     out_valid     <= select_valid & ~rst;
     out_tick      <= select_tick;
+    out_source    <= 3'(select_index[3:1]);
     out_step      <= step(select_tick, last_tick, last_tick_after);
     out_next_step <= step(select_next, latest_tick, latest_tick_after);
     out_payload   <= payload_read[select_index[3:1]];
-    out_meta      <= meta_read[select_index[3:1]];
+    out_meta      <= meta_mem[read_address];
+    out_tick_meta <= tick_meta_mem[select_slot];
   end
 
   assign holding = (rank_valid && |rank_cand) || (commit_valid && commit_count != 4'd0)

@@ -33,8 +33,9 @@ module l0tp_variant_core
   localparam int LANE_LATENCY  = 3;
   localparam int MASK_LATENCY  = 4;
   localparam int STAGES        = 1 + LANE_LATENCY + MASK_LATENCY;
-  localparam int PAYLOAD_BITS  = 8 + NUM_STREAMS * $bits(lane_result_t);
-  localparam int META_BITS     = 8 + 3 + 1 + 2 * NUM_MASKS;
+  localparam int COLUMN_BITS   = 1 + 8 + 16 + 1;
+  localparam int PAYLOAD_BITS  = 8 + NUM_STREAMS * COLUMN_BITS;
+  localparam int META_BITS     = 1 + 2 * NUM_MASKS;
 
   // register the shell's signals, the reset too
   logic rst_q;
@@ -175,14 +176,28 @@ module l0tp_variant_core
   assign mask_fired     = fired;
   assign mask_triggered = triggered;
 
+  // Buffer each lane result with the sign of d in place of d, which narrows
+  // the buffer's write data. d is rebuilt from the fine times on the way out.
+  typedef logic [COLUMN_BITS-1:0] column_t;
+
+  function automatic column_t pack_column(lane_result_t result);
+    return {result.found, result.fine, result.id, result.diff[9]};
+  endfunction
+
   // build the payload of every source, the lane results of its reference
   logic [SOURCES-1:0][7:0]              load_fine;
   logic [SOURCES-1:0][PAYLOAD_BITS-1:0] load_payload;
 
   for (genvar s = 0; s < SOURCES; s++) begin : payload
+    column_t [NUM_STREAMS-1:0] columns;
+
     if (ANY_REFERENCE || s == 0) begin : searched
+      for (genvar j = 0; j < NUM_STREAMS; j++) begin : stream
+        assign columns[j] = pack_column(results[s][j]);
+      end
+
       assign load_fine[s]    = own[s].fine;
-      assign load_payload[s] = {own[s].fine, results[s]};
+      assign load_payload[s] = {own[s].fine, columns};
     end else begin : control_only
       logic [2:0]                     payload_control;
       lane_result_t [NUM_STREAMS-1:0] alone;
@@ -196,32 +211,24 @@ module l0tp_variant_core
       for (genvar j = 0; j < NUM_STREAMS; j++) begin : stream
         assign alone[j]       = payload_control == 3'(j) ? own[j] : '0;
         assign fine_of[j + 1] = fine_of[j] | alone[j].fine;
+        assign columns[j]     = pack_column(alone[j]);
       end
 
       assign load_fine[s]    = fine_of[NUM_STREAMS];
-      assign load_payload[s] = {fine_of[NUM_STREAMS], alone};
+      assign load_payload[s] = {fine_of[NUM_STREAMS], columns};
     end
   end
 
   // decide the candidates
   logic [SOURCES-1:0][NUM_MASKS-1:0] source_masks;
   logic [SOURCES-1:0]                source_control;
-  logic [SOURCES-1:0][2:0]           source_stream;
-  logic [7:0]                        merge_window;
   logic [SOURCES-1:0]                cand;
-  logic [SOURCES-1:0][META_BITS-1:0] cand_meta;
 
   for (genvar s = 0; s < SOURCES; s++) begin : source_config
     always_ff @(posedge clk)
-      if (rst_q || stage_fresh[STAGES-1]) begin
-        if (ANY_REFERENCE) begin
-          source_control[s] <= cfg.control_stream == 3'(s);
-          source_stream[s]  <= 3'(s);
-        end else begin
-          source_control[s] <= s == 0 ? cfg.control_stream == 3'd0 : cfg.control_stream != 3'd0;
-          source_stream[s]  <= s == 0 ? 3'd0 : cfg.control_stream;
-        end
-      end
+      if (rst_q || stage_fresh[STAGES-1])
+        source_control[s] <= ANY_REFERENCE ? cfg.control_stream == 3'(s)
+                           : s == 0 ? cfg.control_stream == 3'd0 : cfg.control_stream != 3'd0;
 
     for (genvar m = 0; m < NUM_MASKS; m++) begin : mask
       always_ff @(posedge clk)
@@ -230,15 +237,31 @@ module l0tp_variant_core
     end
   end
 
+  for (genvar s = 0; s < SOURCES; s++) begin : source
+    assign cand[s] = |(triggered & source_masks[s]) | (control_pass & source_control[s]);
+  end
+
+  // The buffer keeps the mask flags once per phase and the settings that
+  // split them among the sources once per tick, so that candidates still
+  // queued at an SOB are split by the settings of their own burst.
+  typedef struct packed {
+    logic [7:0]                merge_window;
+    logic [NUM_MASKS-1:0][2:0] mask_reference;
+    logic [2:0]                control_stream;
+  } setting_t;
+
+  localparam int SETTING_BITS = ANY_REFERENCE ? $bits(setting_t) : 3;
+
+  setting_t                  setting;
+  logic [NUM_MASKS-1:0][2:0] mask_reference;
+
+  for (genvar m = 0; m < NUM_MASKS; m++) begin : mask_setting
+    assign mask_reference[m] = ANY_REFERENCE ? cfg.mask[m].reference : 3'd0;
+  end
+
   always_ff @(posedge clk)
     if (rst_q || stage_fresh[STAGES-1])
-      merge_window <= cfg.merge_window;
-
-  for (genvar s = 0; s < SOURCES; s++) begin : source
-    assign cand[s]      = |(triggered & source_masks[s]) | (control_pass & source_control[s]);
-    assign cand_meta[s] = {merge_window, source_stream[s], control_pass & source_control[s],
-                           triggered & source_masks[s], fired & source_masks[s]};
-  end
+      setting <= {cfg.merge_window, mask_reference, cfg.control_stream};
 
   // count control primitives and triggers per tick
   logic control_live_first, control_pass_first;
@@ -264,16 +287,19 @@ module l0tp_variant_core
   // order the candidates of each tick and buffer bursts
   logic                    order_valid, holding;
   logic [31:0]             order_tick;
+  logic [2:0]              order_source;
   logic [1:0]              order_step, order_next_step;
   logic [PAYLOAD_BITS-1:0] order_payload;
   logic [META_BITS-1:0]    order_meta;
+  logic [SETTING_BITS-1:0] order_setting;
 
   l0tp_order #(
-    .SOURCES      (SOURCES),
-    .PAYLOAD_BITS (PAYLOAD_BITS),
-    .META_BITS    (META_BITS),
-    .SLOT_BITS    (3),
-    .CAND_DELAY   (MASK_LATENCY)
+    .SOURCES        (SOURCES),
+    .PAYLOAD_BITS   (PAYLOAD_BITS),
+    .META_BITS      (META_BITS),
+    .TICK_META_BITS (SETTING_BITS),
+    .SLOT_BITS      (3),
+    .CAND_DELAY     (MASK_LATENCY)
   ) u_order (
     .clk             (clk),
     .rst             (rst_q),
@@ -283,11 +309,14 @@ module l0tp_variant_core
     .load_fine       (load_fine),
     .load_payload    (load_payload),
     .cand            (cand),
-    .cand_meta       (cand_meta),
+    .cand_meta       ({control_pass, triggered, fired}),
+    .tick_meta       (SETTING_BITS'(setting)),
     .out_valid       (order_valid),
     .out_tick        (order_tick),
+    .out_source      (order_source),
     .out_payload     (order_payload),
     .out_meta        (order_meta),
+    .out_tick_meta   (order_setting),
     .out_step        (order_step),
     .out_next_step   (order_next_step),
     .tick_candidates (candidates),
@@ -295,23 +324,50 @@ module l0tp_variant_core
     .holding         (holding)
   );
 
+  // rebuild d from the fine times and its sign
+  logic [7:0]                     single_fine;
+  column_t [NUM_STREAMS-1:0]      single_columns;
+  lane_result_t [NUM_STREAMS-1:0] single_results;
+
+  assign {single_fine, single_columns} = order_payload;
+
+  for (genvar j = 0; j < NUM_STREAMS; j++) begin : unpack
+    logic        found, negative;
+    logic [7:0]  fine;
+    logic [15:0] id;
+
+    assign {found, fine, id, negative} = single_columns[j];
+
+    assign single_results[j] = {found, fine, id,
+                                found ? {negative, negative, fine - single_fine} : 10'd0};
+  end
+
+  // keep the flags of the candidate's own masks
+  setting_t             single_setting;
+  logic [2:0]           single_stream;
+  logic [NUM_MASKS-1:0] single_masks;
+  logic                 single_control;
+
+  assign single_setting = setting_t'($bits(setting_t)'(order_setting));
+  assign single_stream  = ANY_REFERENCE ? order_source
+                        : order_source == 3'd0 ? 3'd0 : single_setting.control_stream;
+  assign single_control = order_meta[2 * NUM_MASKS]
+                          && single_setting.control_stream == single_stream;
+
+  for (genvar m = 0; m < NUM_MASKS; m++) begin : own_mask
+    assign single_masks[m] = single_setting.mask_reference[m] == single_stream;
+  end
+
   // unpack a candidate as a one-member trigger
-  trigger_t   single;
-  logic [7:0] single_window;
-  logic [2:0] single_stream;
-
-  assign single_window = order_meta[META_BITS-1 -: 8];
-  assign single_stream = order_meta[2 * NUM_MASKS + 1 +: 3];
-
+  trigger_t               single;
   logic [NUM_STREAMS-1:0] single_members, single_searched;
 
   assign single_members  = NUM_STREAMS'(1) << single_stream;
   assign single_searched = ANY_REFERENCE || single_stream == 3'd0 ? '1 : single_members;
 
-  assign single = {order_tick, order_payload[PAYLOAD_BITS-1 -: 8], 8'd0, single_stream,
-                   single_members, 1'b0, order_meta[2 * NUM_MASKS],
-                   order_meta[NUM_MASKS +: NUM_MASKS], order_meta[0 +: NUM_MASKS],
-                   single_searched, order_payload[PAYLOAD_BITS-9:0]};
+  assign single = {order_tick, single_fine, 8'd0, single_stream, single_members, 1'b0,
+                   single_control, order_meta[NUM_MASKS +: NUM_MASKS] & single_masks,
+                   order_meta[0 +: NUM_MASKS] & single_masks, single_searched, single_results};
 
   // merge in B, pass straight on in A
   logic     emit_valid;
@@ -328,7 +384,7 @@ module l0tp_variant_core
       .flush        (!running_q && quiet),
       .in_valid     (order_valid),
       .in_candidate (single),
-      .in_window    (single_window),
+      .in_window    (single_setting.merge_window),
       .in_step      (order_step),
       .in_next_step (order_next_step),
       .out_valid    (emit_valid),
@@ -346,7 +402,7 @@ module l0tp_variant_core
     // A searches no stream 0 and never merges
     logic unused_passing;
     assign unused_passing = ^{half_window[0], centre_now[NUM_STREAMS-1:1], holding, order_step,
-                              order_next_step, single_window};
+                              order_next_step, setting, single_setting};
   end
 
   // form the trigger word

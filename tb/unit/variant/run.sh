@@ -13,9 +13,9 @@ limit=${L0TP_TEST_TIMEOUT:-600}
 lane_cases=${L0TP_LANE_CASES:-50000}
 
 tests_a="lane_edges no_partner presence downscale_sob downscale_max order_a overflow
-control_rich control_downscale reset"
+control_rich control_downscale reset setting_sob"
 tests_b="lane_edges no_partner presence downscale_sob downscale_max order_b merge_window
-same_stream chain_tick overflow control_rich control_downscale reset flush"
+same_stream chain_tick overflow control_rich control_downscale reset flush setting_sob"
 # 65,535 firings take about five minutes a variant in Icarus, so only Verilator runs them
 icarus_skip="downscale_max"
 

@@ -845,6 +845,87 @@ module tb_variant_core
     running = 1'b1;
   endtask
 
+  // an SOB that moves the mask references, the control stream and the merge
+  // window while candidates of the old burst are still queued
+  task automatic test_setting_sob();
+    int entries, sob_tick, fresh_tick, expected, old_count, last_old;
+    entries    = VARIANT != 0 ? 1 : 2;
+    sob_tick   = break_it ? 102 : 104;
+    fresh_tick = 105;
+    for (int m = 0; m < NUM_MASKS; m++)
+      open_mask(m, m % NUM_STREAMS);
+    control_stream = 2;
+    control_factor = 1;
+    merge_window   = 0;
+    start();
+
+    // four ticks of the old burst, every entry at its own fine time
+    for (int t = 100; t < 104; t++)
+      for (int j = 0; j < NUM_STREAMS; j++)
+        for (int e = 0; e < entries; e++)
+          put(j, t, 10 + 20 * j + 120 * e + t - 100, 'h1000 * j + 16 * (t - 100) + e);
+
+    // the new burst's first tick, two entries that merge in B
+    if (VARIANT == 0)
+      put(0, fresh_tick, 30, 'h0e00);
+    put(1, fresh_tick, 50, 'h1e00);
+    put(3, fresh_tick, 60, 'h3e00);
+
+    for (int t = 95; t <= 130; t++) begin
+      if (t == sob_tick) begin
+        for (int m = 0; m < NUM_MASKS; m++)
+          m_reference[m] = (m + 1) % NUM_STREAMS;
+        control_stream = 3;
+        merge_window   = 255;
+        apply_config();
+      end
+      present(t, t == sob_tick);
+    end
+    settle();
+
+    // the old burst, in time order
+    expected = 0;
+    for (int t = 100; t < 104; t++)
+      for (int e = 0; e < entries; e++)
+        for (int j = 0; j < NUM_STREAMS; j++) begin
+          int masks;
+          masks = 0;
+          for (int m = 0; m < NUM_MASKS; m++)
+            if (VARIANT != 0 ? m % NUM_STREAMS == j : j == 0)
+              masks |= 1 << m;
+          if (masks == 0 && j != 2)
+            continue;
+          expect_trigger(expected, t, 10 + 20 * j + 120 * e + t - 100, j, 1 << j,
+                         int'(j == 2), masks, masks);
+          expect_searched(expected, VARIANT != 0 || j == 0 ? 'b11111 : 1 << j);
+          expect_result(expected, j, 1, 10 + 20 * j + 120 * e + t - 100,
+                        'h1000 * j + 16 * (t - 100) + e, 0);
+          expected++;
+        end
+    old_count = expected;
+
+    // the new burst: B merges streams 1 and 3, A keeps stream 0 and the control stream
+    if (VARIANT != 0) begin
+      expect_trigger(expected, fresh_tick, 50, 1, 'b01010, 1, 'h94a5, 'h94a5);
+      expected += 1;
+    end else begin
+      expect_trigger(expected, fresh_tick, 30, 0, 'b00001, 0, 'hffff, 'hffff);
+      expect_trigger(expected + 1, fresh_tick, 60, 3, 'b01000, 1, 0, 0);
+      expected += 2;
+    end
+    expect_count(expected);
+
+    // the old burst must still be queued when the new settings load
+    last_old = old_count - 1;
+    if (last_old < got_count && got_count == expected) begin
+      longint margin;
+      margin = (g_when[last_old] - strobe_time[fresh_tick % SPAN]) / (2 * HALF_CYCLE);
+      $display("setting_sob: last old trigger leaves %0d cycles after the fresh strobe", margin);
+      if (margin < 12)
+        fail("no candidate of the old burst was queued at the SOB");
+    end
+  endtask
+
   initial begin
     errors   = 0;
     break_it = $test$plusargs("break");
@@ -886,6 +967,8 @@ module tb_variant_core
       test_reset();
     else if (test_name == "flush")
       test_flush();
+    else if (test_name == "setting_sob")
+      test_setting_sob();
     else
       fail("unknown test");
 

@@ -3,9 +3,9 @@
 The variant core (`l0tp_variant_core` with its lanes, masks, ordering buffer
 and merger) was synthesized for both variants with Yosys 0.69 (`read_slang`,
 `synth_ecp5 -abc9 -nowidelut`, the settings of the project flow) and placed
-and routed alone with nextpnr-ecp5 0.11 at 107 MHz, which is 80 MHz plus a
-third. Four seeds of each variant ran, two variants and two seeds at a time.
-You repeat the run with
+and routed alone with nextpnr-ecp5 0.11 and router2, the router of the
+full-size flow, at 107 MHz, which is 80 MHz plus a third. You repeat the
+run with
 
     tb/unit/variant/ooc.sh 1 2
     tb/unit/variant/ooc.sh 3 4
@@ -15,11 +15,23 @@ which calls, for each variant and seed,
     yosys -p "read_slang -DL0TP_ECP5 --top l0tp_variant_core -G VARIANT=<0|1> <rtl>;
       hierarchy -check -top l0tp_variant_core; synth_ecp5 -abc9 -nowidelut -top l0tp_variant_core"
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 107 \
-      --placer static --seed <seed> --json core_<A|B>.json
+      --placer static --router router2 --seed <seed> --json core_<A|B>.json
 
-and fails when a seed misses 107 MHz or leaves no routed figure.
+and prints router2's overused wires at iterations 1, 5, 10 and 20. It fails
+when a seed misses 107 MHz or leaves no routed figure or no router2
+iteration. `L0TP_OOC_VARIANTS=B` runs one variant only.
 
 ## Results
+
+| Variant | LUT4 | CCU2C | LUT RAM (16 x 4) | FF | EBR | LUT sites used | Fmax |
+|---|---|---|---|---|---|---|---|
+| A | 3,998 | 536 | 92 | 7,319 | 0 | 5,996 | 135.85 MHz (seed 1, run 7) |
+| B | 12,608 | 1,616 | 219 | 11,617 | 0 | 18,472 | 103.63 MHz (seed 1, FAIL), 115.18 MHz (seed 2) |
+
+These are the figures of the committed RTL with router2, except A, which
+was run before the masks' copies of the fresh mark (run 8) were added. The
+RTL before the ordering buffer was narrowed (run 6 below) gave the
+following with the default router on four seeds:
 
 | Variant | LUT4 | CCU2C | LUT RAM (16 x 4) | FF | EBR | LUT sites used | Fmax, seeds 1 to 4 |
 |---|---|---|---|---|---|---|---|
@@ -37,21 +49,22 @@ the carry cells):
 | Part | Count | LUT sites each | FF each |
 |---|---|---|---|
 | Lane | 20 | 347 | 124 |
-| Masks, downscaling, control counter | 1 | 7,575 | 4,895 |
-| Ordering buffer, 8 tick slots | 1 | 2,121 and 305 LUT RAMs | 1,135 |
+| Masks, downscaling, control counter | 1 | 7,572 | 4,911 |
+| Ordering buffer, 8 tick slots | 1 | 1,855 and 219 LUT RAMs | 1,141 |
 | Merger | 1 | 90 | 553 |
 
 The masks take more than the 4,500 LUTs of the estimate, because each of the
 16 masks selects 85 bits (found and ID of five streams) out of five
 references in 4-input LUTs. The lanes take 6,940 LUTs against the estimate of
-18,000. The B core as a whole needs 19,433 LUT sites, 295 LUT RAM write ports
-and 11,920 flip-flops. At the 80 % fill that the architecture sets, the
-central region therefore needs about 24,300 LUT sites, which is close to the
-24,000 LUTs of the estimate.
+18,000. The B core as a whole needs 18,472 LUT sites, 219 LUT RAM write ports
+and 11,617 flip-flops. At the 80 % fill that the architecture sets, the
+central region therefore needs about 23,100 LUT sites, within the 24,300
+planned before the ordering buffer was narrowed and close to the 24,000
+LUTs of the estimate.
 
-The slowest seed of B, from its routed report:
+The B run of seed 2, from its routed report:
 
-    Info: Max frequency for clock 'clk': 127.36 MHz (PASS at 107.00 MHz)
+    Info: Max frequency for clock 'clk': 115.18 MHz (PASS at 107.00 MHz)
 
 ## Cause and fix
 
@@ -84,15 +97,43 @@ candidates was then moved one stage earlier.
 | 5 | lane compares the two candidates a stage earlier | 6,061 | 160.5, 156.5 | 19,448 | 132.0, 134.4 |
 | 6 | reset registered at the core's side | 6,076 | 169.7, 166.3 | 19,433 | 137.7, 142.2 |
 
-Runs 1 and 2 used seed 1 only, the others seeds 1 and 2. Run 6 is the
-committed RTL, and seeds 3 and 4 were added to it. Run 6 registers the
+Runs 1 and 2 used seed 1 only, the others seeds 1 and 2, and seeds 3 and 4
+were added to run 6. Run 6 registers the
 shell's reset once more before it reaches the core's few thousand reset
 inputs. Only the three input registers take the shell's reset directly, so
 that a window strobed in the first cycle after reset is still taken.
 
-The remaining B paths are the tick step from the ordering buffer into the
-merger's span register (7.9 ns, seed 3) and the candidate decision that feeds
-the ordering buffer (7.3 ns, seed 1).
+With the default router, the remaining B paths of run 6 were the tick
+step from the ordering buffer into the merger's span register (7.9 ns,
+seed 3) and the candidate decision that feeds the ordering buffer (7.3 ns,
+seed 1).
+
+Run 7 narrowed the ordering buffer to take routing demand out of the core
+(runs/b_routing.md), and the script moved to router2. The table gives
+seed 1 of B with router2 for run 6 and run 7:
+
+| Run | Change | B LUT sites | Overused wires at 1 / 5 / 10 | Routed at | B Fmax |
+|---|---|---|---|---|---|
+| 6 | as above, router2 | 19,437 | 22,373 / 1,784 / 75 | iteration 47 | 105.13 (FAIL) |
+| 7 | lane results without d, flags per phase, settings per tick | 18,459 | 21,649 / 1,061 / 44 | iteration 16 | 107.20 |
+| 7, seed 2 | as run 7 | 18,459 | 21,029 / 1,034 / 41 | iteration 18 | 98.01 (FAIL) |
+| 8, seed 2 | a copy of the fresh mark per mask | 18,472 | 21,389 / 1,767 / 87 | iteration 20 | 115.18 |
+| 8, seed 1 | as run 8 | 18,472 | 21,325 / 1,299 / 52 | iteration 18 | 103.63 (FAIL) |
+
+A routes with router2 at iteration 15 (6,214, 426 and 20 overused wires at
+iterations 1, 5 and 10) and reaches 135.85 MHz. Router2 gives run 6 of B a
+path of 9.51 ns inside a lane, where the default
+router gave 7.3 ns. In run 7 the slowest path is the buffer's read select,
+from `u_order.select_index` across the core to the 5:1 payload selection
+(7.24 ns of routing in 9.33 ns), which leaves 0.2 MHz of margin. On
+seed 2, run 7 fails on the masks' configuration enable: one LUT enabled the
+condition registers of all 16 masks, about 2,700 flip-flops, through 7.48 ns
+of routing. Run 8 gives every mask its own kept copy of the fresh mark, and
+seed 2 then ends in a lane on the phase bit (8.68 ns). Seed 1 of run 8
+misses 107 MHz on the same bit `second`, which selects the centre entry for
+all twenty lanes (4.41 ns of routing, 9.65 ns in all). A copy of it per
+reference stream was not tried, so the committed RTL does not meet 80 MHz
+plus a third out of context on every seed with router2.
 
 ## Not checked
 
@@ -101,3 +142,5 @@ ports have no placement, and hold is not reported. The configuration inputs
 pass through a compare or a subtraction into registers that load only at
 SOB, and no path from the shell's registers into them was timed. Timing inside
 the floorplan's central region, next to the fixed shell, remains to be run.
+Runs 7 and 8 were placed and routed with seeds 1 and 2 of B and seed 1 of
+A only; seeds 3 and 4 were not run with router2.
