@@ -13,7 +13,7 @@ VARIANT ?= A
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 JOBS    ?= 4
-PNR_EXTRA ?= --timing-allow-fail
+PNR_EXTRA ?=
 
 PKG       := rtl/l0tp_pkg.sv
 CORE_RTL  := rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv rtl/l0tp_merge.sv rtl/l0tp_variant_core.sv
@@ -70,19 +70,26 @@ $(JOIN_DIR)/joined.json: $(SHELL_JSON) $(CORE_DIR)/core.json
 	  hierarchy -top l0tp_top; flatten; tee -o $(@D)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
 
-# place, route and pack; router2 does not converge on B after the static
-# placer, so both variants use HeAP with the parallel refinement in place of
-# annealing (runs/pnr_second.md). The thread count is part of the
-# placement's inputs. At HeAP's default timing weight of 10 the B core is
-# pulled together until router2 stalls; at 3 it routes (runs/pnr_third.md).
-TIMING_WEIGHT := $(if $(filter B,$(VARIANT)),3,10)
-PLACER   := --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(TIMING_WEIGHT) \
-            --parallel-refine --threads 3
-PNR_OPTS := --85k --package CABGA554 --speed 8 $(PLACER) --router router2 --detailed-timing-report
-PNR_HASH  = $(call hash,$(PNR_OPTS) $(PNR_EXTRA) $(2),flow/l0tp.lpf)
-pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call PNR_HASH,$(1),$(2))
+# place, route and pack. HeAP without the parallel refinement gives the
+# same placement for the same netlist, settings and seed (runs/floorplan.md).
+# At HeAP's default timing weight of 10 the B core is pulled together until
+# router2 stalls; at 3 it routes (runs/pnr_third.md).
+timing_weight = $(if $(filter B,$(1)),3,10)
+placer    = --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(call timing_weight,$(1)) --threads 2
+pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router router2 --detailed-timing-report
+FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 
-.PHONY: synth pack pnr pnr-dir bit lint test model model-test sim full clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-variant ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
+# B takes the shell placement of A's committed seed, so that folder is part
+# of B's inputs. Seed 1 of A routed too slowly in the floorplan
+# (runs/floorplan.md), so seed 2 is the committed seed.
+COMMITTED_SEED := 2
+lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py)
+pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
+pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))
+LOCK_DIR  := $(call pnr_dir,A,$(COMMITTED_SEED))
+LOCK_FILE := $(LOCK_DIR)/shell_placement.json
+
+.PHONY: synth pack pnr pnr-run pnr-dir shell-lock bit lint test model model-test sim full full-lock clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-variant ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
 
 pins:
 	python3 flow/pinplan.py
@@ -94,16 +101,35 @@ PNR_DIR  := $(call pnr_dir,$(VARIANT),$(SEED))
 synth: $(JOIN_DIR)/joined.json
 	@cat $(JOIN_DIR)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|Number of cells" || true
 
-pnr: $(JOIN_DIR)/joined.json
+# A run that misses timing still writes its netlist, configuration and
+# report, and nextpnr then exits with 1. Such a run is kept as routed, so that
+# its figures can be read; make full fails on it later.
+pnr-run: $(JOIN_DIR)/joined.json $(if $(filter B,$(VARIANT)),$(LOCK_FILE))
 	@echo "== place and route $(VARIANT), seed $(SEED)"
 	mkdir -p $(PNR_DIR)
-	cd $(PNR_DIR) && test -f routed.config || ( \
-	  nextpnr-ecp5 $(PNR_OPTS) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(JOIN_DIR)/joined.json) \
-	    --lpf $(abspath flow/l0tp.lpf) --textcfg routed.config.tmp --report report.json --write routed.json \
-	    --log nextpnr.log >/dev/null 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then mv routed.config.tmp routed.config; fi; exit $$status )
+	cd $(PNR_DIR) && flock .lock -c 'test -f routed.config || ( \
+	  L0TP_SHELL_PLACEMENT=$(if $(filter B,$(VARIANT)),$(abspath $(LOCK_FILE))) \
+	  nextpnr-ecp5 $(call pnr_opts,$(VARIANT)) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(JOIN_DIR)/joined.json) \
+	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) \
+	    $(if $(filter B,$(VARIANT)),--pre-place $(abspath flow/shell_pairing.py)) \
+	    --textcfg routed.config.tmp --report report.json --write routed.json --log nextpnr.log >nextpnr.out 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "Program finished normally" nextpnr.log \
+	     && ! grep "^ERROR:" nextpnr.log | grep -qv "Max frequency for clock"; then \
+	    echo "pnr: timing not met, results kept"; status=0; fi; \
+	  if [ $$status -eq 0 ]; then mv routed.config.tmp routed.config; else tail -5 nextpnr.log; fi; \
+	  exit $$status )'
+
+pnr: pnr-run
 	python3 flow/timing_summary.py $(PNR_DIR)
 	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
+
+# shell placement of A's committed seed, rebuilt with it and never committed
+shell-lock: $(LOCK_FILE)
+
+$(LOCK_FILE):
+	$(MAKE) --no-print-directory pnr-run VARIANT=A SEED=$(COMMITTED_SEED)
+	python3 flow/shell_lock.py extract $(LOCK_DIR)/routed.json $@
 
 # pack only, to show that the design fits the device
 PACK_DIR = $(BUILD)/pack/$(VARIANT)-$(SHELL_HASH)-$(call core_hash,$(VARIANT))
@@ -180,11 +206,39 @@ ci-pack-B: ci-shell $(call core_dir,B)/core.json
 pnr-dir:
 	@echo $(PNR_DIR)
 
-full:
-	$(MAKE) -j$(JOBS) --no-print-directory $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))
+# Every run and check is made before the target fails, so that the records
+# can be written from a failing run. Router2 routes the four quadrants of
+# the die in four threads whatever --threads says, so two runs at once keep
+# the target within eight cores.
+FULL_JOBS ?= 2
+FULL_RUNS := $(foreach v,A B,$(foreach s,$(SEEDS),full-pnr-$(v)-$(s)))
 
-full-pnr-%:
-	$(MAKE) --no-print-directory bit VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) PNR_EXTRA=
+full:
+	$(MAKE) --no-print-directory synth VARIANT=A
+	$(MAKE) --no-print-directory synth VARIANT=B
+	@status=0; \
+	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || status=1; \
+	echo "== compare the shell placement of B with A, seed $(COMMITTED_SEED)"; \
+	python3 flow/shell_lock.py compare $(LOCK_DIR)/routed.json \
+	  $(foreach s,$(SEEDS),$(call pnr_dir,B,$(s))/routed.json) | tee $(BUILD)/pnr/shell_compare.txt || status=1; \
+	$(foreach v,A B,$(foreach s,$(SEEDS),\
+	  python3 flow/timing_summary.py $(call pnr_dir,$(v),$(s)) --require-met || status=1; \
+	  python3 flow/crossing_delays.py $(call pnr_dir,$(v),$(s)) --netlist $(abspath $(call join_dir,$(v))/joined.json) \
+	    > $(call pnr_dir,$(v),$(s))/crossings.txt || status=1; tail -1 $(call pnr_dir,$(v),$(s))/crossings.txt || true; )) \
+	$(foreach v,A B,\
+	  ecppack --compress $(call pnr_dir,$(v),$(COMMITTED_SEED))/routed.config $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit \
+	    && ls -l $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit || status=1; ) \
+	if [ $$status -ne 0 ]; then echo "full: FAILED, see above"; fi; \
+	exit $$status
+
+full-lock: full-pnr-A-$(COMMITTED_SEED)
+	$(MAKE) --no-print-directory shell-lock
+
+full-pnr-B-%: full-lock
+	$(MAKE) --no-print-directory pnr-run VARIANT=B SEED=$*
+
+full-pnr-A-%:
+	$(MAKE) --no-print-directory pnr-run VARIANT=A SEED=$*
 
 # full burst in Verilator, started or resumed from its last save; the run's
 # folder under build/burst/ is named after the hash of the RTL, testbench,

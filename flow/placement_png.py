@@ -2,10 +2,14 @@
 """Placement picture of a routed design, coloured by unit."""
 
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan  # noqa: E402
 
 # unit colours, first match wins
 UNITS = [
@@ -19,6 +23,7 @@ UNITS = [
 ]
 OTHER = (120, 120, 120)
 BACKGROUND = (250, 250, 250)
+OUTLINE = (0, 0, 0)
 SCALE = 4
 
 
@@ -60,6 +65,16 @@ def main():
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
 
+    # outline the core region; the shell region is the rest of the die
+    x0, y0, x1, y1 = floorplan.CORE_RECT
+    left, top = x0 * SCALE, y0 * SCALE
+    right = min((x1 + 1) * SCALE, width * SCALE) - 1
+    bottom = min((y1 + 1) * SCALE, height * SCALE) - 1
+    for x in range(left, right + 1):
+        pixels[top][x] = pixels[bottom][x] = OUTLINE
+    for y in range(top, bottom + 1):
+        pixels[y][left] = pixels[y][right] = OUTLINE
+
     # write an RGB PNG
     raw = b"".join(b"\x00" + bytes(c for pixel in row for c in pixel) for row in pixels)
 
@@ -74,6 +89,7 @@ def main():
     print(f"placement_png: {len(tiles)} tiles, {width} x {height}, written to {out_path}")
     for label, _, colour in UNITS:
         print(f"  {label}: rgb{colour}")
+    print(f"  core region outline: rgb{OUTLINE}")
 
 
 if __name__ == "__main__":

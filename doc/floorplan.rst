@@ -1,0 +1,204 @@
+Floorplan
+=========
+
+The die is split into two fixed regions. The core region is one rectangle
+in the middle of the die and holds the lanes, masks, ordering and merge of
+the variant core. The shell region is every logic tile outside it and holds
+everything else. The shell is placed once, in the run of variant A on the
+committed seed, and variant B is placed with every shell cell locked to the
+site it has there, so only the contents of the core region differ between
+the two images. ``flow/floorplan.py`` sets up the regions and the lock.
+nextpnr runs it before placement (``--pre-place``), and
+``flow/placement_png.py`` draws the core region over the placement
+pictures.
+
+Device grid
+-----------
+
+Coordinates are nextpnr tile coordinates of the LFE5U-85F, read from its
+chip database: x runs from 0 on the left to 126 on the right, and y from 0
+at the top to 95 at the bottom. Logic tiles fill x 2 to 124 and y 2 to 93,
+except the three DSP rows (y 10, 34 and 58) and the four block RAM rows
+(y 22, 46, 70 and 82, 52 DP16KD sites each). Every logic tile holds eight
+LUTs and eight flip-flops, so the device has 10,455 logic tiles. The PHY
+banks lie on the left edge (bank 7 above bank 6) and on the right edge
+(bank 2 above bank 3), and the TTC banks along the top.
+
+Regions
+-------
+
+The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
+region over its LUT and flip-flop sites, as the floorplan script prints them
+into ``nextpnr.out`` of each run, for the netlists of commit a698941 (shell
+folder ``shell-ae1320e2506a``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 8 12 12 12 12
+
+   * - Region
+     - Tiles (x, y)
+     - Logic tiles
+     - EBR
+     - LUT fill A
+     - LUT fill B
+     - FF fill A
+     - FF fill B
+   * - core
+     - x 26 to 95, y 23 to 69
+     - 3,080
+     - 30
+     - 24.6 %
+     - 78.9 %
+     - 30.2 %
+     - 48.4 %
+   * - shell
+     - every other logic tile
+     - 7,375
+     - 178
+     - 39.8 %
+     - 39.8 %
+     - 54.7 %
+     - 54.7 %
+
+The core region was first sized from variant B, whose core needs 19,433
+LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
+the first region spanned the 44 logic rows between the block RAM rows at
+y 22 and y 70 and was 70 tiles wide (x 26 to 95), which gave 3,080 tiles or
+24,640 LUTs and a B fill of 78.9 %. B did not route in it: router2 stood at
+about 13,000 overused wires at its tenth iteration, against 1,837 for the
+same netlist without a floorplan (``runs/floorplan.md``). The region now
+spans x 18 to 106 on the same rows, 3,916 tiles or 31,328 LUTs, so B's core
+fills 62 % of it. The table above gives the fill of the first region.
+The core uses no block RAM, so the 30 DP16KD sites of row 46 inside the
+rectangle stay empty. The shell keeps all 106 DP16KD of the design in the
+other 178 sites, the stores among them in the rows above and below the
+core.
+
+The core region leaves 24 logic columns on its left, 29 on its right, 19
+logic rows above and 22 below. The PHY pins, the TTC pins and both PLLs lie
+at the die edges, so every I/O register and PLL is in the shell region.
+The placer keeps most of each MAC near its own bank, but within the ring
+around the core it can draw a unit out along the ring, which costs timing
+(section Timing).
+
+Cell assignment
+---------------
+
+A fabric cell (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW or DP16KD) whose name
+begins with ``u_core.`` is constrained to the core region, and every other
+fabric cell to the shell region. The packer's carry feed cells take the
+side of the chain they feed (section Shell lock). The script checks that
+every carry chain and distributed RAM, which the placer moves as one, lies
+wholly on one side, and prints a digest of the assignment, so two runs can
+be compared at a glance. I/O cells, IOLOGIC, PLLs and global buffers are
+placed by the pin constraints and the clock rules of nextpnr.
+
+Regions for single shell units were tried and are not used. With each port
+beside its bank, the stores along the block RAM rows and the control block,
+scalers, trigger path and TTC logic in rectangles of their own, HeAP did
+not finish its first iteration. Its spreading ignores regions, and its
+legaliser searches for a site no farther from a cell than half the
+bounding box of the cell's region, so a cell spread out of a narrow region
+is never placed (``runs/floorplan.md``).
+
+Shell lock
+----------
+
+``make full`` places and routes A on the committed seed in the two regions.
+The Makefile names that seed (``COMMITTED_SEED``). It is seed 2, because
+seed 1 converged too slowly in router2 on the netlists of commit a698941. ``flow/shell_lock.py extract`` then writes the site of every shell
+cell of the routed netlist into ``shell_placement.json`` in that run's
+folder, and it refuses a shell cell inside the core region. When B is
+placed, the floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and
+sets the BEL attribute of every shell cell. HeAP binds such cells with user
+strength before it starts, and neither HeAP nor the annealing refinement
+moves them. B's core cells are confined to the core region. The shell
+placement is rebuilt by the flow and never committed. B's run folders are
+named after A's, so a new A placement makes new B runs.
+
+The packer gives every carry chain that needs a feed-in or feed-out cell a
+new cell named ``$nextpnr_CCU2C_<n>``, counted over the whole design, so a
+shell chain gets another number in B than in A. The scripts name such a
+cell after the chain cell that it feeds, or that feeds it, which keeps its
+synthesis name. Every other shell cell has the same name in both variants.
+
+The packer also pairs a flip-flop with the LUT that drives it, so that the
+flip-flop takes its data straight from the LUT output (input DI, select 1),
+but only the first of the LUT's flip-flops that it meets, and that order
+changes with the core. A flip-flop that B pairs and A did not would be
+locked away from its LUT, and router2 cannot reach DI from anywhere else.
+The first locked B run failed in this way
+(``Failed to route arc 26.0 of net 'u_timebase.sob_take'``). The shell
+placement file therefore also records the select of every shell flip-flop,
+and ``flow/shell_pairing.py``, run after the floorplan script for B only,
+moves each flip-flop whose pairing differs to the input that A used (104
+flip-flops in the runs of ``runs/floorplan.md``).
+
+``flow/shell_lock.py compare`` reads A's routed netlist and each of B's, and
+fails on a shell cell whose site differs, a shell flip-flop whose data
+input differs, a shell cell missing from either netlist, or a shell cell
+without a site.
+
+What is identical
+-----------------
+
+The shell comparison checks, for every B run, the following against A's
+committed seed:
+
+- the site of every shell cell, which includes every I/O buffer, every
+  IOLOGIC cell with its DDR register and input delay, the two PLLs, the
+  global clock buffers, every DP16KD of the shell and every LUT and
+  flip-flop of the shell,
+- the data input of every shell flip-flop.
+
+The flow does not fix, and no run has compared:
+
+- the routing of shell nets. nextpnr routes each image whole, so a shell
+  net can take other wires where it passes the core region or meets
+  congestion there,
+- the LUT input order of shell LUTs, which the router may permute,
+- the global clock trees, which also reach the sinks in the core region.
+  The routed netlist does not record the routes of core_clk and local_clk,
+  so they cannot be compared from it.
+
+Timing
+------
+
+On the netlists of commit a698941, A routed in the floorplan on seed 2 with
+core_clk at 66.6 MHz and local_clk at 96.3 MHz, against 77.3 and 104.8 MHz
+for seed 1 of the same netlist placed without a floorplan and with the
+parallel refinement (``runs/floorplan.md``, ``runs/pnr_third.md``). Seeds 1
+and 3 did not converge in router2. The worst paths run through shell units
+that the placer spread over two or three sides of the ring, so the next
+step is to keep each shell unit in one place. That needs a placer that
+holds cells inside narrow regions, or a core region against one side of
+the die, which leaves the shell one connected area.
+
+B placed with the shell locked and its core in the core region, but router2
+stalled near 13,000 overused wires on seeds 1 and 2, against 1,837 at the
+same iteration without a floorplan. At 78.9 % of its LUTs the core region
+is too dense for router2, so B has no routed image in the floorplan yet.
+
+Interfaces
+----------
+
+The timing at the RGMII pins is set by cells whose sites are fixed: the I/O
+buffers, the input and output DDR registers in IOLOGIC with their input
+delays, and the global buffers that carry each receive clock from its
+PCLKT pin. Between a pin and its DDR register the router has a single pip
+in the I/O tile (for example ``X0/Y41/0_0_JPADDID_PIO->0_0_PADDID_IOLOGIC``
+for RXD0 of port 0), so it cannot choose another path. Each receive clock
+and ttc_clk took the same global line in A seed 2 and B seed 1 (for example
+``routing clock net $glbnet$phy_rxc[0]$TRELLIS_IO_IN using global 3`` in
+both logs). This is why a swap of the image needs no requalification of
+the RGMII interfaces. The pips of the receive clock trees have not been
+compared yet, because no B run has routed.
+
+The TTC inputs and outputs are registered in fabric flip-flops, whose sites
+are fixed, but the route from the pin to the flip-flop is made again for
+each image (seven pips for TTC_SOB in A). Their budget in the clock and
+reset plan (section External interface timing) must be read from the
+routed delay of each image until those routes are fixed as well, or the
+registers move into IOLOGIC. MDIO, the PHY resets and interrupts and the
+LEDs are static or sampled far inside their bit and need no budget.

@@ -1,0 +1,201 @@
+"""Floorplan regions and shell lock."""
+
+import hashlib
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", "flow/floorplan.py"))))
+import shell_cells  # noqa: E402
+
+# Tile rectangle of the variant core, corners included. Slices occupy x 2 to
+# 124 and y 2 to 93 except the DSP rows (y 10, 34, 58) and block RAM rows
+# (y 22, 46, 70, 82). The shell region is every tile outside it.
+CORE_RECT = (18, 23, 106, 69)
+CORE_REGION = "core"
+SHELL_REGION = "shell"
+FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+SLICE_COLUMNS = range(2, 125)
+SLICE_ROWS = [y for y in range(2, 94) if y not in (10, 22, 34, 46, 58, 70, 82)]
+LUTS_PER_TILE = 8
+GROUP_SUFFIX = re.compile(r"\$(CCU2_COMB[01]|DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$")
+
+
+def slice_tiles(x0, y0, x1, y1):
+    columns = sum(1 for x in SLICE_COLUMNS if x0 <= x <= x1)
+    rows = sum(1 for y in SLICE_ROWS if y0 <= y <= y1)
+    return columns * rows
+
+
+def region_of_location(x, y):
+    x0, y0, x1, y1 = CORE_RECT
+    return CORE_REGION if x0 <= x <= x1 and y0 <= y <= y1 else SHELL_REGION
+
+
+def region_tiles():
+    core = slice_tiles(*CORE_RECT)
+    return {CORE_REGION: core, SHELL_REGION: len(SLICE_COLUMNS) * len(SLICE_ROWS) - core}
+
+
+def each(mapping):
+    # Some nextpnr map iterators lack __iter__, so step them by hand.
+    iterator = iter(mapping)
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+class Netlist:
+    """Packed netlist as seen by the pre-place hook."""
+
+    def __init__(self, context):
+        self.context = context
+        self.cells = {}
+        for item in each(context.cells):
+            self.cells[str(item.first)] = item.second
+        self.ports = {}
+        for name, cell in self.cells.items():
+            self.ports[name] = {str(port.first): port.second.net for port in each(cell.ports)}
+
+    def fco_user(self, name):
+        net = self.ports.get(name, {}).get("FCO")
+        if net is None:
+            return None
+        for user in each(net.users):
+            if user.cell is not None and str(user.cell.name) != name:
+                return str(user.cell.name)
+        return None
+
+    def fci_driver(self, name):
+        net = self.ports.get(name, {}).get("FCI")
+        if net is None or net.driver.cell is None:
+            return None
+        driver = str(net.driver.cell.name)
+        return driver if driver != name else None
+
+    def key(self, name):
+        return shell_cells.stable_key(name, self.fco_user, self.fci_driver)
+
+
+def group_cells(netlist, names):
+    """Carry chains and distributed RAMs, which the placer moves as one."""
+    parent = {name: name for name in names}
+
+    def find(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def union(first, second):
+        if first in parent and second in parent:
+            parent[find(first)] = find(second)
+
+    stems = {}
+    for name in names:
+        stem = GROUP_SUFFIX.sub("", name)
+        if stem != name:
+            union(name, stems.setdefault(stem, name))
+        user = netlist.fco_user(name)
+        if user is not None:
+            union(name, user)
+    groups = {}
+    for name in names:
+        groups.setdefault(find(name), []).append(name)
+    return list(groups.values())
+
+
+def assign_regions(netlist):
+    """Region of every fabric cell, the same for every cell of a group."""
+    names = [name for name, cell in netlist.cells.items() if str(cell.type) in FABRIC_TYPES]
+    keys = {name: netlist.key(name) for name in names}
+    regions = {}
+    for members in group_cells(netlist, names):
+        sides = {CORE_REGION if shell_cells.is_core_key(keys[name]) else SHELL_REGION for name in members}
+        if len(sides) > 1:
+            raise RuntimeError(f"floorplan: group of {members[0]} has cells of both shell and core")
+        side = sides.pop()
+        for name in members:
+            regions[name] = side
+    return regions, keys
+
+
+def fill_table(netlist, regions):
+    counts = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0, "DP16KD": 0} for region in (SHELL_REGION, CORE_REGION)}
+    for name, region in regions.items():
+        cell_type = str(netlist.cells[name].type)
+        if cell_type in counts[region]:
+            counts[region][cell_type] += 1
+    rows = []
+    for region, tiles in sorted(region_tiles().items(), reverse=True):
+        luts = tiles * LUTS_PER_TILE
+        used = counts[region]
+        rows.append((region, tiles, used["TRELLIS_COMB"], used["TRELLIS_FF"], used["DP16KD"],
+                     100.0 * used["TRELLIS_COMB"] / luts, 100.0 * used["TRELLIS_FF"] / luts))
+    return rows
+
+
+def add_shell_region(context):
+    context.createRectangularRegion(SHELL_REGION, 0, 0, -1, -1)
+    for bel in context.getBels():
+        location = context.getBelLocation(bel)
+        if region_of_location(location.x, location.y) == SHELL_REGION:
+            context.addBelToRegion(SHELL_REGION, bel)
+
+
+def load_lock(path):
+    with open(path) as handle:
+        return json.load(handle)["cells"]
+
+
+def apply_floorplan(context):
+    netlist = Netlist(context)
+    print("floorplan: assigning regions", flush=True)
+    regions, keys = assign_regions(netlist)
+
+    # create regions and constrain cells
+    context.createRectangularRegion(CORE_REGION, *CORE_RECT)
+    add_shell_region(context)
+    for name, region in regions.items():
+        context.constrainCellToRegion(name, region)
+
+    digest = hashlib.sha256("".join(f"{name} {regions[name]}\n" for name in sorted(regions)).encode()).hexdigest()
+    print(f"floorplan: {len(regions)} fabric cells constrained, assignment {digest[:12]}")
+    print(f"  {'region':<6} {'tiles':>6} {'LUTs':>6} {'FFs':>6} {'EBR':>4} {'LUT %':>6} {'FF %':>5}")
+    for row in fill_table(netlist, regions):
+        print("  {:<6} {:>6} {:>6} {:>6} {:>4} {:>6.1f} {:>5.1f}".format(*row))
+
+    # lock the shell where a placement is given
+    lock_path = os.environ.get("L0TP_SHELL_PLACEMENT")
+    if not lock_path:
+        return
+    lock = load_lock(lock_path)
+    shell_names = {}
+    for name in netlist.cells:
+        key = keys.get(name) or netlist.key(name)
+        if not shell_cells.is_core_key(key):
+            shell_names[key] = name
+    missing = sorted(set(lock) - set(shell_names))
+    extra = sorted(set(shell_names) - set(lock))
+    if missing or extra:
+        raise RuntimeError(f"floorplan: shell placement does not fit this netlist: {len(missing)} locked cells "
+                           f"not found (first {missing[:3]}), {len(extra)} shell cells not locked (first {extra[:3]})")
+    locked = placed = 0
+    for key, bel in lock.items():
+        cell = netlist.cells[shell_names[key]]
+        site = str(cell.bel) if cell.bel is not None else ""
+        if site:
+            if site != bel:
+                raise RuntimeError(f"floorplan: {key} is already at {site}, not {bel}")
+            placed += 1
+            continue
+        cell.setAttr("BEL", bel)
+        locked += 1
+    print(f"floorplan: {locked} shell cells locked from {lock_path}, {placed} already at their sites")
+
+
+if "ctx" in globals():
+    apply_floorplan(globals()["ctx"])
