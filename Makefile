@@ -218,6 +218,8 @@ full:
 	$(MAKE) --no-print-directory synth VARIANT=B
 	@status=0; \
 	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || status=1; \
+	$(MAKE) --no-print-directory coverage || status=1; \
+	$(MAKE) -k -j2 --no-print-directory netlist-smoke-A netlist-smoke-B || status=1; \
 	echo "== compare the shell placement of B with A, seed $(COMMITTED_SEED)"; \
 	python3 flow/shell_lock.py compare $(LOCK_DIR)/routed.json \
 	  $(foreach s,$(SEEDS),$(call pnr_dir,B,$(s))/routed.json) | tee $(BUILD)/pnr/shell_compare.txt || status=1; \

@@ -310,12 +310,15 @@ Findings during the design
        keeps the near-critical core connections from pulling the core into
        one block; it routed with seeds 1 and 2 on the netlist that stalled
        at weight 10. Moving the ordering payload into block RAM made the
-       routing worse and was not kept.
-     - Full-size runs of B (runs/pnr_third.md), where five of eight runs at
-       weight 3 routed and a later netlist stalled at weight 3 with seed 1. CI
-       packs B without placing it, so only ``make full`` (seeds 1 to 4) shows
-       whether B routes. The seed race of ``flow/pnr_race.py`` is not called by
-       CI or the Makefile, and six tests of its stall decision run in CI.
+       routing worse and was not kept. The ordering payload was narrowed
+       from 183 to 138 bits a source, which did not change the congested
+       groups. The core region of the floorplan was enlarged from 78.9 % to
+       62 % fill for B, because B did not route in the first region.
+     - Full-size runs of B (runs/pnr_third.md, runs/b_routing.md,
+       runs/floorplan.md): without a floorplan, at weight 3 and without the
+       parallel refinement, seeds 1 to 4 routed; at weight 10 seed 1 routed
+       and seed 2 stalled. CI packs B without placing it, so only
+       ``make full`` (seeds 1 to 4, shell locked) shows whether B routes.
    * - D8
      - The TTC sender starts a message after TTC_CLK has stopped, before
        the loss reaches ttc_clk, and returns it as sent, so the farm gets a

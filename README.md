@@ -32,7 +32,7 @@ The design is described in `doc/`:
 | `model/` | bit-exact Python model, stimulus generator and compare step (`model/l0tp`), Rumur protocol model (`model/murphi`) |
 | `tb/` | Verilator top-level testbench (`tb_main.cpp`, `run_case.py`) and unit benches (`tb/unit/`) |
 | `tests/` | model unit tests, flow script tests, top-level cases, planted-fault table, known misses |
-| `flow/` | pin plan, LPF, lint, netlist join, floorplan and shell lock, timing summary, crossing check, pin check, fault runner, seed race |
+| `flow/` | pin plan, LPF, lint, netlist join, floorplan and shell lock, timing summary, crossing check, pin check, pack check, coverage, fault runner |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
 ## Tools
@@ -49,9 +49,11 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs, with up to eight steps at once: Verilator and Icarus lint of both
-variants, the pin check, the model and flow script tests, the store, trigger-path,
-network and control unit benches, every top-level case of `tests/cases/` in
-both variants against the model, the planted-fault table, synthesis of both
+variants, the pin check, the model, flow and testbench script tests, the
+store, trigger-path, network, control and variant-core unit benches, the
+frame FIFO gray counter bench, the TTC-loss reset check, every top-level case
+of `tests/cases/` in both variants against the model, the planted-fault
+table, the four-state run of the top level in Icarus, synthesis of both
 variants, and packing of each variant into the device with nextpnr
 `--pack-only`, which `flow/pack_check.py` reads (every resource within the
 device). Full-size place and route is not part of CI; `make full` runs it.
@@ -61,8 +63,12 @@ Other targets:
 |---|---|
 | `make synth VARIANT=A` | shell and core synthesis, joined netlist |
 | `make bit VARIANT=B SEED=2` | place, route and pack one variant and seed |
-| `make full` | both variants on seeds 1 to 4 in the floorplan, B with the shell placement of A's committed seed locked, then the shell comparison, the timing summaries with `--require-met`, the crossing checks and packing of the committed seed; no `--timing-allow-fail` |
+| `make full` | both variants on seeds 1 to 4 in the floorplan, B with the shell placement of A's committed seed locked, then the shell comparison, the timing summaries with `--require-met`, the crossing checks, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail` |
 | `make shell-lock` | A on the committed seed and the shell placement taken from it |
+| `make coverage` | every case on line-coverage models, per variant and merged, at least 90 % |
+| `make netlist-smoke` | the case `full_rate` on the synthesized netlist of each variant |
+| `make four-state` | the top level in Icarus with four-state values, every control output known after reset |
+| `make bursts` | start or resume the 4.3 s full-burst runs of both variants in Verilator |
 | `make model` | Rumur check of the trigger and outcome protocol (outside CI) |
 | `make lint`, `make model-test`, `make sim` | single steps |
 | `python3 tb/run_case.py tests/cases/full_rate.yaml --variant A` | one case |
