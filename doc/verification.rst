@@ -514,18 +514,124 @@ keep waiting records  record (tag check fails)
 Planted faults
 --------------
 
-CI plants faults in copies of the design and its constraints and fails
-unless the checks catch every one of them. The faults are listed in
-``tests/mutations.csv``, one row each, and ``flow/mutate.py`` both draws new
-rows and runs the table. A row is removed only when its fault does not build
-or its line is gone, and later draws only add rows. The first five rows were
-drawn and run once before the table was first committed. That run changed no
-row. Row 6 was written by hand, with an operator from the list below, in the
-variant core's ordering buffer, which no drawing group covers: it frees the
-slot of every tick with candidates as soon as its bundle is queued (and
-keeps the slots of empty ticks), so later ticks overwrite payloads that are
-still to be sent. Its check is one top-level case of B and takes about
-60 s; it has no seed because it was not drawn.
+CI plants faults in copies of the design, its constraints and its flow
+settings, and fails unless the checks catch every one of them. The faults
+are listed in ``tests/mutations.csv``, one row each, and ``flow/mutate.py``
+both draws new rows and runs the table. A row is removed only when its fault
+does not build or its line is gone, and later draws only add rows.
+
+Every file that faults are drawn from belongs to one group, and the group
+names the check that must catch them. The time is the estimate that the
+runner plans with, for one planted copy. A top-level case also builds the
+Verilator model of its variant for the copy, which takes most of that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 36 14
+
+   * - Group
+     - Files
+     - Check
+     - Estimate
+   * - store
+     - ``l0tp_slot_store``, ``l0tp_unpack``, ``l0tp_timebase``
+     - ``python3 tb/unit/store/run.py``
+     - 70 s on two cores
+   * - trigger
+     - ``l0tp_trigger_queue``, ``l0tp_ttc``
+     - ``bash tb/unit/trigger/run.sh``
+     - 320 s
+   * - lpf
+     - ``flow/l0tp.lpf``
+     - ``python3 flow/check_pins.py``
+     - 1 s
+   * - core
+     - ``l0tp_lane``, ``l0tp_masks``, ``l0tp_merge``, ``l0tp_order``,
+       ``l0tp_variant_core``
+     - top-level case ``full_rate``, variant B
+     - 180 s
+   * - control
+     - ``l0tp_control``, ``l0tp_control_config``,
+       ``l0tp_control_endpoint``, ``l0tp_control_resets``,
+       ``l0tp_control_scaler_bank``, ``l0tp_scalers``
+     - top-level case ``commit_mid_burst``, variant A
+     - 170 s
+   * - record
+     - ``l0tp_trigger_path``, ``l0tp_farm_packetizer``,
+       ``l0tp_farm_crossing``
+     - top-level case ``full_rate``, variant A
+     - 170 s
+   * - mac
+     - ``l0tp_mac_rx``, ``l0tp_frame_fifo``
+     - top-level case ``bad_frames``, variant A
+     - 170 s
+   * -
+     - ``l0tp_mac_tx``
+     - top-level case ``commit_mid_burst``, variant A
+     - 170 s
+   * - settings
+     - FREQUENCY lines of ``flow/l0tp.lpf``, ``variant_param`` in the
+       ``Makefile``
+     - ``python3 flow/check_pins.py``, and the A core synthesis
+       ``make --no-print-directory build/synth/core-A-planted/core.json``
+     - 1 s and 90 s
+
+A top-level case is run as ``python3 tb/run_case.py tests/cases/NAME.yaml
+--variant V``. The cases were chosen with twelve probe faults, three per
+group, drawn with seed 100 into a scratch table from the RTL of commit
+d9a9ade. Each probe was built once and run against four or five short
+cases of the group's variant. Every case caught the same probes as the
+others of its group, except ``control_partner``, which missed a mask fault
+that the other cases of B caught. Each group therefore takes a short case
+that drives its files broadly: full-rate traffic for the core and the
+record builder, register writes and a commit for the control block, and
+bad frames for the receive side.
+
+Two trial draws with seed 2, one row and then two rows in each group, were
+then run as tables of their own, beside the six rows of the table, at the
+same commit. The second draw gave the same rows and the same results at
+commit bb80666. At commit 4bd098b, after the timing fixes, both draws gave
+other rows in some groups, and every drawn row was caught.
+
+The transmit MAC takes ``commit_mid_burst`` instead of ``bad_frames``,
+because a trial fault in its UDP start handshake passed ``bad_frames`` and
+``full_rate`` and failed both commit cases and ``ttc_reset``.
+``bad_frames`` sends few frames out of the control and farm ports.
+
+The settings group holds two kinds of flow settings whose faults change a
+result that a CI step checks:
+
+* A lowered FREQUENCY makes nextpnr time that clock against a slower
+  target, so a path that fails at the real frequency is reported as met.
+  The pin check requires every clock input to have its nominal frequency.
+* ``variant_param`` gives core synthesis its ``VARIANT`` parameter. With its
+  two results swapped, ``make synth VARIANT=A`` builds the B core and the
+  reverse. ``flow/check_variant.py``, which runs after every core
+  synthesis, then finds the wrong variant number on the core's
+  ``variant_id`` port. The check synthesizes the A core into a folder of its
+  own, which takes about 40 s unchanged and 90 s when the fault makes it B.
+
+The synthesis script (``SYNTH``) and the placer and router settings
+(``TIMING_WEIGHT``, ``PLACER``, ``PNR_OPTS``) are not drawn, because CI
+packs both variants without placing them and no CI step would see a change
+in them. ``l0tp_top``, ``l0tp_cdc``, ``l0tp_clock_monitor``,
+``l0tp_io_ecp5``, ``l0tp_mdio``, ``l0tp_rgmii_rx``, ``l0tp_rgmii_tx``,
+``l0tp_trigger_ram`` and ``l0tp_pkg`` belong to no group.
+
+Rows written by hand
+~~~~~~~~~~~~~~~~~~~~
+
+A drawn row has ``drawn`` in its ``origin`` column and the seed that drew
+it. A row written by hand has ``hand`` and no seed, and it must use an
+operator from the list below. The run reports the two kinds on separate
+lines, and only drawn rows count toward the minimum of three caught faults
+and the caught fault in the constraints or flow settings.
+
+Row 6 was written by hand, in the variant core's ordering buffer, before the
+core group existed. It frees the slot of every tick with candidates as soon
+as its bundle is queued (and keeps the slots of empty ticks), so later
+ticks overwrite payloads that are still to be sent. Its check is the
+top-level case ``commit_mid_burst`` of B.
 
 A weakness found while writing row 6: in a version of the ordering buffer
 with the payload in block RAM (tried and not kept, see the third
@@ -535,25 +641,54 @@ mid-burst commit cases failed without being listed misses. The cases
 rarely keep a slot busy while later ticks are ordered, so a fault in slot
 reuse is caught by few of them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 36 24
+The probe and trial faults showed more gaps. Of the 23 RTL faults that
+they planted for top-level cases at commit d9a9ade, 15 were caught by the
+case that the table now names (the transmit MAC fault among them, after its
+case was chosen). The eight below were not. At commit bb80666 the first
+seven were planted again and run against all 36 top-level cases of their
+variant, and every case passed:
 
-   * - Files
-     - Check
-     - Time on one core
-   * - ``l0tp_slot_store``, ``l0tp_unpack``, ``l0tp_timebase``
-     - ``python3 tb/unit/store/run.py``
-     - 45 s, two simulations at once
-   * - ``l0tp_trigger_queue``, ``l0tp_ttc``
-     - ``bash tb/unit/trigger/run.sh``
-     - about 220 s
-   * - ``flow/l0tp.lpf``
-     - ``python3 flow/check_pins.py``
-     - under 1 s
-   * - ``l0tp_order`` (row 6 only)
-     - ``python3 tb/run_case.py tests/cases/commit_mid_burst.yaml --variant B``
-     - about 60 s, most of it building the B model
+============================== ================================ ===========
+Line                           Fault                            Variant
+============================== ================================ ===========
+``l0tp_order`` 160             the meta of a tick is written    B
+                               when either ``tap_valid`` or
+                               ``tap_has`` is set, not both
+``l0tp_order`` 183             ``rank_valid`` is set, not       B
+                               cleared, in reset
+``l0tp_scalers`` 164           ``core_clear_eob`` is asserted   A
+                               on any start request while an
+                               EOB round is pending
+``l0tp_control_config`` 284    the configuration walk leaves    A
+                               SETTLE while a read is still in
+                               flight
+``l0tp_control_endpoint`` 308  a write to a read-only register  A
+                               or an access to an unmapped one
+                               is carried out, not refused
+``l0tp_farm_packetizer`` 216   a full farm frame waits for one  A
+                               more record or its age limit
+``l0tp_mac_rx`` 238            ``dst_own`` is set, not          A
+                               cleared, in reset
+``l0tp_scalers`` 61            the mask range of the core       A
+                               scalers takes one index more
+============================== ================================ ===========
+
+The last fault is equivalent. The one index that it adds, 0x80, is
+``SC_CONTROL_PRIMITIVES``, which the next line of the same function already
+counts as a core scaler, so the function returns the same value for every
+index. The ``dst_own`` fault is probably equivalent, because the flag is
+loaded from the first byte of every frame before it is read, but this was
+not proven. The farm packetizer fault only delays farm frames, and the
+compare does not check when a frame leaves. The endpoint fault changes
+only accesses that must be refused, and no case showed a difference with
+it. At commit d9a9ade the control unit bench (``python3
+tb/unit/control/run.py``, about 150 s) caught the endpoint and the
+``core_clear_eob`` faults and passed the configuration walk fault.
+
+At commit d9a9ade about a third of the drawn RTL faults survived their
+case, and at commit 4bd098b none of the eleven drawn for top-level cases
+did. Each fault that survives keeps CI failing until it is shown to be
+equivalent or a check catches it.
 
 Operators
 ~~~~~~~~~
@@ -573,6 +708,7 @@ and_or       SV        ``&&`` and ``||`` are swapped
 io_type      LPF       LVCMOS25 and LVCMOS33 are swapped
 frequency    LPF       a FREQUENCY value is lowered to 0.8 of itself
 locate       LPF       a LOCATE moves to a free ball of the same bank
+swap_if      Makefile  the two results of a ``$(if ...)`` are swapped
 ============ ========= =====================================================
 
 Faults are drawn only from statement lines. Comments, declarations, the
@@ -580,18 +716,24 @@ module header, ``for`` headers and every line inside a conditional
 compilation block (trace and simulation code) are skipped. The store bench
 plants its own faults by matching whole lines, so those lines are skipped as
 well, because a changed line would make the bench fail for the wrong reason.
+A line whose text occurs more than once in its file is not drawn either, so
+that its text alone identifies it (rows 1 and 2 were drawn before this rule,
+and their lines occur three and two times).
 
 Drawing rows
 ~~~~~~~~~~~~
 
 To add rows, you run for example::
 
-   python3 flow/mutate.py draw 2 --group store --seed 1
+   python3 flow/mutate.py draw 1 --seed 2 --group core --group control \
+       --group record --group mac --group settings
 
-Each row is drawn from a generator seeded with the seed and its row number,
-both of which go in the row, so the same draw on the same sources gives the
-same row. The group (store, trigger or lpf) can be given or left to the
-draw. A site that the table already holds is never drawn again.
+This draws one row in each group given, in that order. Each row is drawn
+from a generator seeded with the seed and its row number, both of which go
+in the row, so the same draw on the same sources gives the same rows. When
+no group is given, the draw picks one for each row. A site that the table
+already holds is never drawn again. All rows of one draw are chosen before
+any is written, so a draw that fails adds nothing.
 
 The row records the file, the line number, the original and mutated text of
 the line, the operator and the check command. When you show that a
@@ -607,20 +749,80 @@ To run every row, you use::
    python3 flow/mutate.py run
 
 For each row the tracked and unignored files of the working tree are copied
-to ``build/mutation/<row>/``, the fault is planted in the copy, and the
-check is run from the copy's root. A fault in the RTL must first elaborate
-in Yosys (``read_slang`` with the check's own sources), otherwise it is
-reported as not built. The check must then fail. A row whose line cannot be
-found, neither at its number nor exactly once elsewhere in the file, is
-reported as gone and is not counted as caught.
+to ``build/mutation/<row>/``, the line is found, the fault is planted in the
+copy, and the copy is built as its check needs it:
+
+============================= ==============================================
+Check                         Build step
+============================= ==============================================
+store or trigger bench        Yosys elaborates the module with the bench's
+                              own sources
+top-level case                Verilator builds the model of the case's
+                              variant on one core, into the copy's own
+                              ``build/tb/<variant>`` (for example
+                              ``build/mutation/7/build/tb/B``)
+core synthesis                ``make -n`` of the check's target
+pin check                     none, the LPF lines are well formed by
+                              construction
+============================= ==============================================
+
+A fault whose build step fails is reported as not built. The check then
+runs from the copy's root, and the case reuses the model just built. A
+check that fails has caught the fault, one that passes reports
+``SURVIVED``, and one that hangs past 600 s (``--time-limit``) is an error,
+not a catch.
+
+The line number of a row is only a hint, so that edits elsewhere in the
+file do not change which line a row means. The row's line is the one whose
+text, without leading and trailing blanks, equals ``original`` and that is
+
+* at the row's line number, or else
+* the only such line within 40 lines of it, or else
+* the only such line in the file.
+
+When no line has the text, the row is reported as ``LINE GONE``. When
+several have it and none of the rules picks one, it is reported as ``LINE
+AMBIGUOUS``. Neither is run or counted as caught, and both fail the run. You
+remove a gone row from the table and correct the line number of an
+ambiguous one.
 
 Every check is also run once on an unchanged copy and must pass there,
-because a check that fails anyway proves nothing. The rows run in parallel
-on three cores (``--cores``), the trigger bench first, and every check has a
-limit of 600 s. The run ends with a line such as
-``5 caught, 0 survived, 0 gone`` and exits with an error unless every row
-that is not equivalent was caught, at least three were caught and at least
-one of them is in the constraints.
+because a check that fails anyway proves nothing. The top-level cases of
+one variant share one unchanged copy, so that its model is built once. The
+jobs run on three cores (``--cores``), longest first, each as soon as its
+cores are free. ``python3 flow/mutate.py run --plan`` prints the jobs and
+the time that the estimates give, without running them. Every check runs
+in a session of its own so that a time-out can kill all of it, and an
+interrupt or a SIGTERM of the runner kills every check that it started.
+
+The run ends with one line for the drawn rows and one for the rows written
+by hand, such as::
+
+   drawn rows: 10 caught, 0 survived, 0 gone
+   rows written by hand: 1 caught, 0 survived, 0 gone
+
+Counts of equivalent, ambiguous, unbuilt and failed rows are added when
+there are any. The run exits with an error unless every row that is not
+equivalent was caught, at least three drawn rows were caught, and at least
+one of the caught drawn rows is in the constraints or the flow settings.
+
+Time in CI
+~~~~~~~~~~
+
+CI runs the table beside the simulations and the packing, and the whole of
+CI must stay under 20 minutes. The table's run is therefore kept to about
+15 minutes on its three cores. A top-level row costs one Verilator build
+on one core and one short case. At commit 4bd098b the builds took 123 to
+175 s and the cases 5 to 9 s, and the trigger bench took 322 to 326 s,
+which the estimates follow.
+
+By the runner's plan, the first six rows take 9 minutes on three cores.
+One row in each RTL group and one settings row bring the table to 11 rows
+and 15 minutes, which is as many as fit. Two rows in each group would take
+18 minutes. The plan is on the safe side. The trial of the 15 rows with
+two in each group took 24.5 minutes on two cores at commit 4bd098b, where
+the plan gives 27 minutes. Every row is run in CI, and no row is left to a
+target outside it.
 
 Pin check
 ~~~~~~~~~
@@ -672,13 +874,13 @@ eleven planted LPF and port list faults (a ball used twice, an RXC off its
 PCLKT pin, an unknown ball, a mixed bank, a missing or lowered FREQUENCY, a
 missing IOBUF, a second LOCATE, an unknown port, an unparsable LPF line and
 an unparsable port) and on a missing Trellis database, and passed on an
-unchanged copy. ``flow/mutate.py run`` failed on a scratch table with a
-fault identical to its line (survived), a line that is gone, a fault that
-does not build and a check that fails on the unchanged copy.
-
-The LPF faults get no build step, since their lines are well formed by
-construction and nextpnr is not run on them. A fault that makes a check
-hang counts as an error after 600 s, not as caught.
+unchanged copy. ``flow/mutate.py run`` failed on scratch tables with a
+fault identical to its line (survived), a line that is gone, a line whose
+text occurs three times with none at or alone near its number (ambiguous),
+a unit bench fault and a top-level fault that do not build, a check that
+fails on the unchanged copy and a check that times out. On the same
+scratch table, the swapped ``variant_param`` was caught by the variant
+check after 107 s of core synthesis, which found 0x0B on the A core.
 
 Line coverage
 -------------

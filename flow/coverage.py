@@ -33,6 +33,8 @@ RANGE_LINES = 8
 RETURN_NOTE = ('a return inside a branch of a function that is called at run time; Verilator '
                '5.046 places the line counter after the return, so the branch never counts')
 
+TESTBENCH_FILES = ('tb/l0tp_reset_checks.sv', 'tb/l0tp_reset_binds.sv')
+
 
 def fail(text):
     print('coverage: FAIL, %s' % text, flush=True)
@@ -270,6 +272,10 @@ def main():
         return fail(str(error))
     rtl_files = sorted(os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(RTL, '*.sv')))
     unseen = [path for path in rtl_files if path not in counts['both']]
+    # the reset checks are bound into the model from tb/ and are not RTL
+    for key in counts:
+        for path in TESTBENCH_FILES:
+            counts[key].pop(path, None)
     foreign = [path for path in counts['both'] if path not in rtl_files]
     if foreign:
         return fail('coverage points outside rtl/: %s' % ', '.join(foreign))
