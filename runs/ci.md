@@ -1,0 +1,34 @@
+# CI without full-size place and route
+
+Until commit 0ac9b0f, CI placed, routed and packed both variants, and a
+clean-clone run took 35.5 to 38.3 minutes, about 31 of them in B's seed
+race (runs/pnr_third.md). Since commit a698941 CI synthesizes both
+variants and runs nextpnr `--pack-only` on each, and `flow/pack_check.py`
+fails the step when the utilisation section is missing, a line does not
+parse, a resource is over capacity or nextpnr did not finish. Full-size
+place and route runs in `make full`.
+
+Each run below is `.ci/run` from a fresh `git clone` of the commit, with an
+empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
+15-core machine while other work shared it.
+
+| Commit | Steps added since the run before | Case runs | Planted faults | Result | Time |
+|---|---|---|---|---|---|
+| a698941 | packing instead of place and route | 32 passed, 6 listed | 6 caught | pass | 780 s |
+| 7ba4259 | reset cases, scaler and conservation checks, testbench script tests | 56 passed, 14 listed | 6 caught | pass | 992 s |
+| bb80666 | reset faults fixed, BUSY-wait scaler | 72 passed | 6 caught | pass | 656 s |
+| 4bd098b | four-state run, variant core bench, gray counter bench, loss reset check | 74 passed | 6 caught | pass | 729 s |
+
+Lines from the run of commit 4bd098b:
+
+    pack A: fits the device
+    pack B: fits the device
+    74 passed, 0 failed
+    variant core unit tests: 50 passed, 0 failed
+    fourstate: every variant passed
+    6 caught, 0 survived, 0 gone
+    ci: every step passed
+    ci: finished in 729 s
+
+The load of the other work moved the times by minutes, so the table shows
+that CI stays under 20 minutes, not what each step costs.
