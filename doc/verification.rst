@@ -924,28 +924,30 @@ measured at all. An uncovered line that no entry and no rule names is
 listed under "No reason recorded". It does not fail the check, and it
 should get an entry.
 
-The figures below come from the run of ``python3 flow/coverage.py --jobs 1
---jobs-build 1`` on the sources of commit a698941, which took 3 min 7 s with
-both coverage models already built. Building them and running the cases
-two at a time took 6 min 37 s, of which 4 min went into the builds.
+The figures below come from the run of ``make coverage`` (``python3
+flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of commit
+c201144, which took 341 s with both coverage models to build, beside other
+runs on the machine. At commit a698941, before the reset cases, the figures
+were 93.9 %, 94.0 % and 94.1 % of fewer lines.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        2,689 of 2,863   93.9 %
-B        2,726 of 2,901   94.0 %
-Merged   2,737 of 2,909   94.1 %
+A        2,832 of 3,012   94.0 %
+B        2,869 of 3,050   94.1 %
+Merged   2,879 of 3,058   94.1 %
 ======== ================ =======
 
-The 172 uncovered lines of the merged run fall into these groups.
+The 179 uncovered lines of the merged run fall into these groups.
 
 =========================== ===== ==============================================
 Reason                      Lines Where
 =========================== ===== ==============================================
 Unreachable by design       47    state machine defaults, and the scaler index
                                   functions that run only during elaboration
-Simulation-only             3     trace lines of a candidate overflow and of a
-                                  TTC message lost at a TTC loss
+Simulation-only             10    trace lines of a candidate overflow and of a
+                                  TTC message lost at a TTC loss, and the
+                                  store's slot access for its unit bench
 Executed but not counted    55    branches that return in the receive filter
                                   rules, the configuration field tables and
                                   the record word format
@@ -959,7 +961,6 @@ Each test gap would be closed by a case of this kind:
   with the four-state stimulus run through the Verilator testbench). The
   model reports an MDIO command as unmodelled today, so such a case also
   needs the model to accept it.
-* A PHY_RESET write that holds one PHY in reset during traffic.
 * RXC_STOP and RXC_START on one port, for the clock monitor.
 * A commit of an out-of-range word (``allow_bad_config``).
 * Malformed control requests: cut inside the header, with a bad opcode,
