@@ -80,9 +80,10 @@ pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router rout
 FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 
 # B takes the shell placement of A's committed seed, so that folder is part
-# of B's inputs. Seed 1 of A routed too slowly in the floorplan
-# (runs/floorplan.md), so seed 2 is the committed seed.
-COMMITTED_SEED := 2
+# of B's inputs. In the floorplan with the core at the bottom of the die,
+# HeAP did not finish its first iteration on seeds 1, 2 and 4 of A, so seed
+# 3 is the committed seed (runs/full_first.md).
+COMMITTED_SEED := 3
 lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py)
 pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))

@@ -313,7 +313,8 @@ Findings during the design
        routing worse and was not kept. The ordering payload was narrowed
        from 183 to 138 bits a source, which did not change the congested
        groups. The core region of the floorplan was enlarged from 78.9 % to
-       62 % fill for B, because B did not route in the first region.
+       60.3 % fill for B and moved to the bottom of the die, because B did
+       not route in the first region.
      - Full-size runs of B (runs/pnr_third.md, runs/b_routing.md,
        runs/floorplan.md): without a floorplan, at weight 3 and without the
        parallel refinement, seeds 1 to 4 routed; at weight 10 seed 1 routed
@@ -421,3 +422,41 @@ Findings during the design
      - Cases ``busy``, ``busy_credit``, ``scalers_all`` and
        ``trigger_outcomes``, which compare it with the model in both
        variants.
+   * - D15
+     - Regions for single shell units (each port beside its bank, the
+       stores along the block RAM rows, the control block, scalers, trigger
+       path and TTC logic in rectangles of their own) stall HeAP: its
+       spreading ignores regions and its legaliser never finds a site for a
+       cell spread out of a narrow region.
+     - medium
+     - The floorplan has two regions, the core rectangle and the shell
+       region around it. Within the shell region the placer keeps each
+       unit where its timing pulls it, so shell units are not held beside
+       their banks by a constraint.
+     - Runs with unit regions in runs/floorplan.md (no first HeAP iteration
+       in 9 to 12 minutes, and a cell that could not be placed with the
+       cell time-out set). The cost in timing is not closed (A's core_clk
+       66.6 MHz in the first region against 77.3 MHz without a floorplan).
+   * - D16
+     - B's core does not route in a core region sized at 80 % fill: with
+       the region at x 26 to 95 (24,640 LUT sites, 78.9 % fill) router2
+       stood at about 13,000 overused wires at its tenth iteration, against
+       1,837 for the same netlist without a floorplan.
+     - high
+     - The core region spans x 20 to 106 and y 47 to 93 (30,624 LUT sites,
+       60.3 % fill for B), below the block RAM row at y 46, so the shell
+       keeps the upper half of the die as one area. A region of 3,916 tiles
+       in the middle made HeAP's legaliser slow down iteration by iteration
+       and was given up. The plan's 80 % is an upper bound.
+     - Not covered yet: A seed 3 placed in the region (runs/full_first.md);
+       B has not been placed in it with the shell locked.
+   * - D17
+     - About 275 bits of the active configuration in A and 326 in B go from
+       shell flip-flops straight into the core's carry chains and LUTs, so
+       the locked shell sets part of the core's timing.
+     - medium
+     - None yet. A register stage at the core's configuration input moves
+       the cycle at which a committed setting reaches the core, which the
+       model and the SOB rules must follow.
+     - Not covered: found in the joined netlists (runs/floorplan.md), listed
+       in the README's open items.

@@ -2,8 +2,8 @@ Floorplan
 =========
 
 The die is split into two fixed regions. The core region is one rectangle
-in the middle of the die and holds the lanes, masks, ordering and merge of
-the variant core. The shell region is every logic tile outside it and holds
+across the lower half of the die and holds the lanes, masks, ordering and
+merge of the variant core. The shell region is every logic tile outside it and holds
 everything else. The shell is placed once, in the run of variant A on the
 committed seed, and variant B is placed with every shell cell locked to the
 site it has there, so only the contents of the core region differ between
@@ -28,9 +28,12 @@ Regions
 -------
 
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
-region over its LUT and flip-flop sites, as the floorplan script prints them
-into ``nextpnr.out`` of each run, for the netlists of commit a698941 (shell
-folder ``shell-ae1320e2506a``).
+region over its LUT and flip-flop sites for the netlists of commit c201144
+(shell folder ``shell-89564e19e9d7``). The figures of A and of the shell are
+those the floorplan script printed into ``nextpnr.out`` of A seed 3
+(``runs/full_first.md``). B's core figures are its packed totals (43,937
+TRELLIS_COMB and 45,326 TRELLIS_FF in CI) less the shell's, because the
+shell netlist is the same in both variants.
 
 .. list-table::
    :header-rows: 1
@@ -39,48 +42,53 @@ folder ``shell-ae1320e2506a``).
    * - Region
      - Tiles (x, y)
      - Logic tiles
-     - EBR
+     - EBR sites
      - LUT fill A
      - LUT fill B
      - FF fill A
      - FF fill B
    * - core
-     - x 26 to 95, y 23 to 69
-     - 3,080
-     - 30
-     - 24.6 %
-     - 78.9 %
-     - 30.2 %
-     - 48.4 %
+     - x 20 to 106, y 47 to 93
+     - 3,828
+     - in rows 70 and 82
+     - 19.6 %
+     - 60.3 %
+     - 23.9 %
+     - 37.9 %
    * - shell
      - every other logic tile
-     - 7,375
-     - 178
-     - 39.8 %
-     - 39.8 %
-     - 54.7 %
-     - 54.7 %
+     - 6,627
+     - the rest
+     - 48.0 %
+     - 48.0 %
+     - 63.6 %
+     - 63.6 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
 the first region spanned the 44 logic rows between the block RAM rows at
 y 22 and y 70 and was 70 tiles wide (x 26 to 95), which gave 3,080 tiles or
-24,640 LUTs and a B fill of 78.9 %. B did not route in it: router2 stood at
-about 13,000 overused wires at its tenth iteration, against 1,837 for the
-same netlist without a floorplan (``runs/floorplan.md``). The region now
-spans x 18 to 106 on the same rows, 3,916 tiles or 31,328 LUTs, so B's core
-fills 62 % of it. The table above gives the fill of the first region.
-The core uses no block RAM, so the 30 DP16KD sites of row 46 inside the
-rectangle stay empty. The shell keeps all 106 DP16KD of the design in the
-other 178 sites, the stores among them in the rows above and below the
-core.
+24,640 LUTs and a B fill of 78.9 %. The table above gives its fill. B did
+not route in it: router2 stood at about 13,000 overused wires at its tenth
+iteration, against 1,837 for the same netlist without a floorplan, and A
+lost 10.6 MHz on core_clk, because the placer spread shell units along the
+ring around the core (``runs/floorplan.md``, review rows D15 and D16).
 
-The core region leaves 24 logic columns on its left, 29 on its right, 19
-logic rows above and 22 below. The PHY pins, the TTC pins and both PLLs lie
-at the die edges, so every I/O register and PLL is in the shell region.
-The placer keeps most of each MAC near its own bank, but within the ring
-around the core it can draw a unit out along the ring, which costs timing
-(section Timing).
+A second region in the middle of the die, x 18 to 106 on the same rows
+(3,916 tiles, about 60 % fill for B), left the shell a thinner ring, and HeAP's
+legaliser slowed down from one iteration to the next (175, 371 and 799 s
+for its first three iterations of A seed 3, against 146, 62 and 54 s in
+the first region), so it was stopped (``runs/full_first.md``).
+
+The core region now spans x 20 to 106 and y 47 to 93, the 44 logic rows
+below the block RAM row at y 46, which gives 3,828 tiles or 30,624 LUTs and
+a B fill of 60.3 %. The shell keeps the whole upper half of the die, where
+the TTC banks, both PLLs and the block RAM rows at y 22 and y 46 lie, and
+the columns left and right of the core down to the bottom, where banks 6
+and 3 lie. The block RAM rows at y 70 and y 82 inside the core rectangle
+are lost to the shell, which leaves the shell 104 DP16KD sites in the upper
+rows and the sites of the lower rows outside the rectangle, for the 106 it
+uses.
 
 Cell assignment
 ---------------
@@ -106,8 +114,9 @@ Shell lock
 ----------
 
 ``make full`` places and routes A on the committed seed in the two regions.
-The Makefile names that seed (``COMMITTED_SEED``). It is seed 2, because
-seed 1 converged too slowly in router2 on the netlists of commit a698941. ``flow/shell_lock.py extract`` then writes the site of every shell
+The Makefile names that seed (``COMMITTED_SEED``). It is seed 3, because
+in the current core region HeAP did not finish its first iteration on
+seeds 1, 2 and 4 of A (``runs/full_first.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
 cell of the routed netlist into ``shell_placement.json`` in that run's
 folder, and it refuses a shell cell inside the core region. When B is
 placed, the floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and

@@ -12,7 +12,7 @@ import shell_cells  # noqa: E402
 # Tile rectangle of the variant core, corners included. Slices occupy x 2 to
 # 124 and y 2 to 93 except the DSP rows (y 10, 34, 58) and block RAM rows
 # (y 22, 46, 70, 82). The shell region is every tile outside it.
-CORE_RECT = (18, 23, 106, 69)
+CORE_RECT = (20, 47, 106, 93)
 CORE_REGION = "core"
 SHELL_REGION = "shell"
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}

@@ -80,108 +80,111 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`. The
-place-and-route figures of both variants are from the clean-clone CI run of
-commit 491f238 (empty HOME, every step passed, 2,127 s, `runs/pnr_third.md`),
-in which B's seed 3 won the seed race.
+The figures below come from the runs recorded in `runs/` and name their
+commit. CI figures are from the clean-clone run of commit 0929087 (empty
+HOME, every step passed, 783 s, `runs/ci.md`).
 
 Met:
 
 - Both variants synthesize from one source. The shell is synthesized once
   with the core as a black box and joined with each variant's core, and a
   check after core synthesis confirms the variant number (0x0A or 0x0B)
-  that the core gives the shell.
-- Without the floorplan, both variants placed, routed and packed at full
-  size on the real pins in CI, with HeAP, the parallel refinement and
-  router2. A: 29,525
-  TRELLIS_COMB (35 %), 39,704 flip-flops and 106 DP16KD. B, placed with a
-  timing weight of 3 instead of HeAP's 10 so that router2 converges:
-  42,900 TRELLIS_COMB (51 %), 44,176 flip-flops and 106 DP16KD. On the
-  netlist where B stalled at weight 10 with seeds 1 to 5, weight 3 routed
-  it with seeds 1 and 2, in the make flow and in CI; on the current
-  netlist seed 3 routes and seed 1 fails in placement.
-  Placement pictures of the floorplan runs: `runs/placement_A.png`,
-  `runs/placement_B.png` (`runs/floorplan.md`).
-- Every routed clock crossing meets its bound in both variants in the CI
-  run of commit 491f238, and `flow/crossing_delays.py` checks every
-  crossing after every place and route.
-- 68 of the 72 top-level case runs (36 cases in both variants) pass, with
-  zero differences from the model: full-rate traffic on all five streams,
-  the late edge, consecutive inserts to one slot, a control primitive with a
-  RICH partner, bad frames, CHOKE, BUSY, drifting clocks, ARP, a reset of
-  each clock domain alone in mid-traffic with an access in the first cycle
-  after it, PHY_RESET of the farm port, a TTC clock stop during a message
-  and just after one, an oscillator stop with and without recovery, an SOB
-  without EOB with the beam off, commits in mid-burst (settings and farm
-  address), and an end-of-burst copy held back by a farm backlog.
-- 1 ms of full-rate traffic simulates in 4.4 to 5.7 s in either variant,
-  which puts a full 4.3 s burst at 5.2 to 6.8 hours (`runs/sim_speed.md`,
-  measured at commit 0eda93d).
+  that the core gives the shell. Both variants pack into the device in
+  every CI run; at commit 0929087 A needs 31,484 TRELLIS_COMB (37.6 %) and
+  B 43,937 (52.5 %), with 106 DP16KD each.
+- CI runs in 11 to 17 minutes from a clean clone (`runs/ci.md`).
+- All 74 top-level case runs (37 cases in both variants) match the model
+  with zero differences: full-rate traffic on all five streams, the late
+  edge, consecutive inserts to one slot, a control primitive with a RICH
+  partner, bad frames, CHOKE, BUSY (also held for 1.05 ms), drifting
+  clocks, ARP, a reset of each clock domain alone in mid-traffic with an
+  access in the first cycle after it, PHY_RESET of the farm port, a TTC
+  clock stop during a message and just after one, an oscillator stop with
+  and without recovery, an SOB without EOB with the beam off and with work
+  in flight, commits in mid-burst (settings and farm address), and an
+  end-of-burst copy held back by a farm backlog. Every case checks six
+  conservation rules on every stream, the largest trigger latency against
+  1 ms and the farm framing; 112 of 121 burst scalers of A and 113 of 122
+  of B are compared with the model in at least one case, and the rest are
+  listed with their reason.
+- No port accepts a transfer while the logic behind it is in reset: reset
+  checks bound into the testbench watch every frame FIFO, asynchronous
+  FIFO, crossing, the TTC block and the PHYs in every case
+  (`doc/verification.rst`, section Resets).
+- 1 MHz of triggers for 1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`):
+  every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
+  in both variants.
+- Line coverage of the RTL by the top-level cases: A 94.0 %, B 94.1 %,
+  merged 94.1 % at commit c201144 (`make coverage`); every uncovered line
+  has a reason.
+- The four-state run of the top level in Icarus shows every control
+  output known from the last reset release on (CI). The smoke case
+  `full_rate` on the synthesized netlist of A matches the model and the
+  RTL's outputs at commit c201144 (`make netlist-smoke`, 62 minutes); B
+  passed on the netlists of commit a698941 (`doc/verification.rst`).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
-  (`runs/model_speed.md`); 458 model tests pass, and 76 planted model faults
-  are all caught. Six tests check the seed race's stall decision.
-- Every unit except the control block meets its clock plus a third out of
-  context (`runs/ooc_*.md`).
+  (`runs/model_speed.md`); 548 model, flow and testbench script tests pass,
+  and the model's planted faults are all caught.
+- CI catches eleven planted faults: ten drawn by `flow/mutate.py` (rows 1
+  to 5 over the store, trigger queue and LPF, rows 7 to 11 over the variant
+  core, control block, record builder, transmit MAC and LPF, four of them
+  caught by top-level cases) and one written by hand (`tests/mutations.csv`).
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
-- CI catches six planted faults, four in the RTL and two in the
-  constraints (`tests/mutations.csv`).
+- Every row of the design review names a test that passes
+  (`doc/design_review.rst`); R7, R11, S6 and D10 are covered in part and
+  say so.
+- The full-burst run with save and restore works on a short burst, with a
+  stop between saves and inside a save resuming to byte-identical outputs
+  (`runs/burst.md`).
+- Placement is repeatable: two runs of one netlist, settings and seed gave
+  byte-identical routed netlists (`runs/floorplan.md`).
 
 Open:
 
-- Timing is not closed in the full design. In the CI run of commit 491f238
-  A reaches 79.5 MHz on core_clk (80 MHz needed) and 99.9 MHz on local_clk
-  (125 MHz needed); B reaches 72.6 MHz on core_clk and 86.0 MHz on
-  local_clk. Every receive clock meets 125 MHz and ttc_clk meets 40 MHz in
-  both. The next CI run of the same netlist (commit 0ac9b0f) gave A 85.2
-  MHz on core_clk and 110.1 MHz on local_clk, with receive port 0 at
-  116.0 MHz: the parallel refinement is not repeatable, and figures move by
-  several MHz between runs. The flow now places without it, and two runs of
-  one netlist, settings and seed gave byte-identical routed netlists
-  (`runs/floorplan.md`). B's routed runs at weight 3 gave 56.7 to 76.0
-  MHz on core_clk. The
-  failing paths include the store's write address into a distant block
-  RAM, the PHY6 request FIFO's fetch decision from its RAM output, the SOB
-  decision, which crosses the die from the time base to the stores, the
-  record builder's word selection, and a unit reset of the control block
-  that crosses the die (`runs/pnr_second.md`, `runs/pnr_third.md`).
-- nextpnr checks hold after routing, and `flow/timing_summary.py` reports
-  it per clock. The routed runs of `runs/pnr_second.md` and run m1 of
-  `runs/pnr_third.md` have no hold violation (`runs/hold.md`), but the
-  logs of the CI runs of commits 491f238 and 0ac9b0f were not kept, and
-  the check leaves out crossings between unrelated clocks, I/O paths and
-  the skew of the global clock network. nextpnr 0.11 also applies the
-  delay between two clocks related through fabric logic with the wrong
-  sign, so the summary takes no such clock as met.
-- The request FIFO's fetch
-  decision, the transmit MAC's header byte, the record builder's byte
-  output and the local_clk resets of the control block and the farm side
-  have been reworked since (`runs/ooc_net.md`, `runs/ooc_control.md`,
-  `runs/ooc_trigger.md`). One full-size run of A on that tree gave 97.4 MHz
-  on local_clk, with an MDIO command decode as its worst path, which was
-  then registered and has not been placed since.
-- The control block's local_clk reaches 124.4 MHz out of context, short of
-  the 166.7 MHz that keeps a third of margin and of 125 MHz
-  (`runs/ooc_control.md`).
-- B's routing at weight 3 depends on the placement found: five of eight
-  runs routed, one stalled, one was stopped near the race's bound and one
-  failed in placement (`runs/pnr_third.md`). CI therefore races four
-  seeds; whether one of them converges on every later netlist is not
-  known, and CI fails when none does.
-- No floorplan is fixed, and the shell is not yet placed once and locked
-  for both variants.
-- `tests/known_misses.txt` lists only the long case `sim_speed` of A,
-  whose triggers exceed what the farm link carries. A trigger whose third beat was
-  sampled up to four ticks before a TTC clock stop can lose its record
+- `make full` has not yet completed on the current sources
+  (`runs/full_first.md`). With the core region at the bottom of the die, A
+  placed on seed 3 only, because HeAP did not finish its first iteration
+  on seeds 1, 2 and 4, and router2 was still at its third iteration after
+  15 minutes (41,148 overused wires after the second). B has not been
+  placed with the shell locked in this region, so the shell comparison of
+  the routed images has not been made; in the first region it passed on a
+  placed B (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did
+  not route. The placement pictures are from those first-region runs.
+- Timing is not closed. Without a floorplan the recorded full-size runs
+  gave A 79.5 to 85.2 MHz on core_clk and 97.4 to 110.1 MHz on local_clk
+  (`runs/pnr_third.md`, `runs/ooc_control.md`), and B 54.5 to 72.2 MHz and
+  66.5 to 94.6 MHz (`runs/b_routing.md`); core_clk needs 80 MHz and
+  local_clk 125 MHz. The store's write address, the SOB decision, the
+  request FIFO's fetch decision, the transmit MAC, the record builder and
+  the unit resets have been cut at their cause since (`runs/ooc_*.md`) and
+  have not yet been measured at full size in the floorplan. The control
+  block reaches 124.4 MHz out of context, short of the 166.7 MHz that
+  keeps a third of margin.
+- The floorplan has two regions, the core and the shell. Regions for single
+  shell units stalled the placer (review row D15), and B did not route in
+  a core region at 78.9 % fill (row D16).
+- About 275 bits of the active configuration in A and 326 in B enter the
+  core's logic without a core-side register (row D17).
+- nextpnr checks hold after routing and `flow/timing_summary.py` reports it
+  per clock, but the check leaves out crossings between unrelated clocks,
+  I/O paths and the skew of the global clock network, and nextpnr 0.11
+  applies the delay between clocks related through fabric logic with the
+  wrong sign, so the summary takes no such clock as met (`runs/hold.md`).
+- The 4.3 s full bursts in Verilator have not been run; `make bursts`
+  starts or resumes them (about 3 hours a variant), and the final compare
+  needs about 32 GB of memory a variant.
+- `tests/known_misses.txt` lists only the long case `sim_speed` of A, whose
+  triggers exceed what the farm link carries. A trigger whose third beat
+  was sampled up to four ticks before a TTC clock stop can lose its record
   although the TTC system received it (specification, section TTC clock
   stop). A frame that the unpack reads across an SOB without EOB is
-  reported by the model as not modelled, and a merge join of B at such an
-  SOB is counted by the model in the old burst without a check against the
-  RTL.
-- Not yet done: hold figures from a CI run, line coverage, the gate-level
-  smoke test, the Icarus four-state run of the top level, the full-burst
-  Verilator run with save and restore, the late-primitive spy, and a seed
-  sweep of A (B runs seeds 1 to 4 in every CI race).
-- CI took 35.5 to 38.3 minutes while it placed and routed both variants.
-  Since commit a698941 it packs them instead, and a clean-clone run of that
-  commit passed in 780 s (13 minutes).
+  reported by the model as not modelled.
+- The top-level cases miss some faults: planted faults in the ordering
+  buffer, the scalers, the configuration walk, the control endpoint's
+  refusal of register accesses and the farm frame timing passed every case
+  (`doc/verification.rst`, section Planted faults). The first-access times
+  of the reset cases depend on the cycle of each release and must be moved
+  when a release moves.
+- Not yet done: an MDIO case (the model reports MDIO commands as not
+  modelled), the late-primitive spy.

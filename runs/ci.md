@@ -18,17 +18,18 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 7ba4259 | reset cases, scaler and conservation checks, testbench script tests | 56 passed, 14 listed | 6 caught | pass | 992 s |
 | bb80666 | reset faults fixed, BUSY-wait scaler | 72 passed | 6 caught | pass | 656 s |
 | 4bd098b | four-state run, variant core bench, gray counter bench, loss reset check | 74 passed | 6 caught | pass | 729 s |
+| 0929087 | planted-fault rows 7 to 11 drawn over the core, control block, record builder, transmit MAC and LPF, each RTL row on its own Verilator build | 74 passed | 10 drawn and 1 hand-written caught | pass | 783 s |
 
-Lines from the run of commit 4bd098b:
+Lines from the run of commit 0929087:
 
     pack A: fits the device
     pack B: fits the device
     74 passed, 0 failed
-    variant core unit tests: 50 passed, 0 failed
-    fourstate: every variant passed
-    6 caught, 0 survived, 0 gone
+    548 passed in 60.26s (0:01:00)
+    drawn rows: 10 caught, 0 survived, 0 gone
+    rows written by hand: 1 caught, 0 survived, 0 gone
     ci: every step passed
-    ci: finished in 729 s
+    ci: finished in 783 s
 
 The load of the other work moved the times by minutes, so the table shows
 that CI stays under 20 minutes, not what each step costs.
