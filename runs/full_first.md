@@ -44,6 +44,21 @@ seed exactly, so they would stall again. Seed 3 became the committed seed
 (`COMMITTED_SEED := 3`), since B takes its shell placement from A's
 committed seed.
 
-A_RESULTS
+Router2 on A seed 3 began with 60,545 overused wires and had 41,148 after
+its second iteration; its third iteration was still running 15 minutes
+later, with nextpnr on one core of an otherwise idle machine:
 
-B_RESULTS
+    Info:     iter=1 wires=756660 overused=60545 overuse=72323 archfail=NA
+    Info:     iter=2 wires=795437 overused=41148 overuse=45632 archfail=NA
+
+The placement estimate before routing was 59.74 MHz on core_clk and
+50.64 MHz on local_clk, with every receive clock above 125 MHz.
+
+## Not run or not finished
+
+- A seeds 1, 2 and 4 in the current region (HeAP stalled, see above).
+- B's four seeds with the shell of A seed 3 locked, the shell comparison
+  of the routed images, the timing summaries with `--require-met`, the
+  routed crossing checks and ecppack: they wait for A seed 3 to route
+  (`make full` runs them in that order).
+- Hold and setup figures of the floorplan runs: none routed yet.
