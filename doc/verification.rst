@@ -1072,8 +1072,8 @@ A was built with two compile jobs and B with one, both on a loaded machine.
 Neither run differed from the model, and neither used an adopted decision.
 On the netlists of commit c201144 A passed again (netlist build 1,894 s,
 netlist run 1,555 s, 3,703 s in all, 96 TTC messages, 118 identical
-lines). B's run on those netlists had not finished when this was
-written.
+lines), and so did B (netlist build 2,724 s, netlist run 2,190 s, 5,208 s
+in all).
 
 The check was seen to fail on two planted faults in copies of A's joined
 netlist. With the D input of the flip-flop that drives TTC_TRIG_DATA[0]

@@ -119,9 +119,9 @@ Met:
   has a reason.
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on (CI). The smoke case
-  `full_rate` on the synthesized netlist of A matches the model and the
-  RTL's outputs at commit c201144 (`make netlist-smoke`, 62 minutes); B
-  passed on the netlists of commit a698941 (`doc/verification.rst`).
+  `full_rate` on the synthesized netlist of each variant matches the
+  model and the RTL's outputs at commit c201144 (`make netlist-smoke`, 62
+  minutes for A and 87 for B, `doc/verification.rst`).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); 548 model, flow and testbench script tests pass,
   and the model's planted faults are all caught.
@@ -145,8 +145,9 @@ Open:
 - `make full` has not yet completed on the current sources
   (`runs/full_first.md`). With the core region at the bottom of the die, A
   placed on seed 3 only, because HeAP did not finish its first iteration
-  on seeds 1, 2 and 4, and router2 was still at its third iteration after
-  15 minutes (41,148 overused wires after the second). B has not been
+  on seeds 1, 2 and 4, and router2 came down from 60,545 to 31,849
+  overused wires in three iterations of 8 to 25 minutes each and had not
+  routed at the stop. B has not been
   placed with the shell locked in this region, so the shell comparison of
   the routed images has not been made; in the first region it passed on a
   placed B (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did

@@ -44,12 +44,19 @@ seed exactly, so they would stall again. Seed 3 became the committed seed
 (`COMMITTED_SEED := 3`), since B takes its shell placement from A's
 committed seed.
 
-Router2 on A seed 3 began with 60,545 overused wires and had 41,148 after
-its second iteration; its third iteration was still running 15 minutes
-later, with nextpnr on one core of an otherwise idle machine:
+Router2 on A seed 3 began with 60,545 overused wires and came down slowly,
+each iteration taking 8 to 25 minutes on one core of an otherwise lightly
+loaded machine; the run had not routed at the stop:
 
     Info:     iter=1 wires=756660 overused=60545 overuse=72323 archfail=NA
     Info:     iter=2 wires=795437 overused=41148 overuse=45632 archfail=NA
+    Info:     iter=3 wires=812991 overused=31849 overuse=34364 archfail=NA
+
+The first region's A seed 2 routed at iteration 67 in 739 s
+(runs/floorplan.md), so the shell is far more congested in the upper half
+of the die than in the ring. The shell's 33,709 flip-flops fill 63.6 % of
+its sites, and the stores, MACs, control block and trigger path now share
+the upper half with the TTC logic.
 
 The placement estimate before routing was 59.74 MHz on core_clk and
 50.64 MHz on local_clk, with every receive clock above 125 MHz.
