@@ -75,15 +75,19 @@ $(JOIN_DIR)/joined.json: $(SHELL_JSON) $(CORE_DIR)/core.json
 # At HeAP's default timing weight of 10 the B core is pulled together until
 # router2 stalls; at 3 it routes (runs/pnr_third.md).
 timing_weight = $(if $(filter B,$(1)),3,10)
-placer    = --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(call timing_weight,$(1)) --threads 2
+# nextpnr 0.11 computes HeAP's limit of placement attempts per cell as the
+# square of the cell count over 8 in a 32-bit int, which overflows above
+# 46,340 cells and falls back to 10,000 attempts; B failed on that limit
+# (runs/full_band.md). A setting of 0 removes the limit.
+placer    = --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(call timing_weight,$(1)) \
+  --placer-heap-cell-placement-timeout 0 --threads 2
 pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router router2 --detailed-timing-report
 FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 
 # B takes the shell placement of A's committed seed, so that folder is part
-# of B's inputs. In the floorplan with the core at the bottom of the die,
-# HeAP did not finish its first iteration on seeds 1, 2 and 4 of A, so seed
-# 3 is the committed seed (runs/full_first.md).
-COMMITTED_SEED := 3
+# of B's inputs. In the band floorplan router2 converged fastest on seed 4
+# of A (runs/full_band.md).
+COMMITTED_SEED := 4
 lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py)
 pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))
@@ -219,8 +223,8 @@ full:
 	$(MAKE) --no-print-directory synth VARIANT=B
 	@status=0; \
 	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || status=1; \
-	$(MAKE) --no-print-directory coverage || status=1; \
-	$(MAKE) -k -j2 --no-print-directory netlist-smoke-A netlist-smoke-B || status=1; \
+	$(MAKE) --no-print-directory coverage-kept || status=1; \
+	$(MAKE) -k -j2 --no-print-directory netlist-smoke-kept-A netlist-smoke-kept-B || status=1; \
 	echo "== compare the shell placement of B with A, seed $(COMMITTED_SEED)"; \
 	python3 flow/shell_lock.py compare $(LOCK_DIR)/routed.json \
 	  $(foreach s,$(SEEDS),$(call pnr_dir,B,$(s))/routed.json) | tee $(BUILD)/pnr/shell_compare.txt || status=1; \
@@ -279,6 +283,30 @@ netlist-smoke: netlist-smoke-A netlist-smoke-B
 netlist-smoke-%:
 	$(MAKE) --no-print-directory synth VARIANT=$*
 	python3 tb/netlist/run.py --variant $* --netlist $(call join_dir,$*)/joined.json --jobs 2
+
+# make full keeps a passing coverage run and netlist smoke case in a folder
+# named after the content of their inputs (RTL, testbench, model, cases and
+# the scripts), and repeats them only when one of those changes. A run that
+# fails leaves no PASS file, so it is repeated.
+CHECK_INPUTS := $(ALL_RTL) tb/Makefile $(sort $(wildcard tb/*.sv tb/*.cpp tb/*.h tb/run_case.py tb/netlist/*)) \
+  $(sort $(shell find model/l0tp -name '*.py')) $(sort $(wildcard tests/cases/*.yaml tests/cases/*.txt))
+COVERAGE_KEPT := $(BUILD)/checks/coverage-$(call hash,coverage,$(CHECK_INPUTS) flow/coverage.py flow/coverage_reasons.txt)
+netlist_kept   = $(BUILD)/checks/netlist-$(1)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call hash,netlist,$(CHECK_INPUTS))
+
+.PHONY: coverage-kept
+
+coverage-kept:
+	@if [ -f $(COVERAGE_KEPT)/PASS ]; then echo "coverage: kept from $(COVERAGE_KEPT)"; \
+	  grep "^coverage: " $(COVERAGE_KEPT)/PASS | tail -4; else \
+	  mkdir -p $(COVERAGE_KEPT) && python3 flow/coverage.py --jobs 2 --jobs-build 2 2>&1 | tee $(COVERAGE_KEPT)/run.log \
+	  && mv $(COVERAGE_KEPT)/run.log $(COVERAGE_KEPT)/PASS; fi
+
+netlist-smoke-kept-%:
+	$(MAKE) --no-print-directory synth VARIANT=$*
+	@dir=$(call netlist_kept,$*); if [ -f $$dir/PASS ]; then echo "netlist smoke $*: kept from $$dir"; \
+	  tail -3 $$dir/PASS; else \
+	  mkdir -p $$dir && python3 tb/netlist/run.py --variant $* --netlist $(call join_dir,$*)/joined.json --jobs 2 2>&1 \
+	    | tee $$dir/run.log && mv $$dir/run.log $$dir/PASS; fi
 
 four-state: four-state-A four-state-B
 

@@ -1,10 +1,10 @@
 Floorplan
 =========
 
-The die is split into two fixed regions. The core region is one rectangle
-across the lower half of the die and holds the lanes, masks, ordering and
-merge of the variant core. The shell region is every logic tile outside it and holds
-everything else. The shell is placed once, in the run of variant A on the
+The die is split into two fixed regions, each one rectangle. The core
+region is a band across the full width of the upper third of the die and
+holds the lanes, masks, ordering and merge of the variant core. The shell
+region is every logic tile below it and holds everything else. The shell is placed once, in the run of variant A on the
 committed seed, and variant B is placed with every shell cell locked to the
 site it has there, so only the contents of the core region differ between
 the two images. ``flow/floorplan.py`` sets up the regions and the lock.
@@ -29,11 +29,9 @@ Regions
 
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
 region over its LUT and flip-flop sites for the netlists of commit c201144
-(shell folder ``shell-89564e19e9d7``). The figures of A and of the shell are
-those the floorplan script printed into ``nextpnr.out`` of A seed 3
-(``runs/full_first.md``). B's core figures are its packed totals (43,937
-TRELLIS_COMB and 45,326 TRELLIS_FF in CI) less the shell's, because the
-shell netlist is the same in both variants.
+(shell folder ``shell-89564e19e9d7``), as the floorplan script printed them
+into ``nextpnr.out`` of the A and B runs in the band (``runs/full_band.md``).
+The shell netlist is the same in both variants.
 
 .. list-table::
    :header-rows: 1
@@ -48,21 +46,21 @@ shell netlist is the same in both variants.
      - FF fill A
      - FF fill B
    * - core
-     - x 20 to 106, y 47 to 93
-     - 3,828
-     - in rows 70 and 82
-     - 19.6 %
-     - 60.3 %
-     - 23.9 %
-     - 37.9 %
+     - x 2 to 124, y 2 to 33
+     - 3,690
+     - in row 22
+     - 20.4 %
+     - 62.6 %
+     - 24.8 %
+     - 39.4 %
    * - shell
-     - every other logic tile
-     - 6,627
-     - the rest
-     - 48.0 %
-     - 48.0 %
-     - 63.6 %
-     - 63.6 %
+     - x 2 to 124, y 34 to 93
+     - 6,765
+     - in rows 46, 70 and 82
+     - 47.1 %
+     - 47.1 %
+     - 62.3 %
+     - 62.3 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
@@ -80,15 +78,29 @@ legaliser slowed down from one iteration to the next (175, 371 and 799 s
 for its first three iterations of A seed 3, against 146, 62 and 54 s in
 the first region), so it was stopped (``runs/full_first.md``).
 
-The core region now spans x 20 to 106 and y 47 to 93, the 44 logic rows
-below the block RAM row at y 46, which gives 3,828 tiles or 30,624 LUTs and
-a B fill of 60.3 %. The shell keeps the whole upper half of the die, where
-the TTC banks, both PLLs and the block RAM rows at y 22 and y 46 lie, and
-the columns left and right of the core down to the bottom, where banks 6
-and 3 lie. The block RAM rows at y 70 and y 82 inside the core rectangle
-are lost to the shell, which leaves the shell 104 DP16KD sites in the upper
-rows and the sites of the lower rows outside the rectangle, for the 106 it
-uses.
+A third region at the bottom of the die, x 20 to 106 and y 47 to 93
+(3,828 tiles, 60.3 % LUT fill for B), left the shell every tile around it.
+HeAP did not finish its first iteration on three of four seeds of A
+(``runs/full_first.md``). A region that is not a rectangle has the whole
+die as its bounding box, and HeAP clamps a cell's solved position to that
+box and lets its legaliser search up to half of it, so shell cells that
+the spreader pushed into the core rectangle were walked back over long
+distances.
+
+The core region now spans the full width, x 2 to 124, from the top logic
+row down to the DSP row at y 34 (y 2 to 33, 3,690 tiles or 29,520 LUTs, a
+B fill of 62.6 %), and the shell region the full width below it (y 34 to
+93, 6,765 tiles). Both are rectangles, the two cover every logic tile and
+share none. The core keeps the 52 DP16KD sites of the block RAM row at y 22,
+which no core uses; the shell has the 156 sites of the three lower rows
+for the 106 it uses. The band covers the receive and transmit
+pins of port 1 (left edge, y 11 to 17), two transmit data pins, the PHY
+reset and interrupt of ports 0 and 6 (y 20) and the TTC pins on the top
+edge, so the shell logic behind those pins lies below the band and reaches
+them across it (pin rows from the pin constraints and the chip database). In the band HeAP
+finished on every seed of A, but router2 began at 53,000 to 65,000
+overused wires and converged on one seed only before the runs ended
+(``runs/full_band.md``).
 
 Cell assignment
 ---------------
@@ -114,9 +126,8 @@ Shell lock
 ----------
 
 ``make full`` places and routes A on the committed seed in the two regions.
-The Makefile names that seed (``COMMITTED_SEED``). It is seed 3, because
-in the current core region HeAP did not finish its first iteration on
-seeds 1, 2 and 4 of A (``runs/full_first.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
+The Makefile names that seed (``COMMITTED_SEED``). It is seed 4, on which
+router2 converged fastest in the band (``runs/full_band.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
 cell of the routed netlist into ``shell_placement.json`` in that run's
 folder, and it refuses a shell cell inside the core region. When B is
 placed, the floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and

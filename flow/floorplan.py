@@ -9,10 +9,14 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", "flow/floorplan.py"))))
 import shell_cells  # noqa: E402
 
-# Tile rectangle of the variant core, corners included. Slices occupy x 2 to
-# 124 and y 2 to 93 except the DSP rows (y 10, 34, 58) and block RAM rows
-# (y 22, 46, 70, 82). The shell region is every tile outside it.
-CORE_RECT = (20, 47, 106, 93)
+# Tile rectangles of the variant core and of the shell, corners included.
+# Slices occupy x 2 to 124 and y 2 to 93 except the DSP rows (y 10, 34, 58)
+# and block RAM rows (y 22, 46, 70, 82). The core takes the full width above
+# the DSP row at y 34 and the shell everything below it, so that each region
+# is one rectangle: HeAP clamps its legaliser's search to the bounding box of
+# a cell's region, which for a region wrapped around another is the whole die.
+CORE_RECT = (2, 2, 124, 33)
+SHELL_RECT = (2, 34, 124, 93)
 CORE_REGION = "core"
 SHELL_REGION = "shell"
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
@@ -34,8 +38,7 @@ def region_of_location(x, y):
 
 
 def region_tiles():
-    core = slice_tiles(*CORE_RECT)
-    return {CORE_REGION: core, SHELL_REGION: len(SLICE_COLUMNS) * len(SLICE_ROWS) - core}
+    return {CORE_REGION: slice_tiles(*CORE_RECT), SHELL_REGION: slice_tiles(*SHELL_RECT)}
 
 
 def each(mapping):
@@ -138,14 +141,6 @@ def fill_table(netlist, regions):
     return rows
 
 
-def add_shell_region(context):
-    context.createRectangularRegion(SHELL_REGION, 0, 0, -1, -1)
-    for bel in context.getBels():
-        location = context.getBelLocation(bel)
-        if region_of_location(location.x, location.y) == SHELL_REGION:
-            context.addBelToRegion(SHELL_REGION, bel)
-
-
 def load_lock(path):
     with open(path) as handle:
         return json.load(handle)["cells"]
@@ -158,7 +153,7 @@ def apply_floorplan(context):
 
     # create regions and constrain cells
     context.createRectangularRegion(CORE_REGION, *CORE_RECT)
-    add_shell_region(context)
+    context.createRectangularRegion(SHELL_REGION, *SHELL_RECT)
     for name, region in regions.items():
         context.constrainCellToRegion(name, region)
 

@@ -24,27 +24,27 @@ def cell(cell_type, bel, **connections):
     return entry
 
 
-def design(shell_feed=0, core_feed=1, moved=None, drop=None, core_bel="X50/Y60/SLICEA.FF0"):
+def design(shell_feed=0, core_feed=1, moved=None, drop=None, core_bel="X50/Y20/SLICEA.FF0"):
     """A placed netlist with one shell carry chain fed by a packer feed cell."""
     cells = {
-        "u_control.flag_TRELLIS_FF_Q": cell("TRELLIS_FF", "X40/Y5/SLICEA.FF0", M=[30]),
-        "u_control.hold_TRELLIS_FF_Q": cell("TRELLIS_FF", "X40/Y5/SLICEA.FF1", DI=[31]),
+        "u_control.flag_TRELLIS_FF_Q": cell("TRELLIS_FF", "X40/Y50/SLICEA.FF0", M=[30]),
+        "u_control.hold_TRELLIS_FF_Q": cell("TRELLIS_FF", "X40/Y50/SLICEA.FF1", DI=[31]),
         "g_stream[0].count_CCU2C_S0$CCU2_COMB0": cell("TRELLIS_COMB", "X10/Y75/SLICEB.K0", FCI=[10], FCO=[11]),
         "g_stream[0].count_CCU2C_S0$CCU2_COMB1": cell("TRELLIS_COMB", "X10/Y75/SLICEB.K1", FCI=[11], FCO=[]),
         f"$nextpnr_CCU2C_{shell_feed}$CCU2_COMB0": cell("TRELLIS_COMB", "X10/Y75/SLICEA.K0", FCI=[], FCO=[12]),
         f"$nextpnr_CCU2C_{shell_feed}$CCU2_COMB1": cell("TRELLIS_COMB", "X10/Y75/SLICEA.K1", FCI=[12], FCO=[10]),
-        "u_core.sum_CCU2C_S0$CCU2_COMB0": cell("TRELLIS_COMB", "X60/Y60/SLICEB.K0", FCI=[20], FCO=[21]),
-        "u_core.sum_CCU2C_S0$CCU2_COMB1": cell("TRELLIS_COMB", "X60/Y60/SLICEB.K1", FCI=[21], FCO=[]),
-        f"$nextpnr_CCU2C_{core_feed}$CCU2_COMB0": cell("TRELLIS_COMB", "X60/Y60/SLICEA.K0", FCI=[], FCO=[22]),
-        f"$nextpnr_CCU2C_{core_feed}$CCU2_COMB1": cell("TRELLIS_COMB", "X60/Y60/SLICEA.K1", FCI=[22], FCO=[20]),
+        "u_core.sum_CCU2C_S0$CCU2_COMB0": cell("TRELLIS_COMB", "X60/Y20/SLICEB.K0", FCI=[20], FCO=[21]),
+        "u_core.sum_CCU2C_S0$CCU2_COMB1": cell("TRELLIS_COMB", "X60/Y20/SLICEB.K1", FCI=[21], FCO=[]),
+        f"$nextpnr_CCU2C_{core_feed}$CCU2_COMB0": cell("TRELLIS_COMB", "X60/Y20/SLICEA.K0", FCI=[], FCO=[22]),
+        f"$nextpnr_CCU2C_{core_feed}$CCU2_COMB1": cell("TRELLIS_COMB", "X60/Y20/SLICEA.K1", FCI=[22], FCO=[20]),
         "u_core.hit_TRELLIS_FF_Q": cell("TRELLIS_FF", core_bel),
         "phy_rxc[0]$tr_io": cell("TRELLIS_IO", "X0/Y44/PIOA"),
     }
     if moved:
-        cells[moved]["attributes"]["NEXTPNR_BEL"] = "X41/Y5/SLICEA.FF0"
+        cells[moved]["attributes"]["NEXTPNR_BEL"] = "X41/Y50/SLICEA.FF0"
     if drop:
         del cells[drop]
-    netnames = {"flag": {"bits": [30], "attributes": {"ROUTING": "X40/Y5/Q0;;1"}}}
+    netnames = {"flag": {"bits": [30], "attributes": {"ROUTING": "X40/Y50/Q0;;1"}}}
     return {"modules": {"l0tp_top": {"cells": cells, "netnames": netnames}}}
 
 
@@ -78,7 +78,7 @@ def test_unconnected_feed_cell_fails():
 
 def test_same_shell_passes(tmp_path):
     reference = write(tmp_path, "a.json", design(shell_feed=0, core_feed=1))
-    other = write(tmp_path, "b.json", design(shell_feed=3, core_feed=0, core_bel="X70/Y60/SLICEC.FF1"))
+    other = write(tmp_path, "b.json", design(shell_feed=3, core_feed=0, core_bel="X70/Y20/SLICEC.FF1"))
     result = run("compare", reference, other)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "0 moved, 0 missing, 0 extra, 0 with another data input, PASS" in result.stdout
@@ -89,13 +89,13 @@ def test_moved_shell_cell_fails(tmp_path):
     other = write(tmp_path, "b.json", design(moved="u_control.flag_TRELLIS_FF_Q"))
     result = run("compare", reference, other)
     assert result.returncode == 1
-    assert "moved: u_control.flag_TRELLIS_FF_Q X40/Y5/SLICEA.FF0 -> X41/Y5/SLICEA.FF0" in result.stdout
+    assert "moved: u_control.flag_TRELLIS_FF_Q X40/Y50/SLICEA.FF0 -> X41/Y50/SLICEA.FF0" in result.stdout
     assert "1 moved" in result.stdout and "FAIL" in result.stdout
 
 
 def test_moved_core_cell_counts_only_for_every_cell(tmp_path):
     reference = write(tmp_path, "a.json", design())
-    other = write(tmp_path, "b.json", design(core_bel="X70/Y60/SLICEC.FF1"))
+    other = write(tmp_path, "b.json", design(core_bel="X70/Y20/SLICEC.FF1"))
     assert run("compare", reference, other).returncode == 0
     result = run("compare", "--every-cell", reference, other)
     assert result.returncode == 1
@@ -105,7 +105,7 @@ def test_moved_core_cell_counts_only_for_every_cell(tmp_path):
 def test_other_routing_fails_when_asked(tmp_path):
     reference = write(tmp_path, "a.json", design())
     netlist = design()
-    netlist["modules"]["l0tp_top"]["netnames"]["flag"]["attributes"]["ROUTING"] = "X40/Y5/Q0;;1;X40/Y6/H01;X40/Y5/Q0->H01;1"
+    netlist["modules"]["l0tp_top"]["netnames"]["flag"]["attributes"]["ROUTING"] = "X40/Y50/Q0;;1;X40/Y51/H01;X40/Y50/Q0->H01;1"
     other = write(tmp_path, "b.json", netlist)
     assert run("compare", reference, other).returncode == 0
     result = run("compare", "--every-cell", "--routing", reference, other)
@@ -178,7 +178,7 @@ def test_extract_keeps_shell_cells_only(tmp_path):
 def test_extract_refuses_shell_cell_in_core_region(tmp_path):
     netlist = design()
     netlist["modules"]["l0tp_top"]["cells"]["u_control.flag_TRELLIS_FF_Q"]["attributes"]["NEXTPNR_BEL"] = \
-        "X50/Y60/SLICEA.FF0"
+        "X50/Y20/SLICEA.FF0"
     routed = write(tmp_path, "a.json", netlist)
     result = run("extract", routed, str(tmp_path / "shell.json"))
     assert result.returncode != 0
@@ -204,3 +204,14 @@ def test_locations_split_at_the_core_edge():
     assert floorplan.region_of_location(x1, y1) == floorplan.CORE_REGION
     assert floorplan.region_of_location(x0 - 1, y0) == floorplan.SHELL_REGION
     assert floorplan.region_of_location(x1, y1 + 1) == floorplan.SHELL_REGION
+
+
+def test_regions_are_disjoint_rectangles_over_the_whole_fabric():
+    core, shell = floorplan.CORE_RECT, floorplan.SHELL_RECT
+    overlap_x = min(core[2], shell[2]) >= max(core[0], shell[0])
+    overlap_y = min(core[3], shell[3]) >= max(core[1], shell[1])
+    assert not (overlap_x and overlap_y)
+    for x in floorplan.SLICE_COLUMNS:
+        for y in floorplan.SLICE_ROWS:
+            inside = [rect for rect in (core, shell) if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]]
+            assert len(inside) == 1, (x, y)

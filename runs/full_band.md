@@ -1,0 +1,72 @@
+# Full-size runs with the core in a band across the die
+
+Runs of 2026-12-21 with nextpnr-ecp5 0.11, HeAP at beta 0.7 without the
+parallel refinement (`--threads 2`, timing weight 10 for A and 3 for B),
+router2 and no `--timing-allow-fail`. Netlists of commit c201144 (shell
+folder `shell-89564e19e9d7`, cores `core-A-85b642852ce7` and
+`core-B-e30491c062e4`).
+
+## Cause of the change
+
+In the floorplan with the core at the bottom of the die, HeAP did not
+finish its first iteration on three of four seeds of A
+(`runs/full_first.md`). The shell region there was every logic tile
+outside the core rectangle, so its bounding box was the whole die. HeAP
+clamps a cell's solved position to the bounding box of its region and its
+legaliser searches up to half that box, so shell cells that the spreader
+had pushed into the core rectangle were walked back over long distances.
+
+Both regions are now single rectangles that together cover the fabric: the
+core takes the full width above the DSP row at y 34 (x 2 to 124, y 2 to
+33, 3,690 tiles) and the shell everything below it (y 34 to 93, 6,765
+tiles). `tests/flow/test_shell_lock.py` checks that the two are disjoint
+and cover every logic tile; the check was seen to fail with the shell
+rectangle starting at y 30.
+
+## A, four seeds, unlocked
+
+Seed 1 to 4 of A in the band, `make pnr-run VARIANT=A SEED=n`, four runs
+side by side with simulations on the machine.
+
+HeAP finished on every seed, with iterations of 100 to 270 s, except the
+first iteration of seed 3 (391 s) and one of seed 2 (1,052 s). The legal
+wire length after each iteration was 545,000 to 860,000, against 373,000
+to 400,000 without a floorplan: the spreader ignores regions, so the
+legaliser moves cells back over the boundary and about doubles the wire
+length from the spread solution.
+
+| Seed | Estimate core_clk | Estimate local_clk | Router2 overused wires, iterations 1 to 5 | Result |
+|---|---|---|---|---|
+| 1 | | | 64,670, 47,701, 41,518 | stopped |
+| 2 | | | | stopped in HeAP |
+| 3 | 81.51 MHz | 99.87 MHz | 65,230, 46,802, 39,787, 37,019, 36,799 | stopped, stalling |
+| 4 | 88.33 MHz | 80.37 MHz | 52,994, 32,687, 23,348, 18,273 | stopped while converging |
+
+For comparison, A without a floorplan began router2 at 43,398 overused
+wires and halved them at each iteration (`runs/pnr_third.md`). All four
+runs ended when the machine they ran on was replaced; their folders were
+lost with it.
+
+## B, unlocked, in the band
+
+B was placed without the shell lock in the band to see whether its core
+fits the region (tiles at 62.6 % LUT fill). The first try stopped in HeAP:
+
+    ERROR: Unable to find legal placement for cell 'u_control.u_config.image[4]...'
+
+nextpnr 0.11 sets HeAP's limit of placement attempts per cell to the
+square of the cell count over 8, computed in a 32-bit int. For B's 89,721
+cells the product overflows and the limit falls back to 10,000 attempts.
+With `--placer-heap-cell-placement-timeout 0`, which removes the limit, B
+placed: estimate 77.29 MHz on core_clk and 70.72 MHz on local_clk, and
+router2 began at 77,160 overused wires. The run ended with the machine.
+
+The flow now passes `--placer-heap-cell-placement-timeout 0` for both
+variants. In the nextpnr source the limit is only compared with the count
+of attempts for a cell, to raise that error, and does not steer the search,
+so a placement that stayed under it is unchanged (read, not run).
+
+## Decision
+
+Seed 4 of A became the committed seed, the seed whose shell B takes,
+because it converged fastest.
