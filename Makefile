@@ -16,7 +16,8 @@ JOBS    ?= 4
 PNR_EXTRA ?=
 
 PKG       := rtl/l0tp_pkg.sv
-CORE_RTL  := rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv rtl/l0tp_merge.sv rtl/l0tp_variant_core.sv
+CORE_RTL  := rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv rtl/l0tp_merge.sv rtl/l0tp_config_take.sv \
+  rtl/l0tp_variant_core.sv
 ALL_RTL   := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*.sv)))
 SHELL_RTL := $(filter-out $(CORE_RTL),$(ALL_RTL))
 
@@ -103,8 +104,10 @@ pins:
 # move them while it runs
 PNR_DIR  := $(call pnr_dir,$(VARIANT),$(SEED))
 
+# every bit between shell and core leaves a flip-flop and enters flip-flops
 synth: $(JOIN_DIR)/joined.json
 	@cat $(JOIN_DIR)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|Number of cells" || true
+	python3 flow/boundary_check.py $(JOIN_DIR)/joined.json
 
 # A run that misses timing still writes its netlist, configuration and
 # report, and nextpnr then exits with 1. Such a run is kept as routed, so that
@@ -146,6 +149,7 @@ pack: $(JOIN_DIR)/joined.json
 	  --lpf $(abspath flow/l0tp.lpf) --log $(PACK_DIR)/nextpnr.log >/dev/null 2>&1 || \
 	  { tail -20 $(PACK_DIR)/nextpnr.log; exit 1; }
 	python3 flow/pack_check.py $(PACK_DIR)/nextpnr.log --variant $(VARIANT)
+	python3 flow/boundary_check.py $(JOIN_DIR)/joined.json
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/routed.config $(PNR_DIR)/l0tp.bit

@@ -284,12 +284,14 @@ Findings during the design
        at 63 MHz).
      - medium
      - The wide part is loaded one cycle after the SOB from a copy delayed
-       by one cycle, through one kept enable per 128 bits. The horizon,
-       offsets and grace time are still loaded at the SOB.
-     - Store unit bench (``config_at_sob``, planted fault
-       ``wide_config_kept``), case ``commit_mid_burst`` (passes in both
-       variants), full-size runs (core_clk 69.6 MHz in A's static run,
-       runs/pnr_second.md).
+       by one cycle, through one kept enable per 128 bits. Both copies sit
+       in the variant core (``l0tp_config_take``), and the time base sends
+       only the enables. The horizon, offsets and grace time are still
+       loaded at the SOB.
+     - Store unit bench with ``l0tp_config_take`` (``config_at_sob``,
+       planted fault ``wide_config_kept``), case ``commit_mid_burst``
+       (passes in both variants), full-size runs (core_clk 69.6 MHz in A's
+       static run, runs/pnr_second.md).
    * - D6
      - After a core reset the records of the next burst carry burst number
        1 again, and the SOB-without-EOB mark of the interrupted burst is
@@ -455,8 +457,14 @@ Findings during the design
        shell flip-flops straight into the core's carry chains and LUTs, so
        the locked shell sets part of the core's timing.
      - medium
-     - None yet. A register stage at the core's configuration input moves
-       the cycle at which a committed setting reaches the core, which the
-       model and the SOB rules must follow.
-     - Not covered: found in the joined netlists (runs/floorplan.md), listed
-       in the README's open items.
+     - The delayed and active copies of the wide configuration moved from
+       the time base into the core, so the core's logic reads only core
+       registers and the cycle at which a setting takes effect is
+       unchanged. ``flow/boundary_check.py`` fails on any bit that crosses
+       the boundary without a flip-flop at both ends; ``make synth`` and
+       CI's pack step run it.
+     - Boundary check: 0 of 4,058 crossing bits of A and 0 of 4,221 of B
+       unregistered, against 275 and 323 on the netlists before the move;
+       ``tests/flow/test_boundary_check.py``. Every output file of the 74
+       top-level case runs is byte-identical before and after the move
+       (runs/full_band.md).

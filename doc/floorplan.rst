@@ -28,10 +28,12 @@ Regions
 -------
 
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
-region over its LUT and flip-flop sites for the netlists of commit c201144
-(shell folder ``shell-89564e19e9d7``), as the floorplan script printed them
-into ``nextpnr.out`` of the A and B runs in the band (``runs/full_band.md``).
-The shell netlist is the same in both variants.
+region over its LUT and flip-flop sites, with the active configuration held
+in the core (section Boundary registers). The figures of A and of the shell
+are those the floorplan script printed into ``nextpnr.out`` of A seed 4 in
+``runs/full_band.md``. B's core figures are its packed totals (43,969
+TRELLIS_COMB and 45,328 TRELLIS_FF, ``make pack VARIANT=B``) less the
+shell's, because the shell netlist is the same in both variants.
 
 .. list-table::
    :header-rows: 1
@@ -46,21 +48,21 @@ The shell netlist is the same in both variants.
      - FF fill A
      - FF fill B
    * - core
-     - x 2 to 124, y 2 to 33
-     - 3,690
+     - x 2 to 124, y 2 to 38
+     - 4,182
      - in row 22
-     - 20.4 %
-     - 62.6 %
-     - 24.8 %
-     - 39.4 %
+     - 17.9 %
+     - 55.3 %
+     - 40.1 %
+     - 53.3 %
    * - shell
-     - x 2 to 124, y 34 to 93
-     - 6,765
+     - x 2 to 124, y 39 to 93
+     - 6,273
      - in rows 46, 70 and 82
-     - 47.1 %
-     - 47.1 %
-     - 62.3 %
-     - 62.3 %
+     - 50.8 %
+     - 50.8 %
+     - 54.8 %
+     - 54.8 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
@@ -87,20 +89,29 @@ box and lets its legaliser search up to half of it, so shell cells that
 the spreader pushed into the core rectangle were walked back over long
 distances.
 
-The core region now spans the full width, x 2 to 124, from the top logic
-row down to the DSP row at y 34 (y 2 to 33, 3,690 tiles or 29,520 LUTs, a
-B fill of 62.6 %), and the shell region the full width below it (y 34 to
-93, 6,765 tiles). Both are rectangles, the two cover every logic tile and
-share none. The core keeps the 52 DP16KD sites of the block RAM row at y 22,
-which no core uses; the shell has the 156 sites of the three lower rows
-for the 106 it uses. The band covers the receive and transmit
-pins of port 1 (left edge, y 11 to 17), two transmit data pins, the PHY
-reset and interrupt of ports 0 and 6 (y 20) and the TTC pins on the top
-edge, so the shell logic behind those pins lies below the band and reaches
-them across it (pin rows from the pin constraints and the chip database). In the band HeAP
-finished on every seed of A, but router2 began at 53,000 to 65,000
-overused wires and converged on one seed only before the runs ended
-(``runs/full_band.md``).
+A band across the full width above the DSP row at y 34 (y 2 to 33,
+3,690 tiles) made both regions rectangles. HeAP then finished on every
+seed of A, but router2 began at 53,000 to 65,000 overused wires and
+converged on one seed only before the runs ended (``runs/full_band.md``).
+The shell filled 62.3 % of its flip-flops there, because it held four
+copies of the 3,107-bit wide configuration (the committed image, the
+staged copy, the delayed copy and the active copy), against a B core at
+62.6 % of its LUTs and 39.4 % of its flip-flops.
+
+The delayed and active copies now sit in the core (section Boundary
+registers), which moves 6,214 flip-flops across the boundary, and the band
+reaches down to y 38 (x 2 to 124, y 2 to 38, 4,182 tiles or 33,456 LUTs).
+That leaves the largest fill of each region in B at 55 %, about the mean
+fill of the device, where the earlier regions put the shell at 62 to 64 %.
+Both regions are rectangles, the two cover every logic tile and share
+none. The core keeps the 52 DP16KD sites of the block RAM row at y 22 and
+the DSP row at y 34, which no core uses; the shell has the 156 block RAM
+sites of the three lower rows for the 106 it uses. The band covers the
+receive and transmit pins of port 1 (left edge, y 11 to 17), the transmit
+pins and three receive data pins of ports 0 and 6 (y 20 to 38, both
+edges) and the TTC pins on the top edge, so
+the shell logic behind those pins lies below the band and reaches them
+across it (pin rows from the pin constraints and the chip database).
 
 Cell assignment
 ---------------
@@ -121,6 +132,25 @@ not finish its first iteration. Its spreading ignores regions, and its
 legaliser searches for a site no farther from a cell than half the
 bounding box of the cell's region, so a cell spread out of a narrow region
 is never placed (``runs/floorplan.md``).
+
+Boundary registers
+------------------
+
+Every signal between the shell and the core leaves a flip-flop on one side
+and enters only flip-flops on the other, so that the locked shell sets no
+combinational path of the core and a path across the boundary is a single
+route between two registers. The active masks, windows, control and merge
+settings are held in the core (``l0tp_config_take``): the time base sends
+only one kept take enable per 128 bits, one cycle after an accepted SOB,
+and the core loads its copy from a copy of the staged configuration
+delayed by one cycle. The horizon, offsets and grace time stay in the
+time base, beside the stores and the sweep that use them.
+
+``flow/boundary_check.py`` reads each joined netlist and fails on any bit
+that crosses the boundary without a flip-flop at both ends. Clock outputs
+of the PLLs and nets that reach only clock inputs are left out, and a
+top-level input straight into the core fails. ``make synth`` and the pack
+step of CI run it for both variants.
 
 Shell lock
 ----------

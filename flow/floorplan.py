@@ -11,12 +11,13 @@ import shell_cells  # noqa: E402
 
 # Tile rectangles of the variant core and of the shell, corners included.
 # Slices occupy x 2 to 124 and y 2 to 93 except the DSP rows (y 10, 34, 58)
-# and block RAM rows (y 22, 46, 70, 82). The core takes the full width above
-# the DSP row at y 34 and the shell everything below it, so that each region
-# is one rectangle: HeAP clamps its legaliser's search to the bounding box of
-# a cell's region, which for a region wrapped around another is the whole die.
-CORE_RECT = (2, 2, 124, 33)
-SHELL_RECT = (2, 34, 124, 93)
+# and block RAM rows (y 22, 46, 70, 82). The core takes the full width of the
+# upper rows and the shell everything below, so that each region is one
+# rectangle: HeAP clamps its legaliser's search to the bounding box of a
+# cell's region, which for a region wrapped around another is the whole die.
+# The boundary at y 38/39 gives both regions about the same fill in B.
+CORE_RECT = (2, 2, 124, 38)
+SHELL_RECT = (2, 39, 124, 93)
 CORE_REGION = "core"
 SHELL_REGION = "shell"
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}

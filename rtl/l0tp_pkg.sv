@@ -86,6 +86,13 @@ package l0tp_pkg;
     mask_cfg_t [NUM_MASKS-1:0]    mask;
   } core_cfg_t;
 
+  // The wide part of the configuration (control and merge settings, half
+  // windows and masks) is taken at SOB in slices of CFG_SLICE bits, each
+  // with its own enable.
+  localparam int CFG_WIDE_BITS = $bits(core_cfg_t) - 11 - 20 - NUM_STREAMS * 16;
+  localparam int CFG_SLICE     = 128;
+  localparam int CFG_SLICES    = (CFG_WIDE_BITS + CFG_SLICE - 1) / CFG_SLICE;
+
   // trigger leaving the core
   typedef struct packed {
     logic [31:0]                         t;

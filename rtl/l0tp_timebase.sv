@@ -11,7 +11,9 @@ module l0tp_timebase
   input  logic        ttc_lost,
   input  logic        ready_for_sob,
 
-  input  core_cfg_t   cfg_staged,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  core_cfg_t   cfg_staged,      // the core takes the wide fields
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        cfg_loaded,
 
   input  logic        store_ready_ahead,
@@ -25,6 +27,7 @@ module l0tp_timebase
   output logic        running,
   output logic        epoch,
   output core_cfg_t   cfg,
+  output logic [CFG_SLICES-1:0] cfg_take,
   output logic [31:0] burst,
 
   output logic        sob_accepted,
@@ -48,11 +51,8 @@ module l0tp_timebase
   logic [31:0] eob_target;
   logic        ttc_hold, store_ready, unit_rst;
 
-  localparam int WIDE_BITS = $bits(core_cfg_t) - 11 - 20 - NUM_STREAMS * 16;
-  localparam int SLICE     = 128;
-  localparam int SLICES    = (WIDE_BITS + SLICE - 1) / SLICE;
+  // the wide part of the configuration is held in the variant core
 
-  logic [WIDE_BITS-1:0]         wide_staged, wide_delayed, wide_active;
   logic [10:0]                  horizon;
   logic [19:0]                  eob_grace;
   logic [NUM_STREAMS-1:0][15:0] offset;
@@ -187,40 +187,25 @@ module l0tp_timebase
                         store_ready_ahead && !store_clear && ready_for_sob && !ttc_lost;
     end
 
-  // Take the wide part of the configuration (masks, windows, control and
-  // merge settings) one cycle after the SOB, from a copy delayed by one cycle,
-  // through one kept enable per slice. One enable for all of it misses
-  // timing, and the sweep uses none of it before the first tick of the burst.
-  assign wide_staged = {cfg_staged.control_stream, cfg_staged.control_factor,
-                        cfg_staged.merge_window, cfg_staged.half_window, cfg_staged.mask};
-
-  always_ff @(posedge clk)
-    wide_delayed <= wide_staged;
-
-  for (genvar k = 0; k < SLICES; k++) begin : g_wide
-    localparam int LOW   = k * SLICE;
-    localparam int WIDTH = (WIDE_BITS - LOW < SLICE) ? WIDE_BITS - LOW : SLICE;
-    logic             take;
-    logic [WIDTH-1:0] part;
-
+  // The wide part of the configuration (masks, windows, control and merge
+  // settings) is taken one cycle after the SOB, from a copy of the staged
+  // configuration delayed by one cycle. Both copies sit in the variant core,
+  // beside the logic they feed, and the time base sends only one kept enable
+  // per slice of 128 bits: one enable for all of it misses timing, and the
+  // sweep uses none of it before the first tick of the burst.
+  for (genvar k = 0; k < CFG_SLICES; k++) begin : g_wide
     (* keep *)
     always_ff @(posedge clk or posedge unit_rst)
-      if (unit_rst) take <= 1'b0;
-      else     take <= sob_take;
-
-    always_ff @(posedge clk or posedge unit_rst)
-      if (unit_rst)  part <= '0;
-      else if (take) part <= wide_delayed[LOW +: WIDTH];
-
-    assign wide_active[LOW +: WIDTH] = part;
+      if (unit_rst) cfg_take[k] <= 1'b0;
+      else          cfg_take[k] <= sob_take;
   end
 
+  // The core takes the wide fields itself; here they are left at zero.
   always_comb begin
+    cfg           = '0;
     cfg.horizon   = horizon;
     cfg.eob_grace = eob_grace;
     cfg.offset    = offset;
-    {cfg.control_stream, cfg.control_factor, cfg.merge_window, cfg.half_window,
-     cfg.mask} = wide_active;
   end
 
 `ifndef SYNTHESIS

@@ -135,7 +135,13 @@ module l0tp_top
     .rd_en(request_read));
 
   // time base
-  core_cfg_t   cfg_data, cfg_active;
+  core_cfg_t   cfg_data;
+  // only the horizon, offsets and grace time of the active copy live in the
+  // shell; the core holds the rest
+  /* verilator lint_off UNUSEDSIGNAL */
+  core_cfg_t   cfg_active;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CFG_SLICES-1:0] cfg_take;
   logic        cfg_strobe, cfg_loaded, cfg_reload_request;
   logic        store_clear, store_ready_ahead;
   logic        sob_ready_run, sob_ready_idle, queue_ready;
@@ -169,7 +175,7 @@ module l0tp_top
     .cfg_staged(cfg_data), .cfg_loaded(cfg_loaded),
     .store_ready_ahead(store_ready_ahead), .store_clear(store_clear),
     .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle), .queue_ready(queue_ready),
-    .now(now), .phase(phase), .running(running), .epoch(epoch), .cfg(cfg_active),
+    .now(now), .phase(phase), .running(running), .epoch(epoch), .cfg(cfg_active), .cfg_take(cfg_take),
     .burst(burst), .sob_accepted(sob_accepted), .sob_ignored(sob_ignored),
     .eob_accepted(eob_accepted), .eob_swept(eob_swept));
 
@@ -244,7 +250,8 @@ module l0tp_top
 `else
   l0tp_variant_core #(.VARIANT(VARIANT)) u_core (
 `endif
-    .clk(core_clk), .rst(core_unit_rst), .running(running), .cfg(cfg_active), .sob(sob_accepted),
+    .clk(core_clk), .rst(core_unit_rst), .running(running),
+    .cfg_staged(cfg_data), .cfg_take(cfg_take), .cfg_rst(core_rst), .sob(sob_accepted),
     .window(window), .centre_tick(centre[0]), .strobe(window_valid[0]),
     .trigger(core_trigger), .trigger_valid(core_trigger_valid),
     .mask_fired(core_mask_fired), .mask_triggered(core_mask_triggered),

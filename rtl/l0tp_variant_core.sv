@@ -8,10 +8,13 @@ module l0tp_variant_core
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 running,
-  // the horizon, offsets and grace time are the store's and the timebase's
+  // the staged configuration; the horizon, offsets and grace time are the
+  // store's and the time base's, the core takes the rest at SOB
   /* verilator lint_off UNUSEDSIGNAL */
-  input  core_cfg_t            cfg,
+  input  core_cfg_t            cfg_staged,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [CFG_SLICES-1:0] cfg_take,
+  input  logic                 cfg_rst,
   input  logic                 sob,
   input  window_t              window [NUM_STREAMS],
   input  logic [31:0]          centre_tick,
@@ -36,6 +39,17 @@ module l0tp_variant_core
   localparam int COLUMN_BITS   = 1 + 8 + 16 + 1;
   localparam int PAYLOAD_BITS  = 8 + NUM_STREAMS * COLUMN_BITS;
   localparam int META_BITS     = 1 + 2 * NUM_MASKS;
+
+  // Hold the active masks, windows, control and merge settings here, beside
+  // the logic they feed, so that every configuration bit reaches it from a
+  // core register. The copy follows the time base's reset, not the core's,
+  // so a reset of the core alone keeps it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  core_cfg_t cfg;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  l0tp_config_take u_config (
+    .clk(clk), .rst(cfg_rst), .cfg_staged(cfg_staged), .take(cfg_take), .cfg(cfg));
 
   // register the shell's signals, the reset too
   logic rst_q;

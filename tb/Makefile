@@ -8,6 +8,7 @@ WAVES ?= 0
 JOBS ?= 2
 THREADS ?= 1
 SAVABLE ?= 0
+CHECKS ?= 1
 OPT ?= -O2
 EXTRA ?=
 
@@ -39,6 +40,13 @@ endif
 ifneq ($(THREADS),1)
   SUFFIX := $(SUFFIX)_t$(THREADS)
   VERILATOR_OPTIONS += --threads $(THREADS)
+endif
+# CHECKS=0 leaves the bound reset checks out. Only the full burst uses it:
+# it resets nothing after the start, so the checks have nothing to watch,
+# and the model runs about a fifth faster without them (runs/burst.md).
+ifeq ($(CHECKS),0)
+  SUFFIX := $(SUFFIX)_nochecks
+  TB_CHECKS :=
 endif
 ifeq ($(SAVABLE),1)
   SUFFIX := $(SUFFIX)_save

@@ -77,6 +77,9 @@ def build_model(variant, options, log):
     os.makedirs(MODELS, exist_ok=True)
     start = time.time()
     command = ['make', '--no-print-directory', '-f', 'tb/Makefile', 'VARIANT=' + variant, 'SAVABLE=1',
+               # the burst resets nothing after its start, so it is built
+               # without the bound reset checks (runs/burst.md)
+               'CHECKS=0',
                'JOBS=%d' % options.jobs_build, 'BUILD_DIR=' + folder + '.tmp']
     log.step('build: ' + ' '.join(command))
     shutil.rmtree(folder + '.tmp', ignore_errors=True)

@@ -11,10 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "store" / "unit"
 RTL = [ROOT / "rtl" / name for name in
-       ("l0tp_pkg.sv", "l0tp_cdc.sv", "l0tp_timebase.sv", "l0tp_unpack.sv",
+       ("l0tp_pkg.sv", "l0tp_cdc.sv", "l0tp_timebase.sv", "l0tp_config_take.sv", "l0tp_unpack.sv",
         "l0tp_slot_store.sv")]
 BENCH = ROOT / "tb" / "unit" / "store" / "tb_store.sv"
-OWN_FILES = ("l0tp_timebase.sv", "l0tp_unpack.sv", "l0tp_slot_store.sv")
+OWN_FILES = ("l0tp_timebase.sv", "l0tp_config_take.sv", "l0tp_unpack.sv", "l0tp_slot_store.sv")
 WORKERS = 2
 TIME_LIMIT = 900
 
@@ -62,8 +62,8 @@ FAULTS = [
      "rd_data[47:40] != 8'(STREAM)", "rd_data[47:40] == 8'(STREAM)",
      "same_slot", r"header of stream"),
     ("wide_config_kept", "l0tp_timebase.sv",
-     "else     take <= sob_take;",
-     "else     take <= 1'b0;",
+     "else          cfg_take[k] <= sob_take;",
+     "else          cfg_take[k] <= 1'b0;",
      "config_at_sob", r"configuration changed between SOBs|one cycle after SOB"),
     ("hold_ignored", "l0tp_timebase.sv",
      "if (ttc_hold && running) begin", "if (1'b0) begin",

@@ -23,7 +23,8 @@ module tb_store;
   logic        sob_ready_run, sob_ready_idle, queue_ready;
   logic [31:0] now, burst;
   logic        phase, running, epoch;
-  core_cfg_t   cfg;
+  core_cfg_t   cfg, cfg_base, cfg_wide;
+  logic [CFG_SLICES-1:0] cfg_take;
   logic        sob_accepted, sob_ignored, eob_accepted, eob_swept;
 
   logic        rd_valid, rd_last, rd_en;
@@ -41,8 +42,15 @@ module tb_store;
   l0tp_timebase u_timebase (
     .clk, .rst, .sob, .eob, .ttc_lost(ttc_hold), .ready_for_sob(1'b1), .cfg_staged, .cfg_loaded,
     .store_ready_ahead, .store_clear, .sob_ready_run, .sob_ready_idle, .queue_ready,
-    .now, .phase, .running, .epoch, .cfg, .burst,
+    .now, .phase, .running, .epoch, .cfg(cfg_base), .cfg_take, .burst,
     .sob_accepted, .sob_ignored, .eob_accepted, .eob_swept);
+
+  // the core's copy of the wide configuration, taken on the time base's enables
+  l0tp_config_take u_config (.clk, .rst, .cfg_staged, .take(cfg_take), .cfg(cfg_wide));
+
+  assign cfg = {cfg_base.horizon, cfg_wide.control_stream, cfg_wide.control_factor,
+                cfg_wide.merge_window, cfg_base.eob_grace, cfg_wide.half_window,
+                cfg_base.offset, cfg_wide.mask};
 
   // the registered readiness inside the time base
   assign store_ready = u_timebase.store_ready;

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "trigger" / "loss_resets"
 CORE_FILES = ("l0tp_lane.sv", "l0tp_masks.sv", "l0tp_order.sv", "l0tp_merge.sv",
-              "l0tp_variant_core.sv")
+              "l0tp_config_take.sv", "l0tp_variant_core.sv")
 LOSS_NET = "ttc_lost_core"
 
 # The loss may reset the trigger and outcome crossings once they are drained.

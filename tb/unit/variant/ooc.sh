@@ -11,7 +11,7 @@ out=${L0TP_BUILD:-build/variant}/ooc
 seeds=${*:-1 2}
 variants=${L0TP_OOC_VARIANTS:-A B}
 target=107
-rtl=$(echo rtl/l0tp_{pkg,lane,masks,order,merge,variant_core}.sv)
+rtl=$(echo rtl/l0tp_{pkg,lane,masks,order,merge,config_take,variant_core}.sv)
 status=0
 mkdir -p "$out"
 

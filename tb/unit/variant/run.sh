@@ -27,7 +27,7 @@ fi
 selected=" $* "
 
 core_sources="rtl/l0tp_pkg.sv rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv
-rtl/l0tp_merge.sv rtl/l0tp_variant_core.sv tb/unit/variant/tb_variant_core.sv"
+rtl/l0tp_merge.sv rtl/l0tp_config_take.sv rtl/l0tp_variant_core.sv tb/unit/variant/tb_variant_core.sv"
 lane_sources="rtl/l0tp_pkg.sv rtl/l0tp_lane.sv tb/unit/variant/tb_lane.sv"
 
 failures=0
@@ -54,7 +54,7 @@ mkdir -p "$out"
 cd "$root" || exit 1
 
 # lint the core in the three front ends, both variants
-rtl=$(echo rtl/l0tp_{pkg,lane,masks,order,merge,variant_core}.sv)
+rtl=$(echo rtl/l0tp_{pkg,lane,masks,order,merge,config_take,variant_core}.sv)
 if wanted lint; then
   for variant in 0 1; do
     log=$out/lint_$variant.log

@@ -29,11 +29,21 @@ module tb_variant_core
 
   always #HALF_CYCLE clk = ~clk;
 
+  // Stand in for the time base: the core takes the configuration during
+  // reset, as at the first SOB after it, and one cycle after each SOB, so
+  // that a setting applied together with the SOB is the one taken.
+  logic take = 1'b0;
+
+  always @(posedge clk)
+    take <= sob || rst;
+
   l0tp_variant_core #(.VARIANT(VARIANT)) dut (
     .clk               (clk),
     .rst               (rst),
     .running           (running),
-    .cfg               (cfg),
+    .cfg_staged        (cfg),
+    .cfg_take          ({CFG_SLICES{take}}),
+    .cfg_rst           (1'b0),
     .sob               (sob),
     .window            (window),
     .centre_tick       (centre_tick),

@@ -137,6 +137,11 @@ Met:
 - The full-burst run with save and restore works on a short burst, with a
   stop between saves and inside a save resuming to byte-identical outputs
   (`runs/burst.md`).
+- Every bit between the shell and the core leaves a flip-flop and enters
+  flip-flops only (`flow/boundary_check.py`, run by `make synth` and CI's
+  pack step): the active configuration is held in the core, which moved
+  6,214 flip-flops out of the shell with every top-level case output
+  byte-identical (`runs/full_band.md`, row D17).
 - Placement is repeatable: two runs of one netlist, settings and seed gave
   byte-identical routed netlists (`runs/floorplan.md`).
 
@@ -165,8 +170,6 @@ Open:
 - The floorplan has two regions, the core and the shell. Regions for single
   shell units stalled the placer (review row D15), and B did not route in
   a core region at 78.9 % fill (row D16).
-- About 275 bits of the active configuration in A and 326 in B enter the
-  core's logic without a core-side register (row D17).
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
   per clock, but the check leaves out crossings between unrelated clocks,
   I/O paths and the skew of the global clock network, and nextpnr 0.11

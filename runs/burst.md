@@ -140,3 +140,13 @@ compare of a burst may have to wait for a quiet machine. Only variant A
 went through the stop and resume tests; B ran the short case straight
 through. The extrapolations assume that a burst runs at the rate of its
 first milliseconds, on a machine as loaded as this one.
+
+## The 4.3 s bursts
+
+`make bursts` was started on commit e9f85b2 for both variants side by
+side, at low priority, on a machine that also ran four place-and-route
+runs. The model of the bursts is built without the bound reset checks
+(`CHECKS=0` in `tb/Makefile`): the burst resets nothing after its start,
+so the checks have nothing to watch there, and the model without them ran
+36 s instead of 45 s per 10 ms of simulated time in an earlier measurement
+on the same machine. Every top-level case still runs with the checks.

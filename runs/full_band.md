@@ -66,7 +66,48 @@ variants. In the nextpnr source the limit is only compared with the count
 of attempts for a cell, to raise that error, and does not steer the search,
 so a placement that stayed under it is unchanged (read, not run).
 
-## Decision
-
 Seed 4 of A became the committed seed, the seed whose shell B takes,
 because it converged fastest.
+
+## The configuration copies move into the core
+
+The floorplan script's fill table for A showed where the shell's density
+comes from:
+
+      region  tiles   LUTs    FFs  EBR  LUT %  FF %
+      shell    6765  25482  33709  106   47.1  62.3
+
+The shell held four copies of the 3,107-bit wide configuration: the
+committed image in the control block, the staged copy captured on
+core_clk, the copy delayed by one cycle and the active copy in the time
+base. The last two fed only the core, and 275 bits of the active copy in
+A (323 in B) went from these shell flip-flops straight into the core's
+LUTs and carry chains (review row D17). Both copies now sit in the core
+(`l0tp_config_take`), and the time base sends only its 25 take enables.
+The logic is unchanged, so the move was checked by running every
+top-level case on the commit before it (e9f85b2) and after it and
+comparing the output files:
+
+| Check | Result |
+|---|---|
+| `python3 tb/run_case.py --all`, before and after | 74 passed, 0 failed, each |
+| `cmp` of every file in each run's `out/` (trace, TTC messages, results, seven transmit ports) | 814 files, 0 differ |
+| the same comparison of A's outputs before against B's after, as a check that differs | 123 of 407 differ |
+| store unit bench (`tb/unit/store/run.py`), with `l0tp_config_take` beside the time base | every test and planted fault passes |
+| `flow/boundary_check.py`, joined netlists before the move | A 275 and B 323 bits not registered on both sides, FAIL |
+| `flow/boundary_check.py`, after | A 0 of 4,058 and B 0 of 4,221 crossing bits, PASS |
+
+The full bursts of `make bursts` were started on e9f85b2 before the move,
+and they were not run again after it; the comparison above is what
+carries them over.
+
+The core band was then moved down to y 38 (x 2 to 124, y 2 to 38, 4,182
+tiles), so that both regions end near the device's mean fill in B:
+
+| Region | Before: tiles, LUT %, FF % (A) | After: tiles, LUT %, FF % (A) | After, B core |
+|---|---|---|---|
+| shell | 6,765, 47.1, 62.3 | 6,273, 50.8, 54.8 | |
+| core | 3,690, 20.4, 24.8 | 4,182, 17.9, 40.1 | 55.3 % LUT, 53.3 % FF |
+
+B's core figures are its packed totals from `make pack VARIANT=B`
+(43,969 TRELLIS_COMB, 45,328 TRELLIS_FF) less the shell's.
