@@ -445,13 +445,18 @@ Findings during the design
        stood at about 13,000 overused wires at its tenth iteration, against
        1,837 for the same netlist without a floorplan.
      - high
-     - The core region spans x 20 to 106 and y 47 to 93 (30,624 LUT sites,
-       60.3 % fill for B), below the block RAM row at y 46, so the shell
-       keeps the upper half of the die as one area. A region of 3,916 tiles
-       in the middle made HeAP's legaliser slow down iteration by iteration
-       and was given up. The plan's 80 % is an upper bound.
-     - Not covered yet: A seed 3 placed in the region (runs/full_first.md);
-       B has not been placed in it with the shell locked.
+     - The core region is a band across the full width, x 2 to 124 and
+       y 2 to 38 (33,456 LUT sites, 55.3 % LUT and 53.3 % flip-flop fill
+       for B), and the shell region is the rectangle below it, so both
+       regions end near the mean fill of the device. Regions of 3,916 and
+       3,828 tiles in the middle and at the bottom of the die made HeAP's
+       legaliser stall and were given up. The plan's 80 % is an upper
+       bound.
+     - Not covered: HeAP places A in the band on every seed, but router2
+       stalls between 7,600 and 14,000 overused wires, 39 % of them on the
+       configuration's nets (runs/full_band.md), so B has not been placed
+       in the band with the shell locked. Listed in the README's open
+       items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

@@ -215,20 +215,26 @@ The flow does not fix, and no run has compared:
 Timing
 ------
 
-On the netlists of commit a698941, A routed in the floorplan on seed 2 with
-core_clk at 66.6 MHz and local_clk at 96.3 MHz, against 77.3 and 104.8 MHz
-for seed 1 of the same netlist placed without a floorplan and with the
-parallel refinement (``runs/floorplan.md``, ``runs/pnr_third.md``). Seeds 1
-and 3 did not converge in router2. The worst paths run through shell units
-that the placer spread over two or three sides of the ring, so the next
-step is to keep each shell unit in one place. That needs a placer that
-holds cells inside narrow regions, or a core region against one side of
-the die, which leaves the shell one connected area.
+No placement in the band has routed yet, so the band has no timing
+figures. On the netlists of commit 83f44bc, with the active configuration
+in the core and the band down to y 38, HeAP placed A on all four seeds,
+and router2 came down from about 52,000 overused wires to 7,600 to 14,000
+by its eighth to tenth iteration and then rose again
+(``runs/full_band.md``). Its congestion map puts most of the overuse in
+the shell rows just below the boundary, over the middle of the die, and
+39 % of it on the nets of the configuration: the committed image, its
+core_clk capture and the staged copy on its way into the core. The
+configuration is moved as parallel copies of 3,107 bits, and all of it
+crosses from the control block into the core band there. A transfer that
+moves it word by word is the fix at the cause and has not been made.
 
-B placed with the shell locked and its core in the core region, but router2
-stalled near 13,000 overused wires on seeds 1 and 2, against 1,837 at the
-same iteration without a floorplan. At 78.9 % of its LUTs the core region
-is too dense for router2, so B has no routed image in the floorplan yet.
+In the first region, on the netlists of commit a698941, A routed on seed 2
+with core_clk at 66.6 MHz and local_clk at 96.3 MHz, against 77.3 and
+104.8 MHz for seed 1 of the same netlist placed without a floorplan and
+with the parallel refinement (``runs/floorplan.md``, ``runs/pnr_third.md``).
+B placed there with the shell locked, but router2 stalled near 13,000
+overused wires on seeds 1 and 2, against 1,837 at the same iteration
+without a floorplan, so B has no routed image in a floorplan yet.
 
 Interfaces
 ----------

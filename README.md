@@ -81,8 +81,8 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. CI figures are from the clean-clone run of commit 0929087 (empty
-HOME, every step passed, 783 s, `runs/ci.md`).
+commit. CI figures are from the clean-clone run of commit 83f44bc (empty
+HOME, every step passed, 643 s, `runs/ci.md`).
 
 Met:
 
@@ -90,8 +90,8 @@ Met:
   with the core as a black box and joined with each variant's core, and a
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell. Both variants pack into the device in
-  every CI run; at commit 0929087 A needs 31,484 TRELLIS_COMB (37.6 %) and
-  B 43,937 (52.5 %), with 106 DP16KD each.
+  every CI run; at commit 83f44bc A needs 31,485 TRELLIS_COMB (37.6 %) and
+  B 43,969 (52.6 %), with 106 DP16KD each.
 - CI runs in 11 to 17 minutes from a clean clone (`runs/ci.md`).
 - All 74 top-level case runs (37 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
@@ -147,16 +147,19 @@ Met:
 
 Open:
 
-- `make full` has not yet completed on the current sources
-  (`runs/full_first.md`). With the core region at the bottom of the die, A
-  placed on seed 3 only, because HeAP did not finish its first iteration
-  on seeds 1, 2 and 4, and router2 came down from 60,545 to 31,849
-  overused wires in three iterations of 8 to 25 minutes each and had not
-  routed at the stop. B has not been
-  placed with the shell locked in this region, so the shell comparison of
-  the routed images has not been made; in the first region it passed on a
-  placed B (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did
-  not route. The placement pictures are from those first-region runs.
+- `make full` has not yet completed on the current sources. In the
+  floorplan of commit 83f44bc (core band across the top of the die, shell
+  below it) HeAP placed A on all four seeds, but router2 stalled between
+  7,600 and 14,000 overused wires (`runs/full_band.md`). Its congestion map
+  puts 39 % of the overuse on the configuration's nets: the configuration
+  moves as parallel copies of 3,107 bits from the control block into the
+  core. Moving it word by word, for example from a dual-clock block RAM
+  into the core's active copy after the SOB, is the next step and changes
+  the cycle at which the core has its settings. B has not been placed with
+  the shell locked in this floorplan, so the shell comparison of routed
+  images has not been made; in the first region it passed on a placed B
+  (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did not
+  route. The placement pictures are from those first-region runs.
 - Timing is not closed. Without a floorplan the recorded full-size runs
   gave A 79.5 to 85.2 MHz on core_clk and 97.4 to 110.1 MHz on local_clk
   (`runs/pnr_third.md`, `runs/ooc_control.md`), and B 54.5 to 72.2 MHz and
@@ -168,8 +171,9 @@ Open:
   block reaches 124.4 MHz out of context, short of the 166.7 MHz that
   keeps a third of margin.
 - The floorplan has two regions, the core and the shell. Regions for single
-  shell units stalled the placer (review row D15), and B did not route in
-  a core region at 78.9 % fill (row D16).
+  shell units stalled the placer (review row D15), B did not route in a
+  core region at 78.9 % fill, and A does not route in the band yet (row
+  D16).
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
   per clock, but the check leaves out crossings between unrelated clocks,
   I/O paths and the skew of the global clock network, and nextpnr 0.11

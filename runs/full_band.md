@@ -111,3 +111,59 @@ tiles), so that both regions end near the device's mean fill in B:
 
 B's core figures are its packed totals from `make pack VARIANT=B`
 (43,969 TRELLIS_COMB, 45,328 TRELLIS_FF) less the shell's.
+
+## A in the enlarged band, commit 83f44bc
+
+`make full FULL_JOBS=4` on commit 83f44bc (shell folder
+`shell-bd78600f40b0`, cores `core-A-5b56702f4b1a` and
+`core-B-dd9f560aabfb`). The floorplan script printed for A:
+
+      region  tiles   LUTs    FFs  EBR  LUT %  FF %
+      shell    6273  25482  27495  106   50.8  54.8
+      core     4182   6003  13422    0   17.9  40.1
+
+HeAP finished on all four seeds. Router2 began near the same overuse as
+before the move and came down more slowly than A without a floorplan:
+
+| Seed | Overused wires, router2 iterations 1 to 10 |
+|---|---|
+| 1 | 52,433, 31,013, 21,018, 15,207, 12,240, 10,729, 9,887, 9,431 |
+| 2 | 50,231, 28,689, 18,787, 13,179, 10,754, 9,181, 8,413, 8,224, 8,000, 7,638 |
+| 3 | 53,073, 31,696, 22,568, 17,813, 15,705, 14,670, 14,215, 14,357 |
+| 4 | 52,535, 30,894, 20,814, 16,072, 13,499, 12,544, 11,999, 12,066 |
+
+### Where the router is congested
+
+Seed 4 was placed again in `/var/cache/l0tp/exp/diag2-A-s4` with the same
+netlist and settings and `--router2-heatmap heat`. Its overuse repeated that
+of the `make full` run iteration by iteration (52,535, 30,894, 20,814,
+16,072), so the placement is the same. At iteration 4 the congestion map
+by coordinate holds 32,833 overused wire-uses, 28,179 of them in the shell
+rows (y 39 and below) and 4,654 in the core band. They peak in rows y 42 to
+57, just below the boundary, over x 24 to 90:
+
+    by y: 38:290 39:213 40:358 41:532 42:819 43:988 44:1219 45:1723
+          46:1725 47:1900 48:1658 49:1572 50:1512 51:1445 52:1379 53:1115
+          54:990 55:867 56:755 57:645 58:201
+
+The map by net, grouped by unit, names the cause. Of 34,974 overused
+wire-uses, 7,636 belong to nets of the configuration block
+(`u_control.u_config`: the committed image, the core_clk capture, its take
+enables and the copy walk's data copies) and 5,963 to `cfg_data`, the
+staged configuration on its way from the capture into the core, together
+38.9 %. The single worst net is `u_control.u_config.g_slice.take` (468),
+the enables of the capture slices. The stores (4,685), the receive MACs
+(1,991) and the scalers (1,315) follow. By wire type the overuse is mostly
+in the short vertical wires (4,539 V02 wires with two users), which
+carry the configuration across the boundary rows.
+
+The configuration is moved as four parallel copies of 3,107 bits, two of
+them in the shell and two in the core, and all of it crosses from the
+control block in the shell into the core band through the rows under the
+boundary. A transfer that does not move the whole configuration in
+parallel is the fix at the cause: for example the committed image in a
+dual-clock block RAM with two banks, read word by word into the core's
+active copy after an accepted SOB, which would also remove the image, the
+capture and the delayed copy (about 9,500 flip-flops). It changes the
+cycle at which the core has its settings and needs the model to follow,
+and it was not made in this run.
