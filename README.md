@@ -160,16 +160,20 @@ Open:
   images has not been made; in the first region it passed on a placed B
   (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did not
   route. The placement pictures are from those first-region runs.
-- Timing is not closed. Without a floorplan the recorded full-size runs
-  gave A 79.5 to 85.2 MHz on core_clk and 97.4 to 110.1 MHz on local_clk
-  (`runs/pnr_third.md`, `runs/ooc_control.md`), and B 54.5 to 72.2 MHz and
-  66.5 to 94.6 MHz (`runs/b_routing.md`); core_clk needs 80 MHz and
-  local_clk 125 MHz. The store's write address, the SOB decision, the
-  request FIFO's fetch decision, the transmit MAC, the record builder and
-  the unit resets have been cut at their cause since (`runs/ooc_*.md`) and
-  have not yet been measured at full size in the floorplan. The control
-  block reaches 124.4 MHz out of context, short of the 166.7 MHz that
-  keeps a third of margin.
+- Timing is not closed. No routed run exists in the band floorplan, so the
+  best routed figures are from runs without a floorplan or in the first
+  region:
+
+  | Clock | Target | Best routed, A | Best routed, B | Cause | Attempts so far |
+  |---|---|---|---|---|---|
+  | core_clk | 80 MHz | 85.2 MHz (CI run of 0ac9b0f, no floorplan, `runs/pnr_third.md`) | 73.7 MHz (same run) | B's core wiring: the per-mask selection and the ordering payload | configuration taken through sliced enables (row D5); B's ordering payload narrowed and one enable copy per mask (`runs/b_routing.md`); timing weight 3 for B |
+  | local_clk | 125 MHz | 110.1 MHz (same run) | 94.6 MHz (run b1 of `runs/b_routing.md`) | control block decisions routed across the unit (124.4 MHz out of context, `runs/ooc_control.md`) and shell congestion | control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context); store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); floorplan regions (96.3 MHz in the first region, `runs/floorplan.md`; the band does not route, `runs/full_band.md`) |
+  | rx_clk 0 to 6 | 125 MHz | met except port 0 at 116.0 MHz in the same run | slowest port 115.7 to 129.2 MHz over six runs (`runs/b_routing.md`) | | |
+  | ttc_clk | 40 MHz | met | met | | |
+
+  The control block's second pass and the cuts of the second attempt on
+  local_clk came after the last routed full-size runs without a floorplan
+  (commit 0ac9b0f) and have been measured only out of context.
 - The floorplan has two regions, the core and the shell. Regions for single
   shell units stalled the placer (review row D15), B did not route in a
   core region at 78.9 % fill, and A does not route in the band yet (row

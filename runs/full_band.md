@@ -167,3 +167,25 @@ active copy after an accepted SOB, which would also remove the image, the
 capture and the delayed copy (about 9,500 flip-flops). It changes the
 cycle at which the core has its settings and needs the model to follow,
 and it was not made in this run.
+
+### Timing weight 3 for A
+
+B routes without a floorplan only at HeAP timing weight 3
+(`runs/pnr_third.md`), and the congested rows hold the control block,
+whose local_clk paths the placer pulls together at weight 10. Seed 2 of A
+was placed once more with `--placer-heap-timingweight 3` in
+`/var/cache/l0tp/exp/tw3-A-s2` (HeAP 1,233 s, estimate 83.62 MHz on
+core_clk and 90.82 MHz on local_clk). Router2 stalled in the same way:
+
+| Run | Overused wires, router2 iterations 1 to 13 |
+|---|---|
+| seed 2, weight 10 (`make full`) | 50,231, 28,689, 18,787, 13,179, 10,754, 9,181, 8,413, 8,224, 8,000, 7,638, 7,933, 8,031, 8,144 |
+| seed 2, weight 3 | 50,712, 28,683, 18,804, 12,995, 10,326, 8,916, 7,982, 7,603, 7,377, 7,356, 7,424, 7,608, 7,859 |
+
+At its eighth iteration the configuration's nets held 45.7 % of the
+overuse (7,227 of 15,816 wire-uses: 4,028 in `u_control.u_config`, 3,199
+on `cfg_data`), more than at weight 10, because the rest had come down
+further. Both runs were stopped. The placement estimates of the four
+`make full` seeds were 85.4 to 90.2 MHz on core_clk and 79.2 to 88.7 MHz
+on local_clk; no run routed, so there are no routed timing figures in the
+band.
