@@ -454,9 +454,10 @@ Findings during the design
        bound.
      - Not covered: HeAP places A in the band on every seed, but router2
        stalls between 7,600 and 14,000 overused wires, 39 % of them on the
-       configuration's nets (runs/full_band.md), so B has not been placed
-       in the band with the shell locked. Listed in the README's open
-       items.
+       configuration's nets, and an experiment netlist that moves the
+       configuration word by word routes (runs/full_band.md). B has not
+       been placed in the band with the shell locked. Listed in the
+       README's open items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

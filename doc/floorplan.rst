@@ -225,8 +225,11 @@ the shell rows just below the boundary, over the middle of the die, and
 39 % of it on the nets of the configuration: the committed image, its
 core_clk capture and the staged copy on its way into the core. The
 configuration is moved as parallel copies of 3,107 bits, and all of it
-crosses from the control block into the core band there. A transfer that
-moves it word by word is the fix at the cause and has not been made.
+crosses from the control block into the core band there. An experiment
+netlist that sends the configuration into the core word by word, without
+the handshake that a design needs, routed A on seed 2 in 327 s of router2
+with core_clk at 79.2 MHz and local_clk at 93.5 MHz. That transfer is the
+fix at the cause and has not been designed yet.
 
 In the first region, on the netlists of commit a698941, A routed on seed 2
 with core_clk at 66.6 MHz and local_clk at 96.3 MHz, against 77.3 and

@@ -924,18 +924,19 @@ measured at all. An uncovered line that no entry and no rule names is
 listed under "No reason recorded". It does not fail the check, and it
 should get an entry.
 
-The figures below come from the run of ``make coverage`` (``python3
+The figures below come from the coverage run of ``make full`` (``python3
 flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of commit
-c201144, which took 341 s with both coverage models to build, beside other
-runs on the machine. At commit a698941, before the reset cases, the figures
-were 93.9 %, 94.0 % and 94.1 % of fewer lines.
+83f44bc, which took 409 s beside other runs on the machine. At commit
+c201144, before the active configuration moved into the core, they were
+94.0 %, 94.1 % and 94.1 %, and at commit a698941, before the reset cases,
+93.9 %, 94.0 % and 94.1 % of fewer lines.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        2,832 of 3,012   94.0 %
-B        2,869 of 3,050   94.1 %
-Merged   2,879 of 3,058   94.1 %
+A        2,839 of 3,019   94.0 %
+B        2,876 of 3,057   94.1 %
+Merged   2,886 of 3,065   94.2 %
 ======== ================ =======
 
 The 179 uncovered lines of the merged run fall into these groups.
@@ -1073,7 +1074,10 @@ Neither run differed from the model, and neither used an adopted decision.
 On the netlists of commit c201144 A passed again (netlist build 1,894 s,
 netlist run 1,555 s, 3,703 s in all, 96 TTC messages, 118 identical
 lines), and so did B (netlist build 2,724 s, netlist run 2,190 s, 5,208 s
-in all).
+in all). On the netlists of commit 83f44bc, in ``make full``, A passed
+(netlist build 1,097 s, netlist run 488 s, 1,775 s in all) and so did B
+(1,515 s, 694 s, 2,406 s), each with 0 differences from the model and 0
+between the RTL and the netlist.
 
 The check was seen to fail on two planted faults in copies of A's joined
 netlist. With the D input of the flip-flop that drives TTC_TRIG_DATA[0]

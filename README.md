@@ -115,15 +115,15 @@ Met:
   every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
   in both variants.
 - Line coverage of the RTL by the top-level cases: A 94.0 %, B 94.1 %,
-  merged 94.1 % at commit c201144 (`make coverage`); every uncovered line
+  merged 94.2 % at commit 83f44bc (`make coverage`); every uncovered line
   has a reason.
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on (CI). The smoke case
   `full_rate` on the synthesized netlist of each variant matches the
-  model and the RTL's outputs at commit c201144 (`make netlist-smoke`, 62
-  minutes for A and 87 for B, `doc/verification.rst`).
+  model and the RTL's outputs at commit 83f44bc (`make full`, 30 minutes
+  for A and 40 for B, `doc/verification.rst`).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
-  (`runs/model_speed.md`); 548 model, flow and testbench script tests pass,
+  (`runs/model_speed.md`); 563 model, flow and testbench script tests pass,
   and the model's planted faults are all caught.
 - CI catches eleven planted faults: ten drawn by `flow/mutate.py` (rows 1
   to 5 over the store, trigger queue and LPF, rows 7 to 11 over the variant
@@ -153,9 +153,10 @@ Open:
   7,600 and 14,000 overused wires (`runs/full_band.md`). Its congestion map
   puts 39 % of the overuse on the configuration's nets: the configuration
   moves as parallel copies of 3,107 bits from the control block into the
-  core. Moving it word by word, for example from a dual-clock block RAM
-  into the core's active copy after the SOB, is the next step and changes
-  the cycle at which the core has its settings. B has not been placed with
+  core. An experiment netlist that sends the configuration to the core
+  word by word, without the handshake a design needs, routed A on seed 2
+  in 327 s of router2 (core_clk 79.2 MHz, local_clk 93.5 MHz). Designing
+  that transfer is the next step. B has not been placed with
   the shell locked in this floorplan, so the shell comparison of routed
   images has not been made; in the first region it passed on a placed B
   (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did not

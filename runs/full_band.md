@@ -189,3 +189,51 @@ further. Both runs were stopped. The placement estimates of the four
 `make full` seeds were 85.4 to 90.2 MHz on core_clk and 79.2 to 88.7 MHz
 on local_clk; no run routed, so there are no routed timing figures in the
 band.
+
+### A netlist with the configuration moved word by word
+
+To see whether the configuration is what keeps router2 from converging,
+before the transfer is designed, an experiment netlist was built in a
+separate work tree from commit 407210a and is not part of the project. It
+keeps in the control block only the committed words that the shell
+itself uses (farm address, TTC settings, horizon, offsets and grace
+time), sends every other word of a commit's copy walk to the core as a
+32-bit word with its address and a valid flag through two core_clk
+registers, and lets the core write its staged copy word by word before
+the delayed and active copies. It has no handshake for that transfer and
+no word of it is checked, so it stands only for the wiring of such a
+design. Its joined netlist has 1,056 crossing bits instead of 4,058; the
+boundary check fails on 9 of them, the word address and valid flag that
+the core decodes without a register first. The floorplan script printed:
+
+      region  tiles   LUTs    FFs  EBR  LUT %  FF %
+      shell    6273  25581  21128  106   51.0  42.1
+      core     4182   6140  16465    0   18.4  49.2
+
+With the settings of `make full` (`/var/cache/l0tp/exp/serial-A-s<n>`,
+with `--router2-heatmap`), seed 2 placed in 583 s of HeAP and routed in
+327 s of router2:
+
+| Run | Overused wires, router2 iterations 1 to 12 | Routed |
+|---|---|---|
+| seed 2, commit 83f44bc | 50,231, 28,689, 18,787, 13,179, 10,754, 9,181, 8,413, 8,224, 8,000, 7,638, 7,933, 8,031 | no, stopped at 13 |
+| seed 2, experiment | 42,916, 23,242, 13,146, 7,352, 4,509, 2,978, 2,126, 1,563, 1,216, 989, 770, 592 | at iteration 104 |
+
+| Clock | Target | Seed 2, experiment |
+|---|---|---|
+| core_clk | 80 MHz | 79.21 MHz |
+| local_clk | 125 MHz | 93.45 MHz |
+| rx_clk 0 to 6 | 125 MHz | 126.81 to 146.01 MHz |
+| ttc_clk | 40 MHz | 85.38 MHz |
+
+The worst core_clk path is the record builder's word selection, from the
+trigger queue's word index through eight LUT levels into the write port
+of the farm crossing (10.61 ns of routing in 12.62 ns). The worst
+local_clk path is the control block's PHY hold, which crosses the die to
+the transmit MAC of port 3:
+
+    routing  6.09  9.39 Net g_tx[0].held_TRELLIS_FF_Q_DI_LUT4_Z_C[1] (113,44) -> (5,75)
+
+So the transfer of the configuration is what stops router2 in the band;
+with it made word by word A routes, and the next limits are these two
+paths.
