@@ -227,9 +227,12 @@ core_clk capture and the staged copy on its way into the core. The
 configuration is moved as parallel copies of 3,107 bits, and all of it
 crosses from the control block into the core band there. An experiment
 netlist that sends the configuration into the core word by word, without
-the handshake that a design needs, routed A on seed 2 in 327 s of router2
-with core_clk at 79.2 MHz and local_clk at 93.5 MHz. That transfer is the
-fix at the cause and has not been designed yet.
+the handshake that a design needs, routed A on all four seeds in under
+330 s of router2 each, with core_clk at 70.8 to 82.0 MHz and local_clk at
+93.5 to 111.2 MHz. Its B, with three copies of the wide configuration in
+the core, still stalled near 15,000 overused wires at 62.6 % flip-flop
+fill of the core region. That transfer, with the boundary moved to match,
+is the fix at the cause and has not been designed yet.
 
 In the first region, on the netlists of commit a698941, A routed on seed 2
 with core_clk at 66.6 MHz and local_clk at 96.3 MHz, against 77.3 and

@@ -154,11 +154,13 @@ Open:
   puts 39 % of the overuse on the configuration's nets: the configuration
   moves as parallel copies of 3,107 bits from the control block into the
   core. An experiment netlist that sends the configuration to the core
-  word by word, without the handshake a design needs, routed A on seed 2
-  in 327 s of router2 (core_clk 79.2 MHz, local_clk 93.5 MHz). Designing
-  that transfer is the next step. B has not been placed with
-  the shell locked in this floorplan, so the shell comparison of routed
-  images has not been made; in the first region it passed on a placed B
+  word by word, without the handshake a design needs, routed A on all
+  four seeds in under 330 s of router2 each (core_clk 70.8 to 82.0 MHz,
+  local_clk 93.5 to 111.2 MHz); its B still stalled near 15,000 overused
+  wires with the core region at 62.6 % flip-flop fill. Designing that
+  transfer, and moving the boundary with it, is the next step. B has not
+  been placed with the shell locked in this floorplan, so the shell
+  comparison of routed images has not been made; in the first region it passed on a placed B
   (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did not
   route. The placement pictures are from those first-region runs.
 - Timing is not closed. No routed run exists in the band floorplan, so the

@@ -219,12 +219,15 @@ with `--router2-heatmap`), seed 2 placed in 583 s of HeAP and routed in
 | seed 2, commit 83f44bc | 50,231, 28,689, 18,787, 13,179, 10,754, 9,181, 8,413, 8,224, 8,000, 7,638, 7,933, 8,031 | no, stopped at 13 |
 | seed 2, experiment | 42,916, 23,242, 13,146, 7,352, 4,509, 2,978, 2,126, 1,563, 1,216, 989, 770, 592 | at iteration 104 |
 
-| Clock | Target | Seed 2, experiment |
-|---|---|---|
-| core_clk | 80 MHz | 79.21 MHz |
-| local_clk | 125 MHz | 93.45 MHz |
-| rx_clk 0 to 6 | 125 MHz | 126.81 to 146.01 MHz |
-| ttc_clk | 40 MHz | 85.38 MHz |
+The other three seeds routed too, each in under 300 s of router2
+(83 to 96 iterations, HeAP 816 to 874 s):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 80 MHz | 81.99 MHz | 79.21 MHz | 70.81 MHz | 79.14 MHz |
+| local_clk | 125 MHz | 101.04 MHz | 93.45 MHz | 98.14 MHz | 111.15 MHz |
+| rx_clk 0 to 6, slowest and fastest | 125 MHz | 129.35 to 157.26 MHz | 126.81 to 146.01 MHz | 120.31 to 150.38 MHz | 127.13 to 143.12 MHz |
+| ttc_clk | 40 MHz | 74.48 MHz | 85.38 MHz | 94.40 MHz | 98.37 MHz |
 
 The worst core_clk path is the record builder's word selection, from the
 trigger queue's word index through eight LUT levels into the write port
@@ -235,5 +238,20 @@ the transmit MAC of port 3:
     routing  6.09  9.39 Net g_tx[0].held_TRELLIS_FF_Q_DI_LUT4_Z_C[1] (113,44) -> (5,75)
 
 So the transfer of the configuration is what stops router2 in the band;
-with it made word by word A routes, and the next limits are these two
-paths.
+with it made word by word A routes on every seed, and the next limits are
+these two paths.
+
+B of the same experiment was placed without the shell lock, at HeAP
+timing weight 3 as for B in `make full`, to see whether its core fits the
+band once it also holds the staged copy. The floorplan script printed:
+
+      region  tiles   LUTs    FFs  EBR  LUT %  FF %
+      core     4182  18664  20940    0   55.8  62.6
+
+Router2 stalled on both seeds tried (seed 1: 66,454, 41,813, 29,147,
+22,268, 18,816, 16,610, 15,908 overused wires at iterations 1 to 7; seed
+2: down to 15,224 at iteration 8, then up to 19,529 at 14), and both were
+stopped. With three copies of the wide configuration in the core, B's core
+fills 62.6 % of its flip-flops while the shell fills 42.1 %, so the
+transfer design must also move the boundary down, and B's own wiring
+(review row D16) remains to be reduced.
