@@ -150,3 +150,44 @@ runs. The model of the bursts is built without the bound reset checks
 so the checks have nothing to watch there, and the model without them ran
 36 s instead of 45 s per 10 ms of simulated time in an earlier measurement
 on the same machine. Every top-level case still runs with the checks.
+
+The run folders are named after the content of their inputs. Recomputed
+from the files, the names `burst-A-e4acca6cd0e1` and `burst-B-c205376516d0`
+belong to the RTL of commit e9f85b2 with the testbench, model and case of
+commit 83f44bc. Commit 83f44bc then moved two configuration copies from
+the time base into the core without changing the logic; every output file
+of the 74 top-level case runs is the same before and after that move
+(`runs/full_band.md`), and the bursts were not run again on it.
+
+### Variant A
+
+    burst A: simulate: PASS (4300254.0 us in 16821.4 s, 4486128 frames in, 198586 frames out, 2026383 TTC messages, 16881 s in this session)
+    burst A: compare: PASS (0 differences, 0 adopted decisions, 2468 s)
+    burst A: latency: largest of 2026383: 31.21 us (ttc.txt:1018205, timestamp 5266f5d), limit 1000 us
+    burst A: farm: 2026383 trigger records in 198575 frames, 2026383 TTC messages over 4299994.3 us, 0.471 MHz
+
+The simulation took 4.7 hours, at 33 to 45 s for each 10 ms as the load
+of the other runs changed, and the compare 41 minutes. Conservation held
+on every stream, both in the scalers read back over the control port and
+in the farm's end-of-burst scaler records. From the model's report of the
+burst:
+
+| Stream | Received | Late | Collided | Swept | Collision rate | Stored (swept of received) | Age p50 / p99 / max |
+|---|---|---|---|---|---|---|---|
+| 0 | 55,900,003 | 0 | 837,874 | 55,062,129 | 1.50 % | 98.50 % | 8.70 / 13.70 / 16.45 us |
+| 1 | 59,332,516 | 0 | 995,656 | 58,336,860 | 1.68 % | 98.32 % | 8.95 / 14.02 / 16.57 us |
+| 2 | 59,332,243 | 0 | 994,978 | 58,337,265 | 1.68 % | 98.32 % | 8.95 / 14.02 / 16.62 us |
+| 3 | 59,336,586 | 0 | 993,120 | 58,343,466 | 1.67 % | 98.33 % | 8.95 / 14.00 / 16.77 us |
+| 4 | 14,189,744 | 0 | 15,347 | 14,174,397 | 0.11 % | 99.89 % | 12.17 / 19.52 / 21.10 us |
+
+| Mask | Evaluated | Fired | Triggered |
+|---|---|---|---|
+| 0 | 55,062,129 | 8,731,136 (15.86 %) | 545,696 |
+| 1 | 55,062,129 | 46,331,219 (84.14 %) | 926,624 |
+| 2 | 55,062,129 | 55,062,129 (100.00 %) | 275,310 |
+| 3 | 55,062,129 | 8,731,136 (15.86 %) | 174,622 |
+
+The model counts 145,843 control triggers and 2,026,383 candidates,
+triggers, TTC messages and farm records, which the testbench matched one
+for one. No primitive arrived later than the horizon, because the burst's
+network reordering stays within it.
