@@ -465,6 +465,11 @@ and the model's report of the burst: received, late, collided and swept
 primitives and the collision rate of each stream, and the evaluated, fired
 and triggered counts of each mask.
 
+Both variants have passed a full burst (``runs/burst.md``). A sent and
+recorded 2,026,383 triggers and B 1,696,051, of which 1,606 were merged,
+with no difference from the model, no adopted decision, no late primitive
+and a largest latency of 31.21 us and 31.14 us.
+
 The model compare keeps every primitive of the burst in memory, about
 128 bytes each, so a full burst needs about 32 GB (``runs/model_speed.md``).
 The run checks the available memory first and fails with the figure when

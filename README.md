@@ -134,9 +134,16 @@ Met:
 - Every row of the design review names a test that passes
   (`doc/design_review.rst`); R7, R11, S6 and D10 are covered in part and
   say so.
-- The full-burst run with save and restore works on a short burst, with a
-  stop between saves and inside a save resuming to byte-identical outputs
-  (`runs/burst.md`).
+- A full 4.3 s burst at the table's rates, with network reordering, runs
+  in Verilator for each variant through `make bursts` and matches the
+  model with zero differences and no adopted decision: A sends and
+  records 2,026,383 triggers and B 1,696,051 (1,606 merged), largest
+  latency 31.21 us and 31.14 us, no late primitive, collision rates of
+  0.11 to 1.68 % per stream (`runs/burst.md`). The runs took 4.7 and 5.1
+  hours with saves every 10 ms on the RTL of commit e9f85b2; commit
+  83f44bc moved two configuration copies without changing any output of
+  the 74 top-level case runs. A stop between saves and inside a save
+  resumes to byte-identical outputs on a short burst.
 - Every bit between the shell and the core leaves a flip-flop and enters
   flip-flops only (`flow/boundary_check.py`, run by `make synth` and CI's
   pack step): the active configuration is held in the core, which moved
@@ -186,9 +193,6 @@ Open:
   I/O paths and the skew of the global clock network, and nextpnr 0.11
   applies the delay between clocks related through fabric logic with the
   wrong sign, so the summary takes no such clock as met (`runs/hold.md`).
-- The 4.3 s full bursts in Verilator have not been run; `make bursts`
-  starts or resumes them (about 3 hours a variant), and the final compare
-  needs about 32 GB of memory a variant.
 - `tests/known_misses.txt` lists only the long case `sim_speed` of A, whose
   triggers exceed what the farm link carries. A trigger whose third beat
   was sampled up to four ticks before a TTC clock stop can lose its record

@@ -166,7 +166,7 @@ of the 74 top-level case runs is the same before and after that move
     burst A: latency: largest of 2026383: 31.21 us (ttc.txt:1018205, timestamp 5266f5d), limit 1000 us
     burst A: farm: 2026383 trigger records in 198575 frames, 2026383 TTC messages over 4299994.3 us, 0.471 MHz
 
-The simulation took 4.7 hours, at 33 to 45 s for each 10 ms as the load
+The simulation took 4.7 hours, at 33 to 44 s for each 10 ms as the load
 of the other runs changed, and the compare 41 minutes. Conservation held
 on every stream, both in the scalers read back over the control port and
 in the farm's end-of-burst scaler records. From the model's report of the
@@ -191,3 +191,40 @@ The model counts 145,843 control triggers and 2,026,383 candidates,
 triggers, TTC messages and farm records, which the testbench matched one
 for one. No primitive arrived later than the horizon, because the burst's
 network reordering stays within it.
+
+### Variant B
+
+    burst B: simulate: PASS (4300254.0 us in 18195.2 s, 4486128 frames in, 196793 frames out, 1696051 TTC messages, 18250 s in this session)
+    burst B: compare: PASS (0 differences, 0 adopted decisions, 2281 s)
+    burst B: latency: largest of 1696051: 31.14 us (ttc.txt:1003654, timestamp 610cda7), limit 1000 us
+    burst B: farm: 1696051 trigger records in 196782 frames, 1696051 TTC messages over 4299994.3 us, 0.394 MHz
+
+The simulation took 5.1 hours and the compare 38 minutes. The streams
+carry the same primitives as in A, so the per-stream counts of the model
+and of the scalers read back are those of the table above, and
+conservation held on every stream. B's masks take their references from
+the configuration, so masks 2 and 3 see streams 3 and 4:
+
+| Mask | Reference | Evaluated | Fired | Triggered |
+|---|---|---|---|---|
+| 0 | 0 | 55,062,129 | 8,731,136 (15.86 %) | 545,696 |
+| 1 | 0 | 55,062,129 | 46,331,219 (84.14 %) | 926,624 |
+| 2 | 3 | 58,343,466 | 8,765,473 (15.02 %) | 43,827 |
+| 3 | 4 | 14,174,397 | 2,246,948 (15.85 %) | 44,938 |
+
+The model counts 145,843 control triggers and 1,697,657 candidates, of
+which the merge joined 1,606 duplicate pairs into one trigger each, which
+leaves 1,696,051 triggers, TTC messages and farm records, matched one for
+one by the testbench.
+
+### Summary
+
+| Variant | Triggers sent and recorded | Farm frames | Largest latency | Differences from the model | Simulation | Compare |
+|---|---|---|---|---|---|---|
+| A | 2,026,383 | 198,575 | 31.21 us | 0 | 4.7 h | 41 min |
+| B | 1,696,051 | 196,782 | 31.14 us | 0 | 5.1 h | 38 min |
+
+Not checked: the peak memory of the compares was not recorded (9.0 GB
+was seen during B's, well under the 32 GB that the run reserves), and the
+saves of these two runs were not stopped and resumed; the stop-and-resume
+behaviour rests on the short runs above.
