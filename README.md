@@ -81,8 +81,8 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. CI figures are from the clean-clone run of commit 83f44bc (empty
-HOME, every step passed, 643 s, `runs/ci.md`).
+commit. CI figures are from the clean-clone runs of commits 83f44bc and
+ed5e490 (empty HOME, every step passed, 643 s and 425 s, `runs/ci.md`).
 
 Met:
 
@@ -92,7 +92,7 @@ Met:
   that the core gives the shell. Both variants pack into the device in
   every CI run; at commit 83f44bc A needs 31,485 TRELLIS_COMB (37.6 %) and
   B 43,969 (52.6 %), with 106 DP16KD each.
-- CI runs in 11 to 17 minutes from a clean clone (`runs/ci.md`).
+- CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`).
 - All 74 top-level case runs (37 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH

@@ -21,6 +21,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 0929087 | planted-fault rows 7 to 11 drawn over the core, control block, record builder, transmit MAC and LPF, each RTL row on its own Verilator build | 74 passed | 10 drawn and 1 hand-written caught | pass | 783 s |
 | 762bcb5 | core region at the bottom of the die, committed seed 3, coverage reasons (no CI step changed) | 74 passed | 10 drawn and 1 hand-written caught | pass | 678 s |
 | 83f44bc | active configuration held in the core, boundary check in the pack step, band floorplan | 74 passed | 10 drawn and 1 hand-written caught | pass | 643 s |
+| ed5e490 | run records and documents only since 83f44bc | 74 passed | 10 drawn and 1 hand-written caught | pass | 425 s |
 
 Lines from the run of commit 0929087:
 
