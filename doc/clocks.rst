@@ -184,20 +184,14 @@ three destination cycles apart.
      - ttc_clk
      - ``l0tp_sync``
      - Level that stays for the whole loss.
-   * - Configuration image and its sequence number
-       (``l0tp_control_config``, ``u_core_seq`` and ``g_slice``)
-     - local_clk
-     - core_clk
-     - ``l0tp_bus_sync`` for the sequence number, kept enables for the image
-     - Quasi-static with handshake. Only the sequence number goes through
-       the synchronizer. Two cycles after it arrives, core_clk captures the
-       committed image through one kept enable register per 128 bits, fed
-       by one of four kept branch registers, all at the same edge. The
-       image is not loaded while a commit copies it, and a new copy walk
-       starts only 16 local_clk cycles after the transfer has finished, so
-       the image is stable for at least three core_clk cycles before the
-       capture and until well after it. The routed delay from an image
-       flip-flop to its capture flip-flop must stay under 25.0 ns.
+   * - Configuration transfer (``l0tp_control_config``, ``u_transfer``):
+       committed and free pointers, data
+     - local_clk, core_clk
+     - core_clk, local_clk
+     - ``l0tp_frame_fifo``
+     - As for the frame FIFOs above. Each copy is one frame of 193 words,
+       and the time base swaps a copy into use only when all of it has
+       arrived in order (interface, section Configuration commit).
    * - TTC_MAX_AGE (``l0tp_control_config``, ``u_ttc_cfg``)
      - local_clk
      - ttc_clk
@@ -354,9 +348,12 @@ that differs from the present one only in the MDIO command decode.
    * - Frame FIFO data, ports 0 to 4 and 6
      - 9.28 ns, 6.94 ns
      - 12.5 ns, 8.0 ns
-   * - Configuration image and TTC_MAX_AGE
-     - 1.99 ns, 2.49 ns
-     - 12.5 ns, 25.0 ns
+   * - Configuration transfer pointers and data
+     - not routed yet
+     - 8.0 ns, 12.5 ns
+   * - TTC_MAX_AGE
+     - not routed yet
+     - 25.0 ns
    * - Scaler copy FIFO pointers and data
      - 6.12 ns
      - 8.0 ns

@@ -547,20 +547,33 @@ CONFIG_ERROR and COMMIT_ERROR and leaves the committed copy as it was. An
 accepted commit increments COMMIT_COUNT, clears CONFIG_ERROR and sets
 CONFIG_PENDING.
 
-The committed copy then travels to the core as one word through a
-handshake crossing, so the core sees either the old or the new copy, never
-a mix. The core takes it at the next SOB that it accepts, and
-CONFIG_PENDING clears when the core reports the copy taken. TTC_MAX_AGE
-travels to ttc_clk the same way and the TTC sender also takes it at the next
+The committed copy then travels to the core word by word. The copy walk
+writes each committed word into a frame FIFO to core_clk as it passes, and
+closes the frame with a word that carries the new COMMIT_COUNT. The core
+side keeps an incoming copy, written word by word, and a staged copy. Once
+all 192 words and the closing word of a copy have arrived in order, the
+time base swaps the incoming copy into the staged one at a cycle in which
+no SOB is being taken and no stage of the core may still load its
+settings for an earlier SOB. The core therefore sees either the old or the
+new copy, never a mix, and a copy cut by a reset is never used. A commit
+reaches the staged copy about 2.5 µs after the end of its copy walk, and a
+copy walk waits for the FIFO only while it holds two earlier copies.
+
+The core takes the staged copy at the next SOB that it accepts, and
+CONFIG_PENDING clears when the core reports the copy taken. After a core
+reset the core asks for the committed copy again, which the control block
+then sends without a commit (during that send, about 1.6 µs, register
+requests wait as they do during a commit). TTC_MAX_AGE travels to ttc_clk
+through a handshake crossing and the TTC sender takes it at the next
 accepted SOB. FARM_MAC, FARM_IP, FARM_PORT and FARM_FLUSH are used in
 local_clk straight from the committed copy, so they act on the next farm
 frame after the commit. Change them between bursts, because a frame that
-starts while the copy walks past them can take an address made of old and
-new words.
+starts while the copy walk passes them can take an address made of old
+and new words.
 
 The core takes the copy at every accepted SOB and reports it taken
 (``cfg_taken``, the registered SOB acceptance) with the sequence number of
-the copy it sampled.
+the copy that the time base took.
 
 Scalers
 -------

@@ -772,7 +772,9 @@ Line                                            Printed when
                                                 Q, N, K or E
 ``TTC <t> <fine> <d> <ts>``                     an outcome is decided, d is S, K,
                                                 E, A or X
-``SOB <now>`` / ``EOB <now>``                   the core acts on SOB or EOB
+``SOB <now> <seq>``                             the core acts on SOB and takes
+                                                the configuration copy seq
+``EOB <now>``                                   the core acts on EOB
 ``TSOB <d> <ts>``                               the TTC block samples SOB at its
                                                 timestamp ts, d is A, L or R
                                                 (accepted, lock-out, crossing in

@@ -36,13 +36,16 @@ ROWS = [
         dict(kind="ram", names=("mem",),
              source=r"^(g_frame_fifo\[[0-4]\]\.u_fifo|u_request_fifo)\.mem\b"),
     ]),
-    ("Configuration image and TTC_MAX_AGE", [
-        # the Clock crossings table gives the image capture its own bound
-        dict(kind="data", names=("g_slice",), bound=25.0,
-             dest=r"^u_control\.u_config\.g_slice\[\d+\]\.part\b",
-             source=r"^u_control\.u_config\.image\["),
-        dict(kind="data", names=("u_core_seq", "u_ttc_cfg"), dest_cell="l0tp_bus_sync",
-             source=r"^u_control\.u_config\.u_(core_seq|ttc_cfg)\.hold\b"),
+    ("Configuration transfer pointers and data", [
+        dict(kind="pointer", names=("u_transfer",), dest_cell="l0tp_sync",
+             dest=r"^u_control\.u_config\.u_transfer\.u_(published|freed)\.meta\b",
+             source=r"^u_control\.u_config\.u_transfer\.(published|freed)_gray\b"),
+        dict(kind="ram", names=("u_transfer",),
+             source=r"^u_control\.u_config\.u_transfer\.mem\b"),
+    ]),
+    ("TTC_MAX_AGE", [
+        dict(kind="data", names=("u_ttc_cfg",), dest_cell="l0tp_bus_sync",
+             source=r"^u_control\.u_config\.u_ttc_cfg\.hold\b"),
     ]),
     ("Scaler copy FIFO pointers and data", [
         dict(kind="pointer", names=("u_copy_fifo",), dest_cell="l0tp_sync",

@@ -1,31 +1,19 @@
-// Configuration take at SOB
+// Configuration words into the core
 
 module l0tp_config_take
   import l0tp_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
+  input  logic      clk,
+  input  logic      rst,
+  input  cfg_word_t word,
+  input  logic      swap,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  core_cfg_t             cfg_staged,
+  input  logic      loading,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [CFG_SLICES-1:0] take,
-  output core_cfg_t             cfg
+  output core_cfg_t cfg
 );
 
-  // The wide part of the configuration (masks, windows, control and merge
-  // settings) is taken one cycle after the SOB from a copy of the staged
-  // configuration delayed by one cycle, through the time base's kept enable
-  // for each slice. The horizon, offsets and grace time stay in the time
-  // base and are left at zero here.
-  logic [CFG_WIDE_BITS-1:0] wide_staged, wide_delayed, wide_active;
-
-  assign wide_staged = {cfg_staged.control_stream, cfg_staged.control_factor,
-                        cfg_staged.merge_window, cfg_staged.half_window, cfg_staged.mask};
-
-  always_ff @(posedge clk)
-    wide_delayed <= wide_staged;
-
-  // synchronize the time base's reset beside the copy
+  // synchronize the time base's reset beside the copies
   (* keep *) logic [1:0] rst_stage;
   logic                  unit_rst;
 
@@ -35,23 +23,156 @@ module l0tp_config_take
 
   assign unit_rst = rst_stage[1];
 
-  // take each slice on its own enable
-  for (genvar k = 0; k < CFG_SLICES; k++) begin : g_slice
-    localparam int LOW   = k * CFG_SLICE;
-    localparam int WIDTH = (CFG_WIDE_BITS - LOW < CFG_SLICE) ? CFG_WIDE_BITS - LOW : CFG_SLICE;
-    logic [WIDTH-1:0] part;
+  // register the shell's word and swap
+  logic        valid_q, swap_q;
+  logic [7:0]  index_q;
+  logic [31:0] data_q;
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      valid_q <= 1'b0;
+      swap_q  <= 1'b0;
+    end else begin
+      valid_q <= word.valid;
+      swap_q  <= swap;
+    end
+
+  always_ff @(posedge clk) begin
+    index_q <= word.index;
+    data_q  <= word.data;
+  end
+
+  // Groups of eight words: 0 holds the control and merge settings, 1 the
+  // half windows, 8 to 23 one mask each. Every group has its own registered
+  // hit, data and swap, kept apart in synthesis, so that no word or swap bit
+  // has to reach the whole copy.
+  localparam int MASK_GROUP = CFG_W_MASK / 8;
+
+  logic [2:0]  stream_in, stream_st;
+  logic [15:0] factor_in, factor_st;
+  logic [7:0]  merge_in, merge_st;
+  logic [7:0]  half_in [NUM_STREAMS];
+  logic [7:0]  half_st [NUM_STREAMS];
+  mask_cfg_t   mask_st [NUM_MASKS];
+
+  for (genvar g = 0; g < 2 + NUM_MASKS; g++) begin : g_group
+    localparam int GROUP = g < 2 ? g : MASK_GROUP + g - 2;
+
+    (* keep *) logic        hit;
+    (* keep *) logic [2:0]  sub;
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *) logic [31:0] data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    (* keep *) logic        take;
 
     always_ff @(posedge clk or posedge unit_rst)
-      if (unit_rst)     part <= '0;
-      else if (take[k]) part <= wide_delayed[LOW +: WIDTH];
+      if (unit_rst) begin
+        hit  <= 1'b0;
+        take <= 1'b0;
+      end else begin
+        hit  <= valid_q && index_q[7:3] == 5'(GROUP);
+        take <= swap_q;
+      end
 
-    assign wide_active[LOW +: WIDTH] = part;
+    always_ff @(posedge clk) begin
+      sub  <= index_q[2:0];
+      data <= data_q;
+    end
+
+    // write the incoming words, swap them to the staged copy
+    if (g == 0) begin : g_control
+      always_ff @(posedge clk) begin
+        if (hit && sub == 3'(CFG_W_CONTROL)) begin
+          stream_in <= data[2:0];
+          factor_in <= data[31:16];
+        end
+        if (hit && sub == 3'(CFG_W_MERGE_WINDOW))
+          merge_in <= data[7:0];
+      end
+
+      always_ff @(posedge clk or posedge unit_rst)
+        if (unit_rst) begin
+          stream_st <= '0;
+          factor_st <= '0;
+          merge_st  <= '0;
+        end else if (take) begin
+          stream_st <= stream_in;
+          factor_st <= factor_in;
+          merge_st  <= merge_in;
+        end
+    end else if (g == 1) begin : g_stream
+      for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_window
+        always_ff @(posedge clk)
+          if (hit && sub == 3'(j)) half_in[j] <= data[23:16];
+
+        always_ff @(posedge clk or posedge unit_rst)
+          if (unit_rst)  half_st[j] <= '0;
+          else if (take) half_st[j] <= half_in[j];
+      end
+    end else begin : g_mask
+      localparam int M = g - 2;
+      mask_cfg_t incoming, staged;
+
+      always_ff @(posedge clk) begin
+        if (hit && sub == 3'd0) begin
+          incoming.enable    <= data[0];
+          incoming.reference <= data[6:4];
+          incoming.factor    <= data[31:16];
+        end
+        if (hit && sub == 3'd1)
+          incoming.presence <= data[2*NUM_STREAMS-1:0];
+      end
+
+      for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_condition
+        always_ff @(posedge clk)
+          if (hit && sub == 3'(2 + j)) begin
+            incoming.require[j] <= data[15:0];
+            incoming.forbid[j]  <= data[31:16];
+          end
+      end
+
+      always_ff @(posedge clk or posedge unit_rst)
+        if (unit_rst)  staged <= '0;
+        else if (take) staged <= incoming;
+
+      assign mask_st[M] = staged;
+    end
   end
 
-  always_comb begin
-    cfg = '0;
-    {cfg.control_stream, cfg.control_factor, cfg.merge_window, cfg.half_window,
-     cfg.mask} = wide_active;
+  // leave the horizon, offsets and grace time to the time base
+  assign cfg.horizon        = '0;
+  assign cfg.eob_grace      = '0;
+  assign cfg.offset         = '0;
+  assign cfg.control_stream = stream_st;
+  assign cfg.control_factor = factor_st;
+  assign cfg.merge_window   = merge_st;
+
+  for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_half
+    assign cfg.half_window[j] = half_st[j];
   end
+
+  for (genvar m = 0; m < NUM_MASKS; m++) begin : g_mask
+    assign cfg.mask[m] = mask_st[m];
+  end
+
+`ifndef SYNTHESIS
+  // Follow the sequence number of the copy for the testbench, and check that
+  // the staged copy never changes once the stages may load it for an SOB. A
+  // swap in the SOB's own cycle lands while the core still sees the SOB,
+  // before the first load, and is allowed.
+  logic [15:0] incoming_seq;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] staged_seq;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (valid_q && index_q == 8'(CFG_W_SEQUENCE)) incoming_seq <= data_q[15:0];
+    if (g_group[0].take) staged_seq <= incoming_seq;
+  end
+
+  always @(posedge clk)
+    if (!unit_rst && g_group[0].take && loading)
+      $error("configuration take: staged copy changed while the core loads it");
+`endif
 
 endmodule

@@ -46,10 +46,13 @@ module l0tp_control
   input  logic                              udp_ready,
 
   // configuration
-  output core_cfg_t                         cfg_data,
-  output logic                              cfg_strobe,
+  output cfg_word_t                         cfg_word,
+  output logic                              cfg_ready,
+  output logic [15:0]                       cfg_ready_seq,
+  input  logic                              cfg_swap,
   input  logic                              cfg_reload_request,
   input  logic                              cfg_taken,
+  input  logic [15:0]                       cfg_taken_seq,
   output logic [31:0]                       ttc_max_age,
   output logic                              ttc_max_age_strobe,
   output logic [47:0]                       farm_mac,
@@ -216,8 +219,9 @@ module l0tp_control
     .commit_count(commit_count), .config_pending(config_pending),
     .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
     .core_clk(core_clk), .core_side_rst(core_side_rst),
-    .cfg_reload_request(cfg_reload_request), .cfg_taken(cfg_taken),
-    .cfg_data(cfg_data), .cfg_strobe(cfg_strobe),
+    .cfg_reload_request(cfg_reload_request), .cfg_swap(cfg_swap),
+    .cfg_taken(cfg_taken), .cfg_taken_seq(cfg_taken_seq),
+    .cfg_word(cfg_word), .cfg_ready(cfg_ready), .cfg_ready_seq(cfg_ready_seq),
     .ttc_clk(ttc_clk), .ttc_side_rst(ttc_side_rst),
     .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe));
 
@@ -329,7 +333,10 @@ module l0tp_control
       copy_sticky <= copy_error      || (copy_sticky && !clear_sticky);
     end
 
-  assign phy_reset_n = ~(phy_reset_register | {NUM_PORTS{phy_hold}});
+  // Register the PHY reset requests, because every transmit port takes them
+  // across the die.
+  always_ff @(posedge local_clk)
+    phy_reset_n <= ~(phy_reset_register | {NUM_PORTS{phy_hold}});
 
   // read in three cycles: decode the address while the RAMs read, select, then
   // choose between register, configuration and bank

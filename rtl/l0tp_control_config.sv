@@ -40,9 +40,12 @@ module l0tp_control_config
   input  logic        core_clk,
   input  logic        core_side_rst,
   input  logic        cfg_reload_request,
+  input  logic        cfg_swap,
   input  logic        cfg_taken,
-  output core_cfg_t   cfg_data,
-  output logic        cfg_strobe,
+  input  logic [15:0] cfg_taken_seq,
+  output cfg_word_t   cfg_word,
+  output logic        cfg_ready,
+  output logic [15:0] cfg_ready_seq,
 
   // ttc_clk
   input  logic        ttc_clk,
@@ -51,23 +54,23 @@ module l0tp_control_config
   output logic        ttc_max_age_strobe
 );
 
-  localparam int WORDS = 192;
+  localparam int WORDS = CFG_WORDS;
 
   localparam int HORIZON_LAST = HORIZON_MAX;
 
   // number the registers of the block
-  localparam int W_HORIZON      = 'h00;
-  localparam int W_CONTROL_CFG  = 'h01;
-  localparam int W_MERGE_WINDOW = 'h02;
-  localparam int W_EOB_GRACE    = 'h03;
-  localparam int W_TTC_MAX_AGE  = 'h04;
-  localparam int W_FARM_FLUSH   = 'h05;
-  localparam int W_STREAM_CFG   = 'h08;
-  localparam int W_FARM_MAC_HI  = 'h10;
-  localparam int W_FARM_MAC_LO  = 'h11;
-  localparam int W_FARM_IP      = 'h12;
-  localparam int W_FARM_PORT    = 'h13;
-  localparam int W_MASK         = 'h40;
+  localparam int W_HORIZON      = CFG_W_HORIZON;
+  localparam int W_CONTROL_CFG  = CFG_W_CONTROL;
+  localparam int W_MERGE_WINDOW = CFG_W_MERGE_WINDOW;
+  localparam int W_EOB_GRACE    = CFG_W_EOB_GRACE;
+  localparam int W_TTC_MAX_AGE  = CFG_W_TTC_MAX_AGE;
+  localparam int W_FARM_FLUSH   = CFG_W_FARM_FLUSH;
+  localparam int W_STREAM_CFG   = CFG_W_STREAM;
+  localparam int W_FARM_MAC_HI  = CFG_W_FARM_MAC_HI;
+  localparam int W_FARM_MAC_LO  = CFG_W_FARM_MAC_LO;
+  localparam int W_FARM_IP      = CFG_W_FARM_IP;
+  localparam int W_FARM_PORT    = CFG_W_FARM_PORT;
+  localparam int W_MASK         = CFG_W_MASK;
 
   function automatic logic [31:0] field_mask(int w);
     if (w >= W_MASK) begin
@@ -132,24 +135,25 @@ module l0tp_control_config
   logic [31:0] wr_data, wr_data_q;
 
   typedef enum logic [2:0] {
-    INIT_SHADOW, INIT_COMMITTED, IDLE, CHECK, COPY, SETTLE, FINISH
+    INIT_SHADOW, INIT_COMMITTED, IDLE, CHECK, COPY, SEND, SETTLE, FINISH
   } walk_t;
 
   walk_t       walk;
-  logic        copying, initializing;
+  logic        copying, sending, initializing;
   logic [7:0]  walk_word;
   logic        refused;
   logic [7:0]  refused_word;
-  logic [31:0] image [WORDS];
-  logic [WORDS-1:0] copy_slot;
   logic [15:0] commit_seq;
 
-  logic [4:0]  transfer_quiet;
-
   // pipeline the walk, one stage for the RAM and one for its output register
-  logic        read_1, read_2, copy_1, copy_2;
+  logic        read_1, read_2, copy_1, copy_2, send_1, send_2;
   logic [7:0]  word_1, word_2;
   logic [31:0] data_2;
+
+  // transfer FIFO to core_clk, write side
+  logic        xfer_wr_en, xfer_wr_last, xfer_ready, xfer_room;
+  logic [47:0] xfer_wr_data;
+  logic        send_pending, trailer_due, reload_local;
 
   // register busy, set by the commit itself and cleared a cycle after the walk
   always_ff @(posedge clk or posedge rst)
@@ -183,6 +187,7 @@ module l0tp_control_config
   always_comb begin
     rd_addr = {reg_rd_committed, reg_rd_word};
     if (walk == CHECK || walk == COPY) rd_addr = {1'b0, walk_word};
+    else if (walk == SEND)             rd_addr = {1'b1, walk_word};
     else if (buffer_rd)                rd_addr = {3'b111, buffer_rd_addr};
 
     wr_en   = 1'b0;
@@ -214,30 +219,37 @@ module l0tp_control_config
     mem_q <= mem[rd_addr];
   end
 
-  // walk to check and to copy
+  // walk to check, copy and send
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       walk          <= INIT_SHADOW;
       copying       <= 1'b0;
+      sending       <= 1'b0;
       initializing  <= 1'b1;
       walk_word     <= '0;
       read_1        <= 1'b0;
       read_2        <= 1'b0;
       copy_1        <= 1'b0;
       copy_2        <= 1'b0;
+      send_1        <= 1'b0;
+      send_2        <= 1'b0;
       refused       <= 1'b0;
       refused_word  <= '0;
       config_error  <= 1'b0;
       error_address <= '0;
       commit_count  <= '0;
+      send_pending  <= 1'b0;
     end else begin
-      read_1 <= (walk == CHECK || walk == COPY) && walk_word < 8'(WORDS);
+      read_1 <= (walk == CHECK || walk == COPY || walk == SEND) && walk_word < 8'(WORDS);
       copy_1 <= walk == COPY;
+      send_1 <= walk == SEND;
       read_2 <= read_1;
       copy_2 <= copy_1;
+      send_2 <= send_1;
       if (clear_error) config_error <= 1'b0;
+      if (reload_local) send_pending <= 1'b1;
 
-      if (read_2 && !copy_2 && !refused && !word_ok(int'(word_2), data_2)) begin
+      if (read_2 && !copy_2 && !send_2 && !refused && !word_ok(int'(word_2), data_2)) begin
         refused      <= 1'b1;
         refused_word <= word_2;
       end
@@ -256,42 +268,55 @@ module l0tp_control_config
           end
         end
 
+        // A reload sends the committed copy again, once the FIFO can take
+        // all of it; a reload that arrives during a walk waits for it.
         IDLE:
           if (commit) begin
             walk      <= CHECK;
             copying   <= 1'b0;
             walk_word <= '0;
             refused   <= 1'b0;
+          end else if (send_pending && xfer_ready && xfer_room && !trailer_due) begin
+            walk         <= SEND;
+            sending      <= 1'b1;
+            walk_word    <= '0;
+            send_pending <= reload_local;
           end
 
-        CHECK, COPY:
+        CHECK, COPY, SEND:
           if (walk_word == 8'(WORDS)) walk <= SETTLE;
           else                        walk_word <= walk_word + 1'b1;
 
-        // wait for the last word to leave the pipeline, and before a copy
-        // for the core to have taken the image
+        // Wait for the last word to leave the pipeline. A copy also streams
+        // into the FIFO, so it starts only with room for the whole copy, or
+        // with the FIFO in reset, when the copy is sent again on reload.
         SETTLE:
-          if (!read_1 && !read_2 && !copy_slot[WORDS-1]) begin
+          if (!read_1 && !read_2 && !trailer_due) begin
             walk_word <= '0;
             if (copying || refused) begin
               walk <= FINISH;
-            end else if (transfer_quiet == 5'd16) begin
+            end else if (sending) begin
+              walk <= FINISH;
+            end else if (xfer_room || !xfer_ready) begin
               walk    <= COPY;
               copying <= 1'b1;
             end
           end
 
         FINISH: begin
-          walk         <= IDLE;
-          initializing <= 1'b0;
-          if (initializing) begin
-            config_error <= 1'b0;
-          end else if (refused) begin
-            config_error  <= 1'b1;
-            error_address <= REG_HORIZON + 16'(refused_word);
-          end else begin
-            config_error <= 1'b0;
-            commit_count <= commit_count + 1'b1;
+          walk    <= IDLE;
+          sending <= 1'b0;
+          if (!sending) begin
+            initializing <= 1'b0;
+            if (initializing) begin
+              config_error <= 1'b0;
+            end else if (refused) begin
+              config_error  <= 1'b1;
+              error_address <= REG_HORIZON + 16'(refused_word);
+            end else begin
+              config_error <= 1'b0;
+              commit_count <= commit_count + 1'b1;
+            end
           end
         end
 
@@ -301,77 +326,67 @@ module l0tp_control_config
 
   assign commit_seq = commit_count[15:0];
 
-  // Keep the walk's data path and its one-hot slot out of reset, to spare
-  // the reset net some 220 loads. Zeros fill the slot from the reset of
-  // read_2 on, long before the copy walk after the reset begins.
   always_ff @(posedge clk) begin
-    word_1    <= walk_word;
-    word_2    <= word_1;
-    data_2    <= mem_q;
-    copy_slot <= {copy_slot[WORDS-2:0], read_2 && copy_2 && word_2 == 8'd0};
+    word_1 <= walk_word;
+    word_2 <= word_1;
+    data_2 <= mem_q;
   end
 
-  // The committed image has no reset. The copy walk that follows the reset
-  // loads it with the defaults, so that local_rst need not reach its 3,400
-  // flip-flops. Masking each word here lets synthesis drop every reserved bit.
-  // Copy data_2 once for every 16 words, kept apart in synthesis, so that no
-  // bit of it has to reach all 192 words.
-  localparam int GROUP  = 16;
-  localparam int GROUPS = WORDS / GROUP;
-
-  logic [31:0] data_copy [GROUPS];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_data
-    logic [31:0] held;
-
-    (* keep *)
-    always_ff @(posedge clk) held <= data_2;
-
-    assign data_copy[g] = held;
-  end
+  // Keep only the committed words that local_clk and ttc_clk use. They are
+  // written as the copy walk passes them and have no reset, because the walk
+  // after every reset loads them with the defaults.
+  logic [31:0] ttc_max_age_local;
 
   always_ff @(posedge clk)
-    for (int w = 0; w < WORDS; w++)
-      if (copy_slot[w]) image[w] <= data_copy[w / GROUP] & field_mask(w);
+    if (read_2 && copy_2)
+      case (int'(word_2))
+        W_FARM_MAC_HI: farm_mac[47:32]   <= data_2[15:0];
+        W_FARM_MAC_LO: farm_mac[31:0]    <= data_2;
+        W_FARM_IP:     farm_ip           <= data_2;
+        W_FARM_PORT:   farm_port         <= data_2[15:0];
+        W_FARM_FLUSH:  farm_flush        <= data_2[15:0];
+        W_TTC_MAX_AGE: ttc_max_age_local <= data_2;
+        default: ;
+      endcase
 
-  // concatenate committed fields in the order of the package structs
-  core_cfg_t                    image_core;
-  mask_cfg_t [NUM_MASKS-1:0]    image_mask;
-  logic [NUM_STREAMS-1:0][7:0]  image_half_window;
-  logic [NUM_STREAMS-1:0][15:0] image_offset;
+  // Stream every copied or sent word into the FIFO, and close the frame with
+  // the sequence number of the copy. A commit's copy carries the count that
+  // FINISH is about to store.
+  logic [15:0] trailer_seq;
 
-  for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_stream
-    assign image_offset[j]      = image[W_STREAM_CFG + j][15:0];
-    assign image_half_window[j] = image[W_STREAM_CFG + j][23:16];
-  end
-
-  for (genvar m = 0; m < NUM_MASKS; m++) begin : g_mask
-    localparam int W = W_MASK + 8 * m;
-    logic [NUM_STREAMS-1:0][15:0] require, forbid;
-    for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_stream
-      assign require[j] = image[W + 2 + j][15:0];
-      assign forbid[j]  = image[W + 2 + j][31:16];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trailer_due <= 1'b0;
+      trailer_seq <= '0;
+    end else begin
+      if (walk == FINISH && (copying || sending)) begin
+        trailer_due <= 1'b1;
+        trailer_seq <= commit_seq + 16'(copying && !sending && !initializing);
+      end else begin
+        trailer_due <= 1'b0;
+      end
     end
-    assign image_mask[m] = {image[W][0], image[W][6:4], image[W][31:16],
-                            image[W + 1][2*NUM_STREAMS-1:0], require, forbid};
-  end
 
-  assign image_core = {image[W_HORIZON][10:0], image[W_CONTROL_CFG][2:0],
-                       image[W_CONTROL_CFG][31:16], image[W_MERGE_WINDOW][7:0],
-                       image[W_EOB_GRACE][19:0], image_half_window, image_offset, image_mask};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      xfer_wr_en   <= 1'b0;
+      xfer_wr_last <= 1'b0;
+    end else begin
+      xfer_wr_en   <= (read_2 && (copy_2 || send_2)) || trailer_due;
+      xfer_wr_last <= trailer_due;
+    end
 
-  assign farm_mac   = {image[W_FARM_MAC_HI][15:0], image[W_FARM_MAC_LO]};
-  assign farm_ip    = image[W_FARM_IP];
-  assign farm_port  = image[W_FARM_PORT][15:0];
-  assign farm_flush = image[W_FARM_FLUSH][15:0];
+  always_ff @(posedge clk)
+    xfer_wr_data <= trailer_due ? {8'h00, 8'(CFG_W_SEQUENCE), 16'h0000, trailer_seq}
+                                : {8'h00, word_2, data_2};
 
   // repeat transfers after reset, after every commit and on reload
-  logic core_load_pending, ttc_load_pending, core_busy_sync, ttc_busy_sync, image_stable;
-  logic reload_local, commit_done;
-  logic [15:0] cfg_seq, seq_arrived, taken_seq_core, taken_seq_sent, taken_seq_local;
-  logic        taken_busy, seq_strobe;
+  logic ttc_load_pending, ttc_busy_sync, image_stable;
+  logic commit_done;
+  logic [15:0] taken_seq_core, taken_seq_sent, taken_seq_local;
+  logic        taken_busy;
 
-  assign commit_done  = walk == FINISH && !refused;
+  assign commit_done  = walk == FINISH && !refused && !sending;
   assign image_stable = !(walk == COPY || (walk == SETTLE && copying));
 
   l0tp_pulse_sync u_reload (
@@ -379,99 +394,89 @@ module l0tp_control_config
     .dst_clk(clk), .dst_rst(rst), .dst_pulse(reload_local));
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      core_load_pending <= 1'b0;
-      ttc_load_pending  <= 1'b0;
-    end else begin
-      if (commit_done || reload_local)                core_load_pending <= 1'b1;
-      else if (image_stable && !core_busy_sync)       core_load_pending <= 1'b0;
-      if (commit_done)                                ttc_load_pending  <= 1'b1;
-      else if (image_stable && !ttc_busy_sync)        ttc_load_pending  <= 1'b0;
-    end
+    if (rst)                                   ttc_load_pending <= 1'b0;
+    else if (commit_done)                      ttc_load_pending <= 1'b1;
+    else if (image_stable && !ttc_busy_sync)   ttc_load_pending <= 1'b0;
 
-  // Only the sequence number crosses in l0tp_bus_sync. core_clk then takes the
-  // committed image, which is quasi-static, through one kept enable per 128
-  // bits, because one enable for all 3,234 flip-flops misses timing. A copy
-  // walk starts only after the transfer has been idle for 16 local cycles.
-  l0tp_bus_sync #(.WIDTH(16)) u_core_seq (
-    .src_clk(clk), .src_rst(rst),
-    .src_load(core_load_pending && image_stable),
-    .src_data(commit_seq), .src_busy(core_busy_sync),
-    .dst_clk(core_clk), .dst_rst(core_side_rst),
-    .dst_strobe(seq_strobe), .dst_data(seq_arrived));
+  // The FIFO holds two copies and a part of a third, and the walk waits for
+  // room for one. A reset of either side empties it, and the reader then
+  // drops the rest of a copy cut by the reset.
+  logic        xfer_rd_valid, xfer_rd_last, xfer_rd_en;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        xfer_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [47:0] xfer_rd_data;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)                                        transfer_quiet <= '0;
-    else if (core_busy_sync || core_load_pending)   transfer_quiet <= '0;
-    else if (transfer_quiet != 5'd16)               transfer_quiet <= transfer_quiet + 1'b1;
+  l0tp_frame_fifo #(.DEPTH_WORDS(512), .ROOM_WORDS(WORDS + 4)) u_transfer (
+    .wr_clk(clk), .wr_domain_rst(rst),
+    .wr_data(xfer_wr_data), .wr_en(xfer_wr_en), .wr_last(xfer_wr_last),
+    .commit(xfer_wr_last), .abort(1'b0),
+    .wr_ready(xfer_ready), .wr_full(xfer_full), .wr_room(xfer_room),
+    .rd_clk(core_clk), .rd_domain_rst(core_side_rst),
+    .rd_valid(xfer_rd_valid), .rd_data(xfer_rd_data), .rd_last(xfer_rd_last),
+    .rd_en(xfer_rd_en));
 
-  localparam int CAPTURE_BITS = $bits(core_cfg_t) + 16;
-  localparam int SLICE        = 128;
-  localparam int SLICES       = (CAPTURE_BITS + SLICE - 1) / SLICE;
+  // Read the words in order into the core's and the time base's incoming
+  // copies. A copy is complete when words 0 to 191 and its trailer came in
+  // order, and it then waits for the swap before the next one is read.
+  logic [7:0]  expected, word_index;
+  logic [31:0] word_data;
+  logic        word_valid, intact;
 
-  wire [CAPTURE_BITS-1:0] captured;
-  logic [CAPTURE_BITS-1:0] offered;
-
-  assign offered = {seq_arrived, image_core};
-
-  // Fan the strobe out through one kept register per group of slices, so
-  // that no single core_clk net reaches every slice. Every slice still takes
-  // its part at the same edge, so the core never samples a torn image.
-  localparam int GROUP_SLICES = 7;
-  localparam int BRANCHES     = (SLICES + GROUP_SLICES - 1) / GROUP_SLICES;
-
-  logic [BRANCHES-1:0] branch_strobe;
-
-  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
-    (* keep *)
-    always_ff @(posedge core_clk or posedge core_side_rst)
-      if (core_side_rst) branch_strobe[b] <= 1'b0;
-      else               branch_strobe[b] <= seq_strobe;
-  end
-
-  for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    localparam int LOW   = k * SLICE;
-    localparam int WIDTH = (CAPTURE_BITS - LOW < SLICE) ? CAPTURE_BITS - LOW : SLICE;
-    logic             take;
-    logic [WIDTH-1:0] part;
-
-    (* keep *)
-    always_ff @(posedge core_clk or posedge core_side_rst)
-      if (core_side_rst) take <= 1'b0;
-      else               take <= branch_strobe[k / GROUP_SLICES];
-
-    // no reset, because every reset is followed by a transfer
-    always_ff @(posedge core_clk)
-      if (take) part <= offered[LOW +: WIDTH];
-
-    assign captured[LOW +: WIDTH] = part;
-  end
-
-  assign {cfg_seq, cfg_data} = captured;
+  assign xfer_rd_en = !cfg_ready;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
-    if (core_side_rst) cfg_strobe <= 1'b0;
-    else               cfg_strobe <= g_slice[0].take;
+    if (core_side_rst) begin
+      word_valid     <= 1'b0;
+      cfg_ready      <= 1'b0;
+      expected       <= '0;
+      intact         <= 1'b0;
+    end else begin
+      word_valid <= xfer_rd_valid && xfer_rd_en;
+      if (cfg_swap) cfg_ready <= 1'b0;
+
+      if (xfer_rd_valid && xfer_rd_en) begin
+        if (xfer_rd_last) begin
+          cfg_ready <= intact && expected == 8'(CFG_W_SEQUENCE) &&
+                       xfer_rd_data[39:32] == 8'(CFG_W_SEQUENCE);
+          expected  <= '0;
+          intact    <= 1'b0;
+        end else begin
+          expected <= xfer_rd_data[39:32] + 1'b1;
+          intact   <= xfer_rd_data[39:32] == 8'd0 || (intact && xfer_rd_data[39:32] == expected);
+        end
+      end
+    end
+
+  always_ff @(posedge core_clk)
+    if (xfer_rd_valid && xfer_rd_en) begin
+      word_index <= xfer_rd_data[39:32];
+      word_data  <= xfer_rd_data[31:0];
+      if (xfer_rd_last) cfg_ready_seq <= xfer_rd_data[15:0];
+    end
+
+  assign cfg_word = {word_valid, word_index, word_data};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] xfer_rd_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign xfer_rd_spare = xfer_rd_data[47:40];
 
   l0tp_bus_sync #(.WIDTH(32)) u_ttc_cfg (
     .src_clk(clk), .src_rst(rst),
     .src_load(ttc_load_pending && image_stable),
-    .src_data(image[W_TTC_MAX_AGE]), .src_busy(ttc_busy_sync),
+    .src_data(ttc_max_age_local), .src_busy(ttc_busy_sync),
     .dst_clk(ttc_clk), .dst_rst(ttc_side_rst),
     .dst_strobe(ttc_max_age_strobe), .dst_data(ttc_max_age));
 
-  // The core pulses cfg_taken one cycle after it samples cfg_data, so the
-  // sequence number of the cycle before names the copy that it took.
-  logic [15:0] cfg_seq_q;
-
+  // The time base names the copy that it took at an accepted SOB, and
+  // cfg_taken is the registered acceptance.
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) begin
-      cfg_seq_q      <= '0;
       taken_seq_core <= '0;
       taken_seq_sent <= '0;
     end else begin
-      cfg_seq_q <= cfg_seq;
-      if (cfg_taken) taken_seq_core <= cfg_seq_q;
+      if (cfg_taken) taken_seq_core <= cfg_taken_seq;
       if (!taken_busy) taken_seq_sent <= taken_seq_core;
     end
 

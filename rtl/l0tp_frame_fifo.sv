@@ -1,7 +1,8 @@
 // Frame FIFO with commit
 
 module l0tp_frame_fifo #(
-  parameter int DEPTH_WORDS = 512
+  parameter int DEPTH_WORDS = 512,
+  parameter int ROOM_WORDS  = 1
 ) (
   // write side
   input  logic        wr_clk,
@@ -16,6 +17,7 @@ module l0tp_frame_fifo #(
   /* verilator lint_on SYMRSVDWORD */
   output logic        wr_ready,
   output logic        wr_full,
+  output logic        wr_room,
 
   // read side
   input  logic        rd_clk,
@@ -77,8 +79,10 @@ module l0tp_frame_fifo #(
       wr_ptr_next <= pointer_t'(1);
       frame_start <= '0;
       wr_full     <= 1'b1;
+      wr_room     <= 1'b0;
     end else begin
       wr_full <= used >= pointer_t'(DEPTH_WORDS - 1);
+      wr_room <= used <= pointer_t'(DEPTH_WORDS - ROOM_WORDS);
 
       if (wr_ready) begin
         if (abort) begin

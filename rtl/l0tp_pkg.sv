@@ -86,12 +86,29 @@ package l0tp_pkg;
     mask_cfg_t [NUM_MASKS-1:0]    mask;
   } core_cfg_t;
 
-  // The wide part of the configuration (control and merge settings, half
-  // windows and masks) is taken at SOB in slices of CFG_SLICE bits, each
-  // with its own enable.
-  localparam int CFG_WIDE_BITS = $bits(core_cfg_t) - 11 - 20 - NUM_STREAMS * 16;
-  localparam int CFG_SLICE     = 128;
-  localparam int CFG_SLICES    = (CFG_WIDE_BITS + CFG_SLICE - 1) / CFG_SLICE;
+  // Configuration words, numbered from REG_HORIZON. The committed copy travels
+  // to core_clk word by word in this order, followed by a word that carries
+  // the commit's sequence number.
+  localparam int CFG_WORDS          = 192;
+  localparam int CFG_W_HORIZON      = 'h00;
+  localparam int CFG_W_CONTROL      = 'h01;
+  localparam int CFG_W_MERGE_WINDOW = 'h02;
+  localparam int CFG_W_EOB_GRACE    = 'h03;
+  localparam int CFG_W_TTC_MAX_AGE  = 'h04;
+  localparam int CFG_W_FARM_FLUSH   = 'h05;
+  localparam int CFG_W_STREAM       = 'h08;
+  localparam int CFG_W_FARM_MAC_HI  = 'h10;
+  localparam int CFG_W_FARM_MAC_LO  = 'h11;
+  localparam int CFG_W_FARM_IP      = 'h12;
+  localparam int CFG_W_FARM_PORT    = 'h13;
+  localparam int CFG_W_MASK         = 'h40;
+  localparam int CFG_W_SEQUENCE     = CFG_WORDS;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  index;
+    logic [31:0] data;
+  } cfg_word_t;
 
   // trigger leaving the core
   typedef struct packed {

@@ -11,10 +11,15 @@ module l0tp_timebase
   input  logic        ttc_lost,
   input  logic        ready_for_sob,
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  core_cfg_t   cfg_staged,      // the core takes the wide fields
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        cfg_loaded,
+  // configuration words from the transfer, and the core's hold on them
+  input  cfg_word_t   cfg_word,
+  input  logic        cfg_ready,
+  input  logic [15:0] cfg_ready_seq,
+  input  logic        core_cfg_hold,
+  output logic        cfg_swap,
+  output logic        cfg_loaded,
+  output logic [10:0] horizon_staged,
+  output logic [15:0] taken_seq,
 
   input  logic        store_ready_ahead,
   output logic        store_clear,
@@ -27,7 +32,6 @@ module l0tp_timebase
   output logic        running,
   output logic        epoch,
   output core_cfg_t   cfg,
-  output logic [CFG_SLICES-1:0] cfg_take,
   output logic [31:0] burst,
 
   output logic        sob_accepted,
@@ -57,6 +61,66 @@ module l0tp_timebase
   logic [19:0]                  eob_grace;
   logic [NUM_STREAMS-1:0][15:0] offset;
 
+  // Keep an incoming and a staged copy of the horizon, grace time and
+  // offsets. The swap copies the incoming words to the staged ones here and
+  // two cycles later in the core, and an SOB in the swap's own cycle already
+  // takes the new words, so that an SOB never takes fields of two copies.
+  logic [10:0]                  horizon_in, horizon_st;
+  logic [19:0]                  grace_in, grace_st;
+  logic [NUM_STREAMS-1:0][15:0] offset_in, offset_st;
+  logic [15:0]                  seq_st;
+  logic [10:0]                  horizon_next;
+  logic [19:0]                  grace_next;
+  logic [NUM_STREAMS-1:0][15:0] offset_next;
+  logic [15:0]                  seq_next;
+
+  always_ff @(posedge clk)
+    if (cfg_word.valid) begin
+      if (cfg_word.index == 8'(CFG_W_HORIZON))   horizon_in <= cfg_word.data[10:0];
+      if (cfg_word.index == 8'(CFG_W_EOB_GRACE)) grace_in   <= cfg_word.data[19:0];
+      for (int j = 0; j < NUM_STREAMS; j++)
+        if (cfg_word.index == 8'(CFG_W_STREAM + j)) offset_in[j] <= cfg_word.data[15:0];
+    end
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      horizon_st <= '0;
+      grace_st   <= '0;
+      offset_st  <= '0;
+      seq_st     <= '0;
+    end else if (cfg_swap) begin
+      horizon_st <= horizon_in;
+      grace_st   <= grace_in;
+      offset_st  <= offset_in;
+      seq_st     <= cfg_ready_seq;
+    end
+
+  assign horizon_next = cfg_swap ? horizon_in    : horizon_st;
+  assign grace_next   = cfg_swap ? grace_in      : grace_st;
+  assign offset_next  = cfg_swap ? offset_in     : offset_st;
+  assign seq_next     = cfg_swap ? cfg_ready_seq : seq_st;
+
+  assign horizon_staged = horizon_next;
+
+  // Swap only when neither this SOB nor one of the last four cycles can
+  // still have the core load its stages, and while the core reports none
+  // waiting. The core's report arrives four cycles after the SOB.
+  logic [3:0] sob_recent;
+  logic       core_hold;
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      cfg_swap   <= 1'b0;
+      cfg_loaded <= 1'b0;
+      sob_recent <= '0;
+      core_hold  <= 1'b1;
+    end else begin
+      sob_recent <= {sob_recent[2:0], sob_take};
+      core_hold  <= core_cfg_hold;
+      cfg_swap   <= cfg_ready && !cfg_swap && !sob_take && sob_recent == '0 && !core_hold;
+      if (cfg_swap) cfg_loaded <= 1'b1;
+    end
+
   // decide on SOB and EOB
   always_comb begin
     case (state)
@@ -82,6 +146,7 @@ module l0tp_timebase
       horizon      <= '0;
       eob_grace    <= '0;
       offset       <= '0;
+      taken_seq    <= '0;
       lap_done     <= 1'b0;
       eob_pending  <= 1'b0;
       eob_done     <= 1'b0;
@@ -140,9 +205,10 @@ module l0tp_timebase
         phase       <= 1'b0;
         epoch       <= !epoch;
         burst       <= burst + 32'd1;
-        horizon     <= cfg_staged.horizon;
-        eob_grace   <= cfg_staged.eob_grace;
-        offset      <= cfg_staged.offset;
+        horizon     <= horizon_next;
+        eob_grace   <= grace_next;
+        offset      <= offset_next;
+        taken_seq   <= seq_next;
         lap_done    <= 1'b0;
         eob_pending <= 1'b0;
         eob_done    <= 1'b0;
@@ -187,19 +253,6 @@ module l0tp_timebase
                         store_ready_ahead && !store_clear && ready_for_sob && !ttc_lost;
     end
 
-  // The wide part of the configuration (masks, windows, control and merge
-  // settings) is taken one cycle after the SOB, from a copy of the staged
-  // configuration delayed by one cycle. Both copies sit in the variant core,
-  // beside the logic they feed, and the time base sends only one kept enable
-  // per slice of 128 bits: one enable for all of it misses timing, and the
-  // sweep uses none of it before the first tick of the burst.
-  for (genvar k = 0; k < CFG_SLICES; k++) begin : g_wide
-    (* keep *)
-    always_ff @(posedge clk or posedge unit_rst)
-      if (unit_rst) cfg_take[k] <= 1'b0;
-      else          cfg_take[k] <= sob_take;
-  end
-
   // The core takes the wide fields itself; here they are left at zero.
   always_comb begin
     cfg           = '0;
@@ -217,7 +270,7 @@ module l0tp_timebase
 
 `ifdef L0TP_TRACE
   always @(posedge clk) begin
-    if (sob_take) $display("SOB %h", now);
+    if (sob_take) $display("SOB %h %h", now, seq_next);
     if (eob_take) $display("EOB %h", now);
   end
 `endif

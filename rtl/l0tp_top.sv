@@ -105,17 +105,22 @@ module l0tp_top
   // frame FIFOs, detector ports to core_clk
   logic [NUM_STREAMS-1:0]       frame_valid, frame_last, frame_read;
   logic [NUM_STREAMS-1:0][47:0] frame_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0]         fifo_room;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar p = 0; p < NUM_STREAMS; p++) begin : g_frame_fifo
     l0tp_frame_fifo u_fifo (
       .wr_clk(rx_clk[p]), .wr_domain_rst(rx_rst[p]),
       .wr_data(fifo_wr_data[p]), .wr_en(fifo_wr_en[p]), .wr_last(fifo_wr_last[p]),
       .commit(fifo_commit[p]), .abort(fifo_abort[p]),
-      .wr_ready(fifo_wr_ready[p]), .wr_full(fifo_wr_full[p]),
+      .wr_ready(fifo_wr_ready[p]), .wr_full(fifo_wr_full[p]), .wr_room(fifo_room[p]),
       .rd_clk(core_clk), .rd_domain_rst(core_rst),
       .rd_valid(frame_valid[p]), .rd_data(frame_data[p]), .rd_last(frame_last[p]),
       .rd_en(frame_read[p]));
   end
+
+  assign fifo_room[5] = 1'b0;
 
   // farm port receives ARP only
   assign fifo_wr_ready[5] = 1'b1;
@@ -129,20 +134,22 @@ module l0tp_top
     .wr_clk(rx_clk[6]), .wr_domain_rst(rx_rst[6]),
     .wr_data(fifo_wr_data[6]), .wr_en(fifo_wr_en[6]), .wr_last(fifo_wr_last[6]),
     .commit(fifo_commit[6]), .abort(fifo_abort[6]),
-    .wr_ready(fifo_wr_ready[6]), .wr_full(fifo_wr_full[6]),
+    .wr_ready(fifo_wr_ready[6]), .wr_full(fifo_wr_full[6]), .wr_room(fifo_room[6]),
     .rd_clk(local_clk), .rd_domain_rst(local_rst),
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last),
     .rd_en(request_read));
 
   // time base
-  core_cfg_t   cfg_data;
+  cfg_word_t   cfg_word;
+  logic        cfg_ready, cfg_swap, core_cfg_hold;
+  logic [15:0] cfg_ready_seq, cfg_taken_seq;
+  logic [10:0] horizon_staged;
   // only the horizon, offsets and grace time of the active copy live in the
   // shell; the core holds the rest
   /* verilator lint_off UNUSEDSIGNAL */
   core_cfg_t   cfg_active;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [CFG_SLICES-1:0] cfg_take;
-  logic        cfg_strobe, cfg_loaded, cfg_reload_request;
+  logic        cfg_loaded, cfg_reload_request;
   logic        store_clear, store_ready_ahead;
   logic        sob_ready_run, sob_ready_idle, queue_ready;
   logic [31:0] now;
@@ -159,23 +166,20 @@ module l0tp_top
   logic        sob_accepted, sob_ignored, eob_accepted, eob_swept;
   logic        in_burst, ttc_sob_ignored;
 
-  // load the configuration once after every core reset
+  // ask for the configuration once after every core reset
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      cfg_loaded         <= 1'b0;
-      cfg_reload_request <= 1'b1;
-    end else begin
-      cfg_reload_request <= 1'b0;
-      if (cfg_strobe) cfg_loaded <= 1'b1;
-    end
+    if (core_rst) cfg_reload_request <= 1'b1;
+    else          cfg_reload_request <= 1'b0;
 
   l0tp_timebase u_timebase (
     .clk(core_clk), .rst(core_rst),
     .sob(sob_pulse), .eob(eob_pulse), .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
-    .cfg_staged(cfg_data), .cfg_loaded(cfg_loaded),
+    .cfg_word(cfg_word), .cfg_ready(cfg_ready), .cfg_ready_seq(cfg_ready_seq),
+    .core_cfg_hold(core_cfg_hold), .cfg_swap(cfg_swap), .cfg_loaded(cfg_loaded),
+    .horizon_staged(horizon_staged), .taken_seq(cfg_taken_seq),
     .store_ready_ahead(store_ready_ahead), .store_clear(store_clear),
     .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle), .queue_ready(queue_ready),
-    .now(now), .phase(phase), .running(running), .epoch(epoch), .cfg(cfg_active), .cfg_take(cfg_take),
+    .now(now), .phase(phase), .running(running), .epoch(epoch), .cfg(cfg_active),
     .burst(burst), .sob_accepted(sob_accepted), .sob_ignored(sob_ignored),
     .eob_accepted(eob_accepted), .eob_swept(eob_swept));
 
@@ -217,7 +221,7 @@ module l0tp_top
     l0tp_slot_store #(.STREAM(s)) u_store (
       .clk(core_clk), .rst(core_rst), .sob(sob_pulse), .ttc_lost(ttc_lost_core),
       .cfg_loaded(cfg_loaded), .sob_ready_run(sob_ready_run), .sob_ready_idle(sob_ready_idle),
-      .queue_ready(queue_ready), .horizon_staged(cfg_data.horizon), .clear_request(store_clear),
+      .queue_ready(queue_ready), .horizon_staged(horizon_staged), .clear_request(store_clear),
       .ready_ahead(stream_ready_ahead[s]),
       .now(now), .phase(phase), .running(running), .epoch(epoch),
       .horizon(cfg_active.horizon), .sob_accepted(sob_accepted),
@@ -251,7 +255,8 @@ module l0tp_top
   l0tp_variant_core #(.VARIANT(VARIANT)) u_core (
 `endif
     .clk(core_clk), .rst(core_unit_rst), .running(running),
-    .cfg_staged(cfg_data), .cfg_take(cfg_take), .cfg_rst(core_rst), .sob(sob_accepted),
+    .cfg_word(cfg_word), .cfg_swap(cfg_swap), .cfg_rst(core_rst), .cfg_hold(core_cfg_hold),
+    .sob(sob_accepted),
     .window(window), .centre_tick(centre[0]), .strobe(window_valid[0]),
     .trigger(core_trigger), .trigger_valid(core_trigger_valid),
     .mask_fired(core_mask_fired), .mask_triggered(core_mask_triggered),
@@ -445,8 +450,9 @@ module l0tp_top
     .udp_src_port(udp_src_port[6]), .udp_dst_port(udp_dst_port[6]), .udp_length(udp_length[6]),
     .udp_valid(udp_valid[6]), .udp_data(udp_data[6]), .udp_last(udp_last[6]),
     .udp_ready(udp_ready[6]),
-    .cfg_data(cfg_data), .cfg_strobe(cfg_strobe), .cfg_reload_request(cfg_reload_request),
-    .cfg_taken(sob_accepted),
+    .cfg_word(cfg_word), .cfg_ready(cfg_ready), .cfg_ready_seq(cfg_ready_seq),
+    .cfg_swap(cfg_swap), .cfg_reload_request(cfg_reload_request),
+    .cfg_taken(sob_accepted), .cfg_taken_seq(cfg_taken_seq),
     .ttc_max_age(ttc_max_age), .ttc_max_age_strobe(ttc_max_age_strobe),
     .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
     .core_running(running), .in_burst(in_burst), .sob_accepted(sob_accepted),
@@ -492,19 +498,24 @@ module l0tp_top
     // shows on TX_EN within three cycles, so the pin falls only after three
     // held cycles without TX_EN.
     logic [2:0] held;
-    logic       phy_off;
+    logic       phy_off, request_n;
+
+    // take the request into a register beside the port
+    always_ff @(posedge local_clk or posedge tx_rst)
+      if (tx_rst) request_n <= 1'b0;
+      else        request_n <= phy_reset_request_n[p];
 
     always_ff @(posedge local_clk or posedge tx_rst)
       if (tx_rst) begin
         held    <= '1;
         phy_off <= 1'b1;
       end else begin
-        held <= {held[1:0], !phy_reset_request_n[p]};
-        if (phy_reset_request_n[p])   phy_off <= 1'b0;
+        held <= {held[1:0], !request_n};
+        if (request_n)                phy_off <= 1'b0;
         else if (&held && !tx_en[p])  phy_off <= 1'b1;
       end
 
-    assign tx_hold[p]     = !phy_reset_request_n[p] || phy_off;
+    assign tx_hold[p]     = !request_n || phy_off;
     assign phy_reset_n[p] = !phy_off;
 
     l0tp_mac_tx #(.PORT(p)) u_mac_tx (

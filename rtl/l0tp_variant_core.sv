@@ -8,13 +8,12 @@ module l0tp_variant_core
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 running,
-  // the staged configuration; the horizon, offsets and grace time are the
-  // store's and the time base's, the core takes the rest at SOB
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  core_cfg_t            cfg_staged,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [CFG_SLICES-1:0] cfg_take,
+  // configuration words; the horizon, offsets and grace time are the
+  // store's and the time base's, the core keeps the rest
+  input  cfg_word_t            cfg_word,
+  input  logic                 cfg_swap,
   input  logic                 cfg_rst,
+  output logic                 cfg_hold,
   input  logic                 sob,
   input  window_t              window [NUM_STREAMS],
   input  logic [31:0]          centre_tick,
@@ -40,16 +39,17 @@ module l0tp_variant_core
   localparam int PAYLOAD_BITS  = 8 + NUM_STREAMS * COLUMN_BITS;
   localparam int META_BITS     = 1 + 2 * NUM_MASKS;
 
-  // Hold the active masks, windows, control and merge settings here, beside
-  // the logic they feed, so that every configuration bit reaches it from a
-  // core register. The copy follows the time base's reset, not the core's,
-  // so a reset of the core alone keeps it.
+  // Hold the staged masks, windows, control and merge settings here, beside
+  // the logic they feed. Every stage loads its part of them when the fresh
+  // mark of an SOB reaches it, and the time base swaps in a new copy only
+  // while no stage may still load (cfg_hold).
   /* verilator lint_off UNUSEDSIGNAL */
   core_cfg_t cfg;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic      cfg_in_use, cfg_loading;
 
   l0tp_config_take u_config (
-    .clk(clk), .rst(cfg_rst), .cfg_staged(cfg_staged), .take(cfg_take), .cfg(cfg));
+    .clk(clk), .rst(cfg_rst), .word(cfg_word), .swap(cfg_swap), .loading(cfg_loading), .cfg(cfg));
 
   // register the shell's signals, the reset too
   logic rst_q;
@@ -113,6 +113,16 @@ module l0tp_variant_core
       else if (sob_q)
         sob_pending <= 1'b1;
     end
+
+  // Report a load that may still come: an SOB on its way to the first tick
+  // of a running burst, or a fresh mark in a stage. Without a running burst
+  // the mark waits for the next SOB, which is then the one it serves.
+  assign cfg_loading = (sob_pending && running_q) || (|stage_fresh[STAGES:1]);
+  assign cfg_in_use  = sob_q || cfg_loading;
+
+  always_ff @(posedge clk)
+    if (rst_q) cfg_hold <= 1'b1;
+    else       cfg_hold <= cfg_in_use;
 
   always_comb begin
     stage_valid[1] = tick_start | second;

@@ -24,7 +24,7 @@ endif
 RTL ?= $(ROOT)/rtl/l0tp_pkg.sv $(filter-out %/l0tp_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 TB_SOURCES := $(ROOT)/tb/tb_main.cpp
 # assertions bound into the design, kept out of rtl/
-TB_CHECKS := $(ROOT)/tb/l0tp_reset_checks.sv $(ROOT)/tb/l0tp_reset_binds.sv
+TB_CHECKS := $(ROOT)/tb/l0tp_reset_checks.sv $(ROOT)/tb/l0tp_reset_binds.sv $(ROOT)/tb/l0tp_config_check.sv
 TB_HEADERS := $(wildcard $(ROOT)/tb/*.h)
 
 SUFFIX :=

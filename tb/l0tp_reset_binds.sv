@@ -62,5 +62,5 @@ bind l0tp_top l0tp_check_top u_reset_check (
   .sob_at_ttc(u_trigger_path.sob_at_ttc),
   .sob_crossing_rst(u_trigger_path.ttc_core_rst_at_ttc),
   .sob_ignored_at_ttc(u_trigger_path.sob_ignored_at_ttc),
-  .eob_at_ttc(u_trigger_path.eob_at_ttc), .sob_pulse(sob_pulse), .cfg_strobe(cfg_strobe),
+  .eob_at_ttc(u_trigger_path.eob_at_ttc), .sob_pulse(sob_pulse), .cfg_swap(cfg_swap),
   .trigger_valid(trigger_valid));

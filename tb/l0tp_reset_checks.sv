@@ -231,7 +231,7 @@ module l0tp_check_top (
   input logic        sob_ignored_at_ttc,
   input logic        eob_at_ttc,
   input logic        sob_pulse,
-  input logic        cfg_strobe,
+  input logic        cfg_swap,
   input logic        trigger_valid
 );
   // name each access bit
@@ -267,7 +267,7 @@ module l0tp_check_top (
 
   l0tp_check_release #(.NAME("core")) u_core (
     .clk(core_clk), .rst(core_rst),
-    .access({3'b0, trigger_valid, cfg_strobe, |frame_valid, sob_pulse, sob_pin}));
+    .access({3'b0, trigger_valid, cfg_swap, |frame_valid, sob_pulse, sob_pin}));
   l0tp_check_release #(.NAME("ttc")) u_ttc (
     .clk(ttc_clk), .rst(ttc_rst), .access({6'b0, eob_pin, sob_pin}));
   l0tp_check_release #(.NAME("local")) u_local (

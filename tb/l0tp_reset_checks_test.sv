@@ -93,7 +93,7 @@ module l0tp_reset_checks_test;
     .phy_reset_n({1'b1, phy_reset_n, 5'h1F}), .frame_valid('0), .request_valid(1'b0),
     .sob_pin(1'b0), .eob_pin(1'b0), .sob_at_ttc(sob), .sob_crossing_rst(sob_crossing_rst),
     .sob_ignored_at_ttc(sob), .eob_at_ttc(1'b0),
-    .sob_pulse(1'b0), .cfg_strobe(1'b0), .trigger_valid(1'b0));
+    .sob_pulse(1'b0), .cfg_swap(1'b0), .trigger_valid(1'b0));
 
   // drive each scenario in turn
   task automatic step(int cycles);

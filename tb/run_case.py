@@ -401,7 +401,7 @@ def check_latency(out_dir):
     with open(os.path.join(out_dir, 'trace.txt')) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 3 and fields[1] == 'SOB':
+            if len(fields) >= 3 and fields[1] == 'SOB':
                 sobs.append(int(fields[0]))
     worst = None
     count = 0

@@ -21,7 +21,7 @@ TRACE_FIELDS = {
     'FDROP': (3, 'port board seq', None),
     'TQ': (4, 't fine word decision', 'QNKE'),
     'TTC': (4, 't fine decision ts', 'SKEAX'),
-    'SOB': (1, 'now', None),
+    'SOB': (2, 'now seq', None),
     'EOB': (1, 'now', None),
     'HOLD': (2, 'now centre', None),
     'CRST': (2, 'now phase', None),

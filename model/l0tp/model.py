@@ -42,6 +42,16 @@ FARM_BAND_TICKS = 16
 COPY_BAND_TICKS = 64
 REPLY_TIMEOUT_TICKS = 4000
 
+# A commit's copy is swapped into the core 197.9 to 198.5 ticks after the
+# model's commit time (the end of the request plus REPLY_LATENCY_TICKS), or up
+# to 205.8 ticks when the swap waits for the guard after an SOB, and 98.7
+# ticks after the commit's response, in both variants. An SOB from
+# SOB_BAND_TICKS before the commit time to COMMIT_BAND_TICKS past the swap
+# may take the copy before or after the commit.
+COMMIT_SWAP_TICKS = 199
+RESPONSE_SWAP_TICKS = 99
+COMMIT_BAND_TICKS = 40
+
 # TTC loss, with the lock lost 16 periods after a clock stop and back 64 after a restart
 LOCK_LOSS_TICKS = 16
 LOCK_RETURN_TICKS = 64
@@ -374,6 +384,7 @@ class Burst:
         self.number = number
         self.sob_ps = sob_ps
         self.config = config
+        self.taken = 0
         self.eob_ps = None
         self.eob_now = None
         self.close_ps = None
@@ -780,15 +791,61 @@ class Model:
                 return time_ps
         return None
 
-    def committed_at(self, time_ps):
-        words = registers.default_words()
+    # An accepted SOB takes the last copy that the time base has swapped in,
+    # which is numbered by COMMIT_COUNT after its commit. Outside the band of
+    # every commit that copy follows from the commit times. Inside a band the
+    # copy named on the SOB line is adopted if it is the one before the commit
+    # or a later one up to that commit.
+    def committed_at(self, time_ps, line=None):
+        copies = [registers.default_words()]
+        surely = possibly = 0
         for commit in self.commits:
-            if self.base_ps() < commit['ps'] <= time_ps and not commit['errors']:
-                words = commit['words']
-            if abs(commit['ps'] - time_ps) < self.ticks(SOB_BAND_TICKS + 64):
-                self.differ('timing', 'commit at %d ps too close to SOB at %d ps'
-                            % (commit['ps'], time_ps))
-        return registers.decode(words)
+            if commit['errors'] or commit['ps'] <= self.base_ps():
+                continue
+            copies.append(commit['words'])
+            start, end = self.commit_band(commit)
+            if end < time_ps:
+                surely = possibly = len(copies) - 1
+            elif start <= time_ps:
+                possibly = len(copies) - 1
+        seq = None if line is None else line['seq']
+        if surely == possibly:
+            taken = surely
+            if seq is not None and seq != taken & 0xFFFF:
+                self.differ('SOB', 'SOB at %d ps takes copy %d, the commits give copy %d'
+                            % (time_ps, seq, taken))
+        elif seq is None:
+            taken = surely
+            self.differ('timing', 'SOB at %d ps within the band of commit %d, and no copy '
+                        'number traced' % (time_ps, possibly))
+        else:
+            allowed = [count for count in range(surely, possibly + 1) if count & 0xFFFF == seq]
+            if allowed:
+                taken = allowed[-1]
+                self.adopt('SOB', 'SOB at %d ps takes copy %d, the commits allow %d to %d'
+                           % (time_ps, taken, surely, possibly))
+            else:
+                taken = surely
+                self.differ('SOB', 'SOB at %d ps takes copy %d, the commits allow %d to %d'
+                            % (time_ps, seq, surely, possibly))
+            # the TTC sender takes TTC_MAX_AGE on its own path, ahead of the swap
+            ages = {copies[count][registers.REG_TTC_MAX_AGE]
+                    for count in range(surely, possibly + 1)}
+            if len(ages) > 1:
+                self.differ('unmodelled', 'TTC_MAX_AGE changed by a commit within the band of '
+                            'the SOB at %d ps' % time_ps)
+        return registers.decode(copies[taken]), taken
+
+    # The swap follows the commit time of the model by COMMIT_SWAP_TICKS when
+    # the endpoint is free. A commit that waited behind earlier requests is
+    # answered late, so the band then reaches as far past its response.
+    def commit_band(self, commit):
+        start = commit['ps'] - self.ticks(SOB_BAND_TICKS)
+        end = commit['ps'] + self.ticks(COMMIT_SWAP_TICKS + COMMIT_BAND_TICKS)
+        if self.outputs is not None:
+            end = max(end, self.commit_response(commit)
+                      + self.ticks(RESPONSE_SWAP_TICKS + COMMIT_BAND_TICKS))
+        return start, end
 
     # FARM_* are used in local_clk straight from the committed copy, so they
     # change at the commit, not at the next SOB. The copy walks past them after
@@ -920,9 +977,11 @@ class Model:
                     if self.forced_by_sob(last):
                         last.forced_now = self.sob_now(sob_lines, last, sob_ps)
                         last.forced_phase = self.sob_phase(last, sob_ps)
-                config = self.committed_at(sob_ps)
+                line = None if sob_lines is None else self.line_near(sob_lines, sob_ps)
+                config, taken = self.committed_at(sob_ps, line)
                 number = 1 + sum(1 for burst in self.out.bursts if burst.sob_ps > self.base_ps())
                 last = Burst(number, sob_ps, config)
+                last.taken = taken
                 last.index = len(self.out.bursts)
                 self.out.bursts.append(last)
                 running = True
@@ -2486,9 +2545,10 @@ class Model:
             if last.eob_ps is not None:
                 changes.append(last.eob_ps)
 
-        taken = last.sob_ps if last is not None else since
+        # CONFIG_PENDING compares COMMIT_COUNT with the copy taken at the last SOB
+        taken = last.taken if last is not None else 0
         pending = [c['ps'] for c in self.commits if not c['errors'] and since < c['ps'] <= time_ps]
-        flags['config_pending'] = bool(pending) and pending[-1] > taken
+        flags['config_pending'] = len(pending) & 0xFFFF != taken & 0xFFFF
         changes += pending
         flags['config_error'] = state['config_error']
 
@@ -2528,7 +2588,8 @@ class Model:
         self.serve_requests()
         self.answer_arp()
         for burst in self.out.bursts:
-            self.out.trace.append((int(burst.sob_ps), 'SOB %x' % SOB_OFFSET))
+            self.out.trace.append((int(burst.sob_ps), 'SOB %x %x' % (SOB_OFFSET,
+                                                                     burst.taken & 0xFFFF)))
             if burst.eob_ps is not None:
                 self.out.trace.append((int(burst.eob_ps), 'EOB %x' % (burst.eob_now & MASK32)))
         if self.outputs is not None:

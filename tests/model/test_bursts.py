@@ -186,7 +186,7 @@ def test_sob_line_ends_the_burst(quiet, build_dir, now, used):
     sobs = [int(time) for time, kind in events if kind == "SOB"]
     trace = build_dir / "bursts" / f"trace_{now:x}.txt"
     adopted = [time + 12_500 + 4 * 25_000 for time in sobs]
-    trace.write_text(f"{adopted[0]} SOB 00000000\n{adopted[1]} SOB {now:08x}\n")
+    trace.write_text(f"{adopted[0]} SOB 00000000 0001\n{adopted[1]} SOB {now:08x} 0001\n")
     prediction = model.run(str(quiet), "A", trace_path=str(trace), trace_kinds=("SOB",))
     first = prediction.bursts[0]
     complaints = [d for d in prediction.differences if d.startswith("SOB")]

@@ -272,13 +272,13 @@ def test_primitives_after_the_cut_are_received_only():
 
 def test_stop_lines_are_read_from_the_trace(build_dir):
     trace = build_dir / 'stops_trace.txt'
-    trace.write_text('100 SOB 00000000\n200 HOLD 00000fb2 00000b00\n'
+    trace.write_text('100 SOB 00000000 0000\n200 HOLD 00000fb2 00000b00\n'
                      '300 CRST 00000e33 0\n300 RECV 2 000003d5\n')
     loaded = files.load_trace(str(trace))
     assert loaded.lines('HOLD')[0]['centre'] == 0xB00
     assert loaded.lines('CRST')[0]['phase'] == 0
     assert loaded.lines('RECV')[0]['count'] == 0x3D5
     for bad in ('200 HOLD 00000fb2', '300 CRST 00000e33 0 1', '300 RECV 2'):
-        trace.write_text('100 SOB 00000000\n%s\n' % bad)
+        trace.write_text('100 SOB 00000000 0000\n%s\n' % bad)
         with pytest.raises(files.FileError):
             files.load_trace(str(trace))

@@ -16,7 +16,7 @@ module tb_frame_fifo;
   logic        wr_domain_rst = 1, rd_domain_rst = 1;
   logic [47:0] wr_data = '0;
   logic        wr_en = 0, wr_last = 0, commit = 0, abort = 0;
-  logic        wr_ready, wr_full;
+  logic        wr_ready, wr_full, wr_room;
   logic        rd_valid, rd_last;
   logic [47:0] rd_data;
   logic        rd_en = 0;
