@@ -121,6 +121,7 @@ module l0tp_mac_rx
   logic        s1_valid, s1_first, s1_end, s1_er, s1_low;
   logic [7:0]  s1_data;
   logic [10:0] s1_index;
+  logic [63:0] s1_at;
   byte_rule_t  s1_ip_rule, s1_arp_rule;
 
   always_ff @(posedge rx_clk or posedge rx_rst)
@@ -135,6 +136,7 @@ module l0tp_mac_rx
       s1_low      <= 1'b0;
       s1_data     <= '0;
       s1_index    <= '0;
+      s1_at       <= '0;
       s1_ip_rule  <= ANY;
       s1_arp_rule <= ANY;
     end else begin
@@ -144,6 +146,8 @@ module l0tp_mac_rx
       s1_data     <= rx_data;
       s1_index    <= count;
       s1_low      <= count < 11'd64;
+      for (int k = 0; k < 64; k++)
+        s1_at[k] <= count == 11'(k);
       s1_ip_rule  <= ip_rule(count[5:0]);
       s1_arp_rule <= arp_rule(count[5:0]);
 
@@ -214,8 +218,10 @@ module l0tp_mac_rx
   logic [11:0] frame_length;
   logic        in_frame;
 
+  // Decode the byte index a stage early, so that every field decision
+  // starts from a flip-flop.
   function automatic logic at(logic [5:0] k);
-    return s1_valid && s1_low && s1_index[5:0] == k;
+    return s1_valid && s1_at[k];
   endfunction
 
   function automatic logic breaks(byte_rule_t rule, logic [7:0] data);

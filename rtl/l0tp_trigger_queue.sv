@@ -411,39 +411,47 @@ module l0tp_trigger_queue
   endfunction
 
   logic [7:0]                   record_flags;
-  logic [2:0]                   stream_index;
   logic [NUM_STREAMS-1:0][63:0] stream_field;
-  logic [63:0]                  selected_field;
 
-  assign record_flags = {built.merged, built.control, build_loss, 2'b00, built.reference};
-  assign stream_index = 3'((word_index - 4'd5) >> 1);
-
-  assign selected_field = stream_field[stream_index];
+  // The loss flag joins the first word on its way out, so that it keeps the
+  // value of the write cycle.
+  assign record_flags = {built.merged, built.control, 1'b0, 2'b00, built.reference};
 
   for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_stream
     assign stream_field[j] = {stream_word(built.result[j], built.searched[j], 1'b0),
                               stream_word(built.result[j], built.searched[j], 1'b1)};
   end
 
-  logic [7:0][31:0] head_word;
-  logic [31:0]      marker_word;
+  logic [RECORD_WORDS-1:0][31:0] record_words, record_shift;
+  logic [31:0]                   marker_word;
 
-  assign head_word[0] = {8'h01, record_flags, built.word, built.fine};
-  assign head_word[1] = built.t;
-  assign head_word[2] = sequence_number;
-  assign head_word[3] = {built.triggered, built.fired};
-  assign head_word[4] = {3'b000, built.members, variant_id, build_burst};
-  assign head_word[5] = '0;
-  assign head_word[6] = '0;
-  assign head_word[7] = '0;
+  assign record_words[0] = {8'h01, record_flags, built.word, built.fine};
+  assign record_words[1] = built.t;
+  assign record_words[2] = sequence_number;
+  assign record_words[3] = {built.triggered, built.fired};
+  assign record_words[4] = {3'b000, built.members, variant_id, build_burst};
+
+  for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_field
+    assign record_words[5 + 2 * j] = stream_field[j][63:32];
+    assign record_words[6 + 2 * j] = stream_field[j][31:0];
+  end
 
   assign marker_word = word_index == 4'd0 ?
                        {MARKER_TYPE, 16'h0000, 6'b000000, boundary_head.loss, boundary_head.without_eob} :
                        {boundary_head.burst, 16'h0000};
 
+  // Load the whole record into a shift register while it waits and move it
+  // on by one word per write, so that the crossing's block RAM takes every
+  // word from a register. A write refused for a crossing reset returns to
+  // WAIT, which loads the record again from its first word.
+  always_ff @(posedge clk)
+    if (state == BUILD_WAIT)
+      record_shift <= record_words;
+    else if (state == BUILD_WRITE)
+      record_shift <= {32'd0, record_shift[RECORD_WORDS-1:1]};
+
   assign record_word = state == BUILD_MARKER ? marker_word :
-                       word_index < 4'd5    ? head_word[word_index[2:0]] :
-                       word_index[0]        ? selected_field[63:32] : selected_field[31:0];
+                       record_shift[0] | (word_index == 4'd0 ? {10'd0, build_loss, 21'd0} : 32'd0);
 
   assign record_write  = (state == BUILD_WRITE || state == BUILD_MARKER) && record_ready;
   assign record_index  = word_index;
