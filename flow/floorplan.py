@@ -15,9 +15,9 @@ import shell_cells  # noqa: E402
 # upper rows and the shell everything below, so that each region is one
 # rectangle: HeAP clamps its legaliser's search to the bounding box of a
 # cell's region, which for a region wrapped around another is the whole die.
-# The boundary at y 38/39 gives both regions about the same fill in B.
-CORE_RECT = (2, 2, 124, 38)
-SHELL_RECT = (2, 39, 124, 93)
+# The boundary at y 40/41 gives both regions about the same LUT fill in B.
+CORE_RECT = (2, 2, 124, 40)
+SHELL_RECT = (2, 41, 124, 93)
 CORE_REGION = "core"
 SHELL_REGION = "shell"
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}

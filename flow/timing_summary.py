@@ -166,12 +166,39 @@ def summarize(run_dir):
     return rows, hold, holds, used
 
 
+def read_misses(path, variant):
+    """Setup misses listed for one variant: clock name to reason."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    misses = {}
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split(None, 2)
+        if len(fields) < 3 or fields[0] not in ("A", "B"):
+            fail(f"{path}:{number}: expected 'variant clock reason'")
+        if fields[0] == variant:
+            misses[fields[1]] = fields[2]
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run_dir")
     parser.add_argument("--require-met", action="store_true")
+    parser.add_argument("--known-misses", help="listed setup misses, 'variant clock reason' per line")
     args = parser.parse_args()
     rows, hold, holds, used = summarize(args.run_dir)
+    misses = {}
+    if args.known_misses:
+        variant = os.path.basename(os.path.normpath(args.run_dir))[:1]
+        if variant not in ("A", "B"):
+            fail(f"cannot tell the variant from the folder name {args.run_dir}")
+        misses = read_misses(args.known_misses, variant)
     print(f"timing: {args.run_dir}")
     for clock, fmax, target, verdict in rows:
         print(f"  {clock:<48} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
@@ -190,11 +217,31 @@ def main():
     for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "EHXPLLL", "TRELLIS_IO"):
         if name in used:
             print(f"  {name:<14} {used[name]}")
-    failed = [row for row in rows if row[3] != "PASS"]
+    # A listed setup miss is reported with its reason and does not fail the
+    # step. A listed clock that is met fails it, so that the list stays true.
+    failed = [row for row in rows if row[3] != "PASS" and row[0] not in misses]
+    listed = [row for row in rows if row[3] != "PASS" and row[0] in misses]
+    stale = [row for row in rows if row[3] == "PASS" and row[0] in misses]
+    unknown = sorted(set(misses) - {row[0] for row in rows})
+    for clock, fmax, target, _ in listed:
+        print(f"  listed miss {clock}: {fmax:.2f} of {target:.2f} MHz, {misses[clock]}")
+    for clock, fmax, target, _ in stale:
+        print(f"  listed miss {clock} is met at {fmax:.2f} MHz: take it off the list")
+    for clock in unknown:
+        print(f"  listed miss {clock} is not a clock of this run")
     unmet = [row for row in holds if row[1] != "met"]
-    if args.require_met and (failed or unmet or hold["count"]):
-        print(f"timing: NOT MET (setup fails on {len(failed)} of {len(rows)} clocks, hold is not met on {len(unmet)} of {len(holds)})")
+    if args.require_met and (failed or stale or unknown or unmet or hold["count"]):
+        if args.known_misses:
+            print(f"timing: NOT MET (setup fails on {len(failed)} of {len(rows)} clocks besides "
+                  f"{len(listed)} listed, {len(stale) + len(unknown)} list entries wrong, "
+                  f"hold is not met on {len(unmet)} of {len(holds)})")
+        else:
+            print(f"timing: NOT MET (setup fails on {len(failed)} of {len(rows)} clocks, "
+                  f"hold is not met on {len(unmet)} of {len(holds)})")
         sys.exit(1)
+    if args.require_met:
+        print(f"timing: met on {len(rows) - len(listed)} of {len(rows)} clocks, "
+              f"{len(listed)} listed miss{'es' if len(listed) != 1 else ''}, hold met")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,9 @@ import pytest
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..")
 CASES = os.path.join(ROOT, "tests", "cases", "hold")
-SUMMARY = os.path.join(ROOT, "flow", "timing_summary.py")
+# run another copy of the script when TIMING_SUMMARY names one, to see that
+# the tests catch a planted fault
+SUMMARY = os.environ.get("TIMING_SUMMARY", os.path.join(ROOT, "flow", "timing_summary.py"))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import timing_summary  # noqa: E402
 
@@ -139,6 +141,158 @@ def test_unrouted_run_fails(tmp_path):
     log = excerpt("met.log").replace("Info: Routing complete.", "Info: Routing stopped.")
     with pytest.raises(SystemExit, match="routing did not complete"):
         statuses(tmp_path, log)
+
+
+# listed setup misses
+
+GLOBAL = "$glbnet$clk$TRELLIS_IO_IN"
+HASHES = "s4-3f0c2a61-91be07d4-5d07e2c1"
+
+
+def frequency(clock, fmax, target):
+    verdict = "PASS" if fmax >= target else "FAIL"
+    level = "Info" if verdict == "PASS" else "Warning"
+    return f"{level}: Max frequency for clock '{clock}': {fmax:.2f} MHz ({verdict} at {target:.2f} MHz)"
+
+
+def with_clocks(log, placed=(), routed=()):
+    """Add frequency lines before routing and after the final analysis."""
+    lines = log.splitlines()
+    final = max(index for index, line in enumerate(lines) if "Max frequency for clock" in line)
+    lines[final + 1:final + 1] = [frequency(*clock) for clock in routed]
+    lines[1:1] = [frequency(*clock) for clock in placed]
+    return "\n".join(lines) + "\n"
+
+
+def core_miss(log="met.log"):
+    return with_clocks(excerpt(log), placed=[("core_clk", 84.10, 80)], routed=[("core_clk", 76.92, 80)])
+
+
+def checked(tmp_path, log, entries, name="A-" + HASHES, options=("--require-met",)):
+    folder = tmp_path / name
+    folder.mkdir(parents=True)
+    misses = tmp_path / "known_misses.txt"
+    misses.write_text("".join(entry + "\n" for entry in entries))
+    print(f"timing summary test: {name} with {len(entries)} list lines")
+    result = summary(run_dir(folder, log), *options, "--known-misses", str(misses))
+    print(result.stdout + result.stderr)
+    return result
+
+
+@pytest.mark.parametrize("variant, other", [("A", "B"), ("B", "A")])
+def test_listed_miss_passes(tmp_path, variant, other):
+    entries = ["# variant clock reason", "",
+               f"{variant} core_clk mask match spans five references",
+               f"{other} merge_clk not placed in this variant"]
+    result = checked(tmp_path, core_miss(), entries, name=f"{variant}-{HASHES}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "76.92 MHz  target   80.00  FAIL" in result.stdout
+    assert "  listed miss core_clk: 76.92 of 80.00 MHz, mask match spans five references" in result.stdout
+    assert "merge_clk" not in result.stdout
+    assert result.stdout.splitlines()[-1] == "timing: met on 1 of 2 clocks, 1 listed miss, hold met"
+
+
+def test_listed_miss_without_require_met_is_reported_only(tmp_path):
+    result = checked(tmp_path, core_miss(), ["A core_clk mask match"], options=())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "  listed miss core_clk: 76.92 of 80.00 MHz, mask match" in result.stdout
+    assert "timing: met on" not in result.stdout
+
+
+def test_unlisted_miss_fails(tmp_path):
+    log = with_clocks(core_miss(), routed=[("merge_clk", 71.43, 80)])
+    result = checked(tmp_path, log, ["A core_clk mask match spans five references"])
+    assert result.returncode == 1
+    assert "  listed miss core_clk: 76.92 of 80.00 MHz" in result.stdout
+    assert "listed miss merge_clk" not in result.stdout
+    assert ("timing: NOT MET (setup fails on 1 of 3 clocks besides 1 listed, 0 list entries wrong, "
+            "hold is not met on 0 of 3)") in result.stdout
+
+
+def test_empty_list_waives_nothing(tmp_path):
+    result = checked(tmp_path, core_miss(), ["# no listed misses", ""])
+    assert result.returncode == 1
+    assert "  listed miss" not in result.stdout
+    assert "timing: NOT MET (setup fails on 1 of 2 clocks besides 0 listed" in result.stdout
+
+
+def test_listed_clock_that_meets_fails(tmp_path):
+    # fails before routing, meets after it
+    log = with_clocks(excerpt("met.log"), placed=[("core_clk", 76.92, 80)], routed=[("core_clk", 83.33, 80)])
+    result = checked(tmp_path, log, ["A core_clk mask match spans five references"])
+    assert result.returncode == 1
+    assert "  listed miss core_clk is met at 83.33 MHz: take it off the list" in result.stdout
+    assert ("timing: NOT MET (setup fails on 0 of 2 clocks besides 0 listed, 1 list entries wrong, "
+            "hold is not met on 0 of 2)") in result.stdout
+
+
+def test_listed_clock_absent_from_run_fails(tmp_path):
+    entries = ["A core_clk mask match spans five references", "A merge_clk merge of duplicate triggers"]
+    result = checked(tmp_path, core_miss(), entries)
+    assert result.returncode == 1
+    assert "  listed miss core_clk: 76.92 of 80.00 MHz" in result.stdout
+    assert "  listed miss merge_clk is not a clock of this run" in result.stdout
+    assert "1 listed, 1 list entries wrong" in result.stdout
+
+
+def test_entry_for_other_variant_is_ignored(tmp_path):
+    # waives nothing in B
+    result = checked(tmp_path / "miss", core_miss(), ["A core_clk mask match"], name="B-" + HASHES)
+    assert result.returncode == 1
+    assert "  listed miss" not in result.stdout
+    assert "timing: NOT MET (setup fails on 1 of 2 clocks besides 0 listed, 0 list entries wrong" in result.stdout
+
+    # is neither stale nor absent in B
+    entries = [f"A {GLOBAL} global clock", "A core_clk mask match"]
+    result = checked(tmp_path / "met", excerpt("met.log"), entries, name="B-" + HASHES)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "  listed miss" not in result.stdout
+    assert result.stdout.splitlines()[-1] == "timing: met on 1 of 1 clocks, 0 listed misses, hold met"
+
+
+@pytest.mark.parametrize("line", ["C core_clk mask match", "a core_clk mask match", "A core_clk",
+                                  "B core_clk", "core_clk A mask match", "A"])
+def test_malformed_list_line_fails(tmp_path, line):
+    entries = ["# variant clock reason", "", "A core_clk mask match spans five references", line]
+    result = checked(tmp_path, core_miss(), entries)
+    assert result.returncode == 1
+    assert f"{tmp_path / 'known_misses.txt'}:4: expected 'variant clock reason'" in result.stderr
+
+
+def test_unreadable_list_fails(tmp_path):
+    folder = tmp_path / ("A-" + HASHES)
+    folder.mkdir()
+    result = summary(run_dir(folder, excerpt("met.log")), "--require-met", "--known-misses", str(tmp_path / "absent.txt"))
+    assert result.returncode == 1
+    assert "cannot read" in result.stderr and "absent.txt" in result.stderr
+
+
+@pytest.mark.parametrize("name", [HASHES, "C-" + HASHES, "a-" + HASHES, "pnr"])
+def test_folder_without_variant_fails(tmp_path, name):
+    result = checked(tmp_path, excerpt("met.log"), ["A core_clk mask match"], name=name)
+    assert result.returncode == 1
+    assert "cannot tell the variant from the folder name" in result.stderr
+
+    # the same run passes without a list
+    result = summary(str(tmp_path / name), "--require-met")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_hold_violation_is_not_waived(tmp_path):
+    log = with_clocks(excerpt("violated.log"), routed=[("clk$TRELLIS_IO_IN", 35.71, 40)])
+    result = checked(tmp_path, log, ["A clk$TRELLIS_IO_IN fabric clock without a global buffer"])
+    assert result.returncode == 1
+    assert "  listed miss clk$TRELLIS_IO_IN: 35.71 of 40.00 MHz, fabric clock without a global buffer" in result.stdout
+    assert "  hold clk$TRELLIS_IO_IN                           violated" in result.stdout
+    assert ("timing: NOT MET (setup fails on 0 of 1 clocks besides 1 listed, 0 list entries wrong, "
+            "hold is not met on 1 of 1)") in result.stdout
+
+
+def test_setup_miss_without_list_fails_as_before(tmp_path):
+    result = summary(run_dir(tmp_path, core_miss()), "--require-met")
+    assert result.returncode == 1
+    assert "  listed miss" not in result.stdout
+    assert result.stdout.splitlines()[-1] == "timing: NOT MET (setup fails on 1 of 2 clocks, hold is not met on 0 of 2)"
 
 
 # the designs of tests/cases/hold through synthesis, place and route
