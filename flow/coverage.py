@@ -33,7 +33,7 @@ RANGE_LINES = 8
 RETURN_NOTE = ('a return inside a branch of a function that is called at run time; Verilator '
                '5.046 places the line counter after the return, so the branch never counts')
 
-TESTBENCH_FILES = ('tb/l0tp_reset_checks.sv', 'tb/l0tp_reset_binds.sv')
+TESTBENCH_FILES = ('tb/l0tp_reset_checks.sv', 'tb/l0tp_reset_binds.sv', 'tb/l0tp_config_check.sv')
 
 
 def fail(text):

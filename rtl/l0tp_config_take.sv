@@ -49,22 +49,22 @@ module l0tp_config_take
   localparam int MASK_GROUP = CFG_W_MASK / 8;
 
   logic [2:0]  stream_in, stream_st;
-  logic [15:0] factor_in, factor_st;
+  logic [15:0] control_in, factor_st;
   logic [7:0]  merge_in, merge_st;
   logic [7:0]  half_in [NUM_STREAMS];
   logic [7:0]  half_st [NUM_STREAMS];
-  mask_cfg_t   mask_st [NUM_MASKS];
+  mask_cfg_t [NUM_MASKS-1:0] mask_st;
 
   for (genvar g = 0; g < 2 + NUM_MASKS; g++) begin : g_group
     localparam int GROUP = g < 2 ? g : MASK_GROUP + g - 2;
 
-    (* keep *) logic        hit;
-    (* keep *) logic [2:0]  sub;
+    logic        hit, take;
+    logic [2:0]  sub;
     /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic [31:0] data;
+    logic [31:0] data;
     /* verilator lint_on UNUSEDSIGNAL */
-    (* keep *) logic        take;
 
+    (* keep *)
     always_ff @(posedge clk or posedge unit_rst)
       if (unit_rst) begin
         hit  <= 1'b0;
@@ -74,6 +74,7 @@ module l0tp_config_take
         take <= swap_q;
       end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       sub  <= index_q[2:0];
       data <= data_q;
@@ -84,7 +85,7 @@ module l0tp_config_take
       always_ff @(posedge clk) begin
         if (hit && sub == 3'(CFG_W_CONTROL)) begin
           stream_in <= data[2:0];
-          factor_in <= data[31:16];
+          control_in <= data[31:16];
         end
         if (hit && sub == 3'(CFG_W_MERGE_WINDOW))
           merge_in <= data[7:0];
@@ -97,7 +98,7 @@ module l0tp_config_take
           merge_st  <= '0;
         end else if (take) begin
           stream_st <= stream_in;
-          factor_st <= factor_in;
+          factor_st <= control_in;
           merge_st  <= merge_in;
         end
     end else if (g == 1) begin : g_stream
@@ -111,49 +112,71 @@ module l0tp_config_take
       end
     end else begin : g_mask
       localparam int M = g - 2;
-      mask_cfg_t incoming, staged;
+
+      // write the incoming words of one mask
+      logic                         enable_in;
+      logic [2:0]                   reference_in;
+      logic [15:0]                  factor_in;
+      logic [2*NUM_STREAMS-1:0]     presence_in;
+      logic [15:0]                  require_in [NUM_STREAMS];
+      logic [15:0]                  forbid_in [NUM_STREAMS];
+      logic [NUM_STREAMS-1:0][15:0] require_packed, forbid_packed;
 
       always_ff @(posedge clk) begin
         if (hit && sub == 3'd0) begin
-          incoming.enable    <= data[0];
-          incoming.reference <= data[6:4];
-          incoming.factor    <= data[31:16];
+          enable_in    <= data[0];
+          reference_in <= data[6:4];
+          factor_in    <= data[31:16];
         end
         if (hit && sub == 3'd1)
-          incoming.presence <= data[2*NUM_STREAMS-1:0];
+          presence_in <= data[2*NUM_STREAMS-1:0];
       end
 
       for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_condition
         always_ff @(posedge clk)
           if (hit && sub == 3'(2 + j)) begin
-            incoming.require[j] <= data[15:0];
-            incoming.forbid[j]  <= data[31:16];
+            require_in[j] <= data[15:0];
+            forbid_in[j]  <= data[31:16];
           end
+
+        assign require_packed[j] = require_in[j];
+        assign forbid_packed[j]  = forbid_in[j];
       end
 
-      always_ff @(posedge clk or posedge unit_rst)
-        if (unit_rst)  staged <= '0;
-        else if (take) staged <= incoming;
+      // Reset only the enable and reference. The conditions and the factor
+      // act only through an enabled mask on a window, so they are left out
+      // of the reset net, which would otherwise reach 2,900 flip-flops.
+      logic       enable_st;
+      logic [2:0] reference_st;
+      logic [2*NUM_STREAMS+32*NUM_STREAMS+15:0] rest_st;
 
-      assign mask_st[M] = staged;
+      always_ff @(posedge clk or posedge unit_rst)
+        if (unit_rst) begin
+          enable_st    <= 1'b0;
+          reference_st <= '0;
+        end else if (take) begin
+          enable_st    <= enable_in;
+          reference_st <= reference_in;
+        end
+
+      always_ff @(posedge clk)
+        if (take) rest_st <= {factor_in, presence_in, require_packed, forbid_packed};
+
+      assign mask_st[M] = {enable_st, reference_st, rest_st};
     end
   end
 
-  // leave the horizon, offsets and grace time to the time base
-  assign cfg.horizon        = '0;
-  assign cfg.eob_grace      = '0;
-  assign cfg.offset         = '0;
-  assign cfg.control_stream = stream_st;
-  assign cfg.control_factor = factor_st;
-  assign cfg.merge_window   = merge_st;
+  // Leave the horizon, offsets and grace time to the time base. The copy is
+  // put together in one assignment, because a simulator may not take
+  // continuous assignments to parts of one struct.
+  logic [NUM_STREAMS-1:0][7:0] half_packed;
 
   for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_half
-    assign cfg.half_window[j] = half_st[j];
+    assign half_packed[j] = half_st[j];
   end
 
-  for (genvar m = 0; m < NUM_MASKS; m++) begin : g_mask
-    assign cfg.mask[m] = mask_st[m];
-  end
+  assign cfg = {11'd0, stream_st, factor_st, merge_st, 20'd0, half_packed,
+                {NUM_STREAMS{16'd0}}, mask_st};
 
 `ifndef SYNTHESIS
   // Follow the sequence number of the copy for the testbench, and check that

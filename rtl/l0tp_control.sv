@@ -218,7 +218,7 @@ module l0tp_control
     .config_error(config_error), .error_address(error_address),
     .commit_count(commit_count), .config_pending(config_pending),
     .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
-    .core_clk(core_clk), .core_side_rst(core_side_rst),
+    .core_clk(core_clk), .core_side_rst(core_side_rst), .core_rst(core_rst),
     .cfg_reload_request(cfg_reload_request), .cfg_swap(cfg_swap),
     .cfg_taken(cfg_taken), .cfg_taken_seq(cfg_taken_seq),
     .cfg_word(cfg_word), .cfg_ready(cfg_ready), .cfg_ready_seq(cfg_ready_seq),

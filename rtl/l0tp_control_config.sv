@@ -39,6 +39,7 @@ module l0tp_control_config
   // core_clk
   input  logic        core_clk,
   input  logic        core_side_rst,
+  input  logic        core_rst,
   input  logic        cfg_reload_request,
   input  logic        cfg_swap,
   input  logic        cfg_taken,
@@ -399,8 +400,10 @@ module l0tp_control_config
     else if (image_stable && !ttc_busy_sync)   ttc_load_pending <= 1'b0;
 
   // The FIFO holds two copies and a part of a third, and the walk waits for
-  // room for one. A reset of either side empties it, and the reader then
-  // drops the rest of a copy cut by the reset.
+  // room for one. Its read side and the reader follow the core's reset, not
+  // only the base reset, so that a core reset cuts a copy on its way into
+  // the core on both sides. Either reset empties the FIFO, the reader drops
+  // the rest of a cut copy, and the reload after the reset sends it again.
   logic        xfer_rd_valid, xfer_rd_last, xfer_rd_en;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        xfer_full;
@@ -412,7 +415,7 @@ module l0tp_control_config
     .wr_data(xfer_wr_data), .wr_en(xfer_wr_en), .wr_last(xfer_wr_last),
     .commit(xfer_wr_last), .abort(1'b0),
     .wr_ready(xfer_ready), .wr_full(xfer_full), .wr_room(xfer_room),
-    .rd_clk(core_clk), .rd_domain_rst(core_side_rst),
+    .rd_clk(core_clk), .rd_domain_rst(core_rst),
     .rd_valid(xfer_rd_valid), .rd_data(xfer_rd_data), .rd_last(xfer_rd_last),
     .rd_en(xfer_rd_en));
 
@@ -425,8 +428,8 @@ module l0tp_control_config
 
   assign xfer_rd_en = !cfg_ready;
 
-  always_ff @(posedge core_clk or posedge core_side_rst)
-    if (core_side_rst) begin
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
       word_valid     <= 1'b0;
       cfg_ready      <= 1'b0;
       expected       <= '0;

@@ -7,7 +7,7 @@ out=$root/build/control/ooc
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/l0tp_pkg.sv rtl/l0tp_cdc.sv rtl/l0tp_control_scaler_bank.sv rtl/l0tp_scalers.sv
+rtl="rtl/l0tp_pkg.sv rtl/l0tp_cdc.sv rtl/l0tp_frame_fifo.sv rtl/l0tp_control_scaler_bank.sv rtl/l0tp_scalers.sv
      rtl/l0tp_control_config.sv rtl/l0tp_control_endpoint.sv rtl/l0tp_control_resets.sv
      rtl/l0tp_clock_monitor.sv rtl/l0tp_mdio.sv rtl/l0tp_control.sv"
 

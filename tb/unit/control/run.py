@@ -2,6 +2,7 @@
 """Unit tests of the control endpoint, registers, scalers, MDIO, resets and clock monitor."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -15,6 +16,7 @@ BUILD = os.path.join(ROOT, "build", "control")
 RTL = [
     "rtl/l0tp_pkg.sv",
     "rtl/l0tp_cdc.sv",
+    "rtl/l0tp_frame_fifo.sv",
     "rtl/l0tp_control_scaler_bank.sv",
     "rtl/l0tp_scalers.sv",
     "rtl/l0tp_control_config.sv",
@@ -28,7 +30,37 @@ TB = "tb/unit/control/tb_control.sv"
 WAIVER = "tb/unit/control/lint.vlt"
 
 TESTS = ["registers", "errors", "commit", "pending", "reload", "snapshot", "banks", "forced",
-         "fullrate", "crossings", "mdio", "monitor", "resets"]
+         "fullrate", "crossings", "mdio", "monitor", "resets", "ready", "cut"]
+
+# Planted faults: a line of a copy of the RTL is changed, and the named test
+# must fail in Icarus with an error that matches the pattern.
+FAULTS = [
+    ("read_while_waiting", "rtl/l0tp_control_config.sv",
+     "assign xfer_rd_en = !cfg_ready;", "assign xfer_rd_en = 1'b1;",
+     "ready", r"read while a complete copy waits"),
+    ("cut_copy_ready", "rtl/l0tp_control_config.sv",
+     "cfg_ready <= intact && expected == 8'(CFG_W_SEQUENCE) &&",
+     "cfg_ready <= expected == 8'(CFG_W_SEQUENCE) &&",
+     "cut", r"cfg_ready 1, expected 0|cut by the reset reported complete"),
+    ("pending_early", "rtl/l0tp_control_config.sv",
+     "if (cfg_taken) taken_seq_core <= cfg_taken_seq;",
+     "if (cfg_taken) taken_seq_core <= cfg_taken_seq + 16'd1;",
+     "pending", r"pending cleared by an SOB that took the older copy"),
+    ("refused_trailer", "rtl/l0tp_control_config.sv",
+     "if (walk == FINISH && (copying || sending)) begin", "if (walk == FINISH) begin",
+     "commit", r"a refused commit sent \d+ words"),
+    ("check_words_sent", "rtl/l0tp_control_config.sv",
+     "xfer_wr_en   <= (read_2 && (copy_2 || send_2)) || trailer_due;",
+     "xfer_wr_en   <= read_2 || trailer_due;",
+     "pending", r"commit sent \d+ words, expected 193"),
+    ("trailer_old_count", "rtl/l0tp_control_config.sv",
+     "trailer_seq <= commit_seq + 16'(copying && !sending && !initializing);",
+     "trailer_seq <= commit_seq;",
+     "pending", r"trailer carries count 0, expected 1"),
+    ("reload_ignored", "rtl/l0tp_control_config.sv",
+     "if (reload_local) send_pending <= 1'b1;", "if (1'b0) send_pending <= 1'b1;",
+     "reload", r"reload: \d+ complete copies"),
+]
 
 # lines a simulation may print besides its own progress
 KNOWN = [
@@ -175,6 +207,54 @@ def simulate(test, corrupt, seed):
     report(step, run(step, arguments, 600, cwd=BUILD, tolerate_stop=corrupt), corrupt)
 
 
+def fault_run(name, file_name, original, replacement, test, pattern):
+    """Build a copy of the RTL with one line changed and run one test on it in Icarus."""
+    folder = os.path.join(BUILD, "faults", name)
+    os.makedirs(folder, exist_ok=True)
+    sources = []
+    for path in RTL:
+        if path == file_name:
+            with open(os.path.join(ROOT, path)) as handle:
+                text = handle.read()
+            if text.count(original) != 1:
+                return f"the line not found once in {file_name}"
+            path = os.path.join(folder, os.path.basename(path))
+            with open(path, "w") as handle:
+                handle.write(text.replace(original, replacement))
+        sources.append(path)
+    image = os.path.join(folder, "tb.vvp")
+    step = f"fault {name}"
+    if run(step, ["iverilog", "-g2012", "-o", image, "-s", "tb_control"] + sources + [TB],
+           300) is None:
+        return "build failed"
+    output = run(step, ["vvp", "-n", image, f"+test={test}"], 1200, cwd=folder)
+    if output is None:
+        return "simulation did not finish"
+    with open(os.path.join(folder, f"{test}.log"), "w") as handle:
+        handle.write(output)
+    lines = output.splitlines()
+    if not any(line.startswith("RESULT FAIL") for line in lines):
+        return "test passed"
+    matches = [line for line in lines if line.startswith("ERROR ") and re.search(pattern, line)]
+    if not matches:
+        return f"no error matching {pattern!r}"
+    return matches[0]
+
+
+def planted_faults():
+    say(f"[control] planted faults: {len(FAULTS)} in Icarus, 3 at a time")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        jobs = {pool.submit(fault_run, *fault): fault for fault in FAULTS}
+        for job in concurrent.futures.as_completed(jobs):
+            name, test = jobs[job][0], jobs[job][4]
+            result = job.result()
+            if result.startswith("ERROR "):
+                say(f"  PASS fault {name} caught by {test}: {result}")
+            else:
+                failures.append(f"fault {name}: {result}")
+                say(f"  FAIL fault {name} not caught by {test}: {result}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seeds", type=int, default=2, help="seeds of the full run")
@@ -195,6 +275,7 @@ def main():
                 simulate(test, True, 1)
     if image and not arguments.no_selfcheck:
         icarus(image, corrupt=True)
+        planted_faults()
 
     if failures:
         say(f"FAIL control unit tests: {len(failures)} failed")

@@ -57,8 +57,9 @@ module tb_control;
   logic [31:0] udp_dst_ip;
   logic [15:0] udp_src_port, udp_dst_port, udp_length;
   logic [7:0]  udp_data;
-  core_cfg_t   cfg_data;
-  logic        cfg_strobe, cfg_reload_request = 0, cfg_taken = 0;
+  cfg_word_t   cfg_word;
+  logic        cfg_ready, cfg_swap = 0, cfg_reload_request = 0, cfg_taken = 0;
+  logic [15:0] cfg_ready_seq, cfg_taken_seq = '0;
   logic [31:0] ttc_max_age;
   logic        ttc_max_age_strobe;
   logic [47:0] farm_mac;
@@ -292,20 +293,173 @@ module tb_control;
   endfunction
 
   // ------------------------------------------------------------------
-  // core model: configuration taken, core_clk
+  // time base model, core_clk
 
-  int        cfg_strobes = 0;
-  core_cfg_t cfg_seen;
+  // Assemble the words into a copy, check that a copy is reported complete
+  // exactly when all of it came in order, and swap it in.
 
-  always @(posedge core_clk)
-    if (cfg_strobe) begin
-      cfg_strobes++;
-      cfg_seen = cfg_data;
+  logic [31:0] incoming [192];
+  logic [31:0] frame_words [192];
+  logic [31:0] staged_words [192];
+  int          next_index = 0;
+  bit          intact = 0;
+  int          words_seen = 0, frames_complete = 0, frames_broken = 0, swaps = 0;
+  logic [15:0] frame_seq = '0, staged_seq = '0;
+  bit          ready_model = 0, ready_last = 0, swap_last = 0;
+  bit          swap_hold = 0;
+  int          swap_wait = 0;
+  core_cfg_t   cfg_seen;
+
+  // decode the staged copy as the time base and the core take it
+  function automatic core_cfg_t staged_config();
+    core_cfg_t c;
+    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
+    logic [NUM_STREAMS*8-1:0]               halves;
+    logic [NUM_STREAMS*16-1:0]              offsets;
+    c                = '0;
+    c.horizon        = staged_words['h00][10:0];
+    c.control_stream = staged_words['h01][2:0];
+    c.control_factor = staged_words['h01][31:16];
+    c.merge_window   = staged_words['h02][7:0];
+    c.eob_grace      = staged_words['h03][19:0];
+    for (int j = 0; j < NUM_STREAMS; j++) begin
+      offsets[16 * j +: 16] = staged_words['h08 + j][15:0];
+      halves[8 * j +: 8]    = staged_words['h08 + j][23:16];
     end
+    for (int m = 0; m < NUM_MASKS; m++) begin
+      mask_cfg_t                 mask;
+      logic [NUM_STREAMS*16-1:0] require, forbid;
+      for (int j = 0; j < NUM_STREAMS; j++) begin
+        require[16 * j +: 16] = staged_words['h42 + 8 * m + j][15:0];
+        forbid[16 * j +: 16]  = staged_words['h42 + 8 * m + j][31:16];
+      end
+      mask.enable    = staged_words['h40 + 8 * m][0];
+      mask.reference = staged_words['h40 + 8 * m][6:4];
+      mask.factor    = staged_words['h40 + 8 * m][31:16];
+      mask.presence  = staged_words['h41 + 8 * m][9:0];
+      mask.require   = require;
+      mask.forbid    = forbid;
+      masks[$bits(mask_cfg_t) * m +: $bits(mask_cfg_t)] = mask;
+    end
+    c.offset      = offsets;
+    c.half_window = halves;
+    c.mask        = masks;
+    return c;
+  endfunction
 
-  task automatic pulse_taken();
+  always @(posedge core_clk) begin : time_base
+    if (dut.core_side_rst !== 1'b0) begin
+      next_index  = 0;
+      intact      = 0;
+      ready_model = 0;
+      swap_wait   = 0;
+      cfg_swap   <= 0;
+    end else begin
+      // the reader takes no word while a complete copy waits
+      if (cfg_word.valid && ready_last)
+        check(0, $sformatf("word %0d read while a complete copy waits for its swap",
+                           cfg_word.index));
+      if (swap_last) ready_model = 0;
+
+      // assemble the words, word 0 starts a copy
+      if (cfg_word.valid) begin
+        words_seen++;
+        if (cfg_word.index == 8'd192) begin
+          if (intact && next_index == 192) begin
+            frames_complete++;
+            frame_seq   = cfg_word.data[15:0];
+            for (int i = 0; i < 192; i++) frame_words[i] = incoming[i];
+            ready_model = 1;
+          end else begin
+            frames_broken++;
+          end
+          intact     = 0;
+          next_index = 0;
+        end else if (cfg_word.index >= 8'd192) begin
+          check(0, $sformatf("word index %0d", cfg_word.index));
+        end else begin
+          intact     = cfg_word.index == 0 || (intact && int'(cfg_word.index) == next_index);
+          next_index = int'(cfg_word.index) + 1;
+          incoming[cfg_word.index] = cfg_word.data;
+        end
+      end
+
+      if (cfg_ready !== ready_model)
+        check(0, $sformatf("cfg_ready %b, expected %b", cfg_ready, ready_model));
+      if (cfg_ready && cfg_ready_seq != frame_seq)
+        check(0, $sformatf("cfg_ready_seq %0d, expected %0d", cfg_ready_seq, frame_seq));
+
+      // swap a waiting copy in after a few cycles
+      if (cfg_swap) begin
+        for (int i = 0; i < 192; i++) staged_words[i] = frame_words[i];
+        staged_seq   = cfg_ready_seq;
+        cfg_seen     = staged_config();
+        swaps++;
+      end
+      if (cfg_ready && !cfg_swap && !swap_last && !swap_hold && swap_wait == 0)
+        swap_wait = 1 + $urandom % 6;
+      cfg_swap <= swap_wait == 1;
+      if (swap_wait > 0) swap_wait--;
+    end
+    ready_last = cfg_ready;
+    swap_last  = cfg_swap;
+  end
+
+  task automatic wait_core_cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // wait until the count of complete copies reaches a number
+  task automatic wait_frames(input int complete, input string what);
+    int waited = 0;
+    while (frames_complete < complete && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(frames_complete == complete,
+          $sformatf("%s: %0d complete copies, expected %0d", what, frames_complete, complete));
+  endtask
+
+  task automatic wait_swaps(input int n, input string what);
+    int waited = 0;
+    while (swaps < n && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(swaps == n, $sformatf("%s: %0d swaps, expected %0d", what, swaps, n));
+  endtask
+
+  // wait until a copy has been swapped in
+  task automatic wait_staged(input logic [15:0] seq, input string what);
+    int waited = 0;
+    while (staged_seq != seq && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(staged_seq == seq, $sformatf("%s: copy %0d staged, expected %0d", what, staged_seq, seq));
+  endtask
+
+  // the last complete copy must equal the committed copy read over the registers
+  task automatic check_frame_image(input string what);
+    int bad = 0;
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      read_block(REG_HORIZON + REG_COMMITTED + 64 * chunk, 64, 0);
+      for (int i = 0; i < 64; i++)
+        if (frame_words[64 * chunk + i] !== words[i]) begin
+          if (bad < 4)
+            $display("  %s word %02h = %0d, expected %0d", what, 64 * chunk + i,
+                     frame_words[64 * chunk + i], words[i]);
+          bad++;
+        end
+    end
+    check(bad == 0, $sformatf("%s differs from the committed copy in %0d words", what, bad));
+  endtask
+
+  // report an SOB taken by the time base, with the copy that it took
+  task automatic pulse_taken(input int seq = -1);
     @(posedge core_clk);
     #1 cfg_taken = 1;
+    cfg_taken_seq = seq < 0 ? staged_seq : 16'(seq);
     @(posedge core_clk);
     #1 cfg_taken = 0;
   endtask
@@ -573,14 +727,19 @@ module tb_control;
     check(v[7:0] == 8'h0B, "VERSION variant code");
     reg_read(REG_COMMIT_COUNT, v);
     check(v == 0, "COMMIT_COUNT after reset");
-    check(cfg_strobes >= 1, "defaults not sent to the core after reset");
+    wait_frames(1, "defaults after reset");
+    check(frames_broken == 0 && frame_seq == 0, "defaults not sent as one copy with count 0");
+    wait_staged(0, "defaults after reset");
+    wait_core_cycles(4);
+    check(swaps == 1, $sformatf("%0d swaps of the defaults", swaps));
     check(cfg_seen.horizon == 1200 && cfg_seen.control_stream == 2 &&
           cfg_seen.merge_window == 64 && cfg_seen.mask[5].factor == 1, "defaults in the core");
     check(ttc_max_age == 39997, "TTC_MAX_AGE default in ttc_clk");
     check(farm_mac == 48'h024C_3000_0100 && farm_ip == 32'h0A30_0101 && farm_port == 16'h4C30 &&
           farm_flush == 800, "farm defaults");
     // a reduction XOR is unknown when any bit is, in every simulator
-    check((^{rd_en, udp_start, udp_valid, cfg_strobe, ttc_max_age_strobe, eob_copy_done,
+    check((^{rd_en, udp_start, udp_valid, cfg_word.valid, cfg_ready, ttc_max_age_strobe,
+             eob_copy_done,
              eob_copy_forced, phy_reset_n, mdc, mdio_oe, mdio_out, local_rst, core_rst,
              ttc_rst, rx_rst, ttc_lost_local, ttc_lost_core, ttc_lost_ttc}) !== 1'bx,
           "unknown control output after reset");
@@ -720,10 +879,15 @@ module tb_control;
 
   task automatic expect_refused(input int word, input logic [31:0] value);
     logic [31:0] v, count_before;
+    int          words_before;
     reg_read(REG_COMMIT_COUNT, count_before);
     reg_write(REG_HORIZON + word, value);
+    words_before = words_seen;
     reg_write(REG_CONTROL, 32'h1);
     reg_read(REG_STATUS, v);
+    wait_core_cycles(400);
+    check(words_seen == words_before,
+          $sformatf("a refused commit sent %0d words to core_clk", words_seen - words_before));
     check(v[STATUS_CONFIG_ERROR],
           $sformatf("commit with %03h = %08h accepted", 'h100 + word, value));
     reg_read(REG_COMMIT_ERROR, v);
@@ -756,8 +920,8 @@ module tb_control;
     logic [16*NUM_STREAMS-1:0] offsets;
     logic [8*NUM_STREAMS-1:0]  half_windows;
     logic [$bits(mask_cfg_t)*NUM_MASKS-1:0] masks;
-    int strobes_before, salt;
-    $display("[control] commit: pending until the core takes it at SOB");
+    int frames_before, words_before, salt;
+    $display("[control] commit: one copy to core_clk, pending until the core takes it at SOB");
     salt = 7;
     for (int chunk = 0; chunk < 3; chunk++) begin
       for (int i = 0; i < 64; i++) begin
@@ -769,7 +933,8 @@ module tb_control;
     // limits are accepted
     reg_write(REG_HORIZON, 64);
     expect_words[0] = 64;
-    strobes_before = cfg_strobes;
+    frames_before = frames_complete;
+    words_before  = words_seen;
     reg_write(REG_CONTROL, 32'h1);
     reg_read(REG_STATUS, v);
     check(!v[STATUS_CONFIG_ERROR], "legal configuration refused");
@@ -782,7 +947,17 @@ module tb_control;
         check(words[i] == (expect_words[64 * chunk + i] & field_mask(64 * chunk + i)),
               $sformatf("committed %03h", 'h300 + 64 * chunk + i));
     end
-    check(cfg_strobes == strobes_before + 1, "committed copy not sent to core_clk once");
+    // exactly one copy, 192 words in order and the trailer with the new count
+    wait_frames(frames_before + 1, "commit");
+    wait_core_cycles(400);
+    check(frames_complete == frames_before + 1 && frames_broken == 0,
+          $sformatf("commit sent %0d complete and %0d broken copies",
+                    frames_complete - frames_before, frames_broken));
+    check(words_seen - words_before == 193,
+          $sformatf("commit sent %0d words, expected 193", words_seen - words_before));
+    check(frame_seq == 1, $sformatf("trailer carries count %0d, expected 1", frame_seq));
+    check_frame_image("copy sent by the commit");
+    wait_staged(1, "commit");
     check(cfg_seen.horizon == 64, "horizon in the core");
     check(cfg_seen.control_stream == expect_words[1][2:0] &&
           cfg_seen.control_factor == expect_words[1][31:16], "control stream and factor");
@@ -815,42 +990,49 @@ module tb_control;
     check(ttc_max_age == expect_words[4], "TTC_MAX_AGE in ttc_clk");
     check(farm_mac == {expect_words['h10][15:0], expect_words['h11]} &&
           farm_ip == expect_words['h12] && farm_flush == expect_words[5][15:0], "farm outputs");
-    // an SOB that takes the older copy during the commit leaves it pending
+    // An SOB that takes the older copy during the commit leaves it pending.
+    // With a corrupted input it reports the number that the commit will get.
     reg_write(REG_HORIZON, 1000);
     fork
       reg_write(REG_CONTROL, 32'h1);
       begin
         while (dut.u_config.walk != 3'd3) @(posedge local_clk);
-        check(cfg_data.horizon == 64, "older copy not in the core during the commit");
-        pulse_taken();
+        check(cfg_seen.horizon == 64 && staged_seq == 1, "older copy not staged during the commit");
+        pulse_taken(corrupt ? 2 : 1);
       end
     join
     local_cycles(20);
     reg_read(REG_STATUS, v);
     check(v[STATUS_CONFIG_PENDING], "pending cleared by an SOB that took the older copy");
-    // burst running, the next accepted SOB takes it
+    // the new copy is staged, and an SOB that reports the older one leaves it pending
+    wait_staged(2, "second commit");
+    pulse_taken(1);
     local_cycles(200);
     reg_read(REG_STATUS, v);
-    check(v[STATUS_CONFIG_PENDING], "pending cleared without an SOB");
-    if (!corrupt) pulse_taken();
+    check(v[STATUS_CONFIG_PENDING], "pending cleared without an SOB that took the copy");
+    // burst running, the next accepted SOB takes it
+    pulse_taken();
     local_cycles(20);
     reg_read(REG_STATUS, v);
     check(!v[STATUS_CONFIG_PENDING], "pending not cleared by the SOB that took the copy");
-    check(cfg_data.horizon == 1000, "new horizon in the core");
+    check(cfg_seen.horizon == 1000, "new horizon in the core");
     reg_write(REG_HORIZON, 1200);
     reg_write(REG_CONTROL, 32'h1);
+    wait_staged(3, "third commit");
     pulse_taken();
   endtask
 
   task automatic test_core_reset();
-    logic [31:0] v, committed [64];
+    logic [31:0] v, count, committed [64];
     core_cfg_t saved;
-    int strobes_before, asserted;
-    $display("[control] core reset: committed copy kept and reloaded");
+    int frames_before, words_before, swaps_before, asserted;
+    $display("[control] core reset: committed copy kept and sent again on reload");
     read_block(REG_HORIZON + REG_COMMITTED, 64, 0);
     for (int i = 0; i < 64; i++) committed[i] = words[i];
-    saved = cfg_data;
-    strobes_before = cfg_strobes;
+    saved         = cfg_seen;
+    frames_before = frames_complete;
+    words_before  = words_seen;
+    swaps_before  = swaps;
     counting = 1;
     asserted = 0;
     fork
@@ -861,15 +1043,97 @@ module tb_control;
       end
     join
     check(asserted >= 8, $sformatf("core reset lasted %0d core cycles", asserted));
-    check(cfg_data == saved, "cfg_data lost in a core reset");
+    check(words_seen == words_before, "words sent to core_clk without a reload");
     pulse_reload();
-    local_cycles(30);
-    check(cfg_strobes == strobes_before + 1, "no reload after the core reset");
+    wait_frames(frames_before + 1, "reload");
+    reg_read(REG_COMMIT_COUNT, count);
+    check(frame_seq == count[15:0], $sformatf("reload carries count %0d, expected %0d",
+                                              frame_seq, count[15:0]));
+    check_frame_image("copy sent on reload");
+    wait_swaps(swaps_before + 1, "reload");
     check(cfg_seen == saved, "reload carries another copy");
     read_block(REG_HORIZON + REG_COMMITTED, 64, 0);
     for (int i = 0; i < 64; i++) check(words[i] == committed[i], "committed copy changed");
     reg_read(REG_STATUS, v);
     check(!v[STATUS_CONFIG_PENDING], "reload made the commit pending");
+  endtask
+
+  // A complete copy waits for its swap, and the copy behind it stays in the
+  // FIFO until then. With a corrupted input the swap never comes.
+  task automatic test_ready_hold();
+    logic [31:0] v, count;
+    int frames_before, words_at;
+    $display("[control] transfer: a complete copy waits for its swap");
+    frames_before = frames_complete;
+    swap_hold = 1;
+    reg_write(REG_HORIZON, 900);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_frames(frames_before + 1, "first copy");
+    reg_write(REG_HORIZON, 950);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_read(REG_COMMIT_COUNT, count);
+    words_at = words_seen;
+    local_cycles(2000);
+    check(cfg_ready && cfg_ready_seq == count[15:0] - 16'd1, "complete copy not kept waiting");
+    check(words_seen == words_at,
+          $sformatf("%0d words read while a complete copy waits", words_seen - words_at));
+    if (!corrupt) swap_hold = 0;
+    wait_frames(frames_before + 2, "copy behind the waiting one");
+    check(frame_seq == count[15:0], $sformatf("second copy carries count %0d, expected %0d",
+                                              frame_seq, count[15:0]));
+    check_frame_image("copy behind the waiting one");
+    wait_staged(count[15:0], "copy behind the waiting one");
+    check(cfg_seen.horizon == 950, "horizon of the second copy not staged");
+    swap_hold = 0;
+    pulse_taken();
+    local_cycles(20);
+    reg_read(REG_STATUS, v);
+    check(!v[STATUS_CONFIG_PENDING], "pending not cleared by the SOB that took the copy");
+    reg_write(REG_HORIZON, 1200);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_staged(count[15:0] + 16'd1, "restored defaults");
+    pulse_taken();
+  endtask
+
+  // Hold the core in reset through its reset synchronizer, as a core
+  // DOMAIN_RESET does, while a commit's copy walks. The copy then starts
+  // into a FIFO in reset, and the FIFO comes out of reset while the copy
+  // walks. The cut copy must not be reported
+  // complete, and the reload sends the whole copy. With a corrupted input no
+  // reload is requested.
+  task automatic test_cut_copy();
+    logic [31:0] v, count;
+    int frames_before, broken_before;
+    $display("[control] transfer: a copy cut by a reset of the core");
+    counting = 0;
+    frames_before = frames_complete;
+    broken_before = frames_broken;
+    reg_write(REG_HORIZON, 1100);
+    force dut.u_resets.u_core.stage = 2'b11;
+    fork
+      reg_write(REG_CONTROL, 32'h1);
+      begin
+        while (dut.u_config.walk != 3'd4) @(posedge local_clk);
+        local_cycles(60);
+        release dut.u_resets.u_core.stage;
+      end
+    join
+    local_cycles(400);
+    check(frames_broken == broken_before + 1,
+          $sformatf("%0d broken copies after the reset, expected 1", frames_broken - broken_before));
+    check(frames_complete == frames_before && !cfg_ready, "copy cut by the reset reported complete");
+    reg_read(REG_COMMIT_COUNT, count);
+    if (!corrupt) pulse_reload();
+    wait_frames(frames_before + 1, "reload after the cut copy");
+    check(frame_seq == count[15:0], $sformatf("reload carries count %0d, expected %0d",
+                                              frame_seq, count[15:0]));
+    check_frame_image("copy sent on reload");
+    wait_staged(count[15:0], "reload after the cut copy");
+    check(cfg_seen.horizon == 1100, "horizon of the reloaded copy not staged");
+    pulse_taken();
+    local_cycles(20);
+    reg_read(REG_STATUS, v);
+    check(!v[STATUS_CONFIG_PENDING], "pending not cleared by the SOB that took the copy");
   endtask
 
   task automatic test_snapshot();
@@ -1174,6 +1438,8 @@ module tb_control;
     if (test_name == "all" || test_name == "mdio")         test_mdio();
     if (test_name == "all" || test_name == "monitor")      test_clock_monitor();
     if (test_name == "all" || test_name == "resets")       test_domain_resets();
+    if (test_name == "all" || test_name == "ready")        test_ready_hold();
+    if (test_name == "all" || test_name == "cut")          test_cut_copy();
 
     if (errors == 0) $display("RESULT PASS");
     else             $display("RESULT FAIL %0d errors", errors);

@@ -59,7 +59,7 @@ def region_of(name, cell):
     if src.startswith("tb/unit/store/ooc_spread.sv:"):
         if name.startswith(("sob_", "eob_", "queue_", "ready_for_sob")):
             return "ttc"
-        if name.startswith(("ttc_lost", "horizon_data", "offset_data")):
+        if name.startswith(("ttc_lost", "control_", "core_hold")):
             return "control"
         return None
     for stream in range(5):

@@ -10,8 +10,11 @@ module ooc_spread
   input  logic                         eob_in,
   input  logic                         lost_in,
   input  logic [3:0]                   queue_in,
-  input  logic                         cfg_loaded,
-  input  core_cfg_t                    cfg_in,
+  input  cfg_word_t                    cfg_word_in,
+  input  logic                         cfg_ready_in,
+  input  logic [15:0]                  cfg_seq_in,
+  input  logic                         core_hold_in,
+  output logic                         cfg_swap,
 
   input  logic [NUM_STREAMS-1:0]       rd_valid,
   input  logic [NUM_STREAMS-1:0][47:0] rd_data,
@@ -43,26 +46,28 @@ module ooc_spread
   assign eob_pulse     = eob_sync ^ eob_last;
   assign ready_for_sob = &queue_flags;
 
-  // stand-in for the control block
-  logic                         ttc_lost;
-  logic [10:0]                  horizon_data;
-  logic [NUM_STREAMS-1:0][15:0] offset_data;
-  core_cfg_t                    cfg_data;
+  // stand-ins for the control block's reader and the core's hold
+  logic        ttc_lost;
+  cfg_word_t   control_word;
+  logic        control_ready;
+  logic [15:0] control_seq;
+  logic        core_hold;
 
   always_ff @(posedge clk) begin
-    ttc_lost     <= lost_in;
-    horizon_data <= cfg_in.horizon;
-    offset_data  <= cfg_in.offset;
-  end
-
-  always_comb begin
-    cfg_data         = cfg_in;
-    cfg_data.horizon = horizon_data;
-    cfg_data.offset  = offset_data;
+    ttc_lost      <= lost_in;
+    control_word  <= cfg_word_in;
+    control_ready <= cfg_ready_in;
+    control_seq   <= cfg_seq_in;
+    core_hold     <= core_hold_in;
   end
 
   // time base, with its outputs named after it for the placement regions
   core_cfg_t              timebase_cfg;
+  logic                   cfg_loaded;
+  logic [10:0]            horizon_staged;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]            taken_seq;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   timebase_clear, timebase_run, timebase_idle, timebase_queue;
   logic [31:0]            timebase_now, timebase_burst;
   logic                   timebase_phase, timebase_running, timebase_epoch, timebase_sob;
@@ -71,7 +76,9 @@ module ooc_spread
 
   l0tp_timebase u_timebase (
     .clk(clk), .rst(rst), .sob(sob_pulse), .eob(eob_pulse), .ttc_lost(ttc_lost),
-    .ready_for_sob(ready_for_sob), .cfg_staged(cfg_data), .cfg_loaded(cfg_loaded),
+    .ready_for_sob(ready_for_sob), .cfg_word(control_word), .cfg_ready(control_ready),
+    .cfg_ready_seq(control_seq), .core_cfg_hold(core_hold), .cfg_swap(cfg_swap),
+    .cfg_loaded(cfg_loaded), .horizon_staged(horizon_staged), .taken_seq(taken_seq),
     .store_ready_ahead(&ready_ahead), .store_clear(timebase_clear),
     .sob_ready_run(timebase_run), .sob_ready_idle(timebase_idle), .queue_ready(timebase_queue),
     .now(timebase_now), .phase(timebase_phase), .running(timebase_running),
@@ -104,7 +111,7 @@ module ooc_spread
     l0tp_slot_store #(.STREAM(s)) u_store (
       .clk(clk), .rst(rst), .sob(sob_pulse), .ttc_lost(ttc_lost), .cfg_loaded(cfg_loaded),
       .sob_ready_run(timebase_run), .sob_ready_idle(timebase_idle), .queue_ready(timebase_queue),
-      .horizon_staged(cfg_data.horizon), .clear_request(timebase_clear),
+      .horizon_staged(horizon_staged), .clear_request(timebase_clear),
       .ready_ahead(ready_ahead[s]),
       .now(timebase_now), .phase(timebase_phase), .running(timebase_running),
       .epoch(timebase_epoch), .horizon(timebase_cfg.horizon), .sob_accepted(timebase_sob),

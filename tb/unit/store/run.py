@@ -20,7 +20,7 @@ TIME_LIMIT = 900
 
 TESTS = ["late_edge", "future_edge", "same_slot", "frame_243", "epoch_stale",
          "horizon_64", "horizon_1525", "reset_clear", "sob_4096", "config_at_sob",
-         "eob", "ttc_hold", "sequence", "sob_traffic", "random"]
+         "eob", "ttc_hold", "sequence", "sob_traffic", "swap_rules", "random"]
 
 # Planted faults: a line of a copy of the RTL is changed, and the named test
 # must fail with an error that matches the pattern.
@@ -61,10 +61,27 @@ FAULTS = [
     ("wrong_stream", "l0tp_unpack.sv",
      "rd_data[47:40] != 8'(STREAM)", "rd_data[47:40] == 8'(STREAM)",
      "same_slot", r"header of stream"),
-    ("wide_config_kept", "l0tp_timebase.sv",
-     "else          cfg_take[k] <= sob_take;",
-     "else          cfg_take[k] <= 1'b0;",
-     "config_at_sob", r"configuration changed between SOBs|one cycle after SOB"),
+    ("wide_config_kept", "l0tp_config_take.sv",
+     "if (take) rest_st <= {factor_in, presence_in, require_packed, forbid_packed};",
+     "if (1'b0) rest_st <= {factor_in, presence_in, require_packed, forbid_packed};",
+     "config_at_sob", r"wide configuration staged at the SOB differs"),
+    ("swap_in_sob", "l0tp_timebase.sv",
+     "cfg_ready && !cfg_swap && !sob_take && sob_recent == '0 && !core_hold;",
+     "cfg_ready && !cfg_swap && sob_recent == '0 && !core_hold;",
+     "swap_rules", r"swap 1 cycles after an SOB"),
+    ("short_swap_window", "l0tp_timebase.sv",
+     "!sob_take && sob_recent == '0 &&", "!sob_take && sob_recent[2:0] == '0 &&",
+     "swap_rules", r"swap 5 cycles after an SOB"),
+    ("swap_in_hold", "l0tp_timebase.sv",
+     "sob_recent == '0 && !core_hold;", "sob_recent == '0;",
+     "swap_rules", r"swap while the core holds"),
+    ("swap_takes_old", "l0tp_timebase.sv",
+     "assign horizon_next = cfg_swap ? horizon_in    : horizon_st;",
+     "assign horizon_next = horizon_st;",
+     "swap_rules", r"differs from copy|not taken at SOB"),
+    ("loaded_early", "l0tp_timebase.sv",
+     "if (cfg_swap) cfg_loaded <= 1'b1;", "if (cfg_ready) cfg_loaded <= 1'b1;",
+     "sob_4096", r"cfg_loaded 1, expected 0"),
     ("hold_ignored", "l0tp_timebase.sv",
      "if (ttc_hold && running) begin", "if (1'b0) begin",
      "ttc_hold", r"hold did not stop the core"),
@@ -76,13 +93,15 @@ FAULTS = [
 KNOWN_LINES = [
     re.compile(r"tb_store: running \w+$"),
     re.compile(r"PRIM [0-4] [0-9a-f]{8} [0-9a-f]{2} [0-9a-f]{4} [ACLF] [0-9a-f]{8}$"),
-    re.compile(r"(SOB|EOB) [0-9a-f]{8}$"),
+    re.compile(r"(SOB [0-9a-f]{8} [0-9a-f]{4}|EOB [0-9a-f]{8})$"),
     re.compile(r"HOLD [0-9a-f]{8} [0-9a-f]{8}$"),
     re.compile(r"CRST [0-9a-f]{8} [01]$"),
     re.compile(r"RECV [0-4] [0-9a-f]{8}$"),
     re.compile(r"stream \d (SOB|TTC loss|end): accepted \d+ = swept \d+ "
                r"\+ collisions \d+ \+ resident \d+$"),
     re.compile(r"SUMMARY \w+( \w+=-?\d+)+$"),
+    re.compile(r"swap: SOB \d+ cycles before the copy, swap \d+ cycles after the SOB"
+               r"( with the hold)?$"),
     re.compile(r"ERROR \d+ .*"),
     re.compile(r"ERROR: \S+:\d+: .*"),
     re.compile(r"\s+Time: \d+ +Scope: .*"),

@@ -16,15 +16,21 @@ module tb_store;
   logic rst = 1'b1;
   always #6.25 clk = !clk;
 
-  logic      sob = 1'b0, eob = 1'b0, ttc_hold = 1'b0, cfg_loaded = 1'b0;
-  core_cfg_t cfg_staged;
+  logic      sob = 1'b0, eob = 1'b0, ttc_hold = 1'b0;
+
+  // configuration words as the control unit's reader sends them
+  cfg_word_t   cfg_word = '0;
+  logic        cfg_ready = 1'b0;
+  logic [15:0] cfg_ready_seq = '0;
+  logic        cfg_swap, cfg_loaded, core_cfg_hold;
+  logic [10:0] horizon_staged;
+  logic [15:0] taken_seq;
 
   logic        store_ready, store_ready_ahead, store_clear;
   logic        sob_ready_run, sob_ready_idle, queue_ready;
   logic [31:0] now, burst;
   logic        phase, running, epoch;
-  core_cfg_t   cfg, cfg_base, cfg_wide;
-  logic [CFG_SLICES-1:0] cfg_take;
+  core_cfg_t   cfg, cfg_wide;
   logic        sob_accepted, sob_ignored, eob_accepted, eob_swept;
 
   logic        rd_valid, rd_last, rd_en;
@@ -40,17 +46,16 @@ module tb_store;
   logic [1:0]  swept;
 
   l0tp_timebase u_timebase (
-    .clk, .rst, .sob, .eob, .ttc_lost(ttc_hold), .ready_for_sob(1'b1), .cfg_staged, .cfg_loaded,
+    .clk, .rst, .sob, .eob, .ttc_lost(ttc_hold), .ready_for_sob(1'b1),
+    .cfg_word, .cfg_ready, .cfg_ready_seq, .core_cfg_hold, .cfg_swap, .cfg_loaded,
+    .horizon_staged, .taken_seq,
     .store_ready_ahead, .store_clear, .sob_ready_run, .sob_ready_idle, .queue_ready,
-    .now, .phase, .running, .epoch, .cfg(cfg_base), .cfg_take, .burst,
+    .now, .phase, .running, .epoch, .cfg, .burst,
     .sob_accepted, .sob_ignored, .eob_accepted, .eob_swept);
 
-  // the core's copy of the wide configuration, taken on the time base's enables
-  l0tp_config_take u_config (.clk, .rst, .cfg_staged, .take(cfg_take), .cfg(cfg_wide));
-
-  assign cfg = {cfg_base.horizon, cfg_wide.control_stream, cfg_wide.control_factor,
-                cfg_wide.merge_window, cfg_base.eob_grace, cfg_wide.half_window,
-                cfg_base.offset, cfg_wide.mask};
+  // the core's staged copy of the wide configuration
+  l0tp_config_take u_config (
+    .clk, .rst, .word(cfg_word), .swap(cfg_swap), .loading(core_cfg_hold), .cfg(cfg_wide));
 
   // the registered readiness inside the time base
   assign store_ready = u_timebase.store_ready;
@@ -64,7 +69,7 @@ module tb_store;
 
   l0tp_slot_store #(.STREAM(STREAM)) u_store (
     .clk, .rst, .sob, .ttc_lost(ttc_hold), .cfg_loaded, .sob_ready_run, .sob_ready_idle,
-    .queue_ready, .horizon_staged(cfg_staged.horizon),
+    .queue_ready, .horizon_staged,
     .clear_request(store_clear), .ready_ahead(store_ready_ahead),
     .now, .phase, .running, .epoch, .horizon(cfg.horizon), .sob_accepted,
     .in_valid(prim_valid), .in_ready(prim_ready), .in_prim(prim),
@@ -86,6 +91,244 @@ module tb_store;
     if (errors <= 200 || finishing)
       $display("ERROR %0t %s", $time, msg);
   endtask
+
+  // configuration copies, numbered as the commits are
+
+  localparam int HOLD_CYCLES = 20;
+
+  core_cfg_t   copy_of [256];
+  int          out_of_reset = 0;
+
+  // the copy that the time base has staged, as the bench follows it
+  core_cfg_t   cfg_staged = '0;
+  logic [15:0] sent_seq = '0, staged_seq = '0;
+
+  // Encode one word of a copy in the layout of the configuration block. The
+  // copy is taken apart as flat vectors, because Icarus indexes no struct
+  // member by a variable.
+  function automatic logic [31:0] config_word(input core_cfg_t c, input int w);
+    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
+    logic [NUM_STREAMS*8-1:0]               halves;
+    logic [NUM_STREAMS*16-1:0]              offsets, require, forbid;
+    mask_cfg_t                              mask;
+    logic [31:0]                            word;
+    int                                     m, j;
+    masks   = c.mask;
+    halves  = c.half_window;
+    offsets = c.offset;
+    word    = '0;
+    if (w >= 'h40) begin
+      m       = (w - 'h40) / 8;
+      j       = (w - 'h40) % 8 - 2;
+      mask    = masks[m * $bits(mask_cfg_t) +: $bits(mask_cfg_t)];
+      require = mask.require;
+      forbid  = mask.forbid;
+      case ((w - 'h40) % 8)
+        0:       word = {mask.factor, 9'd0, mask.reference, 3'd0, mask.enable};
+        1:       word = 32'(mask.presence);
+        7:       word = '0;
+        default: word = {forbid[16 * j +: 16], require[16 * j +: 16]};
+      endcase
+    end else if (w >= 'h08 && w < 'h08 + NUM_STREAMS) begin
+      j    = w - 'h08;
+      word = {8'd0, halves[8 * j +: 8], offsets[16 * j +: 16]};
+    end else begin
+      case (w)
+        'h00:    word = 32'(c.horizon);
+        'h01:    word = {c.control_factor, 13'd0, c.control_stream};
+        'h02:    word = 32'(c.merge_window);
+        'h03:    word = 32'(c.eob_grace);
+        // fill the words that core_clk does not use
+        default: word = $urandom;
+      endcase
+    end
+    return word;
+  endfunction
+
+  // a copy with the given narrow fields and random wide ones
+  function automatic core_cfg_t make_copy(input logic [10:0] horizon, input logic [15:0] offset,
+                                          input logic [19:0] grace);
+    core_cfg_t c;
+    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
+    c                = '0;
+    c.horizon        = horizon;
+    c.offset[STREAM] = offset;
+    c.eob_grace      = grace;
+    c.control_stream = 3'($urandom_range(0, 4));
+    c.control_factor = 16'($urandom);
+    c.merge_window   = 8'($urandom);
+    c.half_window    = {$urandom, $urandom};
+    for (int m = 0; m < NUM_MASKS; m++) begin
+      logic [191:0] bits;
+      bits = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      masks[m * $bits(mask_cfg_t) +: $bits(mask_cfg_t)] = bits[$bits(mask_cfg_t)-1:0];
+    end
+    c.mask = masks;
+    return c;
+  endfunction
+
+  function automatic bit narrow_equal(input core_cfg_t a, input core_cfg_t b);
+    return a.horizon == b.horizon && a.eob_grace == b.eob_grace && a.offset == b.offset;
+  endfunction
+
+  function automatic bit wide_equal(input core_cfg_t a, input core_cfg_t b);
+    return a.control_stream == b.control_stream && a.control_factor == b.control_factor &&
+           a.merge_window == b.merge_window && a.half_window == b.half_window &&
+           a.mask == b.mask;
+  endfunction
+
+  // send the words of a copy; the reader holds them while a copy waits for its swap
+  task automatic send_words(input core_cfg_t c);
+    int guard;
+    guard = 0;
+    while (cfg_ready) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail("copy waiting for its swap holds the next one");
+        return;
+      end
+    end
+    // the reader sends nothing until a reload after the reset, a few cycles on
+    while (out_of_reset < 4) @(negedge clk);
+    sent_seq++;
+    copy_of[sent_seq[7:0]] = c;
+    for (int w = 0; w < 192; w++) begin
+      cfg_word = {1'b1, 8'(w), config_word(c, w)};
+      @(negedge clk);
+    end
+    cfg_word = '0;
+  endtask
+
+  // close the copy with its sequence number, the reader reports it complete
+  task automatic send_trailer();
+    cfg_word      = {1'b1, 8'd192, 16'd0, sent_seq};
+    cfg_ready     = 1'b1;
+    cfg_ready_seq = sent_seq;
+    @(negedge clk);
+    cfg_word = '0;
+  endtask
+
+  always @(posedge clk)
+    if (cfg_swap) cfg_ready <= 1'b0;
+
+  always @(posedge clk)
+    out_of_reset <= rst ? 0 : out_of_reset + 1;
+
+  task automatic wait_swap();
+    int guard;
+    guard = 0;
+    while (cfg_ready) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail("copy never swapped in");
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_copy(input core_cfg_t c);
+    send_words(c);
+    send_trailer();
+    wait_swap();
+  endtask
+
+  // Stand in for the core's hold. It rises two cycles after the accepted SOB,
+  // as the core registers the SOB and then its report.
+  logic hold_force = 1'b0;
+  bit   hold_model = 1'b1;
+  logic sob_seen = 1'b0;
+  int   hold_left = 0;
+
+  always @(posedge clk) begin
+    sob_seen <= sob_accepted;
+    if (sob_seen && hold_model) hold_left <= HOLD_CYCLES;
+    else if (hold_left > 0)     hold_left <= hold_left - 1;
+  end
+
+  assign core_cfg_hold = rst || hold_force || hold_left > 0;
+
+  // Check the swap against the rule: at the first cycle after a complete
+  // copy, none within five cycles after an SOB, none while the core holds its
+  // copy. Check that every SOB takes the copy staged by then, or the one that
+  // swaps in with it, in the time base and in the core's staged copy.
+  logic [4:0]  accepted_history = '0;
+  logic [1:0]  hold_history = '0, reset_history = '1;
+  logic        ready_last = 1'b0, swap_last = 1'b0;
+  logic [15:0] take_expected = '0, wide_seq;
+  bit          loaded_model = 1'b0;
+  int          wide_due = -1;
+  core_cfg_t   active_last;
+  longint      last_sob_cycle = 0, last_swap_cycle = 0;
+
+  always @(posedge clk) begin : swap_rule
+    logic [5:0] accepted;
+    logic       allowed;
+    core_cfg_t  taken;
+
+    // bit k is the SOB taken k + 1 cycles ago
+    accepted = {accepted_history, sob_accepted};
+
+    if (u_timebase.unit_rst !== 1'b0) begin
+      if (cfg_swap || cfg_loaded) fail("swap or cfg_loaded in reset");
+      loaded_model = 1'b0;
+      staged_seq   = '0;
+      wide_due     = -1;
+    end else begin
+      if (cfg_loaded !== loaded_model)
+        fail($sformatf("cfg_loaded %b, expected %b", cfg_loaded, loaded_model));
+
+      if (cfg_swap) begin
+        for (int k = 0; k < 5; k++)
+          if (accepted[k]) fail($sformatf("swap %0d cycles after an SOB", k + 1));
+        if (hold_history[1]) fail("swap while the core holds its staged copy");
+        if (!ready_last) fail("swap without a complete copy");
+        last_swap_cycle = cycle;
+      end
+      if (reset_history == '0) begin
+        allowed = ready_last && !swap_last && accepted[4:0] == '0 && !hold_history[1];
+        if (cfg_swap !== allowed)
+          fail($sformatf("swap %b at cycle %0d, expected %b", cfg_swap, cycle, allowed));
+      end
+
+      if (sob_accepted) begin
+        last_sob_cycle = cycle - 1;
+        taken = copy_of[take_expected[7:0]];
+        if (taken_seq !== take_expected)
+          fail($sformatf("SOB took copy %0d, expected %0d", taken_seq, take_expected));
+        else if (!narrow_equal(cfg, taken))
+          fail($sformatf("active configuration at the SOB differs from copy %0d", take_expected));
+        wide_due = 2;
+        wide_seq = take_expected;
+      end else if (reset_history == '0 && !narrow_equal(cfg, active_last)) begin
+        fail("active horizon, grace or offsets changed without an SOB");
+      end
+
+      // the core's staged copy, two cycles after a swap in the SOB's own cycle
+      if (wide_due == 0) begin
+        if (!wide_equal(cfg_wide, copy_of[wide_seq[7:0]]))
+          fail($sformatf("wide configuration staged at the SOB differs from copy %0d", wide_seq));
+        if (cfg_wide.horizon != 0 || cfg_wide.eob_grace != 0 || cfg_wide.offset != 0)
+          fail("core copy carries horizon, grace or offsets");
+      end
+      if (wide_due >= 0) wide_due--;
+
+      take_expected = cfg_swap ? cfg_ready_seq : staged_seq;
+      if (cfg_swap) begin
+        staged_seq   = cfg_ready_seq;
+        cfg_staged   = copy_of[cfg_ready_seq[7:0]];
+        loaded_model = 1'b1;
+      end
+    end
+
+    accepted_history = accepted[4:0];
+    hold_history     = {hold_history[0], core_cfg_hold};
+    reset_history    = {reset_history[0], u_timebase.unit_rst};
+    ready_last       = cfg_ready;
+    swap_last        = cfg_swap;
+    active_last      = cfg;
+  end
 
   // frame FIFO model
 
@@ -501,37 +744,25 @@ module tb_store;
     eob = 1'b0;
   endtask
 
+  // send a copy and wait until the time base has swapped it in
   task automatic set_config(input logic [10:0] horizon, input logic [15:0] offset,
                             input logic [19:0] grace);
-    cfg_staged           = '0;
-    cfg_staged.horizon   = horizon;
-    cfg_staged.offset[STREAM] = offset;
-    cfg_staged.eob_grace = grace;
+    send_copy(make_copy(horizon, offset, grace));
   endtask
 
-  // accepted SOB, checked, with the bench taking the new offset
+  // Accepted SOB, checked, with the bench taking the new offset. A swap in
+  // the SOB's own cycle brings the copy that the SOB takes.
   task automatic start_burst();
-    logic e;
+    logic      e;
+    core_cfg_t expected;
     e = epoch;
-    bench_offset = cfg_staged.offset[STREAM];
+    expected = cfg_swap ? copy_of[cfg_ready_seq[7:0]] : cfg_staged;
+    bench_offset = expected.offset[STREAM];
     pulse_sob();
     if (!sob_accepted) fail("SOB not accepted");
     if (now != 32'(SOB_OFFSET) || phase != 1'b0) fail("now not set by SOB");
     if (epoch == e) fail("epoch not toggled");
-    if (cfg.horizon !== cfg_staged.horizon || cfg.offset !== cfg_staged.offset ||
-        cfg.eob_grace !== cfg_staged.eob_grace)
-      fail("horizon, offsets or grace not taken at SOB");
-    check_wide_config(cfg_staged);
-  endtask
-
-  // check the rest of the configuration one cycle later, beside the test
-  task automatic check_wide_config(input core_cfg_t expected);
-    fork
-      begin
-        @(negedge clk);
-        if (cfg !== expected) fail("configuration not taken one cycle after SOB");
-      end
-    join_none
+    if (!narrow_equal(cfg, expected)) fail("horizon, offsets or grace not taken at SOB");
   endtask
 
   task automatic reset_core();
@@ -599,10 +830,9 @@ module tb_store;
 
   task automatic power_up(input logic [10:0] horizon, input logic [15:0] offset,
                           input logic [19:0] grace = 20'd100);
-    set_config(horizon, offset, grace);
-    cfg_loaded = 1'b1;
     cycles(3);
     #3 rst = 1'b0;
+    set_config(horizon, offset, grace);
     wait_ready();
     cycles(4);
     start_burst();
@@ -821,6 +1051,9 @@ module tb_store;
       if (u_store.slot_w(11'(s)) != '0 || u_store.slot_s(11'(s)) != '0)
         fail($sformatf("slot %0d not cleared", s));
 
+    // the reset cleared the time base's copies, so the copy comes again
+    if (cfg_loaded) fail("cfg_loaded kept through the reset");
+    send_copy(cfg_staged);
     check_order = 1'b1;
     exp_head = exp_tail;
     start_burst();
@@ -831,13 +1064,12 @@ module tb_store;
   endtask
 
   task automatic test_sob_4096();
-    set_config(11'd1200, 16'd0, 20'd100);
     cycles(3);
     #3 rst = 1'b0;
     wait_ready();
     pulse_sob();
     if (!sob_ignored) fail("SOB without configuration not ignored");
-    cfg_loaded = 1'b1;
+    set_config(11'd1200, 16'd0, 20'd100);
     cycles(3);
     start_burst();
     if (burst != 32'd1) fail("burst number");
@@ -859,13 +1091,14 @@ module tb_store;
   endtask
 
   task automatic test_config_at_sob();
-    core_cfg_t first;
+    core_cfg_t first, next;
     power_up(11'd1200, 16'd0);
-    first = cfg_staged;
+    first = cfg;
     wait_until_now(32'd1300, 1'b0);
-    set_config(11'd300, 16'hFFFB, 20'd7);
-    cfg_staged.merge_window = 8'h5A;
-    cfg_staged.mask[3].factor = 16'd10;
+    next = make_copy(11'd300, 16'hFFFB, 20'd7);
+    next.merge_window = 8'h5A;
+    next.mask[3].factor = 16'd10;
+    send_copy(next);
     for (int i = 0; i < 3000; i++) begin
       if (cfg !== first) fail("configuration changed between SOBs");
       @(negedge clk);
@@ -885,10 +1118,9 @@ module tb_store;
   task automatic test_eob();
     logic [31:0] at;
     logic [31:0] swept_at;
-    set_config(11'd1200, 16'd0, 20'd100);
-    cfg_loaded = 1'b1;
     cycles(3);
     #3 rst = 1'b0;
+    set_config(11'd1200, 16'd0, 20'd100);
     wait_ready();
     pulse_eob();
     if (eob_accepted) fail("EOB before SOB taken");
@@ -966,10 +1198,10 @@ module tb_store;
       wait_until_now(32'd3000, 1'b0);
       random_frames(20, -int'(bench_horizon) - 10, -int'(bench_horizon) + 300, 40, 1'b1);
       wait_until_now(32'd4100, 1'b0);
+      set_config(11'(800 + 300 * b), 16'd3, 20'd100);
       random_frames(30, -600, 400, 40, 1'b1);
       while (phase != 1'(b % 2)) @(negedge clk);
       if (fifo_words() == 0) fail("no traffic queued at SOB");
-      set_config(11'(800 + 300 * b), 16'd3, 20'd100);
       start_burst();
       if (phase != 1'b0) fail("phase after SOB");
     end
@@ -978,10 +1210,9 @@ module tb_store;
   endtask
 
   task automatic test_sequence();
-    set_config(11'd1200, 16'd0, 20'd100);
-    cfg_loaded = 1'b1;
     cycles(3);
     #3 rst = 1'b0;
+    set_config(11'd1200, 16'd0, 20'd100);
     wait_ready();
     // frames before the first SOB are read but not checked
     send_sequenced(8'd0, 16'd1, 1'b0);
@@ -1015,6 +1246,74 @@ module tb_store;
     drain_sweep();
   endtask
 
+  // swaps against SOBs and against the core's hold
+  task automatic test_swap_rules();
+    int lead [4];
+    longint delay;
+    lead[0] = 0;
+    lead[1] = 3;
+    lead[2] = 5;
+    lead[3] = 6;
+    power_up(11'd1200, 16'd0);
+
+    // a complete copy waits while the core holds its staged copy
+    hold_force = 1'b1;
+    send_words(make_copy(11'd1000, 16'd2, 20'd50));
+    send_trailer();
+    cycles(100);
+    if (!cfg_ready) fail("copy swapped in while the core holds its staged copy");
+    hold_force = 1'b0;
+    wait_swap();
+
+    // an SOB 8 cycles before the copy is complete meets the core's hold
+    wait_until_now(32'd4200, 1'b0);
+    send_words(make_copy(11'd1100, 16'd1, 20'd40));
+    fork
+      start_burst();
+      begin
+        cycles(8);
+        send_trailer();
+      end
+    join
+    wait_swap();
+    $display("swap: SOB 8 cycles before the copy, swap %0d cycles after the SOB with the hold",
+             last_swap_cycle - last_sob_cycle);
+
+    // from here the time base's own rule alone
+    hold_model = 1'b0;
+
+    // an SOB in the cycle of the swap takes the new copy
+    wait_until_now(32'd4200, 1'b0);
+    send_words(make_copy(11'd900, 16'd5, 20'd77));
+    send_trailer();
+    if (!cfg_swap) fail("no swap in the cycle after the copy was complete");
+    start_burst();
+    if (taken_seq != sent_seq) fail("SOB in the cycle of the swap took the older copy");
+
+    // an SOB a few cycles before the copy is complete delays the swap
+    for (int i = 0; i < 4; i++) begin
+      wait_until_now(32'd4200, 1'b0);
+      send_words(make_copy(11'(700 + 10 * i), 16'(i), 20'd60));
+      fork
+        start_burst();
+        begin
+          cycles(lead[i]);
+          send_trailer();
+        end
+      join
+      if (taken_seq == sent_seq) fail("SOB took a copy that was not complete");
+      wait_swap();
+      delay = last_swap_cycle - last_sob_cycle;
+      $display("swap: SOB %0d cycles before the copy, swap %0d cycles after the SOB",
+               lead[i], delay);
+      if (delay != (lead[i] > 5 ? lead[i] : 5) + 1)
+        fail($sformatf("swap %0d cycles after the SOB, expected %0d", delay,
+                       (lead[i] > 5 ? lead[i] : 5) + 1));
+    end
+    hold_model = 1'b1;
+    drain_sweep();
+  endtask
+
   task automatic send_sequenced(input logic [7:0] board, input logic [15:0] seq,
                                 input logic used = 1'b1);
     frame_begin(board, seq, now + 32'd100, used);
@@ -1026,7 +1325,6 @@ module tb_store;
   // run one test and report
 
   initial begin
-    set_config(11'd1200, 16'd0, 20'd100);
     model_clear();
     track_clear();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -1046,6 +1344,7 @@ module tb_store;
     else if (test_name == "ttc_hold")      test_ttc_hold();
     else if (test_name == "sequence")      test_sequence();
     else if (test_name == "sob_traffic")   test_sob_traffic();
+    else if (test_name == "swap_rules")    test_swap_rules();
     else                                   fail({"no test ", test_name});
     cycles(4);
     finish_test();

@@ -19,9 +19,23 @@ LOSS_NET = "ttc_lost_core"
 # Every other flip-flop must see it as a synchronous level.
 ALLOWED = ("u_trigger_path.u_ttc_fifo.", "u_trigger_path.u_outcome_fifo.")
 
-# Planted fault: the stores are reset by the loss as well as by core_rst.
-PLANT = (re.compile(r"(u_store \([^;]*?\.rst\()core_rst\)", re.S), r"\1core_rst | ttc_lost_core)",
-         "u_store")
+# A commit walk that waits for room in the configuration transfer FIFO holds
+# the register endpoint busy, and the FIFO drains only when the time base swaps
+# the copy in, which the loss delays. A write of DOMAIN_RESET then lands later,
+# but the loss never resets anything through this path, so the search stops at
+# the busy flag.
+FLOW_CONTROL = ("u_control.config_busy",)
+
+# Planted faults: the stores are reset by the loss as well as by core_rst, and
+# the loss requests a domain reset beside the register write.
+PLANTS = [
+    ("store reset", "l0tp_top.sv",
+     re.compile(r"(u_store \([^;]*?\.rst\()core_rst\)", re.S), r"\1core_rst | ttc_lost_core)",
+     "u_store"),
+    ("domain reset request", "l0tp_control.sv",
+     re.compile(r"\.pulse_request\(domain_request\)"),
+     ".pulse_request(domain_request | {8'd0, ttc_lost_core})", "u_control.u_resets"),
+]
 
 
 def say(text):
@@ -85,10 +99,23 @@ def loss_resets(netlist):
                     if isinstance(bit, int):
                         fanout[bit].append(outputs)
 
-    start = [bit for bit in names[LOSS_NET]["bits"] if isinstance(bit, int)]
+    stops = set()
+    for name in FLOW_CONTROL:
+        if name not in names:
+            raise RuntimeError(f"net {name} not found")
+        stops.update(bit for bit in names[name]["bits"] if isinstance(bit, int))
+
+    # start from the loss at every level of the hierarchy, because a port can
+    # pass it through a buffer
+    start = [bit for name, net in names.items()
+             if name == LOSS_NET or name.endswith("." + LOSS_NET)
+             for bit in net["bits"] if isinstance(bit, int)]
     cone, todo = set(start), list(start)
     while todo:
-        for outputs in fanout[todo.pop()]:
+        source = todo.pop()
+        if source in stops:
+            continue
+        for outputs in fanout[source]:
             for bit in outputs:
                 if bit not in cone:
                     cone.add(bit)
@@ -137,27 +164,28 @@ def main():
     if wrong:
         failures.append("design")
 
-    say("loss resets: planted fault")
-    original, replacement, expected = PLANT
-    folder = BUILD / "planted" / "rtl"
-    folder.mkdir(parents=True, exist_ok=True)
-    for path in (ROOT / "rtl").glob("*.sv"):
-        text = path.read_text()
-        if path.name == "l0tp_top.sv":
-            text, count = original.subn(replacement, text)
-            if count != 1:
-                say("FAIL planted fault: the store's reset not found once in l0tp_top.sv")
-                return 1
-        (folder / path.name).write_text(text)
-    try:
-        wrong = check(folder, BUILD / "planted")
-    except RuntimeError as error:
-        wrong = []
-        say(f"  {error}")
-    caught = any(expected in name for name in wrong)
-    say(f"{'PASS' if caught else 'FAIL'} planted fault caught")
-    if not caught:
-        failures.append("planted fault")
+    for label, file_name, original, replacement, expected in PLANTS:
+        say(f"loss resets: planted fault, {label}")
+        tag = label.replace(" ", "_")
+        folder = BUILD / "planted" / tag / "rtl"
+        folder.mkdir(parents=True, exist_ok=True)
+        for path in (ROOT / "rtl").glob("*.sv"):
+            text = path.read_text()
+            if path.name == file_name:
+                text, count = original.subn(replacement, text)
+                if count != 1:
+                    say(f"FAIL planted fault {label}: the line not found once in {file_name}")
+                    return 1
+            (folder / path.name).write_text(text)
+        try:
+            wrong = check(folder, BUILD / "planted" / tag)
+        except RuntimeError as error:
+            wrong = []
+            say(f"  {error}")
+        caught = any(expected in name for name in wrong)
+        say(f"{'PASS' if caught else 'FAIL'} planted fault caught, {label}")
+        if not caught:
+            failures.append(f"planted fault {label}")
 
     if failures:
         say(f"FAIL loss reset check: {', '.join(failures)}")

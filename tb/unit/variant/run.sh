@@ -13,9 +13,10 @@ limit=${L0TP_TEST_TIMEOUT:-600}
 lane_cases=${L0TP_LANE_CASES:-50000}
 
 tests_a="lane_edges no_partner presence downscale_sob downscale_max order_a overflow
-control_rich control_downscale reset setting_sob"
+control_rich control_downscale reset setting_sob config_words config_hold swap_sob"
 tests_b="lane_edges no_partner presence downscale_sob downscale_max order_b merge_window
-same_stream chain_tick overflow control_rich control_downscale reset flush setting_sob"
+same_stream chain_tick overflow control_rich control_downscale reset flush setting_sob
+config_words config_hold swap_sob"
 # 65,535 firings take about five minutes a variant in Icarus, so only Verilator runs them
 icarus_skip="downscale_max"
 
@@ -101,17 +102,26 @@ run_test() {
   timeout "$limit" ${runner[$name]} $plus > "$log" 2>&1
   status=$?
   verdict=$(grep -E "^(PASS|FAIL) $test( |$)" "$log" | tail -1)
+  # an assertion of the design, as Icarus and Verilator print it
+  assertion=$(grep -m 1 -E '^(\[[0-9]+\] )?(ERROR: |%Error)' "$log")
   if [ "$status" -eq 124 ]; then
     fail "$label: time-out after $limit s"
-  elif [ -z "$verdict" ]; then
-    fail "$label: no verdict line (exit $status), see $log"
   elif [ "$broken" -eq 1 ]; then
     if [ "${verdict%% *}" = FAIL ]; then
       echo "PASS $label: broken input caught"
       passes=$((passes + 1))
+    elif [ -n "$assertion" ]; then
+      echo "PASS $label: broken input caught by an assertion of the design"
+      passes=$((passes + 1))
     else
-      fail "$label: broken input not caught"
+      fail "$label: broken input not caught (${verdict:-no verdict line})"
     fi
+  elif [ -z "$verdict" ]; then
+    fail "$label: no verdict line (exit $status), see $log"
+    [ -n "$assertion" ] && echo "$assertion"
+  elif [ -n "$assertion" ]; then
+    fail "$label: assertion failed, see $log"
+    echo "$assertion"
   elif [ "${verdict%% *}" = PASS ] && [ "$status" -eq 0 ]; then
     echo "PASS $label"
     passes=$((passes + 1))

@@ -29,21 +29,22 @@ module tb_variant_core
 
   always #HALF_CYCLE clk = ~clk;
 
-  // Stand in for the time base: the core takes the configuration during
-  // reset, as at the first SOB after it, and one cycle after each SOB, so
-  // that a setting applied together with the SOB is the one taken.
-  logic take = 1'b0;
-
-  always @(posedge clk)
-    take <= sob || rst;
+  // Stand in for the shell. A copy travels word by word and the time base
+  // swaps it in only while the core does not hold its staged copy, so the
+  // stages load it at the fresh tick of the next SOB.
+  cfg_word_t cfg_word = '0;
+  logic      cfg_swap = 1'b0;
+  logic      cfg_rst = 1'b1;
+  logic      cfg_hold;
 
   l0tp_variant_core #(.VARIANT(VARIANT)) dut (
     .clk               (clk),
     .rst               (rst),
     .running           (running),
-    .cfg_staged        (cfg),
-    .cfg_take          ({CFG_SLICES{take}}),
-    .cfg_rst           (1'b0),
+    .cfg_word          (cfg_word),
+    .cfg_swap          (cfg_swap),
+    .cfg_rst           (cfg_rst),
+    .cfg_hold          (cfg_hold),
     .sob               (sob),
     .window            (window),
     .centre_tick       (centre_tick),
@@ -70,7 +71,7 @@ module tb_variant_core
   int control_stream, control_factor, merge_window;
 
   // build the packed configuration from the arrays
-  task automatic apply_config();
+  task automatic build_config();
     logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
     logic [NUM_STREAMS*8-1:0]               halves;
     for (int m = 0; m < NUM_MASKS; m++) begin
@@ -100,6 +101,104 @@ module tb_variant_core
     cfg.half_window    = halves;
     cfg.offset         = '0;
     cfg.mask           = masks;
+  endtask
+
+  // Encode one word of a copy in the layout of the configuration block. The
+  // copy is taken apart as flat vectors, because Icarus indexes no struct
+  // member by a variable.
+  function automatic logic [31:0] config_word(input core_cfg_t c, input int w);
+    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
+    logic [NUM_STREAMS*8-1:0]               halves;
+    logic [NUM_STREAMS*16-1:0]              offsets, require, forbid;
+    mask_cfg_t                              mask;
+    logic [31:0]                            word;
+    int                                     m, j;
+    masks   = c.mask;
+    halves  = c.half_window;
+    offsets = c.offset;
+    word    = '0;
+    if (w >= 'h40) begin
+      m       = (w - 'h40) / 8;
+      j       = (w - 'h40) % 8 - 2;
+      mask    = masks[m * $bits(mask_cfg_t) +: $bits(mask_cfg_t)];
+      require = mask.require;
+      forbid  = mask.forbid;
+      case ((w - 'h40) % 8)
+        0:       word = {mask.factor, 9'd0, mask.reference, 3'd0, mask.enable};
+        1:       word = 32'(mask.presence);
+        7:       word = '0;
+        default: word = {forbid[16 * j +: 16], require[16 * j +: 16]};
+      endcase
+    end else if (w >= 'h08 && w < 'h08 + NUM_STREAMS) begin
+      j    = w - 'h08;
+      word = {8'd0, halves[8 * j +: 8], offsets[16 * j +: 16]};
+    end else begin
+      case (w)
+        'h00:    word = 32'(c.horizon);
+        'h01:    word = {c.control_factor, 13'd0, c.control_stream};
+        'h02:    word = 32'(c.merge_window);
+        'h03:    word = 32'(c.eob_grace);
+        default: word = '0;
+      endcase
+    end
+    return word;
+  endfunction
+
+  // the words that the core keeps: 1 and 2, 8 to 12 and the masks
+  function automatic bit core_word(input int w);
+    return w == 'h01 || w == 'h02 || (w >= 'h08 && w < 'h08 + NUM_STREAMS) ||
+           (w >= 'h40 && w < 'h40 + 8 * NUM_MASKS && (w - 'h40) % 8 != 7);
+  endfunction
+
+  function automatic bit wide_equal(input core_cfg_t a, input core_cfg_t b);
+    return a.control_stream == b.control_stream && a.control_factor == b.control_factor &&
+           a.merge_window == b.merge_window && a.half_window == b.half_window &&
+           a.mask == b.mask;
+  endfunction
+
+  // the time base's rule: no swap within four cycles after an SOB, none
+  // while its registered copy of the core's hold is high
+  logic [3:0] sob_recent = '0;
+  logic       hold_seen = 1'b1;
+  int         sequence_number = 0;
+
+  always @(posedge clk) begin
+    sob_recent <= {sob_recent[2:0], sob};
+    hold_seen  <= cfg_hold;
+  end
+
+  task automatic send_words(input core_cfg_t c);
+    for (int w = 0; w < 192; w++) begin
+      cfg_word = {1'b1, 8'(w), config_word(c, w)};
+      @(negedge clk);
+    end
+    sequence_number++;
+    cfg_word = {1'b1, 8'd192, 16'd0, 16'(sequence_number)};
+    @(negedge clk);
+    cfg_word = '0;
+  endtask
+
+  task automatic swap_copy();
+    int guard;
+    guard = 0;
+    while (hold_seen !== 1'b0 || cfg_hold !== 1'b0 || sob || sob_recent != '0) begin
+      @(negedge clk);
+      guard++;
+      if (guard == 10000) begin
+        fail("the core never released its staged copy");
+        return;
+      end
+    end
+    cfg_swap = 1'b1;
+    @(negedge clk);
+    cfg_swap = 1'b0;
+  endtask
+
+  // send the copy of the arrays and swap it in
+  task automatic apply_config();
+    build_config();
+    send_words(cfg);
+    swap_copy();
   endtask
 
   // slot contents and the presented window
@@ -233,12 +332,19 @@ module tb_variant_core
     sum_overflow          = 0;
   endtask
 
+  // Reset the core and its copy, swap in the copy of the arrays and open a
+  // burst on two empty ticks, so that the stages load the copy.
   task automatic start();
-    apply_config();
-    rst = 1'b1;
+    rst     = 1'b1;
+    cfg_rst = 1'b1;
     repeat (6) @(negedge clk);
-    rst = 1'b0;
+    rst     = 1'b0;
+    cfg_rst = 1'b0;
     repeat (2) @(negedge clk);
+    apply_config();
+    repeat (4) @(negedge clk);
+    present(0, 1'b1);
+    present(1, 1'b0);
   endtask
 
   // place a primitive in its slot in fine-time order, as the store does
@@ -543,9 +649,10 @@ module tb_variant_core
     for (int k = 0; k < 4; k++)
       put(0, 1000 + k, 20 + k, 'h0200 + k);
 
-    sweep(95, 106);
+    // the new factor is staged during the burst and loaded at the next SOB
     m_factor[0] = break_it ? 3 : 2;
     apply_config();
+    sweep(95, 106);
     present(107, 1'b1);
     sweep(108, 115);
 
@@ -881,16 +988,15 @@ module tb_variant_core
     put(1, fresh_tick, 50, 'h1e00);
     put(3, fresh_tick, 60, 'h3e00);
 
-    for (int t = 95; t <= 130; t++) begin
-      if (t == sob_tick) begin
-        for (int m = 0; m < NUM_MASKS; m++)
-          m_reference[m] = (m + 1) % NUM_STREAMS;
-        control_stream = 3;
-        merge_window   = 255;
-        apply_config();
-      end
+    // stage the new settings while the old burst runs
+    for (int m = 0; m < NUM_MASKS; m++)
+      m_reference[m] = (m + 1) % NUM_STREAMS;
+    control_stream = 3;
+    merge_window   = 255;
+    apply_config();
+
+    for (int t = 95; t <= 130; t++)
       present(t, t == sob_tick);
-    end
     settle();
 
     // the old burst, in time order
@@ -936,6 +1042,175 @@ module tb_variant_core
     end
   endtask
 
+  // a copy with every field of the core's groups random
+  function automatic core_cfg_t random_copy();
+    core_cfg_t c;
+    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
+    c                = '0;
+    c.control_stream = 3'($urandom);
+    c.control_factor = 16'($urandom);
+    c.merge_window   = 8'($urandom);
+    c.half_window    = {$urandom, $urandom};
+    for (int m = 0; m < NUM_MASKS; m++) begin
+      logic [191:0] bits;
+      bits = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      masks[m * $bits(mask_cfg_t) +: $bits(mask_cfg_t)] = bits[$bits(mask_cfg_t)-1:0];
+    end
+    c.mask = masks;
+    return c;
+  endfunction
+
+  task automatic expect_copy(input string what, input core_cfg_t expected);
+    core_cfg_t seen;
+    seen = dut.cfg;
+    if (!wide_equal(seen, expected))
+      fail($sformatf("core copy %s differs from the copy sent", what));
+    if (seen.horizon != 0 || seen.eob_grace != 0 || seen.offset != 0)
+      fail($sformatf("core copy %s carries horizon, grace or offsets", what));
+  endtask
+
+  // Words reach the core's copy only with the swap, two edges after the edge
+  // that takes the swap in, and no word outside a group disturbs it.
+  task automatic test_config_words();
+    core_cfg_t first, second;
+    open_mask(0, 0);
+    half[1] = 12;
+    start();
+    first = cfg;
+    expect_copy("after the first swap", first);
+
+    second = random_copy();
+    for (int w = 0; w < 192; w++) begin
+      cfg_word = {1'b1, 8'(w), config_word(second, w)};
+      @(negedge clk);
+      expect_copy("while words arrive", first);
+    end
+
+    // every index outside the groups, the trailer's among them
+    for (int w = 0; w < 256; w++)
+      if (!core_word(w)) begin
+        cfg_word = {1'b1, 8'(w), $urandom};
+        @(negedge clk);
+        expect_copy("while other words arrive", first);
+      end
+
+    // with broken stimulus one more word lands inside mask 5
+    if (break_it) begin
+      cfg_word = {1'b1, 8'h40 + 8'd43, $urandom};
+      @(negedge clk);
+    end
+    cfg_word = '0;
+    repeat (4) @(negedge clk);
+    expect_copy("before the swap", first);
+
+    swap_copy();
+    expect_copy("one edge after the swap", first);
+    @(negedge clk);
+    expect_copy("two edges after the swap", first);
+    @(negedge clk);
+    expect_copy("three edges after the swap", second);
+    repeat (20) @(negedge clk);
+    expect_copy("after the swap", second);
+  endtask
+
+  // The core holds its staged copy from two cycles after an SOB, when the SOB
+  // is registered and then the hold, until the fresh tick has left the last
+  // stage. With +break the bench expects the hold to end a cycle early.
+  bit     watch_hold = 1'b0;
+  longint hold_cycle = 0, hold_sob = -1, hold_fresh = -1;
+  int     hold_periods = 0;
+  logic   hold_last = 1'b0;
+
+  always @(posedge clk) begin : hold_rule
+    bit expected;
+    hold_cycle++;
+    if (sob) begin
+      hold_sob   = hold_cycle;
+      hold_fresh = -1;
+    end else if (strobe && running && hold_fresh < 0 && hold_cycle > hold_sob) begin
+      hold_fresh = hold_cycle;
+    end
+    expected = hold_sob >= 0 && hold_cycle >= hold_sob + 2 &&
+               (hold_fresh < 0 || hold_cycle <= hold_fresh + dut.STAGES + (break_it ? 0 : 1));
+    if (watch_hold) begin
+      if (cfg_hold !== expected)
+        fail($sformatf("cfg_hold %b %0d cycles after the SOB, expected %b", cfg_hold,
+                       hold_cycle - hold_sob, expected));
+      if (cfg_hold && !hold_last)
+        hold_periods++;
+    end
+    hold_last = cfg_hold;
+  end
+
+  task automatic test_config_hold();
+    open_mask(0, 0);
+    start();
+    watch_hold = 1'b1;
+    sweep(10, 20);
+
+    // an SOB with a strobe, the next tick is fresh
+    present(21, 1'b1);
+    sweep(22, 40);
+
+    // an SOB between two strobes
+    sob = 1'b1;
+    @(negedge clk);
+    sob = 1'b0;
+    sweep(41, 60);
+
+    // an SOB and a pause of the sweep, the fresh mark waits while running
+    present(61, 1'b1);
+    repeat (20) @(negedge clk);
+    sweep(62, 80);
+    settle();
+    watch_hold = 1'b0;
+    if (hold_periods != 3)
+      fail($sformatf("cfg_hold rose %0d times for 3 SOBs", hold_periods));
+  endtask
+
+  // A copy swapped in a cycle before the SOB reaches the core, as the time
+  // base's registered SOB does, is the one that every stage loads at the
+  // fresh tick. With broken stimulus the SOB comes with the swap and the
+  // fresh tick right after, which the shell never does.
+  task automatic test_swap_sob();
+    control_stream = 2;
+    control_factor = 1;
+    open_mask(0, 0);
+    start();
+
+    put(0, 100, 100, 'h0001);
+    put(1, 100, 110, 'h1001);
+    put(2, 100, 50, 'h2001);
+    put(3, 100, 60, 'h3001);
+    sweep(95, 98);
+
+    half[1] = 20;
+    m_presence[0][1] = PRESENCE_REQUIRED;
+    open_mask(1, 0);
+    control_stream = 3;
+    build_config();
+    send_words(cfg);
+    while (cfg_hold || hold_seen) @(negedge clk);
+
+    cfg_swap = 1'b1;
+    sob      = break_it;
+    @(negedge clk);
+    cfg_swap = 1'b0;
+    if (!break_it) begin
+      sob = 1'b1;
+      @(negedge clk);
+    end
+    sob = 1'b0;
+    present(100, 1'b0);
+    sweep(101, 115);
+    settle();
+
+    expect_count(2);
+    expect_trigger(0, 100, 60, 3, 'b01000, 1, 0, 0);
+    expect_trigger(1, 100, 100, 0, 'b00001, 0, 'b11, 'b11);
+    expect_result(1, 1, 1, 110, 'h1001, 10);
+  endtask
+
   initial begin
     errors   = 0;
     break_it = $test$plusargs("break");
@@ -979,6 +1254,12 @@ module tb_variant_core
       test_flush();
     else if (test_name == "setting_sob")
       test_setting_sob();
+    else if (test_name == "config_words")
+      test_config_words();
+    else if (test_name == "config_hold")
+      test_config_hold();
+    else if (test_name == "swap_sob")
+      test_swap_sob();
     else
       fail("unknown test");
 
