@@ -109,6 +109,11 @@ synth: $(JOIN_DIR)/joined.json
 	@cat $(JOIN_DIR)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|Number of cells" || true
 	python3 flow/boundary_check.py $(JOIN_DIR)/joined.json
 
+# router2 does not give up on a placement that it cannot route, so every
+# run has a time limit; a run that reaches it fails (exit 124) and keeps no
+# routed.config, so it is made again next time.
+PNR_TIMEOUT ?= 5400
+
 # A run that misses timing still writes its netlist, configuration and
 # report, and nextpnr then exits with 1. Such a run is kept as routed, so that
 # its figures can be read; make full fails on it later.
@@ -117,6 +122,7 @@ pnr-run: $(JOIN_DIR)/joined.json $(if $(filter B,$(VARIANT)),$(LOCK_FILE))
 	mkdir -p $(PNR_DIR)
 	cd $(PNR_DIR) && flock .lock -c 'test -f routed.config || ( \
 	  L0TP_SHELL_PLACEMENT=$(if $(filter B,$(VARIANT)),$(abspath $(LOCK_FILE))) \
+	  timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(call pnr_opts,$(VARIANT)) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(JOIN_DIR)/joined.json) \
 	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) \
 	    $(if $(filter B,$(VARIANT)),--pre-place $(abspath flow/shell_pairing.py)) \

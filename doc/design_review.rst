@@ -474,3 +474,26 @@ Findings during the design
        ``tests/flow/test_boundary_check.py``. Every output file of the 74
        top-level case runs is byte-identical before and after the move
        (runs/full_band.md).
+   * - D18
+     - The committed configuration crossed from the control block into
+       core_clk and the core as parallel copies of 3,107 bits. In the band
+       floorplan 39 to 46 % of router2's overuse lay on those nets, and A
+       did not route on any of four seeds.
+     - high
+     - The copy walk streams each committed word into a frame FIFO to
+       core_clk, closed by a word with the commit count. The core keeps an
+       incoming and a staged copy and the time base swaps a complete copy
+       in only outside an SOB's take and while no core stage may still
+       load its settings. The shell loses about 6,500 flip-flops and the
+       boundary carries 1,034 bits in A and 1,133 in B.
+     - Every output of the 74 earlier top-level case runs is unchanged
+       except the commit responses on port 6 (one local_clk cycle earlier)
+       and the SOB trace line, which names the copy taken. The cases
+       ``commit_near_sob`` and ``commit_near_sob_cycle`` place swaps from
+       4.9 µs before to 8 cycles after an SOB, including the SOB's own
+       cycle, and the model adopts the copy named on the SOB line inside a
+       commit's band. The bound check ``tb/l0tp_config_check.sv`` compares
+       the core's copy with the time base's at every stage load and was
+       seen to fail on a guard cut to one cycle. Unit benches of the
+       control block, the time base and the core test the frame, the
+       reader and the swap. Routed runs: runs/full_serial.md.

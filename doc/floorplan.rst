@@ -139,12 +139,14 @@ Boundary registers
 Every signal between the shell and the core leaves a flip-flop on one side
 and enters only flip-flops on the other, so that the locked shell sets no
 combinational path of the core and a path across the boundary is a single
-route between two registers. The active masks, windows, control and merge
-settings are held in the core (``l0tp_config_take``): the time base sends
-only one kept take enable per 128 bits, one cycle after an accepted SOB,
-and the core loads its copy from a copy of the staged configuration
-delayed by one cycle. The horizon, offsets and grace time stay in the
-time base, beside the stores and the sweep that use them.
+route between two registers. The configuration enters the core as one
+32-bit word at a time with its index, and a swap pulse from the time base
+(interface, section Configuration commit). The core registers both at the
+boundary, and again once for each group of eight words, before it writes
+its incoming copy and swaps it into the staged copy that its stages load
+at an SOB. The horizon, offsets and grace time are held in the time base,
+beside the stores and the sweep that use them. The joined netlists carry
+1,034 crossing bits in A and 1,133 in B.
 
 ``flow/boundary_check.py`` reads each joined netlist and fails on any bit
 that crosses the boundary without a flip-flop at both ends. Clock outputs
