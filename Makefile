@@ -86,9 +86,9 @@ pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router rout
 FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 
 # B takes the shell placement of A's committed seed, so that folder is part
-# of B's inputs. In the band floorplan router2 converged fastest on seed 4
-# of A (runs/full_band.md).
-COMMITTED_SEED := 4
+# of B's inputs. Seed 1 of A met every clock but the listed local_clk in
+# the band, where seed 4 missed rx_clk[2] by 0.13 ns (runs/full_serial.md).
+COMMITTED_SEED := 1
 lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py)
 pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))

@@ -320,17 +320,13 @@ local_clk and ttc_clk        8.0 ns
 Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst routed delay of each row in one place-and-route
-run of variant A, seed 1, at commit c1d43fb (run folder
-``A-s1-d4adea6b850e-fccc75ee7ffd-fce087d0761b``). ``flow/crossing_delays.py``
+The table gives the worst routed delay of each row in the place-and-route
+run of variant A, seed 1, of commit cae84d9 in ``make full`` (run folder
+``A-s1-cd655b2b40c6-4ce986fbbd55-9b59ed656ff1``). ``flow/crossing_delays.py``
 reads a run and fails on a delay above its bound, on a row without a path and
 on a crossing that no row lists. The delay is nextpnr's arrival time, clock
 to output plus logic and routing, without clock insertion, skew or setup.
 Where a row has several bounds, its delays are given in the same order.
-The committed pointers of the frame FIFOs replaced their frame counts after
-that run. Their two rows give the figures of a later run of variant A, seed
-1 (run folder ``A-s1-0a088a689485-fccc75ee7ffd-109fa47060bf``), on a shell
-that differs from the present one only in the MDIO command decode.
 
 .. list-table::
    :header-rows: 1
@@ -340,48 +336,47 @@ that differs from the present one only in the MDIO command decode.
      - Routed delay
      - Bound
    * - Committed and free pointers, ports 0 to 4
-     - 2.16 ns
+     - 1.36 ns
      - 8.0 ns
    * - Committed and free pointers, port 6
-     - 1.30 ns
+     - 1.31 ns
      - 8.0 ns
    * - Frame FIFO data, ports 0 to 4 and 6
-     - 9.28 ns, 6.94 ns
+     - 7.82 ns, 5.94 ns
      - 12.5 ns, 8.0 ns
    * - Configuration transfer pointers and data
-     - not routed yet
+     - 1.73 ns, 6.57 ns
      - 8.0 ns, 12.5 ns
    * - TTC_MAX_AGE
-     - not routed yet
+     - 1.16 ns
      - 25.0 ns
    * - Scaler copy FIFO pointers and data
-     - 6.12 ns
+     - 5.75 ns
      - 8.0 ns
    * - Trigger and outcome FIFO pointers
-     - 1.32 ns
+     - 1.18 ns
      - 12.5 ns
    * - Trigger and outcome FIFO data
-     - 9.97 ns, 8.42 ns
+     - 12.15 ns, 8.22 ns
      - 25.0 ns, 12.5 ns
    * - BUSY wait count
-     - not routed yet
+     - 1.18 ns
      - 12.5 ns
    * - Record slot counters
-     - 1.32 ns
+     - 1.19 ns
      - 8.0 ns
    * - Record words and marker flags
-     - 7.78 ns
+     - 6.95 ns
      - 8.0 ns
    * - ARP request
-     - 1.81 ns
+     - 2.12 ns
      - 8.0 ns
    * - Scaler requests, SOB news and copy taken
-     - 1.32 ns, 1.62 ns
+     - 1.13 ns, 1.56 ns
      - 12.5 ns, 8.0 ns
    * - Level and pulse synchronizers
-     - 3.40 ns, 3.08 ns, 2.92 ns
+     - 3.53 ns, 3.32 ns, 3.09 ns
      - destination period
-
 
 Resets
 ------
@@ -391,9 +386,12 @@ The base reset is the loss of lock of the local PLL. It is released through
 (``core_side_rst``), ttc_clk (``ttc_side_rst``) and each clock that the
 monitor watches. It also asserts every domain reset below. The side resets
 clear only what must survive a domain reset: the configuration crossings,
-the scaler banks and the TTC-lost synchronizers. After the base reset the
-configuration walks its 192 words into the shadow and the committed copy
-(about 3 µs) and the PHYs are held in reset for 10 ms.
+the scaler banks and the TTC-lost synchronizers. The read side of the
+configuration transfer and its reader follow core_rst instead, so that a
+reset of the core cuts a copy on its way in on both sides and the reload
+after the reset sends it whole. After the base reset the configuration
+walks its 192 words into the shadow and the committed copy (about 3 µs)
+and the PHYs are held in reset for 10 ms.
 
 Every transmit port, the farm side of the trigger path and each unit of the
 control block (endpoint, configuration, scalers, clock monitor, MDIO masters

@@ -446,18 +446,16 @@ Findings during the design
        1,837 for the same netlist without a floorplan.
      - high
      - The core region is a band across the full width, x 2 to 124 and
-       y 2 to 38 (33,456 LUT sites, 55.3 % LUT and 53.3 % flip-flop fill
-       for B), and the shell region is the rectangle below it, so both
-       regions end near the mean fill of the device. Regions of 3,916 and
-       3,828 tiles in the middle and at the bottom of the die made HeAP's
-       legaliser stall and were given up. The plan's 80 % is an upper
-       bound.
-     - Not covered: HeAP places A in the band on every seed, but router2
-       stalls between 7,600 and 14,000 overused wires, 39 % of them on the
-       configuration's nets, and an experiment netlist that moves the
-       configuration word by word routes (runs/full_band.md). B has not
-       been placed in the band with the shell locked. Listed in the
-       README's open items.
+       y 2 to 40 (35,424 LUT sites, 52.6 % LUT and 52.3 % flip-flop fill
+       for B), and the shell region is the rectangle below it (53.5 % LUT
+       fill). Regions of 3,916 and 3,828 tiles in the middle and at the
+       bottom of the die made HeAP's legaliser stall and were given up.
+       The plan's 80 % is an upper bound.
+     - Not covered: A routes in the band on four seeds, but B with the
+       shell locked stalls near 16,000 overused wires on four seeds and,
+       without the lock, near 3,500, on the masks' reference selection,
+       the configuration copies and the ordering payload
+       (runs/full_serial.md). Listed in the README's open items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

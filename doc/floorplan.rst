@@ -28,12 +28,10 @@ Regions
 -------
 
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
-region over its LUT and flip-flop sites, with the active configuration held
-in the core (section Boundary registers). The figures of A and of the shell
-are those the floorplan script printed into ``nextpnr.out`` of A seed 4 in
-``runs/full_band.md``. B's core figures are its packed totals (43,969
-TRELLIS_COMB and 45,328 TRELLIS_FF, ``make pack VARIANT=B``) less the
-shell's, because the shell netlist is the same in both variants.
+region over its LUT and flip-flop sites, as the floorplan script printed
+them into ``nextpnr.out`` of A and B seed 1 in the ``make full`` run of
+commit cae84d9 (``runs/full_serial.md``). The shell is the same netlist in
+both variants.
 
 .. list-table::
    :header-rows: 1
@@ -48,21 +46,21 @@ shell's, because the shell netlist is the same in both variants.
      - FF fill A
      - FF fill B
    * - core
-     - x 2 to 124, y 2 to 38
-     - 4,182
+     - x 2 to 124, y 2 to 40
+     - 4,428
      - in row 22
-     - 17.9 %
-     - 55.3 %
-     - 40.1 %
-     - 53.3 %
+     - 17.3 %
+     - 52.6 %
+     - 39.9 %
+     - 52.3 %
    * - shell
-     - x 2 to 124, y 39 to 93
-     - 6,273
+     - x 2 to 124, y 41 to 93
+     - 6,027
      - in rows 46, 70 and 82
-     - 50.8 %
-     - 50.8 %
-     - 54.8 %
-     - 54.8 %
+     - 53.5 %
+     - 53.5 %
+     - 44.6 %
+     - 44.6 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
@@ -98,17 +96,18 @@ copies of the 3,107-bit wide configuration (the committed image, the
 staged copy, the delayed copy and the active copy), against a B core at
 62.6 % of its LUTs and 39.4 % of its flip-flops.
 
-The delayed and active copies now sit in the core (section Boundary
-registers), which moves 6,214 flip-flops across the boundary, and the band
-reaches down to y 38 (x 2 to 124, y 2 to 38, 4,182 tiles or 33,456 LUTs).
-That leaves the largest fill of each region in B at 55 %, about the mean
-fill of the device, where the earlier regions put the shell at 62 to 64 %.
+The configuration now travels into the core word by word and the shell
+keeps no copy of it in parallel form (section Boundary registers), which
+takes about 6,500 flip-flops out of the shell. The band reaches down to y
+40 (x 2 to 124, y 2 to 40, 4,428 tiles or 35,424 LUTs), where B's core and
+the shell fill 52.6 and 53.5 % of their LUTs. A band four rows taller
+(y 2 to 44) did not help B to route (``runs/full_serial.md``).
 Both regions are rectangles, the two cover every logic tile and share
 none. The core keeps the 52 DP16KD sites of the block RAM row at y 22 and
 the DSP row at y 34, which no core uses; the shell has the 156 block RAM
 sites of the three lower rows for the 106 it uses. The band covers the
 receive and transmit pins of port 1 (left edge, y 11 to 17), the transmit
-pins and three receive data pins of ports 0 and 6 (y 20 to 38, both
+pins and three receive data pins of ports 0 and 6 (y 20 to 40, both
 edges) and the TTC pins on the top edge, so
 the shell logic behind those pins lies below the band and reaches them
 across it (pin rows from the pin constraints and the chip database).
@@ -158,8 +157,10 @@ Shell lock
 ----------
 
 ``make full`` places and routes A on the committed seed in the two regions.
-The Makefile names that seed (``COMMITTED_SEED``). It is seed 4, on which
-router2 converged fastest in the band (``runs/full_band.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
+The Makefile names that seed (``COMMITTED_SEED``). It is seed 1, which met
+every clock of A but the listed local_clk in the ``make full`` run of
+commit cae84d9, where seed 4 missed rx_clk[2] by 0.13 ns
+(``runs/full_serial.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
 cell of the routed netlist into ``shell_placement.json`` in that run's
 folder, and it refuses a shell cell inside the core region. When B is
 placed, the floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and

@@ -257,9 +257,24 @@ The first-access cases depend on the cycle in which each reset is
 released. When a change moves a release, the case's access is moved with
 it and the case says so in its output (``first access: FAIL``, with the
 release time). The per-unit reset synchronizers of the control block moved
-the PHY5 release to 210.9126 µs and the core release to 191.075 µs, so the
-ARP request of ``reset_phy5`` is given at 110.885 µs (the generator adds
-100.025 µs) and the SOB of ``reset_core`` at 91.050 µs.
+the core release to 191.075 µs, so the SOB of ``reset_core`` is given at
+91.050 µs (the generator adds 100.025 µs). The PHY reset requests,
+registered in the control block and again beside each transmit port, put
+the PHY5 release at 210.9287 µs, so the ARP request of ``reset_phy5`` is
+given at 110.901 µs.
+
+Configuration copy check
+------------------------
+
+``tb/l0tp_config_check.sv`` is bound into the top level beside the reset
+checks. At every cycle in which a stage of the variant core loads its
+settings for an SOB, it compares the commit count of the core's staged copy
+with the count that the time base took at that SOB, and an error fails the
+case. The run prints the number of loads it compared. With the time base's
+SOB history cut to one cycle in a scratch copy of the RTL the check failed
+on ``commit_near_sob`` in both variants ("a core stage loads copy 6, the
+time base took copy 5"), and with the time base taking the staged fields
+in the swap's own cycle it failed on ``commit_near_sob_cycle``.
 
 Rates, latency and scalers
 --------------------------
@@ -929,22 +944,21 @@ measured at all. An uncovered line that no entry and no rule names is
 listed under "No reason recorded". It does not fail the check, and it
 should get an entry.
 
-The figures below come from the coverage run of ``make full`` (``python3
-flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of commit
-83f44bc, which took 409 s beside other runs on the machine. At commit
-c201144, before the active configuration moved into the core, they were
-94.0 %, 94.1 % and 94.1 %, and at commit a698941, before the reset cases,
-93.9 %, 94.0 % and 94.1 % of fewer lines.
+The figures below come from the coverage run of ``make coverage-kept``
+(``python3 flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of
+commit cae84d9, which took 204 s beside other runs on the machine. At commit
+83f44bc, before the configuration moved word by word, they were 94.0 %,
+94.1 % and 94.2 % of fewer lines.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        2,839 of 3,019   94.0 %
-B        2,876 of 3,057   94.1 %
-Merged   2,886 of 3,065   94.2 %
+A        2,979 of 3,161   94.2 %
+B        3,016 of 3,199   94.3 %
+Merged   3,026 of 3,207   94.4 %
 ======== ================ =======
 
-The 179 uncovered lines of the merged run fall into these groups.
+The 181 uncovered lines of the merged run fall into these groups.
 
 =========================== ===== ==============================================
 Reason                      Lines Where
@@ -957,7 +971,7 @@ Simulation-only             10    trace lines of a candidate overflow and of a
 Executed but not counted    55    branches that return in the receive filter
                                   rules, the configuration field tables and
                                   the record word format
-Test gaps                   67    listed below
+Test gaps                   69    listed below
 =========================== ===== ==============================================
 
 Each test gap would be closed by a case of this kind:
@@ -968,7 +982,9 @@ Each test gap would be closed by a case of this kind:
   model reports an MDIO command as unmodelled today, so such a case also
   needs the model to accept it.
 * RXC_STOP and RXC_START on one port, for the clock monitor.
-* A commit of an out-of-range word (``allow_bad_config``).
+* A commit of an out-of-range word (``allow_bad_config``), followed by a
+  core reset before any accepted commit, so that the reload's send finds
+  no copy walk behind it.
 * Malformed control requests: cut inside the header, with a bad opcode,
   count or length, and to an unmapped or read-only address.
 * Frames to another MAC address, with an unknown EtherType, a bad IPv4

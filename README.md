@@ -81,8 +81,9 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. CI figures are from the clean-clone runs of commits 83f44bc and
-ed5e490 (empty HOME, every step passed, 643 s and 425 s, `runs/ci.md`).
+commit. The full-size figures are from the `make full` run of commit
+cae84d9 (`runs/full_serial.md`); CI figures are from the clean-clone runs
+recorded in `runs/ci.md`.
 
 Met:
 
@@ -90,10 +91,10 @@ Met:
   with the core as a black box and joined with each variant's core, and a
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell. Both variants pack into the device in
-  every CI run; at commit 83f44bc A needs 31,485 TRELLIS_COMB (37.6 %) and
-  B 43,969 (52.6 %), with 106 DP16KD each.
+  every CI run; at commit cae84d9 A needs 31,948 TRELLIS_COMB (38 %) and
+  B 44,430 (53 %), with 108 DP16KD each.
 - CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`).
-- All 74 top-level case runs (37 cases in both variants) match the model
+- All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH
   partner, bad frames, CHOKE, BUSY (also held for 1.05 ms), drifting
@@ -101,30 +102,33 @@ Met:
   access in the first cycle after it, PHY_RESET of the farm port, a TTC
   clock stop during a message and just after one, an oscillator stop with
   and without recovery, an SOB without EOB with the beam off and with work
-  in flight, commits in mid-burst (settings and farm address), and an
-  end-of-burst copy held back by a farm backlog. Every case checks six
-  conservation rules on every stream, the largest trigger latency against
-  1 ms and the farm framing; 112 of 121 burst scalers of A and 113 of 122
-  of B are compared with the model in at least one case, and the rest are
-  listed with their reason.
+  in flight, commits in mid-burst (settings and farm address), commits
+  whose copy reaches the core from 4.9 µs before to 8 cycles after an SOB
+  and in the SOB's own cycle, and an end-of-burst copy held back by a farm
+  backlog. Every case checks six conservation rules on every stream, the
+  largest trigger latency against 1 ms and the farm framing; 112 of 121
+  burst scalers of A and 113 of 122 of B are compared with the model in at
+  least one case, and the rest are listed with their reason.
 - No port accepts a transfer while the logic behind it is in reset: reset
   checks bound into the testbench watch every frame FIFO, asynchronous
   FIFO, crossing, the TTC block and the PHYs in every case
-  (`doc/verification.rst`, section Resets).
+  (`doc/verification.rst`, section Resets). A bound check compares the
+  core's configuration copy with the time base's at every stage load.
 - 1 MHz of triggers for 1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`):
   every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
   in both variants.
-- Line coverage of the RTL by the top-level cases: A 94.0 %, B 94.1 %,
-  merged 94.2 % at commit 83f44bc (`make coverage`); every uncovered line
+- Line coverage of the RTL by the top-level cases: A 94.2 %, B 94.3 %,
+  merged 94.4 % at commit cae84d9 (`make coverage`); every uncovered line
   has a reason.
 - The four-state run of the top level in Icarus shows every control
-  output known from the last reset release on (CI). The smoke case
-  `full_rate` on the synthesized netlist of each variant matches the
-  model and the RTL's outputs at commit 83f44bc (`make full`, 30 minutes
-  for A and 40 for B, `doc/verification.rst`).
+  output known from the last reset release on, with 22 TTC messages in
+  its window (CI). The smoke case `full_rate` on the synthesized netlist
+  of each variant matches the model and the RTL's outputs at commit
+  cae84d9 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
+  keeps, 19 and 26 minutes).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
-  (`runs/model_speed.md`); 563 model, flow and testbench script tests pass,
-  and the model's planted faults are all caught.
+  (`runs/model_speed.md`); the model, flow and testbench script tests
+  pass, and the model's planted faults are all caught.
 - CI catches eleven planted faults: ten drawn by `flow/mutate.py` (rows 1
   to 5 over the store, trigger queue and LPF, rows 7 to 11 over the variant
   core, control block, record builder, transmit MAC and LPF, four of them
@@ -133,61 +137,66 @@ Met:
   faults that fail (`make model`).
 - Every row of the design review names a test that passes
   (`doc/design_review.rst`); R7, R11, S6 and D10 are covered in part and
-  say so.
-- A full 4.3 s burst at the table's rates, with network reordering, runs
-  in Verilator for each variant through `make bursts` and matches the
-  model with zero differences and no adopted decision: A sends and
-  records 2,026,383 triggers and B 1,696,051 (1,606 merged), largest
-  latency 31.21 us and 31.14 us, no late primitive, collision rates of
-  0.11 to 1.68 % per stream (`runs/burst.md`). The runs took 4.7 and 5.1
-  hours with saves every 10 ms on the RTL of commit e9f85b2; commit
-  83f44bc moved two configuration copies without changing any output of
-  the 74 top-level case runs. A stop between saves and inside a save
-  resumes to byte-identical outputs on a short burst.
+  say so, and D16 is not covered.
+- A full 4.3 s burst at the table's rates, with network reordering, ran
+  in Verilator for each variant through `make bursts` on the RTL of commit
+  e9f85b2 and matched the model with zero differences and no adopted
+  decision: A sent and recorded 2,026,383 triggers and B 1,696,051 (1,606
+  merged), largest latency 31.21 us and 31.14 us, no late primitive,
+  collision rates of 0.11 to 1.68 % per stream (`runs/burst.md`). The runs
+  took 4.7 and 5.1 hours with saves every 10 ms. They were not repeated
+  on the RTL of cae84d9: every output of the 74 earlier case runs is
+  byte-identical between the two except the commit responses on port 6
+  (one local_clk cycle earlier), the PHY5 release (two cycles later) and
+  the SOB trace line, which now names the copy taken
+  (`runs/full_serial.md`). A stop between saves and inside a save resumes
+  to byte-identical outputs on a short burst.
 - Every bit between the shell and the core leaves a flip-flop and enters
   flip-flops only (`flow/boundary_check.py`, run by `make synth` and CI's
-  pack step): the active configuration is held in the core, which moved
-  6,214 flip-flops out of the shell with every top-level case output
-  byte-identical (`runs/full_band.md`, row D17).
+  pack step). The configuration enters the core word by word, so the
+  boundary carries 1,034 bits in A and 1,133 in B (rows D17 and D18).
 - Placement is repeatable: two runs of one netlist, settings and seed gave
   byte-identical routed netlists (`runs/floorplan.md`).
+- A routes on all four seeds in the floorplan (core band across the top,
+  shell below it), with hold met on every clock. Seeds 1 (the committed
+  seed) and 3 meet every clock except local_clk, which is a listed miss:
+
+  | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+  |---|---|---|---|---|---|
+  | core_clk | 80 MHz | 90.44 | 83.54 | 84.80 | 84.77 |
+  | local_clk | 125 MHz | 118.47 | 115.34 | 107.89 | 118.36 |
+  | rx_clk 0 to 6, slowest | 125 MHz | 132.61 | 119.37 (port 2) | 127.52 | 123.43 (port 2) |
+  | ttc_clk | 40 MHz | 82.17 | 87.83 | 87.49 | 83.43 |
+
+  Figures in MHz from `make full` of commit cae84d9. Every crossing is
+  within its routed bound on seed 1 (`doc/clocks.rst`).
 
 Open:
 
-- `make full` has not yet completed on the current sources. In the
-  floorplan of commit 83f44bc (core band across the top of the die, shell
-  below it) HeAP placed A on all four seeds, but router2 stalled between
-  7,600 and 14,000 overused wires (`runs/full_band.md`). Its congestion map
-  puts 39 % of the overuse on the configuration's nets: the configuration
-  moves as parallel copies of 3,107 bits from the control block into the
-  core. An experiment netlist that sends the configuration to the core
-  word by word, without the handshake a design needs, routed A on all
-  four seeds in under 330 s of router2 each (core_clk 70.8 to 82.0 MHz,
-  local_clk 93.5 to 111.2 MHz); its B still stalled near 15,000 overused
-  wires with the core region at 62.6 % flip-flop fill. Designing that
-  transfer, and moving the boundary with it, is the next step. B has not
-  been placed with the shell locked in this floorplan, so the shell
-  comparison of routed images has not been made; in the first region it passed on a placed B
-  (56,175 shell cells, 0 moved, `runs/floorplan.md`), where B did not
-  route. The placement pictures are from those first-region runs.
-- Timing is not closed. No routed run exists in the band floorplan, so the
-  best routed figures are from runs without a floorplan or in the first
-  region:
+- B does not route in the floorplan, so `make full` fails and B has no
+  routed image, no shell comparison and no bitstream. With the shell
+  locked from A's seed 1, router2 came down from about 65,000 overused
+  wires to 15,700 to 17,100 by its eighth iteration on all four seeds and
+  the runs ended at the one-hour limit. Placed without the lock, B came
+  down to 3,468 overused wires and then rose again. The congestion lies in
+  the core band, on the masks' reference selection (33 %), the core's
+  configuration copies (29 %) and the ordering buffers' payload (23 %),
+  and B's locked placement leaves the band's top rows above the DSP row at
+  y 10 nearly empty (`runs/full_serial.md`, `runs/placement_B.png`).
+  Reducing that wiring is the next step (review row D16).
+- local_clk misses 125 MHz. It is listed in `flow/timing_misses.txt`, and
+  `make full` reports it with its reason and does not fail on it:
 
-  | Clock | Target | Best routed, A | Best routed, B | Cause | Attempts so far |
-  |---|---|---|---|---|---|
-  | core_clk | 80 MHz | 85.2 MHz (CI run of 0ac9b0f, no floorplan, `runs/pnr_third.md`) | 73.7 MHz (same run) | B's core wiring: the per-mask selection and the ordering payload | configuration taken through sliced enables (row D5); B's ordering payload narrowed and one enable copy per mask (`runs/b_routing.md`); timing weight 3 for B |
-  | local_clk | 125 MHz | 110.1 MHz (same run) | 94.6 MHz (run b1 of `runs/b_routing.md`) | control block decisions routed across the unit (124.4 MHz out of context, `runs/ooc_control.md`) and shell congestion | control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context); store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); floorplan regions (96.3 MHz in the first region, `runs/floorplan.md`; the band does not route, `runs/full_band.md`) |
-  | rx_clk 0 to 6 | 125 MHz | met except port 0 at 116.0 MHz in the same run | slowest port 115.7 to 129.2 MHz over six runs (`runs/b_routing.md`) | | |
-  | ttc_clk | 40 MHz | met | met | | |
+  | Clock | Target | Best routed | Cause | Attempts |
+  |---|---|---|---|---|
+  | local_clk | 125 MHz | 118.47 MHz (A seed 1, `make full` of cae84d9) | paths of the transmit MAC's header lookup and of the control block, whose routes detour through the congested shell (3.27 ns on one net between neighbouring tiles) | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz on four seeds, `runs/full_serial.md`) |
 
-  The control block's second pass and the cuts of the second attempt on
-  local_clk came after the last routed full-size runs without a floorplan
-  (commit 0ac9b0f) and have been measured only out of context.
-- The floorplan has two regions, the core and the shell. Regions for single
-  shell units stalled the placer (review row D15), B did not route in a
-  core region at 78.9 % fill, and A does not route in the band yet (row
-  D16).
+- rx_clk[2] misses 125 MHz on seeds 2 and 4 of A (119.37 and 123.43 MHz):
+  the receive reset of port 2 reaches the MAC's flip-flops from a
+  synchronizer in the control block across the die (7.42 ns on seed 4),
+  and the MAC's EtherType decision on seed 2. A synchronizer beside each
+  receive MAC would move every receive release by two cycles and, with
+  them, the first-access times of the reset cases; it has not been made.
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
   per clock, but the check leaves out crossings between unrelated clocks,
   I/O paths and the skew of the global clock network, and nextpnr 0.11
@@ -205,5 +214,10 @@ Open:
   (`doc/verification.rst`, section Planted faults). The first-access times
   of the reset cases depend on the cycle of each release and must be moved
   when a release moves.
+- The unit benches of the store and of the variant core each carry their
+  own copy of the function that encodes a configuration word, one filling
+  unused words with random values and one with zeros.
 - Not yet done: an MDIO case (the model reports MDIO commands as not
-  modelled), the late-primitive spy.
+  modelled), the late-primitive spy, a case in which a commit meets a
+  TTC_MAX_AGE change inside an SOB's band (the model reports it as not
+  modelled).
