@@ -176,8 +176,8 @@ Open:
 - B does not route in the floorplan, so `make full` fails and B has no
   routed image, no shell comparison and no bitstream. With the shell
   locked from A's seed 1, router2 came down from about 65,000 overused
-  wires to 15,700 to 17,100 by its eighth iteration on all four seeds and
-  the runs ended at the one-hour limit. Placed without the lock, B came
+  wires to between 14,045 and 15,632 on all four seeds and then rose
+  again; the runs were stopped after 15 or 16 iterations. Placed without the lock, B came
   down to 3,468 overused wires and then rose again. The congestion lies in
   the core band, on the masks' reference selection (33 %), the core's
   configuration copies (29 %) and the ordering buffers' payload (23 %),

@@ -127,3 +127,33 @@ transfer's pointers reach 1.73 ns against 8.0 ns and its data 6.57 ns
 against 12.5 ns. Line coverage is 94.2 % for A, 94.3 % for B and 94.4 %
 merged, and the netlist smoke case passes for A (1,161 s) and B
 (1,534 s).
+
+B's four seeds, placed with seed 1's shell locked (HeAP 54 to 58 s),
+stalled like the locked runs before:
+
+| Seed | Overused wires, router2 iterations 1 to 16 |
+|---|---|
+| 1 | 65,688, 41,462, 30,181, 23,538, 20,037, 18,178, 17,132, 16,606, 15,998, 15,632, 15,819, 16,199, 16,326, 16,256, 16,938 |
+| 2 | 64,985, 41,145, 28,981, 22,637, 19,635, 17,867, 16,763, 16,191, 15,525, 15,193, 15,341, 15,699, 16,029, 15,990, 16,910 |
+| 3 | 65,830, 42,061, 30,199, 23,340, 19,803, 17,759, 16,646, 15,798, 15,433, 14,892, 14,915, 14,885, 15,091, 15,958, 16,448 |
+| 4 | 64,890, 40,771, 28,788, 22,137, 18,637, 16,821, 15,718, 14,888, 14,532, 14,124, 14,045, 14,061, 14,183, 14,353, 14,461, 14,834 |
+
+They were stopped by hand after the overuse had risen for three to five
+iterations, about 25 minutes before the one-hour limit of the run; a run
+made with `PNR_TIMEOUT=5` was seen to fail with exit 124 and keep no
+routed configuration. `make full` then ran its remaining steps and failed:
+the shell comparison found no routed netlist of B
+(`shell_lock: missing .../B-s1-.../routed.json`), the timing summaries of
+A seeds 2 and 4 report rx_clk[2] and those of B no routing, and ecppack
+packed A seed 1 (1,162,498 bytes) but not B.
+
+`runs/placement_B.png` is B seed 1 with the shell locked, placed again
+with `--no-route` (HeAP only, same settings). The core fills the band
+densely from the DSP row at y 10 down to the boundary and leaves the rows
+above y 10 nearly empty, where A's core is spread over the whole band
+(`runs/placement_A.png`, A seed 1). The placer thus packs B's core tighter
+than the band's fill of 52.6 % suggests, which is a lead for the next
+attempt beside the wiring of the masks and the payload.
+
+Nothing in this record was run for the bursts: the 4.3 s bursts of
+`make bursts` were not repeated on these commits.
