@@ -218,32 +218,22 @@ The flow does not fix, and no run has compared:
 Timing
 ------
 
-No placement in the band has routed yet, so the band has no timing
-figures. On the netlists of commit 83f44bc, with the active configuration
-in the core and the band down to y 38, HeAP placed A on all four seeds,
-and router2 came down from about 52,000 overused wires to 7,600 to 14,000
-by its eighth to tenth iteration and then rose again
-(``runs/full_band.md``). Its congestion map puts most of the overuse in
-the shell rows just below the boundary, over the middle of the die, and
-39 % of it on the nets of the configuration: the committed image, its
-core_clk capture and the staged copy on its way into the core. The
-configuration is moved as parallel copies of 3,107 bits, and all of it
-crosses from the control block into the core band there. An experiment
-netlist that sends the configuration into the core word by word, without
-the handshake that a design needs, routed A on all four seeds in under
-330 s of router2 each, with core_clk at 70.8 to 82.0 MHz and local_clk at
-93.5 to 111.2 MHz. Its B, with three copies of the wide configuration in
-the core, still stalled near 15,000 overused wires at 62.6 % flip-flop
-fill of the core region. That transfer, with the boundary moved to match,
-is the fix at the cause and has not been designed yet.
+A routes in the band on every seed. In the ``make full`` run of commit
+cae84d9 core_clk reached 83.5 to 90.4 MHz and local_clk 107.9 to 118.5 MHz
+over seeds 1 to 4, hold was met on every clock, and seeds 1 and 3 met
+every clock but local_clk, a listed miss (``runs/full_serial.md``). The
+configuration used to cross into the band as parallel copies of 3,107 bits
+and held 39 to 46 % of router2's overuse, and A did not route until it
+moved word by word (``runs/full_band.md``, review row D18).
 
-In the first region, on the netlists of commit a698941, A routed on seed 2
-with core_clk at 66.6 MHz and local_clk at 96.3 MHz, against 77.3 and
-104.8 MHz for seed 1 of the same netlist placed without a floorplan and
-with the parallel refinement (``runs/floorplan.md``, ``runs/pnr_third.md``).
-B placed there with the shell locked, but router2 stalled near 13,000
-overused wires on seeds 1 and 2, against 1,837 at the same iteration
-without a floorplan, so B has no routed image in a floorplan yet.
+B does not route in the band. With the shell locked from A's seed 1, router2
+came down to between 14,045 and 15,632 overused wires on four seeds and
+then rose again; without the lock it reached 3,468. The overuse lies in the
+core band, on the masks' selection of their reference's results, the
+core's configuration copies and the ordering buffers' payload, and B's
+locked placement packs the core between the DSP row at y 10 and the
+boundary, leaving the rows above y 10 nearly empty. A band four rows
+taller did not route either (review row D16).
 
 Interfaces
 ----------
@@ -256,7 +246,9 @@ in the I/O tile (for example ``X0/Y41/0_0_JPADDID_PIO->0_0_PADDID_IOLOGIC``
 for RXD0 of port 0), so it cannot choose another path. Each receive clock
 and ttc_clk took the same global line in A seed 2 and B seed 1 (for example
 ``routing clock net $glbnet$phy_rxc[0]$TRELLIS_IO_IN using global 3`` in
-both logs). This is why a swap of the image needs no requalification of
+both logs). In the ``make full`` run of commit cae84d9 the eight global clock
+lines of A seed 1 and of B seed 1, which nextpnr routes before the rest of
+the design, are identical as well. This is why a swap of the image needs no requalification of
 the RGMII interfaces. The pips of the receive clock trees have not been
 compared yet, because no B run has routed.
 

@@ -63,7 +63,7 @@ Other targets:
 |---|---|
 | `make synth VARIANT=A` | shell and core synthesis, joined netlist |
 | `make bit VARIANT=B SEED=2` | place, route and pack one variant and seed |
-| `make full` | both variants on seeds 1 to 4 in the floorplan, B with the shell placement of A's committed seed locked, then the shell comparison, the timing summaries with `--require-met`, the crossing checks, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail` |
+| `make full` | both variants on seeds 1 to 4 in the floorplan, B with the shell placement of A's committed seed locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (5,400 by default) |
 | `make shell-lock` | A on the committed seed and the shell placement taken from it |
 | `make coverage` | every case on line-coverage models, per variant and merged, at least 90 % |
 | `make netlist-smoke` | the case `full_rate` on the synthesized netlist of each variant |
