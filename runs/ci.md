@@ -22,6 +22,20 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 762bcb5 | core region at the bottom of the die, committed seed 3, coverage reasons (no CI step changed) | 74 passed | 10 drawn and 1 hand-written caught | pass | 678 s |
 | 83f44bc | active configuration held in the core, boundary check in the pack step, band floorplan | 74 passed | 10 drawn and 1 hand-written caught | pass | 643 s |
 | ed5e490 | run records and documents only since 83f44bc | 74 passed | 10 drawn and 1 hand-written caught | pass | 425 s |
+| 874bb2d | configuration word by word, commit cases near an SOB, transfer tests in the control, store, variant and trigger benches, known timing misses | 78 passed | 10 drawn and 1 hand-written caught | pass | 765 s |
+
+Lines from the run of commit 874bb2d:
+
+    pack A: fits the device
+    pack B: fits the device
+    78 passed, 0 failed
+    variant core unit tests: 66 passed, 0 failed
+    603 passed in 44.21s
+    fourstate: every variant passed
+    drawn rows: 10 caught, 0 survived, 0 gone
+    rows written by hand: 1 caught, 0 survived, 0 gone
+    ci: every step passed
+    ci: finished in 765 s
 
 Lines from the run of commit 0929087:
 
