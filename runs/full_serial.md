@@ -155,5 +155,16 @@ above y 10 nearly empty, where A's core is spread over the whole band
 than the band's fill of 52.6 % suggests, which is a lead for the next
 attempt beside the wiring of the masks and the payload.
 
+Seed 1 of B was placed once more with the same lock, netlist and settings
+and `--router2-heatmap` in a scratch folder, and repeated the overuse of
+the `make full` run iteration by iteration (65,688 to 15,632 at iteration
+10), so the placement is the same. At iteration 10 the map holds 32,476
+overused wire-uses, 30,293 of them in the core band and 1,272 in the shell
+rows, none above y 8, with the peak in rows 23 to 30. By net: masks 30.0 %,
+configuration copies 21.1 %, payload 20.2 %, lanes 10.3 %, the core's
+window registers 5.5 %, other core nets 9.5 % and shell nets 3.3 %. The
+locked B's congestion is therefore the core's own wiring in the part of
+the band that the placer uses.
+
 Nothing in this record was run for the bursts: the 4.3 s bursts of
 `make bursts` were not repeated on these commits.
