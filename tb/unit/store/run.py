@@ -14,6 +14,7 @@ RTL = [ROOT / "rtl" / name for name in
        ("l0tp_pkg.sv", "l0tp_cdc.sv", "l0tp_timebase.sv", "l0tp_config_take.sv", "l0tp_unpack.sv",
         "l0tp_slot_store.sv")]
 BENCH = ROOT / "tb" / "unit" / "store" / "tb_store.sv"
+BENCH_PACKAGE = ROOT / "tb" / "unit" / "l0tp_tb_config.sv"
 OWN_FILES = ("l0tp_timebase.sv", "l0tp_config_take.sv", "l0tp_unpack.sv", "l0tp_slot_store.sv")
 WORKERS = 2
 TIME_LIMIT = 900
@@ -159,7 +160,7 @@ def lint():
 def compile_bench(name, sources):
     image = BUILD / f"{name}.vvp"
     cmd = [tool("iverilog"), "-g2012", "-DL0TP_TRACE", "-s", "tb_store", "-o", str(image),
-           *map(str, sources), str(BENCH)]
+           *map(str, sources), str(BENCH_PACKAGE), str(BENCH)]
     code, out = run(cmd, BUILD / f"compile_{name}.log")
     if code != 0 or out.strip():
         raise RuntimeError(f"compile {name} failed:\n{out}")

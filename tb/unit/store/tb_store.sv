@@ -4,6 +4,7 @@
 
 module tb_store;
   import l0tp_pkg::*;
+  import l0tp_tb_config::*;
 
   localparam int STREAM = 0;
   localparam int G      = GUARD_TICKS;
@@ -103,47 +104,6 @@ module tb_store;
   core_cfg_t   cfg_staged = '0;
   logic [15:0] sent_seq = '0, staged_seq = '0;
 
-  // Encode one word of a copy in the layout of the configuration block. The
-  // copy is taken apart as flat vectors, because Icarus indexes no struct
-  // member by a variable.
-  function automatic logic [31:0] config_word(input core_cfg_t c, input int w);
-    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
-    logic [NUM_STREAMS*8-1:0]               halves;
-    logic [NUM_STREAMS*16-1:0]              offsets, require, forbid;
-    mask_cfg_t                              mask;
-    logic [31:0]                            word;
-    int                                     m, j;
-    masks   = c.mask;
-    halves  = c.half_window;
-    offsets = c.offset;
-    word    = '0;
-    if (w >= 'h40) begin
-      m       = (w - 'h40) / 8;
-      j       = (w - 'h40) % 8 - 2;
-      mask    = masks[m * $bits(mask_cfg_t) +: $bits(mask_cfg_t)];
-      require = mask.require;
-      forbid  = mask.forbid;
-      case ((w - 'h40) % 8)
-        0:       word = {mask.factor, 9'd0, mask.reference, 3'd0, mask.enable};
-        1:       word = 32'(mask.presence);
-        7:       word = '0;
-        default: word = {forbid[16 * j +: 16], require[16 * j +: 16]};
-      endcase
-    end else if (w >= 'h08 && w < 'h08 + NUM_STREAMS) begin
-      j    = w - 'h08;
-      word = {8'd0, halves[8 * j +: 8], offsets[16 * j +: 16]};
-    end else begin
-      case (w)
-        'h00:    word = 32'(c.horizon);
-        'h01:    word = {c.control_factor, 13'd0, c.control_stream};
-        'h02:    word = 32'(c.merge_window);
-        'h03:    word = 32'(c.eob_grace);
-        // fill the words that core_clk does not use
-        default: word = $urandom;
-      endcase
-    end
-    return word;
-  endfunction
 
   // a copy with the given narrow fields and random wide ones
   function automatic core_cfg_t make_copy(input logic [10:0] horizon, input logic [15:0] offset,
@@ -194,7 +154,7 @@ module tb_store;
     sent_seq++;
     copy_of[sent_seq[7:0]] = c;
     for (int w = 0; w < 192; w++) begin
-      cfg_word = {1'b1, 8'(w), config_word(c, w)};
+      cfg_word = {1'b1, 8'(w), config_word(c, w, 1'b1)};
       @(negedge clk);
     end
     cfg_word = '0;

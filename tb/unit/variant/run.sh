@@ -28,7 +28,8 @@ fi
 selected=" $* "
 
 core_sources="rtl/l0tp_pkg.sv rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv
-rtl/l0tp_merge.sv rtl/l0tp_config_take.sv rtl/l0tp_variant_core.sv tb/unit/variant/tb_variant_core.sv"
+rtl/l0tp_merge.sv rtl/l0tp_config_take.sv rtl/l0tp_variant_core.sv tb/unit/l0tp_tb_config.sv
+tb/unit/variant/tb_variant_core.sv"
 lane_sources="rtl/l0tp_pkg.sv rtl/l0tp_lane.sv tb/unit/variant/tb_lane.sv"
 
 failures=0

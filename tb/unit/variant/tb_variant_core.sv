@@ -3,7 +3,7 @@
 `timescale 1ps / 1ps
 
 module tb_variant_core
-  import l0tp_pkg::*;
+  import l0tp_pkg::*, l0tp_tb_config::*;
 #(
   parameter int VARIANT = 0
 );
@@ -103,46 +103,6 @@ module tb_variant_core
     cfg.mask           = masks;
   endtask
 
-  // Encode one word of a copy in the layout of the configuration block. The
-  // copy is taken apart as flat vectors, because Icarus indexes no struct
-  // member by a variable.
-  function automatic logic [31:0] config_word(input core_cfg_t c, input int w);
-    logic [NUM_MASKS*$bits(mask_cfg_t)-1:0] masks;
-    logic [NUM_STREAMS*8-1:0]               halves;
-    logic [NUM_STREAMS*16-1:0]              offsets, require, forbid;
-    mask_cfg_t                              mask;
-    logic [31:0]                            word;
-    int                                     m, j;
-    masks   = c.mask;
-    halves  = c.half_window;
-    offsets = c.offset;
-    word    = '0;
-    if (w >= 'h40) begin
-      m       = (w - 'h40) / 8;
-      j       = (w - 'h40) % 8 - 2;
-      mask    = masks[m * $bits(mask_cfg_t) +: $bits(mask_cfg_t)];
-      require = mask.require;
-      forbid  = mask.forbid;
-      case ((w - 'h40) % 8)
-        0:       word = {mask.factor, 9'd0, mask.reference, 3'd0, mask.enable};
-        1:       word = 32'(mask.presence);
-        7:       word = '0;
-        default: word = {forbid[16 * j +: 16], require[16 * j +: 16]};
-      endcase
-    end else if (w >= 'h08 && w < 'h08 + NUM_STREAMS) begin
-      j    = w - 'h08;
-      word = {8'd0, halves[8 * j +: 8], offsets[16 * j +: 16]};
-    end else begin
-      case (w)
-        'h00:    word = 32'(c.horizon);
-        'h01:    word = {c.control_factor, 13'd0, c.control_stream};
-        'h02:    word = 32'(c.merge_window);
-        'h03:    word = 32'(c.eob_grace);
-        default: word = '0;
-      endcase
-    end
-    return word;
-  endfunction
 
   // the words that the core keeps: 1 and 2, 8 to 12 and the masks
   function automatic bit core_word(input int w);
@@ -169,7 +129,7 @@ module tb_variant_core
 
   task automatic send_words(input core_cfg_t c);
     for (int w = 0; w < 192; w++) begin
-      cfg_word = {1'b1, 8'(w), config_word(c, w)};
+      cfg_word = {1'b1, 8'(w), config_word(c, w, 1'b0)};
       @(negedge clk);
     end
     sequence_number++;
@@ -1081,7 +1041,7 @@ module tb_variant_core
 
     second = random_copy();
     for (int w = 0; w < 192; w++) begin
-      cfg_word = {1'b1, 8'(w), config_word(second, w)};
+      cfg_word = {1'b1, 8'(w), config_word(second, w, 1'b0)};
       @(negedge clk);
       expect_copy("while words arrive", first);
     end

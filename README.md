@@ -216,9 +216,6 @@ Open:
   (`doc/verification.rst`, section Planted faults). The first-access times
   of the reset cases depend on the cycle of each release and must be moved
   when a release moves.
-- The unit benches of the store and of the variant core each carry their
-  own copy of the function that encodes a configuration word, one filling
-  unused words with random values and one with zeros.
 - Not yet done: an MDIO case (the model reports MDIO commands as not
   modelled), the late-primitive spy, a case in which a commit meets a
   TTC_MAX_AGE change inside an SOB's band (the model reports it as not
