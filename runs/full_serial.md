@@ -166,5 +166,10 @@ window registers 5.5 %, other core nets 9.5 % and shell nets 3.3 %. The
 locked B's congestion is therefore the core's own wiring in the part of
 the band that the placer uses.
 
+HeAP's timing weight does not change this. With weight 1 instead of 3,
+seed 1 of B locked came down to 15,494 overused wires at iteration 10 and
+rose to 16,778 by iteration 14, and unlocked to 7,484 at iteration 10,
+against 4,185 at weight 3; both runs were stopped.
+
 Nothing in this record was run for the bursts: the 4.3 s bursts of
 `make bursts` were not repeated on these commits.
