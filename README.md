@@ -83,7 +83,7 @@ unchanged. `build/` may be a link to a cache folder.
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
 cae84d9 (`runs/full_serial.md`). CI passed on a clean clone of commit
-874bb2d in 765 s with an empty HOME (`runs/ci.md`); the commits after it
+4c82a76 in 777 s with an empty HOME (`runs/ci.md`); the commits after it
 change only documents and run records.
 
 Met:
@@ -94,8 +94,8 @@ Met:
   that the core gives the shell. Both variants pack into the device in
   every CI run; at commit cae84d9 A needs 31,948 TRELLIS_COMB (38 %) and
   B 44,430 (53 %), with 108 DP16KD each.
-- CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`), 765 s at
-  commit 874bb2d.
+- CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`), 777 s at
+  commit 4c82a76.
 - All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH

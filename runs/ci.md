@@ -23,6 +23,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 83f44bc | active configuration held in the core, boundary check in the pack step, band floorplan | 74 passed | 10 drawn and 1 hand-written caught | pass | 643 s |
 | ed5e490 | run records and documents only since 83f44bc | 74 passed | 10 drawn and 1 hand-written caught | pass | 425 s |
 | 874bb2d | configuration word by word, commit cases near an SOB, transfer tests in the control, store, variant and trigger benches, known timing misses | 78 passed | 10 drawn and 1 hand-written caught | pass | 765 s |
+| 4c82a76 | one shared configuration word encoder in the store and variant benches | 78 passed | 10 drawn and 1 hand-written caught | pass | 777 s |
 
 Lines from the run of commit 874bb2d:
 
