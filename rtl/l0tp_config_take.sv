@@ -42,27 +42,51 @@ module l0tp_config_take
     data_q  <= word.data;
   end
 
-  // Groups of eight words: 0 holds the control and merge settings, 1 the
-  // half windows, 8 to 23 one mask each. Every group has its own registered
-  // hit, data and swap, kept apart in synthesis, so that no word or swap bit
-  // has to reach the whole copy.
-  localparam int MASK_GROUP = CFG_W_MASK / 8;
+  // Each group has its own registered hit, index and data, kept apart in
+  // synthesis, so that no word or swap bit has to reach the whole copy.
+  // Group 0 holds the control and merge settings, 1 the half windows, 2 to 5
+  // the enable, reference, factor and presence of four masks each, and the
+  // other twenty the required and forbidden ID bits of one stream for four
+  // masks each. The masks test each stream beside that stream's lanes,
+  // so every stream's conditions are kept in groups of their own.
+  localparam int QUADS  = NUM_MASKS / 4;
+  localparam int FIRST  = 2 + QUADS;
+  localparam int GROUPS = FIRST + NUM_STREAMS * QUADS;
 
   logic [2:0]  stream_in, stream_st;
   logic [15:0] control_in, factor_st;
   logic [7:0]  merge_in, merge_st;
   logic [7:0]  half_in [NUM_STREAMS];
   logic [7:0]  half_st [NUM_STREAMS];
-  mask_cfg_t [NUM_MASKS-1:0] mask_st;
 
-  for (genvar g = 0; g < 2 + NUM_MASKS; g++) begin : g_group
-    localparam int GROUP = g < 2 ? g : MASK_GROUP + g - 2;
+  logic                     enable_st [NUM_MASKS];
+  logic [2:0]               reference_st [NUM_MASKS];
+  logic [15:0]              factor_mask_st [NUM_MASKS];
+  logic [2*NUM_STREAMS-1:0] presence_st [NUM_MASKS];
+  logic [15:0]              require_st [NUM_STREAMS][NUM_MASKS];
+  logic [15:0]              forbid_st [NUM_STREAMS][NUM_MASKS];
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic        hit, take;
     logic [2:0]  sub;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] data;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        in_group;
+
+    // Mask words are CFG_W_MASK + 8 * mask + word: index[7:3] is 8 + mask.
+    if (g == 0) begin : g_match_control
+      assign in_group = index_q[7:3] == 5'd0;
+    end else if (g == 1) begin : g_match_stream
+      assign in_group = index_q[7:3] == 5'(CFG_W_STREAM / 8);
+    end else if (g < FIRST) begin : g_match_common
+      assign in_group = index_q[7:5] == 3'(g) && index_q[2:1] == 2'd0;
+    end else begin : g_match_condition
+      localparam int J = (g - FIRST) / QUADS;
+      localparam int Q = (g - FIRST) % QUADS;
+
+      assign in_group = index_q[7:5] == 3'(2 + Q) && index_q[2:0] == 3'(2 + J);
+    end
 
     (* keep *)
     always_ff @(posedge clk or posedge unit_rst)
@@ -70,13 +94,15 @@ module l0tp_config_take
         hit  <= 1'b0;
         take <= 1'b0;
       end else begin
-        hit  <= valid_q && index_q[7:3] == 5'(GROUP);
+        hit  <= valid_q && in_group;
         take <= swap_q;
       end
 
+    // the word within the group: the word of groups 0 and 1, the mask and
+    // word of the common groups, the mask of the condition groups
     (* keep *)
     always_ff @(posedge clk) begin
-      sub  <= index_q[2:0];
+      sub  <= g < 2 ? index_q[2:0] : g < FIRST ? {index_q[4:3], index_q[0]} : {1'b0, index_q[4:3]};
       data <= data_q;
     end
 
@@ -110,60 +136,80 @@ module l0tp_config_take
           if (unit_rst)  half_st[j] <= '0;
           else if (take) half_st[j] <= half_in[j];
       end
-    end else begin : g_mask
-      localparam int M = g - 2;
+    end else if (g < FIRST) begin : g_common
+      for (genvar k = 0; k < 4; k++) begin : g_mask
+        localparam int M = 4 * (g - 2) + k;
 
-      // write the incoming words of one mask
-      logic                         enable_in;
-      logic [2:0]                   reference_in;
-      logic [15:0]                  factor_in;
-      logic [2*NUM_STREAMS-1:0]     presence_in;
-      logic [15:0]                  require_in [NUM_STREAMS];
-      logic [15:0]                  forbid_in [NUM_STREAMS];
-      logic [NUM_STREAMS-1:0][15:0] require_packed, forbid_packed;
+        logic                     enable_in;
+        logic [2:0]               reference_in;
+        logic [15:0]              factor_in;
+        logic [2*NUM_STREAMS-1:0] presence_in;
 
-      always_ff @(posedge clk) begin
-        if (hit && sub == 3'd0) begin
-          enable_in    <= data[0];
-          reference_in <= data[6:4];
-          factor_in    <= data[31:16];
+        always_ff @(posedge clk) begin
+          if (hit && sub == 3'(2 * k)) begin
+            enable_in    <= data[0];
+            reference_in <= data[6:4];
+            factor_in    <= data[31:16];
+          end
+          if (hit && sub == 3'(2 * k + 1))
+            presence_in <= data[2*NUM_STREAMS-1:0];
         end
-        if (hit && sub == 3'd1)
-          presence_in <= data[2*NUM_STREAMS-1:0];
-      end
 
-      for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_condition
-        always_ff @(posedge clk)
-          if (hit && sub == 3'(2 + j)) begin
-            require_in[j] <= data[15:0];
-            forbid_in[j]  <= data[31:16];
+        // Reset only the enable and reference. The conditions and the factor
+        // act only through an enabled mask on a window, so they are left out
+        // of the reset net, which would otherwise reach 2,900 flip-flops.
+        always_ff @(posedge clk or posedge unit_rst)
+          if (unit_rst) begin
+            enable_st[M]    <= 1'b0;
+            reference_st[M] <= '0;
+          end else if (take) begin
+            enable_st[M]    <= enable_in;
+            reference_st[M] <= reference_in;
           end
 
-        assign require_packed[j] = require_in[j];
-        assign forbid_packed[j]  = forbid_in[j];
+        always_ff @(posedge clk)
+          if (take) begin
+            factor_mask_st[M] <= factor_in;
+            presence_st[M]    <= presence_in;
+          end
       end
+    end else begin : g_condition
+      localparam int J = (g - FIRST) / QUADS;
+      localparam int Q = (g - FIRST) % QUADS;
 
-      // Reset only the enable and reference. The conditions and the factor
-      // act only through an enabled mask on a window, so they are left out
-      // of the reset net, which would otherwise reach 2,900 flip-flops.
-      logic       enable_st;
-      logic [2:0] reference_st;
-      logic [2*NUM_STREAMS+32*NUM_STREAMS+15:0] rest_st;
+      for (genvar k = 0; k < 4; k++) begin : g_mask
+        localparam int M = 4 * Q + k;
 
-      always_ff @(posedge clk or posedge unit_rst)
-        if (unit_rst) begin
-          enable_st    <= 1'b0;
-          reference_st <= '0;
-        end else if (take) begin
-          enable_st    <= enable_in;
-          reference_st <= reference_in;
-        end
+        logic [15:0] require_in, forbid_in;
 
-      always_ff @(posedge clk)
-        if (take) rest_st <= {factor_in, presence_in, require_packed, forbid_packed};
+        always_ff @(posedge clk)
+          if (hit && sub == 3'(k)) begin
+            require_in <= data[15:0];
+            forbid_in  <= data[31:16];
+          end
 
-      assign mask_st[M] = {enable_st, reference_st, rest_st};
+        always_ff @(posedge clk)
+          if (take) begin
+            require_st[J][M] <= require_in;
+            forbid_st[J][M]  <= forbid_in;
+          end
+      end
     end
+  end
+
+  // gather the masks in the order of the configuration
+  mask_cfg_t [NUM_MASKS-1:0] mask_st;
+
+  for (genvar m = 0; m < NUM_MASKS; m++) begin : g_mask_copy
+    logic [NUM_STREAMS-1:0][15:0] require_of, forbid_of;
+
+    for (genvar j = 0; j < NUM_STREAMS; j++) begin : g_of
+      assign require_of[j] = require_st[j][m];
+      assign forbid_of[j]  = forbid_st[j][m];
+    end
+
+    assign mask_st[m] = {enable_st[m], reference_st[m], factor_mask_st[m], presence_st[m],
+                         require_of, forbid_of};
   end
 
   // Leave the horizon, offsets and grace time to the time base. The copy is

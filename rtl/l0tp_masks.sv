@@ -71,77 +71,110 @@ module l0tp_masks
     if (rst) control_c <= 1'b0;
     else     control_c <= valid_b & control_b;
 
+  // Test every stream's conditions beside that stream's lanes: each stream
+  // part keeps its own copy of the masks' reference choices and conditions,
+  // so that only one bit per mask and stream leaves it.
+  logic holds [NUM_MASKS][NUM_STREAMS];
+
+  for (genvar j = 0; j < NUM_STREAMS; j++) begin : stream_part
+    for (genvar q = 0; q < NUM_MASKS / 4; q++) begin : quad
+
+      // Give every four masks of a stream their own copy of the fresh mark.
+      // One shared enable for the condition registers of all masks took
+      // 7.5 ns of routing (router2).
+      logic fresh_conditions;
+
+      (* keep *)
+      always_ff @(posedge clk)
+        fresh_conditions <= !rst && in_fresh_early;
+
+      for (genvar k = 0; k < 4; k++) begin : mask
+        localparam int M = 4 * q + k;
+
+        // decode the reference, a copy of the mask's own kept apart in synthesis
+        logic [NUM_STREAMS-1:0] selected;
+
+        (* keep *)
+        always_ff @(posedge clk)
+          if (rst || in_fresh_early)
+            for (int r = 0; r < NUM_STREAMS; r++)
+              selected[r] <= ANY_REFERENCE ? masks[M].reference == 3'(r) : r == 0;
+
+        // pick the reference's result
+        logic [NUM_STREAMS-1:0]     found_of;
+        logic [NUM_STREAMS:0][15:0] id_of;
+        logic                       pick_found;
+        logic [15:0]                pick_id;
+
+        assign id_of[0] = '0;
+        for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference
+          assign found_of[r] = selected[r] & results[r][j].found;
+          assign id_of[r + 1] = id_of[r] | (selected[r] ? results[r][j].id : 16'd0);
+        end
+
+        always_ff @(posedge clk) begin
+          pick_found <= |found_of;
+          pick_id    <= id_of[NUM_STREAMS];
+        end
+
+        // keep the conditions
+        logic [1:0]  presence;
+        logic [15:0] require, forbid;
+
+        always_ff @(posedge clk)
+          if (rst || fresh_conditions) begin
+            presence <= masks[M].presence[j];
+            require  <= masks[M].require[j];
+            forbid   <= masks[M].forbid[j];
+          end
+
+        // test the presence condition
+        logic match, holds_now;
+
+        assign match = pick_found && (pick_id & require) == require
+                       && (pick_id & forbid) == 16'd0;
+        assign holds_now = presence == PRESENCE_REQUIRED ? match
+                         : presence == PRESENCE_VETOED   ? !pick_found
+                         : 1'b1;
+
+        always_ff @(posedge clk)
+          holds[M][j] <= holds_now;
+      end
+    end
+  end
+
   for (genvar m = 0; m < NUM_MASKS; m++) begin : mask
 
-    // decode the reference
+    // decode the reference for the mask's own entry
     logic [NUM_STREAMS-1:0] selected;
+    logic                   live_a, live_b, enable;
 
+    (* keep *)
     always_ff @(posedge clk)
       if (rst || in_fresh_early)
         for (int r = 0; r < NUM_STREAMS; r++)
           selected[r] <= ANY_REFERENCE ? masks[m].reference == 3'(r) : r == 0;
 
-    // pick the reference's results
-    logic [NUM_STREAMS-1:0]       pick_found;
-    logic [NUM_STREAMS-1:0][15:0] pick_id;
-    logic                         live_a, live_b;
-
-    always_ff @(posedge clk)
-      live_a <= |(selected & own_found);
-
-    for (genvar j = 0; j < NUM_STREAMS; j++) begin : stream
-      logic [NUM_STREAMS-1:0]     found_of;
-      logic [NUM_STREAMS:0][15:0] id_of;
-
-      assign id_of[0] = '0;
-      for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference
-        assign found_of[r] = selected[r] & results[r][j].found;
-        assign id_of[r + 1] = id_of[r] | (selected[r] ? results[r][j].id : 16'd0);
-      end
-
-      always_ff @(posedge clk) begin
-        pick_found[j] <= |found_of;
-        pick_id[j]    <= id_of[NUM_STREAMS];
-      end
-    end
-
-    // Give every mask its own copy of the fresh mark. One shared enable for
-    // the condition registers of all masks took 7.5 ns of routing (router2).
-    logic fresh_conditions;
+    // the enable joins a stage later, with the conditions
+    logic fresh_enable;
 
     (* keep *)
     always_ff @(posedge clk)
-      fresh_conditions <= !rst && in_fresh_early;
-
-    // keep the conditions
-    logic                         enable;
-    logic [NUM_STREAMS-1:0][1:0]  presence;
-    logic [NUM_STREAMS-1:0][15:0] require, forbid;
+      fresh_enable <= !rst && in_fresh_early;
 
     always_ff @(posedge clk)
-      if (rst || fresh_conditions) begin
-        enable   <= masks[m].enable;
-        presence <= masks[m].presence;
-        require  <= masks[m].require;
-        forbid   <= masks[m].forbid;
-      end
-
-    // test every stream's presence condition
-    logic [NUM_STREAMS-1:0] holds_now, holds;
-
-    for (genvar j = 0; j < NUM_STREAMS; j++) begin : condition
-      logic match;
-
-      assign match = pick_found[j] && (pick_id[j] & require[j]) == require[j]
-                     && (pick_id[j] & forbid[j]) == 16'd0;
-      assign holds_now[j] = presence[j] == PRESENCE_REQUIRED ? match
-                          : presence[j] == PRESENCE_VETOED   ? !pick_found[j]
-                          : 1'b1;
-    end
+      if (rst || fresh_enable)
+        enable <= masks[m].enable;
 
     always_ff @(posedge clk) begin
-      holds  <= holds_now;
+      live_a <= |(selected & own_found);
       live_b <= live_a & enable;
+    end
+
+    logic [NUM_STREAMS-1:0] holds_all;
+
+    for (genvar j = 0; j < NUM_STREAMS; j++) begin : gather
+      assign holds_all[j] = holds[m][j];
     end
 
     // combine the conditions
@@ -149,7 +182,7 @@ module l0tp_masks
 
     always_ff @(posedge clk)
       if (rst) fire_c <= 1'b0;
-      else     fire_c <= valid_b & live_b & (&holds);
+      else     fire_c <= valid_b & live_b & (&holds_all);
 
     // downscale every firing
     logic [15:0] limit, count;
