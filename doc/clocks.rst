@@ -406,6 +406,17 @@ registered so that no gate output reaches an asynchronous reset, and is
 released through ``l0tp_reset_sync`` in the domain's own clock. A receive
 port is also held in reset while its RXC is not present.
 
+A receive port's registered request is released into its rx_clk by three
+synchronizers of its own: one beside the receive MAC, one beside the write
+side of the port's frame FIFO, which the unpack's ``u_cut`` also follows,
+and one in the control block for the port's frame-event crossings. A
+single synchronizer in the control block had reached the MAC's flip-flops
+across the die (7.42 ns of routing for port 2 in the ``make full`` run of
+commit cae84d9, ``runs/full_serial.md``). The three can release a cycle
+apart, which no unit can observe: the MAC writes to the FIFO and raises a
+frame event only after a preamble and a header, many cycles after its
+release.
+
 In core_clk the time base, each unpack and store unit and the variant core
 release core_rst through a synchronizer of their own, placed beside the
 unit, so that their reset does not fan out across the die from one

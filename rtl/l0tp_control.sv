@@ -22,6 +22,7 @@ module l0tp_control
   output logic                              core_rst,
   output logic                              ttc_rst,
   output logic [NUM_PORTS-1:0]              rx_rst,
+  output logic [NUM_PORTS-1:0]              rx_rst_source,
   output logic                              ttc_lost_local,
   output logic                              ttc_lost_core,
   output logic                              ttc_lost_ttc,
@@ -115,7 +116,7 @@ module l0tp_control
     .ttc_clk(ttc_clk), .rx_clk(rx_clk), .pulse_request(domain_request),
     .rx_present(rx_present), .local_rst(local_rst), .core_side_rst(core_side_rst),
     .ttc_side_rst(ttc_side_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),
-    .rx_rst_at_local(rx_rst_at_local), .pulse_active(domain_active), .phy_hold(phy_hold));
+    .rx_rst_source(rx_rst_source), .rx_rst_at_local(rx_rst_at_local), .pulse_active(domain_active), .phy_hold(phy_hold));
 
   // Synchronize the base reset once for every unit, next to the unit. A
   // central copy of local_rst missed timing on its way across the die. The

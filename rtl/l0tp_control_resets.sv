@@ -19,6 +19,7 @@ module l0tp_control_resets
   output logic                 core_rst,
   output logic                 ttc_rst,
   output logic [NUM_PORTS-1:0] rx_rst,
+  output logic [NUM_PORTS-1:0] rx_rst_source,
   output logic [NUM_PORTS-1:0] rx_rst_at_local,
   output logic [8:0]           pulse_active,
   output logic                 phy_hold
@@ -55,6 +56,9 @@ module l0tp_control_resets
       core_source <= pulse_active[7];
       ttc_source  <= pulse_active[8];
     end
+
+  // each receive port's own units synchronize the source beside themselves
+  assign rx_rst_source = rx_source;
 
   l0tp_reset_sync u_core (.clk(core_clk), .rst_in(core_source), .rst_out(core_rst));
   l0tp_reset_sync u_ttc (.clk(ttc_clk), .rst_in(ttc_source), .rst_out(ttc_rst));

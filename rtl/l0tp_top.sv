@@ -60,9 +60,15 @@ module l0tp_top
     .clk_in(osc_clk), .local_clk(local_clk), .lock(local_pll_lock),
     .sim_local_clk(sim_local_clk), .sim_lock(sim_local_lock));
 
-  // resets, from the control block
+  // Resets, from the control block. Each receive port's MAC and frame FIFO
+  // synchronize the port's reset source beside themselves: one synchronizer
+  // in the control block reached the MAC's flip-flops across the die.
   logic                 local_rst, core_rst, ttc_rst;
-  logic [NUM_PORTS-1:0] rx_rst;
+  logic [NUM_PORTS-1:0] rx_rst, rx_rst_source;
+  // the farm port has no frame FIFO, and the control block keeps its own copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0] rx_fifo_rst, rx_rst_control;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                 ttc_lost_local, ttc_lost_core;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                 ttc_lost_ttc;
@@ -88,6 +94,8 @@ module l0tp_top
       .rxc(phy_rxc[p]), .rx_ctl(phy_rx_ctl[p]), .rxd(phy_rxd[4*p +: 4]),
       .rx_clk(rx_clk[p]), .rx_dv(rx_dv[p]), .rx_er(rx_er[p]), .rx_data(rx_data[p]));
 
+    l0tp_reset_sync u_rx_rst (.clk(rx_clk[p]), .rst_in(rx_rst_source[p]), .rst_out(rx_rst[p]));
+
     l0tp_mac_rx #(.PORT(p), .STREAM(p)) u_mac_rx (
       .rx_clk(rx_clk[p]), .rx_rst(rx_rst[p]),
       .rx_dv(rx_dv[p]), .rx_er(rx_er[p]), .rx_data(rx_data[p]),
@@ -110,8 +118,10 @@ module l0tp_top
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar p = 0; p < NUM_STREAMS; p++) begin : g_frame_fifo
+    l0tp_reset_sync u_wr_rst (.clk(rx_clk[p]), .rst_in(rx_rst_source[p]), .rst_out(rx_fifo_rst[p]));
+
     l0tp_frame_fifo u_fifo (
-      .wr_clk(rx_clk[p]), .wr_domain_rst(rx_rst[p]),
+      .wr_clk(rx_clk[p]), .wr_domain_rst(rx_fifo_rst[p]),
       .wr_data(fifo_wr_data[p]), .wr_en(fifo_wr_en[p]), .wr_last(fifo_wr_last[p]),
       .commit(fifo_commit[p]), .abort(fifo_abort[p]),
       .wr_ready(fifo_wr_ready[p]), .wr_full(fifo_wr_full[p]), .wr_room(fifo_room[p]),
@@ -120,7 +130,8 @@ module l0tp_top
       .rd_en(frame_read[p]));
   end
 
-  assign fifo_room[5] = 1'b0;
+  assign fifo_room[5]   = 1'b0;
+  assign rx_fifo_rst[5] = 1'b1;
 
   // farm port receives ARP only
   assign fifo_wr_ready[5] = 1'b1;
@@ -130,8 +141,11 @@ module l0tp_top
   logic        request_valid, request_last, request_read;
   logic [47:0] request_data;
 
+  l0tp_reset_sync u_request_wr_rst (.clk(rx_clk[6]), .rst_in(rx_rst_source[6]),
+                                    .rst_out(rx_fifo_rst[6]));
+
   l0tp_frame_fifo u_request_fifo (
-    .wr_clk(rx_clk[6]), .wr_domain_rst(rx_rst[6]),
+    .wr_clk(rx_clk[6]), .wr_domain_rst(rx_fifo_rst[6]),
     .wr_data(fifo_wr_data[6]), .wr_en(fifo_wr_en[6]), .wr_last(fifo_wr_last[6]),
     .commit(fifo_commit[6]), .abort(fifo_abort[6]),
     .wr_ready(fifo_wr_ready[6]), .wr_full(fifo_wr_full[6]), .wr_room(fifo_room[6]),
@@ -205,7 +219,7 @@ module l0tp_top
     // follow the FIFO's read side into a receive reset, which cuts its frame
     logic frame_cut;
 
-    l0tp_reset_sync u_cut (.clk(core_clk), .rst_in(rx_rst[s]), .rst_out(frame_cut));
+    l0tp_reset_sync u_cut (.clk(core_clk), .rst_in(rx_fifo_rst[s]), .rst_out(frame_cut));
 
     l0tp_unpack #(.STREAM(s)) u_unpack (
       .clk(core_clk), .rst(core_rst), .sob(sob_pulse), .ttc_lost(ttc_lost_core),
@@ -442,7 +456,8 @@ module l0tp_top
     .variant_id(variant_id),
     .local_clk(local_clk), .local_pll_unlocked(!local_pll_lock),
     .core_clk(core_clk), .ttc_clk(ttc_clk), .ttc_pll_lock(ttc_pll_lock), .rx_clk(rx_clk),
-    .local_rst(local_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),
+    .local_rst(local_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst_control),
+    .rx_rst_source(rx_rst_source),
     .ttc_lost_local(ttc_lost_local), .ttc_lost_core(ttc_lost_core), .ttc_lost_ttc(ttc_lost_ttc),
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last), .rd_en(request_read),
     .udp_start(udp_start[6]), .udp_start_ready(udp_start_ready[6]),
