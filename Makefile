@@ -89,13 +89,24 @@ FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 # of B's inputs. Seed 1 of A met every clock but the listed local_clk in
 # the band, where seed 4 missed rx_clk[2] by 0.13 ns (runs/full_serial.md).
 COMMITTED_SEED := 1
-lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py)
-pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
+lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py flow/shell_lock.py)
+pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR)) \
+  $(notdir $(call core_place_dir,$(2)))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))
 LOCK_DIR  := $(call pnr_dir,A,$(COMMITTED_SEED))
 LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 
-.PHONY: synth pack pnr pnr-run pnr-dir shell-lock bit lint test model model-test sim full full-lock clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-variant ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
+# B's core is placed in a run of the whole of B without the lock, with the
+# same floorplan, settings and seed, and B is then placed and routed with A's
+# shell and that core both locked. With A's shell locked during B's own
+# placement, HeAP stopped after four iterations with the core packed against
+# the boundary and router2 stalled (runs/full_stripes.md).
+core_place_hash = $(call hash,$(call pnr_opts,B) $(PNR_EXTRA) $(1) --no-route,flow/l0tp.lpf $(FLOORPLAN) \
+  flow/shell_lock.py)
+core_place_dir  = $(BUILD)/pnr/B-core-s$(1)-$(SHELL_HASH)-$(call core_hash,B)-$(call core_place_hash,$(1))
+CORE_PLACE_DIR := $(call core_place_dir,$(SEED))
+
+.PHONY: synth pack pnr pnr-run pnr-dir core-place shell-lock bit lint test model model-test sim full full-lock clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-variant ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
 
 pins:
 	python3 flow/pinplan.py
@@ -117,11 +128,12 @@ PNR_TIMEOUT ?= 5400
 # A run that misses timing still writes its netlist, configuration and
 # report, and nextpnr then exits with 1. Such a run is kept as routed, so that
 # its figures can be read; make full fails on it later.
-pnr-run: $(JOIN_DIR)/joined.json $(if $(filter B,$(VARIANT)),$(LOCK_FILE))
+pnr-run: $(JOIN_DIR)/joined.json $(if $(filter B,$(VARIANT)),$(LOCK_FILE) core-place)
 	@echo "== place and route $(VARIANT), seed $(SEED)"
 	mkdir -p $(PNR_DIR)
 	cd $(PNR_DIR) && flock .lock -c 'test -f routed.config || ( \
 	  L0TP_SHELL_PLACEMENT=$(if $(filter B,$(VARIANT)),$(abspath $(LOCK_FILE))) \
+	  L0TP_CORE_PLACEMENT=$(if $(filter B,$(VARIANT)),$(abspath $(CORE_PLACE_DIR))/core_placement.json) \
 	  timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(call pnr_opts,$(VARIANT)) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(JOIN_DIR)/joined.json) \
 	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) \
@@ -137,6 +149,23 @@ pnr-run: $(JOIN_DIR)/joined.json $(if $(filter B,$(VARIANT)),$(LOCK_FILE))
 pnr: pnr-run
 	python3 flow/timing_summary.py $(PNR_DIR)
 	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
+
+# B's core placement for one seed; nextpnr exits with 1 when the placer's
+# timing estimate misses, which is kept, as in pnr-run
+core-place: $(call join_dir,B)/joined.json
+	@echo "== place B without the lock for its core, seed $(SEED)"
+	mkdir -p $(CORE_PLACE_DIR)
+	cd $(CORE_PLACE_DIR) && flock .lock -c 'test -f core_placement.json || ( \
+	  timeout $(PNR_TIMEOUT) \
+	  nextpnr-ecp5 $(call pnr_opts,B) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(call join_dir,B)/joined.json) \
+	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) --no-route \
+	    --write placed.json.tmp --log nextpnr.log >nextpnr.out 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "Program finished normally" nextpnr.log \
+	     && ! grep "^ERROR:" nextpnr.log | grep -qv "Max frequency for clock"; then status=0; fi; \
+	  if [ $$status -ne 0 ]; then tail -5 nextpnr.log; exit $$status; fi; \
+	  mv placed.json.tmp placed.json && \
+	  python3 $(abspath flow/shell_lock.py) extract-core placed.json core_placement.json )'
 
 # shell placement of A's committed seed, rebuilt with it and never committed
 shell-lock: $(LOCK_FILE)
@@ -226,8 +255,8 @@ pnr-dir:
 # the die in four threads whatever --threads says, so two runs at once keep
 # the target within eight cores.
 FULL_JOBS ?= 2
-FULL_RUNS := full-pnr-A-$(COMMITTED_SEED) $(foreach s,$(filter-out $(COMMITTED_SEED),$(SEEDS)),full-pnr-A-$(s)) \
-  $(foreach s,$(SEEDS),full-pnr-B-$(s))
+FULL_RUNS := full-pnr-A-$(COMMITTED_SEED) $(foreach s,$(SEEDS),full-core-B-$(s)) \
+  $(foreach s,$(filter-out $(COMMITTED_SEED),$(SEEDS)),full-pnr-A-$(s)) $(foreach s,$(SEEDS),full-pnr-B-$(s))
 TIMING_MISSES := flow/timing_misses.txt
 
 full:
@@ -253,7 +282,10 @@ full:
 full-lock: full-pnr-A-$(COMMITTED_SEED)
 	$(MAKE) --no-print-directory shell-lock
 
-full-pnr-B-%: full-lock
+full-core-B-%:
+	$(MAKE) --no-print-directory core-place SEED=$*
+
+full-pnr-B-%: full-lock full-core-B-%
 	$(MAKE) --no-print-directory pnr-run VARIANT=B SEED=$*
 
 full-pnr-A-%:

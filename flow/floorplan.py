@@ -164,24 +164,30 @@ def apply_floorplan(context):
     for row in fill_table(netlist, regions):
         print("  {:<6} {:>6} {:>6} {:>6} {:>4} {:>6.1f} {:>5.1f}".format(*row))
 
-    # lock the shell where a placement is given
-    lock_path = os.environ.get("L0TP_SHELL_PLACEMENT")
-    if not lock_path:
-        return
+    # lock the shell, and the core, where a placement is given
+    for side, variable in (("shell", "L0TP_SHELL_PLACEMENT"), ("core", "L0TP_CORE_PLACEMENT")):
+        lock_path = os.environ.get(variable)
+        if lock_path:
+            lock_side(netlist, keys, side, lock_path)
+
+
+def lock_side(netlist, keys, side, lock_path):
+    """Give every cell of one side the site it has in the given placement."""
     lock = load_lock(lock_path)
-    shell_names = {}
+    side_names = {}
     for name in netlist.cells:
         key = keys.get(name) or netlist.key(name)
-        if not shell_cells.is_core_key(key):
-            shell_names[key] = name
-    missing = sorted(set(lock) - set(shell_names))
-    extra = sorted(set(shell_names) - set(lock))
+        if shell_cells.is_core_key(key) == (side == "core"):
+            side_names[key] = name
+    missing = sorted(set(lock) - set(side_names))
+    extra = sorted(set(side_names) - set(lock))
     if missing or extra:
-        raise RuntimeError(f"floorplan: shell placement does not fit this netlist: {len(missing)} locked cells "
-                           f"not found (first {missing[:3]}), {len(extra)} shell cells not locked (first {extra[:3]})")
+        raise RuntimeError(f"floorplan: {side} placement does not fit this netlist: {len(missing)} locked cells "
+                           f"not found (first {missing[:3]}), {len(extra)} {side} cells not locked "
+                           f"(first {extra[:3]})")
     locked = placed = 0
     for key, bel in lock.items():
-        cell = netlist.cells[shell_names[key]]
+        cell = netlist.cells[side_names[key]]
         site = str(cell.bel) if cell.bel is not None else ""
         if site:
             if site != bel:
@@ -190,7 +196,7 @@ def apply_floorplan(context):
             continue
         cell.setAttr("BEL", bel)
         locked += 1
-    print(f"floorplan: {locked} shell cells locked from {lock_path}, {placed} already at their sites")
+    print(f"floorplan: {locked} {side} cells locked from {lock_path}, {placed} already at their sites")
 
 
 if "ctx" in globals():

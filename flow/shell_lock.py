@@ -65,6 +65,28 @@ def extract(args):
     print(f"shell_lock: {len(bels)} shell cells written to {args.output}")
 
 
+def extract_core(args):
+    """Placement of every core cell, from a run of the whole design without the lock."""
+    design = read(args.placed)
+    placed = shell_cells.netlist_keys(design)
+    bels = {}
+    for key, (name, bel) in placed.items():
+        if not shell_cells.is_core_key(key):
+            continue
+        if not bel:
+            raise SystemExit(f"shell_lock: core cell {name} has no placement in {args.placed}")
+        x, y, _ = shell_cells.bel_location(bel)
+        if floorplan.region_of_location(x, y) != floorplan.CORE_REGION:
+            raise SystemExit(f"shell_lock: core cell {name} lies outside the core region at {bel}")
+        bels[key] = bel
+    if not bels:
+        raise SystemExit(f"shell_lock: no core cell found in {args.placed}")
+    with open(args.output + ".tmp", "w") as handle:
+        json.dump({"source": os.path.abspath(args.placed), "cells": dict(sorted(bels.items()))}, handle, indent=0)
+    os.replace(args.output + ".tmp", args.output)
+    print(f"shell_lock: {len(bels)} core cells written to {args.output}")
+
+
 def routes(design):
     top = next(iter(design["modules"].values()))
     return {name: net.get("attributes", {}).get("ROUTING", "") for name, net in top["netnames"].items()}
@@ -161,6 +183,9 @@ def main():
     extract_parser = commands.add_parser("extract")
     extract_parser.add_argument("routed")
     extract_parser.add_argument("output")
+    core_parser = commands.add_parser("extract-core")
+    core_parser.add_argument("placed")
+    core_parser.add_argument("output")
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("reference")
     compare_parser.add_argument("other", nargs="+")
@@ -171,6 +196,8 @@ def main():
     args = parser.parse_args()
     if args.command == "extract":
         extract(args)
+    elif args.command == "extract-core":
+        extract_core(args)
     else:
         compare(args)
 
