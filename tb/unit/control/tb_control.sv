@@ -48,7 +48,7 @@ module tb_control;
   // DUT
 
   logic        local_rst, core_rst, ttc_rst;
-  logic [NUM_PORTS-1:0] rx_rst;
+  logic [NUM_PORTS-1:0] rx_rst, rx_rst_source;
   logic        ttc_lost_local, ttc_lost_core, ttc_lost_ttc;
   logic        rd_valid, rd_last, rd_en;
   logic [47:0] rd_data;
@@ -741,7 +741,7 @@ module tb_control;
     check((^{rd_en, udp_start, udp_valid, cfg_word.valid, cfg_ready, ttc_max_age_strobe,
              eob_copy_done,
              eob_copy_forced, phy_reset_n, mdc, mdio_oe, mdio_out, local_rst, core_rst,
-             ttc_rst, rx_rst, ttc_lost_local, ttc_lost_core, ttc_lost_ttc}) !== 1'bx,
+             ttc_rst, rx_rst, rx_rst_source, ttc_lost_local, ttc_lost_core, ttc_lost_ttc}) !== 1'bx,
           "unknown control output after reset");
   endtask
 
@@ -1378,11 +1378,13 @@ module tb_control;
     rx_running[4] = 0;
     local_cycles(80);
     check(rx_rst[4], "port 4 not in reset without its clock");
+    check(rx_rst_source[4], "port 4's reset request not raised for the MAC and FIFO");
     reg_read(REG_CLOCK_STATUS, v);
     check(v[6:0] == 7'h6F, "CLOCK_STATUS rx bits");
     rx_running[4] = 1;
     local_cycles(SETTLE + 20);
     check(!rx_rst[4], "port 4 still in reset after its clock returned");
+    check(!rx_rst_source[4], "port 4's reset request still raised after its clock returned");
   endtask
 
   task automatic test_domain_resets();
