@@ -407,15 +407,19 @@ released through ``l0tp_reset_sync`` in the domain's own clock. A receive
 port is also held in reset while its RXC is not present.
 
 A receive port's registered request is released into its rx_clk by three
-synchronizers of its own: one beside the receive MAC, one beside the write
+synchronizers of its own: one inside the receive MAC, one beside the write
 side of the port's frame FIFO, which the unpack's ``u_cut`` also follows,
-and one in the control block for the port's frame-event crossings. A
+and one in the control block for the port's frame-event crossings. The
+MAC's synchronizer has four kept copies of its last stage, one for each
+group of the MAC's flip-flops, which all release in the same cycle. A
 single synchronizer in the control block had reached the MAC's flip-flops
 across the die (7.42 ns of routing for port 2 in the ``make full`` run of
-commit cae84d9, ``runs/full_serial.md``). The three can release a cycle
-apart, which no unit can observe: the MAC writes to the FIFO and raises a
-frame event only after a preamble and a header, many cycles after its
-release.
+commit cae84d9, ``runs/full_serial.md``), and one synchronizer beside the
+MAC still took 8.08 ns to the far corner of the MAC's 554 flip-flops in
+seed 1 of the run of commit cbc5c9c (``runs/full_stripes.md``). The three
+synchronizers can release a cycle apart, which no unit can observe: the
+MAC writes to the FIFO and raises a frame event only after a preamble and
+a header, many cycles after its release.
 
 In core_clk the time base, each unpack and store unit and the variant core
 release core_rst through a synchronizer of their own, placed beside the

@@ -7,7 +7,8 @@ module l0tp_mac_rx
   parameter int STREAM = PORT
 ) (
   input  logic        rx_clk,
-  input  logic        rx_rst,
+  // asynchronous reset request, released through a synchronizer here
+  input  logic        rx_rst_request,
   input  logic        rx_dv,
   input  logic        rx_er,
   input  logic [7:0]  rx_data,
@@ -124,8 +125,32 @@ module l0tp_mac_rx
   logic [63:0] s1_at;
   byte_rule_t  s1_ip_rule, s1_arp_rule;
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  // Release the reset request through a synchronizer of the MAC's own, with
+  // one kept copy of its last stage for each group of flip-flops below, so
+  // that no one flip-flop drives the reset of the whole MAC. Every copy
+  // releases in the same cycle.
+  localparam int RESET_COPIES = 4;
+
+  (* keep *) logic rst_meta;
+  (* keep *) logic rst_copy [RESET_COPIES];
+  logic            rx_rst;
+
+  (* keep *)
+  always_ff @(posedge rx_clk or posedge rx_rst_request)
+    if (rx_rst_request) rst_meta <= 1'b1;
+    else                rst_meta <= 1'b0;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_reset_copy
+    (* keep *)
+    always_ff @(posedge rx_clk or posedge rx_rst_request)
+      if (rx_rst_request) rst_copy[k] <= 1'b1;
+      else                rst_copy[k] <= rst_meta;
+  end
+
+  assign rx_rst = rst_copy[0];
+
+  always_ff @(posedge rx_clk or posedge rst_copy[0])
+    if (rst_copy[0]) begin
       framer      <= WAIT_GAP;
       count       <= '0;
       junk        <= 1'b0;
@@ -206,7 +231,8 @@ module l0tp_mac_rx
   logic        er_seen, keep, dst_own, dst_bcast, is_ip, is_arp, room_fail;
   logic [19:0] checksum;
   logic [16:0] checksum_fold;
-  logic [15:0] ip_total, udp_length, min_length, payload_left;
+  logic [15:0] ip_total, udp_length, min_length, payload_left, udp_total;
+  logic        udp_bad;
   logic [10:0] expected_udp;
   logic [47:0] src_mac, arp_sha;
   logic [31:0] src_ip, arp_spa;
@@ -235,8 +261,8 @@ module l0tp_mac_rx
   // verdict handed to the commit stage
   logic end_valid, end_fcs_ok, end_accept, end_arp;
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk or posedge rst_copy[1])
+    if (rst_copy[1]) begin
       recent         <= '0;
       crc            <= '1;
       er_seen        <= 1'b0;
@@ -248,6 +274,8 @@ module l0tp_mac_rx
       checksum       <= '0;
       checksum_fold  <= '0;
       ip_total       <= '0;
+      udp_total      <= '0;
+      udp_bad        <= 1'b0;
       udp_length     <= '0;
       min_length     <= '0;
       expected_udp   <= '0;
@@ -326,13 +354,21 @@ module l0tp_mac_rx
 
       // capture lengths and source
       if (at(17)) ip_total <= field[15:0];
-      if (at(18)) min_length <= ip_total + 16'd18;
+      if (at(18)) begin
+        min_length <= ip_total + 16'd18;
+        udp_total  <= ip_total - 16'd20;
+      end
       if (at(29)) src_ip <= field[31:0];
       if (at(35)) src_port <= field[15:0];
-      if (at(39)) udp_length <= field[15:0];
+      // judge the UDP length against the IPv4 length a byte ahead, with
+      // the IPv4 length less its header taken at byte 18
+      if (at(39)) begin
+        udp_length <= field[15:0];
+        udp_bad    <= field[15:0] < 16'd8 || field[15:0] != udp_total;
+      end
       if (at(40)) begin
         payload_left <= udp_length - 16'd8;
-        if (is_ip && (udp_length < 16'd8 || ip_total != udp_length + 16'd20))
+        if (is_ip && udp_bad)
           keep <= 1'b0;
       end
 
@@ -412,8 +448,8 @@ module l0tp_mac_rx
   logic [31:0] arp_hold_ip;
 
   // watch the FIFO for room and reset from the first byte to the commit
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk or posedge rst_copy[2])
+    if (rst_copy[2]) begin
       in_frame  <= 1'b0;
       room_fail <= 1'b0;
     end else begin
@@ -429,8 +465,8 @@ module l0tp_mac_rx
   // The outcome of a commit is decided on the edge at which the FIFO takes
   // it, so that a FIFO reset between the two cannot count a lost frame as
   // good.
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk or posedge rst_copy[3])
+    if (rst_copy[3]) begin
       commit         <= 1'b0;
       abort          <= 1'b0;
       arp_load       <= 1'b0;

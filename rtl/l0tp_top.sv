@@ -64,10 +64,11 @@ module l0tp_top
   // synchronize the port's reset source beside themselves: one synchronizer
   // in the control block reached the MAC's flip-flops across the die.
   logic                 local_rst, core_rst, ttc_rst;
-  logic [NUM_PORTS-1:0] rx_rst, rx_rst_source;
-  // the farm port has no frame FIFO, and the control block keeps its own copy
+  logic [NUM_PORTS-1:0] rx_rst_source;
+  // The farm port has no frame FIFO, the control block keeps its own copy,
+  // and rx_rst serves the testbench's reset checks only.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_PORTS-1:0] rx_fifo_rst, rx_rst_control;
+  logic [NUM_PORTS-1:0] rx_rst, rx_fifo_rst, rx_rst_control;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 ttc_lost_local, ttc_lost_core;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -94,10 +95,12 @@ module l0tp_top
       .rxc(phy_rxc[p]), .rx_ctl(phy_rx_ctl[p]), .rxd(phy_rxd[4*p +: 4]),
       .rx_clk(rx_clk[p]), .rx_dv(rx_dv[p]), .rx_er(rx_er[p]), .rx_data(rx_data[p]));
 
+    // the MAC synchronizes the request itself; this copy of its release
+    // serves the testbench's reset checks
     l0tp_reset_sync u_rx_rst (.clk(rx_clk[p]), .rst_in(rx_rst_source[p]), .rst_out(rx_rst[p]));
 
     l0tp_mac_rx #(.PORT(p), .STREAM(p)) u_mac_rx (
-      .rx_clk(rx_clk[p]), .rx_rst(rx_rst[p]),
+      .rx_clk(rx_clk[p]), .rx_rst_request(rx_rst_source[p]),
       .rx_dv(rx_dv[p]), .rx_er(rx_er[p]), .rx_data(rx_data[p]),
       .wr_data(fifo_wr_data[p]), .wr_en(fifo_wr_en[p]), .wr_last(fifo_wr_last[p]),
       .commit(fifo_commit[p]), .abort(fifo_abort[p]),

@@ -39,7 +39,7 @@ module io_check (
   logic [3:0] outcome;
 
   l0tp_mac_rx #(.PORT(0)) u_mac_rx (
-    .rx_clk, .rx_rst, .rx_dv, .rx_er, .rx_data,
+    .rx_clk, .rx_rst_request(rx_rst), .rx_dv, .rx_er, .rx_data,
     .wr_data, .wr_en, .wr_last, .commit, .abort, .wr_ready, .wr_full,
     .local_clk, .arp_valid, .arp_mac, .arp_ip,
     .frame_good(outcome[0]), .frame_bad_fcs(outcome[1]), .frame_rejected(outcome[2]),

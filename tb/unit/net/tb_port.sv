@@ -56,7 +56,7 @@ module tb_port;
     .rxc, .rx_ctl, .rxd, .rx_clk, .rx_dv, .rx_er, .rx_data);
 
   l0tp_mac_rx #(.PORT(PORT)) u_mac_rx (
-    .rx_clk, .rx_rst, .rx_dv, .rx_er, .rx_data,
+    .rx_clk, .rx_rst_request(rx_rst), .rx_dv, .rx_er, .rx_data,
     .wr_data, .wr_en, .wr_last, .commit, .abort, .wr_ready, .wr_full,
     .local_clk, .arp_valid, .arp_mac, .arp_ip,
     .frame_good, .frame_bad_fcs, .frame_rejected, .frame_dropped);
