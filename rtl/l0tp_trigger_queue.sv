@@ -107,32 +107,46 @@ module l0tp_trigger_queue
     end
 
   // store the trigger, read for the sender or the builder
-  logic                    forward, forward_q, build_read;
+  logic                    forward, forward_q;
   logic [TRIGGER_BITS-1:0] ram_q;
   logic [TAG_BITS-1:0]     forward_tag;
   logic [PB-1:0]           in_flight;
 
-  // Only the fields of the TTC message are taken from the read port here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  trigger_t                head_trigger;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The sender's copy holds the fields of the TTC message only.
+  localparam int SEND_BITS = 32 + 8 + 8;
+
+  logic [SEND_BITS-1:0] send_q;
 
   assign in_flight = send_ptr - head_ptr;
   assign forward   = !flush && !draining && !ttc_lost && ttc_ready && !ttc_full && send_ptr != wr_ptr &&
                      in_flight < PB'(TTC_IN_FLIGHT);
+
+  // Two copies, one for the sender at send_ptr and one for the record
+  // builder at build_ptr, each read every cycle, so that no read address
+  // waits for the forward decision: one shared port took its address
+  // through that decision into block RAMs 50 columns away. The sender takes
+  // its copy's output in the cycle after a forward, the builder in the cycle
+  // after its read state, as from the shared port.
+  l0tp_trigger_ram #(.WIDTH(SEND_BITS), .DEPTH_BITS(DEPTH_BITS)) u_send_ram (
+    .clk          (clk),
+    .write        (take),
+    .write_address(wr_ptr[DEPTH_BITS-1:0]),
+    .write_data   ({trigger.t, trigger.fine, trigger.word}),
+    .read         (1'b1),
+    .read_address (send_ptr[DEPTH_BITS-1:0]),
+    .read_data    (send_q));
 
   l0tp_trigger_ram #(.WIDTH(TRIGGER_BITS), .DEPTH_BITS(DEPTH_BITS)) u_ram (
     .clk          (clk),
     .write        (take),
     .write_address(wr_ptr[DEPTH_BITS-1:0]),
     .write_data   (trigger),
-    .read         (forward || build_read),
-    .read_address (forward ? send_ptr[DEPTH_BITS-1:0] : build_ptr[DEPTH_BITS-1:0]),
+    .read         (1'b1),
+    .read_address (build_ptr[DEPTH_BITS-1:0]),
     .read_data    (ram_q));
 
-  assign head_trigger = trigger_t'(ram_q);
-  assign ttc_push     = forward_q;
-  assign ttc_entry    = {forward_tag, head_trigger.t, head_trigger.fine, head_trigger.word};
+  assign ttc_push  = forward_q;
+  assign ttc_entry = {forward_tag, send_q};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -332,7 +346,6 @@ module l0tp_trigger_queue
 
   assign at_boundary = boundary_count != 3'd0 && boundary_head.ptr == build_ptr;
   assign build_loss  = boundary_count != 3'd0 ? boundary_head.loss : loss_current;
-  assign build_read  = state == BUILD_READ && !forward;
   assign boundary_pop = (state == BUILD_IDLE && at_boundary && sob_stage == 2'd0 &&
                          boundary_head.kind == BOUNDARY_SOB) ||
                         (state == BUILD_MARKER && record_commit);
