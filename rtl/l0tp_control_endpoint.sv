@@ -69,6 +69,10 @@ module l0tp_control_endpoint
   logic        pending, in_header, in_buffer;
   logic        short_frame;
   logic        header_ok, opcode_ok, count_ok, length_ok;
+  // the opcode's direction and the last word's index, registered once the
+  // header is complete, so that no header decode reaches the state register
+  logic        write_op;
+  logic [6:0]  count_last;
 
   // hold request header bytes 0 to 7
   logic [7:0]  header [8];
@@ -245,12 +249,14 @@ module l0tp_control_endpoint
 
       // measure the request, then judge it from the registered results
       MEASURE: begin
-        header_ok <= !short_frame && received >= 16'd8;
-        opcode_ok <= opcode == OP_READ || opcode == OP_WRITE;
-        count_ok  <= count != 8'd0 && count <= 8'd64;
-        length_ok <= remaining == 16'd0 &&
-                     length == (opcode == OP_WRITE ? 16'd8 + {6'h0, count, 2'b00} : 16'd8);
-        state     <= CHECK;
+        header_ok  <= !short_frame && received >= 16'd8;
+        opcode_ok  <= opcode == OP_READ || opcode == OP_WRITE;
+        write_op   <= opcode == OP_WRITE;
+        count_last <= 7'(count - 1'b1);
+        count_ok   <= count != 8'd0 && count <= 8'd64;
+        length_ok  <= remaining == 16'd0 &&
+                      length == (opcode == OP_WRITE ? 16'd8 + {6'h0, count, 2'b00} : 16'd8);
+        state      <= CHECK;
       end
 
       CHECK: begin
@@ -275,13 +281,13 @@ module l0tp_control_endpoint
 
       // check that every word of the request is mapped for its access
       ADDRESS_TEST:
-        if (address[16] || !(opcode == OP_WRITE ? check_writable : check_readable)) begin
+        if (address[16] || !(write_op ? check_writable : check_readable)) begin
           status <= ST_BAD_ADDR;
           state  <= RESPOND;
-        end else if (index == 7'(count - 1'b1)) begin
+        end else if (index == count_last) begin
           index   <= '0;
           address <= {1'b0, first_address};
-          if (opcode == OP_WRITE) state <= WRITE_FETCH;
+          if (write_op) state <= WRITE_FETCH;
           else                    state <= READ_ISSUE;
         end else begin
           index   <= index + 1'b1;
@@ -317,7 +323,7 @@ module l0tp_control_endpoint
 
       WRITE_WAIT:
         if (!reg_busy) begin
-          if (index == 7'(count - 1'b1)) begin
+          if (index == count_last) begin
             state <= RESPOND;
           end else begin
             index   <= index + 1'b1;
@@ -330,7 +336,7 @@ module l0tp_control_endpoint
         reg_rd      <= 1'b1;
         reg_address <= address[15:0];
         address     <= address + 1'b1;
-        if (index == 7'(count - 1'b1)) state <= READ_DRAIN;
+        if (index == count_last) state <= READ_DRAIN;
         else                            index <= index + 1'b1;
       end
 
