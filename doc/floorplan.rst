@@ -170,6 +170,22 @@ moves them. B's core cells are confined to the core region. The shell
 placement is rebuilt by the flow and never committed. B's run folders are
 named after A's, so a new A placement makes new B runs.
 
+B's core is placed before that, in a run of the whole of B in the two
+regions without the lock, with the same settings and seed (``make
+core-place``, nextpnr ``--no-route``). ``flow/shell_lock.py extract-core``
+writes the site of every core cell of that run into
+``core_placement.json`` and refuses a core cell outside the core region,
+and the floorplan script locks the core cells to those sites
+(``L0TP_CORE_PLACEMENT``) in the run that locks the shell. That run
+therefore places nothing and routes B with A's shell and the core both
+fixed. With only the shell locked, HeAP ended its main loop after four
+iterations, because the locked shell's own wire length held its solved
+length above 80 % of the legal one, and it packed the core against the
+boundary; router2 stalled near 9,200 overused wires even after the
+masks were split into stream parts, while the same netlist placed
+without the lock routed (``runs/full_stripes.md``). B's core placements
+do not depend on A, so ``make full`` runs them beside A's seeds.
+
 The packer gives every carry chain that needs a feed-in or feed-out cell a
 new cell named ``$nextpnr_CCU2C_<n>``, counted over the whole design, so a
 shell chain gets another number in B than in A. The scripts name such a
@@ -213,7 +229,13 @@ The flow does not fix, and no run has compared:
 - the LUT input order of shell LUTs, which the router may permute,
 - the global clock trees, which also reach the sinks in the core region.
   The routed netlist does not record the routes of core_clk and local_clk,
-  so they cannot be compared from it.
+  so they cannot be compared from it. The trees of the seven receive
+  clocks and of ttc_clk can (``flow/shell_lock.py compare
+  --shell-routing``, which counts without a verdict): in the ``make full``
+  run of commit cbc5c9c they were identical, pip for pip, in A seed 1 and
+  B seed 1 (1,178 pips for port 0, 561 for ttc_clk, none in one netlist
+  only), and 30,958 of 56,015 shell nets were routed alike
+  (``runs/full_stripes.md``).
 
 Timing
 ------
@@ -248,9 +270,10 @@ and ttc_clk took the same global line in A seed 2 and B seed 1 (for example
 ``routing clock net $glbnet$phy_rxc[0]$TRELLIS_IO_IN using global 3`` in
 both logs). In the ``make full`` run of commit cae84d9 the eight global clock
 lines of A seed 1 and of B seed 1, which nextpnr routes before the rest of
-the design, are identical as well. This is why a swap of the image needs no requalification of
-the RGMII interfaces. The pips of the receive clock trees have not been
-compared yet, because no B run has routed.
+the design, are identical as well, and in the run of commit cbc5c9c so
+were the pips of every receive clock tree and of ttc_clk (section What is
+identical). This is why a swap of the image needs no requalification of
+the RGMII interfaces.
 
 The TTC inputs and outputs are registered in fabric flip-flops, whose sites
 are fixed, but the route from the pin to the flip-flop is made again for
