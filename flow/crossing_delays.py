@@ -92,6 +92,10 @@ ROWS = [
 ]
 
 SYNC_CELLS = ("l0tp_sync", "l0tp_pulse_sync", "l0tp_bus_sync")
+# Each receive MAC releases its reset request through a synchronizer of its
+# own, written in the MAC with one kept copy of the last stage per group of
+# flip-flops; the request asserts those stages asynchronously.
+MAC_RESET_SYNC = re.compile(r"^g_rx\[\d\]\.u_mac_rx\.(rst_meta|rst_copy|rx_rst)(_|\[|$)")
 MAX_LUTS = {"pointer": 1, "data": 1, "level": 1, "ram": 1}
 
 # pins of the device cells
@@ -720,7 +724,8 @@ def main():
         entries = [entry for entry in arrivals.get((path["dest"], path["pin"]), []) if entry[0] == path["clock"]]
         path["delay"] = max((entry[2] for entry in entries), default=None)
         path["upper"] = len(path["labels"] - {"pll"}) > 1
-        if path["pin"] == "LSR" and netlist.cdc_module(path["dest"]) == "l0tp_reset_sync":
+        if path["pin"] == "LSR" and (netlist.cdc_module(path["dest"]) == "l0tp_reset_sync"
+                                     or MAC_RESET_SYNC.match(path["dest"])):
             resets.append(path)
             continue
         title, part, reason = classify(netlist, rows, synchronizers, path)
@@ -765,7 +770,8 @@ def main():
     if resets:
         timed = [path["delay"] for path in resets if path["delay"] is not None]
         worst = f"worst {max(timed):.2f} ns" if timed else "untimed"
-        say(f"reset assertions into l0tp_reset_sync: {len(resets)} paths, {worst}, no bound")
+        say(f"reset assertions into l0tp_reset_sync and the MACs' own synchronizers: {len(resets)} paths, "
+            f"{worst}, no bound")
     say("* upper bound: the destination input is also reached from another clock or a RAM read address")
 
     if args.list:
