@@ -186,6 +186,32 @@ def test_extract_refuses_shell_cell_in_core_region(tmp_path):
     assert not os.path.exists(tmp_path / "shell.json")
 
 
+def test_extract_core_keeps_core_cells_only(tmp_path):
+    placed = write(tmp_path, "b.json", design())
+    output = str(tmp_path / "core.json")
+    result = run("extract-core", placed, output)
+    assert result.returncode == 0, result.stdout + result.stderr
+    with open(output) as handle:
+        cells = json.load(handle)["cells"]
+    assert cells and all(shell_cells.is_core_key(key) for key in cells)
+    assert cells["u_core.hit_TRELLIS_FF_Q"] == "X50/Y20/SLICEA.FF0"
+
+
+def test_extract_core_refuses_core_cell_outside_core_region(tmp_path):
+    placed = write(tmp_path, "b.json", design(core_bel="X50/Y60/SLICEA.FF0"))
+    result = run("extract-core", placed, str(tmp_path / "core.json"))
+    assert result.returncode != 0
+    assert "outside the core region" in result.stderr
+    assert not os.path.exists(tmp_path / "core.json")
+
+
+def test_extract_core_refuses_unplaced_core_cell(tmp_path):
+    placed = write(tmp_path, "b.json", design(core_bel=None))
+    result = run("extract-core", placed, str(tmp_path / "core.json"))
+    assert result.returncode != 0
+    assert "has no placement" in result.stderr
+
+
 def test_core_region_lies_on_the_fabric():
     x0, y0, x1, y1 = floorplan.CORE_RECT
     assert 2 <= x0 <= x1 <= 124 and 2 <= y0 <= y1 <= 93
@@ -215,3 +241,4 @@ def test_regions_are_disjoint_rectangles_over_the_whole_fabric():
         for y in floorplan.SLICE_ROWS:
             inside = [rect for rect in (core, shell) if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]]
             assert len(inside) == 1, (x, y)
+
