@@ -11,9 +11,20 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan  # noqa: E402
 
+# The variant core's parts of one searched stream: its lanes, the masks'
+# stream part and the configuration groups of that stream's conditions.
+STREAM_SHADES = [(255, 170, 170), (200, 60, 60), (140, 0, 0), (255, 110, 80), (230, 0, 90)]
+
+
+def stream_pattern(stream):
+    groups = "|".join(str(6 + 4 * stream + quad) for quad in range(4))
+    return (rf"^u_core\.(reference_stream\[\d\]\.searched_stream\[{stream}\]\.|"
+            rf"u_masks\.stream_part\[{stream}\]\.|u_config\.g_group\[({groups})\]\.)")
+
+
 # unit colours, first match wins
-UNITS = [
-    ("variant core", r"^u_core\.", (220, 40, 40)),
+UNITS = [(f"variant core, stream {j}", stream_pattern(j), STREAM_SHADES[j]) for j in range(5)] + [
+    ("variant core, other", r"^u_core\.", (220, 40, 40)),
     ("store and unpack", r"^g_stream\[", (40, 90, 220)),
     ("receive and FIFOs", r"^(g_rx\[|g_frame_fifo\[|u_request_fifo)", (230, 170, 20)),
     ("transmit", r"^g_tx\[", (150, 110, 40)),
