@@ -946,16 +946,18 @@ should get an entry.
 
 The figures below come from the coverage run of ``make coverage-kept``
 (``python3 flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of
-commit cae84d9, which took 204 s beside other runs on the machine. At commit
-83f44bc, before the configuration moved word by word, they were 94.0 %,
-94.1 % and 94.2 % of fewer lines.
+commit 79c99bb, which took 499 s beside other runs on the machine. At commit
+cae84d9 they were 94.2 %, 94.3 % and 94.4 % of fewer lines. In that run
+three lines of the endpoint's address test had no reason, because the
+reason named the line's text before the opcode's direction was registered;
+the entry now names the new text.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        2,979 of 3,161   94.2 %
-B        3,016 of 3,199   94.3 %
-Merged   3,026 of 3,207   94.4 %
+A        3,006 of 3,188   94.3 %
+B        3,043 of 3,226   94.3 %
+Merged   3,053 of 3,234   94.4 %
 ======== ================ =======
 
 The 181 uncovered lines of the merged run fall into these groups.
