@@ -451,11 +451,15 @@ Findings during the design
        fill). Regions of 3,916 and 3,828 tiles in the middle and at the
        bottom of the die made HeAP's legaliser stall and were given up.
        The plan's 80 % is an upper bound.
-     - Not covered: A routes in the band on four seeds, but B with the
-       shell locked stalls near 16,000 overused wires on four seeds and,
-       without the lock, near 3,500, on the masks' reference selection,
-       the configuration copies and the ordering payload
-       (runs/full_serial.md). Listed in the README's open items.
+       The masks test each stream's conditions beside that stream's lanes,
+       and B's core is placed in a run of B without the lock and then
+       locked with A's shell.
+     - Covered in part: A routes and meets every clock but the listed
+       local_clk on four seeds (make full of 79c99bb). B routes and meets
+       every clock but local_clk on four seeds with the shell of cbc5c9c,
+       but with the shell of 79c99bb only seed 1 routes, missing rx_clk[2],
+       and seeds 2 to 4 stall in the core's own wiring
+       (runs/full_stripes.md). Listed in the README's open items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

@@ -29,9 +29,9 @@ Regions
 
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
 region over its LUT and flip-flop sites, as the floorplan script printed
-them into ``nextpnr.out`` of A and B seed 1 in the ``make full`` run of
-commit cae84d9 (``runs/full_serial.md``). The shell is the same netlist in
-both variants.
+them into ``nextpnr.out`` of A seed 1 and of B's core placement of seed 1
+in the ``make full`` run of commit 79c99bb (``runs/full_stripes.md``). The
+shell is the same netlist in both variants.
 
 .. list-table::
    :header-rows: 1
@@ -49,18 +49,18 @@ both variants.
      - x 2 to 124, y 2 to 40
      - 4,428
      - in row 22
-     - 17.3 %
+     - 17.4 %
      - 52.6 %
-     - 39.9 %
-     - 52.3 %
+     - 40.7 %
+     - 54.3 %
    * - shell
      - x 2 to 124, y 41 to 93
      - 6,027
      - in rows 46, 70 and 82
-     - 53.5 %
-     - 53.5 %
-     - 44.6 %
-     - 44.6 %
+     - 53.9 %
+     - 53.9 %
+     - 45.0 %
+     - 45.0 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
@@ -158,9 +158,9 @@ Shell lock
 
 ``make full`` places and routes A on the committed seed in the two regions.
 The Makefile names that seed (``COMMITTED_SEED``). It is seed 1, which met
-every clock of A but the listed local_clk in the ``make full`` run of
-commit cae84d9, where seed 4 missed rx_clk[2] by 0.13 ns
-(``runs/full_serial.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
+every clock of A but the listed local_clk in the ``make full`` runs of
+commits cae84d9 and 79c99bb (``runs/full_serial.md``,
+``runs/full_stripes.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
 cell of the routed netlist into ``shell_placement.json`` in that run's
 folder, and it refuses a shell cell inside the core region. When B is
 placed, the floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and
@@ -173,18 +173,28 @@ named after A's, so a new A placement makes new B runs.
 B's core is placed before that, in a run of the whole of B in the two
 regions without the lock, with the same settings and seed (``make
 core-place``, nextpnr ``--no-route``). ``flow/shell_lock.py extract-core``
-writes the site of every core cell of that run into
-``core_placement.json`` and refuses a core cell outside the core region,
-and the floorplan script locks the core cells to those sites
-(``L0TP_CORE_PLACEMENT``) in the run that locks the shell. That run
-therefore places nothing and routes B with A's shell and the core both
-fixed. With only the shell locked, HeAP ended its main loop after four
-iterations, because the locked shell's own wire length held its solved
-length above 80 % of the legal one, and it packed the core against the
-boundary; router2 stalled near 9,200 overused wires even after the
-masks were split into stream parts, while the same netlist placed
-without the lock routed (``runs/full_stripes.md``). B's core placements
-do not depend on A, so ``make full`` runs them beside A's seeds.
+writes the site of every core cell of that run into ``core_placement.json``
+and refuses a core cell outside the core region, and the floorplan script
+locks the core cells to those sites (``L0TP_CORE_PLACEMENT``) in the run
+that locks the shell. That run therefore places nothing and routes B with
+A's shell and the core both fixed. With only the shell locked, HeAP ended
+its main loop after four iterations, because the locked shell's own wire
+length held its solved length above 80 % of the legal one, and it packed
+the core against the boundary; router2 stalled near 9,200 overused wires
+even after the masks were split into stream parts (``runs/full_stripes.md``).
+B's core placements do not depend on A, so ``make full`` runs them beside
+A's seeds.
+
+The core placed this way meets its own shell, not A's. With A's shell of
+commit cbc5c9c every B seed routed; with A's shell of commit 79c99bb only
+seed 1 routed, in 154 router2 iterations, and seeds 2 to 4 stalled, their
+overuse lying in the core's own nets at x 24 to 56 and y 16 to 31. Two
+ways of placing the core against A's boundary were tried and failed: the
+shell's 1,139 boundary flip-flops locked to A's sites packed the core
+against the boundary again and router2 stalled near 7,500 overused wires,
+and the same flip-flops kept movable within two tiles of A's sites, one
+region each, held HeAP's first legalisation for more than 15 minutes
+(``runs/full_stripes.md``). B is therefore not closed (review row D16).
 
 The packer gives every carry chain that needs a feed-in or feed-out cell a
 new cell named ``$nextpnr_CCU2C_<n>``, counted over the whole design, so a
@@ -241,21 +251,23 @@ Timing
 ------
 
 A routes in the band on every seed. In the ``make full`` run of commit
-cae84d9 core_clk reached 83.5 to 90.4 MHz and local_clk 107.9 to 118.5 MHz
-over seeds 1 to 4, hold was met on every clock, and seeds 1 and 3 met
-every clock but local_clk, a listed miss (``runs/full_serial.md``). The
+79c99bb every seed of A met every clock but local_clk, a listed miss, with
+hold met: core_clk 93.1 to 98.5 MHz, local_clk 110.7 to 119.5 MHz and the
+slowest receive clock 128.2 to 139.1 MHz (``runs/full_stripes.md``). The
 configuration used to cross into the band as parallel copies of 3,107 bits
 and held 39 to 46 % of router2's overuse, and A did not route until it
 moved word by word (``runs/full_band.md``, review row D18).
 
-B does not route in the band. With the shell locked from A's seed 1, router2
-came down to between 14,045 and 15,632 overused wires on four seeds and
-then rose again; without the lock it reached 3,468. The overuse lies in the
-core band, on the masks' selection of their reference's results, the
-core's configuration copies and the ordering buffers' payload, and B's
-locked placement packs the core between the DSP row at y 10 and the
-boundary, leaving the rows above y 10 nearly empty. A band four rows
-taller did not route either (review row D16).
+B routes in the band when its core is placed without the lock and the
+core meets A's shell well. The masks test each stream's conditions beside
+that stream's lanes (``runs/full_stripes.md``), which turned router2's
+stall near 15,000 overused wires into a routed design. In the ``make
+full`` run of commit cbc5c9c all four seeds of B routed and met every clock
+but the listed local_clk, with core_clk at 81.4 to 91.8 MHz. In the run of
+commit 79c99bb, whose shell differs by the receive reset and three
+register cuts, seed 1 routed and missed rx_clk[2] (123.20 MHz) and seeds 2
+to 4 stalled between about 1,800 and 5,200 overused wires before rising,
+so B is not closed (review row D16).
 
 Interfaces
 ----------

@@ -63,8 +63,9 @@ Other targets:
 |---|---|
 | `make synth VARIANT=A` | shell and core synthesis, joined netlist |
 | `make bit VARIANT=B SEED=2` | place, route and pack one variant and seed |
-| `make full` | both variants on seeds 1 to 4 in the floorplan, B with the shell placement of A's committed seed locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (5,400 by default) |
+| `make full` | both variants on seeds 1 to 4 in the floorplan, B with its core placed in a run of B without the lock and then placed and routed with A's shell and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (5,400 by default) |
 | `make shell-lock` | A on the committed seed and the shell placement taken from it |
+| `make core-place SEED=2` | B placed without the lock, and the core's sites taken from it |
 | `make coverage` | every case on line-coverage models, per variant and merged, at least 90 % |
 | `make netlist-smoke` | the case `full_rate` on the synthesized netlist of each variant |
 | `make four-state` | the top level in Icarus with four-state values, every control output known after reset |
@@ -81,10 +82,9 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. The full-size figures are from the `make full` run of commit
-cae84d9 (`runs/full_serial.md`). CI passed on a clean clone of commit
-4c82a76 in 777 s with an empty HOME (`runs/ci.md`); the commits after it
-change only documents and run records.
+commit. The full-size figures are from the `make full` runs of commits
+cbc5c9c and 79c99bb (`runs/full_stripes.md`); the RTL has not changed
+since 79c99bb. CI on a clean clone is recorded in `runs/ci.md`.
 
 Met:
 
@@ -92,10 +92,9 @@ Met:
   with the core as a black box and joined with each variant's core, and a
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell. Both variants pack into the device in
-  every CI run; at commit cae84d9 A needs 31,948 TRELLIS_COMB (38 %) and
-  B 44,430 (53 %), with 108 DP16KD each.
-- CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`), 777 s at
-  commit 4c82a76.
+  every CI run; at commit 79c99bb A needs 32,175 TRELLIS_COMB (38 %) and
+  B 44,654 (53 %), with 110 DP16KD each.
+- CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`).
 - All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH
@@ -119,15 +118,15 @@ Met:
 - 1 MHz of triggers for 1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`):
   every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
   in both variants.
-- Line coverage of the RTL by the top-level cases: A 94.2 %, B 94.3 %,
-  merged 94.4 % at commit cae84d9 (`make coverage`); every uncovered line
+- Line coverage of the RTL by the top-level cases: A 94.3 %, B 94.3 %,
+  merged 94.4 % at commit 79c99bb (`make coverage`); every uncovered line
   has a reason.
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on, with 22 TTC messages in
   its window (CI). The smoke case `full_rate` on the synthesized netlist
   of each variant matches the model and the RTL's outputs at commit
-  cae84d9 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
-  keeps, 19 and 26 minutes).
+  79c99bb (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
+  keeps; 1,604 s for A beside other runs).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); the model, flow and testbench script tests
   pass, and the model's planted faults are all caught.
@@ -138,8 +137,8 @@ Met:
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
 - Every row of the design review names a test that passes
-  (`doc/design_review.rst`); R7, R11, S6 and D10 are covered in part and
-  say so, and D16 is not covered.
+  (`doc/design_review.rst`); R7, R11, S6, D10 and D16 are covered in part
+  and say so.
 - A full 4.3 s burst at the table's rates, with network reordering, ran
   in Verilator for each variant through `make bursts` on the RTL of commit
   e9f85b2 and matched the model with zero differences and no adopted
@@ -147,58 +146,89 @@ Met:
   merged), largest latency 31.21 us and 31.14 us, no late primitive,
   collision rates of 0.11 to 1.68 % per stream (`runs/burst.md`). The runs
   took 4.7 and 5.1 hours with saves every 10 ms. They were not repeated
-  on the RTL of cae84d9: every output of the 74 earlier case runs is
-  byte-identical between the two except the commit responses on port 6
-  (one local_clk cycle earlier), the PHY5 release (two cycles later) and
-  the SOB trace line, which now names the copy taken
-  (`runs/full_serial.md`). A stop between saves and inside a save resumes
-  to byte-identical outputs on a short burst.
+  on the RTL of cae84d9 or of 79c99bb. At cae84d9 every output of the 74
+  earlier case runs was byte-identical except the commit responses on
+  port 6 (one local_clk cycle earlier), the PHY5 release (two cycles
+  later) and the SOB trace line (`runs/full_serial.md`). The changes of
+  79c99bb (stream parts of the masks, receive reset synchronizers in the
+  MAC, two trigger queue copies, register cuts) keep every release and
+  every output cycle; all 78 case runs pass on them, but their outputs
+  were not compared byte for byte with the earlier ones. A stop between
+  saves and inside a save resumes to byte-identical outputs on a short
+  burst.
 - Every bit between the shell and the core leaves a flip-flop and enters
   flip-flops only (`flow/boundary_check.py`, run by `make synth` and CI's
   pack step). The configuration enters the core word by word, so the
   boundary carries 1,034 bits in A and 1,133 in B (rows D17 and D18).
 - Placement is repeatable: two runs of one netlist, settings and seed gave
   byte-identical routed netlists (`runs/floorplan.md`).
-- A routes on all four seeds in the floorplan (core band across the top,
-  shell below it), with hold met on every clock. Seeds 1 (the committed
-  seed) and 3 meet every clock except local_clk, which is a listed miss:
+- A meets every clock but the listed local_clk on all four seeds, hold
+  included, in the floorplan (core band across the top, shell below it),
+  and its committed seed 1 packs into a bitstream (1,152,945 bytes); see
+  section Timing.
+- B routes in the floorplan with A's shell locked: the masks test each
+  stream's conditions beside that stream's lanes, and B's core is placed
+  in a run without the lock and then locked with A's shell. With the shell
+  of commit cbc5c9c every B seed met every clock but the listed local_clk,
+  and the shell comparison passed on all four (47,839 shell cells, none
+  moved). With the shell of 79c99bb the comparison passes on seed 1
+  (48,145 shell cells), whose bitstream packs (1,340,613 bytes); see Open.
+  The receive clock trees and the ttc_clk tree of A seed 1 and B seed 1
+  matched pip for pip in both runs.
+- Every crossing is within its routed bound on A seed 1 and B seed 1 of
+  79c99bb (`doc/clocks.rst`).
 
-  | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-  |---|---|---|---|---|---|
-  | core_clk | 80 MHz | 90.44 | 83.54 | 84.80 | 84.77 |
-  | local_clk | 125 MHz | 118.47 | 115.34 | 107.89 | 118.36 |
-  | rx_clk 0 to 6, slowest | 125 MHz | 132.61 | 119.37 (port 2) | 127.52 | 123.43 (port 2) |
-  | ttc_clk | 40 MHz | 82.17 | 87.83 | 87.49 | 83.43 |
+### Timing
 
-  Figures in MHz from `make full` of commit cae84d9. Every crossing is
-  within its routed bound on seed 1 (`doc/clocks.rst`).
+`make full` of commit 79c99bb (`runs/full_stripes.md`), in MHz, hold met
+on every clock of every routed run:
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 |
+|---|---|---|---|---|---|---|
+| core_clk | 80 | 93.09 | 98.49 | 97.28 | 96.41 | 81.89 |
+| local_clk (listed) | 125 | 119.45 | 119.12 | 110.68 | 116.14 | 117.74 |
+| rx_clk 0 to 6, slowest | 125 | 132.54 | 128.21 | 137.38 | 139.06 | 123.20 (port 2) |
+| ttc_clk | 40 | 95.44 | 86.54 | 82.28 | 79.94 | 91.49 |
+
+B seeds 2 to 4 of this run did not route (section Open). B on the shell of
+commit cbc5c9c, whose A met every clock but local_clk only on seed 4:
+
+| Clock | Target | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 91.79 | 85.95 | 84.29 | 81.41 |
+| local_clk (listed) | 125 | 114.90 | 104.80 | 116.97 | 122.31 |
+| rx_clk 0 to 6, slowest | 125 | 133.92 | 134.46 | 131.11 | 135.24 |
+| ttc_clk | 40 | 71.19 | 72.57 | 71.62 | 70.95 |
+
+local_clk misses 125 MHz and is listed in `flow/timing_misses.txt`, so
+`make full` reports it with its reason and does not fail on it:
+
+| Clock | Target | Best routed | Cause | Attempts |
+|---|---|---|---|---|
+| local_clk | 125 MHz | 122.31 MHz (B seed 4, cbc5c9c); 121.86 MHz (A seed 1, cbc5c9c) | control endpoint and transmit MAC paths of 8 to 9 levels whose routes detour through the congested shell | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz, `runs/full_serial.md`); 4: the endpoint's opcode direction and last index registered (110.7 to 119.5 MHz on 79c99bb, whose seed 1 path now runs from the header through the response length into the transmit MAC, `runs/full_stripes.md`) |
 
 Open:
 
-- B does not route in the floorplan, so `make full` fails and B has no
-  routed image, no shell comparison and no bitstream. With the shell
-  locked from A's seed 1, router2 came down from about 65,000 overused
-  wires to between 14,045 and 15,632 on all four seeds and then rose
-  again; the runs were stopped after 15 or 16 iterations. Placed without the lock, B came
-  down to 3,468 overused wires and then rose again. The congestion lies in
-  the core band, on the masks' reference selection (33 %), the core's
-  configuration copies (29 %) and the ordering buffers' payload (23 %),
-  and B's locked placement leaves the band's top rows above the DSP row at
-  y 10 nearly empty (`runs/full_serial.md`, `runs/placement_B.png`).
-  Reducing that wiring is the next step (review row D16).
-- local_clk misses 125 MHz. It is listed in `flow/timing_misses.txt`, and
-  `make full` reports it with its reason and does not fail on it:
-
-  | Clock | Target | Best routed | Cause | Attempts |
-  |---|---|---|---|---|
-  | local_clk | 125 MHz | 118.47 MHz (A seed 1, `make full` of cae84d9) | paths of the transmit MAC's header lookup and of the control block, whose routes detour through the congested shell (3.27 ns on one net between neighbouring tiles) | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz on four seeds, `runs/full_serial.md`) |
-
-- rx_clk[2] misses 125 MHz on seeds 2 and 4 of A (119.37 and 123.43 MHz):
-  the receive reset of port 2 reaches the MAC's flip-flops from a
-  synchronizer in the control block across the die (7.42 ns on seed 4),
-  and the MAC's EtherType decision on seed 2. A synchronizer beside each
-  receive MAC would move every receive release by two cycles and, with
-  them, the first-access times of the reset cases; it has not been made.
+- B is not closed, so `make full` fails. With the shell of 79c99bb only
+  B seed 1 routed (in 154 router2 iterations) and it misses rx_clk[2] at
+  123.20 MHz; seeds 2 to 4 came down to between about 1,800 and 5,200
+  overused wires and rose again, and were stopped. The same core netlist
+  routed on all four seeds with the shell of cbc5c9c. The overuse lies in
+  the core's own wiring (masks' stream parts 24 %, ordering payload 23 %,
+  configuration groups 10 % of the overused wire-uses of seed 2) in the
+  core band at x 24 to 56, where the core, placed against B's own shell,
+  meets A's. Placing the core against A's boundary with the boundary's
+  1,139 shell flip-flops locked packed the core against the boundary
+  again and stalled near 7,500 overused wires; keeping them within two
+  tiles of A's sites stopped HeAP's legaliser (`runs/full_stripes.md`,
+  review row D16). Next: less wiring in the core (the payload of five
+  sources and the configuration copies), or a core region per stream part
+  above the store that feeds it.
+- The committed seed of A missed rx_clk[2] at cbc5c9c (114.12 MHz, the
+  receive reset from one flip-flop to the far corner of the MAC); the
+  MAC's own synchronizer with a copy per group of flip-flops (79c99bb)
+  closed it on all four seeds of A, but B seed 1 of 79c99bb still misses
+  rx_clk[2] (123.20 MHz).
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
   per clock, but the check leaves out crossings between unrelated clocks,
   I/O paths and the skew of the global clock network, and nextpnr 0.11

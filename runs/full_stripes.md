@@ -153,3 +153,79 @@ each read from the critical path of the run:
 
 The net, trigger and control unit benches and all 78 top-level case runs
 pass on these commits.
+
+## make full on commit 79c99bb
+
+`make full FULL_JOBS=6 PNR_TIMEOUT=5400` (shell `shell-374795617b1a`, the
+same cores as above). A met every clock but the listed local_clk on all
+four seeds:
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 |
+|---|---|---|---|---|---|---|
+| core_clk | 80 | 93.09 | 98.49 | 97.28 | 96.41 | 81.89 |
+| local_clk (listed) | 125 | 119.45 | 119.12 | 110.68 | 116.14 | 117.74 |
+| rx_clk, slowest | 125 | 132.54 (5) | 128.21 (3) | 137.38 (3) | 139.06 (0) | 123.20 (2) |
+| ttc_clk | 40 | 95.44 | 86.54 | 82.28 | 79.94 | 91.49 |
+
+    timing: met on 9 of 10 clocks, 1 listed miss, hold met
+
+for each A seed. The local_clk path of seed 1 now runs from the
+endpoint's header through the response length into the transmit MAC's
+data valid (8.37 ns, 5.65 ns of it routing).
+
+B's core placements, made without any shell cell locked, met A's new
+shell worse than before: seed 1 routed in 154 router2 iterations and
+missed rx_clk[2] (123.20 MHz), and seeds 2 to 4 stalled and were stopped
+by hand:
+
+| Seed | Overused wires, router2 iterations 1 to 14, then the last |
+|---|---|
+| 2 | 63,472, 38,206, 24,339, 16,826, 12,584, 9,543, 7,939, 6,949, 6,288, 5,926, 5,709, 5,504, 5,269, 5,187, ... 7,993 at 23 |
+| 3 | 62,217, 37,527, 24,113, 15,673, 11,178, 8,228, 6,683, 5,542, 4,811, 4,320, 4,015, 3,629, 3,543, 3,779, ... 6,414 at 27 |
+| 4 | 62,336, 37,185, 23,431, 15,662, 10,713, 7,897, 6,109, 4,959, 4,191, 3,425, 2,880, 2,626, 2,470, 2,203, ... 4,436 at 35 |
+
+The core's netlist was the same as in the run of cbc5c9c, where every seed
+routed; what changed was the shell, and so the places where A's shell and
+B's own shell put the ends of the boundary. A core placed against its own
+shell meets A's at other places, and the window and result bits then
+cross the band to reach them.
+
+## Attempts to place B's core against A's boundary
+
+Both were run with the B core placement of `make core-place` changed by an
+extra pre-place script and were given up; neither is committed.
+
+1. Boundary locked. Every shell flip-flop that drives a core cell or takes
+   a core cell's output (1,139) was locked to its site in A seed 1 of
+   79c99bb, with every shell cell that A had in their slices and every
+   carry chain, distributed RAM and LUT-flip-flop pair reaching into one
+   (2,594 cells in 723 sites); the rest of the shell was free. A first
+   form that locked single members of LUT-flip-flop pairs aborted nextpnr
+   after the constrained cells were placed (`terminate called after
+   throwing an instance of 'std::out_of_range'`). HeAP then ran 14 to 20
+   iterations, but the placement again left the core band's rows above
+   y 10 nearly empty, and router2 stalled on all four seeds:
+
+   | Seed | Overused wires, router2 iterations 1 to the last |
+   |---|---|
+   | 1 | 64,307, 40,516, 27,552, 19,450, 14,629, 11,863, 10,620, 9,626, 9,187, 8,531, 8,639, 8,788, 8,700 |
+   | 2 | 63,808, 39,394, 26,446, 18,503, 14,286, 11,117, 9,648, 8,654, 7,940, 7,827, 7,503, 7,619, 7,699, 7,783 |
+   | 3 | 63,975, 40,073, 26,744, 18,535, 14,372, 11,342, 9,680, 8,762, 8,241, 7,947, 7,980, 8,193, 8,510 |
+   | 4 | 63,183, 38,562, 25,074, 16,584, 11,488, 8,675, 7,257, 5,937, 5,126, 4,424, 3,950 (stopped) |
+
+2. Boundary kept near A's sites. The same flip-flops, with their pairs and
+   chains, stayed movable but were each confined to a region two tiles
+   around their sites in A (1,930 cells in 1,109 regions). HeAP had not
+   finished its first iteration after 16 minutes on any seed, and the runs
+   were stopped.
+
+A router2 heat map of the final run of seed 2 with the core placed without
+the lock (the stalled run above, repeated with `--router2-heatmap`)
+reproduced its overuse (63,472 to 6,949 at iteration 8) and put 24.0 % of
+the overused wire-uses at iteration 8 on the masks' stream parts, 22.7 % on
+the ordering buffers' payload, 10.2 % on the core's configuration groups
+and 6.0 % on the lanes, and only 2 % on the window registers at the
+boundary, nearly all of it in the core band at x 24 to 56 and y 16 to 31.
+The stall is thus in the core's own wiring where A's shell of 79c99bb
+meets it, not on the boundary nets themselves; why the same core routes
+with the shell of cbc5c9c and not with this one has not been found.
