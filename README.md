@@ -84,7 +84,9 @@ unchanged. `build/` may be a link to a cache folder.
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` runs of commits
 cbc5c9c and 79c99bb (`runs/full_stripes.md`); the RTL has not changed
-since 79c99bb. CI on a clean clone is recorded in `runs/ci.md`.
+since 79c99bb. CI passed on a clean clone of commit f960160
+(`runs/ci.md`); the commits after it change only run records and
+documents.
 
 Met:
 
@@ -94,7 +96,8 @@ Met:
   that the core gives the shell. Both variants pack into the device in
   every CI run; at commit 79c99bb A needs 32,175 TRELLIS_COMB (38 %) and
   B 44,654 (53 %), with 110 DP16KD each.
-- CI runs in 7 to 17 minutes from a clean clone (`runs/ci.md`).
+- CI runs in 7 to 19 minutes from a clean clone (`runs/ci.md`): 1,148 s
+  at commit f960160 with an empty HOME, beside two place-and-route runs.
 - All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH

@@ -24,6 +24,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | ed5e490 | run records and documents only since 83f44bc | 74 passed | 10 drawn and 1 hand-written caught | pass | 425 s |
 | 874bb2d | configuration word by word, commit cases near an SOB, transfer tests in the control, store, variant and trigger benches, known timing misses | 78 passed | 10 drawn and 1 hand-written caught | pass | 765 s |
 | 4c82a76 | one shared configuration word encoder in the store and variant benches | 78 passed | 10 drawn and 1 hand-written caught | pass | 777 s |
+| f960160 | stream parts of the masks, receive reset synchronizers in the MAC, two trigger queue copies, endpoint cut, B's core placed without the lock, core extraction tests | 78 passed | 10 drawn and 1 hand-written caught | pass | 1,148 s |
 
 Lines from the run of commit 874bb2d:
 
@@ -48,6 +49,20 @@ Lines from the run of commit 0929087:
     rows written by hand: 1 caught, 0 survived, 0 gone
     ci: every step passed
     ci: finished in 783 s
+
+Lines from the run of commit f960160, made while two place-and-route runs
+of B took four to six cores of the machine:
+
+    pack A: fits the device
+    pack B: fits the device
+    78 passed, 0 failed
+    variant core unit tests: 66 passed, 0 failed
+    606 passed in 47.72s
+    fourstate: every variant passed
+    drawn rows: 10 caught, 0 survived, 0 gone
+    rows written by hand: 1 caught, 0 survived, 0 gone
+    ci: every step passed
+    ci: finished in 1148 s
 
 The load of the other work moved the times by minutes, so the table shows
 that CI stays under 20 minutes, not what each step costs.
