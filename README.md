@@ -224,9 +224,10 @@ Open:
   1,139 shell flip-flops locked packed the core against the boundary
   again and stalled near 7,500 overused wires; keeping them within two
   tiles of A's sites stopped HeAP's legaliser (`runs/full_stripes.md`,
-  review row D16). Next: less wiring in the core (the payload of five
-  sources and the configuration copies), or a core region per stream part
-  above the store that feeds it.
+  review row D16). Seed 2 of B placed and routed without any lock stalled
+  near 3,700 overused wires too, so the margin of the core's wiring is
+  thin whatever the lock. Next: less wiring in the core (the payload of
+  five sources and the configuration copies).
 - The committed seed of A missed rx_clk[2] at cbc5c9c (114.12 MHz, the
   receive reset from one flip-flop to the far corner of the MAC); the
   MAC's own synchronizer with a copy per group of flip-flops (79c99bb)

@@ -229,3 +229,20 @@ boundary, nearly all of it in the core band at x 24 to 56 and y 16 to 31.
 The stall is thus in the core's own wiring where A's shell of 79c99bb
 meets it, not on the boundary nets themselves; why the same core routes
 with the shell of cbc5c9c and not with this one has not been found.
+
+## B of 79c99bb without any lock, and with router2's other weights
+
+Two more runs of seed 2 on the netlists of 79c99bb, to find where the
+stall comes from:
+
+| Run | Overused wires, router2 iterations 1 to the last |
+|---|---|
+| whole of B placed and routed without the lock (the core placement run, routed) | 61,371, 36,517, 22,991, 15,287, 10,713, 8,470, 6,904, 5,906, 5,093, 4,572, 4,120, 4,030, 4,037, 3,984, 3,870, 3,739, 3,869, 3,983 |
+| final run of seed 2 (A's shell and that core locked) with `--router2-alt-weights` | 38,874, 29,138, 23,968, 19,993, 17,469, ... 6,041 at 42, 5,080 at 50 |
+
+B without any lock stalls near 3,700 overused wires as well, so on this
+shell the stall is not made by the swap to A's shell: the core placed by
+HeAP for seed 2 is hard to route wherever the shell lies, and the margin of
+B's core wiring is thin. The other router2 weights came down more slowly
+than the default and were stopped. The next attempt is therefore less
+wiring in the core rather than another way of locking.
