@@ -193,8 +193,11 @@ ways of placing the core against A's boundary were tried and failed: the
 shell's 1,139 boundary flip-flops locked to A's sites packed the core
 against the boundary again and router2 stalled near 7,500 overused wires,
 and the same flip-flops kept movable within two tiles of A's sites, one
-region each, held HeAP's first legalisation for more than 15 minutes
-(``runs/full_stripes.md``). B is therefore not closed (review row D16).
+region each, held HeAP's first legalisation for more than 15 minutes.
+Seed 2 of B placed and routed as a whole, without any lock, stalled near
+3,700 overused wires as well, so the stall comes from the thin margin of
+the core's wiring rather than from the lock (``runs/full_stripes.md``). B
+is therefore not closed (review row D16).
 
 The packer gives every carry chain that needs a feed-in or feed-out cell a
 new cell named ``$nextpnr_CCU2C_<n>``, counted over the whole design, so a
