@@ -246,3 +246,25 @@ HeAP for seed 2 is hard to route wherever the shell lies, and the margin of
 B's core wiring is thin. The other router2 weights came down more slowly
 than the default and were stopped. The next attempt is therefore less
 wiring in the core rather than another way of locking.
+
+## Trial: the read response's length registered (not committed)
+
+On a work tree of b1b28b6, the endpoint registered the read response's
+length and last index with the header (`read_bytes`, `read_last`,
+`read_op`) so that `udp_last` no longer adds the word count to the
+header's count. The control unit bench and all 78 case runs passed. A seed
+1 alone (`make pnr-run VARIANT=A SEED=1` in a build folder of its own):
+
+| Clock | Target | A s1 of 79c99bb | Trial |
+|---|---|---|---|
+| core_clk | 80 | 93.09 | 94.69 |
+| local_clk | 125 | 119.45 | 124.49 |
+| rx_clk, slowest | 125 | 132.54 (5) | 116.18 (6) |
+| ttc_clk | 40 | 95.44 | 95.27 |
+
+local_clk came within 0.3 % of its target; its path then ran from the
+TTC-loss state synchronizer into a control register (8.03 ns, 5.84 ns of
+it routing). The shell placed differently, and port 6 missed on the MAC's
+EtherType decision (8.61 ns, 6.59 ns of it routing). The change is kept
+for a later `make full` together with a further cut of that MAC decision;
+it was not committed because no `make full` ran on it.
