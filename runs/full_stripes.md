@@ -265,6 +265,6 @@ header's count. The control unit bench and all 78 case runs passed. A seed
 local_clk came within 0.3 % of its target; its path then ran from the
 TTC-loss state synchronizer into a control register (8.03 ns, 5.84 ns of
 it routing). The shell placed differently, and port 6 missed on the MAC's
-EtherType decision (8.61 ns, 6.59 ns of it routing). The change is kept
-for a later `make full` together with a further cut of that MAC decision;
-it was not committed because no `make full` ran on it.
+EtherType decision (8.61 ns, 6.59 ns of it routing). The change was not
+committed, because no `make full` ran on it; it is a candidate for the
+next one, together with a cut of that MAC decision.
