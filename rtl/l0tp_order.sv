@@ -152,16 +152,22 @@ module l0tp_order #(
   logic [SOURCES-1:0][PAYLOAD_BITS-1:0] payload_read;
   logic [META_BITS-1:0]                 meta_mem [2 * SLOTS];
   logic [TICK_META_BITS-1:0]            tick_meta_mem [SLOTS];
-  logic [SLOT_BITS:0]                   read_address;
+  logic [SLOT_BITS:0]                   read_address, payload_address;
 
+  // Keep the payload in block RAM, read one cycle ahead from the entry that
+  // the select stage takes next. Distributed RAM for it took the densest
+  // wiring of the core. A slot is written at the earliest two cycles after
+  // its last read, so a read never meets a write to its own address.
   for (genvar s = 0; s < SOURCES; s++) begin : bank
+    (* ram_style = "block", no_rw_check *)
     logic [PAYLOAD_BITS-1:0] payload_mem [2 * SLOTS];
 
     always_ff @(posedge clk)
       if (load_valid && use_has)
         payload_mem[{use_slot, load_phase}] <= load_payload[s];
 
-    assign payload_read[s] = payload_mem[read_address];
+    always_ff @(posedge clk)
+      payload_read[s] <= payload_mem[payload_address];
   end
 
   always_ff @(posedge clk)
@@ -377,7 +383,14 @@ module l0tp_order #(
   endfunction
 
   // read the payload and flags
-  assign read_address = {select_slot, select_index[0]};
+  assign payload_address = {current_slot, current_order[0][0]};
+  assign read_address    = {select_slot, select_index[0]};
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && current_valid && load_valid && use_has && {use_slot, load_phase} == payload_address)
+      $error("payload read meets a write to its own address");
+`endif
 
   always_ff @(posedge clk) begin
     out_valid     <= select_valid & ~rst;
