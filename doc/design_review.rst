@@ -312,7 +312,10 @@ Findings during the design
        keeps the near-critical core connections from pulling the core into
        one block; it routed with seeds 1 and 2 on the netlist that stalled
        at weight 10. Moving the ordering payload into block RAM made the
-       routing worse and was not kept. The ordering payload was narrowed
+       routing worse without a floorplan, where the block RAM rows spread
+       the core over the die, and was first not kept. In the band floorplan
+       the payload is kept in the block RAM row inside the band, which
+       takes 175 distributed RAMs out of B's core. The ordering payload was narrowed
        from 183 to 138 bits a source, which did not change the congested
        groups. The core region of the floorplan was enlarged from 78.9 % to
        60.3 % fill for B and moved to the bottom of the die, because B did

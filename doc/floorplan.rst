@@ -103,9 +103,10 @@ takes about 6,500 flip-flops out of the shell. The band reaches down to y
 the shell fill 52.6 and 53.5 % of their LUTs. A band four rows taller
 (y 2 to 44) did not help B to route (``runs/full_serial.md``).
 Both regions are rectangles, the two cover every logic tile and share
-none. The core keeps the 52 DP16KD sites of the block RAM row at y 22 and
-the DSP row at y 34, which no core uses; the shell has the 156 block RAM
-sites of the three lower rows for the 106 it uses. The band covers the
+none. The core has the 52 DP16KD sites of the block RAM row at y 22, where
+it keeps the ordering payload (8 block RAMs in A, 20 in B), and the DSP row
+at y 34, which no core uses. The shell has the 156 block RAM sites of the
+three lower rows for the 110 it uses. The band covers the
 receive and transmit pins of port 1 (left edge, y 11 to 17), the transmit
 pins and three receive data pins of ports 0 and 6 (y 20 to 40, both
 edges) and the TTC pins on the top edge, so

@@ -675,17 +675,19 @@ Block RAM
 Unit                                         A      B      EBR each
 ============================================ ====== ====== ===========
 Frame FIFOs, 512 x 50 bits, ports 0 to 4, 6  12     12     2
-MAC transmit buffers, 7 ports                7      7      1
 Time-slot stores, 5 x 2 copies x 2048 x 72   80     80     8 a copy
-Control endpoint and two scaler banks        6      6
-Trigger queue, record FIFO, farm buffer      8      8
-Masks and downscaling                        1      2
-Event merge                                  0      2
-Total of 208                                 114    117
+Configuration image and two scaler banks     7      7
+Trigger queue, record FIFO, farm crossing    11     11
+Ordering payload, 16 x 138 bits a source     8      20     4
+Total of 208                                 118    130
 ============================================ ====== ====== ===========
 
-The requirements estimate 116 and 119, with 21 EBRs for the MACs. The two
-spare EBRs a variant stay as margin.
+The counts are those of the joined netlists of commit 362fd2e. The
+requirements estimate 116 and 119, with 21 EBRs for the MACs. The transmit
+MACs send from their sources without a buffer, and the masks and the merge
+keep their state in flip-flops. The ordering payload moved into block RAM
+because in distributed RAM it took the densest wiring of B's core. The
+90 spare EBRs of A and 78 of B stay as margin.
 
 Logic
 ~~~~~

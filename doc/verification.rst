@@ -654,8 +654,9 @@ ticks overwrite payloads that are still to be sent. Its check is the
 top-level case ``commit_mid_burst`` of B.
 
 A weakness found while writing row 6: in a version of the ordering buffer
-with the payload in block RAM (tried and not kept, see the third
-place-and-route record), a fault that freed every slot at commit passed 14
+with the payload in block RAM (a trial without the floorplan, see the third
+place-and-route record; the payload is in block RAM again since commit
+a0a759f), a fault that freed every slot at commit passed 14
 of the 19 top-level cases of B, full_rate among them; only the two
 mid-burst commit cases failed without being listed misses. The cases
 rarely keep a slot busy while later ticks are ordered, so a fault in slot
