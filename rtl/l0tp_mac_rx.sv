@@ -68,15 +68,6 @@ module l0tp_mac_rx
     return field[8 * index +: 8];
   endfunction
 
-  function automatic logic breaks(byte_rule_t rule, logic [7:0] data);
-    return rule.care && (data & rule.mask) != rule.value;
-  endfunction
-
-  // byte k of the own MAC address in frame order, k = 0 to 5
-  function automatic logic [7:0] own_mac_byte(logic [2:0] k);
-    return k < 3'd6 ? OWN_MAC[47 - 8 * k -: 8] : 8'h00;
-  endfunction
-
   function automatic byte_rule_t ip_rule(logic [5:0] index);
     case (index)
       6'd14:   return exact(8'h45);
@@ -132,9 +123,7 @@ module l0tp_mac_rx
   logic [7:0]  s1_data;
   logic [10:0] s1_index;
   logic [63:0] s1_at;
-  // verdicts on the byte in s1_data, decided as it enters the stage
-  logic        s1_ip_bad, s1_arp_bad, s1_own_byte, s1_ones, s1_type_high, s1_type_ip,
-               s1_type_arp, s1_count_bad;
+  byte_rule_t  s1_ip_rule, s1_arp_rule;
 
   // Release the reset request through a synchronizer of the MAC's own, with
   // one kept copy of its last stage for each group of flip-flops below, so
@@ -173,14 +162,8 @@ module l0tp_mac_rx
       s1_data     <= '0;
       s1_index    <= '0;
       s1_at       <= '0;
-      s1_ip_bad    <= 1'b0;
-      s1_arp_bad   <= 1'b0;
-      s1_own_byte  <= 1'b0;
-      s1_ones      <= 1'b0;
-      s1_type_high <= 1'b0;
-      s1_type_ip   <= 1'b0;
-      s1_type_arp  <= 1'b0;
-      s1_count_bad <= 1'b0;
+      s1_ip_rule  <= ANY;
+      s1_arp_rule <= ANY;
     end else begin
       s1_valid    <= 1'b0;
       s1_first    <= 1'b0;
@@ -190,18 +173,8 @@ module l0tp_mac_rx
       s1_low      <= count < 11'd64;
       for (int k = 0; k < 64; k++)
         s1_at[k] <= count == 11'(k);
-
-      // Judge each byte against its rules here, a stage ahead of the frame
-      // checks, so that the keep flag and the EtherType start from
-      // flip-flops. Deciding them from s1_data took seven LUT levels.
-      s1_ip_bad    <= breaks(ip_rule(count[5:0]), rx_data);
-      s1_arp_bad   <= breaks(arp_rule(count[5:0]), rx_data);
-      s1_own_byte  <= rx_data == own_mac_byte(count[2:0]);
-      s1_ones      <= rx_data == 8'hFF;
-      s1_type_high <= rx_data == 8'h08;
-      s1_type_ip   <= rx_data == 8'h00;
-      s1_type_arp  <= rx_data == 8'h06;
-      s1_count_bad <= rx_data == 8'd0 || rx_data > 8'(MAX_PRIMITIVES);
+      s1_ip_rule  <= ip_rule(count[5:0]);
+      s1_arp_rule <= arp_rule(count[5:0]);
 
       case (framer)
         // leave reset only between frames
@@ -255,7 +228,7 @@ module l0tp_mac_rx
   assign field = {recent[39:0], s1_data};
 
   logic [31:0] crc;
-  logic        er_seen, keep, dst_own, dst_bcast, type_high, is_ip, is_arp, room_fail;
+  logic        er_seen, keep, dst_own, dst_bcast, is_ip, is_arp, room_fail;
   logic [19:0] checksum;
   logic [16:0] checksum_fold;
   logic [15:0] ip_total, udp_length, min_length, payload_left, udp_total;
@@ -277,8 +250,13 @@ module l0tp_mac_rx
     return s1_valid && s1_at[k];
   endfunction
 
+  function automatic logic breaks(byte_rule_t rule, logic [7:0] data);
+    return rule.care && (data & rule.mask) != rule.value;
+  endfunction
+
   logic byte_bad;
-  assign byte_bad = s1_low && ((is_ip && s1_ip_bad) || (is_arp && s1_arp_bad));
+  assign byte_bad = s1_low && ((is_ip && breaks(s1_ip_rule, s1_data)) ||
+                              (is_arp && breaks(s1_arp_rule, s1_data)));
 
   // verdict handed to the commit stage
   logic end_valid, end_fcs_ok, end_accept, end_arp;
@@ -293,7 +271,6 @@ module l0tp_mac_rx
       dst_bcast      <= 1'b0;
       is_ip          <= 1'b0;
       is_arp         <= 1'b0;
-      type_high      <= 1'b0;
       checksum       <= '0;
       checksum_fold  <= '0;
       ip_total       <= '0;
@@ -338,8 +315,8 @@ module l0tp_mac_rx
       if (s1_valid && s1_first) begin
         er_seen        <= s1_er;
         keep           <= 1'b1;
-        dst_own        <= s1_own_byte;
-        dst_bcast      <= s1_ones;
+        dst_own        <= s1_data == OWN_MAC[47:40];
+        dst_bcast      <= s1_data == 8'hFF;
         is_ip          <= 1'b0;
         is_arp         <= 1'b0;
         checksum       <= '0;
@@ -350,8 +327,8 @@ module l0tp_mac_rx
       // accept own or broadcast destination
       for (int k = 1; k < 6; k++)
         if (at(6'(k))) begin
-          dst_own   <= dst_own & s1_own_byte;
-          dst_bcast <= dst_bcast & s1_ones;
+          dst_own   <= dst_own & (s1_data == byte_of(OWN_MAC, 5 - k));
+          dst_bcast <= dst_bcast & (s1_data == 8'hFF);
         end
       if (at(6) && !(dst_own || dst_bcast))
         keep <= 1'b0;
@@ -359,11 +336,10 @@ module l0tp_mac_rx
       if (at(11)) src_mac <= field;
 
       // classify the EtherType
-      if (at(12)) type_high <= s1_type_high;
       if (at(13)) begin
-        is_ip  <= type_high && s1_type_ip;
-        is_arp <= type_high && s1_type_arp;
-        if (!(type_high && (s1_type_ip || s1_type_arp))) keep <= 1'b0;
+        is_ip  <= field[15:0] == 16'h0800;
+        is_arp <= field[15:0] == 16'h0806;
+        if (field[15:0] != 16'h0800 && field[15:0] != 16'h0806) keep <= 1'b0;
       end
 
       // sum the IPv4 header, bytes 14 to 33
@@ -405,7 +381,7 @@ module l0tp_mac_rx
       if (at(DETECTOR ? 6'd45 : 6'd43)) trace_seq <= field[15:0];
       if (DETECTOR && at(46)) begin
         expected_udp <= {1'b0, s1_data, 2'b00} + {2'b00, s1_data, 1'b0};
-        if (is_ip && s1_count_bad) keep <= 1'b0;
+        if (is_ip && (s1_data == 8'd0 || s1_data > 8'(MAX_PRIMITIVES))) keep <= 1'b0;
       end
       if (DETECTOR && at(47)) expected_udp <= expected_udp + 11'd20;
       if (DETECTOR && at(48) && is_ip &&
