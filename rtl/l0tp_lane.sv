@@ -2,14 +2,18 @@
 
 module l0tp_lane
   import l0tp_pkg::*;
-(
-  input  logic         clk,
-  input  logic         reference_live,
-  input  logic [7:0]   reference_fine,
-  input  window_t      window,
-  input  window_t      window_late,
-  input  logic [7:0]   half_window,
-  output lane_result_t result
+#(
+  parameter int COPIES = 4
+) (
+  input  logic                    clk,
+  input  logic                    reference_live,
+  input  logic [7:0]              reference_fine,
+  input  window_t                 window,
+  input  window_t                 window_late,
+  input  logic [7:0]              half_window,
+  output lane_result_t            result,
+  // found bit and ID again, for the masks
+  output logic [COPIES-1:0][16:0] copies
 );
 
   // Entry k is window[k / 2][k % 2], slot offset k / 2 - 1. The store keeps
@@ -113,6 +117,14 @@ module l0tp_lane
   for (genvar k = 0; k < ENTRIES; k++) begin : gather
     assign pick[k + 1] = pick[k] | (best[k] ? {window_late[k / 2][k % 2].fine,
                                                 window_late[k / 2][k % 2].id} : 24'd0);
+  end
+
+  // Give every four masks their own copy of the found bit and ID, kept
+  // apart in synthesis, so that no result bit has to reach all sixteen.
+  for (genvar q = 0; q < COPIES; q++) begin : copy
+    (* keep *)
+    always_ff @(posedge clk)
+      copies[q] <= {negative_inside_b | positive_inside_b, pick[ENTRIES][15:0]};
   end
 
   always_ff @(posedge clk) begin

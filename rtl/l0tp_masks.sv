@@ -9,8 +9,11 @@ module l0tp_masks
   input  logic                      rst,
   input  logic                      in_fresh_early,
   input  logic                      in_valid,
-  // [reference][stream], the reference's own entry on the diagonal
-  input  lane_result_t [NUM_STREAMS-1:0][NUM_STREAMS-1:0] results,
+  // whether each reference has a live entry
+  input  logic [NUM_STREAMS-1:0]    own_found,
+  // found bit and ID of every lane result once per four masks,
+  // [reference][stream][quad], the reference's own entry on the diagonal
+  input  logic [NUM_STREAMS-1:0][NUM_STREAMS-1:0][NUM_MASKS/4-1:0][16:0] copies,
   input  mask_cfg_t [NUM_MASKS-1:0] masks,
   input  logic [2:0]                control_stream,
   input  logic [15:0]               control_factor,
@@ -55,12 +58,6 @@ module l0tp_masks
   always_ff @(posedge clk)
     if (rst || fresh_c)
       control_limit <= control_factor - 16'd1;
-
-  logic [NUM_STREAMS-1:0] own_found;
-
-  for (genvar r = 0; r < NUM_STREAMS; r++) begin : own
-    assign own_found[r] = results[r][r].found;
-  end
 
   always_ff @(posedge clk) begin
     control_a <= |(control_selected & own_found);
@@ -108,8 +105,8 @@ module l0tp_masks
 
         assign id_of[0] = '0;
         for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference
-          assign found_of[r] = selected[r] & results[r][j].found;
-          assign id_of[r + 1] = id_of[r] | (selected[r] ? results[r][j].id : 16'd0);
+          assign found_of[r] = selected[r] & copies[r][j][q][16];
+          assign id_of[r + 1] = id_of[r] | (selected[r] ? copies[r][j][q][15:0] : 16'd0);
         end
 
         always_ff @(posedge clk) begin

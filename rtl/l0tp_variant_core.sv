@@ -148,9 +148,13 @@ module l0tp_variant_core
       half_window <= cfg.half_window;
 
   // run the lanes, [reference][searched stream]
-  lane_result_t [NUM_STREAMS-1:0][NUM_STREAMS-1:0] results;
-  lane_result_t [NUM_STREAMS-1:0]                  own;
-  hit_t [NUM_STREAMS-1:0]                          centre_now, centre_late;
+  localparam int QUADS = NUM_MASKS / 4;
+
+  lane_result_t [NUM_STREAMS-1:0][NUM_STREAMS-1:0]          results;
+  logic [NUM_STREAMS-1:0][NUM_STREAMS-1:0][QUADS-1:0][16:0] copies;
+  lane_result_t [NUM_STREAMS-1:0]                           own;
+  logic [NUM_STREAMS-1:0]                                   own_found;
+  hit_t [NUM_STREAMS-1:0]                                   centre_now, centre_late;
 
   for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference_stream
     assign centre_now[r]  = stage_phase[1] ? window_q[r][1][1] : window_q[r][1][0];
@@ -159,21 +163,36 @@ module l0tp_variant_core
     always_ff @(posedge clk)
       own[r] <= {centre_late[r].live, centre_late[r].fine, centre_late[r].id, 10'd0};
 
+    assign own_found[r] = own[r].found;
+
     for (genvar j = 0; j < NUM_STREAMS; j++) begin : searched_stream
       if (r == j) begin : itself
         assign results[r][j] = own[r];
+
+        // copy the reference's own entry for every four masks
+        logic [QUADS-1:0][16:0] own_copies;
+
+        for (genvar q = 0; q < QUADS; q++) begin : copy
+          (* keep *)
+          always_ff @(posedge clk)
+            own_copies[q] <= {centre_late[r].live, centre_late[r].id};
+        end
+
+        assign copies[r][j] = own_copies;
       end else if (ANY_REFERENCE || r == 0) begin : lane
-        l0tp_lane u_lane (
+        l0tp_lane #(.COPIES(QUADS)) u_lane (
           .clk            (clk),
           .reference_live (centre_now[r].live),
           .reference_fine (centre_now[r].fine),
           .window         (window_q[j]),
           .window_late    (window_d2[j]),
           .half_window    (half_window[j]),
-          .result         (results[r][j])
+          .result         (results[r][j]),
+          .copies         (copies[r][j])
         );
       end else begin : none
         assign results[r][j] = '0;
+        assign copies[r][j]  = '0;
       end
     end
   end
@@ -187,7 +206,8 @@ module l0tp_variant_core
     .rst            (rst_q),
     .in_fresh_early (stage_fresh[LANE_LATENCY]),
     .in_valid       (stage_valid[1 + LANE_LATENCY]),
-    .results        (results),
+    .own_found      (own_found),
+    .copies         (copies),
     .masks          (cfg.mask),
     .control_stream (cfg.control_stream),
     .control_factor (cfg.control_factor),
@@ -425,8 +445,8 @@ module l0tp_variant_core
 
     // A searches no stream 0 and never merges
     logic unused_passing;
-    assign unused_passing = ^{half_window[0], centre_now[NUM_STREAMS-1:1], holding, order_step,
-                              order_next_step, setting, single_setting};
+    assign unused_passing = ^{half_window[0], centre_now[NUM_STREAMS-1:1], results[NUM_STREAMS-1:1],
+                              holding, order_step, order_next_step, setting, single_setting};
   end
 
   // form the trigger word

@@ -14,6 +14,7 @@ module tb_lane
   window_t      window, window_late;
   logic [7:0]   half_window;
   lane_result_t result;
+  logic [3:0][16:0] copies;
 
   always #6250 clk = ~clk;
 
@@ -24,7 +25,8 @@ module tb_lane
     .window         (window),
     .window_late    (window_late),
     .half_window    (half_window),
-    .result         (result)
+    .result         (result),
+    .copies         (copies)
   );
 
   // the rule as written: smallest |d|, then negative d, slot offset, entry
@@ -104,6 +106,15 @@ module tb_lane
           $display("ERROR lane case %0d: got %0d/%0d/%h/%0d, expected %0d/%0d/%h/%0d",
                    cases - LATENCY, result.found, result.fine, result.id, $signed(result.diff),
                    due.found, due.fine, due.id, $signed(due.diff));
+        errors++;
+      end
+
+      // every copy for the masks carries the found bit and ID of the result,
+      // counted once a case and only where the result itself is right
+      if (cases >= LATENCY && result === due && copies !== {4{due.found, due.id}}) begin
+        if (errors < 10)
+          $display("ERROR lane case %0d: copies %h, expected four of %h", cases - LATENCY,
+                   copies, {due.found, due.id});
         errors++;
       end
       for (int k = LATENCY; k > 0; k--) begin
