@@ -346,7 +346,7 @@ module l0tp_control
   logic [31:0]            status, small_q2, config_q2, bank_q2, reg_rd_q;
   logic [1:0]             region_q, region_q2;
   logic [SMALL-1:0]       select_q;
-  logic [SMALL-1:0][31:0] small_value, small_value_q;
+  logic [SMALL-1:0][31:0] small_value;
   logic [15:0]            small_address [SMALL];
 
   assign small_address = '{REG_ID, REG_VERSION, REG_STATUS, REG_BURST, REG_COMMIT_COUNT,
@@ -373,18 +373,14 @@ module l0tp_control
     status[STATUS_SNAPSHOT_ERROR]  = copy_sticky;
   end
 
-  // The read pipeline loads in every cycle and needs no reset. Register the
-  // small registers' values before the select, a cycle older than before:
-  // status bits decided in the configuration, scaler and reset units took
-  // nine LUT levels into small_q2 (local_clk, 8.03 ns).
+  // The read pipeline loads in every cycle and needs no reset.
   always_ff @(posedge local_clk) begin
     region_q <= is_config(reg_address) || in_range(reg_address, COMMITTED_BASE, COMMITTED_LAST)
                 ? 2'd1 : is_bank(reg_address) ? 2'd2 : 2'd0;
     for (int i = 0; i < SMALL; i++) select_q[i] <= reg_address == small_address[i];
-    small_value_q <= small_value;
     small_q2 <= '0;
     for (int i = 0; i < SMALL; i++)
-      if (select_q[i]) small_q2 <= small_value_q[i];
+      if (select_q[i]) small_q2 <= small_value[i];
     config_q2 <= config_q;
     bank_q2   <= bank_q;
     region_q2 <= region_q;
