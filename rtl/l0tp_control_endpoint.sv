@@ -71,7 +71,7 @@ module l0tp_control_endpoint
   logic        header_ok, opcode_ok, count_ok, length_ok;
   // the opcode's direction and the last word's index, registered once the
   // header is complete, so that no header decode reaches the state register
-  logic        write_op, read_op;
+  logic        write_op;
   logic [6:0]  count_last;
 
   // hold request header bytes 0 to 7
@@ -106,10 +106,8 @@ module l0tp_control_endpoint
 
   assign check_address = address[15:0];
 
-  // the read response's length and last index, registered with the header
-  logic [8:0] read_bytes, read_last;
-
-  assign response_bytes = (status == ST_DONE && read_op) ? read_bytes : 9'd8;
+  assign response_bytes = (status == ST_DONE && opcode == OP_READ) ? 9'd8 + {count[6:0], 2'b00}
+                                                                : 9'd8;
   assign reg_wr      = state == WRITE_ISSUE && reg_wr_ready;
 
   assign udp_dst_mac  = source_mac;
@@ -149,7 +147,7 @@ module l0tp_control_endpoint
   end
 
   assign udp_valid = state == SEND;
-  assign udp_last  = response_count == ((status == ST_DONE && read_op) ? read_last : 9'd7);
+  assign udp_last  = response_count == response_bytes - 1'b1;
   assign udp_start = state == RESPOND;
 
   // Reset the state and the strobes alone, and synchronously, because a
@@ -254,9 +252,6 @@ module l0tp_control_endpoint
         header_ok  <= !short_frame && received >= 16'd8;
         opcode_ok  <= opcode == OP_READ || opcode == OP_WRITE;
         write_op   <= opcode == OP_WRITE;
-        read_op    <= opcode == OP_READ;
-        read_bytes <= 9'd8 + {count[6:0], 2'b00};
-        read_last  <= 9'd7 + {count[6:0], 2'b00};
         count_last <= 7'(count - 1'b1);
         count_ok   <= count != 8'd0 && count <= 8'd64;
         length_ok  <= remaining == 16'd0 &&
