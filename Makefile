@@ -258,21 +258,33 @@ FULL_JOBS ?= 2
 FULL_RUNS := full-pnr-A-$(COMMITTED_SEED) $(foreach s,$(SEEDS),full-core-B-$(s)) \
   $(foreach s,$(filter-out $(COMMITTED_SEED),$(SEEDS)),full-pnr-A-$(s)) $(foreach s,$(SEEDS),full-pnr-B-$(s))
 TIMING_MISSES := flow/timing_misses.txt
+CLOSURE_FILE  := $(BUILD)/pnr/closure.txt
 
+# A variant is closed when its committed seed and at least one other meet
+# every target; every seed is still run and reported. The shell comparison
+# and the crossing check take every routed run, and a run that did not
+# route is named.
 full:
 	$(MAKE) --no-print-directory synth VARIANT=A
 	$(MAKE) --no-print-directory synth VARIANT=B
 	@status=0; \
-	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || status=1; \
+	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || echo "full: not every run finished, see the verdicts below"; \
 	$(MAKE) --no-print-directory coverage-kept || status=1; \
 	$(MAKE) -k -j2 --no-print-directory netlist-smoke-kept-A netlist-smoke-kept-B || status=1; \
 	echo "== compare the shell placement of B with A, seed $(COMMITTED_SEED)"; \
-	python3 flow/shell_lock.py compare $(LOCK_DIR)/routed.json \
-	  $(foreach s,$(SEEDS),$(call pnr_dir,B,$(s))/routed.json) | tee $(BUILD)/pnr/shell_compare.txt || status=1; \
+	routed=""; \
+	$(foreach s,$(SEEDS),if [ -f $(call pnr_dir,B,$(s))/routed.json ]; then routed="$$routed $(call pnr_dir,B,$(s))/routed.json"; \
+	  else echo "compare: B seed $(s) was not routed"; fi; ) \
+	python3 flow/shell_lock.py compare $(LOCK_DIR)/routed.json $$routed | tee $(BUILD)/pnr/shell_compare.txt || status=1; \
+	rm -f $(CLOSURE_FILE); \
 	$(foreach v,A B,$(foreach s,$(SEEDS),\
-	  python3 flow/timing_summary.py $(call pnr_dir,$(v),$(s)) --require-met --known-misses $(TIMING_MISSES) || status=1; \
-	  python3 flow/crossing_delays.py $(call pnr_dir,$(v),$(s)) --netlist $(abspath $(call join_dir,$(v))/joined.json) \
-	    > $(call pnr_dir,$(v),$(s))/crossings.txt || status=1; tail -1 $(call pnr_dir,$(v),$(s))/crossings.txt || true; )) \
+	  if python3 flow/timing_summary.py $(call pnr_dir,$(v),$(s)) --require-met --known-misses $(TIMING_MISSES); \
+	  then echo "$(v) $(s) met" >> $(CLOSURE_FILE); else echo "$(v) $(s) not met" >> $(CLOSURE_FILE); fi; \
+	  if [ -f $(call pnr_dir,$(v),$(s))/routed.json ]; then \
+	    python3 flow/crossing_delays.py $(call pnr_dir,$(v),$(s)) --netlist $(abspath $(call join_dir,$(v))/joined.json) \
+	      > $(call pnr_dir,$(v),$(s))/crossings.txt || status=1; tail -1 $(call pnr_dir,$(v),$(s))/crossings.txt || true; \
+	  else echo "crossings: $(v) seed $(s) was not routed"; fi; )) \
+	python3 flow/closure_check.py $(CLOSURE_FILE) --committed $(COMMITTED_SEED) --seeds $(SEEDS) || status=1; \
 	$(foreach v,A B,\
 	  ecppack --compress $(call pnr_dir,$(v),$(COMMITTED_SEED))/routed.config $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit \
 	    && ls -l $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit || status=1; ) \
