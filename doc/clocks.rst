@@ -321,17 +321,17 @@ Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst routed delay of each row in the place-and-route
-run of variant A, seed 1, of commit 79c99bb in ``make full`` (run folder
-``A-s1-374795617b1a-1b7fdf1b9ed0-c2f49cdcbe61``, ``runs/full_stripes.md``).
+run of variant A, seed 1, of commit 73d7489 in ``make full`` (run folder
+``A-s1-df9454527dba-1d791717a0ad-c2f49cdcbe61``, ``runs/full_payload.md``).
 ``flow/crossing_delays.py`` reads a run and fails on a delay above its
 bound, on a row without a path and on a crossing that no row lists. The
 delay is nextpnr's arrival time, clock to output plus logic and routing,
 without clock insertion, skew or setup. Where a row has several bounds, its
 delays are given in the same order. The asynchronous assertions into
 ``l0tp_reset_sync`` and into each receive MAC's own reset synchronizer are
-counted without a bound (159 paths, worst 5.64 ns); the check first failed
-on this run with the MAC's synchronizer as 35 unlisted crossings, and was
-then taught its cell names. The same check passes on B seed 1 of that run.
+counted without a bound (159 paths, worst 5.36 ns). The check first failed
+on the run of commit 79c99bb with the MAC's synchronizer as 35 unlisted
+crossings, and was then taught its cell names.
 
 .. list-table::
    :header-rows: 1
@@ -341,46 +341,46 @@ then taught its cell names. The same check passes on B seed 1 of that run.
      - Routed delay
      - Bound
    * - Committed and free pointers, ports 0 to 4
-     - 1.57 ns
+     - 1.39 ns
      - 8.0 ns
    * - Committed and free pointers, port 6
-     - 1.61 ns
+     - 1.17 ns
      - 8.0 ns
    * - Frame FIFO data, ports 0 to 4 and 6
-     - 7.70 ns, 6.99 ns
+     - 7.12 ns, 6.05 ns
      - 12.5 ns, 8.0 ns
    * - Configuration transfer pointers and data
-     - 1.20 ns, 6.80 ns
+     - 1.25 ns, 6.50 ns
      - 8.0 ns, 12.5 ns
    * - TTC_MAX_AGE
-     - 1.62 ns
+     - 1.37 ns
      - 25.0 ns
    * - Scaler copy FIFO pointers and data
-     - 5.67 ns
+     - 5.57 ns
      - 8.0 ns
    * - Trigger and outcome FIFO pointers
-     - 1.40 ns
+     - 1.20 ns
      - 12.5 ns
    * - Trigger and outcome FIFO data
-     - 9.86 ns, 7.40 ns
+     - 12.09 ns, 7.87 ns
      - 25.0 ns, 12.5 ns
    * - BUSY wait count
-     - 1.16 ns
+     - 1.55 ns
      - 12.5 ns
    * - Record slot counters
-     - 1.54 ns
+     - 1.36 ns
      - 8.0 ns
    * - Record words and marker flags
-     - 7.03 ns
+     - 6.22 ns
      - 8.0 ns
    * - ARP request
-     - 3.40 ns
+     - 2.25 ns
      - 8.0 ns
    * - Scaler requests, SOB news and copy taken
-     - 1.25 ns, 1.84 ns
+     - 1.38 ns, 1.61 ns
      - 12.5 ns, 8.0 ns
    * - Level and pulse synchronizers
-     - 2.09 ns, 3.14 ns, 3.56 ns
+     - 2.48 ns, 3.24 ns, 3.27 ns
      - destination period
 
 Resets

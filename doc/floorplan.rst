@@ -30,7 +30,7 @@ Regions
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
 region over its LUT and flip-flop sites, as the floorplan script printed
 them into ``nextpnr.out`` of A seed 1 and of B's core placement of seed 1
-in the ``make full`` run of commit 79c99bb (``runs/full_stripes.md``). The
+in the ``make full`` run of commit 73d7489 (``runs/full_payload.md``). The
 shell is the same netlist in both variants.
 
 .. list-table::
@@ -49,10 +49,10 @@ shell is the same netlist in both variants.
      - x 2 to 124, y 2 to 40
      - 4,428
      - in row 22
-     - 17.4 %
-     - 52.6 %
-     - 40.7 %
-     - 54.3 %
+     - 16.2 %
+     - 49.7 %
+     - 42.1 %
+     - 57.9 %
    * - shell
      - x 2 to 124, y 41 to 93
      - 6,027
@@ -100,7 +100,7 @@ The configuration now travels into the core word by word and the shell
 keeps no copy of it in parallel form (section Boundary registers), which
 takes about 6,500 flip-flops out of the shell. The band reaches down to y
 40 (x 2 to 124, y 2 to 40, 4,428 tiles or 35,424 LUTs), where B's core and
-the shell fill 52.6 and 53.5 % of their LUTs. A band four rows taller
+the shell fill 49.7 and 53.9 % of their LUTs (table above). A band four rows taller
 (y 2 to 44) did not help B to route (``runs/full_serial.md``).
 Both regions are rectangles, the two cover every logic tile and share
 none. The core has the 52 DP16KD sites of the block RAM row at y 22, where

@@ -947,7 +947,8 @@ should get an entry.
 
 The figures below come from the coverage run of ``make coverage-kept``
 (``python3 flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of
-commit 79c99bb, which took 499 s beside other runs on the machine. At commit
+commit 73d7489, which took 452 s beside other runs on the machine. At commit
+79c99bb they were the same shares of ten fewer lines, and at commit
 cae84d9 they were 94.2 %, 94.3 % and 94.4 % of fewer lines. In that run
 three lines of the endpoint's address test had no reason, because the
 reason named the line's text before the opcode's direction was registered;
@@ -956,9 +957,9 @@ the entry now names the new text.
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        3,006 of 3,188   94.3 %
-B        3,043 of 3,226   94.3 %
-Merged   3,053 of 3,234   94.4 %
+A        3,016 of 3,198   94.3 %
+B        3,053 of 3,236   94.3 %
+Merged   3,063 of 3,244   94.4 %
 ======== ================ =======
 
 The 181 uncovered lines of the merged run fall into these groups.
