@@ -457,12 +457,11 @@ Findings during the design
        The masks test each stream's conditions beside that stream's lanes,
        and B's core is placed in a run of B without the lock and then
        locked with A's shell.
-     - Covered in part: A routes and meets every clock but the listed
-       local_clk on four seeds (make full of 79c99bb). B routes and meets
-       every clock but local_clk on four seeds with the shell of cbc5c9c,
-       but with the shell of 79c99bb only seed 1 routes, missing rx_clk[2],
-       and seeds 2 to 4 stall in the core's own wiring
-       (runs/full_stripes.md). Listed in the README's open items.
+     - Covered in part: in the make full run of ef37e33 A routes and
+       meets every clock but the listed local_clk on four seeds, and B,
+       with its ordering payload in block RAM and the lane result copies,
+       on seeds 1 to 3; seed 4 stalls in the core's own wiring around the
+       masks (runs/full_closure.md). Listed in the README's open items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

@@ -189,7 +189,9 @@ A's seeds.
 The core placed this way meets its own shell, not A's. With A's shell of
 commit cbc5c9c every B seed routed; with A's shell of commit 79c99bb only
 seed 1 routed, in 154 router2 iterations, and seeds 2 to 4 stalled, their
-overuse lying in the core's own nets at x 24 to 56 and y 16 to 31. Two
+overuse lying in the core's own nets at x 24 to 56 and y 16 to 31. With
+the core of commit 74dc41d seeds 1 to 3 route and seed 4 stalls
+(``runs/full_closure.md``). Two
 ways of placing the core against A's boundary were tried and failed: the
 shell's 1,139 boundary flip-flops locked to A's sites packed the core
 against the boundary again and router2 stalled near 7,500 overused wires,
@@ -255,9 +257,9 @@ Timing
 ------
 
 A routes in the band on every seed. In the ``make full`` run of commit
-79c99bb every seed of A met every clock but local_clk, a listed miss, with
-hold met: core_clk 93.1 to 98.5 MHz, local_clk 110.7 to 119.5 MHz and the
-slowest receive clock 128.2 to 139.1 MHz (``runs/full_stripes.md``). The
+ef37e33 every seed of A met every clock but local_clk, a listed miss, with
+hold met: core_clk 86.2 to 94.9 MHz, local_clk 106.9 to 113.3 MHz and the
+slowest receive clock 127.8 to 135.1 MHz (``runs/full_closure.md``). The
 configuration used to cross into the band as parallel copies of 3,107 bits
 and held 39 to 46 % of router2's overuse, and A did not route until it
 moved word by word (``runs/full_band.md``, review row D18).
@@ -265,13 +267,15 @@ moved word by word (``runs/full_band.md``, review row D18).
 B routes in the band when its core is placed without the lock and the
 core meets A's shell well. The masks test each stream's conditions beside
 that stream's lanes (``runs/full_stripes.md``), which turned router2's
-stall near 15,000 overused wires into a routed design. In the ``make
-full`` run of commit cbc5c9c all four seeds of B routed and met every clock
-but the listed local_clk, with core_clk at 81.4 to 91.8 MHz. In the run of
-commit 79c99bb, whose shell differs by the receive reset and three
-register cuts, seed 1 routed and missed rx_clk[2] (123.20 MHz) and seeds 2
-to 4 stalled between about 1,800 and 5,200 overused wires before rising,
-so B is not closed (review row D16).
+stall near 15,000 overused wires into a routed design, and the ordering
+payload in block RAM with a copy of each lane result per four masks
+(``runs/full_payload.md``) brought B to routing on three of four seeds.
+In the ``make full`` run of commit ef37e33 B seeds 1 to 3 met every clock
+but the listed local_clk (core_clk 84.6 to 88.0 MHz) and seed 4 stalled
+in the core's own wiring around the masks (``runs/full_closure.md``,
+review row D16). The same run's A seeds met every clock but local_clk
+(core_clk 86.2 to 94.9 MHz), and the placement and every figure repeat
+those of the run of commit 73d7489 made on another machine.
 
 Interfaces
 ----------

@@ -82,11 +82,17 @@ unchanged. `build/` may be a link to a cache folder.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. The full-size figures are from the `make full` runs of commits
-cbc5c9c and 79c99bb (`runs/full_stripes.md`); the RTL has not changed
-since 79c99bb. CI passed on a clean clone of commit f960160
+commit. The full-size figures are from the `make full` run of commit
+ef37e33 (`runs/full_closure.md`), whose RTL is that of commit 73d7489 and
+of this commit. CI passed on a clean clone of commit cbf33f4
 (`runs/ci.md`); the commits after it change only run records and
 documents.
+
+`make full` of ef37e33 gives the closure verdict PASS for both variants
+(every clock met on the committed seed and at least one other, with
+local_clk as a listed miss) and the shell comparison passes, but the
+target fails: the routed crossing check finds one crossing of A seed 3
+over its bound (section Open).
 
 Met:
 
@@ -97,7 +103,8 @@ Met:
   every CI run; at commit 79c99bb A needs 32,175 TRELLIS_COMB (38 %) and
   B 44,654 (53 %), with 110 DP16KD each.
 - CI runs in 7 to 19 minutes from a clean clone (`runs/ci.md`): 1,148 s
-  at commit f960160 with an empty HOME, beside two place-and-route runs.
+  at commit f960160 with an empty HOME, beside two place-and-route runs,
+  and 417 s at commit cbf33f4 on an otherwise idle machine.
 - All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH
@@ -167,72 +174,64 @@ Met:
   byte-identical routed netlists (`runs/floorplan.md`).
 - A meets every clock but the listed local_clk on all four seeds, hold
   included, in the floorplan (core band across the top, shell below it),
-  and its committed seed 1 packs into a bitstream (1,152,945 bytes); see
+  and its committed seed 1 packs into a bitstream (1,168,930 bytes); see
   section Timing.
 - B routes in the floorplan with A's shell locked: the masks test each
   stream's conditions beside that stream's lanes, and B's core is placed
-  in a run without the lock and then locked with A's shell. With the shell
-  of commit cbc5c9c every B seed met every clock but the listed local_clk,
-  and the shell comparison passed on all four (47,839 shell cells, none
-  moved). With the shell of 79c99bb the comparison passes on seed 1
-  (48,145 shell cells), whose bitstream packs (1,340,613 bytes); see Open.
-  The receive clock trees and the ttc_clk tree of A seed 1 and B seed 1
-  matched pip for pip in both runs.
-- Every crossing is within its routed bound on A seed 1 and B seed 1 of
-  79c99bb (`doc/clocks.rst`).
+  in a run without the lock and then locked with A's shell. In the run of
+  ef37e33 B seeds 1, 2 and 3 met every clock but the listed local_clk,
+  the shell comparison passed on all three (48,145 shell cells, none
+  moved), and seed 1 packs into a bitstream (1,375,562 bytes); seed 4 did
+  not route (section Open). The receive clock trees and the ttc_clk tree
+  of A seed 1 and B seed 1 matched pip for pip in the runs of cbc5c9c and
+  79c99bb; that comparison was not repeated on ef37e33.
+- Every crossing is within its routed bound on A seeds 1, 2 and 4 and B
+  seeds 1 to 3 of ef37e33 (`doc/clocks.rst`); A seed 3 misses one.
+- The same commit, settings and seed give the same figures on another
+  machine from an empty cache: A seeds 1 and 2 and B seeds 1 and 3 of
+  ef37e33 repeat the run of 73d7489 figure for figure.
 
 ### Timing
 
-`make full` of commit 79c99bb (`runs/full_stripes.md`), in MHz, hold met
+`make full` of commit ef37e33 (`runs/full_closure.md`), in MHz, hold met
 on every clock of every routed run:
 
-| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 |
-|---|---|---|---|---|---|---|
-| core_clk | 80 | 93.09 | 98.49 | 97.28 | 96.41 | 81.89 |
-| local_clk (listed) | 125 | 119.45 | 119.12 | 110.68 | 116.14 | 117.74 |
-| rx_clk 0 to 6, slowest | 125 | 132.54 | 128.21 | 137.38 | 139.06 | 123.20 (port 2) |
-| ttc_clk | 40 | 95.44 | 86.54 | 82.28 | 79.94 | 91.49 |
-
-B seeds 2 to 4 of this run did not route (section Open). B on the shell of
-commit cbc5c9c, whose A met every clock but local_clk only on seed 4:
-
-| Clock | Target | B s1 | B s2 | B s3 | B s4 |
-|---|---|---|---|---|---|
-| core_clk | 80 | 91.79 | 85.95 | 84.29 | 81.41 |
-| local_clk (listed) | 125 | 114.90 | 104.80 | 116.97 | 122.31 |
-| rx_clk 0 to 6, slowest | 125 | 133.92 | 134.46 | 131.11 | 135.24 |
-| ttc_clk | 40 | 71.19 | 72.57 | 71.62 | 70.95 |
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 94.91 | 87.72 | 86.22 | 93.40 | 87.95 | 88.03 | 84.64 | not routed |
+| local_clk (listed) | 125 | 113.29 | 111.30 | 113.06 | 106.93 | 114.55 | 120.11 | 120.71 | not routed |
+| rx_clk 0 to 6, slowest | 125 | 127.81 (port 1) | 132.89 (port 2) | 135.14 (port 0) | 129.23 (port 4) | 127.28 (port 2) | 125.41 (port 1) | 132.49 (port 6) | not routed |
+| ttc_clk | 40 | 76.89 | 91.70 | 76.78 | 77.08 | 82.93 | 82.29 | 81.39 | not routed |
 
 local_clk misses 125 MHz and is listed in `flow/timing_misses.txt`, so
 `make full` reports it with its reason and does not fail on it:
 
 | Clock | Target | Best routed | Cause | Attempts |
 |---|---|---|---|---|
-| local_clk | 125 MHz | 122.31 MHz (B seed 4, cbc5c9c); 121.86 MHz (A seed 1, cbc5c9c) | control endpoint and transmit MAC paths of 8 to 9 levels whose routes detour through the congested shell | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz, `runs/full_serial.md`); 4: the endpoint's opcode direction and last index registered (110.7 to 119.5 MHz on 79c99bb, whose seed 1 path now runs from the header through the response length into the transmit MAC, `runs/full_stripes.md`) |
+| local_clk | 125 MHz | 122.31 MHz (B seed 4, cbc5c9c); 121.86 MHz (A seed 1, cbc5c9c); 120.71 MHz on ef37e33 (B seed 3) | control endpoint and transmit MAC paths of 8 to 9 levels whose routes detour through the congested shell | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz, `runs/full_serial.md`); 4: the endpoint's opcode direction and last index registered (110.7 to 119.5 MHz on 79c99bb, whose seed 1 path now runs from the header through the response length into the transmit MAC, `runs/full_stripes.md`); 5: the read response length and the control block's small register values registered (A seed 1 121.82 MHz on commit 362fd2e; taken out because B's core placement then stopped in HeAP's first iteration, `runs/full_payload.md`). On ef37e33 the worst paths run from the transmit MAC's byte state (A seed 1, 1.65 ns logic and 7.17 ns routing) and from the endpoint header into its state (B seeds 1 and 2) |
 
 Open:
 
-- B is not closed, so `make full` fails. With the shell of 79c99bb only
-  B seed 1 routed (in 154 router2 iterations) and it misses rx_clk[2] at
-  123.20 MHz; seeds 2 to 4 came down to between about 1,800 and 5,200
-  overused wires and rose again, and were stopped. The same core netlist
-  routed on all four seeds with the shell of cbc5c9c. The overuse lies in
-  the core's own wiring (masks' stream parts 24 %, ordering payload 23 %,
-  configuration groups 10 % of the overused wire-uses of seed 2) in the
-  core band at x 24 to 56, where the core, placed against B's own shell,
-  meets A's. Placing the core against A's boundary with the boundary's
-  1,139 shell flip-flops locked packed the core against the boundary
-  again and stalled near 7,500 overused wires; keeping them within two
-  tiles of A's sites stopped HeAP's legaliser (`runs/full_stripes.md`,
-  review row D16). Seed 2 of B placed and routed without any lock stalled
-  near 3,700 overused wires too, so the margin of the core's wiring is
-  thin whatever the lock. Next: less wiring in the core (the payload of
-  five sources and the configuration copies).
-- The committed seed of A missed rx_clk[2] at cbc5c9c (114.12 MHz, the
-  receive reset from one flip-flop to the far corner of the MAC); the
-  MAC's own synchronizer with a copy per group of flip-flops (79c99bb)
-  closed it on all four seeds of A, but B seed 1 of 79c99bb still misses
-  rx_clk[2] (123.20 MHz).
+- `make full` fails on the routed crossing check of A seed 3: the record
+  marker flags, written on core_clk, reach the packetizer's scan enable on
+  local_clk through the 32-to-1 slot selection, 8.19 ns against a bound
+  of one local_clk period (8.0 ns). Copying the flags into local_clk
+  flip-flops before the selection (commit 064c419) brought every A seed
+  within the bound, but B's core placement then stopped in HeAP's first
+  iteration on all four seeds, as with the shell changes of 362fd2e, so
+  the change was reverted (`runs/full_closure.md`). Why a small shell
+  change stops B's unlocked core placement was not found.
+- B seed 4 does not route: router2 came down to 704 overused wires and
+  rose to 6,520 before the time limit. The overuse lies on the masks'
+  selection of the reference's result, the lane result copies and the
+  configuration groups at x 47 to 75, y 15 to 36. Router2's alternate
+  weights and routing without timing weights were tried on the same
+  placements; neither routed seed 4 and both spoiled seed 1. The
+  wiring of the masks' selection of 85 bits out of five references is the
+  next thing to cut (review row D16).
+- A seed 2 of commit 064c419 missed rx_clk[5] at 124.25 MHz, so the
+  margin of the receive clocks is thin (125.41 MHz on B seed 2 of
+  ef37e33).
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
   per clock, but the check leaves out crossings between unrelated clocks,
   I/O paths and the skew of the global clock network, and nextpnr 0.11

@@ -1,0 +1,104 @@
+# make full with a closure verdict, and the record marker crossing
+
+Runs of 2026-12-22 with nextpnr-ecp5 0.11 and the Makefile's options
+(HeAP at beta 0.7, timing weight 10 for A and 3 for B, `--threads 2`,
+router2, no `--timing-allow-fail`), on a 15-core machine that started with
+an empty `build/` cache.
+
+## make full of commit ef37e33
+
+`make full FULL_JOBS=8 PNR_TIMEOUT=3600`, shell `shell-df9454527dba`,
+cores `core-A-1d791717a0ad` and `core-B-0ad756aec7fb` (the RTL of commit
+73d7489). The whole target took 72.6 minutes, 60 of them waiting for B
+seed 4 to reach its time limit; A's runs took 9 to 11 minutes each, B's
+core placements 7 to 10 and B's locked runs 3.5 minutes.
+
+Clocks in MHz; hold met on every clock of every routed run:
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 94.91 | 87.72 | 86.22 | 93.40 | 87.95 | 88.03 | 84.64 | not routed |
+| local_clk (listed) | 125 | 113.29 | 111.30 | 113.06 | 106.93 | 114.55 | 120.11 | 120.71 | not routed |
+| rx_clk, slowest | 125 | 127.81 (1) | 132.89 (2) | 135.14 (0) | 129.23 (4) | 127.28 (2) | 125.41 (1) | 132.49 (6) | not routed |
+| ttc_clk | 40 | 76.89 | 91.70 | 76.78 | 77.08 | 82.93 | 82.29 | 81.39 | not routed |
+
+Every figure of A seeds 1 and 2 and B seeds 1 and 3 that the earlier
+`make full` run of commit 73d7489 on another machine printed is the same
+here, so placement and routing repeat across machines from an empty cache.
+
+Report lines:
+
+    closure: A met on seeds 1, 2, 3, 4, not met on none (committed seed 1): closed
+    closure: B met on seeds 1, 2, 3, not met on 4 (committed seed 1): closed
+    closure: PASS
+    shell_lock: .../B-s1-.../routed.json: 48145 shell cells, 0 moved, 0 missing, 0 extra, 0 with another data input, PASS
+    (the same for B seeds 2 and 3; seed 4 named as not routed)
+    crossing_delays: 14 of 14 rows with paths, 0 unlisted crossings, 32 failures, 4 s   (A seed 3)
+    crossing_delays: Record words and marker flags                   1024    8.19*    8.0  EXCEEDED
+    full: FAILED, see above
+
+The other six routed runs passed the crossing check with 0 failures.
+Coverage (A 94.3 %, B 94.3 %, merged 94.4 %) and the netlist smoke case
+of both variants (A 959 s, B 1,312 s) passed. Bitstreams of the committed
+seed: A 1,168,930 bytes, B 1,375,562 bytes.
+
+So the closure verdict passes, with local_clk as a listed miss, and
+`make full` fails on one crossing of A seed 3: the record marker flags,
+written on core_clk, are read on local_clk through the 32-to-1 slot
+selection and the scan enable (6 LUTs). The check bounds that path by
+one local_clk period; the earlier runs did not exceed it.
+
+### B seed 4
+
+Router2 came down to 704 overused wires at iteration 25 and rose to
+6,520 at iteration 65 (wires in use 906,417 and 952,029), and the run
+reached its time limit. A copy of the run with `--router2-heatmap` put, at
+iteration 25, 411 of 1,416 overused wire-uses on the masks' stream parts
+(of them, at iteration 22, 139 on the copies of the reference choice
+`selected` and 106 on `pick_id`), 243 on the lane result copies, 150 on the
+lanes, 112 on the configuration groups and 97 on the payload read; at
+iteration 55 the same order held on 6,114. The overuse lay between x 47
+and 75 and y 15 and 36 (10th to 90th percentile).
+
+Two router settings were tried on the same four locked placements, each
+stopped by hand:
+
+| Setting | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `--router2-alt-weights` | lowest 96, 229 at 286 | lowest 421 at 177 | lowest 294, 466 at 261 | lowest 1,567, 1,707 at 119 |
+| `--no-tmdriv` (router only, as every cell is locked) | lowest 102 at 35, 3,778 at 90 | not run | not run | lowest 795 at 20, 4,885 at 45 |
+
+Neither routes seed 4, and both spoil seed 1, which routes at iteration 72
+with the Makefile's settings. In the router2 source, a net that fails
+three times gets a larger bounding box and the history cost of an overused
+wire only grows, so the nets of the dense mask area spread further at each
+iteration; the wire count rose with the overuse in every stalled run,
+timing-driven or not. The cause is the density of the core placement of
+seed 4 around the masks, which no router setting tried here removes.
+
+## Commit 064c419: marker flags copied on local_clk (taken out)
+
+The crossing now copied the 32 marker flags into local_clk flip-flops
+every cycle, so that only a flip-flop to flip-flop route crossed and the
+slot selection became a local_clk path. A flag is written with its slot's
+commit and read only after the slot count has passed both synchronizer
+stages, so the copy taken one cycle earlier holds it. Coverage of all 78
+case runs passed (A 94.3 %, B 94.4 %).
+
+`make full FULL_JOBS=8 PNR_TIMEOUT=1500`, shell `shell-f40ba5c4c305`:
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 86.05 | 83.64 | 95.25 | 86.66 |
+| local_clk (listed) | 125 | 117.14 | 104.08 | 115.59 | 112.73 |
+| rx_clk, slowest | 125 | met | 124.25 (5), missed | met | met |
+
+Every A seed passed the crossing check (0 failures), but B's core
+placement did not finish HeAP's first main iteration on any of the four
+seeds within the 1,500 s limit (log ends at `Running main analytical
+placer.`), as with the shell changes of commit 362fd2e
+(`runs/full_payload.md`), where the same placements had taken about 95 s.
+Nothing of B was routed and the run failed. The change was reverted
+(commit cbf33f4), and the crossing miss of A seed 3 stays open. Why a
+small change of the shell stops HeAP's first iteration in B's unlocked
+core placement was not found.
