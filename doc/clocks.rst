@@ -261,7 +261,7 @@ three destination cycles apart.
      - both ways
      - ``l0tp_farm_crossing``
      - Gray slot counters that step by one record.
-   * - Record words and marker flags (``mem``, ``rd_marker``)
+   * - Record words and marker flags (``mem``, ``wr_marker``)
      - core_clk
      - local_clk
      - ``l0tp_farm_crossing``

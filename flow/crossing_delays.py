@@ -75,7 +75,7 @@ ROWS = [
     ("Record words and marker flags", [
         dict(kind="ram", names=("mem",), source=r"^u_trigger_path\.u_crossing\.mem\b"),
         # the marker flags keep no name of their own through synthesis
-        dict(kind="any", names=("rd_marker",), block=("l0tp_farm_crossing.sv", "rd_marker"),
+        dict(kind="any", names=("wr_marker",), block=("l0tp_farm_crossing.sv", "wr_marker"),
              exclude=r"\.(wr_gray|wr_slot)\b"),
     ]),
     ("ARP request", [

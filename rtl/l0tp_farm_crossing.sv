@@ -62,16 +62,30 @@ module l0tp_farm_crossing #(
   assign wr_full = !wr_ready ||
                    (wr_slot - from_gray(rd_gray_at_wr)) == (FARM_SLOT_BITS+1)'(FARM_SLOTS);
 
+  logic [FARM_SLOTS-1:0] wr_marker;
+
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_slot   <= '0;
       wr_gray   <= '0;
-      rd_marker <= '0;
+      wr_marker <= '0;
     end else if (commit && !wr_full) begin
       wr_slot   <= wr_slot + 1'b1;
       wr_gray   <= to_gray(wr_slot + 1'b1);
-      rd_marker[wr_slot[FARM_SLOT_BITS-1:0]] <= marker;
+      wr_marker[wr_slot[FARM_SLOT_BITS-1:0]] <= marker;
     end
+
+  // Copy the marker flags into local_clk flip-flops, so that the slot
+  // selection behind them is timed as a local_clk path and only a bare
+  // flip-flop to flip-flop route crosses. A flag is written with the slot's
+  // commit and read only once the slot count has passed the two
+  // synchronizer stages, so the copy taken one local_clk cycle before that
+  // read holds the written flag whenever the route is shorter than one
+  // local_clk period (row Record words and marker flags of the routed
+  // crossing check).
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_marker <= '0;
+    else        rd_marker <= wr_marker;
 
   l0tp_sync #(.WIDTH(FARM_SLOT_BITS + 1), .RESET_VALUE('0)) u_rd_ptr (
     .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_at_wr));
