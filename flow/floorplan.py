@@ -24,14 +24,15 @@ FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 SLICE_COLUMNS = range(2, 125)
 SLICE_ROWS = [y for y in range(2, 94) if y not in (10, 22, 34, 46, 58, 70, 82)]
 LUTS_PER_TILE = 8
-# The packer's constant drivers feed cells of both sides. With HeAP left to
-# place them, its strict legaliser found no shell site for $PACKER_GND in
-# 10,000 attempts in B's core placement once the shell had changed, and
-# without a limit it searched forever; unconstrained it put the driver in
-# the core rows, where B's locked core could take the same site
-# (runs/full_closure.md). Each is therefore given one fixed shell site near
-# the centre of its loads (1,207 for ground, 526 for the supply).
-CONSTANT_SITES = {"$PACKER_GND": "X78/Y49/SLICEA.K0", "$PACKER_VCC": "X55/Y42/SLICEA.K0"}
+# The packer's constant drivers feed cells of both sides and belong to the
+# shell. In B's core placement HeAP's strict legaliser found no site for
+# $PACKER_GND in 10,000 attempts once the shell had changed, and without a
+# limit it searched forever; the same happened with the driver confined to
+# a small shell box or to the core, and a BEL attribute on it stopped HeAP
+# with an exception (runs/full_closure.md). That run keeps only the core's
+# placement, so there the two drivers are left free (L0TP_FREE_CONSTANTS);
+# in every other run they stay in the shell, and B takes their sites from A.
+CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
 GROUP_SUFFIX = re.compile(r"\$(CCU2_COMB[01]|DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$")
 
 
@@ -163,12 +164,12 @@ def apply_floorplan(context):
     # create regions and constrain cells
     context.createRectangularRegion(CORE_REGION, *CORE_RECT)
     context.createRectangularRegion(SHELL_REGION, *SHELL_RECT)
+    free = os.environ.get("L0TP_FREE_CONSTANTS") == "1"
     for name, region in regions.items():
+        if free and name in CONSTANT_DRIVERS:
+            print(f"floorplan: {name} left free for the core placement")
+            continue
         context.constrainCellToRegion(name, region)
-
-    for name, site in CONSTANT_SITES.items():
-        if name in netlist.cells:
-            netlist.cells[name].setAttr("BEL", site)
 
     digest = hashlib.sha256("".join(f"{name} {regions[name]}\n" for name in sorted(regions)).encode()).hexdigest()
     print(f"floorplan: {len(regions)} fabric cells constrained, assignment {digest[:12]}")
