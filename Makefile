@@ -101,9 +101,7 @@ LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 # shell and that core both locked. With A's shell locked during B's own
 # placement, HeAP stopped after four iterations with the core packed against
 # the boundary and router2 stalled (runs/full_stripes.md).
-# The packer's two constant drivers are left out of the regions in that run
-# only (flow/floorplan.py).
-core_place_hash = $(call hash,$(call pnr_opts,B) $(PNR_EXTRA) $(1) --no-route L0TP_FREE_CONSTANTS=1,flow/l0tp.lpf $(FLOORPLAN) \
+core_place_hash = $(call hash,$(call pnr_opts,B) $(PNR_EXTRA) $(1) --no-route,flow/l0tp.lpf $(FLOORPLAN) \
   flow/shell_lock.py)
 core_place_dir  = $(BUILD)/pnr/B-core-s$(1)-$(SHELL_HASH)-$(call core_hash,B)-$(call core_place_hash,$(1))
 CORE_PLACE_DIR := $(call core_place_dir,$(SEED))
@@ -158,7 +156,7 @@ core-place: $(call join_dir,B)/joined.json
 	@echo "== place B without the lock for its core, seed $(SEED)"
 	mkdir -p $(CORE_PLACE_DIR)
 	cd $(CORE_PLACE_DIR) && flock .lock -c 'test -f core_placement.json || ( \
-	  L0TP_FREE_CONSTANTS=1 timeout $(PNR_TIMEOUT) \
+	  timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(call pnr_opts,B) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(call join_dir,B)/joined.json) \
 	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) --no-route \
 	    --write placed.json.tmp --log nextpnr.log >nextpnr.out 2>&1; \

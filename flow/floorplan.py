@@ -24,14 +24,13 @@ FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 SLICE_COLUMNS = range(2, 125)
 SLICE_ROWS = [y for y in range(2, 94) if y not in (10, 22, 34, 46, 58, 70, 82)]
 LUTS_PER_TILE = 8
-# The packer's constant drivers feed cells of both sides and belong to the
-# shell. In B's core placement HeAP's strict legaliser found no site for
-# $PACKER_GND in 10,000 attempts once the shell had changed, and without a
-# limit it searched forever; the same happened with the driver confined to
-# a small shell box or to the core, and a BEL attribute on it stopped HeAP
-# with an exception (runs/full_closure.md). That run keeps only the core's
-# placement, so there the two drivers are left free (L0TP_FREE_CONSTANTS);
-# in every other run they stay in the shell, and B takes their sites from A.
+# The packer's constant drivers. The packer pairs each with the first
+# flip-flop whose data is that constant, through the flip-flop's DI input,
+# which only the LUT in the same slice drives, and which flip-flop that is
+# changes with the netlist. When the ground driver, kept in the shell, was
+# paired with a flip-flop of B's core, the pair fitted in neither region and
+# HeAP's strict legaliser searched for a site forever (runs/full_closure.md).
+# A constant driver therefore goes to the region of its paired flip-flop.
 CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
 GROUP_SUFFIX = re.compile(r"\$(CCU2_COMB[01]|DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$")
 
@@ -82,6 +81,12 @@ class Netlist:
                 return str(user.cell.name)
         return None
 
+    def di_driver(self, name):
+        net = self.ports.get(name, {}).get("DI")
+        if net is None or net.driver.cell is None:
+            return None
+        return str(net.driver.cell.name)
+
     def fci_driver(self, name):
         net = self.ports.get(name, {}).get("FCI")
         if net is None or net.driver.cell is None:
@@ -115,6 +120,8 @@ def group_cells(netlist, names):
         user = netlist.fco_user(name)
         if user is not None:
             union(name, user)
+        if str(netlist.cells[name].type) == "TRELLIS_FF" and netlist.di_driver(name) in CONSTANT_DRIVERS:
+            union(name, netlist.di_driver(name))
     groups = {}
     for name in names:
         groups.setdefault(find(name), []).append(name)
@@ -127,7 +134,9 @@ def assign_regions(netlist):
     keys = {name: netlist.key(name) for name in names}
     regions = {}
     for members in group_cells(netlist, names):
-        sides = {CORE_REGION if shell_cells.is_core_key(keys[name]) else SHELL_REGION for name in members}
+        # a constant driver follows the flip-flop paired with it
+        deciding = [name for name in members if name not in CONSTANT_DRIVERS] or members
+        sides = {CORE_REGION if shell_cells.is_core_key(keys[name]) else SHELL_REGION for name in deciding}
         if len(sides) > 1:
             raise RuntimeError(f"floorplan: group of {members[0]} has cells of both shell and core")
         side = sides.pop()
@@ -156,19 +165,45 @@ def load_lock(path):
         return json.load(handle)["cells"]
 
 
+def unpair_core_flipflops(context, netlist):
+    """Give B's core flip-flops paired with a constant driver the constant on M.
+
+    In B's locked run the constant drivers take A's sites, so a core
+    flip-flop that B's packer paired with one of them can no longer sit in
+    its slice; it is locked where B's core placement put it and routed
+    through M, as flow/shell_pairing.py does for the shell's flip-flops.
+    """
+    moved = []
+    for name, cell in netlist.cells.items():
+        if str(cell.type) != "TRELLIS_FF" or netlist.di_driver(name) not in CONSTANT_DRIVERS:
+            continue
+        if not shell_cells.is_core_key(netlist.key(name)):
+            continue
+        if netlist.ports[name].get("M") is not None:
+            raise RuntimeError(f"floorplan: {name} takes a constant on DI and has M in use")
+        net = str(netlist.ports[name]["DI"].name)
+        context.disconnectPort(name, "DI")
+        if "M" not in netlist.ports[name]:
+            cell.addInput("M")
+        context.connectPort(net, name, "M")
+        cell.setParam("SD", "0")
+        moved.append(name)
+    print(f"floorplan: {len(moved)} core flip-flops paired with a constant driver take it through M"
+          + (": " + ", ".join(moved) if moved else ""))
+    return Netlist(context) if moved else netlist
+
+
 def apply_floorplan(context):
     netlist = Netlist(context)
+    if os.environ.get("L0TP_CORE_PLACEMENT"):
+        netlist = unpair_core_flipflops(context, netlist)
     print("floorplan: assigning regions", flush=True)
     regions, keys = assign_regions(netlist)
 
     # create regions and constrain cells
     context.createRectangularRegion(CORE_REGION, *CORE_RECT)
     context.createRectangularRegion(SHELL_REGION, *SHELL_RECT)
-    free = os.environ.get("L0TP_FREE_CONSTANTS") == "1"
     for name, region in regions.items():
-        if free and name in CONSTANT_DRIVERS:
-            print(f"floorplan: {name} left free for the core placement")
-            continue
         context.constrainCellToRegion(name, region)
 
     digest = hashlib.sha256("".join(f"{name} {regions[name]}\n" for name in sorted(regions)).encode()).hexdigest()
