@@ -88,6 +88,22 @@ module l0tp_slot_store
   assign now_local     = sob_local ? 32'(SOB_OFFSET) : now_count;
   assign horizon_local = sob_local ? horizon_burst : horizon_count;
 
+  // The late limit for both choices of the horizon, each from a register, so
+  // that the accepted SOB only selects between them and no subtraction lies
+  // between the flag and the classification.
+  localparam logic signed [31:0] LATE_BASE = 32'(GUARD_TICKS + 1);
+
+  logic signed [31:0] limit_count, limit_burst;
+
+  always_ff @(posedge clk or posedge unit_rst)
+    if (unit_rst) begin
+      limit_count <= LATE_BASE;
+      limit_burst <= LATE_BASE;
+    end else begin
+      limit_count <= LATE_BASE - {21'd0, horizon_local};
+      limit_burst <= LATE_BASE - {21'd0, horizon_staged};
+    end
+
   // RAM ports shared by both copies
   logic [10:0] insert_raddr;
   logic [71:0] insert_rdata, sweep_rdata;
@@ -97,6 +113,7 @@ module l0tp_slot_store
   logic        take;
   logic        s1_valid, s1_bypass;
   primitive_t  s1_prim;
+  logic [31:0] s1_delta_sob;
   logic        s2_valid, s2_epoch;
   primitive_t  s2_prim;
   logic [71:0] s2_old;
@@ -111,15 +128,18 @@ module l0tp_slot_store
   // take one primitive a tick and flag a slot still being merged
   always_ff @(posedge clk or posedge unit_rst)
     if (unit_rst) begin
-      s1_valid  <= 1'b0;
-      s1_bypass <= 1'b0;
-      s1_prim   <= '0;
+      s1_valid     <= 1'b0;
+      s1_bypass    <= 1'b0;
+      s1_prim      <= '0;
+      s1_delta_sob <= '0;
     end else begin
       s1_valid  <= take;
       s1_bypass <= (accepted && s2_prim.t[10:0] == in_prim.t[10:0]) ||
                    (wr_pending && wr_slot == in_prim.t[10:0]);
-      if (take)
-        s1_prim <= in_prim;
+      if (take) begin
+        s1_prim      <= in_prim;
+        s1_delta_sob <= in_prim.t - 32'(SOB_OFFSET);
+      end
     end
 
   // classify against now: future first, then late
@@ -127,8 +147,10 @@ module l0tp_slot_store
   logic signed [31:0] late_limit;
   logic               is_future, is_late;
 
-  assign delta      = s1_prim.t - now_local;
-  assign late_limit = 32'(GUARD_TICKS + 1) - {21'd0, horizon_local};
+  // delta is s1_prim.t - now_local, with the distance from the SOB's time
+  // taken with the primitive, so that the flag selects after the subtraction
+  assign delta      = sob_local ? s1_delta_sob : s1_prim.t - now_count;
+  assign late_limit = sob_local ? limit_burst : limit_count;
   assign is_future  = $signed(delta) > $signed(32'(FUTURE_TICKS));
   assign is_late    = !is_future && $signed(delta) <= late_limit;
 

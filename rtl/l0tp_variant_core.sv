@@ -154,10 +154,9 @@ module l0tp_variant_core
   logic [NUM_STREAMS-1:0][NUM_STREAMS-1:0][QUADS-1:0][16:0] copies;
   lane_result_t [NUM_STREAMS-1:0]                           own;
   logic [NUM_STREAMS-1:0]                                   own_found;
-  hit_t [NUM_STREAMS-1:0]                                   centre_now, centre_late;
+  hit_t [NUM_STREAMS-1:0]                                   centre_late;
 
   for (genvar r = 0; r < NUM_STREAMS; r++) begin : reference_stream
-    assign centre_now[r]  = stage_phase[1] ? window_q[r][1][1] : window_q[r][1][0];
     assign centre_late[r] = stage_phase[3] ? window_d2[r][1][1] : window_d2[r][1][0];
 
     always_ff @(posedge clk)
@@ -180,10 +179,24 @@ module l0tp_variant_core
 
         assign copies[r][j] = own_copies;
       end else if (ANY_REFERENCE || r == 0) begin : lane
+        // Each lane picks the reference's centre entry itself, with its own
+        // copy of the phase, so that no selection is shared by lanes placed
+        // apart (a shared one took 8.3 ns of routing on core_clk in B).
+        logic       lane_phase, lane_live;
+        logic [7:0] lane_fine;
+
+        (* keep *)
+        always_ff @(posedge clk)
+          if (rst_q) lane_phase <= 1'b0;
+          else       lane_phase <= tick_start;
+
+        assign lane_live = lane_phase ? window_q[r][1][1].live : window_q[r][1][0].live;
+        assign lane_fine = lane_phase ? window_q[r][1][1].fine : window_q[r][1][0].fine;
+
         l0tp_lane #(.COPIES(QUADS)) u_lane (
           .clk            (clk),
-          .reference_live (centre_now[r].live),
-          .reference_fine (centre_now[r].fine),
+          .reference_live (lane_live),
+          .reference_fine (lane_fine),
           .window         (window_q[j]),
           .window_late    (window_d2[j]),
           .half_window    (half_window[j]),
@@ -445,7 +458,7 @@ module l0tp_variant_core
 
     // A searches no stream 0 and never merges
     logic unused_passing;
-    assign unused_passing = ^{half_window[0], centre_now[NUM_STREAMS-1:1], results[NUM_STREAMS-1:1],
+    assign unused_passing = ^{half_window[0], results[NUM_STREAMS-1:1],
                               holding, order_step, order_next_step, setting, single_setting};
   end
 

@@ -30,7 +30,7 @@ FAULTS = [
      "s2_old   <= s1_bypass ? wr_data : insert_rdata;", "s2_old   <= insert_rdata;",
      "same_slot", r"window at centre"),
     ("short_guard", "l0tp_slot_store.sv",
-     "late_limit = 32'(GUARD_TICKS + 1)", "late_limit = 32'(1)",
+     "LATE_BASE = 32'(GUARD_TICKS + 1)", "LATE_BASE = 32'(1)",
      "late_edge", r"GUARD:"),
     ("lost_collision", "l0tp_slot_store.sv",
      "collision <= accepted && !stores;", "collision <= 1'b0;",
