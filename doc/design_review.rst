@@ -501,3 +501,20 @@ Findings during the design
        seen to fail on a guard cut to one cycle. Unit benches of the
        control block, the time base and the core test the frame, the
        reader and the swap. Routed runs: runs/full_serial.md.
+   * - D19
+     - B's unlocked core placement stopped in HeAP's first iteration after
+       small shell changes (the marker flag copy, the control block's
+       registered response length). The packer pairs each constant driver
+       with the first flip-flop whose data is that constant, through DI;
+       in B ground was paired with a core flip-flop while the floorplan
+       kept the driver in the shell, so the pair fitted in no region.
+     - medium
+     - A constant driver goes to the region of the flip-flop paired with
+       it, and in B's locked run the core flip-flops paired with a driver,
+       which then sits at A's site, take the constant through M.
+     - Runs: with a finite attempt limit nextpnr names ``$PACKER_GND`` as
+       the cell it cannot place; after the fix all four of B's core
+       placements of the marker-copy shell finish and the locked runs
+       route ground to ``u_core.u_config.rst_stage`` through M
+       (runs/full_closure.md, make full of 4049632). No test exercises
+       the floorplan script outside nextpnr.

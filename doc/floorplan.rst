@@ -186,6 +186,20 @@ even after the masks were split into stream parts (``runs/full_stripes.md``).
 B's core placements do not depend on A, so ``make full`` runs them beside
 A's seeds.
 
+The packer's two constant drivers, ``$PACKER_GND`` and ``$PACKER_VCC``, are
+each paired with the first flip-flop whose data is that constant, through
+the flip-flop's DI input, so driver and flip-flop share a slice. Which
+flip-flop that is changes with the netlist: in A both partners are shell
+flip-flops, while with the record marker copy in the shell B paired ground
+with a core flip-flop. With the driver kept in the shell region that pair
+fitted in no region, and HeAP's strict legaliser searched for a site
+forever, which is why small shell changes used to stop B's core
+placement. The floorplan script therefore puts a constant driver in the
+region of its paired flip-flop, and in B's locked run, where the drivers
+take A's sites, a core flip-flop paired with one of them takes the
+constant through M instead, as ``flow/shell_pairing.py`` does for the
+shell's flip-flops (``runs/full_closure.md``).
+
 The core placed this way meets its own shell, not A's. With A's shell of
 commit cbc5c9c every B seed routed; with A's shell of commit 79c99bb only
 seed 1 routed, in 154 router2 iterations, and seeds 2 to 4 stalled, their

@@ -102,3 +102,77 @@ Nothing of B was routed and the run failed. The change was reverted
 (commit cbf33f4), and the crossing miss of A seed 3 stays open. Why a
 small change of the shell stops HeAP's first iteration in B's unlocked
 core placement was not found.
+
+## Why B's core placement stopped: the constant drivers
+
+Runs of 2026-12-22 on the shell of commit 064c419 (`shell-f40ba5c4c305`),
+B seed 1 without the lock, as in the `core-place` target:
+
+| Run | Result |
+|---|---|
+| Makefile settings (`--placer-heap-cell-placement-timeout 0`) | log ends at `Running main analytical placer.` |
+| same with `--debug` | the last line, for minutes, is `Legalising $PACKER_GND (TRELLIS_COMB) priority=2`, right after the carry chains |
+| finite attempt limit | `ERROR: Unable to find legal placement for cell '$PACKER_GND' of type 'TRELLIS_COMB' after 10001 attempts` |
+| `$PACKER_GND` and `$PACKER_VCC` left out of the regions, seeds 1 and 2 | HeAP finished (386 s on seed 1); ground landed at X82/Y39, in the core rows |
+| fixed BEL attribute on both drivers (commit 5b90cb4), A and B | `terminate called after throwing an instance of 'std::out_of_range' what(): dict::at()` right after `Placed 211 cells based on constraints` |
+| ground in a 5 by 5 tile shell box, B | stopped in the first iteration again |
+| ground and supply in the core region, A seed 1 and B seeds 1 to 4 | stopped in the first iteration, A as well |
+
+The placed netlist of the free run named the cause. The packer pairs each
+constant driver with the first flip-flop whose data is that constant,
+through the flip-flop's DI input, which only the LUT of the same slice can
+drive. In B with the marker copy, ground was paired with
+`u_core.u_config.rst_stage`, a core flip-flop, while the floorplan kept
+the driver in the shell, so the pair fitted in no region. In A the
+drivers are paired with `u_farm_rst.stage` and a bit of `variant_id`, both
+in the shell, which is why A never stopped. The shell changes of 362fd2e
+and 064c419 moved the pairing in B; that is why small shell changes
+stopped B.
+
+The free placement of commit 704d3ba let B's core placement finish, but
+B's locked runs then failed with `ERROR: Failed to route arc 376.0 of net
+'$PACKER_GND_NET', from X116/Y44/F0_SLICE to X82/Y39/DI0_SLICE`: ground
+takes A's site, and the core flip-flop kept its DI input. Rewiring the
+flip-flop to M before the unlocked placement did not help (HeAP still
+stopped), as the packer's pairing stays in force.
+
+Commit 4049632 puts a constant driver in the region of the flip-flop it is
+paired with (`flow/floorplan.py`), and in B's locked run the core
+flip-flops paired with a driver take the constant through M, as
+`flow/shell_pairing.py` already does for the shell's flip-flops. B's log
+then shows `floorplan: 1 core flip-flops paired with a constant driver take
+it through M: u_core.u_config.rst_stage_TRELLIS_FF_Q`.
+
+## make full of commit 4049632
+
+`make full FULL_JOBS=8 PNR_TIMEOUT=1500`, shell `shell-f40ba5c4c305` (the
+RTL of 064c419, marker copy in), cores `core-A-1d791717a0ad` and
+`core-B-0ad756aec7fb`. B's four core placements finished HeAP (20 to 28
+iterations).
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 86.05 | 83.64 | 95.25 | 86.66 | 78.55, missed | 73.23, missed | not routed | 86.68 |
+| local_clk (listed) | 125 | 117.14 | 104.08 | 115.59 | 112.73 | 112.87 | 112.47 | not routed | 110.73 |
+| rx_clk, slowest | 125 | 127.53 (4) | 124.25 (5), missed | 126.50 (1) | 126.77 (1) | 133.00 (4) | 124.98 (4), missed | not routed | 127.05 (4) |
+| ttc_clk | 40 | 80.91 | 86.39 | 88.39 | 83.42 | 78.72 | 75.83 | not routed | 80.22 |
+
+A's figures are those of the run of 064c419: A's drivers are paired in the
+shell, so A's regions and placement did not change.
+
+    crossing_delays: 14 of 14 rows with paths, 0 unlisted crossings, 0 failures, 5 s   (each of the 7 routed runs)
+    shell_lock: ...B-s1-...: 48119 shell cells, 0 moved, 0 missing, 0 extra, 0 with another data input, PASS  (also B seeds 2 and 4)
+    closure: A met on seeds 1, 3, 4, not met on 2 (committed seed 1): closed
+    closure: B met on seeds 4, not met on 1, 2, 3 (committed seed 1): not closed
+    closure: FAIL
+
+The marker crossing now passes on every routed run, and B seed 4 routes
+for the first time (71 overused wires at iteration 21). B seed 3 stalled
+(203 overused wires at iteration 40, 2,068 at iteration 107 when the time
+limit stopped it). B seed 1's core_clk path ran from the store's accepted
+SOB flag through the horizon selection (2.88 ns of routing) and the late
+limit subtraction (3.08 ns) into the late test, 12.73 ns; the same path is
+A seed 1's critical path (11.62 ns, 7.92 ns of it routing). B seed 2's
+ran from `u_core.second` through the one selection of a reference's centre
+entry that four lanes shared, 3.20 ns and then 8.32 ns of routing across
+the core, 13.66 ns.
