@@ -149,6 +149,14 @@ module l0tp_mac_rx
 
   assign rx_rst = rst_copy[0];
 
+  // Kept copies of the byte strobe for the field decisions, the payload
+  // packing and the checksum, so that no one flip-flop drives the whole MAC:
+  // on receive port 4 the single strobe sat 4.13 ns of routing away from the
+  // logic it fed (runs/full_closure.md). Each equals s1_valid every cycle.
+  localparam int VALID_COPIES = 3;
+
+  (* keep *) logic s1_valid_copy [VALID_COPIES];
+
   always_ff @(posedge rx_clk or posedge rst_copy[0])
     if (rst_copy[0]) begin
       framer      <= WAIT_GAP;
@@ -244,10 +252,23 @@ module l0tp_mac_rx
   logic [11:0] frame_length;
   logic        in_frame;
 
+  for (genvar k = 0; k < VALID_COPIES; k++) begin : g_valid_copy
+    (* keep *)
+    always_ff @(posedge rx_clk or posedge rst_copy[0])
+      if (rst_copy[0]) s1_valid_copy[k] <= 1'b0;
+      else             s1_valid_copy[k] <= framer == DATA && rx_dv;
+
+`ifndef SYNTHESIS
+    always @(posedge rx_clk)
+      if (s1_valid_copy[k] !== s1_valid)
+        $error("mac_rx: byte strobe copy %0d differs from s1_valid", k);
+`endif
+  end
+
   // Decode the byte index a stage early, so that every field decision
   // starts from a flip-flop.
   function automatic logic at(logic [5:0] k);
-    return s1_valid && s1_at[k];
+    return s1_valid_copy[0] && s1_at[k];
   endfunction
 
   function automatic logic breaks(byte_rule_t rule, logic [7:0] data);
@@ -303,7 +324,7 @@ module l0tp_mac_rx
       wr_last   <= 1'b0;
       end_valid <= 1'b0;
 
-      if (s1_valid) begin
+      if (s1_valid_copy[2]) begin
         recent       <= field[39:0];
         crc          <= crc_byte(s1_first ? 32'hFFFF_FFFF : crc, s1_data);
         frame_length <= 12'(s1_index) + 12'd1;
@@ -409,7 +430,7 @@ module l0tp_mac_rx
       if (at(41) && is_ip && payload_left != 16'd0)
         payload_active <= 1'b1;
 
-      if (s1_valid && payload_active) begin
+      if (s1_valid_copy[1] && payload_active) begin
         lane         <= lane == 3'd5 ? 3'd0 : lane + 1'b1;
         payload_left <= payload_left - 1'b1;
         for (int k = 0; k < 6; k++)
