@@ -176,3 +176,31 @@ A seed 1's critical path (11.62 ns, 7.92 ns of it routing). B seed 2's
 ran from `u_core.second` through the one selection of a reference's centre
 entry that four lanes shared, 3.20 ns and then 8.32 ns of routing across
 the core, 13.66 ns.
+
+## make full of commit ed8a648: store limit registers and per-lane centre selection
+
+Shell `shell-7f722f03173c`, cores `core-A-4245c6eea581` and
+`core-B-75500960c301`, `make full FULL_JOBS=8 PNR_TIMEOUT=1500`.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 97.52 | 84.93 | 95.32 | 89.26 | not routed | 101.07 | not routed | 97.37 |
+| local_clk (listed) | 125 | 118.74 | 111.31 | 115.73 | 103.08 | not routed | 113.56 | not routed | 112.51 |
+| rx_clk, slowest | 125 | 124.94 (4), missed | 128.82 (2) | 140.73 (3) | 129.89 (1) | not routed | 136.76 (2) | not routed | 128.80 (4) |
+| ttc_clk | 40 | 88.14 | 91.32 | 85.82 | 81.66 | not routed | 81.02 | not routed | 83.33 |
+
+core_clk rose on every routed run: A seed 1 from 86.05 to 97.52 MHz and
+B's routed seeds to 97 to 101 MHz, against 73 to 87 MHz on 4049632. A
+seed 1 missed rx_clk[4] by 0.06 ns: the receive MAC's byte strobe
+`s1_valid` lay 4.13 ns of routing from the decode logic it fed, the path
+that missed rx_clk[5] on A seed 2 of 064c419. B seeds 1 and 3 did not
+route: router2 came down to 258 overused wires (seed 1, iteration 36) and
+283 (seed 3, iteration 49) and then rose to 7,650 and 6,779 before the time
+limit. Coverage passed (A 94.3 %, B 94.4 %, merged 94.5 %), and so did the
+netlist smoke case of A.
+
+B's core placements of seeds 1 and 3 were made again at HeAP beta 0.5
+instead of 0.7 and routed with A seed 1's shell: router2 printed the same
+overuse at every iteration as with 0.7 (300 at iteration 50 on seed 1, 568
+at iteration 60 on seed 3), so the setting did not change these placements
+and was left at 0.7.
