@@ -457,11 +457,12 @@ Findings during the design
        The masks test each stream's conditions beside that stream's lanes,
        and B's core is placed in a run of B without the lock and then
        locked with A's shell.
-     - Covered in part: in the make full run of ef37e33 A routes and
-       meets every clock but the listed local_clk on four seeds, and B,
-       with its ordering payload in block RAM and the lane result copies,
-       on seeds 1 to 3; seed 4 stalls in the core's own wiring around the
-       masks (runs/full_closure.md). Listed in the README's open items.
+     - Covered in part: A routes on four seeds in every make full run.
+       B, with its ordering payload in block RAM and the lane result
+       copies, routed seeds 1 to 3 of ef37e33, seeds 1, 2 and 4 of
+       4049632, seeds 2 and 4 of ed8a648 and seeds 3 and 4 of 34af078; the
+       other seeds stall in the core's own wiring around the masks
+       (runs/full_closure.md). Listed in the README's open items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

@@ -83,16 +83,18 @@ unchanged. `build/` may be a link to a cache folder.
 
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
-ef37e33 (`runs/full_closure.md`), whose RTL is that of commit 73d7489 and
-of this commit. CI passed on a clean clone of commit cbf33f4
+34af078 (`runs/full_closure.md`), whose RTL, constraints and flow are those
+of this commit. CI passed on a clean clone of commit f41ecf9 in 407 s
 (`runs/ci.md`); the commits after it change only run records and
 documents.
 
-`make full` of ef37e33 gives the closure verdict PASS for both variants
-(every clock met on the committed seed and at least one other, with
-local_clk as a listed miss) and the shell comparison passes, but the
-target fails: the routed crossing check finds one crossing of A seed 3
-over its bound (section Open).
+Timing closure is not reached. In the `make full` run of 34af078 A met
+every clock but the listed local_clk on seeds 2 and 3 and missed a receive
+clock on its committed seed 1 (rx_clk[6], 124.19 MHz) and on seed 4; B met
+every clock but local_clk on seed 4 only, missed core_clk on seed 3 and did
+not route seeds 1 and 2. The closure verdict is FAIL for both variants
+(section Timing). Every crossing is within its routed bound and the shell
+comparison passes on every routed B seed.
 
 Met:
 
@@ -104,7 +106,8 @@ Met:
   B 44,654 (53 %), with 110 DP16KD each.
 - CI runs in 7 to 19 minutes from a clean clone (`runs/ci.md`): 1,148 s
   at commit f960160 with an empty HOME, beside two place-and-route runs,
-  and 417 s at commit cbf33f4 on an otherwise idle machine.
+  417 s at commit cbf33f4 on an otherwise idle machine and 407 s at commit
+  f41ecf9 beside two `make full` runs.
 - All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH
@@ -128,14 +131,14 @@ Met:
 - 1 MHz of triggers for 1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`):
   every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
   in both variants.
-- Line coverage of the RTL by the top-level cases: A 94.3 %, B 94.3 %,
-  merged 94.4 % at commit 79c99bb (`make coverage`); every uncovered line
+- Line coverage of the RTL by the top-level cases: A 94.4 %, B 94.4 %,
+  merged 94.5 % at commit 34af078 (`make coverage`); every uncovered line
   has a reason.
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on, with 22 TTC messages in
   its window (CI). The smoke case `full_rate` on the synthesized netlist
   of each variant matches the model and the RTL's outputs at commit
-  79c99bb (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
+  34af078 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
   keeps; 1,604 s for A beside other runs).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); the model, flow and testbench script tests
@@ -172,66 +175,76 @@ Met:
   boundary carries 1,034 bits in A and 1,133 in B (rows D17 and D18).
 - Placement is repeatable: two runs of one netlist, settings and seed gave
   byte-identical routed netlists (`runs/floorplan.md`).
-- A meets every clock but the listed local_clk on all four seeds, hold
-  included, in the floorplan (core band across the top, shell below it),
-  and its committed seed 1 packs into a bitstream (1,168,930 bytes); see
-  section Timing.
+- A routes on all four seeds in the floorplan (core band across the top,
+  shell below it), with hold met on every clock, and meets every clock
+  but the listed local_clk on seeds 2 and 3 of 34af078; section Timing.
+  Its seed 1 packs into a bitstream of 1,182,677 bytes.
 - B routes in the floorplan with A's shell locked: the masks test each
   stream's conditions beside that stream's lanes, and B's core is placed
-  in a run without the lock and then locked with A's shell. In the run of
-  ef37e33 B seeds 1, 2 and 3 met every clock but the listed local_clk,
-  the shell comparison passed on all three (48,145 shell cells, none
-  moved), and seed 1 packs into a bitstream (1,375,562 bytes); seed 4 did
-  not route (section Open). The receive clock trees and the ttc_clk tree
-  of A seed 1 and B seed 1 matched pip for pip in the runs of cbc5c9c and
-  79c99bb; that comparison was not repeated on ef37e33.
-- Every crossing is within its routed bound on A seeds 1, 2 and 4 and B
-  seeds 1 to 3 of ef37e33 (`doc/clocks.rst`); A seed 3 misses one.
+  in a run without the lock and then locked with A's shell. B's core
+  placement no longer stops when the shell changes: the packer's constant
+  drivers now go to the region of the flip-flop they are paired with
+  (review row D19). In the run of 34af078 the shell comparison passed on
+  B seeds 3 and 4 (no shell cell moved). The receive clock trees and the
+  ttc_clk tree of A seed 1 and B seed 1 matched pip for pip in the runs of
+  cbc5c9c and 79c99bb; that comparison was not repeated since.
+- Every crossing is within its routed bound on every routed run of
+  4049632 and ed8a648 and on A seeds 1 to 4 and B seed 3 of 34af078
+  (`doc/clocks.rst`): the record marker flags are copied into local_clk
+  flip-flops before the slot selection. B seed 4 of 34af078 exceeds the
+  upper bound of the scaler copy FIFO row (8.39 ns against 8.0 ns; section
+  Open).
 - The same commit, settings and seed give the same figures on another
-  machine from an empty cache: A seeds 1 and 2 and B seeds 1 and 3 of
-  ef37e33 repeat the run of 73d7489 figure for figure.
+  machine from an empty cache (A seeds 1 and 2 and B seeds 1 and 3 of
+  ef37e33 repeated the run of 73d7489 figure for figure), and A's figures
+  of 4049632 repeat those of 064c419, whose A netlist is the same.
 
 ### Timing
 
-`make full` of commit ef37e33 (`runs/full_closure.md`), in MHz, hold met
+`make full` of commit 34af078 (`runs/full_closure.md`), in MHz, hold met
 on every clock of every routed run:
 
 | Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core_clk | 80 | 94.91 | 87.72 | 86.22 | 93.40 | 87.95 | 88.03 | 84.64 | not routed |
-| local_clk (listed) | 125 | 113.29 | 111.30 | 113.06 | 106.93 | 114.55 | 120.11 | 120.71 | not routed |
-| rx_clk 0 to 6, slowest | 125 | 127.81 (port 1) | 132.89 (port 2) | 135.14 (port 0) | 129.23 (port 4) | 127.28 (port 2) | 125.41 (port 1) | 132.49 (port 6) | not routed |
-| ttc_clk | 40 | 76.89 | 91.70 | 76.78 | 77.08 | 82.93 | 82.29 | 81.39 | not routed |
+| core_clk | 80 | 96.13 | 103.38 | 96.63 | 90.99 | not routed | not routed | 70.78, missed | 89.37 |
+| local_clk (listed) | 125 | 111.67 | 119.08 | 122.62 | 115.86 | not routed | not routed | 111.71 | 110.08 |
+| rx_clk 0 to 6, slowest | 125 | 124.19 (port 6), missed | 135.67 (port 2) | 133.39 (port 3) | 115.25 (port 4), missed | not routed | not routed | 135.24 (port 6) | 127.11 (port 3) |
+| ttc_clk | 40 | 80.70 | 83.78 | 79.88 | 82.58 | not routed | not routed | 75.00 | 78.48 |
+
+Closure needs every clock met on the committed seed 1 and at least one
+other. A is closed on seeds 2 and 3 but not on seed 1; B only on seed 4.
+The run of ed8a648, one commit earlier, came closer: A met on seeds 2, 3
+and 4 and missed rx_clk[4] on seed 1 by 0.06 ns, and B met on seeds 2 and
+4 (core_clk 101.07 and 97.37 MHz) and did not route seeds 1 and 3.
 
 local_clk misses 125 MHz and is listed in `flow/timing_misses.txt`, so
 `make full` reports it with its reason and does not fail on it:
 
 | Clock | Target | Best routed | Cause | Attempts |
 |---|---|---|---|---|
-| local_clk | 125 MHz | 122.31 MHz (B seed 4, cbc5c9c); 121.86 MHz (A seed 1, cbc5c9c); 120.71 MHz on ef37e33 (B seed 3) | control endpoint and transmit MAC paths of 8 to 9 levels whose routes detour through the congested shell | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz, `runs/full_serial.md`); 4: the endpoint's opcode direction and last index registered (110.7 to 119.5 MHz on 79c99bb, whose seed 1 path now runs from the header through the response length into the transmit MAC, `runs/full_stripes.md`); 5: the read response length and the control block's small register values registered (A seed 1 121.82 MHz on commit 362fd2e; taken out because B's core placement then stopped in HeAP's first iteration, `runs/full_payload.md`). On ef37e33 the worst paths run from the transmit MAC's byte state (A seed 1, 1.65 ns logic and 7.17 ns routing) and from the endpoint header into its state (B seeds 1 and 2) |
+| local_clk | 125 MHz | 122.62 MHz (A seed 3, 34af078); 122.31 MHz (B seed 4, cbc5c9c); 121.86 MHz (A seed 1, cbc5c9c) | control endpoint and transmit MAC paths of 8 to 9 levels whose routes detour through the congested shell | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz, `runs/full_serial.md`); 4: the endpoint's opcode direction and last index registered (110.7 to 119.5 MHz on 79c99bb, whose seed 1 path now runs from the header through the response length into the transmit MAC, `runs/full_stripes.md`); 5: the read response length and the control block's small register values registered (A seed 1 121.82 MHz on commit 362fd2e; taken out because B's core placement then stopped in HeAP's first iteration, `runs/full_payload.md`; the cause of that stop was later found in the floorplan, review row D19, and the change was not tried again). On ef37e33 the worst paths run from the transmit MAC's byte state (A seed 1, 1.65 ns logic and 7.17 ns routing) and from the endpoint header into its state (B seeds 1 and 2) |
 
 Open:
 
-- `make full` fails on the routed crossing check of A seed 3: the record
-  marker flags, written on core_clk, reach the packetizer's scan enable on
-  local_clk through the 32-to-1 slot selection, 8.19 ns against a bound
-  of one local_clk period (8.0 ns). Copying the flags into local_clk
-  flip-flops before the selection (commit 064c419) brought every A seed
-  within the bound, but B's core placement then stopped in HeAP's first
-  iteration on all four seeds, as with the shell changes of 362fd2e, so
-  the change was reverted (`runs/full_closure.md`). Why a small shell
-  change stops B's unlocked core placement was not found.
-- B seed 4 does not route: router2 came down to 704 overused wires and
-  rose to 6,520 before the time limit. The overuse lies on the masks'
-  selection of the reference's result, the lane result copies and the
-  configuration groups at x 47 to 75, y 15 to 36. Router2's alternate
-  weights and routing without timing weights were tried on the same
-  placements; neither routed seed 4 and both spoiled seed 1. The
-  wiring of the masks' selection of 85 bits out of five references is the
-  next thing to cut (review row D16).
-- A seed 2 of commit 064c419 missed rx_clk[5] at 124.25 MHz, so the
-  margin of the receive clocks is thin (125.41 MHz on B seed 2 of
-  ef37e33).
+- Timing closure. A's receive clocks miss on some seeds: the receive
+  MAC's field decisions are six to eight LUT levels behind a byte register
+  that sits near the port's pins, and a seed that places the decode far
+  from it misses (rx_clk[6] of A seed 1 at 124.19 MHz and rx_clk[4] of A
+  seed 4 at 115.25 MHz on 34af078, rx_clk[4] of A seed 1 at 124.94 MHz on
+  ed8a648). Copies of the byte strobe (34af078) removed the path of
+  ed8a648 but not the depth. A further register stage in the MAC's decode
+  is the next step.
+- B does not route on every seed: seeds 1 and 2 of 34af078 and seeds 1
+  and 3 of ed8a648 stalled in router2, and B seed 3 of 34af078 routed with
+  one route of 13.44 ns from a reference's entry copy to a mask's
+  selection, 46 tiles apart. The wiring of the masks' selection of 85 bits
+  out of five references is the next thing to cut (review row D16).
+  HeAP's beta of 0.5 instead of 0.7 left B's placements unchanged.
+- The crossing check's row for the scaler copy FIFO failed on B seed 4 of
+  34af078 at 8.39 ns against one local_clk period. The figure is an upper
+  bound, because the distributed RAM's output is also reached from its
+  local_clk read address; the check does not yet separate the write-data
+  part, so the row stays a failure.
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
   per clock, but the check leaves out crossings between unrelated clocks,
   I/O paths and the skew of the global clock network, and nextpnr 0.11

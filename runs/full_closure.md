@@ -204,3 +204,44 @@ instead of 0.7 and routed with A seed 1's shell: router2 printed the same
 overuse at every iteration as with 0.7 (300 at iteration 50 on seed 1, 568
 at iteration 60 on seed 3), so the setting did not change these placements
 and was left at 0.7.
+
+## make full of commit 34af078: copies of the receive MAC's byte strobe
+
+Shell `shell-d8f1a3655239`, cores `core-A-4245c6eea581` and
+`core-B-75500960c301` (the cores of ed8a648), `make full FULL_JOBS=8
+PNR_TIMEOUT=1500`.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 96.13 | 103.38 | 96.63 | 90.99 | not routed | not routed | 70.78, missed | 89.37 |
+| local_clk (listed) | 125 | 111.67 | 119.08 | 122.62 | 115.86 | not routed | not routed | 111.71 | 110.08 |
+| rx_clk, slowest | 125 | 124.19 (6), missed | 135.67 (2) | 133.39 (3) | 115.25 (4), missed | not routed | not routed | 135.24 (6) | 127.11 (3) |
+| ttc_clk | 40 | 80.70 | 83.78 | 79.88 | 82.58 | not routed | not routed | 75.00 | 78.48 |
+
+    closure: A met on seeds 2, 3, not met on 1, 4 (committed seed 1): not closed
+    closure: B met on seeds 4, not met on 1, 2, 3 (committed seed 1): not closed
+    closure: FAIL
+    shell_lock: ...B-s3-...: 48830 shell cells, 0 moved, 0 missing, 0 extra, 0 with another data input, PASS  (also B seed 4)
+    crossing_delays: 14 of 14 rows with paths, 0 unlisted crossings, 0 failures   (A seeds 1 to 4, B seed 3)
+    crossing_delays: 14 of 14 rows with paths, 0 unlisted crossings, 8 failures, 6 s   (B seed 4)
+    crossing_delays: FAIL: row 'Scaler copy FIFO pointers and data': 8.39 ns exceeds 8.0 ns, u_control.u_scalers.u_copy_fifo.mem.0.0$DPRAM_COMB3 -> u_control.u_scalers.head_word_TRELLIS_FF_Q_7.DI (core_clk to local_clk, 1 LUTs)
+
+The s1_valid path of ed8a648 did not come back, but A's receive clocks
+missed on other paths of the same MAC: on A seed 1 (port 6) and A seed 4
+(port 4, 3.69 ns of routing from `s1_data` and then seven LUTs) the path
+runs from the byte register of the first stage (`rtl/l0tp_mac_rx.sv`, the
+framer's block) into the field decision block, six to eight LUT levels. B
+seeds 1 and 2 stalled in router2 (seed 1 rose to 6,975 overused wires at
+iteration 36) and B seed 3 routed with core_clk at 70.78 MHz, its path
+one route of 13.44 ns from a reference entry copy at (21,35) to a mask's
+selection at (67,28). B seed 4's failing crossing row is an upper bound
+(the distributed RAM's output is also reached from its local_clk read
+address); the write-data part of it was not separated. Coverage (A
+94.4 %, B 94.4 %, merged 94.5 %) and the netlist smoke case of both
+variants passed; A seed 1 packed into a bitstream of 1,182,677 bytes,
+and B seed 1 had none to pack. `runs/placement_A.png` (A seed 1) and
+`runs/placement_B.png` (B seed 4) are drawn from this run.
+
+Over the three `make full` runs of this session no commit closed both
+variants: each RTL change moved every placement, and the seeds that
+missed moved with it.
