@@ -84,7 +84,7 @@ unchanged. `build/` may be a link to a cache folder.
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
 34af078 (`runs/full_closure.md`), whose RTL, constraints and flow are those
-of this commit. CI passed on a clean clone of commit f41ecf9 in 407 s
+of this commit. CI passed on a clean clone of commit 85cec2a in 381 s
 (`runs/ci.md`); the commits after it change only run records and
 documents.
 

@@ -27,6 +27,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | f960160 | stream parts of the masks, receive reset synchronizers in the MAC, two trigger queue copies, endpoint cut, B's core placed without the lock, core extraction tests | 78 passed | 10 drawn and 1 hand-written caught | pass | 1,148 s |
 | cbf33f4 | ordering payload in block RAM, lane result copies, closure verdict tests (machine otherwise idle) | 78 passed | 10 drawn and 1 hand-written caught | pass | 417 s |
 | f41ecf9 | constant drivers in their flip-flop's region, marker flag copy, store late limit registers, per-lane centre selection, MAC byte strobe copies (beside two make full runs) | 78 passed | 10 drawn and 1 hand-written caught | pass | 407 s |
+| 85cec2a | run records and README only, on an otherwise idle machine | 78 passed | 10 drawn and 1 hand-written caught | pass | 381 s |
 
 Lines from the run of commit 874bb2d:
 
