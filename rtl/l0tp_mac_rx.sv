@@ -106,6 +106,15 @@ module l0tp_mac_rx
     endcase
   endfunction
 
+  function automatic logic breaks(byte_rule_t rule, logic [7:0] data);
+    return rule.care && (data & rule.mask) != rule.value;
+  endfunction
+
+  // destination byte k of the own MAC address, first byte at index 0
+  function automatic logic [7:0] own_mac_byte(logic [2:0] index);
+    return index < 3'd6 ? OWN_MAC[8 * (5 - int'(index)) +: 8] : 8'h00;
+  endfunction
+
   // strip preamble and SFD, number the bytes
 
   typedef enum logic [1:0] {
@@ -123,7 +132,17 @@ module l0tp_mac_rx
   logic [7:0]  s1_data;
   logic [10:0] s1_index;
   logic [63:0] s1_at;
-  byte_rule_t  s1_ip_rule, s1_arp_rule;
+
+  // Byte tests taken a stage early from rx_data, so that the field
+  // decisions start from flip-flops and not from the byte register: on the
+  // full device such paths from s1_data ran through six to eight LUTs and
+  // missed 125 MHz (runs/full_closure.md). Within a frame s1_data holds the
+  // byte before rx_data, which gives the two-byte fields; s1_crc_data is the
+  // byte's own part of the CRC update, which is linear in CRC and byte.
+  logic        s1_ip_break, s1_arp_break, s1_own_byte, s1_bcast_byte;
+  logic        s1_type_ip, s1_type_arp, s1_count_bad, s1_udp_short, s1_udp_differs;
+  logic [31:0] s1_crc_data;
+  logic [15:0] udp_total;
 
   // Release the reset request through a synchronizer of the MAC's own, with
   // one kept copy of its last stage for each group of flip-flops below, so
@@ -170,8 +189,16 @@ module l0tp_mac_rx
       s1_data     <= '0;
       s1_index    <= '0;
       s1_at       <= '0;
-      s1_ip_rule  <= ANY;
-      s1_arp_rule <= ANY;
+      s1_ip_break    <= 1'b0;
+      s1_arp_break   <= 1'b0;
+      s1_own_byte    <= 1'b0;
+      s1_bcast_byte  <= 1'b0;
+      s1_type_ip     <= 1'b0;
+      s1_type_arp    <= 1'b0;
+      s1_count_bad   <= 1'b0;
+      s1_udp_short   <= 1'b0;
+      s1_udp_differs <= 1'b0;
+      s1_crc_data    <= '0;
     end else begin
       s1_valid    <= 1'b0;
       s1_first    <= 1'b0;
@@ -181,8 +208,16 @@ module l0tp_mac_rx
       s1_low      <= count < 11'd64;
       for (int k = 0; k < 64; k++)
         s1_at[k] <= count == 11'(k);
-      s1_ip_rule  <= ip_rule(count[5:0]);
-      s1_arp_rule <= arp_rule(count[5:0]);
+      s1_ip_break    <= breaks(ip_rule(count[5:0]), rx_data);
+      s1_arp_break   <= breaks(arp_rule(count[5:0]), rx_data);
+      s1_own_byte    <= rx_data == own_mac_byte(count[2:0]);
+      s1_bcast_byte  <= rx_data == 8'hFF;
+      s1_type_ip     <= s1_data == 8'h08 && rx_data == 8'h00;
+      s1_type_arp    <= s1_data == 8'h08 && rx_data == 8'h06;
+      s1_count_bad   <= rx_data == 8'd0 || rx_data > 8'(MAX_PRIMITIVES);
+      s1_udp_short   <= {s1_data, rx_data} < 16'd8;
+      s1_udp_differs <= {s1_data, rx_data} != udp_total;
+      s1_crc_data    <= crc_byte(32'h0, rx_data);
 
       case (framer)
         // leave reset only between frames
@@ -239,7 +274,7 @@ module l0tp_mac_rx
   logic        er_seen, keep, dst_own, dst_bcast, is_ip, is_arp, room_fail;
   logic [19:0] checksum;
   logic [16:0] checksum_fold;
-  logic [15:0] ip_total, udp_length, min_length, payload_left, udp_total;
+  logic [15:0] ip_total, udp_length, min_length, payload_left;
   logic        udp_bad;
   logic [10:0] expected_udp;
   logic [47:0] src_mac, arp_sha;
@@ -271,13 +306,8 @@ module l0tp_mac_rx
     return s1_valid_copy[0] && s1_at[k];
   endfunction
 
-  function automatic logic breaks(byte_rule_t rule, logic [7:0] data);
-    return rule.care && (data & rule.mask) != rule.value;
-  endfunction
-
   logic byte_bad;
-  assign byte_bad = s1_low && ((is_ip && breaks(s1_ip_rule, s1_data)) ||
-                              (is_arp && breaks(s1_arp_rule, s1_data)));
+  assign byte_bad = s1_low && ((is_ip && s1_ip_break) || (is_arp && s1_arp_break));
 
   // verdict handed to the commit stage
   logic end_valid, end_fcs_ok, end_accept, end_arp;
@@ -326,7 +356,8 @@ module l0tp_mac_rx
 
       if (s1_valid_copy[2]) begin
         recent       <= field[39:0];
-        crc          <= crc_byte(s1_first ? 32'hFFFF_FFFF : crc, s1_data);
+        // the update is linear, so the byte's part is added from s1_crc_data
+        crc          <= crc_byte(s1_first ? 32'hFFFF_FFFF : crc, 8'h00) ^ s1_crc_data;
         frame_length <= 12'(s1_index) + 12'd1;
         if (s1_er) er_seen <= 1'b1;
         if (byte_bad) keep <= 1'b0;
@@ -336,8 +367,8 @@ module l0tp_mac_rx
       if (s1_valid && s1_first) begin
         er_seen        <= s1_er;
         keep           <= 1'b1;
-        dst_own        <= s1_data == OWN_MAC[47:40];
-        dst_bcast      <= s1_data == 8'hFF;
+        dst_own        <= s1_own_byte;
+        dst_bcast      <= s1_bcast_byte;
         is_ip          <= 1'b0;
         is_arp         <= 1'b0;
         checksum       <= '0;
@@ -348,8 +379,8 @@ module l0tp_mac_rx
       // accept own or broadcast destination
       for (int k = 1; k < 6; k++)
         if (at(6'(k))) begin
-          dst_own   <= dst_own & (s1_data == byte_of(OWN_MAC, 5 - k));
-          dst_bcast <= dst_bcast & (s1_data == 8'hFF);
+          dst_own   <= dst_own & s1_own_byte;
+          dst_bcast <= dst_bcast & s1_bcast_byte;
         end
       if (at(6) && !(dst_own || dst_bcast))
         keep <= 1'b0;
@@ -358,9 +389,9 @@ module l0tp_mac_rx
 
       // classify the EtherType
       if (at(13)) begin
-        is_ip  <= field[15:0] == 16'h0800;
-        is_arp <= field[15:0] == 16'h0806;
-        if (field[15:0] != 16'h0800 && field[15:0] != 16'h0806) keep <= 1'b0;
+        is_ip  <= s1_type_ip;
+        is_arp <= s1_type_arp;
+        if (!s1_type_ip && !s1_type_arp) keep <= 1'b0;
       end
 
       // sum the IPv4 header, bytes 14 to 33
@@ -385,7 +416,7 @@ module l0tp_mac_rx
       // the IPv4 length less its header taken at byte 18
       if (at(39)) begin
         udp_length <= field[15:0];
-        udp_bad    <= field[15:0] < 16'd8 || field[15:0] != udp_total;
+        udp_bad    <= s1_udp_short || s1_udp_differs;
       end
       if (at(40)) begin
         payload_left <= udp_length - 16'd8;
@@ -402,7 +433,7 @@ module l0tp_mac_rx
       if (at(DETECTOR ? 6'd45 : 6'd43)) trace_seq <= field[15:0];
       if (DETECTOR && at(46)) begin
         expected_udp <= {1'b0, s1_data, 2'b00} + {2'b00, s1_data, 1'b0};
-        if (is_ip && (s1_data == 8'd0 || s1_data > 8'(MAX_PRIMITIVES))) keep <= 1'b0;
+        if (is_ip && s1_count_bad) keep <= 1'b0;
       end
       if (DETECTOR && at(47)) expected_udp <= expected_udp + 11'd20;
       if (DETECTOR && at(48) && is_ip &&
