@@ -32,6 +32,22 @@ LUTS_PER_TILE = 8
 # HeAP's strict legaliser searched for a site forever (runs/full_closure.md).
 # A constant driver therefore goes to the region of its paired flip-flop.
 CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
+# In B, each searched stream's four lanes, the masks' part for that stream
+# and the configuration copies of its conditions are kept in one stripe of
+# the core band, five stripes side by side. B's placements without stripes
+# packed the masks' selections of all five streams into one dense block
+# that router2 could not route on some seeds (runs/full_closure.md). The
+# rest of the core stays free within the band.
+STREAM_STRIPES = 5
+STRIPE_PATTERNS = (
+    re.compile(r"u_core\.reference_stream\[\d\]\.searched_stream\[(\d)\]\."),
+    re.compile(r"u_core\.u_masks\.stream_part\[(\d)\]\."),
+    re.compile(r"u_core\.u_config\.(?:require|forbid)_st\[(\d)\]"),
+)
+CONDITION_GROUP = re.compile(r"u_core\.u_config\.g_group\[(\d+)\]\.")
+CONDITION_FIRST_GROUP = 6
+QUADS = 4
+B_MARKER = "u_core.merging."
 GROUP_SUFFIX = re.compile(r"\$(CCU2_COMB[01]|DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$")
 
 
@@ -39,6 +55,31 @@ def slice_tiles(x0, y0, x1, y1):
     columns = sum(1 for x in SLICE_COLUMNS if x0 <= x <= x1)
     rows = sum(1 for y in SLICE_ROWS if y0 <= y <= y1)
     return columns * rows
+
+
+def stripe_rect(stream):
+    """Tile rectangle of one stream's stripe, a fifth of the core band."""
+    x0, y0, x1, y1 = CORE_RECT
+    width = x1 - x0 + 1
+    left = x0 + (stream * width) // STREAM_STRIPES
+    right = x0 + ((stream + 1) * width) // STREAM_STRIPES - 1
+    return left, y0, right, y1
+
+
+def stripe_region(stream):
+    return f"core_stream{stream}"
+
+
+def stream_of(name):
+    """Searched stream of a core cell kept in a stripe, else None."""
+    for pattern in STRIPE_PATTERNS:
+        match = pattern.match(name)
+        if match:
+            return int(match.group(1))
+    match = CONDITION_GROUP.match(name)
+    if match and int(match.group(1)) >= CONDITION_FIRST_GROUP:
+        return (int(match.group(1)) - CONDITION_FIRST_GROUP) // QUADS
+    return None
 
 
 def region_of_location(x, y):
@@ -132,6 +173,7 @@ def assign_regions(netlist):
     """Region of every fabric cell, the same for every cell of a group."""
     names = [name for name, cell in netlist.cells.items() if str(cell.type) in FABRIC_TYPES]
     keys = {name: netlist.key(name) for name in names}
+    stripes = any(key.startswith(B_MARKER) for key in keys.values())
     regions = {}
     for members in group_cells(netlist, names):
         # a constant driver follows the flip-flop paired with it
@@ -140,22 +182,32 @@ def assign_regions(netlist):
         if len(sides) > 1:
             raise RuntimeError(f"floorplan: group of {members[0]} has cells of both shell and core")
         side = sides.pop()
+        if side == CORE_REGION and stripes:
+            streams = {stream_of(keys[name]) for name in deciding}
+            if len(streams) == 1 and None not in streams:
+                side = stripe_region(streams.pop())
         for name in members:
             regions[name] = side
     return regions, keys
 
 
 def fill_table(netlist, regions):
-    counts = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0, "DP16KD": 0} for region in (SHELL_REGION, CORE_REGION)}
+    """Fill of the shell, the core band and each stripe in use."""
+    names = [SHELL_REGION, CORE_REGION] + sorted({r for r in regions.values() if r.startswith("core_stream")})
+    counts = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0, "DP16KD": 0} for region in names}
     for name, region in regions.items():
         cell_type = str(netlist.cells[name].type)
-        if cell_type in counts[region]:
-            counts[region][cell_type] += 1
+        for counted in {region, SHELL_REGION if region == SHELL_REGION else CORE_REGION}:
+            if cell_type in counts[counted]:
+                counts[counted][cell_type] += 1
+    tiles_of = region_tiles()
+    for region in names[2:]:
+        tiles_of[region] = slice_tiles(*stripe_rect(int(region[len("core_stream"):])))
     rows = []
-    for region, tiles in sorted(region_tiles().items(), reverse=True):
-        luts = tiles * LUTS_PER_TILE
+    for region in names:
+        luts = tiles_of[region] * LUTS_PER_TILE
         used = counts[region]
-        rows.append((region, tiles, used["TRELLIS_COMB"], used["TRELLIS_FF"], used["DP16KD"],
+        rows.append((region, tiles_of[region], used["TRELLIS_COMB"], used["TRELLIS_FF"], used["DP16KD"],
                      100.0 * used["TRELLIS_COMB"] / luts, 100.0 * used["TRELLIS_FF"] / luts))
     return rows
 
@@ -203,14 +255,16 @@ def apply_floorplan(context):
     # create regions and constrain cells
     context.createRectangularRegion(CORE_REGION, *CORE_RECT)
     context.createRectangularRegion(SHELL_REGION, *SHELL_RECT)
+    for stream in sorted({int(r[len("core_stream"):]) for r in regions.values() if r.startswith("core_stream")}):
+        context.createRectangularRegion(stripe_region(stream), *stripe_rect(stream))
     for name, region in regions.items():
         context.constrainCellToRegion(name, region)
 
     digest = hashlib.sha256("".join(f"{name} {regions[name]}\n" for name in sorted(regions)).encode()).hexdigest()
     print(f"floorplan: {len(regions)} fabric cells constrained, assignment {digest[:12]}")
-    print(f"  {'region':<6} {'tiles':>6} {'LUTs':>6} {'FFs':>6} {'EBR':>4} {'LUT %':>6} {'FF %':>5}")
+    print(f"  {'region':<12} {'tiles':>6} {'LUTs':>6} {'FFs':>6} {'EBR':>4} {'LUT %':>6} {'FF %':>5}")
     for row in fill_table(netlist, regions):
-        print("  {:<6} {:>6} {:>6} {:>6} {:>4} {:>6.1f} {:>5.1f}".format(*row))
+        print("  {:<12} {:>6} {:>6} {:>6} {:>4} {:>6.1f} {:>5.1f}".format(*row))
 
     # lock the shell, and the core, where a placement is given
     for side, variable in (("shell", "L0TP_SHELL_PLACEMENT"), ("core", "L0TP_CORE_PLACEMENT")):

@@ -48,6 +48,7 @@ def main():
     with open(routed) as handle:
         design = json.load(handle)
     top = next(iter(design["modules"].values()))
+    top_cells = top["cells"]
     tiles = {}
     width = height = 0
     for name, cell in top["cells"].items():
@@ -86,6 +87,14 @@ def main():
     for y in range(top, bottom + 1):
         pixels[y][left] = pixels[y][right] = OUTLINE
 
+    # in B, the stripes that hold each searched stream's part of the core
+    stripes = any(name.startswith(floorplan.B_MARKER) for name in top_cells)
+    if stripes:
+        for stream in range(1, floorplan.STREAM_STRIPES):
+            edge = floorplan.stripe_rect(stream)[0] * SCALE - 1
+            for y in range(top, bottom + 1, 2):
+                pixels[y][edge] = OUTLINE
+
     # write an RGB PNG
     raw = b"".join(b"\x00" + bytes(c for pixel in row for c in pixel) for row in pixels)
 
@@ -100,7 +109,7 @@ def main():
     print(f"placement_png: {len(tiles)} tiles, {width} x {height}, written to {out_path}")
     for label, _, colour in UNITS:
         print(f"  {label}: rgb{colour}")
-    print(f"  core region outline: rgb{OUTLINE}")
+    print(f"  core region outline: rgb{OUTLINE}" + (", stream stripes dotted" if stripes else ""))
 
 
 if __name__ == "__main__":

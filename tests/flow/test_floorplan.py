@@ -1,0 +1,97 @@
+"""Stripes of the core band that keep each searched stream's cells together in B."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "flow"))
+import floorplan  # noqa: E402
+
+
+class Cell:
+    def __init__(self, kind):
+        self.type = kind
+
+
+class FakeNetlist:
+    """The parts of floorplan.Netlist that assign_regions uses."""
+
+    def __init__(self, names):
+        self.cells = {name: Cell(kind) for name, kind in names.items()}
+
+    def key(self, name):
+        return name
+
+    def fco_user(self, name):
+        return None
+
+    def di_driver(self, name):
+        return None
+
+
+LANE = "u_core.reference_stream[3].searched_stream[2].lane.u_lane.pick_LUT4_Z"
+PART = "u_core.u_masks.stream_part[4].quad[1].mask[0].pick_id_TRELLIS_FF_Q"
+ORDER = "u_core.u_order.slot_TRELLIS_FF_Q"
+SHELL = "u_timebase.tick_TRELLIS_FF_Q"
+MERGE = "u_core.merging.u_merge.held_TRELLIS_FF_Q"
+
+
+def test_stripes_tile_the_core_band():
+    x0, y0, x1, y1 = floorplan.CORE_RECT
+    columns = []
+    for stream in range(floorplan.STREAM_STRIPES):
+        left, top, right, bottom = floorplan.stripe_rect(stream)
+        assert (top, bottom) == (y0, y1)
+        columns.extend(range(left, right + 1))
+    assert columns == list(range(x0, x1 + 1))
+
+
+def test_stripes_hold_a_fifth_of_the_band_each():
+    band = floorplan.region_tiles()[floorplan.CORE_REGION]
+    for stream in range(floorplan.STREAM_STRIPES):
+        tiles = floorplan.slice_tiles(*floorplan.stripe_rect(stream))
+        assert abs(tiles - band / floorplan.STREAM_STRIPES) <= band * 0.03
+
+
+def test_stream_of_names():
+    assert floorplan.stream_of(LANE) == 2
+    assert floorplan.stream_of(PART) == 4
+    assert floorplan.stream_of("u_core.u_config.require_st[1]_TRELLIS_FF_Q_5") == 1
+    assert floorplan.stream_of("u_core.u_config.forbid_st[0]_TRELLIS_FF_Q") == 0
+    # condition groups start at group 6, four groups per stream
+    assert floorplan.stream_of("u_core.u_config.g_group[6].data_TRELLIS_FF_Q") == 0
+    assert floorplan.stream_of("u_core.u_config.g_group[13].g_condition.g_mask[1].forbid_in") == 1
+    assert floorplan.stream_of("u_core.u_config.g_group[25].hit_TRELLIS_FF_Q") == 4
+    assert floorplan.stream_of("u_core.u_config.g_group[5].g_common.g_mask[0].factor_in") is None
+    assert floorplan.stream_of(ORDER) is None
+    assert floorplan.stream_of(SHELL) is None
+
+
+def test_b_core_cells_go_to_their_stripes():
+    netlist = FakeNetlist({LANE: "TRELLIS_COMB", PART: "TRELLIS_FF", ORDER: "TRELLIS_FF",
+                           SHELL: "TRELLIS_FF", MERGE: "TRELLIS_FF"})
+    regions, _ = floorplan.assign_regions(netlist)
+    assert regions[LANE] == floorplan.stripe_region(2)
+    assert regions[PART] == floorplan.stripe_region(4)
+    assert regions[ORDER] == floorplan.CORE_REGION
+    assert regions[MERGE] == floorplan.CORE_REGION
+    assert regions[SHELL] == floorplan.SHELL_REGION
+
+
+def test_a_core_keeps_the_whole_band():
+    netlist = FakeNetlist({LANE: "TRELLIS_COMB", PART: "TRELLIS_FF", ORDER: "TRELLIS_FF",
+                           SHELL: "TRELLIS_FF"})
+    regions, _ = floorplan.assign_regions(netlist)
+    assert regions[LANE] == floorplan.CORE_REGION
+    assert regions[PART] == floorplan.CORE_REGION
+    assert regions[SHELL] == floorplan.SHELL_REGION
+
+
+def test_fill_table_counts_stripes_inside_the_band():
+    netlist = FakeNetlist({LANE: "TRELLIS_COMB", PART: "TRELLIS_FF", ORDER: "TRELLIS_FF",
+                           SHELL: "TRELLIS_FF", MERGE: "TRELLIS_FF"})
+    regions, _ = floorplan.assign_regions(netlist)
+    rows = {row[0]: row for row in floorplan.fill_table(netlist, regions)}
+    assert rows[floorplan.CORE_REGION][2:4] == (1, 3)
+    assert rows[floorplan.stripe_region(2)][2:4] == (1, 0)
+    assert rows[floorplan.stripe_region(4)][2:4] == (0, 1)
+    assert rows[floorplan.SHELL_REGION][2:4] == (0, 1)
