@@ -144,6 +144,13 @@ module l0tp_mac_rx
   logic [31:0] s1_crc_data;
   logic [15:0] udp_total;
 
+  // The rules and the own address byte for the byte index in count, kept in
+  // registers that follow count, so that each test is a compare of rx_data
+  // with a register. As one function of count and rx_data, ABC mapped the
+  // rule test to ten LUT levels (runs/full_closure.md).
+  byte_rule_t  ip_rule_now, arp_rule_now;
+  logic [7:0]  own_byte_now;
+
   // Release the reset request through a synchronizer of the MAC's own, with
   // one kept copy of its last stage for each group of flip-flops below, so
   // that no one flip-flop drives the reset of the whole MAC. Every copy
@@ -179,8 +186,11 @@ module l0tp_mac_rx
   always_ff @(posedge rx_clk or posedge rst_copy[0])
     if (rst_copy[0]) begin
       framer      <= WAIT_GAP;
-      count       <= '0;
-      junk        <= 1'b0;
+      count        <= '0;
+      ip_rule_now  <= ip_rule(6'd0);
+      arp_rule_now <= arp_rule(6'd0);
+      own_byte_now <= own_mac_byte(3'd0);
+      junk         <= 1'b0;
       s1_valid    <= 1'b0;
       s1_first    <= 1'b0;
       s1_end      <= 1'b0;
@@ -208,9 +218,9 @@ module l0tp_mac_rx
       s1_low      <= count < 11'd64;
       for (int k = 0; k < 64; k++)
         s1_at[k] <= count == 11'(k);
-      s1_ip_break    <= breaks(ip_rule(count[5:0]), rx_data);
-      s1_arp_break   <= breaks(arp_rule(count[5:0]), rx_data);
-      s1_own_byte    <= rx_data == own_mac_byte(count[2:0]);
+      s1_ip_break    <= breaks(ip_rule_now, rx_data);
+      s1_arp_break   <= breaks(arp_rule_now, rx_data);
+      s1_own_byte    <= rx_data == own_byte_now;
       s1_bcast_byte  <= rx_data == 8'hFF;
       s1_type_ip     <= s1_data == 8'h08 && rx_data == 8'h00;
       s1_type_arp    <= s1_data == 8'h08 && rx_data == 8'h06;
@@ -230,6 +240,9 @@ module l0tp_mac_rx
             junk   <= rx_data != 8'h55 && rx_data != 8'hD5;
             s1_er  <= rx_er;
             count  <= '0;
+            ip_rule_now  <= ip_rule(6'd0);
+            arp_rule_now <= arp_rule(6'd0);
+            own_byte_now <= own_mac_byte(3'd0);
             if (rx_data == 8'hD5) framer <= DATA;
           end
 
@@ -251,7 +264,12 @@ module l0tp_mac_rx
             s1_valid <= 1'b1;
             s1_first <= count == 11'd0;
             s1_er    <= rx_er | (s1_er & count == 11'd0);
-            if (count != 11'h7FF) count <= count + 1'b1;
+            if (count != 11'h7FF) begin
+              count        <= count + 1'b1;
+              ip_rule_now  <= ip_rule(count[5:0] + 6'd1);
+              arp_rule_now <= arp_rule(count[5:0] + 6'd1);
+              own_byte_now <= count < 11'd5 ? own_mac_byte(count[2:0] + 3'd1) : 8'h00;
+            end
           end else begin
             // end the frame, which is bad with no byte after the SFD
             framer <= IDLE;
