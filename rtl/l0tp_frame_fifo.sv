@@ -35,10 +35,26 @@ module l0tp_frame_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic pointer_t from_gray(pointer_t value);
-    pointer_t result;
-    result[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
+  // Gray to binary in two halves: the upper half of the bits first, with
+  // the lower half passed on as they are, then the lower half from the
+  // upper half's last bit. The write side converts the free pointer in two
+  // register steps: as one step, ABC mapped the conversion to a chain of
+  // eight LUTs, which missed 125 MHz on the write side of port 2
+  // (runs/full_closure.md). The free space then shows one cycle later,
+  // which only holds back writes. The read side keeps one step, so that
+  // committed words reach the reader in the same cycle as before.
+  localparam int SPLIT = (ADDR_BITS + 1) / 2;
+
+  function automatic pointer_t from_gray_upper(pointer_t value);
+    pointer_t result = value;
+    for (int i = ADDR_BITS - 1; i >= SPLIT; i--)
+      result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  function automatic pointer_t from_gray_lower(pointer_t value);
+    pointer_t result = value;
+    for (int i = SPLIT - 1; i >= 0; i--)
       result[i] = result[i + 1] ^ value[i];
     return result;
   endfunction
@@ -116,9 +132,16 @@ module l0tp_frame_fifo #(
   l0tp_sync #(.WIDTH(ADDR_BITS + 1)) u_freed (
     .clk(wr_clk), .rst(wr_rst), .d(freed_gray), .q(freed_gray_at_wr));
 
+  pointer_t freed_half_at_wr;
+
   always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst) freed_at_wr <= '0;
-    else        freed_at_wr <= from_gray(freed_gray_at_wr);
+    if (wr_rst) begin
+      freed_half_at_wr <= '0;
+      freed_at_wr      <= '0;
+    end else begin
+      freed_half_at_wr <= from_gray_upper(freed_gray_at_wr);
+      freed_at_wr      <= from_gray_lower(freed_half_at_wr);
+    end
 
   // read side state
   pointer_t published_gray_at_rd, committed, rd_addr, freed;
@@ -130,7 +153,7 @@ module l0tp_frame_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) committed <= '0;
-    else        committed <= from_gray(published_gray_at_rd);
+    else        committed <= from_gray_lower(from_gray_upper(published_gray_at_rd));
 
   // The block RAM output register holds the head word, which moves on into
   // the output register whenever that is empty or being read.

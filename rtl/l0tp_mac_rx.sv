@@ -115,6 +115,29 @@ module l0tp_mac_rx
     return index < 3'd6 ? OWN_MAC[8 * (5 - int'(index)) +: 8] : 8'h00;
   endfunction
 
+  // The rules and own address byte of the byte after the one at index, each
+  // a table of the index, so that no adder comes before the lookup.
+  function automatic byte_rule_t ip_rule_after(logic [5:0] index);
+    byte_rule_t rule = ANY;
+    for (int k = 0; k < 64; k++)
+      if (index == 6'(k)) rule = ip_rule(6'(k + 1));
+    return rule;
+  endfunction
+
+  function automatic byte_rule_t arp_rule_after(logic [5:0] index);
+    byte_rule_t rule = ANY;
+    for (int k = 0; k < 64; k++)
+      if (index == 6'(k)) rule = arp_rule(6'(k + 1));
+    return rule;
+  endfunction
+
+  function automatic logic [7:0] own_byte_after(logic [10:0] index);
+    logic [7:0] value = 8'h00;
+    for (int k = 0; k < 5; k++)
+      if (index == 11'(k)) value = own_mac_byte(3'(k + 1));
+    return value;
+  endfunction
+
   // strip preamble and SFD, number the bytes
 
   typedef enum logic [1:0] {
@@ -266,9 +289,9 @@ module l0tp_mac_rx
             s1_er    <= rx_er | (s1_er & count == 11'd0);
             if (count != 11'h7FF) begin
               count        <= count + 1'b1;
-              ip_rule_now  <= ip_rule(count[5:0] + 6'd1);
-              arp_rule_now <= arp_rule(count[5:0] + 6'd1);
-              own_byte_now <= count < 11'd5 ? own_mac_byte(count[2:0] + 3'd1) : 8'h00;
+              ip_rule_now  <= ip_rule_after(count[5:0]);
+              arp_rule_now <= arp_rule_after(count[5:0]);
+              own_byte_now <= own_byte_after(count);
             end
           end else begin
             // end the frame, which is bad with no byte after the SFD
