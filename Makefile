@@ -28,9 +28,18 @@ hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-12)
 SYNTH      := synth_ecp5 -abc9 -nowidelut
 SLANG_OPTS := -DL0TP_ECP5
 
+# The shell is mapped by ABC for the least average LUT depth (&if -t)
+# rather than the least largest depth, with ABC's other steps as abc9 runs
+# them by default. By default ABC gives every cone of the flat shell the
+# depth of its deepest one, and 125 MHz receive logic came out with eight
+# to ten LUT levels, which missed on the device; with -t the receive MACs
+# and frame FIFOs have at most six and the shell 10 % more LUTs
+# (runs/full_closure.md). The cores keep the default.
+SHELL_ABC := scratchpad -set abc9.script +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-t,-v;&mfs
+
 # shell, synthesized once with the variant core as a black box; the core's
 # port list is part of the shell's inputs, its body is not
-SHELL_HASH := $(call hash,$(SYNTH) $(SLANG_OPTS),$(SHELL_RTL) rtl/l0tp_variant_core.sv)
+SHELL_HASH := $(call hash,$(SYNTH) $(SLANG_OPTS) $(SHELL_ABC),$(SHELL_RTL) rtl/l0tp_variant_core.sv)
 SHELL_DIR  := $(BUILD)/synth/shell-$(SHELL_HASH)
 SHELL_JSON := $(SHELL_DIR)/shell.json
 
@@ -40,7 +49,7 @@ $(SHELL_JSON):
 	yosys -q -l $(SHELL_DIR)/elaborate.log -p "read_slang $(SLANG_OPTS) -DL0TP_SHELL --top l0tp_top --blackboxed-module l0tp_variant_core $(SHELL_RTL) $(CORE_RTL); \
 	  hierarchy -top l0tp_top; write_json $(SHELL_DIR)/elaborated.json"
 	python3 flow/strip_box_params.py $(SHELL_DIR)/elaborated.json l0tp_variant_core
-	yosys -q -l $(SHELL_DIR)/yosys.log -p "read_json $(SHELL_DIR)/elaborated.json; \
+	yosys -q -l $(SHELL_DIR)/yosys.log -p "$(SHELL_ABC); read_json $(SHELL_DIR)/elaborated.json; \
 	  hierarchy -top l0tp_top; $(SYNTH) -top l0tp_top -no-rw-check; tee -o $(SHELL_DIR)/stat.txt stat; write_json $@.tmp"
 	mv $@.tmp $@
 
