@@ -59,9 +59,21 @@ MODEL := $(BUILD_DIR)/Vl0tp_top
 # The MDIO bus is resolved by the testbench, which needs the enable and
 # output of each inout pin as separate model ports. Warnings are left to the
 # lint step and do not stop the model build.
+#
+# Verilator's object makefiles name every source by its absolute path, so a
+# folder built from another checkout (build/ may be a link shared by several)
+# fails with "No rule to make target" once that checkout is gone. A folder
+# whose recorded source root differs, or that has none, is built anew,
+# whatever the file dates say.
+ifneq ($(shell cat $(BUILD_DIR)/source_root 2>/dev/null),$(ROOT))
+.PHONY: $(MODEL)
+endif
 $(MODEL): $(RTL) $(TB_CHECKS) $(TB_SOURCES) $(TB_HEADERS) $(ROOT)/tb/Makefile
 	@echo "tb: building variant $(VARIANT) in $(BUILD_DIR)"
+	@if [ -d $(BUILD_DIR) ] && [ "$$(cat $(BUILD_DIR)/source_root 2>/dev/null)" != "$(ROOT)" ]; then \
+	  echo "tb: $(BUILD_DIR) was built from another checkout or an unknown one, cleared"; rm -rf $(BUILD_DIR); fi
 	@mkdir -p $(BUILD_DIR)
+	@echo "$(ROOT)" > $(BUILD_DIR)/source_root
 	verilator --cc --exe --build $(OPT) -j $(JOBS) \
 	  -DL0TP_SIM -DL0TP_TRACE -GVARIANT=$(VARIANT_NUMBER) --top-module l0tp_top \
 	  --pins-inout-enables -Wno-fatal $(VERILATOR_OPTIONS) $(EXTRA) \

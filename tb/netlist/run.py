@@ -207,7 +207,16 @@ def main():
         return fail('the RTL model does not build, see %s' % os.path.join(out, 'rtl_build.log'))
     step('RTL model ready (%.0f s)' % (time.time() - start))
 
+    # a model folder built from another checkout names its sources there
     model_dir = os.path.join(out, 'netlist_model')
+    root_file = os.path.join(model_dir, 'source_root')
+    recorded = open(root_file).read().strip() if os.path.exists(root_file) else None
+    if os.path.isdir(model_dir) and recorded != ROOT:
+        step('netlist model folder was built from another checkout or an unknown one, cleared')
+        shutil.rmtree(model_dir)
+    os.makedirs(model_dir, exist_ok=True)
+    with open(root_file, 'w') as handle:
+        handle.write(ROOT + '\n')
     build_start = time.time()
     command = ['verilator', '--cc', '--exe', '--build', '-O2', '-j', str(options.jobs),
                '--top-module', 'l0tp_top', '--pins-inout-enables', '-Wno-fatal', '-Wno-lint',
