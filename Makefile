@@ -94,25 +94,34 @@ placer    = --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(ca
 pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router router2 --detailed-timing-report
 FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 
-# B takes the shell placement of A's committed seed, so that folder is part
-# of B's inputs. Seed 1 of A met every clock but the listed local_clk in
-# the band, where seed 4 missed rx_clk[2] by 0.13 ns (runs/full_serial.md).
+# The shell is placed in the run of B's committed seed, and A is placed with
+# every shell cell locked to B's sites, so that run's folder is part of A's
+# inputs. B's core fills half the core band and routes with its own shell
+# on every seed, but with A's shell locked it stalled in router2 on most
+# seeds of three make full runs: A's shell and the core boundary made 10 %
+# and 82 % more wire than B's own (runs/full_closure.md). A's core needs a
+# third of B's LUTs and routes with B's shell.
+SHELL_VARIANT  := B
+LOCKED_VARIANT := A
 COMMITTED_SEED := 1
-lock_inputs = $(if $(filter B,$(1)),flow/shell_pairing.py flow/shell_lock.py)
-pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(filter B,$(1)),$(notdir $(LOCK_DIR)) \
+locked    = $(filter $(LOCKED_VARIANT),$(1))
+lock_inputs = $(if $(call locked,$(1)),flow/shell_pairing.py flow/shell_lock.py)
+pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(call locked,$(1)),$(notdir $(LOCK_DIR)) \
   $(notdir $(call core_place_dir,$(2)))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))
-LOCK_DIR  := $(call pnr_dir,A,$(COMMITTED_SEED))
+LOCK_DIR  := $(call pnr_dir,$(SHELL_VARIANT),$(COMMITTED_SEED))
 LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 
-# B's core is placed in a run of the whole of B without the lock, with the
-# same floorplan, settings and seed, and B is then placed and routed with A's
-# shell and that core both locked. With A's shell locked during B's own
-# placement, HeAP stopped after four iterations with the core packed against
-# the boundary and router2 stalled (runs/full_stripes.md).
-core_place_hash = $(call hash,$(call pnr_opts,B) $(PNR_EXTRA) $(1) --no-route,flow/l0tp.lpf $(FLOORPLAN) \
-  flow/shell_lock.py)
-core_place_dir  = $(BUILD)/pnr/B-core-s$(1)-$(SHELL_HASH)-$(call core_hash,B)-$(call core_place_hash,$(1))
+# The locked variant's core is placed in a run of the whole of that variant
+# without the lock, with the same floorplan, settings and seed, and the
+# variant is then placed and routed with the shell and that core both
+# locked. With the shell locked during the variant's own placement, HeAP
+# stopped after four iterations with the core packed against the boundary
+# and router2 stalled (runs/full_stripes.md).
+core_place_hash = $(call hash,$(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) $(1) --no-route,flow/l0tp.lpf \
+  $(FLOORPLAN) flow/shell_lock.py)
+core_place_dir  = $(BUILD)/pnr/$(LOCKED_VARIANT)-core-s$(1)-$(SHELL_HASH)-$(call core_hash,$(LOCKED_VARIANT))-$(call \
+  core_place_hash,$(1))
 CORE_PLACE_DIR := $(call core_place_dir,$(SEED))
 
 .PHONY: synth pack pnr pnr-run pnr-dir core-place shell-lock bit lint test model model-test sim full full-lock clean-stale pins ci ci-lint ci-pins ci-model-test ci-units ci-variant ci-sim ci-mutation ci-shell ci-pack-A ci-pack-B ci-four-state
@@ -137,16 +146,16 @@ PNR_TIMEOUT ?= 5400
 # A run that misses timing still writes its netlist, configuration and
 # report, and nextpnr then exits with 1. Such a run is kept as routed, so that
 # its figures can be read; make full fails on it later.
-pnr-run: $(JOIN_DIR)/joined.json $(if $(filter B,$(VARIANT)),$(LOCK_FILE) core-place)
+pnr-run: $(JOIN_DIR)/joined.json $(if $(call locked,$(VARIANT)),$(LOCK_FILE) core-place)
 	@echo "== place and route $(VARIANT), seed $(SEED)"
 	mkdir -p $(PNR_DIR)
 	cd $(PNR_DIR) && flock .lock -c 'test -f routed.config || ( \
-	  L0TP_SHELL_PLACEMENT=$(if $(filter B,$(VARIANT)),$(abspath $(LOCK_FILE))) \
-	  L0TP_CORE_PLACEMENT=$(if $(filter B,$(VARIANT)),$(abspath $(CORE_PLACE_DIR))/core_placement.json) \
+	  L0TP_SHELL_PLACEMENT=$(if $(call locked,$(VARIANT)),$(abspath $(LOCK_FILE))) \
+	  L0TP_CORE_PLACEMENT=$(if $(call locked,$(VARIANT)),$(abspath $(CORE_PLACE_DIR))/core_placement.json) \
 	  timeout $(PNR_TIMEOUT) \
 	  nextpnr-ecp5 $(call pnr_opts,$(VARIANT)) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(JOIN_DIR)/joined.json) \
 	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) \
-	    $(if $(filter B,$(VARIANT)),--pre-place $(abspath flow/shell_pairing.py)) \
+	    $(if $(call locked,$(VARIANT)),--pre-place $(abspath flow/shell_pairing.py)) \
 	    --textcfg routed.config.tmp --report report.json --write routed.json --log nextpnr.log >nextpnr.out 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "Program finished normally" nextpnr.log \
@@ -159,14 +168,15 @@ pnr: pnr-run
 	python3 flow/timing_summary.py $(PNR_DIR)
 	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
 
-# B's core placement for one seed; nextpnr exits with 1 when the placer's
-# timing estimate misses, which is kept, as in pnr-run
-core-place: $(call join_dir,B)/joined.json
-	@echo "== place B without the lock for its core, seed $(SEED)"
+# the locked variant's core placement for one seed; nextpnr exits with 1
+# when the placer's timing estimate misses, which is kept, as in pnr-run
+core-place: $(call join_dir,$(LOCKED_VARIANT))/joined.json
+	@echo "== place $(LOCKED_VARIANT) without the lock for its core, seed $(SEED)"
 	mkdir -p $(CORE_PLACE_DIR)
 	cd $(CORE_PLACE_DIR) && flock .lock -c 'test -f core_placement.json || ( \
 	  timeout $(PNR_TIMEOUT) \
-	  nextpnr-ecp5 $(call pnr_opts,B) $(PNR_EXTRA) --seed $(SEED) --json $(abspath $(call join_dir,B)/joined.json) \
+	  nextpnr-ecp5 $(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) --seed $(SEED) \
+	    --json $(abspath $(call join_dir,$(LOCKED_VARIANT))/joined.json) \
 	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) --no-route \
 	    --write placed.json.tmp --log nextpnr.log >nextpnr.out 2>&1; \
 	  status=$$?; \
@@ -176,11 +186,12 @@ core-place: $(call join_dir,B)/joined.json
 	  mv placed.json.tmp placed.json && \
 	  python3 $(abspath flow/shell_lock.py) extract-core placed.json core_placement.json )'
 
-# shell placement of A's committed seed, rebuilt with it and never committed
+# shell placement of the committed seed of the variant that places it,
+# rebuilt with it and never committed
 shell-lock: $(LOCK_FILE)
 
 $(LOCK_FILE):
-	$(MAKE) --no-print-directory pnr-run VARIANT=A SEED=$(COMMITTED_SEED)
+	$(MAKE) --no-print-directory pnr-run VARIANT=$(SHELL_VARIANT) SEED=$(COMMITTED_SEED)
 	python3 flow/shell_lock.py extract $(LOCK_DIR)/routed.json $@
 
 # pack only, to show that the design fits the device
@@ -264,8 +275,9 @@ pnr-dir:
 # the die in four threads whatever --threads says, so two runs at once keep
 # the target within eight cores.
 FULL_JOBS ?= 2
-FULL_RUNS := full-pnr-A-$(COMMITTED_SEED) $(foreach s,$(SEEDS),full-core-B-$(s)) \
-  $(foreach s,$(filter-out $(COMMITTED_SEED),$(SEEDS)),full-pnr-A-$(s)) $(foreach s,$(SEEDS),full-pnr-B-$(s))
+FULL_RUNS := full-pnr-$(SHELL_VARIANT)-$(COMMITTED_SEED) $(foreach s,$(SEEDS),full-core-$(s)) \
+  $(foreach s,$(filter-out $(COMMITTED_SEED),$(SEEDS)),full-pnr-$(SHELL_VARIANT)-$(s)) \
+  $(foreach s,$(SEEDS),full-locked-$(s))
 TIMING_MISSES := flow/timing_misses.txt
 CLOSURE_FILE  := $(BUILD)/pnr/closure.txt
 
@@ -280,10 +292,11 @@ full:
 	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || echo "full: not every run finished, see the verdicts below"; \
 	$(MAKE) --no-print-directory coverage-kept || status=1; \
 	$(MAKE) -k -j2 --no-print-directory netlist-smoke-kept-A netlist-smoke-kept-B || status=1; \
-	echo "== compare the shell placement of B with A, seed $(COMMITTED_SEED)"; \
+	echo "== compare the shell placement of $(LOCKED_VARIANT) with $(SHELL_VARIANT), seed $(COMMITTED_SEED)"; \
 	routed=""; \
-	$(foreach s,$(SEEDS),if [ -f $(call pnr_dir,B,$(s))/routed.json ]; then routed="$$routed $(call pnr_dir,B,$(s))/routed.json"; \
-	  else echo "compare: B seed $(s) was not routed"; fi; ) \
+	$(foreach s,$(SEEDS),if [ -f $(call pnr_dir,$(LOCKED_VARIANT),$(s))/routed.json ]; then \
+	  routed="$$routed $(call pnr_dir,$(LOCKED_VARIANT),$(s))/routed.json"; \
+	  else echo "compare: $(LOCKED_VARIANT) seed $(s) was not routed"; fi; ) \
 	python3 flow/shell_lock.py compare $(LOCK_DIR)/routed.json $$routed | tee $(BUILD)/pnr/shell_compare.txt || status=1; \
 	rm -f $(CLOSURE_FILE); \
 	$(foreach v,A B,$(foreach s,$(SEEDS),\
@@ -300,17 +313,17 @@ full:
 	if [ $$status -ne 0 ]; then echo "full: FAILED, see above"; fi; \
 	exit $$status
 
-full-lock: full-pnr-A-$(COMMITTED_SEED)
+full-lock: full-pnr-$(SHELL_VARIANT)-$(COMMITTED_SEED)
 	$(MAKE) --no-print-directory shell-lock
 
-full-core-B-%:
+full-core-%:
 	$(MAKE) --no-print-directory core-place SEED=$*
 
-full-pnr-B-%: full-lock full-core-B-%
-	$(MAKE) --no-print-directory pnr-run VARIANT=B SEED=$*
+full-locked-%: full-lock full-core-%
+	$(MAKE) --no-print-directory pnr-run VARIANT=$(LOCKED_VARIANT) SEED=$*
 
-full-pnr-A-%:
-	$(MAKE) --no-print-directory pnr-run VARIANT=A SEED=$*
+full-pnr-$(SHELL_VARIANT)-%:
+	$(MAKE) --no-print-directory pnr-run VARIANT=$(SHELL_VARIANT) SEED=$*
 
 # full burst in Verilator, started or resumed from its last save; the run's
 # folder under build/burst/ is named after the hash of the RTL, testbench,

@@ -455,14 +455,20 @@ Findings during the design
        bottom of the die made HeAP's legaliser stall and were given up.
        The plan's 80 % is an upper bound.
        The masks test each stream's conditions beside that stream's lanes,
-       and B's core is placed in a run of B without the lock and then
-       locked with A's shell.
-     - Covered in part: A routes on four seeds in every make full run.
-       B, with its ordering payload in block RAM and the lane result
-       copies, routed seeds 1 to 3 of ef37e33, seeds 1, 2 and 4 of
-       4049632, seeds 2 and 4 of ed8a648 and seeds 3 and 4 of 34af078; the
-       other seeds stall in the core's own wiring around the masks
-       (runs/full_closure.md). Listed in the README's open items.
+       and in B each stream's lanes, mask part and condition copies keep
+       to a fifth of the band (``flow/floorplan.py``, stripes of 37 to 39 %
+       LUT fill). After the make full run of e5ae4ec the shell is placed in B's
+       run of the committed seed and A is locked to it; A's core is placed
+       in a run of A without the lock and then locked with B's shell.
+     - Covered in part: tests/flow/test_floorplan.py checks the stripes
+       and the cell assignment. Without stripes B routed on two of four
+       seeds in each make full run (seeds 1 to 3 of ef37e33, 1, 2 and 4 of
+       4049632, 2 and 4 of ed8a648, 3 and 4 of 34af078). With stripes B
+       placed and routed whole routed on all four seeds of 34af078, but
+       B locked to A's shell routed on three seeds of e795b4a and none of
+       e5ae4ec, and A routed with B's shell on all four seeds
+       (runs/full_closure.md). Listed in the README's open items until a
+       make full run shows both variants routed.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so
@@ -519,3 +525,34 @@ Findings during the design
        route ground to ``u_core.u_config.rst_stage`` through M
        (runs/full_closure.md, make full of 4049632). No test exercises
        the floorplan script outside nextpnr.
+   * - D20
+     - Receive logic at 125 MHz missed on the device with eight to ten LUT
+       levels (the MAC's rule test from its byte count, the frame FIFO's
+       Gray-to-binary conversion), where the same modules synthesized
+       alone had four to five. ABC maps the flat shell for the least
+       largest depth and then recovers area up to that depth in every
+       cone, so each cone may grow as deep as the deepest one.
+     - medium
+     - The shell is mapped with ABC's ``&if -t`` (least average depth);
+       the MAC's rules follow its byte count in registers and the frame
+       FIFO converts its free pointer in two register steps.
+     - Runs: with ``-t`` the receive MACs and frame FIFOs of the shell
+       have at most six LUT levels (nine before) for 10 % more shell LUTs,
+       and every receive clock of A met 125 MHz on all four seeds of
+       e5ae4ec, slowest 144.59 MHz (runs/full_closure.md). The net unit
+       benches and the 78 top-level cases pass on the RTL changes. No
+       check counts LUT levels in the flow; the count was made with a
+       script outside it.
+   * - D21
+     - A model folder in the shared build/ built from another checkout
+       makes the coverage run and the netlist smoke case fail with "No
+       rule to make target" on a source of that checkout, and coverage
+       then counts lines of files outside rtl/.
+     - medium
+     - tb/Makefile and tb/netlist/run.py record the source root in each
+       model folder and build a folder again whose record differs or is
+       missing, whatever the file dates say.
+     - Run: the coverage and netlist smoke steps of the make full run of
+       e795b4a failed this way; a case run from another checkout then
+       cleared build/tb/A and built it again. No test builds from two
+       checkouts.

@@ -4,10 +4,12 @@ Floorplan
 The die is split into two fixed regions, each one rectangle. The core
 region is a band across the full width of the upper third of the die and
 holds the lanes, masks, ordering and merge of the variant core. The shell
-region is every logic tile below it and holds everything else. The shell is placed once, in the run of variant A on the
-committed seed, and variant B is placed with every shell cell locked to the
-site it has there, so only the contents of the core region differ between
-the two images. ``flow/floorplan.py`` sets up the regions and the lock.
+region is every logic tile below it and holds everything else. The shell
+is placed once, in the run of variant B on the committed seed, and variant
+A is placed with every shell cell locked to the site it has there, so only
+the contents of the core region differ between the two images. In B each
+searched stream's part of the core keeps to a fifth of the band (section
+Cell assignment). ``flow/floorplan.py`` sets up the regions and the lock.
 nextpnr runs it before placement (``--pre-place``), and
 ``flow/placement_png.py`` draws the core region over the placement
 pictures.
@@ -125,6 +127,26 @@ wholly on one side, and prints a digest of the assignment, so two runs can
 be compared at a glance. I/O cells, IOLOGIC, PLLs and global buffers are
 placed by the pin constraints and the clock rules of nextpnr.
 
+In B, the core cells of one searched stream are held in one of five
+stripes of the band, all of y 2 to 40: x 2 to 25, 26 to 50, 51 to 74, 75
+to 99 and 100 to 124 for streams 0 to 4. A stream's cells are its four
+lanes (``u_core.reference_stream[r].searched_stream[j]``), the masks' part
+for that stream (``u_core.u_masks.stream_part[j]``) and the configuration
+copies of that stream's conditions (``require_st[j]``, ``forbid_st[j]`` and
+groups 6 + 4j to 9 + 4j of ``u_core.u_config``). The rest of the core, the
+ordering buffer, the merge, the masks' combination, the other
+configuration groups and the window registers, stays free within the
+band, and a group of cells of more than one stream too. Each stripe holds
+2,694 to 2,702 LUTs and 2,764 flip-flops of B at commit 34af078, 37.4 to
+39.0 % of its LUTs. Without stripes HeAP packed the masks' selections of
+all five streams into one block and router2 stalled on some seeds in the
+core's own nets (review row D16); with them B placed and routed without a
+lock routed on all four seeds (``runs/full_closure.md``). A's core keeps
+the whole band without stripes. Rows above the first DSP row given to the
+ordering buffer, merge and mask combination of B (x 2 to 124, y 2 to 9)
+made router2's overuse worse, 3,960 to 4,717 overused wires at iteration
+22 to 24 on three of four seeds, and were not kept.
+
 Regions for single shell units were tried and are not used. With each port
 beside its bank, the stores along the block RAM rows and the control block,
 scalers, trigger path and TTC logic in rectangles of their own, HeAP did
@@ -157,34 +179,50 @@ step of CI run it for both variants.
 Shell lock
 ----------
 
-``make full`` places and routes A on the committed seed in the two regions.
-The Makefile names that seed (``COMMITTED_SEED``). It is seed 1, which met
-every clock of A but the listed local_clk in the ``make full`` runs of
-commits cae84d9 and 79c99bb (``runs/full_serial.md``,
-``runs/full_stripes.md``). ``flow/shell_lock.py extract`` then writes the site of every shell
-cell of the routed netlist into ``shell_placement.json`` in that run's
-folder, and it refuses a shell cell inside the core region. When B is
-placed, the floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and
-sets the BEL attribute of every shell cell. HeAP binds such cells with user
-strength before it starts, and neither HeAP nor the annealing refinement
-moves them. B's core cells are confined to the core region. The shell
-placement is rebuilt by the flow and never committed. B's run folders are
-named after A's, so a new A placement makes new B runs.
+``make full`` places and routes B on the committed seed in the regions
+(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 1).
+``flow/shell_lock.py extract`` then writes the site of every shell cell of
+the routed netlist into ``shell_placement.json`` in that run's folder, and
+it refuses a shell cell inside the core region. When A is placed, the
+floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and sets the
+BEL attribute of every shell cell. HeAP binds such cells with user strength
+before it starts, and neither HeAP nor the annealing refinement moves them.
+A's core cells are confined to the core region. The shell placement is
+rebuilt by the flow and never committed. A's run folders are named after
+B's, so a new B placement makes new A runs. B's other seeds are placed and
+routed as a whole, like its committed seed.
 
-B's core is placed before that, in a run of the whole of B in the two
-regions without the lock, with the same settings and seed (``make
-core-place``, nextpnr ``--no-route``). ``flow/shell_lock.py extract-core``
-writes the site of every core cell of that run into ``core_placement.json``
-and refuses a core cell outside the core region, and the floorplan script
-locks the core cells to those sites (``L0TP_CORE_PLACEMENT``) in the run
-that locks the shell. That run therefore places nothing and routes B with
-A's shell and the core both fixed. With only the shell locked, HeAP ended
-its main loop after four iterations, because the locked shell's own wire
-length held its solved length above 80 % of the legal one, and it packed
-the core against the boundary; router2 stalled near 9,200 overused wires
-even after the masks were split into stream parts (``runs/full_stripes.md``).
-B's core placements do not depend on A, so ``make full`` runs them beside
-A's seeds.
+A's core is placed before that, in a run of the whole of A in the regions
+without the lock, with the same settings and seed (``make core-place``,
+nextpnr ``--no-route``). ``flow/shell_lock.py extract-core`` writes the site
+of every core cell of that run into ``core_placement.json`` and refuses a
+core cell outside the core region, and the floorplan script locks the core
+cells to those sites (``L0TP_CORE_PLACEMENT``) in the run that locks the
+shell. That run therefore places nothing and routes A with B's shell and
+the core both fixed. With only the shell locked, HeAP ended its main loop
+after four iterations, because the locked shell's own wire length held its
+solved length above 80 % of the legal one, and it packed the core against
+the boundary (``runs/full_stripes.md``). A's core placements do not depend
+on B, so ``make full`` runs them beside B's seeds.
+
+Up to commit e5ae4ec the roles were the other way round: A placed the
+shell and B was locked to it. The core placed without the lock meets its
+own shell, not the other variant's. With A's shell locked, B's locked runs
+routed on at most three of four seeds and on none in the ``make full`` run
+of e5ae4ec, while B placed and routed whole, without a lock, routed on all
+four seeds. Over B's own placement of seed 2 of e5ae4ec, A's shell had
+10 % more half-perimeter wire length in the shell's nets (212,943 against
+192,682 tile steps) and 82 % more in the nets that cross the boundary
+(39,095 against 21,482), and router2 used about 1,000,000 wires against
+about 900,000 for B placed whole. A's core, a third of B's, routed with
+B's shell on all four seeds in 30 to 72 router2 iterations
+(``runs/full_closure.md``). Earlier attempts at placing B's core against
+A's boundary failed: the shell's 1,139 boundary flip-flops locked to A's
+sites packed the core against the boundary again and router2 stalled near
+7,500 overused wires, the same flip-flops kept movable within two tiles of
+A's sites, one region each, held HeAP's first legalisation for more than
+15 minutes (``runs/full_stripes.md``), and the static placer with A's shell
+locked and B's core free stalled near 1,400 to 2,300 overused wires.
 
 The packer's two constant drivers, ``$PACKER_GND`` and ``$PACKER_VCC``, are
 each paired with the first flip-flop whose data is that constant, through
@@ -195,26 +233,10 @@ with a core flip-flop. With the driver kept in the shell region that pair
 fitted in no region, and HeAP's strict legaliser searched for a site
 forever, which is why small shell changes used to stop B's core
 placement. The floorplan script therefore puts a constant driver in the
-region of its paired flip-flop, and in B's locked run, where the drivers
-take A's sites, a core flip-flop paired with one of them takes the
-constant through M instead, as ``flow/shell_pairing.py`` does for the
+region of its paired flip-flop, and in the locked variant's run, where the
+drivers take the sites of the run that placed the shell, a core flip-flop
+paired with one of them takes the constant through M instead, as ``flow/shell_pairing.py`` does for the
 shell's flip-flops (``runs/full_closure.md``).
-
-The core placed this way meets its own shell, not A's. With A's shell of
-commit cbc5c9c every B seed routed; with A's shell of commit 79c99bb only
-seed 1 routed, in 154 router2 iterations, and seeds 2 to 4 stalled, their
-overuse lying in the core's own nets at x 24 to 56 and y 16 to 31. With
-the core of commit 74dc41d seeds 1 to 3 route and seed 4 stalls
-(``runs/full_closure.md``). Two
-ways of placing the core against A's boundary were tried and failed: the
-shell's 1,139 boundary flip-flops locked to A's sites packed the core
-against the boundary again and router2 stalled near 7,500 overused wires,
-and the same flip-flops kept movable within two tiles of A's sites, one
-region each, held HeAP's first legalisation for more than 15 minutes.
-Seed 2 of B placed and routed as a whole, without any lock, stalled near
-3,700 overused wires as well, so the stall comes from the thin margin of
-the core's wiring rather than from the lock (``runs/full_stripes.md``). B
-is therefore not closed (review row D16).
 
 The packer gives every carry chain that needs a feed-in or feed-out cell a
 new cell named ``$nextpnr_CCU2C_<n>``, counted over the whole design, so a
@@ -225,16 +247,18 @@ synthesis name. Every other shell cell has the same name in both variants.
 The packer also pairs a flip-flop with the LUT that drives it, so that the
 flip-flop takes its data straight from the LUT output (input DI, select 1),
 but only the first of the LUT's flip-flops that it meets, and that order
-changes with the core. A flip-flop that B pairs and A did not would be
-locked away from its LUT, and router2 cannot reach DI from anywhere else.
-The first locked B run failed in this way
-(``Failed to route arc 26.0 of net 'u_timebase.sob_take'``). The shell
-placement file therefore also records the select of every shell flip-flop,
-and ``flow/shell_pairing.py``, run after the floorplan script for B only,
-moves each flip-flop whose pairing differs to the input that A used (104
-flip-flops in the runs of ``runs/floorplan.md``).
+changes with the core. A flip-flop that the locked run pairs and the
+placing run did not would be locked away from its LUT, and router2 cannot
+reach DI from anywhere else. The first locked run, of B at the time, failed
+in this way (``Failed to route arc 26.0 of net 'u_timebase.sob_take'``).
+The shell placement file therefore also records the select of every shell
+flip-flop, and ``flow/shell_pairing.py``, run after the floorplan script
+for the locked variant only, moves each flip-flop whose pairing differs to
+the input that the placing run used (104 flip-flops in the runs of
+``runs/floorplan.md``, 1,714 in A's runs with B's shell of e5ae4ec).
 
-``flow/shell_lock.py compare`` reads A's routed netlist and each of B's, and
+``flow/shell_lock.py compare`` reads the routed netlist of B's committed
+seed and each of A's, and
 fails on a shell cell whose site differs, a shell flip-flop whose data
 input differs, a shell cell missing from either netlist, or a shell cell
 without a site.
@@ -242,7 +266,7 @@ without a site.
 What is identical
 -----------------
 
-The shell comparison checks, for every B run, the following against A's
+The shell comparison checks, for every A run, the following against B's
 committed seed:
 
 - the site of every shell cell, which includes every I/O buffer, every

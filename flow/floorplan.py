@@ -218,11 +218,12 @@ def load_lock(path):
 
 
 def unpair_core_flipflops(context, netlist):
-    """Give B's core flip-flops paired with a constant driver the constant on M.
+    """Give core flip-flops paired with a constant driver the constant on M.
 
-    In B's locked run the constant drivers take A's sites, so a core
-    flip-flop that B's packer paired with one of them can no longer sit in
-    its slice; it is locked where B's core placement put it and routed
+    In the locked variant's run the constant drivers take the sites of the
+    run that placed the shell, so a core flip-flop that this variant's
+    packer paired with one of them can no longer sit in its slice; it is
+    locked where the variant's core placement put it and routed
     through M, as flow/shell_pairing.py does for the shell's flip-flops.
     """
     moved = []

@@ -21,9 +21,10 @@ def match_pairing(context, lock_path):
 
     The packer pairs a flip-flop with the LUT that drives it (select 1, input
     DI) only for the first such flip-flop it meets, and the order in which it
-    meets them changes with the core. A flip-flop that A fed through M but B
-    pairs would be locked away from its LUT and could not be routed, so each
-    one is rewired to the input that A used.
+    meets them changes with the core. A flip-flop that the run which placed
+    the shell fed through M but this run pairs would be locked away from its
+    LUT and could not be routed, so each one is rewired to the input that
+    the placing run used.
     """
     with open(lock_path) as handle:
         select = json.load(handle)["ff_select"]

@@ -245,3 +245,162 @@ and B seed 1 had none to pack. `runs/placement_A.png` (A seed 1) and
 Over the three `make full` runs of this session no commit closed both
 variants: each RTL change moved every placement, and the seeds that
 missed moved with it.
+
+## B's core in stream stripes (commit e795b4a)
+
+Runs of 2026-12-22 with the Makefile's settings for B (HeAP, timing weight
+3, router2), the whole of B placed and routed without any lock, on the
+joined netlist of commit 34af078 (`B-d8f1a3655239-75500960c301`), in a
+scratch folder. The floorplan script of e795b4a keeps each searched
+stream's four lanes, the masks' stream part and the configuration groups
+of that stream's conditions in one fifth of the core band; its fill table
+for seed 1:
+
+      region        tiles   LUTs    FFs  EBR  LUT %  FF %
+      shell          6027  26366  22002  110   54.7  45.6
+      core           4428  17790  20525   20   50.2  57.9
+      core_stream0    864   2694   2764    0   39.0  40.0
+      core_stream1    900   2696   2764    0   37.4  38.4
+      core_stream2    864   2699   2764    0   39.0  40.0
+      core_stream3    900   2702   2764    0   37.5  38.4
+      core_stream4    900   2698   2764    0   37.5  38.4
+
+| Seed | HeAP | router2 | Iterations | core_clk | local_clk | slowest rx_clk | ttc_clk |
+|---|---|---|---|---|---|---|---|
+| 1 | 226 s | 167 s | 84 | 92.93 | 109.58 | 129.08 (4) | 73.52 |
+| 2 | 232 s | 206 s | 141 | 76.84, missed | 104.76 | 129.05 (2) | 85.30 |
+| 3 | 266 s | 165 s | 91 | 85.28 | 107.57 | 119.03 (3), missed | 82.86 |
+| 4 | 225 s | 189 s | 125 | 90.16 | 101.63 | 132.01 (1) | 80.06 |
+
+Every seed routed, where the runs of the same netlist without stripes
+stalled on two of four seeds (B seeds 1 and 2 of 34af078 above). Seed 2's
+core_clk path ran inside one lane, from `positive_inside_b` through the
+choice of the entry (three LUTs, 3.52 ns of routing) into a copy register
+beside the masks (5.78 ns of routing), 13.01 ns; seed 3's rx_clk[3] path
+ran from the MAC's byte register `s1_data` (2.76 ns of routing) through
+seven LUTs. These led to commits 6189167 and fcac2c3.
+
+The same four seeds at HeAP timing weight 10 (the setting of A) were
+stopped after 25 minutes: seed 3 routed in 263 iterations with core_clk at
+73.34 MHz, and seeds 1, 2 and 4 stood at 3,412 (iteration 27), 2,772
+(iteration 33) and 935 (iteration 60) overused wires. Weight 3 stays.
+
+## make full of commit e795b4a: receive MAC tests a stage early, stream stripes
+
+`make full FULL_JOBS=8 PNR_TIMEOUT=1500`, shell `shell-8c361556a42f`,
+cores `core-A-4245c6eea581` and `core-B-75500960c301`.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 94.38 | 97.18 | 102.07 | 99.94 | 95.71 | 91.87 | not routed | 83.51 |
+| local_clk (listed) | 125 | 111.27 | 109.35 | 116.09 | 121.64 | 108.21 | 112.60 | not routed | 106.76 |
+| rx_clk, slowest | 125 | 124.75 (2), missed | 123.32 (4), missed | 127.42 (2) | 120.42 (4), missed | 106.54 (2), missed | 117.92 (2), missed | not routed | 123.87 (5), missed |
+| ttc_clk | 40 | 88.88 | 89.98 | 88.67 | 87.86 | 80.65 | 82.46 | not routed | 83.47 |
+
+    shell_lock: ...B-s1-...: 49134 shell cells, 0 moved, 0 missing, 0 extra, 0 with another data input, PASS  (also B seeds 2 and 4)
+    crossing_delays: 14 of 14 rows with paths, 0 unlisted crossings, 0 failures   (each of the 7 routed runs)
+    closure: A met on seeds 3, not met on 1, 2, 4 (committed seed 1): not closed
+    closure: B met on seeds none, not met on 1, 2, 3, 4 (committed seed 1): not closed
+
+B's locked runs routed on seeds 1, 2 and 4 (router2 167 to 210 s); seed 3
+stood at 3,504 overused wires at iteration 18 and 7,612 at iteration 35
+when the time limit stopped it. core_clk met on every routed run. Every
+receive miss now ran from the MAC's byte count `count` through ten LUT
+levels into a framer flip-flop: one function of `count` and `rx_data`, the
+IPv4 and ARP rule test moved a stage early, which ABC mapped to 38 LUTs
+ten levels deep (commit 9517b9b). The coverage and netlist smoke steps of
+this run failed before any case ran: their model folders in the shared
+build/ had been built from a checkout that no longer existed, and
+Verilator's object makefiles named its sources (commit 366506b).
+
+## make full of commit 9517b9b: lane candidates a stage ahead, MAC rule registers
+
+Shell `shell-821348d6e7f7`, cores `core-A-6a58488fbd1b` and
+`core-B-9c22c41f93ad`. The run was stopped once A's four seeds and B's
+seed 1 had routed and B's seeds 2 to 4 stood at 2,550 to 2,992 overused
+wires (iterations 46 to 86), rising.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 |
+|---|---|---|---|---|---|---|
+| core_clk | 80 | 92.15 | 99.01 | 96.50 | 91.07 | 96.63 |
+| local_clk (listed) | 125 | 104.88 | 103.84 | 118.13 | 118.48 | 109.45 |
+| rx_clk, slowest | 125 | 105.46 (2), missed | 134.54 (6) | 124.64 (2), missed | 142.84 (4) | 106.67 (2), missed |
+| ttc_clk | 40 | 91.66 | 79.10 | 85.83 | 86.70 | 87.22 |
+
+A seed 1's rx_clk[2] path ran from the frame FIFO's synchronized free
+pointer through the Gray-to-binary conversion, eight LUTs in a chain with
+0.5 to 1.0 ns of routing between each (9.48 ns); A seed 3's ran from
+`count` through the adder of the next rule's index and six LUTs (8.32 ns).
+Both led to commit a75dbfe. The conversion is four LUTs deep when the
+frame FIFO is synthesized alone, and the rule test five, which pointed to
+ABC: in the flat shell its area recovery lets every cone grow to the depth
+of the deepest one. Counted with a script over the shell netlist, 386
+flip-flop inputs had nine or more LUT levels, 11 of them in the receive
+MACs and frame FIFOs. ABC's delay target (`-D 2000` and `-D 3000`) gave
+byte-identical netlists, as ABC raises a target below the achievable
+largest depth to that depth. Mapping without area recovery (`&if -F 0 -A
+0`) left receive cones of eight levels for 1,007 more LUT4; mapping for the
+least average depth (`&if -t`) left at most six in the receive MACs and
+frame FIFOs and at most nine in the control block and transmit MACs, for
+1,688 more LUT4 (16,983 to 18,671). Commit e5ae4ec maps the shell with
+`&if -t`.
+
+## make full of commit e5ae4ec: shell mapped for the least average depth
+
+Shell `shell-aef364a281b9` (18,671 LUT4 against 16,983 for the same RTL
+with ABC's default mapping), cores `core-A-6a58488fbd1b` and
+`core-B-9c22c41f93ad`. The run was stopped after B's four locked runs had
+stalled for 15 to 20 minutes.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 to s4 |
+|---|---|---|---|---|---|---|
+| core_clk | 80 | 97.70 | 97.90 | 98.49 | 102.91 | not routed |
+| local_clk (listed) | 125 | 116.48 | 123.49 | 124.04 | 126.12 | not routed |
+| rx_clk, slowest | 125 | 152.09 (6) | 168.15 (6) | 144.59 (6) | 147.54 (6) | not routed |
+| ttc_clk | 40 | 80.88 | 85.68 | 79.59 | 93.97 | not routed |
+
+Every receive clock of A rose by 20 to 45 MHz over 9517b9b, and local_clk
+met 125 MHz on A seed 4, the first run to do so. A's routes took 93 to
+118 s of router2. B's locked runs came down to 864, 6, 415 and 1,615
+overused wires (seeds 1 to 4) and rose again to 6,177 (iteration 62),
+3,274 (iteration 374), 3,852 (iteration 82) and 4,950 (iteration 45).
+
+A router2 heat map of B seed 4 of 9517b9b locked in the same way
+(`--router2-heatmap`, scratch folder) put, at iteration 63, 1,156 of 1,186
+overused wire-uses in the core band, 1,060 of them in stream 3's stripe (x
+75 to 99, rows 19 to 33): the masks' stream parts 400, the lane result
+copies 225, the lanes 131, the configuration groups 113. The free core
+cells had gathered in the middle stripes there (2,288 cells of the
+ordering buffer in stripe 3, 1,444 of the masks' combination in stripe
+2). Giving the ordering buffer, merge, unpacking and masks' combination
+the rows above the first DSP row (x 2 to 124, y 2 to 9, 48.6 % LUT fill)
+made B placed whole worse: three of four seeds stood at 3,960 to 4,717
+overused wires at iteration 22 to 24, against all four routed without it;
+it was taken out.
+
+Over B's own placement of seed 2 (its unlocked core placement), the
+locked combination with A's shell had 10 % more half-perimeter wire length
+in the shell's nets (212,943 against 192,682 tile steps) and 82 % more in
+the nets that cross the boundary (39,095 against 21,482), counted with a
+script over `placed.json` and `shell_placement.json`; the core's own nets
+are the same placement. router2 used about 1,000,000 wires in the locked
+runs against 902,000 to 907,000 in B placed whole. nextpnr's static placer
+with A's shell locked and B's core free (`--placer static`, four seeds)
+routed no better: 1,228 to 3,247 overused wires at iteration 15 to 20,
+rising to 1,634 to 2,336 by iteration 37 to 38, stopped.
+
+The roles were then swapped in a scratch folder: the shell of B's
+placement of seed 1 locked (`shell_lock.py extract` of B's `placed.json`),
+and A's core locked to its sites in A's runs above.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 101.83 | 103.91 | 100.85 | 95.29 |
+| local_clk (listed) | 125 | 120.95 | 116.05 | 115.33 | 107.26 |
+| rx_clk, slowest | 125 | 146.05 (6) | 150.24 (4) | 157.65 (6) | 150.99 (6) |
+| ttc_clk | 40 | 87.33 | 88.57 | 85.65 | 89.40 |
+| router2 | | 113 s, 72 iterations | 81 s, 30 | 105 s, 56 | 98 s, 52 |
+
+A routed on all four seeds with B's shell, with about 731,000 wires.
+`shell_pairing.py` rewired 1,714 shell flip-flops to the input of B's
+run. The Makefile now places the shell in B's run of the committed seed.
