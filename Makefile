@@ -100,10 +100,13 @@ FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 # on every seed, but with A's shell locked it stalled in router2 on most
 # seeds of three make full runs: A's shell and the core boundary made 10 %
 # and 82 % more wire than B's own (runs/full_closure.md). A's core needs a
-# third of B's LUTs and routes with B's shell.
+# third of B's LUTs and routes with B's shell. The committed seed is 2: in
+# the make full run of b39cc7f B's seed 2 routed in 177 router2 iterations
+# and met every clock but the listed local_clk, and seed 1 came down to 34
+# overused wires and rose again until the time limit.
 SHELL_VARIANT  := B
 LOCKED_VARIANT := A
-COMMITTED_SEED := 1
+COMMITTED_SEED := 2
 locked    = $(filter $(LOCKED_VARIANT),$(1))
 lock_inputs = $(if $(call locked,$(1)),flow/shell_pairing.py flow/shell_lock.py)
 pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(call locked,$(1)),$(notdir $(LOCK_DIR)) \

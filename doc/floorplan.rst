@@ -180,7 +180,7 @@ Shell lock
 ----------
 
 ``make full`` places and routes B on the committed seed in the regions
-(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 1).
+(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 2, chosen because B seed 1 did not route in the run of b39cc7f).
 ``flow/shell_lock.py extract`` then writes the site of every shell cell of
 the routed netlist into ``shell_placement.json`` in that run's folder, and
 it refuses a shell cell inside the core region. When A is placed, the
