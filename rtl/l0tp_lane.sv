@@ -9,8 +9,7 @@ module l0tp_lane
   input  logic                    reference_live,
   input  logic [7:0]              reference_fine,
   input  window_t                 window,
-  // the same window one cycle later, as the core's next register holds it
-  input  window_t                 window_mid,
+  input  window_t                 window_late,
   input  logic [7:0]              half_window,
   output lane_result_t            result,
   // found bit and ID again, for the masks
@@ -91,31 +90,14 @@ module l0tp_lane
   assign negative_magnitude = negative_sum[ENTRIES];
   assign positive_magnitude = positive_sum[ENTRIES];
 
-  // Take the fine time and ID of both candidates a stage ahead, from the
-  // window as it stands one cycle later, so that the last stage only
-  // chooses between two registered entries. Choosing among all six entries
-  // there put five LUT levels before the copies, which sit beside the
-  // masks, and a B core_clk path of 13.0 ns (runs/full_closure.md).
-  logic [ENTRIES:0][23:0] negative_pick, positive_pick;
-  logic [23:0]            negative_entry_b, positive_entry_b;
-
-  assign negative_pick[0] = '0;
-  assign positive_pick[0] = '0;
-  for (genvar k = 0; k < ENTRIES; k++) begin : gather
-    logic [23:0] hit;
-
-    assign hit = {window_mid[k / 2][k % 2].fine, window_mid[k / 2][k % 2].id};
-    assign negative_pick[k + 1] = negative_pick[k] | (last_negative[k] ? hit : 24'd0);
-    assign positive_pick[k + 1] = positive_pick[k] | (first_positive[k] ? hit : 24'd0);
-  end
-
   // test both against the half-window and against each other
-  logic [8:0] negative_magnitude_b, positive_magnitude_b;
-  logic       negative_inside_b, positive_inside_b, negative_closer_b;
+  logic [ENTRIES-1:0] negative_b, positive_b;
+  logic [8:0]         negative_magnitude_b, positive_magnitude_b;
+  logic               negative_inside_b, positive_inside_b, negative_closer_b;
 
   always_ff @(posedge clk) begin
-    negative_entry_b     <= negative_pick[ENTRIES];
-    positive_entry_b     <= positive_pick[ENTRIES];
+    negative_b           <= last_negative;
+    positive_b           <= first_positive;
     negative_magnitude_b <= negative_magnitude;
     positive_magnitude_b <= positive_magnitude;
     negative_inside_b    <= |negative_a && negative_magnitude <= {1'b0, half_window};
@@ -124,24 +106,31 @@ module l0tp_lane
   end
 
   // prefer the negative side on equal |d|
-  logic        take_negative;
-  logic [23:0] pick;
+  logic               take_negative;
+  logic [ENTRIES-1:0] best;
+  logic [ENTRIES:0][23:0] pick;
 
   assign take_negative = negative_inside_b && (!positive_inside_b || negative_closer_b);
-  assign pick = take_negative ? negative_entry_b : positive_inside_b ? positive_entry_b : 24'd0;
+  assign best = take_negative ? negative_b : positive_inside_b ? positive_b : '0;
+
+  assign pick[0] = '0;
+  for (genvar k = 0; k < ENTRIES; k++) begin : gather
+    assign pick[k + 1] = pick[k] | (best[k] ? {window_late[k / 2][k % 2].fine,
+                                                window_late[k / 2][k % 2].id} : 24'd0);
+  end
 
   // Give every four masks their own copy of the found bit and ID, kept
   // apart in synthesis, so that no result bit has to reach all sixteen.
   for (genvar q = 0; q < COPIES; q++) begin : copy
     (* keep *)
     always_ff @(posedge clk)
-      copies[q] <= {negative_inside_b | positive_inside_b, pick[15:0]};
+      copies[q] <= {negative_inside_b | positive_inside_b, pick[ENTRIES][15:0]};
   end
 
   always_ff @(posedge clk) begin
     result.found <= negative_inside_b | positive_inside_b;
-    result.fine  <= pick[23:16];
-    result.id    <= pick[15:0];
+    result.fine  <= pick[ENTRIES][23:16];
+    result.id    <= pick[ENTRIES][15:0];
     result.diff  <= take_negative ? -{1'b0, negative_magnitude_b}
                   : positive_inside_b ? {1'b0, positive_magnitude_b} : 10'd0;
   end

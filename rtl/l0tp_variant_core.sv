@@ -198,7 +198,7 @@ module l0tp_variant_core
           .reference_live (lane_live),
           .reference_fine (lane_fine),
           .window         (window_q[j]),
-          .window_mid     (window_d1[j]),
+          .window_late    (window_d2[j]),
           .half_window    (half_window[j]),
           .result         (results[r][j]),
           .copies         (copies[r][j])

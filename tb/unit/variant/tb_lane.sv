@@ -11,7 +11,7 @@ module tb_lane
   logic         clk = 1'b0;
   logic         reference_live;
   logic [7:0]   reference_fine;
-  window_t      window, window_mid;
+  window_t      window, window_late;
   logic [7:0]   half_window;
   lane_result_t result;
   logic [3:0][16:0] copies;
@@ -23,7 +23,7 @@ module tb_lane
     .reference_live (reference_live),
     .reference_fine (reference_fine),
     .window         (window),
-    .window_mid     (window_mid),
+    .window_late    (window_late),
     .half_window    (half_window),
     .result         (result),
     .copies         (copies)
@@ -91,7 +91,7 @@ module tb_lane
     reference_live = 1'b0;
     reference_fine = '0;
     window         = '0;
-    window_mid     = '0;
+    window_late    = '0;
     half_window    = '0;
     $display("lane: %0d random cases%s", limit, wrong_tie ? " against a wrong tie rule" : "");
 
@@ -149,7 +149,7 @@ module tb_lane
       window = flat_window;
       want[0]     = expected(window, reference_live, centre, half, wrong_tie);
       past[0]     = window;
-      window_mid  = past[1];
+      window_late = past[2];
       @(posedge clk);
       #1 half_window = 8'(half);
     end
