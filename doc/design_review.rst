@@ -467,8 +467,10 @@ Findings during the design
        placed and routed whole routed on all four seeds of 34af078, but
        B locked to A's shell routed on three seeds of e795b4a and none of
        e5ae4ec, and A routed with B's shell on all four seeds
-       (runs/full_closure.md). Listed in the README's open items until a
-       make full run shows both variants routed.
+       (runs/full_closure.md). In the make full run of 44e8de0 A routed on
+       all four seeds and B on seeds 2, 3 and 4; B seed 1 did not route
+       in three runs of this netlist and is listed in the README's open
+       items.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

@@ -294,26 +294,27 @@ The flow does not fix, and no run has compared:
 Timing
 ------
 
-A routes in the band on every seed. In the ``make full`` run of commit
-ef37e33 every seed of A met every clock but local_clk, a listed miss, with
-hold met: core_clk 86.2 to 94.9 MHz, local_clk 106.9 to 113.3 MHz and the
-slowest receive clock 127.8 to 135.1 MHz (``runs/full_closure.md``). The
+In the ``make full`` run of commit 44e8de0, with the shell placed in B's
+run of seed 2, A routed with B's shell on all four seeds and B on seeds 2,
+3 and 4, and every routed run met every clock but local_clk, a listed miss,
+with hold met: core_clk 88.1 to 105.1 MHz, the slowest receive clock 126.3
+to 156.6 MHz, ttc_clk 77.5 to 91.5 MHz and local_clk 108.5 to 129.8 MHz
+(``runs/full_closure.md``). B seed 1 did not route in the run's time. The
 configuration used to cross into the band as parallel copies of 3,107 bits
 and held 39 to 46 % of router2's overuse, and A did not route until it
 moved word by word (``runs/full_band.md``, review row D18).
 
-B routes in the band when its core is placed without the lock and the
-core meets A's shell well. The masks test each stream's conditions beside
-that stream's lanes (``runs/full_stripes.md``), which turned router2's
-stall near 15,000 overused wires into a routed design, and the ordering
-payload in block RAM with a copy of each lane result per four masks
-(``runs/full_payload.md``) brought B to routing on three of four seeds.
-In the ``make full`` run of commit ef37e33 B seeds 1 to 3 met every clock
-but the listed local_clk (core_clk 84.6 to 88.0 MHz) and seed 4 stalled
-in the core's own wiring around the masks (``runs/full_closure.md``,
-review row D16). The same run's A seeds met every clock but local_clk
-(core_clk 86.2 to 94.9 MHz), and the placement and every figure repeat
-those of the run of commit 73d7489 made on another machine.
+B's routing depends on the core's own wiring. The masks test each stream's
+conditions beside that stream's lanes (``runs/full_stripes.md``), which
+turned router2's stall near 15,000 overused wires into a routed design;
+the ordering payload in block RAM with a copy of each lane result per four
+masks (``runs/full_payload.md``) brought B to routing on two or three of
+four seeds, and the stream stripes to four of four when B was placed
+whole on the shell of 34af078. More logic in the core band cost seeds:
+with the lane candidates registered a stage early
+(1,261 more core LUTs) B routed whole on one seed of four of b39cc7f and
+d94f5f7, and with the lane taken back on three of 44e8de0
+(``runs/full_closure.md``, review row D16).
 
 Interfaces
 ----------

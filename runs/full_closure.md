@@ -404,3 +404,84 @@ and A's core locked to its sites in A's runs above.
 A routed on all four seeds with B's shell, with about 731,000 wires.
 `shell_pairing.py` rewired 1,714 shell flip-flops to the input of B's
 run. The Makefile now places the shell in B's run of the committed seed.
+
+## make full of commits b39cc7f and d94f5f7: shell placed in B's run
+
+Shell `shell-aef364a281b9`, cores `core-A-6a58488fbd1b` and
+`core-B-9c22c41f93ad`. b39cc7f placed the shell in B's run of seed 1; the
+run was stopped when B seed 1 had reached the 1,500 s limit without
+routing, so A had no shell to lock to. d94f5f7 commits seed 2, whose B run
+of b39cc7f had routed; its `make full` (`PNR_TIMEOUT=3000`) reused that
+run and A's core placements and was stopped once A's four locked runs had
+routed and B's seeds 1, 3 and 4 had stalled again.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s2 |
+|---|---|---|---|---|---|---|
+| core_clk | 80 | 94.30 | 95.17 | 105.92 | 100.91 | 90.56 |
+| local_clk (listed) | 125 | 109.99 | 115.42 | 114.81 | 111.50 | 111.28 |
+| rx_clk, slowest | 125 | 174.40 (0) | 154.27 (6) | 172.44 (6) | 157.16 (1) | 142.76 (6) |
+| ttc_clk | 40 | 87.18 | 86.45 | 87.73 | 85.38 | 83.16 |
+| router2 | | 86 s, 38 iterations | 91 s, 57 | 81 s, 35 | 87 s, 44 | 287 s, 177 |
+
+    timing: met on 9 of 10 clocks, 1 listed miss, hold met   (each of the five runs above)
+    shell_pairing: 1714 shell flip-flops rewired to the data input of the locked run   (each A run)
+
+B placed and routed whole on this shell routed on seed 2 only. Seed 1
+came down to 34 overused wires and stood at 1,051 at iteration 232,
+seed 3 came down to 14 and stood at 418 at iteration 453, and seed 4 came
+down to 655 and stood at 2,706 at iteration 67, with 965,000 to 995,000
+wires, against 902,000 to 907,000 for the routed B runs of 34af078 in
+stripes. The coverage run on the RTL of b39cc7f passed (A 94.4 %, B
+94.5 %, merged 94.5 %, 433 s) and so did A's netlist smoke case (1,302
+s); B's smoke run ended in a failure because its checkout was removed
+while it ran, and was not counted.
+
+## Lane of e795b4a on the shell of e5ae4ec
+
+B's core of commit e795b4a (12,978 LUT4, against 14,239 with the lane
+candidates registered in the second stage) joined with `shell-aef364a281b9`
+and placed and routed whole with the Makefile's B settings in a scratch
+folder: seed 2 routed in 70 router2 iterations with 934,940 wires, seed 4
+stood at 7 overused wires at iteration 101, seed 1 at 3,022 at iteration 7
+and seed 3 was still placing when commit 44e8de0 took the lane back.
+
+## make full of commit 44e8de0: shell from B seed 2, lane of e795b4a
+
+`make full FULL_JOBS=8 PNR_TIMEOUT=2400` from a clean checkout of
+44e8de0, shell `shell-35664e88ed62` (byte-identical to
+`shell-aef364a281b9`: the shell's inputs differ only in the core's body),
+cores `core-A-4245c6eea581` and `core-B-75500960c301` (the cores of
+e795b4a). The coverage run and the netlist smoke cases were started from
+the same checkout beside it, and `make full` took their passes.
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 90.96 | 88.39 | 105.11 | 90.20 | not routed | 95.77 | 102.55 | 88.10 |
+| local_clk (listed) | 125 | 122.38 | 122.38 | 111.82 | 108.46 | not routed | 114.51 | 113.61 | 129.80 |
+| rx_clk, slowest | 125 | 126.31 (6) | 141.10 (6) | 156.64 (6) | 143.51 (6) | not routed | 148.59 (6) | 153.68 (6) | 146.74 (6) |
+| ttc_clk | 40 | 77.45 | 85.78 | 83.98 | 84.32 | not routed | 81.24 | 91.46 | 84.91 |
+| router2 | | 89 s, 58 iterations | 88 s, 55 | 78 s, 41 | 89 s, 56 | stopped at iteration 231 | 145 s, 70 | 162 s, 86 | 269 s, 202 |
+
+    coverage: variant A 94.4 % (3091 of 3273 lines), variant B 94.5 % (3128 of 3311 lines), merged 94.5 % (3138 of 3319 lines), PASS
+    netlist: variant A PASS (netlist build 549 s, netlist simulation 497 s, 1142 s in all)
+    netlist: variant B PASS (netlist build 746 s, netlist simulation 653 s, 1508 s in all)
+    shell_lock: ...A-s1-...: 51107 shell cells, 0 moved, 0 missing, 0 extra, 0 with another data input, PASS  (also A seeds 2 to 4)
+    crossing_delays: 14 of 14 rows with paths, 0 unlisted crossings, 0 failures   (each of the 7 routed runs)
+    timing: met on 9 of 10 clocks, 1 listed miss, hold met   (A seeds 1 to 4, B seeds 2 and 3)
+    timing: NOT MET (setup fails on 0 of 10 clocks besides 0 listed, 1 list entries wrong, hold is not met on 0 of 10)   (B seed 4)
+    closure: A met on seeds 1, 2, 3, 4, not met on none (committed seed 2): closed
+    closure: B met on seeds 2, 3, not met on 1, 4 (committed seed 2): closed
+    closure: PASS
+    build/pnr/A-s2-...: l0tp.bit 1199161 bytes; build/pnr/B-s2-...: l0tp.bit 1395606 bytes
+
+`make full` exited with success. B seed 4 met every clock, local_clk at
+129.80 MHz too; its timing summary fails only because local_clk is listed
+as a known miss for B, so the closure verdict counts it as not met. B
+seed 1 came down to 109 overused wires and stood at 1,788 at iteration 231
+when the 2,400 s limit stopped it. The B runs match the scratch runs of
+the lane of e795b4a on the shell of e5ae4ec figure for figure.
+local_clk's worst paths ran from the control endpoint's header into the
+transmit MAC of port 6 (A seed 4, 2.90 ns logic, 6.32 ns routing) and
+inside the farm packetizer (B seed 3, 1.29 ns logic, 7.51 ns routing).
+`runs/placement_A.png` and `runs/placement_B.png` are drawn from seed 2 of
+this run, the core band outlined and B's stream stripes dotted.
