@@ -84,9 +84,9 @@ unchanged. `build/` may be a link to a cache folder.
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
 44e8de0 (`runs/full_closure.md`), whose RTL, constraints and flow are those
-of this commit. CI passed on a clean clone of commit 44e8de0 in 476 s
-(`runs/ci.md`); the commits after it change only run records and
-documents.
+of this commit. CI passed on a clean clone of commit 44e8de0 in 476 s and
+of commit 367b012, which changes only run records and documents, in 372 s
+(`runs/ci.md`).
 
 Timing closure is reached for both variants, with local_clk as the one
 listed miss. The shell is placed in B's run of the committed seed 2 and A
