@@ -71,7 +71,7 @@ module l0tp_control_endpoint
   logic        header_ok, opcode_ok, count_ok, length_ok;
   // the opcode's direction and the last word's index, registered once the
   // header is complete, so that no header decode reaches the state register
-  logic        write_op;
+  logic        write_op, read_op;
   logic [6:0]  count_last;
 
   // hold request header bytes 0 to 7
@@ -98,7 +98,8 @@ module l0tp_control_endpoint
   logic        read_valid_1, read_valid_2, read_valid_3, read_valid_4;
 
   // track the response
-  logic [8:0]  response_bytes, response_count;
+  logic [8:0]  read_bytes, read_penult;
+  logic [8:0]  response_bytes, response_penult, response_count;
   logic [23:0] current_word;
   logic [31:0] next_word;
   logic        fetch_q;
@@ -106,8 +107,6 @@ module l0tp_control_endpoint
 
   assign check_address = address[15:0];
 
-  assign response_bytes = (status == ST_DONE && opcode == OP_READ) ? 9'd8 + {count[6:0], 2'b00}
-                                                                : 9'd8;
   assign reg_wr      = state == WRITE_ISSUE && reg_wr_ready;
 
   assign udp_dst_mac  = source_mac;
@@ -147,7 +146,6 @@ module l0tp_control_endpoint
   end
 
   assign udp_valid = state == SEND;
-  assign udp_last  = response_count == response_bytes - 1'b1;
   assign udp_start = state == RESPOND;
 
   // Reset the state and the strobes alone, and synchronously, because a
@@ -252,6 +250,9 @@ module l0tp_control_endpoint
         header_ok  <= !short_frame && received >= 16'd8;
         opcode_ok  <= opcode == OP_READ || opcode == OP_WRITE;
         write_op   <= opcode == OP_WRITE;
+        read_op    <= opcode == OP_READ;
+        read_bytes <= 9'd8 + {count[6:0], 2'b00};
+        read_penult <= 9'd6 + {count[6:0], 2'b00};
         count_last <= 7'(count - 1'b1);
         count_ok   <= count != 8'd0 && count <= 8'd64;
         length_ok  <= remaining == 16'd0 &&
@@ -259,10 +260,18 @@ module l0tp_control_endpoint
         state      <= CHECK;
       end
 
+      // Decide the response length with the status, so that the transmit
+      // MAC takes the length and the last flag from registers.
       CHECK: begin
         index   <= '0;
         address <= {1'b0, first_address};
         state   <= RESPOND;
+        response_bytes  <= 9'd8;
+        response_penult <= 9'd6;
+        if (header_ok && opcode_ok && count_ok && length_ok && read_op) begin
+          response_bytes  <= read_bytes;
+          response_penult <= read_penult;
+        end
         if (!header_ok)
           status <= ST_BAD_COUNT;
         else if (!opcode_ok)
@@ -282,8 +291,10 @@ module l0tp_control_endpoint
       // check that every word of the request is mapped for its access
       ADDRESS_TEST:
         if (address[16] || !(write_op ? check_writable : check_readable)) begin
-          status <= ST_BAD_ADDR;
-          state  <= RESPOND;
+          status          <= ST_BAD_ADDR;
+          response_bytes  <= 9'd8;
+          response_penult <= 9'd6;
+          state           <= RESPOND;
         end else if (index == count_last) begin
           index   <= '0;
           address <= {1'b0, first_address};
@@ -346,6 +357,7 @@ module l0tp_control_endpoint
 
       RESPOND: begin
         response_count  <= '0;
+        udp_last        <= 1'b0;
         udp_data        <= sequence_number[15:8];
         fetch_index <= '0;
         if (udp_start_ready) state <= SEND;
@@ -356,6 +368,7 @@ module l0tp_control_endpoint
       SEND:
         if (udp_ready) begin
           response_count <= response_count + 1'b1;
+          udp_last       <= response_count == response_penult;
           udp_data       <= data_after;
           if (response_count >= 9'd8) current_word <= {current_word[15:0], 8'h00};
           if (response_count == 9'd0) begin
@@ -393,6 +406,7 @@ module l0tp_control_endpoint
       read_valid_3   <= 1'b0;
       read_valid_4   <= 1'b0;
       response_count <= '0;
+      udp_last       <= 1'b0;
       fetch_q        <= 1'b0;
     end
   end
