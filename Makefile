@@ -88,8 +88,12 @@ timing_weight = $(if $(filter B,$(1)),3,10)
 # nextpnr 0.11 computes HeAP's limit of placement attempts per cell as the
 # square of the cell count over 8 in a 32-bit int, which overflows above
 # 46,340 cells and falls back to 10,000 attempts; B failed on that limit
-# (runs/full_band.md). A setting of 0 removes the limit.
-placer    = --placer heap --placer-heap-beta 0.7 --placer-heap-timingweight $(call timing_weight,$(1)) \
+# (runs/full_band.md). A setting of 0 removes the limit. HeAP's density
+# target and criticality exponent are not set here: the ECP5 place step sets
+# them (0.75 and 4) after reading the options, so --placer-heap-beta and
+# --placer-heap-critexp have no effect, and B's run of seed 2 without beta 0.7
+# repeated the earlier one iteration for iteration (runs/full_closure.md).
+placer    = --placer heap --placer-heap-timingweight $(call timing_weight,$(1)) \
   --placer-heap-cell-placement-timeout 0 --threads 2
 pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router router2 --detailed-timing-report
 FLOORPLAN := flow/floorplan.py flow/shell_cells.py
@@ -100,13 +104,13 @@ FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 # on every seed, but with A's shell locked it stalled in router2 on most
 # seeds of three make full runs: A's shell and the core boundary made 10 %
 # and 82 % more wire than B's own (runs/full_closure.md). A's core needs a
-# third of B's LUTs and routes with B's shell. The committed seed is 2: in
-# the make full run of b39cc7f B's seed 2 routed in 177 router2 iterations
-# and met every clock but the listed local_clk, and seed 1 came down to 34
-# overused wires and rose again until the time limit.
+# third of B's LUTs and routes with B's shell. The committed seed is 1: in
+# the trial runs of the band to y 45 (runs/b_band.md) B routed on seeds 1 to
+# 4, and seed 1's placement met every clock, local_clk too, while seed 2's
+# missed 125 MHz on port 6's receive clock, which A would have inherited.
 SHELL_VARIANT  := B
 LOCKED_VARIANT := A
-COMMITTED_SEED := 2
+COMMITTED_SEED := 1
 locked    = $(filter $(LOCKED_VARIANT),$(1))
 lock_inputs = $(if $(call locked,$(1)),flow/shell_pairing.py flow/shell_lock.py)
 pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(call locked,$(1)),$(notdir $(LOCK_DIR)) \

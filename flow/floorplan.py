@@ -15,9 +15,12 @@ import shell_cells  # noqa: E402
 # upper rows and the shell everything below, so that each region is one
 # rectangle: HeAP clamps its legaliser's search to the bounding box of a
 # cell's region, which for a region wrapped around another is the whole die.
-# The boundary at y 40/41 gives both regions about the same LUT fill in B.
-CORE_RECT = (2, 2, 124, 40)
-SHELL_RECT = (2, 41, 124, 93)
+# The boundary at y 45/46 leaves B's core 44 % of the band's LUTs and the
+# shell 65 % of its own. With the boundary at y 40/41, where both had about
+# the same fill, B's core did not route on three of four seeds of one
+# netlist, and at y 44/45 on two of five (runs/b_band.md).
+CORE_RECT = (2, 2, 124, 45)
+SHELL_RECT = (2, 46, 124, 93)
 CORE_REGION = "core"
 SHELL_REGION = "shell"
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
@@ -32,12 +35,12 @@ LUTS_PER_TILE = 8
 # HeAP's strict legaliser searched for a site forever (runs/full_closure.md).
 # A constant driver therefore goes to the region of its paired flip-flop.
 CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
-# In B, each searched stream's four lanes, the masks' part for that stream
-# and the configuration copies of its conditions are kept in one stripe of
-# the core band, five stripes side by side. B's placements without stripes
-# packed the masks' selections of all five streams into one dense block
-# that router2 could not route on some seeds (runs/full_closure.md). The
-# rest of the core stays free within the band.
+# In B, each searched stream's four lanes, the masks' part for that stream,
+# the configuration copies of its conditions and its window registers are
+# kept in one stripe of the core band, five stripes side by side. B's
+# placements without stripes packed the masks' selections of all five
+# streams into one dense block that router2 could not route on some seeds
+# (runs/full_closure.md). The rest of the core stays free within the band.
 STREAM_STRIPES = 5
 STRIPE_PATTERNS = (
     re.compile(r"u_core\.reference_stream\[\d\]\.searched_stream\[(\d)\]\."),
@@ -80,6 +83,24 @@ def stream_of(name):
     if match and int(match.group(1)) >= CONDITION_FIRST_GROUP:
         return (int(match.group(1)) - CONDITION_FIRST_GROUP) // QUADS
     return None
+
+
+# Window registers carry no stream in their cell names, only in the bit
+# index of their output net: 150 bits of window a stream, 8 of half-window.
+# Left free, the window registers of all five streams sat beside the stores
+# in the middle of the band and reached the lanes of the outer stripes
+# across it.
+WINDOW_CELL = re.compile(r"u_core\.(window_q|window_d1|window_d2|half_window)_TRELLIS_FF")
+WINDOW_NET = re.compile(r"u_core\.(window_q|window_d1|window_d2|half_window)\[(\d+)\]$")
+WINDOW_BITS = {"window_q": 150, "window_d1": 150, "window_d2": 150, "half_window": 8}
+
+
+def window_stream(name, output):
+    """Stream of a core window register from its output net's name, else None."""
+    if not WINDOW_CELL.match(name):
+        return None
+    match = WINDOW_NET.match(output or "")
+    return int(match.group(2)) // WINDOW_BITS[match.group(1)] if match else None
 
 
 def region_of_location(x, y):
@@ -138,6 +159,10 @@ class Netlist:
     def key(self, name):
         return shell_cells.stable_key(name, self.fco_user, self.fci_driver)
 
+    def output(self, name):
+        net = self.ports.get(name, {}).get("Q")
+        return str(net.name) if net is not None else None
+
 
 def group_cells(netlist, names):
     """Carry chains and distributed RAMs, which the placer moves as one."""
@@ -183,7 +208,8 @@ def assign_regions(netlist):
             raise RuntimeError(f"floorplan: group of {members[0]} has cells of both shell and core")
         side = sides.pop()
         if side == CORE_REGION and stripes:
-            streams = {stream_of(keys[name]) for name in deciding}
+            streams = {stream_of(keys[name]) if window_stream(name, netlist.output(name)) is None
+                       else window_stream(name, netlist.output(name)) for name in deciding}
             if len(streams) == 1 and None not in streams:
                 side = stripe_region(streams.pop())
         for name in members:

@@ -15,8 +15,9 @@ class Cell:
 class FakeNetlist:
     """The parts of floorplan.Netlist that assign_regions uses."""
 
-    def __init__(self, names):
+    def __init__(self, names, outputs=None):
         self.cells = {name: Cell(kind) for name, kind in names.items()}
+        self.outputs = outputs or {}
 
     def key(self, name):
         return name
@@ -27,12 +28,17 @@ class FakeNetlist:
     def di_driver(self, name):
         return None
 
+    def output(self, name):
+        return self.outputs.get(name)
+
 
 LANE = "u_core.reference_stream[3].searched_stream[2].lane.u_lane.pick_LUT4_Z"
 PART = "u_core.u_masks.stream_part[4].quad[1].mask[0].pick_id_TRELLIS_FF_Q"
 ORDER = "u_core.u_order.slot_TRELLIS_FF_Q"
 SHELL = "u_timebase.tick_TRELLIS_FF_Q"
 MERGE = "u_core.merging.u_merge.held_TRELLIS_FF_Q"
+WINDOW = "u_core.window_d2_TRELLIS_FF_Q_99"
+HALF = "u_core.half_window_TRELLIS_FF_Q_11"
 
 
 def test_stripes_tile_the_core_band():
@@ -66,12 +72,22 @@ def test_stream_of_names():
     assert floorplan.stream_of(SHELL) is None
 
 
+def test_window_registers_take_their_stream_from_the_output():
+    assert floorplan.window_stream(WINDOW, "u_core.window_d2[457]") == 3
+    assert floorplan.window_stream(WINDOW, "u_core.window_d2[0]") == 0
+    assert floorplan.window_stream(HALF, "u_core.half_window[39]") == 4
+    assert floorplan.window_stream(WINDOW, None) is None
+    assert floorplan.window_stream(LANE, "u_core.window_d2[457]") is None
+
+
 def test_b_core_cells_go_to_their_stripes():
     netlist = FakeNetlist({LANE: "TRELLIS_COMB", PART: "TRELLIS_FF", ORDER: "TRELLIS_FF",
-                           SHELL: "TRELLIS_FF", MERGE: "TRELLIS_FF"})
+                           SHELL: "TRELLIS_FF", MERGE: "TRELLIS_FF", WINDOW: "TRELLIS_FF"},
+                          {WINDOW: "u_core.window_d2[310]"})
     regions, _ = floorplan.assign_regions(netlist)
     assert regions[LANE] == floorplan.stripe_region(2)
     assert regions[PART] == floorplan.stripe_region(4)
+    assert regions[WINDOW] == floorplan.stripe_region(2)
     assert regions[ORDER] == floorplan.CORE_REGION
     assert regions[MERGE] == floorplan.CORE_REGION
     assert regions[SHELL] == floorplan.SHELL_REGION
