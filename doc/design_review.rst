@@ -449,15 +449,17 @@ Findings during the design
        1,837 for the same netlist without a floorplan.
      - high
      - The core region is a band across the full width, x 2 to 124 and
-       y 2 to 40 (35,424 LUT sites, 52.6 % LUT and 52.3 % flip-flop fill
-       for B), and the shell region is the rectangle below it (53.5 % LUT
-       fill). Regions of 3,916 and 3,828 tiles in the middle and at the
+       y 2 to 45 (40,344 LUT sites, 44.1 % LUT and 50.9 % flip-flop fill
+       for B), and the shell region is the rectangle below it (65.4 % LUT
+       fill). The band first ended at y 40, where B routed on one to three
+       of four seeds of a netlist. Regions of 3,916 and 3,828 tiles in the middle and at the
        bottom of the die made HeAP's legaliser stall and were given up.
        The plan's 80 % is an upper bound.
        The masks test each stream's conditions beside that stream's lanes,
        and in B each stream's lanes, mask part and condition copies keep
-       to a fifth of the band (``flow/floorplan.py``, stripes of 37 to 39 %
-       LUT fill). After the make full run of e5ae4ec the shell is placed in B's
+       to a fifth of the band with the stream's window registers
+       (``flow/floorplan.py``, stripes of 33 to 34 % LUT fill). After the
+       make full run of e5ae4ec the shell is placed in B's
        run of the committed seed and A is locked to it; A's core is placed
        in a run of A without the lock and then locked with B's shell.
      - Covered in part: tests/flow/test_floorplan.py checks the stripes
@@ -469,8 +471,10 @@ Findings during the design
        e5ae4ec, and A routed with B's shell on all four seeds
        (runs/full_closure.md). In the make full run of 44e8de0 A routed on
        all four seeds and B on seeds 2, 3 and 4; B seed 1 did not route
-       in three runs of this netlist and is listed in the README's open
-       items.
+       in three runs of this netlist. On the netlist of 31d5d1b B routed
+       on seed 4 only; with the window registers in their stripes and the
+       band to y 45 it routed on all four seeds in the trial runs and in
+       the make full run of 24089f7 (runs/b_band.md).
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

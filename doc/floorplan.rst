@@ -31,9 +31,9 @@ Regions
 
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
 region over its LUT and flip-flop sites, as the floorplan script printed
-them into ``nextpnr.out`` of A seed 1 and of B's core placement of seed 1
-in the ``make full`` run of commit 73d7489 (``runs/full_payload.md``). The
-shell is the same netlist in both variants.
+them into ``nextpnr.out`` of A's core placement of seed 1 and of B seed 1
+in the ``make full`` run of commit 24089f7 (``runs/b_band.md``). The shell
+is the same netlist in both variants.
 
 .. list-table::
    :header-rows: 1
@@ -48,21 +48,21 @@ shell is the same netlist in both variants.
      - FF fill A
      - FF fill B
    * - core
-     - x 2 to 124, y 2 to 40
-     - 4,428
+     - x 2 to 124, y 2 to 45
+     - 5,043
      - in row 22
-     - 16.2 %
-     - 49.7 %
-     - 42.1 %
-     - 57.9 %
+     - 14.3 %
+     - 44.1 %
+     - 37.0 %
+     - 50.9 %
    * - shell
-     - x 2 to 124, y 41 to 93
-     - 6,027
+     - x 2 to 124, y 46 to 93
+     - 5,412
      - in rows 46, 70 and 82
-     - 53.9 %
-     - 53.9 %
-     - 45.0 %
-     - 45.0 %
+     - 65.4 %
+     - 65.4 %
+     - 51.7 %
+     - 51.7 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and
@@ -100,18 +100,24 @@ staged copy, the delayed copy and the active copy), against a B core at
 
 The configuration now travels into the core word by word and the shell
 keeps no copy of it in parallel form (section Boundary registers), which
-takes about 6,500 flip-flops out of the shell. The band reaches down to y
-40 (x 2 to 124, y 2 to 40, 4,428 tiles or 35,424 LUTs), where B's core and
-the shell fill 49.7 and 53.9 % of their LUTs (table above). A band four rows taller
-(y 2 to 44) did not help B to route (``runs/full_serial.md``).
+takes about 6,500 flip-flops out of the shell. The band then reached down
+to y 40 (4,428 tiles or 35,424 LUTs), where B's core and the shell filled
+50.2 and 58.7 % of their LUTs, but B routed on one to three of four seeds
+of each netlist, and a change of a few shell cells moved it from three
+seeds to one. The band now reaches down to y 45 (x 2 to 124, y 2 to 45,
+5,043 tiles or 40,344 LUTs), where B routed on all four seeds, against
+three of four with the band to y 44 (``runs/b_band.md``). The shell
+gives up the five rows and fills 65.4 % of its LUTs (table above). A band
+to y 44 had not helped B to route on an older netlist, before the masks'
+stream parts and the stripes (``runs/full_serial.md``).
 Both regions are rectangles, the two cover every logic tile and share
 none. The core has the 52 DP16KD sites of the block RAM row at y 22, where
 it keeps the ordering payload (8 block RAMs in A, 20 in B), and the DSP row
 at y 34, which no core uses. The shell has the 156 block RAM sites of the
 three lower rows for the 110 it uses. The band covers the
-receive and transmit pins of port 1 (left edge, y 11 to 17), the transmit
-pins and three receive data pins of ports 0 and 6 (y 20 to 40, both
-edges) and the TTC pins on the top edge, so
+receive and transmit pins of port 1 (left edge, y 11 to 17 and 44), every
+receive and transmit pin of ports 0 and 6 (y 20 to 44, both edges) and the
+TTC pins on the top edge, so
 the shell logic behind those pins lies below the band and reaches them
 across it (pin rows from the pin constraints and the chip database).
 
@@ -128,17 +134,24 @@ be compared at a glance. I/O cells, IOLOGIC, PLLs and global buffers are
 placed by the pin constraints and the clock rules of nextpnr.
 
 In B, the core cells of one searched stream are held in one of five
-stripes of the band, all of y 2 to 40: x 2 to 25, 26 to 50, 51 to 74, 75
+stripes of the band, all of y 2 to 45: x 2 to 25, 26 to 50, 51 to 74, 75
 to 99 and 100 to 124 for streams 0 to 4. A stream's cells are its four
 lanes (``u_core.reference_stream[r].searched_stream[j]``), the masks' part
-for that stream (``u_core.u_masks.stream_part[j]``) and the configuration
+for that stream (``u_core.u_masks.stream_part[j]``), the configuration
 copies of that stream's conditions (``require_st[j]``, ``forbid_st[j]`` and
-groups 6 + 4j to 9 + 4j of ``u_core.u_config``). The rest of the core, the
-ordering buffer, the merge, the masks' combination, the other
-configuration groups and the window registers, stays free within the
-band, and a group of cells of more than one stream too. Each stripe holds
-2,694 to 2,702 LUTs and 2,764 flip-flops of B at commit 34af078, 37.4 to
-39.0 % of its LUTs. Without stripes HeAP packed the masks' selections of
+groups 6 + 4j to 9 + 4j of ``u_core.u_config``) and the stream's window
+registers (``window_q``, ``window_d1``, ``window_d2`` and ``half_window``,
+whose cell names carry no stream, so the script takes it from the bit
+index of the register's output net). The rest of the core, the ordering
+buffer, the merge, the masks' combination and the other configuration
+groups, stays free within the band, and a group of cells of more than one
+stream too. Left free, the window registers of all five streams lay beside
+the stores in the middle of the band and reached the lanes of the outer
+stripes across it. A stripe of its own for the free cells, with narrower
+stream stripes, or rows of their own below the stripes, stopped HeAP in
+its first iteration (``runs/b_band.md``). Each stripe holds
+2,694 to 2,702 LUTs and 3,214 flip-flops of B at commit 24089f7, 32.9 to
+34.3 % of its LUTs. Without stripes HeAP packed the masks' selections of
 all five streams into one block and router2 stalled on some seeds in the
 core's own nets (review row D16); with them B placed and routed without a
 lock routed on all four seeds (``runs/full_closure.md``). A's core keeps
@@ -180,7 +193,9 @@ Shell lock
 ----------
 
 ``make full`` places and routes B on the committed seed in the regions
-(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 2, chosen because B seed 1 did not route in the run of b39cc7f).
+(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 1, whose
+B placement met every clock in the trial runs of the band to y 45, while
+seed 2's missed on port 6's receive clock, ``runs/b_band.md``).
 ``flow/shell_lock.py extract`` then writes the site of every shell cell of
 the routed netlist into ``shell_placement.json`` in that run's folder, and
 it refuses a shell cell inside the core region. When A is placed, the
@@ -294,12 +309,13 @@ The flow does not fix, and no run has compared:
 Timing
 ------
 
-In the ``make full`` run of commit 44e8de0, with the shell placed in B's
-run of seed 2, A routed with B's shell on all four seeds and B on seeds 2,
-3 and 4, and every routed run met every clock but local_clk, a listed miss,
-with hold met: core_clk 88.1 to 105.1 MHz, the slowest receive clock 126.3
-to 156.6 MHz, ttc_clk 77.5 to 91.5 MHz and local_clk 108.5 to 129.8 MHz
-(``runs/full_closure.md``). B seed 1 did not route in the run's time. The
+In the ``make full`` run of commit 24089f7, with the shell placed in B's
+run of seed 1, A and B routed on all four seeds with hold met, A met every
+clock on seeds 1 to 3 and B on seeds 1 and 3: core_clk 95.5 to 98.5 MHz,
+local_clk 115.3 to 133.1 MHz, the slowest receive clock 118.2 to 161.4 MHz
+and ttc_clk 82.0 to 91.8 MHz (``runs/b_band.md``). The misses, local_clk
+on A seed 4 and B seeds 2 and 4 and port 6's receive clock on B seed 2,
+are routes of 7 to 8 ns in the shell, which fills 65 % of its LUTs. The
 configuration used to cross into the band as parallel copies of 3,107 bits
 and held 39 to 46 % of router2's overuse, and A did not route until it
 moved word by word (``runs/full_band.md``, review row D18).
@@ -314,7 +330,10 @@ whole on the shell of 34af078. More logic in the core band cost seeds:
 with the lane candidates registered a stage early
 (1,261 more core LUTs) B routed whole on one seed of four of b39cc7f and
 d94f5f7, and with the lane taken back on three of 44e8de0
-(``runs/full_closure.md``, review row D16).
+(``runs/full_closure.md``, review row D16). On the netlist of 31d5d1b B
+routed on one seed of four with the band to y 40; with the window
+registers in their stripes and the band to y 45 it routed on all four
+(``runs/b_band.md``).
 
 Interfaces
 ----------

@@ -83,20 +83,18 @@ unchanged. `build/` may be a link to a cache folder.
 
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
-44e8de0 (`runs/full_closure.md`), whose RTL, constraints and flow are those
-of this commit. CI passed on a clean clone of commit 44e8de0 in 476 s and
-of commit 367b012, which changes only run records and documents, in 372 s
-(`runs/ci.md`).
+24089f7 (`runs/b_band.md`), whose RTL, constraints and flow are those of
+this commit; only the list of known timing misses, which is read after
+place and route, was emptied after it.
 
-Timing closure is reached for both variants, with local_clk as the one
-listed miss. The shell is placed in B's run of the committed seed 2 and A
-is placed with every shell cell locked to B's sites. In the `make full`
-run of 44e8de0 every seed of A and B's seeds 2 and 3 met every clock but
-the listed local_clk, and B seed 4 met every clock, local_clk too, all with
-hold met; B seed 1 did not route within the run's time limit (section
-Timing). The closure verdict passes for both variants (A on seeds 1 to 4,
-B on seeds 2 and 3), every crossing is within its routed bound, the shell
-comparison passes on every seed of A, and `make full` exits with success.
+Timing closure is reached for both variants with every clock, local_clk
+included, and no listed miss. The shell is placed in B's run of the
+committed seed 1 and A is placed with every shell cell locked to B's
+sites. In the `make full` run of 24089f7 every run of both variants on
+seeds 1 to 4 routed with hold met; A met every clock on seeds 1, 2 and 3
+and B on seeds 1 and 3 (section Timing). The closure verdict needs the
+committed seed and one other, every crossing is within its routed bound
+and the shell comparison passes on every seed of A.
 
 Met:
 
@@ -134,15 +132,19 @@ Met:
 - 1 MHz of triggers for 1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`):
   every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
   in both variants.
-- Line coverage of the RTL by the top-level cases: A 94.4 %, B 94.5 %,
-  merged 94.5 % on the RTL of commit 44e8de0 (`make coverage-kept`, run
+- Line coverage of the RTL by the top-level cases: A 94.4 %, B 94.4 %,
+  merged 94.5 % on the RTL of commit 24089f7 (`make coverage-kept`, run
   beside its `make full`); every uncovered line has a reason.
+- The control endpoint decides the response length with the status and
+  registers the last flag a byte ahead (commit 31d5d1b). Its unit tests
+  and all 78 case runs pass on it; the case outputs were not compared byte
+  for byte with the earlier ones.
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on, with 22 TTC messages in
   its window (CI). The smoke case `full_rate` on the synthesized netlist
   of each variant matches the model and the RTL's outputs at commit
-  44e8de0 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
-  keeps; 1,142 s for A and 1,508 s for B beside other runs).
+  24089f7 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
+  keeps; 1,228 s for A beside other runs).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); the model, flow and testbench script tests
   pass, and the model's planted faults are all caught.
@@ -178,29 +180,29 @@ Met:
   boundary carries 1,034 bits in A and 1,133 in B (rows D17 and D18).
 - Placement is repeatable: two runs of one netlist, settings and seed gave
   byte-identical routed netlists (`runs/floorplan.md`).
-- Both variants route in the floorplan (core band across the top, shell
-  below it) with hold met on every clock. B is placed and routed whole, and
-  in B each searched stream's lanes, mask part and condition copies keep
-  to a fifth of the band (`doc/floorplan.rst`, section Cell assignment).
-  B's run of the committed seed 2 places the shell; A's core is placed in
-  a run of A without the lock and A is then routed with B's shell and that
-  core locked. In the run of 44e8de0 A routed on all four seeds (78 to 89 s
-  of router2) and B on seeds 2, 3 and 4; the committed seed packs into
-  bitstreams of 1,199,161 bytes (A) and 1,395,606 bytes (B).
-- The shell comparison passed on A seeds 1 to 4 of 44e8de0: 51,107 shell
+- Both variants route on every seed in the floorplan (core band across
+  the top to y 45, shell below it) with hold met on every clock. B is
+  placed and routed whole, and in B each searched stream's lanes, mask
+  part, condition copies and window registers keep to a fifth of the band
+  (`doc/floorplan.rst`, section Cell assignment). B's run of the committed
+  seed 1 places the shell; A's core is placed in a run of A without the
+  lock and A is then routed with B's shell and that core locked. In the
+  run of 24089f7 A routed on all four seeds (48 to 68 router2 iterations)
+  and B on all four (53 to 112 iterations).
+- The shell comparison passed on A seeds 1 to 4 of 24089f7: 51,166 shell
   cells, none moved, missing or with another data input. The packer's
   constant drivers go to the region of the flip-flop they are paired with
   (review row D19), and 1,714 shell flip-flops of A take the data input
   that B's run gave them. The receive clock trees and the ttc_clk tree of
   the two variants matched pip for pip in the runs of cbc5c9c and 79c99bb,
   when A placed the shell; that comparison was not repeated since.
-- Every crossing is within its routed bound on every routed run of
-  44e8de0 (A seeds 1 to 4, B seeds 2 to 4; `doc/clocks.rst`).
+- Every crossing is within its routed bound on all eight runs of 24089f7
+  (`doc/clocks.rst`).
 - Receive logic at 125 MHz: the shell is mapped by ABC for the least
   average LUT depth, the receive MAC's byte tests come from registers a
   stage early and the frame FIFO converts its free pointer in two steps
-  (review row D20). The slowest receive clock of any routed run of 44e8de0
-  is 126.31 MHz (A seed 1), the others 141.10 MHz or more.
+  (review row D20). In the run of 24089f7 the slowest receive clock is
+  132.49 MHz or more on seven runs and 118.15 MHz (port 6) on B seed 2.
 - The same commit, settings and seed give the same figures on another
   machine from an empty cache (A seeds 1 and 2 and B seeds 1 and 3 of
   ef37e33 repeated the run of 73d7489 figure for figure), and A's figures
@@ -208,42 +210,50 @@ Met:
 
 ### Timing
 
-`make full` of commit 44e8de0 (`runs/full_closure.md`), in MHz, hold met
-on every clock of every routed run:
+`make full` of commit 24089f7 (`runs/b_band.md`), in MHz, hold met on
+every clock of every run:
 
 | Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core_clk | 80 | 90.96 | 88.39 | 105.11 | 90.20 | not routed | 95.77 | 102.55 | 88.10 |
-| local_clk (listed) | 125 | 122.38 | 122.38 | 111.82 | 108.46 | not routed | 114.51 | 113.61 | 129.80 |
-| rx_clk 0 to 6, slowest | 125 | 126.31 (port 6) | 141.10 (port 6) | 156.64 (port 6) | 143.51 (port 6) | not routed | 148.59 (port 6) | 153.68 (port 6) | 146.74 (port 6) |
-| ttc_clk | 40 | 77.45 | 85.78 | 83.98 | 84.32 | not routed | 81.24 | 91.46 | 84.91 |
+| core_clk | 80 | 98.16 | 96.26 | 95.45 | 98.48 | 97.12 | 97.73 | 95.86 | 96.26 |
+| local_clk | 125 | 129.75 | 129.94 | 125.36 | 115.26 | 133.08 | 115.87 | 128.93 | 118.32 |
+| rx_clk 0 to 6, slowest | 125 | 145.58 (port 6) | 144.40 (port 6) | 158.28 (port 6) | 159.82 (port 2) | 161.37 (port 2) | 118.15 (port 6) | 147.75 (port 6) | 132.49 (port 6) |
+| ttc_clk | 40 | 86.69 | 84.25 | 81.95 | 91.79 | 87.77 | 88.51 | 84.31 | 90.22 |
 
-Closure needs every clock met on the committed seed 2 and at least one
-other: A meets on all four seeds, B on seeds 2 and 3. B seed 4 met every
-clock, local_clk at 129.80 MHz too, and the timing summary counts it as not
-met, because local_clk is then wrongly on the list of known misses for it
-(`timing: NOT MET (... 1 list entries wrong ...)`). B seed 1 came down to
-109 overused wires and stood at 1,788 at router2's iteration 231 when the
-run's time limit stopped it (`PNR_TIMEOUT=2400`); the same placement did
-not route in the runs of b39cc7f and d94f5f7 either.
+Closure needs every clock met on the committed seed 1 and at least one
+other: A meets on seeds 1, 2 and 3, B on seeds 1 and 3. The misses of the
+other seeds are routing detours in the shell, which fills 65 % of its
+LUTs: local_clk on A seed 4 inside port 6's transmit MAC (7.39 of 8.68 ns
+routing), on B seed 2 from a unit reset synchronizer to a reset input
+(7.95 of 8.63 ns) and on B seed 4 in the trigger path's crossing (7.15 of
+8.45 ns), and port 6's receive clock on B seed 2 in a receive MAC path of
+five LUTs (7.17 of 8.46 ns). `flow/timing_misses.txt` lists no miss.
 
-local_clk misses 125 MHz and is listed in `flow/timing_misses.txt`, so
-`make full` reports it with its reason and does not fail on it:
-
-| Clock | Target | Best routed | Cause | Attempts |
-|---|---|---|---|---|
-| local_clk | 125 MHz | met on B seed 4 of 44e8de0 (129.80 MHz) and A seed 4 of e5ae4ec (126.12 MHz); 122.38 MHz on A seeds 1 and 2 of 44e8de0 | control endpoint and transmit MAC paths of 8 to 9 levels whose routes detour through the congested shell | 1: control block register stages and a reset synchronizer per unit (78.6 to 124.4 MHz out of context, `runs/ooc_control.md`); 2: store address, SOB decision, request FIFO fetch, transmit MAC and record builder cut at their cause (`runs/ooc_*.md`); 3: floorplan regions with the configuration moved word by word and the PHY reset requests registered beside each port (107.9 to 118.5 MHz, `runs/full_serial.md`); 4: the endpoint's opcode direction and last index registered (110.7 to 119.5 MHz on 79c99bb, whose seed 1 path now runs from the header through the response length into the transmit MAC, `runs/full_stripes.md`); 5: the read response length and the control block's small register values registered (A seed 1 121.82 MHz on commit 362fd2e; taken out because B's core placement then stopped in HeAP's first iteration, `runs/full_payload.md`; the cause of that stop was later found in the floorplan, review row D19, and the change was not tried again). On ef37e33 the worst paths run from the transmit MAC's byte state (A seed 1, 1.65 ns logic and 7.17 ns routing) and from the endpoint header into its state (B seeds 1 and 2); 6: the shell mapped by ABC for the least average LUT depth (e5ae4ec, review row D20), which met local_clk on one seed of each variant (126.12 and 129.80 MHz) and left 108.46 to 124.04 MHz on the others; on 44e8de0 the worst paths run from the endpoint header into the transmit MAC of port 6 (A seed 4, 2.90 ns logic and 6.32 ns routing) and inside the farm packetizer (B seed 3, 7.51 ns of routing) |
+local_clk was a listed miss until commit 31d5d1b, after these attempts:
+control block register stages and a reset synchronizer per unit
+(`runs/ooc_control.md`); the long paths of the store, SOB decision,
+request FIFO, transmit MAC and record builder cut at their cause
+(`runs/ooc_*.md`); the floorplan with the configuration moved word by word
+(`runs/full_serial.md`); the endpoint's opcode direction and last index
+registered (`runs/full_stripes.md`); the shell mapped for the least
+average LUT depth (review row D20, 108.46 to 129.80 MHz on 44e8de0). On
+44e8de0 the worst path of five of seven runs ran from the request header's
+count through the response length adder and the last-byte compare into
+the endpoint's state and port 6's transmit MAC. Commit 31d5d1b decides the
+response length with the status and registers the last flag a byte ahead.
 
 Open:
 
-- B does not route on every seed: its seed 1 came down to 34 to 109
-  overused wires and rose again in the runs of b39cc7f, d94f5f7 and
-  44e8de0, with 940,000 to 995,000 wires in use, and seeds 2 to 4 route with 70 to 202 router2
-  iterations. The masks' stream parts, the lane result copies and the
-  configuration groups hold most of the overuse (review row D16). With
-  A's shell locked, B did not route on any seed of e5ae4ec, which is why
-  B now places the shell; this departs from a flow in which A placed it,
-  and A's shell is no longer tested with B.
+- Not every seed meets every clock: A seed 4 misses local_clk and B seeds
+  2 and 4 miss local_clk, B seed 2 port 6's receive clock too (section
+  Timing). B's routing margin was small before the band grew to y 45:
+  with the band to y 44, B did not route on two of five seeds
+  (`runs/b_band.md`), so a change that adds core logic can cost seeds
+  again (review row D16).
+- The shell is placed in B's run, not A's. With A's shell locked, B did
+  not route on any seed of e5ae4ec, which is why B places the shell; this
+  departs from a flow in which A placed it, and A's shell is no longer
+  tested with B.
 - The crossing check's row for the scaler copy FIFO reads the routed
   arrival at the register after the distributed RAM, and nextpnr times
   that RAM's output only from its read address in local_clk, not from the
