@@ -942,8 +942,12 @@ branch that ends in ``return`` after the return. A function with
 ``if (x) return 8'h11;`` called 20 times with x true 5 times shows the
 branch at 0 and the rest of the function at 20, so such lines are not
 measured at all. An uncovered line that no entry and no rule names is
-listed under "No reason recorded". It does not fail the check, and it
-should get an entry.
+listed under "No reason recorded", and an entry that names no uncovered
+line under "Reasons that match no uncovered line". The check fails on
+either, so the list follows the RTL. It passed with five such lines until
+commit 47c8a66, after the endpoint's address test had been edited again;
+the check now fails on that run's coverage files and passes with the entry
+renamed (``python3 flow/coverage.py --reuse``).
 
 The figures below come from the coverage run of ``make coverage-kept``
 (``python3 flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of

@@ -342,6 +342,10 @@ def main():
     if low:
         return fail('below %.0f %% in %s' % (MINIMUM, ', '.join({'both': 'merged'}.get(key, key)
                                                                 for key in low)))
+    # every uncovered line needs a reason, and every reason a line
+    if groups['unclassified'] or stale:
+        return fail('%d uncovered lines without a reason and %d reasons that match no line, see %s'
+                    % (len(groups['unclassified']), len(stale), os.path.relpath(report_path, ROOT)))
     print('coverage: PASS, every figure at or above %.0f %%' % MINIMUM)
     return 0
 
