@@ -85,7 +85,10 @@ The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
 24089f7 (`runs/b_band.md`), whose RTL, constraints and flow are those of
 this commit; only the list of known timing misses, which is read after
-place and route, was emptied after it.
+place and route, was emptied after it, and the coverage check made
+stricter. `make full` then ran to success on commit e97dc8e, reusing that
+run's place and route. CI passed on a clean clone of commit 47c8a66 in
+413 s (`runs/ci.md`).
 
 Timing closure is reached for both variants with every clock, local_clk
 included, and no listed miss. The shell is placed in B's run of the
@@ -106,9 +109,9 @@ Met:
   B 44,654 (53 %), with 110 DP16KD each.
 - CI runs in 7 to 19 minutes from a clean clone (`runs/ci.md`): 1,148 s
   at commit f960160 with an empty HOME, beside two place-and-route runs,
-  417 s at commit cbf33f4 on an otherwise idle machine and 541 s at commit
+  417 s at commit cbf33f4 on an otherwise idle machine, 541 s at commit
   b39cc7f beside a `make full` run, a coverage run and the netlist smoke
-  cases.
+  cases, and 413 s at commit 47c8a66.
 - All 78 top-level case runs (39 cases in both variants) match the model
   with zero differences: full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH
@@ -134,7 +137,8 @@ Met:
   in both variants.
 - Line coverage of the RTL by the top-level cases: A 94.4 %, B 94.4 %,
   merged 94.5 % on the RTL of commit 24089f7 (`make coverage-kept`, run
-  beside its `make full`); every uncovered line has a reason.
+  beside its `make full`); every uncovered line has a reason, and the
+  check fails on a line without one or on a reason that names no line.
 - The control endpoint decides the response length with the status and
   registers the last flag a byte ahead (commit 31d5d1b). Its unit tests
   and all 78 case runs pass on it; the case outputs were not compared byte
@@ -144,7 +148,7 @@ Met:
   its window (CI). The smoke case `full_rate` on the synthesized netlist
   of each variant matches the model and the RTL's outputs at commit
   24089f7 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
-  keeps; 1,228 s for A beside other runs).
+  keeps; 1,228 s for A and 1,619 s for B beside other runs).
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); the model, flow and testbench script tests
   pass, and the model's planted faults are all caught.
@@ -188,7 +192,8 @@ Met:
   seed 1 places the shell; A's core is placed in a run of A without the
   lock and A is then routed with B's shell and that core locked. In the
   run of 24089f7 A routed on all four seeds (48 to 68 router2 iterations)
-  and B on all four (53 to 112 iterations).
+  and B on all four (53 to 112 iterations); the committed seed packs into
+  bitstreams of 1,195,606 bytes (A) and 1,392,395 bytes (B).
 - The shell comparison passed on A seeds 1 to 4 of 24089f7: 51,166 shell
   cells, none moved, missing or with another data input. The packer's
   constant drivers go to the region of the flip-flop they are paired with

@@ -154,3 +154,17 @@ coverage, the shell comparison, the timing summaries and the crossing
 checks were then run on their own on the same results (A smoke 1,228 s,
 coverage A 94.4 %, B 94.4 %, merged 94.5 %), and `make full` was run
 again on the commit that carries these records, reusing every result.
+
+`make full` of commit 47c8a66 (the misses list emptied) exited with
+success in 81 s, reusing every result:
+
+    closure: A met on seeds 1, 2, 3, not met on 4 (committed seed 1): closed
+    closure: B met on seeds 1, 3, not met on 2, 4 (committed seed 1): closed
+    closure: PASS
+
+and wrote bitstreams of 1,195,606 bytes (A) and 1,392,395 bytes (B) for
+seed 1. Commit e97dc8e made the coverage check fail on an uncovered line
+without a reason; its `make full` ran the coverage cases again (A 94.4 %,
+B 94.4 %, merged 94.5 %, PASS) and exited with success with the same
+verdicts.
+
