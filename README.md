@@ -87,8 +87,9 @@ commit. The full-size figures are from the `make full` run of commit
 this commit; only the list of known timing misses, which is read after
 place and route, was emptied after it, and the coverage check made
 stricter. `make full` then ran to success on commit e97dc8e, reusing that
-run's place and route. CI passed on a clean clone of commit 47c8a66 in
-413 s (`runs/ci.md`).
+run's place and route. CI passed on clean clones of commit 47c8a66 in
+413 s and of commit e97b7b7, whose later commits change only run records
+and the README, in 408 s (`runs/ci.md`).
 
 Timing closure is reached for both variants with every clock, local_clk
 included, and no listed miss. The shell is placed in B's run of the
@@ -234,7 +235,7 @@ routing), on B seed 2 from a unit reset synchronizer to a reset input
 8.45 ns), and port 6's receive clock on B seed 2 in a receive MAC path of
 five LUTs (7.17 of 8.46 ns). `flow/timing_misses.txt` lists no miss.
 
-local_clk was a listed miss until commit 31d5d1b, after these attempts:
+local_clk was a listed miss until the run of 24089f7, after these attempts:
 control block register stages and a reset synchronizer per unit
 (`runs/ooc_control.md`); the long paths of the store, SOB decision,
 request FIFO, transmit MAC and record builder cut at their cause

@@ -32,6 +32,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 44e8de0 | lane candidates back in the last stage (beside a make full run, a coverage run and the netlist smoke cases) | 78 passed | 10 drawn and 1 hand-written caught | pass | 476 s |
 | 367b012 | run records and README only, on an otherwise idle machine | 78 passed | 10 drawn and 1 hand-written caught | pass | 372 s |
 | 47c8a66 | control endpoint's response length and last flag registered, core band to y 45 with the window registers in their stripes, committed seed 1 (beside the netlist smoke case of B) | 78 passed | 10 drawn and 1 hand-written caught | pass | 413 s |
+| e97b7b7 | coverage check strict on reasons, run records and README, on an otherwise idle machine | 78 passed | 10 drawn and 1 hand-written caught | pass | 408 s |
 
 Lines from the run of commit 874bb2d:
 
