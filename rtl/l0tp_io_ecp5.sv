@@ -147,6 +147,33 @@ module l0tp_ddr_out (
 `endif
 endmodule
 
+// Output launched on the falling edge of its clock. q is a register on the
+// rising edge and d the value that it takes at the next rising edge; the pad
+// shows each value of q from the falling edge before the register takes it
+// to the falling edge after. In the device an ODDRX1F cell shows d in the
+// low half of the clock and q in the high half.
+module l0tp_falling_out #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] q,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] pad
+);
+`ifdef L0TP_ECP5
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    ODDRX1F u_oddr (
+      .SCLK(clk), .RST(1'b0), .D0(q[i]), .D1(d[i]), .Q(pad[i]));
+  end
+`else
+  // the register again, half a tick later
+  always_ff @(negedge clk) pad <= q;
+
+  logic unused;
+  assign unused = ^d;
+`endif
+endmodule
+
 // TTC PLL: 40 MHz in, 80 MHz core_clk and 40 MHz ttc_clk out
 module l0tp_pll_ttc (
   input  logic clk_in,
@@ -158,7 +185,11 @@ module l0tp_pll_ttc (
   input  logic sim_lock
 );
 `ifdef L0TP_ECP5
-  // VCO 560 MHz: 40 MHz x 2 x 7, CLKOP / 7 and CLKOS / 14
+  // VCO 560 MHz: 40 MHz x 14, CLKOP / 7 and CLKOS / 14. The loop feeds
+  // back from CLKOS, so that the rising edge of ttc_clk follows the rising
+  // edge of TTC_CLK whatever the phase of CLKOP against CLKOS; core_clk's
+  // phase to both is not used (every crossing between core_clk and ttc_clk
+  // is synchronized).
   (* FREQUENCY_PIN_CLKI = "40" *)
   (* FREQUENCY_PIN_CLKOP = "80" *)
   (* FREQUENCY_PIN_CLKOS = "40" *)
@@ -174,8 +205,8 @@ module l0tp_pll_ttc (
     .OUTDIVIDER_MUXC("DIVC"),
     .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1),
-    .CLKFB_DIV(2),
-    .FEEDBK_PATH("CLKOP"),
+    .CLKFB_DIV(1),
+    .FEEDBK_PATH("CLKOS"),
     .CLKOP_ENABLE("ENABLED"),
     .CLKOP_DIV(7),
     .CLKOP_CPHASE(3),
@@ -186,7 +217,7 @@ module l0tp_pll_ttc (
     .CLKOS_FPHASE(0)
   ) u_pll (
     .CLKI(clk_in),
-    .CLKFB(core_clk),
+    .CLKFB(ttc_clk),
     .PHASESEL1(1'b0),
     .PHASESEL0(1'b0),
     .PHASEDIR(1'b1),

@@ -1,7 +1,9 @@
 // MDIO management master
 
 module l0tp_mdio #(
-  parameter int HALF_PERIOD = 25
+  // local_clk cycles in each half of MDC: 26 gives 125 MHz / 52, 2.40 MHz,
+  // at most 2.41 MHz with the oscillator 100 ppm fast (clause 22: 2.5 MHz)
+  parameter int HALF_PERIOD = 26
 ) (
   input  logic        clk,
   input  logic        rst,

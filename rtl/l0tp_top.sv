@@ -330,12 +330,25 @@ module l0tp_top
 
   l0tp_reset_sync u_farm_rst (.clk(local_clk), .rst_in(!local_pll_lock), .rst_out(farm_rst));
 
+  // TRIG_VALID and TRIG_DATA leave output cells that launch them on the
+  // falling edge of ttc_clk, half a tick after the registers of the sender
+  // take them, so that the TTC system samples them on the rising edge of
+  // TTC_CLK with the half tick as margin on both sides (clock and reset
+  // plan, section Interface budgets)
+  logic        trig_valid_q, trig_valid_next;
+  logic [15:0] trig_data_q, trig_data_next;
+
+  l0tp_falling_out #(.WIDTH(17)) u_ttc_out (
+    .clk(ttc_clk), .q({trig_valid_q, trig_data_q}), .d({trig_valid_next, trig_data_next}),
+    .pad({ttc_trig_valid, ttc_trig_data}));
+
   l0tp_trigger_path u_trigger_path (
     .core_clk(core_clk), .core_rst(core_rst), .ttc_clk(ttc_clk), .ttc_rst(ttc_rst),
     .local_clk(local_clk), .local_rst(farm_rst),
     .variant_id(variant_id), .trigger(trigger), .trigger_valid(trigger_valid),
     .ttc_sob(ttc_sob), .ttc_eob(ttc_eob), .ttc_choke(ttc_choke), .ttc_error(ttc_error),
-    .ttc_busy(ttc_busy), .ttc_trig_valid(ttc_trig_valid), .ttc_trig_data(ttc_trig_data),
+    .ttc_busy(ttc_busy), .ttc_trig_valid(trig_valid_q), .ttc_trig_data(trig_data_q),
+    .ttc_trig_valid_next(trig_valid_next), .ttc_trig_data_next(trig_data_next),
     .sob_pulse(sob_pulse), .sob_ignored(ttc_sob_ignored), .eob_pulse(eob_pulse),
     .ttc_lost(ttc_lost_core), .ready_for_sob(ready_for_sob),
     .burst_start(sob_accepted), .burst_number(record_burst[15:0]), .eob_swept(eob_swept),

@@ -25,6 +25,8 @@ module l0tp_trigger_path
   input  logic        ttc_busy,
   output logic        ttc_trig_valid,
   output logic [15:0] ttc_trig_data,
+  output logic        ttc_trig_valid_next,
+  output logic [15:0] ttc_trig_data_next,
 
   // time base, core_clk
   output logic        sob_pulse,
@@ -146,6 +148,7 @@ module l0tp_trigger_path
     .clk(ttc_clk), .rst(ttc_rst),
     .sob_in(ttc_sob), .eob_in(ttc_eob), .choke_in(ttc_choke), .error_in(ttc_error), .busy_in(ttc_busy),
     .trig_valid(ttc_trig_valid), .trig_data(ttc_trig_data),
+    .trig_valid_next(ttc_trig_valid_next), .trig_data_next(ttc_trig_data_next),
     .max_age_strobe(max_age_strobe), .max_age_data(max_age_data),
     .crossing_rst(ttc_core_rst_at_ttc),
     .sob_accepted(sob_at_ttc), .sob_ignored(sob_ignored_at_ttc), .eob(eob_at_ttc),

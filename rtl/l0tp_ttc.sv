@@ -19,6 +19,10 @@ module l0tp_ttc
   input  logic                busy_in,
   output logic                trig_valid,
   output logic [15:0]         trig_data,
+  // the values that the two registers take at the next edge, for the
+  // output cells that launch them half a tick later
+  output logic                trig_valid_next,
+  output logic [15:0]         trig_data_next,
 
   // TTC_MAX_AGE, taken at every accepted SOB
   input  logic                max_age_strobe,
@@ -203,6 +207,32 @@ module l0tp_ttc
         held_wait[k] <= held_wait[k] - 1'b1;
 
   // drive the three beats
+  always_comb begin
+    trig_valid_next = trig_valid;
+    trig_data_next  = trig_data;
+    case (state)
+      SEND_IDLE: begin
+        trig_valid_next = 1'b0;
+        trig_data_next  = '0;
+        if (decide && send_now) begin
+          trig_valid_next = 1'b1;
+          trig_data_next  = {queue_word, queue_fine};
+        end
+      end
+      SEND_BEAT1: trig_data_next = message_t[31:16];
+      SEND_BEAT2: trig_data_next = message_t[15:0];
+      // leave TRIG_VALID low for a tick so that messages stay framed
+      default: begin
+        trig_valid_next = 1'b0;
+        trig_data_next  = '0;
+      end
+    endcase
+    if (rst) begin
+      trig_valid_next = 1'b0;
+      trig_data_next  = '0;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state       <= SEND_IDLE;
@@ -212,33 +242,19 @@ module l0tp_ttc
       message_tag <= '0;
       orphan      <= 1'b0;
     end else begin
+      trig_valid <= trig_valid_next;
+      trig_data  <= trig_data_next;
       case (state)
-        SEND_IDLE: begin
-          trig_valid <= 1'b0;
-          trig_data  <= '0;
+        SEND_IDLE:
           if (decide && send_now) begin
-            trig_valid  <= 1'b1;
-            trig_data   <= {queue_word, queue_fine};
             message_t   <= queue_t;
             message_tag <= queue_tag;
             orphan      <= 1'b0;
             state       <= SEND_BEAT1;
           end
-        end
-        SEND_BEAT1: begin
-          trig_data <= message_t[31:16];
-          state     <= SEND_BEAT2;
-        end
-        SEND_BEAT2: begin
-          trig_data <= message_t[15:0];
-          state     <= SEND_GAP;
-        end
-        // leave TRIG_VALID low for a tick so that messages stay framed
-        default: begin
-          trig_valid <= 1'b0;
-          trig_data  <= '0;
-          state      <= SEND_IDLE;
-        end
+        SEND_BEAT1: state <= SEND_BEAT2;
+        SEND_BEAT2: state <= SEND_GAP;
+        default:    state <= SEND_IDLE;
       endcase
 
       // A flush of the trigger FIFO while a message is on the pins leaves

@@ -351,7 +351,7 @@ void Bench::watch_outputs() {
     for (int side = 0; side < 2; ++side) {
         bool enable = (top_->mdio__en >> side) & 1;
         bool value = (top_->mdio__out >> side) & 1;
-        if (((mdc & ~last_mdc_) >> side) & 1) mdio_[side].mdc_rising(mdio_line_[side], report_);
+        if (((mdc & ~last_mdc_) >> side) & 1) mdio_[side].mdc_rising(now_, mdio_line_[side], report_);
         bool contention = mdio_[side].contention(enable);
         if (contention && !mdio_contention_[side])
             report_.fail("mdio" + std::to_string(side) + " at " + std::to_string(now_) +

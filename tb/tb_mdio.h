@@ -22,6 +22,7 @@ public:
 
     uint64_t reads = 0;
     uint64_t writes = 0;
+    uint64_t fast_periods = 0;
 
     // level on the wire for the given drive of the station
     bool line(bool station_enable, bool station_value) const {
@@ -33,7 +34,21 @@ public:
 
     bool contention(bool station_enable) const { return station_enable && phy_drive_; }
 
-    void mdc_rising(bool sampled, Report& report) {
+    // Clause 22 allows MDC up to 2.5 MHz. The bench runs local_clk at its
+    // nominal frequency, so each period seen here is scaled to an
+    // oscillator 100 ppm fast before it is held against 400 ns.
+    static constexpr int64_t MDC_MIN_PERIOD_PS = 400000;
+    static constexpr double OSCILLATOR_FAST = 1.0 + 100e-6;
+
+    void mdc_rising(int64_t now_ps, bool sampled, Report& report) {
+        if (last_rise_ps_ >= 0 && static_cast<double>(now_ps - last_rise_ps_) / OSCILLATOR_FAST <
+                                      static_cast<double>(MDC_MIN_PERIOD_PS)) {
+            ++fast_periods;
+            if (fast_periods == 1)
+                report.fail(name() + ": MDC period of " + std::to_string(now_ps - last_rise_ps_) +
+                            " ps at " + std::to_string(now_ps) + " ps is above 2.5 MHz with the oscillator 100 ppm fast");
+        }
+        last_rise_ps_ = now_ps;
         switch (state_) {
         case State::Preamble:
             if (sampled) {
@@ -111,7 +126,7 @@ public:
 
     template <class Archive>
     void transfer(Archive& archive) {
-        archive(reads, writes, side_, state_, ones_, bits_left_, value_, opcode_, phy_, reg_, count_, phy_drive_,
+        archive(reads, writes, fast_periods, last_rise_ps_, side_, state_, ones_, bits_left_, value_, opcode_, phy_, reg_, count_, phy_drive_,
                 phy_value_, registers_);
     }
 
@@ -138,6 +153,7 @@ private:
     }
 
     int side_;
+    int64_t last_rise_ps_ = -1;
     State state_ = State::Preamble;
     int ones_ = 0;
     int bits_left_ = 0;

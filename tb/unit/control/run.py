@@ -60,6 +60,9 @@ FAULTS = [
     ("reload_ignored", "rtl/l0tp_control_config.sv",
      "if (reload_local) send_pending <= 1'b1;", "if (1'b0) send_pending <= 1'b1;",
      "reload", r"reload: \d+ complete copies"),
+    ("mdc_divider_50", "rtl/l0tp_control.sv",
+     "parameter int MDIO_HALF_PERIOD = 26,", "parameter int MDIO_HALF_PERIOD = 25,",
+     "mdio", r"MDC above 2\.5 MHz with the oscillator 100 ppm fast"),
 ]
 
 # lines a simulation may print besides its own progress

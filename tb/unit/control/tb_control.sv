@@ -691,7 +691,10 @@ module tb_control;
     always @(posedge mdc[b]) begin
       int k;
       check($realtime - mdio_change[b] >= 10000, "MDIO changes within 10 ns of MDC rising");
-      if (mdio_edges[b] > 0) check($realtime - mdc_rise[b] >= 400000, "MDC faster than 2.5 MHz");
+      // local_clk runs at its nominal 8 ns here; scale the period to an
+      // oscillator 100 ppm fast before holding it against 2.5 MHz
+      if (mdio_edges[b] > 0)
+        check(($realtime - mdc_rise[b]) / 1.0001 >= 400000, "MDC above 2.5 MHz with the oscillator 100 ppm fast");
       check($realtime - mdc_fall[b] >= 160000, "MDC low time below 160 ns");
       mdc_rise[b] = $realtime;
       k = mdio_edges[b];

@@ -51,6 +51,9 @@ module tb_trigger_path;
   logic        ttc_sob = 0, ttc_eob = 0, ttc_choke = 0, ttc_error = 0, ttc_busy = 0;
   logic        ttc_trig_valid;
   logic [15:0] ttc_trig_data;
+  // taken by the output cells of the top level, not checked here
+  logic        ttc_trig_valid_next;
+  logic [15:0] ttc_trig_data_next;
   logic        sob_pulse, sob_ignored, eob_pulse;
   logic        ttc_lost = 1'b0, ready_for_sob;
   logic        burst_start = 1'b0, eob_swept = 1'b0, sob_without_eob = 1'b0;
