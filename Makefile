@@ -111,9 +111,13 @@ FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 SHELL_VARIANT  := B
 LOCKED_VARIANT := A
 COMMITTED_SEED := 1
+# 1 keeps the shell's window registers in the shell rows next to each
+# stream's stripe (flow/floorplan.py), in every run
+SHELL_WINDOWS  := 0
+export L0TP_SHELL_WINDOWS := $(SHELL_WINDOWS)
 locked    = $(filter $(LOCKED_VARIANT),$(1))
 lock_inputs = $(if $(call locked,$(1)),flow/shell_pairing.py flow/shell_lock.py)
-pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) $(if $(call locked,$(1)),$(notdir $(LOCK_DIR)) \
+pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) windows=$(SHELL_WINDOWS) $(if $(call locked,$(1)),$(notdir $(LOCK_DIR)) \
   $(notdir $(call core_place_dir,$(2)))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))
 LOCK_DIR  := $(call pnr_dir,$(SHELL_VARIANT),$(COMMITTED_SEED))
@@ -125,7 +129,7 @@ LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 # locked. With the shell locked during the variant's own placement, HeAP
 # stopped after four iterations with the core packed against the boundary
 # and router2 stalled (runs/full_stripes.md).
-core_place_hash = $(call hash,$(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) $(1) --no-route,flow/l0tp.lpf \
+core_place_hash = $(call hash,$(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) $(1) windows=$(SHELL_WINDOWS) --no-route,flow/l0tp.lpf \
   $(FLOORPLAN) flow/shell_lock.py)
 core_place_dir  = $(BUILD)/pnr/$(LOCKED_VARIANT)-core-s$(1)-$(SHELL_HASH)-$(call core_hash,$(LOCKED_VARIANT))-$(call \
   core_place_hash,$(1))
@@ -174,6 +178,7 @@ pnr-run: $(JOIN_DIR)/joined.json $(if $(call locked,$(VARIANT)),$(LOCK_FILE) cor
 pnr: pnr-run
 	python3 flow/timing_summary.py $(PNR_DIR)
 	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
+	python3 flow/io_timing.py $(PNR_DIR) | tee $(PNR_DIR)/io_timing.txt
 
 # the locked variant's core placement for one seed; nextpnr exits with 1
 # when the placer's timing estimate misses, which is kept, as in pnr-run
@@ -313,6 +318,18 @@ full:
 	    python3 flow/crossing_delays.py $(call pnr_dir,$(v),$(s)) --netlist $(abspath $(call join_dir,$(v))/joined.json) \
 	      > $(call pnr_dir,$(v),$(s))/crossings.txt || status=1; tail -1 $(call pnr_dir,$(v),$(s))/crossings.txt || true; \
 	  else echo "crossings: $(v) seed $(s) was not routed"; fi; )) \
+	echo "== interface timing of every routed run"; \
+	$(foreach v,A B,$(foreach s,$(SEEDS),\
+	  if [ -f $(call pnr_dir,$(v),$(s))/routed.json ]; then \
+	    ( python3 flow/io_timing.py $(call pnr_dir,$(v),$(s)) > $(call pnr_dir,$(v),$(s))/io_timing.txt 2>&1; \
+	      echo $$? > $(call pnr_dir,$(v),$(s))/io_timing.status ) & \
+	  else echo "io_timing: $(v) seed $(s) was not routed"; fi; )) \
+	wait; \
+	$(foreach v,A B,$(foreach s,$(SEEDS),\
+	  if [ -f $(call pnr_dir,$(v),$(s))/routed.json ]; then \
+	    echo "io_timing: $(v) seed $(s): $$(tail -1 $(call pnr_dir,$(v),$(s))/io_timing.txt)"; \
+	    grep -E "worst|FAIL" $(call pnr_dir,$(v),$(s))/io_timing.txt || true; \
+	    [ "$$(cat $(call pnr_dir,$(v),$(s))/io_timing.status)" = 0 ] || status=1; fi; )) \
 	python3 flow/closure_check.py $(CLOSURE_FILE) --committed $(COMMITTED_SEED) --seeds $(SEEDS) || status=1; \
 	$(foreach v,A B,\
 	  ecppack --compress $(call pnr_dir,$(v),$(COMMITTED_SEED))/routed.config $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit \

@@ -103,6 +103,36 @@ def window_stream(name, output):
     return int(match.group(2)) // WINDOW_BITS[match.group(1)] if match else None
 
 
+# The shell's window registers, the shell side of the boundary into the
+# core, are kept in the shell rows next to the core band, each stream's in
+# the columns of that stream's stripe, in both variants. The run that places
+# the shell then leaves them where the other variant's lanes read them:
+# placed free in A's run they followed A's small core, and B with A's shell
+# locked had 82 % more wire on the nets that cross the boundary than B placed
+# whole (runs/full_closure.md).
+SHELL_WINDOW_NET = re.compile(r"^(?:g_stream\[(\d)\]\.u_store\.window\[(\d+)\]|window\[(\d+)\])$")
+SHELL_WINDOW_ROWS = (47, 57)
+
+
+def shell_window_stream(name, output):
+    """Stream of a shell window register from its output net's name, else None."""
+    match = SHELL_WINDOW_NET.match(output or "")
+    if not match:
+        return None
+    if match.group(1) is not None:
+        return int(match.group(1))
+    return int(match.group(3)) // WINDOW_BITS["window_q"]
+
+
+def shell_window_rect(stream):
+    left, _, right, _ = stripe_rect(stream)
+    return left, SHELL_WINDOW_ROWS[0], right, SHELL_WINDOW_ROWS[1]
+
+
+def shell_window_region(stream):
+    return f"shell_window{stream}"
+
+
 def region_of_location(x, y):
     x0, y0, x1, y1 = CORE_RECT
     return CORE_REGION if x0 <= x <= x1 and y0 <= y <= y1 else SHELL_REGION
@@ -207,6 +237,10 @@ def assign_regions(netlist):
         if len(sides) > 1:
             raise RuntimeError(f"floorplan: group of {members[0]} has cells of both shell and core")
         side = sides.pop()
+        if side == SHELL_REGION and os.environ.get("L0TP_SHELL_WINDOWS") == "1":
+            streams = {shell_window_stream(name, netlist.output(name)) for name in deciding}
+            if len(streams) == 1 and None not in streams:
+                side = shell_window_region(streams.pop())
         if side == CORE_REGION and stripes:
             streams = {stream_of(keys[name]) if window_stream(name, netlist.output(name)) is None
                        else window_stream(name, netlist.output(name)) for name in deciding}
@@ -219,16 +253,19 @@ def assign_regions(netlist):
 
 def fill_table(netlist, regions):
     """Fill of the shell, the core band and each stripe in use."""
-    names = [SHELL_REGION, CORE_REGION] + sorted({r for r in regions.values() if r.startswith("core_stream")})
+    names = [SHELL_REGION, CORE_REGION] + sorted({r for r in regions.values() if r not in (SHELL_REGION, CORE_REGION)})
     counts = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0, "DP16KD": 0} for region in names}
     for name, region in regions.items():
         cell_type = str(netlist.cells[name].type)
-        for counted in {region, SHELL_REGION if region == SHELL_REGION else CORE_REGION}:
+        for counted in {region, SHELL_REGION if region.startswith("shell") else CORE_REGION}:
             if cell_type in counts[counted]:
                 counts[counted][cell_type] += 1
     tiles_of = region_tiles()
     for region in names[2:]:
-        tiles_of[region] = slice_tiles(*stripe_rect(int(region[len("core_stream"):])))
+        if region.startswith("core_stream"):
+            tiles_of[region] = slice_tiles(*stripe_rect(int(region[len("core_stream"):])))
+        else:
+            tiles_of[region] = slice_tiles(*shell_window_rect(int(region[len("shell_window"):])))
     rows = []
     for region in names:
         luts = tiles_of[region] * LUTS_PER_TILE
@@ -284,6 +321,8 @@ def apply_floorplan(context):
     context.createRectangularRegion(SHELL_REGION, *SHELL_RECT)
     for stream in sorted({int(r[len("core_stream"):]) for r in regions.values() if r.startswith("core_stream")}):
         context.createRectangularRegion(stripe_region(stream), *stripe_rect(stream))
+    for stream in sorted({int(r[len("shell_window"):]) for r in regions.values() if r.startswith("shell_window")}):
+        context.createRectangularRegion(shell_window_region(stream), *shell_window_rect(stream))
     for name, region in regions.items():
         context.constrainCellToRegion(name, region)
 

@@ -111,3 +111,38 @@ def test_fill_table_counts_stripes_inside_the_band():
     assert rows[floorplan.stripe_region(2)][2:4] == (1, 0)
     assert rows[floorplan.stripe_region(4)][2:4] == (0, 1)
     assert rows[floorplan.SHELL_REGION][2:4] == (0, 1)
+
+
+STORE_WINDOW = "g_stream[3].u_store.window_TRELLIS_FF_Q_7"
+TOP_WINDOW = "window_TRELLIS_FF_Q_12"
+
+
+def test_shell_window_registers_take_their_stream_from_the_output():
+    assert floorplan.shell_window_stream(STORE_WINDOW, "g_stream[3].u_store.window[149]") == 3
+    assert floorplan.shell_window_stream(TOP_WINDOW, "window[600]") == 4
+    assert floorplan.shell_window_stream(TOP_WINDOW, "window_valid[0]") is None
+    assert floorplan.shell_window_stream(SHELL, "u_timebase.tick") is None
+
+
+def test_shell_window_regions_sit_above_their_stripes():
+    for stream in range(floorplan.STREAM_STRIPES):
+        left, top, right, bottom = floorplan.shell_window_rect(stream)
+        assert (left, right) == (floorplan.stripe_rect(stream)[0], floorplan.stripe_rect(stream)[2])
+        assert floorplan.CORE_RECT[3] < top <= bottom <= floorplan.SHELL_RECT[3]
+
+
+def test_shell_window_registers_go_to_their_strips_only_when_asked(monkeypatch):
+    names = {STORE_WINDOW: "TRELLIS_FF", TOP_WINDOW: "TRELLIS_FF", SHELL: "TRELLIS_FF"}
+    outputs = {STORE_WINDOW: "g_stream[3].u_store.window[5]", TOP_WINDOW: "window[160]"}
+    monkeypatch.delenv("L0TP_SHELL_WINDOWS", raising=False)
+    regions, _ = floorplan.assign_regions(FakeNetlist(names, outputs))
+    assert set(regions.values()) == {floorplan.SHELL_REGION}
+    monkeypatch.setenv("L0TP_SHELL_WINDOWS", "1")
+    netlist = FakeNetlist(names, outputs)
+    regions, _ = floorplan.assign_regions(netlist)
+    assert regions[STORE_WINDOW] == floorplan.shell_window_region(3)
+    assert regions[TOP_WINDOW] == floorplan.shell_window_region(1)
+    assert regions[SHELL] == floorplan.SHELL_REGION
+    rows = {row[0]: row for row in floorplan.fill_table(netlist, regions)}
+    assert rows[floorplan.SHELL_REGION][3] == 3
+    assert rows[floorplan.shell_window_region(3)][3] == 1
