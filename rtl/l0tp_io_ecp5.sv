@@ -148,10 +148,11 @@ module l0tp_ddr_out (
 endmodule
 
 // Output launched on the falling edge of its clock. q is a register on the
-// rising edge and d the value that it takes at the next rising edge; the pad
-// shows each value of q from the falling edge before the register takes it
-// to the falling edge after. In the device an ODDRX1F cell shows d in the
-// low half of the clock and q in the high half.
+// rising edge and d the value that it takes at the next rising edge. The pad
+// shows each value of q from the falling edge after the register takes it
+// to the next falling edge. In the device an ODDRX1F cell takes both at the
+// rising edge and shows d in the low half of the clock and q in the high
+// half.
 module l0tp_falling_out #(
   parameter int WIDTH = 1
 ) (
