@@ -52,10 +52,10 @@ through an output DDR cell.
 PLL settings
 ~~~~~~~~~~~~
 
-Both PLLs are EHXPLLL cells set in ``l0tp_io_ecp5``. Each feeds back from
-its primary output, so the VCO runs at the primary output frequency times
-its divider. Both VCO frequencies lie inside the device's 400 to 800 MHz
-range.
+Both PLLs are EHXPLLL cells set in ``l0tp_io_ecp5``. The TTC PLL feeds
+back from CLKOS, ttc_clk, so that the loop sets the phase of ttc_clk against
+TTC_CLK (TTC outputs, below). The local PLL feeds back from its primary
+output. Both VCO frequencies lie inside the device's 400 to 800 MHz range.
 
 .. list-table::
    :header-rows: 1
@@ -71,21 +71,24 @@ range.
    * - TTC
      - ``ttc_clk_in``, 40 MHz, on ULC_GPLL1T_IN
      - 1
-     - 2
+     - 1 (from CLKOS)
      - CLKOP / 7 = 80 MHz (core_clk), CLKOS / 14 = 40 MHz (ttc_clk)
      - 560 MHz
      - 40 MHz
    * - local
      - ``osc_clk``, 25 MHz, on URC_GPLL1T_IN
      - 1
-     - 5
+     - 5 (from CLKOP)
      - CLKOP / 5 = 125 MHz (local_clk)
      - 625 MHz
      - 25 MHz
 
-CLKOP and CLKOS of the TTC PLL have the same coarse phase setting (3 VCO
-cycles). The design relies on no phase relation between core_clk and
-ttc_clk, because none is kept while the reference is missing.
+The design relies on no phase relation between core_clk and ttc_clk,
+because none is kept while the reference is missing. Until e93c15b the TTC
+PLL fed back from CLKOP with a feedback divider of 2, and the phase of
+ttc_clk against TTC_CLK then depended on how the two output dividers of
+different ratio count their coarse phase setting, which no source on this
+machine gives.
 
 Clock crossings
 ---------------
@@ -276,7 +279,7 @@ three destination cycles apart.
      - pins
      - local_clk
      - ``l0tp_sync``
-     - Sampled about 16 ns before the rising MDC edge, inside a 400 ns bit.
+     - Sampled about 16 ns before the rising MDC edge, inside a 416 ns bit.
 
 The two ``l0tp_async_fifo`` instances of the trigger path and the frame FIFOs
 also read their RAM in the destination clock. That data is covered by the
@@ -552,10 +555,9 @@ The sequence in the RTL is:
 6. The time base clears every store and then accepts the next SOB that the
    TTC block accepts. That SOB realigns the timestamps as described below.
 
-Note that the specification applies every outcome that has already crossed
-before it marks the rest lost, while the present RTL discards the outcomes
-still in the outcome FIFO when the flush rises. *Pending*: the two are to be
-brought together.
+The queue applies every outcome that has already crossed for 32 cycles
+after the loss, before it marks the rest lost and the flush rises, as the
+specification requires.
 
 SOB realignment
 ---------------
@@ -582,40 +584,132 @@ not, for example one during the store clear after a TTC loss, still
 restarts the TTC timestamp. The two align again at the next SOB that both
 accept.
 
-External interface timing
--------------------------
+Interface budgets
+-----------------
 
 nextpnr times the paths inside the device. The margins at the pins depend
 on PHY, board and TTC-system figures that the project does not control.
 Figures marked *assumed* are to be replaced by the data sheets of the parts
-on the board. Figures marked *routed* are to be read from the place-and-route
-report.
+on the board. Figures marked *routed* are read from each routed run by
+``flow/io_timing.py``, which ``make full`` runs on every run of both
+variants. It loads the routed design into nextpnr for the delay of every
+net on an interface path, adds the cell delays of the timing data that
+nextpnr uses (the Trellis database, speed grade 8), and fails on a figure
+outside its budget, on a path that it cannot find and on a cell that is
+not the one the budget assumes. The results of the runs are under Routed
+interface figures below.
+
+The timing data give the global clock network no delay, and they have no
+figure for the PLL's static phase offset or for a DELAYG tap. These stay
+assumed. The insertion delay of the global network moves every edge of one
+clock at the flip-flops and I/O cells by the same amount, and its effect on
+each budget is stated below.
+
+TTC clock
+~~~~~~~~~
+
+The TTC PLL feeds back from CLKOS through fabric routing, so it holds
+ttc_clk at its CLKOS pin in phase with TTC_CLK at its CLKI pin, less the
+feedback route. At a flip-flop or I/O cell, the rising edge of ttc_clk
+follows the rising edge of TTC_CLK at the ball by
+
+``offset = t_pad + t_CLKI - t_CLKFB + t_DCCA + t_global ± t_SPO``
+
+where ``t_pad`` is the input buffer of ``ttc_clk_in`` (0.92 to 0.97 ns,
+LVCMOS33), ``t_CLKI`` the route from the buffer to CLKI, ``t_CLKFB`` the
+route from CLKOS to CLKFB, ``t_DCCA`` the route from CLKOS to the global
+buffer, all *routed*, ``t_global`` the global network (0 in the timing
+data) and ``t_SPO`` the PLL's static phase offset, *assumed* ±0.3 ns.
+
+TTC outputs
+~~~~~~~~~~~
+
+TRIG_VALID and TRIG_DATA leave ODDRX1F cells clocked by ttc_clk. Each cell
+takes the sender's register and the value that the register takes next at
+the rising edge, and shows the next value in the low half of the clock, so
+the pins change half a period after the rising edge at which the sender
+decides the beat. The TTC system samples them on the next rising edge of
+TTC_CLK, as it did when the pins came from fabric flip-flops on the rising
+edge. A value leaves the pin at ``12.5 ns + offset + t_out`` after the
+rising edge of TTC_CLK, where ``t_out`` is the clock route to the cell, the
+cell (0.74 ns), the route to the pad and the output buffer (1.82 to
+2.19 ns, LVCMOS33).
+
+====================================== ============ =========================
+Item                                   Figure       Source
+====================================== ============ =========================
+TTC period                             25.0 ns      40 MHz
+Board skew, outputs against TTC_CLK    ±1.0 ns      *assumed*
+Receiver setup                         5.0 ns       *assumed*
+Receiver hold                          2.0 ns       *assumed*
+Launch                                 falling edge ``l0tp_falling_out``
+offset, t_out                          per pin      *routed*
+Margin required on each side           1.0 ns
+====================================== ============ =========================
+
+The setup margin is ``12.5 - offset - t_out - 1.0 - 5.0`` and the hold
+margin ``12.5 + offset + t_out - 1.0 - 2.0``, with the latest and earliest
+figures. The insertion delay of the global network subtracts from the setup
+margin and adds to the hold margin. Launched on the rising edge from fabric
+flip-flops, as before e93c15b, the hold margin came only from the route
+between the flip-flop and the pad, which the placer sets anew for every
+seed, and with the earlier CLKOP feedback the phase of ttc_clk itself was
+not known (PLL settings, above).
+
+TTC inputs
+~~~~~~~~~~
+
+SOB and EOB are sampled by one ttc_clk flip-flop each and need this
+budget. CHOKE, ERROR and BUSY pass a two-flop synchronizer and need none.
+
+====================================== ============ =========================
+Item                                   Figure       Source
+====================================== ============ =========================
+TTC period                             25.0 ns      40 MHz
+Input change after TTC_CLK rises       12.5 ±2.0 ns *assumed*
+Board skew, TTC_CLK against inputs     ±1.0 ns      *assumed*
+Pin to flip-flop (t_in)                per pin      *routed*, input buffer
+                                                    0.92 to 0.97 ns
+Margin required on each side           1.0 ns
+====================================== ============ =========================
+
+The input is stable at the pin from 15.5 ns to 34.5 ns after the launching
+edge of TTC_CLK. The setup margin is ``9.5 + offset - t_in - t_SU`` and the
+hold margin ``9.5 + t_in - offset - t_H``, with t_SU and t_H of the
+flip-flop from the timing data. The global network's delay adds to the
+setup margin and subtracts from the hold margin.
 
 RGMII receive
 ~~~~~~~~~~~~~
 
 The PHYs are strapped for internal delay on both directions (RGMII-ID), so
 each PHY delays RXC to the middle of the data eye. RXC enters on a PCLKT pin
-and reaches the IDDRX1F cells of its port through the primary clock network.
-Data and RX_CTL pass a DELAYG cell in SCLK_ZEROHOLD mode, which offsets the
-clock insertion delay so that the device needs no hold time at the pin.
+and reaches the IDDRX1F cells of its port through a global buffer. Data and
+RX_CTL pass a DELAYG cell in SCLK_ZEROHOLD mode, for which nextpnr sets 59
+taps, to offset the clock's path so that the device needs no hold time at
+the pin.
 
 ====================================== ============ =========================
 Item                                   Figure       Source
 ====================================== ============ =========================
 RXC period                             8.0 ns       125 MHz, ±100 ppm
-RXC high or low time                   ≥ 3.6 ns     RGMII 2.0, 45 % duty
 Setup at the device pin (TsetupR)      ≥ 1.0 ns     RGMII 2.0, *assumed*
 Hold at the device pin (TholdR)        ≥ 1.0 ns     RGMII 2.0, *assumed*
-Board skew, RXC against data           ≤ 0.2 ns     *assumed*, inside TsetupR
-Device hold at pin, SCLK_ZEROHOLD      ≤ 0 ns       data sheet, not checked
-Device setup at pin                    ≤ 1.0 ns     required
+IDDRX1F setup and hold at the cell     0.305 ns,    timing data
+                                       0.197 ns
+Input buffers, RXC and data            0.83 to      timing data
+                                       0.88 ns
+RXC pin to global buffer               per port     *routed*
+DELAYG, 59 taps                        cancels the  *assumed*, no tap delay
+                                       clock path   in the timing data
 ====================================== ============ =========================
 
-The setup margin is 1.0 ns less the device setup at the pin, and the hold
-margin is 1.0 ns less the device hold at the pin. *Pending*: the device
-figures for grade 8 and the DELAYG setting chosen in ``l0tp_top`` have not
-been checked.
+With the hold at the pin at zero, as SCLK_ZEROHOLD is set to give, the
+device needs the cell's setup and hold window plus the spread of the input
+buffers before the clock edge at the pin, 0.55 ns, and the setup margin is
+0.45 ns. The hold margin is the full 1.0 ns. If the taps fell short of the
+clock path, each picosecond short would move from the hold margin to the
+setup margin.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -631,74 +725,40 @@ Item                                   Figure         Source
 Skew allowed at the PHY pins (TskewT)  ±0.5 ns        RGMII 2.0, *assumed* for
                                                       a PHY with TX delay
 PHY internal TX clock delay            1.5 to 2.5 ns  *assumed*
-Output skew among the pins of a port   ±0.3 ns        *assumed* until routed
+Output skew among the pins of a port   ±0.3 ns        budget, *routed* figure
+                                                      below
+Skew of the global network among       not in the     *assumed* within the
+the port's I/O cells                   timing data    ±0.3 ns
 Board skew, TXC against data           ±0.1 ns        *assumed*
 ====================================== ============== =========================
 
 The skew at the PHY pins is at most ±0.4 ns against ±0.5 ns allowed, a
-margin of 0.1 ns. Because all six pins of a port use the same cell and
-clock, the output skew comes only from pad and package differences inside
-one bank.
+margin of 0.1 ns. All six pins of a port use the same cell, clock and I/O
+standard, so the routed skew is zero in the timing data at every corner.
 
-TTC inputs
-~~~~~~~~~~
+Routed interface figures
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-SOB and EOB are sampled by one ttc_clk flop and need this budget. CHOKE,
-ERROR and BUSY pass a two-flop synchronizer and need none. The TTC PLL
-feeds back from CLKOP, and the rising edge of ttc_clk at the flop is assumed
-to lie within 3 ns of the rising edge of TTC_CLK at the pin.
-
-====================================== ============ =========================
-Item                                   Figure       Source
-====================================== ============ =========================
-TTC period                             25.0 ns      40 MHz
-Input change after TTC_CLK rises       12.5 ±2.0 ns *assumed*
-Board skew, TTC_CLK against inputs     ±1.0 ns      *assumed*
-ttc_clk at the flop against TTC_CLK    ±3.0 ns      *assumed* until routed
-Input route, pin to flop (t_in)        open         *routed*
-====================================== ============ =========================
-
-The input is stable at the pin from 15.5 ns to 34.5 ns after the launching
-edge, and the flop samples between 22 ns and 28 ns. The setup margin is
-``6.5 ns - t_in - t_SU`` and the hold margin ``6.5 ns + t_in - t_H``.
-
-TTC outputs
-~~~~~~~~~~~
-
-TRIG_VALID and TRIG_DATA are launched by ttc_clk flops. The TTC system is
-assumed to sample them on the next rising edge of TTC_CLK.
-
-====================================== ============ =========================
-Item                                   Figure       Source
-====================================== ============ =========================
-TTC period                             25.0 ns      40 MHz
-ttc_clk at the flop against TTC_CLK    ±3.0 ns      *assumed* until routed
-Board skew, outputs against TTC_CLK    ±1.0 ns      *assumed*
-Receiver setup                         5.0 ns       *assumed*
-Receiver hold                          2.0 ns       *assumed*
-Flop to pin (t_out)                    open         *routed*
-====================================== ============ =========================
-
-Setup needs ``25 - 3 - 1 - 5 >= t_out``, so t_out must stay at or below
-16 ns. Hold needs ``t_out - 3 - 1 >= 2``, so t_out must be at least 6 ns.
-*Pending*: the routed t_out has not been read, and the hold side is the one
-to watch.
+ROUTED_TABLE
 
 MDIO
 ~~~~
 
-MDC is local_clk divided by 50, 2.5 MHz with 200 ns high and low. The
-master changes MDIO at the falling edge of MDC, so the PHY sees about
-200 ns of setup and hold against its 10 ns requirement. For a read the PHY
+MDC is local_clk divided by 52, 2.40 MHz with 208 ns high and low
+(``HALF_PERIOD`` of ``l0tp_mdio``, 26 cycles). With the oscillator 100 ppm
+fast, MDC runs at 2.4042 MHz, 4 % under the clause 22 limit of 2.5 MHz. A
+divider of 50 would put MDC exactly at the limit at the nominal frequency
+and above it with any fast oscillator. The top-level MDIO bench and the
+control unit bench scale each MDC period they see to an oscillator 100 ppm
+fast and fail one below 400 ns, and a planted divider of 50 in the control
+unit bench is caught.
+
+The master changes MDIO at the falling edge of MDC, so the PHY sees about
+208 ns of setup and hold against its 10 ns requirement. For a read the PHY
 drives MDIO up to 300 ns after a rising edge, and the master takes the value
 that its synchronizer holds at the next rising edge, which is the pin about
-16 ns before that edge. This leaves about 84 ns less the output and input
+16 ns before that edge. This leaves about 100 ns less the output and input
 routes and the board round trip.
-
-Note that the clause 22 limit on MDC is 2.5 MHz, which the design meets
-exactly at the nominal oscillator frequency. An oscillator that runs fast by
-any amount puts MDC above the limit by the same fraction (250 Hz at
-100 ppm). *Pending*: a divider of 52 would leave margin.
 
 PHY_RESET_N, INT_N and the LEDs are static or asynchronous and need no
 budget.

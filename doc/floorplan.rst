@@ -356,7 +356,7 @@ the RGMII interfaces.
 The TTC inputs and outputs are registered in fabric flip-flops, whose sites
 are fixed, but the route from the pin to the flip-flop is made again for
 each image (seven pips for TTC_SOB in A). Their budget in the clock and
-reset plan (section External interface timing) must be read from the
+reset plan (section Interface budgets) must be read from the
 routed delay of each image until those routes are fixed as well, or the
 registers move into IOLOGIC. MDIO, the PHY resets and interrupts and the
 LEDs are static or sampled far inside their bit and need no budget.

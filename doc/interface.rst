@@ -8,10 +8,6 @@ of ``l0tp_top``, the registers and scalers you reach through PHY6, and the
 outcome wherever two requests meet on one address or resource. Formats that
 the specification already fixes are cited by section and not repeated.
 
-Sections marked *Pending top level* describe what the specification fixes
-for logic that ``l0tp_top`` does not yet connect. They will be checked
-against the RTL once the top level has its body.
-
 Top-level ports
 ---------------
 
@@ -86,7 +82,8 @@ signals and bits ``[4p+3:4p]`` of the data vectors.
      - 2
      - LVCMOS25
      - local_clk
-     - Management clock, 2.5 MHz during a transaction and low otherwise.
+     - Management clock, local_clk / 52 (2.40 MHz) during a transaction and
+       low otherwise.
        Bus 0 serves the left side (PHY0 to PHY3), bus 1 the right side
        (PHY4 to PHY6).
    * - ``mdio``
@@ -123,14 +120,18 @@ signals and bits ``[4p+3:4p]`` of the data vectors.
      - out
      - 1
      - LVCMOS33
-     - ttc_clk
-     - High for the three beats of a trigger message.
+     - ttc_clk, falling edge
+     - High for the three beats of a trigger message. Changes half a
+       ttc_clk period after the rising edge at which the sender decides
+       the beat, so that the TTC system samples it on the next rising
+       edge of TTC_CLK.
    * - ``ttc_trig_data``
      - out
      - 16
      - LVCMOS33
-     - ttc_clk
-     - Message beat, zero while ``ttc_trig_valid`` is low.
+     - ttc_clk, falling edge
+     - Message beat, zero while ``ttc_trig_valid`` is low. Launched with
+       ``ttc_trig_valid``.
    * - ``led``
      - out
      - 4
@@ -437,7 +438,7 @@ CONTROL, MDIO and resets
      - The TTC clock is lost now. This is the live form of STATUS[1].
 
 A transaction is a clause 22 frame with a 32-bit preamble and takes
-25.6 µs. A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of
+26.6 µs. A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of
 each domain does is described in the clock and reset plan.
 
 Configuration block
@@ -530,9 +531,6 @@ same word plus 0x200.
      - 15:0, 31:16
      - 0
      - [15:0] REQUIRE and [31:16] FORBID bits of stream j.
-
-Note that the present RTL refuses a HORIZON above 1525 rather than 1529.
-*Pending*: the two figures are to be brought together.
 
 With the reset values no mask is enabled and the control stream (stream 2)
 is downscaled by 65535, so an image committed unchanged sends few triggers.
@@ -649,8 +647,7 @@ Index         Counted in  Event
 0xFF          local_clk   snapshot number
 ============= =========== =====================================================
 
-Other indices read as zero. Scaler 0x84 and the mapping of the core events
-onto their indices are *Pending top level*.
+Other indices read as zero.
 
 A scaler returns to zero at the SOB that the core accepts, and counts from
 there to the next accepted SOB. The end-of-burst copy does not clear it.
@@ -782,7 +779,7 @@ Requests that meet
      - The request is dropped whole, counted at index 0x5A and not
        answered.
    * - An MDIO command for a busy bus
-     - The write waits until the bus is free, which can take 25.6 µs, and
+     - The write waits until the bus is free, which can take 26.6 µs, and
        the response waits with it. A command for the other bus does not
        wait.
    * - A read of a counter while it increments
