@@ -317,6 +317,105 @@ core_clk and ttc_clk         12.5 ns
 local_clk and ttc_clk        8.0 ns
 ============================ ===========
 
+RAM write side
+~~~~~~~~~~~~~~
+
+A word that crosses in a RAM is written on the source clock and kept by a
+register of the destination clock. The bounds above cover its read side,
+from the read address through the RAM output to that register. The write
+side runs from the write edge through the RAM to the same register, and it
+is safe when the word arrives there before the first destination edge that
+can use it. Only the write pointer decides when that edge comes. The table
+gives, for every RAM that crosses, the time that its pointer guarantees from
+the write edge W to the first edge that keeps the word, with T_w and T_r
+the write and read periods. The RAM type is the one that synthesis chose in
+the runs named under Routed crossing delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 12 28
+
+   * - RAM (instance)
+     - Write clock
+     - Read clock
+     - RAM type
+     - Write to first use
+   * - Scaler copy FIFO (``u_copy_fifo``)
+     - core_clk
+     - local_clk
+     - distributed
+     - more than 2 T_r (16.0 ns)
+   * - Trigger FIFO (``u_ttc_fifo``)
+     - core_clk
+     - ttc_clk
+     - distributed
+     - more than 2 T_r (50.0 ns)
+   * - Outcome FIFO (``u_outcome_fifo``)
+     - ttc_clk
+     - core_clk
+     - distributed
+     - more than 2 T_r (25.0 ns)
+   * - Frame FIFOs of ports 0 to 4 (``u_fifo``)
+     - rx_clk[p]
+     - core_clk
+     - block
+     - more than T_w + 3 T_r (45.5 ns)
+   * - Frame FIFO of port 6 (``u_request_fifo``)
+     - rx_clk[6]
+     - local_clk
+     - block
+     - more than T_w + 3 T_r (32.0 ns)
+   * - Configuration transfer (``u_transfer``)
+     - local_clk
+     - core_clk
+     - block
+     - more than T_w + 3 T_r (45.5 ns)
+   * - Record words (``l0tp_farm_crossing``, ``mem``)
+     - core_clk
+     - local_clk
+     - block
+     - more than 7 T_r (56.0 ns)
+
+In ``l0tp_async_fifo`` the word and the write pointer ``wr_gray`` are
+written on the same edge W and under the same condition. The first stage of
+``u_wr_ptr`` takes the new pointer on a read edge R1 after W, because the
+pointer flip-flop changes only after W. The second stage takes it on
+R1 + T_r, and ``rd_empty`` falls after that edge. Each reader uses
+``rd_data`` in the cycle in which ``rd_empty`` is low (``fifo_rd`` of the
+scalers, ``decide`` of ``l0tp_ttc``, ``outcome_pop`` of the trigger queue),
+so the first register that keeps the word is clocked on R1 + 2 T_r at the
+earliest, more than 2 T_r after W. The scalers also load ``head_word`` while the FIFO is empty, but
+``head_valid`` marks such a load invalid in the same cycle. A slot is
+written again only after the read of its old word has moved ``rd_gray`` and
+that pointer has passed the two stages of ``u_rd_ptr``, more than two write
+periods after the last read of the old word.
+
+In ``l0tp_frame_fifo`` a word written on W is committed on W at the
+earliest, when ``commit`` comes with the last word of the frame. The
+published pointer steps one word per write cycle towards the commit, so
+``published_gray`` covers the word from W + T_w at the earliest. On the
+read side the first stage of ``u_published`` takes it on an edge R1 after
+that, the second stage on R1 + T_r and the ``committed`` register on
+R1 + 2 T_r, and ``fetch`` reads the word on R1 + 3 T_r at the earliest.
+
+In ``l0tp_farm_crossing`` the last word of a record is written on the edge
+W that commits its slot, and ``wr_gray`` steps on that edge. The slot count
+passes the two stages of ``u_wr_ptr`` on R1 and R1 + T_r. The packetizer
+scans the new slot on R1 + 2 T_r, which also loads ``settle`` with 3, and it
+chooses a frame only when ``settle`` has counted down to zero. The first
+read address is thus loaded on R1 + 6 T_r, and the block reads the word on
+R1 + 7 T_r at the earliest.
+
+A block RAM keeps the word inside the block until its own read clock takes
+it, so no routed path lies between the write and the read. nextpnr times
+its write inputs to the write clock, and the Trellis timing data gives no
+delay from a write on one port to a read on the other. The block RAMs
+therefore have no write-side row, and their margin is the time in the
+table, more than three read periods in each case. For a distributed RAM,
+the write path, the RAM and the route behind its output must together stay
+below 2 T_r. The write-side rows of Routed crossing delays bound that sum
+with the figures of the table.
+
 Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
