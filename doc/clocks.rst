@@ -432,6 +432,33 @@ counted without a bound (159 paths, worst 5.36 ns). The check first failed
 on the run of commit 79c99bb with the MAC's synchronizer as 35 unlisted
 crossings, and was then taught its cell names.
 
+A write-side row adds three figures for each cell of a distributed RAM and
+each register behind its output, at any depth of logic. They are the latest
+arrival at the cell's write inputs (WD, WAD0 to WAD3 and WRE, leaving out
+tied-off inputs) under the write clock, the delay from the write clock to
+the RAM output, and the arrival at the register under the read clock. The
+middle figure is 0.717 ns, the largest delay from WCK to F0 or F1 of the
+SDPRAME cell in the Trellis timing data of speed grade 8, which the check
+reads. nextpnr 0.11 does not use that figure. It times the output of a
+distributed RAM cell from the read address only, and in both runs named
+below no arrival under the write clock reaches the registers behind these
+RAMs. The RAM takes its write inputs on the write edge, so the first figure
+only adds margin, and the third includes the route from the read address
+flip-flops to the RAM. The sum is therefore larger than the delay that it
+bounds. The check fails on a
+distributed RAM that is written and read on different clocks and has no
+write-side row, on a write input or register without a routed delay, on a
+register behind the RAM in a clock other than that of its read address, and
+on any part of a row that finds no path.
+
+The write-side figures come from the run of variant A, seed 1, of commit
+24089f7 in ``make full`` (run folder
+``A-s1-1409c8e72a7f-4245c6eea581-69d3e697f9d4``). The run of variant B,
+seed 1, of that commit (``B-s1-1409c8e72a7f-75500960c301-de247446318d``)
+gave 12.89 ns, 17.56 ns and 13.92 ns. With the bound of the scaler copy FIFO
+set to 14.0 ns in a copy of this document, the check failed on the run of A
+with 8 paths above it, the worst at 14.84 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -481,6 +508,12 @@ crossings, and was then taught its cell names.
    * - Level and pulse synchronizers
      - 2.48 ns, 3.24 ns, 3.27 ns
      - destination period
+   * - Scaler copy FIFO write side
+     - 14.84 ns
+     - 16.0 ns
+   * - Trigger and outcome FIFO write side
+     - 17.79 ns, 14.54 ns
+     - 50.0 ns, 25.0 ns
 
 Resets
 ------

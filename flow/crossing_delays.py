@@ -21,6 +21,9 @@ CDC_FILE = "l0tp_cdc.sv"
 #   ram      word written on one clock and read on the other, destination clock
 #   any      every path out of one always_ff block, destination clock
 #   level    synchronizer in a cell that Clock crossings lists, destination clock
+#   write    write side of a distributed RAM, from its write inputs through the
+#            cell to every register behind its output, the given number of
+#            destination periods (clock and reset plan, Crossing delay bounds)
 ROWS = [
     ("Committed and free pointers, ports 0 to 4", [
         dict(kind="pointer", names=("u_published", "u_freed"), dest_cell="l0tp_sync",
@@ -60,8 +63,8 @@ ROWS = [
              source=r"^u_trigger_path\.u_(ttc|outcome)_fifo\.(rd|wr)_gray\b"),
     ]),
     ("Trigger and outcome FIFO data", [
-        dict(kind="ram", names=("u_ttc_fifo", "u_outcome_fifo"),
-             source=r"^u_trigger_path\.u_(ttc|outcome)_fifo\.mem\b"),
+        dict(kind="ram", names=("u_ttc_fifo",), source=r"^u_trigger_path\.u_ttc_fifo\.mem\b"),
+        dict(kind="ram", names=("u_outcome_fifo",), source=r"^u_trigger_path\.u_outcome_fifo\.mem\b"),
     ]),
     ("BUSY wait count", [
         dict(kind="pointer", names=("u_busy_wait",), dest_cell="l0tp_sync",
@@ -89,6 +92,16 @@ ROWS = [
     ("Level and pulse synchronizers", [
         dict(kind="level"),
     ]),
+    ("Scaler copy FIFO write side", [
+        dict(kind="write", names=("u_copy_fifo",), cycles=2,
+             source=r"^u_control\.u_scalers\.u_copy_fifo\.mem\b"),
+    ]),
+    ("Trigger and outcome FIFO write side", [
+        dict(kind="write", names=("u_ttc_fifo",), cycles=2,
+             source=r"^u_trigger_path\.u_ttc_fifo\.mem\b"),
+        dict(kind="write", names=("u_outcome_fifo",), cycles=2,
+             source=r"^u_trigger_path\.u_outcome_fifo\.mem\b"),
+    ]),
 ]
 
 SYNC_CELLS = ("l0tp_sync", "l0tp_pulse_sync", "l0tp_bus_sync")
@@ -109,6 +122,13 @@ RAMW_INPUT = {"WADO0": "D0", "WADO1": "B0", "WADO2": "C0", "WADO3": "A0",
               "WDO0": "C1", "WDO1": "A1", "WDO2": "D1", "WDO3": "B1"}
 # read-side inputs of a block RAM in pseudo dual-port mode
 PDP_READ = ("OCEB", "CEB") + tuple(f"ADB{index}" for index in range(5, 14))
+COMB_OUTPUTS = ("F", "OFX", "FCO")
+READ_ADDRESS = ("A", "B", "C", "D")
+
+# timing data of the device, speed grade 8
+TRELLIS = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
+TRELLIS_CELLS = (os.path.join(TRELLIS, "ECP5", "timing", "speed_8", "cells.json"),
+                 "/usr/share/trellis/database/ECP5/timing/speed_8/cells.json")
 
 
 class CheckError(Exception):
@@ -128,6 +148,27 @@ def load_json(path, what):
             return json.load(handle)
     except json.JSONDecodeError as error:
         raise CheckError(f"cannot parse {path}: {error}")
+
+
+def write_to_output(path):
+    """Largest delay from the write clock of a distributed RAM to its output, ns."""
+    if path is None:
+        path = next((candidate for candidate in TRELLIS_CELLS if os.path.isfile(candidate)), None)
+        if path is None:
+            raise CheckError("missing the Trellis timing data (speed_8/cells.json); give --timing-db")
+    data = load_json(path, "timing database")
+    if not isinstance(data, dict) or "SDPRAME" not in data:
+        raise CheckError(f"{path} has no SDPRAME entries")
+    found = {}
+    try:
+        for entry in data["SDPRAME"]:
+            if entry["type"] == "IOPath" and entry["from_pin"] == "WCK" and entry["to_pin"] in ("F0", "F1"):
+                found[entry["to_pin"]] = max(entry["rising"] + entry["falling"]) / 1000.0
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckError(f"cannot parse the SDPRAME entries of {path}: {error}")
+    if sorted(found) != ["F0", "F1"]:
+        raise CheckError(f"{path} has no SDPRAME delay from WCK to {' and '.join(sorted({'F0', 'F1'} - set(found)))}")
+    return max(found.values())
 
 
 # document tables
@@ -306,6 +347,7 @@ class Netlist:
                         if isinstance(bit, int):
                             self.aliases.setdefault(name, set()).update(by_bit.get(bit, []))
         self.labels_memo = {}
+        self.sinks = None
 
     def clock(self, name, pin):
         """Clock net of a clock pin, checked against the report."""
@@ -389,6 +431,59 @@ class Netlist:
             pins = COMB_INPUTS
         return [cell["connections"][pin][0] for pin in pins
                 if cell["connections"].get(pin) and cell["connections"][pin][0] in self.net_name]
+
+    def comb_outputs(self, name, pin):
+        """Output nets of a combinational cell that one input reaches, or None."""
+        cell = self.cells[name]
+        if cell["type"] == "TRELLIS_RAMW":
+            outputs = [output for output, source in RAMW_INPUT.items() if source == pin]
+        elif cell["type"] == "TRELLIS_COMB" and pin in COMB_INPUTS:
+            outputs = COMB_OUTPUTS
+        else:
+            return None
+        return [cell["connections"][output][0] for output in outputs
+                if cell["connections"].get(output) and cell["connections"][output][0] in self.net_name]
+
+    def read_clocks(self, name):
+        """Launch clocks of the read address of a distributed RAM cell."""
+        found = set()
+        for pin in READ_ADDRESS:
+            bits = self.cells[name]["connections"].get(pin)
+            if bits and bits[0] in self.net_name:
+                found |= self.labels(bits[0])
+        return found - {"pin", "pll"}
+
+    def readers(self, name):
+        """Sequential inputs behind a RAM output, with the fewest LUTs to each."""
+        if self.sinks is None:
+            self.sinks = {}
+            for cell_name, cell in self.cells.items():
+                for pin, bits in cell.get("connections", {}).items():
+                    if cell["port_directions"].get(pin) == "input" and bits and bits[0] in self.net_name:
+                        self.sinks.setdefault(bits[0], []).append((cell_name, pin))
+        found, seen = {}, {}
+        output = self.cells[name]["connections"].get("F")
+        if not output or output[0] not in self.net_name:
+            return {}
+        frontier = [(output[0], 0)]
+        while frontier:
+            bit, depth = frontier.pop()
+            if seen.get(bit, 1 << 30) <= depth:
+                continue
+            seen[bit] = depth
+            for cell, pin in self.sinks.get(bit, ()):
+                clock = self.endpoint_clock(cell, pin)
+                if clock is not None:
+                    previous = found.get((cell, pin))
+                    found[(cell, pin)] = (clock, depth if previous is None else min(previous[1], depth))
+                    continue
+                outputs = self.comb_outputs(cell, pin)
+                if outputs is None:
+                    raise CheckError(f"cannot follow the output of {name} through {cell}.{pin} "
+                                     f"({self.cells[cell]['type']})")
+                step = 1 if self.cells[cell]["type"] == "TRELLIS_COMB" else 0
+                frontier.extend((output, depth + step) for output in outputs)
+        return found
 
     def source_labels(self, name, pin):
         """Launch clocks of a sequential output, or None for a combinational one."""
@@ -563,6 +658,12 @@ def classify(netlist, rows, synchronizers, path):
     for title, parts in rows:
         for part in parts:
             kind = part["kind"]
+            if (kind == "write") != (path["kind"] == "write"):
+                continue
+            if kind == "write":
+                if matches(part["source"], source_names):
+                    return title, part, None
+                continue
             if (kind == "ram") != (path["kind"] == "ram") or path["pin"] == "LSR":
                 continue
             if kind == "level":
@@ -612,12 +713,17 @@ def choose_bound(netlist, title, part, path, doc_bounds, failures):
         rule = part["bound"]
     elif part["kind"] == "pointer":
         rule = min(source_period, dest_period)
+    elif part["kind"] == "write":
+        rule = part["cycles"] * dest_period
     else:
         rule = dest_period
     listed = doc_bounds.get(title)
     if listed is None:
         return rule
     if len(listed) == 1:
+        if part["kind"] == "write" and listed[0] > rule + 0.05:
+            failures.append(f"row '{title}' lists {listed[0]:.1f} ns, more than {part['cycles']} periods "
+                            f"of {pretty(path['clock'])} ({rule:.1f} ns)")
         return listed[0]
     if any(abs(rule - value) < 0.05 for value in listed):
         return rule
@@ -626,8 +732,59 @@ def choose_bound(netlist, title, part, path, doc_bounds, failures):
 
 
 def describe(path):
-    return (f"{path['source']} -> {path['dest']}.{path['pin']} "
-            f"({pretty(path['source_clock'])} to {pretty(path['clock'])}, {path['depth']} LUTs)")
+    text = (f"{path['source']} -> {path['dest']}.{path['pin']} "
+            f"({pretty(path['source_clock'])} to {pretty(path['clock'])}, {path['depth']} LUTs")
+    if path["kind"] == "write":
+        text += (f"; write inputs {path['write_arrival']:.2f} + RAM {path['write_to_output']:.2f}"
+                 f" + read {path['read_arrival']:.2f} ns")
+    return text + ")"
+
+
+def write_side(netlist, arrivals, delay, failures):
+    """Write-side paths of every distributed RAM written and read on different clocks."""
+    paths = []
+    for name in sorted(netlist.cells):
+        if not netlist.is_dpram(name):
+            continue
+        write_clock = netlist.clock(name, "WCK")
+        read_clocks = netlist.read_clocks(name)
+        if not read_clocks - {write_clock}:
+            continue
+
+        # take the latest write input, as the write clock times it
+        write_arrivals = []
+        for pin in RAM_WRITE:
+            bits = netlist.cells[name]["connections"].get(pin)
+            # leave out the inputs that are tied off, such as unused address bits
+            if not bits or bits[0] not in netlist.net_name or not netlist.labels(bits[0]):
+                continue
+            found = [entry[2] for entry in arrivals.get((name, pin), []) if entry[0] == write_clock]
+            if not found:
+                failures.append(f"no routed delay in the report for the write input {name}.{pin}")
+            write_arrivals += found
+        if not write_arrivals:
+            failures.append(f"no write input of {name} is timed")
+            continue
+        write_arrival = max(write_arrivals)
+
+        # add the read arrival at every register behind the output
+        for (dest, pin), (clock, depth) in sorted(netlist.readers(name).items()):
+            if clock == write_clock:
+                continue
+            if clock not in read_clocks:
+                failures.append(f"{dest}.{pin} on {pretty(clock)} is behind {name}, "
+                                f"whose read address is launched on {', '.join(sorted(map(pretty, read_clocks)))}")
+                continue
+            found = [entry[2] for entry in arrivals.get((dest, pin), []) if entry[0] == clock]
+            if not found:
+                failures.append(f"no routed delay in the report for {dest}.{pin} behind {name}")
+                continue
+            read_arrival = max(found)
+            paths.append(dict(dest=dest, pin=pin, clock=clock, source=name, source_clock=write_clock,
+                              kind="write", depth=depth, upper=True, write_arrival=write_arrival,
+                              write_to_output=delay, read_arrival=read_arrival,
+                              delay=write_arrival + delay + read_arrival))
+    return paths
 
 
 def main():
@@ -635,6 +792,7 @@ def main():
     parser.add_argument("run_dir", help="place-and-route folder under build/pnr")
     parser.add_argument("--netlist", help="joined netlist that was placed (default: found from the folder name)")
     parser.add_argument("--clocks-doc", default=CLOCKS_DOC, help="clock and reset plan")
+    parser.add_argument("--timing-db", help="Trellis timing data of speed grade 8 (default: the installed cells.json)")
     parser.add_argument("--list", action="store_true", help="print every crossing path")
     args = parser.parse_args()
     started = time.time()
@@ -658,6 +816,8 @@ def main():
         joined = load_json(netlist_path, "joined netlist")
         netlist = Netlist(routed, joined, cdc_ranges, periods)
         del routed, joined
+        write_delay = write_to_output(args.timing_db)
+        say(f"distributed RAM write clock to output {write_delay:.3f} ns (SDPRAME, WCK to F)")
     except CheckError as error:
         say(f"FAIL: {error}")
         sys.exit(1)
@@ -717,13 +877,30 @@ def main():
             crossed = ", ".join(f"{pretty(source)} to {pretty(dest)}" for source, dest in sorted(pairs))
             failures.append(f"unlisted RAM crossing {crossed}: {ram}")
 
+    # A block RAM holds the word inside the block until its own read clock
+    # takes it, so only the write side of a distributed RAM has a routed path.
+    blocks = sum(1 for ram in rams if netlist.cells.get(ram, {}).get("type") == "DP16KD")
+    try:
+        writes = write_side(netlist, arrivals, write_delay, failures)
+    except CheckError as error:
+        say(f"FAIL: {error}")
+        sys.exit(1)
+    written = {}
+    for path in writes:
+        written.setdefault(path["source"].split("$")[0], set()).add((path["source_clock"], path["clock"]))
+    say(f"{blocks} block RAMs keep the word inside the block, {len(written)} distributed RAMs have "
+        f"{len(writes)} write-side paths to registers of the read clock")
+    paths += writes
+
     # measure each path and sort it into its row
     results = {title: [] for title in titles}
-    resets, unlisted = [], []
+    part_paths = {}
+    resets, unlisted, unlisted_writes = [], [], {}
     for path in paths:
-        entries = [entry for entry in arrivals.get((path["dest"], path["pin"]), []) if entry[0] == path["clock"]]
-        path["delay"] = max((entry[2] for entry in entries), default=None)
-        path["upper"] = len(path["labels"] - {"pll"}) > 1
+        if path["kind"] != "write":
+            entries = [entry for entry in arrivals.get((path["dest"], path["pin"]), []) if entry[0] == path["clock"]]
+            path["delay"] = max((entry[2] for entry in entries), default=None)
+            path["upper"] = len(path["labels"] - {"pll"}) > 1
         if path["pin"] == "LSR" and (netlist.cdc_module(path["dest"]) == "l0tp_reset_sync"
                                      or MAC_RESET_SYNC.match(path["dest"])):
             resets.append(path)
@@ -733,9 +910,13 @@ def main():
             failures.append(reason)
             continue
         if title is None:
-            if path["kind"] != "ram":
+            if path["kind"] == "write":
+                unlisted_writes.setdefault(path["source"].split("$")[0], set()).add(
+                    (path["source_clock"], path["clock"]))
+            elif path["kind"] != "ram":
                 unlisted.append(path)
             continue
+        part_paths[id(part)] = part_paths.get(id(part), 0) + 1
         if path["delay"] is None:
             failures.append(f"no routed delay in the report for {path['dest']}.{path['pin']}")
             continue
@@ -747,16 +928,23 @@ def main():
         results[title].append(path)
     for path in unlisted:
         failures.append(f"unlisted crossing {describe(path)}")
+    for ram, pairs in sorted(unlisted_writes.items()):
+        crossed = ", ".join(f"{pretty(source)} to {pretty(dest)}" for source, dest in sorted(pairs))
+        failures.append(f"unlisted RAM write side {crossed}: {ram}")
 
     # report each row against its bounds
     say("")
     say(f"{'Crossing':<46} {'Paths':>5} {'Worst':>8} {'Bound':>6}")
-    for title in titles:
+    for title, parts in rows:
         found = results[title]
         if not found:
             failures.append(f"row '{title}' found no path")
             say(f"{title:<46} {0:>5} {'-':>8} {'-':>6}  no path")
             continue
+        for part in parts:
+            if not part_paths.get(id(part)):
+                names = ", ".join(part.get("names", ())) or part["kind"]
+                failures.append(f"row '{title}' found no path for {names}")
         for bound in sorted({path["bound"] for path in found}, reverse=True):
             group = [path for path in found if path["bound"] == bound]
             worst = max(group, key=lambda path: path["delay"])
@@ -772,7 +960,8 @@ def main():
         worst = f"worst {max(timed):.2f} ns" if timed else "untimed"
         say(f"reset assertions into l0tp_reset_sync and the MACs' own synchronizers: {len(resets)} paths, "
             f"{worst}, no bound")
-    say("* upper bound: the destination input is also reached from another clock or a RAM read address")
+    say("* upper bound: the destination input is also reached from another clock or a RAM read address; "
+        "a write side adds the latest write input, the RAM and the read arrival at the register")
 
     if args.list:
         say("")
