@@ -265,8 +265,15 @@ Open:
   that RAM's output only from its read address in local_clk, not from the
   write clock, so the row measures the read path and bounds it by one
   local_clk period. It failed on B seed 4 of 34af078 at 8.39 ns, where
-  local_clk itself missed; the write side of such a RAM is not measured
-  by any check.
+  local_clk itself missed. The write side of the three distributed-RAM
+  FIFOs (scaler copy, trigger, outcome) has rows of its own, bounded by two
+  read periods (clock and reset plan, section RAM write side). Their figure is
+  a pessimistic sum that takes the RAM's write-to-output delay from the
+  Trellis timing data, since nextpnr has none, and the scaler copy FIFO's
+  was 14.84 ns of 16.0 ns on A seed 1 of 24089f7. The block RAM FIFOs
+  have no write-side figure, because the timing data gives none for a
+  write on one port and a read on the other. Their margin is more than
+  three read periods.
 - No check in the flow counts LUT levels; the depths quoted for the
   receive logic (review row D20) come from a script run outside it.
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
