@@ -435,19 +435,19 @@ counted without a bound (159 paths, worst 5.36 ns). The check first failed
 on the run of commit 79c99bb with the MAC's synchronizer as 35 unlisted
 crossings, and was then taught its cell names.
 
-A write-side row adds three figures for each cell of a distributed RAM and
-each register behind its output, at any depth of logic. They are the latest
-arrival at the cell's write inputs (WD, WAD0 to WAD3 and WRE, leaving out
-tied-off inputs) under the write clock, the delay from the write clock to
-the RAM output, and the arrival at the register under the read clock. The
-middle figure is 0.717 ns, the largest delay from WCK to F0 or F1 of the
+A write-side row adds two figures for each cell of a distributed RAM and
+each register behind its output, at any depth of logic: the delay from the
+write clock to the RAM output, and the arrival at the register under the
+read clock. The RAM takes its write inputs (WD, WAD0 to WAD3 and WRE) on
+the write edge W from which the pointer's time is counted, and nextpnr
+times them to that edge in the write clock, so their arrival is reported
+but not added. The first figure is 0.717 ns, the largest delay from WCK to F0 or F1 of the
 SDPRAME cell in the Trellis timing data of speed grade 8, which the check
 reads. nextpnr 0.11 does not use that figure. It times the output of a
 distributed RAM cell from the read address only, and in both runs named
 below no arrival under the write clock reaches the registers behind these
-RAMs. The RAM takes its write inputs on the write edge, so the first figure
-only adds margin, and the third includes the route from the read address
-flip-flops to the RAM. The sum is therefore larger than the delay that it
+RAMs. The second figure includes the route from the read address
+flip-flops to the RAM, so the sum is larger than the delay that it
 bounds. The check fails on a
 distributed RAM that is written and read on different clocks and has no
 write-side row, on a write input or register without a routed delay, on a

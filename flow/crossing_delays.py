@@ -735,8 +735,8 @@ def describe(path):
     text = (f"{path['source']} -> {path['dest']}.{path['pin']} "
             f"({pretty(path['source_clock'])} to {pretty(path['clock'])}, {path['depth']} LUTs")
     if path["kind"] == "write":
-        text += (f"; write inputs {path['write_arrival']:.2f} + RAM {path['write_to_output']:.2f}"
-                 f" + read {path['read_arrival']:.2f} ns")
+        text += (f"; RAM {path['write_to_output']:.2f} + read {path['read_arrival']:.2f} ns, "
+                 f"write inputs {path['write_arrival']:.2f} ns before the write edge")
     return text + ")"
 
 
@@ -783,7 +783,7 @@ def write_side(netlist, arrivals, delay, failures):
             paths.append(dict(dest=dest, pin=pin, clock=clock, source=name, source_clock=write_clock,
                               kind="write", depth=depth, upper=True, write_arrival=write_arrival,
                               write_to_output=delay, read_arrival=read_arrival,
-                              delay=write_arrival + delay + read_arrival))
+                              delay=delay + read_arrival))
     return paths
 
 

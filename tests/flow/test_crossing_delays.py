@@ -138,7 +138,7 @@ def test_missing_database_fails(tmp_path):
 
 # measurement
 
-def test_write_side_adds_write_input_ram_and_read_arrival():
+def test_write_side_adds_ram_and_read_arrival():
     design = Design()
     copy_fifo(design)
     netlist, arrivals = design.netlist()
@@ -150,7 +150,7 @@ def test_write_side_adds_write_input_ram_and_read_arrival():
     assert (path["dest"], path["pin"], path["depth"]) == ("u_control.u_scalers.u_copy_fifo.head_TRELLIS_FF_Q", "DI", 1)
     assert (path["source_clock"], path["clock"]) == (CORE, LOCAL)
     assert path["write_arrival"] == pytest.approx(4.5)
-    assert path["delay"] == pytest.approx(4.5 + 0.717 + 5.25)
+    assert path["delay"] == pytest.approx(0.717 + 5.25)
 
 
 def test_untimed_write_input_fails():
@@ -203,9 +203,9 @@ def test_check_bounds_the_write_side_and_fails_on_a_part_without_path(tmp_path):
     print(output)
     assert result.returncode == 1
     assert "distributed RAM write clock to output 0.717 ns" in output
-    assert re.search(r"Scaler copy FIFO write side +1 +10\.47\* +16\.0  met", output)
-    assert "write inputs 4.50 + RAM 0.72 + read 5.25 ns" in output
-    assert re.search(r"Trigger and outcome FIFO write side +1 +14\.22\* +50\.0  met", output)
+    assert re.search(r"Scaler copy FIFO write side +1 +5\.97\* +16\.0  met", output)
+    assert "RAM 0.72 + read 5.25 ns, write inputs 4.50 ns before the write edge" in output
+    assert re.search(r"Trigger and outcome FIFO write side +1 +9\.72\* +50\.0  met", output)
     assert "FAIL: row 'Trigger and outcome FIFO write side' found no path for u_outcome_fifo" in output
     assert "FAIL: row 'Trigger and outcome FIFO data' found no path for u_outcome_fifo" in output
     assert not [line for line in output.splitlines() if "write side" in line and "EXCEEDED" in line]
@@ -214,11 +214,11 @@ def test_check_bounds_the_write_side_and_fails_on_a_part_without_path(tmp_path):
 def test_check_fails_on_a_bound_set_too_tight(tmp_path):
     design = Design()
     copy_fifo(design)
-    result = run_check(design.write(tmp_path / "run", {"Scaler copy FIFO write side": "10.0 ns"}))
+    result = run_check(design.write(tmp_path / "run", {"Scaler copy FIFO write side": "5.0 ns"}))
     print(result.stdout)
     assert result.returncode == 1
-    assert re.search(r"Scaler copy FIFO write side +1 +10\.47\* +10\.0  EXCEEDED", result.stdout)
-    assert "FAIL: row 'Scaler copy FIFO write side': 10.47 ns exceeds 10.0 ns" in result.stdout
+    assert re.search(r"Scaler copy FIFO write side +1 +5\.97\* +5\.0  EXCEEDED", result.stdout)
+    assert "FAIL: row 'Scaler copy FIFO write side': 5.97 ns exceeds 5.0 ns" in result.stdout
 
 
 def test_check_fails_on_a_bound_above_the_cycles(tmp_path):
