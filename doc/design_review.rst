@@ -138,9 +138,11 @@ Plan review
      - medium
      - The central region is sized from a synthesized B core at no more than
        80 % fill before the shell placement is frozen.
-     - B core synthesis in the variant core's out-of-context run record: 19,433
-       LUT sites in its last run, so the region needs about 24,300 at 80 %
-       fill. Not covered: no floorplan region has been drawn.
+     - The core band of the floorplan (``flow/floorplan.py``, x 2 to 124
+       and y 2 to 45, 40,344 LUT sites) holds B's core at 44.1 % of its LUTs
+       and 50.9 % of its flip-flops, as the placer's fill table reports in
+       every run of B; the 80 % of the plan proved an upper bound that B
+       did not route at (row D16).
    * - R12
      - At least 49 burst scalers of 26 bits or more do not fit one 96-byte
        record.
@@ -562,3 +564,49 @@ Findings during the design
        e795b4a failed this way; a case run from another checkout then
        cleared build/tb/A and built it again. No test builds from two
        checkouts.
+   * - D22
+     - The TTC PLL fed back from CLKOP through a divider of 2, so the phase
+       of ttc_clk against TTC_CLK rested on how two output dividers of
+       different ratio count their coarse phase setting, which no source
+       on this machine gives, and the TTC outputs left fabric flip-flops
+       on the rising edge, whose hold margin at the TTC system was only
+       the route to the pad that the placer chose for each seed.
+     - high
+     - The PLL feeds back from CLKOS, so the loop holds ttc_clk in phase
+       with TTC_CLK. TRIG_VALID and TRIG_DATA leave ODDRX1F cells that
+       show each value from the falling edge of ttc_clk
+       (``l0tp_falling_out``), and the TTC system samples the same values
+       on the same edges as before.
+     - ``flow/io_timing.py`` in every ``make full`` run, which fails on a
+       margin under 1.0 ns, on a TTC output not launched from such a cell
+       and on a PLL that does not feed back from CLKOS; its tests in
+       ``tests/flow/test_io_timing.py``. All 78 case runs and the trigger
+       path unit bench pass on the change. The global network's insertion
+       delay and the PLL's static phase offset are not in the timing data
+       and stay assumed (clock and reset plan, section Interface budgets).
+   * - D23
+     - MDC was specified as local_clk divided by 50, exactly the clause 22
+       limit of 2.5 MHz at the nominal frequency and above it with an
+       oscillator that runs fast.
+     - medium
+     - MDC is local_clk divided by 52, 2.40 MHz, 2.4042 MHz with the
+       oscillator 100 ppm fast. The control block already set this
+       divider; the MDIO master's default and the documents now agree
+       with it.
+     - Control unit bench (``mdio``), which scales each MDC period to an
+       oscillator 100 ppm fast and fails one under 400 ns, with the planted
+       fault ``mdc_divider_50`` caught; the same check in the top-level
+       MDIO bench.
+   * - D24
+     - The routed crossing check bounded only the read side of a word
+       that crosses in a distributed RAM, from the read address to the
+       read register, and nextpnr does not time the RAM's output from its
+       write clock.
+     - medium
+     - Write-side rows for the scaler copy, trigger and outcome FIFOs add
+       the RAM's write-to-output delay from the Trellis timing data and
+       the routed read arrival behind it, bounded by the read periods
+       that the write pointer's synchronizer guarantees (clock and reset
+       plan, section RAM write side).
+     - ``flow/crossing_delays.py`` on every routed run of ``make full``
+       and ``tests/flow/test_crossing_delays.py``.
