@@ -86,7 +86,8 @@ signals and bits ``[4p+3:4p]`` of the data vectors.
      - 2
      - LVCMOS25
      - local_clk
-     - Management clock, 2.5 MHz during a transaction and low otherwise.
+     - Management clock, local_clk divided by 52 (2.40 MHz) during a
+       transaction and low otherwise.
        Bus 0 serves the left side (PHY0 to PHY3), bus 1 the right side
        (PHY4 to PHY6).
    * - ``mdio``
@@ -436,9 +437,51 @@ CONTROL, MDIO and resets
      - TTC_LOST
      - The TTC clock is lost now. This is the live form of STATUS[1].
 
-A transaction is a clause 22 frame with a 32-bit preamble and takes
-25.6 µs. A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of
-each domain does is described in the clock and reset plan.
+A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of each
+domain does is described in the clock and reset plan.
+
+MDIO transactions
+~~~~~~~~~~~~~~~~~
+
+Each bus has its own master. A write of MDIO_CMD starts one clause 22 frame
+of 64 bits on the bus named in bit 27, sent in this order:
+
+======== ================================================= ===============
+Bits     Field                                             Driven by
+======== ================================================= ===============
+0 to 31  preamble, all ones                                master
+32, 33   start, 01                                         master
+34, 35   opcode, 10 read, 01 write                         master
+36 to 40 PHY, most significant bit first                   master
+41 to 45 REGISTER                                          master
+46, 47   turnaround, 10                                    master (write)
+46       turnaround, released, held at one by the pull-up  nobody (read)
+47       turnaround, 0                                     PHY (read)
+48 to 63 DATA of MDIO_CMD, or the PHY register              master or PHY
+======== ================================================= ===============
+
+MDC is low between frames. The master changes MDIO after a falling edge
+and the PHY samples it at the next rising edge, so each bit lasts one MDC
+period of 52 local_clk cycles (416 ns). The first rising edge comes 26
+local_clk cycles after the write reaches the master, and the last bit is
+sampled 63 periods after the first. BUSY is set from the write to the
+falling edge after the last bit, 26.6 µs in all. For a read, the master
+shifts the synchronized MDIO level into its read data at the rising edges
+of bits 48 to 63, so MDIO_STATUS.DATA changes bit by bit during the last
+6.7 µs of a read and then holds the PHY's word until the next read on that
+bus. To read it, wait until BUSY is clear.
+
+MDIO_CMD reads back the last command written, and MDIO_STATUS shows the bus
+named in its bit 27. After a command for the other bus you therefore read
+the status of that bus, and to see the data of a read you must not start a
+command on the other bus before you have read it.
+
+A command is never dropped and nothing on the management path is counted.
+A command for a busy bus waits in the endpoint until the bus is free, and
+its frame's first rising edge then follows the last one of the frame before
+by 56 local_clk cycles. While it waits, the endpoint takes no other request
+(section Requests that meet). A base reset stops a frame where it stands,
+so the PHY sees it cut, and clears MDIO_CMD and the read data of both buses.
 
 Configuration block
 ~~~~~~~~~~~~~~~~~~~
@@ -782,9 +825,10 @@ Requests that meet
      - The request is dropped whole, counted at index 0x5A and not
        answered.
    * - An MDIO command for a busy bus
-     - The write waits until the bus is free, which can take 25.6 µs, and
-       the response waits with it. A command for the other bus does not
-       wait.
+     - The write waits until the bus is free, which can take 26.6 µs, and
+       the response and every later request wait with it, a command for the
+       other bus too. A command for the other bus that comes before any
+       such wait starts at once.
    * - A read of a counter while it increments
      - Counters are read only from the snapshot banks. An increment in the
        freeze cycle falls into the next snapshot.

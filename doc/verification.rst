@@ -61,6 +61,12 @@ wrong.
 ``trace.txt``: the RTL's trace lines in the format of the specification,
 each preceded by the simulation time in picoseconds.
 
+``mdio.txt``: one line a management frame, ``<first_ps> <last_ps> <bus>
+<bits>``, with the times of the first and the last rising MDC edge and the
+level of MDIO at every rising edge, bit 0 first. The testbench closes a
+frame after 64 bits, or early when MDC pauses for more than 2 µs, and a
+frame closed early or still open at END fails the run.
+
 ``result.txt``: ``PASS`` or ``FAIL`` with the reasons, written by the
 testbench for its own checks (protocol on the pins, assertions, time-out).
 
@@ -275,6 +281,43 @@ SOB history cut to one cycle in a scratch copy of the RTL the check failed
 on ``commit_near_sob`` in both variants ("a core stage loads copy 6, the
 time base took copy 5"), and with the time base taking the staged fields
 in the swap's own cycle it failed on ``commit_near_sob_cycle``.
+
+Management frames
+-----------------
+
+The testbench puts one clause 22 PHY model on each MDIO bus. It answers at
+every PHY address, keeps every register written on its bus, and reads
+``0x5800 | PHY << 5 | REGISTER`` from a register never written. It also
+fails the run on an MDC period shorter than 400 ns with the oscillator
+100 ppm fast, and on the master and a PHY driving MDIO at once.
+
+The model builds the 64 bits of every frame from the MDIO_CMD writes and the
+same PHY rule, and compares each line of ``mdio.txt`` with it bit by bit,
+together with its span of exactly 63 MDC periods. It estimates the first
+rising edge at 67 local_clk cycles after the end of the request on PHY6, at
+56 cycles after the last edge of the frame before on a busy bus, and for a
+command that waited behind such a command at 88 cycles after the first
+edge of that one. It takes the edge from the file when it lies within 50
+cycles of the estimate and reports it otherwise. Every read of MDIO_CMD and
+MDIO_STATUS is predicted. A read of MDIO_STATUS within 64 ticks of a change
+of BUSY, or while read data shifts in, is reported as a timing difference
+rather than guessed, so the cases place these reads away from the edges.
+
+The case ``mdio`` writes a PHY register on bus 0 and reads it back with a
+command that finds the bus busy, so that a bus 1 write waits behind it in
+the endpoint. It then reads registers of both buses, written and not, at
+PHY addresses 1, 2, 5 and 31, and reads MDIO_STATUS while each bus is busy
+and after each read, and MDIO_CMD. Both variants pass with seven frames,
+every bit and span equal to the model's, and zero differences.
+
+In a scratch copy of the RTL whose master ended every frame one bit early,
+the testbench failed the run on frames of 62 and 63 bits and on frames
+open at END, and the compare reported the frames bit by bit. A frame with
+one bit flipped in a copy of the case's ``mdio.txt`` gave one difference at
+that bit, and the model unit tests
+(``tests/model/test_mdio.py``) fail on a flipped bit, a frame one cycle too
+long, a missing frame, a first edge far from its estimate and a status read
+near a change.
 
 Rates, latency and scalers
 --------------------------

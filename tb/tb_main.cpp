@@ -238,6 +238,7 @@ private:
 
     std::FILE* trace_ = nullptr;
     std::FILE* messages_ = nullptr;
+    std::FILE* mdio_file_ = nullptr;
     uint64_t trace_lines_ = 0;
     uint64_t message_lines_ = 0;
     std::set<std::string> misplaced_;
@@ -247,11 +248,13 @@ bool Bench::open_outputs(const char* mode) {
     const std::string& out = options_.out_dir;
     trace_ = std::fopen((out + "/trace.txt").c_str(), mode);
     messages_ = std::fopen((out + "/messages.txt").c_str(), mode);
-    if (!trace_ || !messages_) {
+    mdio_file_ = std::fopen((out + "/mdio.txt").c_str(), mode);
+    if (!trace_ || !messages_ || !mdio_file_) {
         report_.fail("cannot write to " + out);
         return false;
     }
     report_.set_note_file(messages_);
+    for (auto& bus : mdio_) bus.set_file(mdio_file_);
     ttc_receiver_.open(out + "/ttc.txt", report_, mode);
     for (int port = 0; port < NUM_PORTS; ++port)
         tx_monitor_[port].open(port, out + "/tx" + std::to_string(port) + ".txt", report_, mode);
@@ -262,12 +265,14 @@ bool Bench::open_outputs(const char* mode) {
 std::vector<std::FILE*> Bench::output_files() {
     std::vector<std::FILE*> files{trace_, messages_, ttc_receiver_.file()};
     for (auto& monitor : tx_monitor_) files.push_back(monitor.file());
+    files.push_back(mdio_file_);
     return files;
 }
 
 std::vector<std::string> Bench::output_names() const {
     std::vector<std::string> names{"trace.txt", "messages.txt", "ttc.txt"};
     for (int port = 0; port < NUM_PORTS; ++port) names.push_back("tx" + std::to_string(port) + ".txt");
+    names.push_back("mdio.txt");
     return names;
 }
 
@@ -558,6 +563,7 @@ void Bench::finish() {
             report_.fail("port " + std::to_string(port) + ": " + std::to_string(left) + " frames not sent by END");
     }
     ttc_receiver_.finish(report_);
+    for (auto& bus : mdio_) bus.finish(report_);
     if (ttc_inputs_.pending() != 0)
         report_.fail(std::to_string(ttc_inputs_.pending()) + " TTC input events not applied by END");
     if (context_->gotFinish()) report_.fail("RTL ended the simulation at " + std::to_string(now_) + " ps");
@@ -736,6 +742,8 @@ int Bench::run() {
     }
     std::fprintf(stderr, "tb: %llu frames not sent and %llu cut, PHY in reset or RXC stopped\n",
                  static_cast<unsigned long long>(held), static_cast<unsigned long long>(cut));
+    std::fprintf(stderr, "tb: %llu MDIO frames on bus 0, %llu on bus 1\n", static_cast<unsigned long long>(mdio_[0].frames),
+                 static_cast<unsigned long long>(mdio_[1].frames));
     std::fprintf(stderr, "tb: %llu evaluations, %llu trace lines, %llu other RTL lines\n",
                  static_cast<unsigned long long>(evaluations_), static_cast<unsigned long long>(trace_lines_),
                  static_cast<unsigned long long>(message_lines_));

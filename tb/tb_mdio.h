@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <cstdio>
 #include <map>
 #include <string>
 
@@ -23,6 +24,11 @@ public:
     uint64_t reads = 0;
     uint64_t writes = 0;
     uint64_t fast_periods = 0;
+    uint64_t frames = 0;
+
+    // Every frame goes to the shared file as sampled at the rising edges of
+    // MDC, one line a frame: first and last edge, bus, bits in order.
+    void set_file(std::FILE* file) { file_ = file; }
 
     // level on the wire for the given drive of the station
     bool line(bool station_enable, bool station_value) const {
@@ -40,7 +46,12 @@ public:
     static constexpr int64_t MDC_MIN_PERIOD_PS = 400000;
     static constexpr double OSCILLATOR_FAST = 1.0 + 100e-6;
 
+    // A frame has 64 bits. A pause of MDC longer than this ends a frame early.
+    static constexpr size_t FRAME_BITS = 64;
+    static constexpr int64_t FRAME_GAP_PS = 2000000;
+
     void mdc_rising(int64_t now_ps, bool sampled, Report& report) {
+        record(now_ps, sampled, report);
         if (last_rise_ps_ >= 0 && static_cast<double>(now_ps - last_rise_ps_) / OSCILLATOR_FAST <
                                       static_cast<double>(MDC_MIN_PERIOD_PS)) {
             ++fast_periods;
@@ -124,16 +135,46 @@ public:
         }
     }
 
+    // a frame still open at END was cut
+    void finish(Report& report) {
+        if (!bits_.empty()) {
+            report.fail(name() + ": frame of " + std::to_string(bits_.size()) + " bits still open at END");
+            write_frame();
+        }
+        if (file_) std::fflush(file_);
+    }
+
     template <class Archive>
     void transfer(Archive& archive) {
-        archive(reads, writes, fast_periods, last_rise_ps_, side_, state_, ones_, bits_left_, value_, opcode_, phy_, reg_, count_, phy_drive_,
-                phy_value_, registers_);
+        archive(reads, writes, fast_periods, frames, last_rise_ps_, side_, state_, ones_, bits_left_, value_, opcode_, phy_, reg_, count_,
+                phy_drive_, phy_value_, registers_, bits_, first_rise_ps_, frame_last_ps_);
     }
 
 private:
     enum class State { Preamble, Start, Opcode, PhyAddress, RegAddress, Read, WriteTurnaround, WriteData };
 
     std::string name() const { return "mdio" + std::to_string(side_); }
+
+    void record(int64_t now_ps, bool sampled, Report& report) {
+        if (!bits_.empty() && now_ps - frame_last_ps_ > FRAME_GAP_PS) {
+            report.fail(name() + ": frame of " + std::to_string(bits_.size()) + " bits from " +
+                        std::to_string(first_rise_ps_) + " ps");
+            write_frame();
+        }
+        if (bits_.empty()) first_rise_ps_ = now_ps;
+        frame_last_ps_ = now_ps;
+        bits_.push_back(sampled ? '1' : '0');
+        if (bits_.size() == FRAME_BITS) write_frame();
+    }
+
+    void write_frame() {
+        ++frames;
+        if (file_)
+            std::fprintf(file_, "%lld %lld %d %s\n", static_cast<long long>(first_rise_ps_),
+                         static_cast<long long>(frame_last_ps_), side_,
+                         bits_.c_str());
+        bits_.clear();
+    }
 
     void start_field(State next, int bits) {
         state_ = next;
@@ -165,4 +206,8 @@ private:
     bool phy_drive_ = false;
     bool phy_value_ = true;
     std::map<int, uint16_t> registers_;
+    std::string bits_;
+    int64_t first_rise_ps_ = 0;
+    int64_t frame_last_ps_ = 0;
+    std::FILE* file_ = nullptr;
 };

@@ -16,6 +16,7 @@ RXC_LINE = re.compile(r'^RXC ([0-6]) (%s) (%s)$' % (NUMBER, NUMBER))
 HEX = r'[0-9a-fA-F]+'
 TTC_LINE = re.compile(r'^(\d+) (%s) (%s) (%s)$' % (HEX, HEX, HEX))
 TX_LINE = re.compile(r'^(\d+) ((?:[0-9a-fA-F]{2})+)$')
+MDIO_LINE = re.compile(r'^(\d+) (\d+) ([01]) ([01]+)$')
 TRACE_FIELDS = {
     'PRIM': (6, 'stream t fine id decision now', 'ACLF'),
     'FDROP': (3, 'port board seq', None),
@@ -215,11 +216,12 @@ def load_trace(path):
 
 
 class Outputs:
-    def __init__(self, ttc, tx, errors, result):
+    def __init__(self, ttc, tx, errors, result, mdio):
         self.ttc = ttc
         self.tx = tx
         self.errors = errors
         self.result = result
+        self.mdio = mdio
 
 
 def load_outputs(out_dir):
@@ -247,7 +249,16 @@ def load_outputs(out_dir):
     result = [line for _, line in read_lines(os.path.join(out_dir, 'result.txt'))]
     if not result:
         raise FileError('result.txt: empty')
-    return Outputs(ttc, tx, errors, result)
+    mdio = []
+    if not os.path.isfile(os.path.join(out_dir, 'mdio.txt')):
+        raise FileError('mdio.txt: missing')
+    for number, line in read_lines(os.path.join(out_dir, 'mdio.txt')):
+        match = MDIO_LINE.match(line)
+        if not match:
+            raise FileError('mdio.txt:%d: cannot parse "%s"' % (number, line[:80]))
+        mdio.append(dict(first_ps=int(match.group(1)), last_ps=int(match.group(2)),
+                         bus=int(match.group(3)), bits=match.group(4), line=number))
+    return Outputs(ttc, tx, errors, result, mdio)
 
 
 def write_outputs(prediction, out_dir):
@@ -259,6 +270,10 @@ def write_outputs(prediction, out_dir):
         with open(os.path.join(out_dir, 'tx%d.txt' % port), 'w') as handle:
             for item in sorted(prediction.tx[port], key=lambda i: i['ps']):
                 handle.write('%d %s\n' % (item['ps'], item['data'].hex()))
+    with open(os.path.join(out_dir, 'mdio.txt'), 'w') as handle:
+        for frame in sorted(prediction.mdio, key=lambda f: f['first_ps']):
+            handle.write('%d %d %d %s\n' % (frame['first_ps'], frame['last_ps'], frame['bus'],
+                                             frame['bits']))
     with open(os.path.join(out_dir, 'trace.txt'), 'w') as handle:
         for line in sorted(prediction.trace, key=lambda l: l[0]):
             handle.write('%d %s\n' % line)

@@ -6,7 +6,7 @@ import struct
 
 import numpy as np
 
-from . import core, formats, registers, stops
+from . import core, formats, mdio, registers, stops
 from .files import load_outputs, load_stimulus, load_trace
 from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
@@ -419,6 +419,7 @@ class Prediction:
         self.adopted = []
         self.notes = []
         self.agreed = {}
+        self.mdio = []
 
     @property
     def farm_records(self):
@@ -506,6 +507,8 @@ class Model:
         self.base_resets = []
         self.ttc_restarts = []
         self.stops = []
+        self.local_cycle_ps = stops.LOCAL_CYCLE_PS / (1 + stim.clocks['OSC'] * 1e-6)
+        self.buses = mdio.Buses(self.local_cycle_ps, None if outputs is None else outputs.mdio)
 
     # record differences and adoptions
     def differ(self, kind, text):
@@ -660,7 +663,9 @@ class Model:
         shadow = registers.default_words()
         self.requests = [item for item in self.received if item['kind'] == 'request']
         for item in self.requests:
-            item['done_ps'] = item['end_ps'] + self.ticks(REPLY_LATENCY_TICKS)
+            # a request waits while the endpoint holds an MDIO command for a busy bus
+            ready_ps = max(item['end_ps'], self.buses.endpoint_free_ps)
+            item['done_ps'] = ready_ps + self.ticks(REPLY_LATENCY_TICKS)
             status, words = self.check_request(item['payload'])
             item['status'] = status
             if status or item['payload'][2] != formats.OPCODE_WRITE:
@@ -668,7 +673,12 @@ class Model:
             address = struct.unpack('>H', item['payload'][4:6])[0]
             for offset, word in enumerate(words):
                 target = address + offset
-                if target in registers.CONFIG_ADDRESSES:
+                if target == registers.REG_MDIO_CMD:
+                    item['mdio'] = self.buses.command(word, item['end_ps'],
+                                                      lambda text: self.differ('MDIO', text))
+                    # the response leaves once the command has been taken
+                    item['done_ps'] = max(item['done_ps'], item['mdio']['start_ps'])
+                elif target in registers.CONFIG_ADDRESSES:
                     shadow[target] = word & registers.field_mask(target)
                 elif target == registers.REG_CONTROL and word >> registers.CONTROL_COMMIT & 1:
                     refused = registers.first_refused(shadow)
@@ -2432,7 +2442,7 @@ class Model:
             data = []
             if status == 0 and payload[2] == formats.OPCODE_WRITE:
                 for offset, word in enumerate(words):
-                    self.write_word(address + offset, word, done_ps, state)
+                    self.write_word(address + offset, word, done_ps, state, item)
             elif status == 0:
                 data = [self.read_word(address + offset, done_ps, state)
                         for offset in range(payload[3])]
@@ -2442,7 +2452,7 @@ class Model:
             self.out.responses.append(dict(ps=sent_ps, data=response, request=item['line']))
             self.out.tx[6].append(dict(ps=sent_ps, data=response))
 
-    def write_word(self, address, word, time_ps, state):
+    def write_word(self, address, word, time_ps, state, item=None):
         if address in registers.CONFIG_ADDRESSES:
             state['shadow'][address] = word & registers.field_mask(address)
         elif address == registers.REG_CONTROL:
@@ -2464,7 +2474,12 @@ class Model:
             state['phy_reset'] = word & 0x7F
         elif address == registers.REG_MDIO_CMD:
             state['mdio_command'] = word
-            self.differ('unmodelled', 'MDIO command at %d ps' % time_ps)
+            frame = item['mdio']
+            if any(frame['start_ps'] - self.ticks(BASE_BAND_TICKS) <= times['stop'].ps
+                   <= frame['end_ps'] + self.ticks(BASE_BAND_TICKS)
+                   for times in self.base_resets):
+                self.differ('unmodelled', 'MDIO frame from %d ps cut by a base reset'
+                            % frame['first_ps'])
 
     def read_word(self, address, time_ps, state):
         if address in registers.CONFIG_ADDRESSES:
@@ -2496,6 +2511,8 @@ class Model:
             return 0 if burst is None or burst.sob_ps < state['since'] else burst.number
         if address == registers.REG_STATUS:
             return self.read_status(time_ps, state)
+        if address == registers.REG_MDIO_STATUS:
+            return self.read_mdio_status(time_ps, state)
         self.differ('unmodelled', 'read of %04x at %d ps' % (address, time_ps))
         return 0
 
@@ -2504,6 +2521,19 @@ class Model:
         return dict(shadow=registers.default_words(), committed=registers.default_words(),
                     commit_count=0, error_address=0, phy_reset=0, mdio_command=0,
                     config_error=False, cleared=[], since=since_ps)
+
+    # MDIO_STATUS shows the bus of the last command, busy from the start of
+    # its frame to the falling MDC edge after the last bit, and the data of
+    # the last read on that bus, which shifts in during bits 48 to 63.
+    def read_mdio_status(self, time_ps, state):
+        bus = state['mdio_command'] >> 27 & 1
+        band = self.ticks(COPY_BAND_TICKS)
+        if any(abs(edge - time_ps) < band for edge in self.buses.edges(bus)) or \
+                self.buses.shifting(bus, time_ps):
+            self.differ('timing', 'MDIO_STATUS read at %d ps within %d ticks of a change on bus %d'
+                        % (time_ps, COPY_BAND_TICKS, bus))
+        data = self.buses.read_data(bus, state['since'], time_ps)
+        return int(self.buses.busy(bus, time_ps)) << 16 | data
 
     def ttc_lock_edges(self):
         # lock changes of the TTC PLL model: lost 16 periods after a stop, back 64 after a start
@@ -2586,6 +2616,7 @@ class Model:
         self.trigger_core()
         self.trigger_path()
         self.serve_requests()
+        self.out.mdio = self.buses.frames
         self.answer_arp()
         for burst in self.out.bursts:
             self.out.trace.append((int(burst.sob_ps), 'SOB %x %x' % (SOB_OFFSET,
@@ -2615,12 +2646,40 @@ class Model:
             else:
                 self.agree('ttc')
 
+        self.compare_mdio()
+
         # compare farm frames, register responses and ARP replies, each kind in order
         for port in range(7):
             self.compare_kind(port, 'udp', outputs.tx[port],
                               [i for i in self.out.tx[port] if not is_arp(i['data'])])
             self.compare_kind(port, 'arp', outputs.tx[port],
                               [i for i in self.out.tx[port] if is_arp(i['data'])])
+
+    # compare every MDIO frame bit by bit and its length in MDC periods
+    def compare_mdio(self):
+        for bus in (0, 1):
+            actual = [line for line in self.outputs.mdio if line['bus'] == bus]
+            expected = [frame for frame in self.out.mdio if frame['bus'] == bus]
+            if len(actual) != len(expected):
+                self.differ('mdio.txt', 'bus %d carries %d frames, model %d'
+                            % (bus, len(actual), len(expected)))
+            for got, want in zip(actual, expected):
+                if got['bits'] != want['bits']:
+                    first = next((k for k in range(min(len(got['bits']), len(want['bits'])))
+                                  if got['bits'][k] != want['bits'][k]), None)
+                    where = 'first difference at bit %d' % first if first is not None else \
+                        'the model has %d bits' % len(want['bits'])
+                    self.differ('mdio.txt', 'line %d: %d bits %s, model %s, %s'
+                                % (got['line'], len(got['bits']), got['bits'], want['bits'],
+                                   where))
+                    continue
+                span = got['last_ps'] - got['first_ps']
+                if abs(span - (mdio.FRAME_BITS - 1) * self.buses.period_ps) > 1:
+                    self.differ('mdio.txt', 'line %d: %d ps from the first to the last MDC edge, '
+                                'model %d' % (got['line'], span,
+                                              (mdio.FRAME_BITS - 1) * self.buses.period_ps))
+                else:
+                    self.agree('mdio.txt')
 
     def compare_kind(self, port, kind, actual, expected):
         actual = [i for i in actual if is_arp(i['data']) == (kind == 'arp')]
