@@ -223,8 +223,9 @@ Second review of the plan
      - medium
      - Two banks, each with a snapshot number. The end-of-burst bank is
        held until its records are sent and a request never touches it.
-     - Control unit bench (``banks``). Not covered at the top level, because
-       the model reports a snapshot request as not modelled.
+     - Control unit bench (``banks``), case ``snapshot`` (requests in a
+       burst and while the end-of-burst copy waits, passes in both
+       variants).
 
 Findings during the design
 --------------------------

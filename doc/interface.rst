@@ -718,6 +718,18 @@ do not read, and the halves swap when the copy is complete, so a read of
 0x1000 to 0x10FF always returns one complete snapshot. SNAPSHOT_BUSY is set
 from the request until the swap.
 
+A request freezes the local_clk scalers as soon as the endpoint has taken
+the write of CONTROL.SNAPSHOT, and the core_clk scalers about 0.3 µs later,
+when the request has crossed. The copy is complete 1.1 to 1.8 µs after the
+core freeze. The snapshot holds the counts of the burst up to the freeze.
+In a running burst, BURST_TICKS counts up to the core freeze, and once the
+EOB has been taken it holds the final count of the burst. A request between
+the EOB and the end-of-burst copy therefore reads the counts that the copy
+will carry, except for the local_clk counts of frames received in between,
+such as the request itself. Index 0xFE is the burst number, and 0xFF
+numbers the copies of both banks, so a request raises the number that the
+next end-of-burst copy carries.
+
 The end-of-burst bank has one half. It is taken when the sweep has passed
 the EOB time, EOB_GRACE has expired and the trigger path has drained (the
 specification, section End of burst). EOB_BANK_VALID is cleared when a copy
@@ -801,6 +813,12 @@ Requests that meet
        complete. Any number of requests during one copy give one more copy.
    * - A snapshot request and an end-of-burst copy due at once
      - The end-of-burst copy goes first, then the request.
+   * - A snapshot request after the EOB, while the end-of-burst copy waits
+       for the sweep, the grace time and the drain
+     - The request is copied at once into the request bank, with the counts
+       that the end-of-burst copy will carry (see Snapshot banks). The
+       end-of-burst copy later writes only its own bank, with the next copy
+       number.
    * - An SOB without EOB while work of the old burst is in flight
      - The flagged copy is taken at once. The core finishes the old burst's
        centres up to S - 1 and counts what comes after the freeze in the new

@@ -319,6 +319,34 @@ that bit, and the model unit tests
 long, a missing frame, a first edge far from its estimate and a status read
 near a change.
 
+Scaler snapshots
+----------------
+
+A snapshot on request holds every count of the burst at its freeze, and
+the model's counts are totals of a burst, not counts at a time. The model
+therefore takes the counts of a request snapshot from a second run of
+itself on the stimulus cut 64 ticks after the freeze, which it places 26
+ticks after the end of the request on PHY6. It first checks that none of
+its scaler events lies within 64 ticks of the freeze: frame ends and the
+unpack of up to 260 ticks after a detector frame, primitive
+classifications and sweeps, trigger, queue, outcome and slot times, farm
+frames, SOB and EOB. A snapshot near such an event is reported as a timing
+difference. The tick count of a running burst is the one value that the
+freeze cycle sets, so it is taken from the read-back when it lies within
+64 ticks of the estimate. The request bank shows the last copy complete 60
+ticks after its freeze, and a read within 64 ticks of that is reported.
+A snapshot before the first SOB or after the end-of-burst copy of its burst
+is reported as not modelled.
+
+The case ``snapshot`` keeps the beam off from 60 to 200 µs into the burst
+(the case key ``beam_off``) and requests a snapshot at 150 µs, and again at
+390 µs, after the EOB at 300 µs and before the end-of-burst copy. It reads
+the request bank before the first request, after each request and after
+the end-of-burst copy. Both variants pass with zero differences, and the
+freeze of the first request falls on the estimated tick in both. With the
+first request moved to 40 µs, into the traffic, the compare reported the
+timing of the request and four read-backs that differ.
+
 Rates, latency and scalers
 --------------------------
 

@@ -37,6 +37,7 @@ streams          0 1 2 3 4        streams that carry traffic
 start_us         100              SOB, after the store has been cleared
 duration_us      200              traffic after SOB, EOB at its end
 quiet_us         25               no traffic in this time before a later SOB
+beam_off         none             list of from_us, to_us (from SOB): no traffic
 eob              true             send EOB, wait for the copy and read the bank
 bank_check       conservation     conservation (accepted = swept + collisions in
                                   every end-of-burst copy) or empty (no copy
@@ -77,7 +78,8 @@ ITEM_KEYS = dict(
     events={'at_us', 'signal', 'level', 'kind', 'port'},
     arp={'port', 'at_us'},
     register_reads={'address', 'count', 'at_us'},
-    register_writes={'address', 'words', 'at_us'})
+    register_writes={'address', 'words', 'at_us'},
+    beam_off={'from_us', 'to_us'})
 
 
 def check_case(case, path):
@@ -267,6 +269,8 @@ class Source:
         self.offset = config['offset'][stream]
         self.epochs = np.asarray(epochs)
         self.quiet_ps = float(case.get('quiet_us', QUIET_US)) * 1e6
+        self.beam_off = [(float(window['from_us']) * 1e6, float(window['to_us']) * 1e6)
+                         for window in case.get('beam_off') or []]
         self.duration_ps = float(case.get('duration_us', 200)) * 1e6
         self.ids = case.get('ids', 'uniform')
         self.limit_ps = FLUSH_US[stream] * 1e6
@@ -290,6 +294,8 @@ class Source:
         keep = np.ones(count, dtype=bool)
         for epoch_ps in self.epochs[1:]:
             keep &= (times < epoch_ps - self.quiet_ps) | (times >= epoch_ps)
+        for start_ps, stop_ps in self.beam_off:
+            keep &= (times < start_ps) | (times >= stop_ps)
         return times[keep], ids[keep], boards[keep]
 
     def stamp(self, times):

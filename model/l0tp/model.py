@@ -6,7 +6,7 @@ import struct
 
 import numpy as np
 
-from . import core, formats, mdio, registers, stops
+from . import core, formats, mdio, registers, snapshots, stops
 from .files import load_outputs, load_stimulus, load_trace
 from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
@@ -509,6 +509,9 @@ class Model:
         self.stops = []
         self.local_cycle_ps = stops.LOCAL_CYCLE_PS / (1 + stim.clocks['OSC'] * 1e-6)
         self.buses = mdio.Buses(self.local_cycle_ps, None if outputs is None else outputs.mdio)
+        self.snapshots = snapshots.Snapshots(self)
+        self.cutoff_ps = None
+        self.nested = False
 
     # record differences and adoptions
     def differ(self, kind, text):
@@ -569,6 +572,8 @@ class Model:
             byte_ps = rx_byte_ps(self.stim.clocks, port, time_ps)
             start = max(time_ps, free_ps.get(port, 0))
             end = start + (PREAMBLE + len(data)) * byte_ps
+            if self.cutoff_ps is not None and end >= self.cutoff_ps:
+                continue
             gone = self.gone_in_base_reset(port, start, end, windows, line)
             if gone == 'not sent':
                 continue
@@ -680,12 +685,15 @@ class Model:
                     item['done_ps'] = max(item['done_ps'], item['mdio']['start_ps'])
                 elif target in registers.CONFIG_ADDRESSES:
                     shadow[target] = word & registers.field_mask(target)
-                elif target == registers.REG_CONTROL and word >> registers.CONTROL_COMMIT & 1:
-                    refused = registers.first_refused(shadow)
-                    self.commits.append(dict(ps=item['done_ps'], end_ps=item['end_ps'],
-                                             seq=bytes(item['payload'][0:2]),
-                                             words=dict(shadow),
-                                             errors=[] if refused is None else [refused]))
+                elif target == registers.REG_CONTROL:
+                    if word >> registers.CONTROL_SNAPSHOT & 1:
+                        self.snapshots.add(item, ready_ps + self.ticks(snapshots.FREEZE_TICKS))
+                    if word >> registers.CONTROL_COMMIT & 1:
+                        refused = registers.first_refused(shadow)
+                        self.commits.append(dict(ps=item['done_ps'], end_ps=item['end_ps'],
+                                                 seq=bytes(item['payload'][0:2]),
+                                                 words=dict(shadow),
+                                                 errors=[] if refused is None else [refused]))
                 elif target == registers.REG_DOMAIN_RESET and word:
                     self.reset_window(word, item['done_ps'])
                     self.note_domain_reset(word, item)
@@ -1479,7 +1487,8 @@ class Model:
             if not self.traced('PRIM'):
                 continue
             logged = self.trace.prim_arrays(stream)
-            self.trace.prim[stream] = None
+            if not self.snapshots.requests:
+                self.trace.prim[stream] = None
             start = 0
             for burst, prims in parts:
                 start += self.adopt_primitives(stream, burst, prims, logged, start)
@@ -2329,7 +2338,8 @@ class Model:
             burst.bank = burst.counters.copy()
             burst.bank[registers.SC_SNAPSHOT_BURST] = burst.number
             burst.bank[registers.SC_SNAPSHOT_NUMBER] = sum(
-                1 for b in self.out.bursts if b.bank is not None)
+                1 for b in self.out.bursts if b.bank is not None) + \
+                self.snapshots.complete_before(burst.copy_ps)
             # send the whole bank, 0x00 to 0xFF, padded with zero to whole records
             count = -(-registers.BANK_WORDS // formats.SCALERS_PER_RECORD)
             scalers = [int(v) & MASK32 for v in burst.bank] + [0] * (
@@ -2468,8 +2478,6 @@ class Model:
             if word >> registers.CONTROL_CLEAR_STICKY & 1:
                 state['config_error'] = False
                 state['cleared'].append(time_ps)
-            if word >> registers.CONTROL_SNAPSHOT & 1:
-                self.differ('unmodelled', 'snapshot request at %d ps' % time_ps)
         elif address == registers.REG_PHY_RESET:
             state['phy_reset'] = word & 0x7F
         elif address == registers.REG_MDIO_CMD:
@@ -2486,6 +2494,8 @@ class Model:
             return state['shadow'][address]
         if address - registers.REG_COMMITTED in registers.CONFIG_ADDRESSES:
             return state['committed'][address - registers.REG_COMMITTED]
+        if registers.REG_SCALER_REQ <= address < registers.REG_SCALER_REQ + registers.BANK_WORDS:
+            return self.snapshots.read(address - registers.REG_SCALER_REQ, time_ps)
         if registers.REG_SCALER_EOB <= address < registers.REG_SCALER_EOB + registers.BANK_WORDS:
             bank = None
             for burst in self.out.bursts:
@@ -2581,6 +2591,8 @@ class Model:
         flags['config_pending'] = len(pending) & 0xFFFF != taken & 0xFFFF
         changes += pending
         flags['config_error'] = state['config_error']
+        flags['snapshot_busy'] = self.snapshots.busy(time_ps)
+        changes += [edge for snap in self.snapshots.requests for edge in (snap['ps'], snap['done_ps'])]
 
         copies = [b for b in self.out.bursts if b.copy_ps is not None and since < b.copy_ps
                   and not b.lost]
@@ -2607,6 +2619,14 @@ class Model:
             self.out.arp_replies.append(dict(port=item['port'], ps=ps, data=reply))
             self.out.tx[item['port']].append(dict(ps=ps, data=reply))
 
+    # the model on the stimulus cut at a time, for the counts up to it
+    def cut_run(self, cut_ps):
+        run = Model(snapshots.Truncated(self.stim, cut_ps), self.variant, self.trace,
+                    self.outputs, self.trace_kinds)
+        run.nested = True
+        run.cutoff_ps = cut_ps
+        return run.run()
+
     def run(self):
         self.receive()
         self.find_commits()
@@ -2615,6 +2635,8 @@ class Model:
         self.decide()
         self.trigger_core()
         self.trigger_path()
+        if self.nested:
+            return self
         self.serve_requests()
         self.out.mdio = self.buses.frames
         self.answer_arp()
