@@ -96,9 +96,10 @@ Plan review
      - Store unit bench (``eob``), trigger path unit bench (``eob``), control
        unit bench (``banks``, arrivals after the copy), end-of-burst copy and
        bank read-back in every case, cases ``sob_without_eob`` and
-       ``sob_without_eob_busy`` (pass in both variants). Arrivals after the
-       copy are not covered at the top level, because the model reports such a
-       frame as not modelled.
+       ``sob_without_eob_busy`` (pass in both variants), late arrivals after
+       the copy in case ``after_copy`` (passes in both variants). A primitive
+       accepted after the copy is not covered, because the model reports it
+       as not modelled.
    * - R8
      - A full core reset on TTC loss clears the burst's counts and drops
        queued records of triggers already sent.

@@ -703,9 +703,11 @@ EOB).
 PRIM_AFTER_COPY is the exception: it starts from zero at every end-of-burst
 copy, forced ones included, counts until the next accepted SOB and then
 holds its value, so the end-of-burst copy of a burst carries the late
-arrivals of the burst before it. Counters in local_clk clear a few cycles
-after those in core_clk, when the news of the SOB has crossed. All scalers
-clear when the local PLL locks, and no DOMAIN_RESET clears them.
+arrivals of the burst before it. The counts that a burst adds after its
+end-of-burst copy reach no end-of-burst copy, and only a snapshot on
+request shows them. Counters in local_clk clear a few cycles after those
+in core_clk, when the news of the SOB has crossed. All scalers clear when
+the local PLL locks, and no DOMAIN_RESET clears them.
 
 Index 0xFF is the number of the copy, counted over both banks since the
 local PLL locked, and it is written last. Index 0xFE is written first.

@@ -541,8 +541,22 @@ End of burst
 The end-of-burst copy is taken when the sweep has passed the EOB time, then
 EOB_GRACE ticks (default 4000, 100 µs) have passed and the trigger path and
 record FIFO hold no trigger of the burst. An SOB that arrives with no EOB
-before it takes the copy first, flagged. Primitives that arrive after the
-copy are counted in their own scaler.
+before it takes the copy first, flagged.
+
+The core goes on running after the copy until the next SOB. A frame that
+reaches it after the copy is read, checked and classified like any other,
+and it is counted in the scalers of the burst, which go on counting but no
+longer reach the end-of-burst copy. Its primitives are also counted in
+PRIM_AFTER_COPY of their stream, which the end-of-burst copy of the next
+burst carries. Until the next SOB a snapshot on request shows all of these
+counts. In operation such a primitive is late, because the copy comes after
+the sweep has passed the EOB by the grace time, and it is dropped and
+counted as late. Only a primitive with a timestamp after the EOB can still
+be accepted after the copy. It is then stored and swept, and from the RTL
+its trigger is sent and its record follows the scaler records, numbered on
+from the burst's last record, in a frame numbered from 0 again. The model
+reports such a primitive as not modelled, because the beam is off after
+the EOB and no case has traffic there.
 
 SOB without EOB
 ~~~~~~~~~~~~~~~

@@ -335,8 +335,10 @@ difference. The tick count of a running burst is the one value that the
 freeze cycle sets, so it is taken from the read-back when it lies within
 64 ticks of the estimate. The request bank shows the last copy complete 60
 ticks after its freeze, and a read within 64 ticks of that is reported.
-A snapshot before the first SOB or after the end-of-burst copy of its burst
-is reported as not modelled.
+A snapshot after the end-of-burst copy of its burst adds what the burst
+counted after the copy, and its PRIM_AFTER_COPY scalers show the primitives
+received since the copy. A snapshot before the first SOB is reported as not
+modelled, because the model keeps no counts outside a burst.
 
 The case ``snapshot`` keeps the beam off from 60 to 200 µs into the burst
 (the case key ``beam_off``) and requests a snapshot at 150 µs, and again at
@@ -346,6 +348,25 @@ the end-of-burst copy. Both variants pass with zero differences, and the
 freeze of the first request falls on the estimated tick in both. With the
 first request moved to 40 µs, into the traffic, the compare reported the
 timing of the request and four read-backs that differ.
+
+Arrivals after the end-of-burst copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model estimates the copy time from the EOB before it follows the
+trigger path, reads a frame that reaches the core later as any other, and
+keeps its counts apart from those of the copy. PRIM_AFTER_COPY goes to the
+next burst. Once the farm has fixed the copy time, a frame taken as after
+the copy that reaches the core within 64 ticks of it, or before it, is
+reported, and so is a frame taken as before the copy that comes within 64
+ticks of it. A primitive accepted after the copy is reported as not
+modelled (specification, section End of burst).
+
+The case ``after_copy`` delays nine primitives of all five streams by 130
+to 140 µs, so that they reach the core after the end-of-burst copy of
+burst 1 and before the SOB of burst 2. They are classified late, the
+snapshot at 260 µs shows them in burst 1 with PRIM_AFTER_COPY, and the
+end-of-burst copy of burst 2 carries them as PRIM_AFTER_COPY. Both variants
+pass with zero differences.
 
 Rates, latency and scalers
 --------------------------
@@ -419,10 +440,6 @@ farm traffic, so the register requests after EOB count in the burst.
 ============ ==================================================================
 Scalers      Not covered because
 ============ ==================================================================
-16j + 12     The model reports a frame that reaches the core after the
-             end-of-burst copy as not modelled, because the split of
-             PRIM_RECEIVED and PRIM_AFTER_COPY at the copy cycle is not in
-             the trace.
 0x42         No case starts a stream 4 frame in the few cycles between the
              release of port 4 and the crossing of the FIFO release.
 0x59, 0x5B   The case format has no fault for register requests.

@@ -686,10 +686,7 @@ def scaler_names():
 
 # Scalers that no case of the list makes count, with the reason. Variant B
 # also counts candidates that joined an open trigger (0x83).
-AFTER_COPY = ('the model reports a frame that reaches the core after the end-of-burst copy as '
-              'not modelled, so no passing case can make it count')
 SCALER_GAPS = {
-    0x0C: AFTER_COPY, 0x1C: AFTER_COPY, 0x2C: AFTER_COPY, 0x3C: AFTER_COPY, 0x4C: AFTER_COPY,
     0x42: 'a stream 4 frame must start in the few cycles between the release of port 4 and '
           'the crossing of the FIFO release, and no case places a sparse LKr frame there',
     0x59: 'the case format has no fault for register requests',

@@ -50,8 +50,9 @@ config           defaults         register fields: horizon, control_stream,
                                   half_window[5], masks[16] of enable,
                                   reference, factor, presence[5], require[5],
                                   forbid[5]
-faults           none             list of kind, stream, count, at_us, delay_us,
-                                  spread_us, bytes, byte, ticks, size, skip;
+faults           none             list of kind, stream, count, at_us, until_us,
+                                  delay_us, spread_us, bytes, byte, ticks, size,
+                                  skip;
                                   kind is bad_fcs, truncated, sequence_gap,
                                   late, future, rx_er, wrong_stream, null_id,
                                   bad_version or same_slot
@@ -73,8 +74,8 @@ DEFAULT_MASK = dict(enable=0, reference=0, factor=1, presence=[0] * 5, require=[
 CASE_KEYS = frozenset(line.split()[0] for line in CASE_SCHEMA.strip().splitlines()[1:]
                       if not line.startswith(' '))
 ITEM_KEYS = dict(
-    faults={'kind', 'stream', 'count', 'at_us', 'delay_us', 'spread_us', 'bytes', 'byte',
-            'ticks', 'size', 'skip'},
+    faults={'kind', 'stream', 'count', 'at_us', 'until_us', 'delay_us', 'spread_us', 'bytes',
+            'byte', 'ticks', 'size', 'skip'},
     events={'at_us', 'signal', 'level', 'kind', 'port'},
     arp={'port', 'at_us'},
     register_reads={'address', 'count', 'at_us'},
@@ -248,6 +249,8 @@ def plan_faults(case, rng, config, duration_ps):
         fault['delay_ps'] = float(fault.get('delay_us', 2 * config['horizon'] * 0.025)) * 1e6
         first = float(fault['at_us']) * 1e6 if 'at_us' in fault else 0.0
         last = duration_ps - (fault['delay_ps'] if fault['kind'] == 'late' else 0) - 10e6
+        if 'until_us' in fault:
+            last = min(last, float(fault['until_us']) * 1e6)
         if last <= first:
             raise ValueError('fault %s of stream %d has no room in the case' %
                              (fault['kind'], stream))

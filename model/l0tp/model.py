@@ -249,6 +249,7 @@ class Primitives:
         self.decision = np.zeros(len(t), dtype=np.uint8)
         self.own = self.decision
         self.logged = np.zeros(len(t), dtype=np.uint8)
+        self.after = np.zeros(len(t), dtype=bool)
 
     @classmethod
     def empty(cls):
@@ -261,6 +262,7 @@ class Primitives:
         chosen.decision = self.decision[keep]
         chosen.own = self.own[keep]
         chosen.logged = self.logged[keep]
+        chosen.after = self.after[keep]
         return chosen
 
     def __len__(self):
@@ -396,6 +398,9 @@ class Burst:
         self.lost = False
         self.index = 0
         self.counters = np.zeros(registers.BANK_WORDS, dtype=np.int64)
+        self.after = np.zeros(registers.BANK_WORDS, dtype=np.int64)
+        self.after_frames = []
+        self.last_ready_ps = None
         self.streams = [Primitives.empty() for _ in range(5)]
         self.sequence = {}
         self.headers = {}
@@ -557,9 +562,12 @@ class Model:
         self.count_now(time_ps, index, amount)
 
     def count_now(self, time_ps, index, amount=1):
+        # the scalers go on counting after the end-of-burst copy, for a snapshot
         burst = self.burst_at(time_ps)
         if burst is not None and (burst.close_ps is None or time_ps < burst.close_ps):
             burst.counters[index] += amount
+        elif burst is not None and not burst.lost:
+            burst.after[index] += amount
 
     # receive every frame on every port
     def receive(self):
@@ -1388,24 +1396,29 @@ class Model:
                 stopped = ready_ps >= burst.hold_ps + self.ticks(HOLD_BAND_TICKS)
             copied = burst is not None and burst.close_ps is not None and \
                 ready_ps >= burst.close_ps and not burst.lost
-            if burst is None or stopped or copied:
-                # count what the core reads while it is not running or after the copy
+            if copied and abs(ready_ps - burst.close_ps) < self.ticks(COPY_BAND_TICKS):
+                self.differ('timing', 'frames.txt:%d ends within the band of the copy' % line)
+            if copied and burst.index + 1 < len(self.out.bursts):
+                # the next burst's end-of-burst copy carries what came after this one's
+                following = self.out.bursts[burst.index + 1]
+                following.counters[16 * port + registers.SC_PRIM_AFTER_COPY] += count
+            if burst is None or stopped:
+                # count what the core reads while it is not running
                 self.count(ready_ps, 16 * port + registers.SC_PRIM_RECEIVED, count)
-                if copied and abs(ready_ps - burst.close_ps) < self.ticks(COPY_BAND_TICKS):
-                    self.differ('timing', 'frames.txt:%d ends within the band of the copy'
-                                % line)
-                if copied and not stopped:
-                    self.differ('unmodelled', 'frames.txt:%d reaches the core after the '
-                                'end-of-burst copy' % line)
-                if copied and burst.index + 1 < len(self.out.bursts):
-                    following = self.out.bursts[burst.index + 1]
-                    following.counters[16 * port + registers.SC_PRIM_AFTER_COPY] += count
                 continue
+
+            # A frame after the copy is read and classified as any other, and its
+            # counts go on after the copy. The farm fixes the copy time later.
+            if copied:
+                burst.after_frames.append((ready_ps, line))
+            else:
+                burst.last_ready_ps = ready_ps
+            counts = burst.after if copied else burst.counters
 
             # check the sequence number per board
             expected = burst.sequence.get((port, board))
             if expected is not None and expected != seq:
-                burst.counters[16 * port + registers.SC_SEQUENCE_GAPS] += 1
+                counts[16 * port + registers.SC_SEQUENCE_GAPS] += 1
             burst.sequence[(port, board)] = (seq + 1) & 0xFFFF
             burst.headers.setdefault(port, []).append((board, seq, line))
 
@@ -1422,7 +1435,8 @@ class Model:
                                    PRIM_BAND_TICKS):
                 self.differ('unmodelled', 'frames.txt:%d is unpacked across an SOB without EOB'
                             % line)
-            picked.setdefault(burst.index, []).append((first_word, count, first, base, line))
+            picked.setdefault(burst.index, []).append((first_word, count, first, base, line,
+                                                       int(copied)))
 
         # decode and align the primitives of each burst at once
         for index, left in budgets.items():
@@ -1434,15 +1448,19 @@ class Model:
             frames = picked.get(burst.index)
             if not frames:
                 continue
-            first_word, count, first, base, line = (np.array(column, dtype=np.int64)
-                                                    for column in zip(*frames))
+            first_word, count, first, base, line, copied = (np.array(column, dtype=np.int64)
+                                                            for column in zip(*frames))
             frame_of = np.repeat(np.arange(len(count)), count)
             position = np.arange(len(frame_of)) - np.repeat(np.cumsum(count) - count, count)
             chosen = words[first_word[frame_of] + position]
             counters = burst.counters[16 * port:16 * port + 16]
-            counters[registers.SC_PRIM_RECEIVED] += len(chosen)
+            after = copied[frame_of].astype(bool)
             live = chosen['id'] != 0
-            counters[registers.SC_PRIM_NULL] += int((~live).sum())
+            later = burst.after[16 * port:16 * port + 16]
+            counters[registers.SC_PRIM_RECEIVED] += int((~after).sum())
+            counters[registers.SC_PRIM_NULL] += int((~live & ~after).sum())
+            later[registers.SC_PRIM_RECEIVED] += int(after.sum())
+            later[registers.SC_PRIM_NULL] += int((~live & after).sum())
             for k in np.nonzero(np.isin(line, list(self.optional_lines)))[0].tolist():
                 # keep the null words of a frame that a receive reset may cut
                 self.frame_words[int(line[k])] = (int(count[k]), np.nonzero(
@@ -1453,6 +1471,7 @@ class Model:
                 t[live].astype(np.uint32), chosen['fine'][live].astype(np.uint8),
                 chosen['id'][live].astype(np.uint16), (first[frame_of] + position)[live],
                 line[frame_of][live].astype(np.uint32), position[live])
+            burst.streams[port].after = after[live]
 
     # A frame that the unpack reads across an SOB without EOB has its
     # primitives split between the two bursts at the SOB cycle, which the model
@@ -1655,11 +1674,18 @@ class Model:
             ordered = []
             for stream in range(5):
                 prims = burst.streams[stream]
-                counters = burst.counters[16 * stream:16 * stream + 16]
-                counters[registers.SC_PRIM_LATE] += int((prims.decision == CODE['L']).sum())
-                counters[registers.SC_PRIM_FUTURE] += int((prims.decision == CODE['F']).sum())
-                accepted = np.nonzero(prims.decision == CODE['A'])[0]
-                counters[registers.SC_PRIM_ACCEPTED] += len(accepted)
+                for counts, part in ((burst.counters, ~prims.after), (burst.after, prims.after)):
+                    counts = counts[16 * stream:16 * stream + 16]
+                    for index, code in ((registers.SC_PRIM_LATE, 'L'),
+                                        (registers.SC_PRIM_FUTURE, 'F'),
+                                        (registers.SC_PRIM_ACCEPTED, 'A')):
+                        counts[index] += int(((prims.decision == CODE[code]) & part).sum())
+                stored_late = (prims.decision == CODE['A']) & prims.after
+                if stored_late.any():
+                    # the sweep of such an entry lies beyond the copy, where the model stops
+                    self.differ('unmodelled', 'stream %d: %d primitives accepted after the '
+                                'end-of-burst copy' % (stream, int(stored_late.sum())))
+                accepted = np.nonzero((prims.decision == CODE['A']) & ~prims.after)[0]
                 ticks = signed_array(prims.t[accepted])
                 order = np.argsort(ticks, kind='stable')
                 ordered.append((accepted[order], ticks[order]))
@@ -2333,6 +2359,17 @@ class Model:
             else:
                 burst.copy_ps = burst.close_ps
             burst.close_ps = burst.copy_ps
+            band = self.ticks(COPY_BAND_TICKS)
+            for ready_ps, line in burst.after_frames:
+                if ready_ps < burst.copy_ps + band:
+                    self.differ('timing', 'frames.txt:%d reaches the core %.0f ticks from the '
+                                'end-of-burst copy, and the model took it as after the copy'
+                                % (line, (ready_ps - burst.copy_ps) / self.tick_ps))
+            if burst.last_ready_ps is not None and burst.last_ready_ps > burst.copy_ps - band \
+                    and not burst.flagged and burst.stop is None:
+                self.differ('timing', 'burst %d: a frame reaches the core %.0f ticks from the '
+                            'end-of-burst copy, and the model took it as before the copy'
+                            % (burst.number, (burst.last_ready_ps - burst.copy_ps) / self.tick_ps))
             for item in waiting.pop(burst.index, []):
                 self.count_now(*item)
             burst.bank = burst.counters.copy()

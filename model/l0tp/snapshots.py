@@ -124,9 +124,14 @@ class Snapshots:
         if burst is None or burst.sob_ps <= model.base_ps():
             model.differ('unmodelled', 'snapshot request at %d ps before the first SOB'
                          % time_ps)
-        elif burst.copy_ps is not None and burst.copy_ps < time_ps + band:
-            model.differ('unmodelled', 'snapshot request at %d ps after the end-of-burst copy'
-                         % time_ps)
+        elif burst.copy_ps is not None and burst.copy_ps < time_ps:
+            # after its copy the burst goes on counting, and the after-copy
+            # scalers count what it received since the copy
+            bank[:registers.NUM_SCALERS] = (burst.counters + burst.after)[:registers.NUM_SCALERS]
+            for stream in range(5):
+                bank[16 * stream + registers.SC_PRIM_AFTER_COPY] = \
+                    burst.after[16 * stream + registers.SC_PRIM_RECEIVED]
+            bank[registers.SC_SNAPSHOT_BURST] = burst.number
         else:
             bank[:registers.NUM_SCALERS] = burst.counters[:registers.NUM_SCALERS]
             bank[registers.SC_SNAPSHOT_BURST] = burst.number
