@@ -415,6 +415,37 @@ outcome that it still holds when it sees the loss, so those triggers are
 lost too. The rules were model-checked as described in the verification
 document, without the hold.
 
+Record FIFO and credit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The record FIFO is the trigger queue's ring of 512 slots. A trigger takes
+a slot in the cycle it is queued and keeps it until the record builder has
+written its record into the record crossing to local_clk, or has passed
+over it because its outcome is not "sent". The builder takes the slots in
+order, each once its outcome is back, and skips a discarded one in two
+cycles. A record takes 15 core_clk cycles to write, and it needs a free slot
+of the crossing, which holds 32 entries, records and end-of-burst markers
+alike. The packetizer frees a record's crossing slot when it hands the
+record's last byte to the transmit MAC, four local_clk cycles before that
+byte starts on the wire. The read pointer crosses to core_clk through two
+flip-flops, and a waiting builder starts the next record at the third
+core_clk edge after the pointer moved. The queue slot is free for a new
+trigger in the cycle after the record's last word has been written.
+
+A trigger that meets the queue while all 512 slots are taken is dropped
+whole: it gets no TTC message and no record, it is counted at index 0x85
+(no credit) and its TQ line shows N. Nothing else is dropped for lack of
+room. Every queued trigger goes on to the TTC sender without waiting for
+the records ahead of it, and every "sent" outcome gives a record that
+reaches the farm, because the builder waits for the crossing and the
+packetizer for the link. A full frame of 15 records takes 1,514 bytes of
+link time with preamble, FCS and gap, so the farm port carries at most
+1.24 million records a second. Above that rate the crossing fills first
+and then the queue, and from then on a trigger is queued only when a
+record has left the port, so the drops follow the farm link. The 544
+records that the queue and the crossing can hold take 440 µs to send, and
+the end-of-burst copy waits for them (section End of burst).
+
 TTC clock stop
 ~~~~~~~~~~~~~~
 

@@ -483,14 +483,36 @@ simulation, whole case         11 s, 15 s   14 s, 17 s
 The same run gave a largest latency of 30.61 µs (A) and 30.59 µs (B) for
 ``full_rate_1ms``, and the case list gave 30.56 µs (A) and 30.59 µs (B) for
 ``full_rate``, all far inside the limit because the latency is the horizon
-plus about 0.5 µs. In ``sim_speed`` variant A sends 1.77 MHz of triggers,
-more than the farm link carries, so farm frames are still leaving at END and
-the testbench fails. The model reports the 400 records that never left PHY5,
-and 81 no-credit drops at the queue that its estimate of the record FIFO
-does not allow, because it does not follow the FIFO under a farm backlog
-(``python3 tb/run_case.py tests/cases/long/sim_speed.yaml --variant A`` on
-commit 524427a with the fixes of rows D11 to D14 of the design review). The
-case is listed in ``tests/known_misses.txt``.
+plus about 0.5 µs.
+
+Record FIFO under a farm backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model counts the queue's 512 slots as the specification describes them
+(section Record FIFO and credit). It takes every trigger's queue time from
+its TQ line, builds each slot once the outcome is back, and takes the time
+at which a crossing slot is freed from the last byte of the record 32
+entries earlier on the farm port in ``tx5.txt``, which is checked against
+the flush rule and compared byte for byte. A TQ decision that its count of
+taken slots contradicts by more than one tick is a difference. The lead of
+four local_clk cycles between the packetizer's free and the wire was fitted
+to the RTL: with it, every one of the 1,334 queue decisions of
+``sim_speed`` A and the 280 of ``busy_credit`` A near a full queue agree
+with the model's count. A lead of three or five cycles gives two or one
+decisions of ``sim_speed`` that the model adopts within its band, and a
+lead of ten cycles, or of six cycles after the byte, gives nine
+differences each. After a reset or a TTC loss in a burst, and when the
+model runs without the testbench's outputs, it falls back to a rough
+estimate of the credit and follows no link backlog.
+
+In ``sim_speed`` variant A sends 1.77 MHz of triggers, more than the farm
+link carries. The case reads ID at 1,600 µs, so that the end-of-burst bank
+is read after the copy, which waits about 430 µs after the EOB for the
+backlog to leave. Both variants pass with zero differences and no adopted
+decision (``python3 tb/run_case.py tests/cases/long/sim_speed.yaml``). In
+A, 1,846 triggers left the core, 81 were dropped for want of credit, and
+the records of the other 1,765 left PHY5 in 119 frames. B sent 1,091
+triggers without a drop.
 
 Full-burst run
 --------------

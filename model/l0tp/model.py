@@ -6,7 +6,7 @@ import struct
 
 import numpy as np
 
-from . import core, formats, mdio, registers, snapshots, stops
+from . import core, credit, formats, mdio, registers, snapshots, stops
 from .files import load_outputs, load_stimulus, load_trace
 from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
@@ -1827,9 +1827,21 @@ class Model:
         self.sender_free = 0
         self.open_frame = []
         self.own_waits = {}
+        wire = None if self.outputs is None else credit.wire_records(self.outputs)
+        queue = credit.RecordQueue(self, wire, OUTCOME_RETURN_TICKS)
+        previous = None
         for trigger in triggers:
             key = (trigger['tick'] & MASK32, trigger['fine'], trigger['word'])
             burst = trigger['burst']
+            if burst is not previous:
+                # the end-of-burst marker of the burst before follows its records
+                if previous is not None and previous.close_ps is not None and \
+                        not previous.lost:
+                    queue.marker()
+                previous = burst
+            if queue is not None and burst.stop is not None:
+                # after a reset or a TTC loss the old estimate of the credit is used
+                queue = None
             optional = burst.hold_ps is not None and trigger['ps'] >= burst.hold_ps - self.ticks(
                 HOLD_BAND_TICKS + TRIGGER_BAND_TICKS)
             line = tq_lines.find(key, optional)
@@ -1839,7 +1851,8 @@ class Model:
                 burst.counters[registers.SC_TRIGGERS] -= 1
             time_ps = trigger['ps'] if line is None else line['ps']
             outstanding = [t for t in outstanding if t['freed_ps'] > time_ps]
-            self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None)
+            self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None,
+                                None if queue is None else queue.bounds(time_ps))
             if trigger['queue'] != 'Q':
                 continue
             outstanding.append(trigger)
@@ -1851,6 +1864,8 @@ class Model:
                 continue
             self.outcome(trigger, False if ttc_lines.lines is not None and line is None else line,
                          ttc_lines)
+            if queue is not None:
+                queue.take(trigger)
         tq_lines.finish()
         ttc_lines.finish()
         self.busy_waits(triggers)
@@ -1984,7 +1999,9 @@ class Model:
                       'discarded, but its outcome was lost',
                       burst.stop.kind.replace('_', ' '), burst.stop.ps))
 
-    def queue_decision(self, trigger, line, outstanding, traced):
+    # The queue's count against its 512 slots decides the credit. Without a
+    # count, after a reset or a TTC loss, a rough estimate is used.
+    def queue_decision(self, trigger, line, outstanding, traced, slots=None):
         burst = trigger['burst']
         estimate = trigger['ps']
         name = '%x/%x' % (trigger['tick'] & MASK32, trigger['fine'])
@@ -1997,10 +2014,20 @@ class Model:
             own = 'E'
         elif self.levels['CHOKE'].at(sampled):
             own = 'K'
-        elif len(outstanding) >= RECORD_FIFO_DEPTH or self.refusing(burst, time_ps, 0):
+        elif self.refusing(burst, time_ps, 0):
+            own = 'N'
+        elif slots is not None:
+            own = 'N' if slots[0] >= credit.QUEUE_SLOTS else 'Q'
+        elif len(outstanding) >= RECORD_FIFO_DEPTH:
             own = 'N'
         else:
             own = 'Q'
+        if slots is not None:
+            full_possible = slots[2] >= credit.QUEUE_SLOTS
+            free_possible = slots[1] < credit.QUEUE_SLOTS
+        else:
+            full_possible = len(outstanding) >= CREDIT_MIN_OUTSTANDING
+            free_possible = True
         decision = own
         if traced and line is None:
             decision = None
@@ -2014,9 +2041,8 @@ class Model:
             plausible = {'E': error_high,
                          'K': choke_high and error_low,
                          'N': error_low and choke_low
-                         and (len(outstanding) >= CREDIT_MIN_OUTSTANDING
-                              or self.refusing(burst, time_ps, STOP_BAND_TICKS)),
-                         'Q': error_low and choke_low}[decision]
+                         and (full_possible or self.refusing(burst, time_ps, STOP_BAND_TICKS)),
+                         'Q': error_low and choke_low and free_possible}[decision]
             if not plausible:
                 self.differ('TQ', 'trigger %s got %s at %d ps, which the inputs and the queue '
                             'do not allow' % (name, decision, time_ps))

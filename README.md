@@ -274,8 +274,7 @@ Open:
   I/O paths and the skew of the global clock network, and nextpnr 0.11
   applies the delay between clocks related through fabric logic with the
   wrong sign, so the summary takes no such clock as met (`runs/hold.md`).
-- `tests/known_misses.txt` lists only the long case `sim_speed` of A, whose
-  triggers exceed what the farm link carries. A trigger whose third beat
+- `tests/known_misses.txt` lists no case. A trigger whose third beat
   was sampled up to four ticks before a TTC clock stop can lose its record
   although the TTC system received it (specification, section TTC clock
   stop). A frame that the unpack reads across an SOB without EOB is
