@@ -1835,8 +1835,8 @@ class Model:
             burst = trigger['burst']
             if burst is not previous:
                 # the end-of-burst marker of the burst before follows its records
-                if previous is not None and previous.close_ps is not None and \
-                        not previous.lost:
+                if queue is not None and previous is not None and \
+                        previous.close_ps is not None and not previous.lost:
                     queue.marker()
                 previous = burst
             if queue is not None and burst.stop is not None:
