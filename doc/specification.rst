@@ -385,7 +385,10 @@ outcome is "sent". TRIG_VALID stays low for at least one tick between two
 messages. A
 trigger whose timestamp lies ahead of the TTC timestamp is never discarded
 for age. TTC_MAX_AGE, like every other setting, takes effect at the next
-accepted SOB. A trigger that meets the queue during a TTC loss or its flush
+accepted SOB, but it reaches the sender ahead of the core's copy, so a
+commit close to the SOB can give the sender its new limit and leave the
+core the old copy (interface document, section Configuration commit). A
+trigger that meets the queue during a TTC loss or its flush
 is dropped and counted as a no-credit drop. Every outcome returns to the core in order. A
 record leaves for the farm only when its outcome is "sent". Any other
 outcome frees its slot. The farm therefore holds exactly the triggers that

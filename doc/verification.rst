@@ -368,6 +368,25 @@ snapshot at 260 µs shows them in burst 1 with PRIM_AFTER_COPY, and the
 end-of-burst copy of burst 2 carries them as PRIM_AFTER_COPY. Both variants
 pass with zero differences.
 
+Age limit near an SOB
+~~~~~~~~~~~~~~~~~~~~~
+
+When a commit within the band of an SOB changes TTC_MAX_AGE, the model
+keeps every limit of the copies in the band as a choice for the sender of
+that burst. It predicts each trigger's outcome under every choice, and the
+first TTC line that only some of them explain (an age discard or a message
+sent past the lower limit) fixes the limit for the rest of the burst, as an
+adopted decision. A line that no choice explains is a difference, and so is
+a trigger whose outcome depends on the choice when no TTC line is given.
+
+The case ``commit_max_age`` lowers TTC_MAX_AGE to 1300 ticks with a commit
+4.5 µs before the SOB of burst 2 and raises it again 3 µs before the SOB of
+burst 3, and holds BUSY for 15 µs in every burst. Both variants pass with
+zero differences. In burst 2 the sender took the new limit of 1300 while
+the core kept the old copy, and in burst 3 the sender kept 1300 while the
+core took the copy with 1300, each shown by age discards. With the model
+forced to the higher limit, the compare gave five differences.
+
 Rates, latency and scalers
 --------------------------
 

@@ -854,13 +854,14 @@ class Model:
                 taken = surely
                 self.differ('SOB', 'SOB at %d ps takes copy %d, the commits allow %d to %d'
                             % (time_ps, seq, surely, possibly))
-            # the TTC sender takes TTC_MAX_AGE on its own path, ahead of the swap
-            ages = {copies[count][registers.REG_TTC_MAX_AGE]
-                    for count in range(surely, possibly + 1)}
-            if len(ages) > 1:
-                self.differ('unmodelled', 'TTC_MAX_AGE changed by a commit within the band of '
-                            'the SOB at %d ps' % time_ps)
-        return registers.decode(copies[taken]), taken
+        # The TTC sender takes TTC_MAX_AGE on its own path, ahead of the swap,
+        # so it may have taken any limit of the copies in the band.
+        config = registers.decode(copies[taken])
+        ages = sorted({copies[count][registers.REG_TTC_MAX_AGE]
+                       for count in range(surely, possibly + 1)})
+        if len(ages) > 1:
+            config['ttc_max_age_choices'] = ages
+        return config, taken
 
     # The swap follows the commit time of the model by COMMIT_SWAP_TICKS when
     # the endpoint is free. A commit that waited behind earlier requests is
@@ -2097,12 +2098,59 @@ class Model:
 
     def outcome(self, trigger, line, cursor=None):
         burst = trigger['burst']
-        max_age = burst.config['ttc_max_age']
-        if self.ttc_restart(burst, trigger['queue_ps']) is not None:
-            # a ttc_clk reset returns the age limit to its default until the next SOB
-            max_age = MAX_AGE_DEFAULT
+        max_age = self.age_limit(trigger, line)
+        own, ready, ts, wait_from = self.predict_sender(trigger, max_age)
+        decision, time_ps = own, ready
+        if wait_from is not None and own in ('S', 'K', 'E', 'A'):
+            self.own_waits[(trigger['tick'] & MASK32, trigger['fine'])] = (
+                trigger, int(round((ready - wait_from) / self.tick_ps)), ready)
 
-        # predict the sender: discard on ERROR, CHOKE or age, else wait out BUSY
+        # adopt the logged outcome after checking it
+        if line is False:
+            decision = None
+        elif line is not None:
+            decision, time_ps, ts = line['decision'], line['ps'], line['ts']
+            self.check_outcome(trigger, line, max_age, own)
+        self.apply_outcome(trigger, line, cursor, decision, time_ps, ts)
+
+    # The age limit of the sender is the committed one, or the default after a
+    # ttc_clk reset. When a commit in the band of the SOB changed it, the
+    # sender may have taken either, and the first outcome that only one of
+    # them explains decides for the burst.
+    def age_limit(self, trigger, line):
+        burst = trigger['burst']
+        if self.ttc_restart(burst, trigger['queue_ps']) is not None:
+            return MAX_AGE_DEFAULT
+        choices = burst.config.get('ttc_max_age_choices')
+        if not choices:
+            return burst.config['ttc_max_age']
+        outcomes = {age: self.predict_sender(trigger, age)[:2] for age in choices}
+        if len(set(outcomes.values())) == 1:
+            return choices[0]
+        name = '%x/%x' % (trigger['tick'] & MASK32, trigger['fine'])
+        if not isinstance(line, dict):
+            self.differ('timing', 'burst %d: trigger %s depends on which TTC_MAX_AGE the sender '
+                        'took, and no TTC line tells' % (burst.number, name))
+            return choices[0]
+        kept = [age for age in choices if line['decision'] not in ('S', 'A')
+                or ttc_too_old(line['ts'], trigger['tick'], age) == (line['decision'] == 'A')]
+        if not kept:
+            self.differ('TTC', 'burst %d: trigger %s got %s at ts %x, which no TTC_MAX_AGE of %s '
+                        'allows' % (burst.number, name, line['decision'], line['ts'], choices))
+            return choices[0]
+        if len(kept) < len(choices):
+            self.adopt('TTC', 'burst %d: trigger %s got %s, so the sender took TTC_MAX_AGE %s of %s'
+                       % (burst.number, name, line['decision'], kept[0] if len(kept) == 1
+                          else kept, choices))
+            burst.config['ttc_max_age_choices'] = kept
+            if len(kept) == 1:
+                burst.config['ttc_max_age'] = kept[0]
+                del burst.config['ttc_max_age_choices']
+        return kept[0]
+
+    # predict the sender: discard on ERROR, CHOKE or age, else wait out BUSY
+    def predict_sender(self, trigger, max_age):
+        burst = trigger['burst']
         latency = self.ticks(LEVEL_LATENCY_TICKS)
         ready = max(trigger['queue_ps'] + self.ticks(TTC_LATENCY_TICKS), self.sender_free)
         own, ts = None, 0
@@ -2130,17 +2178,10 @@ class Model:
             else:
                 own = 'S'
             break
-        decision, time_ps = own, ready
-        if wait_from is not None and own in ('S', 'K', 'E', 'A'):
-            self.own_waits[(trigger['tick'] & MASK32, trigger['fine'])] = (
-                trigger, int(round((ready - wait_from) / self.tick_ps)), ready)
+        return own, ready, ts, wait_from
 
-        # adopt the logged outcome after checking it
-        if line is False:
-            decision = None
-        elif line is not None:
-            decision, time_ps, ts = line['decision'], line['ps'], line['ts']
-            self.check_outcome(trigger, line, max_age, own)
+    def apply_outcome(self, trigger, line, cursor, decision, time_ps, ts):
+        burst = trigger['burst']
         trigger['outcome'] = decision
         trigger['outcome_ps'] = time_ps
         if decision is None:

@@ -153,11 +153,14 @@ def test_copy_number_wraps_at_16_bits():
     assert len(kinds(base, 'SOB')) == 1
 
 
-def test_max_age_change_inside_the_band_is_not_modelled():
+def test_max_age_change_inside_the_band_leaves_both_limits():
     base = model_with_commits()
     base.commits[-1]['words'][registers.REG_TTC_MAX_AGE] = 1000
-    base.committed_at(COMMIT_PS + 100 * TICK, dict(seq=2))
-    assert len(kinds(base, 'unmodelled')) == 1
+    config = base.committed_at(COMMIT_PS + 100 * TICK, dict(seq=2))[0]
+    assert config['ttc_max_age_choices'] == [1000, 39997]
+    assert not base.out.differences
+    config = base.committed_at(band_end(base) + TICK, dict(seq=2))[0]
+    assert 'ttc_max_age_choices' not in config and config['ttc_max_age'] == 1000
 
 
 # a commit answered late widens its band to the response

@@ -285,6 +285,4 @@ Open:
   (`doc/verification.rst`, section Planted faults). The first-access times
   of the reset cases depend on the cycle of each release and must be moved
   when a release moves.
-- Not yet done: the late-primitive spy, a case in which a commit meets a
-  TTC_MAX_AGE change inside an SOB's band (the model reports it as not
-  modelled).
+- Not yet done: the late-primitive spy.
