@@ -369,7 +369,7 @@ end-of-burst copy of burst 2 carries them as PRIM_AFTER_COPY. Both variants
 pass with zero differences.
 
 Age limit near an SOB
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
 When a commit within the band of an SOB changes TTC_MAX_AGE, the model
 keeps every limit of the copies in the band as a choice for the sender of
