@@ -642,6 +642,19 @@ unswept entries are lost, and only the new burst is held to it. To have
 every trigger of the old burst counted in it, the run control must keep the
 beam off for the horizon plus the farm flush time before such an SOB.
 
+A frame that the unpack is reading when such an SOB comes is split at the
+SOB. Its primitives read up to the freeze count as received in the old
+burst. Those that reach the store after the SOB are classified against the
+new timestamp, and because they carry a timestamp of the old burst they
+are normally counted as future in the new burst and dropped. A primitive
+read in the few cycles before the freeze can therefore be received in the
+old burst and classified in the new one. The trace shows in which burst
+each primitive was classified, but not the cycle in which the unpack read
+it, so the model does not follow this split and reports such a frame as
+not modelled. This is not worth modelling, because with the beam off before
+the SOB, as above, no frame is in flight, and the case
+``sob_without_eob_beam``, which keeps the beam on, is a listed miss.
+
 Network addresses
 -----------------
 

@@ -387,6 +387,17 @@ the core kept the old copy, and in burst 3 the sender kept 1300 while the
 core took the copy with 1300, each shown by age discards. With the model
 forced to the higher limit, the compare gave five differences.
 
+Frames read across an SOB without EOB
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model reports a frame whose unpack spans an SOB without EOB, within 8
+ticks, as not modelled (specification, section SOB without EOB). The case
+``sob_without_eob_beam`` keeps the beam on through such an SOB. In both
+variants one LKr frame is read across it: three of its primitives are
+classified as future in the new burst, and the old burst counts one more
+received primitive than it classified. The compare gives seven
+differences, and the case is listed in ``tests/known_misses.txt``.
+
 Rates, latency and scalers
 --------------------------
 

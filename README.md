@@ -274,11 +274,13 @@ Open:
   I/O paths and the skew of the global clock network, and nextpnr 0.11
   applies the delay between clocks related through fabric logic with the
   wrong sign, so the summary takes no such clock as met (`runs/hold.md`).
-- `tests/known_misses.txt` lists no case. A trigger whose third beat
+- `tests/known_misses.txt` lists the case `sob_without_eob_beam` in both
+  variants: a frame that the unpack reads across an SOB without EOB is
+  reported by the model as not modelled (specification, section SOB
+  without EOB). A trigger whose third beat
   was sampled up to four ticks before a TTC clock stop can lose its record
   although the TTC system received it (specification, section TTC clock
-  stop). A frame that the unpack reads across an SOB without EOB is
-  reported by the model as not modelled.
+  stop).
 - The top-level cases miss some faults: planted faults in the ordering
   buffer, the scalers, the configuration walk, the control endpoint's
   refusal of register accesses and the farm frame timing passed every case
