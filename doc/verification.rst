@@ -388,7 +388,7 @@ core took the copy with 1300, each shown by age discards. With the model
 forced to the higher limit, the compare gave five differences.
 
 Frames read across an SOB without EOB
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------------------
 
 The model reports a frame whose unpack spans an SOB without EOB, within 8
 ticks, as not modelled (specification, section SOB without EOB). The case
