@@ -1124,11 +1124,6 @@ Test gaps                   69    listed below
 
 Each test gap would be closed by a case of this kind:
 
-* MDIO_CMD writes on both buses, a write and a read, cover all of
-  ``l0tp_mdio`` and the MDIO lines of ``l0tp_control`` and ``l0tp_top`` (seen
-  with the four-state stimulus run through the Verilator testbench). The
-  model reports an MDIO command as unmodelled today, so such a case also
-  needs the model to accept it.
 * RXC_STOP and RXC_START on one port, for the clock monitor.
 * A commit of an out-of-range word (``allow_bad_config``), followed by a
   core reset before any accepted commit, so that the reload's send finds
@@ -1138,12 +1133,16 @@ Each test gap would be closed by a case of this kind:
 * Frames to another MAC address, with an unknown EtherType, a bad IPv4
   header checksum or disagreeing IP and UDP lengths, a preamble without SFD,
   and a second ARP request to a port before its reply has left.
-* A scaler snapshot request (CONTROL.SNAPSHOT) with a read of the request
-  bank.
 * A local_clk domain reset while records are written.
 * A primitive beyond the future limit (the generator's ``future`` fault).
   The future count itself is a continuous assignment, so only its trace
   line shows the gap.
+
+The cases ``mdio`` and ``snapshot`` were added after that run. On line
+coverage models of A they cover every line of ``l0tp_mdio``, the MDIO
+lines of ``l0tp_control`` and ``l0tp_top`` and the snapshot request lines
+of ``l0tp_scalers``, whose five entries have left the reasons list so that
+none names a covered line. ``make coverage`` has not been run since.
 
 Two scaler lines need a copy round that times out, which takes core_clk
 stopping during a copy. The testbench never stops core_clk, since the PLL
