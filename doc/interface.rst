@@ -613,9 +613,9 @@ sender ahead of the core's swap: in the case ``commit_max_age`` an SOB 4.5
 µs after the start of the commit request gave the sender the new limit
 while the core kept the old copy, and an SOB 3 µs after the start left the
 sender the old limit. Near an SOB the sender and the core can thus run one
-burst with limits of different commits. FARM_MAC, FARM_IP, FARM_PORT and FARM_FLUSH are used in
-local_clk straight from the committed copy, so they act on the next farm
-frame after the commit. Change them between bursts, because a frame that
+burst with the settings of different commits. FARM_MAC, FARM_IP, FARM_PORT
+and FARM_FLUSH are used in local_clk straight from the committed copy, so
+they act on the next farm frame after the commit. Change them between bursts, because a frame that
 starts while the copy walk passes them can take an address made of old
 and new words.
 
@@ -802,10 +802,9 @@ Requests that meet
        one whose transfer has reached the core when the SOB is accepted is
        taken. Whether a commit made a few cycles before the SOB is taken at
        that SOB or the next is free, and CONFIG_PENDING tells you which.
-       TTC_MAX_AGE reaches the sender 2 to 3.4 µs ahead of the swap, so for a
-       commit within a few microseconds of the SOB the sender may take the
-       new limit while the core takes the old copy (see Configuration
-       commit).
+       TTC_MAX_AGE reaches the sender ahead of the swap, so for a commit
+       within a few microseconds of the SOB the sender may take the new
+       limit while the core takes the old copy (see Configuration commit).
    * - A commit during a burst, followed by a core reset
      - The reset ends the burst. The core asks for the committed copy again
        after the reset and takes it, with the commit, at the first SOB it

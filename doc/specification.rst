@@ -586,11 +586,11 @@ burst carries. Until the next SOB a snapshot on request shows all of these
 counts. In operation such a primitive is late, because the copy comes after
 the sweep has passed the EOB by the grace time, and it is dropped and
 counted as late. Only a primitive with a timestamp after the EOB can still
-be accepted after the copy. It is then stored and swept, and from the RTL
+be accepted after the copy. It is then stored and swept, and by the RTL
 its trigger is sent and its record follows the scaler records, numbered on
-from the burst's last record, in a frame numbered from 0 again. The model
-reports such a primitive as not modelled, because the beam is off after
-the EOB and no case has traffic there.
+from the burst's last record, in a frame numbered from 0 again. No case
+checks this, because the beam is off after the EOB, and the model reports
+such a primitive as not modelled.
 
 SOB without EOB
 ~~~~~~~~~~~~~~~

@@ -530,7 +530,7 @@ to the RTL: with it, every one of the 1,334 queue decisions of
 ``sim_speed`` A and the 280 of ``busy_credit`` A near a full queue agree
 with the model's count. A lead of three or five cycles gives two or one
 decisions of ``sim_speed`` that the model adopts within its band, and a
-lead of ten cycles, or of six cycles after the byte, gives nine
+lead of 14 cycles, or a free six cycles after the byte, gives nine
 differences each. After a reset or a TTC loss in a burst, and when the
 model runs without the testbench's outputs, it falls back to a rough
 estimate of the credit and follows no link backlog.
@@ -539,7 +539,8 @@ In ``sim_speed`` variant A sends 1.77 MHz of triggers, more than the farm
 link carries. The case reads ID at 1,600 µs, so that the end-of-burst bank
 is read after the copy, which waits about 430 µs after the EOB for the
 backlog to leave. Both variants pass with zero differences and no adopted
-decision (``python3 tb/run_case.py tests/cases/long/sim_speed.yaml``). In
+decision (``python3 tb/run_case.py tests/cases/long/sim_speed.yaml
+--variant A``, and ``B``). In
 A, 1,846 triggers left the core, 81 were dropped for want of credit, and
 the records of the other 1,765 left PHY5 in 119 frames. B sent 1,091
 triggers without a drop.
@@ -1138,11 +1139,12 @@ Each test gap would be closed by a case of this kind:
   The future count itself is a continuous assignment, so only its trace
   line shows the gap.
 
-The cases ``mdio`` and ``snapshot`` were added after that run. On line
-coverage models of A they cover every line of ``l0tp_mdio``, the MDIO
-lines of ``l0tp_control`` and ``l0tp_top`` and the snapshot request lines
-of ``l0tp_scalers``, whose five entries have left the reasons list so that
-none names a covered line. ``make coverage`` has not been run since.
+The cases ``mdio`` and ``snapshot`` were added after that run. Run one by
+one on the line-coverage model of A (``--coverage``), they cover every line
+of ``l0tp_mdio``, the MDIO lines of ``l0tp_control`` and ``l0tp_top`` and
+the snapshot request lines of ``l0tp_scalers``, so those five entries have
+left the reasons list, where they would name no uncovered line. ``make
+coverage`` has not been run since.
 
 Two scaler lines need a copy round that times out, which takes core_clk
 stopping during a copy. The testbench never stops core_clk, since the PLL
