@@ -327,8 +327,8 @@ the model's counts are totals of a burst, not counts at a time. The model
 therefore takes the counts of a request snapshot from a second run of
 itself on the stimulus cut 64 ticks after the freeze, which it places 26
 ticks after the end of the request on PHY6. It first checks that none of
-its scaler events lies within 64 ticks of the freeze: frame ends and the
-unpack of up to 260 ticks after a detector frame, primitive
+its scaler events lies within 64 ticks of the freeze: frame ends, the
+last unpack read 260 ticks after a detector frame at most, primitive
 classifications and sweeps, trigger, queue, outcome and slot times, farm
 frames, SOB and EOB. A snapshot near such an event is reported as a timing
 difference. The tick count of a running burst is the one value that the
