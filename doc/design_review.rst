@@ -96,9 +96,10 @@ Plan review
      - Store unit bench (``eob``), trigger path unit bench (``eob``), control
        unit bench (``banks``, arrivals after the copy), end-of-burst copy and
        bank read-back in every case, cases ``sob_without_eob`` and
-       ``sob_without_eob_busy`` (pass in both variants). Arrivals after the
-       copy are not covered at the top level, because the model reports such a
-       frame as not modelled.
+       ``sob_without_eob_busy`` (pass in both variants), late arrivals after
+       the copy in case ``after_copy`` (passes in both variants). A primitive
+       accepted after the copy is not covered, because the model reports it
+       as not modelled.
    * - R8
      - A full core reset on TTC loss clears the burst's counts and drops
        queued records of triggers already sent.
@@ -225,8 +226,9 @@ Second review of the plan
      - medium
      - Two banks, each with a snapshot number. The end-of-burst bank is
        held until its records are sent and a request never touches it.
-     - Control unit bench (``banks``). Not covered at the top level, because
-       the model reports a snapshot request as not modelled.
+     - Control unit bench (``banks``), case ``snapshot`` (requests in a
+       burst and while the end-of-burst copy waits, passes in both
+       variants).
 
 Findings during the design
 --------------------------

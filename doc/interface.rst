@@ -82,8 +82,8 @@ signals and bits ``[4p+3:4p]`` of the data vectors.
      - 2
      - LVCMOS25
      - local_clk
-     - Management clock, local_clk / 52 (2.40 MHz) during a transaction and
-       low otherwise.
+     - Management clock, local_clk divided by 52 (2.40 MHz) during a
+       transaction and low otherwise.
        Bus 0 serves the left side (PHY0 to PHY3), bus 1 the right side
        (PHY4 to PHY6).
    * - ``mdio``
@@ -437,9 +437,51 @@ CONTROL, MDIO and resets
      - TTC_LOST
      - The TTC clock is lost now. This is the live form of STATUS[1].
 
-A transaction is a clause 22 frame with a 32-bit preamble and takes
-26.6 µs. A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of
-each domain does is described in the clock and reset plan.
+A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of each
+domain does is described in the clock and reset plan.
+
+MDIO transactions
+~~~~~~~~~~~~~~~~~
+
+Each bus has its own master. A write of MDIO_CMD starts one clause 22 frame
+of 64 bits on the bus named in bit 27, sent in this order:
+
+======== ================================================= ===============
+Bits     Field                                             Driven by
+======== ================================================= ===============
+0 to 31  preamble, all ones                                master
+32, 33   start, 01                                         master
+34, 35   opcode, 10 read, 01 write                         master
+36 to 40 PHY, most significant bit first                   master
+41 to 45 REGISTER                                          master
+46, 47   turnaround, 10                                    master (write)
+46       turnaround, released, held at one by the pull-up  nobody (read)
+47       turnaround, 0                                     PHY (read)
+48 to 63 DATA of MDIO_CMD, or the PHY register              master or PHY
+======== ================================================= ===============
+
+MDC is low between frames. The master changes MDIO after a falling edge
+and the PHY samples it at the next rising edge, so each bit lasts one MDC
+period of 52 local_clk cycles (416 ns). The first rising edge comes 26
+local_clk cycles after the write reaches the master, and the last bit is
+sampled 63 periods after the first. BUSY is set from the write to the
+falling edge after the last bit, 26.6 µs in all. For a read, the master
+shifts the synchronized MDIO level into its read data at the rising edges
+of bits 48 to 63, so MDIO_STATUS.DATA changes bit by bit during the last
+6.7 µs of a read and then holds the PHY's word until the next read on that
+bus. To read it, wait until BUSY is clear.
+
+MDIO_CMD reads back the last command written, and MDIO_STATUS shows the bus
+named in its bit 27. After a command for the other bus you therefore read
+the status of that bus, and to see the data of a read you must not start a
+command on the other bus before you have read it.
+
+A command is never dropped and nothing on the management path is counted.
+A command for a busy bus waits in the endpoint until the bus is free, and
+its frame's first rising edge then follows the last one of the frame before
+by 56 local_clk cycles. While it waits, the endpoint takes no other request
+(section Requests that meet). A base reset stops a frame where it stands,
+so the PHY sees it cut, and clears MDIO_CMD and the read data of both buses.
 
 Configuration block
 ~~~~~~~~~~~~~~~~~~~
@@ -562,10 +604,15 @@ CONFIG_PENDING clears when the core reports the copy taken. After a core
 reset the core asks for the committed copy again, which the control block
 then sends without a commit (during that send, about 1.6 µs, register
 requests wait as they do during a commit). TTC_MAX_AGE travels to ttc_clk
-through a handshake crossing and the TTC sender takes it at the next
-accepted SOB. FARM_MAC, FARM_IP, FARM_PORT and FARM_FLUSH are used in
-local_clk straight from the committed copy, so they act on the next farm
-frame after the commit. Change them between bursts, because a frame that
+through a handshake crossing as soon as the copy walk has passed it, and
+the TTC sender takes it at the next accepted SOB. It therefore reaches the
+sender ahead of the core's swap: in the case ``commit_max_age`` an SOB 4.5
+µs after the start of the commit request gave the sender the new limit
+while the core kept the old copy, and an SOB 3 µs after the start left the
+sender the old limit. Near an SOB the sender and the core can thus run one
+burst with the settings of different commits. FARM_MAC, FARM_IP, FARM_PORT
+and FARM_FLUSH are used in local_clk straight from the committed copy, so
+they act on the next farm frame after the commit. Change them between bursts, because a frame that
 starts while the copy walk passes them can take an address made of old
 and new words.
 
@@ -657,9 +704,11 @@ EOB).
 PRIM_AFTER_COPY is the exception: it starts from zero at every end-of-burst
 copy, forced ones included, counts until the next accepted SOB and then
 holds its value, so the end-of-burst copy of a burst carries the late
-arrivals of the burst before it. Counters in local_clk clear a few cycles
-after those in core_clk, when the news of the SOB has crossed. All scalers
-clear when the local PLL locks, and no DOMAIN_RESET clears them.
+arrivals of the burst before it. The counts that a burst adds after its
+end-of-burst copy reach no end-of-burst copy, and only a snapshot on
+request shows them. Counters in local_clk clear a few cycles after those
+in core_clk, when the news of the SOB has crossed. All scalers clear when
+the local PLL locks, and no DOMAIN_RESET clears them.
 
 Index 0xFF is the number of the copy, counted over both banks since the
 local PLL locked, and it is written last. Index 0xFE is written first.
@@ -671,6 +720,18 @@ The request bank has two halves. A copy is written into the half that you
 do not read, and the halves swap when the copy is complete, so a read of
 0x1000 to 0x10FF always returns one complete snapshot. SNAPSHOT_BUSY is set
 from the request until the swap.
+
+A request freezes the local_clk scalers as soon as the endpoint has taken
+the write of CONTROL.SNAPSHOT, and the core_clk scalers about 0.3 µs later,
+when the request has crossed. The copy is complete 1.1 to 1.8 µs after the
+core freeze. The snapshot holds the counts of the burst up to the freeze.
+In a running burst, BURST_TICKS counts up to the core freeze, and once the
+EOB has been taken it holds the final count of the burst. A request between
+the EOB and the end-of-burst copy therefore reads the counts that the copy
+will carry, except for the local_clk counts of frames received in between,
+such as the request itself. Index 0xFE is the burst number, and 0xFF
+numbers the copies of both banks, so a request raises the number that the
+next end-of-burst copy carries.
 
 The end-of-burst bank has one half. It is taken when the sweep has passed
 the EOB time, EOB_GRACE has expired and the trigger path has drained (the
@@ -737,6 +798,9 @@ Requests that meet
        one whose transfer has reached the core when the SOB is accepted is
        taken. Whether a commit made a few cycles before the SOB is taken at
        that SOB or the next is free, and CONFIG_PENDING tells you which.
+       TTC_MAX_AGE reaches the sender ahead of the swap, so for a commit
+       within a few microseconds of the SOB the sender may take the new
+       limit while the core takes the old copy (see Configuration commit).
    * - A commit during a burst, followed by a core reset
      - The reset ends the burst. The core asks for the committed copy again
        after the reset and takes it, with the commit, at the first SOB it
@@ -755,6 +819,12 @@ Requests that meet
        complete. Any number of requests during one copy give one more copy.
    * - A snapshot request and an end-of-burst copy due at once
      - The end-of-burst copy goes first, then the request.
+   * - A snapshot request after the EOB, while the end-of-burst copy waits
+       for the sweep, the grace time and the drain
+     - The request is copied at once into the request bank, with the counts
+       that the end-of-burst copy will carry (see Snapshot banks). The
+       end-of-burst copy later writes only its own bank, with the next copy
+       number.
    * - An SOB without EOB while work of the old burst is in flight
      - The flagged copy is taken at once. The core finishes the old burst's
        centres up to S - 1 and counts what comes after the freeze in the new
@@ -780,8 +850,9 @@ Requests that meet
        answered.
    * - An MDIO command for a busy bus
      - The write waits until the bus is free, which can take 26.6 µs, and
-       the response waits with it. A command for the other bus does not
-       wait.
+       the response and every later request wait with it, a command for the
+       other bus too. A command for the other bus that comes before any
+       such wait starts at once.
    * - A read of a counter while it increments
      - Counters are read only from the snapshot banks. An increment in the
        freeze cycle falls into the next snapshot.

@@ -385,7 +385,10 @@ outcome is "sent". TRIG_VALID stays low for at least one tick between two
 messages. A
 trigger whose timestamp lies ahead of the TTC timestamp is never discarded
 for age. TTC_MAX_AGE, like every other setting, takes effect at the next
-accepted SOB. A trigger that meets the queue during a TTC loss or its flush
+accepted SOB, but it reaches the sender ahead of the core's copy, so a
+commit close to the SOB can give the sender its new limit and leave the
+core the old copy (interface document, section Configuration commit). A
+trigger that meets the queue during a TTC loss or its flush
 is dropped and counted as a no-credit drop. Every outcome returns to the core in order. A
 record leaves for the farm only when its outcome is "sent". Any other
 outcome frees its slot. The farm therefore holds exactly the triggers that
@@ -414,6 +417,37 @@ This is done before the core accepts the next SOB. The sender drops every
 outcome that it still holds when it sees the loss, so those triggers are
 lost too. The rules were model-checked as described in the verification
 document, without the hold.
+
+Record FIFO and credit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The record FIFO is the trigger queue's ring of 512 slots. A trigger takes
+a slot in the cycle it is queued and keeps it until the record builder has
+written its record into the record crossing to local_clk, or has passed
+over it because its outcome is not "sent". The builder takes the slots in
+order, each once its outcome is back, and skips a discarded one in two
+cycles. A record takes 15 core_clk cycles to write, and it needs a free slot
+of the crossing, which holds 32 entries, records and end-of-burst markers
+alike. The packetizer frees a record's crossing slot when it hands the
+record's last byte to the transmit MAC, four local_clk cycles before that
+byte starts on the wire. The read pointer crosses to core_clk through two
+flip-flops, and a waiting builder starts the next record at the third
+core_clk edge after the pointer moved. The queue slot is free for a new
+trigger in the cycle after the record's last word has been written.
+
+A trigger that meets the queue while all 512 slots are taken is dropped
+whole: it gets no TTC message and no record, it is counted at index 0x85
+(no credit) and its TQ line shows N. Nothing else is dropped for lack of
+room. Every queued trigger goes on to the TTC sender without waiting for
+the records ahead of it, and every "sent" outcome gives a record that
+reaches the farm, because the builder waits for the crossing and the
+packetizer for the link. A full frame of 15 records takes 1,514 bytes of
+link time with preamble, FCS and gap, so the farm port carries at most
+1.24 million records a second. Above that rate the crossing fills first
+and then the queue, and from then on a trigger is queued only when a
+record has left the port, so the drops follow the farm link. The 544
+records that the queue and the crossing can hold take 440 µs to send, and
+the end-of-burst copy waits for them (section End of burst).
 
 TTC clock stop
 ~~~~~~~~~~~~~~
@@ -541,8 +575,22 @@ End of burst
 The end-of-burst copy is taken when the sweep has passed the EOB time, then
 EOB_GRACE ticks (default 4000, 100 µs) have passed and the trigger path and
 record FIFO hold no trigger of the burst. An SOB that arrives with no EOB
-before it takes the copy first, flagged. Primitives that arrive after the
-copy are counted in their own scaler.
+before it takes the copy first, flagged.
+
+The core goes on running after the copy until the next SOB. A frame that
+reaches it after the copy is read, checked and classified like any other,
+and it is counted in the scalers of the burst, which go on counting but no
+longer reach the end-of-burst copy. Its primitives are also counted in
+PRIM_AFTER_COPY of their stream, which the end-of-burst copy of the next
+burst carries. Until the next SOB a snapshot on request shows all of these
+counts. In operation such a primitive is late, because the copy comes after
+the sweep has passed the EOB by the grace time, and it is dropped and
+counted as late. Only a primitive with a timestamp after the EOB can still
+be accepted after the copy. It is then stored and swept, and by the RTL
+its trigger is sent and its record follows the scaler records, numbered on
+from the burst's last record, in a frame numbered from 0 again. No case
+checks this, because the beam is off after the EOB, and the model reports
+such a primitive as not modelled.
 
 SOB without EOB
 ~~~~~~~~~~~~~~~
@@ -593,6 +641,19 @@ behind its last trigger record. Its conservation does not hold, because its
 unswept entries are lost, and only the new burst is held to it. To have
 every trigger of the old burst counted in it, the run control must keep the
 beam off for the horizon plus the farm flush time before such an SOB.
+
+A frame that the unpack is reading when such an SOB comes is split at the
+SOB. Its primitives read up to the freeze count as received in the old
+burst. Those that reach the store after the SOB are classified against the
+new timestamp, and because they carry a timestamp of the old burst they
+are normally counted as future in the new burst and dropped. A primitive
+read in the few cycles before the freeze can therefore be received in the
+old burst and classified in the new one. The trace shows in which burst
+each primitive was classified, but not the cycle in which the unpack read
+it, so the model does not follow this split and reports such a frame as
+not modelled. This is not worth modelling, because with the beam off before
+the SOB, as above, no frame is in flight, and the case
+``sob_without_eob_beam``, which keeps the beam on, is a listed miss.
 
 Network addresses
 -----------------

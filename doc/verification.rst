@@ -61,6 +61,12 @@ wrong.
 ``trace.txt``: the RTL's trace lines in the format of the specification,
 each preceded by the simulation time in picoseconds.
 
+``mdio.txt``: one line a management frame, ``<first_ps> <last_ps> <bus>
+<bits>``, with the times of the first and the last rising MDC edge and the
+level of MDIO at every rising edge, bit 0 first. The testbench closes a
+frame after 64 bits, or early when MDC pauses for more than 2 µs, and a
+frame closed early or still open at END fails the run.
+
 ``result.txt``: ``PASS`` or ``FAIL`` with the reasons, written by the
 testbench for its own checks (protocol on the pins, assertions, time-out).
 
@@ -276,6 +282,122 @@ on ``commit_near_sob`` in both variants ("a core stage loads copy 6, the
 time base took copy 5"), and with the time base taking the staged fields
 in the swap's own cycle it failed on ``commit_near_sob_cycle``.
 
+Management frames
+-----------------
+
+The testbench puts one clause 22 PHY model on each MDIO bus. It answers at
+every PHY address, keeps every register written on its bus, and reads
+``0x5800 | PHY << 5 | REGISTER`` from a register never written. It also
+fails the run on an MDC period shorter than 400 ns with the oscillator
+100 ppm fast, and on the master and a PHY driving MDIO at once.
+
+The model builds the 64 bits of every frame from the MDIO_CMD writes and the
+same PHY rule, and compares each line of ``mdio.txt`` with it bit by bit,
+together with its span of exactly 63 MDC periods. It estimates the first
+rising edge at 67 local_clk cycles after the end of the request on PHY6, at
+56 cycles after the last edge of the frame before on a busy bus, and for a
+command that waited behind such a command at 88 cycles after the first
+edge of that one. It takes the edge from the file when it lies within 50
+cycles of the estimate and reports it otherwise. Every read of MDIO_CMD and
+MDIO_STATUS is predicted. A read of MDIO_STATUS within 64 ticks of a change
+of BUSY, or while read data shifts in, is reported as a timing difference
+rather than guessed, so the cases place these reads away from the edges.
+
+The case ``mdio`` writes a PHY register on bus 0 and reads it back with a
+command that finds the bus busy, so that a bus 1 write waits behind it in
+the endpoint. It then reads registers of both buses, written and not, at
+PHY addresses 1, 2, 5 and 31, and reads MDIO_STATUS while each bus is busy
+and after each read, and MDIO_CMD. Both variants pass with seven frames,
+every bit and span equal to the model's, and zero differences.
+
+In a scratch copy of the RTL whose master ended every frame one bit early,
+the testbench failed the run on frames of 62 and 63 bits and on frames
+open at END, and the compare reported the frames bit by bit. A frame with
+one bit flipped in a copy of the case's ``mdio.txt`` gave one difference at
+that bit, and the model unit tests
+(``tests/model/test_mdio.py``) fail on a flipped bit, a frame one cycle too
+long, a missing frame, a first edge far from its estimate and a status read
+near a change.
+
+Scaler snapshots
+----------------
+
+A snapshot on request holds every count of the burst at its freeze, and
+the model's counts are totals of a burst, not counts at a time. The model
+therefore takes the counts of a request snapshot from a second run of
+itself on the stimulus cut 64 ticks after the freeze, which it places 26
+ticks after the end of the request on PHY6. It first checks that none of
+its scaler events lies within 64 ticks of the freeze: frame ends, the
+last unpack read 260 ticks after a detector frame at most, primitive
+classifications and sweeps, trigger, queue, outcome and slot times, farm
+frames, SOB and EOB. A snapshot near such an event is reported as a timing
+difference. The tick count of a running burst is the one value that the
+freeze cycle sets, so it is taken from the read-back when it lies within
+64 ticks of the estimate. The request bank shows the last copy complete 60
+ticks after its freeze, and a read within 64 ticks of that is reported.
+A snapshot after the end-of-burst copy of its burst adds what the burst
+counted after the copy, and its PRIM_AFTER_COPY scalers show the primitives
+received since the copy. A snapshot before the first SOB is reported as not
+modelled, because the model keeps no counts outside a burst.
+
+The case ``snapshot`` keeps the beam off from 60 to 200 µs into the burst
+(the case key ``beam_off``) and requests a snapshot at 150 µs, and again at
+390 µs, after the EOB at 300 µs and before the end-of-burst copy. It reads
+the request bank before the first request, after each request and after
+the end-of-burst copy. Both variants pass with zero differences, and the
+freeze of the first request falls on the estimated tick in both. With the
+first request moved to 40 µs, into the traffic, the compare reported the
+timing of the request and four read-backs that differ.
+
+Arrivals after the end-of-burst copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model estimates the copy time from the EOB before it follows the
+trigger path, reads a frame that reaches the core later as any other, and
+keeps its counts apart from those of the copy. PRIM_AFTER_COPY goes to the
+next burst. Once the farm has fixed the copy time, a frame taken as after
+the copy that reaches the core within 64 ticks of it, or before it, is
+reported, and so is a frame taken as before the copy that comes within 64
+ticks of it. A primitive accepted after the copy is reported as not
+modelled (specification, section End of burst).
+
+The case ``after_copy`` delays nine primitives of all five streams by 130
+to 140 µs, so that they reach the core after the end-of-burst copy of
+burst 1 and before the SOB of burst 2. They are classified late, the
+snapshot at 260 µs shows them in burst 1 with PRIM_AFTER_COPY, and the
+end-of-burst copy of burst 2 carries them as PRIM_AFTER_COPY. Both variants
+pass with zero differences.
+
+Age limit near an SOB
+---------------------
+
+When a commit within the band of an SOB changes TTC_MAX_AGE, the model
+keeps every limit of the copies in the band as a choice for the sender of
+that burst. It predicts each trigger's outcome under every choice, and the
+first TTC line that only some of them explain (an age discard or a message
+sent past the lower limit) fixes the limit for the rest of the burst, as an
+adopted decision. A line that no choice explains is a difference, and so is
+a trigger whose outcome depends on the choice when no TTC line is given.
+
+The case ``commit_max_age`` lowers TTC_MAX_AGE to 1300 ticks with a commit
+4.5 µs before the SOB of burst 2 and raises it again 3 µs before the SOB of
+burst 3, and holds BUSY for 15 µs in every burst. Both variants pass with
+zero differences. In burst 2 the sender took the new limit of 1300 while
+the core kept the old copy, and in burst 3 the sender kept 1300 while the
+core took the copy with 1300, each shown by age discards. With the model
+forced to the higher limit, the compare gave five differences.
+
+Frames read across an SOB without EOB
+-------------------------------------
+
+The model reports a frame whose unpack spans an SOB without EOB, within 8
+ticks, as not modelled (specification, section SOB without EOB). The case
+``sob_without_eob_beam`` keeps the beam on through such an SOB. In both
+variants one LKr frame is read across it: three of its primitives are
+classified as future in the new burst, and the old burst counts one more
+received primitive than it classified. The compare gives seven
+differences, and the case is listed in ``tests/known_misses.txt``.
+
 Rates, latency and scalers
 --------------------------
 
@@ -348,10 +470,6 @@ farm traffic, so the register requests after EOB count in the burst.
 ============ ==================================================================
 Scalers      Not covered because
 ============ ==================================================================
-16j + 12     The model reports a frame that reaches the core after the
-             end-of-burst copy as not modelled, because the split of
-             PRIM_RECEIVED and PRIM_AFTER_COPY at the copy cycle is not in
-             the trace.
 0x42         No case starts a stream 4 frame in the few cycles between the
              release of port 4 and the crossing of the FIFO release.
 0x59, 0x5B   The case format has no fault for register requests.
@@ -395,14 +513,37 @@ simulation, whole case         11 s, 15 s   14 s, 17 s
 The same run gave a largest latency of 30.61 µs (A) and 30.59 µs (B) for
 ``full_rate_1ms``, and the case list gave 30.56 µs (A) and 30.59 µs (B) for
 ``full_rate``, all far inside the limit because the latency is the horizon
-plus about 0.5 µs. In ``sim_speed`` variant A sends 1.77 MHz of triggers,
-more than the farm link carries, so farm frames are still leaving at END and
-the testbench fails. The model reports the 400 records that never left PHY5,
-and 81 no-credit drops at the queue that its estimate of the record FIFO
-does not allow, because it does not follow the FIFO under a farm backlog
-(``python3 tb/run_case.py tests/cases/long/sim_speed.yaml --variant A`` on
-commit 524427a with the fixes of rows D11 to D14 of the design review). The
-case is listed in ``tests/known_misses.txt``.
+plus about 0.5 µs.
+
+Record FIFO under a farm backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model counts the queue's 512 slots as the specification describes them
+(section Record FIFO and credit). It takes every trigger's queue time from
+its TQ line, builds each slot once the outcome is back, and takes the time
+at which a crossing slot is freed from the last byte of the record 32
+entries earlier on the farm port in ``tx5.txt``, which is checked against
+the flush rule and compared byte for byte. A TQ decision that its count of
+taken slots contradicts by more than one tick is a difference. The lead of
+four local_clk cycles between the packetizer's free and the wire was fitted
+to the RTL: with it, every one of the 1,334 queue decisions of
+``sim_speed`` A and the 280 of ``busy_credit`` A near a full queue agree
+with the model's count. A lead of three or five cycles gives two or one
+decisions of ``sim_speed`` that the model adopts within its band, and a
+lead of 14 cycles, or a free six cycles after the byte, gives nine
+differences each. After a reset or a TTC loss in a burst, and when the
+model runs without the testbench's outputs, it falls back to a rough
+estimate of the credit and follows no link backlog.
+
+In ``sim_speed`` variant A sends 1.77 MHz of triggers, more than the farm
+link carries. The case reads ID at 1,600 µs, so that the end-of-burst bank
+is read after the copy, which waits about 430 µs after the EOB for the
+backlog to leave. Both variants pass with zero differences and no adopted
+decision (``python3 tb/run_case.py tests/cases/long/sim_speed.yaml
+--variant A``, and ``B``). In
+A, 1,846 triggers left the core, 81 were dropped for want of credit, and
+the records of the other 1,765 left PHY5 in 119 frames. B sent 1,091
+triggers without a drop.
 
 Full-burst run
 --------------
@@ -984,11 +1125,6 @@ Test gaps                   69    listed below
 
 Each test gap would be closed by a case of this kind:
 
-* MDIO_CMD writes on both buses, a write and a read, cover all of
-  ``l0tp_mdio`` and the MDIO lines of ``l0tp_control`` and ``l0tp_top`` (seen
-  with the four-state stimulus run through the Verilator testbench). The
-  model reports an MDIO command as unmodelled today, so such a case also
-  needs the model to accept it.
 * RXC_STOP and RXC_START on one port, for the clock monitor.
 * A commit of an out-of-range word (``allow_bad_config``), followed by a
   core reset before any accepted commit, so that the reload's send finds
@@ -998,12 +1134,17 @@ Each test gap would be closed by a case of this kind:
 * Frames to another MAC address, with an unknown EtherType, a bad IPv4
   header checksum or disagreeing IP and UDP lengths, a preamble without SFD,
   and a second ARP request to a port before its reply has left.
-* A scaler snapshot request (CONTROL.SNAPSHOT) with a read of the request
-  bank.
 * A local_clk domain reset while records are written.
 * A primitive beyond the future limit (the generator's ``future`` fault).
   The future count itself is a continuous assignment, so only its trace
   line shows the gap.
+
+The cases ``mdio`` and ``snapshot`` were added after that run. Run one by
+one on the line-coverage model of A (``--coverage``), they cover every line
+of ``l0tp_mdio``, the MDIO lines of ``l0tp_control`` and ``l0tp_top`` and
+the snapshot request lines of ``l0tp_scalers``, so those five entries have
+left the reasons list, where they would name no uncovered line. ``make
+coverage`` has not been run since.
 
 Two scaler lines need a copy round that times out, which takes core_clk
 stopping during a copy. The testbench never stops core_clk, since the PLL

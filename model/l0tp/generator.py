@@ -37,6 +37,7 @@ streams          0 1 2 3 4        streams that carry traffic
 start_us         100              SOB, after the store has been cleared
 duration_us      200              traffic after SOB, EOB at its end
 quiet_us         25               no traffic in this time before a later SOB
+beam_off         none             list of from_us, to_us (from SOB): no traffic
 eob              true             send EOB, wait for the copy and read the bank
 bank_check       conservation     conservation (accepted = swept + collisions in
                                   every end-of-burst copy) or empty (no copy
@@ -49,8 +50,9 @@ config           defaults         register fields: horizon, control_stream,
                                   half_window[5], masks[16] of enable,
                                   reference, factor, presence[5], require[5],
                                   forbid[5]
-faults           none             list of kind, stream, count, at_us, delay_us,
-                                  spread_us, bytes, byte, ticks, size, skip;
+faults           none             list of kind, stream, count, at_us, until_us,
+                                  delay_us, spread_us, bytes, byte, ticks, size,
+                                  skip;
                                   kind is bad_fcs, truncated, sequence_gap,
                                   late, future, rx_er, wrong_stream, null_id,
                                   bad_version or same_slot
@@ -72,12 +74,13 @@ DEFAULT_MASK = dict(enable=0, reference=0, factor=1, presence=[0] * 5, require=[
 CASE_KEYS = frozenset(line.split()[0] for line in CASE_SCHEMA.strip().splitlines()[1:]
                       if not line.startswith(' '))
 ITEM_KEYS = dict(
-    faults={'kind', 'stream', 'count', 'at_us', 'delay_us', 'spread_us', 'bytes', 'byte',
-            'ticks', 'size', 'skip'},
+    faults={'kind', 'stream', 'count', 'at_us', 'until_us', 'delay_us', 'spread_us', 'bytes',
+            'byte', 'ticks', 'size', 'skip'},
     events={'at_us', 'signal', 'level', 'kind', 'port'},
     arp={'port', 'at_us'},
     register_reads={'address', 'count', 'at_us'},
-    register_writes={'address', 'words', 'at_us'})
+    register_writes={'address', 'words', 'at_us'},
+    beam_off={'from_us', 'to_us'})
 
 
 def check_case(case, path):
@@ -246,6 +249,8 @@ def plan_faults(case, rng, config, duration_ps):
         fault['delay_ps'] = float(fault.get('delay_us', 2 * config['horizon'] * 0.025)) * 1e6
         first = float(fault['at_us']) * 1e6 if 'at_us' in fault else 0.0
         last = duration_ps - (fault['delay_ps'] if fault['kind'] == 'late' else 0) - 10e6
+        if 'until_us' in fault:
+            last = min(last, float(fault['until_us']) * 1e6)
         if last <= first:
             raise ValueError('fault %s of stream %d has no room in the case' %
                              (fault['kind'], stream))
@@ -267,6 +272,8 @@ class Source:
         self.offset = config['offset'][stream]
         self.epochs = np.asarray(epochs)
         self.quiet_ps = float(case.get('quiet_us', QUIET_US)) * 1e6
+        self.beam_off = [(float(window['from_us']) * 1e6, float(window['to_us']) * 1e6)
+                         for window in case.get('beam_off') or []]
         self.duration_ps = float(case.get('duration_us', 200)) * 1e6
         self.ids = case.get('ids', 'uniform')
         self.limit_ps = FLUSH_US[stream] * 1e6
@@ -290,6 +297,8 @@ class Source:
         keep = np.ones(count, dtype=bool)
         for epoch_ps in self.epochs[1:]:
             keep &= (times < epoch_ps - self.quiet_ps) | (times >= epoch_ps)
+        for start_ps, stop_ps in self.beam_off:
+            keep &= (times < start_ps) | (times >= stop_ps)
         return times[keep], ids[keep], boards[keep]
 
     def stamp(self, times):

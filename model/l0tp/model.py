@@ -6,7 +6,7 @@ import struct
 
 import numpy as np
 
-from . import core, formats, registers, stops
+from . import core, credit, formats, mdio, registers, snapshots, stops
 from .files import load_outputs, load_stimulus, load_trace
 from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
@@ -249,6 +249,7 @@ class Primitives:
         self.decision = np.zeros(len(t), dtype=np.uint8)
         self.own = self.decision
         self.logged = np.zeros(len(t), dtype=np.uint8)
+        self.after = np.zeros(len(t), dtype=bool)
 
     @classmethod
     def empty(cls):
@@ -261,6 +262,7 @@ class Primitives:
         chosen.decision = self.decision[keep]
         chosen.own = self.own[keep]
         chosen.logged = self.logged[keep]
+        chosen.after = self.after[keep]
         return chosen
 
     def __len__(self):
@@ -396,6 +398,9 @@ class Burst:
         self.lost = False
         self.index = 0
         self.counters = np.zeros(registers.BANK_WORDS, dtype=np.int64)
+        self.after = np.zeros(registers.BANK_WORDS, dtype=np.int64)
+        self.after_frames = []
+        self.last_ready_ps = None
         self.streams = [Primitives.empty() for _ in range(5)]
         self.sequence = {}
         self.headers = {}
@@ -419,6 +424,7 @@ class Prediction:
         self.adopted = []
         self.notes = []
         self.agreed = {}
+        self.mdio = []
 
     @property
     def farm_records(self):
@@ -506,6 +512,11 @@ class Model:
         self.base_resets = []
         self.ttc_restarts = []
         self.stops = []
+        self.local_cycle_ps = stops.LOCAL_CYCLE_PS / (1 + stim.clocks['OSC'] * 1e-6)
+        self.buses = mdio.Buses(self.local_cycle_ps, None if outputs is None else outputs.mdio)
+        self.snapshots = snapshots.Snapshots(self)
+        self.cutoff_ps = None
+        self.nested = False
 
     # record differences and adoptions
     def differ(self, kind, text):
@@ -551,9 +562,12 @@ class Model:
         self.count_now(time_ps, index, amount)
 
     def count_now(self, time_ps, index, amount=1):
+        # the scalers go on counting after the end-of-burst copy, for a snapshot
         burst = self.burst_at(time_ps)
         if burst is not None and (burst.close_ps is None or time_ps < burst.close_ps):
             burst.counters[index] += amount
+        elif burst is not None and not burst.lost:
+            burst.after[index] += amount
 
     # receive every frame on every port
     def receive(self):
@@ -566,6 +580,8 @@ class Model:
             byte_ps = rx_byte_ps(self.stim.clocks, port, time_ps)
             start = max(time_ps, free_ps.get(port, 0))
             end = start + (PREAMBLE + len(data)) * byte_ps
+            if self.cutoff_ps is not None and end >= self.cutoff_ps:
+                continue
             gone = self.gone_in_base_reset(port, start, end, windows, line)
             if gone == 'not sent':
                 continue
@@ -660,7 +676,9 @@ class Model:
         shadow = registers.default_words()
         self.requests = [item for item in self.received if item['kind'] == 'request']
         for item in self.requests:
-            item['done_ps'] = item['end_ps'] + self.ticks(REPLY_LATENCY_TICKS)
+            # a request waits while the endpoint holds an MDIO command for a busy bus
+            ready_ps = max(item['end_ps'], self.buses.endpoint_free_ps)
+            item['done_ps'] = ready_ps + self.ticks(REPLY_LATENCY_TICKS)
             status, words = self.check_request(item['payload'])
             item['status'] = status
             if status or item['payload'][2] != formats.OPCODE_WRITE:
@@ -668,14 +686,22 @@ class Model:
             address = struct.unpack('>H', item['payload'][4:6])[0]
             for offset, word in enumerate(words):
                 target = address + offset
-                if target in registers.CONFIG_ADDRESSES:
+                if target == registers.REG_MDIO_CMD:
+                    item['mdio'] = self.buses.command(word, item['end_ps'],
+                                                      lambda text: self.differ('MDIO', text))
+                    # the response leaves once the command has been taken
+                    item['done_ps'] = max(item['done_ps'], item['mdio']['start_ps'])
+                elif target in registers.CONFIG_ADDRESSES:
                     shadow[target] = word & registers.field_mask(target)
-                elif target == registers.REG_CONTROL and word >> registers.CONTROL_COMMIT & 1:
-                    refused = registers.first_refused(shadow)
-                    self.commits.append(dict(ps=item['done_ps'], end_ps=item['end_ps'],
-                                             seq=bytes(item['payload'][0:2]),
-                                             words=dict(shadow),
-                                             errors=[] if refused is None else [refused]))
+                elif target == registers.REG_CONTROL:
+                    if word >> registers.CONTROL_SNAPSHOT & 1:
+                        self.snapshots.add(item, ready_ps + self.ticks(snapshots.FREEZE_TICKS))
+                    if word >> registers.CONTROL_COMMIT & 1:
+                        refused = registers.first_refused(shadow)
+                        self.commits.append(dict(ps=item['done_ps'], end_ps=item['end_ps'],
+                                                 seq=bytes(item['payload'][0:2]),
+                                                 words=dict(shadow),
+                                                 errors=[] if refused is None else [refused]))
                 elif target == registers.REG_DOMAIN_RESET and word:
                     self.reset_window(word, item['done_ps'])
                     self.note_domain_reset(word, item)
@@ -828,13 +854,14 @@ class Model:
                 taken = surely
                 self.differ('SOB', 'SOB at %d ps takes copy %d, the commits allow %d to %d'
                             % (time_ps, seq, surely, possibly))
-            # the TTC sender takes TTC_MAX_AGE on its own path, ahead of the swap
-            ages = {copies[count][registers.REG_TTC_MAX_AGE]
-                    for count in range(surely, possibly + 1)}
-            if len(ages) > 1:
-                self.differ('unmodelled', 'TTC_MAX_AGE changed by a commit within the band of '
-                            'the SOB at %d ps' % time_ps)
-        return registers.decode(copies[taken]), taken
+        # The TTC sender takes TTC_MAX_AGE on its own path, ahead of the swap,
+        # so it may have taken any limit of the copies in the band.
+        config = registers.decode(copies[taken])
+        ages = sorted({copies[count][registers.REG_TTC_MAX_AGE]
+                       for count in range(surely, possibly + 1)})
+        if len(ages) > 1:
+            config['ttc_max_age_choices'] = ages
+        return config, taken
 
     # The swap follows the commit time of the model by COMMIT_SWAP_TICKS when
     # the endpoint is free. A commit that waited behind earlier requests is
@@ -1370,24 +1397,29 @@ class Model:
                 stopped = ready_ps >= burst.hold_ps + self.ticks(HOLD_BAND_TICKS)
             copied = burst is not None and burst.close_ps is not None and \
                 ready_ps >= burst.close_ps and not burst.lost
-            if burst is None or stopped or copied:
-                # count what the core reads while it is not running or after the copy
+            if copied and abs(ready_ps - burst.close_ps) < self.ticks(COPY_BAND_TICKS):
+                self.differ('timing', 'frames.txt:%d ends within the band of the copy' % line)
+            if copied and burst.index + 1 < len(self.out.bursts):
+                # the next burst's end-of-burst copy carries what came after this one's
+                following = self.out.bursts[burst.index + 1]
+                following.counters[16 * port + registers.SC_PRIM_AFTER_COPY] += count
+            if burst is None or stopped:
+                # count what the core reads while it is not running
                 self.count(ready_ps, 16 * port + registers.SC_PRIM_RECEIVED, count)
-                if copied and abs(ready_ps - burst.close_ps) < self.ticks(COPY_BAND_TICKS):
-                    self.differ('timing', 'frames.txt:%d ends within the band of the copy'
-                                % line)
-                if copied and not stopped:
-                    self.differ('unmodelled', 'frames.txt:%d reaches the core after the '
-                                'end-of-burst copy' % line)
-                if copied and burst.index + 1 < len(self.out.bursts):
-                    following = self.out.bursts[burst.index + 1]
-                    following.counters[16 * port + registers.SC_PRIM_AFTER_COPY] += count
                 continue
+
+            # A frame after the copy is read and classified as any other, and its
+            # counts go on after the copy. The farm fixes the copy time later.
+            if copied:
+                burst.after_frames.append((ready_ps, line))
+            else:
+                burst.last_ready_ps = ready_ps
+            counts = burst.after if copied else burst.counters
 
             # check the sequence number per board
             expected = burst.sequence.get((port, board))
             if expected is not None and expected != seq:
-                burst.counters[16 * port + registers.SC_SEQUENCE_GAPS] += 1
+                counts[16 * port + registers.SC_SEQUENCE_GAPS] += 1
             burst.sequence[(port, board)] = (seq + 1) & 0xFFFF
             burst.headers.setdefault(port, []).append((board, seq, line))
 
@@ -1404,7 +1436,8 @@ class Model:
                                    PRIM_BAND_TICKS):
                 self.differ('unmodelled', 'frames.txt:%d is unpacked across an SOB without EOB'
                             % line)
-            picked.setdefault(burst.index, []).append((first_word, count, first, base, line))
+            picked.setdefault(burst.index, []).append((first_word, count, first, base, line,
+                                                       int(copied)))
 
         # decode and align the primitives of each burst at once
         for index, left in budgets.items():
@@ -1416,15 +1449,19 @@ class Model:
             frames = picked.get(burst.index)
             if not frames:
                 continue
-            first_word, count, first, base, line = (np.array(column, dtype=np.int64)
-                                                    for column in zip(*frames))
+            first_word, count, first, base, line, copied = (np.array(column, dtype=np.int64)
+                                                            for column in zip(*frames))
             frame_of = np.repeat(np.arange(len(count)), count)
             position = np.arange(len(frame_of)) - np.repeat(np.cumsum(count) - count, count)
             chosen = words[first_word[frame_of] + position]
             counters = burst.counters[16 * port:16 * port + 16]
-            counters[registers.SC_PRIM_RECEIVED] += len(chosen)
+            after = copied[frame_of].astype(bool)
             live = chosen['id'] != 0
-            counters[registers.SC_PRIM_NULL] += int((~live).sum())
+            later = burst.after[16 * port:16 * port + 16]
+            counters[registers.SC_PRIM_RECEIVED] += int((~after).sum())
+            counters[registers.SC_PRIM_NULL] += int((~live & ~after).sum())
+            later[registers.SC_PRIM_RECEIVED] += int(after.sum())
+            later[registers.SC_PRIM_NULL] += int((~live & after).sum())
             for k in np.nonzero(np.isin(line, list(self.optional_lines)))[0].tolist():
                 # keep the null words of a frame that a receive reset may cut
                 self.frame_words[int(line[k])] = (int(count[k]), np.nonzero(
@@ -1435,6 +1472,7 @@ class Model:
                 t[live].astype(np.uint32), chosen['fine'][live].astype(np.uint8),
                 chosen['id'][live].astype(np.uint16), (first[frame_of] + position)[live],
                 line[frame_of][live].astype(np.uint32), position[live])
+            burst.streams[port].after = after[live]
 
     # A frame that the unpack reads across an SOB without EOB has its
     # primitives split between the two bursts at the SOB cycle, which the model
@@ -1469,7 +1507,8 @@ class Model:
             if not self.traced('PRIM'):
                 continue
             logged = self.trace.prim_arrays(stream)
-            self.trace.prim[stream] = None
+            if not self.snapshots.requests:
+                self.trace.prim[stream] = None
             start = 0
             for burst, prims in parts:
                 start += self.adopt_primitives(stream, burst, prims, logged, start)
@@ -1636,11 +1675,18 @@ class Model:
             ordered = []
             for stream in range(5):
                 prims = burst.streams[stream]
-                counters = burst.counters[16 * stream:16 * stream + 16]
-                counters[registers.SC_PRIM_LATE] += int((prims.decision == CODE['L']).sum())
-                counters[registers.SC_PRIM_FUTURE] += int((prims.decision == CODE['F']).sum())
-                accepted = np.nonzero(prims.decision == CODE['A'])[0]
-                counters[registers.SC_PRIM_ACCEPTED] += len(accepted)
+                for counts, part in ((burst.counters, ~prims.after), (burst.after, prims.after)):
+                    counts = counts[16 * stream:16 * stream + 16]
+                    for index, code in ((registers.SC_PRIM_LATE, 'L'),
+                                        (registers.SC_PRIM_FUTURE, 'F'),
+                                        (registers.SC_PRIM_ACCEPTED, 'A')):
+                        counts[index] += int(((prims.decision == CODE[code]) & part).sum())
+                stored_late = (prims.decision == CODE['A']) & prims.after
+                if stored_late.any():
+                    # the sweep of such an entry lies beyond the copy, where the model stops
+                    self.differ('unmodelled', 'stream %d: %d primitives accepted after the '
+                                'end-of-burst copy' % (stream, int(stored_late.sum())))
+                accepted = np.nonzero((prims.decision == CODE['A']) & ~prims.after)[0]
                 ticks = signed_array(prims.t[accepted])
                 order = np.argsort(ticks, kind='stable')
                 ordered.append((accepted[order], ticks[order]))
@@ -1782,9 +1828,21 @@ class Model:
         self.sender_free = 0
         self.open_frame = []
         self.own_waits = {}
+        wire = None if self.outputs is None else credit.wire_records(self.outputs)
+        queue = credit.RecordQueue(self, wire, OUTCOME_RETURN_TICKS)
+        previous = None
         for trigger in triggers:
             key = (trigger['tick'] & MASK32, trigger['fine'], trigger['word'])
             burst = trigger['burst']
+            if burst is not previous:
+                # the end-of-burst marker of the burst before follows its records
+                if queue is not None and previous is not None and \
+                        previous.close_ps is not None and not previous.lost:
+                    queue.marker()
+                previous = burst
+            if queue is not None and burst.stop is not None:
+                # after a reset or a TTC loss the old estimate of the credit is used
+                queue = None
             optional = burst.hold_ps is not None and trigger['ps'] >= burst.hold_ps - self.ticks(
                 HOLD_BAND_TICKS + TRIGGER_BAND_TICKS)
             line = tq_lines.find(key, optional)
@@ -1794,7 +1852,8 @@ class Model:
                 burst.counters[registers.SC_TRIGGERS] -= 1
             time_ps = trigger['ps'] if line is None else line['ps']
             outstanding = [t for t in outstanding if t['freed_ps'] > time_ps]
-            self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None)
+            self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None,
+                                None if queue is None else queue.bounds(time_ps))
             if trigger['queue'] != 'Q':
                 continue
             outstanding.append(trigger)
@@ -1806,6 +1865,8 @@ class Model:
                 continue
             self.outcome(trigger, False if ttc_lines.lines is not None and line is None else line,
                          ttc_lines)
+            if queue is not None:
+                queue.take(trigger)
         tq_lines.finish()
         ttc_lines.finish()
         self.busy_waits(triggers)
@@ -1939,7 +2000,9 @@ class Model:
                       'discarded, but its outcome was lost',
                       burst.stop.kind.replace('_', ' '), burst.stop.ps))
 
-    def queue_decision(self, trigger, line, outstanding, traced):
+    # The queue's count against its 512 slots decides the credit. Without a
+    # count, after a reset or a TTC loss, a rough estimate is used.
+    def queue_decision(self, trigger, line, outstanding, traced, slots=None):
         burst = trigger['burst']
         estimate = trigger['ps']
         name = '%x/%x' % (trigger['tick'] & MASK32, trigger['fine'])
@@ -1952,10 +2015,20 @@ class Model:
             own = 'E'
         elif self.levels['CHOKE'].at(sampled):
             own = 'K'
-        elif len(outstanding) >= RECORD_FIFO_DEPTH or self.refusing(burst, time_ps, 0):
+        elif self.refusing(burst, time_ps, 0):
+            own = 'N'
+        elif slots is not None:
+            own = 'N' if slots[0] >= credit.QUEUE_SLOTS else 'Q'
+        elif len(outstanding) >= RECORD_FIFO_DEPTH:
             own = 'N'
         else:
             own = 'Q'
+        if slots is not None:
+            full_possible = slots[2] >= credit.QUEUE_SLOTS
+            free_possible = slots[1] < credit.QUEUE_SLOTS
+        else:
+            full_possible = len(outstanding) >= CREDIT_MIN_OUTSTANDING
+            free_possible = True
         decision = own
         if traced and line is None:
             decision = None
@@ -1969,9 +2042,8 @@ class Model:
             plausible = {'E': error_high,
                          'K': choke_high and error_low,
                          'N': error_low and choke_low
-                         and (len(outstanding) >= CREDIT_MIN_OUTSTANDING
-                              or self.refusing(burst, time_ps, STOP_BAND_TICKS)),
-                         'Q': error_low and choke_low}[decision]
+                         and (full_possible or self.refusing(burst, time_ps, STOP_BAND_TICKS)),
+                         'Q': error_low and choke_low and free_possible}[decision]
             if not plausible:
                 self.differ('TQ', 'trigger %s got %s at %d ps, which the inputs and the queue '
                             'do not allow' % (name, decision, time_ps))
@@ -2026,12 +2098,59 @@ class Model:
 
     def outcome(self, trigger, line, cursor=None):
         burst = trigger['burst']
-        max_age = burst.config['ttc_max_age']
-        if self.ttc_restart(burst, trigger['queue_ps']) is not None:
-            # a ttc_clk reset returns the age limit to its default until the next SOB
-            max_age = MAX_AGE_DEFAULT
+        max_age = self.age_limit(trigger, line)
+        own, ready, ts, wait_from = self.predict_sender(trigger, max_age)
+        decision, time_ps = own, ready
+        if wait_from is not None and own in ('S', 'K', 'E', 'A'):
+            self.own_waits[(trigger['tick'] & MASK32, trigger['fine'])] = (
+                trigger, int(round((ready - wait_from) / self.tick_ps)), ready)
 
-        # predict the sender: discard on ERROR, CHOKE or age, else wait out BUSY
+        # adopt the logged outcome after checking it
+        if line is False:
+            decision = None
+        elif line is not None:
+            decision, time_ps, ts = line['decision'], line['ps'], line['ts']
+            self.check_outcome(trigger, line, max_age, own)
+        self.apply_outcome(trigger, line, cursor, decision, time_ps, ts)
+
+    # The age limit of the sender is the committed one, or the default after a
+    # ttc_clk reset. When a commit in the band of the SOB changed it, the
+    # sender may have taken either, and the first outcome that only one of
+    # them explains decides for the burst.
+    def age_limit(self, trigger, line):
+        burst = trigger['burst']
+        if self.ttc_restart(burst, trigger['queue_ps']) is not None:
+            return MAX_AGE_DEFAULT
+        choices = burst.config.get('ttc_max_age_choices')
+        if not choices:
+            return burst.config['ttc_max_age']
+        outcomes = {age: self.predict_sender(trigger, age)[:2] for age in choices}
+        if len(set(outcomes.values())) == 1:
+            return choices[0]
+        name = '%x/%x' % (trigger['tick'] & MASK32, trigger['fine'])
+        if not isinstance(line, dict):
+            self.differ('timing', 'burst %d: trigger %s depends on which TTC_MAX_AGE the sender '
+                        'took, and no TTC line tells' % (burst.number, name))
+            return choices[0]
+        kept = [age for age in choices if line['decision'] not in ('S', 'A')
+                or ttc_too_old(line['ts'], trigger['tick'], age) == (line['decision'] == 'A')]
+        if not kept:
+            self.differ('TTC', 'burst %d: trigger %s got %s at ts %x, which no TTC_MAX_AGE of %s '
+                        'allows' % (burst.number, name, line['decision'], line['ts'], choices))
+            return choices[0]
+        if len(kept) < len(choices):
+            self.adopt('TTC', 'burst %d: trigger %s got %s, so the sender took TTC_MAX_AGE %s of %s'
+                       % (burst.number, name, line['decision'], kept[0] if len(kept) == 1
+                          else kept, choices))
+            burst.config['ttc_max_age_choices'] = kept
+            if len(kept) == 1:
+                burst.config['ttc_max_age'] = kept[0]
+                del burst.config['ttc_max_age_choices']
+        return kept[0]
+
+    # predict the sender: discard on ERROR, CHOKE or age, else wait out BUSY
+    def predict_sender(self, trigger, max_age):
+        burst = trigger['burst']
         latency = self.ticks(LEVEL_LATENCY_TICKS)
         ready = max(trigger['queue_ps'] + self.ticks(TTC_LATENCY_TICKS), self.sender_free)
         own, ts = None, 0
@@ -2059,17 +2178,10 @@ class Model:
             else:
                 own = 'S'
             break
-        decision, time_ps = own, ready
-        if wait_from is not None and own in ('S', 'K', 'E', 'A'):
-            self.own_waits[(trigger['tick'] & MASK32, trigger['fine'])] = (
-                trigger, int(round((ready - wait_from) / self.tick_ps)), ready)
+        return own, ready, ts, wait_from
 
-        # adopt the logged outcome after checking it
-        if line is False:
-            decision = None
-        elif line is not None:
-            decision, time_ps, ts = line['decision'], line['ps'], line['ts']
-            self.check_outcome(trigger, line, max_age, own)
+    def apply_outcome(self, trigger, line, cursor, decision, time_ps, ts):
+        burst = trigger['burst']
         trigger['outcome'] = decision
         trigger['outcome_ps'] = time_ps
         if decision is None:
@@ -2314,12 +2426,24 @@ class Model:
             else:
                 burst.copy_ps = burst.close_ps
             burst.close_ps = burst.copy_ps
+            band = self.ticks(COPY_BAND_TICKS)
+            for ready_ps, line in burst.after_frames:
+                if ready_ps < burst.copy_ps + band:
+                    self.differ('timing', 'frames.txt:%d reaches the core %.0f ticks from the '
+                                'end-of-burst copy, and the model took it as after the copy'
+                                % (line, (ready_ps - burst.copy_ps) / self.tick_ps))
+            if burst.last_ready_ps is not None and burst.last_ready_ps > burst.copy_ps - band \
+                    and not burst.flagged and burst.stop is None:
+                self.differ('timing', 'burst %d: a frame reaches the core %.0f ticks from the '
+                            'end-of-burst copy, and the model took it as before the copy'
+                            % (burst.number, (burst.last_ready_ps - burst.copy_ps) / self.tick_ps))
             for item in waiting.pop(burst.index, []):
                 self.count_now(*item)
             burst.bank = burst.counters.copy()
             burst.bank[registers.SC_SNAPSHOT_BURST] = burst.number
             burst.bank[registers.SC_SNAPSHOT_NUMBER] = sum(
-                1 for b in self.out.bursts if b.bank is not None)
+                1 for b in self.out.bursts if b.bank is not None) + \
+                self.snapshots.complete_before(burst.copy_ps)
             # send the whole bank, 0x00 to 0xFF, padded with zero to whole records
             count = -(-registers.BANK_WORDS // formats.SCALERS_PER_RECORD)
             scalers = [int(v) & MASK32 for v in burst.bank] + [0] * (
@@ -2432,7 +2556,7 @@ class Model:
             data = []
             if status == 0 and payload[2] == formats.OPCODE_WRITE:
                 for offset, word in enumerate(words):
-                    self.write_word(address + offset, word, done_ps, state)
+                    self.write_word(address + offset, word, done_ps, state, item)
             elif status == 0:
                 data = [self.read_word(address + offset, done_ps, state)
                         for offset in range(payload[3])]
@@ -2442,7 +2566,7 @@ class Model:
             self.out.responses.append(dict(ps=sent_ps, data=response, request=item['line']))
             self.out.tx[6].append(dict(ps=sent_ps, data=response))
 
-    def write_word(self, address, word, time_ps, state):
+    def write_word(self, address, word, time_ps, state, item=None):
         if address in registers.CONFIG_ADDRESSES:
             state['shadow'][address] = word & registers.field_mask(address)
         elif address == registers.REG_CONTROL:
@@ -2458,19 +2582,24 @@ class Model:
             if word >> registers.CONTROL_CLEAR_STICKY & 1:
                 state['config_error'] = False
                 state['cleared'].append(time_ps)
-            if word >> registers.CONTROL_SNAPSHOT & 1:
-                self.differ('unmodelled', 'snapshot request at %d ps' % time_ps)
         elif address == registers.REG_PHY_RESET:
             state['phy_reset'] = word & 0x7F
         elif address == registers.REG_MDIO_CMD:
             state['mdio_command'] = word
-            self.differ('unmodelled', 'MDIO command at %d ps' % time_ps)
+            frame = item['mdio']
+            if any(frame['start_ps'] - self.ticks(BASE_BAND_TICKS) <= times['stop'].ps
+                   <= frame['end_ps'] + self.ticks(BASE_BAND_TICKS)
+                   for times in self.base_resets):
+                self.differ('unmodelled', 'MDIO frame from %d ps cut by a base reset'
+                            % frame['first_ps'])
 
     def read_word(self, address, time_ps, state):
         if address in registers.CONFIG_ADDRESSES:
             return state['shadow'][address]
         if address - registers.REG_COMMITTED in registers.CONFIG_ADDRESSES:
             return state['committed'][address - registers.REG_COMMITTED]
+        if registers.REG_SCALER_REQ <= address < registers.REG_SCALER_REQ + registers.BANK_WORDS:
+            return self.snapshots.read(address - registers.REG_SCALER_REQ, time_ps)
         if registers.REG_SCALER_EOB <= address < registers.REG_SCALER_EOB + registers.BANK_WORDS:
             bank = None
             for burst in self.out.bursts:
@@ -2496,6 +2625,8 @@ class Model:
             return 0 if burst is None or burst.sob_ps < state['since'] else burst.number
         if address == registers.REG_STATUS:
             return self.read_status(time_ps, state)
+        if address == registers.REG_MDIO_STATUS:
+            return self.read_mdio_status(time_ps, state)
         self.differ('unmodelled', 'read of %04x at %d ps' % (address, time_ps))
         return 0
 
@@ -2504,6 +2635,19 @@ class Model:
         return dict(shadow=registers.default_words(), committed=registers.default_words(),
                     commit_count=0, error_address=0, phy_reset=0, mdio_command=0,
                     config_error=False, cleared=[], since=since_ps)
+
+    # MDIO_STATUS shows the bus of the last command, busy from the start of
+    # its frame to the falling MDC edge after the last bit, and the data of
+    # the last read on that bus, which shifts in during bits 48 to 63.
+    def read_mdio_status(self, time_ps, state):
+        bus = state['mdio_command'] >> 27 & 1
+        band = self.ticks(COPY_BAND_TICKS)
+        if any(abs(edge - time_ps) < band for edge in self.buses.edges(bus)) or \
+                self.buses.shifting(bus, time_ps):
+            self.differ('timing', 'MDIO_STATUS read at %d ps within %d ticks of a change on bus %d'
+                        % (time_ps, COPY_BAND_TICKS, bus))
+        data = self.buses.read_data(bus, state['since'], time_ps)
+        return int(self.buses.busy(bus, time_ps)) << 16 | data
 
     def ttc_lock_edges(self):
         # lock changes of the TTC PLL model: lost 16 periods after a stop, back 64 after a start
@@ -2551,6 +2695,8 @@ class Model:
         flags['config_pending'] = len(pending) & 0xFFFF != taken & 0xFFFF
         changes += pending
         flags['config_error'] = state['config_error']
+        flags['snapshot_busy'] = self.snapshots.busy(time_ps)
+        changes += [edge for snap in self.snapshots.requests for edge in (snap['ps'], snap['done_ps'])]
 
         copies = [b for b in self.out.bursts if b.copy_ps is not None and since < b.copy_ps
                   and not b.lost]
@@ -2577,6 +2723,14 @@ class Model:
             self.out.arp_replies.append(dict(port=item['port'], ps=ps, data=reply))
             self.out.tx[item['port']].append(dict(ps=ps, data=reply))
 
+    # the model on the stimulus cut at a time, for the counts up to it
+    def cut_run(self, cut_ps):
+        run = Model(snapshots.Truncated(self.stim, cut_ps), self.variant, self.trace,
+                    self.outputs, self.trace_kinds)
+        run.nested = True
+        run.cutoff_ps = cut_ps
+        return run.run()
+
     def run(self):
         self.receive()
         self.find_commits()
@@ -2585,7 +2739,10 @@ class Model:
         self.decide()
         self.trigger_core()
         self.trigger_path()
+        if self.nested:
+            return self
         self.serve_requests()
+        self.out.mdio = self.buses.frames
         self.answer_arp()
         for burst in self.out.bursts:
             self.out.trace.append((int(burst.sob_ps), 'SOB %x %x' % (SOB_OFFSET,
@@ -2615,12 +2772,40 @@ class Model:
             else:
                 self.agree('ttc')
 
+        self.compare_mdio()
+
         # compare farm frames, register responses and ARP replies, each kind in order
         for port in range(7):
             self.compare_kind(port, 'udp', outputs.tx[port],
                               [i for i in self.out.tx[port] if not is_arp(i['data'])])
             self.compare_kind(port, 'arp', outputs.tx[port],
                               [i for i in self.out.tx[port] if is_arp(i['data'])])
+
+    # compare every MDIO frame bit by bit and its length in MDC periods
+    def compare_mdio(self):
+        for bus in (0, 1):
+            actual = [line for line in self.outputs.mdio if line['bus'] == bus]
+            expected = [frame for frame in self.out.mdio if frame['bus'] == bus]
+            if len(actual) != len(expected):
+                self.differ('mdio.txt', 'bus %d carries %d frames, model %d'
+                            % (bus, len(actual), len(expected)))
+            for got, want in zip(actual, expected):
+                if got['bits'] != want['bits']:
+                    first = next((k for k in range(min(len(got['bits']), len(want['bits'])))
+                                  if got['bits'][k] != want['bits'][k]), None)
+                    where = 'first difference at bit %d' % first if first is not None else \
+                        'the model has %d bits' % len(want['bits'])
+                    self.differ('mdio.txt', 'line %d: %d bits %s, model %s, %s'
+                                % (got['line'], len(got['bits']), got['bits'], want['bits'],
+                                   where))
+                    continue
+                span = got['last_ps'] - got['first_ps']
+                if abs(span - (mdio.FRAME_BITS - 1) * self.buses.period_ps) > 1:
+                    self.differ('mdio.txt', 'line %d: %d ps from the first to the last MDC edge, '
+                                'model %d' % (got['line'], span,
+                                              (mdio.FRAME_BITS - 1) * self.buses.period_ps))
+                else:
+                    self.agree('mdio.txt')
 
     def compare_kind(self, port, kind, actual, expected):
         actual = [i for i in actual if is_arp(i['data']) == (kind == 'arp')]
