@@ -124,8 +124,10 @@ class Design:
         return name
 
     def iologic(self, port):
+        # the top and bottom banks have the simpler SIOLOGIC, which the
+        # timing data time as IOLOGIC
         name = f"{port}$tr_io$IOL"
-        if name not in self.cells or self.cells[name]["type"] != "IOLOGIC":
+        if name not in self.cells or self.cells[name]["type"] not in ("IOLOGIC", "SIOLOGIC"):
             return None
         return name
 
@@ -409,7 +411,7 @@ class Run:
 def needed_nets(design):
     names = set()
     for cell_name, cell in design.cells.items():
-        if cell["type"] in ("IOLOGIC", "EHXPLLL", "DCCA", "TRELLIS_IO"):
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA", "TRELLIS_IO"):
             for pin, bits in cell["connections"].items():
                 if bits and bits[0] in design.net_of_bit:
                     names.add(design.net_of_bit[bits[0]])

@@ -51,7 +51,8 @@ class Builder:
         # TTC outputs from ODDRX1F cells
         for port in io_timing.TTC_OUTPUTS:
             iol, pad_net = f"{port}$tr_io$IOL", f"{port}$TRELLIS_IO_OUT"
-            self.cell(iol, "IOLOGIC", {"CLK": "$glbnet$ttc_clk", "TXDATA0": f"{port}_q", "TXDATA1": f"{port}_d",
+            # the TTC pins sit in a top bank, whose I/O logic is SIOLOGIC
+            self.cell(iol, "SIOLOGIC", {"CLK": "$glbnet$ttc_clk", "TXDATA0": f"{port}_q", "TXDATA1": f"{port}_d",
                                        "IOLDO": pad_net}, parameters={"MODE": "IDDRX1_ODDRX1"})
             self.io(port, "IOLDO", pad_net, "LVCMOS33")
             self.route("$glbnet$ttc_clk", ("$gbuf$ttc_clk", "CLKO"), [(iol, "CLK", 0.0)])
