@@ -111,7 +111,7 @@ FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 SHELL_VARIANT  := B
 LOCKED_VARIANT := A
 COMMITTED_SEED := 1
-# 1 keeps the shell's window registers in the shell rows next to each
+# 1 keeps the shell's window registers in the shell columns of each
 # stream's stripe (flow/floorplan.py), in every run
 SHELL_WINDOWS  := 0
 export L0TP_SHELL_WINDOWS := $(SHELL_WINDOWS)

@@ -103,15 +103,16 @@ def window_stream(name, output):
     return int(match.group(2)) // WINDOW_BITS[match.group(1)] if match else None
 
 
-# The shell's window registers, the shell side of the boundary into the
-# core, are kept in the shell rows next to the core band, each stream's in
-# the columns of that stream's stripe, in both variants. The run that places
-# the shell then leaves them where the other variant's lanes read them:
-# placed free in A's run they followed A's small core, and B with A's shell
-# locked had 82 % more wire on the nets that cross the boundary than B placed
-# whole (runs/full_closure.md).
+# With SHELL_WINDOWS, the shell's window registers, the shell side of the
+# boundary into the core, are kept in the columns of their stream's stripe,
+# in both variants. The run that places the shell then leaves them where the
+# other variant's lanes read them: placed free in A's run they followed A's
+# small core, and B with A's shell locked had 82 % more wire on the nets that
+# cross the boundary than B placed whole (runs/full_closure.md). Regions of
+# the shell rows 47 to 57 alone stopped HeAP in its first iteration, so each
+# takes the full height of the shell (runs/shell_in_a.md).
 SHELL_WINDOW_NET = re.compile(r"^(?:g_stream\[(\d)\]\.u_store\.window\[(\d+)\]|window\[(\d+)\])$")
-SHELL_WINDOW_ROWS = (47, 57)
+SHELL_WINDOW_ROWS = (SHELL_RECT[1], SHELL_RECT[3])
 
 
 def shell_window_stream(name, output):
