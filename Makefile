@@ -13,7 +13,12 @@ VARIANT ?= A
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 JOBS    ?= 4
-PNR_EXTRA ?=
+# router2's timing-driven rip-up: without it local_clk missed on B seeds 1
+# and 4 and all four A seeds of 3627e3a through routing detours in the
+# shell (7 to 8 ns of routing in paths of two to four LUTs); with it the
+# same placements of B met local_clk at 125.22 and 127.96 MHz
+# (runs/ripup.md)
+PNR_EXTRA ?= --router2-tmg-ripup
 
 PKG       := rtl/l0tp_pkg.sv
 CORE_RTL  := rtl/l0tp_lane.sv rtl/l0tp_masks.sv rtl/l0tp_order.sv rtl/l0tp_merge.sv rtl/l0tp_config_take.sv \
