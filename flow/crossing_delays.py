@@ -416,7 +416,7 @@ class Netlist:
             return self.ram_clock(name, pin)
         if kind == "TRELLIS_COMB" and pin in RAM_WRITE and self.is_dpram(name):
             return self.clock(name, "WCK")
-        if kind == "IOLOGIC" and pin in IO_DATA:
+        if kind in ("IOLOGIC", "SIOLOGIC") and pin in IO_DATA:
             return self.clock(name, "CLK")
         return None
 
@@ -493,7 +493,7 @@ class Netlist:
             return {self.clock(name, "CLK")}
         if kind == "DP16KD":
             return {self.ram_clock(name, pin)} | self.ram_write_clocks(name)
-        if kind == "IOLOGIC":
+        if kind in ("IOLOGIC", "SIOLOGIC"):
             return {self.clock(name, "CLK")} if pin.startswith("RXDATA") else {"pin"}
         if kind == "TRELLIS_IO":
             return {"pin"}
@@ -961,7 +961,7 @@ def main():
         say(f"reset assertions into l0tp_reset_sync and the MACs' own synchronizers: {len(resets)} paths, "
             f"{worst}, no bound")
     say("* upper bound: the destination input is also reached from another clock or a RAM read address; "
-        "a write side adds the latest write input, the RAM and the read arrival at the register")
+        "a write side adds the RAM's write-to-output delay and the read arrival at the register")
 
     if args.list:
         say("")
