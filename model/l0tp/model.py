@@ -39,6 +39,9 @@ TRIGGER_BAND_TICKS = 8
 LEVEL_BAND_TICKS = 4
 TTC_BAND_TICKS = 8
 FARM_BAND_TICKS = 16
+# A farm frame starts 13 to 15 ticks after the estimated release of the record
+# that completes it, or up to 28 when records queue in the record crossing
+FARM_LATE_TICKS = 32
 COPY_BAND_TICKS = 64
 REPLY_TIMEOUT_TICKS = 4000
 
@@ -709,6 +712,20 @@ class Model:
         window = self.phy_window(port, time_ps)
         return time_ps if window is None else window[1] if window[1] is not None else \
             float('inf')
+
+    def port5_before(self, start_ps):
+        # end of the gap after the farm port's frame before start_ps, and whether
+        # that frame carried scaler records
+        before = [item for item in self.outputs.tx[5] if item['ps'] < start_ps]
+        if not before:
+            return 0.0, False
+        data = before[-1]['data']
+        end = before[-1]['ps'] + (PREAMBLE + len(data) + GAP) * BYTE_PS
+        try:
+            series = formats.parse_farm_frame(data)['records'][0][0] == 0x02
+        except (ValueError, IndexError):
+            series = False
+        return end, series
 
     def apply_phy_resets(self):
         # The testbench passes no frame to a port whose PHY is held, so a frame
@@ -2393,6 +2410,19 @@ class Model:
             if any(r['release_ps'] > frame['ps'] + band for r in records[first:stop]):
                 self.differ('farm', 'tx5.txt:%d: frame holds a record released after it left'
                             % frame['line'])
+            # nor later than its rule once the link is free; a record behind the end
+            # of a burst starts its wait when that burst's scaler frames have left
+            previous, series = self.port5_before(frame['ps'])
+            if stop - first == formats.RECORDS_PER_FRAME:
+                due = max(close, previous)
+            else:
+                begin = max(oldest, previous) if series else oldest
+                due = max([self.flush_close(begin, edge) for edge in ('early', 'late')]
+                          + [previous])
+            due = self.phy_free_at(5, due)
+            if frame['ps'] > due + self.ticks(FARM_LATE_TICKS):
+                self.differ('farm', 'tx5.txt:%d: frame left %.0f ticks after its rule allows'
+                            % (frame['line'], (frame['ps'] - due) / self.tick_ps))
             groups.append((first, stop, frame['ps']))
             first = stop
         if first < len(records):
