@@ -66,6 +66,60 @@ def write_bench_stimulus(stim_dir, bench_dir):
     return counts, end_ps
 
 
+# Bits that a PHY samples on each bus for the MDIO_CMD writes of the case, in
+# order: preamble, start, opcode, PHY and register, turnaround and data. The
+# bench's PHY answers a read with 0x5800 plus the PHY and register address.
+MDIO_MIN_PERIOD_PS = 400000
+OSCILLATOR_FAST = 1.0 + 100e-6
+
+
+def mdio_expected(case_path):
+    sys.path.insert(0, os.path.join(ROOT, 'model'))
+    from l0tp.generator import load_case
+    from l0tp.registers import REG_MDIO_CMD
+
+    buses = ['', '']
+    writes = sorted(load_case(case_path).get('register_writes') or [], key=lambda w: float(w['at_us']))
+    for write in writes:
+        for offset, word in enumerate(write['words']):
+            if int(write['address']) + offset != REG_MDIO_CMD:
+                continue
+            word = int(word)
+            phy, register = word >> 21 & 31, word >> 16 & 31
+            data = 0x5800 | phy << 5 | register if word >> 26 & 1 else word & 0xFFFF
+            buses[word >> 27 & 1] += ('1' * 32 + '01' + ('10' if word >> 26 & 1 else '01')
+                                      + format(phy, '05b') + format(register, '05b')
+                                      + '10' + format(data, '016b'))
+    return buses
+
+
+# Compare every bus with the frames of the case and the clause 22 rate.
+def check_mdio(log_path, expected):
+    problems = []
+    seen = {}
+    for line in open(log_path):
+        found = re.match(r'fourstate: mdio (\d), (\d+) bits, shortest MDC period (\d+) ps, ([01xz]+)$',
+                         line.strip())
+        if found:
+            seen[int(found.group(1))] = (int(found.group(2)), int(found.group(3)), found.group(4))
+    for bus in (0, 1):
+        if bus not in seen:
+            problems.append('no MDIO record of bus %d' % bus)
+            continue
+        count, shortest, bits = seen[bus]
+        if count > len(bits):
+            problems.append('bus %d has %d MDC edges, more than the %d recorded' % (bus, count, len(bits)))
+        elif bits[:count] != expected[bus]:
+            place = next((k for k, (a, b) in enumerate(zip(bits[:count], expected[bus])) if a != b),
+                         min(count, len(expected[bus])))
+            problems.append('bus %d carries %d bits where the case gives %d, first difference at bit %d'
+                            % (bus, count, len(expected[bus]), place))
+        if count > 1 and shortest / OSCILLATOR_FAST < MDIO_MIN_PERIOD_PS:
+            problems.append('bus %d has an MDC period of %d ps, above 2.5 MHz with the oscillator '
+                            '100 ppm fast' % (bus, shortest))
+    return problems
+
+
 def run_variant(variant, options):
     out = os.path.join(BUILD, variant + options.suffix)
     shutil.rmtree(out, ignore_errors=True)
@@ -113,7 +167,9 @@ def run_variant(variant, options):
         try:
             for line in process.stdout:
                 log.write(line)
-                if line.startswith('fourstate: '):
+                if line.startswith('fourstate: mdio '):
+                    print('fourstate: variant %s: %s' % (variant, line[11:].rsplit(', ', 1)[0]), flush=True)
+                elif line.startswith('fourstate: '):
                     print('fourstate: variant %s: %s' % (variant, line[11:].rstrip()), flush=True)
                     if line.startswith(('fourstate: PASS', 'fourstate: FAIL')):
                         result = line[11:].strip()
@@ -145,6 +201,12 @@ def run_variant(variant, options):
         quiet.append('an MDIO bus without a transaction')
     if quiet:
         return fail('variant %s: the window saw %s' % (variant, ', '.join(quiet)))
+
+    # check the management frames bit for bit
+    problems = check_mdio(log_path, mdio_expected(options.case))
+    if problems:
+        return fail('variant %s: %s' % (variant, '; '.join(problems)))
+    print('fourstate: variant %s, MDIO frames as written to MDIO_CMD on both buses' % variant, flush=True)
     print('fourstate: variant %s PASS (%.0f s)' % (variant, time.time() - start), flush=True)
     return 0
 

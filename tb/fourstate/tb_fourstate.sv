@@ -248,8 +248,78 @@ module tb_fourstate;
     always @(posedge phy_tx_ctl[p]) if (release_ps >= 0) tx_frames[p]++;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_mdc_count
-    always @(posedge mdc[b]) mdc_edges[b]++;
+  // Record each bus as a PHY samples it, at the rising edge of MDC, with the
+  // shortest MDC period, so that the run can check every management frame.
+  localparam int MDIO_BITS = 1024;
+
+  logic [MDIO_BITS-1:0] mdio_bits [2];
+  longint               mdc_last [2], mdc_shortest [2];
+
+  initial
+    for (int b = 0; b < 2; b++) begin
+      mdio_bits[b]    = '0;
+      mdc_last[b]     = -1;
+      mdc_shortest[b] = 0;
+    end
+
+  for (genvar b = 0; b < 2; b++) begin : g_mdio_record
+    always @(posedge mdc[b]) begin
+      mdc_edges[b]++;
+      if (mdc_edges[b] <= MDIO_BITS)
+        mdio_bits[b][MDIO_BITS - mdc_edges[b]] = mdio[b];
+      if (mdc_last[b] >= 0 && (mdc_shortest[b] == 0 || $time - mdc_last[b] < mdc_shortest[b]))
+        mdc_shortest[b] = $time - mdc_last[b];
+      mdc_last[b] = $time;
+    end
+  end
+
+  // Answer reads as a clause 22 PHY at every address does: release the
+  // first turnaround bit, drive 0 in the second and then the register, which
+  // reads 0x5800 plus the PHY and register address. Each change follows the
+  // rising edge of MDC by 1 ns. A station that still drives then makes the
+  // line unknown.
+  logic [1:0] phy_drive = '0, phy_value = '1;
+
+  for (genvar b = 0; b < 2; b++) begin : g_phy
+    int          ones = 0, field = 0, count = 0;
+    logic [12:0] header;
+    logic [15:0] value;
+
+    assign mdio[b] = phy_drive[b] ? phy_value[b] : 1'bz;
+
+    always @(posedge mdc[b]) begin
+      if (count != 0) begin
+        count++;
+        if (count == 2) begin
+          phy_drive[b] <= #1000 1'b1;
+          phy_value[b] <= #1000 1'b0;
+        end else if (count <= 18) begin
+          phy_value[b] <= #1000 value[18 - count];
+        end else begin
+          phy_drive[b] <= #1000 1'b0;
+          count = 0;
+        end
+      end else if (field != 0) begin
+        header = {header[11:0], mdio[b] === 1'b1};
+        field++;
+        if (field == 14) begin
+          field = 0;
+          ones  = 0;
+          if (header[12:10] == 3'b110) begin
+            value = 16'h5800 | 16'(header[9:5]) << 5 | 16'(header[4:0]);
+            count = 1;
+          end
+        end
+      end else if (mdio[b] === 1'b1) begin
+        ones++;
+      end else begin
+        if (ones >= 32) begin
+          header = '0;
+          field  = 1;
+        end
+        ones = 0;
+      end
+    end
   end
 
   // report progress, stop after the window
@@ -287,6 +357,9 @@ module tb_fourstate;
     $display("fourstate: activity %0d TTC messages, TX_CTL rises %0d %0d %0d %0d %0d %0d %0d, MDC rises %0d %0d",
              ttc_messages, tx_frames[0], tx_frames[1], tx_frames[2], tx_frames[3], tx_frames[4],
              tx_frames[5], tx_frames[6], mdc_edges[0], mdc_edges[1]);
+    for (int b = 0; b < 2; b++)
+      $display("fourstate: mdio %0d, %0d bits, shortest MDC period %0d ps, %b", b, mdc_edges[b],
+               mdc_shortest[b], mdio_bits[b]);
     if (samples == 0) failed = 1;
     $display("fourstate: %s, %0d samples from %0.3f to %0.3f us", failed ? "FAIL" : "PASS", samples,
              release_ps / 1.0e6, $time / 1.0e6);
