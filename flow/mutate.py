@@ -30,6 +30,11 @@ STORE = "python3 tb/unit/store/run.py"
 TRIGGER = "bash tb/unit/trigger/run.sh"
 PINS = "python3 flow/check_pins.py"
 
+# No top-level case drives MDIO, because the model reports every MDIO command
+# as not modelled. The four-state run is the one top-level run with MDIO
+# frames, and it checks them bit for bit against a PHY of its own.
+FOURSTATE = "python3 tb/fourstate/run.py --variant A"
+
 # The core rule of the Makefile takes the variant from the first word of its
 # folder name, so this synthesizes the A core and runs the variant check
 # without the folder's usual content hash.
@@ -46,13 +51,11 @@ CASE_CHECK = re.compile(r"python3 tb/run_case\.py tests/cases/\w+\.yaml --varian
 # bad_frames sends few frames out of the control and farm ports, so the
 # transmit MAC takes a case with register traffic
 GROUPS = {
-    "store": {"rtl/l0tp_slot_store.sv": STORE, "rtl/l0tp_unpack.sv": STORE,
-              "rtl/l0tp_timebase.sv": STORE},
+    "store": {"rtl/l0tp_slot_store.sv": STORE, "rtl/l0tp_timebase.sv": STORE},
     "trigger": {"rtl/l0tp_trigger_queue.sv": TRIGGER, "rtl/l0tp_ttc.sv": TRIGGER},
     "lpf": {"flow/l0tp.lpf": PINS},
     "core": {name: case("full_rate", "B") for name in
-             ("rtl/l0tp_lane.sv", "rtl/l0tp_masks.sv", "rtl/l0tp_merge.sv", "rtl/l0tp_order.sv",
-              "rtl/l0tp_variant_core.sv")},
+             ("rtl/l0tp_masks.sv", "rtl/l0tp_order.sv", "rtl/l0tp_variant_core.sv")},
     "control": {name: case("commit_mid_burst", "A") for name in
                 ("rtl/l0tp_control.sv", "rtl/l0tp_control_config.sv", "rtl/l0tp_control_endpoint.sv",
                  "rtl/l0tp_control_resets.sv", "rtl/l0tp_control_scaler_bank.sv",
@@ -60,9 +63,18 @@ GROUPS = {
     "record": {name: case("full_rate", "A") for name in
                ("rtl/l0tp_trigger_path.sv", "rtl/l0tp_farm_packetizer.sv",
                 "rtl/l0tp_farm_crossing.sv")},
-    "mac": {"rtl/l0tp_mac_rx.sv": case("bad_frames", "A"),
-            "rtl/l0tp_mac_tx.sv": case("commit_mid_burst", "A"),
+    "mac": {"rtl/l0tp_mac_tx.sv": case("commit_mid_burst", "A"),
             "rtl/l0tp_frame_fifo.sv": case("bad_frames", "A")},
+    "receive": {"rtl/l0tp_mac_rx.sv": case("bad_frames", "A"),
+                "rtl/l0tp_unpack.sv": case("bad_frames", "A")},
+    "search": {"rtl/l0tp_lane.sv": case("full_rate", "B"),
+               "rtl/l0tp_merge.sv": case("merge_dense", "B")},
+    "top": {"rtl/l0tp_top.sv": case("scalers_all", "A"),
+            "rtl/l0tp_cdc.sv": case("full_rate", "A"),
+            "rtl/l0tp_clock_monitor.sv": case("ttc_stop", "A"),
+            "rtl/l0tp_mdio.sv": FOURSTATE,
+            "rtl/l0tp_rgmii_tx.sv": case("full_rate", "A"),
+            "rtl/l0tp_trigger_ram.sv": case("full_rate", "A")},
     "settings": {"flow/l0tp.lpf": PINS, "Makefile": CORE_SYNTH},
 }
 
@@ -82,10 +94,10 @@ SOURCES = {
 
 # cores that each check keeps busy with L0TP_JOBS=1, and its time in
 # seconds; a top-level case adds the build of its model on one core
-CORES = {STORE: 2, TRIGGER: 1, PINS: 1, CORE_SYNTH: 1}
-ESTIMATE = {STORE: 70, TRIGGER: 320, PINS: 1, CORE_SYNTH: 90}
-MODEL_SECONDS = {"A": 150, "B": 160}
-CASE_SECONDS = 20
+CORES = {STORE: 2, TRIGGER: 1, PINS: 1, CORE_SYNTH: 1, FOURSTATE: 1}
+ESTIMATE = {STORE: 80, TRIGGER: 110, PINS: 1, CORE_SYNTH: 90, FOURSTATE: 50}
+MODEL_SECONDS = {"A": 40, "B": 45}
+CASE_SECONDS = 10
 
 # the fixed list of operators
 SV_OPERATORS = ["relational", "negate_if", "constant", "plus_one", "and_or"]
@@ -546,8 +558,17 @@ def stop(number, frame):
     raise SystemExit(f"mutate: stopped by signal {number}")
 
 
+# A planted model is compiled with -O1, which takes a third less time than
+# the -O2 of the case list and runs the short cases as fast.
 def model_build(variant):
-    return f"make --no-print-directory -f tb/Makefile VARIANT={variant} JOBS=1"
+    return f"make --no-print-directory -f tb/Makefile VARIANT={variant} JOBS=1 OPT=-O1"
+
+
+def fourstate_build(folder):
+    names = sorted(name for name in os.listdir(os.path.join(folder, "rtl"))
+                   if name.endswith(".sv") and name != "l0tp_pkg.sv")
+    files = ["rtl/l0tp_pkg.sv"] + [f"rtl/{name}" for name in names] + ["tb/fourstate/tb_fourstate.sv"]
+    return "iverilog -g2012 -DL0TP_SIM -s tb_fourstate -o /dev/null " + " ".join(files)
 
 
 def build_command(row, folder):
@@ -557,6 +578,8 @@ def build_command(row, folder):
         return model_build(variant)
     if row["check"].startswith("make "):
         return "make -n " + row["check"][5:]
+    if row["check"] == FOURSTATE:
+        return fourstate_build(folder)
     group = next((name for name in SOURCES if row["file"] in GROUPS[name]), None)
     if group is None:
         return None
@@ -696,7 +719,8 @@ def run(args):
         return 0
 
     os.makedirs(work, exist_ok=True)
-    for tool in ("git", "yosys", "make"):
+    tools = ["git", "yosys", "make"] + (["iverilog", "vvp"] if FOURSTATE in checks else [])
+    for tool in tools:
         if shutil.which(tool) is None:
             say(f"mutate: {tool} not found")
             return 1

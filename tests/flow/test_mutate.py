@@ -246,3 +246,29 @@ def test_stopped_run_kills_its_checks(tmp_path):
     time.sleep(0.5)
     with pytest.raises(ProcessLookupError):
         os.kill(check_pid, 0)
+
+
+def test_each_source_file_is_in_one_group():
+    owners = {}
+    for group, files in mutate.GROUPS.items():
+        for name in files:
+            assert os.path.isfile(os.path.join(mutate.ROOT, name)), name
+            owners.setdefault(name, []).append(group)
+    shared = {name: groups for name, groups in owners.items() if len(groups) > 1}
+    assert shared == {"flow/l0tp.lpf": ["lpf", "settings"]}
+
+
+def test_case_checks_name_cases_that_exist():
+    for files in mutate.GROUPS.values():
+        for check in files.values():
+            if mutate.case_variant(check):
+                assert os.path.isfile(os.path.join(mutate.ROOT, check.split()[2])), check
+
+
+def test_four_state_row_builds_with_icarus_and_the_package_first():
+    command = mutate.build_command(dict(check=mutate.FOURSTATE, file="rtl/l0tp_mdio.sv"), mutate.ROOT)
+    words = command.split()
+    assert words[:2] == ["iverilog", "-g2012"]
+    sources = [word for word in words if word.endswith(".sv")]
+    assert sources[0] == "rtl/l0tp_pkg.sv" and sources[-1] == "tb/fourstate/tb_fourstate.sv"
+    assert "rtl/l0tp_mdio.sv" in sources and sources.count("rtl/l0tp_pkg.sv") == 1
