@@ -303,6 +303,19 @@ The latency of a message is taken from the core's SOB line in the trace
 plus the trigger's timestamp, less SOB_OFFSET, to the end of the third
 beat.
 
+The compare takes the grouping of trigger records into farm frames from the
+wire and checks each frame against the rule of the specification, section
+Farm record. A frame fails when it leaves more than 16 ticks before its
+rule allows, holds a record released after it left, or starts more than 32
+ticks after its rule allows once the link is free. The rule is met with 15
+records at the release of the last one, and otherwise when the oldest
+record has waited FARM_FLUSH ticks. A record held behind the end of a burst
+starts its wait when that burst's scaler frames have left, because the
+packetizer reads no record past the end-of-burst marker until then. The 32
+ticks cover what the case runs of variant A on commit 6de2dbb showed: a
+frame started 13 to 16 ticks after the time that its rule gives, and up to
+27.4 ticks when records queued in the record crossing.
+
 Conservation
 ~~~~~~~~~~~~
 
@@ -403,6 +416,36 @@ does not allow, because it does not follow the FIFO under a farm backlog
 (``python3 tb/run_case.py tests/cases/long/sim_speed.yaml --variant A`` on
 commit 524427a with the fixes of rows D11 to D14 of the design review). The
 case is listed in ``tests/known_misses.txt``.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Three cases of the list fail in both variants and are listed in
+``tests/known_misses.txt`` with their reason. Each was found while a case
+for a planted fault was being set up on commit 6de2dbb, and each stays in
+the list until the RTL or the model is changed.
+
+=========================== ====================================================
+Case                        What fails
+=========================== ====================================================
+``reset_core_in_flight``    A trigger leaves the core in the cycle that the core
+                            reset reaches the trigger path and meets no queue.
+                            The RTL counts it in scaler 0x84, and the model,
+                            which adopts the triggers still in the core as
+                            lost, counts one trigger fewer (in B also one CHOKE
+                            drop more).
+``eob_with_beam``           Primitives arrive for 10 µs after an EOB. A trigger
+                            record built from them reaches the packetizer after
+                            the end-of-burst marker, leaves after the burst's
+                            scaler frames and is counted in the next burst
+                            (0x8D), where the model sends it before those
+                            frames.
+``rx6_release_cut``         A register request is on RX_DV in the first cycle
+                            after port 6 first leaves reset. The MAC drops it
+                            whole, and the model, which does not follow the
+                            power-up release of a receive port, expects its
+                            response.
+=========================== ====================================================
 
 Full-burst run
 --------------
@@ -544,6 +587,10 @@ Every file that faults are drawn from belongs to one group, and the group
 names the check that must catch them. The time is the estimate that the
 runner plans with, for one planted copy. A top-level case also builds the
 Verilator model of its variant for the copy, which takes most of that time.
+The planted model is compiled with ``OPT=-O1``, which builds in about
+two thirds of the time of the ``-O2`` of the case list and runs the short
+cases as fast. A row keeps the check that its group gave it when it was
+drawn, unless a better check was found for it later (section Results).
 
 .. list-table::
    :header-rows: 1
@@ -554,41 +601,68 @@ Verilator model of its variant for the copy, which takes most of that time.
      - Check
      - Estimate
    * - store
-     - ``l0tp_slot_store``, ``l0tp_unpack``, ``l0tp_timebase``
+     - ``l0tp_slot_store``, ``l0tp_timebase``
      - ``python3 tb/unit/store/run.py``
-     - 70 s on two cores
+     - 80 s on two cores
    * - trigger
      - ``l0tp_trigger_queue``, ``l0tp_ttc``
      - ``bash tb/unit/trigger/run.sh``
-     - 320 s
+     - 110 s
    * - lpf
      - ``flow/l0tp.lpf``
      - ``python3 flow/check_pins.py``
      - 1 s
    * - core
-     - ``l0tp_lane``, ``l0tp_masks``, ``l0tp_merge``, ``l0tp_order``,
-       ``l0tp_variant_core``
+     - ``l0tp_masks``, ``l0tp_order``, ``l0tp_variant_core``
      - top-level case ``full_rate``, variant B
-     - 180 s
+     - 55 s
    * - control
      - ``l0tp_control``, ``l0tp_control_config``,
        ``l0tp_control_endpoint``, ``l0tp_control_resets``,
        ``l0tp_control_scaler_bank``, ``l0tp_scalers``
      - top-level case ``commit_mid_burst``, variant A
-     - 170 s
+     - 50 s
    * - record
      - ``l0tp_trigger_path``, ``l0tp_farm_packetizer``,
        ``l0tp_farm_crossing``
      - top-level case ``full_rate``, variant A
-     - 170 s
+     - 50 s
    * - mac
-     - ``l0tp_mac_rx``, ``l0tp_frame_fifo``
+     - ``l0tp_frame_fifo``
      - top-level case ``bad_frames``, variant A
-     - 170 s
+     - 50 s
    * -
      - ``l0tp_mac_tx``
      - top-level case ``commit_mid_burst``, variant A
-     - 170 s
+     - 50 s
+   * - receive
+     - ``l0tp_mac_rx``, ``l0tp_unpack``
+     - top-level case ``bad_frames``, variant A
+     - 50 s
+   * - search
+     - ``l0tp_lane``
+     - top-level case ``full_rate``, variant B
+     - 55 s
+   * -
+     - ``l0tp_merge``
+     - top-level case ``reset_core_candidates``, variant B
+     - 55 s
+   * - top
+     - ``l0tp_top``
+     - top-level case ``scalers_all``, variant A
+     - 50 s
+   * -
+     - ``l0tp_cdc``, ``l0tp_rgmii_tx``, ``l0tp_trigger_ram``
+     - top-level case ``full_rate``, variant A
+     - 50 s
+   * -
+     - ``l0tp_clock_monitor``
+     - top-level case ``ttc_restart_sob``, variant A
+     - 50 s
+   * -
+     - ``l0tp_mdio``
+     - four-state run ``python3 tb/fourstate/run.py --variant A``
+     - 50 s
    * - settings
      - FREQUENCY lines of ``flow/l0tp.lpf``, ``variant_param`` in the
        ``Makefile``
@@ -634,9 +708,75 @@ result that a CI step checks:
 The synthesis script (``SYNTH``) and the placer and router settings
 (``TIMING_WEIGHT``, ``PLACER``, ``PNR_OPTS``) are not drawn, because CI
 packs both variants without placing them and no CI step would see a change
-in them. ``l0tp_top``, ``l0tp_cdc``, ``l0tp_clock_monitor``,
-``l0tp_io_ecp5``, ``l0tp_mdio``, ``l0tp_rgmii_rx``, ``l0tp_rgmii_tx``,
-``l0tp_trigger_ram`` and ``l0tp_pkg`` belong to no group.
+in them. ``l0tp_io_ecp5``, ``l0tp_pkg`` and ``l0tp_rgmii_rx`` belong to no
+group, because the draw finds no site in them: every line of
+``l0tp_io_ecp5`` lies in a conditional compilation block, ``l0tp_pkg``
+holds declarations and functions only, and the statement lines of
+``l0tp_rgmii_rx`` carry no operator of the list.
+
+Checks of the receive, search and top groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``l0tp_mac_rx``, ``l0tp_unpack``, ``l0tp_lane`` and ``l0tp_merge`` moved
+from the mac, store and core groups to the receive and search groups, so
+that each is checked by a top-level case of its own choosing, and the top
+group takes the files that belonged to no group. The checks were chosen
+with 22 probe faults, one to three in each file, drawn from the RTL of
+commit 6de2dbb outside the table. Each probe was built once and run
+against two to six short cases of the file's variant:
+
+======================== ====== ==========================================
+File                     Probes Cases that caught them
+======================== ====== ==========================================
+``l0tp_top``             3      ``scalers_all`` and ``busy`` 3,
+                                ``full_rate``, ``reset_phy5``,
+                                ``reset_core`` and ``commit_mid_burst`` 1
+``l0tp_cdc``             3      ``full_rate``, ``reset_core``,
+                                ``rx_reset``, ``ttc_reset`` and
+                                ``commit_mid_burst`` 2
+``l0tp_clock_monitor``   2      none of ``ttc_stop``,
+                                ``osc_stop_recover``, ``full_rate`` and
+                                ``ttc_stop_received``
+``l0tp_mdio``            2      none of ``full_rate``, ``reset_base`` and
+                                ``commit_mid_burst``
+``l0tp_rgmii_tx``        1      ``full_rate`` and ``bad_frames``
+``l0tp_trigger_ram``     1      ``full_rate`` and ``commit_mid_burst``
+``l0tp_mac_rx``          3      ``bad_frames`` and ``scalers_all`` 3,
+                                ``full_rate``, ``arp`` and ``reset_rx0`` 2
+``l0tp_unpack``          3      ``bad_frames``, ``full_rate``,
+                                ``scalers_all``, ``same_slot`` and
+                                ``reset_rx0`` 3
+``l0tp_lane``            2      ``full_rate``, ``scalers_all`` and
+                                ``same_slot`` 2, ``control_partner`` 1
+``l0tp_merge``           2      ``full_rate``, ``scalers_all``,
+                                ``control_partner`` and ``same_slot`` 1
+======================== ====== ==========================================
+
+The ``l0tp_cdc`` probe that no case caught writes the word at the write
+pointer of an asynchronous FIFO while no write is enabled. The word is not
+yet readable, and the write that moves the pointer past it writes it again,
+so the probe is equivalent. The merge probe that no case caught sets the top
+bit of the join limit wrongly, which matters only when candidates of two
+streams meet within a tick or two; ``merge_dense``, with candidates of every
+stream in most ticks, caught it and was the merge check of the first draw
+(rows 20 to 22). ``reset_core_candidates`` adds a core reset to such
+traffic and caught rows 20 to 22, so it is the merge check for later
+draws. It passes row 7 of the second draw, whose merged flag reaches only
+the farm records, which its CHOKE keeps from being built. The clock monitor
+check was ``ttc_stop`` for the first draw and is ``ttc_restart_sob`` for
+later ones, which caught two of the three clock monitor rows (section
+Results).
+
+No top-level case drives MDIO. The testbench has an MDIO bench
+(``tb/tb_mdio.h``) with a clause 22 responder at every address of both
+buses, which checks start, opcode, turnaround, contention and the MDC rate,
+but the model reports every MDIO command as not modelled, so a case that
+writes MDIO_CMD fails its compare. The four-state run is the one top-level
+run with MDIO frames, and ``l0tp_mdio`` takes it, with the frame check of
+section Four-state run. A fault that changes only the data taken in by a
+read, such as the reset value of the MDIO input synchronizer, still passes
+it, because no run reads MDIO_STATUS back. A row of the four-state check is
+built with ``iverilog`` alone, as the run compiles it.
 
 Rows written by hand
 ~~~~~~~~~~~~~~~~~~~~
@@ -665,51 +805,101 @@ reuse is caught by few of them.
 The probe and trial faults showed more gaps. Of the 23 RTL faults that
 they planted for top-level cases at commit d9a9ade, 15 were caught by the
 case that the table now names (the transmit MAC fault among them, after its
-case was chosen). The eight below were not. At commit bb80666 the first
-seven were planted again and run against all 36 top-level cases of their
-variant, and every case passed:
+case was chosen). The eight below were not, and at commit bb80666 the first
+seven passed all 36 top-level cases of their variant. Their lines were found
+again from the draw with seed 100 and the trial draws with seed 2, and they
+were planted once more on the RTL of commit 6de2dbb, which is the RTL of
+e93c15b. The lines below are those of that commit.
 
-============================== ================================ ===========
-Line                           Fault                            Variant
-============================== ================================ ===========
-``l0tp_order`` 160             the meta of a tick is written    B
-                               when either ``tap_valid`` or
-                               ``tap_has`` is set, not both
-``l0tp_order`` 183             ``rank_valid`` is set, not       B
-                               cleared, in reset
-``l0tp_scalers`` 164           ``core_clear_eob`` is asserted   A
-                               on any start request while an
-                               EOB round is pending
-``l0tp_control_config`` 284    the configuration walk leaves    A
-                               SETTLE while a read is still in
-                               flight
-``l0tp_control_endpoint`` 308  a write to a read-only register  A
-                               or an access to an unmapped one
-                               is carried out, not refused
-``l0tp_farm_packetizer`` 216   a full farm frame waits for one  A
-                               more record or its age limit
-``l0tp_mac_rx`` 238            ``dst_own`` is set, not          A
-                               cleared, in reset
-``l0tp_scalers`` 61            the mask range of the core       A
-                               scalers takes one index more
-============================== ================================ ===========
+================================== ========== ======================== ==================================
+Line                               Operator   Fault                    Result at 6de2dbb
+================================== ========== ======================== ==================================
+``l0tp_order`` 174                 and_or     the meta of a tick is    not caught
+                                              written when either
+                                              ``tap_valid`` or
+                                              ``tap_has`` is set
+``l0tp_order`` 197                 constant   ``rank_valid`` is set,   ``reset_core_candidates``, A and B
+                                              not cleared, in reset
+``l0tp_scalers`` 164               and_or     ``core_clear_eob`` on    ``sob_without_eob_after_eob``, A
+                                              any start request and
+                                              whenever the last round
+                                              was an EOB round
+``l0tp_control_config`` 295        and_or     the configuration walk   not caught, timing only
+                                              leaves SETTLE while a
+                                              read is still in flight
+``l0tp_control_endpoint`` 293      and_or     a write to a read-only   ``refused_requests``, A
+                                              register or an access
+                                              to an unmapped one is
+                                              carried out
+``l0tp_farm_packetizer`` 219       relational a full farm frame waits  ``commit_mid_burst``, ``choke``
+                                              for one more record or   and ``scalers_all``, A
+                                              its age limit
+``l0tp_mac_rx`` 362                constant   ``dst_own`` is set, not  not run again
+                                              cleared, in reset
+``l0tp_scalers`` 61                relational the mask range of the    equivalent
+                                              core scalers takes one
+                                              index more
+================================== ========== ======================== ==================================
+
+Three of the new cases catch a probe. ``reset_core_candidates`` resets the
+core while most ticks hold candidates: with ``rank_valid`` set in reset,
+the ordering buffer ranks and sends the candidates of the last tick before
+the reset, which meet the queue with no trigger in the model. Its seed puts
+a candidate in that tick in both variants. Of ten seeds tried, the probe
+failed in A with five and in B with seven, so the case depends on its seed,
+and four of those seeds failed on the unchanged RTL as well (the listed
+miss ``reset_core_in_flight`` keeps one of them, section Listed misses).
+``sob_without_eob_after_eob`` ends a burst with an SOB after a burst that
+had its EOB round, and the probe, which leaves the EOB flag set after that
+round, takes no forced copy at that SOB. ``refused_requests`` reads
+unmapped addresses and writes read-only and unmapped ones, which must all
+get status 3. The packetizer probe is caught by the compare's check of when
+a farm frame leaves (section Rates, latency and scalers), in every case of
+A that fills frames, but not in ``full_rate``, whose frames close by age.
 
 The last fault is equivalent. The one index that it adds, 0x80, is
 ``SC_CONTROL_PRIMITIVES``, which the next line of the same function already
 counts as a core scaler, so the function returns the same value for every
 index. The ``dst_own`` fault is probably equivalent, because the flag is
 loaded from the first byte of every frame before it is read, but this was
-not proven. The farm packetizer fault only delays farm frames, and the
-compare does not check when a frame leaves. The endpoint fault changes
-only accesses that must be refused, and no case showed a difference with
-it. At commit d9a9ade the control unit bench (``python3
+not proven. At commit d9a9ade the control unit bench (``python3
 tb/unit/control/run.py``, about 150 s) caught the endpoint and the
 ``core_clear_eob`` faults and passed the configuration walk fault.
 
+The configuration walk probe moves the end of each SETTLE state one
+local_clk cycle earlier. In SETTLE ``trailer_due`` is always low, so the
+changed test passes at once, while ``read_2`` still holds the last word of
+the check or the copy. That word is still written to the committed copy
+and into the transfer FIFO, one cycle ahead of the closing word, and the
+check of word 191 cannot refuse it, because word 191 has no field. Every
+word, value and order stays the same, and the commit ends two local_clk
+cycles sooner. In ``commit_mid_burst``, ``commit_near_sob_cycle`` and
+``reset_core`` of A the commit's response left 16 ns earlier and every other
+output and trace line was identical. The interface document gives the
+commit as about 390 local_clk cycles and leaves free whether a commit a few
+cycles before an SOB is taken at it, so no check of the ports should fail
+on this probe, and it stays listed as not caught.
+
+The ordering buffer probe changes a meta word only when a tick finds no
+free slot. It then writes that tick's flags into slot 0, which can still
+hold candidates to be sent. A tick finds no slot only when all eight are
+busy, which takes three ticks with candidates waiting behind the one being
+sent. A scan of 324 runs of B with a mask of factor 1 on every stream,
+CHOKE held and seeds 1 to 140 at 30 % to 150 % of the table rates, in a
+scratch copy that reported every tick without a slot, found such ticks in
+39 runs, and every one of them failed the compare. In those looked at,
+triggers met the queue 8 to 10 ticks after the model's estimate, whose band
+is 8 ticks, because the model does not follow the ordering buffer's queue;
+at the higher rates candidates were also lost to the full buffer, which the
+model does not follow either. Catching this probe therefore needs the
+model to follow the buffer first, and it stays listed as not caught. ``merge_dense`` and ``reset_core_candidates`` keep slots busy while
+later ticks are ranked without filling the buffer, and row 6 fails both.
+
 At commit d9a9ade about a third of the drawn RTL faults survived their
 case, and at commit 4bd098b none of the eleven drawn for top-level cases
-did. Each fault that survives keeps CI failing until it is shown to be
-equivalent or a check catches it.
+did. Of the twelve rows of the third draw, six passed their group's case at
+commit c326b99 (section Results). Each fault that survives keeps CI failing
+until it is shown to be equivalent or a check catches it.
 
 Operators
 ~~~~~~~~~
@@ -779,9 +969,11 @@ Check                         Build step
 store or trigger bench        Yosys elaborates the module with the bench's
                               own sources
 top-level case                Verilator builds the model of the case's
-                              variant on one core, into the copy's own
-                              ``build/tb/<variant>`` (for example
+                              variant on one core with ``-O1``, into the
+                              copy's own ``build/tb/<variant>`` (for example
                               ``build/mutation/7/build/tb/B``)
+four-state run                ``iverilog`` compiles the RTL and the bench
+                              as the run does, without keeping the image
 core synthesis                ``make -n`` of the check's target
 pin check                     none, the LPF lines are well formed by
                               construction
@@ -831,19 +1023,20 @@ Time in CI
 ~~~~~~~~~~
 
 CI runs the table beside the simulations and the packing, and the whole of
-CI must stay under 20 minutes. The table's run is therefore kept to about
-15 minutes on its three cores. A top-level row costs one Verilator build
-on one core and one short case. At commit 4bd098b the builds took 123 to
-175 s and the cases 5 to 9 s, and the trigger bench took 322 to 326 s,
-which the estimates follow.
+CI must stay under 20 minutes, so the table's run is kept to a few minutes
+on its three cores. A top-level row costs one Verilator build on one core
+and one short case. At commit 4bd098b the builds took 123 to 175 s and the
+trigger bench 322 to 326 s. The run of commit 6de2dbb, with the 11 rows of
+the first two draws, took 7 min 18 s, with builds of 49 to 54 s at ``-O2``
+and a trigger bench of 98 to 100 s.
 
-By the runner's plan, the first six rows take 9 minutes on three cores.
-One row in each RTL group and one settings row bring the table to 11 rows
-and 15 minutes, which is as many as fit. Two rows in each group would take
-18 minutes. The plan is on the safe side. The trial of the 15 rows with
-two in each group took 24.5 minutes on two cores at commit 4bd098b, where
-the plan gives 27 minutes. Every row is run in CI, and no row is left to a
-target outside it.
+Planted models have since been built with ``-O1``. In the run of commit
+c3e24ea, with all 24 rows, the builds took 30 to 35 s, the cases 2 to 4 s,
+the trigger bench 84 to 85 s and the store bench 70 to 72 s on two cores,
+and the whole run took 8 min 26 s on three cores, beside other work that
+kept 5 to 16 of the machine's 15 cores busy. The runner's plan gives
+11 minutes, which is on the safe side. Every row is run in CI, and no row
+is left to a target outside it.
 
 Pin check
 ~~~~~~~~~
@@ -889,6 +1082,58 @@ on three cores. The trigger bench took 179 to 222 s for each copy and the
 store bench 32 to 46 s. The store rows wait for the trigger bench, because
 the store bench keeps two cores busy and two of the three are taken by the
 unchanged and the planted trigger copies.
+
+Rows 1 to 11 were caught in every run since, the last on commit c3e24ea.
+The third draw added rows 12 to 23, four in each of the top, receive and
+search groups, with::
+
+   python3 flow/mutate.py draw 4 --seed 3 --group top --group receive \
+       --group search
+
+The table was committed as drawn (c326b99) and run on that commit. Six rows
+passed their group's case. Five were then caught by other cases, which
+their rows now name, and row 17 was shown to be equivalent, so row 24 was
+drawn in its place with seed 4 (c3e24ea). On commit c3e24ea every row was
+caught except row 17, which is not run:
+
+=== ============================== ========== ============================ ===========================
+Row Line                           Operator   Check                        Result
+=== ============================== ========== ============================ ===========================
+12  ``l0tp_cdc`` 193               and_or     ``full_rate`` A              caught
+13  ``l0tp_clock_monitor`` 32      plus_one   ``rx6_release_request`` A    passed ``ttc_stop``, caught
+14  ``l0tp_clock_monitor`` 88      relational ``ttc_restart_sob`` A        passed ``ttc_stop``, caught
+15  ``l0tp_clock_monitor`` 34      relational ``ttc_restart_sob`` A        passed ``ttc_stop``, caught
+16  ``l0tp_mac_rx`` 496            relational ``bad_frames`` A             caught
+17  ``l0tp_mac_rx`` 216            constant   ``bad_frames`` A             passed, equivalent
+18  ``l0tp_mac_rx`` 474            negate_if  ``core_reset`` A             passed ``bad_frames``, caught
+19  ``l0tp_unpack`` 115            negate_if  ``bad_frames`` A             caught
+20  ``l0tp_merge`` 51              constant   ``reset_core_candidates`` B  passed ``merge_dense``, caught
+21  ``l0tp_merge`` 61              negate_if  ``merge_dense`` B            caught
+22  ``l0tp_merge`` 64              constant   ``merge_dense`` B            caught
+23  ``l0tp_lane`` 47               relational ``full_rate`` B              caught
+24  ``l0tp_mac_rx`` 502            relational ``bad_frames`` A             caught
+=== ============================== ========== ============================ ===========================
+
+::
+
+   drawn rows: 22 caught, 0 survived, 0 gone, 1 equivalent
+   rows written by hand: 1 caught, 0 survived, 0 gone
+
+Row 13 counts the clock monitor's prescaler down instead of up. It still
+ticks once every eight cycles, but at another phase, so every decision of
+the monitor moves. In ``ttc_stop`` the only change was the power-up release
+of each receive port, 16 ns later, and no output file differed.
+``rx6_release_request`` sends the earliest register request that the
+release of port 6 does not cut, which the later release cuts. Rows 14 and
+15 make the monitor declare the TTC clock present again at once, or after
+a seventh of the 4096 cycles, so the loss ends early and the core takes
+the SOB of ``ttc_restart_sob`` before its stores can be clear. Row 18
+corrupts the sequence number of the trace line of a dropped detector
+frame, so the compare cannot adopt the drop, and ``core_reset`` drops frames
+while the core is in reset. Row 20 holds ``joined`` in reset, so the merged
+count runs during a core reset in mid-burst. Row 17 sets ``junk`` in reset,
+and ``junk`` is read only in PREAMBLE, which is entered only from IDLE in
+a cycle in which IDLE also writes it, so its reset value is never read.
 
 Each check was also seen to fail on a bad input. The pin check failed on
 eleven planted LPF and port list faults (a ball used twice, an RXC off its
@@ -956,17 +1201,21 @@ commit 73d7489, which took 452 s beside other runs on the machine. At commit
 cae84d9 they were 94.2 %, 94.3 % and 94.4 % of fewer lines. In that run
 three lines of the endpoint's address test had no reason, because the
 reason named the line's text before the opcode's direction was registered;
-the entry now names the new text.
+the entry now names the new text. The table below is from the run of
+commit b5f3910 (``python3 flow/coverage.py --jobs 3 --jobs-build 2``,
+131 s), with the RTL of e93c15b and the 48 cases of that commit. There
+``refused_requests`` covers the endpoint's refusal of an access, and the
+reason that named those lines was removed, because the check failed on it.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        3,016 of 3,198   94.3 %
-B        3,053 of 3,236   94.3 %
-Merged   3,063 of 3,244   94.4 %
+A        3,115 of 3,294   94.6 %
+B        3,152 of 3,332   94.6 %
+Merged   3,162 of 3,340   94.7 %
 ======== ================ =======
 
-The 181 uncovered lines of the merged run fall into these groups.
+The 178 uncovered lines of the merged run fall into these groups.
 
 =========================== ===== ==============================================
 Reason                      Lines Where
@@ -979,7 +1228,7 @@ Simulation-only             10    trace lines of a candidate overflow and of a
 Executed but not counted    55    branches that return in the receive filter
                                   rules, the configuration field tables and
                                   the record word format
-Test gaps                   69    listed below
+Test gaps                   66    listed below
 =========================== ===== ==============================================
 
 Each test gap would be closed by a case of this kind:
@@ -993,8 +1242,8 @@ Each test gap would be closed by a case of this kind:
 * A commit of an out-of-range word (``allow_bad_config``), followed by a
   core reset before any accepted commit, so that the reload's send finds
   no copy walk behind it.
-* Malformed control requests: cut inside the header, with a bad opcode,
-  count or length, and to an unmapped or read-only address.
+* Malformed control requests: cut inside the header, or with a bad
+  opcode, count or length.
 * Frames to another MAC address, with an unknown EtherType, a bad IPv4
   header checksum or disagreeing IP and UDP lengths, a preamble without SFD,
   and a second ARP request to a port before its reply has left.
@@ -1130,7 +1379,11 @@ configuration, starts an MDIO write on the left bus and a read on the
 right one, sends ARP requests to ports 0, 5 and 6, reads two registers and
 sends 30 µs of traffic at 20 % of the table rates with a mask that fires
 on every RICH primitive. The board's pull-up on each MDIO line is modelled,
-so a released line reads 1 and only an unknown drive shows as X.
+so a released line reads 1 and only an unknown drive shows as X. A PHY at
+every address answers reads: it releases the first turnaround bit, drives
+0 in the second and then 0x5800 plus the PHY and register address, each
+change 1 ns after the rising edge of MDC. A station that still drives in
+the turnaround therefore makes the line unknown.
 
 The outputs are sampled on both edges of local_clk and core_clk and 1 ns
 after each edge, from the release of the last domain reset (local, core,
@@ -1149,7 +1402,11 @@ Other               TXD of every port, LEDs
 
 The window must also see at least one TTC message, a frame sent on ports 0,
 5 and 6 and a transaction on both MDIO buses, so a run without traffic
-fails. The check fails as well when iverilog or vvp is missing, the
+fails. The bench records each MDIO bus as a PHY samples it, at every rising
+edge of MDC, and the run fails unless the bits of each bus are exactly the
+frames of the case's MDIO_CMD writes (preamble, start, opcode, PHY and
+register address, turnaround and data) and no MDC period is shorter than
+400 ns with the oscillator 100 ppm fast. The check fails as well when iverilog or vvp is missing, the
 generator or the compile fails, the bench gives no result line, the
 resets are still asserted 200 µs into the run, or the run exceeds
 1,200 s.
@@ -1163,4 +1420,9 @@ pulses on each bus. It took 95 s. Variant B gave the same figures in
 The check was seen to fail on a scratch copy of ``rtl/`` in which the
 reset of ``mdc`` was removed from ``l0tp_mdio``
 (``python3 tb/fourstate/run.py --variant A --rtl COPY``). MDC was unknown
-in all 86,100 samples, and the MDIO transactions gave no MDC pulse.
+in all 86,100 samples, and the MDIO transactions gave no MDC pulse. The
+frame check failed on three more copies of ``l0tp_mdio`` on commit
+6de2dbb: with the station driving the first turnaround bit of a read, MDIO
+was unknown in 169 samples; with the half-period count one short, the MDC
+period was 400 ns; with the count stuck, neither bus had a transaction.
+Both variants pass it on that commit, A in 44 s and B in 42 s.

@@ -113,8 +113,9 @@ Met:
   417 s at commit cbf33f4 on an otherwise idle machine, 541 s at commit
   b39cc7f beside a `make full` run, a coverage run and the netlist smoke
   cases, and 413 s at commit 47c8a66.
-- All 78 top-level case runs (39 cases in both variants) match the model
-  with zero differences: full-rate traffic on all five streams, the late
+- 89 of the 95 top-level case runs (48 cases in both variants, one in B
+  only) match the model with zero differences, and the other six are listed
+  misses (see Open): full-rate traffic on all five streams, the late
   edge, consecutive inserts to one slot, a control primitive with a RICH
   partner, bad frames, CHOKE, BUSY (also held for 1.05 ms), drifting
   clocks, ARP, a reset of each clock domain alone in mid-traffic with an
@@ -123,9 +124,13 @@ Met:
   and without recovery, an SOB without EOB with the beam off and with work
   in flight, commits in mid-burst (settings and farm address), commits
   whose copy reaches the core from 4.9 µs before to 8 cycles after an SOB
-  and in the SOB's own cycle, and an end-of-burst copy held back by a farm
-  backlog. Every case checks six conservation rules on every stream, the
-  largest trigger latency against 1 ms and the farm framing; 112 of 121
+  and in the SOB's own cycle, an end-of-burst copy held back by a farm
+  backlog, core resets among dense candidates, an SOB without EOB after a
+  burst with its EOB, refused register requests, an SOB while the stores
+  clear after a TTC loss and a request at the register port's first
+  release. Every case checks six conservation rules on every stream, the
+  largest trigger latency against 1 ms, the farm framing and when each farm
+  frame leaves; 112 of 121
   burst scalers of A and 113 of 122 of B are compared with the model in at
   least one case, and the rest are listed with their reason.
 - No port accepts a transfer while the logic behind it is in reset: reset
@@ -138,8 +143,10 @@ Met:
   in both variants.
 - Line coverage of the RTL by the top-level cases: A 94.4 %, B 94.4 %,
   merged 94.5 % on the RTL of commit 24089f7 (`make coverage-kept`, run
-  beside its `make full`); every uncovered line has a reason, and the
-  check fails on a line without one or on a reason that names no line.
+  beside its `make full`), and A 94.6 %, B 94.6 %, merged 94.7 % with the
+  cases of commit b5f3910 (`python3 flow/coverage.py`); every uncovered
+  line has a reason, and the check fails on a line without one or on a
+  reason that names no line.
 - The control endpoint decides the response length with the status and
   registers the last flag a byte ahead (commit 31d5d1b). Its unit tests
   and all 78 case runs pass on it; the case outputs were not compared byte
@@ -153,10 +160,13 @@ Met:
 - The model runs a full burst in 186 s (A) and 339 s (B) on one core
   (`runs/model_speed.md`); the model, flow and testbench script tests
   pass, and the model's planted faults are all caught.
-- CI catches eleven planted faults: ten drawn by `flow/mutate.py` (rows 1
-  to 5 over the store, trigger queue and LPF, rows 7 to 11 over the variant
-  core, control block, record builder, transmit MAC and LPF, four of them
-  caught by top-level cases) and one written by hand (`tests/mutations.csv`).
+- CI catches 23 planted faults: 22 drawn by `flow/mutate.py` (rows 1 to 5
+  over the store, trigger queue and LPF, rows 7 to 11 over the variant
+  core, control block, record builder, transmit MAC and LPF, rows 12 to 16
+  and 18 to 24 over the top level, shared blocks, receive side, lanes and
+  merge, all of these by top-level cases) and one written by hand; row 17
+  is equivalent (`tests/mutations.csv`). The run of commit c3e24ea took
+  8 min 26 s on three cores.
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
 - Every row of the design review names a test that passes
@@ -274,19 +284,27 @@ Open:
   I/O paths and the skew of the global clock network, and nextpnr 0.11
   applies the delay between clocks related through fabric logic with the
   wrong sign, so the summary takes no such clock as met (`runs/hold.md`).
-- `tests/known_misses.txt` lists only the long case `sim_speed` of A, whose
-  triggers exceed what the farm link carries. A trigger whose third beat
+- `tests/known_misses.txt` lists the long case `sim_speed` of A, whose
+  triggers exceed what the farm link carries, and three cases in both
+  variants (`doc/verification.rst`, section Listed misses): a trigger that
+  leaves the core as a core reset reaches the trigger path is counted by
+  the RTL and not by the model, a trigger record built from primitives
+  after an EOB leaves after that burst's scaler frames and counts in the
+  next burst, and the model expects an answer to a request that the power-up
+  release of port 6 cuts. A trigger whose third beat
   was sampled up to four ticks before a TTC clock stop can lose its record
   although the TTC system received it (specification, section TTC clock
   stop). A frame that the unpack reads across an SOB without EOB is
   reported by the model as not modelled.
-- The top-level cases miss some faults: planted faults in the ordering
-  buffer, the scalers, the configuration walk, the control endpoint's
-  refusal of register accesses and the farm frame timing passed every case
-  (`doc/verification.rst`, section Planted faults). The first-access times
+- Two probe faults still pass every case (`doc/verification.rst`, section
+  Planted faults): one in the ordering buffer, which shows only when all
+  eight slots are busy, a backlog that the model's trigger timing band does
+  not allow, and one that ends a configuration walk two cycles early, which
+  changes only timing that the interface leaves free. The first-access times
   of the reset cases depend on the cycle of each release and must be moved
   when a release moves.
 - Not yet done: an MDIO case (the model reports MDIO commands as not
-  modelled), the late-primitive spy, a case in which a commit meets a
+  modelled; the four-state run checks the MDIO frames of its case bit for
+  bit), the late-primitive spy, a case in which a commit meets a
   TTC_MAX_AGE change inside an SOB's band (the model reports it as not
   modelled).
