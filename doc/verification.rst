@@ -1421,8 +1421,10 @@ The check was seen to fail on a scratch copy of ``rtl/`` in which the
 reset of ``mdc`` was removed from ``l0tp_mdio``
 (``python3 tb/fourstate/run.py --variant A --rtl COPY``). MDC was unknown
 in all 86,100 samples, and the MDIO transactions gave no MDC pulse. The
-frame check failed on three more copies of ``l0tp_mdio`` on commit
-6de2dbb: with the station driving the first turnaround bit of a read, MDIO
-was unknown in 169 samples; with the half-period count one short, the MDC
-period was 400 ns; with the count stuck, neither bus had a transaction.
+frame check failed on four more copies of ``l0tp_mdio`` on commit
+6de2dbb: with the PHY address sent in place of the register address, the
+bits of both buses differed from bit 44 or 45 on; with the station driving
+the first turnaround bit of a read, MDIO was unknown in 169 samples; with
+the half-period count one short, the MDC period was 400 ns; with the count
+stuck, neither bus had a transaction.
 Both variants pass it on that commit, A in 44 s and B in 42 s.
