@@ -103,22 +103,19 @@ placer    = --placer heap --placer-heap-timingweight $(call timing_weight,$(1)) 
 pnr_opts  = --85k --package CABGA554 --speed 8 $(call placer,$(1)) --router router2 --detailed-timing-report
 FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 
-# The shell is placed in the run of B's committed seed, and A is placed with
-# every shell cell locked to B's sites, so that run's folder is part of A's
-# inputs. B's core fills half the core band and routes with its own shell
-# on every seed, but with A's shell locked it stalled in router2 on most
-# seeds of three make full runs: A's shell and the core boundary made 10 %
-# and 82 % more wire than B's own (runs/full_closure.md). A's core needs a
-# third of B's LUTs and routes with B's shell. The committed seed is 1: in
-# the trial runs of the band to y 45 (runs/b_band.md) B routed on seeds 1 to
-# 4, and seed 1's placement met every clock, local_clk too, while seed 2's
-# missed 125 MHz on port 6's receive clock, which A would have inherited.
-SHELL_VARIANT  := B
-LOCKED_VARIANT := A
+# The shell is placed in the run of A's committed seed, and B is placed with
+# every shell cell locked to A's sites, so that run's folder is part of B's
+# inputs. Each stream's window registers, the shell side of the boundary
+# into the core, keep to the shell columns of that stream's stripe in every
+# run (SHELL_WINDOWS), so that A's shell placement leaves them where B's
+# lanes read them. Without that, B with A's shell locked routed on three
+# seeds of e795b4a and none of e5ae4ec, with 82 % more wire on the boundary
+# nets than B placed whole; with it, and router2's rip-up, B locked to A's
+# shell met every clock on all four seeds of 775d6c7 (runs/shell_in_a.md).
+SHELL_VARIANT  := A
+LOCKED_VARIANT := B
 COMMITTED_SEED := 1
-# 1 keeps the shell's window registers in the shell columns of each
-# stream's stripe (flow/floorplan.py), in every run
-SHELL_WINDOWS  := 0
+SHELL_WINDOWS  := 1
 export L0TP_SHELL_WINDOWS := $(SHELL_WINDOWS)
 locked    = $(filter $(LOCKED_VARIANT),$(1))
 lock_inputs = $(if $(call locked,$(1)),flow/shell_pairing.py flow/shell_lock.py)
