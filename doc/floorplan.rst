@@ -5,11 +5,12 @@ The die is split into two fixed regions, each one rectangle. The core
 region is a band across the full width of the upper third of the die and
 holds the lanes, masks, ordering and merge of the variant core. The shell
 region is every logic tile below it and holds everything else. The shell
-is placed once, in the run of variant B on the committed seed, and variant
-A is placed with every shell cell locked to the site it has there, so only
+is placed once, in the run of variant A on the committed seed, and variant
+B is placed with every shell cell locked to the site it has there, so only
 the contents of the core region differ between the two images. In B each
-searched stream's part of the core keeps to a fifth of the band (section
-Cell assignment). ``flow/floorplan.py`` sets up the regions and the lock.
+searched stream's part of the core keeps to a fifth of the band, and in
+both variants the shell's window registers of each stream keep to the
+shell columns of that stream's fifth (section Cell assignment). ``flow/floorplan.py`` sets up the regions and the lock.
 nextpnr runs it before placement (``--pre-place``), and
 ``flow/placement_png.py`` draws the core region over the placement
 pictures.
@@ -149,7 +150,15 @@ stream too. Left free, the window registers of all five streams lay beside
 the stores in the middle of the band and reached the lanes of the outer
 stripes across it. A stripe of its own for the free cells, with narrower
 stream stripes, or rows of their own below the stripes, stopped HeAP in
-its first iteration (``runs/b_band.md``). Each stripe holds
+its first iteration (``runs/b_band.md``).
+
+The shell side of the window bits, the 150 window registers of each
+stream's store (nets ``window[150j]`` to ``window[150j + 149]``), keeps to
+a region with the columns of stream j's stripe and the full height of the
+shell, in both variants (``SHELL_WINDOWS`` in the Makefile). A's shell
+placement then leaves them above the lanes of B that read them. Regions of
+the shell rows 47 to 57 alone stopped HeAP in its first iteration
+(``runs/shell_in_a.md``). Each stripe holds
 2,694 to 2,702 LUTs and 3,214 flip-flops of B at commit 24089f7, 32.9 to
 34.3 % of its LUTs. Without stripes HeAP packed the masks' selections of
 all five streams into one block and router2 stalled on some seeds in the
@@ -192,46 +201,47 @@ step of CI run it for both variants.
 Shell lock
 ----------
 
-``make full`` places and routes B on the committed seed in the regions
-(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 1, whose
-B placement met every clock in the trial runs of the band to y 45, while
-seed 2's missed on port 6's receive clock, ``runs/b_band.md``).
+``make full`` places and routes A on the committed seed in the regions
+(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 1).
 ``flow/shell_lock.py extract`` then writes the site of every shell cell of
 the routed netlist into ``shell_placement.json`` in that run's folder, and
-it refuses a shell cell inside the core region. When A is placed, the
+it refuses a shell cell inside the core region. When B is placed, the
 floorplan script reads that file (``L0TP_SHELL_PLACEMENT``) and sets the
 BEL attribute of every shell cell. HeAP binds such cells with user strength
 before it starts, and neither HeAP nor the annealing refinement moves them.
-A's core cells are confined to the core region. The shell placement is
-rebuilt by the flow and never committed. A's run folders are named after
-B's, so a new B placement makes new A runs. B's other seeds are placed and
-routed as a whole, like its committed seed.
+B's core cells are confined to the core region and its stripes. The shell
+placement is rebuilt by the flow and never committed. B's run folders are
+named after A's, so a new A placement makes new B runs. A's other seeds are
+placed and routed as a whole, like its committed seed.
 
-A's core is placed before that, in a run of the whole of A in the regions
+B's core is placed before that, in a run of the whole of B in the regions
 without the lock, with the same settings and seed (``make core-place``,
 nextpnr ``--no-route``). ``flow/shell_lock.py extract-core`` writes the site
 of every core cell of that run into ``core_placement.json`` and refuses a
 core cell outside the core region, and the floorplan script locks the core
 cells to those sites (``L0TP_CORE_PLACEMENT``) in the run that locks the
-shell. That run therefore places nothing and routes A with B's shell and
+shell. That run therefore places nothing and routes B with A's shell and
 the core both fixed. With only the shell locked, HeAP ended its main loop
 after four iterations, because the locked shell's own wire length held its
 solved length above 80 % of the legal one, and it packed the core against
-the boundary (``runs/full_stripes.md``). A's core placements do not depend
-on B, so ``make full`` runs them beside B's seeds.
+the boundary (``runs/full_stripes.md``). B's core placements do not depend
+on A, so ``make full`` runs them beside A's seeds.
 
-Up to commit e5ae4ec the roles were the other way round: A placed the
-shell and B was locked to it. The core placed without the lock meets its
-own shell, not the other variant's. With A's shell locked, B's locked runs
-routed on at most three of four seeds and on none in the ``make full`` run
-of e5ae4ec, while B placed and routed whole, without a lock, routed on all
+A placed the shell in two earlier attempts, and B locked to it did not
+meet its clocks on enough seeds. The core placed without the lock meets its
+own shell, not the other variant's. In e795b4a B's locked runs routed on
+three of four seeds and missed the receive clocks and local_clk; in
+e5ae4ec they routed on none, while B placed and routed whole routed on all
 four seeds. Over B's own placement of seed 2 of e5ae4ec, A's shell had
 10 % more half-perimeter wire length in the shell's nets (212,943 against
 192,682 tile steps) and 82 % more in the nets that cross the boundary
 (39,095 against 21,482), and router2 used about 1,000,000 wires against
-about 900,000 for B placed whole. A's core, a third of B's, routed with
-B's shell on all four seeds in 30 to 72 router2 iterations
-(``runs/full_closure.md``). Earlier attempts at placing B's core against
+about 900,000 for B placed whole (``runs/full_closure.md``). From e5ae4ec
+to 775d6c7 B therefore placed the shell and A, a third of B's core, was
+locked to it. The third attempt keeps the window registers of the shell
+in their streams' columns and routes with router2's timing-driven rip-up,
+and B locked to A's shell met every clock on all four seeds of 775d6c7
+(``runs/shell_in_a.md``). Earlier attempts at placing B's core against
 A's boundary failed: the shell's 1,139 boundary flip-flops locked to A's
 sites packed the core against the boundary again and router2 stalled near
 7,500 overused wires, the same flip-flops kept movable within two tiles of
@@ -272,8 +282,8 @@ for the locked variant only, moves each flip-flop whose pairing differs to
 the input that the placing run used (104 flip-flops in the runs of
 ``runs/floorplan.md``, 1,714 in A's runs with B's shell of e5ae4ec).
 
-``flow/shell_lock.py compare`` reads the routed netlist of B's committed
-seed and each of A's, and
+``flow/shell_lock.py compare`` reads the routed netlist of A's committed
+seed and each of B's, and
 fails on a shell cell whose site differs, a shell flip-flop whose data
 input differs, a shell cell missing from either netlist, or a shell cell
 without a site.
@@ -281,7 +291,7 @@ without a site.
 What is identical
 -----------------
 
-The shell comparison checks, for every A run, the following against B's
+The shell comparison checks, for every B run, the following against A's
 committed seed:
 
 - the site of every shell cell, which includes every I/O buffer, every
