@@ -14,7 +14,8 @@ ROWS = [
     ("TRELLIS_FF", "flip-flops (TRELLIS_FF)"),
     ("DP16KD", "block RAM (DP16KD)"),
     ("TRELLIS_IO", "I/O pins (TRELLIS_IO)"),
-    ("IOLOGIC", "I/O logic cells (IOLOGIC)"),
+    ("IOLOGIC", "I/O logic cells, side banks (IOLOGIC)"),
+    ("SIOLOGIC", "I/O logic cells, top and bottom banks (SIOLOGIC)"),
     ("EHXPLLL", "PLLs (EHXPLLL)"),
     ("DCCA", "global clocks (DCCA)"),
 ]

@@ -7,7 +7,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "..", "..", "flow", "resources.py")
-KEYS = ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "IOLOGIC", "EHXPLLL", "DCCA")
+KEYS = ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL",
+        "DCCA")
 
 
 def write_run(folder, utilization):
