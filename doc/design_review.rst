@@ -378,10 +378,14 @@ Findings during the design
      - Shell netlist of the current sources, with seven transmit synchronizers
        of two kept flip-flops each. The worst local_clk path is no longer a
        reset net in A's run of the first seed race nor in A's CI run of 491f238
-       (runs/pnr_third.md). B's worst local_clk path in those runs is not
-       recorded, and other paths were not examined. Control unit out of
-       context (runs/ooc_control.md), whose worst local_clk path was a unit
-       reset before the change.
+       (runs/pnr_third.md). In the eight runs of 775d6c7 (runs/shell_in_a.md)
+       no worst local_clk path starts at a reset synchronizer (they run in
+       port 5's transmit MAC, the PHY reset control, from the configuration
+       RAM into the endpoint and from an MDIO master); of the
+       routes without rip-up on 3627e3a, B seed 2's ran from the MDIO
+       master's unit reset (7.26 ns of routing, runs/ripup.md). Control unit
+       out of context (runs/ooc_control.md), whose worst local_clk path was
+       a unit reset before the change.
    * - D11
      - Receive port 0 is reset while the core reads one of its frames. The
        reset empties the read side of the frame FIFO, but the unpack is not
@@ -462,12 +466,13 @@ Findings during the design
        The masks test each stream's conditions beside that stream's lanes,
        and in B each stream's lanes, mask part and condition copies keep
        to a fifth of the band with the stream's window registers
-       (``flow/floorplan.py``, stripes of 33 to 34 % LUT fill). After the
-       make full run of e5ae4ec the shell is placed in B's
-       run of the committed seed and A is locked to it; A's core is placed
-       in a run of A without the lock and then locked with B's shell.
-     - Covered in part: tests/flow/test_floorplan.py checks the stripes
-       and the cell assignment. Without stripes B routed on two of four
+       (``flow/floorplan.py``, stripes of 33 to 34 % LUT fill). The shell
+       is placed in A's run of the committed seed, with each stream's
+       window registers in the shell columns of its stripe, and B is
+       locked to it; B's core is placed in a run of B without the lock and
+       then locked with A's shell.
+     - tests/flow/test_floorplan.py checks the stripes, the shell window
+       regions and the cell assignment. Without stripes B routed on two of four
        seeds in each make full run (seeds 1 to 3 of ef37e33, 1, 2 and 4 of
        4049632, 2 and 4 of ed8a648, 3 and 4 of 34af078). With stripes B
        placed and routed whole routed on all four seeds of 34af078, but
@@ -478,7 +483,12 @@ Findings during the design
        in three runs of this netlist. On the netlist of 31d5d1b B routed
        on seed 4 only; with the window registers in their stripes and the
        band to y 45 it routed on all four seeds in the trial runs and in
-       the make full run of 24089f7 (runs/b_band.md).
+       the make full run of 24089f7 (runs/b_band.md). With A placing the
+       shell, the window registers in their columns and router2's rip-up,
+       B locked to A's shell met every clock on all four seeds of 775d6c7,
+       the runs that the make full run of 2797be8 reuses
+       (runs/shell_in_a.md). Covered: every run of both variants routed
+       and met every clock in that run.
    * - D17
      - About 275 bits of the active configuration in A and 326 in B go from
        shell flip-flops straight into the core's carry chains and LUTs, so

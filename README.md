@@ -65,9 +65,9 @@ Other targets:
 |---|---|
 | `make synth VARIANT=A` | shell and core synthesis, joined netlist |
 | `make bit VARIANT=B SEED=2` | place, route and pack one variant and seed |
-| `make full` | both variants on seeds 1 to 4 in the floorplan, B placed and routed whole, A with its core placed in a run of A without the lock and then placed and routed with the shell of B's committed seed and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (5,400 by default) |
-| `make shell-lock` | B on the committed seed and the shell placement taken from it |
-| `make core-place SEED=2` | A placed without the lock, and the core's sites taken from it |
+| `make full` | both variants on seeds 1 to 4 in the floorplan, routed with router2's timing-driven rip-up, A placed and routed whole, B with its core placed in a run of B without the lock and then placed and routed with the shell of A's committed seed and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, the interface timing check, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (5,400 by default) |
+| `make shell-lock` | A on the committed seed and the shell placement taken from it |
+| `make core-place SEED=2` | B placed without the lock, and the core's sites taken from it |
 | `make coverage` | every case on line-coverage models, per variant and merged, at least 90 % |
 | `make netlist-smoke` | the case `full_rate` on the synthesized netlist of each variant |
 | `make four-state` | the top level in Icarus with four-state values, every control output known after reset |
