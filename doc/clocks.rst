@@ -423,15 +423,15 @@ Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the worst routed delay of each row in the place-and-route
-run of variant A, seed 1, of commit 73d7489 in ``make full`` (run folder
-``A-s1-df9454527dba-1d791717a0ad-c2f49cdcbe61``, ``runs/full_payload.md``).
+run of variant A, seed 1, of commit 2797be8 in ``make full`` (run folder
+``A-s1-5e4a86c3b607-4245c6eea581-a70b2ad8f30d``, ``runs/shell_in_a.md``).
 ``flow/crossing_delays.py`` reads a run and fails on a delay above its
 bound, on a row without a path and on a crossing that no row lists. The
 delay is nextpnr's arrival time, clock to output plus logic and routing,
 without clock insertion, skew or setup. Where a row has several bounds, its
 delays are given in the same order. The asynchronous assertions into
 ``l0tp_reset_sync`` and into each receive MAC's own reset synchronizer are
-counted without a bound (159 paths, worst 5.36 ns). The check first failed
+counted without a bound (159 paths, worst 6.81 ns). The check first failed
 on the run of commit 79c99bb with the MAC's synchronizer as 35 unlisted
 crossings, and was then taught its cell names.
 
@@ -454,13 +454,13 @@ write-side row, on a write input or register without a routed delay, on a
 register behind the RAM in a clock other than that of its read address, and
 on any part of a row that finds no path.
 
-The write-side figures come from the run of variant A, seed 1, of commit
-24089f7 in ``make full`` (run folder
-``A-s1-1409c8e72a7f-4245c6eea581-69d3e697f9d4``). The run of variant B,
-seed 1, of that commit (``B-s1-1409c8e72a7f-75500960c301-de247446318d``)
-gave 12.89 ns, 17.56 ns and 13.92 ns. With the bound of the scaler copy FIFO
-set to 14.0 ns in a copy of this document, the check failed on the run of A
-with 8 paths above it, the worst at 14.84 ns.
+Over the eight runs of that ``make full`` the write-side figures lie at
+4.43 to 5.39 ns for the scaler copy FIFO, 12.96 to 14.02 ns for the trigger
+FIFO and 8.05 to 8.97 ns for the outcome FIFO. In the run of 24089f7, when
+the sum still added the arrival at the write inputs, the check failed with
+the bound of the scaler copy FIFO set to 14.0 ns in a copy of this
+document, on 8 paths above it, the worst at 14.84 ns; the tests of the
+check fail a bound set below the figure.
 
 .. list-table::
    :header-rows: 1
@@ -470,52 +470,52 @@ with 8 paths above it, the worst at 14.84 ns.
      - Routed delay
      - Bound
    * - Committed and free pointers, ports 0 to 4
-     - 1.39 ns
+     - 1.86 ns
      - 8.0 ns
    * - Committed and free pointers, port 6
-     - 1.17 ns
+     - 1.32 ns
      - 8.0 ns
    * - Frame FIFO data, ports 0 to 4 and 6
-     - 7.12 ns, 6.05 ns
+     - 6.80 ns, 5.97 ns
      - 12.5 ns, 8.0 ns
    * - Configuration transfer pointers and data
-     - 1.25 ns, 6.50 ns
+     - 1.38 ns, 8.11 ns
      - 8.0 ns, 12.5 ns
    * - TTC_MAX_AGE
-     - 1.37 ns
+     - 1.63 ns
      - 25.0 ns
    * - Scaler copy FIFO pointers and data
-     - 5.57 ns
+     - 3.71 ns
      - 8.0 ns
    * - Trigger and outcome FIFO pointers
-     - 1.20 ns
+     - 1.18 ns
      - 12.5 ns
    * - Trigger and outcome FIFO data
-     - 12.09 ns, 7.87 ns
+     - 12.67 ns, 7.33 ns
      - 25.0 ns, 12.5 ns
    * - BUSY wait count
-     - 1.55 ns
+     - 1.16 ns
      - 12.5 ns
    * - Record slot counters
-     - 1.36 ns
+     - 1.13 ns
      - 8.0 ns
    * - Record words and marker flags
-     - 6.22 ns
+     - 6.45 ns
      - 8.0 ns
    * - ARP request
-     - 2.25 ns
+     - 2.04 ns
      - 8.0 ns
    * - Scaler requests, SOB news and copy taken
-     - 1.38 ns, 1.61 ns
+     - 1.73 ns, 2.24 ns
      - 12.5 ns, 8.0 ns
    * - Level and pulse synchronizers
-     - 2.48 ns, 3.24 ns, 3.27 ns
+     - 2.87 ns, 4.12 ns, 3.22 ns
      - destination period
    * - Scaler copy FIFO write side
-     - 14.84 ns
+     - 4.43 ns
      - 16.0 ns
    * - Trigger and outcome FIFO write side
-     - 17.79 ns, 14.54 ns
+     - 13.39 ns, 8.05 ns
      - 50.0 ns, 25.0 ns
 
 Resets
@@ -871,7 +871,92 @@ standard, so the routed skew is zero in the timing data at every corner.
 Routed interface figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-ROUTED_TABLE
+The figures of the eight runs of ``make full`` of commit 2797be8, in ns,
+from ``io_timing.txt`` in each run folder. ttc_clk's offset at the global
+network is 0.625 to 0.674 ns in every run (TTC_CLK's input buffer, 0.25 ns
+to CLKI, 0.696 ns from CLKOS to CLKFB and 0.15 ns to the global buffer),
+before the global network and the PLL's static phase offset. The TTC
+outputs leave the same cells in every run, and their t_out is 2.66 to
+3.04 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Run
+     - TTC output setup
+     - TTC output hold
+     - TTC input setup
+     - TTC input hold
+     - RGMII receive setup
+     - RGMII transmit skew
+   * - A seed 1
+     - 2.49
+     - 12.48
+     - 5.65
+     - 12.40
+     - 0.45
+     - 0.000
+   * - A seed 2
+     - 2.49
+     - 12.48
+     - 6.02
+     - 11.86
+     - 0.45
+     - 0.000
+   * - A seed 3
+     - 2.49
+     - 12.48
+     - 5.48
+     - 12.37
+     - 0.45
+     - 0.000
+   * - A seed 4
+     - 2.49
+     - 12.48
+     - 5.84
+     - 12.19
+     - 0.45
+     - 0.000
+   * - B seed 1
+     - 2.49
+     - 12.48
+     - 5.67
+     - 12.21
+     - 0.45
+     - 0.000
+   * - B seed 2
+     - 2.49
+     - 12.48
+     - 5.65
+     - 12.40
+     - 0.45
+     - 0.000
+   * - B seed 3
+     - 2.49
+     - 12.48
+     - 5.71
+     - 12.23
+     - 0.45
+     - 0.000
+   * - B seed 4
+     - 2.49
+     - 12.48
+     - 5.65
+     - 12.40
+     - 0.45
+     - 0.000
+   * - Required
+     - 1.0
+     - 1.0
+     - 1.0
+     - 1.0
+     - 0
+     - ±0.3
+
+With the receiver setup of the TTC system set to 8.0 ns
+(``--budget ttc_out_rx_setup=8.0``) the check fails on B seed 1 of
+3627e3a with a setup margin of -0.51 ns (``runs/interface_timing.md``).
 
 MDIO
 ~~~~
