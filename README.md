@@ -85,214 +85,164 @@ unchanged. `build/` may be a link to a cache folder.
 
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures are from the `make full` run of commit
-24089f7 (`runs/b_band.md`), whose RTL, constraints and flow are those of
-this commit; only the list of known timing misses, which is read after
-place and route, was emptied after it, and the coverage check made
-stricter. `make full` then ran to success on commit e97dc8e, reusing that
-run's place and route. CI passed on clean clones of commit 47c8a66 in
-413 s and of commit e97b7b7, whose later commits change only run records
-and the README, in 408 s (`runs/ci.md`).
+2797be8, whose RTL, constraints and flow settings are those of this commit;
+its place-and-route runs are the run folders of the trial of 775d6c7
+(`runs/shell_in_a.md`), which the flow reuses because their inputs are the
+same. CI passed on a clean clone of commit fee5b7e, with an empty HOME, in 452 s
+(`runs/ci.md`); the later commits change only run records, the README and
+the release notes.
 
-Timing closure is reached for both variants with every clock, local_clk
-included, and no listed miss. The shell is placed in B's run of the
-committed seed 1 and A is placed with every shell cell locked to B's
-sites. In the `make full` run of 24089f7 every run of both variants on
-seeds 1 to 4 routed with hold met; A met every clock on seeds 1, 2 and 3
-and B on seeds 1 and 3 (section Timing). The closure verdict needs the
-committed seed and one other, every crossing is within its routed bound
-and the shell comparison passes on every seed of A.
+Timing closure is reached for both variants with every clock met, setup
+and hold, on all four seeds, with no listed miss and no
+`--timing-allow-fail`. The shell is placed in A's run of the committed seed
+1, and B is placed with every shell cell locked to A's sites, with each
+stream's window registers kept in the shell columns of that stream's
+stripe. Every run routes with router2's timing-driven rip-up
+(`runs/ripup.md`). Every interface budget is met from routed figures, with
+the figures that no source on this machine gives marked assumed (clock and
+reset plan, section Interface budgets).
 
-Met:
+### Timing
+
+`make full` of commit 2797be8, in MHz, hold met on every clock of every
+run; A seed 1 places the shell and every B run has it locked:
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 102.15 | 100.39 | 107.47 | 90.33 | 100.02 | 95.41 | 92.51 | 90.38 |
+| local_clk | 125 | 129.94 | 136.18 | 127.71 | 129.63 | 126.15 | 127.24 | 126.33 | 132.03 |
+| rx_clk 0 to 6, slowest | 125 | 155.84 (port 6) | 167.87 (port 6) | 163.59 (port 2) | 168.63 (port 6) | 156.23 (port 6) | 151.65 (port 6) | 150.26 (port 5) | 154.61 (port 6) |
+| ttc_clk | 40 | 78.29 | 76.44 | 76.61 | 75.54 | 79.53 | 79.47 | 81.02 | 74.64 |
+
+local_clk has the least margin: 126.15 MHz on B seed 1, against 125 MHz.
+Its worst paths are short (two to four LUTs) and their delay is mostly
+routing in the shell, which fills 65 % of its LUTs. Without the rip-up, on
+the RTL of 3627e3a, local_clk missed on B seeds 1 and 4 and on all four A
+seeds locked to B's shell, at 111.67 to 122.31 MHz (`runs/ripup.md`).
+
+Resources of the committed seed (`python3 flow/resources.py` on the runs of
+A seed 1 and B seed 1):
+
+| Resource | A | B | Available |
+|---|---|---|---|
+| LUT4 sites (TRELLIS_COMB) | 34,116 (40.8 %) | 46,144 (55.2 %) | 83,640 |
+| of which distributed RAM | 620 | 708 | |
+| distributed RAM write ports (TRELLIS_RAMW) | 155 | 177 | 10,455 |
+| flip-flops (TRELLIS_FF) | 37,319 (44.6 %) | 42,911 (51.3 %) | 83,640 |
+| block RAM (DP16KD) | 118 (56.7 %) | 130 (62.5 %) | 208 |
+| I/O pins (TRELLIS_IO) | 130 | 130 | 365 |
+| I/O logic, side banks (IOLOGIC) | 77 | 77 | 224 |
+| I/O logic, top and bottom banks (SIOLOGIC) | 17 | 17 | 141 |
+| PLLs (EHXPLLL) | 2 | 2 | 4 |
+| global clocks (DCCA) | 10 | 10 | 56 |
+
+### Met
 
 - Both variants synthesize from one source. The shell is synthesized once
   with the core as a black box and joined with each variant's core, and a
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell. Both variants pack into the device in
-  every CI run; at commit 79c99bb A needs 32,175 TRELLIS_COMB (38 %) and
-  B 44,654 (53 %), with 110 DP16KD each.
-- CI runs in 7 to 19 minutes from a clean clone (`runs/ci.md`): 1,148 s
-  at commit f960160 with an empty HOME, beside two place-and-route runs,
-  417 s at commit cbf33f4 on an otherwise idle machine, 541 s at commit
-  b39cc7f beside a `make full` run, a coverage run and the netlist smoke
-  cases, and 413 s at commit 47c8a66.
-- 89 of the 95 top-level case runs (48 cases in both variants, one in B
-  only) match the model with zero differences, and the other six are listed
-  misses (see Open): full-rate traffic on all five streams, the late
-  edge, consecutive inserts to one slot, a control primitive with a RICH
-  partner, bad frames, CHOKE, BUSY (also held for 1.05 ms), drifting
-  clocks, ARP, a reset of each clock domain alone in mid-traffic with an
-  access in the first cycle after it, PHY_RESET of the farm port, a TTC
-  clock stop during a message and just after one, an oscillator stop with
-  and without recovery, an SOB without EOB with the beam off and with work
-  in flight, commits in mid-burst (settings and farm address), commits
-  whose copy reaches the core from 4.9 µs before to 8 cycles after an SOB
-  and in the SOB's own cycle, an end-of-burst copy held back by a farm
-  backlog, core resets among dense candidates, an SOB without EOB after a
-  burst with its EOB, refused register requests, an SOB while the stores
-  clear after a TTC loss and a request at the register port's first
-  release. Every case checks six conservation rules on every stream, the
-  largest trigger latency against 1 ms, the farm framing and when each farm
-  frame leaves; 112 of 121
-  burst scalers of A and 113 of 122 of B are compared with the model in at
-  least one case, and the rest are listed with their reason.
+  every CI run.
+- 97 of the 105 top-level case runs (53 cases, 52 of them in both
+  variants) match the model with zero differences, and the other eight are
+  listed misses (see Open). The cases cover full-rate traffic on all five
+  streams, the late edge, consecutive inserts to one slot, a control
+  primitive with a RICH partner, bad frames, CHOKE, BUSY (also held for
+  1.05 ms), drifting clocks, ARP, a reset of each clock domain alone in
+  mid-traffic with an access in the first cycle after it, PHY_RESET of the
+  farm port, TTC clock stops, an oscillator stop with and without
+  recovery, SOBs without EOB, commits in mid-burst and near an SOB, a
+  commit that changes TTC_MAX_AGE inside an SOB's band, an end-of-burst
+  copy held back by a farm backlog, arrivals after the end-of-burst copy,
+  scaler snapshots on request, MDIO reads and writes checked bit by bit at
+  MDC, core resets among dense candidates, refused register requests and
+  the first release of the register port. Every case checks six
+  conservation rules on every stream, the largest trigger latency against
+  1 ms, the farm framing and when each farm frame leaves; 117 of 121 burst
+  scalers of A and 118 of 122 of B are compared with the model in at least
+  one case, and the rest are listed with their reason.
+- The long cases pass in both variants, among them 1 MHz of triggers for
+  1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`, every one of 1,173 farm
+  records sent, no drop, largest latency 30.49 µs) and `sim_speed`, whose
+  triggers exceed what the farm link carries and which the model now
+  follows through the record FIFO and its credit.
 - No port accepts a transfer while the logic behind it is in reset: reset
   checks bound into the testbench watch every frame FIFO, asynchronous
   FIFO, crossing, the TTC block and the PHYs in every case
-  (`doc/verification.rst`, section Resets). A bound check compares the
-  core's configuration copy with the time base's at every stage load.
-- 1 MHz of triggers for 1.1 ms (`tests/cases/long/full_rate_1mhz.yaml`):
-  every one of 1,173 farm records sent, no drop, largest latency 30.49 µs,
-  in both variants.
-- Line coverage of the RTL by the top-level cases: A 94.4 %, B 94.4 %,
-  merged 94.5 % on the RTL of commit 24089f7 (`make coverage-kept`, run
-  beside its `make full`), and A 94.6 %, B 94.6 %, merged 94.7 % with the
-  cases of commit b5f3910 (`python3 flow/coverage.py`); every uncovered
-  line has a reason, and the check fails on a line without one or on a
-  reason that names no line.
-- The control endpoint decides the response length with the status and
-  registers the last flag a byte ahead (commit 31d5d1b). Its unit tests
-  and all 78 case runs pass on it; the case outputs were not compared byte
-  for byte with the earlier ones.
+  (`doc/verification.rst`, section Resets).
+- Line coverage of the RTL by the top-level cases: A 95.6 %, B 95.6 %,
+  merged 95.7 % (`make coverage-kept` in `make full` of 2797be8); every
+  uncovered line has a reason, and the check fails on a line without one
+  or on a reason that names no line.
+- Interface timing from routed figures on every run of `make full`
+  (`flow/io_timing.py`, `runs/interface_timing.md`): the TTC PLL feeds
+  back from ttc_clk, TRIG_VALID and TRIG_DATA leave ODDRX1F cells on the
+  falling edge of ttc_clk, and the worst margins over the eight runs are
+  TTC output setup 2.49 ns and hold 12.48 ns against 1.0 ns required, TTC input setup 5.48 ns and hold 11.86 ns, RGMII receive setup 0.45 ns with the assumed zero hold, and no routed transmit skew (clock and reset plan, section Routed interface figures). MDC is local_clk divided by 52, 2.40 MHz, within the clause 22
+  limit with the oscillator 100 ppm fast.
+- Every crossing is within its routed bound on all eight runs, the write
+  side of the three distributed-RAM FIFOs included (clock and reset plan,
+  sections RAM write side and Routed crossing delays).
+- The shell comparison passed on B seeds 1 to 4: 51,219 shell cells, none moved, missing or with another data input.
 - The four-state run of the top level in Icarus shows every control
-  output known from the last reset release on, with 22 TTC messages in
-  its window (CI). The smoke case `full_rate` on the synthesized netlist
-  of each variant matches the model and the RTL's outputs at commit
-  24089f7 (`make netlist-smoke-kept-A` and `-B`, whose passes `make full`
-  keeps; 1,228 s for A and 1,619 s for B beside other runs).
-- The model runs a full burst in 186 s (A) and 339 s (B) on one core
-  (`runs/model_speed.md`); the model, flow and testbench script tests
-  pass, and the model's planted faults are all caught.
-- CI catches 23 planted faults: 22 drawn by `flow/mutate.py` (rows 1 to 5
-  over the store, trigger queue and LPF, rows 7 to 11 over the variant
-  core, control block, record builder, transmit MAC and LPF, rows 12 to 16
-  and 18 to 24 over the top level, shared blocks, receive side, lanes and
-  merge, all of these by top-level cases) and one written by hand; row 17
-  is equivalent (`tests/mutations.csv`). The run of commit c3e24ea took
-  8 min 26 s on three cores.
+  output known from the last reset release on and checks its MDIO frames
+  bit by bit (CI). The smoke case `full_rate` on the synthesized netlist
+  of each variant matches the model and the RTL's outputs (1,090 s for A and 1,520 s for B in `make full` of 2797be8; the committed seed packs into bitstreams of 1,203,784 bytes for A and 1,413,262 bytes for B).
+- CI catches 23 planted faults: 22 drawn by `flow/mutate.py` over the
+  store, trigger queue, LPF, variant core, control block, record builder,
+  transmit MAC, top level, shared blocks, receive side and search, and one
+  written by hand; drawn row 17 is shown equivalent (`tests/mutations.csv`,
+  `doc/verification.rst`, section Planted faults).
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
-- Every row of the design review names a test that passes
-  (`doc/design_review.rst`); R7, R11, S6, D10 and D16 are covered in part
-  and say so.
-- A full 4.3 s burst at the table's rates, with network reordering, ran
-  in Verilator for each variant through `make bursts` on the RTL of commit
-  e9f85b2 and matched the model with zero differences and no adopted
-  decision: A sent and recorded 2,026,383 triggers and B 1,696,051 (1,606
-  merged), largest latency 31.21 us and 31.14 us, no late primitive,
-  collision rates of 0.11 to 1.68 % per stream (`runs/burst.md`). The runs
-  took 4.7 and 5.1 hours with saves every 10 ms. They were not repeated
-  on the RTL of cae84d9 or of 79c99bb. At cae84d9 every output of the 74
-  earlier case runs was byte-identical except the commit responses on
-  port 6 (one local_clk cycle earlier), the PHY5 release (two cycles
-  later) and the SOB trace line (`runs/full_serial.md`). The changes of
-  79c99bb (stream parts of the masks, receive reset synchronizers in the
-  MAC, two trigger queue copies, register cuts) keep every release and
-  every output cycle; all 78 case runs pass on them, but their outputs
-  were not compared byte for byte with the earlier ones. A stop between
-  saves and inside a save resumes to byte-identical outputs on a short
-  burst.
+- Every row of the design review names a test or run that covers it
+  (`doc/design_review.rst`).
 - Every bit between the shell and the core leaves a flip-flop and enters
   flip-flops only (`flow/boundary_check.py`, run by `make synth` and CI's
-  pack step). The configuration enters the core word by word, so the
-  boundary carries 1,034 bits in A and 1,133 in B (rows D17 and D18).
+  pack step).
 - Placement is repeatable: two runs of one netlist, settings and seed gave
-  byte-identical routed netlists (`runs/floorplan.md`).
-- Both variants route on every seed in the floorplan (core band across
-  the top to y 45, shell below it) with hold met on every clock. B is
-  placed and routed whole, and in B each searched stream's lanes, mask
-  part, condition copies and window registers keep to a fifth of the band
-  (`doc/floorplan.rst`, section Cell assignment). B's run of the committed
-  seed 1 places the shell; A's core is placed in a run of A without the
-  lock and A is then routed with B's shell and that core locked. In the
-  run of 24089f7 A routed on all four seeds (48 to 68 router2 iterations)
-  and B on all four (53 to 112 iterations); the committed seed packs into
-  bitstreams of 1,195,606 bytes (A) and 1,392,395 bytes (B).
-- The shell comparison passed on A seeds 1 to 4 of 24089f7: 51,166 shell
-  cells, none moved, missing or with another data input. The packer's
-  constant drivers go to the region of the flip-flop they are paired with
-  (review row D19), and 1,714 shell flip-flops of A take the data input
-  that B's run gave them. The receive clock trees and the ttc_clk tree of
-  the two variants matched pip for pip in the runs of cbc5c9c and 79c99bb,
-  when A placed the shell; that comparison was not repeated since.
-- Every crossing is within its routed bound on all eight runs of 24089f7
-  (`doc/clocks.rst`).
-- Receive logic at 125 MHz: the shell is mapped by ABC for the least
-  average LUT depth, the receive MAC's byte tests come from registers a
-  stage early and the frame FIFO converts its free pointer in two steps
-  (review row D20). In the run of 24089f7 the slowest receive clock is
-  132.49 MHz or more on seven runs and 118.15 MHz (port 6) on B seed 2.
-- The same commit, settings and seed give the same figures on another
-  machine from an empty cache (A seeds 1 and 2 and B seeds 1 and 3 of
-  ef37e33 repeated the run of 73d7489 figure for figure), and A's figures
-  of 4049632 repeat those of 064c419, whose A netlist is the same.
+  byte-identical routed netlists (`runs/floorplan.md`), and B seed 1
+  repeated its placer figures iteration for iteration when routed again
+  with the rip-up (`runs/ripup.md`).
+- The hand-off documents are in `doc/`: the operations guide, the board
+  hand-off with its generated pin table, the pin and bank plan, the clock
+  and reset plan and the floorplan.
+- Full 4.3 s bursts at the table's rates, with network reordering, ran in
+  Verilator for each variant through `make bursts` on the RTL of commit
+  e9f85b2 and matched the model with zero differences: A sent and recorded
+  2,026,383 triggers and B 1,696,051 (1,606 merged), largest latency
+  31.21 us and 31.14 us (`runs/burst.md`). The bursts on the RTL of
+  3627e3a, which is the RTL of this commit, were started in a checkout of
+  that commit and are recorded in `runs/burst.md` once they end.
 
-### Timing
+### Open
 
-`make full` of commit 24089f7 (`runs/b_band.md`), in MHz, hold met on
-every clock of every run:
-
-| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
-|---|---|---|---|---|---|---|---|---|---|
-| core_clk | 80 | 98.16 | 96.26 | 95.45 | 98.48 | 97.12 | 97.73 | 95.86 | 96.26 |
-| local_clk | 125 | 129.75 | 129.94 | 125.36 | 115.26 | 133.08 | 115.87 | 128.93 | 118.32 |
-| rx_clk 0 to 6, slowest | 125 | 145.58 (port 6) | 144.40 (port 6) | 158.28 (port 6) | 159.82 (port 2) | 161.37 (port 2) | 118.15 (port 6) | 147.75 (port 6) | 132.49 (port 6) |
-| ttc_clk | 40 | 86.69 | 84.25 | 81.95 | 91.79 | 87.77 | 88.51 | 84.31 | 90.22 |
-
-Closure needs every clock met on the committed seed 1 and at least one
-other: A meets on seeds 1, 2 and 3, B on seeds 1 and 3. The misses of the
-other seeds are routing detours in the shell, which fills 65 % of its
-LUTs: local_clk on A seed 4 inside port 6's transmit MAC (7.39 of 8.68 ns
-routing), on B seed 2 from a unit reset synchronizer to a reset input
-(7.95 of 8.63 ns) and on B seed 4 in the trigger path's crossing (7.15 of
-8.45 ns), and port 6's receive clock on B seed 2 in a receive MAC path of
-five LUTs (7.17 of 8.46 ns). `flow/timing_misses.txt` lists no miss.
-
-local_clk was a listed miss until the run of 24089f7, after these attempts:
-control block register stages and a reset synchronizer per unit
-(`runs/ooc_control.md`); the long paths of the store, SOB decision,
-request FIFO, transmit MAC and record builder cut at their cause
-(`runs/ooc_*.md`); the floorplan with the configuration moved word by word
-(`runs/full_serial.md`); the endpoint's opcode direction and last index
-registered (`runs/full_stripes.md`); the shell mapped for the least
-average LUT depth (review row D20, 108.46 to 129.80 MHz on 44e8de0). On
-44e8de0 the worst path of five of seven runs ran from the request header's
-count through the response length adder and the last-byte compare into
-the endpoint's state and port 6's transmit MAC. Commit 31d5d1b decides the
-response length with the status and registers the last flag a byte ahead.
-
-Open:
-
-- Not every seed meets every clock: A seed 4 misses local_clk and B seeds
-  2 and 4 miss local_clk, B seed 2 port 6's receive clock too (section
-  Timing). B's routing margin was small before the band grew to y 45:
-  with the band to y 44, B did not route on two of five seeds
-  (`runs/b_band.md`), so a change that adds core logic can cost seeds
-  again (review row D16).
-- The shell is placed in B's run, not A's. With A's shell locked, B did
-  not route on any seed of e5ae4ec, which is why B places the shell; this
-  departs from a flow in which A placed it, and A's shell is no longer
-  tested with B.
-- The crossing check's row for the scaler copy FIFO reads the routed
-  arrival at the register after the distributed RAM, and nextpnr times
-  that RAM's output only from its read address in local_clk, not from the
-  write clock, so the row measures the read path and bounds it by one
-  local_clk period. It failed on B seed 4 of 34af078 at 8.39 ns, where
-  local_clk itself missed. The write side of the three distributed-RAM
-  FIFOs (scaler copy, trigger, outcome) has rows of its own, bounded by two
-  read periods (clock and reset plan, section RAM write side). Their figure is
-  a pessimistic sum that takes the RAM's write-to-output delay from the
-  Trellis timing data, since nextpnr has none, and the scaler copy FIFO's
-  was 14.84 ns of 16.0 ns on A seed 1 of 24089f7. The block RAM FIFOs
-  have no write-side figure, because the timing data gives none for a
-  write on one port and a read on the other. Their margin is more than
-  three read periods.
+- The timing data that nextpnr uses give the global clock network no
+  delay and have no figure for the PLL's static phase offset or the DELAYG
+  taps. These are assumed in the interface budgets; the insertion delay of
+  the global network takes its own amount from the TTC output setup margin,
+  and the RGMII receive margins assume that SCLK_ZEROHOLD's 59 taps cancel
+  the clock path. None was measured on hardware.
+- local_clk meets with 1 % to 9 % margin, and a change in the shell
+  re-rolls every placement; without the rip-up it missed on six of seven
+  routed runs of 3627e3a (`runs/ripup.md`).
+- Which of the two changes of the third attempt, the shell window regions
+  or the rip-up, let B route and meet with A's shell was not separated,
+  and the 750 window nets still take about twice the wire of B placed
+  whole (`runs/shell_in_a.md`).
+- The block RAM FIFOs have no routed write-side figure, because the timing
+  data give none for a write on one port and a read on the other; their
+  margin is the time that the write pointer's synchronizer guarantees,
+  more than three read periods. The distributed-RAM write-side figure is a
+  pessimistic sum, because the read arrival includes the route from the
+  read address.
 - No check in the flow counts LUT levels; the depths quoted for the
   receive logic (review row D20) come from a script run outside it.
 - nextpnr checks hold after routing and `flow/timing_summary.py` reports it
-  per clock, but the check leaves out crossings between unrelated clocks,
-  I/O paths and the skew of the global clock network, and nextpnr 0.11
-  applies the delay between clocks related through fabric logic with the
-  wrong sign, so the summary takes no such clock as met (`runs/hold.md`).
+  per clock, but the check leaves out crossings between unrelated clocks
+  and the skew of the global clock network, and nextpnr 0.11 applies the
+  delay between clocks related through fabric logic with the wrong sign,
+  so the summary takes no such clock as met (`runs/hold.md`).
 - `tests/known_misses.txt` lists four cases in both variants
   (`doc/verification.rst`, section Listed misses): a frame that the
   unpack reads across an SOB without EOB is reported by the model as not
@@ -311,6 +261,12 @@ Open:
   eight slots are busy, a backlog that the model's trigger timing band does
   not allow, and one that ends a configuration walk two cycles early, which
   changes only timing that the interface leaves free. The first-access times
-  of the reset cases depend on the cycle of each release and must be moved
+  of the reset cases and of `ttc_restart_sob`, `rx6_release_request` and
+  `rx6_release_cut` depend on the cycle of each release and must be moved
   when a release moves.
+- A primitive accepted (not late) after the end-of-burst copy is reported
+  by the model as not modelled; no case sends traffic after an EOB with the
+  copy taken.
+- The LPF sets no drive strength and sets a pull only on MDIO and INT_N;
+  the board hand-off shows the rest as not set.
 - Not yet done: the late-primitive spy.

@@ -58,3 +58,14 @@ left out, as in every row of the check. The block RAMs' margin rests on the
 cycle count alone. These runs are of 24089f7, older than the RTL of this
 record's commit, and the figures are to be taken again from the release
 runs.
+
+## Later change
+
+The first version of the sum also added the latest arrival at the RAM's
+write inputs. The RAM takes them on the write edge from which the write
+pointer's time is counted, and nextpnr times them to that edge in the
+write clock, so they are now reported and not added (commit 7d0af49). In
+the `make full` run of 2797be8 the write-side figures are 4.43 to 5.39 ns
+for the scaler copy FIFO (bound 16.0 ns), 12.96 to 14.02 ns for the trigger
+FIFO (50.0 ns) and 8.05 to 8.97 ns for the outcome FIFO (25.0 ns) over the
+eight runs.
