@@ -631,10 +631,11 @@ still samples it, and the order of the two releases is free.
        reset values, burst numbering restarts at 1, and the snapshot bank
        keeps its last contents.
 
-Note that the present RTL does not flush the trigger queue when ttc_clk is
-reset alone. Triggers already forwarded to the sender, up to three, never
-receive an outcome, every later outcome is discarded as stale, and the queue
-stops releasing records until the next TTC loss or core reset. *Pending*.
+A reset of ttc_clk alone takes the trigger FIFO's ttc_clk side out of
+ready, and the queue handles that as it handles a TTC loss
+(``l0tp_trigger_queue``, ``ttc_gone``): the triggers already forwarded to
+the sender are marked lost, and forwarding starts again once both sides of
+the FIFO are ready (case ``ttc_reset``).
 
 PHY_RESET (interface document, section Register map) resets no domain of
 the device. Each transmit port holds its PHY in reset only between frames:
