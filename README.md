@@ -207,13 +207,16 @@ A seed 1 and B seed 1):
 - The hand-off documents are in `doc/`: the operations guide, the board
   hand-off with its generated pin table, the pin and bank plan, the clock
   and reset plan and the floorplan.
-- Full 4.3 s bursts at the table's rates, with network reordering, ran in
+- A full 4.3 s burst at the table's rates, with network reordering, ran in
   Verilator for each variant through `make bursts` on the RTL of commit
-  e9f85b2 and matched the model with zero differences: A sent and recorded
-  2,026,383 triggers and B 1,696,051 (1,606 merged), largest latency
-  31.21 us and 31.14 us (`runs/burst.md`). The bursts on the RTL of
-  3627e3a, which is the RTL of this commit, were started in a checkout of
-  that commit and are recorded in `runs/burst.md` once they end.
+  3627e3a, which is the RTL of this commit, and matched the model with zero
+  differences and no adopted decision: A sent and recorded 2,026,383
+  triggers and B 1,696,051 (1,606 merged), largest latency 31.21 us and
+  31.14 us, no late primitive, collision rates of 0.11 to 1.68 % per
+  stream, in 2.2 and 2.6 hours with saves every 10 ms (`runs/burst.md`).
+  The testbench and model of this commit add cases and modelling that the
+  burst's stimulus does not exercise, and the bursts were not run again on
+  them.
 
 ### Open
 

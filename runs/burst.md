@@ -228,3 +228,58 @@ Not checked: the peak memory of the compares was not recorded (9.0 GB
 was seen during B's, well under the 32 GB that the run reserves), and the
 saves of these two runs were not stopped and resumed; the stop-and-resume
 behaviour rests on the short runs above.
+
+## Bursts on the RTL of 3627e3a
+
+Runs of 2026-12-23 through `make bursts` in a checkout of commit 3627e3a,
+whose RTL is that of release 1.0: TTC outputs from ODDRX1F cells on the
+falling edge of ttc_clk, the TTC PLL fed back from CLKOS, the MDIO
+master's default divider of 52. The testbench, model and case are those of
+3627e3a (run folders `burst-A-a1d1083ff33d` and `burst-B-9c72e1f00f7e`);
+the later commits add cases, the MDIO, snapshot, after-copy, backlog and
+age-limit modelling and the farm frame timing check to the model and
+testbench, none of which the burst's stimulus exercises, and the bursts
+were not run again on them. The two simulations ran side by side, beside
+place-and-route runs that loaded the machine to 15 to 25.
+
+### Variant A
+
+    burst A: simulate: PASS (4300254.0 us in 8022.8 s, 4486128 frames in, 198586 frames out, 2026383 TTC messages, 8047 s in this session)
+    burst A: compare: PASS (0 differences, 0 adopted decisions, 956 s)
+    burst A: latency: largest of 2026383: 31.21 us (ttc.txt:1018205, timestamp 5266f5d), limit 1000 us
+    burst A: farm: 2026383 trigger records in 198575 frames, 2026383 TTC messages over 4299994.3 us, 0.471 MHz
+
+Conservation held on every stream in the scalers read back and in the
+farm's end-of-burst scaler records. The model's report of the burst gives
+the same counts as the run on e9f85b2 above, stream for stream and mask
+for mask: no late primitive, collision rates of 0.11 % (stream 4) to
+1.68 % (streams 1 and 2), so that 98.32 to 99.89 % of the received
+primitives of each stream were stored and swept, 145,843 control triggers
+and 2,026,383 candidates, triggers, TTC messages and farm records.
+
+### Variant B
+
+    burst B: simulate: PASS (4300254.0 us in 9467.9 s, 4486128 frames in, 196793 frames out, 1696051 TTC messages, 9492 s in this session)
+    burst B: compare: PASS (0 differences, 0 adopted decisions, 919 s)
+    burst B: latency: largest of 1696051: 31.14 us (ttc.txt:1003654, timestamp 610cda7), limit 1000 us
+    burst B: farm: 1696051 trigger records in 196782 frames, 1696051 TTC messages over 4299994.3 us, 0.394 MHz
+
+Conservation held on every stream. The model counts 1,697,657 candidates,
+of which the merge joined 1,606 duplicate pairs, leaving 1,696,051
+triggers, TTC messages and farm records, and the masks' figures are those
+of the run on e9f85b2 above.
+
+### Summary
+
+| Variant | Triggers sent and recorded | Farm frames | Largest latency | Differences from the model | Simulation | Compare |
+|---|---|---|---|---|---|---|
+| A | 2,026,383 | 198,575 | 31.21 us | 0 | 2.2 h | 16 min |
+| B | 1,696,051 | 196,782 | 31.14 us | 0 | 2.6 h | 15 min |
+
+Every count of the outputs is the one of the run on e9f85b2. The moved
+TTC launch does not change when the TTC system samples each beat, so the
+trigger timing and the records are unchanged; the outputs were compared
+with the model, not byte for byte with the earlier run's. The runs took
+about half the time of the earlier ones, on a less loaded machine. Not
+checked: the peak memory of the compares was not recorded, and no save of
+these runs was stopped and resumed.
