@@ -1,0 +1,138 @@
+Release Notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first complete build of the Level-0 trigger processor
+for the LFE5U-85F, speed grade 8, CABGA554: variant A with the RICH stream
+as the fixed reference and variant B with any reference per mask and the
+merge, from one source. It is the commit of the main branch that adds these
+notes. Its RTL, constraints and flow settings are those of commit 2797be8,
+and every figure below names the run that made it.
+
+Bitstreams
+~~~~~~~~~~
+
+``make full`` on a checkout of 2797be8 packs the committed seed 1 of each
+variant (``ecppack --compress``):
+
+======= ======================================================================= ==========
+Variant SHA-256                                                                 Bytes
+======= ======================================================================= ==========
+A       ``cc2b73651fac1cf18dd7a812be8dd4e6bebd9850448dfa8dc6bbd832928274a8``    1,203,784
+B       ``0b6dca687e2db954f24922f055d6e09b872b566a0b5d460ab48b56c407f35d05``    1,413,262
+======= ======================================================================= ==========
+
+The shell is placed in A's run of seed 1 and B is placed with every shell
+cell locked to A's sites (floorplan, section Shell lock), so the two images
+share the placement of every shell cell.
+
+Resources
+~~~~~~~~~
+
+From the routed runs of seed 1 (``python3 flow/resources.py``):
+
+==================================================== ================= ================= =========
+Resource                                             A                 B                 Available
+==================================================== ================= ================= =========
+LUT4 sites (TRELLIS_COMB)                            34,116 (40.8 %)   46,144 (55.2 %)   83,640
+of which distributed RAM                             620               708
+distributed RAM write ports (TRELLIS_RAMW)           155               177               10,455
+flip-flops (TRELLIS_FF)                              37,319 (44.6 %)   42,911 (51.3 %)   83,640
+block RAM (DP16KD)                                   118 (56.7 %)      130 (62.5 %)      208
+I/O pins (TRELLIS_IO)                                130               130               365
+I/O logic, side banks (IOLOGIC)                      77                77                224
+I/O logic, top and bottom banks (SIOLOGIC)           17                17                141
+PLLs (EHXPLLL)                                       2                 2                 4
+global clocks (DCCA)                                 10                10                56
+==================================================== ================= ================= =========
+
+Timing
+~~~~~~
+
+``make full`` of 2797be8, in MHz. Every run of both variants on seeds 1 to
+4 met every clock, setup and hold, with router2's timing-driven rip-up and
+no ``--timing-allow-fail``; the closure check needs the committed seed and
+one other and found all four.
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+Clock        Target A s1   A s2   A s3   A s4   B s1   B s2   B s3   B s4
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+core_clk     80     102.15 100.39 107.47 90.33  100.02 95.41  92.51  90.38
+local_clk    125    129.94 136.18 127.71 129.63 126.15 127.24 126.33 132.03
+rx_clk, low  125    155.84 167.87 163.59 168.63 156.23 151.65 150.26 154.61
+ttc_clk      40     78.29  76.44  76.61  75.54  79.53  79.47  81.02  74.64
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The interface budgets are met from routed figures on every run (clock and
+reset plan, section Routed interface figures): TTC output margins 2.49 ns
+setup and 12.48 ns hold against 1.0 ns, TTC input margins at least 5.48 ns
+and 11.86 ns, RGMII receive setup margin 0.45 ns with the assumed zero
+hold, no routed RGMII transmit skew. Every crossing is within its routed
+bound on all eight runs.
+
+Verification
+~~~~~~~~~~~~
+
+CI (``make ci`` through ``.ci/run``) passed on a clean clone of commit
+fee5b7e with an empty HOME in 452 s (``runs/ci.md``).
+
+* Top-level cases: 97 of 105 case runs match the model with zero
+  differences, and the other eight, four cases in both variants, are
+  listed misses (known issues, below).
+* Line coverage by the top-level cases: A 95.6 %, B 95.6 %, merged 95.7 %
+  (``make full`` of 2797be8).
+* The smoke case on the synthesized netlists matches the model and the RTL
+  (1,090 s for A, 1,520 s for B, ``make full`` of 2797be8); the four-state
+  run in Icarus shows every control output known after reset.
+* Planted faults: 22 drawn rows and one written by hand are caught and
+  drawn row 17 is shown equivalent (``tests/mutations.csv``); two probe
+  faults pass every case (verification guide, section Planted faults).
+
+Full bursts
+~~~~~~~~~~~
+
+A 4.3 s burst at the table's rates, with network reordering, ran for each
+variant through ``make bursts`` on the RTL of commit 3627e3a, which is the
+release's RTL, and matched the model with zero differences and no adopted
+decision (``runs/burst.md``):
+
+======= ============================ =========== ================ ============= ==========
+Variant Triggers sent and recorded   Farm frames Largest latency  Differences   Simulation
+======= ============================ =========== ================ ============= ==========
+A       2,026,383                    198,575     31.21 µs         0             2.2 h
+B       1,696,051 (1,606 merged)     196,782     31.14 µs         0             2.6 h
+======= ============================ =========== ================ ============= ==========
+
+No primitive was late, and the collision rates were 0.11 % to 1.68 % per
+stream, so 98.32 % to 99.89 % of each stream's primitives were stored and
+swept. The testbench and model of the release add cases and modelling that
+the burst's stimulus does not exercise; the bursts were not run again on
+them.
+
+Known issues
+~~~~~~~~~~~~
+
+* The global clock network's insertion delay, the PLL's static phase offset
+  and the DELAYG tap delay are not in the timing data that nextpnr uses and
+  are assumed in the interface budgets; none was measured on hardware.
+* local_clk meets with 1 to 9 % margin; without router2's rip-up it missed
+  on six of seven routed runs of 3627e3a.
+* Four cases are listed misses in both variants: ``sob_without_eob_beam``
+  (a frame read across an SOB without EOB is not modelled),
+  ``reset_core_in_flight`` (a trigger leaving the core as a core reset
+  arrives is counted by the RTL and not by the model), ``eob_with_beam``
+  (a record built from primitives after an EOB leaves after that burst's
+  scaler frames and counts in the next burst, which may be an RTL fault)
+  and ``rx6_release_cut`` (the model expects an answer to a request that
+  port 6's power-up release cuts).
+* A trigger whose third beat was sampled up to four ticks before a TTC
+  clock stop can lose its record although the TTC system received it
+  (specification, section TTC clock stop).
+* The block RAM FIFOs have no routed write-side figure; the hold check
+  leaves out crossings between unrelated clocks and the global network's
+  skew; no check in the flow counts LUT levels.
+* The LPF sets no drive strength and a pull only on MDIO and INT_N.
+
+The README's Open list gives each with its reason.

@@ -81,6 +81,30 @@ Every build stage writes into `build/` under a folder named after a hash of
 its inputs' content, so results are reused only while their inputs are
 unchanged. `build/` may be a link to a cache folder.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds the release notes
+(`doc/release_notes.rst`), which give its bitstream hashes, resources,
+timing per clock and seed, CI run, full bursts, coverage, planted faults
+and known issues. Its RTL, constraints and flow settings are those of
+commit 2797be8, and `make full` of 2797be8 made its full-size figures:
+
+- Both variants meet every clock, setup and hold, on all four seeds, with
+  the shell placed in A's run of seed 1 and B locked to it; the closure
+  check, the shell comparison (51,219 shell cells), the crossing check and
+  the interface timing check pass on every run.
+- Bitstreams of the committed seed: A SHA-256 `cc2b7365...` (1,203,784
+  bytes), B SHA-256 `0b6dca68...` (1,413,262 bytes); the release notes give
+  both hashes whole.
+- Line coverage 95.6 % (A), 95.6 % (B), 95.7 % merged; the netlist smoke
+  case passes for both variants.
+- 97 of 105 top-level case runs match the model, and the other eight are
+  listed misses; the full bursts of both variants on the release RTL match
+  the model with zero differences (`runs/burst.md`).
+- CI passed on a clean clone of fee5b7e in 452 s.
+
+What is open is listed under Status, section Open, with its reason.
+
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
