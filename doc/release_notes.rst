@@ -28,6 +28,12 @@ The shell is placed in A's run of seed 1 and B is placed with every shell
 cell locked to A's sites (floorplan, section Shell lock), so the two images
 share the placement of every shell cell.
 
+``make full`` on a fresh clone of the release commit bbaadc9 with an empty
+build folder gave the same two hashes, the same routed configurations of
+A and B seed 1 byte for byte, the same frequencies on all eight runs and
+the same coverage, and every check passed (netlist smoke 1,020 s for A and
+1,354 s for B).
+
 Resources
 ~~~~~~~~~
 

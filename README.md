@@ -83,7 +83,7 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds the release notes
+Release 1.0 is commit bbaadc9, which adds the release notes
 (`doc/release_notes.rst`), which give its bitstream hashes, resources,
 timing per clock and seed, CI run, full bursts, coverage, planted faults
 and known issues. Its RTL, constraints and flow settings are those of
@@ -101,7 +101,9 @@ commit 2797be8, and `make full` of 2797be8 made its full-size figures:
 - 97 of 105 top-level case runs match the model, and the other eight are
   listed misses; the full bursts of both variants on the release RTL match
   the model with zero differences (`runs/burst.md`).
-- CI passed on a clean clone of fee5b7e in 452 s.
+- CI passed on a clean clone of fee5b7e in 452 s and of bbaadc9 in 405 s.
+- `make full` on a fresh clone of bbaadc9 with an empty build folder
+  reproduced both bitstream hashes, every frequency and the coverage.
 
 What is open is listed under Status, section Open, with its reason.
 

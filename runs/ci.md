@@ -34,6 +34,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 47c8a66 | control endpoint's response length and last flag registered, core band to y 45 with the window registers in their stripes, committed seed 1 (beside the netlist smoke case of B) | 78 passed | 10 drawn and 1 hand-written caught | pass | 413 s |
 | e97b7b7 | coverage check strict on reasons, run records and README, on an otherwise idle machine | 78 passed | 10 drawn and 1 hand-written caught | pass | 408 s |
 | fee5b7e | TTC outputs from ODDRX1F cells, TTC PLL fed back from CLKOS, MDC divider checks, interface timing and write-side checks, MDIO, snapshot, after-copy, backlog and age-limit modelling, new cases and planted-fault draw, shell placed in A's run (beside two full-burst simulations) | 97 passed, 8 listed misses | 22 drawn and 1 hand-written caught, 1 equivalent | pass | 452 s |
+| bbaadc9 | release notes, README, run records and a clock plan note after fee5b7e, beside a make full run from an empty build folder | 97 passed, 8 listed misses | 22 drawn and 1 hand-written caught, 1 equivalent | pass | 405 s |
 
 Lines from the run of commit 874bb2d:
 
