@@ -345,7 +345,10 @@ class Core:
 
 
 class Triggers:
-    def __init__(self, candidates, opener, members, merged, fired, triggered, control):
+    def __init__(self, candidates, opener, members, merged, fired, triggered, control,
+                 last=None):
+        self.last = opener if last is None else last
+        self.joins = np.zeros(0, dtype=np.int64)
         self.tick = candidates.tick[opener]
         self.fine = candidates.fine[opener]
         self.reference = candidates.stream[opener]
@@ -398,11 +401,12 @@ def merge_candidates(candidates, window):
     sizes = np.bincount(group)
     single = sizes[group] == 1
     opener = list(np.nonzero(single)[0])
+    last = list(opener)
     members = list(1 << candidates.stream[single])
     fired = list(candidates.fired[single])
     triggered = list(candidates.triggered[single])
     control = list(candidates.control[single])
-    joined = 0
+    joins = []
     stream = candidates.stream
     current = None
     for index in np.nonzero(~single)[0].tolist():
@@ -414,19 +418,24 @@ def merge_candidates(candidates, window):
             fired[current] |= int(candidates.fired[index])
             triggered[current] |= int(candidates.triggered[index])
             control[current] = control[current] or bool(candidates.control[index])
-            joined += 1
+            last[current] = index
+            joins.append(index)
             continue
         current = len(opener)
         opener.append(index)
+        last.append(index)
         members.append(bit)
         fired.append(int(candidates.fired[index]))
         triggered.append(int(candidates.triggered[index]))
         control.append(bool(candidates.control[index]))
     order = np.argsort(np.array(opener, dtype=np.int64), kind='stable')
     opener = np.array(opener, dtype=np.int64)[order]
+    last = np.array(last, dtype=np.int64)[order]
     members = np.array(members, dtype=np.int64)[order]
     merged = (members & (members - 1)) != 0
-    return Triggers(candidates, opener, members, merged,
-                    np.array(fired, dtype=np.int64)[order],
-                    np.array(triggered, dtype=np.int64)[order],
-                    np.array(control, dtype=bool)[order]), joined
+    triggers = Triggers(candidates, opener, members, merged,
+                        np.array(fired, dtype=np.int64)[order],
+                        np.array(triggered, dtype=np.int64)[order],
+                        np.array(control, dtype=bool)[order], last)
+    triggers.joins = np.array(joins, dtype=np.int64)
+    return triggers, len(joins)

@@ -29,6 +29,7 @@ TRACE_FIELDS = {
     'RECV': (2, 'stream count', None),
     'TSOB': (2, 'decision ts', 'ALR'),
     'WAIT': (3, 't fine ticks', None),
+    'COVF': (2, 'tick count', None),
 }
 
 

@@ -7,6 +7,7 @@ import struct
 import numpy as np
 
 from . import core, credit, formats, mdio, registers, snapshots, stops
+from . import order as ordering
 from .files import load_outputs, load_stimulus, load_trace
 from .rules import MASK32, forced_end, sequence_gaps, signed32, ttc_too_old
 from .registers import port_scaler
@@ -428,6 +429,7 @@ class Prediction:
         self.notes = []
         self.agreed = {}
         self.mdio = []
+        self.lost_ticks = []
 
     @property
     def farm_records(self):
@@ -520,6 +522,7 @@ class Model:
         self.snapshots = snapshots.Snapshots(self)
         self.cutoff_ps = None
         self.nested = False
+        self.buffer = None
 
     # record differences and adoptions
     def differ(self, kind, text):
@@ -1775,6 +1778,7 @@ class Model:
                     self.out.notes.append(text)
                 elif unswept:
                     self.differ('conservation', text)
+            candidates, wait = self.order_buffer(burst, candidates, forced)
             if self.variant == 'B':
                 triggers, joined = core.merge_candidates(candidates, config['merge_window'])
             else:
@@ -1788,6 +1792,13 @@ class Model:
             counters[registers.SC_CONTROL_TRIGGERS] += engine.counters['control_triggers']
             counters[registers.SC_CANDIDATES] += engine.counters['candidates']
             counters[registers.SC_MERGED] += joined
+            if forced is not None and self.following(burst) is not None and len(triggers.joins):
+                # a join leaves the merge past the freeze when the buffer was still busy
+                late = ordering.join_cycles(triggers.joins, candidates.tick, wait,
+                                         config['horizon']) > ordering.freeze_cycle(
+                                             burst.forced_now, burst.forced_phase)
+                counters[registers.SC_MERGED] -= int(late.sum())
+                self.following(burst).counters[registers.SC_MERGED] += int(late.sum())
             counters[registers.SC_TRIGGERS] += len(triggers)
             if burst.spill is not None and burst.index + 1 < len(self.out.bursts):
                 self.add_engine_counts(self.out.bursts[burst.index + 1].counters, burst.spill)
@@ -1799,7 +1810,78 @@ class Model:
                 counters[registers.SC_BURST_TICKS] = forced_end(
                     burst.forced_now, config['horizon'], SOB_OFFSET)[1]
             ps = self.ps_at(burst, triggers.tick + config['horizon'] + TRIGGER_LATENCY_TICKS)
+            ps = ps + wait[triggers.last] * self.tick_ps / 2
             burst.triggers = TriggerTable(triggers, burst, np.asarray(ps, dtype=np.float64))
+
+    # Every swept tick passes the ordering buffer, a tick each two cycles. At
+    # an SOB without EOB the new burst's first tick follows the old burst's
+    # last one after three cycles and the SOB's phase, and the buffer carries
+    # over. Each other burst starts with the buffer empty.
+    def order_buffer(self, burst, candidates, forced):
+        low, high = burst.sweep
+        before = self.out.bursts[burst.index - 1] if burst.index else None
+        base = 0
+        if before is not None and before.forced_now is not None and before.stop is None \
+                and self.buffer is not None and self.buffer.last_load is not None:
+            if before.forced_phase is None:
+                self.differ('unmodelled', 'burst %d: the ordering buffer at an SOB without EOB '
+                            'of unknown phase' % burst.number)
+            base = self.buffer.last_load + 3 + (before.forced_phase or 0)
+        else:
+            self.buffer = ordering.Buffer()
+        ticks, first, counts = np.unique(candidates.tick, return_index=True, return_counts=True)
+        if low > high:
+            ticks = ticks[:0]
+            counts = counts[:0]
+        has, tick_wait = self.buffer.run(ticks, counts, base, low, max(high, low - 1))
+        if len(ticks) and (ticks[0] < low or ticks[-1] > high):
+            self.differ('unmodelled', 'burst %d: candidates outside the swept ticks %x to %x'
+                        % (burst.number, low & MASK32, high & MASK32))
+
+        # count the candidates of each tick without a slot
+        for tick, count in zip(ticks[~has].tolist(), counts[~has].tolist()):
+            burst.counters[registers.SC_CANDIDATE_OVERFLOW] += count
+            self.out.lost_ticks.append((burst.number, tick & MASK32, count))
+            if self.emit_trace:
+                ps = self.ps_at(burst, tick + burst.config['horizon'] + TRIGGER_LATENCY_TICKS)
+                self.out.trace.append((int(ps), 'COVF %x %x' % (tick & MASK32, count)))
+        # At most three candidates and three lost ones are counted a cycle, so
+        # at an SOB without EOB the counts of the last ticks can pass the freeze.
+        following = self.following(burst)
+        if following is not None and forced is not None and len(ticks):
+            arrivals = ordering.load_cycle(ticks, burst.config['horizon']) + ordering.COUNT_CYCLES
+            freeze = ordering.freeze_cycle(burst.forced_now, burst.forced_phase)
+            for index, keep in ((registers.SC_CANDIDATES, slice(None)),
+                                (registers.SC_CANDIDATE_OVERFLOW, ~has)):
+                total = int(counts[keep].sum())
+                whole = int(counts[keep][arrivals[keep] <= freeze].sum())
+                late = total - ordering.counted_by(arrivals[keep], counts[keep], freeze)
+                if index == registers.SC_CANDIDATES:
+                    # the sweep already gave the new burst every tick past the freeze
+                    late -= total - whole
+                burst.counters[index] -= late
+                following.counters[index] += late
+
+        index = np.repeat(np.arange(len(ticks)), counts)
+        keep = has[index] if len(ticks) else np.zeros(0, dtype=bool)
+        # a candidate leaves a cycle after the one before it in its tick
+        position = np.arange(len(index)) - first[index] if len(ticks) else index
+        return candidates.take(np.nonzero(keep)[0]), (tick_wait[index] + position)[keep]
+
+    def check_lost_ticks(self):
+        lines = self.trace_lines('COVF')
+        if lines is None:
+            return
+        found = sorted((line['tick'], line['count']) for line in lines)
+        expected = sorted((tick, count) for _, tick, count in self.out.lost_ticks)
+        for tick, count in sorted(set(found) - set(expected)):
+            self.differ('COVF', 'tick %x lost %d candidates in the RTL, none in the model'
+                        % (tick, count))
+        for tick, count in sorted(set(expected) - set(found)):
+            self.differ('COVF', 'tick %x lost %d candidates in the model, none in the RTL'
+                        % (tick, count))
+        if found == expected:
+            self.agree('COVF', len(found))
 
     @staticmethod
     def add_engine_counts(counters, counts):
@@ -2769,6 +2851,7 @@ class Model:
         self.decide()
         self.trigger_core()
         self.trigger_path()
+        self.check_lost_ticks()
         if self.nested:
             return self
         self.serve_requests()
