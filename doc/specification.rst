@@ -354,6 +354,40 @@ flagged as merged, and every candidate that joins an open trigger is counted.
 
 Triggers leave the core in order of time.
 
+Ordering buffer
+~~~~~~~~~~~~~~~
+
+The candidates of a tick wait in an ordering buffer of eight slots and
+are sent on one a core_clk cycle, in the order above. Each swept tick, with
+or without candidates, asks for a slot in its load cycle, four cycles after
+its window strobe, and takes one when fewer than eight were busy in the
+cycle before. A tick without candidates keeps its slot for the seven cycles
+after its load cycle. A tick with candidates (load cycle L, n candidates)
+is taken by the sender in cycle
+
+``S = max(L + 8, S' + n')``
+
+where S' and n' belong to the tick with candidates before it, and its
+candidates are sent in cycles S + 1 to S + n. Its slot is busy up to cycle
+S + n. A candidate that leaves the sender w cycles after the S = L + 8 of
+its tick leaves the core w cycles later than one that never waited.
+
+A tick that finds all eight slots busy loses every candidate it has. They
+are counted as candidates and in CANDIDATE_OVERFLOW (0x8F), in the same
+cycles as the candidates of any other tick, and the trace has a COVF line
+for such a tick. Because empty ticks hold up to four slots, a tick is lost
+only when four ticks with candidates are still in the buffer, which needs
+more than two candidates a tick over several ticks. In variant A, with at
+most four candidates a tick, that needs two entries of stream 0 and two of
+the control stream in most ticks of such a run.
+
+A core reset empties the buffer. At an SOB without EOB the buffer goes on:
+the new burst's first tick is loaded three cycles after the old burst's
+last one when the SOB was taken in phase 0, and four cycles after when it
+was taken in phase 1 (every SOB of the testbench falls in phase 1).
+Candidates of the old burst still in the buffer leave with the settings of
+the old burst.
+
 Trigger word
 ~~~~~~~~~~~~
 
@@ -633,6 +667,11 @@ Mask firing and triggering of entry 0                9
 Mask firing and triggering of entry 1                10
 Control primitive and control trigger of the tick    11
 Candidate                                            14
+Join of a candidate in the merge (variant B)         17, plus the cycles it
+                                                     waited in the ordering
+                                                     buffer and the number
+                                                     of candidates sent
+                                                     before it in its tick
 ==================================================== =======================
 
 A tick with four candidates counts the fourth one cycle later, because at

@@ -235,7 +235,7 @@ def conservation_rules(scalers):
     return rules
 
 
-CARRIED_RULES = ('outcomes sent = records sent',)
+CARRIED_RULES = ('outcomes sent = records sent', 'triggers = queue drops + outcomes')
 
 
 # Apply the rules to every end-of-burst set. Fired and triggered counts and
@@ -265,8 +265,10 @@ def check_conservation(out_dir):
         broken = []
         for name, left, right in conservation_rules(scalers):
             # A trigger sent before an SOB without EOB can have its record
-            # counted after it, by the specification's rule, so this rule is
-            # left to the compare with the model there.
+            # counted after it, and one that leaves the core in the last
+            # cycle of the old burst its queue decision, by the
+            # specification's rules, so these rules are left to the compare
+            # with the model there.
             if carried and not flagged and name in CARRIED_RULES:
                 lines.append('%s: %s not checked, work carried over an SOB without EOB (%d and %d)'
                              % (item['source'], name, left, right))

@@ -55,7 +55,9 @@ faults           none             list of kind, stream, count, at_us, until_us,
                                   skip;
                                   kind is bad_fcs, truncated, sequence_gap,
                                   late, future, rx_er, wrong_stream, null_id,
-                                  bad_version or same_slot
+                                  bad_version, same_slot or dense (two
+                                  primitives in each of the given number of
+                                  ticks up to the fault's time)
 events           none             list of at_us (from SOB) with signal and
                                   level (CHOKE, ERROR, BUSY) or kind (SOB,
                                   EOB, TTC_STOP, TTC_START, OSC_STOP,
@@ -309,6 +311,17 @@ class Source:
         fines = np.floor((since / self.tick_ps - ticks) * 256).astype(np.int64)
         return (ticks - self.offset) & 0xFFFFFFFF, fines, epoch
 
+    def add_dense(self, frame, planned_ps, ticks):
+        # put two primitives in each tick before the planned time, at a third
+        # and two thirds of the tick
+        steps = np.arange(2 * ticks)
+        times = planned_ps - self.tick_ps * (ticks - steps // 2) + self.tick_ps * (1 + steps % 2) / 3
+        raws, fines, _ = self.stamp(times)
+        ids = draw_ids(self.rng, len(times), self.ids)
+        merged = sorted(zip(raws.tolist() + frame.raws, fines.tolist() + frame.fines,
+                            ids.tolist() + frame.ids), key=lambda item: item[:2])
+        frame.raws, frame.fines, frame.ids = (list(column) for column in zip(*merged))
+
     def frames_until(self, start_ps, stop_ps, final):
         times, ids, boards = self.draw(start_ps, stop_ps)
         out = []
@@ -350,7 +363,11 @@ class Source:
                 if not isinstance(frame, Frame):
                     frame = Frame(self.stream, board, close_ps, raws.tolist(), fines.tolist(),
                                   ids.tolist())
-                apply_fault(self.faults.pop(0)[1], frame, self.rng, self.extra)
+                planned_ps, fault = self.faults.pop(0)
+                if fault['kind'] == 'dense':
+                    self.add_dense(frame, planned_ps, int(fault.get('ticks', 8)))
+                else:
+                    apply_fault(fault, frame, self.rng, self.extra)
             frames.append(frame)
         due = [f for f in self.extra if f.close_ps < stop_ps or final]
         self.extra = [f for f in self.extra if not (f.close_ps < stop_ps or final)]
