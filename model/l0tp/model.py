@@ -55,6 +55,32 @@ COMMIT_SWAP_TICKS = 199
 RESPONSE_SWAP_TICKS = 99
 COMMIT_BAND_TICKS = 40
 
+# Response to a commit (interface, section Configuration commit). The PHY6
+# FIFO publishes the request 7 RXC cycles after the end of the frame, plus
+# the 2 ns by which the testbench's PHY delays RXC against the data. From the
+# next local_clk edge the response starts after exactly COMMIT_CYCLES, or
+# REFUSED_CYCLES for a refused commit. A commit that waited in the FIFO
+# starts HELD_CYCLES plus the length of the response before it after the
+# start of that response.
+COMMIT_PUBLISH_BYTES = 7
+RX_CLOCK_DELAY_PS = 2000
+COMMIT_CYCLES = 429
+REFUSED_CYCLES = 234
+HELD_CYCLES = 471
+
+# Local cycles that bound how long the endpoint serves a request, from the
+# cycle in which its first word can be taken to its return to IDLE
+ENDPOINT_ENTRY_CYCLES = 24
+ENDPOINT_SEND_CYCLES = 50
+ENDPOINT_SLACK_CYCLES = 24
+WALK_CYCLES = 391
+REFUSED_WALK_CYCLES = 196
+
+# Times around a commit at which an ARP request to PHY6 or a core reset may
+# hold its response back
+ARP_BAND_PS = 2e6
+RELOAD_BAND_PS = 4e6
+
 # TTC loss, with the lock lost 16 periods after a clock stop and back 64 after a restart
 LOCK_LOSS_TICKS = 16
 LOCK_RETURN_TICKS = 64
@@ -702,6 +728,7 @@ class Model:
                     if word >> registers.CONTROL_COMMIT & 1:
                         refused = registers.first_refused(shadow)
                         self.commits.append(dict(ps=item['done_ps'], end_ps=item['end_ps'],
+                                                 line=item['line'],
                                                  seq=bytes(item['payload'][0:2]),
                                                  words=dict(shadow),
                                                  errors=[] if refused is None else [refused]))
@@ -916,14 +943,155 @@ class Model:
     def commit_response(self, commit):
         # The endpoint answers a commit only once the copy is done, but it can
         # wait behind earlier requests, so the response on the wire is used.
+        found = self.response_on_wire(commit['end_ps'], commit['seq'], formats.OPCODE_WRITE)
+        return commit['ps'] + self.ticks(FARM_COMMIT_TICKS) if found is None else found
+
+    def response_on_wire(self, end_ps, seq, opcode):
         if self.outputs is not None:
             for item in self.outputs.tx[6]:
                 data = item['data']
-                if item['ps'] >= commit['end_ps'] and len(data) >= 45 and \
-                        data[12:14] == b'\x08\x00' and data[42:44] == commit['seq'] and \
-                        data[44] == formats.OPCODE_WRITE | 0x80:
+                if item['ps'] >= end_ps and len(data) >= 45 and \
+                        data[12:14] == b'\x08\x00' and data[42:44] == seq and \
+                        data[44] == opcode | 0x80:
                     return item['ps']
-        return commit['ps'] + self.ticks(FARM_COMMIT_TICKS)
+        return None
+
+    # earliest and latest time at which the PHY6 FIFO publishes a request
+    def published(self, item):
+        byte_ps = rx_byte_ps(self.stim.clocks, 6, item['end_ps'])
+        first = item['end_ps'] + COMMIT_PUBLISH_BYTES * byte_ps + RX_CLOCK_DELAY_PS
+        return first, first + byte_ps + self.local_cycle_ps
+
+    # Bounds on when the endpoint returns to IDLE after each request, from the
+    # requests alone. It serves them in order, one at a time. Each entry holds
+    # the bounds left by the requests before it.
+    def endpoint_bounds(self):
+        walks = {c.get('line'): REFUSED_WALK_CYCLES if c['errors'] else WALK_CYCLES
+                 for c in self.commits}
+        resets = sorted(times['stop'].ps for times in self.base_resets)
+        bounds = {}
+        early = late = 0.0
+        for item in self.requests:
+            if item['kind'] == 'dropped':
+                continue
+            while resets and resets[0] <= item['end_ps']:
+                resets.pop(0)
+                early = late = 0.0
+            bounds[item['line']] = (early, late)
+
+            # take the words apart one byte a cycle, test every address, then
+            # write or read each word and send the response
+            payload = item['payload']
+            count = payload[3] if len(payload) > 3 else 0
+            write = len(payload) > 2 and payload[2] == formats.OPCODE_WRITE
+            good = item.get('status') == 0
+            reply = self.reply_bytes(item)
+            least = len(payload) + ENDPOINT_SEND_CYCLES + reply
+            most = ENDPOINT_ENTRY_CYCLES + 7 * -(-len(payload) // 6) + ENDPOINT_SEND_CYCLES \
+                + reply + ENDPOINT_SLACK_CYCLES
+            if good:
+                least += 2 * count + (7 * count if write else count)
+                most += 2 * count + (7 * count if write else count) + 8
+            walk = walks.get(item['line'], 0)
+            least += walk
+            most += walk
+
+            first, last = self.published(item)
+            early = max(first, early) + least * self.local_cycle_ps
+            late = max(last, late) + most * self.local_cycle_ps
+            if 'mdio' in item:
+                late = max(late, item['mdio']['first_ps'] + (
+                    mdio.HELD_NEXT_CYCLES + mdio.START_BAND_CYCLES + ENDPOINT_SEND_CYCLES + reply)
+                    * self.local_cycle_ps)
+        return bounds
+
+    # A commit that finds the endpoint idle and PHY6 free is answered a fixed
+    # time after its request, within one RXC byte (where the testbench starts
+    # the frame) and one local cycle (the crossing). One that waited behind
+    # the request before it follows that request's response exactly.
+    def check_commit_responses(self):
+        bounds = self.endpoint_bounds()
+        served = [item for item in self.requests if item['kind'] != 'dropped']
+        before = dict(zip([item['line'] for item in served], [None] + served[:-1]))
+        requests = {item['line']: item for item in served}
+        cycle = self.local_cycle_ps
+        for commit in self.commits:
+            item = requests.get(commit.get('line'))
+            response = self.response_on_wire(commit['end_ps'], commit['seq'],
+                                              formats.OPCODE_WRITE)
+            if item is None or response is None:
+                continue
+            line = item['line']
+            first, last = self.published(item)
+            cycles = REFUSED_CYCLES if commit['errors'] else COMMIT_CYCLES
+            low, high = first + cycles * cycle, last + cycles * cycle
+            if any(item['end_ps'] - RELOAD_BAND_PS <= times['stop'].ps <= high + RELOAD_BAND_PS
+                   for times in self.base_resets):
+                continue
+            if response <= low - 1:
+                self.differ('timing', 'tx6.txt: response to the commit of frames.txt:%d at %d ps, '
+                            '%.0f ps before the earliest' % (line, response, low - response))
+                continue
+
+            # decide from the requests whether the endpoint was idle, or
+            # surely still busy with the request before once this one was ready
+            early, late = bounds[line]
+            reasons = []
+            held_by = None
+            if late > first:
+                previous = before[line]
+                if early > last + 8 * cycle:
+                    held_by = self.response_on_wire(previous['end_ps'],
+                                                    bytes(previous['payload'][0:2]),
+                                                    previous['payload'][2])
+                    if held_by is None:
+                        reasons.append('the request of frames.txt:%d before it has no response'
+                                       % previous['line'])
+                    else:
+                        low = high = held_by + (HELD_CYCLES + self.reply_bytes(previous)) * cycle
+                else:
+                    reasons.append('the endpoint may still serve frames.txt:%d' % previous['line'])
+            reasons += self.response_hazards(item, high)
+            if reasons:
+                self.adopt('commit', 'response to frames.txt:%d at %d ps taken from the wire: %s'
+                           % (line, response, ', '.join(reasons)))
+                continue
+            if held_by is not None:
+                self.adopt('commit', 'frames.txt:%d waited behind frames.txt:%d, whose response '
+                           'at %d ps is taken as the time base' % (line, before[line]['line'],
+                                                                  held_by))
+            if low - 1 < response < high + 1:
+                self.agree('commit response')
+            else:
+                self.differ('timing', 'tx6.txt: response to the commit of frames.txt:%d at %d ps, '
+                            'expected from %.0f to %.0f ps' % (line, response, low, high))
+
+    # Other work that can hold a commit's response back: an ARP reply on
+    # PHY6, PHY_RESET of PHY6, or the committed copy sent again after a core
+    # reset.
+    def response_hazards(self, item, due_ps):
+        reasons = []
+        for other in self.received:
+            if other['port'] == 6 and other['kind'] == 'arp' and \
+                    due_ps - ARP_BAND_PS <= other['end_ps'] <= due_ps:
+                reasons.append('ARP request of frames.txt:%d' % other['line'])
+        for window in self.phy_windows.get(6, []):
+            stop = float('inf') if window[1] is None else window[1]
+            if window[0] <= due_ps and stop >= item['end_ps']:
+                reasons.append('PHY6 held in reset')
+        for stop in self.stops:
+            if stop.resets_core and \
+                    item['end_ps'] - RELOAD_BAND_PS <= stop.ps <= due_ps:
+                reasons.append('core reset at %d ps' % stop.ps)
+        return reasons
+
+    @staticmethod
+    def reply_bytes(item):
+        # UDP payload of the response, words only for a good read
+        payload = item['payload']
+        if item.get('status') == 0 and payload[2] == formats.OPCODE_READ:
+            return 8 + 4 * payload[3]
+        return 8
 
     def farm_address(self, start_ps):
         # A frame that starts while a commit walks past the farm words can take
@@ -2803,6 +2971,7 @@ class Model:
                 self.agree('ttc')
 
         self.compare_mdio()
+        self.check_commit_responses()
 
         # compare farm frames, register responses and ARP replies, each kind in order
         for port in range(7):
