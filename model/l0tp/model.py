@@ -1062,6 +1062,9 @@ class Model:
                                                                   held_by))
             if low - 1 < response < high + 1:
                 self.agree('commit response')
+            elif held_by is not None:
+                self.differ('timing', 'tx6.txt: response to the commit of frames.txt:%d at %d ps, '
+                            'expected at %.0f ps' % (line, response, low))
             else:
                 self.differ('timing', 'tx6.txt: response to the commit of frames.txt:%d at %d ps, '
                             'expected from %.0f to %.0f ps' % (line, response, low, high))

@@ -126,7 +126,8 @@ def test_held_commit_follows_the_response_before():
 
 
 def test_held_commit_two_cycles_early_is_a_difference():
-    assert len(timing(held(-2))) == 1
+    assert len(timing(held(-2))) == 1 and 'expected at' in timing(held(-2))[0]
+    assert len(timing(held(1))) == 1
 
 
 def test_commit_right_behind_a_request_is_adopted():
