@@ -77,9 +77,11 @@ WALK_CYCLES = 391
 REFUSED_WALK_CYCLES = 196
 
 # Times around a commit at which an ARP request to PHY6 or a core reset may
-# hold its response back
+# hold its response back, and the cycles by which an ARP reply, with its
+# crossing, preamble and gap, can hold back any response
 ARP_BAND_PS = 2e6
 RELOAD_BAND_PS = 4e6
+ARP_REPLY_CYCLES = 100
 
 # TTC loss, with the lock lost 16 periods after a clock stop and back 64 after a restart
 LOCK_LOSS_TICKS = 16
@@ -969,6 +971,8 @@ class Model:
         walks = {c.get('line'): REFUSED_WALK_CYCLES if c['errors'] else WALK_CYCLES
                  for c in self.commits}
         resets = sorted(times['stop'].ps for times in self.base_resets)
+        arps = [other['end_ps'] for other in self.received
+                if other['port'] == 6 and other['kind'] == 'arp']
         bounds = {}
         early = late = 0.0
         for item in self.requests:
@@ -1003,6 +1007,8 @@ class Model:
                 late = max(late, item['mdio']['first_ps'] + (
                     mdio.HELD_NEXT_CYCLES + mdio.START_BAND_CYCLES + ENDPOINT_SEND_CYCLES + reply)
                     * self.local_cycle_ps)
+            replies = sum(first - ARP_BAND_PS <= end_ps <= late for end_ps in arps)
+            late += replies * ARP_REPLY_CYCLES * self.local_cycle_ps
         return bounds
 
     # A commit that finds the endpoint idle and PHY6 free is answered a fixed

@@ -147,3 +147,14 @@ def test_arp_on_phy6_makes_the_time_adopted():
     base = check(frames, [(answer, response(COMMIT))])
     assert not base.out.differences
     assert len(base.out.adopted) == 1 and 'ARP request' in base.out.adopted[0]
+
+
+def test_arp_reply_extends_the_service_of_the_request_before():
+    arp = formats.arp_request(6, SOURCE[0], SOURCE[1])
+    late = check([(6, COMMIT_PS - 10e6, READ), (6, COMMIT_PS, COMMIT)],
+                 []).endpoint_bounds()[2][1]
+    frames = [(6, COMMIT_PS - 10e6, READ), (6, COMMIT_PS, COMMIT), (6, COMMIT_PS - 9.3e6, arp)]
+    frames.sort(key=lambda frame: frame[1])
+    bounds = check(frames, []).endpoint_bounds()
+    with_arp = bounds[max(bounds)][1]
+    assert with_arp - late == model.ARP_REPLY_CYCLES * CYCLE
