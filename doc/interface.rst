@@ -582,10 +582,54 @@ Configuration commit
 
 A write of CONTROL.COMMIT starts a check of all 192 shadow words followed,
 when no field is out of range, by a copy into the committed copy. Together
-they take about 390 local_clk cycles (3.1 µs). A refused commit sets
-CONFIG_ERROR and COMMIT_ERROR and leaves the committed copy as it was. An
-accepted commit increments COMMIT_COUNT, clears CONFIG_ERROR and sets
-CONFIG_PENDING.
+they take 391 local_clk cycles (3.13 µs), and a refused commit stops after
+the check, at 196 cycles. A refused commit sets CONFIG_ERROR and
+COMMIT_ERROR and leaves the committed copy as it was. An accepted commit
+increments COMMIT_COUNT, clears CONFIG_ERROR and sets CONFIG_PENDING.
+
+The response to the commit request is handed to the transmit MAC when the
+check and copy have finished. A request that finds the endpoint idle and
+PHY6 free is answered after a fixed number of cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Stage
+     - Clock
+     - Cycles
+   * - Receive MAC and PHY6 frame FIFO, from the rising edge of RXC that
+       samples the last byte of the request to the FIFO publishing the
+       request
+     - RXC
+     - 8
+   * - Crossing, to the next rising edge of local_clk
+     - local_clk
+     - up to 1
+   * - FIFO read side, endpoint, check and copy and transmit MAC, to the
+       first preamble byte on TXD
+     - local_clk
+     - 429, or 234 when refused
+
+The 429 cycles are 4 on the read side of the FIFO, 26 in the endpoint up to
+the write of CONTROL, 393 for the walk and the busy flag that follows it,
+and 6 in the transmit path. Only the crossing varies, with the phase of RXC
+against local_clk. With both clocks at 125 MHz the response therefore
+starts 3.496 to 3.504 µs after the RXC edge that samples the last byte of
+the request, and 1.936 to 1.944 µs after it when the commit is refused.
+
+The response comes later when other work holds the endpoint or PHY6:
+
+* An earlier request that the endpoint is still serving. The commit request
+  then waits in the FIFO, and its response starts 471 local_clk cycles
+  after the start of the earlier response, plus one cycle for every byte of
+  that response's UDP payload (8 bytes, and 4 more for every word read).
+* The resend of the committed copy after a core reset (below), during which
+  requests wait.
+* An ARP reply that waits or is being sent on PHY6, which goes first
+  (section Register access).
+* PHY_RESET bit 6.
+* The transfer FIFO to core_clk holding two earlier copies (below).
 
 The committed copy then travels to the core word by word. The copy walk
 writes each committed word into a frame FIFO to core_clk as it passes, and

@@ -328,7 +328,7 @@ Step Access  Address          Value        Effect
                                            requests as you need
 2    write   0x0003           0x00000001   CONTROL.COMMIT. The response comes
                                            after the check and the copy,
-                                           about 3.1 µs later.
+                                           about 3.5 µs after the request.
 3    read    0x0002                        STATUS: bit 5 (CONFIG_ERROR) clear
                                            and bit 4 (CONFIG_PENDING) set
 4    read    0x0005                        COMMIT_COUNT: one more than before
