@@ -558,6 +558,72 @@ A, 1,846 triggers left the core, 81 were dropped for want of credit, and
 the records of the other 1,765 left PHY5 in 119 frames. B sent 1,091
 triggers without a drop.
 
+Commit responses
+~~~~~~~~~~~~~~~~
+
+The compare times the response to every commit on ``tx6.txt`` by the rule
+of the interface document, section Configuration commit. It first decides
+from the requests alone whether the endpoint was idle when the commit
+request arrived. For every request it bounds the time that the endpoint
+serves it, from the bytes of the request, the words written or read, the
+check and copy of a commit and the length of the response, and it carries
+both bounds from request to request, because the endpoint serves them in
+order. In the runs below the bounds held for every request with at least
+105 ns to spare on either side, against the end of each service taken from
+its response on the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Commit
+     - Check
+   * - Finds the endpoint idle
+     - Answered in a band of one RXC byte and one local_clk cycle (16 ns)
+       that starts 7 RXC bytes, 2 ns and 429 local_clk cycles (234 when
+       refused) after the end of its request in ``frames.txt``.
+   * - Waited behind the request before it
+     - Answered 471 local_clk cycles, plus the bytes of that request's
+       response payload, after the start of that response, within 1 ps.
+       The time of that response is reported as adopted.
+   * - Found idle or waiting, undecided, or an ARP request to PHY6 ends
+       within 2 µs before the response is due, PHY_RESET holds PHY6, or a
+       core reset lies within 4 µs
+     - None. The time is taken from the wire and reported as adopted with
+       the reason.
+   * - Every commit
+     - Not answered before the earliest time of one that finds the
+       endpoint idle.
+
+A commit within 4 µs of a base reset is left to the check of requests in
+service at the base reset, and a failed check is a ``timing`` difference.
+The 2 ns are the delay of RXC against the data in the testbench's PHY
+model. The band takes one RXC byte because the testbench starts a frame at
+the first RXC launch at or after its time in ``frames.txt``, and one cycle
+for the crossing. At nominal clocks a response lies strictly inside the
+band, so a response two cycles early always falls before it.
+
+In the runs of ``python3 tb/run_case.py --all`` on commit 01e1269, 16
+commits of each variant found the endpoint idle, in ``commit_max_age``,
+``commit_near_sob`` and ``commit_near_sob_cycle``. They were answered
+3,491.8 to 3,498.8 ns after the end of their request in ``frames.txt``, and
+each exactly 3,491.52 ns after the end of its frame on the wire. The first
+commit of every case waits behind the configuration writes and was answered
+479 cycles after the response to the last write, and the commits at 60 µs
+of ``commit_mid_burst`` and ``commit_farm_port`` 487 cycles after the
+response to a read of two words. ``commit_response`` runs the oscillator
+50 ppm slow and the receive clock of PHY6 90 ppm fast and drifting. Its
+four free commits were answered 3,493.9 to 3,499.8 ns after their request,
+with crossings of 1.3 to 3.7 ns, its refused commit after 1,942.0 ns, and
+its commit behind a read of 64 words 735 cycles after that read's response.
+Its commits that met an ARP reply and a one-word write were held 312 ns and
+24 ns and were adopted. A scratch script that steps through every RXC and
+local_clk edge of the testbench gave the response to every free commit of
+these runs to the picosecond. The unit tests in
+``tests/model/test_commit_response.py`` fail a free commit answered two
+cycles early or late, a refused commit answered at the time of an accepted
+one, and a held commit answered two cycles early or one cycle late.
+
 Listed misses
 ~~~~~~~~~~~~~
 
@@ -965,9 +1031,11 @@ Line                               Operator   Fault                    Result at
                                               any start request and
                                               whenever the last round
                                               was an EOB round
-``l0tp_control_config`` 295        and_or     the configuration walk   not caught, timing only
-                                              leaves SETTLE while a
-                                              read is still in flight
+``l0tp_control_config`` 295        and_or     the configuration walk   ``commit_mid_burst``,
+                                              leaves SETTLE while a    ``commit_near_sob_cycle``,
+                                              read is still in flight  ``reset_core`` and
+                                                                       ``commit_response``, A and B, with
+                                                                       the response check of 01e1269
 ``l0tp_control_endpoint`` 293      and_or     a write to a read-only   ``refused_requests``, A
                                               register or an access
                                               to an unmapped one is
@@ -1013,13 +1081,23 @@ changed test passes at once, while ``read_2`` still holds the last word of
 the check or the copy. That word is still written to the committed copy
 and into the transfer FIFO, one cycle ahead of the closing word, and the
 check of word 191 cannot refuse it, because word 191 has no field. Every
-word, value and order stays the same, and the commit ends two local_clk
-cycles sooner. In ``commit_mid_burst``, ``commit_near_sob_cycle`` and
-``reset_core`` of A the commit's response left 16 ns earlier and every other
-output and trace line was identical. The interface document gives the
-commit as about 390 local_clk cycles and leaves free whether a commit a few
-cycles before an SOB is taken at it, so no check of the ports should fail
-on this probe, and it stays listed as not caught.
+word, value and order stays the same, and the commit's response leaves two
+local_clk cycles (16 ns) sooner. The interface document gives the time of
+that response exactly (section Configuration commit), and the compare
+checks it (section Commit responses). The probe was planted in a scratch
+copy of commit 01e1269 and run with ``commit_mid_burst``,
+``commit_near_sob_cycle``, ``reset_core`` and ``commit_response`` in both
+variants, and each of the eight runs failed on the commit responses alone.
+In every run the case's first commit, which waits behind the configuration
+writes, was answered 16 ns before its time of 479 local_clk cycles after
+the response to the last write. ``commit_mid_burst`` also failed on its
+commit at 60 µs, which waits behind a read, ``commit_near_sob_cycle`` on
+its three commits before an SOB, which find the endpoint idle and were
+answered 11.2 to 14.2 ns before the start of their band, and
+``commit_response`` on its four free commits and its commit behind a read.
+Its refused commit, which the probe answers only one cycle early, stayed
+inside its band, so a fault that moves a free commit's response by one
+cycle is caught only at some phases of RXC.
 
 The ordering buffer probe changes a meta word only when a tick finds no
 free slot. It then writes that tick's flags into slot 0, which can still

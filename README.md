@@ -285,14 +285,12 @@ A seed 1 and B seed 1):
   whose third beat was sampled up to four ticks before a TTC clock stop
   can lose its record although the TTC system received it (specification,
   section TTC clock stop).
-- Two probe faults still pass every case (`doc/verification.rst`, section
-  Planted faults): one in the ordering buffer, which shows only when all
+- A probe fault in the ordering buffer still passes every case
+  (`doc/verification.rst`, section Planted faults): it shows only when all
   eight slots are busy, a backlog that the model's trigger timing band does
-  not allow, and one that ends a configuration walk two cycles early, which
-  changes only timing that the interface leaves free. The first-access times
-  of the reset cases and of `ttc_restart_sob`, `rx6_release_request` and
-  `rx6_release_cut` depend on the cycle of each release and must be moved
-  when a release moves.
+  not allow. The first-access times of the reset cases and of
+  `ttc_restart_sob`, `rx6_release_request` and `rx6_release_cut` depend on
+  the cycle of each release and must be moved when a release moves.
 - A primitive accepted (not late) after the end-of-burst copy is reported
   by the model as not modelled; no case sends traffic after an EOB with the
   copy taken.
