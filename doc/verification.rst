@@ -1021,9 +1021,9 @@ e93c15b. The lines below are those of that commit.
 ================================== ========== ======================== ==================================
 Line                               Operator   Fault                    Result at 6de2dbb
 ================================== ========== ======================== ==================================
-``l0tp_order`` 174                 and_or     the meta of a tick is    not caught
-                                              written when either
-                                              ``tap_valid`` or
+``l0tp_order`` 174                 and_or     the meta of a tick is    ``order_full_sob``, A and B, with
+                                              written when either      the model of the ordering buffer
+                                              ``tap_valid`` or         of 9cf93cd
                                               ``tap_has`` is set
 ``l0tp_order`` 197                 constant   ``rank_valid`` is set,   ``reset_core_candidates``, A and B
                                               not cleared, in reset
@@ -1043,7 +1043,7 @@ Line                               Operator   Fault                    Result at
 ``l0tp_farm_packetizer`` 219       relational a full farm frame waits  ``commit_mid_burst``, ``choke``
                                               for one more record or   and ``scalers_all``, A
                                               its age limit
-``l0tp_mac_rx`` 362                constant   ``dst_own`` is set, not  not run again
+``l0tp_mac_rx`` 362                constant   ``dst_own`` is set, not  equivalent
                                               cleared, in reset
 ``l0tp_scalers`` 61                relational the mask range of the    equivalent
                                               core scalers takes one
@@ -1069,9 +1069,15 @@ A that fills frames, but not in ``full_rate``, whose frames close by age.
 The last fault is equivalent. The one index that it adds, 0x80, is
 ``SC_CONTROL_PRIMITIVES``, which the next line of the same function already
 counts as a core scaler, so the function returns the same value for every
-index. The ``dst_own`` fault is probably equivalent, because the flag is
-loaded from the first byte of every frame before it is read, but this was
-not proven. At commit d9a9ade the control unit bench (``python3
+index. The ``dst_own`` fault is equivalent too. Every register of the
+receive MAC is reset by one of four copies of its reset, which are set
+together and take their release from the same flip-flop, so the framer and
+the field decisions leave reset in the same cycle. The framer leaves reset
+in WAIT_GAP, reaches DATA only through IDLE, which clears the byte count,
+and counts up only in DATA. ``dst_own`` is read only at bytes 1 to 6 of a
+frame, so every read after a reset follows byte 0 of the same frame, and
+that byte loads ``dst_own`` from its own comparison. The reset value is
+therefore never read. This was shown from the RTL of 3627e3a and not run. At commit d9a9ade the control unit bench (``python3
 tb/unit/control/run.py``, about 150 s) caught the endpoint and the
 ``core_clear_eob`` faults and passed the configuration walk fault.
 
@@ -1102,17 +1108,38 @@ cycle is caught only at some phases of RXC.
 The ordering buffer probe changes a meta word only when a tick finds no
 free slot. It then writes that tick's flags into slot 0, which can still
 hold candidates to be sent. A tick finds no slot only when all eight are
-busy, which takes three ticks with candidates waiting behind the one being
-sent. A scan of 324 runs of B with a mask of factor 1 on every stream,
-CHOKE held and seeds 1 to 140 at 30 % to 150 % of the table rates, in a
-scratch copy that reported every tick without a slot, found such ticks in
-39 runs, and every one of them failed the compare. In those looked at,
-triggers met the queue 8 to 10 ticks after the model's estimate, whose band
-is 8 ticks, because the model does not follow the ordering buffer's queue;
-at the higher rates candidates were also lost to the full buffer, which the
-model does not follow either. Catching this probe therefore needs the
-model to follow the buffer first, and it stays listed as not caught. ``merge_dense`` and ``reset_core_candidates`` keep slots busy while
-later ticks are ranked without filling the buffer, and row 6 fails both.
+busy (specification, section Ordering buffer). A scan of 324 runs of B with
+a mask of factor 1 on every stream, CHOKE held and seeds 1 to 140 at 30 %
+to 150 % of the table rates, in a scratch copy that reported every tick
+without a slot, found such ticks in 39 runs, and every one of them failed
+the compare, on the unchanged RTL as well, because the model then followed
+neither the waits behind a busy sender nor the lost ticks.
+
+The model now follows the buffer a cycle at a time (``model/l0tp/order.py``)
+and checks every COVF line of the trace against its own lost ticks. In a
+scratch copy that printed every slot claim, every commit of a tick and
+every load of the sender, the model's slot claims and lost ticks agreed
+with the RTL on every tick of ten runs, among them 322 lost ticks with
+candidates in ``merge_dense`` with seed 5 at 150 % of the table rates, and
+its sender loads on every tick of the three runs with one burst (the
+script matched ticks by number, which repeats from burst to burst). The
+trigger time estimate now adds each candidate's wait and its place in its
+tick. In ``merge_dense`` at 40 %, 100 % and 150 % and ``full_rate`` in
+both variants every trigger met the queue 6 or 7 ticks after it, as
+without a backlog, against the band of 8. ``order_full_sob`` fills the buffer in
+both variants. In A, with its two sources, that needs two entries of
+stream 0 and two of the control stream in consecutive ticks, which the
+table rates do not give, so the case adds runs of twelve such ticks (fault
+kind ``dense``). One run ends at the last tick that the first burst sweeps
+before an SOB without EOB, and a commit before that SOB moves the control
+stream and every mask reference. The case passes in both variants on the
+RTL of 3627e3a (193 ticks lose candidates in B, 7 in A), and with the probe planted
+in a scratch copy it failed in both, on trigger words at the queue whose
+flags were those of another tick. A second fault planted the same way,
+which writes the settings of every tick (line 178, ``tap_valid ||
+tap_phase && tap_has``), failed B and passed A. ``merge_dense`` and
+``reset_core_candidates`` keep slots busy while later ticks are ranked
+without filling the buffer, and row 6 fails both.
 
 At commit d9a9ade about a third of the drawn RTL faults survived their
 case, and at commit 4bd098b none of the eleven drawn for top-level cases

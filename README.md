@@ -169,9 +169,10 @@ A seed 1 and B seed 1):
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell. Both variants pack into the device in
   every CI run.
-- 97 of the 105 top-level case runs (53 cases, 52 of them in both
+- 101 of the 109 top-level case runs (55 cases, 54 of them in both
   variants) match the model with zero differences, and the other eight are
-  listed misses (see Open). The cases cover full-rate traffic on all five
+  listed misses (see Open); `python3 tb/run_case.py --all` on commit
+  3cba561 merged with the commit response check. The cases cover full-rate traffic on all five
   streams, the late edge, consecutive inserts to one slot, a control
   primitive with a RICH partner, bad frames, CHOKE, BUSY (also held for
   1.05 ms), drifting clocks, ARP, a reset of each clock domain alone in
@@ -181,8 +182,10 @@ A seed 1 and B seed 1):
   commit that changes TTC_MAX_AGE inside an SOB's band, an end-of-burst
   copy held back by a farm backlog, arrivals after the end-of-burst copy,
   scaler snapshots on request, MDIO reads and writes checked bit by bit at
-  MDC, core resets among dense candidates, refused register requests and
-  the first release of the register port. Every case checks six
+  MDC, core resets among dense candidates, refused register requests, the
+  first release of the register port, the time of every commit's response
+  and an ordering buffer that runs full and loses ticks up to an SOB
+  without EOB, which the model follows a cycle at a time. Every case checks six
   conservation rules on every stream, the largest trigger latency against
   1 ms, the farm framing and when each farm frame leaves; 117 of 121 burst
   scalers of A and 118 of 122 of B are compared with the model in at least
@@ -218,7 +221,12 @@ A seed 1 and B seed 1):
   store, trigger queue, LPF, variant core, control block, record builder,
   transmit MAC, top level, shared blocks, receive side and search, and one
   written by hand; drawn row 17 is shown equivalent (`tests/mutations.csv`,
-  `doc/verification.rst`, section Planted faults).
+  `doc/verification.rst`, section Planted faults). The eight probe
+  faults that once passed every top-level case are now each caught by a
+  case or shown equivalent, the configuration walk probe by the check of
+  commit response times, the ordering buffer probe by `order_full_sob`,
+  and the receive MAC's `dst_own` reset value shown equivalent from the RTL
+  (same section).
 - The trigger and outcome protocol is model-checked, with two planted
   faults that fail (`make model`).
 - Every row of the design review names a test or run that covers it
@@ -285,10 +293,7 @@ A seed 1 and B seed 1):
   whose third beat was sampled up to four ticks before a TTC clock stop
   can lose its record although the TTC system received it (specification,
   section TTC clock stop).
-- A probe fault in the ordering buffer still passes every case
-  (`doc/verification.rst`, section Planted faults): it shows only when all
-  eight slots are busy, a backlog that the model's trigger timing band does
-  not allow. The first-access times of the reset cases and of
+- The first-access times of the reset cases and of
   `ttc_restart_sob`, `rx6_release_request` and `rx6_release_cut` depend on
   the cycle of each release and must be moved when a release moves.
 - A primitive accepted (not late) after the end-of-burst copy is reported
