@@ -1121,7 +1121,7 @@ scratch copy that printed every slot claim, every commit of a tick and
 every load of the sender, the model's slot claims and lost ticks agreed
 with the RTL on every tick of ten runs, among them 322 lost ticks with
 candidates in ``merge_dense`` with seed 5 at 150 % of the table rates, and
-its sender loads on every tick of the three runs with one burst (the
+its sender loads on every tick of the four runs with one burst (the
 script matched ticks by number, which repeats from burst to burst). The
 trigger time estimate now adds each candidate's wait and its place in its
 tick. In ``merge_dense`` at 40 %, 100 % and 150 % and ``full_rate`` in
