@@ -1497,8 +1497,16 @@ The cases ``mdio`` and ``snapshot`` were added after that run. Run one by
 one on the line-coverage model of A (``--coverage``), they cover every line
 of ``l0tp_mdio``, the MDIO lines of ``l0tp_control`` and ``l0tp_top`` and
 the snapshot request lines of ``l0tp_scalers``, so those five entries have
-left the reasons list, where they would name no uncovered line. ``make
-coverage`` has not been run since.
+left the reasons list, where they would name no uncovered line.
+
+``make full`` of 2797be8 gave 95.6 %, 95.6 % and 95.7 %. In ``make full``
+of 7b7fdba, which added ``order_full_sob`` and ``commit_response``, the
+check failed on two reasons that named no uncovered line, because the
+refused commit of ``commit_response`` sets ``refused`` and CONFIG_ERROR.
+Those two reasons were removed. The figures of that run were A 95.7 %
+(3,153 of 3,294 lines), B 95.7 % (3,190 of 3,332) and merged 95.8 % (3,200
+of 3,340), with 47 lines unreachable by design, 9 simulation-only (the COVF
+trace line is now reached), 55 executed but not counted and 29 test gaps.
 
 Two scaler lines need a copy round that times out, which takes core_clk
 stopping during a copy. The testbench never stops core_clk, since the PLL
