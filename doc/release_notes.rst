@@ -7,9 +7,13 @@ Release 1.0
 Release 1.0 is the first complete build of the Level-0 trigger processor
 for the LFE5U-85F, speed grade 8, CABGA554: variant A with the RICH stream
 as the fixed reference and variant B with any reference per mask and the
-merge, from one source. It is the commit of the main branch that adds these
-notes. Its RTL, constraints and flow settings are those of commit 2797be8,
-and every figure below names the run that made it.
+merge, from one source. It is the commit of the main branch that adds this
+version of these notes, and the README names it. Its RTL, constraints and
+flow settings are those of commit 2797be8, and every figure below names the
+run that made it. A first candidate, commit bbaadc9, had the same RTL,
+constraints and bitstreams, and two probe faults still passed every case
+there. The model and cases of this release catch both (section
+Verification).
 
 Bitstreams
 ~~~~~~~~~~
@@ -28,11 +32,14 @@ The shell is placed in A's run of seed 1 and B is placed with every shell
 cell locked to A's sites (floorplan, section Shell lock), so the two images
 share the placement of every shell cell.
 
-``make full`` on a fresh clone of the release commit bbaadc9 with an empty
-build folder gave the same two hashes, the same routed configurations of
-A and B seed 1 byte for byte, the same frequencies on all eight runs and
-the same coverage, and every check passed (netlist smoke 1,020 s for A and
-1,354 s for B).
+``make full`` on a fresh clone of commit 7b7fdba with an empty build folder
+gave the same two hashes, the same routed configurations of A and B seed 1
+byte for byte as a fresh clone of bbaadc9, and the same frequencies on all
+eight runs. Every check passed except the coverage check, which failed on
+two reasons that named no uncovered line, because the new case
+``commit_response`` covers them. Commit 2788c52 removed the two reasons,
+and ``make full`` of 2788c52 in the same build folder passed. The release
+commit differs from 2788c52 in documents and run records only.
 
 Resources
 ~~~~~~~~~
@@ -82,19 +89,24 @@ Verification
 ~~~~~~~~~~~~
 
 CI (``make ci`` through ``.ci/run``) passed on a clean clone of commit
-fee5b7e with an empty HOME in 452 s (``runs/ci.md``).
+d669171 with an empty HOME in 384 s (``runs/ci.md``).
 
-* Top-level cases: 97 of 105 case runs match the model with zero
+* Top-level cases: 101 of 109 case runs match the model with zero
   differences, and the other eight, four cases in both variants, are
-  listed misses (known issues, below).
-* Line coverage by the top-level cases: A 95.6 %, B 95.6 %, merged 95.7 %
-  (``make full`` of 2797be8).
+  listed misses (known issues, below). The model follows the ordering
+  buffer of the core a cycle at a time, and the compare checks the time of
+  every commit's response.
+* Line coverage by the top-level cases: A 95.7 %, B 95.7 %, merged 95.8 %
+  (``make full`` of 7b7fdba and 2788c52).
 * The smoke case on the synthesized netlists matches the model and the RTL
-  (1,090 s for A, 1,520 s for B, ``make full`` of 2797be8); the four-state
+  (1,033 s for A, 1,403 s for B, ``make full`` of 7b7fdba); the four-state
   run in Icarus shows every control output known after reset.
 * Planted faults: 22 drawn rows and one written by hand are caught and
-  drawn row 17 is shown equivalent (``tests/mutations.csv``); two probe
-  faults pass every case (verification guide, section Planted faults).
+  drawn row 17 is shown equivalent (``tests/mutations.csv``). Of the eight
+  probe faults that once passed every case, six are caught by a case, and
+  the scalers' index range and the receive MAC's ``dst_own`` reset value
+  are shown equivalent from the RTL (verification guide, section Planted
+  faults).
 
 Full bursts
 ~~~~~~~~~~~
@@ -113,9 +125,11 @@ B       1,696,051 (1,606 merged)     196,782     31.14 µs         0            
 
 No primitive was late, and the collision rates were 0.11 % to 1.68 % per
 stream, so 98.32 % to 99.89 % of each stream's primitives were stored and
-swept. The testbench and model of the release add cases and modelling that
-the burst's stimulus does not exercise; the bursts were not run again on
-them.
+swept. The model of the release compared the outputs of both runs again,
+with zero differences and one adopted decision each (the first commit's
+response, timed from the response before it), and no tick lost its
+candidates in the ordering buffer. The bursts were not simulated again,
+because the RTL is unchanged.
 
 Known issues
 ~~~~~~~~~~~~

@@ -83,11 +83,13 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Release 1.0
 
-Release 1.0 is commit bbaadc9, which adds the release notes
-(`doc/release_notes.rst`), which give its bitstream hashes, resources,
-timing per clock and seed, CI run, full bursts, coverage, planted faults
-and known issues. Its RTL, constraints and flow settings are those of
-commit 2797be8, and `make full` of 2797be8 made its full-size figures:
+Release 1.0 is the commit that adds the current version of the release
+notes (`doc/release_notes.rst`), which give its bitstream hashes,
+resources, timing per clock and seed, CI run, full bursts, coverage,
+planted faults and known issues. Its RTL, constraints and flow settings
+are those of commit 2797be8, and `make full` of 2797be8 made its full-size
+figures. A first candidate, bbaadc9, had the same RTL and bitstreams and
+left two probe faults uncaught; this release catches them.
 
 - Both variants meet every clock, setup and hold, on all four seeds, with
   the shell placed in A's run of seed 1 and B locked to it; the closure
@@ -96,14 +98,18 @@ commit 2797be8, and `make full` of 2797be8 made its full-size figures:
 - Bitstreams of the committed seed: A SHA-256 `cc2b7365...` (1,203,784
   bytes), B SHA-256 `0b6dca68...` (1,413,262 bytes); the release notes give
   both hashes whole.
-- Line coverage 95.6 % (A), 95.6 % (B), 95.7 % merged; the netlist smoke
-  case passes for both variants.
-- 97 of 105 top-level case runs match the model, and the other eight are
+- Line coverage 95.7 % (A), 95.7 % (B), 95.8 % merged, from `make full`
+  of 7b7fdba and 2788c52; the netlist smoke case passes for both variants.
+- 101 of 109 top-level case runs match the model, and the other eight are
   listed misses; the full bursts of both variants on the release RTL match
   the model with zero differences (`runs/burst.md`).
-- CI passed on a clean clone of fee5b7e in 452 s and of bbaadc9 in 405 s.
-- `make full` on a fresh clone of bbaadc9 with an empty build folder
-  reproduced both bitstream hashes, every frequency and the coverage.
+- Every probe fault that once passed every case is caught by a case or
+  shown equivalent.
+- CI passed on a clean clone of d669171 in 384 s.
+- `make full` on a fresh clone of 7b7fdba with an empty build folder
+  reproduced both bitstream hashes and every frequency; its coverage check
+  failed on two reasons that named no line, which 2788c52 removed, and
+  `make full` of 2788c52 then passed.
 
 What is open is listed under Status, section Open, with its reason.
 
@@ -114,9 +120,12 @@ commit. The full-size figures are from the `make full` run of commit
 2797be8, whose RTL, constraints and flow settings are those of this commit;
 its place-and-route runs are the run folders of the trial of 775d6c7
 (`runs/shell_in_a.md`), which the flow reuses because their inputs are the
-same. CI passed on a clean clone of commit fee5b7e, with an empty HOME, in 452 s
-(`runs/ci.md`); the later commits change only run records, the README and
-the release notes.
+same. `make full` of 7b7fdba from an empty build folder, and of 2788c52,
+which changes only a coverage reason, gave the same timing, bitstreams and
+placements, with the coverage and smoke figures named below. CI passed on
+a clean clone of commit d669171, with an empty HOME, in 384 s
+(`runs/ci.md`); the later commits change the coverage reasons, run
+records, documents, the README and the release notes.
 
 Timing closure is reached for both variants with every clock met, setup
 and hold, on all four seeds, with no listed miss and no
@@ -199,8 +208,8 @@ A seed 1 and B seed 1):
   checks bound into the testbench watch every frame FIFO, asynchronous
   FIFO, crossing, the TTC block and the PHYs in every case
   (`doc/verification.rst`, section Resets).
-- Line coverage of the RTL by the top-level cases: A 95.6 %, B 95.6 %,
-  merged 95.7 % (`make coverage-kept` in `make full` of 2797be8); every
+- Line coverage of the RTL by the top-level cases: A 95.7 %, B 95.7 %,
+  merged 95.8 % (`make coverage-kept` in `make full` of 2788c52); every
   uncovered line has a reason, and the check fails on a line without one
   or on a reason that names no line.
 - Interface timing from routed figures on every run of `make full`
@@ -216,7 +225,7 @@ A seed 1 and B seed 1):
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on and checks its MDIO frames
   bit by bit (CI). The smoke case `full_rate` on the synthesized netlist
-  of each variant matches the model and the RTL's outputs (1,090 s for A and 1,520 s for B in `make full` of 2797be8; the committed seed packs into bitstreams of 1,203,784 bytes for A and 1,413,262 bytes for B).
+  of each variant matches the model and the RTL's outputs (1,033 s for A and 1,403 s for B in `make full` of 7b7fdba; the committed seed packs into bitstreams of 1,203,784 bytes for A and 1,413,262 bytes for B).
 - CI catches 23 planted faults: 22 drawn by `flow/mutate.py` over the
   store, trigger queue, LPF, variant core, control block, record builder,
   transmit MAC, top level, shared blocks, receive side and search, and one
@@ -248,9 +257,10 @@ A seed 1 and B seed 1):
   triggers and B 1,696,051 (1,606 merged), largest latency 31.21 us and
   31.14 us, no late primitive, collision rates of 0.11 to 1.68 % per
   stream, in 2.2 and 2.6 hours with saves every 10 ms (`runs/burst.md`).
-  The testbench and model of this commit add cases and modelling that the
-  burst's stimulus does not exercise, and the bursts were not run again on
-  them.
+  The model of this commit compared both runs' outputs again with zero
+  differences and one adopted decision each, the first commit's response
+  (`runs/burst.md`); the bursts were not simulated again, since the RTL is
+  unchanged.
 
 ### Open
 

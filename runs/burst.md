@@ -283,3 +283,25 @@ with the model, not byte for byte with the earlier run's. The runs took
 about half the time of the earlier ones, on a less loaded machine. Not
 checked: the peak memory of the compares was not recorded, and no save of
 these runs was stopped and resumed.
+
+## The same outputs compared with the release model
+
+The model of commit 56b566a, which follows the ordering buffer, traces
+COVF lines and checks commit response times, compared the outputs of the
+two runs above again (`python3 -m l0tp compare`, one after the other,
+beside `make full`). The runs predate the testbench's MDIO record, so each
+compare read a copy of the output folder, made of links to the files and
+an empty `mdio.txt`. The burst writes no MDIO_CMD, and the MDIO master
+starts a frame only on such a write, so the empty file is what the
+testbench of today would write.
+
+    A: agreed: COVF 0, TQ 2026383, commit response 1
+    A: compare: 0 differences, 1 adopted decisions
+    B: agreed: COVF 0, TQ 1696051, commit response 1
+    B: compare: 0 differences, 1 adopted decisions
+
+The adopted decision is the first commit's response, which waited behind
+the configuration writes and is timed from their last response. No tick
+lost its candidates, as the model predicts for both variants at the
+table's rates. Each compare took 42 minutes, against 16 before, with
+`make full` running beside it; what the time went to was not measured.
