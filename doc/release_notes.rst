@@ -89,7 +89,8 @@ Verification
 ~~~~~~~~~~~~
 
 CI (``make ci`` through ``.ci/run``) passed on a clean clone of commit
-d669171 with an empty HOME in 384 s (``runs/ci.md``).
+d669171 with an empty HOME in 384 s, and on one of the release commit
+9fc5af5 in 461 s (``runs/ci.md``).
 
 * Top-level cases: 101 of 109 case runs match the model with zero
   differences, and the other eight, four cases in both variants, are

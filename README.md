@@ -83,8 +83,8 @@ unchanged. `build/` may be a link to a cache folder.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds the current version of the release
-notes (`doc/release_notes.rst`), which give its bitstream hashes,
+Release 1.0 is commit 9fc5af5, which adds the current version of the
+release notes (`doc/release_notes.rst`), which give its bitstream hashes,
 resources, timing per clock and seed, CI run, full bursts, coverage,
 planted faults and known issues. Its RTL, constraints and flow settings
 are those of commit 2797be8, and `make full` of 2797be8 made its full-size
@@ -105,7 +105,7 @@ left two probe faults uncaught; this release catches them.
   the model with zero differences (`runs/burst.md`).
 - Every probe fault that once passed every case is caught by a case or
   shown equivalent.
-- CI passed on a clean clone of d669171 in 384 s.
+- CI passed on a clean clone of d669171 in 384 s and of 9fc5af5 in 461 s.
 - `make full` on a fresh clone of 7b7fdba with an empty build folder
   reproduced both bitstream hashes and every frequency; its coverage check
   failed on two reasons that named no line, which 2788c52 removed, and

@@ -36,6 +36,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | fee5b7e | TTC outputs from ODDRX1F cells, TTC PLL fed back from CLKOS, MDC divider checks, interface timing and write-side checks, MDIO, snapshot, after-copy, backlog and age-limit modelling, new cases and planted-fault draw, shell placed in A's run (beside two full-burst simulations) | 97 passed, 8 listed misses | 22 drawn and 1 hand-written caught, 1 equivalent | pass | 452 s |
 | bbaadc9 | release notes, README, run records and a clock plan note after fee5b7e, beside a make full run from an empty build folder | 97 passed, 8 listed misses | 22 drawn and 1 hand-written caught, 1 equivalent | pass | 405 s |
 | d669171 | model of the ordering buffer, COVF lines traced, commit response check, cases order_full_sob and commit_response, fault kind dense (beside a full-burst model compare) | 101 passed, 8 listed misses | 22 drawn and 1 hand-written caught, 1 equivalent | pass | 384 s |
+| 9fc5af5 | release 1.0: coverage reasons, run records, release notes and README after d669171, on an otherwise idle machine | 101 passed, 8 listed misses | 22 drawn and 1 hand-written caught, 1 equivalent | pass | 461 s |
 
 Lines from the run of commit 874bb2d:
 
