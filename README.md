@@ -306,6 +306,12 @@ A seed 1 and B seed 1):
 - The first-access times of the reset cases and of
   `ttc_restart_sob`, `rx6_release_request` and `rx6_release_cut` depend on
   the cycle of each release and must be moved when a release moves.
+- The model follows the ordering buffer except at a core reset, where it
+  still takes the candidates up to its cut as sent, and its gap at an SOB
+  without EOB taken in phase 0 comes from the RTL alone, since every SOB
+  of the testbench falls in phase 1. A fault that writes every tick's
+  settings into the buffer (line 178 of `l0tp_order`) fails
+  `order_full_sob` in B and passes it in A (`runs/order_buffer.md`).
 - A primitive accepted (not late) after the end-of-burst copy is reported
   by the model as not modelled; no case sends traffic after an EOB with the
   copy taken.
