@@ -13,6 +13,8 @@ import subprocess
 import sys
 import time
 
+import yaml
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import run_case  # noqa: E402
 
@@ -226,12 +228,17 @@ def compare_now(variant, stim, run_dir, log):
 
 
 # The runner's own checks of the outputs, as for the cases of the case list,
-# with the rule that every trigger reaches the farm and nothing is dropped.
-def check_outputs(out, log):
+# with the rule that every trigger reaches the farm and nothing is dropped,
+# late = queued + refused on every stream in every scaler set, and the spy
+# entries on the farm port that the case asks for (spy_checks).
+def check_outputs(out, case, log):
     lines = []
-    checks = (('conservation', lambda: run_case.check_conservation(out)),
+    checks = [('conservation', lambda: run_case.check_conservation(out)),
               ('latency', lambda: run_case.check_latency(out)),
-              ('farm', lambda: check_farm(out)))
+              ('farm', lambda: check_farm(out)),
+              ('spy conservation', lambda: run_case.check_spy_conservation(out))]
+    if case.get('spy_checks'):
+        checks.append(('spy entries', lambda: run_case.check_spy_farm(out, case['spy_checks'])))
     for name, check in checks:
         ok, found = check()
         for line in found:
@@ -294,7 +301,7 @@ def run(options):
                 handle.write('PASS\n')
         else:
             return 3
-        checked = check_outputs(os.path.join(run_dir, 'out'), log)
+        checked = check_outputs(os.path.join(run_dir, 'out'), yaml.safe_load(case_text) or {}, log)
         lines = summarize(variant, checked, compare(variant, stim, run_dir, log))
     except (BurstError, OSError, ValueError) as error:
         log.step('FAIL, %s' % error)

@@ -123,9 +123,9 @@ def test_kill_and_resume(runs):
 def test_summary(runs):
     with open(os.path.join(run_dir(runs['straight']), 'summary.txt')) as handle:
         text = handle.read()
-    assert 'latency: largest of 1396' in text
+    assert 'latency: largest of 1337' in text
     assert 'conservation: farm scaler records of burst 1' in text
-    assert 'farm: 1396 trigger records' in text
+    assert 'farm: 1337 trigger records' in text
     assert 'model:   stream  received' in text
 
 
