@@ -127,6 +127,8 @@ def test_summary(runs):
     assert 'conservation: farm scaler records of burst 1' in text
     assert 'farm: 1337 trigger records' in text
     assert 'model:   stream  received' in text
+    assert 'spy conservation: farm scaler records of burst 1: 0=0+0 4755=1336+3419' in text
+    assert 'spy entries: burst 1: entries sent [0, 1336, 0, 0, 0], queued [0, 1336, 0, 0, 0]' in text
 
 
 def test_corrupted_save_fails(runs):
@@ -159,7 +161,16 @@ def test_late_message_fails(runs, tmp_path):
         handle.write('\n'.join(lines) + '\n')
     log = burst.Log('test', str(tmp_path / 'log'))
     with pytest.raises(burst.BurstError, match='latency'):
-        burst.check_outputs(out, log)
+        burst.check_outputs(out, {}, log)
+
+
+# The straight run's outputs against a case that wants refusals on stream 0,
+# which refused nothing
+def test_spy_check_of_the_case_fails(runs, tmp_path):
+    out = os.path.join(run_dir(runs['straight']), 'out')
+    log = burst.Log('test', str(tmp_path / 'log'))
+    with pytest.raises(burst.BurstError, match='spy entries'):
+        burst.check_outputs(out, {'spy_checks': {'refusals': [0]}}, log)
 
 
 def test_compare_without_report_fails():
