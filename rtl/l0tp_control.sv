@@ -122,8 +122,12 @@ module l0tp_control
   // central copy of local_rst missed timing on its way across the die. The
   // copies may be released a cycle apart, which no unit can see, because the
   // PHYs are held in reset for PHY_HOLD_CYCLES after the release.
-  localparam int UNITS = 6;
-  localparam int ENDPOINT = 0, CONFIG = 1, SCALERS = 2, MONITOR = 3, MDIO = 4, REGISTERS = 5;
+  // The two MDIO masters sit beside their pins on opposite sides of the die,
+  // so each has a copy of its own: one copy for both crossed the die in
+  // 7.16 ns of routing (runs/local_clk.md).
+  localparam int UNITS = 7;
+  localparam int ENDPOINT = 0, CONFIG = 1, SCALERS = 2, MONITOR = 3, MDIO = 4, REGISTERS = 5,
+                 MDIO_B = 6;
 
   logic [UNITS-1:0] unit_rst;
 
@@ -254,7 +258,7 @@ module l0tp_control
 
   for (genvar b = 0; b < 2; b++) begin : g_mdio
     l0tp_mdio #(.HALF_PERIOD(MDIO_HALF_PERIOD)) u_mdio (
-      .clk(local_clk), .rst(unit_rst[MDIO]), .start(mdio_start[b]),
+      .clk(local_clk), .rst(unit_rst[b == 0 ? MDIO : MDIO_B]), .start(mdio_start[b]),
       .read(mdio_command[26]), .phy_address(mdio_command[25:21]),
       .reg_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
       .busy(mdio_busy[b]), .read_data(mdio_read_data[b]),

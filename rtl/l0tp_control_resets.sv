@@ -69,12 +69,28 @@ module l0tp_control_resets
                                 .rst_out(rx_rst_at_local[p]));
   end
 
-  // hold every PHY in reset after the local PLL locks
+  // Hold every PHY in reset for PHY_HOLD_CYCLES after the local PLL locks.
+  // The end of the count is kept in a flag set with the last step, so that
+  // the count's enable comes from a flip-flop and not from the compare of
+  // all its bits, which took five LUT levels (runs/local_clk.md).
   logic [HOLD_BITS-1:0] hold_count;
+  logic                 hold_done;
 
   always_ff @(posedge local_clk or posedge local_rst)
-    if (local_rst)                                   hold_count <= '0;
-    else if (hold_count != HOLD_BITS'(PHY_HOLD_CYCLES)) hold_count <= hold_count + 1'b1;
+    if (local_rst) begin
+      hold_count <= '0;
+      hold_done  <= PHY_HOLD_CYCLES == 0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + 1'b1;
+      hold_done  <= hold_count == HOLD_BITS'(PHY_HOLD_CYCLES - 1);
+    end
 
-  assign phy_hold = hold_count != HOLD_BITS'(PHY_HOLD_CYCLES);
+  assign phy_hold = !hold_done;
+
+`ifndef SYNTHESIS
+  // the flag stands for the compare it replaces
+  always @(posedge local_clk)
+    if (hold_done != (hold_count == HOLD_BITS'(PHY_HOLD_CYCLES)))
+      $error("resets: PHY hold flag differs from the end of its count");
+`endif
 endmodule

@@ -14,6 +14,9 @@ module l0tp_control_scaler_bank #(
   input  logic                             freeze,
   input  logic                             clear_sob,
   input  logic                             clear_eob,
+  // the values that clear_sob and clear_eob take at the next edge
+  input  logic                             clear_sob_next,
+  input  logic                             clear_eob_next,
   output logic                             ready,
   output logic                             busy,
   output logic                             emit_valid,
@@ -36,7 +39,7 @@ module l0tp_control_scaler_bank #(
   logic [1:0]          epoch, frozen_epoch;
   logic [POS_BITS-1:0] pos;
   logic [POS_BITS:0]   round_left;
-  logic                init, rst_q;
+  logic                init;
   logic [POS_BITS:0]   init_left;
 
   // store RAM words as {epoch of the class, units}
@@ -63,17 +66,35 @@ module l0tp_control_scaler_bank #(
   // A count is RAM units of 2^LOW_BITS plus a free-running live counter with
   // a wrap flag. The sweep moves one pending wrap into RAM per visit, so only
   // one bit is read per counter. Live counters clear through the synchronous
-  // reset of their flip-flops, and rst_q carries the domain reset to it.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) rst_q <= 1'b1;
-    else     rst_q <= 1'b0;
+  // reset of their flip-flops, in the cycle after the domain reset and in
+  // every cycle with the clear of their class.
+  //
+  // Each group of eight counters takes its restart from kept flip-flops of
+  // its own, one per class, set by the domain reset and loaded with the
+  // class's next clear, so that each equals rst_q || clear of the bank
+  // before, with rst_q the reset held for one edge. A single restart LUT
+  // for the whole bank sat 5.14 ns of routing away from counters on the
+  // other side of the shell (runs/local_clk.md).
+  (* keep *) logic [GROUPS-1:0] restart_sob_q, restart_eob_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_restart
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        restart_sob_q[g] <= 1'b1;
+        restart_eob_q[g] <= 1'b1;
+      end else begin
+        restart_sob_q[g] <= clear_sob_next;
+        restart_eob_q[g] <= clear_eob_next;
+      end
+  end
 
   always_comb
     for (int i = 0; i < COUNT; i++) begin
       {wrap[i], sum[i]} = {1'b0, low[i]} + (LOW_BITS+1)'(inc[i]);
       flush[i]          = advance && visit[i];
       pending_next[i]   = wrap[i] || (pending[i] && !flush[i]);
-      restart[i]        = rst_q || (EOB_CLASS[i] ? clear_eob : clear_sob);
+      restart[i]        = EOB_CLASS[i] ? restart_eob_q[i / 8] : restart_sob_q[i / 8];
     end
 
   // clear after the cycle, whose events belong before the clear
@@ -131,10 +152,34 @@ module l0tp_control_scaler_bank #(
     frozen_padded[COUNT-1:0] = frozen;
   end
 
+  // Each group selects with a kept copy of the sweep position, which counts
+  // as pos does and so equals it in every cycle. The central position took
+  // 5.6 to 5.9 ns of routing to the selects of groups across the shell
+  // (runs/local_clk.md). The pending flags are selected the same way.
+  logic [GROUPS-1:0]   group_pending;
+  logic [GROUPS*8-1:0] pending_padded;
+
+  always_comb begin
+    pending_padded = '0;
+    pending_padded[COUNT-1:0] = pending;
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    held_t [7:0] members;
-    assign members = frozen_padded[8 * g +: 8];
-    always_ff @(posedge clk) group_held[g] <= members[pos[2:0]];
+    held_t [7:0]         members;
+    logic [7:0]          member_pending;
+    (* keep *) logic [POS_BITS-1:0] pos_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst)          pos_copy <= '0;
+      else if (advance) pos_copy <= (pos_copy == POS_BITS'(COUNT - 1)) ? '0 : pos_copy + 1'b1;
+
+    assign members        = frozen_padded[8 * g +: 8];
+    assign member_pending = pending_padded[8 * g +: 8];
+    always_ff @(posedge clk) begin
+      group_held[g]    <= members[pos_copy[2:0]];
+      group_pending[g] <= member_pending[pos_copy[2:0]];
+    end
   end
 
   always_ff @(posedge clk)
@@ -146,7 +191,6 @@ module l0tp_control_scaler_bank #(
       s1_emit       <= 1'b0;
       s1_last       <= 1'b0;
       s1_init       <= 1'b0;
-      s1_pending    <= 1'b0;
       s1_pos        <= '0;
       s1_epoch      <= 1'b0;
       s1_held_epoch <= 1'b0;
@@ -155,13 +199,13 @@ module l0tp_control_scaler_bank #(
       s1_emit       <= advance && round_left != 0 && !freeze;
       s1_last       <= round_left == 1;
       s1_init       <= init;
-      s1_pending    <= pending[pos];
       s1_pos        <= pos;
       s1_epoch      <= EOB_CLASS[pos] ? epoch[1] : epoch[0];
       s1_held_epoch <= EOB_CLASS[pos] ? frozen_epoch[1] : frozen_epoch[0];
     end
 
-  assign s1_held = group_held[s1_pos[POS_BITS-1:3]];
+  assign s1_held    = group_held[s1_pos[POS_BITS-1:3]];
+  assign s1_pending = group_pending[s1_pos[POS_BITS-1:3]];
 
   // register the RAM word (stage 1)
   always_ff @(posedge clk or posedge rst)
@@ -225,6 +269,24 @@ module l0tp_control_scaler_bank #(
   assign emit_index = INDEX[8*s3_pos +: 8];
 
 `ifndef SYNTHESIS
+  // hold the copies to what they replace: the restart of each group to the
+  // domain reset of one edge before or the clear of its class, and each
+  // position copy to the sweep position
+  logic rst_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_q <= 1'b1;
+    else     rst_q <= 1'b0;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copy_check
+    always @(posedge clk) begin
+      if (restart_sob_q[g] != (rst_q || clear_sob) || restart_eob_q[g] != (rst_q || clear_eob))
+        $error("scaler bank: restart copy %0d differs from reset or clear", g);
+      if (g_group[g].pos_copy != pos)
+        $error("scaler bank: position copy %0d differs from the sweep position", g);
+    end
+  end
+
   // flag a second wrap before the sweep has taken the first, which would be lost
   always @(posedge clk)
     for (int i = 0; i < COUNT; i++)

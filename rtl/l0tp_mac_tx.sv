@@ -75,6 +75,10 @@ module l0tp_mac_tx
   logic [15:0] payload_left;
   logic        payload_ending, padding, in_payload;
   logic        sending_arp;
+  // payload length of none and of one byte, registered from payload_length,
+  // which holds from the last idle cycle through the preamble, so both are
+  // settled when the header reads them
+  logic        payload_none, payload_one;
 
   // ARP request waiting, the newest wins
   logic        arp_pending;
@@ -215,6 +219,8 @@ module l0tp_mac_tx
       src_port       <= '0;
       dst_port       <= '0;
       payload_length <= '0;
+      payload_none   <= 1'b1;
+      payload_one    <= 1'b0;
       emit           <= EMIT_NONE;
       emit_byte      <= '0;
       emit_er        <= 1'b0;
@@ -238,7 +244,9 @@ module l0tp_mac_tx
       // Flag the last payload byte and the need for padding a cycle ahead.
       // The count steps by one in every state that leads to PAD, so padding
       // is still needed while the count is below 59 before the step.
-      payload_ending <= state == HEADER ? payload_length == 16'd1 : payload_left == 16'd2;
+      payload_none   <= payload_length == 16'd0;
+      payload_one    <= payload_length == 16'd1;
+      payload_ending <= state == HEADER ? payload_one : payload_left == 16'd2;
       padding        <= count < 11'd59;
 
       case (state)
@@ -278,9 +286,9 @@ module l0tp_mac_tx
           count        <= count + 1'b1;
           payload_left <= payload_length;
           if (count[5:0] == 6'd41) begin
-            in_payload <= payload_length != 16'd0;
-            if (payload_length != 16'd0) state <= PAYLOAD;
-            else                         state <= PAD;
+            in_payload <= !payload_none;
+            if (!payload_none) state <= PAYLOAD;
+            else               state <= PAD;
           end
         end
 
@@ -365,4 +373,11 @@ module l0tp_mac_tx
         default: ;
       endcase
     end
+`ifndef SYNTHESIS
+  // the registered length flags stand for the compares they replace
+  always @(posedge local_clk)
+    if (state == HEADER &&
+        (payload_none != (payload_length == 16'd0) || payload_one != (payload_length == 16'd1)))
+      $error("mac_tx: payload length flags differ from the length in the header");
+`endif
 endmodule

@@ -243,6 +243,7 @@ module l0tp_scalers
   ) u_core_bank (
     .clk(core_clk), .rst(core_side_rst), .advance(1'b1), .inc(core_inc),
     .freeze(bank_freeze), .clear_sob(bank_clear_sob), .clear_eob(bank_clear_eob),
+    .clear_sob_next(sob_accepted), .clear_eob_next(core_clear_eob),
     .ready(core_ready), .busy(core_busy),
     .emit_valid(core_emit_valid), .emit_last(core_emit_last),
     .emit_index(core_emit_index), .emit_value(core_emit_value));
@@ -396,6 +397,7 @@ module l0tp_scalers
   ) u_local_bank (
     .clk(local_clk), .rst(local_rst), .advance(1'b1), .inc(local_inc),
     .freeze(local_freeze), .clear_sob(local_clear), .clear_eob(1'b0),
+    .clear_sob_next(sob_news_strobe), .clear_eob_next(1'b0),
     .ready(local_ready), .busy(local_busy),
     .emit_valid(local_emit_valid), .emit_last(local_emit_last),
     .emit_index(local_emit_index), .emit_value(local_emit_value));
