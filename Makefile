@@ -132,7 +132,7 @@ LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 # stopped after four iterations with the core packed against the boundary
 # and router2 stalled (runs/full_stripes.md).
 core_place_hash = $(call hash,$(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) $(1) windows=$(SHELL_WINDOWS) --no-route,flow/l0tp.lpf \
-  $(FLOORPLAN) flow/shell_lock.py)
+  $(FLOORPLAN) flow/shell_lock.py flow/core_place.sh flow/core_packing.py)
 core_place_dir  = $(BUILD)/pnr/$(LOCKED_VARIANT)-core-s$(1)-$(SHELL_HASH)-$(call core_hash,$(LOCKED_VARIANT))-$(call \
   core_place_hash,$(1))
 CORE_PLACE_DIR := $(call core_place_dir,$(SEED))
@@ -182,23 +182,17 @@ pnr: pnr-run
 	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
 	python3 flow/io_timing.py $(PNR_DIR) | tee $(PNR_DIR)/io_timing.txt
 
-# the locked variant's core placement for one seed; nextpnr exits with 1
-# when the placer's timing estimate misses, which is kept, as in pnr-run
+# The locked variant's core placement for one seed. A placement with more
+# logic tiles full of core LUTs than core_packing.py allows is set aside and
+# placed again with the seed plus 10, then plus 20, because such placements
+# stalled router2 (flow/core_place.sh, runs/local_clk.md).
 core-place: $(call join_dir,$(LOCKED_VARIANT))/joined.json
 	@echo "== place $(LOCKED_VARIANT) without the lock for its core, seed $(SEED)"
 	mkdir -p $(CORE_PLACE_DIR)
-	cd $(CORE_PLACE_DIR) && flock .lock -c 'test -f core_placement.json || ( \
-	  timeout $(PNR_TIMEOUT) \
-	  nextpnr-ecp5 $(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) --seed $(SEED) \
-	    --json $(abspath $(call join_dir,$(LOCKED_VARIANT))/joined.json) \
-	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) --no-route \
-	    --write placed.json.tmp --log nextpnr.log >nextpnr.out 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "Program finished normally" nextpnr.log \
-	     && ! grep "^ERROR:" nextpnr.log | grep -qv "Max frequency for clock"; then status=0; fi; \
-	  if [ $$status -ne 0 ]; then tail -5 nextpnr.log; exit $$status; fi; \
-	  mv placed.json.tmp placed.json && \
-	  python3 $(abspath flow/shell_lock.py) extract-core placed.json core_placement.json )'
+	cd $(CORE_PLACE_DIR) && flock .lock -c 'test -f core_placement.json || \
+	  PNR_TIMEOUT=$(PNR_TIMEOUT) bash $(abspath flow/core_place.sh) $(abspath $(call join_dir,$(LOCKED_VARIANT))/joined.json) $(SEED) \
+	    $(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) \
+	    --lpf $(abspath flow/l0tp.lpf) --pre-place $(abspath flow/floorplan.py) --no-route'
 
 # shell placement of the committed seed of the variant that places it,
 # rebuilt with it and never committed

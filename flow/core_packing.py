@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Packing of a core placement: logic tiles that hold seven or eight core LUTs.
+
+B's core is placed in a run of B without the lock, and that placement is
+locked for the run that routes. Every core placement with more than about
+1,550 such tiles stalled router2, and every one below about 1,450 routed or
+came close (runs/spy_floorplan.md, section Core placement packing;
+runs/local_clk.md). The limit lies between the two.
+
+Exit status 0 when the placement is under the limit, 3 when it is packed,
+and 1 when the file cannot be read or holds no LUT of the core.
+"""
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+LIMIT = 1490
+FULL = 7
+LUT_BEL = re.compile(r"^X(\d+)/Y(\d+)/SLICE[A-D]\.K[01]$")
+
+
+def full_tiles(cells):
+    """Count of logic tiles with FULL or more core LUTs, and the LUT count."""
+    tiles = collections.Counter()
+    for bel in cells.values():
+        match = LUT_BEL.match(bel)
+        if match:
+            tiles[int(match.group(1)), int(match.group(2))] += 1
+    return sum(1 for count in tiles.values() if count >= FULL), sum(tiles.values())
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("placement", help="core_placement.json of shell_lock.py extract-core")
+    parser.add_argument("--limit", type=int, default=LIMIT)
+    args = parser.parse_args(argv)
+    try:
+        with open(args.placement) as handle:
+            cells = json.load(handle)["cells"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"core_packing: cannot read {args.placement}: {error}")
+        return 1
+    full, luts = full_tiles(cells)
+    if not luts:
+        print(f"core_packing: no core LUT in {args.placement}")
+        return 1
+    verdict = "PACKED" if full > args.limit else "PASS"
+    print(f"core_packing: {full} tiles with {FULL} or 8 core LUTs of {luts} LUTs, limit {args.limit}, {verdict}")
+    return 3 if full > args.limit else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
