@@ -543,10 +543,12 @@ walks its 192 words into the shadow and the committed copy (about 3 µs)
 and the PHYs are held in reset for 10 ms.
 
 Every transmit port, the farm side of the trigger path and each unit of the
-control block (endpoint, configuration, scalers, clock monitor, MDIO masters
-and register file) release the base reset through a synchronizer of their
-own, kept apart in synthesis so that it is placed next to the logic it
-resets. Two of these synchronizers can release a cycle apart, which no unit
+control block (endpoint, configuration, scalers, clock monitor, each of
+the two MDIO masters and register file) release the base reset through a
+synchronizer of their own, kept apart in synthesis so that it is placed
+next to the logic it resets. The two MDIO masters sit beside their pins on
+opposite sides of the die, and one copy for both missed local_clk
+(``runs/local_clk.md``). Two of these synchronizers can release a cycle apart, which no unit
 can observe, because the PHYs are still held in reset.
 
 A domain reset is requested by DOMAIN_RESET (interface document, section

@@ -240,6 +240,18 @@ solved length above 80 % of the legal one, and it packed the core against
 the boundary (``runs/full_stripes.md``). B's core placements do not depend
 on A, so ``make full`` runs them beside A's seeds.
 
+A core placement can still come out packed against the boundary without
+the lock, depending on the seed and on small changes of the shell. Every
+such placement with more than about 1,530 logic tiles holding seven or
+eight core LUTs stalled router2, and every one below about 1,440 routed or
+came close (``runs/spy_floorplan.md``, ``runs/local_clk.md``).
+``flow/core_place.sh`` therefore counts those tiles with
+``flow/core_packing.py`` and sets a placement above 1,490 aside: it places
+again with the seed plus 10, then plus 20, and keeps the first placement
+under the limit, or the least packed of the three with a plain message.
+Each attempt stays in its own folder (``attempt-N``) with its log, and
+``attempt.txt`` names the one taken. The run of B itself keeps its seed.
+
 A placed the shell in two earlier attempts, and B locked to it did not
 meet its clocks on enough seeds. The core placed without the lock meets its
 own shell, not the other variant's. In e795b4a B's locked runs routed on

@@ -791,7 +791,10 @@ Full-burst run
 
 The full-burst run plays one burst of 4.3 s at the table's rates
 (``tests/cases/burst/burst.yaml``, outside both case lists) through the
-Verilator testbench of one variant and compares it with the model. It takes
+Verilator testbench of one variant and compares it with the model. The
+spy is on for every stream, about 0.1 % of each stream's frames arrive 100
+to 500 ticks past the horizon, and for 300 µs from 2 s every CHOD frame is
+300 ticks past it, which overfills the spy FIFO. It takes
 several hours, longer than a working session, so the testbench saves its
 whole state at fixed points of simulated time and a later session resumes
 from the last save. You start a run, or resume it, with::
@@ -839,33 +842,41 @@ Checks
 The run passes only when every check below passes, in this order. A check
 that cannot run fails the run.
 
-============== ============================================================
-Check          Fails on
-============== ============================================================
-save           a seal that does not match, a save of another run, or a save
-               missing after the log shows that one was made
-testbench      ``result.txt`` not ``PASS``, a crash, or a signal other than
-               a planted stop
-conservation   a rule of the Conservation table above
-latency        a TTC message that ends more than 1 ms after its trigger's
-               timestamp
-farm           the farm rules of the table above, and the no-drop rule of
-               the cases in ``tests/cases/no_drop.txt``: any drop or
-               discard, or a TTC message without its farm record
-model compare  any difference, or no verdict
-summary        no model report in the compare log
-============== ============================================================
+================ ============================================================
+Check            Fails on
+================ ============================================================
+save             a seal that does not match, a save of another run, or a save
+                 missing after the log shows that one was made
+testbench        ``result.txt`` not ``PASS``, a crash, or a signal other than
+                 a planted stop
+conservation     a rule of the Conservation table above
+latency          a TTC message that ends more than 1 ms after its trigger's
+                 timestamp
+farm             the farm rules of the table above, and the no-drop rule of
+                 the cases in ``tests/cases/no_drop.txt``: any drop or
+                 discard, or a TTC message without its farm record
+spy conservation PRIM_LATE other than SPY_QUEUED + SPY_REFUSED on any stream
+                 of any scaler set, or no scaler set with those counts
+spy entries      the case's ``spy_checks`` (section Late-primitive spy): the
+                 entries of each stream on the farm port other than its
+                 SPY_QUEUED, or no refusal on CHOD
+model compare    any difference, or no verdict
+summary          no model report in the compare log
+================ ============================================================
 
 The summary lists the end-of-burst scalers of each stream with the
-triggers and records, the largest latency, the farm records and frames,
+triggers and records, the late, queued and refused primitives of each
+stream and the spy entries sent, the largest latency, the farm records and
+frames,
 and the model's report of the burst: received, late, collided and swept
 primitives and the collision rate of each stream, and the evaluated, fired
 and triggered counts of each mask.
 
-Both variants have passed a full burst (``runs/burst.md``). A sent and
-recorded 2,026,383 triggers and B 1,696,051, of which 1,606 were merged,
-with no difference from the model, no adopted decision, no late primitive
-and a largest latency of 31.21 us and 31.14 us.
+Both variants passed a full burst on the RTL of release 1.0, without the
+spy (``runs/burst.md``). A sent and recorded 2,026,383 triggers and B
+1,696,051, of which 1,606 were merged, with no difference from the model,
+no adopted decision, no late primitive and a largest latency of 31.21 us
+and 31.14 us.
 
 The model compare keeps every primitive of the burst in memory, about
 128 bytes each, so a full burst needs about 32 GB (``runs/model_speed.md``).
@@ -881,7 +892,29 @@ target with saves every 0.5 ms: once straight through, once with a planted
 stop between two saves, once with a planted stop half-way through a save,
 and once killed with its whole process group after the second save. The
 three resumed runs must give outputs identical to the straight one. A
-corrupted save and a missing save must fail.
+corrupted save and a missing save must fail. The 3 ms case has the spy
+settings and late frames of the full burst, with CHOD's spell at 1 ms, so
+its saves hold a full spy FIFO, and a case that wants refusals on a stream
+that refused none must fail the spy check.
+
+Register copies held by assertions
+----------------------------------
+
+Some signals of local_clk are built from copies or registers that stand for
+a wider or more distant signal in every cycle, so that no path crosses the
+shell or runs through a wide compare (``runs/local_clk.md``). Each is held
+to what it replaces by a simulation assertion, which runs in every
+top-level case and in the control unit bench:
+
+* the restart flip-flops of each group of eight scaler counters, one per
+  class, to the domain reset of one edge before or the clear of the class;
+* the sweep position copy of each group to the bank's sweep position;
+* ``payload_none`` and ``payload_one`` of each transmit MAC to
+  ``payload_length`` of 0 and of 1 in every header cycle;
+* the PHY hold flag to the end of the PHY hold count.
+
+Each assertion was seen to fire on a planted fault in a scratch copy of the
+RTL, run on ``trigger_outcomes`` (``runs/local_clk.md``).
 
 Protocol model
 --------------
