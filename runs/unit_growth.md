@@ -28,3 +28,22 @@ measured.
 
 Not measured: the units after placement. The joined netlists and the
 device figures are in runs/spy_synthesis.md and runs/spy_trial.md.
+
+## After the local_clk copies
+
+`make unit-growth` on commit c42243e, which adds per-group copies of the
+restart and the sweep position to the scaler bank (runs/local_clk.md),
+against the same base 9fc5af5:
+
+| Unit | Module | LUT4, 1.0 | LUT4, c42243e | Growth | Flip-flops, 1.0 | Flip-flops, c42243e | Growth |
+|---|---|---|---|---|---|---|---|
+| Scalers and snapshot banks | `l0tp_scalers` | 1,957 | 2,081 | +6.3 % | 3,333 | 3,747 | +12.4 % |
+
+The other units are as in the table above (trigger path 3,108 LUT4 and
+2,634 flip-flops, trigger queue 1,220 and 1,015, packetizer 509 and 506,
+collector 1,081 and 442). The scalers' flip-flops grew by 168 over dddc301,
+the kept restart and position copies and the group pending flags of both
+banks. The core bank, on core_clk, takes the copies too, because both
+banks are one module; it did not need them for timing. With them the
+scalers' flip-flops exceed the estimate of under a tenth, and the figure
+stands as measured.
