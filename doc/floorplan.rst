@@ -33,8 +33,8 @@ Regions
 The fill figures are the packed TRELLIS_COMB and TRELLIS_FF cells of each
 region over its LUT and flip-flop sites, as the floorplan script printed
 them into ``nextpnr.out`` of A seed 1 and of B's core placement of seed 1
-in the runs of commit d0ceeef with the late-primitive spy (run record "B
-with the spy shell"). The shell is the same netlist in both variants.
+in ``make full`` of commit 121fe78, release 1.1 (run record "make full for
+release 1.1"). The shell is the same netlist in both variants.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +60,10 @@ with the spy shell"). The shell is the same netlist in both variants.
      - x 2 to 124, y 46 to 93
      - 5,412
      - in rows 46, 70 and 82
-     - 75.4 %
-     - 75.4 %
-     - 55.0 %
-     - 55.0 %
+     - 76.1 %
+     - 76.1 %
+     - 55.6 %
+     - 55.6 %
 
 The core region was first sized from variant B, whose core needs 19,433
 LUTs out of context. At a fill of 80 % that calls for 24,291 LUT sites, and

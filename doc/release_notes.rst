@@ -1,6 +1,120 @@
 Release Notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the late-primitive spy to both variants: every primitive
+that arrives past the horizon is forwarded to the farm, in bytes 60 to 95
+of trigger records and in spy records of its own (specification, section
+Late-primitive spy; operations guide, section Late-primitive spy). The
+spy is off at reset. It is the commit of the main branch that adds this
+version of these notes, and the README names it. Its RTL, constraints and
+flow settings are those of commit 121fe78, and every figure below names
+the run that made it.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The spy collector, the spy record builder, the record crossing of 32
+  slots of 32 words and the packetizer's reading of the longer records;
+  registers SPY_INTERVAL and SPY_CFG, scalers SPY_QUEUED, SPY_REFUSED,
+  spy records and discarded entries (interface document).
+* The release 1.0 findings on records behind the end-of-burst marker, on
+  a trigger cut by a core reset and on the power-up release of port 6 are
+  written into the specification and followed by the model.
+* Drive, slew and pull settings on every pin (board hand-off, section I/O
+  settings).
+* local_clk: per-group copies of the scaler bank's restart and sweep
+  position, registered length flags in the transmit MACs, a reset
+  synchronizer per MDIO master and a registered end of the PHY hold
+  count, each held to what it replaces by a simulation assertion
+  (``runs/local_clk.md``).
+* Flow: a packed core placement of B is placed again with another seed
+  (floorplan, section Shell lock).
+
+Bitstreams
+~~~~~~~~~~
+
+``make full`` on a fresh clone of 121fe78 with an empty build folder packs
+the committed seed 1 of each variant (``ecppack --compress``,
+``runs/release11_full.md``):
+
+======= ======================================================================= ==========
+Variant SHA-256                                                                 Bytes
+======= ======================================================================= ==========
+A       ``@HASH_A@``    @BYTES_A@
+B       ``@HASH_B@``    @BYTES_B@
+======= ======================================================================= ==========
+
+The shell is placed in A's run of seed 1 and B is placed with every shell
+cell locked to A's sites, so the two images share the placement of every
+shell cell.
+
+Resources
+~~~~~~~~~
+
+From the routed runs of seed 1 (``python3 flow/resources.py``):
+
+==================================================== ================= ================= =========
+Resource                                             A                 B                 Available
+==================================================== ================= ================= =========
+LUT4 sites (TRELLIS_COMB)                            38,708 (46.3 %)   50,736 (60.7 %)   83,640
+of which distributed RAM                             1,416             1,504
+distributed RAM write ports (TRELLIS_RAMW)           354               376               10,455
+flip-flops (TRELLIS_FF)                              39,002 (46.6 %)   44,594 (53.3 %)   83,640
+block RAM (DP16KD)                                   122 (58.7 %)      134 (64.4 %)      208
+I/O pins (TRELLIS_IO)                                130               130               365
+I/O logic, side banks (IOLOGIC)                      77                77                224
+I/O logic, top and bottom banks (SIOLOGIC)           17                17                141
+PLLs (EHXPLLL)                                       2                 2                 4
+global clocks (DCCA)                                 10                10                56
+==================================================== ================= ================= =========
+
+Both variants take 4,592 LUT4 sites more than in release 1.0, the same
+figure, because the spy lies wholly in the shell, which both share; most
+of it is the collector with its staging FIFOs and the record builder
+(``runs/unit_growth.md``).
+
+Timing
+~~~~~~
+
+``make full`` of 121fe78, in MHz. Every routed run met hold. router2 ran
+with its timing-driven rip-up and no ``--timing-allow-fail``.
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+Clock        Target A s1   A s2   A s3   A s4   B s1   B s2   B s3   B s4
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+core_clk     80     92.92  96.93  91.16  92.88  92.10  98.14  --     92.97
+local_clk    125    126.10 124.44 133.14 126.73 127.81 124.89 --     125.91
+rx_clk, low  125    144.18 153.02 153.54 160.85 144.40 145.12 --     150.63
+ttc_clk      40     73.69  68.50  68.62  71.75  66.00  67.85  --     68.82
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+A meets every clock on seeds 1, 3 and 4 and B on seeds 1 and 4, so the
+closure check, which needs the committed seed and one other, passes for
+both. local_clk misses on A seed 2 and B seed 2, by 0.45 % and 0.09 %, and
+B seed 3 did not route (router2's rip-up drove its overuse up again after
+75 wires at iteration 68). local_clk's worst path on four of the seven
+routed runs is the transmit MAC's header byte lookup.
+
+@CHECKS@
+
+Verification
+~~~~~~~~~~~~
+
+@VERIFICATION@
+
+Full bursts
+~~~~~~~~~~~
+
+@BURSTS@
+
+Known issues
+~~~~~~~~~~~~
+
+@KNOWN@
+
 Release 1.0
 -----------
 

@@ -83,6 +83,79 @@ Every build stage writes into `build/` under a folder named after a hash of
 its inputs' content, so results are reused only while their inputs are
 unchanged. `build/` may be a link to a cache folder.
 
+## Release 1.1
+
+Release 1.1 adds the late-primitive spy, which forwards every primitive
+that arrives past the horizon to the farm, in bytes 60 to 95 of trigger
+records and in spy records of its own (specification, section
+Late-primitive spy; operations guide, section Late-primitive spy). It is
+off at reset. Release 1.1 is the commit that adds the release notes'
+section Release 1.1 (`doc/release_notes.rst`), which give its bitstream
+hashes, resources, timing per clock and seed, CI run, bursts, coverage,
+planted faults, unit growth and known issues. Its RTL, constraints and
+flow settings are those of commit 121fe78, and `make full` on a fresh
+clone of 121fe78 made its full-size figures (`runs/release11_full.md`).
+
+Met:
+
+- Both variants close with the spy: A meets every clock, setup and hold,
+  on seeds 1, 3 and 4 and B on seeds 1 and 4, with the shell placed in A's
+  run of seed 1 and B locked to it; the closure check (committed seed and
+  one other), the shell comparison (57,697 shell cells, none moved), the
+  crossing check and the interface timing check pass on every routed run,
+  with no `--timing-allow-fail` (`runs/release11_full.md`). core_clk runs
+  at 91.16 to 98.14 MHz against 80.
+- Bitstreams of the committed seed: A SHA-256 `31791c05...` (1,276,743
+  bytes), B SHA-256 `7a5cb5bd...` (1,489,835 bytes); the release notes give
+  both hashes whole.
+- Line coverage 96.2 % (A), 96.2 % (B), 96.2 % merged, and the netlist
+  smoke case passes for both variants (`make full` of 121fe78).
+- @BURSTS_MET@
+- Every spy case (`spy_tail`, `spy_all_streams`, `spy_core_reset`,
+  `spy_sob_without_eob`, `spy_overflow`, `spy_after_copy`, `spy_commit`,
+  `spy_ttc_loss`, `spy_drift` and the long case `spy_1mhz`) matches the
+  model with zero differences, every entry, its order and every count
+  included; `python3 tb/run_case.py --all` passes 127 of 129 runs on
+  e5988dd, the other two being the listed miss `sob_without_eob_beam`, and
+  every case checks PRIM_LATE = SPY_QUEUED + SPY_REFUSED.
+- The release 1.0 review findings: `eob_with_beam`, `reset_core_in_flight`
+  and `rx6_release_cut` pass in both variants, and the ordering settings
+  fault at line 178 of `l0tp_order` is caught in A by
+  `order_full_sob_control` (`runs/review_findings.md`).
+- local_clk's worst paths of the first `make full` with the spy were read
+  and their causes fixed (`runs/local_clk.md`); B's packed core
+  placements, which stalled router2, are placed again with another seed.
+- Planted faults over the spy's RTL: rows 25 to 31 of the table, all
+  caught (verification guide, section Planted faults).
+- Drive, slew and pull settings on every pin, in the pin plan's generator,
+  the LPF, the board hand-off and the routed bitstreams
+  (`runs/io_settings.md`).
+- Design review rows L1 to L6 with their cases (design review, section
+  Review of the late-primitive spy).
+- CI on a clean clone of a2f9b6b (the RTL, constraints and flow of
+  121fe78) with an empty HOME passed in 546 s (`runs/ci.md`): 127 of 129
+  case runs, the other two the listed miss, and 30 planted faults caught
+  (29 drawn and one written by hand), drawn row 17 shown equivalent.
+
+Open:
+
+- local_clk keeps 0.7 to 6.5 % margin on the runs that meet and misses
+  on A and B seed 2 (124.44 and 124.89 MHz); its worst path on four of
+  seven runs is the transmit MAC's header byte lookup, five LUT levels,
+  which this release does not change. B seed 3 did not route.
+- Growth: the record builder grows by 78 % in LUTs and the scalers by
+  6.3 % in LUTs and 12.4 % in flip-flops, against the requirements'
+  estimate of under a tenth, and the collector adds 1,081 LUT4 and 180
+  distributed RAMs (`runs/unit_growth.md`).
+- Entries still in the staging FIFOs when the builder reaches the end of
+  a burst are not drained and leave after the scaler series (54 in
+  `spy_overflow`, where the spy FIFO is full); entries in records that a
+  core reset loses with the record crossing are not counted as discarded;
+  at fewer than about 0.99 MHz of triggers the link bytes per trigger
+  record exceed 115, although the link stays below its rate.
+
+Release 1.0's section below is kept as it was made.
+
 ## Release 1.0
 
 Release 1.0 is commit 9fc5af5, which adds the current version of the
@@ -115,78 +188,18 @@ left two probe faults uncaught; this release catches them.
 
 What is open is listed under Status, section Open, with its reason.
 
-## Late-primitive spy (release 1.1 work)
-
-The spy forwards every primitive that arrives past the horizon to the farm,
-in bytes 60 to 95 of trigger records and in spy records of their own
-(specification, section Late-primitive spy; operations guide, section
-Late-primitive spy). It is off at reset. Release 1.1 is not made yet,
-because neither variant has been closed with it.
-
-Met on this commit:
-
-- RTL, model and cases of the spy in both variants: every spy case
-  (`spy_tail`, `spy_all_streams`, `spy_core_reset`, `spy_sob_without_eob`,
-  `spy_overflow`, `spy_after_copy`, `spy_commit`, `spy_ttc_loss`,
-  `spy_drift` and the long case `spy_1mhz`) matches the model with zero
-  differences, every entry, its order and every count included;
-  `python3 tb/run_case.py --all` passes 127 of 129 runs on 9f85236 and on
-  the commit that fixed the RXUP trace after it, the
-  other two being the listed miss `sob_without_eob_beam`, and every case
-  checks PRIM_LATE = SPY_QUEUED + SPY_REFUSED.
-- The release 1.0 review findings: `eob_with_beam`, `reset_core_in_flight`
-  and `rx6_release_cut` pass in both variants, and the ordering settings
-  fault at line 178 of `l0tp_order` is caught in A by
-  `order_full_sob_control` (`runs/review_findings.md`).
-- Planted faults over the spy's RTL: rows 25 to 31 of the table, all
-  caught (verification guide, section Planted faults).
-- Line coverage by the top-level cases on the RTL of 9dbcb5e: A 96.1 %,
-  B 96.1 %, merged 96.2 %, the collector 100 % (`python3 flow/coverage.py`
-  outside `make full`), every uncovered line with its reason.
-- The spy's units out of context at 125 to 131 MHz (trigger path) and 142
-  to 153 MHz (collector) on four seeds, against 107 MHz
-  (`runs/spy_timing.md`).
-- Drive, slew and pull settings on every pin, in the pin plan's generator,
-  the LPF and the board hand-off (`runs/io_settings.md`).
-- Design review rows L1 to L6 with their cases (design review, section
-  Review of the late-primitive spy).
-- CI on a clean clone of a5d57b1 with an empty HOME in 693 s
-  (`runs/ci.md`); the commits after it change run records, the README and
-  the floorplan guide only.
-
-Open:
-
-- Closure. The trial `make full` of the first spy RTL (98c3326) met A on
-  three of four seeds with core_clk at 79 to 84 MHz, every worst path in
-  the spy, and B did not route on any seed in the release 1.0 floorplan
-  (`runs/spy_trial.md`). The stall of B followed a core placement packed
-  against the band's boundary, and with the spy RTL of d0ceeef B routed on
-  seeds 1 and 4 with A's shell in the release 1.0 floorplan, core_clk at
-  84.32 and 85.10 MHz, while A seed 1 missed local_clk at 124.91 MHz
-  (`runs/spy_floorplan.md`, runs by hand outside `make full`). The spy's
-  paths were shortened after d0ceeef and timed out of context only, and no
-  `make full` has run on them.
-- Growth: the record builder grows by 78 % in LUTs and the scalers by 7 %,
-  against the requirements' estimate of under a tenth, and the collector
-  adds 1,081 LUT4 and 180 distributed RAMs (`runs/unit_growth.md`).
-- Entries still in the staging FIFOs when the builder reaches the end of
-  a burst are not drained and leave after the scaler series (54 in
-  `spy_overflow`, where the spy FIFO is full); entries in records that a
-  core reset loses with the record crossing are not counted as discarded;
-  at fewer than about 0.99 MHz of triggers the link bytes per trigger
-  record exceed 115, although the link stays below its rate.
-- No full burst has run with the spy, so the bursts with late frames of
-  release 1.1 are not made.
-
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. This commit adds the late-primitive spy to the RTL, the model and
-the cases, so the full-size figures below (timing, bitstreams, coverage of
-`make full`, the netlist smoke case and the bursts) are those of release
-1.0 and its RTL, from the `make full` runs of 2797be8, 7b7fdba and 2788c52.
-The spy's own figures are in the section Late-primitive spy below. CI of
-this commit is named there too.
+commit. The full-size figures of release 1.1 (timing, resources,
+bitstreams, coverage of `make full`, the netlist smoke case) are those of
+`make full` of 121fe78 (`runs/release11_full.md`); the release 1.0 figures
+kept below name their runs.
+
+For release 1.1, both variants close with the spy: A met every clock,
+setup and hold, on seeds 1, 3 and 4, and B on seeds 1 and 4, with the
+shell placed in A's run of the committed seed 1 and B locked to it, and
+no `--timing-allow-fail`.
 
 For release 1.0, timing closure was reached for both variants with every
 clock met, setup and hold, on all four seeds, with no listed miss and no
@@ -200,8 +213,37 @@ with the figures that no source on this machine gives marked assumed
 
 ### Timing
 
-`make full` of commit 2797be8, in MHz, hold met on every clock of every
-run; A seed 1 places the shell and every B run has it locked:
+Release 1.1, `make full` of commit 121fe78, in MHz, hold met on every
+clock of every routed run; A seed 1 places the shell and every B run has
+it locked (`runs/release11_full.md`):
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 92.92 | 96.93 | 91.16 | 92.88 | 92.10 | 98.14 | not routed | 92.97 |
+| local_clk | 125 | 126.10 | 124.44 (fail) | 133.14 | 126.73 | 127.81 | 124.89 (fail) | not routed | 125.91 |
+| rx_clk 0 to 6, slowest | 125 | 144.18 (port 0) | 153.02 (port 4) | 153.54 (port 6) | 160.85 (port 6) | 144.40 (port 0) | 145.12 (port 4) | not routed | 150.63 (port 4) |
+| ttc_clk | 40 | 73.69 | 68.50 | 68.62 | 71.75 | 66.00 | 67.85 | not routed | 68.82 |
+
+local_clk has the least margin, 0.7 % on B seed 4 among the runs that
+meet, and misses on both seeds 2. The shell, with the spy, fills 76.1 %
+of its LUTs, against 65.4 % in release 1.0 (floorplan guide, section
+Regions).
+
+Resources of the committed seed of release 1.1 (`python3 flow/resources.py`
+on the runs of A seed 1 and B seed 1 of 121fe78):
+
+| Resource | A | B | Available |
+|---|---|---|---|
+| LUT4 sites (TRELLIS_COMB) | 38,708 (46.3 %) | 50,736 (60.7 %) | 83,640 |
+| of which distributed RAM | 1,416 | 1,504 | |
+| distributed RAM write ports (TRELLIS_RAMW) | 354 | 376 | 10,455 |
+| flip-flops (TRELLIS_FF) | 39,002 (46.6 %) | 44,594 (53.3 %) | 83,640 |
+| block RAM (DP16KD) | 122 (58.7 %) | 134 (64.4 %) | 208 |
+| I/O pins, I/O logic, PLLs, global clocks | as in release 1.0 | as in release 1.0 | |
+
+Release 1.0, `make full` of commit 2797be8, in MHz, hold met on every
+clock of every run; A seed 1 places the shell and every B run has it
+locked:
 
 | Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -216,8 +258,8 @@ routing in the shell, which fills 65 % of its LUTs. Without the rip-up, on
 the RTL of 3627e3a, local_clk missed on B seeds 1 and 4 and on all four A
 seeds locked to B's shell, at 111.67 to 122.31 MHz (`runs/ripup.md`).
 
-Resources of the committed seed (`python3 flow/resources.py` on the runs of
-A seed 1 and B seed 1):
+Resources of the committed seed of release 1.0 (`python3 flow/resources.py`
+on the runs of A seed 1 and B seed 1 of 2797be8):
 
 | Resource | A | B | Available |
 |---|---|---|---|
@@ -277,28 +319,39 @@ A seed 1 and B seed 1):
   checks bound into the testbench watch every frame FIFO, asynchronous
   FIFO, crossing, the TTC block and the PHYs in every case
   (`doc/verification.rst`, section Resets).
-- Line coverage of the RTL by the top-level cases: A 95.7 %, B 95.7 %,
-  merged 95.8 % (`make coverage-kept` in `make full` of 2788c52); every
+- Line coverage of the RTL by the top-level cases: A 96.2 %, B 96.2 %,
+  merged 96.2 % (`make coverage-kept` in `make full` of 121fe78); every
   uncovered line has a reason, and the check fails on a line without one
   or on a reason that names no line.
 - Interface timing from routed figures on every run of `make full`
   (`flow/io_timing.py`, `runs/interface_timing.md`): the TTC PLL feeds
   back from ttc_clk, TRIG_VALID and TRIG_DATA leave ODDRX1F cells on the
-  falling edge of ttc_clk, and the worst margins over the eight runs are
-  TTC output setup 2.49 ns and hold 12.48 ns against 1.0 ns required, TTC input setup 5.48 ns and hold 11.86 ns, RGMII receive setup 0.45 ns with the assumed zero hold, and no routed transmit skew (clock and reset plan, section Routed interface figures). The output buffer in the TTC output margins is the timing data's figure at DRIVE 8 and slow slew, the LVCMOS33 default, which the LPF now sets on those pins; these runs predate the setting, and the check now fails on a TTC output with any other. MDC is local_clk divided by 52, 2.40 MHz, within the clause 22
-  limit with the oscillator 100 ppm fast.
-- Every crossing is within its routed bound on all eight runs, the write
+  falling edge of ttc_clk, and the worst margins over the seven routed
+  runs of 121fe78 are TTC output setup 2.49 ns and hold 12.48 ns against
+  1.0 ns required, TTC input setup 4.90 ns and hold 12.06 ns, RGMII
+  receive setup 0.45 ns with the assumed zero hold, and no routed transmit
+  skew (clock and reset plan, section Routed interface figures;
+  `runs/release11_full.md`). The output buffer in the TTC output margins
+  is the timing data's figure at DRIVE 8 and slow slew, which the LPF sets
+  on those pins and the check requires. MDC is local_clk divided by 52,
+  2.40 MHz, within the clause 22 limit with the oscillator 100 ppm fast.
+- Every crossing is within its routed bound on all seven routed runs of
+  121fe78 (and on all eight of release 1.0), the write
   side of the three distributed-RAM FIFOs included (clock and reset plan,
   sections RAM write side and Routed crossing delays).
-- The shell comparison passed on B seeds 1 to 4: 51,219 shell cells, none moved, missing or with another data input.
+- The shell comparison passed on B seeds 1, 2 and 4 of 121fe78: 57,697
+  shell cells, none moved, missing or with another data input (51,219 on
+  all four seeds of release 1.0).
 - The four-state run of the top level in Icarus shows every control
   output known from the last reset release on and checks its MDIO frames
   bit by bit (CI). The smoke case `full_rate` on the synthesized netlist
-  of each variant matches the model and the RTL's outputs (1,033 s for A and 1,403 s for B in `make full` of 7b7fdba; the committed seed packs into bitstreams of 1,203,784 bytes for A and 1,413,262 bytes for B).
-- CI catches 23 planted faults: 22 drawn by `flow/mutate.py` over the
+  of each variant matches the model and the RTL's outputs (1,266 s for A
+  and 1,670 s for B in `make full` of 121fe78; the committed seed packs
+  into bitstreams of 1,276,743 bytes for A and 1,489,835 bytes for B).
+- CI catches 30 planted faults: 29 drawn by `flow/mutate.py` over the
   store, trigger queue, LPF, variant core, control block, record builder,
-  transmit MAC, top level, shared blocks, receive side and search, and one
-  written by hand; drawn row 17 is shown equivalent (`tests/mutations.csv`,
+  transmit MAC, top level, shared blocks, receive side, search and spy,
+  and one written by hand; drawn row 17 is shown equivalent (`tests/mutations.csv`,
   `doc/verification.rst`, section Planted faults). The eight probe
   faults that once passed every top-level case are now each caught by a
   case or shown equivalent, the configuration walk probe by the check of
@@ -341,9 +394,15 @@ A seed 1 and B seed 1):
   the global network takes its own amount from the TTC output setup margin,
   and the RGMII receive margins assume that SCLK_ZEROHOLD's 59 taps cancel
   the clock path. None was measured on hardware.
-- local_clk meets with 1 % to 9 % margin, and a change in the shell
-  re-rolls every placement; without the rip-up it missed on six of seven
-  routed runs of 3627e3a (`runs/ripup.md`).
+- local_clk meets with 0.7 % to 6.5 % margin in release 1.1 and misses on
+  A and B seed 2, and a change in the shell re-rolls every placement; its
+  worst path on four of seven runs is the transmit MAC's header byte
+  lookup (`runs/release11_full.md`). Without the rip-up it missed on six
+  of seven routed runs of 3627e3a (`runs/ripup.md`).
+- B seed 3 of 121fe78 did not route: router2's timing-driven rip-up drove
+  its overuse up again after 75 wires. A core placement that HeAP packs
+  against the boundary is placed again, but near-routed placements that
+  the rip-up drives back up are not caught by that rule.
 - Which of the two changes of the third attempt, the shell window regions
   or the rip-up, let B route and meet with A's shell was not separated,
   and the 750 window nets still take about twice the wire of B placed
@@ -391,12 +450,11 @@ A seed 1 and B seed 1):
   here names in mA. The vendor's table of drive strengths per standard was
   not read. No source gives the delay or edge rate of the fast slew of the
   RGMII transmit pins, so RGMII's 0.75 ns rise and fall time is left to
-  the board's simulation. The design has not been placed and routed with
-  the I/O settings; `flow/check_io_settings.py` shows them in a packed
-  bitstream of a stub with the same ports (board hand-off, section I/O
-  settings).
-- The late-primitive spy is not closed at 80 MHz in either variant, and
-  its other open points are listed in the section Late-primitive spy.
+  the board's simulation. `flow/check_io_settings.py` shows the settings
+  in a packed bitstream of a stub with the same ports (board hand-off,
+  section I/O settings); the routed runs of 121fe78 use the same LPF.
+- The late-primitive spy's other open points are listed in the section
+  Release 1.1.
 - No case has a trigger record and a spy record behind the same
   end-of-burst marker. The model's rule for them (both after the scaler
   series in the builder's order) is checked by a model unit test, and the

@@ -92,3 +92,20 @@ place-and-route runs of B and a coverage run:
     rows written by hand: 1 caught, 0 survived, 0 gone
     ci: every step passed
     ci: finished in 693 s
+
+## CI of the release 1.1 RTL
+
+`.ci/run` on a clean clone of commit a2f9b6b (the RTL, constraints and
+flow of 121fe78, with run records and documents after it) with an empty
+HOME, on 2026-12-24, beside the two full bursts:
+
+    831 passed in 35.42s
+    run_case: 129 runs, 4 at a time
+    127 passed, 2 failed
+    drawn rows: 29 caught, 0 survived, 0 gone, 1 equivalent
+    rows written by hand: 1 caught, 0 survived, 0 gone
+    ci: every step passed
+    ci: finished in 546 s
+
+The two failed case runs are the listed miss `sob_without_eob_beam` in A
+and B.
