@@ -40,6 +40,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | dddc301 | late-primitive spy in the RTL, model and cases, spy collector bench, spy group of planted faults, I/O settings check, release 1.0 findings | 127 passed, 2 listed misses | not reached | fail: the port bench and the lint of `l0tp_mac_rx` met the new RXUP trace | stopped after about 520 s |
 | 8df6967 | RXUP trace and port bench fixed, README | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent, row 1 ambiguous | fail: row 1's line hint no longer picked one of three copies of its text | stopped after about 515 s |
 | a5d57b1 | row 1's line hint, one farm frame reader in the model | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 693 s |
+| a2f9b6b | local_clk fixes, core placement rule, bursts with the spy, make full record of 121fe78 | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 546 s |
 
 Lines from the run of commit 874bb2d:
 
