@@ -8,8 +8,9 @@ Release 1.1 adds the late-primitive spy to both variants: every primitive
 that arrives past the horizon is forwarded to the farm, in bytes 60 to 95
 of trigger records and in spy records of its own (specification, section
 Late-primitive spy; operations guide, section Late-primitive spy). The
-spy is off at reset. It is the commit of the main branch that adds this
-version of these notes, and the README names it. Its RTL, constraints and
+spy is off at reset. It is the commit of the main branch whose message
+begins "Release 1.1", which completes this section, and the README names
+it. Its RTL, constraints and
 flow settings are those of commit 121fe78, and every figure below names
 the run that made it.
 
@@ -43,8 +44,8 @@ the committed seed 1 of each variant (``ecppack --compress``,
 ======= ======================================================================= ==========
 Variant SHA-256                                                                 Bytes
 ======= ======================================================================= ==========
-A       ``@HASH_A@``    @BYTES_A@
-B       ``@HASH_B@``    @BYTES_B@
+A       ``31791c05f795e8e26ae678f995d222bea1f117a9163b78c0e2f7bf404742461f``    1,276,743
+B       ``7a5cb5bd95a3e0fe7038b9ed46fee182060c06951616306620ed9c63a040dfbd``    1,489,835
 ======= ======================================================================= ==========
 
 The shell is placed in A's run of seed 1 and B is placed with every shell
@@ -98,22 +99,108 @@ B seed 3 did not route (router2's rip-up drove its overuse up again after
 75 wires at iteration 68). local_clk's worst path on four of the seven
 routed runs is the transmit MAC's header byte lookup.
 
-@CHECKS@
+The shell comparison passed on B seeds 1, 2 and 4 (57,697 shell cells,
+none moved, missing or with another data input), and the crossing check
+and the interface timing check on all seven routed runs. Worst interface
+margins over those runs: TTC outputs 2.49 ns setup and 12.48 ns hold
+against 1.0 ns, TTC inputs 4.90 ns setup and 12.06 ns hold, RGMII receive
+setup 0.45 ns with the assumed zero hold, no routed RGMII transmit skew
+(clock and reset plan, section Routed interface figures).
 
 Verification
 ~~~~~~~~~~~~
 
-@VERIFICATION@
+CI (``make ci`` through ``.ci/run``) passed on a clean clone of commit
+a2f9b6b, which has the RTL, constraints and flow of 121fe78, with an empty
+HOME in 546 s (``runs/ci.md``).
+
+* Top-level cases: 127 of 129 case runs match the model with zero
+  differences, every spy entry, its order and every count included, and
+  the other two are the listed miss ``sob_without_eob_beam`` in both
+  variants (known issues, below). Every case checks PRIM_LATE =
+  SPY_QUEUED + SPY_REFUSED in every scaler set.
+* Line coverage by the top-level cases: A 96.2 %, B 96.2 %, merged
+  96.2 %, every uncovered line with its reason (``make full`` of 121fe78).
+* The smoke case on the synthesized netlists matches the model and the RTL
+  (1,266 s for A, 1,670 s for B, ``make full`` of 121fe78); the four-state
+  run in Icarus shows every control output known after reset (CI).
+* Planted faults: 29 drawn rows and one written by hand are caught, drawn
+  row 17 is shown equivalent (``tests/mutations.csv``, CI of a2f9b6b);
+  rows 25 to 31 lie in the spy. The new simulation assertions that hold
+  the local_clk copies to what they replace were each seen to fire on a
+  planted fault (``runs/local_clk.md``).
+* Unit growth against release 1.0, each unit synthesized alone
+  (``make unit-growth``, ``runs/unit_growth.md``): the trigger queue and
+  record builder +78.4 % LUT4 and +19.4 % flip-flops, the scalers +6.3 %
+  LUT4 and +12.4 % flip-flops, the farm packetizer -1.0 % LUT4, and the
+  new spy collector 1,081 LUT4, 442 flip-flops, 180 distributed RAMs and 3
+  block RAMs.
 
 Full bursts
 ~~~~~~~~~~~
 
-@BURSTS@
+A 4.3 s burst at the table's rates, with network reordering, the spy on
+for every stream, about 0.1 % of each stream's frames delayed 100 to 500
+ticks past the horizon and a 300 µs spell of wholly late CHOD frames that
+overfills the spy FIFO, ran for each variant through ``make bursts`` on
+the RTL of 121fe78 (``runs/burst_spy.md``):
+
+======= ============ =========== ============= ========= ================ ==========================
+Variant Triggers     Spy entries CHOD refused  Farm      Largest latency  Differences from the model
+        and records  forwarded                 frames
+======= ============ =========== ============= ========= ================ ==========================
+A       2,023,772    249,635     3,272         198,741   31.21 µs         0 (6 adopted decisions)
+B       1,693,879    249,578     3,329         196,987   31.16 µs         0 (6 adopted decisions)
+======= ============ =========== ============= ========= ================ ==========================
+
+On every stream the late primitives equal those queued plus those
+refused, and the entries on the farm port equal SPY_QUEUED. The late
+rates are 0.086 to 0.111 % and the collision rates 0.11 to 1.68 % per
+stream, so 98.21 to 99.81 % of each stream's primitives were stored and
+swept. In both variants five adopted decisions are primitives that the
+RTL classified late four ticks after the model's estimate of their
+arrival, behind the spell, within the band, and one is the first commit's
+response. B's compare was run by hand with the runner's command, while
+the runner's own compare waited its turn; B's merge joined 1,590
+duplicate pairs.
 
 Known issues
 ~~~~~~~~~~~~
 
-@KNOWN@
+* The growth of the record builder (+78 % LUT4) and of the scalers'
+  flip-flops (+12.4 %) exceeds the requirements' estimate of under a
+  tenth; the scalers' LUT4 grow by 6.3 %. The figures stand as measured.
+* local_clk meets with 0.7 to 6.5 % margin and missed on seed 2 of both
+  variants; its worst path on four of seven runs is the transmit MAC's
+  header byte lookup, which this release does not change. B seed 3 did
+  not route.
+* Entries still in the staging FIFOs when the builder reaches the end of a
+  burst leave after the scaler series of that burst; entries in records
+  that a core reset loses with the record crossing are not counted in
+  SPY_DISCARDED; below about 0.99 MHz of triggers the link carries more
+  than 115 bytes per trigger record, although it stays below its rate.
+* No case has a trigger record and a spy record behind the same
+  end-of-burst marker.
+* The compare adopts what depends on crossing timing: the cycle of each
+  spy take and with it the record that carries each entry, and the place
+  of spy records among trigger records (verification guide, section
+  Late-primitive spy).
+* The listed miss ``sob_without_eob_beam``: a frame that the unpack reads
+  across an SOB without EOB is reported by the model as not modelled.
+* The global clock network's insertion delay, the PLL's static phase offset
+  and the DELAYG tap delay are not in the timing data that nextpnr uses and
+  are assumed in the interface budgets; none was measured on hardware.
+* nextpnr 0.11.1 writes no DRIVE on the LVCMOS25 pins, which keep the
+  default drive; the fast slew's edge rate on the RGMII transmit pins is
+  left to the board's simulation (board hand-off, section I/O settings).
+* A trigger whose third beat was sampled up to four ticks before a TTC
+  clock stop can lose its record although the TTC system received it
+  (specification, section TTC clock stop).
+* The block RAM FIFOs have no routed write-side figure; the hold check
+  leaves out crossings between unrelated clocks and the global network's
+  skew; no check in the flow counts LUT levels.
+
+The README's Open list gives each with its reason.
 
 Release 1.0
 -----------

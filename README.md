@@ -89,8 +89,9 @@ Release 1.1 adds the late-primitive spy, which forwards every primitive
 that arrives past the horizon to the farm, in bytes 60 to 95 of trigger
 records and in spy records of its own (specification, section
 Late-primitive spy; operations guide, section Late-primitive spy). It is
-off at reset. Release 1.1 is the commit that adds the release notes'
-section Release 1.1 (`doc/release_notes.rst`), which give its bitstream
+off at reset. Release 1.1 is the commit of the main branch whose message
+begins "Release 1.1", which completes the release notes' section Release
+1.1 (`doc/release_notes.rst`); the notes give its bitstream
 hashes, resources, timing per clock and seed, CI run, bursts, coverage,
 planted faults, unit growth and known issues. Its RTL, constraints and
 flow settings are those of commit 121fe78, and `make full` on a fresh
@@ -110,7 +111,15 @@ Met:
   both hashes whole.
 - Line coverage 96.2 % (A), 96.2 % (B), 96.2 % merged, and the netlist
   smoke case passes for both variants (`make full` of 121fe78).
-- @BURSTS_MET@
+- The full 4.3 s burst with late frames on every stream and a spell that
+  overfills the spy FIFO, through `make bursts` on the RTL of 121fe78
+  (`runs/burst_spy.md`): A matches the model with zero differences
+  (2,023,772 triggers and records, 249,635 spy entries forwarded, CHOD
+  65,741 late = 62,469 queued + 3,272 refused, largest latency 31.21 µs,
+  six adopted decisions within their bands), and so does B (1,693,879
+  triggers and records, 1,590 merged, 249,578 spy entries forwarded, CHOD
+  3,329 refused, largest latency 31.16 µs, the same six adopted
+  decisions), B's compare run by hand with the runner's command.
 - Every spy case (`spy_tail`, `spy_all_streams`, `spy_core_reset`,
   `spy_sob_without_eob`, `spy_overflow`, `spy_after_copy`, `spy_commit`,
   `spy_ttc_loss`, `spy_drift` and the long case `spy_1mhz`) matches the
@@ -128,8 +137,9 @@ Met:
 - Planted faults over the spy's RTL: rows 25 to 31 of the table, all
   caught (verification guide, section Planted faults).
 - Drive, slew and pull settings on every pin, in the pin plan's generator,
-  the LPF, the board hand-off and the routed bitstreams
-  (`runs/io_settings.md`).
+  the LPF that the routed runs of 121fe78 used and the board hand-off,
+  shown in a packed bitstream of a stub (`runs/io_settings.md`); the
+  routed bitstreams were not read for them.
 - Design review rows L1 to L6 with their cases (design review, section
   Review of the late-primitive spy).
 - CI on a clean clone of a2f9b6b (the RTL, constraints and flow of
@@ -374,17 +384,18 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
 - The hand-off documents are in `doc/`: the operations guide, the board
   hand-off with its generated pin table, the pin and bank plan, the clock
   and reset plan and the floorplan.
-- A full 4.3 s burst at the table's rates, with network reordering, ran in
-  Verilator for each variant through `make bursts` on the RTL of commit
-  3627e3a, which is the RTL of this commit, and matched the model with zero
+- Release 1.1: the full bursts with the spy and late frames on the RTL of
+  121fe78 are in the section Release 1.1 (`runs/burst_spy.md`).
+- Release 1.0: a full 4.3 s burst at the table's rates, with network
+  reordering, ran in Verilator for each variant through `make bursts` on
+  the RTL of commit 3627e3a, the RTL of release 1.0, and matched the model with zero
   differences and no adopted decision: A sent and recorded 2,026,383
   triggers and B 1,696,051 (1,606 merged), largest latency 31.21 us and
   31.14 us, no late primitive, collision rates of 0.11 to 1.68 % per
   stream, in 2.2 and 2.6 hours with saves every 10 ms (`runs/burst.md`).
-  The model of this commit compared both runs' outputs again with zero
+  The model of release 1.0 compared both runs' outputs again with zero
   differences and one adopted decision each, the first commit's response
-  (`runs/burst.md`); the bursts were not simulated again, since the RTL is
-  unchanged.
+  (`runs/burst.md`).
 
 ### Open
 

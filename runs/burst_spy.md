@@ -109,16 +109,40 @@ late primitives and queued 62,412 in B, against 3,272 and 62,469 in A,
 because B's 1,693,879 trigger records take fewer entries than A's
 2,023,772 while the spy FIFO is full.
 
-The model compare of B had not finished when this record was written: a
-compare started by hand with the runner's command at 03:56, beside the
-runner's own queued compare, was still running.
+The model compare of B was started by hand at 03:56 with the runner's
+command (`python3 -m l0tp compare --variant B --stim ... --out ...`,
+with the model on PYTHONPATH), while the runner's own compare waited for
+A's to finish, and ended at 04:52:
+
+    compare: 0 differences, 6 adopted decisions
+    agreed: SPY 252907
+    agreed: SPYTAKE 68566
+    agreed: TTC 1693879
+    agreed: tx5.txt 196987
+
+The six adopted decisions are the same as A's: the five late-edge CHOD
+primitives behind the spell and the first commit's response. The model
+counts 145,704 control triggers and 1,695,469 candidates, of which the
+merge joined 1,590 duplicate pairs, leaving 1,693,879 triggers, TTC
+messages and farm records. B's masks 2 and 3 take streams 3 and 4 as
+reference:
+
+| Mask | Reference | Evaluated | Fired | Triggered |
+|---|---|---|---|---|
+| 0 | 0 | 55,004,531 | 8,712,670 (15.84 %) | 544,541 |
+| 1 | 0 | 55,004,531 | 46,290,825 (84.16 %) | 925,816 |
+| 2 | 3 | 58,286,698 | 8,748,125 (15.01 %) | 43,740 |
+| 3 | 4 | 14,162,144 | 2,242,618 (15.84 %) | 44,852 |
+
+The runner's own compare of B, which writes `summary.txt`, was still
+running when this record was committed.
 
 ## Summary
 
 | Variant | Triggers sent and recorded | Spy entries forwarded | Refused | Farm frames | Largest latency | Differences from the model | Simulation | Compare |
 |---|---|---|---|---|---|---|---|---|
 | A | 2,023,772 | 249,635 | 3,272 | 198,741 | 31.21 us | 0 | 2.4 h | 59 min |
-| B | 1,693,879 | 249,578 | 3,329 | 196,987 | 31.16 us | compare not finished | 2.9 h | not finished |
+| B | 1,693,879 | 249,578 | 3,329 | 196,987 | 31.16 us | 0 | 2.9 h | 56 min, by hand |
 
 The simulations ran beside `make full` and CI, and the compare of A beside
 the compare of B and a short profiling run, so the times are not figures
