@@ -112,7 +112,8 @@ Verification
 
 CI (``make ci`` through ``.ci/run``) passed on a clean clone of commit
 a2f9b6b, which has the RTL, constraints and flow of 121fe78, with an empty
-HOME in 546 s (``runs/ci.md``).
+HOME in 546 s, and on one of the release commit 3e692d2 in 686 s
+(``runs/ci.md``).
 
 * Top-level cases: 127 of 129 case runs match the model with zero
   differences, every spy entry, its order and every count included, and

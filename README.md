@@ -145,7 +145,8 @@ Met:
 - CI on a clean clone of a2f9b6b (the RTL, constraints and flow of
   121fe78) with an empty HOME passed in 546 s (`runs/ci.md`): 127 of 129
   case runs, the other two the listed miss, and 30 planted faults caught
-  (29 drawn and one written by hand), drawn row 17 shown equivalent.
+  (29 drawn and one written by hand), drawn row 17 shown equivalent; CI
+  of 3e692d2, the release commit, passed in 686 s the same way.
 
 Open:
 

@@ -41,6 +41,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | 8df6967 | RXUP trace and port bench fixed, README | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent, row 1 ambiguous | fail: row 1's line hint no longer picked one of three copies of its text | stopped after about 515 s |
 | a5d57b1 | row 1's line hint, one farm frame reader in the model | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 693 s |
 | a2f9b6b | local_clk fixes, core placement rule, bursts with the spy, make full record of 121fe78 | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 546 s |
+| 3e692d2 | release 1.1: run records, release notes and README after a2f9b6b, beside the runner's compare of B's burst | 127 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 686 s |
 
 Lines from the run of commit 874bb2d:
 
