@@ -161,9 +161,9 @@ stream, so 98.21 to 99.81 % of each stream's primitives were stored and
 swept. In both variants five adopted decisions are primitives that the
 RTL classified late four ticks after the model's estimate of their
 arrival, behind the spell, within the band, and one is the first commit's
-response. B's compare was run by hand with the runner's command, while
-the runner's own compare waited its turn; B's merge joined 1,590
-duplicate pairs.
+response. B's merge joined 1,590 duplicate pairs. B's compare was first
+run by hand with the runner's command, while the runner's own waited its
+turn, and then passed in the runner too.
 
 Known issues
 ~~~~~~~~~~~~

@@ -119,7 +119,8 @@ Met:
   six adopted decisions within their bands), and so does B (1,693,879
   triggers and records, 1,590 merged, 249,578 spy entries forwarded, CHOD
   3,329 refused, largest latency 31.16 µs, the same six adopted
-  decisions), B's compare run by hand with the runner's command.
+  decisions; the runner's compare passed after one run by hand with its
+  command).
 - Every spy case (`spy_tail`, `spy_all_streams`, `spy_core_reset`,
   `spy_sob_without_eob`, `spy_overflow`, `spy_after_copy`, `spy_commit`,
   `spy_ttc_loss`, `spy_drift` and the long case `spy_1mhz`) matches the

@@ -134,15 +134,18 @@ reference:
 | 2 | 3 | 58,286,698 | 8,748,125 (15.01 %) | 43,740 |
 | 3 | 4 | 14,162,144 | 2,242,618 (15.84 %) | 44,852 |
 
-The runner's own compare of B, which writes `summary.txt`, was still
-running when this record was committed.
+The runner's own compare of B then ran after A's and passed too, and
+the runner wrote B's `summary.txt`:
+
+    burst B: compare: PASS (0 differences, 6 adopted decisions, 3570 s)
+    burst B: PASS
 
 ## Summary
 
 | Variant | Triggers sent and recorded | Spy entries forwarded | Refused | Farm frames | Largest latency | Differences from the model | Simulation | Compare |
 |---|---|---|---|---|---|---|---|---|
 | A | 2,023,772 | 249,635 | 3,272 | 198,741 | 31.21 us | 0 | 2.4 h | 59 min |
-| B | 1,693,879 | 249,578 | 3,329 | 196,987 | 31.16 us | 0 | 2.9 h | 56 min, by hand |
+| B | 1,693,879 | 249,578 | 3,329 | 196,987 | 31.16 us | 0 | 2.9 h | 60 min |
 
 The simulations ran beside `make full` and CI, and the compare of A beside
 the compare of B and a short profiling run, so the times are not figures
