@@ -648,15 +648,12 @@ touches.
        next burst. If spy records could not pass the marker, the copy would
        wait into its 65535-tick time-out and set flag bit 2.
      - high
-     - At the end-of-burst boundary the builder writes every entry in the
-       spy FIFO, without flush time or interval, and then the marker
-       (specification, section Late-primitive spy, End of burst).
+     - At the end-of-burst boundary the builder writes every entry queued,
+       in the staging FIFOs or the spy FIFO, without flush time or
+       interval, and then the marker (specification, section Late-primitive
+       spy, End of burst).
      - Case ``spy_tail``, passing in both variants: frame order, the burst
-       of every count and no copy time-out. Entries still in a staging FIFO
-       when the builder reaches the boundary are not drained and leave
-       after the scaler series (54 in ``spy_overflow``, where the spy FIFO
-       is full), so the fix holds only while the staging FIFOs are empty at
-       the boundary, which they are with the beam off.
+       of every count and no copy time-out.
    * - L2
      - One FIFO takes two writes a tick. Three scintillator streams late at
        once with 55 primitives each bring 165 entries in 55 ticks against

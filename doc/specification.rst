@@ -99,12 +99,14 @@ UDP destination port is not 19504, the UDP length differs from
 ``8 + 12 + 6 N``, N is 0 or above 243, the header version is not 0x01, or the
 stream index differs from the port's stream. A UDP checksum is not checked.
 
-The sequence number is checked per board. The first frame of a board after
-SOB or reset sets the expected number. Every later frame whose number
-differs from the expected one counts one sequence gap, and the expected
-number becomes the received number plus one. The frame is still used. A
-frame lost in a receive reset therefore leaves one gap at its board's next
-frame in the burst, and none when it was the board's first frame.
+The sequence number is checked per board, for boards 0 to 15. A frame with a
+board number above 15 is used, and its sequence is not checked. The first
+frame of a board after SOB or reset sets the expected number. Every later
+frame whose number differs from the expected one counts one sequence gap,
+and the expected number becomes the received number plus one. The frame is
+still used. A frame lost in a receive reset therefore leaves one gap at its
+board's next frame in the burst, and none when it was the board's first
+frame.
 
 When a receive port is reset while the core reads one of its frames, the
 core discards the rest of that frame, and the next word it takes from that
@@ -159,16 +161,19 @@ on the same edge as the time base. The copies therefore equal the time base's re
 in every cycle, and simulation checks this in every cycle. The window and
 RAM registers of a store take the decision from the unit's own copy.
 
-An SOB that comes less than 4096 ticks after the last accepted SOB is
-ignored and counted, because the store relies on one epoch bit and a full
-lap of the sweep between two bursts. An SOB that comes while the core is in
-reset, or after a core, ttc_clk or base reset before the SOB crossing from
-ttc_clk to core_clk has left reset, is ignored and counted too. It restarts
-no timestamp and starts no lock-out, and it is counted once the crossing is
-out of reset (at most one such SOB a reset). An EOB in that time is dropped.
-While ttc_clk itself is in reset, SOB and EOB are not sampled at all. Every accepted SOB toggles the epoch,
-returns the mask and control counters to zero, restarts the record and farm
-frame sequence numbers and increments the burst number.
+Both the TTC block and the core accept an SOB sampled 4096 or more ticks
+after the last accepted one, counted between the ttc_clk edges that sampled
+the two. An SOB sampled earlier is ignored and counted, because the store
+relies on one epoch bit and a full lap of the sweep between two bursts. An
+SOB that comes while the core is in reset, or after a core, ttc_clk or base
+reset before the SOB crossing from ttc_clk to core_clk has left reset, is
+ignored and counted too. It restarts no timestamp and starts no lock-out,
+and it is counted once the crossing is out of reset (at most one such SOB a
+reset). An EOB in that time is dropped. An EOB outside a burst, or after the
+first EOB of a burst, is ignored and not counted. While ttc_clk itself is in
+reset, SOB and EOB are not sampled at all. Every accepted SOB toggles the
+epoch, returns the mask and control counters to zero, restarts the record
+and farm frame sequence numbers and increments the burst number.
 
 Time-slot store
 ---------------
@@ -425,8 +430,10 @@ core the old copy (interface document, section Configuration commit). A
 trigger that meets the queue during a TTC loss or its flush
 is dropped and counted as a no-credit drop. Every outcome returns to the core in order. A
 record leaves for the farm only when its outcome is "sent". Any other
-outcome frees its slot. The farm therefore holds exactly the triggers that
-the TTC system received.
+outcome frees its slot. The farm therefore holds the triggers that the TTC
+system received, except for those whose record a TTC clock stop or a loss
+of lock of the TTC PLL costs (section TTC clock stop) and those whose record
+a core reset finds not yet sent.
 
 Every trigger carries a tag (its record slot and a wrap bit) to the TTC
 sender, and its outcome returns with the same tag. The core applies an
@@ -546,6 +553,16 @@ records and scaler records of the burst carry the TTC-loss flag. The model
 adopts the outcome that the RTL logs for a message in the window from E - 5
 to E - 3, and reports any other outcome as a difference.
 
+A loss of lock while TTC_CLK keeps running costs records in the same way.
+The sender acts on it at an edge 3.5 to 5.3 ticks after the PLL reports it
+(the last three steps of the table) and drops every outcome that it holds. A
+message whose third beat the TTC system sampled in the CONFIRM_TICKS (24
+ticks) before that edge, or later, is therefore lost, counted at index 0x8C
+and has no record, although the TTC system received it. Counted from the
+PLL's report, this is every message sampled less than 18.7 ticks before it
+and none sampled more than 20.5 ticks before it. The outcome of a message in
+between is free.
+
 TTC message
 ~~~~~~~~~~~
 
@@ -603,6 +620,10 @@ Byte   Width  Field
 4-5    16     d in fine units, sign-extended, zero when not found
 6-7    16     zero
 ====== ====== ================================================================
+
+Bit 6 is set in every field of a record with a search, the reference
+stream's own field included. A variant A control record of stream c other
+than 0 has no search and sets bit 6 in field c alone.
 
 Farm frames are UDP datagrams from PHY5 to the farm address in registers
 FARM_*. The payload is an 8-byte header and up to 15 records:
@@ -670,11 +691,9 @@ local_clk scalers, which only a snapshot then shows, and from then on in
 the next burst's. The trigger's queue decision and outcome are counted in
 the burst, in its end-of-burst copy when they come before the core's freeze
 for the copy and after it otherwise. The end-of-burst copy of such a burst
-therefore shows fewer records sent than outcomes sent. The packetizer does
-not close such a frame at the next SOB, so no frame mixes two bursts only
-while FARM_FLUSH is shorter than the time from the end of the scaler
-records to the first record of the next burst, which comes at least the
-horizon after that burst's SOB. This was read from the RTL and not run.
+therefore shows fewer records sent than outcomes sent. The packetizer
+closes such a frame before the first record of the next burst, so no frame
+mixes two bursts.
 
 The case ``eob_with_beam`` keeps the beam on for 10 µs after the EOB of
 burst 1, which is as long as its EOB_GRACE. One trigger meets the queue one
@@ -913,17 +932,17 @@ the spy FIFO and are refused when it is full.
 End of burst
 ~~~~~~~~~~~~
 
-When the builder reaches the end-of-burst boundary, forced ones after an
-SOB without EOB included, it notes the number N of entries in the spy FIFO
-at the start of that cycle, the first in which it is idle at the boundary.
-From the next cycle on it writes all N in spy records of eight (the last
-one shorter), with flag bit 4 set, without the flush time and the interval,
-each started with a take in a cycle in which the crossing has a free slot.
-Only then does it write the end-of-burst marker, so these entries leave
-ahead of the burst's scaler series and the end-of-burst copy needs no wait
-of its own. An entry that enters the spy FIFO after that cycle is written
-after the marker, by the usual rules, like a trigger record after the
-marker (section End of burst).
+When the builder reaches the end-of-burst boundary, forced ones after an SOB
+without EOB included, it notes the number N of entries queued by the start
+of that cycle, the first in which it is idle at the boundary, whether they
+are in the staging FIFOs, on their way or in the spy FIFO. From the next
+cycle on it writes all N in spy records of eight (the last one shorter),
+with flag bit 4 set, without the flush time and the interval, each started
+with a take in a cycle in which the crossing has a free slot. Only then does
+it write the end-of-burst marker, so these entries leave ahead of the
+burst's scaler series and the end-of-burst copy needs no wait of its own. An
+entry queued after that cycle is written after the marker, by the usual
+rules, like a trigger record after the marker (section End of burst).
 
 Special cases
 ~~~~~~~~~~~~~
@@ -968,13 +987,13 @@ CHOKE, ERROR and BUSY
 Network addresses
 -----------------
 
-Port p answers to MAC address 02:4C:30:00:00:0p and IPv4 address
-10.48.0.(10 + p). Each port answers ARP requests for its own address with
-an ARP reply to the requester and ignores every other ARP packet. Farm frames
-leave PHY5 from UDP port 19504 to the address in registers FARM_MAC,
-FARM_IP and FARM_PORT (defaults 02:4C:30:00:01:00, 10.48.1.1 and 19504),
-with IPv4 identification zero, TTL 64 and the don't-fragment flag set, and
-UDP checksum zero.
+Port p answers to MAC address 02:4C:30:00:00:0p and IPv4 address 10.48.0.(10
++ p). Each port answers ARP requests for its own address with an ARP reply
+to the requester. Every other ARP packet, a malformed one included, is
+dropped and counted at FRAMES_REJECTED. Farm frames leave PHY5 from UDP port
+19504 to the address in registers FARM_MAC, FARM_IP and FARM_PORT (defaults
+02:4C:30:00:01:00, 10.48.1.1 and 19504), with IPv4 identification zero, TTL
+64 and the don't-fragment flag set, and UDP checksum zero.
 
 While PHY_RESET holds PHY p in reset, transmit port p starts no frame. A
 frame in progress when the bit is set is finished first, and PHY_RESET_N
