@@ -644,8 +644,9 @@ still samples it, and the order of the two releases is free.
        domain
      - Register access stops until the configuration walk has finished.
        The running burst is never copied, the registers return to their
-       reset values, burst numbering restarts at 1, and the snapshot bank
-       keeps its last contents.
+       reset values and burst numbering restarts at 1. The snapshot banks
+       are not cleared. Until its next copy each bank can read an older
+       copy or one that the reset cut, and EOB_BANK_VALID reads zero.
 
 A reset of ttc_clk alone takes the trigger FIFO's ttc_clk side out of
 ready, and the queue handles that as it handles a TTC loss
@@ -714,8 +715,9 @@ SOB realignment
 
 The TTC block samples SOB with one ttc_clk flop and sets its timestamp to
 zero when it accepts the pulse. It accepts an SOB when none was accepted
-since its reset or when its timestamp has reached 4095, and only accepted
-pulses are passed to the core. While the SOB crossing to core_clk is in
+since its reset or when the lock-out of the specification, section Time
+base, has passed, and only accepted pulses are passed to the core. While
+the SOB crossing to core_clk is in
 reset (``ttc_core_rst_at_ttc``, the OR of both domain resets released in
 ttc_clk), the TTC block accepts no SOB and passes no EOB, because the core
 would not see them. It keeps one such SOB and passes it on as ignored once
@@ -728,8 +730,8 @@ core writes an ``SOB`` trace line for every SOB it acts on, so that the
 model can adopt the decision.
 
 The core accepts an SOB only when it is not held, its stores are clear and
-it holds a configuration, and, inside a burst, when 4096 ticks have passed
-since its own last SOB. An SOB that the TTC block accepts and the core does
+it holds a configuration, and, inside a burst, when the same lock-out has
+passed. An SOB that the TTC block accepts and the core does
 not, for example one during the store clear after a TTC loss, still
 restarts the TTC timestamp. The two align again at the next SOB that both
 accept.

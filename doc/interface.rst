@@ -177,12 +177,13 @@ come. Because requests carry a sequence number that the response echoes,
 you can tell a late response from the response to a repeat.
 
 PHY6 answers ARP requests for its own address like every other port. The
-transmit MAC of PHY6 holds one pending ARP reply. A pending reply goes out
-ahead of a register response that is waiting to start, and a response that
-has already started is finished first. A second ARP request that arrives
-before the first reply has left replaces it, so only the newest requester
-is answered. An ARP request that meets the previous one still crossing into
-local_clk is dropped and counted as a dropped frame.
+transmit MAC of every port holds one pending ARP reply. A pending reply goes
+out ahead of a register response on PHY6, or a farm frame on PHY5, that is
+waiting to start, and a frame that has already started is finished first. A
+second ARP request that arrives before the first reply has left replaces it,
+so only the newest requester is answered. An ARP request that meets the
+previous one still crossing into local_clk is dropped and counted as a
+dropped frame.
 
 Register map
 ------------
@@ -285,12 +286,14 @@ domain leaves every register unchanged.
      - request bank
      - RO
      - 0
-     - Scaler snapshot taken on request, scaler index in [7:0].
+     - Scaler snapshot taken on request, scaler index in [7:0]. Zero after
+       configuration of the device, and not cleared by a base reset.
    * - 0x2000 to 0x20FF
      - end-of-burst bank
      - RO
      - 0
-     - Scaler snapshot taken at the end of the burst.
+     - Scaler snapshot taken at the end of the burst. Zero after
+       configuration of the device, and not cleared by a base reset.
 
 Every other address is unmapped and refused with status 3.
 
@@ -698,12 +701,15 @@ k    Name                 Counted in  Event
 ==== ==================== =========== =======================================
 0    FRAMES_GOOD          local_clk   frame accepted whole, ARP requests
                                       answered included
-1    FRAMES_BAD_FCS       local_clk   frame with a wrong FCS or RX_ER
+1    FRAMES_BAD_FCS       local_clk   frame with a wrong FCS or RX_ER, or
+                                      without SFD
 2    FRAMES_DROPPED       local_clk   good frame without room in the frame
                                       FIFO, or meeting a FIFO or ARP
                                       crossing in reset or busy
 3    FRAMES_REJECTED      local_clk   frame refused by the address, length
-                                      or header checks
+                                      or header checks, and an ARP packet
+                                      that the port does not answer, a
+                                      malformed one included
 4    SEQUENCE_GAPS        core_clk    frame number differing from the one
                                       expected
 5    PRIM_RECEIVED        core_clk    primitive read from the frame FIFO,
@@ -775,8 +781,9 @@ request shows them. Counters in local_clk clear a few cycles after those
 in core_clk, when the news of the SOB has crossed. All scalers clear when
 the local PLL locks, and no DOMAIN_RESET clears them.
 
-Index 0xFF is the number of the copy, counted over both banks since the
-local PLL locked, and it is written last. Index 0xFE is written first.
+Index 0xFF is the number of the copy, counted over both banks, and the first
+copy after the local PLL locks is number 1. It is written last. Index 0xFE
+is written first.
 
 Snapshot banks
 ~~~~~~~~~~~~~~
@@ -822,7 +829,13 @@ marker reached the packetizer, in which case the series carries the bank as
 it stood.
 
 A farm frame whose record slots are reset under it by a core reset is
-finished with zero words, so that its length stays correct.
+finished with zero words, so that its length stays correct. The record
+being sent keeps the bytes already sent and is zero after the cut, so a cut
+trigger record still has type 0x01, and the records after it are zero
+(type 0x00). A cut before byte 17 leaves a zero variant byte, and in a
+record with a search a cut before byte 52 leaves a stream field whose byte 0
+is zero. A later cut can leave no mark, and only the flag SOB without EOB of
+the burst's scaler records shows that a core reset ended the burst.
 
 Trigger messages leave on the TTC pins in the format of the specification,
 section TTC message. TRIG_VALID is low for at least one ttc_clk period
@@ -841,7 +854,10 @@ third beat. When TTC_CLK stops, a trigger whose third beat was not sampled
 on a real TTC_CLK edge never gets a record. A trigger whose third beat was
 sampled up to four ticks before the last edge can lose its record as well
 (the specification, section TTC clock stop), and is then counted at index
-0x8C.
+0x8C. When the TTC PLL loses lock while TTC_CLK keeps running, a trigger
+whose third beat was sampled up to about 20 ticks before the PLL reported
+the loss, or after it, loses its record in the same way (the same section
+gives the bounds).
 
 Requests that meet
 ------------------
@@ -897,7 +913,9 @@ Requests that meet
        record in the new burst (specification, section SOB without EOB).
    * - An SOB without EOB during a requested copy
      - The forced end-of-burst copy takes over at once and the requested
-       copy is started again afterwards.
+       copy is started again afterwards. The abandoned copy takes no number
+       and no bank shows it. The forced copy takes the next number, and the
+       restarted copy the one after it.
    * - Two masks firing on one event
      - Each mask's firing counter and downscaler advance on its own. When
        at least one triggers, one trigger is formed with the fired and
@@ -907,9 +925,11 @@ Requests that meet
      - One trigger with bits 7 and 6 of the trigger word set and the
        control flag set in its record. This needs the control stream to be
        a reference of at least one mask, which in variant A means stream 0.
-   * - An ARP request and a register response queued at once on PHY6
-     - The ARP reply goes first unless the response has already started.
-       The response then follows after the inter-frame gap.
+   * - An ARP request and a register response queued at once on PHY6, or
+       an ARP request and a farm frame on PHY5
+     - The ARP reply goes first unless the response or frame has already
+       started. The response or frame then follows after the inter-frame
+       gap.
    * - A request arriving while the PHY6 frame FIFO is full
      - The request is dropped whole, counted at index 0x5A and not
        answered.

@@ -542,11 +542,13 @@ no EOB before the loss ends at that SOB as described under Burst cycle.
 Write CLEAR_STICKY (0x0003, value 0x00000004) once CLOCK_STATUS bit 10 is
 clear.
 
-A trigger whose last beat the TTC system sampled up to four ticks before
-the clock stopped can lose its record although the TTC system received
-it, and it is counted at scaler 0x8C (specification, section TTC clock
-stop). Treat the farm data of a burst flagged with a TTC loss with this in
-mind.
+A trigger whose last beat the TTC system sampled up to four ticks before the
+clock stopped can lose its record although the TTC system received it, and
+it is counted at scaler 0x8C (specification, section TTC clock stop). When
+the TTC PLL loses lock while TTC_CLK keeps running, the same happens to a
+trigger whose last beat was sampled up to about 20 ticks before the PLL
+reported the loss, or after it. Treat the farm data of a burst flagged with
+a TTC loss with this in mind.
 
 Domain resets
 ~~~~~~~~~~~~~
@@ -762,12 +764,21 @@ leaves when it holds 15 records or when its oldest record has waited
 FARM_FLUSH. Read the type in byte 0 of every record and skip a type that
 you do not know, because later releases can add types.
 
+A core reset under a farm frame finishes it with zero words. The record
+being sent keeps the bytes already sent and is zero after the cut, so a cut
+trigger record arrives with type 0x01, and the records after it have type
+0x00. You recognize a cut trigger record by a zero variant byte (byte 17),
+or, in a record with a search, by a stream field whose byte 0 is zero. A
+cut after byte 52 can leave no mark, but the scaler records of a burst that
+a core reset ended carry flag bit 0 (SOB without EOB).
+
 Trigger record
 ~~~~~~~~~~~~~~
 
 The farm receives one trigger record for every trigger that the TTC
 system received, in the order of the triggers, except for the few that a
-TTC clock stop can cost (section TTC loss and recovery).
+TTC clock stop or a loss of lock of the TTC PLL can cost (section TTC loss
+and recovery) and those whose records a core reset finds not yet sent.
 
 ====== ============ ==========================================================
 Bytes  Field        Content
