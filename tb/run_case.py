@@ -491,16 +491,19 @@ def farm_series(frames):
 # Checks of the spy entries on the farm port that a case asks for
 # (spy_checks): the entries of a burst ahead of its scaler series with at
 # least one spy record written at the end of a burst, the entries of each
-# stream in a burst against its SPY_QUEUED, all entries of the case against
-# everything queued less what a core reset discarded, refusals on the given
-# streams, discards at a core reset, and the copy time-out flag of every
-# scaler series.
+# stream in a burst against its SPY_QUEUED, the entries of each stream
+# ahead of its burst's scaler series against its SPY_QUEUED, all entries of
+# the case against everything queued less what a core reset discarded,
+# refusals on the given streams, discards at a core reset, and the copy
+# time-out flag of every scaler series.
 def check_spy_farm(out_dir, wanted):
     frames = farm_frames(out_dir)
     series = farm_series(frames)
     lines = []
     failed = False
     sent = {}
+    ahead = {}
+    ahead_ends = {}
     ends = 0
     late_entries = []
     place = 0
@@ -520,6 +523,12 @@ def check_spy_farm(out_dir, wanted):
                 sent[burst, entry[0]] = sent.get((burst, entry[0]), 0) + 1
             if burst in first_series and place > first_series[burst]:
                 late_entries.append((frame['line'], len(entries), burst))
+                continue
+            ahead[burst] = ahead.get(burst, 0) + len(entries)
+            for entry in entries:
+                ahead[burst, entry[0]] = ahead.get((burst, entry[0]), 0) + 1
+            if record[0] == RECORD_SPY and record[1] & FLAG_SPY_END:
+                ahead_ends[burst] = ahead_ends.get(burst, 0) + len(entries)
     total = sum(sent.values())
     if not series:
         lines.append('no scaler series on the farm port')
@@ -554,6 +563,33 @@ def check_spy_farm(out_dir, wanted):
             if queued != found:
                 lines.append('burst %d: entries sent differ from SPY_QUEUED' % item['burst'])
                 failed = True
+
+    # Only a case that queues no entry near the end of a burst can ask for
+    # this, because an entry queued after the builder has passed the boundary
+    # leaves after the series and still counts in the burst.
+    if wanted.get('queued_before_scalers'):
+        clean = [item for item in series if not item['flags'] & (FLAG_SOB_WITHOUT_EOB
+                                                                  | FLAG_TTC_LOSS)]
+        if not clean:
+            lines.append('no unflagged scaler series to hold the entries against')
+            failed = True
+        queued_any = False
+        for item in clean:
+            burst = item['burst']
+            queued = [item['scalers'].get(16 * stream + SC_SPY_QUEUED, 0) for stream in range(5)]
+            found = [ahead.get((burst, stream), 0) for stream in range(5)]
+            queued_any = queued_any or any(queued)
+            lines.append('burst %d: entries ahead of the scaler series %s, %d of them in spy '
+                         'records written at the end of the burst, queued %s'
+                         % (burst, found, ahead_ends.get(burst, 0), queued))
+            for stream in range(5):
+                if found[stream] != queued[stream]:
+                    lines.append('burst %d stream %d: %d entries ahead of the scaler series, '
+                                 '%d queued' % (burst, stream, found[stream], queued[stream]))
+                    failed = True
+        if clean and not queued_any:
+            lines.append('no entry queued in an unflagged burst, proves nothing')
+            failed = True
 
     if wanted.get('entries_total'):
         queued = sum(item['scalers'].get(16 * stream + SC_SPY_QUEUED, 0) for item in series

@@ -70,7 +70,8 @@ farm_checks      none             for the runner: link_mb_s, window_us,
                                   record_latency_us, no_credit_drops,
                                   bytes_per_record
 spy_checks       none             for the runner: drained_before_scalers,
-                                  entries_match_queued, entries_total,
+                                  entries_match_queued,
+                                  queued_before_scalers, entries_total,
                                   copy_timeout, refusals (streams that
                                   must refuse late primitives), discards
 events           none             list of at_us (from SOB) with signal and
@@ -102,8 +103,8 @@ ITEM_KEYS = dict(
 MAPPING_KEYS = dict(
     farm_checks={'link_mb_s', 'window_us', 'record_latency_us', 'no_credit_drops',
                  'bytes_per_record'},
-    spy_checks={'drained_before_scalers', 'entries_match_queued', 'entries_total',
-                'copy_timeout', 'refusals', 'discards'})
+    spy_checks={'drained_before_scalers', 'entries_match_queued', 'queued_before_scalers',
+                'entries_total', 'copy_timeout', 'refusals', 'discards'})
 LATE_FRAME_KEYS = frozenset(('board', 'fraction', 'delay_ticks', 'past_ticks', 'spread_ticks',
                              'release_us'))
 

@@ -103,6 +103,16 @@ class Collector:
     def staged(self, stream):
         return len(self.staging[stream])
 
+    @staticmethod
+    def queued_at(entry):
+        # an entry put into the spy FIFO without its count was queued long ago
+        return entry.ready - STAGE_CYCLES if entry.ready is not None else -1
+
+    def queued_before(self, cycle):
+        # entries held anywhere in the collector that were queued before the cycle
+        held = [entry for queue in self.staging for entry in queue] + list(self.fifo)
+        return sum(1 for entry in held if self.queued_at(entry) < cycle)
+
     def count(self, cycle=None):
         # entries that the builder sees at the start of the cycle
         cycle = self.cycle if cycle is None else cycle
@@ -113,17 +123,14 @@ class Collector:
             waiting += 1
         return len(self.fifo) - waiting
 
-    def counts_since(self, first):
-        # least and most that the builder could have counted from cycle first
-        # to now, when it took nothing in between
-        return self.count(min(first, self.cycle)), self.count()
-
     def note_empty(self, upto):
-        # the builder sees no entry at the start of any cycle before the head is counted
-        if not self.fifo:
+        # the collector holds no entry at the start of the cycle in which the oldest is queued
+        heads = [queue[0] for queue in self.staging if queue] + list(self.fifo)[:1]
+        if not heads:
             self.last_empty = max(self.last_empty, upto)
-        elif self.fifo[0].counted > self.cycle:
-            self.last_empty = max(self.last_empty, min(self.fifo[0].counted - 1, upto))
+        else:
+            queued = min(self.queued_at(entry) for entry in heads)
+            self.last_empty = max(self.last_empty, min(queued, upto))
 
     def advance(self, cycle):
         # carry out the moves of every cycle before the given one
@@ -571,15 +578,18 @@ class Spy:
 
         # The builder counts the entries in the cycle in which it reaches the
         # boundary, normally the cycle before its first take. It can reach it
-        # earlier when the crossing has no free slot.
+        # earlier when the crossing has no free slot. The series takes every
+        # entry queued before that cycle, in the staging FIFOs, on its way or
+        # in the spy FIFO, and one queued in that cycle may go either way.
         close = self.close_ps(bursts[chosen])
         first = self.last_take_cycle + 1
         if close is not None:
             first = max(first, self.cycle_of(close - band))
-        low, high = self.collector.counts_since(first)
-        total = self.collector.count(cycle - 1)
-        self.series = dict(burst=chosen, total=total, taken=0, cycle=cycle,
-                           low=min(low, total), high=total)
+        collector = self.collector
+        total = collector.queued_before(cycle - 1)
+        low = collector.queued_before(min(first, cycle - 1))
+        high = collector.queued_before(cycle)
+        self.series = dict(burst=chosen, total=total, taken=0, cycle=cycle, low=low, high=high)
         self.drained.add(chosen)
 
     def fit_series(self, line):

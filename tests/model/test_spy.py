@@ -143,11 +143,23 @@ def test_reset_discards_staging_fifo_and_entries_on_their_way():
     assert [item.stream for item in collector.fifo] == [4]
 
 
-def test_last_empty_follows_the_fifo():
+def test_queued_before_counts_staging_fifo_and_entries_on_their_way():
+    collector = Collector()
+    fill_fifo(collector, 0, spy.FIFO_DEPTH)
+    for k in range(3):
+        collector.offer(10 + 2 * k, entry(2, t=k), True)
+    collector.advance(20)
+    assert collector.count() == spy.FIFO_DEPTH
+    assert collector.queued_before(14) == spy.FIFO_DEPTH + 2
+    assert collector.queued_before(15) == spy.FIFO_DEPTH + 3
+
+
+def test_last_empty_follows_every_held_entry():
+    # held from the cycle after its count, in staging, on its way and in the FIFO
     collector = Collector()
     collector.offer(10, entry(0), True)
     collector.advance(100)
-    assert collector.last_empty == 14
+    assert collector.last_empty == 10
     collector.take(120, 8)
     collector.advance(130)
     assert collector.last_empty == 130
@@ -423,6 +435,23 @@ def test_end_of_burst_series_that_leaves_entries_behind_is_a_difference():
     takes = [take_line(boundary, 'E', 8, 100), take_line(boundary + 25, 'E', 8, 101)]
     base, _ = run_spy(burst, lines, takes)
     assert len(kinds(base, 'SPYTAKE')) == 1 and '4 entries short' in kinds(base, 'SPYTAKE')[0]
+
+
+def test_end_of_burst_series_takes_the_staging_fifo_too():
+    # 600 late primitives a tick apart: 512 fill the spy FIFO, 32 wait in staging
+    times = [2000 + k for k in range(600)]
+    lines = [spy_line(late_burst(times), 1, k, 'Q' if k < 544 else 'R', k) for k in range(600)]
+    boundary = 2 * 3000
+    takes = [take_line(boundary + 25 * k, 'E', 8, 1000 + k) for k in range(68)]
+    burst = late_burst(times)
+    burst.close_ps = 3000 * TICK
+    base, checker = run_spy(burst, lines, takes)
+    assert base.out.differences == []
+    assert sum(len(record['entries']) for record in checker.records) == 544
+    burst = late_burst(times)
+    burst.close_ps = 3000 * TICK
+    base, _ = run_spy(burst, lines, takes[:64])
+    assert len(kinds(base, 'SPYTAKE')) == 1 and '32 entries short' in kinds(base, 'SPYTAKE')[0]
 
 
 def test_boundary_without_series_must_find_the_fifo_empty():
