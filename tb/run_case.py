@@ -39,7 +39,10 @@ SC_SPY_REFUSED = 14
 SC_MASK_BASE = 0x60
 SC_CONTROL_PRIMITIVES = 0x80
 SC_CONTROL_TRIGGERS = 0x81
+SC_CANDIDATES = 0x82
+SC_JOINS = 0x83
 SC_TRIGGERS = 0x84
+SC_CANDIDATE_OVERFLOW = 0x8F
 SC_DROPS = (0x85, 0x86, 0x87)
 SC_TTC_SENT = 0x88
 SC_OUTCOMES = (0x88, 0x89, 0x8A, 0x8B, 0x8C)
@@ -247,13 +250,17 @@ def conservation_rules(scalers):
                       scalers[SC_MASK_BASE + 2 * mask + 1]))
     rules.append(('control primitives >= control triggers', scalers[SC_CONTROL_PRIMITIVES],
                   scalers[SC_CONTROL_TRIGGERS]))
+    # every candidate opens a trigger, joins an open one (variant B) or is lost
+    rules.append(('candidates = triggers + joins + lost candidates', scalers[SC_CANDIDATES],
+                  scalers[SC_TRIGGERS] + scalers[SC_JOINS] + scalers[SC_CANDIDATE_OVERFLOW]))
     rules.append(('triggers = queue drops + outcomes', scalers[SC_TRIGGERS],
                   sum(scalers[index] for index in SC_DROPS + SC_OUTCOMES)))
     rules.append(('outcomes sent = records sent', scalers[SC_TTC_SENT], scalers[SC_FARM_RECORDS]))
     return rules
 
 
-CARRIED_RULES = ('outcomes sent = records sent', 'triggers = queue drops + outcomes')
+CARRIED_RULES = ('outcomes sent = records sent', 'triggers = queue drops + outcomes',
+                 'candidates = triggers + joins + lost candidates')
 
 
 # Trigger records of each burst that left after that burst's scaler records,
@@ -287,7 +294,8 @@ def check_conservation(out_dir):
         SC_PRIM_RECEIVED, SC_PRIM_NULL, SC_PRIM_ACCEPTED, SC_PRIM_LATE, SC_PRIM_FUTURE,
         SC_PRIM_COLLISION, SC_PRIM_SWEPT)]
     needed += list(range(SC_MASK_BASE, SC_MASK_BASE + 32)) + [
-        SC_CONTROL_PRIMITIVES, SC_CONTROL_TRIGGERS, SC_TRIGGERS, SC_FARM_RECORDS]
+        SC_CONTROL_PRIMITIVES, SC_CONTROL_TRIGGERS, SC_CANDIDATES, SC_JOINS, SC_TRIGGERS,
+        SC_CANDIDATE_OVERFLOW, SC_FARM_RECORDS]
     needed += list(SC_DROPS + SC_OUTCOMES)
     sets = bank_readbacks(out_dir) + farm_scaler_sets(out_dir)
     carried = any(item['flags'] & FLAG_SOB_WITHOUT_EOB for item in sets)
@@ -837,10 +845,10 @@ def check_latency(out_dir):
 
 
 # Farm frames in the format of the specification: 96-byte records of a known
-# type, 1 to 15 to a frame, trigger and spy record sequence numbers without
-# a gap in each burst, spy entries laid out as specified, and one trigger
-# record for every TTC message. A record of zeros is one that a core reset
-# cut, and is only counted.
+# type, 1 to 15 to a frame, every record of the frame's burst, trigger and
+# spy record sequence numbers without a gap in each burst, spy entries laid
+# out as specified, and one trigger record for every TTC message. A record
+# of zeros is one that a core reset cut, and is only counted.
 def check_farm(out_dir):
     if MODEL_PATH not in sys.path:
         sys.path.insert(0, MODEL_PATH)
@@ -866,6 +874,13 @@ def check_farm(out_dir):
         frames += 1
         if not 1 <= frame['count'] <= formats.RECORDS_PER_FRAME:
             lines.append('tx5.txt:%d: %d records' % (number, frame['count']))
+            failed = True
+        others = sorted({record_burst(record) for record in frame['records']
+                         if record[0] in (RECORD_TRIGGER, RECORD_SCALERS, RECORD_SPY)}
+                        - {frame['burst']})
+        if others:
+            lines.append('tx5.txt:%d: frame of burst %d holds records of burst %s'
+                         % (number, frame['burst'], ', '.join('%d' % other for other in others)))
             failed = True
         for record in frame['records']:
             burst = frame['burst']

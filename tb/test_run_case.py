@@ -142,6 +142,24 @@ def test_trigger_path_broken(tmp_path):
     assert any('triggers = queue drops + outcomes broken, 4 and 3' in line for line in lines)
 
 
+def test_candidates_broken(tmp_path):
+    scalers = bank([5, 5, 5, 5, 5], [5, 5, 5, 5, 5], [0] * 5)
+    scalers[run_case.SC_CANDIDATES] = 10
+    scalers[run_case.SC_JOINS] = 2
+    scalers[run_case.SC_CANDIDATE_OVERFLOW] = 3
+    scalers[run_case.SC_TRIGGERS] = scalers[run_case.SC_TTC_SENT] = 5
+    scalers[run_case.SC_FARM_RECORDS] = 5
+    write_readback(tmp_path, scalers)
+    ok, lines = run_case.check_conservation(str(tmp_path))
+    assert ok, lines
+    scalers[run_case.SC_CANDIDATES] = 9
+    write_readback(tmp_path, scalers)
+    ok, lines = run_case.check_conservation(str(tmp_path))
+    assert not ok
+    assert any('candidates = triggers + joins + lost candidates broken, 9 and 10' in line
+               for line in lines)
+
+
 def test_flagged_burst_keeps_bounds(tmp_path):
     scalers = bank([5, 5, 5, 5, 5], [5, 5, 5, 5, 6], [0] * 5)
     write_farm(tmp_path, scalers, flags=1)
@@ -223,10 +241,11 @@ def test_latency_bad_line(tmp_path):
         run_case.check_latency(str(tmp_path))
 
 
-def trigger_record(sequence):
+def trigger_record(sequence, burst=1):
     record = bytearray(formats.RECORD_BYTES)
     record[0] = 0x01
     record[8:12] = sequence.to_bytes(4, 'big')
+    record[18:20] = burst.to_bytes(2, 'big')
     return bytes(record)
 
 
@@ -241,10 +260,19 @@ def test_farm_sequence_gap(tmp_path):
     assert any('record 3 of burst 1, 2 expected' in line for line in lines)
 
 
+def test_farm_frame_of_two_bursts(tmp_path):
+    frame = formats.farm_frame([trigger_record(6), trigger_record(0, burst=2)], False, 0, 1)
+    (tmp_path / 'tx5.txt').write_text('100 %s\n' % frame.hex())
+    (tmp_path / 'ttc.txt').write_text('1 40 10 5\n2 40 10 6\n')
+    ok, lines, _, _ = run_case.check_farm(str(tmp_path))
+    assert not ok
+    assert 'tx5.txt:1: frame of burst 1 holds records of burst 2' in lines
+
+
 def test_record_after_the_scaler_records(tmp_path):
     # one of three sent triggers has its record behind the burst's scaler records
     scalers = bank([5, 5, 5, 5, 5], [5, 5, 5, 5, 5], [0] * 5)
-    scalers[run_case.SC_TRIGGERS] = 3
+    scalers[run_case.SC_CANDIDATES] = scalers[run_case.SC_TRIGGERS] = 3
     scalers[run_case.SC_TTC_SENT] = 3
     scalers[run_case.SC_FARM_RECORDS] = 2
     write_farm(tmp_path, scalers)
