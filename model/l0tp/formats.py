@@ -418,6 +418,15 @@ def parse_farm_frame(frame):
     return dict(count=count, last=last & 1, seq=seq, burst=burst, records=records)
 
 
+# Offset of the burst number in trigger, scaler and spy records
+RECORD_BURST_OFFSETS = {0x01: 18, 0x02: 6, 0x03: 8}
+
+
+def record_burst(record):
+    offset = RECORD_BURST_OFFSETS.get(record[0])
+    return None if offset is None else struct.unpack('>H', record[offset:offset + 2])[0]
+
+
 def ttc_beats(word, fine, timestamp):
     return [(word & 0xFF) << 8 | (fine & 0xFF), timestamp >> 16 & 0xFFFF, timestamp & 0xFFFF]
 

@@ -2184,6 +2184,7 @@ class Model:
         outstanding = []
         self.sender_free = 0
         self.open_frame = []
+        self.open_burst = None
         self.own_waits = {}
         wire = None if self.outputs is None else credit.wire_records(self.outputs)
         queue = credit.RecordQueue(self, wire, OUTCOME_RETURN_TICKS,
@@ -2726,10 +2727,16 @@ class Model:
 
     def pack(self, trigger, release_ps):
         # track the open farm frame, because a record frees its slot when its frame leaves
-        burst = trigger['burst']
+        burst = self.recorded_in(trigger)
         frame = self.open_frame
-        if frame and (frame[0]['burst'] is not burst or release_ps > frame[0]['freed_ps']):
+        if frame and release_ps > frame[0]['freed_ps']:
             frame = []
+        if frame and self.open_burst is not burst:
+            # the first record of another burst closes the open frame
+            for member in frame:
+                member['freed_ps'] = release_ps
+            frame = []
+        self.open_burst = burst
         if not frame:
             trigger['freed_ps'] = self.flush_close(release_ps)
             frame = [trigger]
@@ -2790,6 +2797,12 @@ class Model:
                     self.differ('farm', 'tx5.txt:%d: %s' % (item['line'], error))
                     continue
                 parsed.update(ps=item['ps'], line=item['line'], data=item['data'])
+                others = {formats.record_burst(record) for record in parsed['records']}
+                others -= {None, parsed['burst']}
+                if others:
+                    self.differ('farm', 'tx5.txt:%d: frame of burst %d holds records of burst %s'
+                                % (item['line'], parsed['burst'],
+                                   ', '.join('%d' % other for other in sorted(others))))
                 actual.append(parsed)
         self.actual_farm = actual
         link_free = 0.0
@@ -2805,12 +2818,7 @@ class Model:
             data = {}
             for table, sent in record_runs(burst.records):
                 arrays = table.arrays
-                arrays['release_ps'][sent] = arrays['outcome_ps'][sent] + self.ticks(
-                    CONFIRM_TICKS + FARM_LATENCY_TICKS)
-                # a builder that falls behind the outcomes releases its records later
-                built = arrays['built_ps'][sent] - self.ticks(BUILD_RELEASE_TICKS)
-                arrays['release_ps'][sent] = np.where(np.isfinite(built), np.fmax(
-                    arrays['release_ps'][sent], built), arrays['release_ps'][sent])
+                arrays['release_ps'][sent] = self.release_times(table, sent)
                 if burst.loss_ps is not None:
                     # The flag is set on records built after the core has seen the loss,
                     # a cycle before its HOLD line.
@@ -2878,6 +2886,21 @@ class Model:
             for item in items:
                 self.count_now(*item)
 
+    def release_times(self, table, sent):
+        release = table.arrays['outcome_ps'][sent] + self.ticks(CONFIRM_TICKS + FARM_LATENCY_TICKS)
+        # a builder that falls behind the outcomes releases its records later
+        built = table.arrays['built_ps'][sent] - self.ticks(BUILD_RELEASE_TICKS)
+        return np.where(np.isfinite(built), np.fmax(release, built), release)
+
+    def next_burst_release(self, burst):
+        # the first release of a trigger record of the next burst, which closes
+        # the open frame of this one
+        if burst.index + 1 >= len(self.out.bursts):
+            return np.inf
+        times = [self.release_times(table, sent).min()
+                 for table, sent in record_runs(self.out.bursts[burst.index + 1].records)]
+        return min([float(time) for time in times if np.isfinite(time)] + [np.inf])
+
     def trigger_split(self, burst):
         # number of the burst's trigger records ahead of its end-of-burst marker
         split = len(burst.records)
@@ -2888,11 +2911,12 @@ class Model:
                             'one behind it' % burst.number)
         return split
 
-    def flush_groups(self, records, first, end, not_before=-np.inf):
+    def flush_groups(self, records, first, end, not_before=-np.inf, close_by=np.inf):
         # frames by the flush rule, the wait starting no earlier than not_before
         groups = []
         while first < end:
             close = self.flush_close(max(records[first]['release_ps'], not_before))
+            close = max(min(close, close_by), records[first]['release_ps'])
             stop = first + 1
             while stop < end and stop - first < formats.RECORDS_PER_FRAME \
                     and records[stop]['release_ps'] <= close:
@@ -3075,12 +3099,15 @@ class Model:
                 [item for item, behind in zip(items, late) if behind])
 
     # Records behind the end-of-burst marker start their wait no earlier than
-    # not_before, the end of the scaler series.
+    # not_before, the end of the scaler series. Their frame closes at the
+    # latest when the first record of the next burst reaches the packetizer.
     def group_records(self, burst, records, frames, not_before=None):
         groups = []
         if frames is None:
-            return self.flush_groups(records, 0, len(records),
-                                     -np.inf if not_before is None else not_before)
+            if not_before is None:
+                return self.flush_groups(records, 0, len(records))
+            return self.flush_groups(records, 0, len(records), not_before,
+                                     self.next_burst_release(burst))
 
         # adopt the grouping seen on the wire after checking the flush rule
         first = 0

@@ -123,3 +123,28 @@ def test_farm_event_behind_the_marker_counts_by_the_next_sob(predicted):
     assert (int(first.after[index]), int(second.counters[index])) == (old + 1, new + 1)
     predicted.count_behind(first, clear + predicted.ticks(1), index)
     assert any('from the clear at the next SOB' in text for text in predicted.out.differences)
+
+
+@pytest.fixture(scope="module")
+def next_burst(build_dir):
+    out = build_dir / "farm_frame_next_burst"
+    shutil.rmtree(out, ignore_errors=True)
+    generator.generate(generator.load_case(str(nf.ROOT_CASES / "farm_frame_next_burst.yaml")),
+                       str(out))
+    base = model.Model(load_stimulus(str(out)), 'A')
+    base.run()
+    return base
+
+
+def test_frame_behind_the_marker_closes_before_the_next_burst(next_burst):
+    # with FARM_FLUSH at 6000 ticks the first record of burst 2 comes before the flush time
+    first = next_burst.out.bursts[0]
+    release = next_burst.next_burst_release(first)
+    records = [dict(release_ps=first.marker_ps)]
+    flush = next_burst.flush_close(first.marker_ps)
+    assert first.marker_ps < release < flush
+    (_, _, close), = next_burst.flush_groups(records, 0, 1, first.marker_ps, release)
+    assert close == release + next_burst.ticks(model.FARM_LATENCY_TICKS)
+    (_, _, close), = next_burst.flush_groups(records, 0, 1, first.marker_ps)
+    assert close == flush + next_burst.ticks(model.FARM_LATENCY_TICKS)
+    assert next_burst.next_burst_release(next_burst.out.bursts[-1]) == float('inf')
