@@ -439,7 +439,8 @@ first access              a release listed in ``tests/cases/first_access.txt`` s
 latency                   a TTC message ends more than 1 ms after its trigger's
                           timestamp, or before it, or ``ttc.txt`` does not parse
 farm                      a farm frame does not parse, holds 0 or more than 15 records,
-                          or a record sequence number skips within a burst; for a case
+                          holds a record of a burst other than its header's, or a
+                          record sequence number skips within a burst; for a case
                           in ``tests/cases/no_drop.txt``, also any drop or discard
                           scaler above zero, a detector frame dropped, or a TTC message
                           without its farm record
@@ -462,6 +463,16 @@ ticks cover what the case runs of variant A on commit 6de2dbb showed: a
 frame started 13 to 16 ticks after the time that its rule gives, and up to
 27.4 ticks when records queued in the record crossing.
 
+A frame never holds records of two bursts, so the frame of records behind
+a burst's end-of-burst marker closes at the latest when the first record
+of the next burst reaches the packetizer. The runner and the compare both
+fail a frame with a record whose burst number differs from the header's.
+The case ``farm_frame_next_burst`` sets FARM_FLUSH to 6000 ticks and starts
+burst 2 just past the SOB lock-out, with six triggers behind burst 1's
+marker, so the first records of burst 2 come some 70 µs before that flush
+time has passed. On release 1.1 the frame of burst 1 that holds those six
+records goes on to take nine records of burst 2 in both variants.
+
 Conservation
 ~~~~~~~~~~~~
 
@@ -478,6 +489,7 @@ fired >= triggered                           0x60 + 2m, 0x61 + 2m, every mask
 control primitives >= control triggers       0x80, 0x81
 triggers = queue drops + outcomes            0x84, 0x85 to 0x87, 0x88 to 0x8C
 outcomes sent = records sent                 0x88, 0x8D
+candidates = triggers + joins + lost         0x82, 0x84, 0x83, 0x8F
 ============================================ =========================================
 
 The burst after an SOB without EOB is clean, but work of the burst before it
@@ -485,9 +497,17 @@ still counts there (specification, section SOB without EOB). In
 ``sob_without_eob_busy`` eight records of the old burst leave after the local
 freeze and count in the new burst, whose outcomes sent are 72 against 80
 records. After an SOB without EOB the runner therefore leaves the
-outcomes-equal-records rule to the compare with the model and says so in
-its output, and the latency check times each message from the latest SOB
-that puts its event before the message.
+outcomes-equal-records rule, the trigger rule and the candidate rule to the
+compare with the model and says so in its output, and the latency check
+times each message from the latest SOB that puts its event before the
+message.
+
+Every candidate opens a trigger, joins an open one in variant B, or is lost
+in a full ordering buffer, which counts it at 0x82 and at 0x8F. The case
+``candidates_dense`` (variant B) gives every stream two primitives in each
+of 110 ticks, ten candidates a tick, with one mask of factor 1 for each
+reference. On release 1.1 0x82 reads 2054 where 2246 candidates were
+formed, and the candidate rule and the compare both fail.
 
 Scaler coverage
 ~~~~~~~~~~~~~~~
@@ -636,6 +656,18 @@ Difference                   Given when
                              ahead of a record in front of the marker
 ``tx5.txt``, ``tx6.txt``     any byte of a record or a scaler read-back differs
 ============================ ===================================================
+
+An end-of-burst series must take every entry queued before the cycle in
+which the builder reaches the boundary, whether it is then in a staging
+FIFO, on its way or in the spy FIFO (operations guide, section Spy entries
+and spy records). An entry queued in that cycle may go either way. The
+case ``spy_staging_at_eob`` fills the spy FIFO and all five staging FIFOs
+with no trigger and a flush time and SPY_INTERVAL of 60000 ticks, and its
+``spy_checks`` key ``queued_before_scalers`` holds the entries of each
+stream ahead of its burst's scaler series to its SPY_QUEUED. On release 1.1
+640 entries are queued, 512 leave ahead of the series and 128 stay behind
+in both variants, and ``spy_overflow`` leaves 54 behind, so both cases
+fail.
 
 The collector's cycles are those of the RTL (specification, section
 Collector): an entry queued in cycle C is chosen in C + 2 at the earliest,
