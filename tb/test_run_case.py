@@ -475,6 +475,26 @@ def test_spy_entries_after_the_series(tmp_path):
     assert any('1 spy entries of burst 1 after its scaler series' in line for line in lines)
 
 
+def test_spy_queued_before_scalers(tmp_path):
+    write_farm_frames(tmp_path, tail_burst([0, 13, 0, 1, 0]))
+    ok, lines = run_case.check_spy_farm(str(tmp_path), dict(queued_before_scalers=True))
+    assert ok, lines
+    assert ('burst 1: entries ahead of the scaler series [0, 13, 0, 1, 0], 9 of them in spy '
+            'records written at the end of the burst, queued [0, 13, 0, 1, 0]') in lines
+    # an entry that leaves after the series still matches the queued count overall
+    late = [(250000000, [spy_record(3, [entry(1)])], 1)]
+    write_farm_frames(tmp_path, tail_burst([0, 14, 0, 1, 0], extra=late))
+    ok, lines = run_case.check_spy_farm(str(tmp_path), dict(entries_match_queued=True))
+    assert ok, lines
+    ok, lines = run_case.check_spy_farm(str(tmp_path), dict(queued_before_scalers=True))
+    assert not ok
+    assert 'burst 1 stream 1: 13 entries ahead of the scaler series, 14 queued' in lines
+    write_farm_frames(tmp_path, tail_burst([0] * 5)[2:])
+    ok, lines = run_case.check_spy_farm(str(tmp_path), dict(queued_before_scalers=True))
+    assert not ok
+    assert 'no entry queued in an unflagged burst, proves nothing' in lines
+
+
 def test_spy_no_record_at_the_end(tmp_path):
     frames = tail_burst([0, 13, 0, 1, 0])
     frames[1] = (150000000, [spy_record(1, [entry(1)] * 8), spy_record(2, [entry(3)])], 1)
