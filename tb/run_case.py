@@ -39,7 +39,10 @@ SC_SPY_REFUSED = 14
 SC_MASK_BASE = 0x60
 SC_CONTROL_PRIMITIVES = 0x80
 SC_CONTROL_TRIGGERS = 0x81
+SC_CANDIDATES = 0x82
+SC_JOINS = 0x83
 SC_TRIGGERS = 0x84
+SC_CANDIDATE_OVERFLOW = 0x8F
 SC_DROPS = (0x85, 0x86, 0x87)
 SC_TTC_SENT = 0x88
 SC_OUTCOMES = (0x88, 0x89, 0x8A, 0x8B, 0x8C)
@@ -247,13 +250,17 @@ def conservation_rules(scalers):
                       scalers[SC_MASK_BASE + 2 * mask + 1]))
     rules.append(('control primitives >= control triggers', scalers[SC_CONTROL_PRIMITIVES],
                   scalers[SC_CONTROL_TRIGGERS]))
+    # every candidate opens a trigger, joins an open one (variant B) or is lost
+    rules.append(('candidates = triggers + joins + lost candidates', scalers[SC_CANDIDATES],
+                  scalers[SC_TRIGGERS] + scalers[SC_JOINS] + scalers[SC_CANDIDATE_OVERFLOW]))
     rules.append(('triggers = queue drops + outcomes', scalers[SC_TRIGGERS],
                   sum(scalers[index] for index in SC_DROPS + SC_OUTCOMES)))
     rules.append(('outcomes sent = records sent', scalers[SC_TTC_SENT], scalers[SC_FARM_RECORDS]))
     return rules
 
 
-CARRIED_RULES = ('outcomes sent = records sent', 'triggers = queue drops + outcomes')
+CARRIED_RULES = ('outcomes sent = records sent', 'triggers = queue drops + outcomes',
+                 'candidates = triggers + joins + lost candidates')
 
 
 # Trigger records of each burst that left after that burst's scaler records,
@@ -287,7 +294,8 @@ def check_conservation(out_dir):
         SC_PRIM_RECEIVED, SC_PRIM_NULL, SC_PRIM_ACCEPTED, SC_PRIM_LATE, SC_PRIM_FUTURE,
         SC_PRIM_COLLISION, SC_PRIM_SWEPT)]
     needed += list(range(SC_MASK_BASE, SC_MASK_BASE + 32)) + [
-        SC_CONTROL_PRIMITIVES, SC_CONTROL_TRIGGERS, SC_TRIGGERS, SC_FARM_RECORDS]
+        SC_CONTROL_PRIMITIVES, SC_CONTROL_TRIGGERS, SC_CANDIDATES, SC_JOINS, SC_TRIGGERS,
+        SC_CANDIDATE_OVERFLOW, SC_FARM_RECORDS]
     needed += list(SC_DROPS + SC_OUTCOMES)
     sets = bank_readbacks(out_dir) + farm_scaler_sets(out_dir)
     carried = any(item['flags'] & FLAG_SOB_WITHOUT_EOB for item in sets)
@@ -491,16 +499,19 @@ def farm_series(frames):
 # Checks of the spy entries on the farm port that a case asks for
 # (spy_checks): the entries of a burst ahead of its scaler series with at
 # least one spy record written at the end of a burst, the entries of each
-# stream in a burst against its SPY_QUEUED, all entries of the case against
-# everything queued less what a core reset discarded, refusals on the given
-# streams, discards at a core reset, and the copy time-out flag of every
-# scaler series.
+# stream in a burst against its SPY_QUEUED, the entries of each stream
+# ahead of its burst's scaler series against its SPY_QUEUED, all entries of
+# the case against everything queued less what a core reset discarded,
+# refusals on the given streams, discards at a core reset, and the copy
+# time-out flag of every scaler series.
 def check_spy_farm(out_dir, wanted):
     frames = farm_frames(out_dir)
     series = farm_series(frames)
     lines = []
     failed = False
     sent = {}
+    ahead = {}
+    ahead_ends = {}
     ends = 0
     late_entries = []
     place = 0
@@ -520,6 +531,12 @@ def check_spy_farm(out_dir, wanted):
                 sent[burst, entry[0]] = sent.get((burst, entry[0]), 0) + 1
             if burst in first_series and place > first_series[burst]:
                 late_entries.append((frame['line'], len(entries), burst))
+                continue
+            ahead[burst] = ahead.get(burst, 0) + len(entries)
+            for entry in entries:
+                ahead[burst, entry[0]] = ahead.get((burst, entry[0]), 0) + 1
+            if record[0] == RECORD_SPY and record[1] & FLAG_SPY_END:
+                ahead_ends[burst] = ahead_ends.get(burst, 0) + len(entries)
     total = sum(sent.values())
     if not series:
         lines.append('no scaler series on the farm port')
@@ -554,6 +571,33 @@ def check_spy_farm(out_dir, wanted):
             if queued != found:
                 lines.append('burst %d: entries sent differ from SPY_QUEUED' % item['burst'])
                 failed = True
+
+    # Only a case that queues no entry near the end of a burst can ask for
+    # this, because an entry queued after the builder has passed the boundary
+    # leaves after the series and still counts in the burst.
+    if wanted.get('queued_before_scalers'):
+        clean = [item for item in series if not item['flags'] & (FLAG_SOB_WITHOUT_EOB
+                                                                  | FLAG_TTC_LOSS)]
+        if not clean:
+            lines.append('no unflagged scaler series to hold the entries against')
+            failed = True
+        queued_any = False
+        for item in clean:
+            burst = item['burst']
+            queued = [item['scalers'].get(16 * stream + SC_SPY_QUEUED, 0) for stream in range(5)]
+            found = [ahead.get((burst, stream), 0) for stream in range(5)]
+            queued_any = queued_any or any(queued)
+            lines.append('burst %d: entries ahead of the scaler series %s, %d of them in spy '
+                         'records written at the end of the burst, queued %s'
+                         % (burst, found, ahead_ends.get(burst, 0), queued))
+            for stream in range(5):
+                if found[stream] != queued[stream]:
+                    lines.append('burst %d stream %d: %d entries ahead of the scaler series, '
+                                 '%d queued' % (burst, stream, found[stream], queued[stream]))
+                    failed = True
+        if clean and not queued_any:
+            lines.append('no entry queued in an unflagged burst, proves nothing')
+            failed = True
 
     if wanted.get('entries_total'):
         queued = sum(item['scalers'].get(16 * stream + SC_SPY_QUEUED, 0) for item in series
@@ -801,10 +845,10 @@ def check_latency(out_dir):
 
 
 # Farm frames in the format of the specification: 96-byte records of a known
-# type, 1 to 15 to a frame, trigger and spy record sequence numbers without
-# a gap in each burst, spy entries laid out as specified, and one trigger
-# record for every TTC message. A record of zeros is one that a core reset
-# cut, and is only counted.
+# type, 1 to 15 to a frame, every record of the frame's burst, trigger and
+# spy record sequence numbers without a gap in each burst, spy entries laid
+# out as specified, and one trigger record for every TTC message. A record
+# of zeros is one that a core reset cut, and is only counted.
 def check_farm(out_dir):
     if MODEL_PATH not in sys.path:
         sys.path.insert(0, MODEL_PATH)
@@ -830,6 +874,13 @@ def check_farm(out_dir):
         frames += 1
         if not 1 <= frame['count'] <= formats.RECORDS_PER_FRAME:
             lines.append('tx5.txt:%d: %d records' % (number, frame['count']))
+            failed = True
+        others = sorted({record_burst(record) for record in frame['records']
+                         if record[0] in (RECORD_TRIGGER, RECORD_SCALERS, RECORD_SPY)}
+                        - {frame['burst']})
+        if others:
+            lines.append('tx5.txt:%d: frame of burst %d holds records of burst %s'
+                         % (number, frame['burst'], ', '.join('%d' % other for other in others)))
             failed = True
         for record in frame['records']:
             burst = frame['burst']
