@@ -227,6 +227,9 @@ private:
 
     RgmiiReceiveDriver rx_driver_[NUM_PORTS];
     RgmiiTransmitMonitor tx_monitor_[NUM_PORTS];
+    PhyResetMonitor phy_reset_monitor_[NUM_PORTS];
+    uint64_t local_cycles_ = 0;
+    int64_t local_edge_ps_ = 0;
     TtcInputs ttc_inputs_;
     TtcReceiver ttc_receiver_;
     MdioBus mdio_[2] = {MdioBus(0), MdioBus(1)};
@@ -327,6 +330,7 @@ void Bench::setup_clocks() {
                                     clocks.rxc_ppm[port], clocks.rxc_drift[port]);
         rx_running_[port] = true;
         rx_driver_[port].set_port(port);
+        phy_reset_monitor_[port].set_port(port);
         push(rx_clock_[port].time(), PHASE_LAUNCH, Kind::RxLaunch, port);
     }
 }
@@ -369,9 +373,20 @@ void Bench::watch_outputs() {
     top_->mdio = mdio_in;
     last_mdc_ = mdc;
 
+    // take TX_EN from the pins in the high half of local_clk
+    if (top_->sim_local_clk) {
+        uint8_t tx_en = top_->phy_tx_ctl & 0x7F;
+        for (int port = 0; port < NUM_PORTS; ++port)
+            phy_reset_monitor_[port].transmit(local_cycles_, local_edge_ps_, (tx_en >> port) & 1);
+    }
+
     uint8_t phy_reset_n = top_->phy_reset_n & 0x7F;
     if (phy_reset_n != last_phy_reset_n_) {
         std::fprintf(messages_, "%lld tb: PHY_RESET_N %02x\n", static_cast<long long>(now_), phy_reset_n);
+        for (int port = 0; port < NUM_PORTS; ++port) {
+            if ((last_phy_reset_n_ & ~phy_reset_n) >> port & 1)
+                phy_reset_monitor_[port].reset_falls(local_cycles_, now_, report_);
+        }
         last_phy_reset_n_ = phy_reset_n;
     }
 }
@@ -457,6 +472,10 @@ void Bench::local_step() {
         osc_stop_request_ = false;
     }
 
+    if (local_level) {
+        ++local_cycles_;
+        local_edge_ps_ = now_;
+    }
     top_->sim_local_clk = local_level;
     top_->osc_clk = osc_running_ && osc_level;
 
@@ -743,6 +762,10 @@ int Bench::run() {
     }
     std::fprintf(stderr, "tb: %llu frames not sent and %llu cut, PHY in reset or RXC stopped\n",
                  static_cast<unsigned long long>(held), static_cast<unsigned long long>(cut));
+    uint64_t falls = 0;
+    for (const auto& monitor : phy_reset_monitor_) falls += monitor.falls;
+    std::fprintf(stderr, "tb: %llu falls of PHY_RESET_N checked against TX_EN on the pins\n",
+                 static_cast<unsigned long long>(falls));
     std::fprintf(stderr, "tb: %llu MDIO frames on bus 0, %llu on bus 1\n", static_cast<unsigned long long>(mdio_[0].frames),
                  static_cast<unsigned long long>(mdio_[1].frames));
     std::fprintf(stderr, "tb: %llu evaluations, %llu trace lines, %llu other RTL lines\n",
@@ -778,6 +801,8 @@ void Bench::transfer(Archive& archive) {
     archive(rx_clock_, rx_running_, rx_stop_request_, rx_start_request_, rx_cycle_);
     for (auto& driver : rx_driver_) archive(driver);
     for (auto& monitor : tx_monitor_) archive(monitor);
+    for (auto& monitor : phy_reset_monitor_) archive(monitor);
+    archive(local_cycles_, local_edge_ps_);
     archive(ttc_inputs_, ttc_receiver_, mdio_[0], mdio_[1], mdio_line_, mdio_contention_);
     archive(last_txc_, last_mdc_, last_phy_reset_n_, trace_lines_, message_lines_, misplaced_);
     archive(frames_, next_frame_, have_next_frame_, frames_done_, next_feed_ps_, next_control_);

@@ -258,3 +258,49 @@ private:
     int64_t start_ps_ = 0;
     std::vector<uint8_t> bytes_;
 };
+
+// PHY_RESET_N of one port against TX_EN as it leaves the pins. The PHY must
+// see three local_clk cycles without TX_EN before its reset falls, or the
+// last bytes of the frame never reach the wire (clock and reset plan,
+// Resets). Cycles are counted in rising local_clk edges, at which both pins
+// change.
+class PhyResetMonitor {
+public:
+    static constexpr int64_t QUIET_CYCLES = 3;
+
+    void set_port(int port) { port_ = port; }
+
+    // TX_EN on the pins in the cycle that began at edge cycle
+    void transmit(uint64_t cycle, int64_t edge_ps, bool tx_en) {
+        if (!tx_en) return;
+        if (!seen_ || cycle != last_cycle_) last_edge_ps_ = edge_ps;
+        seen_ = true;
+        last_cycle_ = cycle;
+    }
+
+    // PHY_RESET_N fell at edge cycle
+    void reset_falls(uint64_t cycle, int64_t time_ps, Report& report) {
+        ++falls;
+        if (!seen_) return;
+        int64_t quiet = static_cast<int64_t>(cycle) - static_cast<int64_t>(last_cycle_) - 1;
+        if (quiet >= QUIET_CYCLES) return;
+        std::string when = quiet < 0 ? "while TX_EN is high on the pins"
+                                     : std::to_string(quiet) + " local_clk cycles after TX_EN fell on the pins";
+        report.fail("phy" + std::to_string(port_) + " at " + std::to_string(time_ps) + " ps: PHY_RESET_N fell " +
+                    when + " (TX_EN last high in the cycle from " + std::to_string(last_edge_ps_) +
+                    " ps), at least " + std::to_string(QUIET_CYCLES) + " quiet cycles are needed");
+    }
+
+    uint64_t falls = 0;
+
+    template <class Archive>
+    void transfer(Archive& archive) {
+        archive(falls, port_, seen_, last_cycle_, last_edge_ps_);
+    }
+
+private:
+    int port_ = 0;
+    bool seen_ = false;
+    uint64_t last_cycle_ = 0;
+    int64_t last_edge_ps_ = 0;
+};
