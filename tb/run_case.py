@@ -177,6 +177,52 @@ def tx_frames(path):
     return [data for _, data in tx_lines(path)]
 
 
+# Check each response that the case expects (stim/register_checks.txt):
+# exactly one response to the request, with its status and, for a read, its
+# words.
+def check_register_responses(stim, out):
+    wanted = []
+    with open(os.path.join(stim, 'register_checks.txt')) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) < 5:
+                raise ValueError('register_checks.txt:%d: cannot parse "%s"' % (number, line.strip()))
+            wanted.append((int(fields[0]), int(fields[1], 16), int(fields[2], 16), int(fields[3]),
+                           int(fields[4]), [int(word, 16) for word in fields[5:]]))
+    responses = {}
+    for time_ps, data in tx_lines(os.path.join(out, 'tx6.txt')):
+        payload = udp_payload(data, UDP_PORT_CONTROL)
+        if payload is not None and len(payload) >= 8:
+            key = (struct.unpack('>H', payload[0:2])[0], payload[2])
+            responses.setdefault(key, []).append((time_ps, payload))
+    ok, lines = True, []
+    for seq, opcode, address, count, status, words in wanted:
+        name = 'request %d (%s of %d words at %04x)' % (seq, 'read' if opcode == OPCODE_READ_RESPONSE
+                                                        else 'write', count, address)
+        found = responses.get((seq, opcode), [])
+        if len(found) != 1:
+            ok = False
+            lines.append('%s: %d responses, 1 expected' % (name, len(found)))
+            continue
+        time_ps, payload = found[0]
+        if payload[6] != status:
+            ok = False
+            lines.append('%s: status %d at %d ps, %d expected' % (name, payload[6], time_ps, status))
+            continue
+        got = [struct.unpack('>I', payload[8 + 4 * k:12 + 4 * k])[0]
+               for k in range(min(len(words), (len(payload) - 8) // 4))]
+        wrong = [k for k in range(len(words)) if k >= len(got) or got[k] != words[k]]
+        if wrong:
+            ok = False
+            shown = ', '.join('%04x reads %s, not %08x' % (address + k, '%08x' % got[k] if k < len(got)
+                                                          else 'nothing', words[k]) for k in wrong[:4])
+            lines.append('%s: %d of %d words differ: %s' % (name, len(wrong), len(words), shown))
+            continue
+        lines.append('%s: status %d at %d ps%s' % (name, status, time_ps,
+                                                    ', %d words as expected' % len(words) if words else ''))
+    return ok, lines
+
+
 # Scaler sets from register reads of the end-of-burst bank, or of the
 # request bank. A read that starts at index 0 begins a new set.
 def bank_readbacks(out_dir, bank=REG_SCALER_EOB, name='register read-back'):
@@ -1014,6 +1060,18 @@ def run_one(case_path, variant, options, built, live=False):
         except (OSError, ValueError) as error:
             ok, lines = False, ['cannot read the outputs: %s' % error]
         log.step('%s: %s' % (title, 'PASS' if ok else 'FAIL'))
+        for line in lines:
+            log.step('  ' + line)
+        passed = passed and ok
+
+    # check the responses that the case expects
+    if any('expect' in item for key in ('register_writes', 'register_reads')
+           for item in case.get(key) or []):
+        try:
+            ok, lines = check_register_responses(stim, out)
+        except (OSError, ValueError) as error:
+            ok, lines = False, ['cannot read the outputs: %s' % error]
+        log.step('register responses: %s' % ('PASS' if ok else 'FAIL'))
         for line in lines:
             log.step('  ' + line)
         passed = passed and ok

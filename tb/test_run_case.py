@@ -570,3 +570,49 @@ def test_spy_discards(tmp_path):
     ok, lines = run_case.check_spy_farm(str(tmp_path), dict(discards=True))
     assert not ok
     assert 'entries discarded at a core reset: [0]' in lines
+
+
+def write_responses(tmp_path, responses, checks):
+    stim = tmp_path / 'stim'
+    out = tmp_path / 'out'
+    stim.mkdir()
+    out.mkdir()
+    lines = []
+    for time_ps, seq, opcode, address, status, words in responses:
+        request = formats.register_request(seq, opcode, address, len(words) or 1, HOST_MAC,
+                                           HOST_IP, 0xC350)[42:50]
+        frame = formats.register_response(request, status, words, HOST_MAC, HOST_IP, 0xC350)
+        lines.append('%d %s\n' % (time_ps, frame.hex()))
+    (out / 'tx6.txt').write_text(''.join(lines))
+    (stim / 'register_checks.txt').write_text(''.join(line + '\n' for line in checks))
+    return str(stim), str(out)
+
+
+def test_register_responses_hold(tmp_path):
+    stim, out = write_responses(tmp_path, [(1000, 5, 2, 0x140, 0, []),
+                                           (2000, 6, 1, 0x140, 0, [0x22220020, 0x222])],
+                                ['5 82 0140 1 0', '6 81 0140 2 0 22220020 00000222'])
+    ok, lines = run_case.check_register_responses(stim, out)
+    assert ok, lines
+
+
+@pytest.mark.parametrize('responses, message', [
+    ([(2000, 6, 1, 0x140, 0, [0x22220020, 0x222])], 'request 5 (write of 1 words at 0140): 0 responses'),
+    ([(1000, 5, 2, 0x140, 3, []), (2000, 6, 1, 0x140, 0, [0x22220020, 0x222])], 'status 3'),
+    ([(1000, 5, 2, 0x140, 0, []), (1500, 5, 2, 0x140, 0, []),
+      (2000, 6, 1, 0x140, 0, [0x22220020, 0x222])], '2 responses'),
+    ([(1000, 5, 2, 0x140, 0, []), (2000, 6, 1, 0x140, 0, [0x11110011, 0x222])],
+     '0140 reads 11110011, not 22220020'),
+])
+def test_register_responses_refused(tmp_path, responses, message):
+    stim, out = write_responses(tmp_path, responses,
+                                ['5 82 0140 1 0', '6 81 0140 2 0 22220020 00000222'])
+    ok, lines = run_case.check_register_responses(stim, out)
+    assert not ok and any(message in line for line in lines), lines
+
+
+def test_register_responses_without_their_file(tmp_path):
+    stim, out = write_responses(tmp_path, [], [])
+    os.remove(os.path.join(stim, 'register_checks.txt'))
+    with pytest.raises(OSError):
+        run_case.check_register_responses(stim, out)

@@ -78,8 +78,11 @@ events           none             list of at_us (from SOB) with signal and
                                   EOB, TTC_STOP, TTC_START, OSC_STOP,
                                   OSC_START, RXC_STOP, RXC_START with port)
 arp              none             list of port, at_us
-register_reads   none             list of address, count, at_us
-register_writes  none             list of address, words, at_us
+register_reads   none             list of address, count, at_us, expect
+register_writes  none             list of address, words, at_us, expect
+                                  expect, for the runner: status, and for a
+                                  read of up to 64 words the value that every
+                                  word must show under its field mask
 clocks           0 ppm            ttc_ppm, osc_ppm, rxc: port: [ppm, ppm per ms]
 allow_bad_config false            write a configuration that the commit refuses
 """
@@ -96,8 +99,8 @@ ITEM_KEYS = dict(
             'spread_ticks', 'release_us'},
     events={'at_us', 'signal', 'level', 'kind', 'port'},
     arp={'port', 'at_us'},
-    register_reads={'address', 'count', 'at_us'},
-    register_writes={'address', 'words', 'at_us'},
+    register_reads={'address', 'count', 'at_us', 'expect'},
+    register_writes={'address', 'words', 'at_us', 'expect'},
     beam_off={'from_us', 'to_us'})
 MAPPING_KEYS = dict(
     farm_checks={'link_mb_s', 'window_us', 'record_latency_us', 'no_credit_drops',
@@ -640,10 +643,15 @@ def generate(case, out_dir, piece_us=None):
                          % (at_ps * 1e-6))
 
     # add register accesses and ARP requests of the case
+    expected = []
     for write in case.get('register_writes') or []:
+        if 'expect' in write:
+            expected.append(expected_response(control.seq, formats.OPCODE_WRITE, write))
         control.request(sob_ps + float(write['at_us']) * 1e6, formats.OPCODE_WRITE,
                         int(write['address']), [int(word) for word in write['words']])
     for read in case.get('register_reads') or []:
+        if 'expect' in read:
+            expected.append(expected_response(control.seq, formats.OPCODE_READ, read))
         control.read(sob_ps + float(read['at_us']) * 1e6, int(read['address']),
                      int(read.get('count', 1)), spacing_ps)
     arps = []
@@ -757,6 +765,12 @@ def generate(case, out_dir, piece_us=None):
             end_ps = read_ps + float(case.get('tail_us', 40)) * 1e6
     events.append((end_ps, 'END'))
 
+    # write the responses that the runner checks
+    if expected:
+        with open(os.path.join(out_dir, 'register_checks.txt'), 'w') as handle:
+            for line in expected:
+                handle.write(line + '\n')
+
     # write events and clocks
     with open(os.path.join(out_dir, 'events.txt'), 'w') as handle:
         for time_ps, text in sorted(events, key=lambda e: e[0]):
@@ -774,6 +788,29 @@ def generate(case, out_dir, piece_us=None):
                 budget={s.stream: (s.wire / max(s.primitives, 1), s.frames, s.primitives)
                         for s in sources},
                 late={s.stream: (s.late_frames, s.late_primitives, s.late_past) for s in sources})
+
+
+def expected_response(seq, opcode, request):
+    # one line for register_checks.txt: sequence number, response opcode,
+    # address, count, status and, for a read, every word under its field mask
+    expect = request['expect']
+    if not isinstance(expect, dict) or set(expect) - {'status', 'value'} or 'status' not in expect:
+        raise ValueError('expect takes status and, for a read, value')
+    address = int(request['address'])
+    count = len(request['words']) if opcode == formats.OPCODE_WRITE else int(request.get('count', 1))
+    if count > 64:
+        raise ValueError('expect needs a request of at most 64 words')
+    fields = [seq, opcode | 0x80, address, count, int(expect['status'])]
+    line = '%d %02x %04x %d %d' % tuple(fields)
+    if 'value' in expect:
+        if opcode != formats.OPCODE_READ:
+            raise ValueError('expect gives a value for reads only')
+        if any(address + k not in registers.CONFIG_ADDRESSES for k in range(count)):
+            raise ValueError('expect gives a value for configuration registers only')
+        value = int(expect['value'])
+        line += ' ' + ' '.join('%08x' % (value & registers.field_mask(address + k))
+                               for k in range(count))
+    return line
 
 
 def close_of(frame):
