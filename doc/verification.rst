@@ -141,6 +141,76 @@ fails ``ttc_reset``. Before the fixes of rows D11 to D13 of the design
 review, the cases ``reset_rx0``, ``reset_core`` and ``reset_phy5`` failed on
 the RTL, each on its own check.
 
+PHY reset against TX_EN
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench watches PHY_RESET_N and TX_EN of all seven transmit ports on
+the pins in every case, because the bound PHY check above sees the MAC's
+own TX_EN, two registers ahead of the pin. It takes TX_EN in the high half
+of local_clk and counts local_clk cycles from the last cycle in which TX_EN
+was high. When PHY_RESET_N of a port falls less than three cycles after
+TX_EN has fallen, the run fails with a line such as::
+
+   phy5 at 189747300 ps: PHY_RESET_N fell while TX_EN is high on the pins
+   (TX_EN last high in the cycle from 189747300 ps), at least 3 quiet
+   cycles are needed
+
+The simulation log gives the number of falls checked.
+
+``reset_phy5_in_frame`` sets PHY_RESET bit 5 while PHY5 sends a farm frame
+of 15 records and clears it 10 µs later. ``reset_phy6_in_frame`` sets bit
+6 while PHY6 sends an ARP reply that waited behind the response to a
+64-word read, so register access is lost for the rest of the case, and
+the end-of-burst scalers come from the farm. The model takes the reply's
+time from the wire and expects no response to a request after the write.
+On the RTL of release 1.1, PHY_RESET_N falls one cycle before TX_EN on the
+pins, during the last byte of the frame, and both cases and ``reset_phy5``
+fail in both variants. In a scratch copy of the RTL whose PHY hold also
+waited for four more cycles of the MAC's TX_EN, the two new cases and
+``reset_phy5`` passed in both variants with zero differences, and
+PHY_RESET_N fell exactly three cycles after TX_EN. With three more cycles
+instead of four, ``reset_phy5_in_frame`` failed ("PHY_RESET_N fell 2
+local_clk cycles after TX_EN fell on the pins").
+
+Receive clock loss on the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model takes RXC_STOP and RXC_START of PHY6 as a receive reset of port
+6. The reset starts once the clock monitor has missed 64 local_clk cycles
+of RXC and ends 4096 plus 24 cycles after RXC returns. The endpoint then
+sees an empty FIFO (clock and reset plan, Resets), so the model drops the
+request that it reads at the reset, and those behind it, without an effect
+or a response, unless a response shows on the wire. An error status would
+not do, because a request with one must have no effect and part of a cut
+write may already be done. A cut request may
+legally leave part of its writes behind, which the model does not
+predict, so a case that reads the words of a cut request must first write
+them again. The testbench holds a frame given while RXC is stopped until
+RXC returns, which the model does not follow, so a case gives none there.
+A stop of any other receive clock is still reported as not modelled.
+
+``rx6_clock_loss_request`` writes 64 words of 0x11111111 to the masks at
+0x0140 and stops RXC of PHY6 about 135 ns after the request's last byte,
+while the endpoint reads it. RXC returns 8 µs later. Once the port is
+present again, a second 64-word write of 0x22222222 to the same words must be
+answered with status 0, and a read of them must return 0x22222222 under
+each word's field mask. The runner checks both responses (step ``register
+responses``), and the compare with the model checks them as well.
+``tb/test_run_case.py`` keeps the runner's check failing on a missing
+response, a second response, another status and a word that differs. On
+the RTL of release 1.1 the case fails in both variants::
+
+   request 5 (write of 64 words at 0140): 0 responses, 1 expected
+   request 6 (read of 64 words at 0140): 14 of 64 words differ: 0140 reads
+   11110011, not 22220020, ...
+
+The bound frame FIFO check also fails, because the endpoint has no cut
+input. In a scratch copy of the RTL in which the endpoint returned to
+idle from its META and PAYLOAD states while port 6 was in reset, and in
+which that check let the request FIFO's reader drop a cut frame, the case
+passed in both variants with zero differences, the cut request being lost
+without a response.
+
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,9 +277,11 @@ design review, in both variants, which agree.
    * - Receive port 6
      - Receive MAC of the register port, the request FIFO on both sides
      - Control endpoint, registers, the response being sent
-     - ``reset_rx6``; read request
-     - Passes. The request at the release is lost without a response, and
-       the later one is answered.
+     - ``reset_rx6``; read request. ``rx6_clock_loss_request``, RXC of
+       PHY6 stopped while the endpoint reads a request
+     - ``reset_rx6`` passes. The request at the release is lost without a
+       response, and the later one is answered. ``rx6_clock_loss_request``
+       fails (section Receive clock loss on the register port).
    * - core_clk
      - Unpack, stores, time base, variant core, trigger queue, and by the
        OR rule the frame FIFOs of ports 0 to 4, the trigger, outcome, SOB,
@@ -248,8 +320,8 @@ design review, in both variants, which agree.
        transmit port starts no frame
      - Everything
      - ``reset_phy5``; ARP request
-     - Passes. Farm frames wait for the PHY, and PHY_RESET_N falls after
-       the frame in progress.
+     - Fails the PHY reset check of the testbench (section PHY reset
+       against TX_EN). Farm frames wait for the PHY.
 
 The receive reset of ``reset_rx0`` falls while the core reads a frame of
 port 0. The unpack discards the rest of that frame (design review, row
@@ -438,6 +510,10 @@ first access              a release listed in ``tests/cases/first_access.txt`` s
                           no such access
 latency                   a TTC message ends more than 1 ms after its trigger's
                           timestamp, or before it, or ``ttc.txt`` does not parse
+register responses        a request whose case gives ``expect`` has no response or more
+                          than one, another status, or, for a read, a word other than
+                          the expected value under its field mask, or
+                          ``register_checks.txt`` is missing
 farm                      a farm frame does not parse, holds 0 or more than 15 records,
                           or a record sequence number skips within a burst; for a case
                           in ``tests/cases/no_drop.txt``, also any drop or discard

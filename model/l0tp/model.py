@@ -103,6 +103,10 @@ RELEASE_EDGE_PS = 1000
 RESET_HOLD_TICKS = 64
 RESET_BAND_TICKS = 40
 
+# The clock monitor finds a receive clock missing after a gap of 64
+# local_clk cycles (interface document, register CLOCK_STATUS)
+RX_MISSING_CYCLES = 64
+
 # Cycles from an SOB without EOB to the freeze of the old burst's core scalers,
 # and the band of an outcome's return against it
 FREEZE_CYCLES = 2
@@ -785,6 +789,7 @@ class Model:
 
     # replay register writes to find every commit
     def find_commits(self):
+        self.clock_loss_windows()
         shadow = registers.default_words()
         self.requests = [item for item in self.received if item['kind'] == 'request']
         for item in self.requests:
@@ -874,7 +879,8 @@ class Model:
         for item in self.received:
             window = self.phy_window(item['port'], item['start_ps'] + band) or \
                 self.phy_window(item['port'], item['start_ps'] - band)
-            if window is None:
+            # a frame that ended before the write arrived whole
+            if window is None or item['end_ps'] <= window[0]:
                 kept.append(item)
                 continue
             inside = window[2] + band < item['start_ps'] and (
@@ -895,6 +901,28 @@ class Model:
         for port in range(5):
             if self.phy_windows.get(port):
                 self.differ('unmodelled', 'PHY_RESET of detector port %d' % port)
+
+    # A stop of PHY6's receive clock resets the register port once the clock
+    # monitor misses it, until the clock has run 4096 cycles again. The
+    # endpoint then sees an empty FIFO, so the request that it reads and those
+    # behind it are lost without a response or an effect.
+    def clock_loss_windows(self):
+        band = self.ticks(RESET_BAND_TICKS)
+        stopped = None
+        for time_ps, kind, port in self.stim.events:
+            if port != 6:
+                continue
+            if kind == 'RXC_STOP' and stopped is None:
+                stopped = time_ps
+            elif kind == 'RXC_START' and stopped is not None:
+                back_ps = time_ps + (stops.RX_SETTLE_CYCLES + stops.RX_READY_CYCLES) * \
+                    self.local_cycle_ps
+                self.reset_windows.setdefault(6, []).append(
+                    (stopped - band, back_ps + band, stopped + RX_MISSING_CYCLES * self.local_cycle_ps))
+                stopped = None
+        if stopped is not None:
+            self.reset_windows.setdefault(6, []).append(
+                (stopped - band, float('inf'), stopped + RX_MISSING_CYCLES * self.local_cycle_ps))
 
     def reset_window(self, word, time_ps):
         start = time_ps - self.ticks(RESET_BAND_TICKS)
@@ -1240,7 +1268,7 @@ class Model:
     # accept SOB and EOB and adopt their timing from the trace
     def find_bursts(self):
         for event in self.stim.events:
-            if event[1] in UNMODELLED_EVENTS:
+            if event[1] in UNMODELLED_EVENTS and event[2] != 6:
                 self.differ('unmodelled', '%s at %d ps' % (event[1], event[0]))
         sob_lines = self.trace_lines('SOB')
         eob_lines = self.trace_lines('EOB')
@@ -3170,7 +3198,16 @@ class Model:
                         for offset in range(payload[3])]
             response = formats.register_response(payload[:6], status, data, item['src_mac'],
                                                  item['src_ip'], item['src_port'])
-            sent_ps = int(self.phy_free_at(6, done_ps))
+            # requests are served in order, so one that came before the write
+            # of PHY_RESET is answered before the write takes the PHY
+            window = self.phy_window(6, done_ps)
+            sent_ps = done_ps if window is not None and item['end_ps'] < window[0] else \
+                self.phy_free_at(6, done_ps)
+            if sent_ps == float('inf'):
+                self.adopt('frames', 'frames.txt:%d: response held by PHY_RESET of PHY6 to the end'
+                           % item['line'])
+                continue
+            sent_ps = int(sent_ps)
             self.out.responses.append(dict(ps=sent_ps, data=response, request=item['line']))
             self.out.tx[6].append(dict(ps=sent_ps, data=response))
 
@@ -3326,8 +3363,21 @@ class Model:
                 continue
             arp = item['arp']
             reply = formats.arp_reply(item['port'], arp['sender_mac'], arp['sender_ip'])
-            ps = int(self.phy_free_at(item['port'], item['end_ps']
-                                      + self.ticks(REPLY_LATENCY_TICKS)))
+            ps = self.phy_free_at(item['port'], item['end_ps'] + self.ticks(REPLY_LATENCY_TICKS))
+            if ps == float('inf'):
+                # A reply due as PHY_RESET holds the port for good may have left
+                # before the PHY went into reset, which the wire tells.
+                sent = [frame['ps'] for frame in self.outputs.tx[item['port']]
+                        if frame['ps'] >= item['end_ps'] and frame['data'] == reply] \
+                    if self.outputs is not None else []
+                if not sent:
+                    self.adopt('frames', 'frames.txt:%d: ARP reply held by PHY_RESET to the end'
+                               % item['line'])
+                    continue
+                ps = sent[0]
+                self.adopt('frames', 'frames.txt:%d: ARP reply sent at %d ps as PHY_RESET took '
+                           'port %d' % (item['line'], ps, item['port']))
+            ps = int(ps)
             self.out.arp_replies.append(dict(port=item['port'], ps=ps, data=reply))
             self.out.tx[item['port']].append(dict(ps=ps, data=reply))
 
