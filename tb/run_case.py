@@ -911,6 +911,62 @@ def check_no_drop(out_dir, records, messages, lines):
     return ok
 
 
+# One trigger record for every TTC message, and none without a message, both
+# keyed by trigger word, fine time and timestamp. A TTC_CLK stop can cost the
+# records of a few messages that the TTC system received, and a core or base
+# reset loses the records not yet sent, so a case with either is not held to
+# this rule.
+def check_ttc_records(out_dir, stim_dir):
+    if MODEL_PATH not in sys.path:
+        sys.path.insert(0, MODEL_PATH)
+    from l0tp import formats
+    with open(os.path.join(stim_dir, 'events.txt')) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) < 2:
+                raise ValueError('events.txt:%d cannot be parsed' % number)
+            if fields[1] in ('TTC_STOP', 'OSC_STOP'):
+                return True, ['not held to one record a message, %s at %.3f us'
+                              % (fields[1], int(fields[0]) * 1e-6)]
+    with open(os.path.join(out_dir, 'trace.txt')) as handle:
+        resets = [line.split()[0] for line in handle if line.split()[1:2] == ['CRST']]
+    if len(resets) > 1:
+        return True, ['not held to one record a message, core reset at %.3f us'
+                      % (int(resets[1]) * 1e-6)]
+
+    # count the messages and the trigger records of each key
+    messages = {}
+    with open(os.path.join(out_dir, 'ttc.txt')) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError('ttc.txt:%d cannot be parsed' % number)
+            key = (int(fields[1], 16), int(fields[2], 16), int(fields[3], 16))
+            messages.setdefault(key, []).append(number)
+    records = {}
+    for number, data in enumerate(tx_frames(os.path.join(out_dir, 'tx5.txt')), 1):
+        if data[12:14] == b'\x08\x06':
+            continue
+        for record in formats.parse_farm_frame(data)['records']:
+            if record[0] == RECORD_TRIGGER:
+                key = (record[2], record[3], struct.unpack('>I', record[4:8])[0])
+                records.setdefault(key, []).append(number)
+
+    # list the messages without a record and the records without a message
+    lines = []
+    for key, numbers in sorted(messages.items(), key=lambda item: item[1][0]):
+        for number in numbers[len(records.get(key, [])):]:
+            lines.append('ttc.txt:%d: message %02x %02x %08x has no trigger record' % ((number,) + key))
+    for key, numbers in sorted(records.items(), key=lambda item: item[1][0]):
+        for number in numbers[len(messages.get(key, [])):]:
+            lines.append('tx5.txt:%d: trigger record %02x %02x %08x has no TTC message' % ((number,) + key))
+    total = sum(len(numbers) for numbers in messages.values())
+    summary = '%d TTC messages, %d without a record, %d records without a message' % (
+        total, sum(line.endswith('no trigger record') for line in lines),
+        sum(line.endswith('no TTC message') for line in lines))
+    return not lines, lines + [summary]
+
+
 # Scalers of the end-of-burst sets that are not zero. The compare matches
 # every byte of these sets with the model, so a passing compare covers them.
 def compared_scalers(out_dir):
@@ -1049,6 +1105,16 @@ def run_one(case_path, variant, options, built, live=False):
     except (OSError, ValueError) as error:
         ok, lines = False, ['cannot read the outputs: %s' % error]
     log.step('farm: %s, %s' % ('PASS' if ok else 'FAIL', lines[-1]))
+    for line in lines[:-1][:10]:
+        log.step('  ' + line)
+    passed = passed and ok
+
+    # check one trigger record for every TTC message
+    try:
+        ok, lines = check_ttc_records(out, stim)
+    except (OSError, ValueError) as error:
+        ok, lines = False, ['cannot read the outputs: %s' % error]
+    log.step('ttc records: %s, %s' % ('PASS' if ok else 'FAIL', lines[-1]))
     for line in lines[:-1][:10]:
         log.step('  ' + line)
     passed = passed and ok

@@ -82,7 +82,7 @@ public:
     // expected, because its trigger then gets the outcome "lost".
     void rising_edge(int64_t time_ps, bool valid, uint16_t data, bool clock_running, Report& report) {
         if (!clock_running) {
-            if (beats_ != 0)
+            if (beats_ != 0 && beats_ < 3)
                 report.note("ttc at " + std::to_string(start_ps_) + " ps: message cut after " +
                             std::to_string(beats_) + " beats by the TTC_CLK stop");
             if (valid && !valid_while_stopped_)
@@ -94,18 +94,24 @@ public:
         valid_while_stopped_ = false;
 
         if (!valid) {
-            if (beats_ != 0)
+            if (beats_ != 0 && beats_ < 3)
                 report.fail("ttc at " + std::to_string(start_ps_) + " ps: message of " +
                             std::to_string(beats_) + " beats");
             beats_ = 0;
+            return;
+        }
+
+        // TRIG_VALID must fall for a tick after the third beat
+        if (beats_ >= 3) {
+            if (beats_ == 3)
+                report.fail("ttc at " + std::to_string(start_ps_) + " ps: message of more than 3 beats");
+            ++beats_;
             return;
         }
         if (beats_ == 0) start_ps_ = time_ps;
         data_[beats_++] = data;
         if (beats_ < 3) return;
 
-        // back-to-back messages are allowed, each of exactly three beats
-        beats_ = 0;
         ++messages;
         uint32_t timestamp = static_cast<uint32_t>(data_[1]) << 16 | data_[2];
         if (file_)
@@ -114,7 +120,7 @@ public:
     }
 
     void finish(Report& report) {
-        if (beats_ != 0)
+        if (beats_ != 0 && beats_ < 3)
             report.fail("ttc at " + std::to_string(start_ps_) + " ps: message of " + std::to_string(beats_) +
                         " beats still open at END");
         if (file_) std::fflush(file_);

@@ -570,3 +570,63 @@ def test_spy_discards(tmp_path):
     ok, lines = run_case.check_spy_farm(str(tmp_path), dict(discards=True))
     assert not ok
     assert 'entries discarded at a core reset: [0]' in lines
+
+
+def trigger_record_of(word, fine, timestamp, sequence):
+    record = bytearray(trigger_record(sequence))
+    record[2] = word
+    record[3] = fine
+    record[4:8] = timestamp.to_bytes(4, 'big')
+    return bytes(record)
+
+
+def write_ttc_case(tmp_path, messages, records, events='100 SOB\n', trace='3300 CRST 00000000 1\n'):
+    frame = formats.farm_frame([trigger_record_of(*key, sequence)
+                                for sequence, key in enumerate(records)], False, 0, 1)
+    (tmp_path / 'tx5.txt').write_text('500 %s\n' % frame.hex())
+    (tmp_path / 'ttc.txt').write_text(''.join('%d %x %x %x\n' % ((100 * (k + 1),) + key)
+                                              for k, key in enumerate(messages)))
+    (tmp_path / 'events.txt').write_text(events)
+    (tmp_path / 'trace.txt').write_text(trace)
+
+
+def test_ttc_records_match(tmp_path):
+    keys = [(0x40, 0x10, 5), (0x40, 0x10, 5), (0xc1, 0x22, 9)]
+    write_ttc_case(tmp_path, keys, keys)
+    ok, lines = run_case.check_ttc_records(str(tmp_path), str(tmp_path))
+    assert ok, lines
+    assert lines[-1] == '3 TTC messages, 0 without a record, 0 records without a message'
+
+
+def test_ttc_message_without_record(tmp_path):
+    keys = [(0x40, 0x10, 5), (0x40, 0x10, 5), (0xc1, 0x22, 9)]
+    write_ttc_case(tmp_path, keys, keys[1:])
+    ok, lines = run_case.check_ttc_records(str(tmp_path), str(tmp_path))
+    assert not ok
+    assert 'ttc.txt:2: message 40 10 00000005 has no trigger record' in lines
+
+
+def test_ttc_record_without_message(tmp_path):
+    keys = [(0x40, 0x10, 5), (0xc1, 0x22, 9)]
+    write_ttc_case(tmp_path, keys[:1], keys)
+    ok, lines = run_case.check_ttc_records(str(tmp_path), str(tmp_path))
+    assert not ok
+    assert 'tx5.txt:1: trigger record c1 22 00000009 has no TTC message' in lines
+
+
+def test_ttc_records_not_held_after_a_stop(tmp_path):
+    keys = [(0x40, 0x10, 5), (0xc1, 0x22, 9)]
+    write_ttc_case(tmp_path, keys, keys[:1], events='100 SOB\n5000 TTC_STOP\n')
+    assert run_case.check_ttc_records(str(tmp_path), str(tmp_path))[0]
+    write_ttc_case(tmp_path, keys, keys[:1],
+                   trace='3300 CRST 00000000 1\n9000 CRST 00000100 0\n')
+    ok, lines = run_case.check_ttc_records(str(tmp_path), str(tmp_path))
+    assert ok and 'core reset' in lines[-1]
+
+
+def test_ttc_records_bad_line(tmp_path):
+    keys = [(0x40, 0x10, 5)]
+    write_ttc_case(tmp_path, keys, keys)
+    (tmp_path / 'ttc.txt').write_text('100 40 10\n')
+    with pytest.raises(ValueError):
+        run_case.check_ttc_records(str(tmp_path), str(tmp_path))
