@@ -1425,10 +1425,13 @@ class Model:
             return own, decided_ps
         fate = line['decision']
         since = None if ttc_last is None else (line['ps'] - ttc_last) / self.tick_ps
+        # The lock-out ends exactly 4096 ticks after the last accepted SOB, and
+        # both TSOB lines are on ttc_clk edges, so the spacing rule has no band.
+        spacing = None if since is None else round(since)
         plausible = {'R': bool(blocked),
-                     'L': since is not None and since < SOB_SPACING + SOB_BAND_TICKS
+                     'L': spacing is not None and spacing < SOB_SPACING
                      and line['ts'] < SOB_SPACING - 1 and not inside,
-                     'A': not inside and (since is None or since > SOB_SPACING - SOB_BAND_TICKS)}
+                     'A': not inside and (spacing is None or spacing >= SOB_SPACING)}
         if not plausible[fate]:
             self.differ('TSOB', 'line %d gives %s at %d ps, which the resets and the lock-out '
                         'do not allow' % (line['line'], fate, line['ps']))
@@ -1439,16 +1442,17 @@ class Model:
         return fate, line['ps']
 
     # The core takes an SOB that the TTC block passes on only once it is no
-    # longer held, its stores are clear and it holds a configuration, and in a
-    # burst only after its own lock-out. Close to the end of the store clear the
-    # SOB line decides.
+    # longer held, its stores are clear and it holds a configuration. In a
+    # burst its own lock-out runs from the same SOB as that of the TTC block,
+    # so it takes every SOB that the TTC block passes, whatever the delay of
+    # the crossing. Close to the end of the store clear the SOB line decides.
     def core_takes_sob(self, pin_ps, estimate, reset_ps, running, last, sob_lines):
         if running and last is not None:
             since = self.now_at(last, estimate) - SOB_OFFSET
-            if abs(since - SOB_SPACING) <= SOB_BAND_TICKS:
-                self.differ('timing', 'SOB at %d ps within the band of the core lock-out'
-                            % pin_ps)
-            return since >= SOB_SPACING
+            if since < SOB_SPACING - SOB_BAND_TICKS:
+                self.differ('SOB', 'SOB at %d ps passed %d ticks after the burst\'s own SOB'
+                            % (pin_ps, since))
+            return True
         ready_low = reset_ps + self.ticks(STORE_CLEAR_MIN_TICKS)
         ready_high = reset_ps + self.ticks(STORE_CLEAR_TICKS + 200)
         if estimate >= ready_high:
@@ -2704,15 +2708,15 @@ class Model:
         if lost is None:
             return decision
         if stop.kind == 'ttc_reset' and decision == 'S':
-            # the reset of the sender cuts a message still on the pins
-            end_ps = decided_ps + self.ticks(MESSAGE_TICKS)
-            if abs(end_ps - stop.ps) < self.tick_ps:
-                self.differ('timing', 'trigger %x/%x: its message ends within a tick of the '
-                            'ttc_clk reset' % key)
-            trigger['message'] = trigger['message'] and end_ps < stop.ps
-        self.adopt('TTC', 'trigger %x/%x %s at %d ps, but marked lost at %d ps'
-                   % (key + ('sent' if decision == 'S' else 'discarded (%s)' % decision,
-                             decided_ps, lost['ps'])))
+            # A ttc_clk reset finishes the message on the pins and keeps its outcome,
+            # so the TTC system receives it whole and the farm gets its record.
+            self.differ('TTC', 'trigger %x/%x: sent at %d ps, so its message must finish and '
+                        'have its record, but the trigger was marked lost at %d ps'
+                        % (key + (decided_ps, lost['ps'])))
+        else:
+            self.adopt('TTC', 'trigger %x/%x %s at %d ps, but marked lost at %d ps'
+                       % (key + ('sent' if decision == 'S' else 'discarded (%s)' % decision,
+                                 decided_ps, lost['ps'])))
         trigger['outcome'] = 'X'
         trigger['freed_ps'] = lost['ps']
         burst.counters[registers.SC_TTC_LOST] += 1
