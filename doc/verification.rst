@@ -52,6 +52,13 @@ Output files
 ------------
 
 ``ttc.txt``: one line a TTC message, ``<time_ps> <word> <fine> <timestamp>``.
+The testbench samples TRIG_VALID and TRIG_DATA at every rising TTC_CLK edge
+and writes a message after its third beat. A run fails when TRIG_VALID
+falls after one or two beats, stays high for a fourth beat, or is still in
+a message at END. Only while TTC_CLK is stopped is a short message a note
+rather than a failure, because the TTC system samples nothing then. A
+scratch driver of the monitor with messages of two, three and four beats
+fails exactly the runs of two and four.
 
 ``tx<port>.txt``: one line a transmitted frame, ``<time_ps> <hex>``, from the
 destination MAC through the FCS. The testbench checks preamble, SFD, TX_CTL
@@ -222,9 +229,14 @@ design review, in both variants, which agree.
      - TTC inputs, timestamp, lock-out, sender, and by the OR rule the
        trigger, outcome, SOB, EOB and TTC_MAX_AGE crossings
      - Scalers, configuration, records already built
-     - ``ttc_reset``; ``reset_ttc``, SOB
-     - Both pass. The SOB in the first ttc_clk cycle meets the SOB crossing
-       still in reset, so it restarts nothing and is counted as ignored.
+     - ``ttc_reset``; ``reset_ttc``, SOB; ``ttc_reset_messages``,
+       ``ttc_reset_max_age``
+     - ``ttc_reset`` passes. The SOB of ``reset_ttc`` in the first ttc_clk
+       cycle meets the SOB crossing still in reset, so it restarts nothing
+       and is counted as ignored, but the case fails because two messages
+       that the TTC system received before the reset have no record. The
+       other two cases fail (section TTC domain reset and the lock-out
+       edge).
    * - Base reset (local PLL lock)
      - Everything in local_clk, every domain reset, every scaler, the
        registers
@@ -411,6 +423,49 @@ the core kept the old copy, and in burst 3 the sender kept 1300 while the
 core took the copy with 1300, each shown by age discards. With the model
 forced to the higher limit, the compare gave five differences.
 
+TTC domain reset and the lock-out edge
+--------------------------------------
+
+A ttc_clk reset finishes the message on the pins while TTC_CLK runs, so the
+model takes every trigger that the sender has decided to send as received
+by the TTC system, with its farm record. A trace that marks such a trigger
+lost is a difference. A trigger still waiting at the sender, or a discard
+still held there, may be marked lost, and the model adopts that from the
+trace. After the reset the sender uses TTC_MAX_AGE 39997 for the rest of
+the burst, and the committed limit from the next SOB that it accepts.
+
+The model takes the spacing rule of the TTC block exactly from the TSOB
+lines, which lie on ttc_clk edges. An SOB sampled 4096 ticks after the last
+accepted SOB must be accepted (TSOB A), and one 4095 ticks after it must be
+ignored (TSOB L). In a burst the core takes every SOB that the TTC block
+accepts, so an accepted SOB without its SOB line is a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Case
+     - Input and expected outcome
+     - Result on the current RTL, both variants
+   * - ``ttc_reset_messages``
+     - Triggers at about 2.4 MHz, DOMAIN_RESET bit 8 while the second beat
+       of a message is on the pins. Every message has three beats and its
+       trigger record.
+     - Fails. The message at 141.050 µs has two beats, and two earlier
+       messages have no record (``ttc records``, compare).
+   * - ``sob_lockout_edge``
+     - SOBs 4096 and then 4095 ticks apart. The first is accepted by the
+       TTC block and the core, the second is ignored and counted, and
+       BUSY gives age discards at TTC_MAX_AGE 600.
+     - Fails. The core ignores the SOB that the TTC block accepted (1 SOB
+       line for 2 accepted SOB events).
+   * - ``ttc_reset_max_age``
+     - TTC_MAX_AGE 800 committed, DOMAIN_RESET bit 8 between bursts, BUSY
+       for 600 ticks in burst 2. Triggers that wait past 800 ticks are
+       discarded for age.
+     - Fails. Eleven triggers are sent up to 1200 ticks after their
+       timestamp.
+
 Frames read across an SOB without EOB
 -------------------------------------
 
@@ -443,11 +498,22 @@ farm                      a farm frame does not parse, holds 0 or more than 15 r
                           in ``tests/cases/no_drop.txt``, also any drop or discard
                           scaler above zero, a detector frame dropped, or a TTC message
                           without its farm record
+ttc records               a TTC message has no trigger record with its word, fine time
+                          and timestamp, or such a record has no message, in a case
+                          without a core reset, an oscillator stop or a TTC_CLK stop
 ========================= ==============================================================
 
 The latency of a message is taken from the core's SOB line in the trace
 plus the trigger's timestamp, less SOB_OFFSET, to the end of the third
 beat.
+
+The ttc records step holds every case to one trigger record for every
+message that the TTC system sampled whole, the rule of the operations
+guide, section Trigger record. A TTC_CLK stop can cost the records of a few
+messages, and a core or base reset loses the records not yet sent, so a
+case with either reports the step as not held and passes it. The tests in
+``tb/test_run_case.py`` fail the step on a message without a record, on a
+record without a message and on a line of ``ttc.txt`` that does not parse.
 
 The compare takes the grouping of trigger records into farm frames from the
 wire and checks each frame against the rule of the specification, section
