@@ -40,8 +40,11 @@ module l0tp_timebase
   output logic        eob_swept
 );
 
+  // End the lock-out half a tick before 4096 ticks. An SOB that the TTC
+  // block takes 4096 ticks after the last one arrives 8191 to 8193 cycles
+  // after it, because the crossing takes two or three cycles.
   localparam logic [31:0] SOB_START    = 32'(SOB_OFFSET);
-  localparam logic [31:0] LOCKOUT_END  = 32'(SOB_OFFSET + 4096);
+  localparam logic [31:0] LOCKOUT_END  = 32'(SOB_OFFSET + 4096 - 1);
 
   typedef enum logic [1:0] {
     CLEARING = 2'd0,
@@ -294,6 +297,11 @@ module l0tp_timebase
   end
 
 `ifndef SYNTHESIS
+  // take every SOB that the TTC block passes in a burst
+  always @(posedge clk or posedge unit_rst)
+    if (!unit_rst && state == RUN && sob && !ttc_hold && !lap_done)
+      $error("time base: an SOB passed by the TTC block met the lock-out");
+
   // the flags for the units must give the same decision
   always @(posedge clk or posedge unit_rst)
     if (!unit_rst &&
