@@ -26,6 +26,8 @@ module l0tp_control
   output logic                              ttc_lost_local,
   output logic                              ttc_lost_core,
   output logic                              ttc_lost_ttc,
+  output logic                              ttc_stop,
+  input  logic                              ttc_quiet,
 
   // register requests, PHY6 frame FIFO read side
   input  logic                              rd_valid,
@@ -114,7 +116,8 @@ module l0tp_control
   l0tp_control_resets #(.PHY_HOLD_CYCLES(PHY_HOLD_CYCLES)) u_resets (
     .local_clk(local_clk), .base_rst(local_pll_unlocked), .core_clk(core_clk),
     .ttc_clk(ttc_clk), .rx_clk(rx_clk), .pulse_request(domain_request),
-    .rx_present(rx_present), .local_rst(local_rst), .core_side_rst(core_side_rst),
+    .rx_present(rx_present), .ttc_lost(ttc_lost_local), .ttc_quiet(ttc_quiet), .ttc_stop(ttc_stop),
+    .local_rst(local_rst), .core_side_rst(core_side_rst),
     .ttc_side_rst(ttc_side_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst),
     .rx_rst_source(rx_rst_source), .rx_rst_at_local(rx_rst_at_local), .pulse_active(domain_active), .phy_hold(phy_hold));
 

@@ -13,6 +13,9 @@ module l0tp_control_resets
   input  logic [NUM_PORTS-1:0] rx_clk,
   input  logic [8:0]           pulse_request,
   input  logic [NUM_PORTS-1:0] rx_present,
+  input  logic                 ttc_lost,
+  input  logic                 ttc_quiet,
+  output logic                 ttc_stop,
   output logic                 local_rst,
   output logic                 core_side_rst,
   output logic                 ttc_side_rst,
@@ -32,15 +35,40 @@ module l0tp_control_resets
   l0tp_reset_sync u_core_side (.clk(core_clk), .rst_in(base_rst), .rst_out(core_side_rst));
   l0tp_reset_sync u_ttc_side (.clk(ttc_clk), .rst_in(base_rst), .rst_out(ttc_side_rst));
 
+  // Hold the TTC domain reset until the sender is quiet. The sender starts
+  // no message once it sees ttc_stop, finishes the one on the pins and
+  // returns every outcome that it holds, so the reset cuts no message and
+  // drops no outcome. During a TTC loss the reset acts at once, as ttc_clk
+  // may have stopped.
+  logic       ttc_waiting, ttc_quiet_local;
+  logic [8:0] pulse_start, pulse_running;
+
+  l0tp_sync u_ttc_quiet (.clk(local_clk), .rst(local_rst), .d(ttc_quiet), .q(ttc_quiet_local));
+
+  assign pulse_start = {ttc_waiting && (ttc_quiet_local || ttc_lost), pulse_request[7:0]};
+
+  always_ff @(posedge local_clk or posedge local_rst)
+    if (local_rst)             ttc_waiting <= 1'b0;
+    else if (pulse_request[8]) ttc_waiting <= 1'b1;
+    else if (pulse_start[8])   ttc_waiting <= 1'b0;
+
   // stretch each DOMAIN_RESET bit over several ttc_clk periods
   for (genvar d = 0; d < 9; d++) begin : g_pulse
     logic [PULSE_BITS-1:0] left;
     always_ff @(posedge local_clk or posedge local_rst)
-      if (local_rst)             left <= '0;
-      else if (pulse_request[d]) left <= PULSE_BITS'(PULSE_CYCLES);
-      else if (left != 0)        left <= left - 1'b1;
-    assign pulse_active[d] = left != 0;
+      if (local_rst)           left <= '0;
+      else if (pulse_start[d]) left <= PULSE_BITS'(PULSE_CYCLES);
+      else if (left != 0)      left <= left - 1'b1;
+    assign pulse_running[d] = left != 0;
   end
+
+  // a TTC reset reads as running while it waits for the sender
+  assign pulse_active = pulse_running | {ttc_waiting, 8'd0};
+
+  // keep the sender stopped until the reset pulse ends
+  always_ff @(posedge local_clk or posedge local_rst)
+    if (local_rst) ttc_stop <= 1'b0;
+    else           ttc_stop <= ttc_waiting || pulse_running[8];
 
   // register the sources so that no gate output reaches an asynchronous reset
   logic [NUM_PORTS-1:0] rx_source;
@@ -52,9 +80,9 @@ module l0tp_control_resets
       core_source <= 1'b1;
       ttc_source  <= 1'b1;
     end else begin
-      rx_source   <= pulse_active[NUM_PORTS-1:0] | ~rx_present;
-      core_source <= pulse_active[7];
-      ttc_source  <= pulse_active[8];
+      rx_source   <= pulse_running[NUM_PORTS-1:0] | ~rx_present;
+      core_source <= pulse_running[7];
+      ttc_source  <= pulse_running[8];
     end
 
   // each receive port's own units synchronize the source beside themselves

@@ -352,8 +352,15 @@ module l0tp_top
     .clk(ttc_clk), .q({trig_valid_q, trig_data_q}), .d({trig_valid_next, trig_data_next}),
     .pad({ttc_trig_valid, ttc_trig_data}));
 
+  // The sender keeps its age limit through a TTC domain reset, so it takes
+  // the base reset from a synchronizer of its own.
+  logic ttc_side_rst, ttc_stop, ttc_quiet;
+
+  l0tp_reset_sync u_ttc_side_rst (.clk(ttc_clk), .rst_in(!local_pll_lock), .rst_out(ttc_side_rst));
+
   l0tp_trigger_path u_trigger_path (
     .core_clk(core_clk), .core_rst(core_rst), .ttc_clk(ttc_clk), .ttc_rst(ttc_rst),
+    .ttc_side_rst(ttc_side_rst), .ttc_stop(ttc_stop), .ttc_quiet(ttc_quiet),
     .local_clk(local_clk), .local_rst(farm_rst), .core_side_rst(spy_side_rst),
     .variant_id(variant_id), .trigger(trigger), .trigger_valid(trigger_valid),
     .ttc_sob(ttc_sob), .ttc_eob(ttc_eob), .ttc_choke(ttc_choke), .ttc_error(ttc_error),
@@ -494,6 +501,7 @@ module l0tp_top
     .local_rst(local_rst), .core_rst(core_rst), .ttc_rst(ttc_rst), .rx_rst(rx_rst_control),
     .rx_rst_source(rx_rst_source),
     .ttc_lost_local(ttc_lost_local), .ttc_lost_core(ttc_lost_core), .ttc_lost_ttc(ttc_lost_ttc),
+    .ttc_stop(ttc_stop), .ttc_quiet(ttc_quiet),
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last), .rd_en(request_read),
     .udp_start(udp_start[6]), .udp_start_ready(udp_start_ready[6]),
     .udp_dst_mac(udp_dst_mac[6]), .udp_dst_ip(udp_dst_ip[6]),

@@ -9,6 +9,7 @@ module l0tp_trigger_path
   input  logic        core_rst,
   input  logic        ttc_clk,
   input  logic        ttc_rst,
+  input  logic        ttc_side_rst,
   input  logic        local_clk,
   input  logic        local_rst,
   input  logic        core_side_rst,
@@ -52,6 +53,9 @@ module l0tp_trigger_path
   // TTC_MAX_AGE, ttc_clk
   input  logic [31:0] ttc_max_age,
   input  logic        ttc_max_age_strobe,
+  // sender hold before a TTC domain reset, local_clk, and its answer, ttc_clk
+  input  logic        ttc_stop,
+  output logic        ttc_quiet,
   // registers and end-of-burst copy, local_clk
   input  logic [15:0] farm_flush,
   input  logic [47:0] farm_mac,
@@ -159,12 +163,12 @@ module l0tp_trigger_path
   l0tp_sync u_lost_at_ttc (.clk(ttc_clk), .rst(ttc_rst), .d(ttc_lost), .q(ttc_lost_at_ttc));
 
   l0tp_ttc #(.TAG_BITS(TAG_BITS)) u_ttc (
-    .clk(ttc_clk), .rst(ttc_rst),
+    .clk(ttc_clk), .rst(ttc_rst), .side_rst(ttc_side_rst),
     .sob_in(ttc_sob), .eob_in(ttc_eob), .choke_in(ttc_choke), .error_in(ttc_error), .busy_in(ttc_busy),
     .trig_valid(ttc_trig_valid), .trig_data(ttc_trig_data),
     .trig_valid_next(ttc_trig_valid_next), .trig_data_next(ttc_trig_data_next),
     .max_age_strobe(max_age_strobe), .max_age_data(max_age_data),
-    .crossing_rst(ttc_core_rst_at_ttc),
+    .crossing_rst(ttc_core_rst_at_ttc), .stop(ttc_stop), .quiet(ttc_quiet),
     .sob_accepted(sob_at_ttc), .sob_ignored(sob_ignored_at_ttc), .eob(eob_at_ttc),
     .choke(choke_at_ttc), .error(error_at_ttc), .busy_wait(ev_busy_wait),
     .queue_empty(ttc_empty || ttc_lost_at_ttc), .queue_ready(ttc_head_ready),
@@ -172,6 +176,35 @@ module l0tp_trigger_path
     .queue_fine(ttc_head[15:8]), .queue_word(ttc_head[7:0]),
     .queue_pop(ttc_pop), .lost(ttc_lost_at_ttc),
     .outcome_full(outcome_full), .outcome_push(outcome_push), .outcome_data(outcome_in));
+
+`ifndef SYNTHESIS
+  // A TTC domain reset acts only once the sender has reported quiet, so it
+  // must find no message on the pins, no held outcome and no outcome in the
+  // crossing. The state is taken between core_clk edges, where it is
+  // settled, and judged when the reset ends, by when the loss flag of a
+  // reset during a TTC loss has reached core_clk. A loss, a flush, a core
+  // reset and the base reset keep their own rules.
+  logic sender_quiet_before, sender_clear_before, exempt_before;
+  logic ttc_rst_before, reset_early;
+
+  always @(negedge core_clk)
+    if (!ttc_rst) begin
+      sender_quiet_before <= ttc_quiet;
+      sender_clear_before <= !ttc_trig_valid && u_ttc.state == u_ttc.SEND_IDLE &&
+                             u_ttc.held_wr == u_ttc.held_rd &&
+                             u_outcome_fifo.wr_bin == u_outcome_fifo.rd_bin;
+      exempt_before       <= ttc_lost || core_rst || flush;
+    end
+
+  always @(posedge ttc_clk) begin
+    if (ttc_rst && !ttc_rst_before)
+      reset_early <= !(sender_quiet_before && sender_clear_before) &&
+                     !exempt_before && !ttc_side_rst && !core_rst;
+    if (!ttc_rst && ttc_rst_before && reset_early && !ttc_lost)
+      $error("trigger path: a TTC reset came before the sender had finished");
+    ttc_rst_before <= ttc_rst;
+  end
+`endif
 
   // carry SOB, EOB, CHOKE and ERROR to core_clk
   logic choke_at_core, error_at_core;

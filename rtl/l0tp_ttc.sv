@@ -10,6 +10,7 @@ module l0tp_ttc
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                side_rst,
 
   // TTC pins
   input  logic                sob_in,
@@ -30,6 +31,10 @@ module l0tp_ttc
 
   // SOB, EOB and ignored-SOB crossing to the core in reset
   input  logic                crossing_rst,
+
+  // hold for a TTC domain reset, local_clk, and the sender's answer
+  input  logic                stop,
+  output logic                quiet,
 
   // state seen by the core
   output logic                sob_accepted,
@@ -78,11 +83,13 @@ module l0tp_ttc
     .d({choke_in, error_in, busy_in}),
     .q({choke, error, busy}));
 
-  // hold the committed age limit until the next SOB
+  // Hold the committed age limit until the next SOB. It belongs to the
+  // configuration crossing, so only the base reset clears it, and the first
+  // SOB after a TTC domain reset takes the committed value again.
   logic [31:0] max_age_pending, max_age;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) max_age_pending <= MAX_AGE_DEFAULT;
+  always_ff @(posedge clk or posedge side_rst)
+    if (side_rst) max_age_pending <= MAX_AGE_DEFAULT;
     else if (max_age_strobe) max_age_pending <= max_age_data;
 
   // count ticks from the last accepted SOB
@@ -130,10 +137,13 @@ module l0tp_ttc
   logic [31:0] message_t;
   logic [TAG_BITS-1:0] message_tag;
   logic        orphan;
-  logic        decide, send_now, held_full;
+  logic        decide, send_now, held_full, stop_seen;
   outcome_t    verdict;
 
-  assign decide = (state == SEND_IDLE) && !queue_empty && !held_full;
+  // take no further trigger once a TTC domain reset is requested
+  l0tp_sync u_stop (.clk(clk), .rst(rst), .d(stop), .q(stop_seen));
+
+  assign decide = (state == SEND_IDLE) && !queue_empty && !held_full && !stop_seen;
 
   always_comb begin
     verdict  = OUTCOME_SENT;
@@ -205,6 +215,22 @@ module l0tp_ttc
         held_wait[k] <= WAIT_BITS'(CONFIRM_TICKS - 1);
       else if (held_wait[k] != '0)
         held_wait[k] <= held_wait[k] - 1'b1;
+
+  // Report quiet once the sender is stopped, idle and holds no outcome, two
+  // ticks after its last outcome write, by when the queue has taken that
+  // outcome. A TTC domain reset waits for this report, so it cuts no
+  // message and clears no outcome.
+  logic [1:0] pushed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pushed <= '0;
+      quiet  <= 1'b0;
+    end else begin
+      pushed <= {pushed[0], outcome_push};
+      quiet  <= stop_seen && state == SEND_IDLE && held_wr == held_rd &&
+                !outcome_push && pushed == '0;
+    end
 
   // drive the three beats
   always_comb begin

@@ -50,6 +50,7 @@ module tb_control;
   logic        local_rst, core_rst, ttc_rst;
   logic [NUM_PORTS-1:0] rx_rst, rx_rst_source;
   logic        ttc_lost_local, ttc_lost_core, ttc_lost_ttc;
+  logic        ttc_stop, ttc_quiet = 1'b0;
   logic        rd_valid, rd_last, rd_en;
   logic [47:0] rd_data;
   logic        udp_start, udp_start_ready, udp_valid, udp_last, udp_ready;
@@ -1394,6 +1395,20 @@ module tb_control;
     check(!rx_rst_source[4], "port 4's reset request still raised after its clock returned");
   endtask
 
+  // Answer the stop as the sender does, some ticks after it arrives, and
+  // drop the answer during the reset. A TTC reset must wait for the answer
+  // unless the TTC clock is lost.
+  logic [7:0] stop_delay = '0;
+  int         early_ttc_resets = 0;
+
+  always @(posedge ttc_clk) begin
+    stop_delay <= ttc_rst ? '0 : {stop_delay[6:0], ttc_stop};
+    ttc_quiet  <= !ttc_rst && stop_delay[7];
+  end
+
+  always @(posedge ttc_rst)
+    if (!ttc_quiet && !ttc_lost_local && !local_rst) early_ttc_resets++;
+
   task automatic test_domain_resets();
     int seen [9];
     $display("[control] resets: DOMAIN_RESET pulses");
@@ -1411,6 +1426,9 @@ module tb_control;
       check(seen[d] >= 10 && seen[d] <= 40,
             $sformatf("domain %0d reset for %0d cycles", d, seen[d]));
     check(!core_rst && !ttc_rst && rx_rst == '0, "resets released");
+    check(early_ttc_resets == 0, $sformatf("%0d TTC resets before the sender was quiet",
+                                           early_ttc_resets));
+    check(!ttc_stop, "sender still stopped after the TTC reset");
   endtask
 
   // ------------------------------------------------------------------

@@ -42,7 +42,10 @@ module tb_trigger_path;
   always #12500 ttc_clk = ~ttc_clk;
   always #4000 local_clk = ~local_clk;
 
-  logic core_rst = 1'b0, ttc_rst = 1'b0, local_rst = 1'b0;
+  logic core_rst = 1'b0, ttc_rst = 1'b0, local_rst = 1'b0, ttc_side_rst = 1'b0;
+
+  // hold of the sender before a TTC domain reset, as the control block gives it
+  logic ttc_stop = 1'b0, ttc_quiet;
 
   // DUT
 
@@ -740,9 +743,12 @@ module tb_trigger_path;
 
     // raise the resets before the first clock edge, so that they act at once
     #1000;
-    core_rst = 1; ttc_rst = 1; local_rst = 1; core_side_rst = 1;
+    core_rst = 1; ttc_rst = 1; local_rst = 1; core_side_rst = 1; ttc_side_rst = 1;
     repeat (4) @(posedge local_clk);
-    @(negedge ttc_clk) ttc_rst = 0;
+    @(negedge ttc_clk) begin
+      ttc_rst      = 0;
+      ttc_side_rst = 0;
+    end
     @(negedge core_clk) begin
       core_rst      = 0;
       core_side_rst = 0;
@@ -1531,9 +1537,13 @@ module tb_trigger_path;
     wait_us(5.0);
     check(ttc_occupancy() == IN_FLIGHT, "no trigger at the TTC side before the reset");
     loss_window_start = $time - 1000000;
+    @(negedge local_clk) ttc_stop = 1'b1;
+    @(posedge ttc_clk iff ttc_quiet);
+    check(ttc_occupancy() == IN_FLIGHT, "the sender took a trigger after the stop");
     @(negedge ttc_clk) ttc_rst = 1'b1;
     wait_us(1.0);
     @(negedge ttc_clk) ttc_rst = 1'b0;
+    @(negedge local_clk) ttc_stop = 1'b0;
     pin("BUSY", 0);
     loss_window_end = $time + 2000000;
     close_window();
