@@ -7,7 +7,9 @@ module l0tp_rgmii_tx (
   input  logic [7:0] tx_data,
   output logic       txc,
   output logic       tx_ctl,
-  output logic [3:0] txd
+  output logic [3:0] txd,
+  // TX_EN low on the pins in this cycle and the two before it
+  output logic       quiet
 );
   logic       en_q, er_q;
   logic [7:0] data_q;
@@ -30,4 +32,24 @@ module l0tp_rgmii_tx (
     l0tp_ddr_out u_txd (
       .clk(local_clk), .d_rise(data_q[i]), .d_fall(data_q[i + 4]), .pad(txd[i]));
   end
+
+  // Follow TX_EN through the output cell with a copy of its register, which
+  // the device does not let the fabric read. Because en_q reaches the pins
+  // one cycle later, quiet covers the pins up to the cycle it is high in.
+  logic en_pin, en_pin_q;
+
+  always_ff @(posedge local_clk) begin
+    en_pin   <= en_q;
+    en_pin_q <= en_pin;
+    quiet    <= !en_q && !en_pin && !en_pin_q;
+  end
+
+`ifndef SYNTHESIS
+`ifndef L0TP_ECP5
+  // hold the copy to the register of the output cell
+  always @(posedge local_clk)
+    if (en_pin !== u_tx_ctl.rise_hold)
+      $error("rgmii_tx: copy of TX_EN differs from the output cell");
+`endif
+`endif
 endmodule

@@ -545,24 +545,26 @@ module l0tp_top
 
     // Put the PHY into reset only between frames. The MAC starts nothing
     // once the request is seen, and a frame that it started just before
-    // shows on TX_EN within three cycles, so the pin falls only after three
-    // held cycles without TX_EN.
-    logic [2:0] held;
-    logic       phy_off, request_n;
+    // shows on tx_en within three cycles and on the pins two cycles later,
+    // after en_q and the output cell. The pin falls only after five held
+    // cycles and three cycles without TX_EN on the pins.
+    logic [4:0] held;
+    logic       phy_off, request_n, pins_quiet;
 
     // take the request into a register beside the port
     always_ff @(posedge local_clk or posedge tx_rst)
       if (tx_rst) request_n <= 1'b0;
       else        request_n <= phy_reset_request_n[p];
 
+    // count held cycles into the top bit, which a release clears
     always_ff @(posedge local_clk or posedge tx_rst)
       if (tx_rst) begin
         held    <= '1;
         phy_off <= 1'b1;
       end else begin
-        held <= {held[1:0], !request_n};
-        if (request_n)                phy_off <= 1'b0;
-        else if (&held && !tx_en[p])  phy_off <= 1'b1;
+        held <= request_n ? '0 : {held[3:0], 1'b1};
+        if (request_n)                  phy_off <= 1'b0;
+        else if (held[4] && pins_quiet) phy_off <= 1'b1;
       end
 
     assign tx_hold[p]     = !request_n || phy_off;
@@ -583,7 +585,29 @@ module l0tp_top
 
     l0tp_rgmii_tx u_rgmii_tx (
       .local_clk(local_clk), .tx_en(tx_en[p]), .tx_er(tx_er[p]), .tx_data(tx_data[p]),
-      .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]));
+      .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]),
+      .quiet(pins_quiet));
+
+`ifndef SYNTHESIS
+    // Check the start of a frame against the held cycles that cover it, and
+    // the fall of PHY_RESET_N against TX_EN in the output cell.
+    logic tx_en_seen, reset_n_seen;
+    int   pin_quiet_cycles;
+
+    always @(posedge local_clk) begin
+      if (!tx_rst && tx_en[p] && !tx_en_seen && held[3])
+        $error("top: port %0d started a frame more than three cycles into its PHY reset hold", p);
+`ifndef L0TP_ECP5
+      if (!tx_rst && reset_n_seen && !phy_reset_n[p] && pin_quiet_cycles < 3)
+        $error("top: PHY_RESET_N[%0d] fell %0d cycles after TX_EN on the pins", p,
+               pin_quiet_cycles);
+      if (tx_rst || u_rgmii_tx.u_tx_ctl.rise_hold) pin_quiet_cycles <= 0;
+      else                                          pin_quiet_cycles <= pin_quiet_cycles + 1;
+`endif
+      tx_en_seen   <= tx_en[p];
+      reset_n_seen <= phy_reset_n[p];
+    end
+`endif
   end
 
   // status LEDs

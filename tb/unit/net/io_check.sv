@@ -74,7 +74,7 @@ module io_check (
 
   l0tp_rgmii_tx u_rgmii_tx (
     .local_clk, .tx_en, .tx_er, .tx_data,
-    .txc(phy_txc[0]), .tx_ctl(phy_tx_ctl[0]), .txd(phy_txd[3:0]));
+    .txc(phy_txc[0]), .tx_ctl(phy_tx_ctl[0]), .txd(phy_txd[3:0]), .quiet());
 
   assign phy_txc[6:1]    = '0;
   assign phy_tx_ctl[6:1] = '0;

@@ -73,7 +73,7 @@ module tb_port;
     .tx_en, .tx_er, .tx_data, .frame_sent, .arp_sent, .underrun);
 
   l0tp_rgmii_tx u_rgmii_tx (
-    .local_clk, .tx_en, .tx_er, .tx_data, .txc, .tx_ctl, .txd);
+    .local_clk, .tx_en, .tx_er, .tx_data, .txc, .tx_ctl, .txd, .quiet());
 
   int errors = 0;
   int words_read = 0, tx_frames = 0;
