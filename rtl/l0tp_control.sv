@@ -69,7 +69,7 @@ module l0tp_control
   output logic                              sob_forced,
 
   // scaler events
-  input  logic [NUM_SCALERS-1:0][1:0]       core_count,
+  input  logic [NUM_SCALERS-1:0][2:0]       core_count,
   input  logic [NUM_PORTS-1:0][3:0]         rx_frame_event,
   input  logic                              farm_record_sent,
   input  logic                              farm_frame_sent,

@@ -14,7 +14,7 @@ module l0tp_scalers
   input  logic [NUM_PORTS-1:0]              rx_rst_at_local,
 
   // events
-  input  logic [NUM_SCALERS-1:0][1:0]       core_count,
+  input  logic [NUM_SCALERS-1:0][2:0]       core_count,
   input  logic [NUM_PORTS-1:0][3:0]         rx_frame_event,
   input  logic                              farm_record_sent,
   input  logic                              farm_frame_sent,
@@ -106,6 +106,12 @@ module l0tp_scalers
     return c;
   endfunction
 
+  // Size the core bank's live counters so that none wraps twice between
+  // two visits of the sweep, CORE_COUNT cycles apart, even at the largest
+  // increment in every cycle.
+  localparam int CORE_INC_BITS = 3;
+  localparam int CORE_LOW_BITS = $clog2(((1 << CORE_INC_BITS) - 1) * CORE_COUNT);
+
   localparam logic [CORE_COUNT*8-1:0]  CORE_INDEX  = core_table();
   localparam logic [LOCAL_COUNT*8-1:0] LOCAL_INDEX = local_table();
   localparam logic [CORE_COUNT-1:0]    CORE_CLASS  = after_copy_class();
@@ -144,7 +150,7 @@ module l0tp_scalers
   logic        after_gate, forced_q;
   logic        bank_freeze, bank_clear_sob, bank_clear_eob;
   logic [44:0] header_q;
-  logic [CORE_COUNT-1:0][1:0] core_inc;
+  logic [CORE_COUNT-1:0][CORE_INC_BITS-1:0] core_inc;
 
   l0tp_bus_sync #(.WIDTH(12)) u_freeze_req (
     .src_clk(local_clk), .src_rst(local_rst),
@@ -212,7 +218,7 @@ module l0tp_scalers
     localparam int I = int'(CORE_INDEX[8*n +: 8]);
     if (CORE_CLASS[n]) begin : g_after
       assign core_inc[n] = after_gate ? core_count[I - SC_PRIM_AFTER_COPY + SC_PRIM_RECEIVED]
-                                      : 2'd0;
+                                      : 3'd0;
     end else begin : g_plain
       assign core_inc[n] = core_count[I];
     end
@@ -238,7 +244,7 @@ module l0tp_scalers
     end
 
   l0tp_control_scaler_bank #(
-    .COUNT(CORE_COUNT), .LOW_BITS(8), .INC_BITS(2),
+    .COUNT(CORE_COUNT), .LOW_BITS(CORE_LOW_BITS), .INC_BITS(CORE_INC_BITS),
     .EOB_CLASS(CORE_CLASS), .INDEX(CORE_INDEX)
   ) u_core_bank (
     .clk(core_clk), .rst(core_side_rst), .advance(1'b1), .inc(core_inc),
@@ -257,6 +263,14 @@ module l0tp_scalers
                                        core_emit_value};
 
 `ifndef SYNTHESIS
+  // check the counter sizes, which the bank itself checks only as they wrap
+  initial begin
+    if (((1 << CORE_INC_BITS) - 1) * CORE_COUNT > (1 << CORE_LOW_BITS))
+      $error("scalers: core counters of %0d bits can wrap twice between visits", CORE_LOW_BITS);
+    if (LOCAL_COUNT > (1 << 7))
+      $error("scalers: local counters of 7 bits can wrap twice between visits");
+  end
+
   // check what cannot happen, in reset or not
   always @(posedge core_clk) begin
     if (bank_freeze && core_emit_valid && !forced_q)

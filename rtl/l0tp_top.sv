@@ -417,62 +417,72 @@ module l0tp_top
 
   assign busy_wait_count = 2'(wait_at_core - wait_seen);
 
-  // spread counts of up to ten a tick over cycles, at most three a cycle
-  logic [5:0] candidate_backlog, overflow_backlog;
-  logic [1:0] candidate_count, overflow_count;
+  // Spread counts of up to ten a tick over cycles, at most seven a cycle.
+  // The scalers then take a steady ten a tick, so the backlog never holds
+  // more than one tick's count.
+  logic [3:0] candidate_backlog, overflow_backlog;
+  logic [2:0] candidate_count, overflow_count;
 
-  assign candidate_count = candidate_backlog > 6'd3 ? 2'd3 : candidate_backlog[1:0];
-  assign overflow_count  = overflow_backlog > 6'd3 ? 2'd3 : overflow_backlog[1:0];
+  assign candidate_count = candidate_backlog > 4'd7 ? 3'd7 : candidate_backlog[2:0];
+  assign overflow_count  = overflow_backlog > 4'd7 ? 3'd7 : overflow_backlog[2:0];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       candidate_backlog <= '0;
       overflow_backlog  <= '0;
     end else begin
-      candidate_backlog <= candidate_backlog - 6'(candidate_count) + 6'(candidates);
-      overflow_backlog  <= overflow_backlog - 6'(overflow_count) + 6'(overflow);
+      candidate_backlog <= candidate_backlog - 4'(candidate_count) + candidates;
+      overflow_backlog  <= overflow_backlog - 4'(overflow_count) + overflow;
     end
 
+`ifndef SYNTHESIS
+  // check that a tick's counts come in one cycle, which keeps each backlog at ten
+  always @(posedge core_clk)
+    if (!core_rst && (5'(candidate_backlog) - 5'(candidate_count) + 5'(candidates) > 5'd10 ||
+                      5'(overflow_backlog) - 5'(overflow_count) + 5'(overflow) > 5'd10))
+      $error("top: candidate backlog over one tick's count");
+`endif
+
   // scaler events counted in core_clk
-  logic [NUM_SCALERS-1:0][1:0] core_count;
+  logic [NUM_SCALERS-1:0][2:0] core_count;
 
   always_comb begin
     core_count = '0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      core_count[16*s + SC_SEQUENCE_GAPS]  = {1'b0, ev_gap[s]};
-      core_count[16*s + SC_PRIM_RECEIVED]  = {1'b0, ev_received[s]};
-      core_count[16*s + SC_PRIM_NULL]      = {1'b0, ev_null[s]};
-      core_count[16*s + SC_PRIM_ACCEPTED]  = {1'b0, ev_accepted[s]};
-      core_count[16*s + SC_PRIM_LATE]      = {1'b0, ev_late[s]};
-      core_count[16*s + SC_PRIM_FUTURE]    = {1'b0, ev_future[s]};
-      core_count[16*s + SC_PRIM_COLLISION] = {1'b0, ev_collision[s]};
-      core_count[16*s + SC_PRIM_SWEPT]     = ev_swept[s];
-      core_count[16*s + SC_SPY_QUEUED]     = {1'b0, ev_spy_queued[s]};
-      core_count[16*s + SC_SPY_REFUSED]    = {1'b0, ev_spy_refused[s]};
+      core_count[16*s + SC_SEQUENCE_GAPS]  = 3'(ev_gap[s]);
+      core_count[16*s + SC_PRIM_RECEIVED]  = 3'(ev_received[s]);
+      core_count[16*s + SC_PRIM_NULL]      = 3'(ev_null[s]);
+      core_count[16*s + SC_PRIM_ACCEPTED]  = 3'(ev_accepted[s]);
+      core_count[16*s + SC_PRIM_LATE]      = 3'(ev_late[s]);
+      core_count[16*s + SC_PRIM_FUTURE]    = 3'(ev_future[s]);
+      core_count[16*s + SC_PRIM_COLLISION] = 3'(ev_collision[s]);
+      core_count[16*s + SC_PRIM_SWEPT]     = 3'(ev_swept[s]);
+      core_count[16*s + SC_SPY_QUEUED]     = 3'(ev_spy_queued[s]);
+      core_count[16*s + SC_SPY_REFUSED]    = 3'(ev_spy_refused[s]);
     end
     for (int m = 0; m < NUM_MASKS; m++) begin
-      core_count[SC_MASK_BASE + 2*m]     = {1'b0, mask_fired[m]};
-      core_count[SC_MASK_BASE + 2*m + 1] = {1'b0, mask_triggered[m]};
+      core_count[SC_MASK_BASE + 2*m]     = 3'(mask_fired[m]);
+      core_count[SC_MASK_BASE + 2*m + 1] = 3'(mask_triggered[m]);
     end
-    core_count[SC_CONTROL_PRIMITIVES] = control_primitive;
-    core_count[SC_CONTROL_TRIGGERS]   = control_trigger;
+    core_count[SC_CONTROL_PRIMITIVES] = 3'(control_primitive);
+    core_count[SC_CONTROL_TRIGGERS]   = 3'(control_trigger);
     core_count[SC_CANDIDATES]         = candidate_count;
-    core_count[SC_MERGED]             = {1'b0, merged};
-    core_count[SC_TRIGGERS]           = {1'b0, trigger_valid};
-    core_count[SC_DROP_CREDIT]        = {1'b0, ev_drop_credit};
-    core_count[SC_DROP_CHOKE]         = {1'b0, ev_drop_choke};
-    core_count[SC_DROP_ERROR]         = {1'b0, ev_drop_error};
-    core_count[SC_TTC_SENT]           = {1'b0, ev_ttc_sent};
-    core_count[SC_TTC_CHOKE]          = {1'b0, ev_ttc_choke};
-    core_count[SC_TTC_ERROR]          = {1'b0, ev_ttc_error};
-    core_count[SC_TTC_AGE]            = {1'b0, ev_ttc_age};
-    core_count[SC_TTC_LOST]           = {1'b0, ev_ttc_lost};
+    core_count[SC_MERGED]             = 3'(merged);
+    core_count[SC_TRIGGERS]           = 3'(trigger_valid);
+    core_count[SC_DROP_CREDIT]        = 3'(ev_drop_credit);
+    core_count[SC_DROP_CHOKE]         = 3'(ev_drop_choke);
+    core_count[SC_DROP_ERROR]         = 3'(ev_drop_error);
+    core_count[SC_TTC_SENT]           = 3'(ev_ttc_sent);
+    core_count[SC_TTC_CHOKE]          = 3'(ev_ttc_choke);
+    core_count[SC_TTC_ERROR]          = 3'(ev_ttc_error);
+    core_count[SC_TTC_AGE]            = 3'(ev_ttc_age);
+    core_count[SC_TTC_LOST]           = 3'(ev_ttc_lost);
     core_count[SC_CANDIDATE_OVERFLOW] = overflow_count;
-    core_count[SC_BURST_TICKS]        = {1'b0, in_burst && running && !phase};
-    core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored || ttc_sob_ignored};
-    core_count[SC_BUSY_WAIT]          = busy_wait_count;
-    core_count[SC_SPY_RECORDS]        = {1'b0, ev_spy_record};
-    core_count[SC_SPY_DISCARDED]      = ev_spy_discarded;
+    core_count[SC_BURST_TICKS]        = 3'(in_burst && running && !phase);
+    core_count[SC_SOB_IGNORED]        = 3'(sob_ignored || ttc_sob_ignored);
+    core_count[SC_BUSY_WAIT]          = 3'(busy_wait_count);
+    core_count[SC_SPY_RECORDS]        = 3'(ev_spy_record);
+    core_count[SC_SPY_DISCARDED]      = 3'(ev_spy_discarded);
   end
 
   // control endpoint, registers, scalers, resets

@@ -68,7 +68,7 @@ module tb_control;
   logic        core_running = 1, in_burst = 0, sob_accepted = 0;
   logic [31:0] burst_number;
   logic        sob_forced;
-  logic [NUM_SCALERS-1:0][1:0] core_count = '0;
+  logic [NUM_SCALERS-1:0][2:0] core_count = '0;
   logic [NUM_PORTS-1:0][3:0]   rx_frame_event = '0;
   logic        farm_record_sent = 0, farm_frame_sent = 0;
   logic        eob_copy_request = 0, eob_copy_done, eob_copy_forced, eob_records_sent = 0;
@@ -597,8 +597,8 @@ module tb_control;
   always @(posedge core_clk) begin
     #1;
     for (int i = 0; i < NUM_SCALERS; i++)
-      core_count[i] = !(counting && is_core_index(i) && !is_after_copy(i)) ? 2'd0
-                    : fixed_count >= 0 ? 2'(fixed_count) : 2'($urandom % 3);
+      core_count[i] = !(counting && is_core_index(i) && !is_after_copy(i)) ? 3'd0
+                    : fixed_count >= 0 ? 3'(fixed_count) : 3'($urandom % 3);
   end
 
   // random frame events in the rx domains, at least eight rx cycles apart
@@ -1278,10 +1278,11 @@ module tb_control;
     reg_write(REG_CONTROL, 32'h4);
   endtask
 
-  // two events a cycle on every core counter, the most the bank takes
+  // Seven events a cycle on every core counter, the most its input carries.
+  // A corrupted input expects one event more than was counted.
   task automatic test_full_rate();
     $display("[control] scalers: every core counter at its highest rate");
-    fixed_count = corrupt ? 3 : 2;
+    fixed_count = 7;
     counting = 1;
     local_cycles(2000);
     fixed_count = -1;
@@ -1289,7 +1290,9 @@ module tb_control;
     wait_snapshot();
     copies++;
     read_bank(REG_SCALER_REQ);
+    if (corrupt) skip_one = 1;
     compare_bank("request bank at full rate", 0, copies, burst_number);
+    skip_one = 0;
   endtask
 
   task automatic test_crossings();
