@@ -32,6 +32,8 @@ module l0tp_control
   input  logic [47:0]                       rd_data,
   input  logic                              rd_last,
   output logic                              rd_en,
+  // reset of the PHY6 FIFO's write side, rx_clk[6], which empties its read side
+  input  logic                              rd_fifo_rst,
 
   // responses, PHY6 UDP source
   output logic                              udp_start,
@@ -159,9 +161,19 @@ module l0tp_control
   logic [5:0]  buffer_wr_addr, buffer_rd_addr;
   logic [31:0] buffer_wr_data, config_q;
 
+  // Follow the FIFO's read side into a receive reset, which cuts the frame
+  // being read. The endpoint reads the cut in its state logic, so it comes
+  // through a plain synchronizer. It rises two cycles after the FIFO has
+  // emptied and falls as the FIFO's read side leaves reset.
+  logic request_cut;
+
+  l0tp_sync u_request_cut (
+    .clk(local_clk), .rst(unit_rst[ENDPOINT]), .d(rd_fifo_rst), .q(request_cut));
+
   l0tp_control_endpoint u_endpoint (
     .clk(local_clk), .rst(unit_rst[ENDPOINT]),
     .rd_valid(rd_valid), .rd_data(rd_data), .rd_last(rd_last), .rd_en(rd_en),
+    .rd_cut(request_cut),
     .udp_start(udp_start), .udp_start_ready(udp_start_ready), .udp_dst_mac(udp_dst_mac),
     .udp_dst_ip(udp_dst_ip), .udp_src_port(udp_src_port), .udp_dst_port(udp_dst_port),
     .udp_length(udp_length), .udp_valid(udp_valid), .udp_data(udp_data),

@@ -11,6 +11,8 @@ module l0tp_control_endpoint
   input  logic [47:0] rd_data,
   input  logic        rd_last,
   output logic        rd_en,
+  // FIFO emptied by a receive reset
+  input  logic        rd_cut,
 
   // response to the PHY6 UDP source
   output logic        udp_start,
@@ -67,6 +69,7 @@ module l0tp_control_endpoint
   logic [15:0] length, remaining;
   logic [15:0] received;
   logic        pending, in_header, in_buffer;
+  logic        frame_open;
   logic        short_frame;
   logic        header_ok, opcode_ok, count_ok, length_ok;
   // the opcode's direction and the last word's index, registered once the
@@ -179,6 +182,7 @@ module l0tp_control_endpoint
       IDLE:
         if (rd_valid && !reg_busy) begin
           state       <= META;
+          frame_open  <= 1'b1;
           meta_index  <= '0;
           received    <= '0;
           in_header   <= 1'b1;
@@ -202,6 +206,7 @@ module l0tp_control_endpoint
           endcase
           meta_index <= meta_index + 1'b1;
           if (rd_last) begin
+            frame_open  <= 1'b0;
             short_frame <= 1'b1;
             state       <= MEASURE;
           end else if (meta_index == 2'd2) begin
@@ -213,10 +218,11 @@ module l0tp_control_endpoint
       PAYLOAD:
         if (!have_word) begin
           if (rd_valid) begin
-            word      <= rd_data;
-            word_last <= rd_last;
-            have_word <= 1'b1;
-            byte_slot <= '0;
+            word       <= rd_data;
+            word_last  <= rd_last;
+            have_word  <= 1'b1;
+            byte_slot  <= '0;
+            frame_open <= !rd_last;
           end
         end else begin
           // keep the count compares in flags a byte ahead
@@ -388,8 +394,16 @@ module l0tp_control_endpoint
       default: state <= IDLE;
     endcase
 
+    // Drop a request whose frame a receive reset cut, without a response.
+    // The FIFO holds no more of it, and its next word starts another frame.
+    if (rd_cut && frame_open) begin
+      state      <= IDLE;
+      frame_open <= 1'b0;
+    end
+
     if (rst) begin
       state          <= IDLE;
+      frame_open     <= 1'b0;
       meta_index     <= '0;
       short_frame    <= 1'b0;
       status         <= '0;
@@ -410,4 +424,11 @@ module l0tp_control_endpoint
       fetch_q        <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // check that the FIFO offers no word while the cut holds
+  always @(posedge clk)
+    if (!rst && rd_cut && rd_valid)
+      $error("endpoint: request word offered during a cut");
+`endif
 endmodule

@@ -156,6 +156,18 @@ module l0tp_top
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last),
     .rd_en(request_read));
 
+`ifndef SYNTHESIS
+  // check that the endpoint sees a cut whenever the FIFO's read side stays in
+  // reset outside the base reset
+  logic [2:0] request_fifo_reset_seen;
+
+  always @(posedge local_clk) begin
+    if (&request_fifo_reset_seen && u_request_fifo.rd_rst && !u_control.request_cut)
+      $error("top: request FIFO reset under the endpoint without a cut");
+    request_fifo_reset_seen <= {request_fifo_reset_seen[1:0], u_request_fifo.rd_rst && !local_rst};
+  end
+`endif
+
   // time base
   cfg_word_t   cfg_word;
   logic        cfg_ready, cfg_swap, core_cfg_hold;
@@ -505,6 +517,7 @@ module l0tp_top
     .rx_rst_source(rx_rst_source),
     .ttc_lost_local(ttc_lost_local), .ttc_lost_core(ttc_lost_core), .ttc_lost_ttc(ttc_lost_ttc),
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last), .rd_en(request_read),
+    .rd_fifo_rst(rx_fifo_rst[6]),
     .udp_start(udp_start[6]), .udp_start_ready(udp_start_ready[6]),
     .udp_dst_mac(udp_dst_mac[6]), .udp_dst_ip(udp_dst_ip[6]),
     .udp_src_port(udp_src_port[6]), .udp_dst_port(udp_dst_port[6]), .udp_length(udp_length[6]),

@@ -51,6 +51,7 @@ module tb_control;
   logic [NUM_PORTS-1:0] rx_rst, rx_rst_source;
   logic        ttc_lost_local, ttc_lost_core, ttc_lost_ttc;
   logic        rd_valid, rd_last, rd_en;
+  logic        rd_fifo_rst = 0;
   logic [47:0] rd_data;
   logic        udp_start, udp_start_ready, udp_valid, udp_last, udp_ready;
   logic [47:0] udp_dst_mac;
