@@ -168,7 +168,7 @@ module l0tp_control
   logic request_cut;
 
   l0tp_sync u_request_cut (
-    .clk(local_clk), .rst(unit_rst[ENDPOINT]), .d(rd_fifo_rst), .q(request_cut));
+    .clk(local_clk), .rst(local_rst), .d(rd_fifo_rst), .q(request_cut));
 
   l0tp_control_endpoint u_endpoint (
     .clk(local_clk), .rst(unit_rst[ENDPOINT]),
