@@ -156,6 +156,18 @@ module l0tp_top
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last),
     .rd_en(request_read));
 
+`ifndef SYNTHESIS
+  // check that the endpoint sees a cut whenever the FIFO's read side stays in
+  // reset outside the base reset
+  logic [2:0] request_fifo_reset_seen;
+
+  always @(posedge local_clk) begin
+    if (&request_fifo_reset_seen && u_request_fifo.rd_rst && !u_control.request_cut)
+      $error("top: request FIFO reset under the endpoint without a cut");
+    request_fifo_reset_seen <= {request_fifo_reset_seen[1:0], u_request_fifo.rd_rst && !local_rst};
+  end
+`endif
+
   // time base
   cfg_word_t   cfg_word;
   logic        cfg_ready, cfg_swap, core_cfg_hold;
@@ -424,62 +436,72 @@ module l0tp_top
 
   assign busy_wait_count = 2'(wait_at_core - wait_seen);
 
-  // spread counts of up to ten a tick over cycles, at most three a cycle
-  logic [5:0] candidate_backlog, overflow_backlog;
-  logic [1:0] candidate_count, overflow_count;
+  // Spread counts of up to ten a tick over cycles, at most seven a cycle.
+  // The scalers then take a steady ten a tick, so the backlog never holds
+  // more than one tick's count.
+  logic [3:0] candidate_backlog, overflow_backlog;
+  logic [2:0] candidate_count, overflow_count;
 
-  assign candidate_count = candidate_backlog > 6'd3 ? 2'd3 : candidate_backlog[1:0];
-  assign overflow_count  = overflow_backlog > 6'd3 ? 2'd3 : overflow_backlog[1:0];
+  assign candidate_count = candidate_backlog > 4'd7 ? 3'd7 : candidate_backlog[2:0];
+  assign overflow_count  = overflow_backlog > 4'd7 ? 3'd7 : overflow_backlog[2:0];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       candidate_backlog <= '0;
       overflow_backlog  <= '0;
     end else begin
-      candidate_backlog <= candidate_backlog - 6'(candidate_count) + 6'(candidates);
-      overflow_backlog  <= overflow_backlog - 6'(overflow_count) + 6'(overflow);
+      candidate_backlog <= candidate_backlog - 4'(candidate_count) + candidates;
+      overflow_backlog  <= overflow_backlog - 4'(overflow_count) + overflow;
     end
 
+`ifndef SYNTHESIS
+  // check that a tick's counts come in one cycle, which keeps each backlog at ten
+  always @(posedge core_clk)
+    if (!core_rst && (5'(candidate_backlog) - 5'(candidate_count) + 5'(candidates) > 5'd10 ||
+                      5'(overflow_backlog) - 5'(overflow_count) + 5'(overflow) > 5'd10))
+      $error("top: candidate backlog over one tick's count");
+`endif
+
   // scaler events counted in core_clk
-  logic [NUM_SCALERS-1:0][1:0] core_count;
+  logic [NUM_SCALERS-1:0][2:0] core_count;
 
   always_comb begin
     core_count = '0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      core_count[16*s + SC_SEQUENCE_GAPS]  = {1'b0, ev_gap[s]};
-      core_count[16*s + SC_PRIM_RECEIVED]  = {1'b0, ev_received[s]};
-      core_count[16*s + SC_PRIM_NULL]      = {1'b0, ev_null[s]};
-      core_count[16*s + SC_PRIM_ACCEPTED]  = {1'b0, ev_accepted[s]};
-      core_count[16*s + SC_PRIM_LATE]      = {1'b0, ev_late[s]};
-      core_count[16*s + SC_PRIM_FUTURE]    = {1'b0, ev_future[s]};
-      core_count[16*s + SC_PRIM_COLLISION] = {1'b0, ev_collision[s]};
-      core_count[16*s + SC_PRIM_SWEPT]     = ev_swept[s];
-      core_count[16*s + SC_SPY_QUEUED]     = {1'b0, ev_spy_queued[s]};
-      core_count[16*s + SC_SPY_REFUSED]    = {1'b0, ev_spy_refused[s]};
+      core_count[16*s + SC_SEQUENCE_GAPS]  = 3'(ev_gap[s]);
+      core_count[16*s + SC_PRIM_RECEIVED]  = 3'(ev_received[s]);
+      core_count[16*s + SC_PRIM_NULL]      = 3'(ev_null[s]);
+      core_count[16*s + SC_PRIM_ACCEPTED]  = 3'(ev_accepted[s]);
+      core_count[16*s + SC_PRIM_LATE]      = 3'(ev_late[s]);
+      core_count[16*s + SC_PRIM_FUTURE]    = 3'(ev_future[s]);
+      core_count[16*s + SC_PRIM_COLLISION] = 3'(ev_collision[s]);
+      core_count[16*s + SC_PRIM_SWEPT]     = 3'(ev_swept[s]);
+      core_count[16*s + SC_SPY_QUEUED]     = 3'(ev_spy_queued[s]);
+      core_count[16*s + SC_SPY_REFUSED]    = 3'(ev_spy_refused[s]);
     end
     for (int m = 0; m < NUM_MASKS; m++) begin
-      core_count[SC_MASK_BASE + 2*m]     = {1'b0, mask_fired[m]};
-      core_count[SC_MASK_BASE + 2*m + 1] = {1'b0, mask_triggered[m]};
+      core_count[SC_MASK_BASE + 2*m]     = 3'(mask_fired[m]);
+      core_count[SC_MASK_BASE + 2*m + 1] = 3'(mask_triggered[m]);
     end
-    core_count[SC_CONTROL_PRIMITIVES] = control_primitive;
-    core_count[SC_CONTROL_TRIGGERS]   = control_trigger;
+    core_count[SC_CONTROL_PRIMITIVES] = 3'(control_primitive);
+    core_count[SC_CONTROL_TRIGGERS]   = 3'(control_trigger);
     core_count[SC_CANDIDATES]         = candidate_count;
-    core_count[SC_MERGED]             = {1'b0, merged};
-    core_count[SC_TRIGGERS]           = {1'b0, trigger_valid};
-    core_count[SC_DROP_CREDIT]        = {1'b0, ev_drop_credit};
-    core_count[SC_DROP_CHOKE]         = {1'b0, ev_drop_choke};
-    core_count[SC_DROP_ERROR]         = {1'b0, ev_drop_error};
-    core_count[SC_TTC_SENT]           = {1'b0, ev_ttc_sent};
-    core_count[SC_TTC_CHOKE]          = {1'b0, ev_ttc_choke};
-    core_count[SC_TTC_ERROR]          = {1'b0, ev_ttc_error};
-    core_count[SC_TTC_AGE]            = {1'b0, ev_ttc_age};
-    core_count[SC_TTC_LOST]           = {1'b0, ev_ttc_lost};
+    core_count[SC_MERGED]             = 3'(merged);
+    core_count[SC_TRIGGERS]           = 3'(trigger_valid);
+    core_count[SC_DROP_CREDIT]        = 3'(ev_drop_credit);
+    core_count[SC_DROP_CHOKE]         = 3'(ev_drop_choke);
+    core_count[SC_DROP_ERROR]         = 3'(ev_drop_error);
+    core_count[SC_TTC_SENT]           = 3'(ev_ttc_sent);
+    core_count[SC_TTC_CHOKE]          = 3'(ev_ttc_choke);
+    core_count[SC_TTC_ERROR]          = 3'(ev_ttc_error);
+    core_count[SC_TTC_AGE]            = 3'(ev_ttc_age);
+    core_count[SC_TTC_LOST]           = 3'(ev_ttc_lost);
     core_count[SC_CANDIDATE_OVERFLOW] = overflow_count;
-    core_count[SC_BURST_TICKS]        = {1'b0, in_burst && running && !phase};
-    core_count[SC_SOB_IGNORED]        = {1'b0, sob_ignored || ttc_sob_ignored};
-    core_count[SC_BUSY_WAIT]          = busy_wait_count;
-    core_count[SC_SPY_RECORDS]        = {1'b0, ev_spy_record};
-    core_count[SC_SPY_DISCARDED]      = ev_spy_discarded;
+    core_count[SC_BURST_TICKS]        = 3'(in_burst && running && !phase);
+    core_count[SC_SOB_IGNORED]        = 3'(sob_ignored || ttc_sob_ignored);
+    core_count[SC_BUSY_WAIT]          = 3'(busy_wait_count);
+    core_count[SC_SPY_RECORDS]        = 3'(ev_spy_record);
+    core_count[SC_SPY_DISCARDED]      = 3'(ev_spy_discarded);
   end
 
   // control endpoint, registers, scalers, resets
@@ -503,6 +525,7 @@ module l0tp_top
     .ttc_lost_local(ttc_lost_local), .ttc_lost_core(ttc_lost_core), .ttc_lost_ttc(ttc_lost_ttc),
     .ttc_stop(ttc_stop), .ttc_quiet(ttc_quiet),
     .rd_valid(request_valid), .rd_data(request_data), .rd_last(request_last), .rd_en(request_read),
+    .rd_fifo_rst(rx_fifo_rst[6]),
     .udp_start(udp_start[6]), .udp_start_ready(udp_start_ready[6]),
     .udp_dst_mac(udp_dst_mac[6]), .udp_dst_ip(udp_dst_ip[6]),
     .udp_src_port(udp_src_port[6]), .udp_dst_port(udp_dst_port[6]), .udp_length(udp_length[6]),
@@ -553,24 +576,26 @@ module l0tp_top
 
     // Put the PHY into reset only between frames. The MAC starts nothing
     // once the request is seen, and a frame that it started just before
-    // shows on TX_EN within three cycles, so the pin falls only after three
-    // held cycles without TX_EN.
-    logic [2:0] held;
-    logic       phy_off, request_n;
+    // shows on tx_en within three cycles and on the pins two cycles later,
+    // after en_q and the output cell. The pin falls only after five held
+    // cycles and three cycles without TX_EN on the pins.
+    logic [4:0] held;
+    logic       phy_off, request_n, pins_quiet;
 
     // take the request into a register beside the port
     always_ff @(posedge local_clk or posedge tx_rst)
       if (tx_rst) request_n <= 1'b0;
       else        request_n <= phy_reset_request_n[p];
 
+    // count held cycles into the top bit, which a release clears
     always_ff @(posedge local_clk or posedge tx_rst)
       if (tx_rst) begin
         held    <= '1;
         phy_off <= 1'b1;
       end else begin
-        held <= {held[1:0], !request_n};
-        if (request_n)                phy_off <= 1'b0;
-        else if (&held && !tx_en[p])  phy_off <= 1'b1;
+        held <= request_n ? '0 : {held[3:0], 1'b1};
+        if (request_n)                  phy_off <= 1'b0;
+        else if (held[4] && pins_quiet) phy_off <= 1'b1;
       end
 
     assign tx_hold[p]     = !request_n || phy_off;
@@ -591,7 +616,29 @@ module l0tp_top
 
     l0tp_rgmii_tx u_rgmii_tx (
       .local_clk(local_clk), .tx_en(tx_en[p]), .tx_er(tx_er[p]), .tx_data(tx_data[p]),
-      .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]));
+      .txc(phy_txc[p]), .tx_ctl(phy_tx_ctl[p]), .txd(phy_txd[4*p +: 4]),
+      .quiet(pins_quiet));
+
+`ifndef SYNTHESIS
+    // Check the start of a frame against the held cycles that cover it, and
+    // the fall of PHY_RESET_N against TX_EN in the output cell.
+    logic tx_en_seen, reset_n_seen;
+    int   pin_quiet_cycles;
+
+    always @(posedge local_clk) begin
+      if (!tx_rst && tx_en[p] && !tx_en_seen && held[3])
+        $error("top: port %0d started a frame more than three cycles into its PHY reset hold", p);
+`ifndef L0TP_ECP5
+      if (!tx_rst && reset_n_seen && !phy_reset_n[p] && pin_quiet_cycles < 3)
+        $error("top: PHY_RESET_N[%0d] fell %0d cycles after TX_EN on the pins", p,
+               pin_quiet_cycles);
+      if (tx_rst || u_rgmii_tx.u_tx_ctl.rise_hold) pin_quiet_cycles <= 0;
+      else                                          pin_quiet_cycles <= pin_quiet_cycles + 1;
+`endif
+      tx_en_seen   <= tx_en[p];
+      reset_n_seen <= phy_reset_n[p];
+    end
+`endif
   end
 
   // status LEDs
