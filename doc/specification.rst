@@ -765,8 +765,8 @@ Join of a candidate in the merge (variant B)         17, plus the cycles it
                                                      before it in its tick
 ==================================================== =======================
 
-A tick with four candidates counts the fourth one cycle later, because at
-most three are counted in a cycle. The scaler records of the old burst leave
+A tick with eight or more candidates counts the eighth and later ones one
+cycle later, because at most seven are counted in a cycle. The scaler records of the old burst leave
 behind its last trigger record. Its conservation does not hold, because its
 unswept entries are lost, and only the new burst is held to it. To have
 every trigger of the old burst counted in it, the run control must keep the

@@ -66,8 +66,9 @@ module l0tp_check_frame_fifo (
   // A reset from the write side must not cut a frame that the reader has
   // started, because the reader is not reset with it and would take the
   // next frame as the rest of this one. The unpack behind the detector FIFOs
-  // is told of the cut and drops the rest of the frame, which the compare
-  // with the model checks, so only the request FIFO's reader is held to it.
+  // and the endpoint behind the request FIFO are told of the cut and drop
+  // the rest of the frame, which the compare with the model checks, so only
+  // the configuration transfer FIFO's reader is held to it.
   logic reading, rd_rst_q, reader_drops_cut;
 
   function automatic bit contains(string text, string part);
@@ -79,7 +80,8 @@ module l0tp_check_frame_fifo (
   initial begin
     reading          = 1'b0;
     rd_rst_q         = 1'b0;
-    reader_drops_cut = contains($sformatf("%m"), "g_frame_fifo");
+    reader_drops_cut = contains($sformatf("%m"), "g_frame_fifo") ||
+                       contains($sformatf("%m"), "u_request_fifo");
   end
 
   always @(posedge rd_clk) begin

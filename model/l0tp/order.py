@@ -19,7 +19,7 @@ FREEZE_CYCLES = 2
 # Cycles from the load of a tick to the first cycle that can count its
 # candidates, and the most that are counted in one cycle
 COUNT_CYCLES = 10
-COUNTS_PER_CYCLE = 3
+COUNTS_PER_CYCLE = 7
 
 # Busy slots of ticks with candidates below which no tick can find the buffer
 # full, since at most four empty ticks hold a slot at any load
@@ -99,7 +99,7 @@ def join_cycles(joins, ticks, wait, horizon):
 
 
 def counted_by(arrivals, counts, deadline):
-    # counts taken at most three a cycle, in order of arrival, up to the deadline
+    # counts taken at most seven a cycle, in order of arrival, up to the deadline
     backlog = served = 0
     cycle = None
     for arrival, count in zip(arrivals.tolist(), counts.tolist()):
