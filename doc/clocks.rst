@@ -612,7 +612,9 @@ still samples it, and the order of the two releases is free.
        and frames that start before both FIFO sides have left reset are
        dropped and counted. A frame that the core is reading is cut: the
        unpack follows the reset through its own synchronizer (``u_cut``)
-       and takes a stream header next.
+       and takes a stream header next. The endpoint does the same for port
+       6 through ``rd_cut`` and drops the request that it was reading,
+       without a response.
    * - core
      - DOMAIN_RESET bit 7, base reset
      - Unpack, stores, time base, variant core, spy collector except its
@@ -634,10 +636,16 @@ still samples it, and the order of the two releases is free.
      - TTC inputs, timestamp, SOB lockout, sender, and through the OR rule
        the trigger and outcome FIFOs, the SOB and EOB crossings and the
        TTC_MAX_AGE crossing
-     - The core holds as for a TTC loss, without the loss flag or its count.
-       The timestamp restarts, the age limit returns to 39997 ticks until
-       the next accepted SOB, and the next SOB needs no lock-out. See the
-       note below about the trigger queue.
+     - DOMAIN_RESET bit 8 first stops the sender (``ttc_stop``). It takes
+       no new trigger, finishes the message on the pins and answers
+       (``ttc_quiet``) two ticks after it has returned its last held
+       outcome, at most 31 ticks after the request, and only then does the
+       16-cycle pulse start. During a TTC loss the pulse starts at once.
+       The core holds as for a TTC loss, without the loss flag or its
+       count. The timestamp restarts, the age limit returns to 39997 ticks
+       until the next accepted SOB, which takes the committed value again,
+       and the next SOB needs no lock-out. See the note below about the
+       trigger queue.
    * - local
      - base reset only
      - Everything in local_clk, and through the base reset every other
@@ -657,8 +665,10 @@ the FIFO are ready (case ``ttc_reset``).
 PHY_RESET (interface document, section Register map) resets no domain of
 the device. Each transmit port holds its PHY in reset only between frames:
 once the bit is set, the MAC starts no frame, and PHY_RESET_N falls after
-three local_clk cycles without TX_EN, which covers a frame that the MAC
-started in the cycle before. PHY_RESET_N rises one cycle after the bit is
+three local_clk cycles without TX_EN on the pins. The port counts them on
+a copy of the output cell's register (``quiet`` in ``l0tp_rgmii_tx``),
+after five held cycles that cover a frame the MAC started in the cycle
+before and its two output registers. PHY_RESET_N rises one cycle after the bit is
 cleared, and the MAC starts again in the cycle after that.
 
 TTC loss

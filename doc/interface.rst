@@ -173,7 +173,10 @@ the response after the last word has returned.
 A request that arrives while the PHY6 frame FIFO cannot hold it is dropped
 whole by the receive MAC and counted in scaler 0x5A (PHY6 frames dropped).
 It gets no response, so you must repeat a request whose response does not
-come. Because requests carry a sequence number that the response echoes,
+come. A request that the endpoint is reading when port 6 is reset (its RXC
+stops, or DOMAIN_RESET bit 6) is dropped the same way. The words of a write
+that were taken before the reset can already be in the shadow copy, and
+nothing of the next request is taken as the rest of it. Because requests carry a sequence number that the response echoes,
 you can tell a late response from the response to a repeat.
 
 PHY6 answers ARP requests for its own address like every other port. The
@@ -440,8 +443,11 @@ CONTROL, MDIO and resets
      - TTC_LOST
      - The TTC clock is lost now. This is the live form of STATUS[1].
 
-A DOMAIN_RESET pulse lasts 16 local_clk cycles. What a reset of each
-domain does is described in the clock and reset plan.
+A DOMAIN_RESET pulse lasts 16 local_clk cycles. The pulse of bit 8 starts
+only once the TTC sender has finished the message on the pins and returned
+its held outcomes, up to 31 ticks after the write, and the bit reads as
+running meanwhile. What a reset of each domain does is described in the
+clock and reset plan.
 
 MDIO transactions
 ~~~~~~~~~~~~~~~~~

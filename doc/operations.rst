@@ -561,15 +561,23 @@ running.
 Bit    Domain           Effect
 ====== ================ ======================================================
 0 to 6 receive port p   frames waiting in the port's FIFO are lost, and a
-                        frame being read is cut
+                        frame being read is cut. A register request that
+                        the endpoint is reading when port 6 is reset gets
+                        no response, and words of a write that it had
+                        already taken can be in the shadow, so repeat it
 7      core             the burst ends, records not yet sent are lost, and
                         the core reloads the committed copy and waits for an
                         SOB, which forces a flagged end-of-burst copy
-8      TTC              the core holds as for a TTC loss, without the flag or
-                        its count, triggers without an outcome are marked
-                        lost (scaler 0x8C), the TTC timestamp restarts and
-                        TTC_MAX_AGE returns to 39997 until the next accepted
-                        SOB
+8      TTC              the sender first takes no new trigger, finishes the
+                        message on the pins and returns the outcome of every
+                        trigger that it has decided, which takes up to 31
+                        ticks, so every message that the TTC system
+                        received keeps its record. The pulse then starts.
+                        The core holds as for a TTC loss, without the flag
+                        or its count, triggers that the sender never took
+                        are marked lost (scaler 0x8C), the TTC timestamp
+                        restarts and TTC_MAX_AGE returns to 39997 until the
+                        next accepted SOB, which takes the committed value
 ====== ================ ======================================================
 
 Error counters
@@ -651,8 +659,9 @@ stream counters the index is 16 j + k for stream j.
        after a long BUSY.
    * - 0x8C
      - lost at TTC loss
-     - Triggers without an outcome when a TTC loss or a reset of the TTC
-       domain was seen. They have no record.
+     - Triggers without an outcome when a TTC loss was seen, and triggers
+       that the sender had not taken when a reset of the TTC domain
+       started. They have no record.
    * - 0x8F
      - ordering overflow
      - Candidates lost because the ordering buffer of the core was full.
