@@ -11,6 +11,7 @@ module l0tp_farm_crossing #(
   input  logic [31:0]              write_word,
   input  logic                     commit,
   input  logic                     marker,
+  input  logic                     first,
   output logic                     wr_full,
   output logic                     wr_ready,
 
@@ -23,7 +24,8 @@ module l0tp_farm_crossing #(
   input  logic                     rd_free,
   input  logic [FARM_SLOT_BITS+4:0]     read_address,
   output logic [31:0]              read_data,
-  output logic [(1<<FARM_SLOT_BITS)-1:0] rd_marker
+  output logic [(1<<FARM_SLOT_BITS)-1:0] rd_marker,
+  output logic [(1<<FARM_SLOT_BITS)-1:0] rd_first
 );
   localparam int FARM_SLOTS = 1 << FARM_SLOT_BITS;
 
@@ -65,21 +67,24 @@ module l0tp_farm_crossing #(
 
   assign wr_full = !wr_ready || wr_gray == (rd_gray_at_wr ^ RING_AHEAD);
 
-  // advance the write slot on commit
-  logic [FARM_SLOTS-1:0] wr_marker;
+  // advance the write slot on commit, with the slot's marker and first-of-
+  // burst flags
+  logic [FARM_SLOTS-1:0] wr_marker, wr_first;
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_slot   <= '0;
       wr_gray   <= '0;
       wr_marker <= '0;
+      wr_first  <= '0;
     end else if (commit && !wr_full) begin
       wr_slot   <= wr_slot + 1'b1;
       wr_gray   <= to_gray(wr_slot + 1'b1);
       wr_marker[wr_slot[FARM_SLOT_BITS-1:0]] <= marker;
+      wr_first[wr_slot[FARM_SLOT_BITS-1:0]]  <= first;
     end
 
-  // Copy the marker flags into local_clk flip-flops, so that the slot
+  // Copy both kinds of flag into local_clk flip-flops, so that the slot
   // selection behind them is timed as a local_clk path and only a bare
   // flip-flop to flip-flop route crosses. A flag is written with the slot's
   // commit and read only once the slot count has passed the two
@@ -88,8 +93,31 @@ module l0tp_farm_crossing #(
   // local_clk period (row Record words and marker flags of the routed
   // crossing check).
   always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) rd_marker <= '0;
-    else        rd_marker <= wr_marker;
+    if (rd_rst) begin
+      rd_marker <= '0;
+      rd_first  <= '0;
+    end else begin
+      rd_marker <= wr_marker;
+      rd_first  <= wr_first;
+    end
+
+`ifndef SYNTHESIS
+  // check that the copies hold the written flags of every slot that the
+  // local side may read
+  always @(posedge rd_clk)
+    if (!rd_rst && rd_ready)
+      for (int k = 0; k < FARM_SLOTS; k++) begin
+        logic [FARM_SLOT_BITS:0] slot, held;
+        slot = rd_pointer + (FARM_SLOT_BITS+1)'(k);
+        held = rd_written - rd_pointer;
+        if ((FARM_SLOT_BITS+1)'(k) < held &&
+            (rd_marker[slot[FARM_SLOT_BITS-1:0]] != wr_marker[slot[FARM_SLOT_BITS-1:0]] ||
+             rd_first[slot[FARM_SLOT_BITS-1:0]] != wr_first[slot[FARM_SLOT_BITS-1:0]]))
+          $error("farm crossing: flags of slot %0d copied as %0d %0d, written %0d %0d", slot,
+                 rd_marker[slot[FARM_SLOT_BITS-1:0]], rd_first[slot[FARM_SLOT_BITS-1:0]],
+                 wr_marker[slot[FARM_SLOT_BITS-1:0]], wr_first[slot[FARM_SLOT_BITS-1:0]]);
+      end
+`endif
 
   l0tp_sync #(.WIDTH(FARM_SLOT_BITS + 1), .RESET_VALUE('0)) u_rd_ptr (
     .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_at_wr));

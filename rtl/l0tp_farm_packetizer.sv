@@ -18,6 +18,7 @@ module l0tp_farm_packetizer
   output logic [FARM_SLOT_BITS+4:0]      read_address,
   input  logic [31:0]               read_data,
   input  logic [(1<<FARM_SLOT_BITS)-1:0] marker,
+  input  logic [(1<<FARM_SLOT_BITS)-1:0] first,
 
   // farm address and flush time
   input  logic [47:0]               farm_mac,
@@ -91,7 +92,10 @@ module l0tp_farm_packetizer
   logic                      requested, forced_seen;
   logic [15:0]               copy_wait;
 
-  // scan new slots up to the next marker
+  // Scan new slots up to the next marker, and stop at the first record of a
+  // burst while older records wait, so that the frame ahead of it closes
+  // there. The stop records the arrival, and the scan passes the record once
+  // it heads the slots, without noting a second arrival.
   typedef enum logic [3:0] {
     PACK_IDLE, PACK_PREP, PACK_PREP2, PACK_BURST, PACK_MARK0, PACK_MARK1, PACK_MARK2,
     PACK_MARK3, PACK_MARK4, PACK_COPY, PACK_START, PACK_STREAM, PACK_DONE
@@ -99,13 +103,14 @@ module l0tp_farm_packetizer
 
   pack_state_t             state;
   logic [FARM_SLOT_BITS:0] scan, waiting;
-  logic                    marker_seen, scan_step, consume_marker;
+  logic                    marker_seen, burst_break, scan_step, consume_marker, resume;
   logic [23:0]             arrival [FARM_SLOTS];
   logic [23:0]             oldest;
   logic [1:0]              settle;
   logic                    age_due;
 
-  assign scan_step      = rd_ready && scan != written && !marker_seen;
+  assign scan_step      = rd_ready && scan != written && !marker_seen && !burst_break;
+  assign resume         = burst_break && scan == pointer;
   assign consume_marker = state == PACK_DONE && frame_scalers && !torn;
 
   always_ff @(posedge clk)
@@ -115,6 +120,7 @@ module l0tp_farm_packetizer
     if (rst) begin
       scan        <= '0;
       marker_seen <= 1'b0;
+      burst_break <= 1'b0;
       settle      <= '0;
       waiting     <= '0;
       oldest      <= '0;
@@ -123,17 +129,22 @@ module l0tp_farm_packetizer
       if (!rd_ready) begin
         scan        <= '0;
         marker_seen <= 1'b0;
+        burst_break <= 1'b0;
       end else if (consume_marker) begin
         scan        <= scan + 1'b1;
         marker_seen <= 1'b0;
+      end else if (resume) begin
+        scan        <= scan + 1'b1;
+        burst_break <= 1'b0;
       end else if (scan_step) begin
-        if (marker[scan[FARM_SLOT_BITS-1:0]]) marker_seen <= 1'b1;
-        else                                  scan <= scan + 1'b1;
+        if (marker[scan[FARM_SLOT_BITS-1:0]])                        marker_seen <= 1'b1;
+        else if (first[scan[FARM_SLOT_BITS-1:0]] && scan != pointer) burst_break <= 1'b1;
+        else                                                         scan <= scan + 1'b1;
       end
 
       // The count and age lag the slots by up to two cycles, so the next
       // frame is chosen only three cycles after any slot changes.
-      if (scan_step || free) settle <= 2'd3;
+      if (scan_step || resume || free) settle <= 2'd3;
       else if (settle != 2'd0) settle <= settle - 1'b1;
       waiting <= scan - pointer;
       oldest  <= arrival[pointer[FARM_SLOT_BITS-1:0]];
@@ -217,7 +228,7 @@ module l0tp_farm_packetizer
           if (!rd_ready || settle != 2'd0) begin
             state <= PACK_IDLE;
           end else if (waiting >= (FARM_SLOT_BITS+1)'(MAX_RECORDS) ||
-                       (waiting != '0 && (marker_seen || age_due))) begin
+                       (waiting != '0 && (marker_seen || burst_break || age_due))) begin
             frame_records <= waiting >= (FARM_SLOT_BITS+1)'(MAX_RECORDS) ? 4'(MAX_RECORDS) : 4'(waiting);
             frame_scalers <= 1'b0;
             frame_last    <= 1'b0;

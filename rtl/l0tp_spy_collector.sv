@@ -23,11 +23,13 @@ module l0tp_spy_collector
 
   // record builder
   output logic [FIFO_BITS:0]           count,
+  output logic [FIFO_BITS:0]           queued,
   output logic                         count_any,
   output logic [3:0]                   count_three,
   output logic [3:0]                   count_eight,
   output logic                         head_due,
   output logic                         interval_met,
+  input  logic                         cut,
   input  logic                         take,
   input  logic [3:0]                   take_count,
   input  spy_take_t                    take_kind,
@@ -84,7 +86,8 @@ module l0tp_spy_collector
     else     stage_write <= ev_queued;
 
   // choose the next stream after the one served last
-  logic [NUM_STREAMS-1:0] stage_ready;
+  logic [NUM_STREAMS-1:0] eligible, old_pending, pending_next;
+  logic                   sorting;
   logic [FIFO_BITS:0]     used;
   logic [2:0]             last_served, grant;
   logic                   move;
@@ -95,7 +98,7 @@ module l0tp_spy_collector
     for (int l = 0; l < NUM_STREAMS; l++)
       if (last_served == 3'(l))
         for (int k = NUM_STREAMS; k >= 1; k--)
-          if (stage_ready[(l + k) % NUM_STREAMS]) begin
+          if (eligible[(l + k) % NUM_STREAMS]) begin
             grant = 3'((l + k) % NUM_STREAMS);
             move  = !used[FIFO_BITS];
           end
@@ -134,8 +137,32 @@ module l0tp_spy_collector
     always_ff @(posedge clk)
       if (stage_write[s]) ram[wr[STAGE_BITS-1:0]] <= late_entry[s];
 
+    // Count the entries queued before the builder's cut that are still
+    // staged. Until all of them have moved, the round-robin serves only
+    // streams that hold one, so that they enter the spy FIFO ahead of every
+    // later entry.
+    logic [STAGE_BITS:0] old_left;
+    logic                pending;
+
+    always_comb
+      if (cut)                     pending_next[s] = places != (STAGE_BITS+1)'(served);
+      else if (served && pending)  pending_next[s] = old_left != (STAGE_BITS+1)'(1);
+      else                         pending_next[s] = pending;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        old_left <= '0;
+        pending  <= 1'b0;
+      end else begin
+        pending <= pending_next[s];
+        if (cut)                    old_left <= places - (STAGE_BITS+1)'(served);
+        else if (served && pending) old_left <= old_left - 1'b1;
+      end
+
+    assign old_pending[s] = pending;
+
     assign stage_head[s]  = ram[move_slot];
-    assign stage_ready[s] = filled;
+    assign eligible[s]    = filled && (old_pending[s] || !sorting);
     assign stage_slot[s]  = rd[STAGE_BITS-1:0];
     assign reserved[s]    = places;
     assign room[s]        = has_room;
@@ -146,8 +173,18 @@ module l0tp_spy_collector
           (has_room != (places < (STAGE_BITS+1)'(STAGE_DEPTH)) || filled != (wr != rd)))
         $error("spy collector: stream %0d flags room %0d ready %0d for %0d places, %0d to %0d",
                s, has_room, filled, places, rd, wr);
+
+    always @(posedge clk)
+      if (!rst && flags_reset && (old_pending[s] != (old_left != 0) || old_left > places))
+        $error("spy collector: stream %0d has %0d of %0d places before the cut, flagged %0d",
+               s, old_left, places, old_pending[s]);
 `endif
   end
+
+  // keep the flag for entries still staged from before the cut
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sorting <= 1'b0;
+    else     sorting <= |pending_next;
 
   // move one entry a cycle, read in the next cycle and written in the one after
   logic       move_q, write_q;
@@ -198,6 +235,26 @@ module l0tp_spy_collector
   function automatic logic [3:0] at_most(logic [FIFO_BITS:0] value, logic [3:0] limit);
     return value >= (FIFO_BITS+1)'(limit) ? limit : value[3:0];
   endfunction
+
+  // Count the entries queued and not yet taken for the builder's cut. The
+  // count follows the staging writes, a cycle after the queue decisions,
+  // because those come late from the stores, and the writes of the cycle
+  // are added on the way out.
+  logic [FIFO_BITS:0] backlog, backlog_kept, backlog_taken;
+  logic [2:0]         staged_now;
+
+  always_comb begin
+    staged_now = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) staged_now = staged_now + 3'(stage_write[s]);
+  end
+
+  assign backlog_kept  = backlog + (FIFO_BITS+1)'(staged_now);
+  assign backlog_taken = backlog + (FIFO_BITS+1)'(staged_now) - (FIFO_BITS+1)'(take_count);
+  assign queued        = backlog_kept;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) backlog <= '0;
+    else     backlog <= take ? backlog_taken : backlog_kept;
 
   assign count_kept  = count + (FIFO_BITS+1)'(write_q);
   assign count_taken = count - (FIFO_BITS+1)'(take_count) + (FIFO_BITS+1)'(write_q);
@@ -400,6 +457,13 @@ module l0tp_spy_collector
         $error("spy collector: take of %0d entries from %0d", take_count, count);
       if (used > (FIFO_BITS+1)'(FIFO_DEPTH) || count > used)
         $error("spy collector: %0d entries held in %0d places", count, used);
+      if (int'(queued) != staged + int'(used))
+        $error("spy collector: %0d entries queued, staged %0d, in the FIFO %0d", queued, staged,
+               used);
+      if (cut && sorting)
+        $error("spy collector: cut while entries from the last cut are staged");
+      if (sorting != |old_pending)
+        $error("spy collector: sorting flag %0d for staged entries %b", sorting, old_pending);
       if (!reset_seen && int'(held_now) != staged + int'(used) + taken_open)
         $error("spy collector: held %0d, staged %0d, in the FIFO %0d, taken %0d",
                held_now, staged, used, taken_open);

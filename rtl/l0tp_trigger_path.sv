@@ -211,8 +211,13 @@ module l0tp_trigger_path
 `endif
 
   // collect late primitives for the spy
+  logic [9:0]  spy_queued;
+
+  // The builder reads the spy FIFO's count through its flags alone.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  spy_count;
-  logic        spy_any, spy_due, spy_interval_met, spy_take, spy_entry_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        spy_any, spy_due, spy_interval_met, spy_cut, spy_take, spy_entry_valid;
   logic [3:0]  spy_three, spy_eight, spy_take_count, spy_release;
   spy_take_t   spy_take_kind;
   logic [2:0]  spy_entry_index;
@@ -222,15 +227,17 @@ module l0tp_trigger_path
     .clk(core_clk), .rst(core_rst), .side_rst(core_side_rst),
     .phase(phase), .now(now), .enable(spy_enable), .flush(spy_flush), .interval(spy_interval),
     .late(late), .late_entry(late_entry),
-    .count(spy_count), .count_any(spy_any), .count_three(spy_three), .count_eight(spy_eight),
+    .count(spy_count), .queued(spy_queued), .count_any(spy_any), .count_three(spy_three),
+    .count_eight(spy_eight),
     .head_due(spy_due), .interval_met(spy_interval_met),
-    .take(spy_take), .take_count(spy_take_count), .take_kind(spy_take_kind),
+    .cut(spy_cut), .take(spy_take), .take_count(spy_take_count), .take_kind(spy_take_kind),
     .entry_valid(spy_entry_valid), .entry_index(spy_entry_index), .entry_bytes(spy_entry_bytes),
     .release_count(spy_release),
     .ev_queued(ev_spy_queued), .ev_refused(ev_spy_refused), .ev_discarded(ev_spy_discarded));
 
   // queue and build on the core side
   logic        record_ready, record_full, record_write, record_commit, record_marker;
+  logic        record_first;
   logic [4:0]  record_index;
   logic [31:0] record_word;
 
@@ -248,10 +255,11 @@ module l0tp_trigger_path
     .outcome_pop(outcome_pop),
     .record_ready(record_ready), .record_full(record_full), .record_write(record_write),
     .record_index(record_index), .record_word(record_word), .record_commit(record_commit),
-    .record_marker(record_marker),
-    .spy_count(spy_count), .spy_any(spy_any), .spy_three(spy_three), .spy_eight(spy_eight),
+    .record_marker(record_marker), .record_first(record_first),
+    .spy_queued(spy_queued), .spy_any(spy_any), .spy_three(spy_three), .spy_eight(spy_eight),
     .spy_due(spy_due), .spy_interval_met(spy_interval_met),
-    .spy_take(spy_take), .spy_take_count(spy_take_count), .spy_take_kind(spy_take_kind),
+    .spy_cut(spy_cut), .spy_take(spy_take), .spy_take_count(spy_take_count),
+    .spy_take_kind(spy_take_kind),
     .spy_entry_valid(spy_entry_valid), .spy_entry_index(spy_entry_index),
     .spy_entry_bytes(spy_entry_bytes), .spy_release(spy_release),
     .ev_drop_credit(ev_drop_credit), .ev_drop_choke(ev_drop_choke), .ev_drop_error(ev_drop_error),
@@ -265,21 +273,23 @@ module l0tp_trigger_path
   logic [FARM_SLOT_BITS:0]       rd_written, rd_pointer;
   logic [FARM_SLOT_BITS+4:0]     read_address;
   logic [31:0]              read_data;
-  logic [(1<<FARM_SLOT_BITS)-1:0] rd_marker;
+  logic [(1<<FARM_SLOT_BITS)-1:0] rd_marker, rd_first;
 
   l0tp_farm_crossing #(.FARM_SLOT_BITS(FARM_SLOT_BITS)) u_crossing (
     .wr_clk(core_clk), .wr_domain_rst(core_rst),
     .write(record_write), .write_index(record_index), .write_word(record_word),
-    .commit(record_commit), .marker(record_marker), .wr_full(record_full), .wr_ready(record_ready),
+    .commit(record_commit), .marker(record_marker), .first(record_first),
+    .wr_full(record_full), .wr_ready(record_ready),
     .rd_clk(local_clk), .rd_domain_rst(local_rst),
     .rd_ready(rd_ready), .rd_written(rd_written), .rd_pointer(rd_pointer), .rd_free(rd_free),
-    .read_address(read_address), .read_data(read_data), .rd_marker(rd_marker));
+    .read_address(read_address), .read_data(read_data), .rd_marker(rd_marker),
+    .rd_first(rd_first));
 
   // pack frames on the local side
   l0tp_farm_packetizer #(.FARM_SLOT_BITS(FARM_SLOT_BITS)) u_packetizer (
     .clk(local_clk), .rst(local_rst),
     .rd_ready(rd_ready), .written(rd_written), .pointer(rd_pointer), .free(rd_free),
-    .read_address(read_address), .read_data(read_data), .marker(rd_marker),
+    .read_address(read_address), .read_data(read_data), .marker(rd_marker), .first(rd_first),
     .farm_mac(farm_mac), .farm_ip(farm_ip), .farm_port(farm_port), .farm_flush(farm_flush),
     .eob_copy_request(eob_copy_request), .eob_copy_done(eob_copy_done),
     .eob_copy_forced(eob_copy_forced), .eob_records_sent(eob_records_sent),

@@ -48,14 +48,16 @@ module l0tp_trigger_queue
   output logic [31:0]          record_word,
   output logic                 record_commit,
   output logic                 record_marker,
+  output logic                 record_first,
 
   // spy FIFO
-  input  logic [9:0]           spy_count,
+  input  logic [9:0]           spy_queued,
   input  logic                 spy_any,
   input  logic [3:0]           spy_three,
   input  logic [3:0]           spy_eight,
   input  logic                 spy_due,
   input  logic                 spy_interval_met,
+  output logic                 spy_cut,
   output logic                 spy_take,
   output logic [3:0]           spy_take_count,
   output spy_take_t            spy_take_kind,
@@ -374,11 +376,11 @@ module l0tp_trigger_queue
   logic [31:0]  sequence_number, spy_sequence;
   logic [15:0]  build_burst;
   logic         build_loss, at_boundary, boundary_pending, slot_free;
-  logic         caught_up, build_step;
+  logic         caught_up, build_step, burst_first;
   logic [4:0]   word_index;
 
   // what the record being built carries of the spy
-  logic         build_spy, build_drain, entries_taken, drain_armed;
+  logic         build_spy, build_drain, entries_taken, drain_armed, drain_ready;
   logic [3:0]   build_entries;
   logic [9:0]   drain_entries;
   logic         trigger_take, spy_start, drain_start, drain_any;
@@ -420,13 +422,18 @@ module l0tp_trigger_queue
   endfunction
 
   // A trigger record takes its entries when it starts writing. A spy record
-  // is started only while no trigger record and no boundary waits, and at the
-  // end of a burst the entries held when the boundary was reached are written
-  // before the marker.
+  // is started only while no trigger record and no boundary waits. At the
+  // end of a burst the builder cuts the spy in its first idle cycle at the
+  // boundary: every entry queued before that cycle and not yet taken is
+  // written before the marker, including those still staged, which the
+  // collector moves into the spy FIFO ahead of any later entry. Each of
+  // these takes waits until the spy FIFO holds its share.
   assign trigger_take = state == BUILD_WAIT && slot_free && !entries_taken;
+  assign spy_cut      = state == BUILD_IDLE && sob_stage == 2'd0 && at_boundary &&
+                        boundary_head.kind == BOUNDARY_EOB && !drain_armed;
   assign drain_start  = state == BUILD_IDLE && sob_stage == 2'd0 && at_boundary &&
                         boundary_head.kind == BOUNDARY_EOB && drain_armed && drain_any &&
-                        slot_free;
+                        drain_ready && slot_free;
   assign spy_start    = state == BUILD_IDLE && !at_boundary && caught_up &&
                         !boundary_pending && spy_any && spy_due && spy_interval_met &&
                         slot_free;
@@ -455,12 +462,22 @@ module l0tp_trigger_queue
       build_entries    <= '0;
       entries_taken    <= 1'b0;
       drain_armed      <= 1'b0;
+      drain_ready      <= 1'b0;
       drain_entries    <= '0;
       drain_most       <= '0;
       drain_any        <= 1'b0;
+      burst_first      <= 1'b0;
       ev_spy_record    <= 1'b0;
     end else begin
       ev_spy_record <= state == BUILD_WRITE && record_commit && build_spy;
+
+      // flag the first record written after an SOB boundary
+      if (record_commit) burst_first <= 1'b0;
+
+      // Hold whether the spy FIFO has the next share, one cycle late. Only a
+      // take of the builder lowers the count or changes the share, so the
+      // flag is cleared for the cycle after each take and after the cut.
+      drain_ready <= drain_armed && !drain_start && spy_eight >= drain_most;
 
       case (state)
         BUILD_IDLE:
@@ -471,11 +488,12 @@ module l0tp_trigger_queue
               sequence_number <= '0;
               spy_sequence    <= '0;
               build_burst     <= boundary_head.burst;
+              burst_first     <= 1'b1;
             end else if (!drain_armed) begin
               drain_armed   <= 1'b1;
-              drain_entries <= spy_count;
-              drain_most    <= spy_eight;
-              drain_any     <= spy_any;
+              drain_entries <= spy_queued;
+              drain_most    <= record_share(spy_queued);
+              drain_any     <= spy_queued != 0;
             end else if (drain_any) begin
               if (drain_start) begin
                 drain_entries <= drain_entries - 10'(drain_most);
@@ -691,6 +709,7 @@ module l0tp_trigger_queue
   assign record_write  = (state == BUILD_WRITE || state == BUILD_MARKER) && record_ready;
   assign record_index  = word_index;
   assign record_marker = state == BUILD_MARKER;
+  assign record_first  = burst_first;
   assign record_commit = record_write &&
                          (state == BUILD_WRITE ? word_index == 5'(LAST_WORD) : word_index == 5'd1);
 
@@ -717,6 +736,9 @@ module l0tp_trigger_queue
                caught_up, build_ptr, head_ptr);
       if (drain_most != record_share(drain_entries) || drain_any != (drain_entries != 0))
         $error("record builder: drain share %0d of %0d", drain_most, drain_entries);
+      if (drain_ready && spy_eight < drain_most)
+        $error("record builder: drain share %0d ready with %0d in the spy FIFO", drain_most,
+               spy_eight);
     end
 
   // check that every entry was in the bank when a word that carries it was

@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${L0TP_BUILD:-$root/build/spy}
 jobs=${L0TP_JOBS:-2}
-planted="decision order full"
+planted="decision order full cut"
 
 if ! command -v verilator >/dev/null 2>&1; then
   echo "FAIL tools: verilator not found"

@@ -44,7 +44,8 @@ module tb_spy_collector;
   logic [15:0]                  interval = '0;
   logic [NUM_STREAMS-1:0]       late = '0;
   spy_entry_t [NUM_STREAMS-1:0] late_entry = '0;
-  logic [9:0]                   count;
+  logic [9:0]                   count, queued;
+  logic                         cut = 1'b0;
   logic                         count_any;
   logic [3:0]                   count_three, count_eight;
   logic                         head_due, interval_met;
@@ -71,6 +72,7 @@ module tb_spy_collector;
 
   spy_entry_t  stage [NUM_STREAMS][STAGE_DEPTH];
   int          stage_head [NUM_STREAMS], stage_size [NUM_STREAMS], reserved [NUM_STREAMS];
+  int          old_left [NUM_STREAMS];
   int          arriving_stream [NUM_STREAMS];
   spy_entry_t  arriving_entry [NUM_STREAMS];
   bit          arriving [NUM_STREAMS];
@@ -97,6 +99,7 @@ module tb_spy_collector;
       stage_head[s] = 0;
       stage_size[s] = 0;
       reserved[s]   = 0;
+      old_left[s]   = 0;
       arriving[s]   = 0;
     end
     fifo_head        = 0;
@@ -123,10 +126,15 @@ module tb_spy_collector;
       int         grant;
       bit         move;
       fifo_entry_t written;
-      bit         write_now;
+      bit         write_now, sorting;
+      int         held_before [NUM_STREAMS];
+      int         queued_model;
 
       // check the outputs of this cycle against the model
       check(int'(count) == fifo_size, $sformatf("count %0d, model %0d", count, fifo_size));
+      queued_model = used;
+      for (int s = 0; s < NUM_STREAMS; s++) queued_model += reserved[s];
+      check(int'(queued) == queued_model, $sformatf("queued %0d, model %0d", queued, queued_model));
       if (entry_valid) begin
         int k;
         k = int'(entry_index);
@@ -183,14 +191,19 @@ module tb_spy_collector;
         check(dut.write_stream == written.stream && dut.write_entry == written.entry,
               $sformatf("FIFO write of stream %0d, model stream %0d", dut.write_stream, written.stream));
 
-      // choose a stream that holds an entry written before this cycle
+      // Choose a stream that holds an entry written before this cycle, and
+      // while entries from before the last cut are staged, one of those.
+      sorting = 0;
+      for (int s = 0; s < NUM_STREAMS; s++) if (old_left[s] != 0) sorting = 1;
+      check(!(cut && sorting), "cut while entries of the last cut are staged");
       grant = -1;
       for (int k = 1; k <= NUM_STREAMS && grant < 0; k++) begin
         int s;
         s = (last_served + k + (plant == "order" ? 1 : 0)) % NUM_STREAMS;
-        if (stage_size[s] != 0) grant = s;
+        if (stage_size[s] != 0 && (!sorting || old_left[s] != 0 || plant == "cut")) grant = s;
       end
       move = grant >= 0 && used < (plant == "full" ? FIFO_DEPTH - 1 : FIFO_DEPTH);
+      for (int s = 0; s < NUM_STREAMS; s++) held_before[s] = reserved[s];
 
       // take entries for the builder, which come back from the third cycle on
       if (take) begin
@@ -229,6 +242,11 @@ module tb_spy_collector;
         used++;
         moves++;
       end
+      for (int s = 0; s < NUM_STREAMS; s++)
+        if (cut)
+          old_left[s] = held_before[s] - ((move && grant == s) ? 1 : 0);
+        else if (move && grant == s && old_left[s] != 0)
+          old_left[s]--;
       for (int s = 0; s < NUM_STREAMS; s++) begin
         if (arriving[s]) begin
           stage[s][(stage_head[s] + stage_size[s]) % STAGE_DEPTH] = arriving_entry[s];
@@ -256,8 +274,12 @@ module tb_spy_collector;
   // cycle, the entry held for the cycle after it
 
   int rate [NUM_STREAMS];
+  int late_cycle = 0;
 
+  // Number every entry by the cycle of its strobe, so that the order around
+  // a cut can be checked on the FIFO writes.
   always @(posedge clk) begin
+    late_cycle++;
     late <= '0;
     if (!rst && !phase)
       for (int s = 0; s < NUM_STREAMS; s++)
@@ -265,7 +287,7 @@ module tb_spy_collector;
           spy_entry_t e;
           e.fine     = 8'($urandom);
           e.id       = 16'($urandom);
-          e.t        = $urandom;
+          e.t        = 32'(late_cycle);
           e.lateness = 16'($urandom);
           late[s]       <= 1'b1;
           late_entry[s] <= e;
@@ -305,6 +327,21 @@ module tb_spy_collector;
       end
     end
   end
+
+  // check on the FIFO writes that no entry queued before the last cut
+  // follows one queued after it
+  int cut_at = -1, old_written = 0, new_written = 0;
+
+  always @(posedge clk)
+    if (!rst && cut_at >= 0 && dut.write_q) begin
+      if (int'(dut.write_entry.t) < cut_at) begin
+        check(new_written == 0, $sformatf("entry of cycle %0d written after %0d later ones",
+                                          dut.write_entry.t, new_written));
+        old_written++;
+      end else begin
+        new_written++;
+      end
+    end
 
   task automatic run_cycles(input int n);
     repeat (n) @(posedge clk);
@@ -365,9 +402,35 @@ module tb_spy_collector;
     check(refused_total > refused_before, "no refusal with every FIFO full");
     check_held();
 
-    step("takes open the spy FIFO again");
-    take_chance = 200;
-    run_cycles(3000);
+    step("a cut moves the staged entries ahead of later ones, and takes open the spy FIFO");
+    begin
+      int queued_at_cut, count_at_cut;
+
+      // fill the spy FIFO and the staging FIFO of stream 0 alone
+      enable      = 5'b00001;
+      take_chance = 200;
+      run_cycles(1500);
+      take_chance = 0;
+      run_cycles(1500);
+      check(dut.reserved[0] == 6'(STAGE_DEPTH) && dut.reserved[1] == 0,
+            $sformatf("streams 0 and 1 hold %0d and %0d places", dut.reserved[0], dut.reserved[1]));
+
+      // cut, then let every stream compete with stream 0's staged entries
+      @(negedge clk) begin
+        cut           = 1'b1;
+        cut_at        = late_cycle;
+        queued_at_cut = int'(queued);
+        count_at_cut  = int'(count);
+      end
+      @(negedge clk) cut = 1'b0;
+      enable      = '1;
+      take_chance = 200;
+      run_cycles(3000);
+      check(old_written == queued_at_cut - count_at_cut && new_written > 0,
+            $sformatf("%0d staged entries of %0d written before %0d later ones", old_written,
+                      queued_at_cut - count_at_cut, new_written));
+      cut_at = -1;
+    end
     check_held();
 
     step("a core reset discards the entries held, three a cycle");

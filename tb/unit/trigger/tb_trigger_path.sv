@@ -1457,13 +1457,13 @@ module tb_trigger_path;
     for (int s = 0; s < NUM_STREAMS; s++)
       check(dut.u_spy.reserved[s] == 32, $sformatf("stream %0d holds %0d places", s, dut.u_spy.reserved[s]));
 
-    step("the end of the burst writes the entries held, then the marker");
+    step("the end of the burst writes the entries held and staged, then the marker");
     frames_start = frames.size();
     spy_interval = 16'd30;
     pulse_eob();
     @(posedge core_clk iff (dut.u_queue.drain_armed));
     drained = int'(dut.u_queue.drain_entries);
-    check(drained >= 500, $sformatf("%0d entries drained", drained));
+    check(drained > 512, $sformatf("%0d entries drained, the staged ones left out", drained));
     wait_spy(1000.0);
     wait_us(20.0);
     frames_eob = 0;
@@ -1479,7 +1479,7 @@ module tb_trigger_path;
       end
       check(frames_eob > frames_start && drain_count >= (drained + 7) / 8,
             $sformatf("%0d spy records ahead of the scaler frame for %0d entries", drain_count, drained));
-      check(drain_after > 0, "no spy record after the scaler frame");
+      check(drain_after == 0, $sformatf("%0d spy records after the scaler frame", drain_after));
     end
     check_entries();
 
