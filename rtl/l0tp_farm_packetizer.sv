@@ -93,9 +93,12 @@ module l0tp_farm_packetizer
   logic [15:0]               copy_wait;
 
   // Scan new slots up to the next marker, and stop at the first record of a
-  // burst while older records wait, so that the frame ahead of it closes
-  // there. The stop records the arrival, and the scan passes the record once
-  // it heads the slots, without noting a second arrival.
+  // burst, so that the frame of the older records ahead of it closes there.
+  // The stop records the arrival, and the scan passes the record once it
+  // heads the slots, without noting a second arrival. The stop does not
+  // test whether the record already heads them, because that comparison
+  // would stand in the scan's enable, so such a record holds the scan for a
+  // cycle.
   typedef enum logic [3:0] {
     PACK_IDLE, PACK_PREP, PACK_PREP2, PACK_BURST, PACK_MARK0, PACK_MARK1, PACK_MARK2,
     PACK_MARK3, PACK_MARK4, PACK_COPY, PACK_START, PACK_STREAM, PACK_DONE
@@ -137,9 +140,9 @@ module l0tp_farm_packetizer
         scan        <= scan + 1'b1;
         burst_break <= 1'b0;
       end else if (scan_step) begin
-        if (marker[scan[FARM_SLOT_BITS-1:0]])                        marker_seen <= 1'b1;
-        else if (first[scan[FARM_SLOT_BITS-1:0]] && scan != pointer) burst_break <= 1'b1;
-        else                                                         scan <= scan + 1'b1;
+        if (marker[scan[FARM_SLOT_BITS-1:0]])     marker_seen <= 1'b1;
+        else if (first[scan[FARM_SLOT_BITS-1:0]]) burst_break <= 1'b1;
+        else                                      scan <= scan + 1'b1;
       end
 
       // The count and age lag the slots by up to two cycles, so the next

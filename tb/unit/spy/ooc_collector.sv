@@ -13,11 +13,13 @@ module l0tp_spy_collector_ooc
   input  logic [15:0]                  interval,
   input  logic [NUM_STREAMS-1:0]       late,
   input  spy_entry_t [NUM_STREAMS-1:0] late_entry,
+  input  logic                         cut,
   input  logic                         take,
   input  logic [3:0]                   take_count,
   input  spy_take_t                    take_kind,
   input  logic [3:0]                   release_count,
   output logic [9:0]                   count,
+  output logic [9:0]                   queued,
   output logic [8:0]                   count_flags,
   output logic                         head_due,
   output logic                         interval_met,
@@ -37,7 +39,7 @@ module l0tp_spy_collector_ooc
   logic [NUM_STREAMS-1:0][15:0] flush_q;
   logic [15:0]                  interval_q;
   spy_entry_t [NUM_STREAMS-1:0] late_entry_q;
-  logic                         take_q;
+  logic                         cut_q, take_q;
   logic [3:0]                   take_count_q, release_q;
   spy_take_t                    take_kind_q;
 
@@ -49,13 +51,14 @@ module l0tp_spy_collector_ooc
     interval_q   <= interval;
     late_q       <= late;
     late_entry_q <= late_entry;
+    cut_q        <= cut;
     take_q       <= take;
     take_count_q <= take_count;
     take_kind_q  <= take_kind;
     release_q    <= release_count;
   end
 
-  logic [9:0]             count_d;
+  logic [9:0]             count_d, queued_d;
   logic                   head_due_d, interval_met_d, entry_valid_d;
   logic [2:0]             entry_index_d;
   logic [79:0]            entry_bytes_d;
@@ -69,9 +72,9 @@ module l0tp_spy_collector_ooc
     .clk(clk), .rst(rst), .side_rst(side_rst),
     .phase(phase_q), .now(now_q), .enable(enable_q), .flush(flush_q), .interval(interval_q),
     .late(late_q), .late_entry(late_entry_q),
-    .count(count_d), .count_any(count_any), .count_three(count_three),
+    .count(count_d), .queued(queued_d), .count_any(count_any), .count_three(count_three),
     .count_eight(count_eight), .head_due(head_due_d), .interval_met(interval_met_d),
-    .take(take_q), .take_count(take_count_q), .take_kind(take_kind_q),
+    .cut(cut_q), .take(take_q), .take_count(take_count_q), .take_kind(take_kind_q),
     .entry_valid(entry_valid_d), .entry_index(entry_index_d), .entry_bytes(entry_bytes_d),
     .release_count(release_q),
     .ev_queued(ev_queued), .ev_refused(ev_refused), .ev_discarded(ev_discarded));
@@ -80,6 +83,7 @@ module l0tp_spy_collector_ooc
   // the scaler bank does
   always_ff @(posedge clk) begin
     count        <= count_d;
+    queued       <= queued_d;
     count_flags  <= {count_any, count_three, count_eight};
     head_due     <= head_due_d;
     interval_met <= interval_met_d;

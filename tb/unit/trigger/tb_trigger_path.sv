@@ -1374,6 +1374,14 @@ module tb_trigger_path;
         records_started.push_back('{kind: 8'h03, entries: int'(dut.u_queue.drain_most), drain: 1'b1});
     end
 
+  // count the cycles in which a drain take waits for entries on their way
+  int drain_waits = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst && dut.u_queue.state == 0 && dut.u_queue.at_boundary &&
+        dut.u_queue.drain_armed && dut.u_queue.drain_any && !dut.u_queue.drain_ready)
+      drain_waits++;
+
   // compare the entries that reached the farm with those queued, stream by stream
   task automatic check_entries();
     for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -1480,6 +1488,27 @@ module tb_trigger_path;
       check(frames_eob > frames_start && drain_count >= (drained + 7) / 8,
             $sformatf("%0d spy records ahead of the scaler frame for %0d entries", drain_count, drained));
       check(drain_after == 0, $sformatf("%0d spy records after the scaler frame", drain_after));
+    end
+    check_entries();
+
+    step("late primitives at the cut: each drain take waits for its share");
+    start_burst();
+    spy_interval = 16'hFFFF;
+    begin
+      int waited_before;
+      waited_before = drain_waits;
+      fork pulse_eob(); join_none
+      @(posedge core_clk iff eob_pulse);
+      repeat (eob_sweep_cycles - 3) @(posedge core_clk);
+      for (int s = 0; s < NUM_STREAMS; s++) offer_late(s, 30, 1);
+      @(posedge core_clk iff (dut.u_queue.drain_armed));
+      drained = int'(dut.u_queue.drain_entries);
+      spy_interval = 16'd30;
+      while (late_pending()) @(posedge core_clk);
+      wait_spy(1000.0);
+      check(drained > 0 && drain_waits - waited_before > 2,
+            $sformatf("%0d entries drained, the takes waited %0d cycles", drained,
+                      drain_waits - waited_before));
     end
     check_entries();
 
