@@ -264,7 +264,7 @@ three destination cycles apart.
      - both ways
      - ``l0tp_farm_crossing``
      - Gray slot counters that step by one record.
-   * - Record words and marker flags (``mem``, ``wr_marker``)
+   * - Record words, marker and first-of-burst flags (``mem``, ``wr_marker``, ``wr_first``)
      - core_clk
      - local_clk
      - ``l0tp_farm_crossing``
