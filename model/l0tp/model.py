@@ -2221,6 +2221,7 @@ class Model:
         wire = None if self.outputs is None else credit.wire_records(self.outputs)
         queue = credit.RecordQueue(self, wire, OUTCOME_RETURN_TICKS,
                                    spying.Spy(self).starts() if wire is not None else ())
+        credit_known = True
         previous = None
         for trigger in triggers:
             key = (trigger['tick'] & MASK32, trigger['fine'], trigger['word'])
@@ -2232,9 +2233,15 @@ class Model:
                         not previous.marker_placed:
                     queue.marker()
                 previous = burst
-            if queue is not None and burst.stop is not None:
+            if burst.stop is not None:
                 # after a reset or a TTC loss the old estimate of the credit is used
-                queue = None
+                credit_known = False
+                # Keep the builder's timing through a TTC loss or a TTC domain
+                # reset, because the builder goes on writing one record every 30
+                # cycles in slot order and so still decides when records are
+                # released. Only a core reset empties it.
+                if burst.stop.resets_core:
+                    queue = None
             optional = burst.hold_ps is not None and trigger['ps'] >= burst.hold_ps - self.ticks(
                 HOLD_BAND_TICKS + TRIGGER_BAND_TICKS)
             line = tq_lines.find(key, optional)
@@ -2246,7 +2253,8 @@ class Model:
             time_ps = trigger['ps'] if line is None else line['ps']
             outstanding = [t for t in outstanding if t['freed_ps'] > time_ps]
             self.queue_decision(trigger, line, outstanding, tq_lines.lines is not None,
-                                None if queue is None else queue.bounds(time_ps))
+                                queue.bounds(time_ps) if queue is not None and credit_known
+                                else None)
             if trigger['queue'] != 'Q':
                 continue
             outstanding.append(trigger)
