@@ -732,7 +732,9 @@ decisions of ``sim_speed`` that the model adopts within its band, and a
 lead of 14 cycles, or a free six cycles after the byte, gives nine
 differences each. After a reset or a TTC loss in a burst, and when the
 model runs without the testbench's outputs, it falls back to a rough
-estimate of the credit and follows no link backlog.
+estimate of the credit. Without the outputs it follows no link backlog,
+and after a core reset, which empties the builder and the crossing, it
+follows neither the builder nor the link.
 
 With the spy's RTL a record takes 25 words, and the builder spends 30
 cycles on each record that it writes back to back: four to read the slot,
@@ -746,9 +748,14 @@ read waited for the queue's forward to the sender. A record that the
 builder writes behind others is released to the farm frames when it is
 written, 12.5 ticks after its estimated release of a free builder, and the
 flush rule uses that time. Without it ``trigger_outcomes`` and
-``review_busy_1ms`` gave frames up to 95 ticks after their rule. The spy
-records of the trace hold the builder and an entry of the crossing in the
-same count.
+``review_busy_1ms`` gave frames up to 95 ticks after their rule. The
+builder goes on through a TTC loss or a TTC domain reset, so the model
+keeps its pace there too. In ``reset_ttc`` three outcomes came back within
+0.4 µs before the reset, and the last of their records, the fifteenth of
+its frame, was written about 0.75 µs after its outcome had crossed back.
+With a release taken from the outcome alone, the frame was judged 35 ticks
+late. The spy records of the trace hold the builder and an entry of the
+crossing in the same count.
 
 In ``sim_speed`` variant A sends 1.77 MHz of triggers, more than the farm
 link carries. The case reads ID at 1,600 µs, so that the end-of-burst bank
