@@ -170,14 +170,10 @@ of 15 records and clears it 10 µs later. ``reset_phy6_in_frame`` sets bit
 64-word read, so register access is lost for the rest of the case, and
 the end-of-burst scalers come from the farm. The model takes the reply's
 time from the wire and expects no response to a request after the write.
-On the RTL of release 1.1, PHY_RESET_N falls one cycle before TX_EN on the
-pins, during the last byte of the frame, and both cases and ``reset_phy5``
-fail in both variants. In a scratch copy of the RTL whose PHY hold also
-waited for four more cycles of the MAC's TX_EN, the two new cases and
-``reset_phy5`` passed in both variants with zero differences, and
-PHY_RESET_N fell exactly three cycles after TX_EN. With three more cycles
-instead of four, ``reset_phy5_in_frame`` failed ("PHY_RESET_N fell 2
-local_clk cycles after TX_EN fell on the pins").
+Both cases and ``reset_phy5`` pass in both variants, with PHY_RESET_N
+falling three cycles after TX_EN on the pins. A hold one cycle short of
+that fails the check ("PHY_RESET_N fell 2 local_clk cycles after TX_EN
+fell on the pins").
 
 Receive clock loss on the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,19 +200,14 @@ answered with status 0, and a read of them must return 0x22222222 under
 each word's field mask. The runner checks both responses (step ``register
 responses``), and the compare with the model checks them as well.
 ``tb/test_run_case.py`` keeps the runner's check failing on a missing
-response, a second response, another status and a word that differs. On
-the RTL of release 1.1 the case fails in both variants::
+response, a second response, another status and a word that differs. The
+case passes in both variants with zero differences, the cut request being
+dropped without a response. An endpoint that takes the next request as
+the rest of the cut one fails it::
 
    request 5 (write of 64 words at 0140): 0 responses, 1 expected
    request 6 (read of 64 words at 0140): 14 of 64 words differ: 0140 reads
    11110011, not 22220020, ...
-
-The bound frame FIFO check also fails, because the endpoint has no cut
-input. In a scratch copy of the RTL in which the endpoint returned to
-idle from its META and PAYLOAD states while port 6 was in reset, and in
-which that check let the request FIFO's reader drop a cut frame, the case
-passed in both variants with zero differences, the cut request being lost
-without a response.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,8 +323,7 @@ design review, in both variants, which agree.
        transmit port starts no frame
      - Everything
      - ``reset_phy5``; ARP request
-     - Fails the PHY reset check of the testbench (section PHY reset
-       against TX_EN). Farm frames wait for the PHY.
+     - Checks pass. Farm frames wait for the PHY.
 
 The receive reset of ``reset_rx0`` falls while the core reads a frame of
 port 0. The unpack discards the rest of that frame (design review, row
@@ -518,25 +508,24 @@ accepts, so an accepted SOB without its SOB line is a difference.
 
    * - Case
      - Input and expected outcome
-     - Result on the current RTL, both variants
+     - Fails on
    * - ``ttc_reset_messages``
      - Triggers at about 2.4 MHz, DOMAIN_RESET bit 8 while the second beat
        of a message is on the pins. Every message has three beats and its
        trigger record.
-     - Fails. The message at 141.050 µs has two beats, and two earlier
-       messages have no record (``ttc records``, compare).
+     - A message cut after two beats (TTC pin monitor), a message without
+       its record (``ttc records``, compare)
    * - ``sob_lockout_edge``
      - SOBs 4096 and then 4095 ticks apart. The first is accepted by the
        TTC block and the core, the second is ignored and counted, and
        BUSY gives age discards at TTC_MAX_AGE 600.
-     - Fails. The core ignores the SOB that the TTC block accepted (1 SOB
-       line for 2 accepted SOB events).
+     - A core that ignores the SOB that the TTC block accepted (1 SOB
+       line for 2 accepted SOB events)
    * - ``ttc_reset_max_age``
      - TTC_MAX_AGE 800 committed, DOMAIN_RESET bit 8 between bursts, BUSY
        for 600 ticks in burst 2. Triggers that wait past 800 ticks are
        discarded for age.
-     - Fails. Eleven triggers are sent up to 1200 ticks after their
-       timestamp.
+     - A trigger sent more than 800 ticks after its timestamp
 
 Frames read across an SOB without EOB
 -------------------------------------
@@ -612,8 +601,8 @@ fail a frame with a record whose burst number differs from the header's.
 The case ``farm_frame_next_burst`` sets FARM_FLUSH to 6000 ticks and starts
 burst 2 just past the SOB lock-out, with six triggers behind burst 1's
 marker, so the first records of burst 2 come some 70 µs before that flush
-time has passed. On release 1.1 the frame of burst 1 that holds those six
-records goes on to take nine records of burst 2 in both variants.
+time has passed. The frame of burst 1 that holds those six records must
+close before the first record of burst 2.
 
 Conservation
 ~~~~~~~~~~~~
@@ -648,8 +637,9 @@ Every candidate opens a trigger, joins an open one in variant B, or is lost
 in a full ordering buffer, which counts it at 0x82 and at 0x8F. The case
 ``candidates_dense`` (variant B) gives every stream two primitives in each
 of 110 ticks, ten candidates a tick, with one mask of factor 1 for each
-reference. On release 1.1 0x82 reads 2054 where 2246 candidates were
-formed, and the candidate rule and the compare both fail.
+reference, so 2246 candidates are formed in 110 ticks and 0x82 must count
+every one. A scaler path that loses counts under such a run fails the
+candidate rule and the compare.
 
 Scaler coverage
 ~~~~~~~~~~~~~~~
