@@ -2999,6 +2999,14 @@ class Model:
                         'end-of-burst copy, and the model took it as before the copy'
                         % (burst.number, (burst.last_ready_ps - burst.copy_ps) / self.tick_ps))
         for item in waiting.pop(burst.index, []):
+            time_ps, index = item[:2]
+            if registers.SC_PORT5_BASE <= index < registers.SC_MASK_BASE and \
+                    abs(time_ps - burst.copy_ps) < band:
+                # a copy that waited for the farm path can meet a register frame
+                port = 5 + (index - registers.SC_PORT5_BASE) // 8
+                self.differ('timing', 'burst %d: a PHY%d frame is counted %.0f ticks from the '
+                            'end-of-burst copy' % (burst.number, port,
+                                                   (time_ps - burst.copy_ps) / self.tick_ps))
             self.count_now(*item)
         if burst.marker_ps is not None:
             # the core counts a trigger as it leaves, which the model takes as before the copy

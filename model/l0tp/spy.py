@@ -85,7 +85,9 @@ class Collector:
     # entries through a round-robin that moves one entry a cycle. A decision
     # in cycle c sees the state at the start of c, and the move of cycle c
     # lands behind any take of that cycle. The FIFO holds entries on their way
-    # in too, because they take its places.
+    # in too, because they take its places. After the builder's cut at an end
+    # of burst, the round-robin serves only the streams that still stage an
+    # entry queued before the cut, until every such entry has moved.
     def __init__(self):
         self.cycle = 0
         self.last_empty = 0
@@ -96,6 +98,7 @@ class Collector:
         self.fifo = deque()
         self.served = STREAMS - 1
         self.blocked = None
+        self.old = [0] * STREAMS
 
     def held(self):
         return sum(len(queue) for queue in self.staging) + len(self.fifo)
@@ -112,6 +115,14 @@ class Collector:
         # entries held anywhere in the collector that were queued before the cycle
         held = [entry for queue in self.staging for entry in queue] + list(self.fifo)
         return sum(1 for entry in held if self.queued_at(entry) < cycle)
+
+    def sort_from(self, before):
+        # hold back the staged entries queued from the cut on
+        self.old = [sum(1 for entry in queue if self.queued_at(entry) < before)
+                    for queue in self.staging]
+
+    def eligible(self, stream):
+        return self.old[stream] > 0 or not any(self.old)
 
     def count(self, cycle=None):
         # entries that the builder sees at the start of the cycle
@@ -135,7 +146,8 @@ class Collector:
     def advance(self, cycle):
         # carry out the moves of every cycle before the given one
         while self.cycle < cycle:
-            heads = [queue[0].ready for queue in self.staging if queue]
+            heads = [queue[0].ready for stream, queue in enumerate(self.staging)
+                     if queue and self.eligible(stream)]
             first = cycle
             if heads and len(self.fifo) < FIFO_DEPTH:
                 first = min(cycle, max(self.cycle, min(heads)))
@@ -152,7 +164,9 @@ class Collector:
         for step in range(1, STREAMS + 1):
             stream = (self.served + step) % STREAMS
             queue = self.staging[stream]
-            if queue and queue[0].ready <= cycle:
+            if queue and queue[0].ready <= cycle and self.eligible(stream):
+                if self.old[stream]:
+                    self.old[stream] -= 1
                 entry = queue.popleft()
                 entry.entered = cycle + WRITE_CYCLES
                 entry.counted = entry.entered + 1
@@ -350,7 +364,9 @@ class Spy:
             elif kind == 'take':
                 self.take(cycle, item['record'], item)
             elif kind == 'own':
-                self.take(cycle, item['record'], None, item)
+                if self.take(cycle, item['record'], None, item) is False:
+                    heapq.heappush(events, (cycle + 1, 2, index, 'own', item))
+                    continue
                 if item['record'] == 'E' and self.series['taken'] < self.series['total']:
                     heapq.heappush(events, (cycle + SPY_COMMIT_CYCLES + 2, 2, index, 'own', item))
             elif kind == 'poll':
@@ -410,6 +426,10 @@ class Spy:
             if line is not None:
                 self.fit_series(line)
             limit = min(TAKE_LIMITS['E'], self.series['total'] - self.series['taken'])
+            if own is not None and collector.count(cycle - 1) < limit and \
+                    cycle - self.series['cycle'] < SERIES_GAP_CYCLES:
+                # wait until the spy FIFO holds the share, seen a cycle late
+                return False
         else:
             if self.series is not None:
                 self.end_series(cycle, '%s (%s) before the end-of-burst series was written'
@@ -576,20 +596,23 @@ class Spy:
             chosen = max(self.boundary, 0)
         self.pass_boundaries(chosen, cycle)
 
-        # The builder counts the entries in the cycle in which it reaches the
-        # boundary, normally the cycle before its first take. It can reach it
-        # earlier when the crossing has no free slot. The series takes every
-        # entry queued before that cycle, in the staging FIFOs, on its way or
-        # in the spy FIFO, and one queued in that cycle may go either way.
+        # The builder cuts the spy in its first idle cycle at the boundary and
+        # writes every entry queued before that cycle, in the staging FIFOs, on
+        # its way or in the spy FIFO. Its first take comes two cycles after the
+        # cut at the earliest, later when the spy FIFO does not yet hold the
+        # share, so the model cuts two cycles before the first take and adopts
+        # an earlier cut where a take shows one. From the cut on the staged
+        # entries from before it move first.
         close = self.close_ps(bursts[chosen])
         first = self.last_take_cycle + 1
         if close is not None:
             first = max(first, self.cycle_of(close - band))
         collector = self.collector
-        total = collector.queued_before(cycle - 1)
-        low = collector.queued_before(min(first, cycle - 1))
+        total = collector.queued_before(cycle - 2)
+        low = collector.queued_before(min(first, cycle - 2))
         high = collector.queued_before(cycle)
         self.series = dict(burst=chosen, total=total, taken=0, cycle=cycle, low=low, high=high)
+        collector.sort_from(cycle - 2)
         self.drained.add(chosen)
 
     def fit_series(self, line):

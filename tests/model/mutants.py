@@ -449,6 +449,8 @@ def plant(name):
         spy.Spy.end_series = lambda self, cycle, problem: (
             setattr(self, "boundary", max(self.boundary, self.series["burst"] + 1))
             or setattr(self, "series", None))
+    elif name == "spy_cut_unsorted":
+        spy.Collector.eligible = lambda self, stream: True
     elif name == "spy_drain_unchecked":
         spy.Spy.check_drained = lambda self, burst, cycle: None
     elif name == "spy_decision_own":
@@ -536,6 +538,7 @@ MUTANTS = [
     "spy_staged_written_only", "spy_take_own_count", "spy_last_empty_stale", "spy_tail_four",
     "spy_record_any_count", "spy_carriers_ignored", "credit_no_idle", "credit_skip_slow",
     "credit_spy_ignored", "spy_flush_current_head", "spy_discard_line_optional",
+    "spy_cut_unsorted",
 ]
 
 

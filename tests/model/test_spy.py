@@ -109,6 +109,23 @@ def test_full_spy_fifo_stops_the_round_robin_and_backs_up_into_staging():
     assert [item.t for item in collector.fifo][-8:] == list(range(2, 10))
 
 
+def test_entries_staged_before_the_cut_move_ahead_of_later_ones():
+    collector = Collector()
+    fill_fifo(collector, 0, spy.FIFO_DEPTH)
+    for k in range(3):
+        collector.offer(10 + 2 * k, entry(4, t=k), True)
+    collector.advance(100)
+    collector.sort_from(100)
+
+    # stream 0 comes first in the round-robin, but its entry was queued in the cut cycle
+    collector.offer(100, entry(0, t=7), True)
+    collector.take(100, 8)
+    collector.advance(120)
+    assert [(item.stream, item.t) for item in collector.fifo][-4:] == \
+        [(4, 0), (4, 1), (4, 2), (0, 7)]
+    assert collector.old == [0] * spy.STREAMS
+
+
 def test_take_counts_the_fifo_at_the_start_of_its_cycle():
     collector = Collector()
     collector.offer(10, entry(0, t=1), True)
