@@ -800,16 +800,23 @@ Difference                   Given when
 ============================ ===================================================
 
 An end-of-burst series must take every entry queued before the cycle in
-which the builder reaches the boundary, whether it is then in a staging
-FIFO, on its way or in the spy FIFO (operations guide, section Spy entries
-and spy records). An entry queued in that cycle may go either way. The
-case ``spy_staging_at_eob`` fills the spy FIFO and all five staging FIFOs
-with no trigger and a flush time and SPY_INTERVAL of 60000 ticks, and its
-``spy_checks`` key ``queued_before_scalers`` holds the entries of each
-stream ahead of its burst's scaler series to its SPY_QUEUED. On release 1.1
-640 entries are queued, 512 leave ahead of the series and 128 stay behind
-in both variants, and ``spy_overflow`` leaves 54 behind, so both cases
-fail.
+which the builder cuts the spy, its first idle cycle at the boundary,
+whether the entry is then in a staging FIFO, on its way or in the spy FIFO
+(specification, section Late-primitive spy, End of burst). An entry queued
+in that cycle or later leaves after the marker. The trace does not show the
+cut, so the model places it two cycles before the first take of the series
+and adopts an earlier one where a take's count shows it. From the cut on,
+the model's round-robin serves only the streams that still stage an entry
+from before it. The case ``spy_staging_at_eob`` fills the spy FIFO and all
+five staging FIFOs with no trigger and a flush time and SPY_INTERVAL of
+60000 ticks, and its ``spy_checks`` key ``queued_before_scalers`` holds the
+entries of each stream ahead of its burst's scaler series to its
+SPY_QUEUED. All 640 of its entries, and every entry of ``spy_overflow``
+queued before the cut, leave ahead of the series in both variants. Their drains hold the farm link for
+tens of microseconds past the generator's usual estimate of the copy, so
+both cases set ``drain_us`` to read the bank well after the copy. A
+register frame counted within 64 ticks of a copy that waited for the farm
+path is reported as a timing difference.
 
 The collector's cycles are those of the RTL (specification, section
 Collector): an entry queued in cycle C is chosen in C + 2 at the earliest,
@@ -817,10 +824,10 @@ enters the spy FIFO in C + 4 and counts for the builder from C + 5, and the
 builder sees the head's flush time two cycles late. The unit tests in
 ``tests/model/test_spy.py`` check the collector (the staging count of 32
 with the entries on their way, the round-robin order, a full spy FIFO that
-stops it and backs up into staging, the count at the start of a take's
-cycle, a reset), the entry, trigger record tail and spy record layouts, the
-registers, and each trace check on a small burst with a good and a bad
-line. Each of these tests failed on at least one of 30 bugs planted in the
+stops it and backs up into staging, the order after a cut, the count at
+the start of a take's cycle, a reset), the entry, trigger record tail and
+spy record layouts, the registers, and each trace check on a small burst with a good and a bad
+line. Each of these tests failed on at least one of 31 bugs planted in the
 spy and credit code (``tests/model/mutants.py``, names ``spy_*`` and
 ``credit_*``), and every one of those bugs failed at least one test.
 

@@ -44,6 +44,9 @@ bank_check       conservation     conservation (accepted = swept + collisions in
                                   every end-of-burst copy) or empty (no copy
                                   taken: the bank reads zero, no scaler record)
 tail_us          40               time after the last bank read
+drain_us         0                time added to the estimate of the end-of-burst
+                                  copy before the bank is read, for a copy that
+                                  waits for a long spy drain on the farm link
 ids              uniform          uniform (1..FFFF) or sparse (one to three bits)
 config           defaults         register fields: horizon, control_stream,
                                   control_factor, merge_window, eob_grace,
@@ -748,7 +751,8 @@ def generate(case, out_dir, piece_us=None):
             eob_ps = half_tick(sob_ps + duration_ps, tick_ps)
             events.append((eob_ps, 'EOB'))
             copy_ps = (eob_ps + (config['horizon'] + config['eob_grace']) * tick_ps
-                       + 2 * config['farm_flush'] * tick_ps + 20e6)
+                       + 2 * config['farm_flush'] * tick_ps + 20e6
+                       + float(case.get('drain_us', 0)) * 1e6)
             reads = Control()
             reads.seq = control.seq
             read_ps = max(copy_ps, last_ps + 10e6)
