@@ -43,7 +43,7 @@ FAULTS = [
      "reset_clear", r"not cleared|window at centre"),
     ("early_sob", "l0tp_timebase.sv",
      "sob && !ttc_hold && lap_done;", "sob && !ttc_hold;",
-     "sob_4096", r"SOB 4095 ticks after not ignored"),
+     "sob_4096", r"SOB inside the lock-out not ignored"),
     ("eob_late", "l0tp_timebase.sv",
      "{12'd0, eob_grace} + 32'd2;", "{12'd0, eob_grace} + 32'd3;",
      "eob", r"swept at"),
@@ -103,6 +103,7 @@ KNOWN_LINES = [
     re.compile(r"SUMMARY \w+( \w+=-?\d+)+$"),
     re.compile(r"swap: SOB \d+ cycles before the copy, swap \d+ cycles after the SOB"
                r"( with the hold)?$"),
+    re.compile(r"bench: SOB inside the lock-out$"),
     re.compile(r"ERROR \d+ .*"),
     re.compile(r"ERROR: \S+:\d+: .*"),
     re.compile(r"\s+Time: \d+ +Scope: .*"),
@@ -203,7 +204,14 @@ def judge(test, code, lines):
         if line.startswith("SUMMARY "):
             summary = {k: int(v) for k, v in
                        (field.split("=") for field in line.split()[2:])}
-    errors = [l for l in lines if l.startswith("ERROR")]
+    # each SOB that the bench gives inside the lock-out fires the time base's
+    # assertion once, and no other SOB may
+    lockout = "an SOB passed by the TTC block met the lock-out"
+    given = sum(1 for l in lines if l == "bench: SOB inside the lock-out")
+    fired = sum(1 for l in lines if l.startswith("ERROR") and lockout in l)
+    if fired != given:
+        reasons.append(f"lock-out assertion fired {fired} times for {given} SOBs inside the lock-out")
+    errors = [l for l in lines if l.startswith("ERROR") and lockout not in l]
     if errors:
         reasons.append(errors[0])
     verdict = [l for l in lines if l.startswith(("PASS ", "FAIL "))]
