@@ -23,8 +23,11 @@ ALLOWED = ("u_trigger_path.u_ttc_fifo.", "u_trigger_path.u_outcome_fifo.")
 # the register endpoint busy, and the FIFO drains only when the time base swaps
 # the copy in, which the loss delays. A write of DOMAIN_RESET then lands later,
 # but the loss never resets anything through this path, so the search stops at
-# the busy flag.
-FLOW_CONTROL = ("u_control.config_busy",)
+# the busy flag. A TTC domain reset that you request waits for the sender to
+# go quiet, which a loss can bring sooner or later, but the loss never starts a
+# reset through that path either, so the search also stops at the sender's
+# answer in local_clk.
+FLOW_CONTROL = ("u_control.config_busy", "u_control.u_resets.ttc_quiet_local")
 
 # Planted faults: the stores are reset by the loss as well as by core_rst, and
 # the loss requests a domain reset beside the register write.
