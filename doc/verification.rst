@@ -1873,46 +1873,39 @@ commit 47c8a66, after the endpoint's address test had been edited again;
 the check now fails on that run's coverage files and passes with the entry
 renamed (``python3 flow/coverage.py --reuse``).
 
-The figures below come from the coverage run of ``make coverage-kept``
-(``python3 flow/coverage.py --jobs 2 --jobs-build 2``) on the sources of
-commit 73d7489, which took 452 s beside other runs on the machine. At commit
-79c99bb they were the same shares of ten fewer lines, and at commit
-cae84d9 they were 94.2 %, 94.3 % and 94.4 % of fewer lines. In that run
-three lines of the endpoint's address test had no reason, because the
-reason named the line's text before the opcode's direction was registered;
-the entry now names the new text. The table below is from the run of
-commit b5f3910 (``python3 flow/coverage.py --jobs 3 --jobs-build 2``,
-131 s), with the RTL of e93c15b and the 48 cases of that commit. There
-``refused_requests`` covers the endpoint's refusal of an access, and the
-reason that named those lines was removed, because the check failed on it.
+The figures below come from ``make coverage-kept`` (``python3
+flow/coverage.py --jobs 2 --jobs-build 2``) on commit 2361b77, whose RTL is
+that of release 1.2, with the 74 cases of that commit, in 531 s beside
+place-and-route runs. The run before it, on 380b237, failed on the reason
+for the clock monitor's missing-clock line, which ``rx6_clock_loss_request``
+now covers, and the reason was removed.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        3,115 of 3,294   94.6 %
-B        3,152 of 3,332   94.6 %
-Merged   3,162 of 3,340   94.7 %
+A        3,688 of 3,830   96.3 %
+B        3,725 of 3,868   96.3 %
+Merged   3,735 of 3,876   96.4 %
 ======== ================ =======
 
-The 178 uncovered lines of the merged run fall into these groups.
+The 141 uncovered lines of the merged run fall into these groups.
 
 =========================== ===== ==============================================
 Reason                      Lines Where
 =========================== ===== ==============================================
 Unreachable by design       47    state machine defaults, and the scaler index
                                   functions that run only during elaboration
-Simulation-only             10    trace lines of a candidate overflow and of a
+Simulation-only             9     trace lines of a candidate overflow and of a
                                   TTC message lost at a TTC loss, and the
                                   store's slot access for its unit bench
-Executed but not counted    55    branches that return in the receive filter
+Executed but not counted    57    branches that return in the receive filter
                                   rules, the configuration field tables and
                                   the record word format
-Test gaps                   66    listed below
+Test gaps                   28    listed below
 =========================== ===== ==============================================
 
 Each test gap would be closed by a case of this kind:
 
-* RXC_STOP and RXC_START on one port, for the clock monitor.
 * A commit of an out-of-range word (``allow_bad_config``), followed by a
   core reset before any accepted commit, so that the reload's send finds
   no copy walk behind it.
@@ -1925,12 +1918,6 @@ Each test gap would be closed by a case of this kind:
 * A primitive beyond the future limit (the generator's ``future`` fault).
   The future count itself is a continuous assignment, so only its trace
   line shows the gap.
-
-The cases ``mdio`` and ``snapshot`` were added after that run. Run one by
-one on the line-coverage model of A (``--coverage``), they cover every line
-of ``l0tp_mdio``, the MDIO lines of ``l0tp_control`` and ``l0tp_top`` and
-the snapshot request lines of ``l0tp_scalers``, so those five entries have
-left the reasons list, where they would name no uncovered line.
 
 ``make full`` of 2797be8 gave 95.6 %, 95.6 % and 95.7 %. In ``make full``
 of 7b7fdba, which added ``order_full_sob`` and ``commit_response``, the
