@@ -153,8 +153,11 @@ synth: $(JOIN_DIR)/joined.json
 
 # router2 does not give up on a placement that it cannot route, so every
 # run has a time limit; a run that reaches it fails (exit 124) and keeps no
-# routed.config, so it is made again next time.
-PNR_TIMEOUT ?= 5400
+# routed.config, so it is made again next time. HeAP alone took 4,103 s on
+# A seed 2 of 7785fea beside seven other runs, and A seeds 1, 3 and 4 and
+# one B core placement reached the earlier limit of 5,400 s while still
+# placing (runs/release12_full.md).
+PNR_TIMEOUT ?= 9000
 
 # A run that misses timing still writes its netlist, configuration and
 # report, and nextpnr then exits with 1. Such a run is kept as routed, so that
