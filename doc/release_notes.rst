@@ -1,6 +1,71 @@
 Release Notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 mends eight defects of release 1.1 that were found in
+simulation at the top-level ports, and corrects the documents where they
+were false, silent or at odds. It adds no feature. Its RTL and
+constraints are those of commit 7785fea, and every figure below names the
+run that made it. Its layout is not complete yet, and the README says
+what is open.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change has a top-level case that fails on the RTL of release 1.1 and
+passes on this one (``runs/release12_defects.md``).
+
+* PHY_RESET_N falls three local_clk cycles after TX_EN has fallen on the
+  pins, counted on a copy of the output cell's register, on all seven
+  transmit ports (``reset_phy5_in_frame``, ``reset_phy6_in_frame``).
+* DOMAIN_RESET bit 8 first stops the TTC sender, which finishes the
+  message on the pins and returns its held outcomes, and only then starts
+  the pulse, so every message that the TTC system received keeps its
+  record (``ttc_reset_messages``). TTC_MAX_AGE keeps its committed value
+  through the reset, and the first SOB after it takes that value
+  (``ttc_reset_max_age``).
+* The core's SOB lock-out ends one tick earlier, so the core takes
+  every SOB that the TTC block accepts, 4096 ticks or more after the last
+  one (``sob_lockout_edge``).
+* At the end of a burst the record builder cuts the spy and drains every
+  entry queued before the cut, those in the staging FIFOs and on their way
+  included, ahead of the scaler series (``spy_staging_at_eob``).
+* Candidate and lost-candidate counts are spread at up to seven a cycle,
+  and the core scaler bank's live counters are 10 bits wide, so no count
+  is lost at ten candidates a tick (``candidates_dense``, variant B).
+* The record builder flags the first record of each burst, and the farm
+  packetizer closes its open frame there, so no frame holds records of
+  two bursts (``farm_frame_next_burst``).
+* The control endpoint is told when a receive reset of port 6 empties its
+  FIFO and drops the request that it was reading, without a response
+  (``rx6_clock_loss_request``).
+* Documents: the records lost at a TTC PLL loss of lock, the searched bit
+  of the reference's own stream field, the first copy number, trigger
+  records cut by a core reset, the SOB lock-out boundary in ticks, the
+  ARP packets counted at FRAMES_REJECTED and frames without SFD at
+  FRAMES_BAD_FCS, the pending ARP reply of every transmit port, the
+  snapshot banks after a base reset, stray EOBs, copy numbers when an SOB
+  without EOB interrupts a requested copy, and board numbers above 15.
+
+Verification
+~~~~~~~~~~~~
+
+* Top-level cases: 144 of 146 case runs match the model with zero
+  differences on abb5064, the other two being the listed miss
+  ``sob_without_eob_beam`` in both variants. Every case now also checks
+  the PHY resets and the TTC messages on the pins, a record for every
+  TTC message, the candidate rule and farm frames of one burst.
+* Line coverage by the top-level cases: A 96.3 %, B 96.3 %, merged
+  96.4 %, every uncovered line with its reason (``make coverage-kept`` on
+  2361b77, ``runs/release12_full.md``).
+* The smoke case on the synthesized netlists of 7785fea's RTL matches the
+  model and the RTL (2,660 s for A, 3,552 s for B).
+* CI passed on a clean clone of abb5064 in 1,447 s beside ``make full``,
+  with 29 drawn planted faults and one written by hand caught and drawn
+  row 17 equivalent (``runs/ci.md``).
+
 Release 1.1
 -----------
 
@@ -175,11 +240,10 @@ Known issues
   variants; its worst path on four of seven runs is the transmit MAC's
   header byte lookup, which this release does not change. B seed 3 did
   not route.
-* Entries still in the staging FIFOs when the builder reaches the end of a
-  burst leave after the scaler series of that burst; entries in records
-  that a core reset loses with the record crossing are not counted in
-  SPY_DISCARDED; below about 0.99 MHz of triggers the link carries more
-  than 115 bytes per trigger record, although it stays below its rate.
+* Entries in records that a core reset loses with the record crossing are
+  not counted in SPY_DISCARDED; below about 0.99 MHz of triggers the link
+  carries more than 115 bytes per trigger record, although it stays below
+  its rate.
 * No case has a trigger record and a spy record behind the same
   end-of-burst marker.
 * The compare adopts what depends on crossing timing: the cycle of each

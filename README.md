@@ -67,7 +67,7 @@ Other targets:
 |---|---|
 | `make synth VARIANT=A` | shell and core synthesis, joined netlist |
 | `make bit VARIANT=B SEED=2` | place, route and pack one variant and seed |
-| `make full` | both variants on seeds 1 to 4 in the floorplan, routed with router2's timing-driven rip-up, A placed and routed whole, B with its core placed in a run of B without the lock and then placed and routed with the shell of A's committed seed and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, the interface timing check, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (5,400 by default) |
+| `make full` | both variants on seeds 1 to 4 in the floorplan, routed with router2's timing-driven rip-up, A placed and routed whole, B with its core placed in a run of B without the lock and then placed and routed with the shell of A's committed seed and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, the interface timing check, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (9,000 by default) |
 | `make shell-lock` | A on the committed seed and the shell placement taken from it |
 | `make core-place SEED=2` | B placed without the lock, and the core's sites taken from it |
 | `make coverage` | every case on line-coverage models, per variant and merged, at least 90 % |
@@ -82,6 +82,104 @@ Other targets:
 Every build stage writes into `build/` under a folder named after a hash of
 its inputs' content, so results are reused only while their inputs are
 unchanged. `build/` may be a link to a cache folder.
+
+## Release 1.2
+
+Release 1.2 mends eight defects of release 1.1 that were found in
+simulation at the top-level ports, and corrects the documents where a
+reader of the interface and the operations guide found them false, silent
+or at odds. It adds no feature. Its RTL and constraints are those of
+commit 7785fea. `make full` started on a fresh clone of 7785fea with an
+empty build folder, and the clone was moved to 2361b77, which changes the
+model, cases, unit benches, coverage reasons and documents only, before
+the coverage run and the netlist smoke case (`runs/release12_full.md`).
+Its layout is not complete at this commit (see Open below), so no commit
+is yet named release 1.2; the release notes' section Release 1.2
+(`doc/release_notes.rst`) lists its changes.
+
+What changed at the ports (each with a case that fails on the RTL of
+release 1.1 and passes now, `runs/release12_defects.md`):
+
+- PHY_RESET_N falls three local_clk cycles after TX_EN has fallen on the
+  pins, on all seven ports (`reset_phy5_in_frame`, `reset_phy6_in_frame`).
+- DOMAIN_RESET bit 8 first lets the TTC sender finish the message on the
+  pins and return its held outcomes, so every message that the TTC system
+  received keeps its record (`ttc_reset_messages`), and the first SOB after
+  the reset takes the committed TTC_MAX_AGE (`ttc_reset_max_age`).
+- An SOB sampled 4096 ticks after the last accepted one is accepted by the
+  TTC block and the core alike (`sob_lockout_edge`).
+- At the end of a burst every spy entry queued before the builder's cut,
+  staged entries included, leaves ahead of the scaler series
+  (`spy_staging_at_eob`).
+- Variant B counts every candidate and every lost candidate under ten
+  candidates a tick (`candidates_dense`).
+- A farm frame is closed before the first record of another burst
+  (`farm_frame_next_burst`).
+- A register request that a receive reset of port 6 cuts is dropped
+  without a response, and the next request is served whole
+  (`rx6_clock_loss_request`).
+
+Met:
+
+- A seed 2 of 7785fea met every clock, setup and hold (core_clk 94.92
+  MHz, local_clk 129.48 MHz, slowest rx_clk 137.51 MHz, ttc_clk 68.12 MHz),
+  with no `--timing-allow-fail` (`runs/release12_full.md`).
+- Line coverage 96.3 % (A), 96.3 % (B), 96.4 % merged, every uncovered
+  line with its reason, and the netlist smoke case passes for both
+  variants (A in 2,660 s, B in 3,552 s), run by `make coverage-kept` and
+  `make netlist-smoke-kept-A netlist-smoke-kept-B` on the clone of
+  `make full` while its place-and-route ran, which `make full` keeps
+  (`runs/release12_full.md`).
+- `python3 tb/run_case.py --all` passes 144 of 146 case runs on abb5064,
+  the other two being the listed miss `sob_without_eob_beam`; each of the
+  nine new cases fails on the RTL of release 1.1 with the checks of this
+  release (`runs/release12_defects.md`).
+- CI on a clean clone of abb5064 with an empty HOME passed in 1,447 s
+  beside `make full` (`runs/ci.md`): 144 of 146 case runs, 29 drawn
+  planted faults and one written by hand caught, drawn row 17 equivalent,
+  and the four-state run of both variants.
+
+Open:
+
+- The full 4.3 s bursts were not run again on the mended RTL; the burst
+  figures of release 1.1 are of its own RTL.
+- The layout of release 1.2 is not complete at this commit. In the first
+  pass of `make full`, A seeds 1, 3 and 4 and B's core placement of seed 2
+  reached the 5,400 s limit while HeAP was still placing, so no B run
+  could start (`runs/release12_full.md`). A seed 1, which places the
+  shell, runs again under the raised limit of 9,000 s; B's locked runs,
+  the closure check, the shell comparison, the crossing and interface
+  timing checks and the bitstreams follow it. B's core placements of
+  seeds 1 and 4 were packed and are placed again with seeds 11 and 14;
+  seed 3's was not packed.
+- The PHY hold's simulation assertion fires only when the MAC ignores the
+  hold altogether; a hold released one cycle early is caught by the pin
+  monitor of the testbench alone. The monitor has no exception for a base
+  reset, and no case has a local PLL loss during a frame.
+- `reset_phy5_in_frame`, `reset_phy6_in_frame` and `ttc_reset_messages`
+  are timed from a run so that a frame or a message is on the pins when
+  the reset is requested; a change that moves those frames or the request
+  can let them pass without it.
+- No case has a TTC domain reset during a TTC loss, where the pulse starts
+  at once.
+- A message that the TTC system sampled up to about 20 ticks before the
+  sender sees a loss of lock of the TTC PLL has no record (specification,
+  section TTC clock stop), and the `ttc records` step is not held in
+  cases with a core reset, an oscillator stop or a TTC clock stop.
+- The model does not predict the partial effect of a register request
+  that a receive reset of port 6 cuts, reports clock stops of ports 0 to 5
+  as not modelled, and estimates the end-of-burst copy without the spy
+  drain, so cases with a long drain set `drain_us`; the spy's staged-first
+  round-robin after the cut is checked by a model unit test, and no case
+  has late entries arriving around the cut.
+- The snapshot banks are not cleared by a base reset (clock and reset
+  plan, section Resets), and no case reads them after one. A trigger
+  record that a core reset cuts after byte 52 can carry no mark of the
+  cut (interface document, section Farm and TTC outputs).
+- The control block misses its out-of-context local_clk target of a
+  third faster (126 to 142 MHz against 166.7) before and after the mends,
+  and grows by 226 LUT4, 103 carry cells and 449 flip-flops, mostly from
+  the wider core counters (`runs/release12_defects.md`).
 
 ## Release 1.1
 
@@ -159,12 +257,10 @@ Open:
   6.3 % in LUTs and 12.4 % in flip-flops, against the requirements'
   estimate of under a tenth, and the collector adds 1,081 LUT4 and 180
   distributed RAMs (`runs/unit_growth.md`).
-- Entries still in the staging FIFOs when the builder reaches the end of
-  a burst are not drained and leave after the scaler series (54 in
-  `spy_overflow`, where the spy FIFO is full); entries in records that a
-  core reset loses with the record crossing are not counted as discarded;
-  at fewer than about 0.99 MHz of triggers the link bytes per trigger
-  record exceed 115, although the link stays below its rate.
+- Entries in records that a core reset loses with the record crossing
+  are not counted as discarded, and at fewer than about 0.99 MHz of
+  triggers the link bytes per trigger record exceed 115, although the
+  link stays below its rate.
 
 Release 1.0's section below is kept as it was made.
 
@@ -293,10 +389,10 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
   check after core synthesis confirms the variant number (0x0A or 0x0B)
   that the core gives the shell. Both variants pack into the device in
   every CI run.
-- 127 of the 129 top-level case runs (65 cases, 64 of them in both
+- 144 of the 146 top-level case runs (74 cases, 72 of them in both
   variants) match the model with zero differences, and the other two are
-  listed misses (see Open); `python3 tb/run_case.py --all --jobs 4` on
-  commit 9395eb6. The cases cover full-rate traffic on all five
+  listed misses (see Open); `python3 tb/run_case.py --all` on commit
+  abb5064. The cases cover full-rate traffic on all five
   streams, the late edge, consecutive inserts to one slot, a control
   primitive with a RICH partner, bad frames, CHOKE, BUSY (also held for
   1.05 ms), drifting clocks, ARP, a reset of each clock domain alone in
@@ -314,9 +410,10 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
   by a core reset, the power-up release of every receive port, checked
   to its edge, and the late-primitive spy (entries in trigger and spy
   records, the end-of-burst series, refusals, a full spy FIFO, discards at
-  a core reset, spy records after the end-of-burst marker). Every case
-  checks six
-  conservation rules on every stream, the largest trigger latency against
+  a core reset, spy records after the end-of-burst marker), and a case for
+  each defect mended in release 1.2. Every case checks seven
+  conservation rules on every stream, the pins of the PHY resets and the
+  TTC messages, a record for every TTC message, the largest trigger latency against
   1 ms, the farm framing and when each farm frame leaves, and every
   snapshot and copy holds PRIM_LATE = SPY_QUEUED + SPY_REFUSED; 129 of 133
   burst scalers of A and 130 of 134 of B are compared with the model in at least
@@ -331,10 +428,10 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
   checks bound into the testbench watch every frame FIFO, asynchronous
   FIFO, crossing, the TTC block and the PHYs in every case
   (`doc/verification.rst`, section Resets).
-- Line coverage of the RTL by the top-level cases: A 96.2 %, B 96.2 %,
-  merged 96.2 % (`make coverage-kept` in `make full` of 121fe78); every
-  uncovered line has a reason, and the check fails on a line without one
-  or on a reason that names no line.
+- Line coverage of the RTL by the top-level cases: A 96.3 %, B 96.3 %,
+  merged 96.4 % (`make coverage-kept` on 2361b77, the RTL of release
+  1.2); every uncovered line has a reason, and the check fails on a line
+  without one or on a reason that names no line.
 - Interface timing from routed figures on every run of `make full`
   (`flow/io_timing.py`, `runs/interface_timing.md`): the TTC PLL feeds
   back from ttc_clk, TRIG_VALID and TRIG_DATA leave ODDRX1F cells on the
@@ -451,10 +548,6 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
   by the model as not modelled; no case sends traffic after an EOB with the
   copy taken. The model follows records behind the end-of-burst marker only
   for triggers of entries stored before the copy.
-- A farm frame of records behind an end-of-burst marker is not closed at
-  the next SOB, so a FARM_FLUSH longer than the time to the next burst's
-  first record would put records of two bursts in one frame; this was read
-  from the RTL and not run (specification, section End of burst).
 - Outcome counts in the last core_clk cycle before a core reset are not
   followed exactly by the model, and no case was searched for one.
 - nextpnr 0.11.1 does not write DRIVE on the 53 LVCMOS25 output and MDIO
