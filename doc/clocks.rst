@@ -187,6 +187,23 @@ three destination cycles apart.
      - ttc_clk
      - ``l0tp_sync``
      - Level that stays for the whole loss.
+   * - TTC sender stop (``l0tp_ttc``, ``u_stop``)
+     - local_clk
+     - ttc_clk
+     - ``l0tp_sync``
+     - Level from a DOMAIN_RESET bit 8 request to the end of its pulse.
+   * - TTC sender quiet (``l0tp_control_resets``, ``u_ttc_quiet``)
+     - ttc_clk
+     - local_clk
+     - ``l0tp_sync``
+     - Level. The sender raises it two ticks after its last held outcome
+       has left and holds it while stopped.
+   * - Register port cut (``l0tp_control``, ``u_request_cut``)
+     - rx_clk[6]
+     - local_clk
+     - ``l0tp_sync``
+     - Level that follows the reset of the request FIFO's write side. The
+       FIFO offers no word until at least three cycles after it falls.
    * - Configuration transfer (``l0tp_control_config``, ``u_transfer``):
        committed and free pointers, data
      - local_clk, core_clk
@@ -426,7 +443,12 @@ therefore have no write-side row, and their margin is the time in the
 table, more than three read periods in each case. For a distributed RAM,
 the write path, the RAM and the route behind its output must together stay
 below 2 T_r. The write-side rows of Routed crossing delays bound that sum
-with the figures of the table.
+with the figures of the table. The read side of a RAM row counts only the
+paths that reach a register within one LUT of the RAM output, and logic
+deeper than that is timed from the read address by the clock constraint.
+Every read path of the outcome FIFO goes through the tag compare into the
+sent flag's write enable, up to four LUTs, so its part of the data row has
+no path and its write-side row bounds it.
 
 Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -867,6 +867,8 @@ def main():
     for path in paths:
         if path["kind"] == "ram":
             rams.setdefault(path["source"].split("$")[0], set()).add((path["source_clock"], path["clock"]))
+    deep_rams = {path["source"].split("$")[0] for path in paths
+                 if path["kind"] == "ram" and path["depth"] > MAX_LUTS["ram"]}
     deep = sum(1 for path in paths if path["kind"] == "ram" and path["depth"] > MAX_LUTS["ram"])
     paths = [path for path in paths if path["kind"] != "ram" or path["depth"] <= MAX_LUTS["ram"]]
     say(f"{len(rams)} RAM cells written and read on different clocks, "
@@ -944,6 +946,12 @@ def main():
         for part in parts:
             if not part_paths.get(id(part)):
                 names = ", ".join(part.get("names", ())) or part["kind"]
+                # a RAM whose every read path is deeper is still read across
+                if part["kind"] == "ram" and any(matches(part["source"], netlist.names(ram))
+                                                 for ram in deep_rams):
+                    say(f"{title}: every read path of {names} is more than one LUT deep, "
+                        f"left to the clock constraints")
+                    continue
                 failures.append(f"row '{title}' found no path for {names}")
         for bound in sorted({path["bound"] for path in found}, reverse=True):
             group = [path for path in found if path["bound"] == bound]
