@@ -22,8 +22,20 @@ seven or eight core LUTs):
 | 3 | seed 3 | 1,437 | taken |
 | 4 | seed 4 | 1,606 | packed, placed again with seed 14 |
 
-The placements of seeds 11 and 14 were still running at the time of this
-record.
+The placements of seeds 11 and 14 ran under the old limit of 5,400 s and
+would have reached it while still placing, seed 11 at 00:16. Their
+`timeout` wrappers were stopped by hand, so that nextpnr ran on, and each
+finished placement was then taken through the steps of
+`flow/core_place.sh` by hand: the placed netlist renamed, the core
+extracted with `flow/shell_lock.py extract-core`, `flow/core_packing.py`
+run on it, and the placement taken when it was not packed.
+
+| Seed | Attempt | Tiles with 7 or 8 core LUTs | Verdict |
+|---|---|---|---|
+| 1 | seed 11 | 1,353 | taken |
+| 4 | seed 14 | 1,376 | taken |
+
+@@PACKING@@
 
 ## Place and route
 
