@@ -8,8 +8,9 @@ Release 1.2 mends eight defects of release 1.1 that were found in
 simulation at the top-level ports, and corrects the documents where they
 were false, silent or at odds. It adds no feature. Its RTL and
 constraints are those of commit 7785fea, and every figure below names the
-run that made it. Its layout is not complete yet, and the README says
-what is open.
+run that made it. On that RTL A closes and B misses local_clk on its
+committed seed, so no commit is named release 1.2 yet, and the README
+says what is open.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,6 +50,30 @@ passes on this one (``runs/release12_defects.md``).
   snapshot banks after a base reset, stray EOBs, copy numbers when an SOB
   without EOB interrupts a requested copy, and board numbers above 15.
 
+Timing
+~~~~~~
+
+``make full`` of 7785fea in two passes, in MHz, hold met on every routed
+run (``runs/release12_full.md``):
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+Clock        Target A s1   A s2   A s3   A s4   B s1   B s2   B s3   B s4
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+core_clk     80     83.63  94.92  --     --     81.37  --     84.82  83.26
+local_clk    125    127.53 129.48 --     --     123.99 --     128.73 122.94
+rx_clk, low  125    142.88 137.51 --     --     150.81 --     140.19 149.88
+ttc_clk      40     61.93  68.12  --     --     66.43  --     69.09  70.34
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+A meets every clock on seeds 1 and 2 and is closed. B meets every clock
+on seed 3 and misses local_clk on seeds 1 and 4, so it is not closed. The
+miss on seed 1 is a new path in the farm packetizer, whose first-of-burst
+stop put six LUT levels into the clock enable of its scan pointer. A
+seeds 3 and 4 had not finished under the raised time limit when these
+figures were taken, and B seed 2 was not run again. The shell comparison
+(59,076 shell cells), the crossing check and the interface timing check
+passed on every routed run.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -62,6 +87,8 @@ Verification
   2361b77, ``runs/release12_full.md``).
 * The smoke case on the synthesized netlists of 7785fea's RTL matches the
   model and the RTL (2,660 s for A, 3,552 s for B).
+* CI passed again on f01ed8c, with the crossing check's changes, in
+  1,134 s (``runs/ci.md``).
 * CI passed on a clean clone of abb5064 in 1,447 s beside ``make full``,
   with 29 drawn planted faults and one written by hand caught and drawn
   row 17 equivalent (``runs/ci.md``).

@@ -93,9 +93,10 @@ commit 7785fea. `make full` started on a fresh clone of 7785fea with an
 empty build folder, and the clone was moved to 2361b77, which changes the
 model, cases, unit benches, coverage reasons and documents only, before
 the coverage run and the netlist smoke case (`runs/release12_full.md`).
-Its layout is not complete at this commit (see Open below), so no commit
-is yet named release 1.2; the release notes' section Release 1.2
-(`doc/release_notes.rst`) lists its changes.
+A closes on that layout and B does not: B misses local_clk on its
+committed seed (see Open below), so no commit is named release 1.2, and
+the release notes' section Release 1.2 (`doc/release_notes.rst`) lists
+its changes.
 
 What changed at the ports (each with a case that fails on the RTL of
 release 1.1 and passes now, `runs/release12_defects.md`):
@@ -121,9 +122,14 @@ release 1.1 and passes now, `runs/release12_defects.md`):
 
 Met:
 
-- A seed 2 of 7785fea met every clock, setup and hold (core_clk 94.92
-  MHz, local_clk 129.48 MHz, slowest rx_clk 137.51 MHz, ttc_clk 68.12 MHz),
-  with no `--timing-allow-fail` (`runs/release12_full.md`).
+- A closes on the RTL of 7785fea: seeds 1 and 2 meet every clock, setup
+  and hold (local_clk 127.53 and 129.48 MHz, core_clk 83.63 and 94.92
+  MHz), with no `--timing-allow-fail`; the shell is placed in A seed 1
+  (`runs/release12_full.md`).
+- B seed 3, locked to A's shell, meets every clock (local_clk 128.73 MHz,
+  core_clk 84.82 MHz). The shell comparison passes on B seeds 1, 3 and 4
+  (59,076 shell cells, none moved), and the crossing check and the
+  interface timing check pass on all five routed runs.
 - Line coverage 96.3 % (A), 96.3 % (B), 96.4 % merged, every uncovered
   line with its reason, and the netlist smoke case passes for both
   variants (A in 2,660 s, B in 3,552 s), run by `make coverage-kept` and
@@ -137,21 +143,27 @@ Met:
 - CI on a clean clone of abb5064 with an empty HOME passed in 1,447 s
   beside `make full` (`runs/ci.md`): 144 of 146 case runs, 29 drawn
   planted faults and one written by hand caught, drawn row 17 equivalent,
-  and the four-state run of both variants.
+  and the four-state run of both variants; CI of f01ed8c, with the
+  crossing check's changes, passed in 1,134 s.
 
 Open:
 
 - The full 4.3 s bursts were not run again on the mended RTL; the burst
   figures of release 1.1 are of its own RTL.
-- The layout of release 1.2 is not complete at this commit. In the first
-  pass of `make full`, A seeds 1, 3 and 4 and B's core placement of seed 2
-  reached the 5,400 s limit while HeAP was still placing, so no B run
-  could start (`runs/release12_full.md`). A seed 1, which places the
-  shell, runs again under the raised limit of 9,000 s; B's locked runs,
-  the closure check, the shell comparison, the crossing and interface
-  timing checks and the bitstreams follow it. B's core placements of
-  seeds 1 and 4 were packed and are placed again with seeds 11 and 14;
-  seed 3's was not packed.
+- B is not closed: local_clk misses on the committed seed 1 (123.99 MHz)
+  and on seed 4 (122.94 MHz). Seed 1's worst path is new: the farm
+  packetizer's first-of-burst stop put the slot's flags and a compare of
+  `scan` with `pointer` into the clock enable of `scan`, six LUT levels
+  (1.48 ns logic, 6.59 ns routing). The fix for the next layout is to
+  register those flags with `scan` and compute the compare a cycle
+  ahead; it was not made, because it needs a new layout of both
+  variants. Seed 4's path has the five LUT levels of the transmit MAC's
+  header byte selection, as in release 1.1 (`runs/release12_full.md`).
+- In the first pass of `make full`, A seeds 1, 3 and 4 and B's core
+  placement of seed 2 reached the old limit of 5,400 s while placing; A
+  seed 1 was run again under the new limit of 9,000 s, two B core
+  placements finished after their time-out wrappers were stopped by hand,
+  and B seed 2 has no figures.
 - The PHY hold's simulation assertion fires only when the MAC ignores the
   hold altogether; a hold released one cycle early is caught by the pin
   monitor of the testbench alone. The monitor has no exception for a base
@@ -299,10 +311,12 @@ What is open is listed under Status, section Open, with its reason.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. The full-size figures of release 1.1 (timing, resources,
-bitstreams, coverage of `make full`, the netlist smoke case) are those of
-`make full` of 121fe78 (`runs/release11_full.md`); the release 1.0 figures
-kept below name their runs.
+commit. The full-size figures of the current RTL, that of 7785fea with
+the mends of release 1.2, are those of `make full` in
+`runs/release12_full.md`: A closes, and B misses local_clk on its
+committed seed. The figures of release 1.1 come from `make full` of
+121fe78 (`runs/release11_full.md`), and the release 1.0 figures kept below
+name their runs.
 
 For release 1.1, both variants close with the spy: A met every clock,
 setup and hold, on seeds 1, 3 and 4, and B on seeds 1 and 4, with the
@@ -320,6 +334,21 @@ with the figures that no source on this machine gives marked assumed
 (clock and reset plan, section Interface budgets).
 
 ### Timing
+
+The RTL of 7785fea (release 1.2 mends), `make full` in two passes, in MHz,
+hold met on every routed run; A seed 1 places the shell and every B run
+has it locked (`runs/release12_full.md`):
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 83.63 | 94.92 | not finished | not finished | 81.37 | not run | 84.82 | 83.26 |
+| local_clk | 125 | 127.53 | 129.48 | | | 123.99 (fail) | | 128.73 | 122.94 (fail) |
+| rx_clk 0 to 6, slowest | 125 | 142.88 | 137.51 | | | 150.81 | | 140.19 | 149.88 |
+| ttc_clk | 40 | 61.93 | 68.12 | | | 66.43 | | 69.09 | 70.34 |
+
+Resources of seed 1: A 39,479 LUT4 sites (47.2 %) and 39,610 flip-flops,
+B 51,507 (61.6 %) and 45,202, each 771 LUT4 sites and 608 flip-flops more
+than release 1.1.
 
 Release 1.1, `make full` of commit 121fe78, in MHz, hold met on every
 clock of every routed run; A seed 1 places the shell and every B run has
