@@ -59,18 +59,18 @@ run (``runs/release12_full.md``):
 ============ ====== ====== ====== ====== ====== ====== ====== ====== ======
 Clock        Target A s1   A s2   A s3   A s4   B s1   B s2   B s3   B s4
 ============ ====== ====== ====== ====== ====== ====== ====== ====== ======
-core_clk     80     83.63  94.92  --     --     81.37  --     84.82  83.26
-local_clk    125    127.53 129.48 --     --     123.99 --     128.73 122.94
-rx_clk, low  125    142.88 137.51 --     --     150.81 --     140.19 149.88
-ttc_clk      40     61.93  68.12  --     --     66.43  --     69.09  70.34
+core_clk     80     83.63  94.92  --     86.02  81.37  --     84.82  83.26
+local_clk    125    127.53 129.48 --     129.65 123.99 --     128.73 122.94
+rx_clk, low  125    142.88 137.51 --     136.05 150.81 --     140.19 149.88
+ttc_clk      40     61.93  68.12  --     70.23  66.43  --     69.09  70.34
 ============ ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-A meets every clock on seeds 1 and 2 and is closed. B meets every clock
+A meets every clock on seeds 1, 2 and 4 and is closed. B meets every clock
 on seed 3 and misses local_clk on seeds 1 and 4, so it is not closed. The
 miss on seed 1 is a new path in the farm packetizer, whose first-of-burst
 stop put six LUT levels into the clock enable of its scan pointer. A
-seeds 3 and 4 had not finished under the raised time limit when these
-figures were taken, and B seed 2 was not run again. The shell comparison
+seed 3 had not finished under the raised time limit when these figures
+were taken, and B seed 2 was not run again. The shell comparison
 (59,076 shell cells), the crossing check and the interface timing check
 passed on every routed run.
 

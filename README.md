@@ -122,14 +122,14 @@ release 1.1 and passes now, `runs/release12_defects.md`):
 
 Met:
 
-- A closes on the RTL of 7785fea: seeds 1 and 2 meet every clock, setup
-  and hold (local_clk 127.53 and 129.48 MHz, core_clk 83.63 and 94.92
-  MHz), with no `--timing-allow-fail`; the shell is placed in A seed 1
-  (`runs/release12_full.md`).
+- A closes on the RTL of 7785fea: seeds 1, 2 and 4 meet every clock,
+  setup and hold (local_clk 127.53, 129.48 and 129.65 MHz, core_clk 83.63
+  MHz and more), with no `--timing-allow-fail`; the shell is placed in A
+  seed 1 (`runs/release12_full.md`).
 - B seed 3, locked to A's shell, meets every clock (local_clk 128.73 MHz,
   core_clk 84.82 MHz). The shell comparison passes on B seeds 1, 3 and 4
   (59,076 shell cells, none moved), and the crossing check and the
-  interface timing check pass on all five routed runs.
+  interface timing check pass on all six routed runs.
 - Line coverage 96.3 % (A), 96.3 % (B), 96.4 % merged, every uncovered
   line with its reason, and the netlist smoke case passes for both
   variants (A in 2,660 s, B in 3,552 s), run by `make coverage-kept` and
@@ -341,10 +341,10 @@ has it locked (`runs/release12_full.md`):
 
 | Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core_clk | 80 | 83.63 | 94.92 | not finished | not finished | 81.37 | not run | 84.82 | 83.26 |
-| local_clk | 125 | 127.53 | 129.48 | | | 123.99 (fail) | | 128.73 | 122.94 (fail) |
-| rx_clk 0 to 6, slowest | 125 | 142.88 | 137.51 | | | 150.81 | | 140.19 | 149.88 |
-| ttc_clk | 40 | 61.93 | 68.12 | | | 66.43 | | 69.09 | 70.34 |
+| core_clk | 80 | 83.63 | 94.92 | not finished | 86.02 | 81.37 | not run | 84.82 | 83.26 |
+| local_clk | 125 | 127.53 | 129.48 | | 129.65 | 123.99 (fail) | | 128.73 | 122.94 (fail) |
+| rx_clk 0 to 6, slowest | 125 | 142.88 | 137.51 | | 136.05 | 150.81 | | 140.19 | 149.88 |
+| ttc_clk | 40 | 61.93 | 68.12 | | 70.23 | 66.43 | | 69.09 | 70.34 |
 
 Resources of seed 1: A 39,479 LUT4 sites (47.2 %) and 39,610 flip-flops,
 B 51,507 (61.6 %) and 45,202, each 771 LUT4 sites and 608 flip-flops more

@@ -83,13 +83,16 @@ Clocks in MHz (`flow/timing_summary.py`), hold met on every routed run:
 
 | Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core_clk | 80 | 83.63 | 94.92 | not finished | not finished | 81.37 | not run | 84.82 | 83.26 |
-| local_clk | 125 | 127.53 | 129.48 | | | 123.99 (fail) | | 128.73 | 122.94 (fail) |
-| rx_clk 0 to 6, slowest | 125 | 142.88 (port 3) | 137.51 (port 4) | | | 150.81 (port 6) | | 140.19 (port 6) | 149.88 (port 4) |
-| ttc_clk | 40 | 61.93 | 68.12 | | | 66.43 | | 69.09 | 70.34 |
-| router2 iterations | | 103 | 72 | | | 150 | | 169 | 107 |
+| core_clk | 80 | 83.63 | 94.92 | not finished | 86.02 | 81.37 | not run | 84.82 | 83.26 |
+| local_clk | 125 | 127.53 | 129.48 | | 129.65 | 123.99 (fail) | | 128.73 | 122.94 (fail) |
+| rx_clk 0 to 6, slowest | 125 | 142.88 (port 3) | 137.51 (port 4) | | 136.05 (port 4) | 150.81 (port 6) | | 140.19 (port 6) | 149.88 (port 4) |
+| ttc_clk | 40 | 61.93 | 68.12 | | 70.23 | 66.43 | | 69.09 | 70.34 |
+| router2 iterations | | 103 | 72 | | 108 | 150 | | 169 | 107 |
 
-A meets every clock on seeds 1 and 2, so A is closed. B meets every clock
+A seed 4, placed again under the new limit (HeAP 4,523 s), finished
+after the second pass and met every clock; its crossing check and
+interface timing check, run by hand with the commands of `make full`,
+passed. A meets every clock on seeds 1, 2 and 4, so A is closed. B meets every clock
 on seed 3 only and misses local_clk on the committed seed 1 by 0.8 % and
 on seed 4 by 1.6 %, so B is not closed.
 
@@ -192,6 +195,6 @@ Netlist smoke case `full_rate` on the synthesized netlists (380b237):
   with the fix.
 - B's core placement of seed 2 was not run again after it reached the
   old limit, so B seed 2 has no figures.
-- A seeds 3 and 4 ran again under the new limit beside the second pass
-  and are added below if they finished.
+- A seed 3 was still placing under the new limit when this record was
+  written.
 - The bitstreams were not made a second time from another clone.
