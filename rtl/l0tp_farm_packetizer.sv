@@ -95,10 +95,11 @@ module l0tp_farm_packetizer
   // Scan new slots up to the next marker, and stop at the first record of a
   // burst, so that the frame of the older records ahead of it closes there.
   // The stop records the arrival, and the scan passes the record once it
-  // heads the slots, without noting a second arrival. The stop does not
-  // test whether the record already heads them, because that comparison
-  // would stand in the scan's enable, so such a record holds the scan for a
-  // cycle.
+  // heads the slots, without noting a second arrival. The slot's flags and
+  // its compares with the written and freed pointers are registered, and
+  // the scan acts on them only in a cycle after one in which it held, so
+  // its enable takes the registers alone and the scan steps at most every
+  // other cycle.
   typedef enum logic [3:0] {
     PACK_IDLE, PACK_PREP, PACK_PREP2, PACK_BURST, PACK_MARK0, PACK_MARK1, PACK_MARK2,
     PACK_MARK3, PACK_MARK4, PACK_COPY, PACK_START, PACK_STREAM, PACK_DONE
@@ -107,17 +108,33 @@ module l0tp_farm_packetizer
   pack_state_t             state;
   logic [FARM_SLOT_BITS:0] scan, waiting;
   logic                    marker_seen, burst_break, scan_step, consume_marker, resume;
+  logic                    look_ok, slot_new, slot_marker, slot_first, at_pointer, scan_move;
   logic [23:0]             arrival [FARM_SLOTS];
   logic [23:0]             oldest;
   logic [1:0]              settle;
   logic                    age_due;
 
-  assign scan_step      = rd_ready && scan != written && !marker_seen && !burst_break;
-  assign resume         = burst_break && scan == pointer;
+  assign scan_step      = rd_ready && look_ok && slot_new && !marker_seen && !burst_break;
+  assign resume         = burst_break && look_ok && at_pointer;
   assign consume_marker = state == PACK_DONE && frame_scalers && !torn;
+  assign scan_move      = !rd_ready || consume_marker || resume ||
+                          (scan_step && !slot_marker && !slot_first);
+
+  // Written only moves ahead of the scan while rd_ready holds, and freed
+  // slots never pass it, so a compare one cycle old can only be late.
+  always_ff @(posedge clk) begin
+    slot_marker <= marker[scan[FARM_SLOT_BITS-1:0]];
+    slot_first  <= first[scan[FARM_SLOT_BITS-1:0]];
+    slot_new    <= scan != written;
+    at_pointer  <= scan == pointer;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) look_ok <= 1'b0;
+    else     look_ok <= !scan_move;
 
   always_ff @(posedge clk)
-    if (scan_step && !marker[scan[FARM_SLOT_BITS-1:0]]) arrival[scan[FARM_SLOT_BITS-1:0]] <= tick_count;
+    if (scan_step && !slot_marker) arrival[scan[FARM_SLOT_BITS-1:0]] <= tick_count;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -140,9 +157,9 @@ module l0tp_farm_packetizer
         scan        <= scan + 1'b1;
         burst_break <= 1'b0;
       end else if (scan_step) begin
-        if (marker[scan[FARM_SLOT_BITS-1:0]])     marker_seen <= 1'b1;
-        else if (first[scan[FARM_SLOT_BITS-1:0]]) burst_break <= 1'b1;
-        else                                      scan <= scan + 1'b1;
+        if (slot_marker)     marker_seen <= 1'b1;
+        else if (slot_first) burst_break <= 1'b1;
+        else                 scan <= scan + 1'b1;
       end
 
       // The count and age lag the slots by up to two cycles, so the next
@@ -443,4 +460,17 @@ module l0tp_farm_packetizer
   assign udp_valid = state == PACK_STREAM;
   assign udp_last  = state == PACK_STREAM && bytes_left == 11'd1;
 
+`ifndef SYNTHESIS
+  // the registered slot flags and compares stand for the live ones they
+  // replace whenever the scan acts on them
+  always @(posedge clk)
+    if (!rst) begin
+      if (scan_step && (scan == written ||
+                        slot_marker != marker[scan[FARM_SLOT_BITS-1:0]] ||
+                        slot_first != first[scan[FARM_SLOT_BITS-1:0]]))
+        $error("farm_packetizer: scan stepped on stale slot flags");
+      if (resume && scan != pointer)
+        $error("farm_packetizer: scan resumed on a stale pointer compare");
+    end
+`endif
 endmodule

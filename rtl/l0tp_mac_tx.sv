@@ -180,18 +180,27 @@ module l0tp_mac_tx
     return value;
   endfunction
 
-  // Look up each header byte one cycle ahead, because the index decode and
-  // byte multiplexer took seven LUT levels in front of emit_byte.
+  // Look up each header byte two cycles ahead in two steps: the low three
+  // index bits pick a byte in each group of eight, then the high three bits
+  // pick the group, which splits the selection between two registers. The
+  // index starts two cycles before the header, and every field it reads
+  // is loaded in the idle cycle, or four cycles after it for the checksum.
   logic [5:0] header_index;
+  logic [2:0] header_group;
+  logic [7:0] group_byte [8];
   logic [7:0] header_next;
 
   always_ff @(posedge local_clk or posedge local_rst)
     if (local_rst) begin
       header_index <= '0;
+      header_group <= '0;
       header_next  <= '0;
+      for (int g = 0; g < 8; g++) group_byte[g] <= '0;
     end else begin
-      header_next <= header_byte(header_index);
-      if (state == HEADER || (state == PREAMBLE && count[2:0] == 3'd7))
+      for (int g = 0; g < 8; g++) group_byte[g] <= header_byte({3'(g), header_index[2:0]});
+      header_group <= header_index[5:3];
+      header_next  <= group_byte[header_group];
+      if (state == HEADER || (state == PREAMBLE && count[2:0] >= 3'd6))
         header_index <= header_index + 1'b1;
       else
         header_index <= '0;

@@ -117,6 +117,9 @@ OUTCOME_BAND_TICKS = 2
 # wire, with the band covering the transmit pipeline. A record is counted as
 # the packetizer hands over its last byte, the lead of the crossing's free
 # before the end of that byte on the wire.
+# The news crosses from the core's acceptance of the SOB, the time of its
+# trace line, through a bus synchronizer, so a farm event before that line is
+# always counted before the freeze or clear, and the band starts there.
 LOCAL_FREEZE_TICKS = 2
 LOCAL_BAND_TICKS = 4
 FARM_HEADER_BYTES = 50
@@ -2435,7 +2438,8 @@ class Model:
         target = burst
         if following is not None:
             freeze_ps = following.sob_ps + self.ticks(LOCAL_FREEZE_TICKS)
-            if abs(event_ps - freeze_ps) < self.ticks(LOCAL_BAND_TICKS):
+            if abs(event_ps - freeze_ps) < self.ticks(LOCAL_BAND_TICKS) \
+                    and event_ps >= following.sob_ps:
                 self.differ('timing', 'burst %d: scaler %02x counts a farm event %.1f ticks from '
                             'the local freeze at the SOB without EOB'
                             % (burst.number, index, (event_ps - freeze_ps) / self.tick_ps))
@@ -2975,7 +2979,8 @@ class Model:
             if burst.index + 1 < len(self.out.bursts) else None
         if following is not None:
             clear_ps = following.sob_ps + self.ticks(LOCAL_FREEZE_TICKS)
-            if abs(event_ps - clear_ps) < self.ticks(LOCAL_BAND_TICKS):
+            if abs(event_ps - clear_ps) < self.ticks(LOCAL_BAND_TICKS) \
+                    and event_ps >= following.sob_ps:
                 self.differ('timing', 'burst %d: scaler %02x counts a farm event %.1f ticks from '
                             'the clear at the next SOB' % (burst.number, index,
                                                            (event_ps - clear_ps) / self.tick_ps))
