@@ -242,11 +242,12 @@ on A, so ``make full`` runs them beside A's seeds.
 
 A core placement can still come out packed against the boundary without
 the lock, depending on the seed and on small changes of the shell. Every
-such placement with more than about 1,530 logic tiles holding seven or
-eight core LUTs stalled router2, and every one below about 1,440 routed or
-came close (``runs/spy_floorplan.md``, ``runs/local_clk.md``).
+such placement with 1,475 or more logic tiles holding seven or eight core
+LUTs stalled router2, and every one with 1,437 or fewer in the committed
+band routed or came close (``runs/spy_floorplan.md``,
+``runs/local_clk.md``, ``runs/release12_relayout.md``).
 ``flow/core_place.sh`` therefore counts those tiles with
-``flow/core_packing.py`` and sets a placement above 1,490 aside: it places
+``flow/core_packing.py`` and sets a placement above 1,450 aside: it places
 again with the seed plus 10, then plus 20, and keeps the first placement
 under the limit, or the least packed of the three with a plain message.
 Each attempt stays in its own folder (``attempt-N``) with its log, and

@@ -2,10 +2,11 @@
 """Packing of a core placement: logic tiles that hold seven or eight core LUTs.
 
 B's core is placed in a run of B without the lock, and that placement is
-locked for the run that routes. Every core placement with more than about
-1,550 such tiles stalled router2, and every one below about 1,450 routed or
-came close (runs/spy_floorplan.md, section Core placement packing;
-runs/local_clk.md). The limit lies between the two.
+locked for the run that routes. Every core placement with 1,475 or more
+such tiles stalled router2, and every one of 1,437 or fewer in the committed
+band routed or came close (runs/spy_floorplan.md, section Core placement
+packing; runs/local_clk.md; runs/release12_relayout.md). The limit lies
+between the two.
 
 Exit status 0 when the placement is under the limit, 3 when it is packed,
 and 1 when the file cannot be read or holds no LUT of the core.
@@ -17,7 +18,7 @@ import json
 import re
 import sys
 
-LIMIT = 1490
+LIMIT = 1450
 FULL = 7
 LUT_BEL = re.compile(r"^X(\d+)/Y(\d+)/SLICE[A-D]\.K[01]$")
 

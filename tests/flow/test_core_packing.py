@@ -31,7 +31,7 @@ def run(tmp_path, data, *extra):
 def test_spread_placement_passes(tmp_path):
     status, text = run(tmp_path, placement(1400, 600))
     assert status == 0
-    assert "1400 tiles with 7 or 8 core LUTs of 13600 LUTs, limit 1490, PASS" in text
+    assert "1400 tiles with 7 or 8 core LUTs of 13600 LUTs, limit 1450, PASS" in text
 
 
 def test_packed_placement_fails(tmp_path):

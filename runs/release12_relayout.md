@@ -51,3 +51,86 @@ before the SOB trace line, inside the model's band of four ticks around
 the freeze. The local freeze and clear follow the core's acceptance of the
 SOB through a bus synchronizer, so the model's band now starts at the SOB
 line; both runs of the case pass again, and the model tests pass (849).
+
+## make full of c6f6ecd
+
+`make full FULL_JOBS=8` started on 2026-12-25 at 03:26 on a fresh clone of
+c6f6ecd with an empty build folder. `make coverage-kept` and
+`make -j2 netlist-smoke-kept-A netlist-smoke-kept-B` ran by hand in the
+same clone at the lowest priority once both variants were synthesized, so
+that `make full` keeps their results, and the CI run of c6f6ecd shared the
+machine for its first 26 minutes (`runs/ci.md`).
+
+### A
+
+Every A seed met every clock, setup and hold (`flow/timing_summary.py`),
+in MHz:
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 |
+|---|---|---|---|---|---|
+| core_clk | 80 | 84.05 | 84.87 | 89.84 | 90.32 |
+| local_clk | 125 | 127.52 | 132.89 | 129.87 | 136.86 |
+| rx_clk 0 to 6, slowest | 125 | 151.42 (port 1) | 138.29 (port 1) | 147.28 (port 4) | 160.93 (port 4) |
+| ttc_clk | 40 | 71.99 | 71.80 | 64.65 | 68.72 |
+| HeAP, s | | 3,964 | 6,839 | 6,971 | 5,247 |
+| router2 iterations | | 92 | 62 | 87 | 67 |
+
+Worst local_clk paths:
+
+| Run | Path | Logic, routing |
+|---|---|---|
+| A s1 | farm packetizer, `tick_count` through the age subtraction and compare carry chains into the frame choice | 2.17, 5.67 ns |
+| A s2 | MDIO master 1, MDC into the core state synchronizer's enable | 0.94, 6.59 ns |
+| A s3 | farm port reset into the local scaler bank's reset | 0.68, 7.02 ns |
+| A s4 | SOB news strobe into the copy FIFO's read pointer enable | 1.29, 6.01 ns |
+
+Neither the packetizer's scan nor the transmit MAC's header selection is a
+worst path on any A seed. The crossing check (16 of 16 rows with paths, 0
+unlisted crossings, 0 failures) and the interface timing check (PASS; TTC
+outputs 2.49 ns setup and 12.48 ns hold, TTC inputs 5.43 ns setup or more,
+RGMII receive setup 0.45 ns) were run by hand on all four A runs with the
+commands of `make full`. `ecppack --compress` of A seed 1 gives 1,291,813
+bytes, SHA-256 `03f9c18bcc5d0abad4252bde30877d84f0b5dd8d131d9277db40007795746086`.
+
+Resources of A seed 1 (`python3 flow/resources.py`): 39,028 LUT4 sites
+(46.7 %), 1,416 of them distributed RAM, 39,948 flip-flops (47.8 %), 122
+block RAMs; 451 LUT4 sites fewer and 338 flip-flops more than on 7785fea,
+the transmit MACs' header selection. `runs/placement_A.png` is drawn from
+this run.
+
+### Coverage and netlist smoke case
+
+`make coverage-kept`: A 96.3 % (3,704 of 3,846 lines), B 96.3 % (3,741 of
+3,884), merged 96.4 % (3,751 of 3,892), every uncovered line with its
+reason, PASS in 1,485 s. `make netlist-smoke-kept-A netlist-smoke-kept-B`:
+netlist and RTL outputs identical, A PASS in 3,124 s and B in 4,031 s.
+
+### B core placements
+
+| Seed | Attempt | Tiles with 7 or 8 core LUTs | Verdict (limit 1,490) |
+|---|---|---|---|
+| 1 | seed 1 | 1,490 | taken |
+| 2 | seed 2 | 1,563 | packed |
+| 2 | seed 12 | 1,543 | packed |
+| 3 | seed 3 | 1,583 | packed |
+| 3 | seed 13 | 1,613 | packed |
+| 4 | seed 4 | 1,475 | taken |
+
+### B locked runs stalled
+
+B seeds 1 and 4, with A seed 1's shell and these core placements locked,
+stalled in router2. Overused wires by iteration (`iter=` lines):
+
+| Run | 5 | 10 | 20 | Lowest | Last |
+|---|---|---|---|---|---|
+| B s1 (core 1,490) | 14,497 | 5,721 | 3,404 | 3,404 at 20 | 4,094 at 25 |
+| B s4 (core 1,475) | 14,694 | 5,409 | 2,574 | 2,492 at 21 | 4,836 at 32 |
+| B s1 of 7785fea (core 1,353), for comparison | 12,121 | 2,770 | 517 | routed | |
+
+Both climbed with timing failures after their lowest point, as every
+stalled run of `runs/spy_floorplan.md` and `runs/local_clk.md` did, and
+both were stopped by hand at 06:16. With these two, every core placement
+of 1,475 or more full tiles stalled, and every one of 1,437 or fewer in
+the committed band routed or came close (1,347, 1,353, 1,374, 1,376,
+1,381, 1,389, 1,431 and 1,437 routed). The limit of `flow/core_packing.py`
+is therefore lowered from 1,490 to 1,450.
