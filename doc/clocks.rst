@@ -430,10 +430,11 @@ and a marker 2. The last word of a record, which carries the burst number
 for the packetizer, is written on the edge W that commits its slot, and
 ``wr_gray`` steps on that edge. The slot count
 passes the two stages of ``u_wr_ptr`` on R1 and R1 + T_r. The packetizer
-scans the new slot on R1 + 2 T_r, which also loads ``settle`` with 3, and it
-chooses a frame only when ``settle`` has counted down to zero. The first
-read address is thus loaded on R1 + 6 T_r, and the block reads the word on
-R1 + 7 T_r at the earliest.
+registers the new slot's flags and its compare with the slot count on
+R1 + 2 T_r and scans the slot on R1 + 3 T_r, which also loads ``settle``
+with 3, and it chooses a frame only when ``settle`` has counted down to
+zero. The first read address is thus loaded on R1 + 7 T_r, and the block
+reads the word on R1 + 8 T_r at the earliest.
 
 A block RAM keeps the word inside the block until its own read clock takes
 it, so no routed path lies between the write and the read. nextpnr times

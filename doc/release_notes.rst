@@ -7,10 +7,9 @@ Release 1.2
 Release 1.2 mends eight defects of release 1.1 that were found in
 simulation at the top-level ports, and corrects the documents where they
 were false, silent or at odds. It adds no feature. Its RTL and
-constraints are those of commit 7785fea, and every figure below names the
-run that made it. On that RTL A closes and B misses local_clk on its
-committed seed, so no commit is named release 1.2 yet, and the README
-says what is open.
+constraints are those of commit c6f6ecd, and every figure below names the
+run that made it. On that RTL A closes and B is not closed, so no commit
+is named release 1.2 yet, and the README says what is open.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,6 +41,12 @@ passes on this one (``runs/release12_defects.md``).
 * The control endpoint is told when a receive reset of port 6 empties its
   FIFO and drops the request that it was reading, without a response
   (``rx6_clock_loss_request``).
+* Timing: the farm packetizer's scan acts on registered slot flags and
+  pointer compares, and the transmit MACs select each header byte in two
+  registered steps; the frames on the wire are unchanged, and a record
+  joins its frame a cycle later (``runs/release12_relayout.md``).
+* Flow: a core placement of B with more than 1,450 logic tiles of seven
+  or eight core LUTs is placed again (floorplan, section Shell lock).
 * Documents: the records lost at a TTC PLL loss of lock, the searched bit
   of the reference's own stream field, the first copy number, trigger
   records cut by a core reset, the SOB lock-out boundary in ticks, the
@@ -53,45 +58,49 @@ passes on this one (``runs/release12_defects.md``).
 Timing
 ~~~~~~
 
-``make full`` of 7785fea in two passes, in MHz, hold met on every routed
-run (``runs/release12_full.md``):
+``make full`` of c6f6ecd on a fresh clone, in MHz, hold met on every
+routed run (``runs/release12_relayout.md``):
 
-============ ====== ====== ====== ====== ====== ====== ====== ====== ======
-Clock        Target A s1   A s2   A s3   A s4   B s1   B s2   B s3   B s4
-============ ====== ====== ====== ====== ====== ====== ====== ====== ======
-core_clk     80     83.63  94.92  --     86.02  81.37  --     84.82  83.26
-local_clk    125    127.53 129.48 --     129.65 123.99 --     128.73 122.94
-rx_clk, low  125    142.88 137.51 --     136.05 150.81 --     140.19 149.88
-ttc_clk      40     61.93  68.12  --     70.23  66.43  --     69.09  70.34
-============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+============ ====== ====== ====== ====== ======
+Clock        Target A s1   A s2   A s3   A s4
+============ ====== ====== ====== ====== ======
+core_clk     80     84.05  84.87  89.84  90.32
+local_clk    125    127.52 132.89 129.87 136.86
+rx_clk, low  125    151.42 138.29 147.28 160.93
+ttc_clk      40     71.99  71.80  64.65  68.72
+============ ====== ====== ====== ====== ======
 
-A meets every clock on seeds 1, 2 and 4 and is closed. B meets every clock
-on seed 3 and misses local_clk on seeds 1 and 4, so it is not closed. The
-miss on seed 1 is a new path in the farm packetizer, whose first-of-burst
-stop put six LUT levels into the clock enable of its scan pointer. A
-seed 3 had not finished under the raised time limit when these figures
-were taken, and B seed 2 was not run again. The shell comparison
-(59,076 shell cells), the crossing check and the interface timing check
-passed on every routed run.
+A meets every clock on all four seeds and is closed; its crossing and
+interface timing checks pass on all four runs, and seed 1 packs into
+1,291,813 bytes (SHA-256 ``03f9c18b...``). B is not closed: its locked
+runs of seeds 1 and 4 stalled in router2 on core placements of 1,490 and
+1,475 full tiles, which the packing limit of then (1,490) let through,
+and its other core placements were packed. The limit is now 1,450, and
+B's core placements and locked runs are still to be made under it.
+
+On the first layout of the mends (7785fea, ``runs/release12_full.md``), A
+met every clock on seeds 1, 2 and 4, and B on seed 3 only: local_clk
+missed on B seed 1 (123.99 MHz) in the packetizer's scan enable, six LUT
+levels, and on B seed 4 (122.94 MHz) in the transmit MAC's header byte
+selection, the two paths that c6f6ecd shortens.
 
 Verification
 ~~~~~~~~~~~~
 
 * Top-level cases: 144 of 146 case runs match the model with zero
-  differences on abb5064, the other two being the listed miss
+  differences on c6f6ecd, the other two being the listed miss
   ``sob_without_eob_beam`` in both variants. Every case now also checks
   the PHY resets and the TTC messages on the pins, a record for every
   TTC message, the candidate rule and farm frames of one burst.
 * Line coverage by the top-level cases: A 96.3 %, B 96.3 %, merged
   96.4 %, every uncovered line with its reason (``make coverage-kept`` on
-  2361b77, ``runs/release12_full.md``).
-* The smoke case on the synthesized netlists of 7785fea's RTL matches the
-  model and the RTL (2,660 s for A, 3,552 s for B).
-* CI passed again on f01ed8c, with the crossing check's changes, in
-  1,134 s (``runs/ci.md``).
-* CI passed on a clean clone of abb5064 in 1,447 s beside ``make full``,
-  with 29 drawn planted faults and one written by hand caught and drawn
-  row 17 equivalent (``runs/ci.md``).
+  the clone of ``make full`` of c6f6ecd).
+* The smoke case on the synthesized netlists of c6f6ecd matches the
+  model and the RTL (3,124 s for A, 4,031 s for B).
+* CI passed on a clean clone of c6f6ecd in 1,565 s beside ``make full``,
+  with 29 drawn planted faults and one written by hand caught, drawn row
+  17 equivalent, and the four-state run of both variants
+  (``runs/ci.md``).
 
 Release 1.1
 -----------

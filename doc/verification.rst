@@ -1874,18 +1874,18 @@ the check now fails on that run's coverage files and passes with the entry
 renamed (``python3 flow/coverage.py --reuse``).
 
 The figures below come from ``make coverage-kept`` (``python3
-flow/coverage.py --jobs 2 --jobs-build 2``) on commit 2361b77, whose RTL is
-that of release 1.2, with the 74 cases of that commit, in 531 s beside
-place-and-route runs. The run before it, on 380b237, failed on the reason
-for the clock monitor's missing-clock line, which ``rx6_clock_loss_request``
-now covers, and the reason was removed.
+flow/coverage.py --jobs 2 --jobs-build 2``) on commit c6f6ecd, the RTL of
+release 1.2, with its 74 cases, in 1,485 s beside place-and-route runs. A
+run on 380b237 failed on the reason for the clock monitor's missing-clock
+line, which ``rx6_clock_loss_request`` now covers, and the reason was
+removed.
 
 ======== ================ =======
 Build    Lines covered    Share
 ======== ================ =======
-A        3,688 of 3,830   96.3 %
-B        3,725 of 3,868   96.3 %
-Merged   3,735 of 3,876   96.4 %
+A        3,704 of 3,846   96.3 %
+B        3,741 of 3,884   96.3 %
+Merged   3,751 of 3,892   96.4 %
 ======== ================ =======
 
 The 141 uncovered lines of the merged run fall into these groups.

@@ -89,14 +89,14 @@ Release 1.2 mends eight defects of release 1.1 that were found in
 simulation at the top-level ports, and corrects the documents where a
 reader of the interface and the operations guide found them false, silent
 or at odds. It adds no feature. Its RTL and constraints are those of
-commit 7785fea. `make full` started on a fresh clone of 7785fea with an
-empty build folder, and the clone was moved to 2361b77, which changes the
-model, cases, unit benches, coverage reasons and documents only, before
-the coverage run and the netlist smoke case (`runs/release12_full.md`).
-A closes on that layout and B does not: B misses local_clk on its
-committed seed (see Open below), so no commit is named release 1.2, and
-the release notes' section Release 1.2 (`doc/release_notes.rst`) lists
-its changes.
+commit c6f6ecd, which also shortens the two local_clk paths that missed in
+the first layout of the mends (7785fea, `runs/release12_full.md`).
+`make full` of c6f6ecd on a fresh clone with an empty build folder
+(`runs/release12_relayout.md`) closes A on all four seeds, and B's locked
+runs stalled in router2 on core placements that the flow's packing limit
+let through, so B is not closed (see Open below). No commit is named
+release 1.2, and the release notes' section Release 1.2
+(`doc/release_notes.rst`) lists its changes.
 
 What changed at the ports (each with a case that fails on the RTL of
 release 1.1 and passes now, `runs/release12_defects.md`):
@@ -122,48 +122,50 @@ release 1.1 and passes now, `runs/release12_defects.md`):
 
 Met:
 
-- A closes on the RTL of 7785fea: seeds 1, 2 and 4 meet every clock,
-  setup and hold (local_clk 127.53, 129.48 and 129.65 MHz, core_clk 83.63
-  MHz and more), with no `--timing-allow-fail`; the shell is placed in A
-  seed 1 (`runs/release12_full.md`).
-- B seed 3, locked to A's shell, meets every clock (local_clk 128.73 MHz,
-  core_clk 84.82 MHz). The shell comparison passes on B seeds 1, 3 and 4
-  (59,076 shell cells, none moved), and the crossing check and the
-  interface timing check pass on all six routed runs.
+- A closes on the RTL of c6f6ecd: seeds 1 to 4 meet every clock, setup
+  and hold (local_clk 127.52, 132.89, 129.87 and 136.86 MHz, core_clk
+  84.05 to 90.32 MHz), with no `--timing-allow-fail`; the shell is placed
+  in A seed 1. The crossing check and the interface timing check pass on
+  all four A runs, run by hand with the commands of `make full`, and A
+  seed 1 packs into a bitstream of 1,291,813 bytes
+  (`runs/release12_relayout.md`).
+- Neither the farm packetizer's scan nor the transmit MAC's header byte
+  selection, the two paths that missed on B in the first layout, is the
+  worst local_clk path of any A seed. Out of context the trigger path
+  meets local_clk at 183.32 and 196.54 MHz and the transmit MAC of port 5
+  at 231.05 MHz, against 167 (`runs/release12_relayout.md`).
 - Line coverage 96.3 % (A), 96.3 % (B), 96.4 % merged, every uncovered
   line with its reason, and the netlist smoke case passes for both
-  variants (A in 2,660 s, B in 3,552 s), run by `make coverage-kept` and
+  variants (A in 3,124 s, B in 4,031 s), run by `make coverage-kept` and
   `make netlist-smoke-kept-A netlist-smoke-kept-B` on the clone of
-  `make full` while its place-and-route ran, which `make full` keeps
-  (`runs/release12_full.md`).
-- `python3 tb/run_case.py --all` passes 144 of 146 case runs on abb5064,
+  `make full` of c6f6ecd, which `make full` keeps.
+- `python3 tb/run_case.py --all` passes 144 of 146 case runs on c6f6ecd,
   the other two being the listed miss `sob_without_eob_beam`; each of the
   nine new cases fails on the RTL of release 1.1 with the checks of this
   release (`runs/release12_defects.md`).
-- CI on a clean clone of abb5064 with an empty HOME passed in 1,447 s
+- CI on a clean clone of c6f6ecd with an empty HOME passed in 1,565 s
   beside `make full` (`runs/ci.md`): 144 of 146 case runs, 29 drawn
   planted faults and one written by hand caught, drawn row 17 equivalent,
-  and the four-state run of both variants; CI of f01ed8c, with the
-  crossing check's changes, passed in 1,134 s.
+  the four-state run of both variants and packing of both variants.
 
 Open:
 
 - The full 4.3 s bursts were not run again on the mended RTL; the burst
   figures of release 1.1 are of its own RTL.
-- B is not closed: local_clk misses on the committed seed 1 (123.99 MHz)
-  and on seed 4 (122.94 MHz). Seed 1's worst path is new: the farm
-  packetizer's first-of-burst stop put the slot's flags and a compare of
-  `scan` with `pointer` into the clock enable of `scan`, six LUT levels
-  (1.48 ns logic, 6.59 ns routing). The fix for the next layout is to
-  register those flags with `scan` and compute the compare a cycle
-  ahead; it was not made, because it needs a new layout of both
-  variants. Seed 4's path has the five LUT levels of the transmit MAC's
-  header byte selection, as in release 1.1 (`runs/release12_full.md`).
-- In the first pass of `make full`, A seeds 1, 3 and 4 and B's core
-  placement of seed 2 reached the old limit of 5,400 s while placing; A
-  seed 1 was run again under the new limit of 9,000 s, two B core
-  placements finished after their time-out wrappers were stopped by hand,
-  and B seed 2 has no figures.
+- B is not closed. In `make full` of c6f6ecd, B's core placements of
+  seeds 1 and 4 held 1,490 and 1,475 logic tiles with seven or eight core
+  LUTs, under the packing limit of then, 1,490, and router2 stalled on both
+  locked runs (lowest 3,404 and 2,492 overused wires at iterations 20 and
+  21, then climbing); both were stopped by hand. The core placements of
+  seeds 2, 12, 3 and 13 were packed (1,543 to 1,613) and placed again
+  with seeds 22 and 23, which had not finished when these figures were
+  taken. Every placement of 1,437 or fewer full tiles in the committed band
+  has routed, so the limit is now 1,450 (fb3fd40), and B's core placements
+  and locked runs have to be made again under it
+  (`runs/release12_relayout.md`). B on the first layout of the mends
+  (7785fea) met every clock on seed 3 only (`runs/release12_full.md`).
+- B's shell comparison, crossing check and interface timing check have no
+  routed B run of c6f6ecd to read, and B has no bitstream of c6f6ecd.
 - The PHY hold's simulation assertion fires only when the MAC ignores the
   hold altogether; a hold released one cycle early is caught by the pin
   monitor of the testbench alone. The monitor has no exception for a base
@@ -311,10 +313,10 @@ What is open is listed under Status, section Open, with its reason.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and name their
-commit. The full-size figures of the current RTL, that of 7785fea with
+commit. The full-size figures of the current RTL, that of c6f6ecd with
 the mends of release 1.2, are those of `make full` in
-`runs/release12_full.md`: A closes, and B misses local_clk on its
-committed seed. The figures of release 1.1 come from `make full` of
+`runs/release12_relayout.md`: A closes on all four seeds, and B's locked
+runs stalled in router2 on packed core placements. The figures of release 1.1 come from `make full` of
 121fe78 (`runs/release11_full.md`), and the release 1.0 figures kept below
 name their runs.
 
@@ -335,7 +337,21 @@ with the figures that no source on this machine gives marked assumed
 
 ### Timing
 
-The RTL of 7785fea (release 1.2 mends), `make full` in two passes, in MHz,
+The RTL of c6f6ecd (release 1.2), `make full` on a fresh clone, in MHz,
+hold met on every routed run; A seed 1 places the shell, and B's locked
+runs of seeds 1 and 4 stalled in router2 and were stopped
+(`runs/release12_relayout.md`):
+
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B |
+|---|---|---|---|---|---|---|
+| core_clk | 80 | 84.05 | 84.87 | 89.84 | 90.32 | not routed |
+| local_clk | 125 | 127.52 | 132.89 | 129.87 | 136.86 | |
+| rx_clk 0 to 6, slowest | 125 | 151.42 | 138.29 | 147.28 | 160.93 | |
+| ttc_clk | 40 | 71.99 | 71.80 | 64.65 | 68.72 | |
+
+Resources of A seed 1: 39,028 LUT4 sites (46.7 %) and 39,948 flip-flops.
+
+The RTL of 7785fea (first layout of the mends), `make full` in two passes, in MHz,
 hold met on every routed run; A seed 1 places the shell and every B run
 has it locked (`runs/release12_full.md`):
 
@@ -421,7 +437,7 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
 - 144 of the 146 top-level case runs (74 cases, 72 of them in both
   variants) match the model with zero differences, and the other two are
   listed misses (see Open); `python3 tb/run_case.py --all` on commit
-  abb5064. The cases cover full-rate traffic on all five
+  c6f6ecd. The cases cover full-rate traffic on all five
   streams, the late edge, consecutive inserts to one slot, a control
   primitive with a RICH partner, bad frames, CHOKE, BUSY (also held for
   1.05 ms), drifting clocks, ARP, a reset of each clock domain alone in
@@ -458,7 +474,7 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
   FIFO, crossing, the TTC block and the PHYs in every case
   (`doc/verification.rst`, section Resets).
 - Line coverage of the RTL by the top-level cases: A 96.3 %, B 96.3 %,
-  merged 96.4 % (`make coverage-kept` on 2361b77, the RTL of release
+  merged 96.4 % (`make coverage-kept` on c6f6ecd, the RTL of release
   1.2); every uncovered line has a reason, and the check fails on a line
   without one or on a reason that names no line.
 - Interface timing from routed figures on every run of `make full`
@@ -527,6 +543,8 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
 
 ### Open
 
+- Release 1.2: B is not closed on the RTL of c6f6ecd; the section Release
+  1.2, list Open, gives the runs and what is left to do.
 - The timing data that nextpnr uses give the global clock network no
   delay and have no figure for the PLL's static phase offset or the DELAYG
   taps. These are assumed in the interface budgets; the insertion delay of
