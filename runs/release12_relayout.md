@@ -38,6 +38,17 @@ net names that synthesis left do not name the register. The trigger
 path's core_clk figure on seed 1 is lower than before with no change in
 core_clk logic; it is the spread of a new placement.
 
+## Assertions seen to fire
+
+Each of the two new simulation assertions of the packetizer was seen to
+fire on a fault planted by hand in a worktree of c6f6ecd, with the case
+`farm_frame_next_burst` in A:
+
+| Planted fault | Message |
+|---|---|
+| `look_ok` held at 1, so the scan acts on flags of the slot before | `l0tp_farm_packetizer.sv:471: ... scan stepped on stale slot flags` (17 times), and the compare finds frames that mix bursts |
+| `at_pointer` held at 1 | `l0tp_farm_packetizer.sv:473: ... scan resumed on a stale pointer compare`, and a frame leaves before its flush rule allows |
+
 ## Cases
 
 `python3 tb/run_case.py --all --jobs 10` on the change: 142 of 146 passed.
