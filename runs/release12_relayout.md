@@ -145,3 +145,45 @@ of 1,475 or more full tiles stalled, and every one of 1,437 or fewer in
 the committed band routed or came close (1,347, 1,353, 1,374, 1,376,
 1,381, 1,389, 1,431 and 1,437 routed). The limit of `flow/core_packing.py`
 is therefore lowered from 1,490 to 1,450.
+
+### End of make full
+
+`make full` ended at 07:29 with `full: FAILED`. It kept the coverage run
+and both netlist smoke cases, found no routed B run for the shell
+comparison (which then failed for want of a run to compare), and gave:
+
+    closure: A met on seeds 1, 2, 3, 4, not met on none (committed seed 1): closed
+    closure: B met on seeds none, not met on 1, 2, 3, 4 (committed seed 1): not closed
+    closure: FAIL
+
+Seeds 2 and 3 of B took their least packed core placements after three
+packed attempts each (seed 22: 1,517; seed 23: 1,505), and their locked
+runs stalled as well (lowest 5,788 overused wires at iteration 15 and
+2,980 at 21, then climbing); both were stopped by hand at 07:27.
+
+## B under the limit of 1,450
+
+The core placements of seeds 11, 14 and 24 were made by hand with the
+command that `flow/core_place.sh` runs (the options of `make core-place`,
+`L0TP_SHELL_WINDOWS=1`), because `make full` places the seed plus 10 only
+after the seed itself is found packed, and copied with the attempts of
+`make full` into the core placement folders of fb3fd40, where
+`make pnr-run VARIANT=B SEED=1` judged them with the new limit:
+
+    core_packing: 1490 tiles with 7 or 8 core LUTs of 17790 LUTs, limit 1450, PACKED
+    core_place: seed 1 packed, placing again
+    core_packing: 1413 tiles with 7 or 8 core LUTs of 17790 LUTs, limit 1450, PASS
+    core_place: attempt-11 (1413 full tiles) taken for seed 1
+
+| Seed | Attempts (full tiles) | Verdict |
+|---|---|---|
+| 1 | 1: 1,490; 11: 1,413 | seed 11 taken |
+| 4 | 4: 1,475; 14: 1,557; 24: placing at the end of the session | |
+
+B seed 1 with that core routed down to 553 overused wires at iteration 20,
+113 at 40 and 22 at 155, where the earlier runs of a core under 1,440
+routed, and then the timing-driven rip-up drove it back up with many
+timing failures: 125 at iteration 185 (1,269 failing arcs), 109 at 205.
+It was still routing when the session ended. The same churn stopped B
+seed 3 of release 1.1 after 75 wires (`runs/release11_full.md`); the
+packing limit does not catch it.
