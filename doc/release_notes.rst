@@ -75,8 +75,11 @@ interface timing checks pass on all four runs, and seed 1 packs into
 1,291,813 bytes (SHA-256 ``03f9c18b...``). B is not closed: its locked
 runs of seeds 1 and 4 stalled in router2 on core placements of 1,490 and
 1,475 full tiles, which the packing limit of then (1,490) let through,
-and its other core placements were packed. The limit is now 1,450, and
-B's core placements and locked runs are still to be made under it.
+and seeds 2 and 3 found every attempt packed and stalled on the least
+packed. Under the new limit of 1,450, seed 1 took a placement of 1,413
+full tiles, whose locked run came down to 22 overused wires and then
+churned under the timing-driven rip-up without finishing; seed 4 had no
+placement under the limit yet.
 
 On the first layout of the mends (7785fea, ``runs/release12_full.md``), A
 met every clock on seeds 1, 2 and 4, and B on seed 3 only: local_clk

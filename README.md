@@ -155,15 +155,21 @@ Open:
 - B is not closed. In `make full` of c6f6ecd, B's core placements of
   seeds 1 and 4 held 1,490 and 1,475 logic tiles with seven or eight core
   LUTs, under the packing limit of then, 1,490, and router2 stalled on both
-  locked runs (lowest 3,404 and 2,492 overused wires at iterations 20 and
-  21, then climbing); both were stopped by hand. The core placements of
-  seeds 2, 12, 3 and 13 were packed (1,543 to 1,613) and placed again
-  with seeds 22 and 23, which had not finished when these figures were
-  taken. Every placement of 1,437 or fewer full tiles in the committed band
-  has routed, so the limit is now 1,450 (fb3fd40), and B's core placements
-  and locked runs have to be made again under it
-  (`runs/release12_relayout.md`). B on the first layout of the mends
-  (7785fea) met every clock on seed 3 only (`runs/release12_full.md`).
+  locked runs (lowest 3,404 and 2,492 overused wires, then climbing).
+  Seeds 2 and 3 found every attempt packed and took the least packed
+  (1,517 and 1,505), and their locked runs stalled too. Every placement
+  of 1,437 or fewer full tiles in the committed band had routed, so the
+  limit is now 1,450 (fb3fd40). Under it, seed 1 takes seed 11's
+  placement (1,413); its locked run came down to 22 overused wires at
+  iteration 155 and then churned between about 15 and 130 under the
+  timing-driven rip-up, with hundreds of failing arcs, and had not
+  finished at iteration 397 when these figures were taken. Seed 4's
+  attempts 4 and 14 are packed (1,475 and 1,557), and seed 24 was still
+  placing (`runs/release12_relayout.md`). What is left: a routed B run of
+  the committed seed and of one other, which needs a cure for the rip-up
+  churn on near-routed placements, not only the packing limit. B on the
+  first layout of the mends (7785fea) met every clock on seed 3 only
+  (`runs/release12_full.md`).
 - B's shell comparison, crossing check and interface timing check have no
   routed B run of c6f6ecd to read, and B has no bitstream of c6f6ecd.
 - The PHY hold's simulation assertion fires only when the MAC ignores the

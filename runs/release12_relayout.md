@@ -180,10 +180,13 @@ after the seed itself is found packed, and copied with the attempts of
 | 1 | 1: 1,490; 11: 1,413 | seed 11 taken |
 | 4 | 4: 1,475; 14: 1,557; 24: placing at the end of the session | |
 
-B seed 1 with that core routed down to 553 overused wires at iteration 20,
-113 at 40 and 22 at 155, where the earlier runs of a core under 1,440
-routed, and then the timing-driven rip-up drove it back up with many
-timing failures: 125 at iteration 185 (1,269 failing arcs), 109 at 205.
-It was still routing when the session ended. The same churn stopped B
-seed 3 of release 1.1 after 75 wires (`runs/release11_full.md`); the
-packing limit does not catch it.
+B seed 1 with that core came down to 553 overused wires at iteration 20,
+113 at 40 and 22 at 155, as fast as the runs of earlier cores under 1,440
+that routed, and then the timing-driven rip-up drove it back up with many
+failing arcs: 125 at iteration 185 (1,269 failing arcs), 14 at 275, 82 at
+397 (339 failing arcs). It had not finished when this record was written.
+The same churn stopped B seed 3 of release 1.1 after 75 wires
+(`runs/release11_full.md`); the packing limit does not catch it.
+
+`runs/placement_B.png` is still drawn from B seed 1 of 7785fea; no B run
+of c6f6ecd has routed.
