@@ -129,8 +129,9 @@ Resources of the committed seed (`python3 flow/resources.py`):
 
 Both variants take 771 LUT4 sites and 608 flip-flops more than in release
 1.1, all of it in the shell, mostly the core scaler bank's wider counters.
-`runs/placement_A.png` and `runs/placement_B.png` are drawn from seed 1 of
-this run by `flow/placement_png.py`.
+`runs/placement_B.png` is drawn from B seed 1 of this run by
+`flow/placement_png.py`; `runs/placement_A.png` is drawn from A seed 1 of
+c6f6ecd (`runs/release12_relayout.md`).
 
 
 ## Checks
