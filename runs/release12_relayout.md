@@ -168,7 +168,8 @@ command that `flow/core_place.sh` runs (the options of `make core-place`,
 `L0TP_SHELL_WINDOWS=1`), because `make full` places the seed plus 10 only
 after the seed itself is found packed, and copied with the attempts of
 `make full` into the core placement folders of fb3fd40, where
-`make pnr-run VARIANT=B SEED=1` judged them with the new limit:
+`make pnr-run VARIANT=B SEED=1` and `SEED=4` judged them with the new
+limit:
 
     core_packing: 1490 tiles with 7 or 8 core LUTs of 17790 LUTs, limit 1450, PACKED
     core_place: seed 1 packed, placing again
@@ -178,13 +179,15 @@ after the seed itself is found packed, and copied with the attempts of
 | Seed | Attempts (full tiles) | Verdict |
 |---|---|---|
 | 1 | 1: 1,490; 11: 1,413 | seed 11 taken |
-| 4 | 4: 1,475; 14: 1,557; 24: placing at the end of the session | |
+| 4 | 4: 1,475; 14: 1,557; 24: 1,424 | seed 24 taken |
 
 B seed 1 with that core came down to 553 overused wires at iteration 20,
 113 at 40 and 22 at 155, as fast as the runs of earlier cores under 1,440
 that routed, and then the timing-driven rip-up drove it back up with many
 failing arcs: 125 at iteration 185 (1,269 failing arcs), 14 at 275, 82 at
-397 (339 failing arcs). It had not finished when this record was written.
+397 (339 failing arcs), the lowest 8 at iteration 323, and then 610 at 428
+and 1,189 at 434 (2,150 failing arcs), where it was stopped by hand at
+08:15.
 The same churn stopped B seed 3 of release 1.1 after 75 wires
 (`runs/release11_full.md`); the packing limit does not catch it.
 
