@@ -77,9 +77,9 @@ runs of seeds 1 and 4 stalled in router2 on core placements of 1,490 and
 1,475 full tiles, which the packing limit of then (1,490) let through,
 and seeds 2 and 3 found every attempt packed and stalled on the least
 packed. Under the new limit of 1,450, seed 1 took a placement of 1,413
-full tiles, whose locked run came down to 22 overused wires and then
-churned under the timing-driven rip-up without finishing; seed 4 had no
-placement under the limit yet.
+full tiles, whose locked run came down to 8 overused wires and then
+diverged under the timing-driven rip-up; seed 4's run on a placement of
+1,424 full tiles had not finished.
 
 On the first layout of the mends (7785fea, ``runs/release12_full.md``), A
 met every clock on seeds 1, 2 and 4, and B on seed 3 only: local_clk

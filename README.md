@@ -160,12 +160,12 @@ Open:
   (1,517 and 1,505), and their locked runs stalled too. Every placement
   of 1,437 or fewer full tiles in the committed band had routed, so the
   limit is now 1,450 (fb3fd40). Under it, seed 1 takes seed 11's
-  placement (1,413); its locked run came down to 22 overused wires at
-  iteration 155 and then churned between about 15 and 130 under the
-  timing-driven rip-up, with hundreds of failing arcs, and had not
-  finished at iteration 397 when these figures were taken. Seed 4's
-  attempts 4 and 14 are packed (1,475 and 1,557), and seed 24 was still
-  placing (`runs/release12_relayout.md`). What is left: a routed B run of
+  placement (1,413); its locked run came down to 8 overused wires at
+  iteration 323, churning under the timing-driven rip-up with hundreds
+  of failing arcs, and then diverged to 1,189 at iteration 434, where it
+  was stopped. Seed 4's attempts 4 and 14 are packed (1,475 and 1,557)
+  and it takes seed 24's placement (1,424), whose locked run was still
+  routing when these figures were taken (`runs/release12_relayout.md`). What is left: a routed B run of
   the committed seed and of one other, which needs a cure for the rip-up
   churn on near-routed placements, not only the packing limit. B on the
   first layout of the mends (7785fea) met every clock on seed 3 only
