@@ -164,8 +164,11 @@ Open:
   iteration 323, churning under the timing-driven rip-up with hundreds
   of failing arcs, and then diverged to 1,189 at iteration 434, where it
   was stopped. Seed 4's attempts 4 and 14 are packed (1,475 and 1,557)
-  and it takes seed 24's placement (1,424), whose locked run was still
-  routing when these figures were taken (`runs/release12_relayout.md`). What is left: a routed B run of
+  and it takes seed 24's placement (1,424), whose locked run had 2,634
+  overused wires at iteration 20, the course of the stalled runs, and was
+  still routing when these figures were taken; the packing count alone
+  does not tell a placement that routes from one that stalls
+  (`runs/release12_relayout.md`). What is left: a routed B run of
   the committed seed and of one other, which needs a cure for the rip-up
   churn on near-routed placements, not only the packing limit. B on the
   first layout of the mends (7785fea) met every clock on seed 3 only

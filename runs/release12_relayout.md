@@ -191,5 +191,13 @@ and 1,189 at 434 (2,150 failing arcs), where it was stopped by hand at
 The same churn stopped B seed 3 of release 1.1 after 75 wires
 (`runs/release11_full.md`); the packing limit does not catch it.
 
+B seed 4 with seed 24's core (1,424 full tiles), started at 08:05 with
+`make pnr-run VARIANT=B SEED=4`, had 13,453 overused wires at iteration 5,
+5,310 at 10, 3,043 at 15 and 2,634 at 20 at 08:37, the course of the
+stalled runs rather than that of seed 1's (553 at 20), and was still
+routing when this record was written. A placement under the limit can
+therefore still stall, and the count of full tiles alone does not tell
+the two apart.
+
 `runs/placement_B.png` is still drawn from B seed 1 of 7785fea; no B run
 of c6f6ecd has routed.
