@@ -132,7 +132,7 @@ LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 # stopped after four iterations with the core packed against the boundary
 # and router2 stalled (runs/full_stripes.md).
 core_place_hash = $(call hash,$(call pnr_opts,$(LOCKED_VARIANT)) $(PNR_EXTRA) $(1) windows=$(SHELL_WINDOWS) --no-route,flow/l0tp.lpf \
-  $(FLOORPLAN) flow/shell_lock.py flow/core_place.sh flow/core_packing.py)
+  $(FLOORPLAN) flow/shell_lock.py flow/core_place.sh flow/core_packing.py flow/core_congestion.py)
 core_place_dir  = $(BUILD)/pnr/$(LOCKED_VARIANT)-core-s$(1)-$(SHELL_HASH)-$(call core_hash,$(LOCKED_VARIANT))-$(call \
   core_place_hash,$(1))
 CORE_PLACE_DIR := $(call core_place_dir,$(SEED))
@@ -185,10 +185,11 @@ pnr: pnr-run
 	python3 flow/crossing_delays.py $(PNR_DIR) --netlist $(abspath $(JOIN_DIR)/joined.json) | tee $(PNR_DIR)/crossings.txt
 	python3 flow/io_timing.py $(PNR_DIR) | tee $(PNR_DIR)/io_timing.txt
 
-# The locked variant's core placement for one seed. A placement with more
-# logic tiles full of core LUTs than core_packing.py allows is set aside and
-# placed again with the seed plus 10, then plus 20, because such placements
-# stalled router2 (flow/core_place.sh, runs/local_clk.md).
+# The locked variant's core placement for one seed. A placement whose
+# estimated routing demand over the core band is over core_congestion.py's
+# limit is set aside and placed again with the seed plus 10, 20 and so on up
+# to plus 50, because such placements stalled router2 (flow/core_place.sh,
+# runs/b_congestion.md).
 core-place: $(call join_dir,$(LOCKED_VARIANT))/joined.json
 	@echo "== place $(LOCKED_VARIANT) without the lock for its core, seed $(SEED)"
 	mkdir -p $(CORE_PLACE_DIR)

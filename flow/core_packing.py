@@ -2,14 +2,15 @@
 """Packing of a core placement: logic tiles that hold seven or eight core LUTs.
 
 B's core is placed in a run of B without the lock, and that placement is
-locked for the run that routes. Every core placement with 1,475 or more
-such tiles stalled router2, and every one of 1,437 or fewer in the committed
-band routed or came close (runs/spy_floorplan.md, section Core placement
-packing; runs/local_clk.md; runs/release12_relayout.md). The limit lies
-between the two.
+locked for the run that routes. This count judged those placements up to
+release 1.2, with a limit of 1,450 tiles; a placement of 1,424 full tiles
+then stalled router2 and one of 1,413 came within 8 overused wires, so the
+count alone does not separate routable placements from the others
+(runs/release12_relayout.md). flow/core_congestion.py judges them now, and
+flow/core_place.sh writes this count beside its verdict for the record.
 
-Exit status 0 when the placement is under the limit, 3 when it is packed,
-and 1 when the file cannot be read or holds no LUT of the core.
+Exit status 0 when the count is within the limit, 3 when it is over, and
+1 when the file cannot be read or holds no LUT of the core.
 """
 
 import argparse
