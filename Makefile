@@ -112,9 +112,15 @@ FLOORPLAN := flow/floorplan.py flow/shell_cells.py
 # seeds of e795b4a and none of e5ae4ec, with 82 % more wire on the boundary
 # nets than B placed whole; with it, and router2's rip-up, B locked to A's
 # shell met every clock on all four seeds of 775d6c7 (runs/shell_in_a.md).
+# A's committed seed is the run that places the shell, so that the two
+# committed builds share it; B's committed seed is its own. With the shell
+# of A seed 1 of c6f6ecd, B seed 1 came within 8 overused wires and churned
+# under the rip-up, and with that of A seed 2 the same core placement met
+# every clock (runs/b_congestion.md).
 SHELL_VARIANT  := A
 LOCKED_VARIANT := B
-COMMITTED_SEED := 1
+COMMITTED_SEED_A := 2
+COMMITTED_SEED_B := 1
 SHELL_WINDOWS  := 1
 export L0TP_SHELL_WINDOWS := $(SHELL_WINDOWS)
 locked    = $(filter $(LOCKED_VARIANT),$(1))
@@ -122,7 +128,7 @@ lock_inputs = $(if $(call locked,$(1)),flow/shell_pairing.py flow/shell_lock.py)
 pnr_hash  = $(call hash,$(call pnr_opts,$(1)) $(PNR_EXTRA) $(2) windows=$(SHELL_WINDOWS) $(if $(call locked,$(1)),$(notdir $(LOCK_DIR)) \
   $(notdir $(call core_place_dir,$(2)))),flow/l0tp.lpf $(FLOORPLAN) $(call lock_inputs,$(1)))
 pnr_dir   = $(BUILD)/pnr/$(1)-s$(2)-$(SHELL_HASH)-$(call core_hash,$(1))-$(call pnr_hash,$(1),$(2))
-LOCK_DIR  := $(call pnr_dir,$(SHELL_VARIANT),$(COMMITTED_SEED))
+LOCK_DIR  := $(call pnr_dir,$(SHELL_VARIANT),$(COMMITTED_SEED_$(SHELL_VARIANT)))
 LOCK_FILE := $(LOCK_DIR)/shell_placement.json
 
 # The locked variant's core is placed in a run of the whole of that variant
@@ -203,7 +209,7 @@ core-place: $(call join_dir,$(LOCKED_VARIANT))/joined.json
 shell-lock: $(LOCK_FILE)
 
 $(LOCK_FILE):
-	$(MAKE) --no-print-directory pnr-run VARIANT=$(SHELL_VARIANT) SEED=$(COMMITTED_SEED)
+	$(MAKE) --no-print-directory pnr-run VARIANT=$(SHELL_VARIANT) SEED=$(COMMITTED_SEED_$(SHELL_VARIANT))
 	python3 flow/shell_lock.py extract $(LOCK_DIR)/routed.json $@
 
 # pack only, to show that the design fits the device
@@ -294,8 +300,8 @@ pnr-dir:
 # the die in four threads whatever --threads says, so two runs at once keep
 # the target within eight cores.
 FULL_JOBS ?= 2
-FULL_RUNS := full-pnr-$(SHELL_VARIANT)-$(COMMITTED_SEED) $(foreach s,$(SEEDS),full-core-$(s)) \
-  $(foreach s,$(filter-out $(COMMITTED_SEED),$(SEEDS)),full-pnr-$(SHELL_VARIANT)-$(s)) \
+FULL_RUNS := full-pnr-$(SHELL_VARIANT)-$(COMMITTED_SEED_$(SHELL_VARIANT)) $(foreach s,$(SEEDS),full-core-$(s)) \
+  $(foreach s,$(filter-out $(COMMITTED_SEED_$(SHELL_VARIANT)),$(SEEDS)),full-pnr-$(SHELL_VARIANT)-$(s)) \
   $(foreach s,$(SEEDS),full-locked-$(s))
 TIMING_MISSES := flow/timing_misses.txt
 CLOSURE_FILE  := $(BUILD)/pnr/closure.txt
@@ -311,7 +317,7 @@ full:
 	$(MAKE) -k -j$(FULL_JOBS) --no-print-directory $(FULL_RUNS) || echo "full: not every run finished, see the verdicts below"; \
 	$(MAKE) --no-print-directory coverage-kept || status=1; \
 	$(MAKE) -k -j2 --no-print-directory netlist-smoke-kept-A netlist-smoke-kept-B || status=1; \
-	echo "== compare the shell placement of $(LOCKED_VARIANT) with $(SHELL_VARIANT), seed $(COMMITTED_SEED)"; \
+	echo "== compare the shell placement of $(LOCKED_VARIANT) with $(SHELL_VARIANT), seed $(COMMITTED_SEED_$(SHELL_VARIANT))"; \
 	routed=""; \
 	$(foreach s,$(SEEDS),if [ -f $(call pnr_dir,$(LOCKED_VARIANT),$(s))/routed.json ]; then \
 	  routed="$$routed $(call pnr_dir,$(LOCKED_VARIANT),$(s))/routed.json"; \
@@ -337,14 +343,15 @@ full:
 	    echo "io_timing: $(v) seed $(s): $$(tail -1 $(call pnr_dir,$(v),$(s))/io_timing.txt)"; \
 	    grep -E "worst|FAIL" $(call pnr_dir,$(v),$(s))/io_timing.txt || true; \
 	    [ "$$(cat $(call pnr_dir,$(v),$(s))/io_timing.status)" = 0 ] || status=1; fi; )) \
-	python3 flow/closure_check.py $(CLOSURE_FILE) --committed $(COMMITTED_SEED) --seeds $(SEEDS) || status=1; \
+	python3 flow/closure_check.py $(CLOSURE_FILE) --committed A=$(COMMITTED_SEED_A) B=$(COMMITTED_SEED_B) --seeds $(SEEDS) || status=1; \
 	$(foreach v,A B,\
-	  ecppack --compress $(call pnr_dir,$(v),$(COMMITTED_SEED))/routed.config $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit \
-	    && ls -l $(call pnr_dir,$(v),$(COMMITTED_SEED))/l0tp.bit || status=1; ) \
+	  ecppack --compress $(call pnr_dir,$(v),$(COMMITTED_SEED_$(v)))/routed.config \
+	    $(call pnr_dir,$(v),$(COMMITTED_SEED_$(v)))/l0tp.bit \
+	    && ls -l $(call pnr_dir,$(v),$(COMMITTED_SEED_$(v)))/l0tp.bit || status=1; ) \
 	if [ $$status -ne 0 ]; then echo "full: FAILED, see above"; fi; \
 	exit $$status
 
-full-lock: full-pnr-$(SHELL_VARIANT)-$(COMMITTED_SEED)
+full-lock: full-pnr-$(SHELL_VARIANT)-$(COMMITTED_SEED_$(SHELL_VARIANT))
 	$(MAKE) --no-print-directory shell-lock
 
 full-core-%:

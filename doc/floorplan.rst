@@ -214,8 +214,14 @@ step of CI run it for both variants.
 Shell lock
 ----------
 
-``make full`` places and routes A on the committed seed in the regions
-(``SHELL_VARIANT`` and ``COMMITTED_SEED`` in the Makefile; seed 1).
+``make full`` places and routes A on its committed seed in the regions
+(``SHELL_VARIANT`` and ``COMMITTED_SEED_A`` in the Makefile; seed 2). A's
+committed seed is the run that places the shell, so that the committed
+builds of the two variants share it; B's committed seed is its own
+(``COMMITTED_SEED_B``, seed 1). With the shell of A seed 1 of c6f6ecd, B
+seed 1 came within 8 overused wires and churned under the rip-up, and with
+that of A seed 2 the same core placement met every clock
+(``runs/b_congestion.md``).
 ``flow/shell_lock.py extract`` then writes the site of every shell cell of
 the routed netlist into ``shell_placement.json`` in that run's folder, and
 it refuses a shell cell inside the core region. When B is placed, the
@@ -240,18 +246,25 @@ solved length above 80 % of the legal one, and it packed the core against
 the boundary (``runs/full_stripes.md``). B's core placements do not depend
 on A, so ``make full`` runs them beside A's seeds.
 
-A core placement can still come out packed against the boundary without
-the lock, depending on the seed and on small changes of the shell. Every
-such placement with 1,475 or more logic tiles holding seven or eight core
-LUTs stalled router2, and every one with 1,437 or fewer in the committed
-band routed or came close (``runs/spy_floorplan.md``,
-``runs/local_clk.md``, ``runs/release12_relayout.md``).
-``flow/core_place.sh`` therefore counts those tiles with
-``flow/core_packing.py`` and sets a placement above 1,450 aside: it places
-again with the seed plus 10, then plus 20, and keeps the first placement
-under the limit, or the least packed of the three with a plain message.
-Each attempt stays in its own folder (``attempt-N``) with its log, and
-``attempt.txt`` names the one taken. The run of B itself keeps its seed.
+A core placement can still come out congested, depending on the seed and
+on small changes of the shell. Up to release 1.2 the flow counted the
+logic tiles holding seven or eight core LUTs (``flow/core_packing.py``),
+but a placement of 1,424 such tiles stalled router2 while ones of 1,413
+and 1,437 routed or came close, so the count alone does not tell them
+apart. The stalled runs are congested in a dense block of the masks'
+stream parts and lanes in one stripe of the band.
+``flow/core_congestion.py`` therefore estimates the routing demand of the
+placement: each net of 2 to 40 pins spreads its half-perimeter length
+evenly over its bounding box (RUDY), and the figure is the 99th percentile
+over the core band's logic tiles. Every core placement of the recorded
+runs at 111.0 or less routed or came within 8 overused wires, and every
+one at 114.7 or more stalled (``runs/b_congestion.md``).
+``flow/core_place.sh`` sets a placement over 113.0 aside and places again
+with the seed plus 10, up to plus 50, and keeps the first placement within
+the limit, or the least congested with a plain message. Each attempt stays
+in its own folder (``attempt-N``) with its log, placed netlist, figure and
+full-tile count, and ``attempt.txt`` names the one taken. The run of B
+itself keeps its seed.
 
 A placed the shell in two earlier attempts, and B locked to it did not
 meet its clocks on enough seeds. The core placed without the lock meets its

@@ -30,16 +30,37 @@ def read_verdicts(path):
     return verdicts
 
 
+def committed_seeds(entries, variants):
+    """Committed seed of each variant from one SEED for all or VARIANT=SEED entries."""
+    if len(entries) == 1 and entries[0].isdigit():
+        return {variant: int(entries[0]) for variant in variants}
+    seeds = {}
+    for entry in entries:
+        variant, _, seed = entry.partition("=")
+        if variant not in variants or not seed.isdigit():
+            fail(f"committed seed '{entry}' is neither a seed nor VARIANT=SEED of {', '.join(variants)}")
+        if variant in seeds:
+            fail(f"committed seed of {variant} given twice")
+        seeds[variant] = int(seed)
+    missing = [variant for variant in variants if variant not in seeds]
+    if missing:
+        fail("no committed seed for " + ", ".join(missing))
+    return seeds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("verdicts", help="one 'variant seed met|not met' line per run")
-    parser.add_argument("--committed", type=int, required=True)
+    parser.add_argument("--committed", nargs="+", required=True,
+                        help="the committed seed of every variant, or VARIANT=SEED for each")
     parser.add_argument("--seeds", type=int, nargs="+", required=True)
     parser.add_argument("--variants", nargs="+", default=["A", "B"])
     options = parser.parse_args()
+    committed = committed_seeds(options.committed, options.variants)
 
-    if options.committed not in options.seeds:
-        fail(f"committed seed {options.committed} is not among the seeds {options.seeds}")
+    for variant, seed in committed.items():
+        if seed not in options.seeds:
+            fail(f"committed seed {seed} of {variant} is not among the seeds {options.seeds}")
     verdicts = read_verdicts(options.verdicts)
 
     # every run must be reported, and nothing else
@@ -56,11 +77,11 @@ def main():
     for variant in options.variants:
         met = [seed for seed in options.seeds if verdicts[(variant, seed)]]
         missed = [seed for seed in options.seeds if not verdicts[(variant, seed)]]
-        others = [seed for seed in met if seed != options.committed]
-        verdict = "closed" if options.committed in met and others else "not closed"
+        others = [seed for seed in met if seed != committed[variant]]
+        verdict = "closed" if committed[variant] in met and others else "not closed"
         closed = closed and verdict == "closed"
         print(f"closure: {variant} met on seeds {', '.join(map(str, met)) or 'none'}, "
-              f"not met on {', '.join(map(str, missed)) or 'none'} (committed seed {options.committed}): {verdict}",
+              f"not met on {', '.join(map(str, missed)) or 'none'} (committed seed {committed[variant]}): {verdict}",
               flush=True)
     print("closure: PASS" if closed else "closure: FAIL", flush=True)
     return 0 if closed else 1

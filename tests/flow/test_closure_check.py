@@ -68,3 +68,33 @@ def test_missing_file_fails(tmp_path):
                           capture_output=True, text=True)
     assert done.returncode != 0
     assert "cannot read" in done.stderr
+
+
+def run_per_variant(tmp_path, lines, committed):
+    path = tmp_path / "closure.txt"
+    path.write_text("".join(line + "\n" for line in lines))
+    done = subprocess.run([sys.executable, SCRIPT, str(path), "--committed", *committed,
+                           "--seeds", "1", "2", "3", "4"], capture_output=True, text=True)
+    return done.returncode, done.stdout + done.stderr
+
+
+def test_committed_seed_per_variant(tmp_path):
+    status, text = run_per_variant(tmp_path, verdicts(missed={("A", 1), ("B", 2)}), ["A=2", "B=1"])
+    assert status == 0, text
+    assert "closure: A met on seeds 2, 3, 4, not met on 1 (committed seed 2): closed" in text
+    assert "closure: B met on seeds 1, 3, 4, not met on 2 (committed seed 1): closed" in text
+
+
+def test_committed_seed_per_variant_missed_fails(tmp_path):
+    status, text = run_per_variant(tmp_path, verdicts(missed={("A", 2)}), ["A=2", "B=1"])
+    assert status == 1
+    assert "A met on seeds 1, 3, 4, not met on 2 (committed seed 2): not closed" in text
+
+
+def test_committed_seed_per_variant_malformed_fails(tmp_path):
+    assert "no committed seed for B" in run_per_variant(tmp_path, verdicts(), ["A=2"])[1]
+    assert "given twice" in run_per_variant(tmp_path, verdicts(), ["A=2", "A=1", "B=1"])[1]
+    status, text = run_per_variant(tmp_path, verdicts(), ["C=2", "B=1"])
+    assert status != 0 and "neither a seed nor VARIANT=SEED" in text
+    status, text = run_per_variant(tmp_path, verdicts(), ["A=5", "B=1"])
+    assert status != 0 and "committed seed 5 of A is not among the seeds" in text
