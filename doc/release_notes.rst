@@ -7,9 +7,10 @@ Release 1.2
 Release 1.2 mends eight defects of release 1.1 that were found in
 simulation at the top-level ports, and corrects the documents where they
 were false, silent or at odds. It adds no feature. Its RTL and
-constraints are those of commit c6f6ecd, and every figure below names the
-run that made it. On that RTL A closes and B is not closed, so no commit
-is named release 1.2 yet, and the README says what is open.
+constraints are those of commit c6f6ecd, its layout flow that of commit
+a159753, and every figure below names the run that made it. It is the
+commit of the main branch whose message begins "Release 1.2", which
+completes this section, and the README names it.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -45,8 +46,12 @@ passes on this one (``runs/release12_defects.md``).
   pointer compares, and the transmit MACs select each header byte in two
   registered steps; the frames on the wire are unchanged, and a record
   joins its frame a cycle later (``runs/release12_relayout.md``).
-* Flow: a core placement of B with more than 1,450 logic tiles of seven
-  or eight core LUTs is placed again (floorplan, section Shell lock).
+* Flow: a core placement of B whose estimated routing demand over the
+  core band (RUDY, 99th percentile) is over 113.0 wires per tile is placed
+  again, up to five times; the count of full logic tiles that judged them
+  before is kept for the record only. The shell is placed in A's run of
+  seed 2, A's committed seed, and B's committed seed stays 1 (floorplan,
+  section Shell lock; ``runs/b_congestion.md``).
 * Documents: the records lost at a TTC PLL loss of lock, the searched bit
   of the reference's own stream field, the first copy number, trigger
   records cut by a core reset, the SOB lock-out boundary in ticks, the
@@ -58,28 +63,31 @@ passes on this one (``runs/release12_defects.md``).
 Timing
 ~~~~~~
 
-``make full`` of c6f6ecd on a fresh clone, in MHz, hold met on every
-routed run (``runs/release12_relayout.md``):
+``make full`` of a159753, in MHz, hold met on every routed run; A's runs
+are those of ``make full`` of c6f6ecd on a fresh clone, which it kept
+(``runs/b_congestion.md``, ``runs/release12_relayout.md``):
 
-============ ====== ====== ====== ====== ======
-Clock        Target A s1   A s2   A s3   A s4
-============ ====== ====== ====== ====== ======
-core_clk     80     84.05  84.87  89.84  90.32
-local_clk    125    127.52 132.89 129.87 136.86
-rx_clk, low  125    151.42 138.29 147.28 160.93
-ttc_clk      40     71.99  71.80  64.65  68.72
-============ ====== ====== ====== ====== ======
+============ ====== ====== ====== ====== ====== ====== ======
+Clock        Target A s1   A s2   A s3   A s4   B s1   B s3
+============ ====== ====== ====== ====== ====== ====== ======
+core_clk     80     84.05  84.87  89.84  90.32  83.20  84.52
+local_clk    125    127.52 132.89 129.87 136.86 130.19 125.98
+rx_clk, low  125    151.42 138.29 147.28 160.93 144.20 128.63
+ttc_clk      40     71.99  71.80  64.65  68.72  63.74  62.33
+============ ====== ====== ====== ====== ====== ====== ======
 
-A meets every clock on all four seeds and is closed; its crossing and
-interface timing checks pass on all four runs, and seed 1 packs into
-1,291,813 bytes (SHA-256 ``03f9c18b...``). B is not closed: its locked
-runs of seeds 1 and 4 stalled in router2 on core placements of 1,490 and
-1,475 full tiles, which the packing limit of then (1,490) let through,
-and seeds 2 and 3 found every attempt packed and stalled on the least
-packed. Under the new limit of 1,450, seed 1 took a placement of 1,413
-full tiles, whose locked run came down to 8 overused wires and then
-diverged under the timing-driven rip-up; seed 4's run on a placement of
-1,424 full tiles had not finished.
+A meets every clock on all four seeds and B on seeds 1 and 3, so both are
+closed on their committed seeds (A 2, B 1) and one other. The shell is
+placed in A seed 2, and both routed B runs have all 58,963 shell cells at
+its sites. The crossing and interface timing checks pass on all six
+routed runs. The committed builds pack into A seed 2, 1,292,747 bytes
+(SHA-256 ``16a09c33...``), and B seed 1, 1,508,278 bytes (SHA-256
+``005c0ca3...``). B seeds 2 and 4 did not route: on core placements
+within the congestion limit their locked runs came down to 264 and 598
+overused wires and climbed again under the timing-driven rip-up, and
+were stopped. With A seed 1's shell, B seed 1's core placement had
+churned the same way, and under the earlier packing count every B run of
+c6f6ecd stalled (``runs/release12_relayout.md``).
 
 On the first layout of the mends (7785fea, ``runs/release12_full.md``), A
 met every clock on seeds 1, 2 and 4, and B on seed 3 only: local_clk

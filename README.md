@@ -67,8 +67,8 @@ Other targets:
 |---|---|
 | `make synth VARIANT=A` | shell and core synthesis, joined netlist |
 | `make bit VARIANT=B SEED=2` | place, route and pack one variant and seed |
-| `make full` | both variants on seeds 1 to 4 in the floorplan, routed with router2's timing-driven rip-up, A placed and routed whole, B with its core placed in a run of B without the lock and then placed and routed with the shell of A's committed seed and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, the interface timing check, packing of the committed seed, line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (9,000 by default) |
-| `make shell-lock` | A on the committed seed and the shell placement taken from it |
+| `make full` | both variants on seeds 1 to 4 in the floorplan, routed with router2's timing-driven rip-up, A placed and routed whole, B with its core placed in a run of B without the lock and then placed and routed with the shell of A's committed seed and that core locked, then the shell comparison, the timing summaries with `--require-met` and the listed misses of `flow/timing_misses.txt`, the crossing checks, the interface timing check, packing of each variant's committed seed (A 2, B 1), line coverage and the netlist smoke case; no `--timing-allow-fail`, and every place-and-route run ends after `PNR_TIMEOUT` seconds (9,000 by default) |
+| `make shell-lock` | A on its committed seed and the shell placement taken from it |
 | `make core-place SEED=2` | B placed without the lock, and the core's sites taken from it |
 | `make coverage` | every case on line-coverage models, per variant and merged, at least 90 % |
 | `make netlist-smoke` | the case `full_rate` on the synthesized netlist of each variant |
@@ -90,12 +90,13 @@ simulation at the top-level ports, and corrects the documents where a
 reader of the interface and the operations guide found them false, silent
 or at odds. It adds no feature. Its RTL and constraints are those of
 commit c6f6ecd, which also shortens the two local_clk paths that missed in
-the first layout of the mends (7785fea, `runs/release12_full.md`).
-`make full` of c6f6ecd on a fresh clone with an empty build folder
-(`runs/release12_relayout.md`) closes A on all four seeds, and B's locked
-runs stalled in router2 on core placements that the flow's packing limit
-let through, so B is not closed (see Open below). No commit is named
-release 1.2, and the release notes' section Release 1.2
+the first layout of the mends (7785fea, `runs/release12_full.md`), and its
+layout flow is that of a159753, which judges B's core placements by an
+estimate of routing demand and places the shell in A's run of seed 2
+(`runs/b_congestion.md`). `make full` of a159753 closes both variants:
+A meets every clock on all four seeds and B on seeds 1 and 3, with A's
+committed seed 2 placing the shell and B's committed seed 1. It is the
+commit of the main branch whose message begins "Release 1.2", and the release notes' section Release 1.2
 (`doc/release_notes.rst`) lists its changes.
 
 What changed at the ports (each with a case that fails on the RTL of
@@ -122,13 +123,18 @@ release 1.1 and passes now, `runs/release12_defects.md`):
 
 Met:
 
-- A closes on the RTL of c6f6ecd: seeds 1 to 4 meet every clock, setup
-  and hold (local_clk 127.52, 132.89, 129.87 and 136.86 MHz, core_clk
-  84.05 to 90.32 MHz), with no `--timing-allow-fail`; the shell is placed
-  in A seed 1. The crossing check and the interface timing check pass on
-  all four A runs, run by hand with the commands of `make full`, and A
-  seed 1 packs into a bitstream of 1,291,813 bytes
-  (`runs/release12_relayout.md`).
+- Both variants close on the RTL of c6f6ecd with the flow of a159753
+  (`runs/b_congestion.md`), with no `--timing-allow-fail`. A meets every
+  clock, setup and hold, on seeds 1 to 4 (local_clk 127.52, 132.89,
+  129.87 and 136.86 MHz, core_clk 84.05 to 90.32 MHz), and its seed 2,
+  the committed one, places the shell. B, every shell cell locked to A
+  seed 2's sites, meets every clock on seeds 1 and 3 (core_clk 83.20 and
+  84.52, local_clk 130.19 and 125.98 MHz). The shell comparison finds
+  the 58,963 shell cells of both routed B runs at A's sites, and the
+  crossing check and the interface timing check pass on all six routed
+  runs. The committed builds pack into A seed 2, 1,292,747 bytes
+  (SHA-256 `16a09c33...`), and B seed 1, 1,508,278 bytes (SHA-256
+  `005c0ca3...`).
 - Neither the farm packetizer's scan nor the transmit MAC's header byte
   selection, the two paths that missed on B in the first layout, is the
   worst local_clk path of any A seed. Out of context the trigger path
@@ -138,7 +144,7 @@ Met:
   line with its reason, and the netlist smoke case passes for both
   variants (A in 3,124 s, B in 4,031 s), run by `make coverage-kept` and
   `make netlist-smoke-kept-A netlist-smoke-kept-B` on the clone of
-  `make full` of c6f6ecd, which `make full` keeps.
+  `make full` of c6f6ecd, which `make full` of a159753 kept.
 - `python3 tb/run_case.py --all` passes 144 of 146 case runs on c6f6ecd,
   the other two being the listed miss `sob_without_eob_beam`; each of the
   nine new cases fails on the RTL of release 1.1 with the checks of this
@@ -152,29 +158,23 @@ Open:
 
 - The full 4.3 s bursts were not run again on the mended RTL; the burst
   figures of release 1.1 are of its own RTL.
-- B is not closed. In `make full` of c6f6ecd, B's core placements of
-  seeds 1 and 4 held 1,490 and 1,475 logic tiles with seven or eight core
-  LUTs, under the packing limit of then, 1,490, and router2 stalled on both
-  locked runs (lowest 3,404 and 2,492 overused wires, then climbing).
-  Seeds 2 and 3 found every attempt packed and took the least packed
-  (1,517 and 1,505), and their locked runs stalled too. Every placement
-  of 1,437 or fewer full tiles in the committed band had routed, so the
-  limit is now 1,450 (fb3fd40). Under it, seed 1 takes seed 11's
-  placement (1,413); its locked run came down to 8 overused wires at
-  iteration 323, churning under the timing-driven rip-up with hundreds
-  of failing arcs, and then diverged to 1,189 at iteration 434, where it
-  was stopped. Seed 4's attempts 4 and 14 are packed (1,475 and 1,557)
-  and it takes seed 24's placement (1,424), whose locked run had 2,634
-  overused wires at iteration 20, the course of the stalled runs, and was
-  still routing when these figures were taken; the packing count alone
-  does not tell a placement that routes from one that stalls
-  (`runs/release12_relayout.md`). What is left: a routed B run of
-  the committed seed and of one other, which needs a cure for the rip-up
-  churn on near-routed placements, not only the packing limit. B on the
-  first layout of the mends (7785fea) met every clock on seed 3 only
-  (`runs/release12_full.md`).
-- B's shell comparison, crossing check and interface timing check have no
-  routed B run of c6f6ecd to read, and B has no bitstream of c6f6ecd.
+- B's locked runs of seeds 2 and 4 did not route: on core placements
+  within the congestion limit (107.3 and 108.1 wires per tile) they came
+  down to 264 and 598 overused wires and then climbed under the
+  timing-driven rip-up, and were stopped by hand. A core placement within
+  the limit is not sure to route, and the shell decides as well: B seed
+  1's core placement churned on the shell of A seed 1 and met every clock
+  on that of A seed 2. Nothing found so far tells these outcomes apart
+  before routing (`runs/b_congestion.md`).
+- local_clk has 0.8 % of margin on B seed 3 (125.98 MHz), and B seed 4
+  on its next attempt's core placement, run by hand, missed it by 0.4 %.
+- `make full` of a159753 has not run on a fresh clone. It ran in the
+  build folder of `make full` of c6f6ecd, whose A runs, coverage run and
+  netlist smoke cases it kept (their inputs are unchanged), and B's core
+  placement attempts above seed plus 20 were placed by hand with the
+  flow's command and copied into its folders. B seeds 2 and 4 were stopped
+  by hand, not at `PNR_TIMEOUT`, so a fresh `make full` spends up to
+  9,000 s on each of them (`runs/b_congestion.md`).
 - The PHY hold's simulation assertion fires only when the MAC ignores the
   hold altogether; a hold released one cycle early is caught by the pin
   monitor of the testbench alone. The monitor has no exception for a base
@@ -323,9 +323,10 @@ What is open is listed under Status, section Open, with its reason.
 
 The figures below come from the runs recorded in `runs/` and name their
 commit. The full-size figures of the current RTL, that of c6f6ecd with
-the mends of release 1.2, are those of `make full` in
-`runs/release12_relayout.md`: A closes on all four seeds, and B's locked
-runs stalled in router2 on packed core placements. The figures of release 1.1 come from `make full` of
+the mends of release 1.2, are those of `make full` of a159753 in
+`runs/b_congestion.md`: A closes on all four seeds and B on seeds 1 and
+3, with the shell placed in A's run of its committed seed 2 and B locked
+to it. The figures of release 1.1 come from `make full` of
 121fe78 (`runs/release11_full.md`), and the release 1.0 figures kept below
 name their runs.
 
@@ -346,19 +347,21 @@ with the figures that no source on this machine gives marked assumed
 
 ### Timing
 
-The RTL of c6f6ecd (release 1.2), `make full` on a fresh clone, in MHz,
-hold met on every routed run; A seed 1 places the shell, and B's locked
-runs of seeds 1 and 4 stalled in router2 and were stopped
-(`runs/release12_relayout.md`):
+The RTL of c6f6ecd (release 1.2), `make full` of a159753, in MHz, hold
+met on every routed run; A seed 2 places the shell and every B run has it
+locked; A's runs are those of `make full` of c6f6ecd on a fresh clone,
+which this one kept (`runs/b_congestion.md`, `runs/release12_relayout.md`):
 
-| Clock | Target | A s1 | A s2 | A s3 | A s4 | B |
-|---|---|---|---|---|---|---|
-| core_clk | 80 | 84.05 | 84.87 | 89.84 | 90.32 | not routed |
-| local_clk | 125 | 127.52 | 132.89 | 129.87 | 136.86 | |
-| rx_clk 0 to 6, slowest | 125 | 151.42 | 138.29 | 147.28 | 160.93 | |
-| ttc_clk | 40 | 71.99 | 71.80 | 64.65 | 68.72 | |
+| Clock | Target | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 80 | 84.05 | 84.87 | 89.84 | 90.32 | 83.20 | not routed | 84.52 | not routed |
+| local_clk | 125 | 127.52 | 132.89 | 129.87 | 136.86 | 130.19 | | 125.98 | |
+| rx_clk 0 to 6, slowest | 125 | 151.42 | 138.29 | 147.28 | 160.93 | 144.20 | | 128.63 | |
+| ttc_clk | 40 | 71.99 | 71.80 | 64.65 | 68.72 | 63.74 | | 62.33 | |
 
-Resources of A seed 1: 39,028 LUT4 sites (46.7 %) and 39,948 flip-flops.
+Resources of the committed builds (`python3 flow/resources.py` on A seed 2
+and B seed 1): A 39,028 LUT4 sites (46.7 %) and 39,948 flip-flops, B
+51,056 (61.0 %) and 45,540.
 
 The RTL of 7785fea (first layout of the mends), `make full` in two passes, in MHz,
 hold met on every routed run; A seed 1 places the shell and every B run
@@ -552,8 +555,9 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
 
 ### Open
 
-- Release 1.2: B is not closed on the RTL of c6f6ecd; the section Release
-  1.2, list Open, gives the runs and what is left to do.
+- Release 1.2: B did not route on seeds 2 and 4, and a core placement
+  within the congestion limit is not sure to route; the section Release
+  1.2, list Open, gives the runs.
 - The timing data that nextpnr uses give the global clock network no
   delay and have no figure for the PLL's static phase offset or the DELAYG
   taps. These are assumed in the interface budgets; the insertion delay of
@@ -566,9 +570,10 @@ on the runs of A seed 1 and B seed 1 of 2797be8):
   lookup (`runs/release11_full.md`). Without the rip-up it missed on six
   of seven routed runs of 3627e3a (`runs/ripup.md`).
 - B seed 3 of 121fe78 did not route: router2's timing-driven rip-up drove
-  its overuse up again after 75 wires. A core placement that HeAP packs
-  against the boundary is placed again, but near-routed placements that
-  the rip-up drives back up are not caught by that rule.
+  its overuse up again after 75 wires. A core placement whose estimated
+  routing demand is over its limit is now placed again, but near-routed
+  placements that the rip-up drives back up are not caught by that rule
+  (release 1.2, B seeds 2 and 4).
 - Which of the two changes of the third attempt, the shell window regions
   or the rip-up, let B route and meet with A's shell was not separated,
   and the 750 window nets still take about twice the wire of B placed
