@@ -108,7 +108,7 @@ Verification
   the clone of ``make full`` of c6f6ecd).
 * The smoke case on the synthesized netlists of c6f6ecd matches the
   model and the RTL (3,124 s for A, 4,031 s for B).
-* CI passed on a clean clone of c6f6ecd in 1,565 s beside ``make full``,
+* CI passed on a clean clone of a159753 in 1,115 s beside ``make full``,
   with 29 drawn planted faults and one written by hand caught, drawn row
   17 equivalent, and the four-state run of both variants
   (``runs/ci.md``).

@@ -149,10 +149,12 @@ Met:
   the other two being the listed miss `sob_without_eob_beam`; each of the
   nine new cases fails on the RTL of release 1.1 with the checks of this
   release (`runs/release12_defects.md`).
-- CI on a clean clone of c6f6ecd with an empty HOME passed in 1,565 s
+- CI on a clean clone of a159753 with an empty HOME passed in 1,115 s
   beside `make full` (`runs/ci.md`): 144 of 146 case runs, 29 drawn
   planted faults and one written by hand caught, drawn row 17 equivalent,
-  the four-state run of both variants and packing of both variants.
+  the four-state run of both variants, packing of both variants and the
+  tests of the flow scripts; the commits after it change only documents
+  and run records.
 
 Open:
 

@@ -48,6 +48,7 @@ empty HOME (`env -i PATH=$PATH HOME= CI=true bash .ci/run`), on the
 | c6f6ecd | packetizer scan on registered slot flags, transmit MAC header bytes in two registered steps, the model's local freeze band from the SOB line (beside eight place-and-route runs of make full) | 144 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 1,565 s |
 | ba284e0 | core packing limit 1,450 and its test, README, release notes and run records (beside B core placements and locked runs) | 144 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 1,288 s |
 | 0d5e579 | run records, README and release notes of the second layout (beside B's locked runs) | 144 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 1,329 s |
+| a159753 | core placements judged by estimated routing demand, shell in A's run of seed 2, committed seed per variant in the closure check, their tests (beside B's locked runs and make full) | 144 passed, 2 listed misses | 29 drawn and 1 hand-written caught, 1 equivalent | pass | 1,115 s |
 
 Lines from the run of commit 874bb2d:
 
